@@ -1,0 +1,137 @@
+Design review
+=============
+
+Before any design work the plan was reviewed against the requirements by readers who had no part in it. They
+worked concrete cases through it and recomputed its budgets, and they reported only faults that they could show
+with a failing case. The plan in the specification includes every fix below. A second review of the corrected
+plan found rows 10 to 13.
+
+Each row names the bench run, unit test or flow step that covers the finding. Bench runs are the plusargs runs of
+the top-level testbench (``workload``, ``resets``, ``crossings``, ``power``, ``pmic``, ``protocol``). A cover
+marked *planned* has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Measurement B arrives right behind A. B's last beat is accepted near cycle 128 while A solves until about
+       23,250, so B finishes near 46,500 cycles after its last beat. The old figure counted B from its own start
+       and would have passed.
+     - critical
+     - ``csi_ready`` holds the 128th beat until the solver takes that half. Latency runs from last-beat
+       acceptance to ``res_valid`` for every measurement.
+     - ``workload`` run with back-to-back measurements and a third held off. It prints the largest latency as
+       ``FIGURE latency_cycles``. Run on the RTL and passing, with 24,418 cycles and a final beat held for up to
+       21,877.
+   * - 2
+     - After power-up the solver never left its X state. Scan flops have no asynchronous reset, and the reset was
+       released before the clock restarted while the idle solver's gates were shut, so unknown state reached the
+       clamps.
+     - critical
+     - Power-up opens the root gate with reset and isolation held, forces every unit and SRAM gate open during
+       reset, holds reset for the specified number of ``clk`` edges and returns solver-ready before isolation is
+       released.
+     - Four-state power-cycle simulation of the final netlist with solver state unknown at power-on (planned).
+       ``power`` run with a power-down in each phase, each followed by measurements against the model (run on
+       the RTL and passing).
+   * - 3
+     - In shift mode the clamps were held by a scanned ``pclk`` register, so every solver chain read 0 through
+       them. ``pmic_req`` came from shifted flops and could drop VDD_SR in the middle of a shift.
+     - critical
+     - ``test_mode`` forces isolation inactive, ``pmic_req`` high, the solver reset released and the gates open.
+       The ``off`` mode sets the gated isolation enable by case analysis.
+     - Scan shift simulation through every chain from reset and from a random state, with a check that
+       ``pmic_req`` stays high (planned).
+   * - 4
+     - The solver SRAMs did not fit. Four regfiles in one stack (134.4 um) and the scan SRAM (42 um) need 176 um
+       in a 133 um region, and the die assumed 0.08 um\ :sup:`2` a cell while the registers alone take over
+       1,000 um\ :sup:`2` at scan flop size.
+     - critical
+     - Die sized from the first synthesis at scan flop size. Regfiles in two stacks of two with a pin channel
+       between them and the scan SRAM beneath.
+     - CI flow through global placement, which fails on an illegal or overlapping macro, with the floorplan check
+       and the early sign-off run (planned).
+   * - 5
+     - The array set the rotation period, not the pivot loop. A full complex rotation takes 120 lane-cycles, which
+       is 40 cycles at 3 lanes and brings the 3-lane total to 30,483 cycles.
+     - major
+     - Phase factor on column q, then a real rotation, 90 lane-cycles. The rotation period is
+       max(29, 90/LANES), and ``LANES`` takes only values whose modelled total is within 30,000.
+     - Cycle model of the reference model for 3, 4 and 5 lanes, which has been run. It gives 25,013 cycles at 4
+       lanes and rules out 3 lanes (32,589). ``workload`` run prints the Jacobi cycle count at 4 lanes (run on
+       the RTL, 16,631 cycles).
+   * - 6
+     - A power-down request or ``presetn`` alone during a job lost the job and left its buffer half taken, so
+       capture deadlocked. The isolation edge, asynchronous to ``clk``, could cut the result word bit by bit.
+     - major
+     - Power-down waits for a quiescent flag from the ``clk`` side. A forced off returns the half to pending and
+       counts it. The result register samples only while a synchronized solver-available flag is set.
+     - ``power`` run with a power-down in each phase, twice with the result register full, and ``resets`` run
+       with ``presetn`` alone in a job, each followed by measurements against the model (run on the RTL and
+       passing). Random points in every phase and the crossing check of the isolation path (planned).
+   * - 7
+     - The two halves of a crossing sat on different resets. ``rst_n`` alone cleared one side of a toggle, so the
+       ``pclk`` side saw an event that was never sent. ``presetn`` alone replayed an APB command, and the
+       configuration could change under a running job.
+     - major
+     - Both resets are synchronized into both clocks, and either clears both halves of every crossing. The
+       configuration is copied to ``clk``-side registers when a job is taken.
+     - ``resets`` and ``crossings`` runs with each reset alone and both together in mid-traffic, checking that no
+       status bit, interrupt or command appears without its event (run on the RTL and passing). Every offset of
+       each handshake at minimum length (planned).
+   * - 8
+     - Consecutive rotations share the packed entry {q, q+1}. Rotation (0,13) wrote it about 6 cycles after
+       rotation (0,14) had read it, so later sweeps used stale data. The same happened at row changes.
+     - major
+     - Each rotation streams row q+1 first and writes {q, q+1} together with the next pivot. An entry in flight
+       and the outgoing column cache are forwarded.
+     - Jacobi unit testbench on random Hermitian inputs over four sweeps against the bit-exact model, and the RTL
+       assertion that no read meets a pending write to the same word (planned).
+   * - 9
+     - With the SRAMs on the array's gated branch, the scan SRAM stopped during detection because the array is
+       idle then. The capture SRAMs cannot hang on a solver branch.
+     - major
+     - Each solver SRAM has its own leaf gate at the array's depth, open in every phase that uses it. The capture
+       SRAMs stay on the top tree, and the ``csi_rd_*`` round trip is budgeted with the insertion difference.
+     - Whole-solver RTL run with functional clock gate models against the model. Clock tree report of insertion
+       at the SRAM clock pins against the array registers (planned).
+   * - 10
+     - ``rst_n`` alone reset capture and the result register but left the solver running. Its result from the
+       abandoned job could then be taken for the next measurement.
+     - critical
+     - ``rst_n`` also drives the solver reset, for the same number of edges as at power-up and with the solver's
+       gates open. The running job is abandoned, and job control offers no job until solver-ready returns.
+     - ``resets`` run with ``rst_n`` alone in a job, checking that no result appears for the abandoned job and
+       that the next measurements match the model (run on the RTL and passing, once in covariance). Every phase
+       (planned).
+   * - 11
+     - ``presetn`` alone made the sequencer isolate a solver that was still running, and the reset reached
+       running ``clk`` logic without a synchronizer.
+     - major
+     - The assertion of ``presetn`` reaches job control and result sampling through two plain ``clk`` flops.
+       The sequencer changes isolation, the clock gate, ``pmic_req`` and the solver reset only after that.
+     - ``resets`` run with ``presetn`` alone in a job (run on the RTL and passing, once). Each phase and each
+       cycle offset, and the crossing check of the reset paths in sign-off (planned).
+   * - 12
+     - Power-up right after a power-down could see the previous cycle's ``pmic_ack`` still high, take it as the
+       new acknowledge and release isolation on a rail that was still turning off.
+     - critical
+     - Power-up waits until the synchronized ``pmic_ack`` is low before it raises ``pmic_req``, then waits for
+       the acknowledge to rise.
+     - ``pmic`` run with a stale ``pmic_ack`` and with a PMIC that answers after thousands of cycles (run on the
+       RTL and passing). Unit test of the power sequencer with the same cases (planned).
+   * - 13
+     - A job stopped by ``presetn`` was run again after the reset with the reset values of ``d`` and the
+       threshold, so its result differed from the measurement that was taken.
+     - major
+     - The ``clk``-side configuration copy travels with the taken buffer half, is not cleared by ``presetn``,
+       and is used again when the job is repeated.
+     - ``resets`` run with ``presetn`` alone during a job, checking the repeated job's result against the model
+       with the job's own configuration (run on the RTL and passing, once). A job configured away from every
+       reset value (planned).

@@ -1,0 +1,503 @@
+Firozabad-TOA specification
+===========================
+
+Firozabad-TOA is the super-resolution time-of-arrival engine of a Wi-Fi positioning SoC, built in ASAP7 for a
+900 MHz core clock. It takes channel state information (CSI) from the channel estimator, forms a spatially
+smoothed covariance matrix, diagonalizes it with a cyclic Jacobi eigensolver, scans delay bins against the
+signal subspace and reports the earliest path as one 64-bit result word. The solver sits on its own rail
+(VDD_SR), which the PMIC switches off between ranging bursts.
+
+The block has two levels. ``toa_top`` is always on and holds capture, registers, the power sequencer, the result
+register and the isolation clamps. ``toa_solver`` is a hardened partition on VDD_SR. Everything seen at the
+ports of ``toa_top`` (ports, protocols, registers, resets and their lengths, the result word) is specified in
+the interface specification. The arithmetic of the solver phases is specified in "Jacobi eigensolver, pivot unit
+and lane array" and in "Solver phases: covariance, subspace select, scan and detection".
+
+Data flow
+---------
+
+The estimator sends 128 beats a measurement, 64 tones of training field 0 and then 64 of field 1. Each 96-bit
+beat carries one tone from all four receive chains. Capture writes chain c into its own two-port SRAM
+(``u_csi_mem0`` to ``u_csi_mem3``), two tones a word, into one of two buffer halves. When the last beat of a
+measurement is accepted, the solver takes that half and runs five phases in order on one shared complex
+multiply-accumulate array. Capture fills the other half meanwhile. The result passes the clamps into the
+always-on result register and leaves on the east edge with an interrupt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Phase
+     - Work
+     - SRAMs used
+   * - Covariance
+     - Forward-backward smoothed 16 x 16 covariance over 8 sequences (4 chains x 2 fields) of 49 subarrays,
+       block-normalized and packed. V is set to identity.
+     - capture (read), covariance, eigenvector
+   * - Jacobi
+     - 4 cyclic-by-rows sweeps of 120 rotations, angles from the CORDIC pivot unit
+     - covariance, eigenvector
+   * - Subspace select
+     - The ``d`` largest diagonal entries (``d`` = 1 to 4, from a register)
+     - none
+   * - Scan
+     - 256 coarse bins, then 64 fine bins at 1/16 spacing around the earliest qualifying coarse peak
+     - eigenvector, scan
+   * - Detect
+     - Earliest qualifying coarse peak, fine peak, three-point parabolic interpolation, result word
+     - scan
+
+The covariance is computed with the first row summed directly and the other entries by the diagonal recursion
+R[i+1][j+1] = R[i][j] + x[49+i] x*[49+j] - x[i] x*[j], summed over the 8 sequences. The recursion is exact in
+integer arithmetic, so the model and the RTL agree bit for bit. The direct sum of every entry would take about
+13,300 cycles and break the budget.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification defines the latency, from the acceptance of a measurement's last beat to its
+``res_valid``, and its limit of 30,000 ``clk`` cycles for every measurement. The data flow keeps every
+measurement within one solve time of its last beat.
+
+- The first 127 beats of a measurement fill the free half while the solver works on the other.
+- The 128th beat is held off by ``csi_ready`` until the solver can take its half. It is accepted in the cycle
+  in which the solver starts, so a measurement never waits in a full buffer.
+- ``csi_ready`` can therefore stay low on a final beat for up to one solve time.
+
+The testbench's sustained workload measures this latency over every measurement and prints the largest value.
+
+Numeric formats and rounding
+----------------------------
+
+We keep every step in integers, so that the reference model is the arithmetic of the RTL. The table below
+summarizes the formats at the unit boundaries. The solver documents give each shift, rounding and saturation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Quantity
+     - Format
+   * - CSI sample
+     - 12-bit two's complement I and Q. A capture word holds tone 2t in bits [23:0] as {Q, I} and tone 2t+1 in
+       [47:24]. Bits [63:48] are zero. Word address in a half is field x 32 + tone / 2, and address bit 6
+       selects the half.
+   * - Covariance sums
+     - Exact. F[i][j] = R[i][j] + conj(R[15-i][15-j]), without halving.
+   * - Normalization
+     - m is the largest of max(\|re\|, \|im\|) over the 136 upper entries, and s = max(0, bitlen(m) - 19).
+       Each component is stored as (v + 2\ :sup:`s-1`) >>> s when s > 0. Stored values lie within
+       -2\ :sup:`19` to 2\ :sup:`19` (rounding can reach the upper end), which leaves three guard bits for
+       Jacobi growth. s is reported in the result word.
+   * - Complex SRAM entry
+     - {16'b0, im[23:0], re[23:0]}. Covariance entry {i, j} (i <= j) at bank (i + j) mod 2, address
+       {i[3:0], j[3:1]}. V[i][j] at bank i mod 2, address {j[3:0], i[3:1]}.
+   * - Eigenvectors
+     - 24-bit components, 1.0 = 2\ :sup:`22`. V starts as identity.
+   * - Coefficients
+     - Rotation, phase and steering values are 18-bit signed, 1.0 = 2\ :sup:`16`. A rounded lane product is
+       (S + 2\ :sup:`15`) >>> 16, saturated to 24 bits. Accumulation is exact in 48 bits.
+   * - Scores
+     - 32-bit unsigned, saturating. Two a scan SRAM word, even bin in [31:0]. Coarse bins at words 0 to 127,
+       fine bins at words 128 to 159.
+
+Delay grid
+~~~~~~~~~~
+
+Delays are phase steps on a circle of 4096 steps per tone. Coarse bin b (0 to 255) is step 16b. Around the
+earliest qualifying coarse peak b0, fine bin k (0 to 63) is step 16(b0 - 2) + k, modulo 4096. Bins are
+circular, so bin 255 neighbours bin 0. The result word reports the delay in 1/1024 of a coarse bin, with the
+fine peak interpolated to 1/64 of a fine bin, as the interface specification gives. One coarse bin is 1/256 of the
+unambiguous delay range, which is the inverse of the tone spacing.
+
+Cycle budget
+------------
+
+The reference model carries a cycle model of each phase for 3, 4 and 5 lanes (``python3 -m model.cycles``). It
+takes each phase from its unit model's own cycle function and keeps a budget for sequencing. The solver starts in
+the cycle that accepts the last beat, so the total is the latency of a measurement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 39
+
+   * - Phase
+     - 3 lanes
+     - 4 lanes
+     - 5 lanes
+     - Derivation
+   * - Covariance
+     - 4,483
+     - 2,387
+     - 2,387
+     - A lane takes one chain, so 3 lanes need two passes and a fifth lane is idle
+   * - Jacobi
+     - 16,990
+     - 16,630
+     - 16,630
+     - 480 rotations at 30 cycles, with column loads and write-backs at each row change
+   * - Subspace select
+     - 47
+     - 47
+     - 47
+     - Diagonal reads, eigenvector cache load and pipeline
+   * - Scan
+     - 10,288
+     - 5,168
+     - 5,168
+     - 320 bins of 16 cycles, a lane an eigenvector, so 3 lanes need two passes at d = 4
+   * - Detect
+     - 181
+     - 181
+     - 181
+     - Coarse and fine peak search and a 7-bit restoring division
+   * - Sequencing and margin
+     - 600
+     - 600
+     - 600
+     - Budget
+   * - Total
+     - 32,589
+     - 25,013
+     - 25,013
+     - Limit 30,000
+
+A rotation first multiplies column q of R and V by the phase factor that makes R[p][q] real, then applies the
+real rotation, 90 lane-cycles in all. Its period is the longer of the pivot loop's 30 cycles and three cycles for
+each of the column positions that a lane handles (10 at 3 lanes, 8 at 4 and 5). The pivot unit runs two CORDIC
+micro-rotations a cycle to meet timing at the slow corner, and that sets the 30-cycle period. The schedule and
+the pivot loop are given in "Jacobi eigensolver, pivot unit and lane array". The loop must stay within 32 cycles
+from reading a rotation's pivot elements to its first rotated write.
+
+The covariance and scan schedules give each lane one chain or one eigenvector, and the Jacobi period is set by the
+pivot loop from 4 lanes on. So 5 lanes gain nothing and 3 lanes need two passes. We therefore take ``LANES`` = 4.
+At 3 lanes the total is 32,589 and misses the limit.
+
+Floorplan
+---------
+
+The die is a rectangle of aspect 1.6:1 with its long side on the west. The solver partition is sized first, at a
+starting utilization of 53%, and the top is the smallest rectangle of that aspect whose north-east corner holds
+it. The cell areas come from synthesis of the current RTL, with every flop counted at the size of its scan twin
+(SDFH for DFFHQN). The floorplan scripts compute the same figures from the netlist they read, until the outline is
+frozen at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 38
+
+   * - Item
+     - Value
+     - Derivation
+   * - Solver cells at scan flop size
+     - 11,823 um\ :sup:`2`
+     - 78,045 cells, 12,682 of them flops
+   * - Solver SRAMs
+     - 1,826 um\ :sup:`2`
+     - 4 x 8.36 x 33.6 plus 16.72 x 42.0
+   * - Solver area at 53%
+     - 25,753 um\ :sup:`2`
+     - SRAMs counted as utilized area
+   * - Top margins across and up
+     - 24.32, 19.32 um
+     - West column 20, south band 15, 2.16 gap around the solver, two 1.08 die margins
+   * - Solver partition
+     - 120.960 x 213.840 um
+     - (W - 24.32)(1.6 W - 19.32) = 25,753, snapped to 0.432 um across and 2.16 um up
+   * - Top die
+     - 146.016 x 235.440 um
+     - Solver plus margins, height 1.6 times the width, snapped the same way
+   * - Top cells at scan flop size
+     - 563 um\ :sup:`2`
+     - 3,532 cells, capture SRAMs 1,124 um\ :sup:`2` besides
+
+Synthesis counts about 81,600 cells in both levels, far above the 48,000 planned, mostly in the Jacobi unit with
+its pivot unit (about 30,000) and the covariance unit (about 12,000). The die follows the synthesis. The solver's
+effective utilization after snapping is 50.6%. The top's own logic fills only about 20% of the area around the
+solver, because the solver sets the die. The corner of the solver sits on 0.432 um across and 2.16 um up, where
+sites, rows and the M4 and M5 pin tracks of both levels meet.
+
+Regions
+~~~~~~~
+
+- The west column (20 um wide, full height, VDD) holds the four capture SRAMs along the west edge, mirrored (MY)
+  so that their pins face east, and the capture logic between them and the solver.
+- The south band (15 um tall, east of the column, VDD) holds the registers, the power sequencer, the result
+  register, the clamps and the solver's root clock gate.
+- The solver partition sits in the north-east corner, with a 2.16 um channel around it for the clamps and
+  boundary buffers. Its SRAMs stand at its east edge. The array sits in the middle with its CSI input muxes on
+  its west side, where the capture read buses enter, and the pivot unit sits beside the covariance SRAMs.
+
+Macros
+~~~~~~
+
+Macros keep orientation R0 or MY, so their pins stay on vertical edges on M4. Their blockages cover M1 to M4
+only, so M5 to M7 route across them. The floorplan scripts find each macro by its master and instance name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 28 30
+
+   * - Instance
+     - Orientation
+     - Lower-left (um)
+     - Coordinates
+   * - ``u_csi_mem0`` to ``u_csi_mem3``
+     - MY
+     - (1.08, 20.83), (1.08, 74.02), (1.08, 127.44), (1.08, 180.91)
+     - top die
+   * - ``u_cov_mem0``, ``u_cov_mem1``
+     - R0
+     - (93.04, 45.26), (93.04, 78.86)
+     - solver partition
+   * - ``u_eig_mem0``, ``u_eig_mem1``
+     - R0
+     - (111.51, 45.26), (111.51, 78.86)
+     - solver partition
+   * - ``u_scan_mem``
+     - R0
+     - (103.14, 1.10)
+     - solver partition
+
+- The capture SRAMs are spread up the west edge at five equal gaps of about 19.8 um, chain 0 at the south end,
+  each with its own CSI pins beside it.
+- The scan SRAM stands in the solver's south-east corner with its pins facing the detector.
+- The eigenvector pair stands against the solver's east edge, and the covariance pair west of it beyond a channel.
+  Both stacks face west and stand on the scan SRAM.
+
+Halos and channels follow from the pin counts. A regfile has 210 signal pins on its west edge, one every 0.16 um,
+and the scan SRAM has 139.
+
+- Pin sides keep 2.16 um (8 rows) free of cells, so the pins can fan out on M4 and drop in staggered vias before
+  the first cell. Other sides keep 1.08 um (4 rows) for the vias of the M5 straps and the end taps.
+- The eigenvector stack's pins face the back of the covariance stack. Each of its nets is lifted to M5 in the
+  channel between the stacks, one track each, and carried west over the covariance stack on M6. So 210 M5 tracks
+  at 0.048 um make the channel 10.08 um wide. Both SRAMs of the stack share it, because their pins lie at
+  different heights.
+- The covariance stack and the scan SRAM face the solver's logic directly and need no channel.
+- Rows are cut out of every keep-out, so the taps and end caps land at the new row ends.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Edge
+     - Pins
+     - Placement
+   * - West
+     - ``csi_data``, ``csi_valid``, ``csi_first``, ``csi_ready``, ``clk``, ``rst_n`` (101)
+     - Chain c's 24 bits beside ``u_csi_memc``. Controls, ``clk`` and ``rst_n`` between chains 1 and 2.
+   * - South
+     - APB, PMIC, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (103)
+     - Along the south band
+   * - East
+     - ``res_*`` (67)
+     - Lower east edge, beside the south band
+   * - Solver west
+     - ``csi_rd_*`` (263)
+     - Facing the capture column
+   * - Solver south
+     - All other solver ports (121)
+     - Facing the south band, west of the scan SRAM's pin halo
+
+Pins on west and east edges use M4 and those on south edges M5. The west pins beside a capture SRAM have the
+1.08 um die margin in which to rise above M4 and cross it.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 22 36
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Enters
+   * - ``clk``
+     - 1.111 ns (``func``, ``off``), 10 ns (``shift``)
+     - 30 ps, 8 ps
+     - West edge, mid-height
+   * - ``pclk``
+     - 5.0 ns (``func``, ``off``), 10 ns (``shift``)
+     - 150 ps, 8 ps
+     - South edge
+
+``clk`` and ``pclk`` are asynchronous. Every crossing uses a two-flop synchronizer wrapper, a Gray or handshake
+scheme, or a qualified data hold, and is bounded by a maximum delay that ignores clock latency.
+
+Tree plan
+~~~~~~~~~
+
+- The top tree is short and on VDD. It clocks capture, the capture SRAMs (both ports), the registers and the
+  solver's root clock gate, which is placed in the south band next to the solver's clock pin.
+- The root gate closes whenever the solver is idle, which keeps idle standard-cell power within 15% of peak.
+- Inside the solver the unit gates and one leaf gate per SRAM sit high in the tree, all at one depth. Each SRAM
+  gate is open in every phase that uses that SRAM (see the phase table). While the solver reset is asserted, or
+  ``test_mode`` is high, every gate in the solver is open.
+- The tree and the datapath use LVT and RVT first and SLVT only where a path needs it, to stay within 25% SLVT.
+
+The csi_rd round trip
+~~~~~~~~~~~~~~~~~~~~~
+
+The solver reads the capture SRAMs in a fixed two-cycle round trip. It launches ``csi_rd_addr`` from a flop at
+edge t, the SRAM samples the address (with the half bit added in the top) at edge t + 1, and the solver captures
+``csi_rd_data`` at edge t + 2. The capture SRAMs hang on the top tree and see the clock earlier than the solver's
+registers, which sit behind the root gate and a unit gate. Call that insertion difference D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Leg
+     - Time available at 1.111 ns
+     - Notes
+   * - Address
+     - 1,111 - 30 - 55 - D ps, so 1,026 - D
+     - Register launch, wire across the column, half bit mux, SRAM setup of 50 ps plus 10%
+   * - Data
+     - 1,111 - 30 - 240 + D ps, so 841 + D, less the flop setup
+     - SRAM clock to data of 218 ps plus 10%, wire to the input muxes
+
+The data leg is the shorter one, and D moves time into it from the address leg. We budget D at 100 to 250 ps,
+which leaves at least 776 ps for the address and 941 ps for the data. Useful skew on the capture SRAM clock pins
+may be used to hold D in that range. The clock tree report gives the insertion at the SRAM clock pins and at the
+array registers, and the solver's port budgets follow from the measured D.
+
+Power domains and grid
+----------------------
+
+VDD_SR carries the array, pivot unit, Jacobi and steering logic, detector, sequencer and their five SRAMs, all
+inside ``toa_solver``. VDD carries capture and its SRAMs, registers, power sequencer, result register, clamps and
+the top of the clock tree. Both are at the same voltage, and there is no power switch on the die because the
+PMIC switches the rail. ``upf/toa_top.upf`` describes both domains and names the RTL clamps as the isolation.
+
+- Every solver output passes a clamp (``toa_clamp``) on the always-on isolation enable. Data and active-high
+  controls clamp to 0, and no solver output is active low. The clamps are placed in the top, in the channel
+  around the solver and in the south band, outside the solver's outline.
+- The solver contains no always-on cell. Its clock enters through one clock gate in the top.
+- The power sequencer runs on ``pclk`` and talks to the ``clk`` side through synchronized flags. The power-down
+  and power-up sequences, the PMIC handshake and the solver reset length are in the interface specification.
+- A job stopped by a power-down or by ``presetn`` is never lost silently. Its buffer half returns to pending,
+  runs again after power-up with the configuration that was copied when it was first taken, and is counted.
+
+Grid
+~~~~
+
+- Standard-cell rails run on M1 and M2 in both levels.
+- Both levels add M5 and M6 straps at a 5.4 um pitch and M7 straps at 10.8 um over their own rows.
+- Each SRAM gets M5 straps at 2.7 um across its M4 supply bars, joined to the M6 straps above.
+- The solver's grid ends at M7, and its M7 straps are its supply pins.
+- The top adds M8 and M9 straps at one common pitch over the whole die. VDD runs over the always-on regions,
+  VDD_SR over the partition, where the straps land on its M7 pins, and VSS everywhere. The always-on VSS straps
+  run in line with those over the solver.
+- Each region is fed from its own rail's bumps on a 40 um grid over it, given to sign-off as the power sources.
+
+IR budget
+~~~~~~~~~
+
+Static drop must stay within 3% per rail at 1.25 times peak power. Drop is linear in current, so the budget at
+peak power is 2.4%. The top and the solver drops add, so we share it out as 1.6% in the top (bumps to the
+solver's M7 pins) and 0.8% inside the solver. Peak is covariance accumulation while the next CSI arrives, with
+six SRAMs active (four capture and two covariance) at 4 mW each. Sign-off runs its power window at the peak, and
+our own script reports each rail's drop at 1.25 times that power and draws the IR map of both rails.
+
+Resets and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Reset
+     - Domain
+     - Effect
+   * - ``rst_n``
+     - ``clk``
+     - Capture, result, job control and the solver, which is reset with its gates open as at power-up. A running
+       job is abandoned, and no job is offered until the solver is ready again.
+   * - ``presetn``
+     - ``pclk``
+     - Registers and power sequencer. Its assertion reaches job control and result sampling through two
+       ``clk`` flops before the sequencer changes isolation, the clock gate, ``pmic_req`` or the solver reset.
+   * - solver reset
+     - ``clk``
+     - Driven by the sequencer. Held while VDD_SR is off and for a fixed number of ``clk`` edges after.
+
+Both resets are synchronized into both clocks, and either clears both halves of every crossing. The kit's scan
+flops have no asynchronous reset, so registers outside the reset synchronizers use a synchronous reset from the
+synchronizer output. The minimum length of each reset is given in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Mode
+     - Use
+   * - ``func``
+     - Normal operation, both levels
+   * - ``off``
+     - VDD_SR down. The top is timed with the clamps active (case analysis on the gated isolation enable) and no
+       paths out of the solver.
+   * - ``shift``
+     - Scan shift at 100 MHz on both clocks, with ``scan_en`` and ``test_mode`` at 1
+
+Scan
+----
+
+We use mux-D scan with the kit's SDFH flops, swapped and stitched by our own script after the floorplan and the
+first global placement. Each chain stays inside one power domain and one clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Ports
+     - Chain
+     - Domain
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - top ``clk``
+     - VDD
+   * - ``scan_in[1]``, ``scan_out[1]``
+     - top ``pclk``
+     - VDD
+   * - ``scan_in[7:2]``, ``scan_out[7:2]``
+     - solver chains 0 to 5
+     - VDD_SR, ``clk``
+
+``test_mode`` forces isolation inactive, ``pmic_req`` high, the solver reset released and every clock gate open
+through its test enable, so the solver chains pass through the clamps. Scan ports stand in the RTL of both levels,
+so the solver's LEF and RTL agree.
+
+Verification plan
+-----------------
+
+The specification and the bit-exact reference model come before the RTL. The model writes the test inputs and
+expected results into ``tests/cases``.
+
+- The reference model (``python3 -m model.toa_model``) runs a measurement from its 128 beats to the result word
+  and can return every intermediate result for unit benches. It composes the unit models of the solver phases.
+- ``python3 -m model.cases`` writes the channel cases: one to four paths at several delays and SNRs with
+  fixed seeds, full-scale and all-zero CSI, peaks at bins 0 and 255, thresholds at and just above the largest
+  coarse score, and d from 1 to 4.
+- ``python3 -m model.float_check`` compares the bit-exact result of each case with a floating-point MUSIC
+  reference and with the true delay. The clean cases must land within a coarse bin of the true delay.
+- ``python3 -m unittest discover -s tests/model`` tests the model itself, including that the committed cases
+  match the model.
+- Unit testbenches (``tests/unit``) compare each solver unit bit for bit with its unit model, among them the
+  Jacobi bench on random Hermitian inputs over four sweeps.
+- The self-checking top-level testbench is written from this specification and the interface specification,
+  apart from the RTL. Its runs are a sustained workload that measures the latency and gives the activity for
+  power, each reset alone and together in mid-traffic and at minimum length, power cycling of VDD_SR at random
+  points of a job, and protocol error cases. Every result is checked against ``tests/cases``.
+- A four-state simulation of the final netlist cycles VDD_SR off and on with the solver outputs forced unknown.
+  No always-on flop or output may go unknown, and the next measurement must be correct.
+- A scan shift simulation runs through every chain. Equivalence is proved between the RTL and the last netlist
+  of each flow.
+- Sign-off checks both levels. Our own scripts cover flat timing across both levels, the SLVT share, the pivot
+  loop, idle power, IR drop at 1.25 times peak and the IR maps.
+
+Each finding of the design review has its test or run, listed in the design review table.
