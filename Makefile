@@ -1,0 +1,222 @@
+include flow/settings.mk
+include tools/tools.mk
+
+.PHONY: synth-solver floorplan-solver place-solver cts-solver route-solver final-solver gds-solver abstract-solver synth-top floorplan-top place-top ci-flow pictures FORCE
+.DELETE_ON_ERROR:
+
+SOLVER := build/toa_solver
+TOP := build/toa_top
+RTL_FILES := $(wildcard rtl/toa_pkg.sv) $(filter-out rtl/toa_pkg.sv,$(wildcard rtl/*.sv))
+SOLVER_RTL ?= $(RTL_FILES)
+TOP_RTL ?= $(RTL_FILES)
+SOLVER_SDC ?= constraints/toa_solver_func.sdc
+TOP_SDC ?= constraints/toa_top_func.sdc
+SYNTH_MACRO_LIBS := $(MACRO_LIBS)
+
+synth-solver: $(SOLVER)/1_synth.v
+floorplan-solver: $(SOLVER)/2_floorplan.odb
+place-solver: $(SOLVER)/3_place.odb
+abstract-solver: $(SOLVER)/toa_solver.lef
+cts-solver: $(SOLVER)/4_cts.odb
+route-solver: $(SOLVER)/5_route.odb
+final-solver: $(SOLVER)/6_final.odb
+gds-solver: $(SOLVER)/6_final.gds
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_place.odb
+ci-flow: place-solver
+pictures: build/pictures/toa_solver.png build/pictures/toa_top.png
+
+$(SOLVER) $(TOP) build/pictures:
+	mkdir -p $@
+
+# Stages rebuild when the content of their inputs changes, not their dates:
+# each stamp holds the checksums of the files and the settings given, and is
+# rewritten only when these differ.
+update_stamp = { sha256sum $(2); echo '$(3)'; } > $(1).new && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+synth_settings = $(SYNTH_LIB_FILES) $(DONT_USE_CELLS) $(THREADS)
+floorplan_settings = $(LIB_FILES_SS) $(CORE_UTILIZATION) $(TAP_CELL_NAME) $(TAP_DISTANCE)
+place_settings = $(LIB_FILES_SS) $(SOLVER_DONT_USE) $(TOP_DONT_USE) $(PLACE_DENSITY) $(SETUP_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+# SOLVER
+$(SOLVER)/synth.stamp: FORCE | $(SOLVER)
+	@$(call update_stamp,$@,$(SOLVER_RTL) $(SOLVER_SDC) tools/synth.tcl,$(synth_settings))
+
+# The netlist keeps its date when a new run writes the same text, so the
+# layout stages after it are not redone.
+$(SOLVER)/synth.done: $(SOLVER)/synth.stamp
+	$(call synthesize,toa_solver,$(SOLVER_RTL),$(SOLVER_SDC),,$(SOLVER)/1_synth.v,$(SOLVER))
+	touch $@
+
+$(SOLVER)/1_synth.v: $(SOLVER)/synth.done ;
+
+$(SOLVER)/floorplan.stamp: FORCE | $(SOLVER)
+	@$(call update_stamp,$@,flow/floorplan_solver.tcl flow/pdn_solver.tcl flow/scan_swap.tcl flow/outline.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(floorplan_settings))
+
+$(SOLVER)/place.stamp: FORCE | $(SOLVER)
+	@$(call update_stamp,$@,flow/place.tcl flow/scan_stitch.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(place_settings))
+
+# TOP
+$(TOP)/synth.stamp: FORCE | $(TOP)
+	@$(call update_stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(synth_settings))
+
+$(TOP)/synth.done: $(TOP)/synth.stamp
+	$(call synthesize,toa_top,$(TOP_RTL),$(TOP_SDC),toa_solver,$(TOP)/1_synth.v,$(TOP))
+	touch $@
+
+$(TOP)/1_synth.v: $(TOP)/synth.done ;
+
+solver_layout = DESIGN_NAME=toa_solver SUPPLY_NETS='VDD_SR VSS' PLACE_DONT_USE='$(SOLVER_DONT_USE)' SDC_FILE=$(SOLVER_SDC) RESULTS_DIR=$(SOLVER) \
+  LIB_FILES='$(LIB_FILES_SS)' ADDITIONAL_LEFS='$(MACRO_LEFS)' ADDITIONAL_LIBS='$(MACRO_LIBS)'
+
+$(SOLVER)/2_floorplan.odb: $(SOLVER)/1_synth.v $(SOLVER)/floorplan.stamp
+	$(call layout,flow/floorplan_solver.tcl,$(SOLVER)/2_floorplan.log,$(solver_layout) NETLIST=$<)
+
+$(SOLVER)/3_place.odb: $(SOLVER)/2_floorplan.odb $(SOLVER)/place.stamp
+	$(call layout,flow/place.tcl,$(SOLVER)/3_place.log,$(solver_layout) ODB_FILE=$< SCAN_PLAN=clk:0-5)
+
+$(SOLVER)/cts.stamp: FORCE | $(SOLVER)
+	@$(call update_stamp,$@,flow/cts.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(FAST_LIB_FILES))
+
+$(SOLVER)/4_cts.odb: $(SOLVER)/3_place.odb $(SOLVER)/cts.stamp
+	$(call layout,flow/cts.tcl,$(SOLVER)/4_cts.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)')
+
+$(SOLVER)/route.stamp: FORCE | $(SOLVER)
+	@$(call update_stamp,$@,flow/route.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(FILL_CELLS))
+
+$(SOLVER)/5_route.odb: $(SOLVER)/4_cts.odb $(SOLVER)/route.stamp
+	$(call layout,flow/route.tcl,$(SOLVER)/5_route.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)')
+
+$(SOLVER)/6_final.odb: $(SOLVER)/5_route.odb flow/final.tcl
+	$(call layout,flow/final.tcl,$(SOLVER)/6_final.log,$(solver_layout) ODB_FILE=$<)
+
+# GDS merge with KLayout, from a run-time copy of the kit's layer technology
+# that names this level's LEFs. The SRAM abstracts have no GDS and stay empty.
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SOLVER)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(SOLVER)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(SOLVER)/6_final.gds: $(SOLVER)/6_final.odb $(SOLVER)/klayout.lyt
+	@echo "gds toa_solver"
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=toa_solver -rd in_def=$(SOLVER)/6_final.def \
+	  -rd in_files='$(CELL_GDS)' -rd seal_file= -rd out_file=$@ -rd tech_file=$(SOLVER)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(SOLVER)/6_gds.log 2>&1 || { tail -20 $(SOLVER)/6_gds.log; exit 1; }
+
+# Abstract of the routed solver, for the top, timed on its extracted
+# parasitics.
+$(SOLVER)/abstract.sdc: $(SOLVER)/6_final.odb $(SOLVER_SDC)
+	grep -v set_driving_cell $(SOLVER_SDC) > $@
+
+$(SOLVER)/toa_solver_%.lib: $(SOLVER)/abstract.sdc flow/abstract.tcl
+	$(call layout,flow/abstract.tcl,$(SOLVER)/abstract_$*.log,$(solver_layout) ODB_FILE=$(SOLVER)/6_final.odb SPEF_FILE=$(SOLVER)/6_final.spef CORNER=$* LIB_FILES='$(LIB_FILES_$*)' SDC_FILE=$<)
+
+$(SOLVER)/toa_solver.lef: $(SOLVER)/toa_solver_SS.lib $(SOLVER)/toa_solver_TT.lib $(SOLVER)/toa_solver_FF.lib ;
+
+# TOP LAYOUT
+$(TOP)/floorplan.stamp: FORCE | $(TOP)
+	@$(call update_stamp,$@,flow/floorplan_top.tcl flow/pdn_top.tcl flow/scan_swap.tcl flow/outline.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(floorplan_settings))
+
+$(TOP)/place.stamp: FORCE | $(TOP)
+	@$(call update_stamp,$@,flow/place.tcl flow/scan_stitch.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings))
+
+top_layout = DESIGN_NAME=toa_top SUPPLY_NETS='VDD VDD_SR VSS' PLACE_DONT_USE='$(TOP_DONT_USE)' SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP) \
+  LIB_FILES='$(LIB_FILES_SS)' ADDITIONAL_LEFS='$(MACRO_LEFS) $(SOLVER)/toa_solver.lef' \
+  ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_SS.lib'
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(SOLVER)/toa_solver.lef $(TOP)/floorplan.stamp
+	$(call layout,flow/floorplan_top.tcl,$(TOP)/2_floorplan.log,$(top_layout) NETLIST=$<)
+
+$(SOLVER)/3_place.def: $(SOLVER)/3_place.odb ;
+$(TOP)/3_place.def: $(TOP)/3_place.odb ;
+
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
+	$(call layout,flow/place.tcl,$(TOP)/3_place.log,$(top_layout) ODB_FILE=$< SCAN_PLAN='clk:0-0 pclk:1-1')
+
+# PICTURES
+# The layout is drawn at full size from the DEF, then scaled to 400 pixels
+# wide for the repository.
+define shrink_picture
+import pya
+image = pya.QImage(source)
+image.scaledToWidth(400, pya.Qt.SmoothTransformation).save(target, "PNG")
+endef
+export shrink_picture
+
+build/pictures/toa_solver.png: ADDITIONAL_LEFS = $(MACRO_LEFS)
+build/pictures/toa_top.png: ADDITIONAL_LEFS = $(MACRO_LEFS) $(SOLVER)/toa_solver.lef
+
+build/pictures/%.png: build/%/3_place.def | build/pictures
+	@echo "picture $*"
+	@QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' DEF_FILE=$< PICTURE=$(abspath $(@:.png=_full.png)) \
+	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > build/pictures/$*.log 2>&1 \
+	  || { tail -20 build/pictures/$*.log; exit 1; }
+	@echo "$$shrink_picture" > build/pictures/shrink.py
+	@klayout -b -rd source=$(@:.png=_full.png) -rd target=$@ -r build/pictures/shrink.py
+
+# UNIT TESTBENCHES
+# Each unit's own bench, with the models of the SRAMs and kit cells it needs.
+# Synthesis never reads those models.
+UNIT := build/unit
+SRAM_MODELS := rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v
+unit_capture := rtl/toa_capture.sv
+unit_result := rtl/toa_result.sv
+unit_stats := rtl/toa_stats.sv
+unit_regfile := rtl/toa_regfile.sv rtl/toa_ram256.sv $(SRAM_MODELS)
+unit_clock_gate := rtl/toa_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_R.v
+unit_power := -f tests/unit/toa_power.f +seed=1
+unit_regs := -f tests/unit/toa_regs.f +seed=1
+unit_steer := rtl/toa_steer.sv +vectors=$(UNIT)/steer.hex
+unit_detect := rtl/toa_ram256.sv $(SRAM_MODELS) rtl/toa_detect.sv +vectors=$(UNIT)/detect.hex
+unit_cov := rtl/toa_pkg.sv rtl/toa_regfile.sv $(SRAM_MODELS) rtl/toa_lane.sv rtl/toa_array.sv rtl/toa_cov.sv \
+  +vectors=$(UNIT)/cov.hex
+unit_scan := rtl/toa_pkg.sv rtl/toa_regfile.sv rtl/toa_ram256.sv $(SRAM_MODELS) rtl/toa_lane.sv rtl/toa_array.sv \
+  rtl/toa_steer.sv rtl/toa_select.sv rtl/toa_scan.sv +vectors=$(UNIT)/scan.hex
+unit_solver := tb/cells/ICGx2_ASAP7_75t_R.v rtl/toa_pkg.sv $(SRAM_MODELS) rtl/toa_regfile.sv rtl/toa_ram256.sv \
+  rtl/toa_clock_gate.sv rtl/toa_lane.sv rtl/toa_array.sv rtl/toa_pivot.sv rtl/toa_jacobi.sv rtl/toa_cov.sv \
+  rtl/toa_steer.sv rtl/toa_select.sv rtl/toa_scan.sv rtl/toa_detect.sv rtl/toa_seq.sv rtl/toa_solver.sv \
+  +cases=tests/cases
+UNIT_BENCHES := capture result stats regfile clock_gate power regs steer detect cov scan solver
+
+.PHONY: unit
+unit: $(addprefix $(UNIT)/,$(addsuffix .pass,$(UNIT_BENCHES)))
+
+$(UNIT):
+	mkdir -p $@
+
+$(UNIT)/%.hex: tests/unit/toa_%_vectors.py | $(UNIT)
+	python3 $< $@ > $@.log
+
+$(UNIT)/steer.pass: $(UNIT)/steer.hex
+$(UNIT)/detect.pass: $(UNIT)/detect.hex
+$(UNIT)/cov.pass: $(UNIT)/cov.hex
+$(UNIT)/scan.pass: $(UNIT)/scan.hex
+
+$(UNIT)/%.pass: FORCE | $(UNIT)
+	$(call simulate,toa_$*_tb,$(unit_$*) $(if $(filter -f,$(unit_$*)),,tests/unit/toa_$*_tb.sv),$(UNIT)/$*.log)
+	@touch $@
+
+# CI
+CI := build/ci
+.PHONY: ci ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets
+
+ci: ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets
+
+ci-bench-solver:
+	signoff run signoff/toa_solver.toml --only lock,design,bench -j 4 --out $(CI)/toa_solver
+
+ci-bench-top:
+	signoff run signoff/toa_top.toml --only lock,design,bench -j 4 --out $(CI)/toa_top
+
+ci-equiv: ci-flow
+	EQUIV_LIBS='$(LIB_FILES_SS) $(MACRO_LIBS)' tools/ci_equiv.sh $(SOLVER)/3_place.v $(SOLVER_RTL)
+
+ci-early-solver: ci-flow
+	signoff run signoff/toa_solver.toml --early $(SOLVER)/3_place.def -j 4 --out $(CI)/toa_solver.early
+
+ci-early-top: synth-top
+	signoff run signoff/toa_top.toml --early $(TOP)/1_synth.v -j 4 --out $(CI)/toa_top.early
+
+ci-targets: ci-flow
+	TARGET_LEVEL=toa_solver TARGET_DEF=$(SOLVER)/3_place.def TARGET_MACRO_LEFS='$(MACRO_LEFS)' \
+	  $(PNR) scripts/check_targets.tcl

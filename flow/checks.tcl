@@ -1,0 +1,92 @@
+# Every endpoint timed, no unclocked register, no loop.
+proc check_constrained {} {
+  tee -quiet -variable report {
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  }
+  if {[string trim $report] ne ""} {
+    puts $report
+    error "timing setup is not clean"
+  }
+}
+
+# Macros placed and fixed, inside the core, R0 or MY, on the site grid,
+# and clear of each other.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set step [[[lindex [$block getRows] 0] getSite] getWidth]
+  set boxes {}
+  set faults 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "macro $name is not fixed ([$inst getPlacementStatus])"
+      incr faults
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+      puts "macro $name has orientation [$inst getOrient]"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro $name lies outside the core"
+      incr faults
+    }
+    if {([$box xMin] - [$core xMin]) % $step != 0} {
+      puts "macro $name is off the site grid"
+      incr faults
+    }
+    foreach {other other_rect} $boxes {
+      lassign $rect x1 y1 x2 y2
+      lassign $other_rect u1 v1 u2 v2
+      if {$x1 < $u2 && $u1 < $x2 && $y1 < $v2 && $v1 < $y2} {
+        puts "macro $name overlaps $other"
+        incr faults
+      }
+    }
+    lappend boxes $name $rect
+  }
+  if {$boxes eq ""} {
+    error "no macro found"
+  }
+  if {$faults > 0} {
+    error "$faults macro faults"
+  }
+}
+
+# Every supply pin on a supply net, and each supply net one connected grid.
+proc check_supplies {nets args} {
+  set block [ord::get_db_block]
+  set faults 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ni $nets} {
+        if {$faults < 20} {
+          puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on [join $nets { or }]"
+        }
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} {
+    error "$faults unconnected supply pins"
+  }
+  # A net without pins is fed from the bumps above it at integration.
+  foreach net $nets {
+    set options $args
+    if {[llength [[$block findNet $net] getBTerms]] == 0} {
+      lappend options -dont_require_terminals
+    }
+    check_power_grid -net $net {*}$options
+  }
+}

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] units.tcl]
+
+# CLOCK TREE
+# The unit and SRAM clock gates all hang off the root, one level deep, and
+# the tree is built below them. Clock wires are priced as on M5.
+set_dont_use $::env(PLACE_DONT_USE)
+set_dont_touch [get_cells -quiet u_iso_gate]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_enable
+set_propagated_clock [all_clocks]
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean arrival at the registers, which the SDC
+# takes from the built tree once it is read again.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+check_constrained
+
+# REPORTS
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_clock_skew > $reports/4_cts_clock.rpt
+report_worst_slack -max > $reports/4_cts_slack.rpt
+report_worst_slack -min >> $reports/4_cts_slack.rpt
+report_tns >> $reports/4_cts_slack.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end > $reports/4_cts_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -format end >> $reports/4_cts_paths.rpt
+report_units $reports/4_cts_units.rpt
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+write_def $::env(RESULTS_DIR)/4_cts.def

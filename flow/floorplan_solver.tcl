@@ -1,0 +1,114 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] units.tcl]
+
+# The scan inputs of the swapped flops stay open until the chains are
+# stitched, so the constraints are checked on the netlist as read.
+check_constrained
+
+# OUTLINE
+set block [ord::get_db_block]
+set cell_area [scan_size_area $block]
+set sram_area [macro_area $block]
+set solver_area [expr {($cell_area + $sram_area) / $::env(CORE_UTILIZATION)}]
+lassign [solver_outline $solver_area] width height
+puts [format "outline %.3f x %.3f um, cells %.0f um2 at scan size, SRAMs %.0f um2" \
+  $width $height $cell_area $sram_area]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $width $height] \
+  -core_area [list $block_margin $block_margin [expr {$width - $block_margin}] [expr {$height - $block_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# SRAMS
+set regfiles [instances_of fakeregfile_128x64]
+set covariance [lsearch -all -inline $regfiles *cov_mem*]
+set eigenvector [lsearch -all -inline $regfiles *eig_mem*]
+set scores [instances_of fakeram_256x64]
+if {[llength $covariance] != 2 || [llength $eigenvector] != 2 || [llength $scores] != 1} {
+  error "expected two covariance, two eigenvector and one scan SRAM"
+}
+
+# Each regfile has 210 signal pins on its west edge (M4), one every 0.16 um.
+# Those of the eastern stack leave through a channel to the west: lifted
+# there to M5, one track each, and carried over the western stack on M6.
+# 210 M5 tracks at 0.048 um make the channel 10.08 um wide, and both macros
+# of a stack share it, since their pins lie at different heights.
+set regfile_width 8.36
+set regfile_height 33.6
+set ram_width 16.72
+set ram_height 42.0
+set channel 10.08
+# Other sides keep 1.08 um (4 rows) for the M5 straps' vias and the end taps.
+set side_halo 1.08
+# Pin sides keep 2.16 um free of cells, so the 0.16 um pin pitch can fan out
+# on M4 and drop to M2/M3 in staggered vias before the first cell.
+set pin_halo 2.16
+
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+set core_east [expr {double([$core xMax]) / $micron}]
+set core_south [expr {double([$core yMin]) / $micron}]
+
+# The scan SRAM sits in the south-east corner, pins facing the detector.
+set ram_x [on_grid [expr {$core_east - $ram_width}] 0.432]
+set ram_y [on_grid [expr {$core_south + 2.16}] 2.16]
+place_macro -macro_name [lindex $scores 0] -location [list $ram_x $ram_y] -orientation R0 -exact
+
+# Eigenvector pair against the east edge, covariance pair west of the
+# channel, beside the pivot unit. Both stacks face west.
+set stack_y [on_grid [expr {$ram_y + $ram_height + 2 * $side_halo + 2.16}] 2.16]
+# The regfiles stand half a grid step (0.216 um) off the 0.432 um grid, so
+# their M4 pins fall between two M5 tracks. On the grid itself every pin's
+# via landed on one M5 track along the edge and routing left 1,404 faults.
+set eigen_x [expr {[on_grid [expr {$core_east - $regfile_width}] 0.432] - 0.216}]
+set covariance_x [expr {[on_grid [expr {$eigen_x - $channel - $regfile_width}] 0.432] - 0.216}]
+foreach name $eigenvector offset {0 1} {
+  place_macro -macro_name $name -orientation R0 -exact \
+    -location [list $eigen_x [expr {$stack_y + $offset * $regfile_height}]]
+}
+foreach name $covariance offset {0 1} {
+  place_macro -macro_name $name -orientation R0 -exact \
+    -location [list $covariance_x [expr {$stack_y + $offset * $regfile_height}]]
+}
+set stack_top [expr {$stack_y + 2 * $regfile_height}]
+
+# KEEP-OUTS
+keep_out [expr {$covariance_x + $regfile_width}] $stack_y $eigen_x $stack_top
+keep_out [expr {$covariance_x - $pin_halo}] $stack_y $covariance_x $stack_top
+keep_out [expr {$ram_x - $pin_halo}] $ram_y $ram_x [expr {$ram_y + $ram_height}]
+
+# TAPS
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $side_halo -halo_width_y $side_halo
+
+# POWER GRID
+source [file join [file dirname [info script]] pdn_solver.tcl]
+
+# PINS
+# Capture read buses on the west edge, towards the capture column. All
+# other ports on the south edge, towards the south band, clear of the scan SRAM.
+set west_ports [get_ports csi_rd_*]
+set south_ports [concat [get_ports cfg_*] [get_ports job_*] [get_ports det_*] [get_ports phase*] \
+  [get_ports {clk rst_n test_mode scan_en}] [get_ports scan_in*] [get_ports scan_out*]]
+set placed [llength [concat $west_ports $south_ports]]
+if {$placed != [llength [all_inputs]] + [llength [all_outputs]]} {
+  error "$placed of [expr {[llength [all_inputs]] + [llength [all_outputs]]}] ports have an edge"
+}
+set_io_pin_constraint -pin_names $west_ports -region left:*
+set_io_pin_constraint -pin_names $south_ports -region [format "bottom:0-%.2f" [expr {$ram_x - $pin_halo}]]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# SCAN FLOPS
+source [file join [file dirname [info script]] scan_swap.tcl]
+global_connect
+file mkdir $::env(RESULTS_DIR)/reports
+report_units $::env(RESULTS_DIR)/reports/2_floorplan_units.rpt
+
+# Written before the checks, so that a failing floorplan can be looked at; make
+# deletes it all the same.
+write_db $::env(RESULTS_DIR)/2_floorplan.odb
+write_def $::env(RESULTS_DIR)/2_floorplan.def
+
+# CHECKS
+check_macros
+check_supplies {VDD_SR VSS} -floorplanning

@@ -1,0 +1,128 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] outline.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] units.tcl]
+
+# The scan inputs of the swapped flops stay open until the chains are
+# stitched, so the constraints are checked on the netlist as read.
+check_constrained
+
+# OUTLINE
+# The solver's die was sized to fill the north-east rectangle of this one,
+# so the top follows from it. The top grows only if its own logic and the
+# capture SRAMs would pass the target utilization outside the block.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set solver [lindex [instances_of toa_solver] 0]
+if {$solver eq ""} {
+  error "no toa_solver block"
+}
+set solver_master [[$block findInst $solver] getMaster]
+set solver_width [expr {double([$solver_master getWidth]) / $micron}]
+set solver_height [expr {double([$solver_master getHeight]) / $micron}]
+set cell_area [scan_size_area $block]
+set capture_area [expr {[macro_area $block] - $solver_width * $solver_height}]
+set own_area [expr {($cell_area + $capture_area) / $::env(CORE_UTILIZATION)}]
+
+set width [expr {max($solver_width + 2 * $top_margin + $west_column + $block_gap,
+                     ($solver_height + 2 * $top_margin + $south_band + $block_gap) / $aspect)}]
+while {$aspect * $width * $width - $solver_width * $solver_height < $own_area} {
+  set width [expr {$width + 0.432}]
+}
+set width [snap $width 0.432]
+set height [snap [expr {$aspect * $width}] 2.16]
+puts [format "outline %.3f x %.3f um, cells %.0f um2 at scan size, capture SRAMs %.0f um2, solver %.1f x %.1f um" \
+  $width $height $cell_area $capture_area $solver_width $solver_height]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $width $height] \
+  -core_area [list $top_margin $top_margin [expr {$width - $top_margin}] [expr {$height - $top_margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_west [expr {double([$core xMin]) / $micron}]
+set core_east [expr {double([$core xMax]) / $micron}]
+set core_south [expr {double([$core yMin]) / $micron}]
+set core_north [expr {double([$core yMax]) / $micron}]
+
+# SOLVER
+# North-east corner, R0, so its csi_rd_* pins face the capture column and
+# the rest face the south band.
+set solver_x [on_grid [expr {$core_east - $solver_width}] 0.432]
+set solver_y [on_grid [expr {$core_north - $solver_height}] 2.16]
+place_macro -macro_name $solver -location [list $solver_x $solver_y] -orientation R0 -exact
+
+# CAPTURE SRAMS
+# Chain 0 at the south end, stacked up the west edge at equal gaps, MY so
+# that the pins face east into the column's capture logic.
+set regfile_width 8.36
+set regfile_height 33.6
+set side_halo 1.08
+set pin_halo 2.16
+set capture [instances_of fakeregfile_128x64]
+if {[llength $capture] != 4} {
+  error "expected four capture SRAMs, found [llength $capture]"
+}
+set gap [expr {($core_north - $core_south - 4 * $regfile_height) / 5}]
+if {$gap < $side_halo} {
+  error "the capture SRAMs do not fit the west edge"
+}
+set capture_x [on_grid [expr {$core_west + 0.431}] 0.432]
+set capture_y {}
+foreach name $capture chain {0 1 2 3} {
+  set y [on_grid [expr {$core_south + $gap + $chain * ($regfile_height + $gap)}] 2.16]
+  place_macro -macro_name $name -location [list $capture_x $y] -orientation MY -exact
+  lappend capture_y $y
+  keep_out [expr {$capture_x + $regfile_width}] $y [expr {$capture_x + $regfile_width + $pin_halo}] [expr {$y + $regfile_height}]
+}
+
+# TAPS
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $side_halo -halo_width_y $side_halo
+
+# POWER GRID
+source [file join [file dirname [info script]] pdn_top.tcl]
+
+# PINS
+# Each chain's CSI bits beside its SRAM, the CSI controls, clk and rst_n
+# between chains 1 and 2.
+set placed {}
+foreach chain {0 1 2 3} y $capture_y {
+  set bits {}
+  for {set bit [expr {24 * $chain}]} {$bit < 24 * ($chain + 1)} {incr bit} {
+    lappend bits [get_ports "csi_data\[$bit\]"]
+  }
+  set_io_pin_constraint -pin_names $bits -region [format "left:%.2f-%.2f" $y [expr {$y + $regfile_height}]]
+  lappend placed {*}$bits
+}
+set middle [expr {[lindex $capture_y 2] - $gap}]
+set west_controls [get_ports {csi_valid csi_first csi_ready clk rst_n}]
+set_io_pin_constraint -pin_names $west_controls -region [format "left:%.2f-%.2f" $middle [expr {$middle + $gap}]]
+lappend placed {*}$west_controls
+
+# Results on the lower east edge, beside the south band.
+set results [concat [get_ports res_*]]
+set_io_pin_constraint -pin_names $results -region [format "right:0-%.2f" [expr {$solver_y - $top_margin}]]
+lappend placed {*}$results
+
+set south [concat [get_ports p*] [get_ports {test_mode scan_en}] [get_ports scan_in*] [get_ports scan_out*]]
+set_io_pin_constraint -pin_names $south -region bottom:*
+lappend placed {*}$south
+
+if {[llength $placed] != [llength [all_inputs]] + [llength [all_outputs]]} {
+  error "[llength $placed] of [expr {[llength [all_inputs]] + [llength [all_outputs]]}] ports have an edge"
+}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+# SCAN FLOPS
+source [file join [file dirname [info script]] scan_swap.tcl]
+global_connect
+file mkdir $::env(RESULTS_DIR)/reports
+report_units $::env(RESULTS_DIR)/reports/2_floorplan_units.rpt
+
+# Written before the checks, so that a failing floorplan can be looked at; make
+# deletes it all the same.
+write_db $::env(RESULTS_DIR)/2_floorplan.odb
+write_def $::env(RESULTS_DIR)/2_floorplan.def
+
+# CHECKS
+check_macros
+check_supplies $::env(SUPPLY_NETS) -floorplanning

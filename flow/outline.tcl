@@ -1,0 +1,121 @@
+# Sizes shared by both floorplans, in um.
+set west_column 20.0            ;# capture SRAMs, pins facing east, and capture logic
+set south_band 15.0             ;# registers, sequencer, result, clamps, solver clock gate
+set block_gap 2.16              ;# top-level channel around the solver for clamps and buffers
+set top_margin 1.08             ;# die edge to core, for the top's pins
+set block_margin 1.08           ;# die edge to core inside the solver
+set aspect 1.6                  ;# top height over width, long side west
+
+proc snap {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Width of the top whose north-east rectangle holds a solver of this area.
+# With a = margins, column and gap across, b = margins, band and gap up:
+# (W - a)(1.6 W - b) = area, the larger root of the quadratic.
+proc top_width {solver_area} {
+  global west_column south_band block_gap top_margin aspect
+  set a [expr {2 * $top_margin + $west_column + $block_gap}]
+  set b [expr {2 * $top_margin + $south_band + $block_gap}]
+  set p [expr {$b + $aspect * $a}]
+  set q [expr {$a * $b - $solver_area}]
+  return [expr {($p + sqrt($p * $p - 4 * $aspect * $q)) / (2 * $aspect)}]
+}
+
+# Solver die {width height} from its own area at the target utilization.
+proc solver_outline {solver_area} {
+  global west_column south_band block_gap top_margin aspect
+  set width [top_width $solver_area]
+  set block_width [expr {$width - 2 * $top_margin - $west_column - $block_gap}]
+  set block_height [expr {$aspect * $width - 2 * $top_margin - $south_band - $block_gap}]
+  return [list [snap $block_width 0.432] [snap $block_height 2.16]]
+}
+
+# Area of the standard cells with every plain flop counted at the size of
+# its scan twin, as it will be after the swap.
+proc scan_size_area {block} {
+  set micron [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+      set master [[ord::get_db] findMaster $twin]
+    }
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+  }
+  return $area
+}
+
+proc macro_area {block} {
+  set micron [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+    }
+  }
+  return $area
+}
+
+# DFFHQNx1_ASAP7_75t_R -> SDFHx1_ASAP7_75t_R
+proc scan_twin {name} {
+  if {[regexp {^DFFHQN(x[0-9]+)(_ASAP7_75t_.*)$} $name -> size suffix]} {
+    return "SDFH$size$suffix"
+  }
+  return ""
+}
+
+proc instances_of {master} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Macro corners sit on 0.432 um in x and 2.16 um in y, where sites, rows and
+# the M4/M5 tracks meet, so that every SRAM pin lies on a routing track.
+proc on_grid {value step} {
+  return [expr {floor($value / $step + 1e-6) * $step}]
+}
+
+# Rows are cut out of the keep-outs rather than covered by blockages, so the
+# taps and end caps land at the new row ends outside them.
+proc keep_out {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set left [expr {round($x1 * $micron)}]
+  set right [expr {round($x2 * $micron)}]
+  set bottom [expr {round($y1 * $micron)}]
+  set top [expr {round($y2 * $micron)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $bottom || [$box yMin] >= $top || [$box xMax] <= $left || [$box xMin] >= $right} {
+      continue
+    }
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($left - $row_left) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_left $y $orient HORIZONTAL $west_sites $step
+    }
+    set east_start [expr {$row_left + int(ceil(double($right - $row_left) / $step)) * $step}]
+    set east_sites [expr {($row_right - $east_start) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $step
+    }
+  }
+}

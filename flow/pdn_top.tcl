@@ -1,0 +1,91 @@
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD_SR -inst_pattern $solver -pin_pattern {^VDD_SR$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SR
+
+# ALWAYS-ON GRID
+# The M8/M9 straps of both grids share one pitch, and the always-on ones are
+# offset so that their VSS straps run on in line with those over the solver.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set solver_box [[$block findInst $solver] getBBox]
+set core [$block getCoreArea]
+set strap_pitch 10.8
+set strap_offset 2.0
+set vertical_offset [expr {fmod([$solver_box xMin] - [$core xMin] + $strap_offset * $micron, $strap_pitch * $micron) / $micron}]
+set horizontal_offset [expr {fmod([$solver_box yMin] - [$core yMin] + $strap_offset * $micron, $strap_pitch * $micron) / $micron}]
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset $horizontal_offset -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset $vertical_offset -nets {VDD VSS}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# V6 and V8 cuts at the default pitch break the via spacing rules.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SOLVER RAIL
+# Over the block, M8 and M9 carry VDD_SR and VSS and land on its M7 pins.
+define_pdn_grid -name solver -voltage_domains CORE -macro -instances [list $solver] -halo {0 0 0 0} -pins M9
+add_pdn_stripe -grid solver -layer M8 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset $strap_offset -nets {VDD_SR VSS}
+add_pdn_stripe -grid solver -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset $strap_offset -nets {VDD_SR VSS}
+add_pdn_connect -grid solver -layers {M7 M8}
+add_pdn_connect -grid solver -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SRAM STRAPS
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1.08 1.08 1.08 1.08} \
+  -cells fakeregfile_128x64
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# VSS SEAMS
+# pdngen keeps the two grids apart at the block's edge, which leaves the
+# ground over the solver cut off. Collinear VSS straps that end on either
+# side of the edge are joined with a patch of the same width; VDD and VDD_SR
+# straps keep their gap.
+set ground [$block findNet VSS]
+set seams [odb::dbSWire_create $ground ROUTED]
+set ends {}
+foreach swire [$ground getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia]} {
+      continue
+    }
+    set layer [[$wire getTechLayer] getName]
+    if {$layer ni {M8 M9}} {
+      continue
+    }
+    lappend ends [list $layer [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax] [$wire getTechLayer]]
+  }
+}
+set joined 0
+set reach [expr {5 * $micron}]
+foreach a $ends {
+  lassign $a layer ax1 ay1 ax2 ay2 tech_layer
+  foreach b $ends {
+    lassign $b other bx1 by1 bx2 by2
+    if {$other ne $layer} {
+      continue
+    }
+    if {$layer eq "M9" && $ax1 == $bx1 && $ax2 == $bx2 && $by1 > $ay2 && $by1 - $ay2 < $reach} {
+      odb::dbSBox_create $seams $tech_layer $ax1 $ay2 $ax2 $by1 STRIPE
+      incr joined
+    }
+    if {$layer eq "M8" && $ay1 == $by1 && $ay2 == $by2 && $bx1 > $ax2 && $bx1 - $ax2 < $reach} {
+      odb::dbSBox_create $seams $tech_layer $ax2 $ay1 $bx1 $ay2 STRIPE
+      incr joined
+    }
+  }
+}
+puts "VSS seams: $joined"

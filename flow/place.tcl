@@ -1,0 +1,48 @@
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] units.tcl]
+
+# ENTRY CHECKS
+check_macros
+check_supplies $::env(SUPPLY_NETS)
+
+# GLOBAL PLACEMENT
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(PLACE_DONT_USE)
+# The off mode's case analysis names the isolation buffer's pin.
+set_dont_touch [get_cells -quiet u_iso_gate]
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_io
+
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+check_constrained
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# EXIT CHECKS
+global_connect
+check_macros
+check_supplies $::env(SUPPLY_NETS)
+
+# REPORTS
+set reports $::env(RESULTS_DIR)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_worst_slack -max > $reports/3_place_slack.rpt
+report_tns >> $reports/3_place_slack.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/3_place_paths.rpt
+report_design_area > $reports/3_place_area.rpt
+report_units $reports/3_place_units.rpt
+
+write_db $::env(RESULTS_DIR)/3_place.odb
+write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v

@@ -1,0 +1,55 @@
+# PLATFORM
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+export SC_LEF := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+export PLACE_SITE := asap7sc7p5t
+THREADS := 8
+
+# Liberty at one corner, LVT first, then RVT and SLVT
+vt_libs = $(foreach vt,$(2),$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+VT_ORDER := LVT RVT SLVT
+LIB_FILES_SS := $(call vt_libs,SS,$(VT_ORDER))
+LIB_FILES_TT := $(call vt_libs,TT,$(VT_ORDER))
+LIB_FILES_FF := $(call vt_libs,FF,$(VT_ORDER))
+MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeram_256x64.lef
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
+
+# SYNTHESIS
+# Registers map only to the flops that have a scan twin (DFFHQN and SDFH), and
+# SLVT is left to placement repair, where its share is counted.
+SYNTH_VT := LVT RVT
+SYNTH_LIB_FILES := $(call vt_libs,SS,$(SYNTH_VT))
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+
+# FLOORPLAN
+export CORE_UTILIZATION := 0.53
+export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE := 25
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+
+# PLACEMENT
+# Repair in the solver may use SLVT: on LVT and RVT alone its pivot and lane
+# paths missed by about 200 ps. The top closes without it. The share stands
+# in each level's unit report and must stay under 25% of all cells.
+SOLVER_DONT_USE := $(DONT_USE_CELLS)
+TOP_DONT_USE := $(DONT_USE_CELLS) *_ASAP7_75t_SL
+export PLACE_DENSITY := 0.62
+export SETUP_SLACK_MARGIN := 0
+
+# CLOCK TREE
+# Hold is repaired at FF, with the SRAMs' typical views in that corner too.
+export HOLD_SLACK_MARGIN := 0.01
+FAST_LIB_FILES := $(LIB_FILES_FF) $(MACRO_LIBS)
+
+# ROUTING
+# Fillers of every flavour, so that each gap matches the implant beside it.
+export FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
