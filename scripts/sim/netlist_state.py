@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+import re
+import sys
+from pathlib import Path
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\(", re.M)
+STORAGE = re.compile(r"^(SDF|DFF|ICG|DHL|DLL)\w*_ASAP7_75t_")
+MACRO_WORDS = {"fakeregfile_128x64": 128, "fakeram_256x64": 256}
+
+
+def instances(netlist):
+    for cell, name in INSTANCE.findall(Path(netlist).read_text()):
+        name = name.strip()
+        yield cell, name + " " if name.startswith("\\") else name
+
+
+# Register outputs of the top, one bit each, with their names for reports.
+def always_on(netlist, output):
+    flops = [name for cell, name in instances(netlist) if STORAGE.match(cell) and not cell.startswith("ICG")]
+    if not flops:
+        sys.exit(f"{netlist}: no registers found")
+    lines = [f"localparam int ALWAYS_ON_FLOPS = {len(flops)};",
+             "wire [ALWAYS_ON_FLOPS-1:0] always_on_state = {"]
+    lines += [f"  dut.{name}.QN," for name in reversed(flops[1:])]
+    lines += [f"  dut.{flops[0]}.QN", "};", "string always_on_names [ALWAYS_ON_FLOPS] = '{"]
+    lines += [f'  "{name.strip().lstrip(chr(92))}",' for name in flops[:-1]]
+    lines += [f'  "{flops[-1].strip().lstrip(chr(92))}"', "};"]
+    Path(output).write_text("\n".join(lines) + "\n")
+    return len(flops)
+
+
+# A change of a kit cell's notifier makes its stored bit unknown, which is
+# how the cell models a lost supply.
+def solver_unknown(netlist, output):
+    cells = 0
+    lines = ["task automatic make_solver_unknown();"]
+    for cell, name in instances(netlist):
+        if STORAGE.match(cell):
+            path = f"dut.u_solver.{name}.notifier"
+            lines.append(f"  {path} = ({path} === 1'b0);")
+            cells += 1
+        elif cell in MACRO_WORDS:
+            lines.append(f"  for (int word = 0; word < {MACRO_WORDS[cell]}; word++)")
+            lines.append(f"    dut.u_solver.{name}.memory[word] = 'x;")
+            lines.append(f"  dut.u_solver.{name}.read_word = 'x;")
+    lines.append("endtask")
+    if cells == 0:
+        sys.exit(f"{netlist}: no registers found")
+    Path(output).write_text("\n".join(lines) + "\n")
+    return cells
+
+
+def main():
+    if len(sys.argv) != 4:
+        sys.exit("usage: netlist_state.py TOP_NETLIST SOLVER_NETLIST OUTPUT_FOLDER")
+    top_netlist, solver_netlist, folder = sys.argv[1:]
+    flops = always_on(top_netlist, Path(folder) / "always_on_state.svh")
+    cells = solver_unknown(solver_netlist, Path(folder) / "solver_unknown.svh")
+    print(f"{flops} always-on registers, {cells} solver registers and clock gates")
+
+
+if __name__ == "__main__":
+    main()
