@@ -126,17 +126,27 @@ foreach entry $::env(SCAN_PLAN) {
       set previous [net_of [$inst findITerm QN] "[$inst getName]_scan"]
     }
 
-    # scan_out was tied low in RTL: drop the tie and drive it from the chain.
-    set old [$scan_out getNet]
+    # The chain ends on the tied-low input of its output gate, or on the tied-low port itself.
+    set gate [$block findInst "u_scan_out_gate$index"]
+    if {$gate ne "NULL"} {
+      $gate setDoNotTouch 0
+      set tail_pin [$gate findITerm A]
+    } else {
+      set tail_pin $scan_out
+    }
+    set old [$tail_pin getNet]
     if {$old ne "NULL"} {
-      $scan_out disconnect
+      $tail_pin disconnect
       set driver [driver_of $old]
       if {$driver ne "" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
         odb::dbInst_destroy [$driver getInst]
         odb::dbNet_destroy $old
       }
     }
-    $scan_out connect $previous
+    $tail_pin connect $previous
+    if {$gate ne "NULL"} {
+      $gate setDoNotTouch 1
+    }
     puts "scan chain $index on $clock: [llength $path] flops"
   }
 }

@@ -323,14 +323,29 @@ module toa_top (
     .data_out (phase)
   );
 
+  logic [5:0] clamped_scan_out;
+
   toa_clamp #(.WIDTH(6)) u_clamp_scan_out (
     .isolate  (isolate),
     .data_in  (solver_scan_out),
-    .data_out (scan_out[7:2])
+    .data_out (clamped_scan_out)
   );
 
-  // Chains 0 and 1 of the top are stitched after placement.
-  assign scan_out[1:0] = 2'b00;
+  // Scan outputs stay low outside test mode, since a chain ends on a register that may hold no reset value.
+  assign scan_out[7:2] = clamped_scan_out & {6{test_mode}};
+
+  // Chains 0 and 1 of the top are stitched onto the A pins of these cells after placement.
+  AND2x2_ASAP7_75t_R u_scan_out_gate0 (
+    .A (1'b0),
+    .B (test_mode),
+    .Y (scan_out[0])
+  );
+
+  AND2x2_ASAP7_75t_R u_scan_out_gate1 (
+    .A (1'b0),
+    .B (test_mode),
+    .Y (scan_out[1])
+  );
 
   // RESULT
   toa_result u_result (
