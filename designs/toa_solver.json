@@ -48,6 +48,7 @@
       "+test=resets",
       "+test=crossings",
       "+test=power",
+      "+test=forced",
       "+test=pmic",
       "+test=protocol",
       "+test=random +seed=1",
