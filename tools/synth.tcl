@@ -22,8 +22,8 @@ set_keep_hierarchy -all -min_size 200
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-# Named cells: the isolation buffer, where the off mode sets its case, and the scan output gates.
-set_dont_touch [get_cells -quiet {u_iso_gate u_scan_out_gate*}]
+# The off mode's case analysis names the isolation buffer's pin.
+set_dont_touch [get_cells -quiet u_iso_gate]
 
 # BUILD
 file mkdir $::env(SYNTH_REPORTS)/stages
