@@ -9,8 +9,8 @@ check_supplies $::env(SUPPLY_NETS)
 # GLOBAL PLACEMENT
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(PLACE_DONT_USE)
-# Named cells: the isolation buffer, where the off mode sets its case, and the scan output gates.
-set_dont_touch [get_cells -quiet {u_iso_gate u_scan_out_gate*}]
+# The off mode's case analysis names the isolation buffer's pin.
+set_dont_touch [get_cells -quiet u_iso_gate]
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_io
 
 # SCAN CHAINS

@@ -62,6 +62,16 @@ foreach inst [$block getInsts] {
   lappend flops($root) $inst
 }
 
+# Output gate of each chain, where the level asks for one
+set gate_master ""
+if {[info exists ::env(SCAN_OUT_GATE)]} {
+  set gate_master [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+  set test_mode_net [[$block findBTerm test_mode] getNet]
+  if {$gate_master eq "NULL" || $test_mode_net eq "NULL"} {
+    error "no $::env(SCAN_OUT_GATE) master or test_mode net for the scan output gates"
+  }
+}
+
 # Row groups of 5.4 um (20 rows) keep the hops between flops short.
 set band_height [expr {5.4 * $micron}]
 foreach entry $::env(SCAN_PLAN) {
@@ -126,26 +136,30 @@ foreach entry $::env(SCAN_PLAN) {
       set previous [net_of [$inst findITerm QN] "[$inst getName]_scan"]
     }
 
-    # The chain ends on the tied-low input of its output gate, or on the tied-low port itself.
-    set gate [$block findInst "u_scan_out_gate$index"]
-    if {$gate ne "NULL"} {
-      $gate setDoNotTouch 0
-      set tail_pin [$gate findITerm A]
-    } else {
-      set tail_pin $scan_out
-    }
-    set old [$tail_pin getNet]
+    # scan_out was tied low in RTL: drop the tie and drive it from the chain.
+    set old [$scan_out getNet]
     if {$old ne "NULL"} {
-      $tail_pin disconnect
+      $scan_out disconnect
       set driver [driver_of $old]
       if {$driver ne "" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
         odb::dbInst_destroy [$driver getInst]
         odb::dbNet_destroy $old
       }
     }
-    $tail_pin connect $previous
-    if {$gate ne "NULL"} {
-      $gate setDoNotTouch 1
+    if {$gate_master eq ""} {
+      $scan_out connect $previous
+    } else {
+      # A chain ends on a register that may hold no reset value, so at the top it leaves through an AND
+      # with test_mode, which keeps the port low outside test mode.
+      set gate [odb::dbInst_create $block $gate_master "u_scan_out_gate$index"]
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect $test_mode_net
+      set out_net [odb::dbNet_create $block "scan_out_gated_$index"]
+      [$gate findITerm Y] connect $out_net
+      $scan_out connect $out_net
+      set box [[lindex [$scan_out getBPins] 0] getBBox]
+      $gate setLocation [$box xMin] [$box yMin]
+      $gate setPlacementStatus PLACED
     }
     puts "scan chain $index on $clock: [llength $path] flops"
   }
@@ -154,3 +168,5 @@ foreach entry $::env(SCAN_PLAN) {
 foreach clock [array names flops] {
   error "[llength $flops($clock)] scan flops on $clock have no chain"
 }
+
+global_connect

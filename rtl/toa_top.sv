@@ -334,18 +334,8 @@ module toa_top (
   // Scan outputs stay low outside test mode, since a chain ends on a register that may hold no reset value.
   assign scan_out[7:2] = clamped_scan_out & {6{test_mode}};
 
-  // Chains 0 and 1 of the top are stitched onto the A pins of these cells after placement.
-  AND2x2_ASAP7_75t_R u_scan_out_gate0 (
-    .A (1'b0),
-    .B (test_mode),
-    .Y (scan_out[0])
-  );
-
-  AND2x2_ASAP7_75t_R u_scan_out_gate1 (
-    .A (1'b0),
-    .B (test_mode),
-    .Y (scan_out[1])
-  );
+  // Chains 0 and 1 of the top are stitched after placement, each ending on an AND with test_mode.
+  assign scan_out[1:0] = 2'b00;
 
   // RESULT
   toa_result u_result (
