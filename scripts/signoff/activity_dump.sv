@@ -26,6 +26,12 @@ module activity_dump;
     $display("WINDOW peak %0d %0d", peak_start, peak_end);
     #((peak_end - peak_start) * 1ns);
     $dumpoff;
+    // A netlist run takes about 7 minutes to here and would need hours more to reach the idle window.
+    if ($test$plusargs("peak_only")) begin
+      $dumpflush;
+      $display("WINDOW end after peak");
+      $finish;
+    end
 
     // SCAN
     // The scan phase of the job after the peak window, which runs the array on VDD_SR only.

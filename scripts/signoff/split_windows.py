@@ -13,13 +13,23 @@ try:
 except OSError as error:
     sys.exit(f"split: cannot read {args.dump}: {error.strerror}")
 
+UNITS = {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}
 header = []
+nanoseconds = None
 for line in source:
     header.append(line)
+    if line.startswith("$timescale") or (header[-2:-1] == ["$timescale\n"]):
+        words = line.replace("$timescale", "").replace("$end", "").split()
+        if words:
+            number = "".join(ch for ch in words[0] if ch.isdigit())
+            unit = words[0][len(number):] or (words[1] if len(words) > 1 else "")
+            nanoseconds = int(number) * UNITS[unit]
     if line.startswith("$enddefinitions"):
         break
 else:
     sys.exit(f"split: {args.dump} has no $enddefinitions")
+if nanoseconds is None:
+    sys.exit(f"split: {args.dump} has no $timescale")
 
 # Each section starts from the full set of values that $dumpon writes, and its
 # times are counted from there, so every window reads as a dump of its own.
@@ -45,7 +55,7 @@ for line in source:
     if line.startswith("$dumpoff"):
         if output:
             output.close()
-            print(f"split: {args.names[sections - 1]} {start / 1000:.0f} to {now / 1000:.0f} ns")
+            print(f"split: {args.names[sections - 1]} {start * nanoseconds:.0f} to {now * nanoseconds:.0f} ns")
         output = None
         for line in source:
             if line.startswith("$end"):

@@ -1,0 +1,162 @@
+Own checks of the targets that sign-off does not measure
+=========================================================
+
+Sign-off leaves out the SLVT share, idle power, IR drop at 1.25 times peak power with the IR
+maps, clock-pin slew where the SDC limits it, and flat timing across both levels. The scripts
+in ``scripts/signoff/`` cover them, and ``make own-checks`` runs them in that order on the
+layout views it is given. Every check runs even after an earlier one has failed, and the run
+ends with the list of those that failed.
+
+These runs (03:05 to 03:40 UTC) took the solver's final layout of 02:46 (86,603 cells,
+routed, with its extracted SPEF) and the top's placement of 02:37 (4,900 cells, no clock tree,
+parasitics estimated from the placement)::
+
+    make own-checks OWN_TOP_NETLIST=.../3_place.v OWN_TOP_DEF=.../3_place.def \
+      OWN_SOLVER_SPEF=build/toa_solver/6_final.spef OWN_CLOCKS=ideal
+
+Results
+-------
+
+=========================== ============================ ====================================== ========
+Target                      Limit                        Measured                               Verdict
+=========================== ============================ ====================================== ========
+SLVT share                  25% of cells                 4.01% solver, 0.00% top, 3.79% both    pass
+Idle standard-cell power    15% of peak                  1.25 mW against 30.3 mW, 4.12%         pass
+Static IR drop, VDD         3%                           1.46%                                  pass
+Static IR drop, VDD_SR      3% (top 2.0%, solver 1.0%)   1.06% top + 0.98% solver = 2.04%       pass
+Clock-pin slew              only with a clock-path limit no SDC sets one                        n/a
+Flat timing, setup          0 ps                         +8.1 ps (func and off, SS)             pass
+Flat timing, hold           0 ps                         -9.0 ps (every mode, FF)               fail
+=========================== ============================ ====================================== ========
+
+The flat timing and the top's share of the IR drop are estimates until the top has its clock
+tree and routing. The SRAM figures rest on typical-only models and are estimates too.
+
+SLVT share
+----------
+
+``slvt_share.py`` counts the flavours of the standard cells in each netlist, leaving out fill,
+decap and taps. The solver's placement repair now needs far less SLVT than in the record "SLVT
+in the solver's placement repair" (3,472 cells against 13,717), since the RTL has changed::
+
+    level           cells      LVT      RVT     SLVT  SLVT %
+    toa_solver      86603    12930    70201     3472    4.01 ok
+    toa_top          4900      767     4133        0    0.00 ok
+    all levels      91503    13697    74334     3472    3.79 ok
+
+Idle power
+----------
+
+The workload of the testbench gives the windows (peak 30,399 to 33,051 ns, idle 544,223 to
+550,889 ns). ``activity_dump.sv`` dumps only those windows and the scan phase of the next job
+(51,583 to 56,160 ns), and ``split_windows.py`` makes one dump of each. Power is the typical
+corner's, standard cells only, with the clocks ideal because the top has no tree yet.
+
+The peak window is simulated on both netlists, which takes 7 minutes. The idle window would take
+the netlist run about two hours to reach, so it is simulated on the RTL, and ``rtl_activity.py``
+gives each register and clock gate of the netlists the activity of its RTL signal by name (all
+13,777 map). The timer then propagates activity through the logic. Both methods on the same peak
+window show how far that propagation overstates the datapath::
+
+    power peak_rtl  RTL     VDD   1.238 mW  VDD_SR  87.158 mW  standard cells  88.396 mW
+    power scan_rtl  RTL     VDD   1.033 mW  VDD_SR  55.268 mW  standard cells  56.301 mW
+    power idle_rtl  RTL     VDD   1.170 mW  VDD_SR   0.078 mW  standard cells   1.248 mW
+    power peak      netlist VDD   1.600 mW  VDD_SR  28.719 mW  standard cells  30.319 mW
+    power idle_rtl over peak        4.12% (limit 15% of peak) ok
+
+We judge the idle window from the RTL against the peak from the netlists. The idle figure from
+the RTL is high rather than low, so the share is conservative. In the idle window every solver
+clock gate is closed (VDD_SR 0.08 mW), and the top's always-on logic draws the rest. Against
+the scan phase the idle share is 2.22% on the RTL's figures. The scan phase draws less than the
+peak on VDD_SR (55 against 87 mW, both from the RTL).
+
+IR drop
+-------
+
+``ir_drop.tcl`` solves each level's grid at the netlists' peak activity, with 4 mW on each of
+the six SRAMs of the peak. M8 and M9 get 8.4e-3 and 8.9e-3 ohm/um, since the platform gives them
+no resistance. The solver is fed at its own M7 pins, and its 33.8 mW (SRAMs included) is then
+drawn at those pins in the top, which is fed from the bumps of the sign-off configuration's
+power sources. The drop is linear in current, so ``ir_report.py`` scales it by 1.25 and adds
+the levels of VDD_SR. It also draws the maps ``build/own_checks/ir/ir_VDD.png`` and
+``ir_VDD_SR.png``, where each lower level starts from the worst drop above it::
+
+    ir VDD    toa_top    worst drop  10.23 mV  1.46%
+    ir VDD_SR toa_top    worst drop   7.39 mV  1.06% (share 2%) ok
+    ir VDD_SR toa_solver worst drop   6.86 mV  0.98% (share 1%) ok
+    ir VDD_SR total       2.04% of 0.7 V at 1.25 times peak power (limit 3%) ok
+
+The first runs failed VDD_SR, for two causes:
+
+- The peak from the RTL overstates the logic three times (96 mW in the solver), which put the
+  top's share at 3.00%.
+- The eigenvector SRAMs are idle in the peak window (one write each in 2.65 us), but their
+  clocks run, and their typical-only model then charges 4.8 mW each. The worst drop sat at their
+  supply pins on the solver's east edge. They now get the model's leakage (0.13 mW), and so does
+  the scan SRAM, since the specification counts six active SRAMs at the peak.
+
+===================== ================ ================== ==================
+VDD_SR drop           RTL peak         Netlist peak       Netlist peak, idle
+                      (Liberty SRAMs)  (Liberty SRAMs)    SRAMs at leakage
+===================== ================ ================== ==================
+top (share 2.0%)      3.00%            1.36%              1.06%
+solver (share 1.0%)   1.74%            1.69%              0.98%
+total (limit 3%)      4.74%            3.05%              2.04%
+===================== ================ ================== ==================
+
+The solver has no margin left on its share (0.98% of 1.0%). If the eigenvector SRAMs do count
+as active at the peak, it misses by about 0.7 points, and its grid needs more straps near the
+east stack.
+
+VSS was solved too but is not judged here. With the sign-off configuration's VSS sources the
+top read 37%, which suggests that those points miss the VSS straps. That was not looked into.
+
+Clock-pin slew
+--------------
+
+No SDC in ``constraints/`` sets ``set_max_transition -clock_path``, so the specification's rule
+to measure clock-pin slew does not apply. The target fails if such a limit appears, until a
+script measures it.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` links both netlists, reads the top's parasitics and the solver's with
+``-path u_solver``, and times one mode and corner a session with the SDC's 5% derates. Setup
+is judged at SS and TT, hold at FF and TT. ASAP7 has one set of extraction rules, so the same
+parasitics serve every corner. With ideal clocks the worst setup is a boundary path::
+
+    Startpoint: u_rst_sync_clk.rst_n_out$_DFF_PN0_
+    Endpoint: u_solver/u_seq.phase[2]$_SDFFE_PP0P_
+    flat setup func  SS ideal      worst slack      8.1 ps ok
+    flat hold  func  FF ideal      worst slack     -9.0 ps FAIL
+
+The hold misses are at the capture SRAMs' ``wdata_in`` (FF) and ``u_capture.beat_data`` (TT),
+which the top's placement has not yet repaired. With the top's tree built, the same command
+with ``OWN_CLOCKS=propagated`` and the top's final SPEF is the real figure. The script also ran
+in OpenROAD for func at SS (28.1 ps there, against 8.1 ps, in 50 s against 2.4 s).
+
+Seen to fail
+------------
+
+Each check was run once on an input made to fail:
+
+- SLVT: the top's netlist with every RVT cell renamed to SLVT gave 92.79% and exit 1. A missing
+  netlist also exits 1.
+- Idle power: the peak window given as the idle window gave 100.00% and exit 1.
+- IR drop failed on the first runs' inputs above (VDD_SR 4.74% and 3.05%, exit 1), and flat
+  timing fails on the real inputs.
+- Clock-pin slew: an SDC with ``set_max_transition 60 -clock_path`` exits 1.
+- ``split_windows.py`` exits 1 when the dump holds more windows than are named, and
+  ``rtl_activity.py`` exits 1 when fewer than 90% of the registers map (79.5% on a dump
+  without unpacked arrays).
+- Every target exits 1 on a missing layout view, SPEF or SDC, and never starts a flow stage.
+
+Open
+----
+
+- The top is only placed. Flat timing, the top's IR share and the idle power change with its
+  tree and routing.
+- The scan-phase figure rests on the RTL alone.
+- No clock-pin slew script exists, since no limit is set.
+- VSS drop is not judged.
