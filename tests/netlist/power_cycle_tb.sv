@@ -1,0 +1,326 @@
+// Four-state power cycle of VDD_SR on the toa_top netlist, with the solver unknown while its rail is off.
+`timescale 1ns/1ps
+
+module power_cycle_tb;
+
+  localparam real CLK_HALF = 0.5555;
+  localparam real PCLK_HALF = 2.5;
+  localparam int  RESET_EDGES = 3;
+  localparam int  BEATS = 128;
+  localparam real OFF_NS = 2000.0;       // rail held off after pmic_ack falls
+  localparam real TIMEOUT_NS = 400000.0;
+
+  // REGISTER MAP
+  localparam logic [11:0] CONFIG = 12'h000;
+  localparam logic [11:0] THRESHOLD = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] POWER = 12'h00C;
+
+  // DESIGN
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        csi_valid = 1'b0;
+  logic        csi_first = 1'b0;
+  logic [95:0] csi_data = '0;
+  logic        csi_ready;
+  logic        res_valid;
+  logic [63:0] res_data;
+  logic        res_ready = 1'b1;
+  logic        res_irq;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b0;
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        pmic_req;
+  logic        pmic_ack;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  toa_top dut (.*);
+
+  toa_tb_pmic u_pmic (
+    .pclk     (pclk),
+    .pmic_req (pmic_req),
+    .pmic_ack (pmic_ack)
+  );
+
+  always #(CLK_HALF) clk = ~clk;
+
+  initial begin
+    #0.8;
+    forever #(PCLK_HALF) pclk = ~pclk;
+  end
+
+  int errors = 0;
+
+  task automatic fail(input string text);
+    $error("%s at %t", text, $realtime);
+    errors++;
+    if (errors >= 20)
+      $fatal(1, "POWER CYCLE FAIL: stopped after %0d errors", errors);
+  endtask
+
+  // CASES
+  logic [95:0]  case_beats [];
+  logic [127:0] case_jobs [];
+  logic [31:0]  case_count_word [1];
+  string        cases_folder = "tests/cases";
+  int           first_case = 0;
+  int           second_case = 4;
+
+  initial begin
+    void'($value$plusargs("cases=%s", cases_folder));
+    void'($value$plusargs("first_case=%d", first_case));
+    void'($value$plusargs("second_case=%d", second_case));
+    $readmemh({cases_folder, "/count.hex"}, case_count_word);
+    if ($isunknown(case_count_word[0]) || case_count_word[0] <= second_case || case_count_word[0] <= first_case)
+      $fatal(1, "cases in %s: %0d, cases asked for %0d and %0d", cases_folder, case_count_word[0], first_case,
+             second_case);
+    case_jobs = new[case_count_word[0]];
+    case_beats = new[case_count_word[0] * BEATS];
+    $readmemh({cases_folder, "/jobs.hex"}, case_jobs);
+    $readmemh({cases_folder, "/beats.hex"}, case_beats);
+  end
+
+  // ALWAYS-ON REGISTERS
+  // A register may start unknown, but once it holds a value it must never
+  // become unknown again.
+  `include "always_on_state.svh"
+
+  bit                        watching = 1'b0;
+  bit [ALWAYS_ON_FLOPS-1:0]  register_known = '0;
+  bit [ALWAYS_ON_FLOPS-1:0]  register_reported = '0;
+
+  always @(negedge clk) begin
+    if (watching && $isunknown(always_on_state & register_known)) begin
+      for (int index = 0; index < ALWAYS_ON_FLOPS; index++) begin
+        if (register_known[index] && $isunknown(always_on_state[index]) && !register_reported[index]) begin
+          fail($sformatf("always-on register %s became unknown", always_on_names[index]));
+          register_reported[index] = 1'b1;
+        end
+      end
+    end
+    if (watching && register_known != '1) begin
+      for (int index = 0; index < ALWAYS_ON_FLOPS; index++) begin
+        if (!$isunknown(always_on_state[index]))
+          register_known[index] = 1'b1;
+      end
+    end
+  end
+
+  // OUTPUTS
+  // Controls must be known from the release of the resets on. The data
+  // outputs follow the rule of the registers.
+  logic [5:0]   controls;
+  logic [103:0] data_outputs;
+  bit   [103:0] output_known = '0;
+  bit   [103:0] output_reported = '0;
+
+  assign controls = {csi_ready, res_valid, res_irq, pready, pslverr, pmic_req};
+  assign data_outputs = {scan_out, prdata, res_data};
+
+  always @(controls) begin
+    if (watching && $isunknown(controls))
+      fail($sformatf("control output unknown: csi_ready %b res_valid %b res_irq %b pready %b pslverr %b pmic_req %b",
+                     csi_ready, res_valid, res_irq, pready, pslverr, pmic_req));
+  end
+
+  always @(data_outputs) begin
+    if (watching) begin
+      for (int index = 0; index < 104; index++) begin
+        if (output_known[index] && $isunknown(data_outputs[index]) && !output_reported[index]) begin
+          fail($sformatf("output %s bit %0d became unknown", index >= 96 ? "scan_out" : index >= 64 ? "prdata" :
+                         "res_data", index >= 96 ? index - 96 : index >= 64 ? index - 64 : index));
+          output_reported[index] = 1'b1;
+        end
+        if (!$isunknown(data_outputs[index]))
+          output_known[index] = 1'b1;
+      end
+    end
+  end
+
+  // RAIL OFF
+  // The solver's outputs are held unknown while the rail is off, and every
+  // register, clock gate and SRAM word inside it is made unknown when the rail
+  // falls and again when it returns.
+  `include "solver_unknown.svh"
+
+  bit rail_off = 1'b0;
+
+  task automatic rail_down();
+    rail_off = 1'b1;
+    force dut.u_solver.det_valid = 1'bx;
+    force dut.u_solver.det_data = 'x;
+    force dut.u_solver.phase = 'x;
+    force dut.u_solver.csi_rd_en = 1'bx;
+    force dut.u_solver.csi_rd_addr = 'x;
+    force dut.u_solver.scan_out = 'x;
+    make_solver_unknown();
+  endtask
+
+  task automatic rail_up();
+    make_solver_unknown();
+    release dut.u_solver.det_valid;
+    release dut.u_solver.det_data;
+    release dut.u_solver.phase;
+    release dut.u_solver.csi_rd_en;
+    release dut.u_solver.csi_rd_addr;
+    release dut.u_solver.scan_out;
+    rail_off = 1'b0;
+  endtask
+
+  // APB
+  // Driven and sampled at the falling edge, away from the netlist's own edge.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    @(negedge pclk);
+    psel = 1'b1;
+    penable = 1'b0;
+    pwrite = write;
+    paddr = address;
+    pwdata = data;
+    @(negedge pclk);
+    penable = 1'b1;
+    do
+      @(negedge pclk);
+    while (pready !== 1'b1);
+    read_data = prdata;
+    if (pslverr !== 1'b0)
+      fail($sformatf("APB %s of 0x%03h: pslverr %b", write ? "write" : "read", address, pslverr));
+    @(negedge pclk);
+    psel = 1'b0;
+    penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    apb_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic wait_status(input string what, input int bit_index, input logic value);
+    logic [31:0] status;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      apb_access(1'b0, STATUS, '0, status);
+      if (status[bit_index] === value) begin
+        $display("%t  %s (STATUS 0x%02h)", $realtime, what, status);
+        return;
+      end
+      #50;
+    end
+    fail($sformatf("timeout waiting for %s, STATUS 0x%02h", what, status));
+  endtask
+
+  // CSI
+  realtime last_beat_time;
+
+  task automatic send_measurement(input int case_index);
+    for (int beat = 0; beat < BEATS; beat++) begin
+      @(negedge clk);
+      csi_valid = 1'b1;
+      csi_first = (beat == 0);
+      csi_data = case_beats[case_index * BEATS + beat];
+      while (csi_ready !== 1'b1)
+        @(negedge clk);
+      @(posedge clk);
+    end
+    last_beat_time = $realtime;
+    @(negedge clk);
+    csi_valid = 1'b0;
+    csi_first = 1'b0;
+  endtask
+
+  task automatic configure(input int case_index);
+    apb_write(CONFIG, {29'd0, case_jobs[case_index][98:96]});
+    apb_write(THRESHOLD, case_jobs[case_index][95:64]);
+  endtask
+
+  // RESULTS
+  logic [63:0] results [$];
+  realtime     result_times [$];
+
+  always @(negedge clk) begin
+    if (watching && res_valid === 1'b1) begin
+      results.push_back(res_data);
+      result_times.push_back($realtime);
+    end
+  end
+
+  task automatic check_result(input int number, input int case_index);
+    logic [63:0] expected;
+    wait (results.size() > number);
+    expected = case_jobs[case_index][63:0] | (64'(number % 16) << 36);
+    if (results[number] !== expected)
+      fail($sformatf("result %0d (case %0d): 0x%016h, model 0x%016h", number, case_index, results[number], expected));
+    else
+      $display("%t  result %0d (case %0d) 0x%016h matches the model, %0.0f cycles after the last beat",
+               $realtime, number, case_index, results[number], (result_times[number] - last_beat_time) / 1.111);
+  endtask
+
+  // SEQUENCE
+  realtime off_time;
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    repeat (RESET_EDGES) @(posedge pclk);
+    #1.0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    watching = 1'b1;
+    if ($isunknown(controls))
+      fail("control output unknown at the release of the resets");
+
+    // First measurement
+    wait_status("solver ready", 3, 1'b1);
+    configure(first_case);
+    send_measurement(first_case);
+    check_result(0, first_case);
+
+    // Power-down
+    apb_write(POWER, 32'd0);
+    wait_status("solver off", 4, 1'b0);
+    wait (pmic_ack === 1'b0);
+    rail_down();
+    off_time = $realtime;
+    $display("%t  VDD_SR off, solver unknown", $realtime);
+
+    // Capture goes on while the rail is off, and the final beat is held.
+    configure(second_case);
+    fork
+      send_measurement(second_case);
+    join_none
+    #(OFF_NS);
+    if (results.size() != 1)
+      fail("a result appeared while the solver was off");
+
+    // Power-up
+    apb_write(POWER, 32'd1);
+    wait (pmic_ack === 1'b1);
+    rail_up();
+    $display("%t  VDD_SR up after %0.0f ns off, solver state unknown", $realtime, $realtime - off_time);
+    wait_status("solver ready again", 3, 1'b1);
+
+    // Second measurement
+    check_result(1, second_case);
+    repeat (20) @(negedge clk);
+
+    $display("always-on registers known at the end: %0d of %0d", $countones(register_known), ALWAYS_ON_FLOPS);
+    if (errors != 0)
+      $fatal(1, "POWER CYCLE FAIL: %0d errors", errors);
+    $display("POWER CYCLE PASS");
+    $finish;
+  end
+
+  initial begin
+    #(TIMEOUT_NS);
+    $fatal(1, "POWER CYCLE FAIL: timeout, %0d results", results.size());
+  end
+
+endmodule
