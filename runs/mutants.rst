@@ -14,6 +14,7 @@ Run                            All modules  Control      Change before it
 02:40                          26 of 30     19 of 20     cases ``one_path_late``, ``four_path_d4``
 03:10                          25 of 30     19 of 20     scan output gates as RTL cells
 03:38                          26 of 30     19 of 20     scan output gates made by the stitch step
+04:10                          26 of 30     19 of 20     none (mutants only, 538 s)
 ============================== ============ ============ ===================================
 
 The bars are 26 of 30 and 14 of 20, so the check passes. Mutant 9 (a rounding constant of
@@ -25,18 +26,100 @@ gate is now created with the chains after placement.
 Survivors
 ---------
 
-These stay listed. None of them is answered yet by a test.
+The run of 04:10 left the same five survivors as the run of 03:38::
 
-- 3, ``rtl/toa_jacobi.sv:433``: a select bit of the word register of lane 1 stuck at 1.
-- 26, ``rtl/toa_jacobi.sv:337``: ``read_rank[2]`` inverted.
-  Both sit in the Jacobi read spreading. The 20 cases, including ``four_path_d4``, did not
-  reach a schedule in which the mutated select changes a word. Whether any input can is not
-  decided.
-- 17, ``rtl/toa_sync.sv:12``: the clear of the configuration request synchronizer stuck
-  inactive. With resets at their specified minimum length the stage is flushed by the
-  handshake's own clear, so no port shows it.
-- 22, ``rtl/toa_ram256.sv:11``: the scan SRAM's enable stuck at 1. It reads every cycle and
-  only power changes; no port shows it.
-- 100 (control), ``rtl/toa_detect.sv:320``: bit 1 of the divider's step count inverted. The
-  mutated count still makes seven steps, so it looks equivalent; sign-off's proof did not
-  decide it.
+  survivor 3 (all): rtl/toa_jacobi.sv:433: bit 3 of 'word_re[cov_read_lane[1][bank]] <= ...'
+      stuck at 1 as the condition of ..., in the logic of u_solver.u_jacobi.word_re (bit 75 of 96)
+  survivor 17 (all): rtl/toa_sync.sv:12: u_regs.u_core.u_config_sync.rst_n stuck at 1
+  survivor 22 (all): rtl/toa_ram256.sv:11: u_solver.u_scan_mem.en stuck at 1
+  survivor 26 (all): rtl/toa_jacobi.sv:337: u_solver.u_jacobi.read_rank[2] inverted
+  survivor 100 (control): rtl/toa_detect.sv:320: bit 1 of ... divide_count inverted
+
+We read the RTL behind each one and simulated copies of the RTL with the change made by
+hand. Each copy ran the workload and resets runs of the testbench, and every cycle we wrote
+out the outputs of ``toa_top``, the solver's result word and phase, and for the Jacobi
+mutants the array's operands and every covariance and eigenvector SRAM write. We compared
+these traces with those of the unchanged RTL. A copy with a real fault placed in the same
+word register (bit 3 of lane 0 also loaded by eigenvector reads) differed from the third
+traced Jacobi cycle on and failed the workload run, so the comparison does see a change
+there.
+
+None of the five can be shown at the ports of ``toa_top`` within the interface
+specification, so no test was added and the testbench and cases are unchanged. The reasons
+follow.
+
+Mutant 3
+~~~~~~~~
+
+The change loads bit 3 of lane 3's phase-product word from the covariance read data whenever
+a covariance word arrives, whichever lane it is for. At 4 lanes, lane 3 holds V rows and only
+takes eigenvector words. The read schedule of a rotation depends on p, q and the position
+alone, never on the data, so one enumeration covers every input:
+
+- Covariance reads come from lanes 0 and 1 only, always at rank 0, so their words arrive in
+  the first cycle of a position.
+- Lane 3 shares an eigenvector bank with lane 2 and reads at rank 1, so its word arrives one
+  cycle later and the phase product takes it at the end of the following cycle.
+- The next covariance words arrive with the next position, at the same edge at which the
+  phase product takes lane 3's word, so the operand register still gets the eigenvector
+  word.
+
+We enumerated the 120 rotations of a sweep with the RTL's entry and rank rules and found no
+covariance word arriving while lane 3's word waits. With the phase product moved one cycle
+later, the same enumeration finds 1,440, so it is not blind. The traces of the two changed
+copies, one for each bank, matched the unchanged RTL.
+
+Mutant 26
+~~~~~~~~~
+
+``read_rank[2]`` is bit 0 of lane 1's rank. Lane 0 reads rows q+1, q+3, ... and lane 1 rows
+q+2, q+4, ..., so lane 0 always reads covariance bank 1 and lane 1 bank 0. Lane 1 never
+shares a bank with an earlier lane, and its rank is always 0. The change moves its read to
+the second cycle of the position. The word then arrives one cycle later, still before the
+phase product takes it, and it is read from the same address. A write to that word between
+the two read cycles would need a read of a pending word in the unchanged RTL, which the
+Jacobi read-after-pending-write assertion rules out and no bench run has shown. The traces
+matched.
+
+The reasons for mutants 3 and 26 rest on the schedule at 4 lanes and must be checked again if
+``LANES`` changes.
+
+Mutant 17
+~~~~~~~~~
+
+The change drops the clear of the first stage of the configuration request synchronizer on
+``clk``. Its output flop is still cleared, so the stage matters only if it holds a request at
+the release of the ``clk`` side. The request is cleared on ``pclk`` at the first ``pclk`` edge
+of either reset, and it is sent again only after the ``pclk`` side is released, two ``pclk``
+edges after the reset ends. The ``clk`` side is released two ``clk`` edges after the reset
+ends. With the specified minimum of 3 edges of each clock and both clocks at their nominal
+periods, the stage has always sampled a low request before the release. The resets run
+matched the unchanged RTL.
+
+With ``clk`` slower than ``pclk`` (a period over 5 ns), the stage can, at some phases of the
+two clocks, hold the resent request at the release, and the first copy after the reset then
+lands one ``clk`` cycle early. We ran the resets run with ``clk`` at 6 ns and at 8 ns. In both,
+a configuration write made just after a reset ended early in the changed copy (``pready`` at
+72,866 ns instead of 72,871 ns at 6 ns, and two ``pclk`` cycles early at 8 ns), and every
+result word was the same. The write still
+ends after the ``clk`` side has loaded the value, and the specification gives only an upper
+bound on its wait states, so no check written from the specification can tell the two
+apart.
+
+Mutant 22
+~~~~~~~~~
+
+With the scan SRAM's enable held high, the RAM reads in every cycle that it does not write.
+The scan unit writes only with its enable high, so the writes are unchanged. The detector
+takes a read word only two cycles after its own enabled read, so the extra reads change
+``rd_data`` only in cycles whose data nothing uses. This is one of the cases that sign-off
+sets aside for RAMs, but its analysis did not finish on this design.
+
+Mutant 100
+~~~~~~~~~~
+
+The divider's step count is loaded with 6 in ``FINE_END`` before every division. With bit 1
+of each next value inverted it runs 6, 7, 4, 1, 2, 3, 0 instead of 6 down to 0. The count is
+6 only in the first step, where the flat-denominator flag is taken, and 0 only in the
+seventh, where the division ends. Nothing else reads it, so the mutant is equivalent. The
+proof in sign-off did not decide it within its time limit.
