@@ -13,6 +13,8 @@ endef
 
 # PLACE AND ROUTE
 PNR := laypnr -exit -no_splash -threads $(THREADS)
+# Repair on the routed and extracted layout, sourced by flow/eco.tcl.
+export ECO_REPAIR := tools/eco_repair.tcl
 
 # $(1) script, $(2) log, $(3) settings
 define layout
