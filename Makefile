@@ -1,7 +1,7 @@
 include flow/settings.mk
 include tools/tools.mk
 
-.PHONY: synth-solver floorplan-solver place-solver cts-solver route-solver final-solver gds-solver abstract-solver synth-top floorplan-top place-top ci-flow pictures FORCE
+.PHONY: synth-solver floorplan-solver place-solver cts-solver route-solver eco-solver final-solver timing-solver gds-solver abstract-solver synth-top floorplan-top place-top cts-top route-top eco-top final-top timing-top gds-top ci-flow pictures FORCE
 .DELETE_ON_ERROR:
 
 SOLVER := build/toa_solver
@@ -10,7 +10,9 @@ RTL_FILES := $(wildcard rtl/toa_pkg.sv) $(filter-out rtl/toa_pkg.sv,$(wildcard r
 SOLVER_RTL ?= $(RTL_FILES)
 TOP_RTL ?= $(RTL_FILES)
 SOLVER_SDC ?= constraints/toa_solver_func.sdc
+SOLVER_SHIFT_SDC ?= constraints/toa_solver_shift.sdc
 TOP_SDC ?= constraints/toa_top_func.sdc
+TOP_SHIFT_SDC ?= constraints/toa_top_shift.sdc
 SYNTH_MACRO_LIBS := $(MACRO_LIBS)
 
 synth-solver: $(SOLVER)/1_synth.v
@@ -19,11 +21,17 @@ place-solver: $(SOLVER)/3_place.odb
 abstract-solver: $(SOLVER)/toa_solver.lef
 cts-solver: $(SOLVER)/4_cts.odb
 route-solver: $(SOLVER)/5_route.odb
+eco-solver: $(SOLVER)/5_eco.odb
 final-solver: $(SOLVER)/6_final.odb
 gds-solver: $(SOLVER)/6_final.gds
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/5_eco.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
 ci-flow: place-solver
 pictures: build/pictures/toa_solver.png build/pictures/toa_top.png
 
@@ -76,19 +84,38 @@ $(SOLVER)/3_place.odb: $(SOLVER)/2_floorplan.odb $(SOLVER)/place.stamp
 	$(call layout,flow/place.tcl,$(SOLVER)/3_place.log,$(solver_layout) ODB_FILE=$< SCAN_PLAN=clk:0-5)
 
 $(SOLVER)/cts.stamp: FORCE | $(SOLVER)
-	@$(call update_stamp,$@,flow/cts.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(FAST_LIB_FILES))
+	@$(call update_stamp,$@,flow/cts.tcl flow/hold.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS) $(SOLVER_CTS_OPTIONS) $(FAST_LIB_FILES))
 
 $(SOLVER)/4_cts.odb: $(SOLVER)/3_place.odb $(SOLVER)/cts.stamp
-	$(call layout,flow/cts.tcl,$(SOLVER)/4_cts.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)')
+	$(call layout,flow/cts.tcl,$(SOLVER)/4_cts.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)' CTS_OPTIONS='$(SOLVER_CTS_OPTIONS)')
 
 $(SOLVER)/route.stamp: FORCE | $(SOLVER)
-	@$(call update_stamp,$@,flow/route.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(FILL_CELLS))
+	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC) $(SOLVER_SHIFT_SDC),$(place_settings) $(HOLD_SLACK_MARGIN))
 
 $(SOLVER)/5_route.odb: $(SOLVER)/4_cts.odb $(SOLVER)/route.stamp
-	$(call layout,flow/route.tcl,$(SOLVER)/5_route.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)')
+	$(call layout,flow/route.tcl,$(SOLVER)/5_route.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)' SHIFT_SDC_FILE=$(SOLVER_SHIFT_SDC))
 
-$(SOLVER)/6_final.odb: $(SOLVER)/5_route.odb flow/final.tcl
+$(SOLVER)/eco.stamp: FORCE | $(SOLVER)
+	@$(call update_stamp,$@,flow/eco.tcl $(ECO_REPAIR) flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(ECO_ROUNDS) $(FILL_CELLS))
+
+$(SOLVER)/5_eco.odb: $(SOLVER)/5_route.odb $(SOLVER)/eco.stamp
+	$(call layout,flow/eco.tcl,$(SOLVER)/5_eco.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)' ECO_ROUNDS=$(ECO_ROUNDS))
+
+$(SOLVER)/6_final.odb: $(SOLVER)/5_eco.odb flow/final.tcl
 	$(call layout,flow/final.tcl,$(SOLVER)/6_final.log,$(solver_layout) ODB_FILE=$<)
+
+# Each mode and corner is timed in a session of its own on the final SPEF.
+$(SOLVER)/6_final.spef $(SOLVER)/6_final.def: $(SOLVER)/6_final.odb ;
+
+$(SOLVER)/reports/6_timing_func_%.rpt: $(SOLVER)/6_final.spef flow/timing.tcl
+	$(call layout,flow/timing.tcl,$(SOLVER)/6_timing_func_$*.log,$(solver_layout) ODB_FILE=$(SOLVER)/6_final.odb \
+	  SPEF_FILE=$< LIB_FILES='$(LIB_FILES_$*)' REPORT_FILE=$@)
+
+$(SOLVER)/reports/6_timing_shift_%.rpt: $(SOLVER)/6_final.spef flow/timing.tcl
+	$(call layout,flow/timing.tcl,$(SOLVER)/6_timing_shift_$*.log,$(solver_layout) ODB_FILE=$(SOLVER)/6_final.odb \
+	  SPEF_FILE=$< LIB_FILES='$(LIB_FILES_$*)' SDC_FILE=$(SOLVER_SHIFT_SDC) REPORT_FILE=$@)
+
+timing-solver: $(foreach mode,func shift,$(foreach corner,SS FF,$(SOLVER)/reports/6_timing_$(mode)_$(corner).rpt))
 
 # GDS merge with KLayout, from a run-time copy of the kit's layer technology
 # that names this level's LEFs. The SRAM abstracts have no GDS and stay empty.
@@ -131,22 +158,70 @@ $(SOLVER)/3_place.def: $(SOLVER)/3_place.odb ;
 $(TOP)/3_place.def: $(TOP)/3_place.odb ;
 
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
-	$(call layout,flow/place.tcl,$(TOP)/3_place.log,$(top_layout) ODB_FILE=$< SCAN_PLAN='clk:0-0 pclk:1-1')
+	$(call layout,flow/place.tcl,$(TOP)/3_place.log,$(top_layout) ODB_FILE=$< SCAN_PLAN='clk:0-0 pclk:1-1' SCAN_OUT_GATE=AND2x2_ASAP7_75t_R \
+	  BUFFER_PORTS=1)
+
+# The solver's fast view times the top's hold at FF.
+TOP_FAST_LIB_FILES := $(FAST_LIB_FILES) $(SOLVER)/toa_solver_FF.lib
+
+$(TOP)/cts.stamp: FORCE | $(TOP)
+	@$(call update_stamp,$@,flow/cts.tcl flow/hold.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS) $(TOP_CTS_OPTIONS) $(TOP_FAST_LIB_FILES))
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp
+	$(call layout,flow/cts.tcl,$(TOP)/4_cts.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' CTS_OPTIONS='$(TOP_CTS_OPTIONS)')
+
+$(TOP)/route.stamp: FORCE | $(TOP)
+	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC) $(TOP_SHIFT_SDC),$(place_settings) $(HOLD_SLACK_MARGIN))
+
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(TOP)/route.stamp
+	$(call layout,flow/route.tcl,$(TOP)/5_route.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' SHIFT_SDC_FILE=$(TOP_SHIFT_SDC))
+
+$(TOP)/eco.stamp: FORCE | $(TOP)
+	@$(call update_stamp,$@,flow/eco.tcl $(ECO_REPAIR) flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(ECO_ROUNDS) $(FILL_CELLS))
+
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP)/eco.stamp
+	$(call layout,flow/eco.tcl,$(TOP)/5_eco.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' ECO_ROUNDS=$(ECO_ROUNDS))
+
+$(TOP)/6_final.odb: $(TOP)/5_eco.odb flow/final.tcl
+	$(call layout,flow/final.tcl,$(TOP)/6_final.log,$(top_layout) ODB_FILE=$<)
+
+$(TOP)/6_final.spef $(TOP)/6_final.def: $(TOP)/6_final.odb ;
+
+$(TOP)/reports/6_timing_func_%.rpt: $(TOP)/6_final.spef flow/timing.tcl
+	$(call layout,flow/timing.tcl,$(TOP)/6_timing_func_$*.log,$(top_layout) ODB_FILE=$(TOP)/6_final.odb \
+	  SPEF_FILE=$< LIB_FILES='$(LIB_FILES_$*)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_$*.lib' REPORT_FILE=$@)
+
+$(TOP)/reports/6_timing_shift_%.rpt: $(TOP)/6_final.spef flow/timing.tcl
+	$(call layout,flow/timing.tcl,$(TOP)/6_timing_shift_$*.log,$(top_layout) ODB_FILE=$(TOP)/6_final.odb \
+	  SPEF_FILE=$< LIB_FILES='$(LIB_FILES_$*)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_$*.lib' \
+	  SDC_FILE=$(TOP_SHIFT_SDC) REPORT_FILE=$@)
+
+timing-top: $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP)/reports/6_timing_$(mode)_$(corner).rpt))
+
+# The solver's routed GDS is merged in as the cell of its block.
+$(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(TOP)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(abspath $(SOLVER)/toa_solver.lef),<lef-files>$(lef)</lef-files>)|' $< > $@
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(SOLVER)/6_final.gds
+	@echo "gds toa_top"
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=toa_top -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files='$(CELL_GDS) $(SOLVER)/6_final.gds' -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1 || { tail -20 $(TOP)/6_gds.log; exit 1; }
 
 # PICTURES
-# The layout is drawn at full size from the DEF, then scaled to 400 pixels
-# wide for the repository.
+# The routed layout is drawn at full size from the DEF, then scaled to 300
+# pixels wide with a palette of 256 colours, to keep the file small.
 define shrink_picture
 import pya
-image = pya.QImage(source)
-image.scaledToWidth(400, pya.Qt.SmoothTransformation).save(target, "PNG")
+image = pya.QImage(source).scaledToWidth(300, pya.Qt.SmoothTransformation)
+image.convertToFormat(pya.QImage.Format_Indexed8, pya.Qt.ThresholdDither).save(target, "PNG")
 endef
 export shrink_picture
 
 build/pictures/toa_solver.png: ADDITIONAL_LEFS = $(MACRO_LEFS)
 build/pictures/toa_top.png: ADDITIONAL_LEFS = $(MACRO_LEFS) $(SOLVER)/toa_solver.lef
 
-build/pictures/%.png: build/%/3_place.def | build/pictures
+build/pictures/%.png: build/%/6_final.def | build/pictures
 	@echo "picture $*"
 	@QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' DEF_FILE=$< PICTURE=$(abspath $(@:.png=_full.png)) \
 	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > build/pictures/$*.log 2>&1 \
@@ -203,13 +278,13 @@ CI := build/ci
 ci: ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets
 
 ci-bench-solver:
-	signoff run signoff/toa_solver.toml --only lock,design,bench -j 4 --out $(CI)/toa_solver
+	signoff run signoff/toa_solver.toml --only lock,design,bench,mutants -j 4 --out $(CI)/toa_solver
 
 ci-bench-top:
-	signoff run signoff/toa_top.toml --only lock,design,bench -j 4 --out $(CI)/toa_top
+	signoff run signoff/toa_top.toml --only lock,design,bench,mutants -j 4 --out $(CI)/toa_top
 
 ci-equiv: ci-flow
-	EQUIV_LIBS='$(LIB_FILES_SS) $(MACRO_LIBS)' tools/ci_equiv.sh $(SOLVER)/3_place.v $(SOLVER_RTL)
+	@EQUIV_LIBS='$(LIB_FILES_SS) $(MACRO_LIBS)' tools/ci_equiv.sh $(SOLVER)/3_place.v $(SOLVER_RTL)
 
 ci-early-solver: ci-flow
 	signoff run signoff/toa_solver.toml --early $(SOLVER)/3_place.def -j 4 --out $(CI)/toa_solver.early
@@ -220,3 +295,29 @@ ci-early-top: synth-top
 ci-targets: ci-flow
 	TARGET_LEVEL=toa_solver TARGET_DEF=$(SOLVER)/3_place.def TARGET_MACRO_LEFS='$(MACRO_LEFS)' \
 	  $(PNR) scripts/check_targets.tcl
+
+# SIGN-OFF
+# Both levels to GDS, sign-off of the solver and then of the top (whose levels
+# check reads the solver's run), then the project's own checks and netlist
+# simulations on the final netlists. Every step runs, and those that failed
+# end the run.
+include tools/signoff_scripts.mk
+include tools/sim.mk
+
+.PHONY: signoff
+SIGNOFF_STEPS := signoff-solver signoff-top own-checks scan-sim reset-x-sim power-cycle-sim
+FINAL_VIEWS := OWN_TOP_SPEF=$(TOP)/6_final.spef OWN_SOLVER_SPEF=$(SOLVER)/6_final.spef \
+  TOP_NETLIST=$(TOP)/6_final.v SOLVER_NETLIST=$(SOLVER)/6_final.v
+
+signoff: gds-solver abstract-solver timing-solver gds-top timing-top
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $(MAKE) --no-print-directory $$step $(FINAL_VIEWS) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
+
+.PHONY: signoff-solver signoff-top
+signoff-solver:
+	signoff run signoff/toa_solver.toml -j 4
+
+signoff-top:
+	signoff run signoff/toa_top.toml -j 4

@@ -1,3 +1,4 @@
+set ::clock_tree_built 1
 # One corner per session: with several loaded, every view takes the slow
 # corner's clock-to-output. The SDC copy has no set_driving_cell, which would
 # otherwise be counted into every arc of the model.

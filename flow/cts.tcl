@@ -1,29 +1,52 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] units.tcl]
+source [file join [file dirname [info script]] hold.tcl]
+
+# SOLVER CLOCK GATE
+# In the top, the solver's root clock gate is moved right below the block's
+# clock pin on the south edge, so that the gated clock has no long wire.
+set block [ord::get_db_block]
+set root_gate [$block findInst u_solver_clock_gate.u_cell]
+if {$root_gate ne "NULL"} {
+  set solver [$block findInst u_solver]
+  set pin_box [[$solver findITerm clk] getBBox]
+  set gate_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set gate_y [expr {[[$solver getBBox] yMin] - 2 * [[$root_gate getMaster] getHeight]}]
+  $root_gate setLocation $gate_x $gate_y
+  $root_gate setPlacementStatus PLACED
+  detailed_placement
+}
 
 # CLOCK TREE
-# The unit and SRAM clock gates all hang off the root, one level deep, and
-# the tree is built below them. Clock wires are priced as on M5.
+# In the solver the unit and SRAM clock gates all hang off the root, one
+# level deep, and in the top the solver's root gate does. The tree is built
+# below them, with clock wires priced as on M5.
 set_dont_use $::env(PLACE_DONT_USE)
 set_dont_touch [get_cells -quiet u_iso_gate]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_enable
+  {*}$::env(CTS_OPTIONS)
 set_propagated_clock [all_clocks]
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean arrival at the registers, which the SDC
-# takes from the built tree once it is read again.
+# takes from the built tree once it is read again. Naming the mode drops the
+# constraints read before the tree, which would otherwise add early edges of
+# their own to the new ones.
 set ::clock_tree_built 1
+set_mode func
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # REPAIR
+# Hold repair may use the delay cells from here on.
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
+mend_block_pins $::env(HOLD_SLACK_MARGIN) [lindex $::env(HOLD_CELLS) end] -placement
 check_placement -verbose
 check_constrained
 

@@ -17,6 +17,13 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_io
 source [file join [file dirname [info script]] scan_stitch.tcl]
 check_constrained
 
+# PORT BUFFERS
+# The top's ports meet its logic directly, so each gets a buffer of its own.
+# The solver's port nets are buffered by repair.
+if {[info exists ::env(BUFFER_PORTS)]} {
+  buffer_ports
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -1,11 +1,15 @@
+# Port budgets count from the built tree, so the SDC must see it.
+set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 set_propagated_clock [all_clocks]
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 
 # GLOBAL ROUTE
 set_dont_use $::env(PLACE_DONT_USE)
+unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set_dont_touch [get_cells -quiet u_iso_gate]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
@@ -15,21 +19,48 @@ global_route -congestion_report_file $reports/5_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
+mend_block_pins $::env(HOLD_SLACK_MARGIN) [lindex $::env(HOLD_CELLS) end] -global_routing
 check_placement -verbose
+
+# SHIFT MODE HOLD
+# The functional SDC holds scan_en low, so the chains' Q to SI paths get no
+# hold repair under it. The shift constraints replace it for one more pass.
+set_mode shift
+read_constraints $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+report_worst_slack -max > $reports/5_route_shift_slack.rpt
+report_worst_slack -min >> $reports/5_route_shift_slack.rpt
+
 global_route -start_incremental
 global_route -end_incremental
+
+# REGFILE PIN EDGES
+# Each regfile's M4 pins lie 24 nm below its M4 supply bars. A via dropped
+# onto the M5 track just inside the macro breaks spacing to the bar, so M5
+# is closed over a 60 nm strip along the pin edge.
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+set strip [expr {round(0.06 * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![string match fakeregfile* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
+  }
+}
 
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $reports/5_route_drc.rpt -verbose 0
 check_antennas
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-check_macros
-check_supplies $::env(SUPPLY_NETS)
 
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_def $::env(RESULTS_DIR)/5_route.def

@@ -46,10 +46,18 @@ export SETUP_SLACK_MARGIN := 0
 
 # CLOCK TREE
 # Hold is repaired at FF, with the SRAMs' typical views in that corner too.
-export HOLD_SLACK_MARGIN := 0.01
+# Margins are in ps, as in the SDC. The 10 ps of hold margin covers the
+# block being timed flat in the top, a few ps worse than alone.
+export HOLD_SLACK_MARGIN := 10
 FAST_LIB_FILES := $(LIB_FILES_FF) $(MACRO_LIBS)
+export HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+SOLVER_CTS_OPTIONS :=
+# The solver's pin takes the clock as an ordinary sink, not balanced to the
+# block's own insertion: its port budgets assume the unbalanced clock.
+TOP_CTS_OPTIONS := -no_insertion_delay
 
 # ROUTING
+ECO_ROUNDS := 3
 # Fillers of every flavour, so that each gap matches the implant beside it.
 export FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
