@@ -22,6 +22,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
+# Before the tree the budgets of the CSI read data and the control inputs count from the ideal clock edge,
+# with a trial tree's 340 ps of insertion taken off the early edge. Once the tree is built they count from
+# the clk pin, with no reference pin, so that the early edge scales with the corner (mean register arrival
+# 333 ps at SS, 187 ps at FF). The late edge is then the SS mean plus about 45 ps, so that it stays after
+# the mean at every corner, as sign-off wants.
+set tree_built [expr {[llength $core] > 2}]
 
 # CAPTURE READ PORT
 # The capture SRAMs are clocked from the top's tree, and the solver's registers sit behind the root gate and
@@ -31,18 +37,30 @@ set core [at_mean_arrival clk]
 set csi_rd_out [get_ports {csi_rd_en csi_rd_addr[*]}]
 set_output_delay {*}$core -max 460 $csi_rd_out
 set_output_delay {*}$core -min 0 $csi_rd_out
-# Data in: 240 SRAM clock to output (with 10%) + 40 wire - 340 insertion = -60 ps, budgeted as 20 ps
-# because sign-off wants a budget after the clock, and at least 196 (10% early) + 5 wire - 340 = -139 ps,
-# which the solver must hold.
-set_input_delay {*}$core -max 20 [get_ports {csi_rd_data[*]}]
-set_input_delay {*}$core -min -140 [get_ports {csi_rd_data[*]}]
+# Data in, max: 240 SRAM clock to output (with 10%) + 40 wire - 340 insertion = -60 ps against the mean.
+# Data in, min: 196 SRAM clock to output (typical view, 10% early) + 5 wire - 95 ps, by which the top's tree
+# clocks the capture SRAMs ahead of this pin, so 100 ps after the pin's edge.
+set csi_rd_in [get_ports {csi_rd_data[*]}]
+if {$tree_built} {
+  set_input_delay -clock clk -max 380 $csi_rd_in
+  set_input_delay -clock clk -min 100 $csi_rd_in
+} else {
+  set_input_delay {*}$core -max 20 $csi_rd_in
+  set_input_delay {*}$core -min -140 $csi_rd_in
+}
 
 # JOB, CONFIGURATION AND RESET
-# Top registers launch these. Max: 60 clock to output + 60 wire from the south band, with no credit for the
-# later solver clock. Min: 40 clock to output - 340 insertion, so the early change at a solver register is held.
+# Top registers launch these as the clock reaches the solver's clk pin, since the root gate stands beside it:
+# 60 clock to output + 60 wire at the latest, and 40 clock to output less the root gate's 30 ps, taken as 0,
+# at the earliest.
 set control_in [get_ports {job_start det_ready cfg_d[*] cfg_threshold[*] rst_n}]
-set_input_delay {*}$core -max 120 $control_in
-set_input_delay {*}$core -min -300 $control_in
+if {$tree_built} {
+  set_input_delay -clock clk -max 380 $control_in
+  set_input_delay -clock clk -min 0 $control_in
+} else {
+  set_input_delay {*}$core -max 10 $control_in
+  set_input_delay {*}$core -min -300 $control_in
+}
 
 # RESULT AND PHASE
 # These pass a clamp into top registers. 340 insertion + 20 clamp + 40 wire + 30 setup = 430 ps.

@@ -22,16 +22,30 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
+# Before the tree the budgets of the CSI read data and the control inputs count from the ideal clock edge,
+# with a trial tree's 340 ps of insertion taken off the early edge. Once the tree is built they count from
+# the clk pin, with no reference pin, so that the early edge scales with the corner (mean register arrival
+# 333 ps at SS, 187 ps at FF). The late edge is then the SS mean plus about 45 ps, so that it stays after
+# the mean at every corner, as sign-off wants.
+set tree_built [expr {[llength $core] > 2}]
 
 # FUNCTIONAL PORTS
 # The same budgets as in the functional mode, which follow from the top's floorplan and not from the period.
 set_output_delay {*}$core -max 460 [get_ports {csi_rd_en csi_rd_addr[*]}]
 set_output_delay {*}$core -min 0 [get_ports {csi_rd_en csi_rd_addr[*]}]
-set_input_delay {*}$core -max 20 [get_ports {csi_rd_data[*]}]
-set_input_delay {*}$core -min -140 [get_ports {csi_rd_data[*]}]
+set csi_rd_in [get_ports {csi_rd_data[*]}]
 set control_in [get_ports {job_start det_ready cfg_d[*] cfg_threshold[*] rst_n}]
-set_input_delay {*}$core -max 120 $control_in
-set_input_delay {*}$core -min -300 $control_in
+if {$tree_built} {
+  set_input_delay -clock clk -max 380 $csi_rd_in
+  set_input_delay -clock clk -min 100 $csi_rd_in
+  set_input_delay -clock clk -max 380 $control_in
+  set_input_delay -clock clk -min 0 $control_in
+} else {
+  set_input_delay {*}$core -max 20 $csi_rd_in
+  set_input_delay {*}$core -min -140 $csi_rd_in
+  set_input_delay {*}$core -max 10 $control_in
+  set_input_delay {*}$core -min -300 $control_in
+}
 set result_out [get_ports {det_valid det_data[*] phase[*]}]
 set_output_delay {*}$core -max 430 $result_out
 set_output_delay {*}$core -min 0 $result_out

@@ -70,8 +70,7 @@ set_output_delay {*}$core -min 0 $core_scan_out
 # A scan input reaches only SI pins, which scan_en held low leaves unselected, so its 2.75 ns budget is not
 # timed against the 1.111 ns clock. Hold stays checked.
 set_false_path -setup -from $core_scan_in
-# A scan output is sampled by the tester only in the shift mode, so the functional clock does not time it.
-set_false_path -setup -to $core_scan_out
+# Outside test mode every scan output is held low by its test_mode gate, so no functional path reaches it.
 
 set_input_delay {*}$bus -max 2750 [get_ports {scan_in[1]}]
 set_input_delay {*}$bus -min 0 [get_ports {scan_in[1]}]

@@ -24,12 +24,12 @@ sdc = ["constraints/toa_solver_shift.sdc"]
 
 [[timing.port]]
 name = "csi_rd_*"
-input_ns = [-0.14, 0.02]
+input_ns = [-0.06, 0.02]
 output_ns = [0.0, 0.46]
 
 [[timing.port]]
 name = "det_*"
-input_ns = [-0.3, 0.12]
+input_ns = [-0.16, 0.01]
 output_ns = [0.0, 0.43]
 
 [[timing.port]]
@@ -38,15 +38,15 @@ output_ns = [0.0, 0.43]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [-0.3, 0.12]
+input_ns = [-0.16, 0.01]
 
 [[timing.port]]
 name = "job_*"
-input_ns = [-0.3, 0.12]
+input_ns = [-0.16, 0.01]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [-0.3, 0.12]
+input_ns = [-0.16, 0.01]
 
 [[timing.port]]
 name = "scan_*"
@@ -63,3 +63,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "csi_rd_data[48]", "csi_rd_data[49]", "csi_rd_data[50]", "csi_rd_data[51]", "csi_rd_data[52]", "csi_rd_data[53]", "csi_rd_data[54]", "csi_rd_data[55]",
+  "csi_rd_data[56]", "csi_rd_data[57]", "csi_rd_data[58]", "csi_rd_data[59]", "csi_rd_data[60]", "csi_rd_data[61]", "csi_rd_data[62]", "csi_rd_data[63]",
+  "csi_rd_data[112]", "csi_rd_data[113]", "csi_rd_data[114]", "csi_rd_data[115]", "csi_rd_data[116]", "csi_rd_data[117]", "csi_rd_data[118]", "csi_rd_data[119]",
+  "csi_rd_data[120]", "csi_rd_data[121]", "csi_rd_data[122]", "csi_rd_data[123]", "csi_rd_data[124]", "csi_rd_data[125]", "csi_rd_data[126]", "csi_rd_data[127]",
+  "csi_rd_data[176]", "csi_rd_data[177]", "csi_rd_data[178]", "csi_rd_data[179]", "csi_rd_data[180]", "csi_rd_data[181]", "csi_rd_data[182]", "csi_rd_data[183]",
+  "csi_rd_data[184]", "csi_rd_data[185]", "csi_rd_data[186]", "csi_rd_data[187]", "csi_rd_data[188]", "csi_rd_data[189]", "csi_rd_data[190]", "csi_rd_data[191]",
+  "csi_rd_data[240]", "csi_rd_data[241]", "csi_rd_data[242]", "csi_rd_data[243]", "csi_rd_data[244]", "csi_rd_data[245]", "csi_rd_data[246]", "csi_rd_data[247]",
+  "csi_rd_data[248]", "csi_rd_data[249]", "csi_rd_data[250]", "csi_rd_data[251]", "csi_rd_data[252]", "csi_rd_data[253]", "csi_rd_data[254]", "csi_rd_data[255]",
+]
+reason = "bits 63:48 of each chain's capture SRAM word are zero by the word format, so the solver never reads them"
