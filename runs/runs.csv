@@ -8,3 +8,9 @@ top_p1,2026-12-25 00:27,toa_top,stopped at the constraint check,,,,,,,,,top_pres
 top_p2,2026-12-25 00:38,toa_top,placed,0.059,0.000,,,,5105,28926,0.0,placement.rst
 solver_eq,2026-12-25 01:00,toa_solver,placed and proved against synthesis,-0.003,-0.006,,,,85963,14583,15.0,solver_equivalence.rst
 solver_route,2026-12-25 02:30,toa_solver,routed and GDS written,-0.079,-1.820,-0.200,1 gcell,0,135061,15090,6.9,solver_route.rst
+solver_budget_old,2026-12-25 02:45,toa_solver,routed and ECO with the SS-only min budgets,0.001,0.000,-0.225,,,,,,solver_budgets.rst
+solver_p4,2026-12-25 03:25,toa_solver,routed with ECO and GDS; views written,0.0135,0.000,0.0139,1 gcell at global route,0,135549,14612,4.8,solver_closure.rst
+top_r1,2026-12-25 03:27,toa_top,routed with ECO and GDS merged,0.129,0.000,0.0142,0,0,22003,27801,0.0,top_route.rst
+solver_p4_eco,2026-12-25 04:08,toa_solver,ECO on the routed database under the final budgets; GDS and views,0.0135,0.000,0.0139,0,0,135549,14612,4.8,solver_closure.rst
+top_r2,2026-12-25 04:11,toa_top,routed with ECO and GDS merged on the final solver views,0.147,0.000,0.0146,0,0,21958,27791,0.0,top_route.rst
+top_r3,2026-12-25 04:25,toa_top,routed with port buffers; ECO and GDS merged,0.146,0.000,0.0146,0,0,22060,27794,0.0,signoff_top.rst

@@ -1,0 +1,60 @@
+First whole sign-off of the top
+===============================
+
+``signoff run signoff/toa_top.toml -j 4`` ran on the top of 04:11 (``top_r2`` in the table),
+with the solver as a block on its views of 04:09, and took 28 minutes. The verdict was::
+
+    SIGNOFF FAIL toa_top (not signed off): 7 passed; failed: equiv, rtl, structure, crossings,
+    placement, macros, grid, routing, antenna, power, drc, lvs, corners, parasitics, slack, clocks,
+    sdc, constrained; open: gatesim, ir, electrical, exceptions, levels, record
+
+Most failed checks failed only on a row of
+``signoff/pending`` that no longer holds, as at the solver (``signoff_solver.rst``). These items
+failed for real:
+
+- ``electrical``: ``port_buffers: 57 ports meet logic with no buffer or pad between: paddr[0],
+  paddr[10], ...``. The top's placement had no port buffers. ``flow/place.tcl`` now runs
+  ``buffer_ports`` for the top (157 input and 102 output buffers), and the rerouted top with
+  them meets setup by +145.9 ps at SS and hold by +14.6 ps at FF, with no router marker. That
+  layout had no sign-off run of its own in this round.
+- ``exceptions``: ``1 of 23 exceptions match no path in any mode: set_false_path at
+  constraints/toa_top_func.sdc:74``. The scan outputs now leave through gates held by
+  ``test_mode``, so in the functional modes no path reaches them, and the false path to them
+  covers nothing.
+- ``ir``: ``drop/VDD: 1.9359 % (at most 1.6)`` at ``u_csi_mem1``, ``drop/VSS: 46.962 %`` at
+  ``u_csi_mem3`` and ``drop/VDD_SR: 2.1443 %`` at the solver. The VSS feed points of the sign-off
+  configuration stand at x = 39.2 um and east of it, none over the west column where the
+  capture SRAMs are, and they were placed for the outline before the last one (148.6 x
+  239.8 um against 146.0 x 235.4 um now). The VDD and VDD_SR figures also exceed their 1.6%.
+  The feed points and the top's straps over the west column are the next step.
+- ``gatesim``: every bench run on the synthesized top, and the runs from seed 3 and all ones on
+  the final top, stop at an assertion in the solver's RTL, which the top's gate-level
+  simulation uses for the block::
+
+      %Error: toa_jacobi.sv:841: Assertion failed in toa_tb.dut.u_u_solver.u_jacobi
+      .g_result_check[0].result_in_time: lane 0 result missing
+
+  The bench passes on the RTL, and the solver's own gate-level runs passed, so the fault lies
+  in how the top's netlist and the solver's RTL meet in this simulation. It was not
+  diagnosed.
+
+- ``levels``: the solver's whole run says FAIL. ``record``: no run with ``--record`` was made.
+
+Figures
+-------
+
+=============================== ==================
+Figure                          Value
+=============================== ==================
+Setup slack                     +151.0 ps
+Hold slack                      +13.6 ps
+Clock latency (mean, SS)        207.2 ps
+Clock skew                      22.2 ps
+Port skew                       15.4 ps
+Clock slew at registers (TT)    23.8 ps
+Power, both levels              62.9 mW
+Cells, both levels              81,110
+Latency of the workload         24,418 cycles
+=============================== ==================
+
+Bench, coverage, mutants, design, size and goals passed.
