@@ -47,8 +47,8 @@ that the test cases match the model.
 | Setup at SS, placed | within about 5% (-55 ps) | solver +48 ps, top +131 ps | runs/placement.rst |
 | Setup at SS, routed | no negative slack | solver +13.5 ps, top +145.9 ps | runs/solver_closure.rst, runs/top_route.rst |
 | Hold at FF, routed | no negative slack | solver +14.0 ps, top +14.6 ps | same |
-| Flat timing, both levels | no negative slack | inner paths meet; port budgets -147.7 ps setup, -138.6 ps hold (open) | `make own-flat-timing` |
-| SLVT share | at most 25% of cells | 3.8% (solver 4.0%, top 0%) | `make own-slvt`, routed |
+| Flat timing, both levels | no negative slack | inner paths meet; port budgets -147.7 ps setup, -138.6 ps hold (open) | runs/flat_timing.rst |
+| SLVT share | at most 25% of cells | 3.8% (solver 4.0%, top 0%) | runs/flat_timing.rst |
 | Idle power between measurements | at most 15% of peak | 4.1% (estimate, placed top) | runs/own_checks.rst |
 | Static IR drop, signoff | solver 0.8%, top 1.6% | solver VSS 1.04%, VDD_SR 0.90%; top VSS 47%, VDD 1.94% (open) | runs/signoff_solver.rst, runs/signoff_top.rst |
 | Power-cycle four-state netlist run | no unknown always-on state, next result right | passes on the final netlists | runs/netlist_sims.rst |
