@@ -69,8 +69,8 @@ Open, each with its figure in `signoff/pending`:
 
 - Static IR drop at both levels. The solver's eigenvector SRAMs need denser straps, and the top's VSS
   feed points miss the west column.
-- Gate-level simulation at the top. The solver RTL's pipeline assertion fires at the first clock edge of
-  a random start, because the solver reset leaves a register with a synchronous reset.
+- Gate-level simulation at the top. The solver RTL's pipeline assertion fires in the first clock edges
+  of a random start of the top's netlist, before the solver reset has acted. The cause is not confirmed.
 - Flat timing of the port budgets, counted from the mean of both levels' registers.
 - The fixes to the solver's sdc and structure items and the top's electrical and exceptions items are
   in, and await a whole sign-off run. No run has been recorded in `runs/signoff.csv`.
