@@ -37,7 +37,8 @@ marked *planned* has not been run yet.
      - Power-up opens the root gate with reset and isolation held, forces every unit and SRAM gate open during
        reset, holds reset for the specified number of ``clk`` edges and returns solver-ready before isolation is
        released.
-     - Four-state power-cycle simulation of the final netlist with solver state unknown at power-on (planned).
+     - Four-state power-cycle simulation of the final netlists with every solver output and register unknown
+       while off (run and passing, next two results equal to the model).
        ``power`` run with a power-down in each phase, each followed by measurements against the model (run on
        the RTL and passing).
    * - 3
@@ -47,7 +48,7 @@ marked *planned* has not been run yet.
      - ``test_mode`` forces isolation inactive, ``pmic_req`` high, the solver reset released and the gates open.
        The ``off`` mode sets the gated isolation enable by case analysis.
      - Scan shift simulation through every chain from reset and from a random state, with a check that
-       ``pmic_req`` stays high (planned).
+       ``pmic_req`` stays high (run on the final netlists of both levels and passing, 8 chains).
    * - 4
      - The solver SRAMs did not fit. Four regfiles in one stack (134.4 um) and the scan SRAM (42 um) need 176 um
        in a 133 um region, and the die assumed 0.08 um\ :sup:`2` a cell while the registers alone take over
@@ -56,7 +57,7 @@ marked *planned* has not been run yet.
      - Die sized from the first synthesis at scan flop size. Regfiles in two stacks of two with a pin channel
        between them and the scan SRAM beneath.
      - CI flow through global placement, which fails on an illegal or overlapping macro, with the floorplan check
-       and the early sign-off run (planned).
+       and the early sign-off run (run in CI and passing).
    * - 5
      - The array set the rotation period, not the pivot loop. A full complex rotation takes 120 lane-cycles, which
        is 40 cycles at 3 lanes and brings the 3-lane total to 30,483 cycles.
@@ -74,7 +75,8 @@ marked *planned* has not been run yet.
        counts it. The result register samples only while a synchronized solver-available flag is set.
      - ``power`` run with a power-down in each phase, twice with the result register full, and ``resets`` run
        with ``presetn`` alone in a job, each followed by measurements against the model (run on the RTL and
-       passing). Random points in every phase and the crossing check of the isolation path (planned).
+       passing). ``forced`` run with ``presetn`` alone in every phase (run and passing). Sign-off's crossing
+       check on the routed top (passing).
    * - 7
      - The two halves of a crossing sat on different resets. ``rst_n`` alone cleared one side of a toggle, so the
        ``pclk`` side saw an event that was never sent. ``presetn`` alone replayed an APB command, and the
@@ -84,7 +86,7 @@ marked *planned* has not been run yet.
        configuration is copied to ``clk``-side registers when a job is taken.
      - ``resets`` and ``crossings`` runs with each reset alone and both together in mid-traffic, checking that no
        status bit, interrupt or command appears without its event (run on the RTL and passing). Every offset of
-       each handshake at minimum length (planned).
+       each handshake at minimum length in the ``crossings`` run (run on the RTL and passing).
    * - 8
      - Consecutive rotations share the packed entry {q, q+1}. Rotation (0,13) wrote it about 6 cycles after
        rotation (0,14) had read it, so later sweeps used stale data. The same happened at row changes.
@@ -92,7 +94,8 @@ marked *planned* has not been run yet.
      - Each rotation streams row q+1 first and writes {q, q+1} together with the next pivot. An entry in flight
        and the outgoing column cache are forwarded.
      - Jacobi unit testbench on random Hermitian inputs over four sweeps against the bit-exact model, and the RTL
-       assertion that no read meets a pending write to the same word (planned).
+       assertion that no read meets a pending write to the same word, active in every bench run (both run and
+       passing).
    * - 9
      - With the SRAMs on the array's gated branch, the scan SRAM stopped during detection because the array is
        idle then. The capture SRAMs cannot hang on a solver branch.
@@ -100,7 +103,7 @@ marked *planned* has not been run yet.
      - Each solver SRAM has its own leaf gate at the array's depth, open in every phase that uses it. The capture
        SRAMs stay on the top tree, and the ``csi_rd_*`` round trip is budgeted with the insertion difference.
      - Whole-solver RTL run with functional clock gate models against the model. Clock tree report of insertion
-       at the SRAM clock pins against the array registers (planned).
+       at the SRAM clock pins against the array registers (run: 321 to 324 ps against a mean of 303 ps at SS).
    * - 10
      - ``rst_n`` alone reset capture and the result register but left the solver running. Its result from the
        abandoned job could then be taken for the next measurement.
@@ -108,8 +111,8 @@ marked *planned* has not been run yet.
      - ``rst_n`` also drives the solver reset, for the same number of edges as at power-up and with the solver's
        gates open. The running job is abandoned, and job control offers no job until solver-ready returns.
      - ``resets`` run with ``rst_n`` alone in a job, checking that no result appears for the abandoned job and
-       that the next measurements match the model (run on the RTL and passing, once in covariance). Every phase
-       (planned).
+       that the next measurements match the model (run on the RTL and passing, once in covariance), and resets
+       at random points in the ``random`` runs (passing). A directed reset in every phase (planned).
    * - 11
      - ``presetn`` alone made the sequencer isolate a solver that was still running, and the reset reached
        running ``clk`` logic without a synchronizer.
@@ -117,7 +120,8 @@ marked *planned* has not been run yet.
      - The assertion of ``presetn`` reaches job control and result sampling through two plain ``clk`` flops.
        The sequencer changes isolation, the clock gate, ``pmic_req`` and the solver reset only after that.
      - ``resets`` run with ``presetn`` alone in a job (run on the RTL and passing, once). Each phase and each
-       cycle offset, and the crossing check of the reset paths in sign-off (planned).
+       cycle offset in the ``forced`` and ``crossings`` runs, and sign-off's crossing check on the routed top (run
+       and passing).
    * - 12
      - Power-up right after a power-down could see the previous cycle's ``pmic_ack`` still high, take it as the
        new acknowledge and release isolation on a rail that was still turning off.
@@ -125,7 +129,7 @@ marked *planned* has not been run yet.
      - Power-up waits until the synchronized ``pmic_ack`` is low before it raises ``pmic_req``, then waits for
        the acknowledge to rise.
      - ``pmic`` run with a stale ``pmic_ack`` and with a PMIC that answers after thousands of cycles (run on the
-       RTL and passing). Unit test of the power sequencer with the same cases (planned).
+       RTL and passing). Unit test of the power sequencer with the same cases (run and passing).
    * - 13
      - A job stopped by ``presetn`` was run again after the reset with the reset values of ``d`` and the
        threshold, so its result differed from the measurement that was taken.
@@ -133,5 +137,5 @@ marked *planned* has not been run yet.
      - The ``clk``-side configuration copy travels with the taken buffer half, is not cleared by ``presetn``,
        and is used again when the job is repeated.
      - ``resets`` run with ``presetn`` alone during a job, checking the repeated job's result against the model
-       with the job's own configuration (run on the RTL and passing, once). A job configured away from every
-       reset value (planned).
+       with the job's own configuration (run on the RTL and passing, once), and the ``forced`` run with
+       ``presetn`` alone in every phase (run and passing).
