@@ -58,3 +58,32 @@ Latency of the workload         24,418 cycles
 =============================== ==================
 
 Bench, coverage, mutants, design, size and goals passed.
+
+Second whole run
+----------------
+
+We ran ``signoff run signoff/toa_top.toml -j 4`` again from 04:55 to 05:25 on the top rebuilt with port
+buffers and the SDC without the scan-output false path, with the stale rows taken out of
+``signoff/pending``::
+
+    SIGNOFF FAIL toa_top (not signed off): 24 passed; failed: exceptions; open: gatesim, ir, electrical,
+    levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The one failure was the pending row of ``exceptions``, under which nothing failed any more; the row is
+removed, so the same layout now reads SIGNOFF OPEN. ``electrical`` is down from 57 ports to the eight
+``scan_out`` ports, which their ``test_mode`` AND gates drive with no buffer. ``ir`` is unchanged
+(VSS 46.95%, VDD 1.93%, VDD_SR 2.14% against 1.6%), and so is ``gatesim``: every run fails at the
+solver RTL's ``result_in_time`` assertion in the first edges, on both netlists and from every start.
+
+=============================== ==================
+Figure                          Value
+=============================== ==================
+Setup slack                     +148.9 ps
+Hold slack                      +14.1 ps
+Power, both levels              62.96 mW
+Die area                        34,378 um2
+Core area                       33,559 um2
+=============================== ==================
+
+Slack, clocks, sdc, constrained, crossings, routing, lvs, drc, rtl, equiv, bench, coverage and mutants
+passed.
