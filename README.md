@@ -10,8 +10,9 @@ result register and isolation clamps stays on VDD.
 
 <img src="runs/toa_top_route.png" width="150" alt="toa_top routed: capture column west, south band, solver block north-east">
 
-**The block is not signed off.** Both levels are routed to GDS, and the whole `signoff` runs of both end
-in SIGNOFF FAIL on the items in `signoff/pending`. The figures below come from the runs recorded in
+**The block is not signed off.** Both levels are routed to GDS. The solver's whole `signoff` run ended
+in SIGNOFF FAIL (ir, and items whose fixes await a rerun), and the top's second whole run failed only on a
+pending row that no longer applied, which is now removed; every open item stands in `signoff/pending`. The figures below come from the runs recorded in
 `runs/`, made on the tree of commit 01be9db (RTL of 03:21, flow and constraints of 04:45).
 
 ## What it needs
