@@ -132,7 +132,9 @@ module toa_power_core #(
 
   // OUTPUTS
   assign job_allowed = allowed & config_valid;
-  assign solver_rst_n = solver_reset_n | test_mode;
+  // rst_n reaches the solver reset at once through the synchronizer's asynchronous clear, so the solver
+  // is held from the first instant of a reset, before the sequencer's register has seen a clock edge.
+  assign solver_rst_n = (solver_reset_n & clk_rst_n) | test_mode;
   assign isolate = isolation & ~test_mode;
 
   // Once out of reset the solver's clock runs only while job control asks for it.
