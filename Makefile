@@ -159,7 +159,7 @@ $(TOP)/3_place.def: $(TOP)/3_place.odb ;
 
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
 	$(call layout,flow/place.tcl,$(TOP)/3_place.log,$(top_layout) ODB_FILE=$< SCAN_PLAN='clk:0-0 pclk:1-1' SCAN_OUT_GATE=AND2x2_ASAP7_75t_R \
-	  BUFFER_PORTS=1)
+	  BUFFER_PORTS=1 PORT_BUFFER=BUFx2_ASAP7_75t_R)
 
 # The solver's fast view times the top's hold at FF.
 TOP_FAST_LIB_FILES := $(FAST_LIB_FILES) $(SOLVER)/toa_solver_FF.lib

@@ -8,12 +8,16 @@ set_voltage_domain -name CORE -power VDD_SR -ground VSS
 
 # CORE GRID
 # The grid stops at M7, where the top lands its M8 straps on the block pins.
+# M7 runs at the M6 pitch: at twice that pitch the eigenvector regfiles
+# against the east edge had no M7 strap over them, and the first whole
+# sign-off run read 1.04% of drop there against the 0.8% allowed. At this
+# pitch and offset one pair of M7 pins crosses each regfile stack.
 define_pdn_grid -name solver -voltage_domains CORE -pins M7
 add_pdn_stripe -grid solver -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid solver -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid solver -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid solver -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
-add_pdn_stripe -grid solver -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid solver -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid solver -layers {M1 M2}
 add_pdn_connect -grid solver -layers {M2 M5}
 add_pdn_connect -grid solver -layers {M5 M6}

@@ -70,7 +70,11 @@ foreach swire [$ground getSWires] {
   }
 }
 set joined 0
-set reach [expr {5 * $micron}]
+# The M8 ground straps of the west column end 7.2 um short of those over the
+# solver. Left apart, that column's ground was fed only along its own M9
+# straps from the die's ends, and the first whole sign-off run read 47% of
+# drop on it.
+set reach [expr {8 * $micron}]
 foreach a $ends {
   lassign $a layer ax1 ay1 ax2 ay2 tech_layer
   foreach b $ends {

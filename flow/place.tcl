@@ -22,6 +22,28 @@ check_constrained
 # The solver's port nets are buffered by repair.
 if {[info exists ::env(BUFFER_PORTS)]} {
   buffer_ports
+  # buffer_ports leaves out ports that case analysis holds constant, such as
+  # the scan outputs that test_mode gates in functional use: each output
+  # still driven by something other than a buffer gets one here.
+  set port_buffers 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[$iterm getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || [string match BUF* [$driver getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+  puts "constant output ports buffered: $port_buffers"
 }
 
 # REPAIR
