@@ -18,6 +18,17 @@ read_spef -path u_solver $::env(SOLVER_SPEF)
 # (CLOCKS=ideal), the solver's tree included.
 set propagated [expr {$::env(CLOCKS) eq "propagated"}]
 set ::clock_tree_built $propagated
+# The port budgets refer to the register that the top's own timing takes
+# (flat_reference.tcl), not to the mean of both levels' registers.
+if {[info exists ::env(REFERENCE_FILE)]} {
+  set text [open $::env(REFERENCE_FILE)]
+  set ::port_reference [string trim [read $text]]
+  close $text
+  if {![dict exists $::port_reference clk] || ![dict exists $::port_reference pclk]} {
+    puts "flat: no port reference of clk and pclk in $::env(REFERENCE_FILE)"
+    exit 2
+  }
+}
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
 }
