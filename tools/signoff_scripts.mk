@@ -199,12 +199,20 @@ own-flat-timing: $(OWN_FLAT)
 	@grep -h "^flat " $^ | tee $(OWN)/flat_timing.rpt
 	@! grep -q "FAIL" $(OWN)/flat_timing.rpt
 
-$(OWN)/flat_%.rpt: $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) scripts/signoff/flat_timing.tcl FORCE | $(OWN)
+$(OWN)/flat_%.rpt: $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) scripts/signoff/flat_timing.tcl scripts/signoff/flat_reference.tcl FORCE | $(OWN)
 	@$(call own_inputs,$(OWN_TOP_NETLIST) $(OWN_SOLVER_NETLIST) $(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF))
 	@mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	MODE=$$mode CORNER=$$corner SDC_FILES="$(own_mode_sdc_$(word 1,$(subst _, ,$*)))" \
+	  TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(MACRO_LEFS) $(OWN_SOLVER_LEF)' \
+	  LIB_FILES='$(LIB_FILES_$(word 2,$(subst _, ,$*)))' ADDITIONAL_LIBS='$(MACRO_LIBS)' \
+	  TOP_NETLIST=$(OWN_TOP_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) \
+	  SOLVER_LIB=$(SOLVER)/toa_solver_$(word 2,$(subst _, ,$*)).lib REFERENCE_FILE=$(OWN)/flat_$*.reference \
+	  $(OWN_PNR) scripts/signoff/flat_reference.tcl > $(OWN)/flat_$*.reference.log 2>&1 \
+	  || { tail -20 $(OWN)/flat_$*.reference.log; exit 1; }; \
 	MODE=$$mode CORNER=$$corner CLOCKS=$(OWN_CLOCKS) REPORT=$@ SDC_FILES="$(own_mode_sdc_$(word 1,$(subst _, ,$*)))" \
 	  TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(MACRO_LEFS)' \
 	  LIB_FILES='$(LIB_FILES_$(word 2,$(subst _, ,$*)))' ADDITIONAL_LIBS='$(MACRO_LIBS)' \
 	  TOP_NETLIST=$(OWN_TOP_NETLIST) SOLVER_NETLIST=$(OWN_SOLVER_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) SOLVER_SPEF=$(OWN_SOLVER_SPEF) \
+	  REFERENCE_FILE=$(OWN)/flat_$*.reference \
 	  $(OWN_PNR) scripts/signoff/flat_timing.tcl > $@ 2>&1; status=$$?; \
 	  [ $$status -le 1 ] && grep -q "^flat " $@ || { tail -20 $@; exit 1; }
