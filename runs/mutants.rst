@@ -15,6 +15,7 @@ Run                            All modules  Control      Change before it
 03:10                          25 of 30     19 of 20     scan output gates as RTL cells
 03:38                          26 of 30     19 of 20     scan output gates made by the stitch step
 04:10                          26 of 30     19 of 20     none (mutants only, 538 s)
+06:25                          27 of 30     19 of 20     solver reset held by ``rst_n`` at once
 ============================== ============ ============ ===================================
 
 The bars are 26 of 30 and 14 of 20, so the check passes. Mutant 9 (a rounding constant of
@@ -25,6 +26,12 @@ gate is now created with the chains after placement.
 
 Survivors
 ---------
+
+The run of 06:25 (``--only lock,design,bench,mutants``, 660 s for the mutants, on the RTL of commit
+e625c54) drew the same mutants as before. Sign-off's own equivalence proof now settled mutant 3 as
+equivalent, as the reasoning below found, and the check took mutant 34 (a bit of the covariance sum
+inverted) in its place, which the bench caught. Four survivors remain, 17, 22, 26 and 100, and the
+reasons below stand for them unchanged.
 
 The run of 04:10 left the same five survivors as the run of 03:38::
 
