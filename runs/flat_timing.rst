@@ -1,10 +1,53 @@
 Flat timing of both routed levels
 =================================
 
-We ran ``make own-flat-timing`` at 04:55 with the final SPEF of both levels
-(``OWN_TOP_SPEF=build/toa_top/6_final.spef OWN_SOLVER_SPEF=build/toa_solver/6_final.spef``): both
-netlists linked flat, the solver's parasitics read under ``u_solver``, propagated clocks, one corner a
-session, every mode.
+Final layouts (06:29)
+---------------------
+
+``make own-checks`` ran ``own-flat-timing`` at 06:29 with the final SPEF of both levels
+(``OWN_TOP_SPEF=build/toa_top/6_final.spef OWN_SOLVER_SPEF=build/toa_solver/6_final.spef``), on the
+solver of commit ebbe927 and the top of commit 07d938e: both netlists linked flat, the solver's
+parasitics read under ``u_solver``, propagated clocks, one corner a session, every mode. All twelve
+sessions meet:
+
+============ ====== ============ ============
+Mode         Corner Setup (ps)   Hold (ps)
+============ ====== ============ ============
+func, off    SS     +7.9
+func, off    FF                  +14.2
+func, off    TT     +315.4       +23.9
+shift        SS     +786.2
+shift        FF                  +14.2
+shift        TT     +889.2       +23.9
+============ ====== ============ ============
+
+The worst paths lie inside the solver (``u_solver/u_cov.sum_im[22]`` at SS, a scan input of a lane
+register at FF). Alone, the solver's sign-off read +15.1 ps of setup and +13.9 ps of hold on the same
+layout, and the flow's own timing +4.3 ps of setup at SS.
+
+Port reference
+~~~~~~~~~~~~~~
+
+The SDC places every port budget against the register nearest the mean clock arrival
+(``at_mean_arrival``). In the top's own timing the solver is a macro and that mean counts the top's
+registers only. Read flat, it took in the solver's 12,000 registers as well, whose clock comes about
+320 ps after the top's, and the first flat run (04:55) read -147.7 ps of setup on ``csi_valid`` into
+``u_capture`` and -138.6 ps of hold on the ``res_data`` outputs, which the top's sign-off meets. Each
+flat session is now preceded by ``scripts/signoff/flat_reference.tcl``: the top's netlist and SPEF
+with the solver's Liberty view of that corner, the mode's SDC, and ``at_mean_arrival`` for ``clk`` and
+``pclk``. Its answer (for example ``u_regs.u_core.cfg_threshold[23]$_SDFFE_PP0P_/CLK`` for ``clk``
+at SS) goes to the flat session, which gives it to the SDC as ``::port_reference``. Without that
+variable the SDC is read as before, which is how sign-off and the flow read it.
+
+Each session stops with exit 2 when it cannot give a reference: a reference file without ``pclk``
+made ``flat_timing.tcl`` stop (``flat: no port reference of clk and pclk``), and an SDC without clocks
+made ``flat_reference.tcl`` stop before writing one. The flat check itself was seen to fail on the
+real inputs of 04:55 (below).
+
+First run (04:55)
+-----------------
+
+``make own-flat-timing`` at 04:55, on the layouts of that time, before the port reference:
 
 ============ ====== ============ ============
 Mode         Corner Setup (ps)   Hold (ps)
@@ -16,16 +59,8 @@ shift        SS     +792.9
 shift        FF                  -138.6
 ============ ====== ============ ============
 
-Every path inside a level and between the levels meets. The misses are port paths alone, five at SS
-and five at FF::
+Every path inside a level and between the levels met; the misses were the port paths above, five at
+SS and five at FF::
 
     u_capture.job_busy$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_R) 1220.8 1368.5 -147.7 (VIOLATED)
     Startpoint: u_result.res_data[59]$_SDFFE_PP0P_   Endpoint: res_data[59]   -138.6 (VIOLATED)
-
-The SDC counts the port budgets from the mean clock arrival of the registers. Flat, that mean takes in
-the solver's 12,000 registers, which the clock reaches about 320 ps after the top's, so the CSI inputs
-arrive later and the result outputs are due later than at the top alone. The top's own sign-off, which
-counts the top's registers only, meets the same budgets (+145.9 ps setup, +14.6 ps hold). We keep the
-miss open in ``signoff/pending`` until the flat reference is settled.
-
-SLVT, run in the same call on the routed levels, is 3.8% of all cells (solver 4.0%, top 0%).

@@ -7,6 +7,61 @@ in ``scripts/signoff/`` cover them, and ``make own-checks`` runs them in that or
 layout views it is given. Every check runs even after an earlier one has failed, and the run
 ends with the list of those that failed.
 
+Final layouts
+-------------
+
+This run (06:12 to 06:30 UTC) took the final layouts of both levels with their extracted SPEF: the
+solver built at 06:02 to 06:04 from commit ebbe927 (RTL of e625c54), and the top rebuilt at 06:14
+from commit 07d938e, whose DEF and netlist are byte for byte those of its build at 06:06::
+
+    make own-checks OWN_TOP_SPEF=build/toa_top/6_final.spef OWN_SOLVER_SPEF=build/toa_solver/6_final.spef
+
+It ended ``own checks passed``.
+
+=========================== ============================ ====================================== ========
+Target                      Limit                        Measured                               Verdict
+=========================== ============================ ====================================== ========
+SLVT share                  25% of cells                 5.47% solver, 0.00% top, 5.13% both    pass
+Idle standard-cell power    15% of peak                  2.01 mW against 31.05 mW, 6.46%        pass
+Static IR drop, VDD         3%                           0.91%                                  pass
+Static IR drop, VDD_SR      3% (top 2.0%, solver 1.0%)   0.41% top + 0.79% solver = 1.20%       pass
+Clock-pin slew              only with a clock-path limit no SDC sets one                        n/a
+Flat timing, setup          0 ps                         +7.9 ps (func and off, SS)             pass
+Flat timing, hold           0 ps                         +14.2 ps (every mode, FF)              pass
+=========================== ============================ ====================================== ========
+
+The lines of the run::
+
+    level           cells      LVT      RVT     SLVT  SLVT %
+    toa_solver      87891    12480    70607     4804    5.47 ok
+    toa_top          5708      400     5308        0    0.00 ok
+    all levels      93599    12880    75915     4804    5.13 ok
+    power peak_rtl  RTL     VDD   1.992 mW  VDD_SR  88.033 mW  standard cells  90.025 mW
+    power scan_rtl  RTL     VDD   1.707 mW  VDD_SR  55.251 mW  standard cells  56.958 mW
+    power idle_rtl  RTL     VDD   1.918 mW  VDD_SR   0.088 mW  standard cells   2.006 mW
+    power peak      netlist VDD   2.283 mW  VDD_SR  28.770 mW  standard cells  31.053 mW
+    power idle_rtl over peak        6.46% (limit 15% of peak) ok
+    ir VDD    toa_top    worst drop   6.34 mV  0.91%
+    ir VDD_SR toa_top    worst drop   2.87 mV  0.41% (share 2%) ok
+    ir VDD_SR toa_solver worst drop   5.53 mV  0.79% (share 1%) ok
+    ir VDD_SR total       1.20% of 0.7 V at 1.25 times peak power (limit 3%) ok
+    flat setup func  SS propagated worst slack      7.9 ps ok
+    flat hold  func  FF propagated worst slack     14.2 ps ok
+    flat setup shift SS propagated worst slack    786.2 ps ok
+    flat hold  shift FF propagated worst slack     14.2 ps ok
+
+(the off mode repeats func, and TT reads +315.4 ps of setup and +23.9 ps of hold in every mode).
+The IR figures take the bump map of the sign-off configuration (``scripts/bumps.py``), and the
+eigenvector and scan SRAMs still count at their leakage in the peak window, as below; counted at
+4 mW each, the solver's share would be higher than the 0.79% read here, which was not run. In the
+top the solver is one load at its centre, as in sign-off. Flat timing now gives the SDC the top's
+own port reference register, found in a session of the top alone (``flat_reference.tcl``; see
+``flat_timing.rst``). The maps of this run are ``runs/ir_VDD.png`` and ``runs/ir_VDD_SR.png``
+(copies of ``build/own_checks/ir/``).
+
+Run on the placed top
+---------------------
+
 These runs (03:05 to 03:40 UTC) took the solver's final layout of 02:46 (86,603 cells,
 routed, with its extracted SPEF) and the top's placement of 02:37 (4,900 cells, no clock tree,
 parasitics estimated from the placement)::
@@ -155,8 +210,8 @@ Each check was run once on an input made to fail:
 Open
 ----
 
-- The top is only placed. Flat timing, the top's IR share and the idle power change with its
-  tree and routing.
+- The figures of the placed top above are superseded by those of the final layouts at the head
+  of this record.
 - The scan-phase figure rests on the RTL alone.
 - No clock-pin slew script exists, since no limit is set.
-- VSS drop is not judged.
+- VSS drop is not judged by this script; sign-off judges it (``signoff_top.rst``).

@@ -1,5 +1,52 @@
-First whole sign-off of the solver
-==================================
+Whole sign-off runs of the solver
+=================================
+
+Second run: SIGNOFF PASS
+------------------------
+
+``signoff run signoff/toa_solver.toml --record -j 4`` ran from 06:08 to 06:54 UTC on the layout
+built at 06:02 to 06:04 from commit ebbe927 (M7 pins at 5.4 um) and the RTL of commit e625c54, with
+no row of ``signoff/pending`` for the solver. It ended::
+
+    SIGNOFF PASS toa_solver: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+    faults, record
+
+and wrote its 23 main figures to ``runs/signoff.csv`` (``record``, not compared on a first
+recording). The four items left open by the first run all passed:
+
+- ``ir``: ``drop/VDD_SR: 0.37971 % (at most 0.8), 2.66 mV at u_eig_mem0.u_macro`` and
+  ``drop/VSS: 0.38643 % (at most 0.8), 2.71 mV at u_eig_mem1.u_macro``. The M7 pins now run at
+  the M6 pitch of 5.4 um, and one pair crosses the eigenvector regfiles on the east edge, which had
+  none (1.04% before).
+- ``sdc``: 20 of 20 items, both edges of every input budget within the configured windows at
+  all three corners.
+- ``structure``: 7 of 7, the 64 unread ``csi_rd_data`` bits listed under ``[[allow]]``.
+- ``record``: written.
+
+======================================= ==================
+Figure (second run)                     Value
+======================================= ==================
+Setup slack, func SS                    +15.1 ps
+Hold slack, func FF                     +13.9 ps
+Hold slack, shift FF                    +13.9 ps
+Clock latency (mean, SS)                310.4 ps
+Clock skew                              28.5 ps
+Port skew                               15.9 ps
+Clock slew at registers                 27.5 ps
+Power (SRAMs 20.2 mW of it)             41.3 mW
+IR drop, worst                          0.39% (VSS), 2.7 mV
+Utilisation                             58.1%
+Placed cells                            87,891 (77,779 at synthesis)
+DRC and router markers                  0 and 0
+Coverage, lines and branches            99.4% and 99.1%
+Mutants, all and control                26 of 30, 17 of 20
+Gate-level bench, both netlists         9 runs from 4 starts each, all pass
+Latency of the workload                 24,418 cycles
+======================================= ==================
+
+First run
+---------
+
 
 ``signoff run signoff/toa_solver.toml -j 4`` ran on the routed solver of 03:25 (the layout of
 ``solver_closure.rst`` before its last ECO, with the constraints of 03:16) and took 48 minutes.
