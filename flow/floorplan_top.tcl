@@ -31,6 +31,7 @@ while {$aspect * $width * $width - $solver_width * $solver_height < $own_area} {
 }
 set width [snap $width 0.432]
 set height [snap [expr {$aspect * $width}] 2.16]
+lassign [frozen_outline top [list $width $height]] width height
 puts [format "outline %.3f x %.3f um, cells %.0f um2 at scan size, capture SRAMs %.0f um2, solver %.1f x %.1f um" \
   $width $height $cell_area $capture_area $solver_width $solver_height]
 initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $width $height] \

@@ -23,12 +23,36 @@ proc top_width {solver_area} {
 }
 
 # Solver die {width height} from its own area at the target utilization.
-proc solver_outline {solver_area} {
+proc computed_solver_outline {solver_area} {
   global west_column south_band block_gap top_margin aspect
   set width [top_width $solver_area]
   set block_width [expr {$width - 2 * $top_margin - $west_column - $block_gap}]
   set block_height [expr {$aspect * $width - 2 * $top_margin - $south_band - $block_gap}]
   return [list [snap $block_width 0.432] [snap $block_height 2.16]]
+}
+
+# FROZEN OUTLINE
+# At RTL freeze the outlines that 53% gave at the first full pass stand as they
+# are: the solver's die, and the top's die around it. A netlist that would
+# need a larger die at the target utilization stops the floorplan, since the
+# outline is then a goal of sign-off and moves only with a reason.
+set frozen_solver {120.960 213.840}
+set frozen_top {146.016 235.440}
+
+proc frozen_outline {kind computed} {
+  set frozen [set ::frozen_$kind]
+  foreach size $computed limit $frozen axis {width height} {
+    if {$size > $limit + 1e-6} {
+      error [format "the netlist needs a %s %s of %.3f um at the target utilization, beyond the frozen %.3f um" \
+        $kind $axis $size $limit]
+    }
+  }
+  puts [format "outline frozen at %.3f x %.3f um (%.3f x %.3f um computed)" {*}$frozen {*}$computed]
+  return $frozen
+}
+
+proc solver_outline {solver_area} {
+  return [frozen_outline solver [computed_solver_outline $solver_area]]
 }
 
 # Area of the standard cells with every plain flop counted at the size of
