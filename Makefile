@@ -124,11 +124,12 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 $(SOLVER)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(SOLVER)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-$(SOLVER)/6_final.gds: $(SOLVER)/6_final.odb $(SOLVER)/klayout.lyt
+$(SOLVER)/6_final.gds: $(SOLVER)/6_final.odb $(SOLVER)/klayout.lyt flow/gds_fixed_dates.py
 	@echo "gds toa_solver"
 	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=toa_solver -rd in_def=$(SOLVER)/6_final.def \
 	  -rd in_files='$(CELL_GDS)' -rd seal_file= -rd out_file=$@ -rd tech_file=$(SOLVER)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(SOLVER)/6_gds.log 2>&1 || { tail -20 $(SOLVER)/6_gds.log; exit 1; }
+	@klayout -zz -rd gds=$@ -r flow/gds_fixed_dates.py >> $(SOLVER)/6_gds.log 2>&1 || { tail -20 $(SOLVER)/6_gds.log; exit 1; }
 
 # Abstract of the routed solver, for the top, timed on its extracted
 # parasitics.
@@ -202,11 +203,12 @@ timing-top: $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP)/reports/6_ti
 $(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(TOP)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(abspath $(SOLVER)/toa_solver.lef),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(SOLVER)/6_final.gds
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(SOLVER)/6_final.gds flow/gds_fixed_dates.py
 	@echo "gds toa_top"
 	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=toa_top -rd in_def=$(TOP)/6_final.def \
 	  -rd in_files='$(CELL_GDS) $(SOLVER)/6_final.gds' -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1 || { tail -20 $(TOP)/6_gds.log; exit 1; }
+	@klayout -zz -rd gds=$@ -r flow/gds_fixed_dates.py >> $(TOP)/6_gds.log 2>&1 || { tail -20 $(TOP)/6_gds.log; exit 1; }
 
 # PICTURES
 # The routed layout is drawn at full size from the DEF, then scaled to 300
