@@ -3,7 +3,8 @@
 
 Each rail has bumps on a 40 um grid: the supply bumps (VDD over the always-on
 west column and south band, VDD_SR over the solver) on one lattice, and VSS on
-the same lattice offset by half a pitch in both directions. A bump's pad is
+a lattice of the same pitch offset by 10 um in x and half a pitch in y, so that
+the 23.8 um west column holds a column of each rail. A bump's pad is
 16 um square and lands on every M9 strap of its rail that runs under it, so
 each pad is given as points along those straps, 2 um apart, over the length
 that the pad covers.
@@ -21,8 +22,10 @@ import sys
 PITCH = 40.0
 PAD = 16.0
 STEP = 2.0
-# Lattice origin of the supply bumps; VSS sits half a pitch off in x and y.
-SUPPLY_ORIGIN = (9.56, 14.0)
+# Lattice origins of the supply and the ground bumps. The pads nearest each other
+# (one rail's pad and the other's, 10 um across and 20 um up) are 22 um apart.
+SUPPLY_ORIGIN = (8.0, 14.0)
+GROUND_ORIGIN = (18.0, 34.0)
 SOLVER = "u_solver"
 
 
@@ -109,7 +112,7 @@ def main():
             sys.exit("bumps: no M9 straps of %s in %s" % (net, args.def_file))
 
     supply = lattice(die, SUPPLY_ORIGIN)
-    ground = lattice(die, (SUPPLY_ORIGIN[0] + PITCH / 2, SUPPLY_ORIGIN[1] + PITCH / 2))
+    ground = lattice(die, GROUND_ORIGIN)
     inside = lambda p: box[0] <= p[0] <= box[2] and box[1] <= p[1] <= box[3]
     groups = {
         "VDD": feed_points("VDD", [p for p in supply if not inside(p)], straps),
