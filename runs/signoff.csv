@@ -22,3 +22,27 @@ toa_solver,setup_slack_ns,0.015143
 toa_solver,synth_cells,77779
 toa_solver,timed_endpoints,51992
 toa_solver,wire_length_um,525458
+toa_top,bench_covariance_cycles,2387
+toa_top,bench_detect_cycles,181
+toa_top,bench_final_beat_hold_cycles,21877
+toa_top,bench_idle_end_ns,550590
+toa_top,bench_idle_start_ns,543924
+toa_top,bench_jacobi_cycles,16631
+toa_top,bench_latency_cycles,24418
+toa_top,bench_peak_end_ns,33041
+toa_top,bench_peak_start_ns,30389
+toa_top,bench_scan_cycles,5168
+toa_top,bench_select_cycles,47
+toa_top,cell_area_um2,753.844
+toa_top,core_area_um2,33558.7
+toa_top,die_area_um2,34378
+toa_top,excepted_endpoints,476
+toa_top,exceptions,22
+toa_top,hold_slack_ns,0.01512
+toa_top,max_delays_ns,6.111
+toa_top,period_ns,1.111
+toa_top,power_mw,62.9542
+toa_top,setup_slack_ns,0.102685
+toa_top,synth_cells,3504
+toa_top,timed_endpoints,7520
+toa_top,wire_length_um,51987
