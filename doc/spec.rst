@@ -179,8 +179,9 @@ Floorplan
 The die is a rectangle of aspect 1.6:1 with its long side on the west. The solver partition is sized first, at a
 starting utilization of 53%, and the top is the smallest rectangle of that aspect whose north-east corner holds
 it. The cell areas come from synthesis of the current RTL, with every flop counted at the size of its scan twin
-(SDFH for DFFHQN). The floorplan scripts compute the same figures from the netlist they read, until the outline is
-frozen at RTL freeze.
+(SDFH for DFFHQN). The floorplan scripts computed the same figures from the netlist they read until RTL freeze;
+since then the outlines below stand in ``flow/outline.tcl`` as frozen, and a netlist that would need more at 53%
+stops the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -211,7 +212,7 @@ frozen at RTL freeze.
      - 563 um\ :sup:`2`
      - 3,532 cells, capture SRAMs 1,124 um\ :sup:`2` besides
 
-Synthesis counts about 81,600 cells in both levels, far above the 48,000 planned, mostly in the Jacobi unit with
+Synthesis counts about 81,300 cells in both levels at RTL freeze (77,779 and 3,504), far above the 48,000 planned, mostly in the Jacobi unit with
 its pivot unit (about 30,000) and the covariance unit (about 12,000). The die follows the synthesis. The solver's
 effective utilization after snapping is 50.6%. The top's own logic fills only about 20% of the area around the
 solver, because the solver sets the die. The corner of the solver sits on 0.432 um across and 2.16 um up, where

@@ -14,3 +14,5 @@ top_r1,2026-12-25 03:27,toa_top,routed with ECO and GDS merged,0.129,0.000,0.014
 solver_p4_eco,2026-12-25 04:08,toa_solver,ECO on the routed database under the final budgets; GDS and views,0.0135,0.000,0.0139,0,0,135549,14612,4.8,solver_closure.rst
 top_r2,2026-12-25 04:11,toa_top,routed with ECO and GDS merged on the final solver views,0.147,0.000,0.0146,0,0,21958,27791,0.0,top_route.rst
 top_r3,2026-12-25 04:25,toa_top,routed with port buffers; ECO and GDS merged,0.146,0.000,0.0146,0,0,22060,27794,0.0,signoff_top.rst
+solver_p5,2026-12-25 06:04,toa_solver,routed with ECO; GDS and views; M7 pins at 5.4 um (cells without fill and decap),0.0043,0.000,0.0142,0,0,87891,14601,5.5,signoff_solver.rst
+top_r4,2026-12-25 06:06,toa_top,routed with buffers on the constant outputs and joined VSS seams; GDS (cells without fill and decap),0.1010,0.000,0.0149,0,0,5708,27799,0.0,signoff_top.rst

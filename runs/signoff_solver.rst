@@ -1,6 +1,20 @@
 Whole sign-off runs of the solver
 =================================
 
+Third run: SIGNOFF PASS, record compared
+----------------------------------------
+
+After the outlines were frozen (commit c7feea1) and the GDS merge was made to write no timestamps
+(commit 8d47a86), both levels were built again: their DEF, views and timing reports were byte for byte
+those of 06:02 to 06:06, and only the GDS bytes changed, by their dates. ``signoff run
+signoff/toa_solver.toml -j 4`` then ran from 07:23 to 08:05 UTC on commit 5d88a0e, without
+``--record``::
+
+    SIGNOFF PASS toa_solver: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+``record`` passed 25 of 25 items: every main figure equals that of the second run (setup +15.1 ps,
+hold +13.9 ps, 41.32 mW, IR 0.39%).
+
 Second run: SIGNOFF PASS
 ------------------------
 
