@@ -14,6 +14,12 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
 
+[power]
+# Power, and the IR drop at that power, over the peak window that the workload run prints: covariance
+# accumulation of one measurement while the next CSI arrives.
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/toa_solver_func.sdc"]

@@ -39,6 +39,10 @@ name = "shift"
 sdc = ["constraints/toa_top_shift.sdc"]
 
 [power]
+# Power, and the IR drop at that power, over the peak window that the workload run prints: covariance
+# accumulation of one measurement while the next CSI arrives.
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 # Each rail's bumps on a 40 um grid above its region: VDD over the west column and south band, VDD_SR over
 # the solver, and VSS on a grid of the same pitch offset by 10 um across and 20 um up, so that the west
 # column holds a column of each rail. Each 16 um pad is given as points
