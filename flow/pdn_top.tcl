@@ -34,8 +34,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SOLVER RAIL
 # Over the block, M8 and M9 carry VDD_SR and VSS and land on its M7 pins.
+# M8 runs at half the pitch there, across the solver's 22 M7 pins of each
+# rail: the block draws 49 mW at the peak, and at the full pitch the top's
+# ground read 1.33% of drop at 41 mW against 1.6%. Every other M8 strap
+# stays in line with those of the always-on grid, for the seams.
 define_pdn_grid -name solver -voltage_domains CORE -macro -instances [list $solver] -halo {0 0 0 0} -pins M9
-add_pdn_stripe -grid solver -layer M8 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset $strap_offset -nets {VDD_SR VSS}
+add_pdn_stripe -grid solver -layer M8 -width 1.6 -spacing 1.0 -pitch [expr {$strap_pitch / 2}] -offset $strap_offset -nets {VDD_SR VSS}
 add_pdn_stripe -grid solver -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset $strap_offset -nets {VDD_SR VSS}
 add_pdn_connect -grid solver -layers {M7 M8}
 add_pdn_connect -grid solver -layers {M8 M9} -cut_pitch {0.114 0.114}
