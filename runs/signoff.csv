@@ -17,7 +17,7 @@ toa_solver,excepted_endpoints,12
 toa_solver,exceptions,6
 toa_solver,hold_slack_ns,0.013933
 toa_solver,period_ns,1.111
-toa_solver,power_mw,41.3228
+toa_solver,power_mw,49.1244
 toa_solver,setup_slack_ns,0.015143
 toa_solver,synth_cells,77779
 toa_solver,timed_endpoints,51992
