@@ -10,9 +10,11 @@ ends with the list of those that failed.
 Final layouts
 -------------
 
-This run (06:12 to 06:30 UTC) took the final layouts of both levels with their extracted SPEF: the
-solver built at 06:02 to 06:04 from commit ebbe927 (RTL of e625c54), and the top rebuilt at 06:14
-from commit 07d938e, whose DEF and netlist are byte for byte those of its build at 06:06::
+This run (09:13 to 09:30 UTC) took the final layouts of both levels with their extracted SPEF: the
+solver of commit ebbe927 (RTL of e625c54, rebuilt byte for byte at 07:20), and the top of commit
+883b4ce, with M8 at half the pitch over the solver; its netlist is byte for byte that of its build at
+06:06. A first run at 06:12, on the top before the M8 change, read the same except VDD_SR (top 0.41%,
+total 1.20%)::
 
     make own-checks OWN_TOP_SPEF=build/toa_top/6_final.spef OWN_SOLVER_SPEF=build/toa_solver/6_final.spef
 
@@ -24,7 +26,7 @@ Target                      Limit                        Measured               
 SLVT share                  25% of cells                 5.47% solver, 0.00% top, 5.13% both    pass
 Idle standard-cell power    15% of peak                  2.01 mW against 31.05 mW, 6.46%        pass
 Static IR drop, VDD         3%                           0.91%                                  pass
-Static IR drop, VDD_SR      3% (top 2.0%, solver 1.0%)   0.41% top + 0.79% solver = 1.20%       pass
+Static IR drop, VDD_SR      3% (top 2.0%, solver 1.0%)   0.27% top + 0.79% solver = 1.06%       pass
 Clock-pin slew              only with a clock-path limit no SDC sets one                        n/a
 Flat timing, setup          0 ps                         +7.9 ps (func and off, SS)             pass
 Flat timing, hold           0 ps                         +14.2 ps (every mode, FF)              pass
@@ -42,9 +44,9 @@ The lines of the run::
     power peak      netlist VDD   2.283 mW  VDD_SR  28.770 mW  standard cells  31.053 mW
     power idle_rtl over peak        6.46% (limit 15% of peak) ok
     ir VDD    toa_top    worst drop   6.34 mV  0.91%
-    ir VDD_SR toa_top    worst drop   2.87 mV  0.41% (share 2%) ok
+    ir VDD_SR toa_top    worst drop   1.92 mV  0.27% (share 2%) ok
     ir VDD_SR toa_solver worst drop   5.53 mV  0.79% (share 1%) ok
-    ir VDD_SR total       1.20% of 0.7 V at 1.25 times peak power (limit 3%) ok
+    ir VDD_SR total       1.06% of 0.7 V at 1.25 times peak power (limit 3%) ok
     flat setup func  SS propagated worst slack      7.9 ps ok
     flat hold  func  FF propagated worst slack     14.2 ps ok
     flat setup shift SS propagated worst slack    786.2 ps ok

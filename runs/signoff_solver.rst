@@ -1,6 +1,23 @@
 Whole sign-off runs of the solver
 =================================
 
+Fourth run: SIGNOFF PASS over the peak power window
+---------------------------------------------------
+
+The configurations named no power window until commit f5155c6, so power and the IR drop at it had
+been averaged over the whole workload run of 578 us. Both now take the peak window that the run
+prints (``from_ns = "peak_start_ns"``, ``to_ns = "peak_end_ns"``: 30,389 to 33,041 ns, covariance
+accumulation while the next CSI arrives). ``signoff run signoff/toa_solver.toml --record -j 4`` ran
+from 08:28 to 09:12 UTC on that commit, on the same layout::
+
+    SIGNOFF PASS toa_solver: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+    faults, record
+
+Power over the window is 49.1 mW (SRAMs 20.0 mW, clock tree 5.8 mW, leakage 0.72 mW) against 41.3
+mW over the run, and the drop stays at 0.39% (VSS 2.75 mV at ``clkbuf_leaf_1__0295_``, VDD_SR 2.71
+mV, against 0.8%). ``record`` wrote the 23 figures again, since power moved by 19%. Every other figure
+is that of the runs below.
+
 Third run: SIGNOFF PASS, record compared
 ----------------------------------------
 
