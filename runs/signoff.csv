@@ -41,7 +41,7 @@ toa_top,exceptions,22
 toa_top,hold_slack_ns,0.01512
 toa_top,max_delays_ns,6.111
 toa_top,period_ns,1.111
-toa_top,power_mw,62.9542
+toa_top,power_mw,71.4317
 toa_top,setup_slack_ns,0.102685
 toa_top,synth_cells,3504
 toa_top,timed_endpoints,7520

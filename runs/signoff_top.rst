@@ -1,6 +1,42 @@
 Whole sign-off runs of the top
 ==============================
 
+Fourth run: SIGNOFF PASS
+------------------------
+
+``signoff run signoff/toa_top.toml --record -j 4`` ran from 09:13 to 09:45 UTC on commit 6a1cf47: the
+top of commit 883b4ce (M8 at half the pitch over the solver), the solver's passing run over the peak
+window of 08:28 to 09:12, the RTL of e625c54, power over the peak window and no row in
+``signoff/pending``::
+
+    SIGNOFF PASS toa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ``ir``: ``drop/VDD: 0.91886 %`` (6.43 mV at ``u_csi_mem0``), ``drop/VSS: 1.3039 %`` (9.13 mV at
+  ``u_csi_mem2``) and ``drop/VDD_SR: 0.96871 %`` (6.78 mV at ``u_solver``), each at most 1.6, at 71.4
+  mW over the peak window with the solver at the 49.1 mW of its own run. Added to the solver's 0.39%,
+  VDD_SR drops 1.36% from bump to cell at the peak.
+- ``goals``: ``die_area_um2 34378 (at most 34378)`` at its bound of 34,378.01 um2, and the latency.
+- ``levels``: ``build/signoff/toa_solver/report.json says PASS``.
+- ``record``: 24 figures written to ``runs/signoff.csv``.
+
+=============================== ==================
+Figure (fourth run)             Value
+=============================== ==================
+Setup slack, func SS            +102.7 ps
+Hold slack, func FF             +15.1 ps
+Clock latency (mean, SS)        191.0 ps
+Clock skew                      21.6 ps
+Port skew                       11.4 ps
+Clock slew at registers         22.0 ps
+Power, both levels, peak        71.4 mW (solver 49.1 mW)
+IR drop, worst                  1.30% (VSS), 9.13 mV
+Cells, both levels              81,112
+DRC and router markers          0 and 0
+Coverage, lines and branches    99.1% and 98.8%
+Mutants, all and control        27 of 30, 19 of 20
+Die and core                    34,378.0 and 33,558.7 um2
+=============================== ==================
+
 Third run: every check but a goal bound
 ---------------------------------------
 
