@@ -10,10 +10,11 @@ result register and isolation clamps stays on VDD.
 
 <img src="runs/toa_top_route.png" width="150" alt="toa_top routed: capture column west, south band, solver block north-east">
 
-**The block is not signed off.** Both levels are routed to GDS. The solver's whole `signoff` run ended
-in SIGNOFF FAIL (ir, and items whose fixes await a rerun), and the top's second whole run failed only on a
-pending row that no longer applied, which is now removed; every open item stands in `signoff/pending`. The figures below come from the runs recorded in
-`runs/`, made on the tree of commit 01be9db (RTL of 03:21, flow and constraints of 04:45).
+**Both levels are signed off: SIGNOFF PASS.** The solver's whole `signoff` run (08:28 to 09:12 UTC)
+and the top's (09:13 to 09:45 UTC) both ended in SIGNOFF PASS, on the trees of commits f5155c6 and
+6a1cf47, which differ only in the top's grid and in records, with nothing in `signoff/pending`. The RTL is frozen at commit e625c54 (`runs/rtl_freeze.rst`). The figures
+below come from the runs recorded in `runs/`, made on that tree or, for the own checks and netlist
+runs, on the same layouts (`runs/own_checks.rst`, `runs/netlist_sims.rst` name their commits).
 
 ## What it needs
 
@@ -45,38 +46,49 @@ that the test cases match the model.
 |---|---|---|---|
 | Latency, last CSI beat to `res_valid` | at most 30,000 cycles | 24,418 cycles | bench `+test=workload` |
 | Pivot loop | at most 32 cycles | 31 cycles, RTL assertion | every bench run |
-| Setup at SS, placed | within about 5% (-55 ps) | solver +48 ps, top +131 ps | runs/placement.rst |
-| Setup at SS, routed | no negative slack | solver +13.5 ps, top +145.9 ps | runs/solver_closure.rst, runs/top_route.rst |
-| Hold at FF, routed | no negative slack | solver +14.0 ps, top +14.6 ps | same |
-| Flat timing, both levels | no negative slack | inner paths meet; port budgets -147.7 ps setup, -138.6 ps hold (open) | runs/flat_timing.rst |
-| SLVT share | at most 25% of cells | 3.8% (solver 4.0%, top 0%) | runs/flat_timing.rst |
-| Idle power between measurements | at most 15% of peak | 4.1% (estimate, placed top) | runs/own_checks.rst |
-| Static IR drop, signoff | solver 0.8%, top 1.6% | solver VSS 1.04%, VDD_SR 0.90%; top VSS 47%, VDD 1.94% (open) | runs/signoff_solver.rst, runs/signoff_top.rst |
+| Setup at SS, sign-off | no negative slack | solver +15.1 ps, top +102.7 ps | runs/signoff_solver.rst, runs/signoff_top.rst |
+| Power over the peak window | (taken at the peak) | solver 49.1 mW, both levels 71.4 mW | same |
+| Hold at FF, sign-off | no negative slack | solver +13.9 ps, top +15.1 ps | same |
+| Flat timing, both levels | no negative slack | setup +7.9 ps, hold +14.2 ps, every mode and corner | runs/flat_timing.rst |
+| SLVT share | at most 25% of cells | 5.13% (solver 5.47%, top 0%) | runs/own_checks.rst |
+| Idle power between measurements | at most 15% of peak | 6.46% (RTL activity in the idle window) | runs/own_checks.rst |
+| Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.39%; top VDD 0.92%, VSS 1.30%, VDD_SR 0.97% | runs/signoff_solver.rst, runs/signoff_top.rst |
+| Static IR drop at 1.25 times peak | 3% a rail | VDD 0.91%, VDD_SR 1.06% (both levels) | runs/own_checks.rst |
 | Power-cycle four-state netlist run | no unknown always-on state, next result right | passes on the final netlists | runs/netlist_sims.rst |
 | Scan shift of every chain | pattern through, `pmic_req` high | passes, 8 chains | runs/netlist_sims.rst |
-| Coverage | 90% of lines and branches | 99.1% and 98.8% | runs/mutants.rst |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | runs/mutants.rst |
-| Die | 1.6:1, long side west, 53% start | 146.0 x 235.4 um; solver 121.0 x 213.8 um at 53% | doc/spec.rst |
-| Size | about 48,000 cells (plan) | 81,600 solver and 3,500 top cells at synthesis | runs/cell_counts.rst |
+| Coverage | 90% of lines and branches | top 99.1% and 98.8%, solver 99.4% and 99.1% | runs/signoff_top.rst, runs/signoff_solver.rst |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30, 19 of 20; solver 26 of 30, 17 of 20 | runs/mutants.rst |
+| Die | 1.6:1, long side west, 53% start | 146.016 x 235.440 um (34,378 um2), solver 120.960 x 213.840 um, frozen | runs/rtl_freeze.rst |
+| Size | about 48,000 cells (plan) | 77,779 solver and 3,504 top cells at synthesis | runs/cell_counts.rst |
 
 ## Status
 
 Closed: the specification and interface specification, the bit-exact reference model and its cases,
-the full RTL of both levels with `LANES` = 4, the testbench (nine runs, all passing), constraints of
-every mode, synthesis, placement, clock trees, routing and GDS of both levels, the netlist simulations
-(scan shift, four-state reset, VDD_SR power cycle), and CI.
+the full RTL of both levels with `LANES` = 4 (frozen), the testbench (nine runs, all passing, on the
+RTL and on both netlists of each level), constraints of every mode, synthesis, placement, scan,
+clock trees, routing and GDS of both levels, the project's own checks (SLVT, idle power, IR at 1.25
+times peak with maps, flat timing), the netlist simulations (scan shift, four-state reset, VDD_SR
+power cycle), and CI.
 
-Open, each with its figure in `signoff/pending`:
+Signed off: both levels, by `signoff run` on each (`runs/signoff_solver.rst`, `runs/signoff_top.rst`),
+with their figures in `runs/signoff.csv`. The last changes of this pass, each with its reason: the
+solver reset held by `rst_n` at once (the top's gate-level runs), the solver's M7 pins at 5.4 um and
+the top's M8 at 5.4 um over the solver (IR drop), joined ground seams and a bump map on the current
+outline (IR drop), buffers on the eight constant scan outputs (port buffers), power over the peak
+window, the flat timing's port reference, the frozen outlines, and GDS written without timestamps.
 
-- Static IR drop at both levels. The solver's eigenvector SRAMs need denser straps, and the top's VSS
-  feed points miss the west column.
-- Gate-level simulation at the top. The solver RTL's pipeline assertion fires in the first clock edges
-  of a random start of the top's netlist, before the solver reset has acted. The cause is not confirmed.
-- Flat timing of the port budgets, counted from the mean of both levels' registers.
-- The fixes to the solver's sdc and structure items and the top's electrical and exceptions items are
-  in, and await a whole sign-off run. No run has been recorded in `runs/signoff.csv`.
-- The design is about 85,000 cells against the plan's 48,000, mostly in the Jacobi and pivot units and
-  the covariance unit. The RTL is not frozen yet.
+Open, with nothing in `signoff/pending`:
+
+- The design is about 81,000 cells at synthesis against the plan's 48,000, mostly in the Jacobi and
+  pivot units and the covariance unit; the plan's figure is corrected in `doc/spec.rst`, not met.
+- Four mutants of the top's draw survive (17, 22, 26, 100), each reasoned unreachable from the ports
+  in `runs/mutants.rst`; the check passes with them. The solver's draw leaves seven (1, 6, 19, 30
+  in all modules, 91, 97, 103 in control), which pass its bars but are not yet reasoned one by one.
+- `make signoff` from a clean checkout was started at 08:47 UTC on commit 883b4ce and had not
+  ended when these figures were written; the passing runs above were made on the working build.
+- The eigenvector and scan SRAMs count at their leakage in the own IR script's peak window; counted
+  at 4 mW each, the solver's share was not measured.
+- No script measures clock-pin slew, since no SDC sets a clock-path slew limit.
 
 ## Where things are
 
