@@ -130,3 +130,111 @@ of each next value inverted it runs 6, 7, 4, 1, 2, 3, 0 instead of 6 down to 0. 
 6 only in the first step, where the flat-denominator flag is taken, and 0 only in the
 seventh, where the division ends. Nothing else reads it, so the mutant is equivalent. The
 proof in sign-off did not decide it within its time limit.
+
+Survivors of the solver's draw
+------------------------------
+
+The mutant check on ``toa_solver`` caught 26 of 30 over all modules and 17 of 20 in control
+logic, and left seven survivors. We read the RTL behind each one. For mutant 19 we also ran the
+sign-off's own mutated model of the solver bench (``+signoff_mutant=19``, ``+test=workload``)
+with the power-up state all ones, as sign-off runs it, and randomized with seeds 1 and 2. All
+three runs checked 21 results with no mismatch, as did the run without a mutant. No other
+mutant was simulated, and no copy of the RTL was edited, so the other six verdicts rest on
+reading alone.
+
+Mutant 1
+~~~~~~~~
+
+The change drops ``loading`` from ``loading && load_done`` in the select phase of the sequencer,
+so the scan could start on a ``load_done`` that arrives while ``loading`` is low. The copy unit
+raises ``load_done`` only three cycles after its own copy ends, and its copy starts only on
+``load_start``. The sequencer sends ``load_start`` in the same cycle that it sets ``loading``,
+and it clears ``loading`` only at the end of the Jacobi phase or at reset, and reset also clears
+the copy unit. Between ``load_start`` and ``load_done`` the sequencer stays in the select phase.
+So ``load_done`` is never high while ``loading`` is low, and the term is redundant. Unreachable.
+
+Mutant 6
+~~~~~~~~
+
+The change sets bit 6 of ``steer_angle`` in the cycle of ``coarse_start`` or ``fine_start``,
+where it would otherwise hold. In the next cycle ``angle_valid`` is still low, and at the end of
+that cycle ``steer_angle`` is loaded from ``angle``. The steering generator is a pipeline without
+enables or feedback, so the wrong angle gives one wrong value five cycles later, in a slot that
+has ``value_valid`` low. ``scan_op`` is ``OP_NOP`` in that slot, and a lane changes its sum only
+for an operation other than ``OP_NOP``. Unreachable.
+
+Mutant 19
+~~~~~~~~~
+
+The change inverts the index constant of the first ``shift_y_index`` write in the load branch,
+so stage 0's copy is written to entry 1 (where stage 1's write wins) and entry 0 keeps its old
+value at each pivot load. Entry 0 should be 0 there. The engine of stage 0 counts to number 46
+(group 3, index 0) 25 cycles after each load and writes that index 0. Launches are 30 cycles
+apart, so from the second rotation after power-up on, entry 0 always holds 0 at the load.
+
+The first rotation after power-up is different. ``shift_y_index`` and ``engine_control`` have no
+reset, and a power-up state with group 3 in ``engine_control[0]`` leaves entry 0 at whatever it
+held, so the first micro-rotation of the first rotation uses that shift. All-ones gives 15, which
+the sign-off run had, and still no result word changed. From a start of zeros the engine runs to
+index 0 within 25 cycles, long before the first load. No port-level input can set the power-up
+state, so the bench cannot test it. Not settled for silicon (the first job after ``VDD_SR`` comes
+up), unobservable in simulation from every start we tried.
+
+Mutant 30
+~~~~~~~~~
+
+The change sets bit 1 of the lowest candidate in ``bit_length``, so the length of ``ones`` is 2
+or 3 instead of 0 or 1 whenever bits 24 to 1 of ``ones`` are all zero. That needs both pivot
+parts and the diagonal difference within -2 to 1. With a zero pivot the outputs are taken from
+``ONE``, 0 and the held diagonals, so nothing changes. With a pivot of one LSB the normalization
+shift is 2 less, so the same rotation is computed at a quarter of the scale, and only the
+rounding of cos, sin and rho can differ.
+
+Such a rotation needs two diagonal entries within 2 LSB of each other and a pivot of one LSB,
+which happens in the late sweeps of a covariance with near-equal small eigenvalues. A case with
+one clean path (rank one, so 15 eigenvalues near zero) is the likeliest to reach it. Whether a
+result word then changes was not decided. The rotations affected lie mostly inside the noise
+subspace, which the scan does not use. Not settled. If it matters, a trace of ``ones`` at
+``active[1]`` on such a case would show whether the condition is reached at all.
+
+Mutant 91
+~~~~~~~~~
+
+The change ignores ``coarse_start || fine_start`` for ``angle_first``, so in a start cycle it
+takes the ``running`` branch instead of holding. ``running`` is low in every start cycle. The
+coarse start follows the column copy, the fine start follows the coarse search, and both come
+after ``scan_done``, which comes more than 20 cycles after ``running`` falls (steering, lane and
+squarer pipelines). With ``running`` low the branch holds as well. Unreachable.
+
+Mutant 97
+~~~~~~~~~
+
+The change drops the reset of ``launch_delay``. While ``rst_n`` is low the register still shifts,
+and ``launch`` is low from the first reset edge on. A reset of 25 or more Jacobi clock cycles
+empties it. A shorter one, given within 24 cycles of a launch (the top's ``rst_n`` needs only 3
+edges), can leave stale bits. The gates close two cycles after the release, so those bits reach
+the engine taps at the latest in the first 24 cycles of the next covariance phase, when the
+Jacobi clock is on.
+
+The engines they start then issue reads, writes and lane operations, but the solver gives the
+covariance and eigenvector banks and the array to the covariance unit in that phase (``jacobi_phase``
+and ``source`` follow the phase). The registers they reach (``word_re``, ``mul_phase_re``, the
+pending words and the column caches) are all reloaded before the Jacobi phase reads them, and
+the pivot unit takes ``launch``, not ``launch_delay``. Unreachable, by reading only.
+
+Mutant 103
+~~~~~~~~~~
+
+The change issues lane 0's read in all three cycles of a position, not only in phase 0. At 4
+lanes lane 0 reads only R rows q+1, q+3, ... in covariance bank 1, which no other lane uses, so
+the two extra reads go to the same address and load ``word_re[0]`` again one and two cycles
+later (``cov_read_lane`` is set by another comparison, which the mutant leaves alone). The
+phase product takes ``word_re[0]`` in the cycle after the second extra word lands, and the next
+position's word lands one cycle later, so it takes the word read two cycles late.
+
+That word differs only if the address is written in those two cycles. The one R entry that the
+running rotation reads and an earlier one writes is R[q][q+1]. Rotation (p, q) writes it at its
+first position, and rotation (p, q+1) reads it at lane 0's last position, more than 25 cycles
+later. Its own writes come at least 12 cycles after its reads of the same rows. Unreachable, by
+reading. Like mutants 3 and 26 of the top, this rests on the schedule at 4 lanes and must be
+checked again if ``LANES`` changes.

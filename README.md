@@ -83,7 +83,9 @@ Open, with nothing in `signoff/pending`:
   pivot units and the covariance unit; the plan's figure is corrected in `doc/spec.rst`, not met.
 - Four mutants of the top's draw survive (17, 22, 26, 100), each reasoned unreachable from the ports
   in `runs/mutants.rst`; the check passes with them. The solver's draw leaves seven (1, 6, 19, 30
-  in all modules, 91, 97, 103 in control), which pass its bars but are not yet reasoned one by one.
+  in all modules, 91, 97, 103 in control): five are reasoned unreachable, and 19 (a pivot shift
+  register without reset, seen only in the first rotation after VDD_SR comes up) and 30 (rounding of
+  a one-LSB pivot) are not settled (`runs/mutants.rst`).
 - `make signoff` from a clean checkout was started at 08:47 UTC on commit 883b4ce and had not
   ended when these figures were written; the passing runs above were made on the working build.
 - The eigenvector and scan SRAMs count at their leakage in the own IR script's peak window; counted
