@@ -86,8 +86,10 @@ Open, with nothing in `signoff/pending`:
   in all modules, 91, 97, 103 in control): five are reasoned unreachable, and 19 (a pivot shift
   register without reset, seen only in the first rotation after VDD_SR comes up) and 30 (rounding of
   a one-LSB pivot) are not settled (`runs/mutants.rst`).
-- `make signoff` from a clean checkout was started at 08:47 UTC on commit 883b4ce and had not
-  ended when these figures were written; the passing runs above were made on the working build.
+- `make signoff` from a clean checkout (commit 97a8d67) rebuilt every netlist, DEF, GDS and view
+  byte for byte equal to the working build, and both of its sign-off runs ended in SIGNOFF PASS
+  (solver 28 checks, top 30, record compared); its own checks and netlist simulations had not ended
+  when this was written (`runs/release_rebuild.rst`).
 - The eigenvector and scan SRAMs count at their leakage in the own IR script's peak window; counted
   at 4 mW each, the solver's share was not measured.
 - No script measures clock-pin slew, since no SDC sets a clock-path slew limit.
