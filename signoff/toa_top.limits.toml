@@ -84,3 +84,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 30000
+
+# Die outline at RTL freeze: 146.016 x 235.440 um, from 53% starting utilization at 1.6:1, long side west.
+[[goal]]
+figure = "die_area_um2"
+max = 34378.01

@@ -20,12 +20,6 @@ lef = "build/toa_solver/toa_solver.lef"
 gds = "build/toa_solver/6_final.gds"
 lib = { slow = "build/toa_solver/toa_solver_SS.lib", typical = "build/toa_solver/toa_solver_TT.lib", fast = "build/toa_solver/toa_solver_FF.lib" }
 
-# RTL freeze: the die outline that 53% utilization of the core gave at the first full pass, 34,378.007 um2:
-# 146.016 x 235.440 um (the solver's 120.960 x 213.840 um sits in its north-east corner).
-[[goal]]
-figure = "die_area_um2"
-max = 34378.01
-
 [[mode]]
 name = "func"
 sdc = ["constraints/toa_top_func.sdc"]
