@@ -3,6 +3,10 @@ create_clock -name clk -period 1111 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Clock slew is limited to 100 ps, under a tenth of the 1.111 ns clk period, well inside the characterized
+# range of every clock pin, and about 20 ps above the slowest edge of the built trees at SS.
+set_max_transition -clock_path 100 [all_clocks]
+
 # TEST CONTROLS
 # Hold test_mode low, because in functional use it would force every clock gate open.
 set_case_analysis 0 [get_ports test_mode]

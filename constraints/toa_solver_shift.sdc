@@ -3,6 +3,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# The shift clock runs through the functional tree, so the functional mode's 100 ps clock-path limit holds here too.
+set_max_transition -clock_path 100 [all_clocks]
+
 # TEST CONTROLS
 # Hold test_mode high, as the tester does, so that every clock gate is open.
 set_case_analysis 1 [get_ports test_mode]

@@ -7,6 +7,10 @@ create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 150 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
+# Clock slew is limited to 100 ps, under a tenth of the 1.111 ns clk period, well inside the characterized
+# range of every clock pin, and about 20 ps above the slowest edge of the built trees at SS.
+set_max_transition -clock_path 100 [all_clocks]
+
 # TEST CONTROLS
 # Hold test_mode low, because in functional use it would force the isolation off and every clock gate open.
 set_case_analysis 0 [get_ports test_mode]
@@ -25,13 +29,14 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-source /opt/signoff/sdc.tcl
 # Flat timing of both levels gives the register that the top's own timing takes, since the solver's
-# registers would move the mean there.
+# registers would move the mean there. The hand-off copies of this file give it too, found on the final
+# layout, so that they read without the sign-off's procedures.
 if {[info exists ::port_reference]} {
   set core [dict get $::port_reference clk]
   set bus [dict get $::port_reference pclk]
 } else {
+  source /opt/signoff/sdc.tcl
   set core [at_mean_arrival clk]
   set bus [at_mean_arrival pclk]
 }

@@ -7,6 +7,9 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 150 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
+# Both clocks run through their functional trees, so the functional mode's 100 ps clock-path limit holds here too.
+set_max_transition -clock_path 100 [all_clocks]
+
 # TEST CONTROLS
 # Hold test_mode high, as the tester does, so that isolation is off and every clock gate is open.
 set_case_analysis 1 [get_ports test_mode]
@@ -25,13 +28,14 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 
-source /opt/signoff/sdc.tcl
 # Flat timing of both levels gives the register that the top's own timing takes, since the solver's
-# registers would move the mean there.
+# registers would move the mean there. The hand-off copies of this file give it too, found on the final
+# layout, so that they read without the sign-off's procedures.
 if {[info exists ::port_reference]} {
   set core [dict get $::port_reference clk]
   set bus [dict get $::port_reference pclk]
 } else {
+  source /opt/signoff/sdc.tcl
   set core [at_mean_arrival clk]
   set bus [at_mean_arrival pclk]
 }

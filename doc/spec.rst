@@ -341,6 +341,24 @@ Tree plan
   ``test_mode`` is high, every gate in the solver is open.
 - The tree and the datapath use LVT and RVT first and SLVT only where a path needs it, to stay within 25% SLVT.
 
+Clock slew
+~~~~~~~~~~
+
+The slew at every pin of the clock trees of both levels must stay within 100 ps, for ``clk`` and ``pclk``, in
+every mode and at every corner. Each mode's SDC sets it with ``set_max_transition -clock_path``. We took the limit
+from three figures:
+
+- A tenth of the ``clk`` period at SS is 111 ps, which is the most we allow a clock edge.
+- Every clock pin is characterized well beyond that. The SS tables of the tree buffers, the clock gates (ICGx2)
+  and the flops run from 5 to 320 ps, and those of the SRAM clock pins from 9 to 227 ps, so no clock pin is
+  timed outside its table.
+- The final trees reach 78.2 ps at SS (the input of a top leaf buffer behind a long wire) and 69.4 ps in the
+  solver. 100 ps leaves about 20 ps for ECO buffers and rerouting, where the 80 ps table point would leave under 2.
+
+Our own check (``make own-clock-slew``) reads the slew at every pin of the clock network on the final layout of
+each level, at SS, TT and FF in every mode, and fails on any pin above the SDC's limit. The figures above come
+from that check on the signed-off layouts.
+
 The csi_rd round trip
 ~~~~~~~~~~~~~~~~~~~~~
 
