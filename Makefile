@@ -203,11 +203,12 @@ timing-top: $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP)/reports/6_ti
 $(TOP)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt | $(TOP)
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(abspath $(SOLVER)/toa_solver.lef),<lef-files>$(lef)</lef-files>)|' $< > $@
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(SOLVER)/6_final.gds flow/gds_fixed_dates.py
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(SOLVER)/6_final.gds flow/gds_fixed_dates.py flow/gds_unique_shapes.py
 	@echo "gds toa_top"
 	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=toa_top -rd in_def=$(TOP)/6_final.def \
 	  -rd in_files='$(CELL_GDS) $(SOLVER)/6_final.gds' -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/6_gds.log 2>&1 || { tail -20 $(TOP)/6_gds.log; exit 1; }
+	@klayout -zz -rd gds=$@ -r flow/gds_unique_shapes.py >> $(TOP)/6_gds.log 2>&1 || { tail -20 $(TOP)/6_gds.log; exit 1; }
 	@klayout -zz -rd gds=$@ -r flow/gds_fixed_dates.py >> $(TOP)/6_gds.log 2>&1 || { tail -20 $(TOP)/6_gds.log; exit 1; }
 
 # PICTURES
@@ -280,10 +281,10 @@ CI := build/ci
 ci: ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets
 
 ci-bench-solver:
-	signoff run signoff/toa_solver.toml --only lock,design,bench,mutants -j 4 --out $(CI)/toa_solver
+	signoff run signoff/toa_solver.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/toa_solver
 
 ci-bench-top:
-	signoff run signoff/toa_top.toml --only lock,design,bench,mutants -j 4 --out $(CI)/toa_top
+	signoff run signoff/toa_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/toa_top
 
 ci-equiv: ci-flow
 	@EQUIV_LIBS='$(LIB_FILES_SS) $(MACRO_LIBS)' tools/ci_equiv.sh $(SOLVER)/3_place.v $(SOLVER_RTL)
@@ -299,27 +300,50 @@ ci-targets: ci-flow
 	  $(PNR) scripts/check_targets.tcl
 
 # SIGN-OFF
-# Both levels to GDS, sign-off of the solver and then of the top (whose levels
-# check reads the solver's run), then the project's own checks and netlist
-# simulations on the final netlists. Every step runs, and those that failed
-# end the run.
+# Both levels to GDS, then two chains side by side: sign-off of the solver and
+# then of the top (whose levels check reads the solver's run), and the
+# project's own checks, netlist simulations and view check on the final
+# netlists. Every step runs, and those that failed end the run. The second
+# chain's output goes to its log, which is printed at the end.
 include tools/signoff_scripts.mk
 include tools/sim.mk
+include flow/views.mk
 
-.PHONY: signoff
-SIGNOFF_STEPS := signoff-solver signoff-top own-checks scan-sim reset-x-sim power-cycle-sim
+.PHONY: signoff signoff-levels signoff-scripts
+SIGNOFF_LEVEL_STEPS := signoff-solver signoff-top
+SIGNOFF_STEPS := own-checks scan-sim reset-x-sim power-cycle-sim views-check
+SIGNOFF_RESULTS := build/signoff_steps
 FINAL_VIEWS := OWN_TOP_SPEF=$(TOP)/6_final.spef OWN_SOLVER_SPEF=$(SOLVER)/6_final.spef \
   TOP_NETLIST=$(TOP)/6_final.v SOLVER_NETLIST=$(SOLVER)/6_final.v
 
 signoff: gds-solver abstract-solver timing-solver gds-top timing-top
-	@failed=""; for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; $(MAKE) --no-print-directory $$step $(FINAL_VIEWS) || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
+	@rm -rf $(SIGNOFF_RESULTS) && mkdir -p $(SIGNOFF_RESULTS)
+	@$(MAKE) --no-print-directory -j 2 signoff-levels signoff-scripts
+	@echo "== own checks, netlist simulations and views ($(SIGNOFF_RESULTS)/scripts.log)"
+	@grep -E "^(== |own checks|ir |power |clock slew|flat |level |all levels|toa_|SCAN|RESET|POWER|views)" $(SIGNOFF_RESULTS)/scripts.log || true
+	@failed=$$(cd $(SIGNOFF_RESULTS) && ls *.failed 2>/dev/null | sed 's/.failed$$//' | tr '\n' ' '); \
+	  passed=$$(cd $(SIGNOFF_RESULTS) && ls *.passed 2>/dev/null | wc -l); \
+	  [ $$passed -eq $(words $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_STEPS)) ] || failed="$$failed (some steps did not end)"; \
+	  if [ -n "$$failed" ]; then echo "make signoff failed: $$failed"; exit 1; fi; echo "make signoff passed"
+
+signoff_chain = for step in $(1); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step $(FINAL_VIEWS); then touch $(SIGNOFF_RESULTS)/$$step.passed; \
+	  else touch $(SIGNOFF_RESULTS)/$$step.failed; fi; \
+	done
+
+signoff-levels:
+	@$(call signoff_chain,$(SIGNOFF_LEVEL_STEPS))
+
+signoff-scripts:
+	@{ $(call signoff_chain,$(SIGNOFF_STEPS)); } > $(SIGNOFF_RESULTS)/scripts.log 2>&1
 
 .PHONY: signoff-solver signoff-top
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+
 signoff-solver:
-	signoff run signoff/toa_solver.toml -j 4
+	signoff run signoff/toa_solver.toml -j 4 $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/toa_top.toml -j 4
+	signoff run signoff/toa_top.toml -j 4 $(SIGNOFF_FLAGS)

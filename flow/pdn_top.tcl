@@ -97,3 +97,30 @@ foreach a $ends {
   }
 }
 puts "VSS seams: $joined"
+
+# VDD_SR PINS
+# A macro grid makes no block pins, so the M9 straps over the solver are
+# given to a VDD_SR pin here. Without it the switched rail has no port in the
+# DEF, the GDS or the abstract.
+set switched [$block findNet VDD_SR]
+set switched_term [odb::dbBTerm_create $switched VDD_SR]
+$switched_term setSigType POWER
+$switched_term setIoType INOUT
+$switched_term setSpecial
+$switched setSpecial
+set switched_pin [odb::dbBPin_create $switched_term]
+set switched_shapes 0
+foreach swire [$switched getSWires] {
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} {
+      continue
+    }
+    odb::dbBox_create $switched_pin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+    incr switched_shapes
+  }
+}
+$switched_pin setPlacementStatus FIRM
+if {$switched_shapes == 0} {
+  error "VDD_SR has no M9 strap for its pin"
+}
+puts "VDD_SR pin shapes: $switched_shapes"

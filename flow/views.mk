@@ -1,0 +1,176 @@
+# HAND-OFF VIEWS
+# The views for chip integration, from the final databases of both levels.
+# VIEWS names the folder, for example VIEWS=build/trial/views.
+.PHONY: views views-check
+
+VIEWS ?= build/views
+VIEWS_WORK = $(VIEWS).work
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func off shift
+VIEW_FILES := gds/toa_top.gds gds/toa_solver.gds lef/toa_top.lef lef/toa_solver.lef \
+  $(foreach corner,$(VIEW_CORNERS),lib/toa_top_$(corner).lib lib/toa_solver_$(corner).lib) \
+  verilog/toa_top.v verilog/toa_top.pg.v verilog/toa_solver.v verilog/toa_solver.pg.v \
+  spef/toa_top.spef spef/toa_solver.spef $(foreach mode,$(VIEW_MODES),sdc/toa_top_$(mode).sdc) upf/toa_top.upf
+FINAL_FILES := $(foreach level,$(SOLVER) $(TOP),$(addprefix $(level)/6_final.,odb def v spef gds)) \
+  $(SOLVER)/toa_solver.lef $(foreach corner,$(VIEW_CORNERS),$(SOLVER)/toa_solver_$(corner).lib)
+
+views: $(VIEWS)/MANIFEST
+
+$(VIEWS_WORK) $(addprefix $(VIEWS)/,gds lef lib verilog spef sdc upf):
+	mkdir -p $@
+
+# The views follow the contents of the final files, not their dates, so that
+# no stage of the flow is started from here.
+$(VIEWS_WORK)/final.stamp: FORCE | $(VIEWS_WORK)
+	@for file in $(FINAL_FILES); do [ -s $$file ] || { echo "views: $$file is missing"; exit 1; }; done
+	@$(call update_stamp,$@,$(FINAL_FILES),)
+
+view_toa_top = DESIGN_NAME=toa_top ODB_FILE=$(TOP)/6_final.odb ADDITIONAL_LEFS='$(MACRO_LEFS) $(SOLVER)/toa_solver.lef' \
+  SUPPLY_NETS='VDD VDD_SR VSS'
+view_toa_solver = DESIGN_NAME=toa_solver ODB_FILE=$(SOLVER)/6_final.odb ADDITIONAL_LEFS='$(MACRO_LEFS)' \
+  SUPPLY_NETS='VDD_SR VSS'
+
+# GDS
+$(VIEWS)/gds/toa_top.gds: $(VIEWS_WORK)/final.stamp flow/views_gds.py | $(VIEWS)/gds
+	@echo "views_gds.py -> $@"
+	@klayout -zz -rd top_gds=$(TOP)/6_final.gds -rd block_gds=$(SOLVER)/6_final.gds -rd block=toa_solver -rd out_gds=$@ \
+	  -r flow/views_gds.py > $(VIEWS_WORK)/gds.log 2>&1 || { tail -20 $(VIEWS_WORK)/gds.log; exit 1; }
+
+$(VIEWS)/gds/toa_solver.gds: $(VIEWS_WORK)/final.stamp | $(VIEWS)/gds
+	cp $(SOLVER)/6_final.gds $@
+
+# LEF
+$(VIEWS)/lef/toa_top.lef: $(VIEWS_WORK)/final.stamp flow/views_lef.tcl | $(VIEWS)/lef
+	$(call layout,flow/views_lef.tcl,$(VIEWS_WORK)/lef.log,$(view_toa_top) STRAP_LAYERS='M8 M9' \
+	  ABSTRACT_FILE=$(VIEWS_WORK)/toa_top.abstract.lef LEF_FILE=$@)
+
+$(VIEWS)/lef/toa_solver.lef: $(VIEWS_WORK)/final.stamp | $(VIEWS)/lef
+	cp $(SOLVER)/toa_solver.lef $@
+
+# LIBERTY
+# Made as the solver's are, one corner a session, from the functional SDC
+# without its driving cells, with the solver's Liberty of the same corner.
+$(VIEWS_WORK)/liberty.sdc: constraints/toa_top_func.sdc | $(VIEWS_WORK)
+	grep -v set_driving_cell $< > $@
+
+$(VIEWS)/lib/toa_top_%.lib: $(VIEWS_WORK)/final.stamp $(VIEWS_WORK)/liberty.sdc flow/views_liberty.tcl flow/views_supplies.tcl \
+  flow/setup.tcl | $(VIEWS)/lib
+	$(call layout,flow/views_liberty.tcl,$(VIEWS_WORK)/liberty_$*.log,$(view_toa_top) SDC_FILE=$(VIEWS_WORK)/liberty.sdc \
+	  SPEF_FILE=$(TOP)/6_final.spef CORNER=$* LIB_FILES='$(LIB_FILES_$*)' \
+	  ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_$*.lib' LIBERTY_FILE=$@)
+
+$(VIEWS)/lib/toa_solver_%.lib: $(VIEWS_WORK)/final.stamp | $(VIEWS)/lib
+	cp $(SOLVER)/toa_solver_$*.lib $@
+
+# NETLISTS
+$(VIEWS)/verilog/toa_top.v: $(VIEWS_WORK)/final.stamp | $(VIEWS)/verilog
+	cp $(TOP)/6_final.v $@
+
+$(VIEWS)/verilog/toa_solver.v: $(VIEWS_WORK)/final.stamp | $(VIEWS)/verilog
+	cp $(SOLVER)/6_final.v $@
+
+$(VIEWS)/verilog/toa_top.pg.v: $(VIEWS_WORK)/final.stamp flow/views_netlist.tcl flow/views_supplies.tcl | $(VIEWS)/verilog
+	$(call layout,flow/views_netlist.tcl,$(VIEWS_WORK)/netlist_toa_top.log,$(view_toa_top) NETLIST_FILE=$@)
+
+$(VIEWS)/verilog/toa_solver.pg.v: $(VIEWS_WORK)/final.stamp flow/views_netlist.tcl flow/views_supplies.tcl | $(VIEWS)/verilog
+	$(call layout,flow/views_netlist.tcl,$(VIEWS_WORK)/netlist_toa_solver.log,$(view_toa_solver) NETLIST_FILE=$@)
+
+# SPEF
+# The kit's extraction rules hold one model, so one SPEF of each level
+# serves every corner. Rules with more would need a SPEF a corner.
+rule_models = models=$$(grep -c '^DensityModel' $(PLATFORM_DIR)/rcx_patterns.rules); \
+  [ "$$models" = 1 ] || { echo "views: the extraction rules hold $$models models, and one SPEF is written"; exit 1; }
+
+$(VIEWS)/spef/toa_top.spef: $(VIEWS_WORK)/final.stamp | $(VIEWS)/spef
+	@$(rule_models)
+	cp $(TOP)/6_final.spef $@
+
+$(VIEWS)/spef/toa_solver.spef: $(VIEWS_WORK)/final.stamp | $(VIEWS)/spef
+	@$(rule_models)
+	cp $(SOLVER)/6_final.spef $@
+
+# SDC
+# One file a mode, in the order in which sign-off reads them. Each starts with
+# the registers that its port budgets refer to at each corner, found on the
+# final layout, so that it reads without the sign-off's procedures. The
+# reader sets ::view_corner to the corner it times.
+view_sdc_func := constraints/toa_top_func.sdc
+view_sdc_off := constraints/toa_top_func.sdc constraints/toa_top_off.sdc
+view_sdc_shift := constraints/toa_top_shift.sdc
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+$(VIEWS_WORK)/reference_%: $(VIEWS_WORK)/final.stamp $(view_sdc_func) $(view_sdc_off) $(view_sdc_shift) \
+  scripts/signoff/flat_reference.tcl | $(VIEWS_WORK)
+	@MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) SDC_FILES='$(view_sdc_$(call view_mode,$*))' TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' \
+	  ADDITIONAL_LEFS='$(MACRO_LEFS) $(SOLVER)/toa_solver.lef' LIB_FILES='$(LIB_FILES_$(call view_corner,$*))' \
+	  ADDITIONAL_LIBS='$(MACRO_LIBS)' SOLVER_LIB=$(SOLVER)/toa_solver_$(call view_corner,$*).lib \
+	  TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final.spef REFERENCE_FILE=$@ \
+	  $(PNR) scripts/signoff/flat_reference.tcl > $(VIEWS_WORK)/reference_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/reference_$*.log; exit 1; }
+
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/reference_$(mode)_$(corner)))
+.SECONDEXPANSION:
+$(VIEWS)/sdc/toa_top_%.sdc: $$(foreach corner,$$(VIEW_CORNERS),$$(VIEWS_WORK)/reference_%_$$(corner)) | $(VIEWS)/sdc
+	@{ echo "# Port budgets refer to these registers, found on the final layout at each corner."; \
+	  echo "set port_references {"; \
+	  $(foreach corner,$(VIEW_CORNERS),echo "  $(corner) {$$(cat $(VIEWS_WORK)/reference_$*_$(corner))}";) \
+	  echo "}"; \
+	  echo "if {![info exists ::view_corner]} {"; echo "  set ::view_corner SS"; echo "}"; \
+	  echo "set ::port_reference [dict get \$$port_references \$$::view_corner]"; echo; \
+	  for file in $(view_sdc_$*); do echo "# $$file"; cat $$file; echo; done; } > $@
+
+# UPF
+$(VIEWS)/upf/toa_top.upf: upf/toa_top.upf | $(VIEWS)/upf
+	cp $< $@
+
+# MANIFEST
+# Each file with its hash, the commit and whether the tree was clean, and
+# what the views rest on.
+$(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES)) FORCE
+	@{ echo "design toa_top"; \
+	  echo "commit $$(git rev-parse HEAD)"; \
+	  changes=$$(git status --porcelain --untracked-files=all); \
+	  if [ -z "$$changes" ]; then echo "tree clean"; else echo "tree modified"; echo "$$changes" | sed 's/^/changed /'; fi; \
+	  echo "note spef: the kit's extraction rules hold one model, so each level has one SPEF, for SS, TT and FF alike"; \
+	  echo "note sram: fakeregfile_128x64 and fakeram_256x64 have a typical Liberty only, taken at every corner with the SDC's 10% derate"; \
+	  echo "note lib: toa_top's Liberty is timed in the func mode, with the solver as its own Liberty of the same corner"; \
+	  echo "note lib: the timing model leaves out the SDC's exceptions with -to (the clock crossings), which can only make it tighter"; \
+	  echo "note sdc: each mode's port budgets refer to the registers at its head, one pair a corner; set ::view_corner to SS, TT or FF before reading it"; \
+	  grep -h '^note: ' $(VIEWS_WORK)/gds.log $(VIEWS_WORK)/lef.log $(VIEWS_WORK)/netlist_*.log | sort -u | sed 's/^note: /note /'; \
+	  cd $(VIEWS) && sha256sum $(VIEW_FILES) | awk '{print "sha256", $$1, $$2}'; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@echo "views in $(VIEWS): $(words $(VIEW_FILES)) files"
+
+# CHECK
+# Every view is read back in the layout tool, each check in a session of its
+# own, and all run before the misses end the target.
+VIEW_CHECKS := manifest lef liberty toa_top toa_top.pg toa_solver toa_solver.pg
+check_lefs = $(SC_LEF) $(MACRO_LEFS)
+check_libs = $(LIB_FILES_TT) $(MACRO_LIBS)
+view_check_manifest = VIEW_CHECK=manifest
+view_check_lef = VIEW_CHECK=lef CHECK_ABSTRACTS='toa_top {M8 M9} {VDD VDD_SR VSS} toa_solver M7 {VDD_SR VSS}' CHECK_FREE_LAYERS='M8 M9'
+view_check_liberty = VIEW_CHECK=liberty CHECK_CLOCKS_toa_top='clk pclk' CHECK_CLOCKS_toa_solver=clk
+view_check_netlist_toa_top = VIEW_CHECK=netlist CHECK_DESIGN=toa_top CHECK_MODES='$(VIEW_MODES)' CHECK_UPF=toa_top.upf \
+  CHECK_LEFS='$(check_lefs) $(VIEWS)/lef/toa_solver.lef' CHECK_LIBS='$(check_libs) $(VIEWS)/lib/toa_solver_TT.lib'
+view_check_netlist_toa_solver = VIEW_CHECK=netlist CHECK_DESIGN=toa_solver CHECK_MODES= CHECK_UPF= \
+  CHECK_LEFS='$(check_lefs)' CHECK_LIBS='$(check_libs)'
+view_check_toa_top = $(view_check_netlist_toa_top) CHECK_NETLIST=toa_top.v CHECK_SUPPLIES= CHECK_PORTS='clk pclk'
+view_check_toa_top.pg = $(view_check_netlist_toa_top) CHECK_NETLIST=toa_top.pg.v CHECK_SUPPLIES='VDD VDD_SR VSS' \
+  CHECK_PORTS='clk pclk VDD VDD_SR VSS'
+view_check_toa_solver = $(view_check_netlist_toa_solver) CHECK_NETLIST=toa_solver.v CHECK_SUPPLIES= CHECK_PORTS=clk
+view_check_toa_solver.pg = $(view_check_netlist_toa_solver) CHECK_NETLIST=toa_solver.pg.v CHECK_SUPPLIES='VDD_SR VSS' \
+  CHECK_PORTS='clk VDD_SR VSS'
+
+views-check: views
+	@failed=""; for check in $(VIEW_CHECKS); do \
+	  $(MAKE) --no-print-directory view-check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-check failed:$$failed"; exit 1; fi; echo "views-check passed"
+
+view-check-%: FORCE | $(VIEWS_WORK)
+	@$(view_check_$*) VIEWS=$(VIEWS) $(PNR) -log $(VIEWS_WORK)/check_$*.log scripts/check_views.tcl > /dev/null 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|note) |^\[ERROR' $(VIEWS_WORK)/check_$*.log; \
+	  if [ $$status -ne 0 ] && ! grep -qE '^FAIL ' $(VIEWS_WORK)/check_$*.log; then \
+	    echo "FAIL  views $*: the layout tool ended with $$status"; tail -5 $(VIEWS_WORK)/check_$*.log; \
+	  fi; \
+	  exit $$status

@@ -1,0 +1,304 @@
+set views $::env(VIEWS)
+set check $::env(VIEW_CHECK)
+set faults 0
+
+proc verdict {name ok text} {
+  global faults
+  if {$ok} {
+    puts [format "PASS  %-22s %s" $name $text]
+  } else {
+    puts [format "FAIL  %-22s %s" $name $text]
+    incr faults
+  }
+}
+
+proc read_text {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
+# MANIFEST
+# Every file of the folder stands in the manifest with its hash, and the
+# manifest names the commit and the state of the tree.
+if {$check eq "manifest"} {
+  set listed {}
+  set commit ""
+  set tree ""
+  foreach line [split [read_text $views/MANIFEST] "\n"] {
+    switch -regexp -matchvar match -- $line {
+      {^commit ([0-9a-f]{40})$} {
+        set commit [lindex $match 1]
+      }
+      {^tree (clean|modified)$} {
+        set tree [lindex $match 1]
+      }
+      {^sha256 ([0-9a-f]{64}) (\S+)$} {
+        dict set listed [lindex $match 2] [lindex $match 1]
+      }
+    }
+  }
+  verdict manifest [expr {$commit ne "" && $tree ne ""}] "commit [expr {$commit eq "" ? "missing" : $commit}], tree [expr {$tree eq "" ? "missing" : $tree}]"
+  dict for {path hash} $listed {
+    if {![file isfile $views/$path]} {
+      verdict hash 0 "$path is missing"
+      continue
+    }
+    set actual [lindex [exec sha256sum $views/$path] 0]
+    verdict hash [expr {$actual eq $hash}] "$path[expr {$actual eq $hash ? "" : " has $actual, the manifest $hash"}]"
+  }
+  set present [lmap path [split [exec find $views -type f] "\n"] {
+    string range $path [string length $views/] end
+  }]
+  foreach path [lsort $present] {
+    if {$path ne "MANIFEST" && ![dict exists $listed $path]} {
+      verdict hash 0 "$path is not in the manifest"
+    }
+  }
+  verdict files [expr {[dict size $listed] > 0}] "[dict size $listed] files listed"
+}
+
+# LEF
+# Each abstract reads with the technology LEF alone. Signal pins lie on the
+# outline, supply pins on the given layers, and nothing obstructs the layers
+# left free for the chip's grid.
+if {$check eq "lef"} {
+  read_lef $::env(TECH_LEF)
+  set free_layers $::env(CHECK_FREE_LAYERS)
+  foreach {design supply_layers supplies} $::env(CHECK_ABSTRACTS) {
+    set file $views/lef/$design.lef
+    if {[catch {read_lef $file} message]} {
+      verdict lef/$design 0 "$file does not read: $message"
+      continue
+    }
+    set master [[ord::get_db] findMaster $design]
+    if {$master eq "NULL"} {
+      verdict lef/$design 0 "$file has no macro $design"
+      continue
+    }
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set signals 0
+    set off_edge {}
+    foreach mterm [$master getMTerms] {
+      set name [$mterm getName]
+      set layers {}
+      set on_edge 0
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend layers [[$box getTechLayer] getName]
+          if {[$box xMin] == 0 || [$box yMin] == 0 || [$box xMax] == $width || [$box yMax] == $height} {
+            set on_edge 1
+          }
+        }
+      }
+      if {$name in $supplies} {
+        set used [lsort -unique $layers]
+        set wrong {}
+        foreach layer [concat $used $supply_layers] {
+          if {($layer in $used) != ($layer in $supply_layers)} {
+            lappend wrong $layer
+          }
+        }
+        verdict lef/$design/$name [expr {[llength $wrong] == 0}] \
+          "[llength $layers] shapes on [join $used ,][expr {[llength $wrong] ? ", against [join $supply_layers ,]" : ""}]"
+        continue
+      }
+      incr signals
+      if {!$on_edge} {
+        lappend off_edge $name
+      }
+    }
+    verdict lef/$design/signals [expr {$signals > 0 && [llength $off_edge] == 0}] \
+      "$signals signal pins, [expr {[llength $off_edge] ? "off the outline: [join $off_edge]" : "each on the outline"}]"
+    foreach name $supplies {
+      if {[$master findMTerm $name] eq "NULL"} {
+        verdict lef/$design/$name 0 "no supply pin $name"
+      }
+    }
+    set blocked {}
+    foreach box [$master getObstructions] {
+      lappend blocked [[$box getTechLayer] getName]
+    }
+    set blocked [lsort -unique $blocked]
+    set closed {}
+    foreach layer $blocked {
+      if {$layer in $free_layers} {
+        lappend closed $layer
+      }
+    }
+    verdict lef/$design/obstructions [expr {[llength $blocked] > 0 && [llength $closed] == 0}] \
+      "on [join $blocked ,][expr {[llength $closed] ? ", which closes [join $closed ,]" : ""}]"
+  }
+}
+
+# LIBERTY
+# Every Liberty reads, and the top's has arcs against both of its clocks.
+if {$check eq "liberty"} {
+  foreach file [lsort [glob -nocomplain $views/lib/*.lib]] {
+    set name [file rootname [file tail $file]]
+    if {[catch {read_liberty $file} message]} {
+      verdict lib/$name 0 "does not read: $message"
+      continue
+    }
+    set design [regsub {_[A-Z]+$} $name ""]
+    set cell [get_lib_cells -quiet $name/$design]
+    if {[llength $cell] == 0} {
+      verdict lib/$name 0 "no cell $design in library $name"
+      continue
+    }
+    set text [read_text $file]
+    set counts {}
+    foreach clock $::env(CHECK_CLOCKS_$design) {
+      lappend counts $clock [regexp -all "related_pin\\s*:\\s*\"?$clock\"?\\s*;" $text]
+    }
+    verdict lib/$name [expr {0 ni [dict values $counts]}] \
+      "arcs against [join [lmap {clock count} $counts {string cat "$clock $count"}] {, }]"
+  }
+  if {[llength [glob -nocomplain $views/lib/*.lib]] == 0} {
+    verdict lib 0 "no Liberty in $views/lib"
+  }
+}
+
+# NETLISTS
+# A netlist links against the kit's cells, the SRAMs and, at the top, the
+# solver's abstract. Every net with a load must be annotated by the level's
+# SPEF. A driver whose net has no load has no wire and stands in no SPEF, so
+# it is counted but passes.
+if {$check eq "netlist"} {
+  set design $::env(CHECK_DESIGN)
+  set netlist $views/verilog/$::env(CHECK_NETLIST)
+  set supplies $::env(CHECK_SUPPLIES)
+  foreach lef [concat $::env(TECH_LEF) $::env(CHECK_LEFS)] {
+    read_lef $lef
+  }
+  foreach lib $::env(CHECK_LIBS) {
+    read_liberty $lib
+  }
+  if {[catch {read_verilog $netlist; link_design $design} message]} {
+    verdict link/[file tail $netlist] 0 "does not link: $message"
+  } else {
+    # Fillers, taps and decaps have no Liberty, and no signal pin either.
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict incr masters [[$inst getMaster] getName]
+    }
+    set unmodelled {}
+    dict for {name count} $masters {
+      if {[llength [get_lib_cells -quiet */$name]]} {
+        continue
+      }
+      foreach mterm [[[ord::get_db] findMaster $name] getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+          lappend unmodelled "$name ($count)"
+          break
+        }
+      }
+    }
+    verdict link/[file tail $netlist] [expr {[dict size $masters] > 0 && [llength $unmodelled] == 0}] \
+      "[tcl::mathop::+ {*}[dict values $masters]] instances of [dict size $masters] cells, [llength [get_nets *]] nets[expr {[llength $unmodelled] ? ", without Liberty: [join $unmodelled {, }]" : ""}]"
+    set missing {}
+    foreach name $::env(CHECK_PORTS) {
+      if {[llength [get_ports -quiet $name]] == 0} {
+        lappend missing $name
+      }
+    }
+    verdict ports/[file tail $netlist] [expr {[llength $missing] == 0}] \
+      "[llength [get_ports *]] ports[expr {[llength $missing] ? ", without [join $missing]" : ""}]"
+
+    set spef $views/spef/$design.spef
+    if {[catch {read_spef $spef} message]} {
+      verdict spef/[file tail $netlist] 0 "$spef does not read: $message"
+    } else {
+      with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+      set counted [regexp {Found (\d+) unannotated drivers} $report -> unannotated]
+      set counted [expr {$counted && [regexp {Found (\d+) partially unannotated drivers} $report -> partial]}]
+      if {!$counted} {
+        verdict spef/[file tail $netlist] 0 "report_parasitic_annotation gave no counts"
+      } else {
+        set drivers [regexp -all -inline -line {^ (\S+)$} $report]
+        set misses {}
+        set unloaded {}
+        set supplied {}
+        foreach {line pin} $drivers {
+          if {$pin in $supplies} {
+            lappend supplied $pin
+            continue
+          }
+          set object [get_pins -quiet $pin]
+          if {[llength $object] == 0} {
+            set object [get_ports -quiet $pin]
+          }
+          set net [get_nets -quiet -of_objects $object]
+          set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+          if {[llength $net] && $loads == 0} {
+            lappend unloaded $pin
+          } else {
+            lappend misses $pin
+          }
+        }
+        verdict spef/[file tail $netlist] [expr {[llength $misses] == 0 && $partial == 0}] \
+          "$unannotated drivers unannotated ([llength $misses] with loads[expr {[llength $misses] ? ": [join [lrange $misses 0 9] {, }]" : ""}]), $partial in part"
+        if {[llength $unloaded]} {
+          puts "note  [file tail $netlist]: [llength $unloaded] drivers without a load have no SPEF net, such as [join [lrange $unloaded 0 3] {, }]"
+        }
+        if {[llength $supplied]} {
+          puts "note  [file tail $netlist]: supply ports [join $supplied {, }] are not in the SPEF"
+        }
+      }
+    }
+
+    # The UPF's domains hold instances of this netlist.
+    foreach upf $::env(CHECK_UPF) {
+      if {[catch {read_upf -file $views/upf/$upf} message]} {
+        verdict upf/[file tail $netlist] 0 "$upf does not read: $message"
+        continue
+      }
+      set domains {}
+      set strays {}
+      foreach domain [[ord::get_db_block] getPowerDomains] {
+        lappend domains [$domain getName]
+        foreach element [$domain getElements] {
+          if {$element ne "." && [llength [get_cells -quiet $element]] == 0} {
+            lappend strays $element
+          }
+        }
+      }
+      verdict upf/[file tail $netlist] [expr {[llength $domains] > 0 && [llength $strays] == 0}] \
+        "domains [join $domains ,][expr {[llength $strays] ? ", no instance [join $strays ,]" : ""}]"
+    }
+
+    # Each mode's SDC, read after the one before, finds every object that it
+    # names.
+    set ::clock_tree_built 1
+    foreach mode $::env(CHECK_MODES) {
+      set sdc $views/sdc/${design}_$mode.sdc
+      foreach getter {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename $getter loose_$getter
+        proc $getter {args} [string map [list GETTER $getter] {
+          set found [loose_GETTER {*}$args]
+          if {[llength $found] == 0 && "-quiet" ni $args} {
+            lappend ::unmatched "GETTER $args"
+          }
+          return $found
+        }]
+      }
+      set ::unmatched {}
+      set failed [catch {read_sdc $sdc} message]
+      foreach getter {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename $getter {}
+        rename loose_$getter $getter
+      }
+      verdict sdc/$mode [expr {!$failed && [llength $::unmatched] == 0}] \
+        [expr {$failed ? "does not read: $message" : "[llength [all_clocks]] clocks[expr {[llength $::unmatched] ? ", nothing matches [join $::unmatched {; }]" : ""}]"}]
+    }
+  }
+}
+
+if {$faults} {
+  puts "FAIL  views $check: $faults faults"
+  exit 1
+}
+puts "PASS  views $check"
