@@ -52,7 +52,9 @@
       "+test=pmic",
       "+test=protocol",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=hold_power",
+      "+test=hold_result"
     ]
   },
   "spec": "doc/spec.rst",

@@ -307,8 +307,10 @@ module toa_tb;
   int    spacing_count = 0;
   bit    presenting = 1'b0;
   int    hold_cycles = 0;
+  bit    hold_limited = 1'b1;             // the hold limit applies to every cycle of this offer so far
   int    hold_limit = LATENCY_LIMIT;
   int    hold_max_final = 0;
+  bit    hold_limited_final;              // the limit applied to the last final beat taken
   int    beats_accepted = 0;
   int    configured_case = -1;
   int    config_pending = -1;
@@ -344,6 +346,7 @@ module toa_tb;
     beat_queue.delete();
     presenting = 1'b0;
     hold_cycles = 0;
+    hold_limited = 1'b1;
     csi_valid <= #200ps 1'b0;
   endtask
 
@@ -362,10 +365,12 @@ module toa_tb;
       accept_beat(beat_queue.pop_front());
       presenting = 1'b0;
       hold_cycles = 0;
+      hold_limited = 1'b1;
     end else if (presenting) begin
       hold_cycles++;
-      if (hold_cycles > hold_limit)
-        fail($sformatf("csi_ready held a beat for %0d cycles", hold_cycles));
+      hold_limited &= hold_limit_applies();
+      if (hold_limited && hold_cycles > hold_limit)
+        fail($sformatf("csi_ready held a beat for %0d cycles with the solver up and no word held back", hold_cycles));
     end
 
     if (presenting && !beat_allowed())
@@ -448,6 +453,7 @@ module toa_tb;
       last_accept_ns = now_ns();
       if (hold_cycles > hold_max_final)
         hold_max_final = hold_cycles;
+      hold_limited_final = hold_limited;
     end else if (beat.last) begin
       fail("bench: a beat marked last did not complete a measurement");
     end
@@ -747,6 +753,34 @@ module toa_tb;
     ack_low_edges = pmic_ack === 1'b0 ? ack_low_edges + 1 : 0;
     request_last = pmic_req;
   end
+
+  // SOLVER AVAILABILITY
+  // The hold limit of a final beat applies only if the solver is up and res_ready holds no word back for the
+  // whole time that the beat is offered.
+  // The solver counts as up from 16 pclk cycles after pmic_ack rose, or after a reset ended, with the rail
+  // requested and POWER.on set. A forced power-down by presetn lasts until pmic_req has fallen.
+  localparam int SOLVER_READY_PCLK = 16;
+
+  int solver_up_edges = 0;
+  bit forced_down = 1'b0;
+
+  always @(posedge pclk) begin : solver_up_model
+    if (presetn !== 1'b1)
+      forced_down = 1'b1;
+    else if (pmic_req !== 1'b1)
+      forced_down = 1'b0;
+    if (rst_n === 1'b1 && presetn === 1'b1 && test_mode === 1'b0 && !forced_down && shadow_power &&
+        pmic_req === 1'b1 && pmic_ack === 1'b1) begin
+      if (solver_up_edges < 1000000)
+        solver_up_edges++;
+    end else begin
+      solver_up_edges = 0;
+    end
+  end
+
+  function automatic bit hold_limit_applies();
+    return solver_up_edges > SOLVER_READY_PCLK && !(res_valid === 1'b1 && res_ready !== 1'b1);
+  endfunction
 
   // WAITS
   task automatic count_wait(inout int waited, input int limit, input string what);
@@ -1555,6 +1589,151 @@ module toa_tb;
     end
   endtask
 
+  // BURST IDLE
+  // The shortest way to an idle window for netlist power: one measurement, then VDD_SR kept up with no CSI
+  // and res_ready high. The window starts once the solver's gates have closed and the result's interrupt
+  // event has crossed to pclk.
+  localparam int IDLE_SETTLE_CYCLES = 200;
+  localparam int BURST_IDLE_CYCLES = 2700;   // about 3 us
+
+  task automatic run_burst_idle();
+    longint unsigned idle_start;
+    queue_measurement(take_case());
+    wait_results(1, 2 * LATENCY_LIMIT, "burst_idle");
+    wait_clk(IDLE_SETTLE_CYCLES);
+    idle_start = now_ns();
+    $display("FIGURE burst_idle_start_ns %0d", idle_start);
+    repeat (BURST_IDLE_CYCLES) begin
+      @(posedge clk);
+      if (pmic_req !== 1'b1 || pmic_ack !== 1'b1)
+        fail("VDD_SR went down in the idle window");
+      if (csi_valid !== 1'b0 || res_valid !== 1'b0 || res_ready !== 1'b1 || apb_busy)
+        fail("traffic in the idle window");
+    end
+    $display("FIGURE burst_idle_end_ns %0d", now_ns());
+  endtask
+
+  // FINAL BEAT HELD WITH THE SOLVER OFF
+  localparam int HOLD_SOLVES = 3;            // solve times that a final beat waits for VDD_SR
+
+  // A final beat waits with the solver off: no job, no result word and no interrupt may appear.
+  task automatic hold_while_off(input string what);
+    int base;
+    int waited;
+    base = jobs_started;
+    waited = 0;
+    while (!(presenting && beat_queue.size() > 0 && beat_queue[0].last)) begin
+      @(posedge clk);
+      count_wait(waited, 20 * BEATS, what);
+    end
+    repeat (HOLD_SOLVES * LATENCY_LIMIT) begin
+      @(posedge clk);
+      if (jobs_started != base)
+        fail($sformatf("%s: a final beat was taken with the solver off", what));
+      if (res_valid !== 1'b0 || res_irq !== 1'b0)
+        fail($sformatf("%s: res_valid %b, res_irq %b with the solver off", what, res_valid, res_irq));
+    end
+    if (hold_cycles < HOLD_SOLVES * LATENCY_LIMIT - 1 || hold_limited)
+      fail($sformatf("%s: final beat held %0d cycles, limit applied %b", what, hold_cycles, hold_limited));
+  endtask
+
+  // Once pmic_ack rises the beat must be taken by the time the solver is ready, and its word must follow.
+  task automatic take_after_power_up(input string what);
+    int          base;
+    int          waited;
+    realtime     ack_time;
+    logic [31:0] data;
+    base = jobs_started;
+    waited = 0;
+    while (pmic_ack !== 1'b1) begin
+      @(posedge pclk);
+      count_wait(waited, 4000, what);
+    end
+    ack_time = $realtime;
+    wait_jobs(base + 1, LATENCY_LIMIT, what);
+    if ($realtime - ack_time > (SOLVER_READY_PCLK + 2) * pclk_period_ns * 1ns)
+      fail($sformatf("%s: final beat taken %0d ns after pmic_ack rose", what, longint'(($realtime - ack_time) / 1ns)));
+    $display("bench: %s: final beat held %0d cycles, taken %0d ns after pmic_ack rose", what, hold_max_final,
+             longint'(($realtime - ack_time) / 1ns));
+    wait_results(results_checked + 1, 2 * LATENCY_LIMIT, what);
+    wait_pclk(EVENT_PCLK_CYCLES + 2);
+    apb_read(REG_IRQ_STATUS, data);
+    if (data[3:0] !== (IRQ_POWER | IRQ_RESULT))
+      fail($sformatf("%s: IRQ_STATUS %h after the power-up and the result", what, data));
+    apb_write(REG_IRQ_STATUS, 32'hf);
+  endtask
+
+  task automatic power_down_quiet(input string what);
+    set_power(1'b0);
+    wait_status(STATE_OFF, 400, what);
+    apb_write(REG_IRQ_STATUS, 32'hf);
+    wait_pclk(3);
+    wait_clk(4);
+    if (res_irq !== 1'b0)
+      fail($sformatf("%s: res_irq high after clearing IRQ_STATUS", what));
+  endtask
+
+  task automatic run_hold_power();
+    logic [31:0] data;
+    apb_write(REG_IRQ_STATUS, 32'hf);
+    apb_write(REG_IRQ_ENABLE, 32'hf);
+
+    // The PMIC answers only after several solve times
+    power_down_quiet("slow rail");
+    pmic.rise_delay = 1000000;
+    set_power(1'b1);
+    wait_status(STATE_ACK_HIGH, 400, "slow rail");
+    hold_max_final = 0;
+    queue_measurement(take_case());
+    hold_while_off("slow rail");
+    apb_read(REG_STATUS, data);
+    if (data[2:0] !== STATE_ACK_HIGH || data[3] !== 1'b0)
+      fail($sformatf("slow rail: STATUS %h while pmic_ack is low", data));
+    pmic.rise_delay = 40;
+    take_after_power_up("slow rail");
+
+    // Power requested only after several solve times
+    power_down_quiet("late request");
+    hold_max_final = 0;
+    queue_measurement(take_case());
+    hold_while_off("late request");
+    set_power(1'b1);
+    take_after_power_up("late request");
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // FINAL BEAT HELD BEHIND TWO WORDS
+  // With res_ready low the first word fills the result register and the second stays in the solver, so the
+  // third measurement's final beat waits past one solve time.
+  localparam int HOLD_EXTRA_CYCLES = 8000;
+
+  task automatic run_hold_result();
+    int              base;
+    longint unsigned release_cycle;
+    latency_judged = 1'b0;
+    ready_hold = 1'b1;
+    base = jobs_started;
+    for (int index = 0; index < 3; index++)
+      queue_measurement(take_case());
+    wait_jobs(base + 2, 2 * LATENCY_LIMIT, "second job");
+    if (res_valid !== 1'b1 || !hold_limited_final)
+      fail($sformatf("second job: res_valid %b, hold limit applied %b", res_valid, hold_limited_final));
+    repeat (LATENCY_LIMIT + HOLD_EXTRA_CYCLES) begin
+      @(posedge clk);
+      if (jobs_started != base + 2)
+        fail("a third job started while the result register and the solver held words");
+    end
+    if (!(presenting && beat_queue.size() > 0 && beat_queue[0].last) || hold_cycles <= LATENCY_LIMIT ||
+        hold_limited)
+      fail($sformatf("the third final beat was held %0d cycles, limit applied %b", hold_cycles, hold_limited));
+    $display("bench: third final beat held %0d cycles", hold_cycles);
+    release_cycle = cycle;
+    ready_hold = 1'b0;
+    wait_jobs(base + 3, LATENCY_LIMIT, "third job");
+    $display("bench: third final beat taken %0d cycles after res_ready rose", cycle - release_cycle);
+    wait_results(base + 3, 3 * LATENCY_LIMIT, "hold_result");
+  endtask
+
   // MAIN
   initial begin : main
     rst_n = 1'b0;
@@ -1578,6 +1757,9 @@ module toa_tb;
       "pmic": run_pmic();
       "protocol": run_protocol();
       "random": run_random();
+      "burst_idle": run_burst_idle();
+      "hold_power": run_hold_power();
+      "hold_result": run_hold_result();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_idle(4 * LATENCY_LIMIT, "end of run");
