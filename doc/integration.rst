@@ -3,26 +3,221 @@ Integration notes
 
 Firozabad-TOA is delivered as one hard block, ``toa_top``, with the solver inside it as a hardened partition
 (``u_solver``) on its own rail. The SoC sees a single always-on block on VDD with a second supply, VDD_SR, that
-only the PMIC switches. These notes list what the SoC has to provide and how it brings the block up and down.
-Port timing, the register map and the exact sequences are specified in the interface specification, and the
-numbers are not repeated here.
+only the PMIC switches. Ports, registers and the exact sequences are specified in the interface specification.
+We repeat here only what the SoC's floorplan, power grid, clock tree, timing and test need, and each figure
+names the run that made it.
 
-Block structure
----------------
+Placement and orientation
+-------------------------
+
+The die is 146.016 x 235.440 um (34,378 um\ :sup:`2`), a rectangle of aspect 1.61 with its long side on the
+west, frozen at RTL freeze. It is placed in R0:
+
+- The west edge faces the channel estimator, which abuts it and drives the CSI port.
+- The east edge faces the result consumer. The result pins sit at its lower end, beside the south band.
+- The south edge faces the APB bus, the interrupt controller, the PMIC and the test controller.
+- The north edge has no pins.
+
+Mirroring would move the CSI or the APB edge, and a quarter turn would run the M8 and M9 straps against their
+preferred directions, so no other orientation is supported.
 
 The block contains, from west to east:
 
-- four capture SRAMs (``u_csi_mem0`` to ``u_csi_mem3``) along the west edge with the capture and job control
-  logic (``u_capture``) beside them,
-- the solver partition (``u_solver``) in the north-east, with its five SRAMs and the multiply-accumulate array,
-- a south band with the APB registers (``u_regs``), the power sequencer (``u_power``), the result register
-  (``u_result``), the statistics counters (``u_stats``), the isolation clamps (``u_clamp_*``) and the solver's
-  root clock gate (``u_solver_clock_gate``).
+- a west column (x up to 23.76 um) with the four capture SRAMs (``u_csi_mem0`` at the south end to
+  ``u_csi_mem3``), mirrored so that their pins face east, and the capture and job control logic (``u_capture``)
+  beside them,
+- a south band (y up to 19.44 um) with the APB registers (``u_regs``), the power sequencer (``u_power``), the
+  result register (``u_result``), the statistics counters (``u_stats``), the isolation clamps and the solver's
+  root clock gate (``u_solver_clock_gate``),
+- the solver partition (``u_solver``, 120.960 x 213.840 um at (23.76, 19.44) um) in the north-east corner, with
+  its five SRAMs and the multiply-accumulate array.
 
-Everything outside ``u_solver`` is on VDD. The solver contains no always-on cell and needs no VDD.
+Everything outside ``u_solver`` is on VDD. The solver contains no always-on cell and needs no VDD. The block's
+signals use M1 to M7 up to the die edge, and its grids use M8 and M9 over the whole die, so SoC wires are routed
+around the block.
 
-Supplies
---------
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Neighbour
+     - Edge
+     - What the block needs
+   * - Channel estimator
+     - west
+     - Abuts the block and drives the CSI port from registers. It must hold a beat while ``csi_ready`` is low,
+       which on the last beat of a measurement lasts up to one solve time while the solver is up and results
+       are taken, and longer otherwise (interface specification, CSI input). It must mark the first beat of
+       every measurement with ``csi_first``.
+   * - Result consumer
+     - east
+     - Takes ``res_data`` with ``res_valid`` and ``res_ready``. While it holds ``res_ready`` low, at most one
+       further result waits in the solver, and CSI is then held off at the next last beat.
+   * - APB and interrupt controller
+     - south
+     - APB on ``pclk``. ``res_irq`` is a level on ``clk`` and needs a synchronizer on the controller's side
+       when that runs on another clock.
+   * - PMIC
+     - south
+     - The ``pmic_req`` and ``pmic_ack`` handshake (see `Power hookup`_).
+   * - Test controller
+     - south
+     - ``test_mode``, ``scan_en`` and the scan ports, timed at 100 MHz.
+
+Framing errors in the CSI stream are handled inside the block. A measurement cut short by ``csi_first`` is
+dropped, and beats that arrive without ``csi_first`` after a complete measurement are discarded. Each case is
+counted once in the DROPPED register and may raise an interrupt. The estimator does not need to be reset after
+one.
+
+Pins by edge
+------------
+
+The tables below were read from the final DEF (``build/toa_top/6_final.def``, the layout of commit 57935d0) by
+a query that groups the pins by edge, port and layer. Positions are pin centres in um from the die's lower-left
+corner. West and east pins are on M4 and south pins on M5, at least two tracks apart and 2 um clear of the
+corners. The 271 signal pins are 101 on the west, 67 on the east and 103 on the south edge.
+
+West edge, positions along y:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 30
+
+   * - Ports
+     - Dir
+     - Layer
+     - Count
+     - Position (um)
+   * - ``csi_data[23:0]`` (chain 0, beside ``u_csi_mem0``)
+     - in
+     - M4
+     - 24
+     - 27.47 to 38.32
+   * - ``csi_data[47:24]`` (chain 1, beside ``u_csi_mem1``)
+     - in
+     - M4
+     - 24
+     - 80.46 to 92.27
+   * - ``csi_first``, ``csi_ready``, ``csi_valid``, ``rst_n``, ``clk``
+     - in, out
+     - M4
+     - 5
+     - 107.72 to 108.11
+   * - ``csi_data[71:48]`` (chain 2, beside ``u_csi_mem2``)
+     - in
+     - M4
+     - 24
+     - 134.51 to 146.22
+   * - ``csi_data[95:72]`` (chain 3, beside ``u_csi_mem3``)
+     - in
+     - M4
+     - 24
+     - 186.35 to 197.39
+
+East edge, positions along y:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 30
+
+   * - Ports
+     - Dir
+     - Layer
+     - Count
+     - Position (um)
+   * - ``res_irq``
+     - out
+     - M4
+     - 1
+     - 8.27
+   * - ``res_valid``, ``res_ready``
+     - out, in
+     - M4
+     - 2
+     - 12.11, 12.20
+   * - ``res_data[63:0]``
+     - out
+     - M4
+     - 64
+     - 12.30 to 18.35
+
+South edge, positions along x:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 30
+
+   * - Ports
+     - Dir
+     - Layer
+     - Count
+     - Position (um)
+   * - ``scan_in[0]``
+     - in
+     - M5
+     - 1
+     - 2.03
+   * - ``scan_out[1:0]``
+     - out
+     - M5
+     - 2
+     - 9.80, 9.90
+   * - ``scan_en``, ``scan_in[7:2]``
+     - in
+     - M5
+     - 7
+     - 25.74 to 26.32
+   * - ``prdata[31:0]``
+     - out
+     - M5
+     - 32
+     - 84.30 to 99.18
+   * - ``presetn``, ``paddr[11:0]``, ``pwrite``, ``psel``, ``penable``, ``pclk``
+     - in
+     - M5
+     - 17
+     - 84.59 to 90.92
+   * - ``pslverr``, ``pready``
+     - out
+     - M5
+     - 2
+     - 89.39, 89.87
+   * - ``pwdata[31:0]``
+     - in
+     - M5
+     - 32
+     - 92.36 to 98.80
+   * - ``pmic_ack``
+     - in
+     - M5
+     - 1
+     - 92.56
+   * - ``pmic_req``
+     - out
+     - M5
+     - 1
+     - 94.09
+   * - ``test_mode``
+     - in
+     - M5
+     - 1
+     - 104.94
+   * - ``scan_out[7:2]``
+     - out
+     - M5
+     - 6
+     - 122.80 to 123.28
+   * - ``scan_in[1]``
+     - in
+     - M5
+     - 1
+     - 143.82
+
+The APB, PMIC and ``prdata`` pins interleave between x = 84.30 and 99.18 um, and the exact position of every pin
+stands in the DEF and in the LEF abstract.
+
+Power hookup
+------------
 
 .. list-table::
    :header-rows: 1
@@ -42,68 +237,98 @@ Supplies
      - everywhere
      - Common ground.
 
-Each rail is fed from its own bumps on a 40 um grid over its region, on M8 and M9. The SoC grid must not run
-VDD over the solver partition or VDD_SR over the always-on regions. ``upf/toa_top.upf`` gives the two domains,
-the supplies and the isolation strategy for the SoC's own power intent.
+Both supplies are 0.7 V nominal (the UPF's ON state). The block is timed at SS (0.63 V, 100 C), TT (0.70 V,
+25 C) and FF (0.77 V, 0 C). There is no power switch on the die. ``upf/toa_top.upf`` gives the two domains, the
+supplies, the power states and the isolation strategy for the SoC's own power intent.
 
-Clocks
-------
+Straps
+~~~~~~
 
-- ``clk`` (900 MHz) enters on the west edge, next to the channel estimator that drives the CSI port. It clocks
-  capture, the capture SRAMs, the result register and the clock gate of the solver.
-- ``pclk`` (200 MHz) enters on the south edge with the APB. It is asynchronous to ``clk``, and every crossing
-  inside the block is synchronized.
+The block's top grid is on M8, whose straps run east to west, and M9, whose straps run north to south. The
+straps are 1.6 um wide and 1.0 um apart.
 
-The SoC may stop ``clk`` between bursts, because the power sequencer runs on ``pclk``. Note that any step of a
-power sequence that acts on the solver (its reset, clock gate and isolation) waits for ``clk`` edges. A
-power-up or power-down does not complete while ``clk`` is stopped. APB reads of the statistics registers and
-writes of the configuration also wait for ``clk``, since they are copied across the crossing.
+- Over the west column and the south band, VDD and VSS straps run at a 10.8 um pitch on both layers.
+- Over the solver, M9 carries VDD_SR and VSS at 10.8 um and M8 carries them at 5.4 um, which the solver's
+  peak current needed. These straps land on the solver's M7 supply pins.
+- The always-on VSS straps run in line with those over the solver and are joined to them at the partition's
+  edge, while VDD and VDD_SR straps keep a gap there.
 
-The solver's clock is gated inside the block. The root gate closes whenever no job is running, and the SoC need
-not gate ``clk`` to meet the idle power target.
+The SoC's grid must not run VDD over the solver partition or VDD_SR over the always-on regions.
 
-Resets
-------
+Bumps
+~~~~~
+
+Each rail is fed from its own bumps on a 40 um grid above its region, with 16 um square pads. VSS uses a grid of
+the same pitch offset by 10 um across and 20 um up, so that the west column holds a column of each rail. The
+bump centres below are those of ``scripts/bumps.py``, which we ran on the final DEF and which gives exactly the
+power sources of ``signoff/toa_top.toml`` (136 VDD, 180 VDD_SR and 225 VSS feed points, 2 um apart along every
+M9 strap of the rail under each pad):
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 72
+   :widths: 12 10 40 38
 
-   * - Reset
-     - Clock
-     - What the SoC must do
-   * - ``rst_n``
-     - ``clk``
-     - Assert at power-on and whenever the datapath must be cleared. Asserted asynchronously, released inside
-       the block through synchronizers in both clocks. Both clocks must run for the release to take effect.
-   * - ``presetn``
-     - ``pclk``
-     - Assert at power-on together with ``rst_n``. It may also be asserted alone, for example when the APB
-       subsystem is reset, without losing a measurement.
+   * - Rail
+     - Bumps
+     - x (um)
+     - y (um)
+   * - ``VDD``
+     - 9
+     - 8 (west column), and 48, 88, 128 (south band)
+     - 14, 54, 94, 134, 174, 214 at x = 8, and 14 elsewhere
+   * - ``VDD_SR``
+     - 15
+     - 48, 88, 128
+     - 54, 94, 134, 174, 214
+   * - ``VSS``
+     - 20
+     - 18, 58, 98, 138
+     - 34, 74, 114, 154, 194
 
-Both resets must be held for at least the minimum lengths given in the interface specification, which count
-edges of both clocks. At SoC power-on both must be asserted until VDD and both clocks are stable.
+The IR drop limits of the specification are met on this map, so the SoC's bumps must feed the block at least as
+well. The top's sign-off (fourth run, ``runs/signoff_top.rst``) read 0.92% on VDD, 1.30% on VSS and 0.97% on
+VDD_SR at 71.4 mW over the peak window, against 1.6% for the top, with 49.1 mW of that power in the solver on
+VDD_SR and so about 22 mW on VDD. Our own check at 1.25 times the peak read 0.91% on VDD and 1.06% on VDD_SR
+from bump to cell through both levels, against 3% (``runs/own_checks.rst``, final layouts). Drop outside the
+block, from the package to the bumps, is the SoC's.
 
-A reset of one domain alone has these effects, seen from the SoC:
+Switching VDD_SR
+~~~~~~~~~~~~~~~~
 
-- ``rst_n`` alone discards every buffered measurement and any running job, and restarts the sequence numbers.
-  The register settings are kept. The solver is reset again with its clocks running before the next job.
-- ``presetn`` alone returns the registers to their reset values. The solver is powered down and up again, and a
-  job that was running is repeated once the solver is back, with the configuration it was taken with. The
-  repeat is counted in the REPEATED register.
-
-Power sequence
---------------
-
-VDD_SR is off after SoC power-on. The block raises ``pmic_req`` by itself once ``presetn`` is released, because
-the POWER register resets to on. The PMIC must behave as follows:
+VDD_SR is off after SoC power-on. ``pmic_req`` is low during a power-on reset, and the block raises it by itself
+once both resets are released, because POWER.on resets to 1. The PMIC must behave as follows:
 
 - It turns VDD_SR on when ``pmic_req`` rises and raises ``pmic_ack`` once the rail is within its tolerance.
 - It may turn VDD_SR off when ``pmic_req`` falls, and lowers ``pmic_ack`` no later than the rail starts to fall.
-- ``pmic_ack`` may answer after any delay. The block waits for ``pmic_ack`` to be low before it raises
-  ``pmic_req``, so a late ``pmic_ack`` from an earlier cycle is never taken as an answer.
+- It keeps VDD_SR on while ``pmic_req`` is high, which ``test_mode`` forces.
 
-``pmic_ack`` is synchronized inside the block and needs no timing relation to ``pclk``.
+The handshake is a level pair on the south edge. ``pmic_req`` leaves a ``pclk`` flop through an OR with
+``test_mode``, and ``pmic_ack`` passes two ``pclk`` flops, so ``pmic_ack`` needs no timing relation to ``pclk``
+and may answer after any delay. The interface specification (Power sequence) gives the timing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Block
+   * - Before raising ``pmic_req``
+     - Waits until ``pmic_ack`` has been sampled low at two successive ``pclk`` edges, so a late acknowledge of
+       an earlier power-down is never taken as an answer
+   * - ``pmic_ack`` rises
+     - Resets the solver for 18 ``clk`` edges with its clock running, releases the isolation, and shows the
+       solver ready in STATUS within 16 ``pclk`` cycles
+   * - Power-down requested
+     - Lowers ``pmic_req`` within 8 ``pclk`` cycles after the solver becomes unavailable, and does not wait for
+       ``pmic_ack`` to fall
+   * - ``presetn`` alone
+     - Keeps ``pmic_req`` during the reset, lowers it after the release and then powers up again, so the PMIC
+       sees a full off and on cycle
+
+The SoC may stop ``clk`` between bursts, because the power sequencer runs on ``pclk``. Note that every step of
+a power sequence that acts on the solver (its reset, clock gate and isolation) waits for ``clk`` edges, so a
+power-up or power-down does not complete while ``clk`` is stopped. APB reads of the statistics registers and
+writes of the configuration also wait for ``clk``, since they are copied across the crossing.
 
 Seen from software, a ranging burst runs as follows:
 
@@ -113,17 +338,18 @@ Seen from software, a ranging burst runs as follows:
    measurement is held until the solver can take it.
 3. Stream measurements. Each result arrives on the result port with its sequence number, and the result
    interrupt may be enabled.
-4. Clear POWER.on at the end of the burst. A running job finishes and its result is delivered first, then the
-   solver is isolated, its clock is stopped, its reset is asserted and ``pmic_req`` falls. IRQ_STATUS.power is
-   set again when the sequence is complete.
+4. Clear POWER.on at the end of the burst. A running job finishes and its result enters the result register
+   first, then the solver is isolated, its clock is stopped, its reset is asserted and ``pmic_req`` falls.
+   IRQ_STATUS.power is set again when the sequence is complete.
 
-A power-down waits for the result of the running job to enter the result register. If the result port is held
-off with ``res_ready`` low and the register already holds a word, the power-down waits for it.
+If the result port is held off with ``res_ready`` low and the register already holds a word, the power-down
+waits for it.
 
 Isolation
 ---------
 
-Every solver output passes an AND clamp in the top before it reaches always-on logic:
+Every solver output passes an AND clamp in the top before it reaches always-on logic, so each is clamped to 0.
+No solver output is active low.
 
 .. list-table::
    :header-rows: 1
@@ -151,65 +377,309 @@ Every solver output passes an AND clamp in the top before it reaches always-on l
      - 6
      - solver scan chains
 
-The clamps are driven by one buffer, ``u_iso_gate``, whose output is the gated isolation enable (1 = clamped).
-The sequencer asserts it before the solver's clock stops and releases it only after the solver reset has ended,
-so no unknown value from an unpowered or unreset solver reaches the always-on logic. The UPF names these clamps
-as the isolation of the solver's outputs, and implementation must insert no further isolation cells. The
-solver's inputs are driven from VDD at the same voltage and need no isolation.
+The enable is the output of one buffer, ``u_iso_gate``, the gated isolation enable (1 = clamped). It comes from
+the sequencer's isolation register on ``clk``, forced inactive by ``test_mode``. The sequencer asserts it before
+the solver's clock stops and releases it only after the solver reset has ended, so no unknown value from an
+unpowered or unreset solver reaches the always-on logic.
 
-Scan and test
--------------
+In the final layout the enable reaches 72 AND cells, which a query of the DEF found by following it from
+``u_iso_gate`` through its buffers. Seven stand in the channel west of the solver (x about 21.5 um, y 131.2 to
+132.0 um), where the capture read enable and address leave the partition, and 65 in the south band (x 95.0 to
+120.6 um, y 16.7 to 18.1 um), beside the result register. All of them are outside the solver's outline.
 
-The block has eight mux-D scan chains, shifted at 100 MHz with ``scan_en`` and ``test_mode`` high.
+The UPF names these clamps as the isolation of the solver's outputs (clamp value 0, location parent, on the
+signal ``isolate``), and implementation must insert no further isolation cells. The solver's inputs are driven
+from VDD at the same voltage and need no isolation.
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 14 14 72
+
+   * - Reset
+     - Clock
+     - What the SoC must do
+   * - ``rst_n``
+     - ``clk``
+     - Assert at power-on and whenever the datapath must be cleared. Asserted asynchronously, released inside
+       the block through synchronizers in both clocks. Both clocks must run for the release to take effect.
+   * - ``presetn``
+     - ``pclk``
+     - Assert at power-on together with ``rst_n``. It may also be asserted alone, for example when the APB
+       subsystem is reset, without losing a measurement.
+
+Each reset must be held low across at least 3 edges of ``clk`` and 3 edges of ``pclk``, with both clocks
+running (interface specification, Resets). At SoC power-on both must be asserted until VDD and both clocks are
+stable. The solver's own reset is driven by the sequencer and needs nothing from the SoC.
+
+A reset of one domain alone has these effects, seen from the SoC:
+
+- ``rst_n`` alone discards every buffered measurement and any running job, and restarts the sequence numbers.
+  The register settings are kept. The solver is reset again with its clocks running before the next job.
+- ``presetn`` alone returns the registers to their reset values. The solver is powered down and up again, and a
+  job that was running is repeated once the solver is back, with the configuration it was taken with. The
+  repeat is counted in the REPEATED register.
+
+Clock insertion
+---------------
+
+``clk`` (900 MHz) enters on the west edge at mid-height, next to the CSI controls. It clocks capture, the capture
+SRAMs, the registers on ``clk``, the result register and the solver's root clock gate, which stands in the south
+band below the solver's clock pin. ``pclk`` (200 MHz) enters on the south edge with the APB. The two clocks are
+asynchronous, and every crossing inside the block is synchronized. The root gate closes whenever no job is
+running, so the SoC need not gate ``clk`` to meet the idle power target.
+
+The SoC's tree should take each clock port as a sink with the insertion below. We measured it on the final
+layout of commit 57935d0, in one timing session per corner: the top's final netlist with its final SPEF
+(``build/toa_top/6_final.spef``), the kit's Liberty and the solver's Liberty view of that corner,
+``constraints/toa_top_func.sdc``, and propagated clocks. The figures are the rise arrivals from each port to the
+clock pins of the top's registers (859 on ``clk``, 106 on ``pclk``), without the SDC's 5% derates. Min is the
+earliest early arrival, max the latest late arrival, and mean the mean over the pins of the midpoint between
+early and late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 14 14 38
+
+   * - Clock
+     - Corner
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - With the 5% derates, min and max (ps)
+   * - ``clk``
+     - SS
+     - 174.9
+     - 190.6
+     - 205.7
+     - 166.2, 216.0
+   * - ``clk``
+     - TT
+     - 125.5
+     - 136.6
+     - 145.4
+     - 119.2, 152.7
+   * - ``clk``
+     - FF
+     - 97.6
+     - 106.9
+     - 114.7
+     - 92.7, 120.4
+   * - ``pclk``
+     - SS
+     - 62.8
+     - 67.0
+     - 71.2
+     - 59.7, 74.8
+   * - ``pclk``
+     - TT
+     - 44.4
+     - 47.2
+     - 50.3
+     - 42.2, 52.8
+   * - ``pclk``
+     - FF
+     - 34.3
+     - 36.3
+     - 38.9
+     - 32.5, 40.9
+
+With the derates the means move by less than 0.5 ps (191.0 ps on ``clk`` at SS, the figure that the top's
+sign-off reports). The same sessions gave the arrival at the macro clock pins, as midpoints without derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Pin
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Capture SRAM read clocks, ``u_csi_mem0`` to ``u_csi_mem3``
+     - 147.9 to 163.1
+     - 103.9 to 116.4
+     - 79.8 to 91.1
+   * - Solver root gate, clock input
+     - 201.5
+     - 145.7
+     - 115.0
+   * - Solver ``clk`` pin
+     - 256.2
+     - 183.3
+     - 143.1
+
+The tree of the top takes the solver's pin as an ordinary sink, with no credit for the solver's own insertion,
+and the solver's registers see the clock later again. Those registers talk only to logic inside the top, through
+paths that the block's sign-off and the flat timing of both levels cover (``runs/flat_timing.rst``), so the SoC
+needs only the top's figures.
+
+Port budgets
+------------
+
+The constraints give every port a budget by mode. Each delay counts from the clock edge as it reaches the
+register nearest the mean arrival of the top's own registers (``at_mean_arrival`` in the SDC), not from the port.
+So with the SoC's tree balanced to the mean insertion above, a neighbour's register on the same tree has the
+budget from its own clock edge. Every input is driven by ``BUFx4_ASAP7_75t_R``, and every output sees 10 fF, or
+20 fF on ``prdata``, ``pready``, ``pslverr`` and ``pmic_req``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 29 28
+
+   * - Ports
+     - Clock
+     - ``func`` and ``off``, max and min (ps)
+     - ``shift``, max and min (ps)
+   * - ``csi_valid``, ``csi_first``, ``csi_data`` in, ``csi_ready`` out
+     - ``clk``
+     - 450, 0
+     - 2,750, 0
+   * - ``res_ready`` in, ``res_valid``, ``res_data``, ``res_irq`` out
+     - ``clk``
+     - 500, 0
+     - 2,750, 0
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``presetn`` in, ``prdata``, ``pready``,
+       ``pslverr`` out
+     - ``pclk``
+     - 2,750, 0
+     - 2,750, 0
+   * - ``pmic_ack`` in, ``pmic_req`` out
+     - ``pclk``
+     - 2,750, 0
+     - 2,750, 0
+   * - ``scan_en``, ``scan_in[0]``, ``scan_in[7:2]`` in, ``scan_out[0]``, ``scan_out[7:2]`` out
+     - ``clk``
+     - 2,750, 0. Setup from ``scan_in`` is not timed
+     - 2,750, 0
+   * - ``scan_in[1]`` in, ``scan_out[1]`` out
+     - ``pclk``
+     - 2,750, 0
+     - 2,750, 0
+
+- The clocks run at 1,111 ps (``clk``) and 5,000 ps (``pclk``) in ``func`` and ``off``, and both at 10,000 ps in
+  ``shift``. Their uncertainty is 30 ps for setup and 8 ps for hold on ``clk``, 150 ps and 8 ps on ``pclk``.
+- ``test_mode`` and ``scan_en`` are held at 0 by case analysis in ``func`` and ``off``, and at 1 in ``shift``.
+  In the functional modes a scan input on ``clk`` reaches only unselected SI pins, so only its hold is timed.
+- ``off`` is ``func`` with the gated isolation enable held asserted (case analysis on ``u_iso_gate/Y``), so no
+  path leaves the solver.
+- ``rst_n`` is bounded to 1,111 ps and ``presetn`` to 5,000 ps from the port, ignoring clock latency and with no
+  hold check, because both are released through synchronizers. ``presetn`` also keeps the APB budget.
+- Every crossing between ``clk`` and ``pclk`` inside the block is bounded to 1,111 ps with no hold check.
+
+Scan chains
+-----------
+
+The block has eight mux-D chains, each inside one power domain and one clock domain. The lengths below are those
+of the stitch step in the placement logs of both levels (``build/toa_top/3_place.log``,
+``build/toa_solver/3_place.log``), the same as the netlist runs of ``runs/netlist_sims.rst``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 12 14 20
 
    * - Ports
      - Chain
+     - Clock
+     - Domain
+     - Flops
    * - ``scan_in[0]``, ``scan_out[0]``
-     - top, ``clk``
+     - top chain 0
+     - ``clk``
+     - VDD
+     - 857
    * - ``scan_in[1]``, ``scan_out[1]``
-     - top, ``pclk``
-   * - ``scan_in[7:2]``, ``scan_out[7:2]``
-     - solver chains 0 to 5, ``clk``
+     - top chain 1
+     - ``pclk``
+     - VDD
+     - 102
+   * - ``scan_in[6:2]``, ``scan_out[6:2]``
+     - solver chains 0 to 4
+     - ``clk``
+     - VDD_SR
+     - 2,134 each
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - solver chain 5
+     - ``clk``
+     - VDD_SR
+     - 2,133
 
-``test_mode`` forces the isolation inactive, ``pmic_req`` high, the solver reset released and every clock gate
-open. The SoC's test controller must therefore keep ``test_mode`` high for the whole scan session, and the PMIC
-must keep VDD_SR on while ``pmic_req`` is high. ``test_mode`` must be low in functional operation.
+- Shifting needs ``test_mode`` and ``scan_en`` at 1 and both clocks at 100 MHz. ``test_mode`` forces the
+  isolation inactive, ``pmic_req`` high, the solver reset released and every clock gate open. The test
+  controller must keep ``test_mode`` high for the whole scan session, and the PMIC must keep VDD_SR on while
+  ``pmic_req`` is high. ``test_mode`` must be low in functional operation, where every ``scan_out`` bit is 0.
+- The kit's scan flop has only QN, so a chain of odd length (chains 0 and 7) returns the complement of what
+  entered it.
+- The six flops of the three reset synchronizers have an asynchronous clear and stand in no chain.
+- The constraints time the shift only. No capture mode is constrained.
 
-Neighbours
+The scan shift simulation through all eight chains passes on the final netlists of both levels
+(``runs/netlist_sims.rst``).
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the final layouts into ``build/views/``, and ``make views-check`` reads each
+one back. They are:
+
+- the GDS of the top with the solver merged in as the cell of its block, and the GDS of the solver,
+- the LEF abstract of the top, with its M8 and M9 straps as supply pins,
+- the Liberty of the top at SS, TT and FF,
+- the netlists of both levels, plain and with supply pins,
+- the SPEF of both levels at each corner,
+- one SDC for each mode (``func``, ``off``, ``shift``),
+- the UPF of both domains,
+- a manifest with the SHA-256 of every view and the commit that built them.
+
+The SoC uses them as follows:
+
+- The floorplan places the LEF abstract in R0 and connects the supply pins from the bumps above (see
+  `Power hookup`_).
+- The SoC's timing takes the top's Liberty of each corner for the block. For a flat check across the boundary, the
+  two netlists are read with the top's SPEF and the solver's SPEF under ``u_solver``, as our flat timing does.
+- The SoC's power intent includes the UPF, whose isolation is the block's RTL clamps.
+- The GDS merge takes the top's GDS, which already holds the solver. The nine SRAMs are kit abstracts without
+  layout, so their cells (``fakeregfile_128x64``, ``fakeram_256x64``) hold no layout in either GDS and must be
+  replaced by the real macros.
+- LVS at the SoC takes the netlists with supply pins.
+
+.. note::
+
+   Not yet compared with a build of ``make views``: the file names and contents against the list above, that
+   the LEF abstract and the GDS give VDD_SR a pin as well (the final DEF of commit 57935d0 has M9 pins for VDD
+   and VSS only), that the mode SDCs read without the sign-off helper, with the reference register of the final
+   layout in place of ``at_mean_arrival``, and the manifest's commit.
+
+Estimates
+---------
+
+Two kinds of figure in these notes and in the block's sign-off rest on models that are not final, and are
+estimates:
+
+- All nine SRAMs are kit abstracts with a typical-only Liberty view, which the constraints of both levels derate
+  by 10%. Estimates are every timing path through them (the CSI writes into the capture SRAMs, the capture read
+  round trip into the solver, every SRAM path inside the solver), the top's Liberty arcs that pass them, hold at
+  FF (the typical view stands in there too), the insertion at the capture SRAM pins above, and every power and IR
+  figure, in which each active SRAM is counted at the specification's 4 mW.
+- The top sees the solver only through its abstract (its LEF and its Liberty at each corner, written from its
+  final layout). Estimates are the top's own sign-off slack on paths into and out of ``u_solver``, the top's
+  Liberty views, the load of the solver's clock pin in the insertion figures, and the top's IR drop, where the
+  solver is one load of 49.1 mW at its centre. The flat timing of both netlists (+7.9 ps of setup, +14.2 ps of
+  hold, ``runs/flat_timing.rst``) checks the boundary without the abstract, but still on the SRAM models.
+
+Open items
 ----------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 14 64
+These stand open in the README:
 
-   * - Neighbour
-     - Edge
-     - What the block needs
-   * - Channel estimator
-     - west
-     - Abuts the block and drives the CSI port from registers. It must hold a beat while ``csi_ready`` is low,
-       which on the last beat of a measurement lasts up to one solve time, or longer while VDD_SR is off. It
-       must mark the first beat of every measurement with ``csi_first``.
-   * - Result consumer
-     - east
-     - Takes ``res_data`` with ``res_valid`` and ``res_ready``. While it holds ``res_ready`` low, at most one
-       further result waits in the solver, and CSI is then held off at the next last beat.
-   * - APB and interrupt controller
-     - south
-     - APB on ``pclk``. ``res_irq`` is a level on ``clk`` and needs a synchronizer on the controller's side
-       when that runs on another clock.
-   * - PMIC
-     - south
-     - The four-phase ``pmic_req`` and ``pmic_ack`` handshake above.
-   * - Test controller
-     - south
-     - ``test_mode``, ``scan_en`` and the scan ports, timed at 100 MHz.
-
-Framing errors in the CSI stream are handled inside the block. A measurement cut short by ``csi_first`` is
-dropped, and beats that arrive without ``csi_first`` after a complete measurement are discarded. Each case is
-counted once in the DROPPED register and may raise an interrupt. The estimator does not need to be reset after
-one.
+- The design is about 81,000 cells at synthesis against the plan's 48,000, mostly in the Jacobi and pivot units
+  and the covariance unit. The die follows synthesis.
+- Two mutants of the solver are not settled: 19, a pivot shift register without reset that matters only in the
+  first rotation after VDD_SR comes up, and 30, the rounding of a one-LSB pivot (``runs/mutants.rst``). Mutant 19
+  concerns the first job after every power-up of the solver.
+- The rebuild from a clean checkout gave the same views and two passing sign-off runs, but its own checks and
+  netlist simulations had not ended when it was recorded (``runs/release_rebuild.rst``).
+- The own IR check counts the eigenvector and scan SRAMs at their leakage in the peak window. Counted at 4 mW
+  each, the solver's share was not measured.
+- No script measures clock-pin slew, since no SDC sets a clock-path slew limit.

@@ -108,13 +108,31 @@ training field 0 in tone order, then the 64 tones of field 1. ``csi_first`` is h
 others. ``csi_first`` and ``csi_data`` are only looked at in a cycle with ``csi_valid`` high, and ``csi_valid``
 may fall between any two beats.
 
-Capture fills one half of the capture SRAMs while the solver works on the other. ``csi_ready`` is high for
-beats 0 to 126 whenever the block is out of reset. The beat in position 127 is held with ``csi_ready`` low
-until the solver can take the measurement, and it is accepted at the edge at which the job is taken. While the
-solver is powered up and ``res_ready`` is not holding a result back, ``csi_ready`` stays low on a final beat for
-at most one solve time. It stays low longer while the solver is off or being powered up, and while the result
-register and the solver both hold a word. Note that the hold is decided by the position only, so a beat with
-``csi_first`` high offered in position 127 waits in the same way.
+Capture fills one half of the capture SRAMs while the solver works on the other. Whenever the block is out of
+reset, ``csi_ready`` is high for beats in positions 0 to 126 and for beats outside a measurement. A beat in
+position 127 is held with ``csi_ready`` low until the solver can take the measurement, which needs all of these:
+
+- the solver is available, from step 5 of a power-up until step 1 of the next power-down (see `Power
+  sequence`_), and the configuration has been copied since the last reset (see `Configuration`_),
+- the solver holds no earlier job, so the word of every earlier measurement has entered the result register,
+- no forced-off job waits to run again (see `Forced off`_).
+
+The beat is accepted at the first edge at which all three hold, and its job is taken at that edge. While the
+solver stays available, that is the edge at which the previous measurement's ``res_valid`` is first sampled
+high, or the first edge of the offer when the solver holds no job.
+
+The hold lasts at most one solve time, that is less than the latency of the previous measurement and so at most
+30,000 cycles (see `Latency`_), when both of these hold for the whole time that the final beat is offered:
+
+- the solver stays available, with no power-down and no reset,
+- the previous measurement's word enters the result register as soon as the solver has finished it, because
+  ``res_ready`` has taken every earlier word by then (as it does when held high).
+
+Otherwise no limit applies. While VDD_SR is off or being powered up or down, and after ``presetn`` alone, the
+beat waits until a power-up has completed and any forced-off job has run. While ``res_ready`` holds an earlier
+word in the result register, the previous measurement's word waits in the solver, and the beat waits until that
+word has entered the register. Note that the hold is decided by the position only, so a beat with ``csi_first``
+high offered in position 127 waits in the same way.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -137,8 +155,8 @@ Result output
 The result register takes a word from the solver only while it is empty. ``res_valid`` goes high at the edge at
 which the register takes the word and stays high, with ``res_data`` stable, up to and including the first edge at
 which ``res_ready`` is sampled high. The register cannot take a new word at that edge, so two words are at least
-one cycle apart with ``res_valid`` low between them. While the register holds a word, the solver keeps its
-finished result and takes no new job.
+one cycle apart with ``res_valid`` low between them. A word that the solver finishes while the register is full
+waits in the solver, and the solver takes no new job until the register has taken it.
 
 .. list-table::
    :header-rows: 1
@@ -147,8 +165,7 @@ finished result and takes no new job.
    * - Bits
      - Field
    * - [17:0]
-     - ``toa``, the first-path delay in 1/1024 of a coarse bin, ((16(b0 - 2) + k) x 64 + frac) mod 2\ :sup:`18`.
-       0 when no peak was found
+     - ``toa``, the first-path delay in 1/1024 of a coarse bin, ((16(b0 - 2) + k) x 64 + frac) mod 2\ :sup:`18`
    * - [25:18]
      - ``b0``, coarse bin of the earliest qualifying coarse peak
    * - [31:26]
@@ -164,17 +181,21 @@ finished result and takes no new job.
    * - [63:46]
      - Peak fine score, bits [31:14]
 
-``frac`` is the parabolic offset of the fine peak in 1/64 of a fine bin, signed and limited to -32 to 31. The
-reference model gives every field of every expected word, apart from the sequence number, which the testbench
-counts itself.
+``frac`` is the parabolic offset of the fine peak in 1/64 of a fine bin, signed and limited to -32 to 31. When no
+qualifying peak is found, ``found`` is 0 and ``toa``, ``b0``, ``k`` and the peak score are 0. The reference model
+gives every field of every expected word, apart from the sequence number, which the testbench counts itself.
 
 Latency
 ~~~~~~~
 
 If the 128th beat of a measurement is accepted at ``clk`` edge a, and ``res_valid`` is first sampled high with
-its word at edge r, the latency of the measurement is r - a. It is measured for every measurement, back-to-back
-bursts included, and must be at most 30,000 at 4 lanes.
-A measurement whose job is forced off and repeated (see `Power sequence`_) keeps its original acceptance edge.
+its word at edge r, the latency of the measurement is r - a. A measurement whose job is forced off and repeated
+(see `Forced off`_) keeps its original acceptance edge.
+
+The latency must be at most 30,000 cycles at 4 lanes for every measurement whose job is not forced off and whose
+word finds the result register empty when the solver has finished it, back-to-back bursts included. That latency
+is the solve time. A word that waits in the solver behind a full result register, and a repeated job, take
+longer, with no limit.
 
 APB registers
 -------------
@@ -184,14 +205,16 @@ high, ``penable`` low) and completes at the first edge of the access phase with 
 ``pslverr`` gives the response. Requester signals must stay stable until then, as APB requires. Most transfers
 complete in their first access cycle, and three kinds wait:
 
-- A read of a statistics register (0x020 to 0x058) waits until the ``clk`` side has sampled every statistics
-  value after the setup phase, so it returns values no older than the transfer. It takes at most 20 wait states
-  with both clocks at their nominal periods.
+- A read of a statistics register (LATENCY_LAST to REPEATED) waits until the ``clk`` side has sampled every
+  statistics value after the setup phase, so it returns values no older than the transfer. It takes at most 20
+  wait states with both clocks at their nominal periods.
 - A write of CONFIG or THRESHOLD waits until the ``clk`` side has loaded the new value, at most 12 wait states.
   A job taken after the write completes uses the new value.
 - A transfer during ``presetn``, and in the first two ``pclk`` cycles after its release, waits until the
-  register block is out of reset. The two kinds above also wait while ``rst_n`` is asserted or ``clk`` is
-  stopped.
+  register block is out of reset and then completes with its normal effect, so a write made across the reset
+  replaces the reset value. The two kinds above also wait while ``rst_n`` is asserted or ``clk`` is stopped,
+  and their limits of 20 and 12 wait states apply once the setup phase begins 8 or more ``pclk`` cycles after
+  the release of ``rst_n``.
 
 An error response (``pslverr`` high) changes nothing and returns ``prdata`` 0. It is given for an address with
 ``paddr[1:0]`` not 0, an address outside the map, a write to a read-only register, and a write of CONFIG with a
@@ -219,7 +242,8 @@ An error response (``pslverr`` high) changes nothing and returns ``prdata`` 0. I
    * - 0x008
      - STATUS
      - RO
-     - [2:0] sequencer state, [3] solver ready, [4] ``pmic_req``, [5] ``pmic_ack`` after its synchronizer
+     - [2:0] sequencer state, [3] solver ready, [4] the sequencer's request (``pmic_req`` outside test mode),
+       [5] ``pmic_ack`` after its synchronizer
      - Follows the sequencer
    * - 0x00C
      - POWER
@@ -249,7 +273,7 @@ An error response (``pslverr`` high) changes nothing and returns ``prdata`` 0. I
    * - 0x030
      - CYCLES_COV
      - RO
-     - [15:0] cycles of the last job in the covariance phase, saturating
+     - [15:0] cycles of the last job in the covariance phase
      - 0 (``rst_n``)
    * - 0x034
      - CYCLES_JACOBI
@@ -288,9 +312,9 @@ An error response (``pslverr`` high) changes nothing and returns ``prdata`` 0. I
      - 0 (``rst_n``)
 
 The "last job" values change one edge after the result register takes a word, so they describe the job of the
-newest word. A phase's count includes every cycle in which the solver reported that phase. For a job
-that was forced off and repeated, the counts are those of its final run and the latency is counted from its
-original acceptance edge.
+newest word. A phase's count includes every cycle in which the solver reported that phase, so the five counts
+of a job add up to less than its latency. The counts do not saturate, since no phase comes near 2\ :sup:`16`
+cycles. For a job that was forced off and repeated, the counts are those of its final run.
 
 The sequencer states are 0 off, 1 waiting for ``pmic_ack`` to be low, 2 waiting for ``pmic_ack`` to be high,
 3 up and 4 going down. Solver ready is 1 in state 3 once the solver has been reset and released.
@@ -329,9 +353,9 @@ Requests that meet
    * - POWER.on written 1 during a power-down
      - The power-down completes and a power-up follows
    * - A power-down and a running job
-     - The job runs to its result, which must enter the result register, and then the solver is powered down
+     - The job runs to its result first (step 2 of the power-down)
    * - A power-down and a measurement being captured
-     - Capture continues. The final beat is held until the solver is up again
+     - Capture continues, and the final beat waits as `CSI input`_ gives
    * - Two APB writes to one register
      - The later one wins. Transfers complete in order, one at a time
 
@@ -364,7 +388,8 @@ synchronizer on ``clk`` and follows a change of IRQ_STATUS or IRQ_ENABLE within 
        alone the solver is reset again, and the bit is set once more when it is ready
 
 An event of the ``clk`` side sets its bit within 16 ``pclk`` cycles. Every event sets its bit, also when events
-come faster than that, and a bit set by several events is cleared by one write.
+come faster than that, apart from those around a reset that `Resets`_ lists, and a bit set by several events is
+cleared by one write.
 
 Power sequence
 --------------
@@ -376,8 +401,9 @@ its outputs are clamped to 0 and the result register takes nothing from them.
 Power-up starts when POWER.on is 1 and the sequencer is off, which includes the release of both resets at
 power-on, since POWER.on resets to 1.
 
-1. Wait until ``pmic_ack``, after its synchronizer, is 0. A late acknowledge of the last power-down is never
-   taken as an answer.
+1. Wait until ``pmic_ack``, after its synchronizer, is 0, so ``pmic_req`` rises only after ``pmic_ack`` has been
+   sampled low at two successive ``pclk`` edges. A late acknowledge of the last power-down is never taken as an
+   answer.
 2. Raise ``pmic_req`` and wait until ``pmic_ack`` is 1. The PMIC may take any time.
 3. On ``clk``, open the solver's root clock gate with the isolation and the solver reset asserted. Every gate
    inside the solver is open while its reset is asserted.
@@ -385,22 +411,26 @@ power-on, since POWER.on resets to 1.
    clocked edges in reset.
 5. Release the isolation at the next edge, and make the solver available at the edge after. Jobs may start
    from then on.
-6. STATUS shows solver ready, and IRQ_STATUS.power is set.
+6. STATUS shows solver ready.
 
 Power-down starts when POWER.on is 0 and the solver is up and ready.
 
-1. No new job starts. The final beat of a complete measurement is held.
+1. No new job starts.
 2. Wait until the running job, if any, has handed its result to the result register. If the register is full
    this waits for ``res_ready``.
 3. Make the solver unavailable, so the result register samples nothing more from it.
 4. Assert the isolation at the next ``clk`` edge, and at the edge after, close the root clock gate and assert
    the solver reset.
-5. Lower ``pmic_req``. The sequencer does not wait for ``pmic_ack`` to fall. IRQ_STATUS.power is set.
+5. Lower ``pmic_req``. The sequencer does not wait for ``pmic_ack`` to fall.
 
 With both clocks at their nominal periods, STATUS shows the solver ready within 16 ``pclk`` cycles after
 ``pmic_ack`` rises, and ``pmic_req`` falls within 8 ``pclk`` cycles after the solver becomes unavailable. Both
-sequences need ``clk`` running for their steps on the solver, and a stopped ``clk`` holds them at that step.
-``pmic_req`` stays low in state 1, so a PMIC that keeps ``pmic_ack`` high holds the sequencer there.
+sequences need ``clk`` running for their steps on the solver, and a stopped ``clk`` holds them at that step, so a
+power-down with ``clk`` stopped stays in state 4 with ``pmic_req`` high until ``clk`` runs again. ``pmic_req``
+stays low in state 1, so a PMIC that keeps ``pmic_ack`` high holds the sequencer there.
+
+The result of every measurement equals the reference model's word whatever state the solver's registers and
+SRAMs held when VDD_SR came up, the first measurement after a power-up included.
 
 Forced off
 ~~~~~~~~~~
@@ -409,9 +439,8 @@ Forced off
 solver at the ``clk`` edge at which ``presetn`` has passed two ``clk`` flops, and the isolation, clock gate and
 solver reset change at that same edge. A job that was running, or whose result was still in the solver, returns
 to pending. ``pmic_req`` keeps its value during the reset and falls after the release, once the ``clk`` side
-reports the solver shut. The sequencer then powers the solver up again, and the pending job runs first with its
-own configuration and original acceptance edge. REPEATED and IRQ_STATUS.repeated count it when it starts
-again. No measurement is lost.
+reports the solver shut. The sequencer then powers the solver up again, and the pending job runs first. No
+measurement is lost.
 
 Resets
 ------
@@ -428,25 +457,28 @@ covers the two synchronizer stages of the other clock and the synchronous clear 
      - Effect
    * - ``rst_n`` alone
      - Clears capture, job control, the result register, the sequence number and every statistics register.
-       A running job and any measurement being captured are lost without a count. ``csi_ready`` and
-       ``res_valid`` are low during the reset. The solver is isolated and reset at once, and after the release it
-       is reset again for the same 18 edges as at power-up before any job. ``pmic_req`` and the APB registers
-       keep their values, IRQ_STATUS is cleared, and statistics reads and configuration writes wait until the
-       release.
+       A running or pending job and any measurement being captured are lost without a count. ``csi_ready``
+       falls as ``rst_n`` is asserted and ``res_valid`` at the first ``clk`` edge of the reset. The solver reset
+       is asserted at once and the isolation at the first ``clk`` edge, and after the release the solver is
+       reset again for the same 18 edges as at power-up before any job. ``pmic_req`` and the APB registers keep
+       their values, and IRQ_STATUS is cleared.
    * - ``presetn`` alone
      - Returns CONFIG, THRESHOLD, POWER and the IRQ registers to their reset values. ``pready`` is low during the
        reset. The solver is forced off as above and powered up again. Capture, the result register, the
        sequence number and the statistics keep running, and no measurement is lost.
    * - Both
-     - Power-on reset. Everything is cleared, ``pmic_req`` is 0, and after the release the solver is powered up
-       because POWER.on resets to 1.
+     - Power-on reset. Everything is cleared, ``pmic_req`` falls at the first ``pclk`` edge of the reset, and
+       after the release the solver is powered up.
 
 The two halves of every crossing between the clocks are cleared by either reset, so no event, interrupt or
-command appears on one side that the other never sent, and none is replayed after a reset.
+command appears on one side that the other never sent, and none is replayed after a reset. An event of the
+``clk`` side that comes before the release of a reset, or in the first two ``clk`` cycles after the release of
+``presetn``, sets no IRQ_STATUS bit, although a counter that the reset does not clear still counts it.
 
 After a release, the first edges of each port behave as follows. ``csi_ready`` rises within 3 ``clk`` edges of
-the release of ``rst_n``, and a beat offered earlier simply waits. An APB transfer started in the first cycle
-after the release of ``presetn`` waits and completes normally. ``res_valid`` is low until a new word.
+the release of ``rst_n``, and a beat offered earlier simply waits. An APB transfer in the first cycles after
+``presetn`` waits as `APB registers`_ gives. A statistics read started in the first cycle after the release of
+``rst_n`` waits and returns the cleared values. ``res_valid`` is low until a new word.
 
 Test mode
 ---------
@@ -454,6 +486,7 @@ Test mode
 ``test_mode`` high forces the isolation inactive, ``pmic_req`` high, the solver reset released and every clock gate
 open, so the scan chains pass through the clamps and VDD_SR stays up for the whole scan session. ``scan_en``
 selects shifting. The shift mode runs both clocks at 100 MHz. Function is not specified while ``test_mode`` is high.
+While ``test_mode`` is 0, every ``scan_out`` bit is 0.
 
 .. list-table::
    :header-rows: 1

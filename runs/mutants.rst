@@ -190,12 +190,26 @@ parts and the diagonal difference within -2 to 1. With a zero pivot the outputs 
 shift is 2 less, so the same rotation is computed at a quarter of the scale, and only the
 rounding of cos, sin and rho can differ.
 
-Such a rotation needs two diagonal entries within 2 LSB of each other and a pivot of one LSB,
-which happens in the late sweeps of a covariance with near-equal small eigenvalues. A case with
-one clean path (rank one, so 15 eigenvalues near zero) is the likeliest to reach it. Whether a
-result word then changes was not decided. The rotations affected lie mostly inside the noise
-subspace, which the scan does not use. Not settled. If it matters, a trace of ``ones`` at
-``active[1]`` on such a case would show whether the condition is reached at all.
+The condition is met exactly when both pivot parts and the diagonal difference lie in -2 to 1,
+which with a nonzero pivot is 15 pivots and 4 differences, 60 pairs. We ran the bit-exact
+model's pivot on every one of them with the shift as it is and 2 less, at 19 values of the
+diagonal including both saturation limits (1,140 inputs, ``python3 -m model.pivot_shift_check``).
+The unrounded CORDIC outputs and rho differ for all 60 pairs, but the rounded outputs (phase,
+cos, sin, the sine's sign and both new diagonals) are equal for all 1,140 inputs. The outputs
+depend only on the pivot, the difference and the sum of the diagonals, so this covers every
+diagonal value. The same comparison one bit length further (a shift of 2 less at a length of 2,
+which the mutant never reaches) finds 1,596 of 8,436 inputs changed, so the comparison sees a
+change where there is one.
+
+A unit bench of ``toa_pivot`` in the simulator agreed: 4,032 vectors, 480 of them in the
+condition, gave no difference from the model for the RTL and for a copy with the mutant's
+change, and 672 differences for a copy with the shift also 2 less at a length of 2. On channels,
+a trace of the model over the 20 bench cases and 1,500 random one-path channels (delays of 0 to
+256 bins, no noise or 30 to 60 dB SNR, levels of 0.02 to 1.0, ``d`` of 1 to 4) found the
+condition in 612 measurements and 904 rotations, covering all 60 pairs, and no diagonal,
+eigenvector or result word changed in any of them. Mutant 30 is equivalent, and no bench input
+can catch it. The trace and the unit bench were scratch runs and are not kept in the repository;
+``model/pivot_shift_check.py`` is.
 
 Mutant 91
 ~~~~~~~~~
