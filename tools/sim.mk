@@ -46,3 +46,32 @@ power-cycle-sim: $(NETLIST_SIM)/cells.v | $(NETLIST_SIM)/power
 	python3 scripts/sim/netlist_state.py $(TOP_NETLIST) $(SOLVER_NETLIST) $(NETLIST_SIM)/power
 	$(call netlist_sim,power_cycle_tb,+incdir+$(NETLIST_SIM)/power $(NETLIST_SOURCES) tb/toa_tb_pmic.sv \
 	  tests/netlist/power_cycle_tb.sv +cases=tests/cases,$(NETLIST_SIM)/power_cycle.log,POWER CYCLE PASS)
+
+# PIVOT UNIT START STATE
+# The RTL with the bench's pivot_start run and a probe bound into the pivot
+# unit, which sets its registers without reset at each of the run's power-ups.
+# Sign-off's bench may not reach into the design, so the run stands here.
+# PIVOT_RTL replaces rtl/toa_pivot.sv, for example with a mutated copy, and
+# PIVOT_START_FLAGS adds plusargs.
+.PHONY: pivot-start-sim
+PIVOT_START_SIM ?= $(NETLIST_SIM)
+PIVOT_RTL ?= rtl/toa_pivot.sv
+PIVOT_START_FLAGS ?=
+PIVOT_START_DEPOSITS := 19
+PIVOT_START_RUN := $(SIM) --timescale 1ns/1ps --seed 1 --threads 2
+pivot_start_log = $(PIVOT_START_SIM)/pivot_start.log
+
+pivot-start-sim:
+	@echo '$(own_rtl)' | tr ' ' '\n' | grep -qx rtl/toa_pivot.sv \
+	  || { echo "pivot-start-sim: rtl/toa_pivot.sv is not in the RTL list"; exit 1; }
+	@mkdir -p $(PIVOT_START_SIM)
+	@echo "simulation pivot_start with $(PIVOT_RTL) -> $(pivot_start_log)"
+	@$(PIVOT_START_RUN) $(patsubst rtl/toa_pivot.sv,$(PIVOT_RTL),$(own_rtl)) tb/toa_tb_pmic.sv tb/toa_tb.sv \
+	  tests/bench/pivot_start_probe.sv --top toa_tb +test=pivot_start $(PIVOT_START_FLAGS) > $(pivot_start_log) 2>&1 \
+	  || { tail -20 $(pivot_start_log); exit 1; }
+	@grep -E '^(pivot probe|BENCH)' $(pivot_start_log) | tail -4
+	@status=0; deposits=$$(grep -c '^pivot probe: start [0-9]* deposited' $(pivot_start_log)); \
+	  grep -q '^BENCH PASS$$' $(pivot_start_log) || { echo "$(pivot_start_log): no 'BENCH PASS' line"; status=1; }; \
+	  [ $$deposits -eq $(PIVOT_START_DEPOSITS) ] \
+	    || { echo "$(pivot_start_log): $$deposits deposits by the pivot probe, not $(PIVOT_START_DEPOSITS)"; status=1; }; \
+	  exit $$status
