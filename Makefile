@@ -311,7 +311,7 @@ include flow/views.mk
 
 .PHONY: signoff signoff-levels signoff-scripts
 SIGNOFF_LEVEL_STEPS := signoff-solver signoff-top
-SIGNOFF_STEPS := own-checks scan-sim reset-x-sim power-cycle-sim views-check
+SIGNOFF_STEPS := own-checks scan-sim reset-x-sim power-cycle-sim pivot-start-sim views-check
 SIGNOFF_RESULTS := build/signoff_steps
 FINAL_VIEWS := OWN_TOP_SPEF=$(TOP)/6_final.spef OWN_SOLVER_SPEF=$(SOLVER)/6_final.spef \
   TOP_NETLIST=$(TOP)/6_final.v SOLVER_NETLIST=$(SOLVER)/6_final.v

@@ -4,7 +4,7 @@ Design review
 Before any design work the plan was reviewed against the requirements by readers who had no part in it. They
 worked concrete cases through it and recomputed its budgets, and they reported only faults that they could show
 with a failing case. The plan in the specification includes every fix below. A second review of the corrected
-plan found rows 10 to 13.
+plan found rows 10 to 15 (its cases 1 to 6).
 
 Each row names the bench run, unit test or flow step that covers the finding. Bench runs are the plusargs runs of
 the top-level testbench (``workload``, ``resets``, ``crossings``, ``power``, ``pmic``, ``protocol``). A cover
@@ -139,3 +139,25 @@ marked *planned* has not been run yet.
      - ``resets`` run with ``presetn`` alone during a job, checking the repeated job's result against the model
        with the job's own configuration (run on the RTL and passing, once), and the ``forced`` run with
        ``presetn`` alone in every phase (run and passing).
+   * - 14
+     - The interface specification bounded the hold of a final beat by one solve time without saying when the
+       bound applies. With VDD_SR held off for longer than a solve, or with ``res_ready`` holding a word back while
+       the solver holds the next, a correct block holds the beat far longer, so a check of the bound either fails
+       it or has to be left out.
+     - minor
+     - The section on CSI input states that the bound applies only while the solver is up and no word is held
+       back. The testbench applies its check under exactly those conditions.
+     - ``hold_power`` run (the PMIC answering after three solve times, and POWER.on held 0 as long) and
+       ``hold_result`` run (three measurements queued behind ``res_ready``), each checking that no job, result or
+       interrupt appears early and that every word matches the model (run on the RTL and passing on both
+       levels). The check was seen to fail with the bound lowered to 20,000 cycles and with the conditions
+       removed.
+   * - 15
+     - The IR budget took six SRAMs as active at the peak (four capture, two covariance). The clocks of the two
+       eigenvector SRAMs and of the scan SRAM run through the peak window too, so the own IR check charged them
+       only their leakage and read the solver's drop low.
+     - major
+     - Every SRAM whose clock toggles in the peak window counts at 4 mW. The IR check reads that list from the
+       window's activity and prints it, and judges VSS as well as VDD and VDD_SR.
+     - Own IR check on the final layouts, ``make own-ir`` (run and passing, nine SRAMs counted active; figures in
+       ``runs/own_checks.rst``).

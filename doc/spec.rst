@@ -245,22 +245,22 @@ only, so M5 to M7 route across them. The floorplan scripts find each macro by it
      - Coordinates
    * - ``u_csi_mem0`` to ``u_csi_mem3``
      - MY
-     - (1.08, 20.83), (1.08, 74.02), (1.08, 127.44), (1.08, 180.91)
+     - (1.296, 19.44), (1.296, 73.44), (1.296, 127.44), (1.296, 179.28)
      - top die
    * - ``u_cov_mem0``, ``u_cov_mem1``
      - R0
-     - (93.04, 45.26), (93.04, 78.86)
+     - (92.232, 47.52), (92.232, 81.12)
      - solver partition
    * - ``u_eig_mem0``, ``u_eig_mem1``
      - R0
-     - (111.51, 45.26), (111.51, 78.86)
+     - (111.24, 47.52), (111.24, 81.12)
      - solver partition
    * - ``u_scan_mem``
      - R0
-     - (103.14, 1.10)
+     - (102.816, 2.16)
      - solver partition
 
-- The capture SRAMs are spread up the west edge at five equal gaps of about 19.8 um, chain 0 at the south end,
+- The capture SRAMs are spread up the west edge at gaps of 18 to 23 um, chain 0 at the south end,
   each with its own CSI pins beside it.
 - The scan SRAM stands in the solver's south-east corner with its pins facing the detector.
 - The eigenvector pair stands against the solver's east edge, and the covariance pair west of it beyond a channel.
@@ -420,9 +420,11 @@ IR budget
 
 Static drop must stay within 3% per rail at 1.25 times peak power. Drop is linear in current, so the budget at
 peak power is 2.4%. The top and the solver drops add, so we share it out as 1.6% in the top (bumps to the
-solver's M7 pins) and 0.8% inside the solver. Peak is covariance accumulation while the next CSI arrives, with
-six SRAMs active (four capture and two covariance) at 4 mW each. Sign-off runs its power window at the peak, and
-our own script reports each rail's drop at 1.25 times that power and draws the IR map of both rails.
+solver's M7 pins) and 0.8% inside the solver, for VDD_SR and for VSS alike. Peak is covariance accumulation while
+the next CSI arrives. Every SRAM whose clock runs in that window counts as active at 4 mW, which is all nine: the
+four capture SRAMs and the two covariance SRAMs are read and written, and the clocks of the two eigenvector SRAMs
+and the scan SRAM run through the whole covariance phase. Sign-off runs its power window at the peak, and our own
+script reports each rail's drop at 1.25 times that power and draws the IR map of every rail.
 
 Resets and modes
 ----------------

@@ -174,11 +174,21 @@ apart, so from the second rotation after power-up on, entry 0 always holds 0 at 
 
 The first rotation after power-up is different. ``shift_y_index`` and ``engine_control`` have no
 reset, and a power-up state with group 3 in ``engine_control[0]`` leaves entry 0 at whatever it
-held, so the first micro-rotation of the first rotation uses that shift. All-ones gives 15, which
-the sign-off run had, and still no result word changed. From a start of zeros the engine runs to
-index 0 within 25 cycles, long before the first load. No port-level input can set the power-up
-state, so the bench cannot test it. Not settled for silicon (the first job after ``VDD_SR`` comes
-up), unobservable in simulation from every start we tried.
+held, so the first micro-rotation of the first rotation uses that shift. No port-level input can
+set that state, and sign-off's bench may not reach into the design, so the draw cannot catch the
+mutant.
+
+``make pivot-start-sim`` tests the power-up state directly. It runs the bench's ``pivot_start``
+run on the RTL with a probe bound into the pivot unit (``tests/bench/pivot_start_probe.sv``). The
+run powers VDD_SR up 19 times, and at each rise of ``pmic_ack``, while the solver reset is held,
+the probe deposits one start: starts 0 to 15 put both entries in group 3 with entry 0's shift
+and index at k and entry 1's at the inverse of k, with the two flags through all four pairs,
+and starts 16 to 18 put both entries in groups 0, 1 and 2. The first result after each
+power-up is checked against the model. On the RTL all 19 words match, so the missing reset
+changes no result and the registers keep none. On a copy of ``toa_pivot.sv`` with the mutant's
+change the run fails at start 1 (``3fffc91c903c3d17`` against ``4001091c903c3d17``), and with
+the deposits turned off (``+pivot_probe_off``) it fails at the first power-up, so the run sees
+both. Mutant 19 is caught by this run and survives only sign-off's draw.
 
 Mutant 30
 ~~~~~~~~~

@@ -1734,6 +1734,49 @@ module toa_tb;
     wait_results(base + 3, 3 * LATENCY_LIMIT, "hold_result");
   endtask
 
+  // PIVOT UNIT START STATE
+  // Each power-up of this run is followed by one measurement, whose word must match the model. The pivot
+  // unit's registers without reset are set at each power-up by tests/bench/pivot_start_probe.sv, which counts
+  // its deposits in pivot_deposits. The bench reaches no signal of the design, so without that probe the run
+  // fails at its first power-up.
+  localparam int PIVOT_STARTS = 19;
+  localparam int PIVOT_DEPOSIT_CYCLES = 8;   // clk cycles after pmic_ack is seen
+
+  bit pivot_power_up = 1'b0;                 // the probe deposits while this is set
+  int pivot_deposits = 0;
+
+  task automatic run_pivot_start();
+    int waited;
+    for (int start = 0; start < PIVOT_STARTS; start++) begin
+      set_power(1'b0);
+      wait_status(STATE_OFF, 400, "pivot start");
+      waited = 0;
+      while (pmic_ack !== 1'b0) begin
+        @(posedge pclk);
+        count_wait(waited, 4000, "pivot start");
+      end
+      pivot_power_up = 1'b1;
+      set_power(1'b1);
+      waited = 0;
+      while (pmic_ack !== 1'b1) begin
+        @(posedge pclk);
+        count_wait(waited, 4000, "pivot start");
+      end
+      waited = 0;
+      while (pivot_deposits == start && waited < PIVOT_DEPOSIT_CYCLES) begin
+        @(posedge clk);
+        waited++;
+      end
+      pivot_power_up = 1'b0;
+      if (pivot_deposits != start + 1)
+        fail($sformatf("pivot start %0d: %0d deposits by the pivot probe, expected %0d", start, pivot_deposits,
+                       start + 1));
+      wait_status(STATE_UP, 400, "pivot start");
+      queue_measurement(take_case());
+      wait_results(results_checked + 1, 2 * LATENCY_LIMIT, "pivot start");
+    end
+  endtask
+
   // MAIN
   initial begin : main
     rst_n = 1'b0;
@@ -1760,6 +1803,7 @@ module toa_tb;
       "burst_idle": run_burst_idle();
       "hold_power": run_hold_power();
       "hold_result": run_hold_result();
+      "pivot_start": run_pivot_start();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_idle(4 * LATENCY_LIMIT, "end of run");
