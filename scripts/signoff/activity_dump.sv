@@ -11,15 +11,34 @@ module activity_dump;
 
   initial begin
     if (!$value$plusargs("dump=%s", dump_file) ||
-        !$value$plusargs("peak_start_ns=%d", peak_start) ||
-        !$value$plusargs("peak_end_ns=%d", peak_end) ||
         !$value$plusargs("idle_start_ns=%d", idle_start) ||
         !$value$plusargs("idle_end_ns=%d", idle_end))
-      $fatal(1, "activity_dump: +dump and the four window plusargs are required");
+      $fatal(1, "activity_dump: +dump, +idle_start_ns and +idle_end_ns are required");
     $dumpfile(dump_file);
     $dumpvars(0, toa_tb.dut);
     $dumpoff;
 
+    // IDLE ONLY
+    // The burst_idle test reaches its idle window at about 28 us, so a netlist run dumps that window alone. The
+    // test may end before the window does.
+    if ($test$plusargs("idle_only")) begin
+      #(idle_start * 1ns);
+      $dumpon;
+      $display("WINDOW idle %0d %0d", idle_start, idle_end);
+      #((idle_end - idle_start) * 1ns);
+      $dumpoff;
+      $dumpflush;
+    end else begin
+      if (!$value$plusargs("peak_start_ns=%d", peak_start) || !$value$plusargs("peak_end_ns=%d", peak_end))
+        $fatal(1, "activity_dump: +peak_start_ns and +peak_end_ns are required");
+      dump_workload();
+    end
+  end
+
+  final
+    $dumpflush;
+
+  task automatic dump_workload();
     // PEAK
     #(peak_start * 1ns);
     $dumpon;
@@ -52,6 +71,6 @@ module activity_dump;
     #((idle_end - idle_start) * 1ns);
     $dumpoff;
     $dumpflush;
-  end
+  endtask
 
 endmodule

@@ -1,12 +1,17 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("dump", help="VCD with one $dumpon section for each window")
 parser.add_argument("folder")
 parser.add_argument("names", nargs="+", help="window names, in the order of the sections")
+parser.add_argument("--cut", nargs=2, type=float, metavar=("FROM_NS", "TO_NS"),
+                    help="keep only this span of a dump with one section, in simulation time")
 args = parser.parse_args()
+if args.cut and (len(args.names) != 1 or args.cut[1] <= args.cut[0]):
+    sys.exit("split: --cut takes one window name and a span that ends after it starts")
 
 try:
     source = open(args.dump)
@@ -30,6 +35,65 @@ else:
     sys.exit(f"split: {args.dump} has no $enddefinitions")
 if nanoseconds is None:
     sys.exit(f"split: {args.dump} has no $timescale")
+
+
+# CUT
+# The values up to the start of the span are collected, so that the span
+# starts from the full set of values like any other window. The window is
+# written under a temporary name until it is complete.
+def cut(name, cut_from, cut_to):
+    values = {}
+    output = None
+    written = None
+    in_section = False
+    now = 0
+    path = f"{args.folder}/{name}.vcd"
+
+    def finish():
+        if written != cut_to - cut_from:
+            output.write(f"#{cut_to - cut_from}\n")
+        output.close()
+        os.replace(f"{path}.new", path)
+        print(f"split: {name} {cut_from * nanoseconds:g} to {cut_to * nanoseconds:g} ns")
+
+    for line in source:
+        if line.startswith("#"):
+            now = int(line[1:])
+            if output and now > cut_to:
+                return finish()
+            if in_section and not output and now >= cut_from:
+                output = open(f"{path}.new", "w")
+                output.writelines(header)
+                output.write("#0\n$dumpvars\n")
+                output.writelines(values.values())
+                output.write("$end\n")
+                written = 0
+            if output and now > cut_from:
+                output.write(f"#{now - cut_from}\n")
+                written = now - cut_from
+            continue
+        if line.startswith("$dumpon"):
+            if in_section or now > cut_from:
+                sys.exit(f"split: {args.dump} does not hold {name} in one window")
+            in_section = True
+            continue
+        if line.startswith("$dumpoff") and in_section:
+            if output and now == cut_to:
+                return finish()
+            sys.exit(f"split: the window of {args.dump} ends before {name} does")
+        if line.startswith("$"):
+            continue
+        if output:
+            output.write(line)
+        elif in_section:
+            code = line.split()[1] if line[0] in "bBrR" else line[1:].strip()
+            values[code] = line
+    sys.exit(f"split: {args.dump} ends before {name} does")
+
+
+if args.cut:
+    cut(args.names[0], *(round(value / nanoseconds) for value in args.cut))
+    sys.exit(0)
 
 # Each section starts from the full set of values that $dumpon writes, and its
 # times are counted from there, so every window reads as a dump of its own.

@@ -19,31 +19,53 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# STANDARD CELLS BY RAIL
+# STANDARD CELLS BY RAIL AND GROUP
 # Macros are left out, and so are fill, decap and taps, which draw only leakage.
+# A cell is in the clock network when every output carries a clock, as in the
+# timer's own power groups, and the rest are registers or logic.
+set groups {clock register logic}
 set cells [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_*"]
-set rail_cells(VDD) {}
-set rail_cells(VDD_SR) {}
+foreach rail {VDD VDD_SR} {
+  foreach group $groups {
+    set group_cells($rail,$group) {}
+  }
+}
 foreach cell $cells {
   if {[regexp {^(TAPCELL|FILLER|DECAP)} [get_property $cell ref_name]]} {
     continue
   }
-  if {[string match u_solver/* [get_full_name $cell]]} {
-    lappend rail_cells(VDD_SR) $cell
-  } else {
-    lappend rail_cells(VDD) $cell
+  set rail [expr {[string match u_solver/* [get_full_name $cell]] ? "VDD_SR" : "VDD"}]
+  set group clock
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]] == 0} {
+      set group [expr {[get_property $cell is_sequential] ? "register" : "logic"}]
+      break
+    }
   }
+  lappend group_cells($rail,$group) $cell
 }
-puts "power: [llength $rail_cells(VDD)] cells on VDD, [llength $rail_cells(VDD_SR)] on VDD_SR"
+foreach rail {VDD VDD_SR} {
+  set counts {}
+  foreach group $groups {
+    lappend counts "[llength $group_cells($rail,$group)] $group"
+  }
+  puts "power: $rail cells [join $counts {, }]"
+}
 
+# Returns the total and the leakage of the cells in watts.
 proc cell_power {cells} {
+  if {[llength $cells] == 0} {
+    return {0.0 0.0}
+  }
   with_output_to_variable text { report_power -instances $cells -digits 6 }
   set total 0.0
+  set leakage_total 0.0
   set count 0
   foreach line [split $text "\n"] {
     if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+([0-9.eE+-]+)\s+\S+$} $line -> internal switching leakage power]
         && [string is double -strict $internal]} {
       set total [expr {$total + $power}]
+      set leakage_total [expr {$leakage_total + $leakage}]
       incr count
     }
   }
@@ -51,7 +73,7 @@ proc cell_power {cells} {
     puts "power: read $count of [llength $cells] cells from report_power"
     exit 2
   }
-  return $total
+  return [list $total $leakage_total]
 }
 
 # RTL ACTIVITY BY NAME
@@ -99,31 +121,51 @@ foreach window $::env(WINDOWS) {
     apply_activity $::env(WINDOW_DIR)/$window.act
     set source RTL
   }
+  set lines {}
   foreach rail {VDD VDD_SR} {
-    set power($window,$rail) [cell_power $rail_cells($rail)]
+    set power($window,$rail) 0.0
+    set rail_leakage 0.0
+    set parts {}
+    foreach group $groups {
+      lassign [cell_power $group_cells($rail,$group)] watts leakage
+      set power($window,$rail) [expr {$power($window,$rail) + $watts}]
+      set rail_leakage [expr {$rail_leakage + $leakage}]
+      lappend parts [format "%s %7.3f" $group [expr {$watts * 1e3}]]
+    }
+    lappend lines [format "power %-9s %-7s %-6s %s mW, of which leakage %7.3f mW" $window $source $rail \
+      [join $parts ", "] [expr {$rail_leakage * 1e3}]]
   }
   set power($window) [expr {$power($window,VDD) + $power($window,VDD_SR)}]
   puts [format "power %-9s %-7s VDD %7.3f mW  VDD_SR %7.3f mW  standard cells %7.3f mW" $window $source \
     [expr {$power($window,VDD) * 1e3}] [expr {$power($window,VDD_SR) * 1e3}] [expr {$power($window) * 1e3}]]
+  puts [join $lines "\n"]
 }
 
 # IDLE AGAINST PEAK
-set idle $::env(IDLE_WINDOW)
+# The first idle window is judged against the peak, and the other shares are
+# only reported.
+set judged [lindex $::env(IDLE_WINDOWS) 0]
 set peak $::env(PEAK_WINDOW)
 set limit $::env(IDLE_LIMIT_PCT)
-set failed 0
-foreach window $::env(WINDOWS) {
-  if {$window eq $idle} {
-    continue
+foreach window [list $judged $peak] {
+  if {![info exists power($window)]} {
+    puts "power: no window $window among $::env(WINDOWS)"
+    exit 2
   }
-  set share [expr {100.0 * $power($idle) / $power($window)}]
-  set verdict "reported"
-  if {$window eq $peak} {
-    set verdict [expr {$share <= $limit ? "ok" : "FAIL"}]
-    set failed [expr {$share > $limit}]
-  }
-  puts [format "power %s over %-9s %6.2f%% (limit %g%% of %s) %s" $idle $window $share $limit $peak $verdict]
 }
+foreach idle $::env(IDLE_WINDOWS) {
+  foreach window $::env(WINDOWS) {
+    if {$window in $::env(IDLE_WINDOWS) || ($idle eq $judged && $window eq $peak)} {
+      continue
+    }
+    set share [expr {100.0 * $power($idle) / $power($window)}]
+    puts [format "power %-8s over %-9s %6.2f%% (limit %g%% of %s) reported" $idle $window $share $limit $peak]
+  }
+}
+set share [expr {100.0 * $power($judged) / $power($peak)}]
+set failed [expr {$share > $limit}]
+puts [format "power %-8s over %-9s %6.2f%% (limit %g%% of %s) %s" $judged $peak $share $limit $peak \
+  [expr {$failed ? "FAIL" : "ok"}]]
 if {$failed} {
   exit 1
 }
