@@ -45,10 +45,12 @@ own-slvt: | $(OWN)
 
 # WORKLOAD ACTIVITY
 # The peak window is simulated on the netlists, which takes about 7 minutes.
-# The idle window starts at 544 us, which the netlists would need hours to
-# reach, so it and the scan window are simulated on the RTL, and each register
-# and clock gate of the netlists takes the activity of its RTL signal by name.
-# OWN_PEAK=rtl takes the peak from the RTL too, for a quick run.
+# The workload's idle window starts at 544 us, which the netlists would need
+# hours to reach, so it and the scan window are simulated on the RTL, and each
+# register and clock gate of the netlists takes the activity of its RTL signal
+# by name. The netlists run the burst_idle test for their own idle window
+# instead, which they reach in a few minutes. OWN_PEAK=rtl takes the peak and
+# the judged idle window from the RTL too, for a quick run.
 OWN_PEAK ?= netlist
 own_rtl = rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v $(wildcard tb/cells/*.v) \
   $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -57,7 +59,8 @@ own_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" {print $$3}' $(OWN)/worklo
 own_windows = +peak_start_ns=$(call own_figure,peak_start_ns) +peak_end_ns=$(call own_figure,peak_end_ns) \
   +idle_start_ns=$(call own_figure,idle_start_ns) +idle_end_ns=$(call own_figure,idle_end_ns)
 OWN_PEAK_WINDOW := $(if $(filter netlist,$(OWN_PEAK)),peak,peak_rtl)
-OWN_WINDOWS := peak_rtl scan_rtl idle_rtl $(if $(filter netlist,$(OWN_PEAK)),peak)
+OWN_IDLE_WINDOWS := $(if $(filter netlist,$(OWN_PEAK)),idle) idle_rtl
+OWN_WINDOWS := peak_rtl scan_rtl idle_rtl $(if $(filter netlist,$(OWN_PEAK)),peak idle)
 
 $(OWN)/workload.log: $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv | $(OWN)
 	$(OWN_SIM) $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv --top toa_tb +test=workload > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
@@ -104,42 +107,70 @@ $(OWN)/windows/peak.vcd: $(OWN)/workload.log $(OWN)/cells/R.v scripts/signoff/ac
 	python3 scripts/signoff/split_windows.py $(OWN)/windows/netlist.vcd $(OWN)/windows peak
 	@rm $(OWN)/windows/netlist.vcd
 
+# The netlists reach the idle window of burst_idle some cycles later than the
+# RTL (222 ns in the first run), so they dump the RTL's window with a margin on
+# each side, and the window that the netlist run prints is cut from that dump.
+# The cut fails if the dump does not cover it.
+OWN_IDLE_MARGIN_NS := 2000
+own_burst_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" {print $$3}' $(2))
+
+$(OWN)/burst_idle.log: $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv | $(OWN)
+	$(OWN_SIM) $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv --top toa_tb +test=burst_idle > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@grep -q "^BENCH PASS" $@.new || { echo "own checks: the burst_idle test did not pass"; exit 1; }
+	@grep -q "^FIGURE burst_idle_start_ns [0-9]" $@.new && grep -q "^FIGURE burst_idle_end_ns [0-9]" $@.new \
+	  || { echo "own checks: burst_idle printed no idle window"; exit 1; }
+	@mv $@.new $@
+
+$(OWN)/windows/idle.vcd: $(OWN)/burst_idle.log $(OWN)/cells/R.v scripts/signoff/activity_dump.sv scripts/signoff/split_windows.py \
+  $(OWN)/windows/netlists.stamp
+	@echo "own checks: idle window of burst_idle on the netlists, about 6 minutes"
+	@$(OWN_SIM) -nospecify $(addprefix $(OWN)/cells/,R.v L.v SL.v) rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v \
+	  $(OWN_SOLVER_NETLIST) $(OWN_TOP_NETLIST) tb/toa_tb_pmic.sv tb/toa_tb.sv scripts/signoff/activity_dump.sv \
+	  --top toa_tb --top activity_dump +test=burst_idle +idle_only +dump=$(OWN)/windows/idle_netlist.vcd \
+	  +idle_start_ns=$$(( $(call own_burst_figure,burst_idle_start_ns,$<) - $(OWN_IDLE_MARGIN_NS) )) \
+	  +idle_end_ns=$$(( $(call own_burst_figure,burst_idle_end_ns,$<) + $(OWN_IDLE_MARGIN_NS) )) \
+	  > $(OWN)/windows/idle_netlist.log 2>&1 || { tail -20 $(OWN)/windows/idle_netlist.log; exit 1; }
+	@grep -q "^BENCH PASS" $(OWN)/windows/idle_netlist.log || { echo "own checks: the netlist run of burst_idle did not pass"; exit 1; }
+	python3 scripts/signoff/split_windows.py $(OWN)/windows/idle_netlist.vcd $(OWN)/windows idle \
+	  --cut $(call own_burst_figure,burst_idle_start_ns,$(OWN)/windows/idle_netlist.log) \
+	  $(call own_burst_figure,burst_idle_end_ns,$(OWN)/windows/idle_netlist.log)
+	@rm $(OWN)/windows/idle_netlist.vcd
+
 own_peak_dump = $(OWN)/windows/activity.done $(if $(filter netlist,$(OWN_PEAK)),$(OWN)/windows/peak.vcd)
+own_idle_dump = $(if $(filter netlist,$(OWN_PEAK)),$(OWN)/windows/idle.vcd)
 
 # IDLE POWER
-own-power: $(own_peak_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) scripts/signoff/window_power.tcl
+own-power: $(own_peak_dump) $(own_idle_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) scripts/signoff/window_power.tcl
 	@$(call own_inputs,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF))
 	@TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(MACRO_LEFS)' \
 	  LIB_FILES='$(LIB_FILES_TT)' ADDITIONAL_LIBS='$(MACRO_LIBS)' SDC_FILE=constraints/toa_top_func.sdc CLOCKS=$(OWN_CLOCKS) \
 	  TOP_NETLIST=$(OWN_TOP_NETLIST) SOLVER_NETLIST=$(OWN_SOLVER_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) SOLVER_SPEF=$(OWN_SOLVER_SPEF) \
 	  WINDOWS='$(OWN_WINDOWS)' WINDOW_DIR=$(OWN)/windows VCD_SCOPE=toa_tb/dut \
-	  PEAK_WINDOW=$(OWN_PEAK_WINDOW) IDLE_WINDOW=idle_rtl IDLE_LIMIT_PCT=15 \
+	  PEAK_WINDOW=$(OWN_PEAK_WINDOW) IDLE_WINDOWS='$(OWN_IDLE_WINDOWS)' IDLE_LIMIT_PCT=15 \
 	  $(OWN_PNR) scripts/signoff/window_power.tcl > $(OWN)/power.log 2>&1; status=$$?; \
 	  grep "^power" $(OWN)/power.log | tee $(OWN)/power.rpt; \
 	  [ $$status -eq 0 ] || { [ $$status -eq 1 ] || tail -20 $(OWN)/power.log; exit 1; }
 
 # IR DROP
-# Power is the peak window's at the typical corner, with 4 mW on each of the
-# six SRAMs that the peak uses. The drop is linear in the current, so it is
-# taken at peak power and scaled by 1.25.
+# Power is the peak window's at the typical corner, on the extracted
+# parasitics. ir_drop.tcl reads from the netlists' dump which SRAM clocks toggle
+# in the window, and counts each such SRAM at 4 mW and every other one at its
+# leakage. The RTL dump names no pin of the layout, so the check needs
+# OWN_PEAK=netlist. The drop is linear in the current, so it is taken at peak
+# power and scaled by 1.25. VSS carries the current of both rails and is shared
+# between the levels as VDD_SR is.
 OWN_VOLTS := 0.7
-OWN_PEAK_SRAMS_TOP := u_csi_mem0.u_macro u_csi_mem1.u_macro u_csi_mem2.u_macro u_csi_mem3.u_macro
-OWN_PEAK_SRAMS_SOLVER := u_cov_mem0.u_macro u_cov_mem1.u_macro
-# The other solver SRAMs are idle in the peak window, but their clocks run, and
-# their typical-only model then charges each regfile 4.8 mW. They get the
-# model's leakage instead.
-OWN_IDLE_SRAMS_SOLVER := u_eig_mem0.u_macro u_eig_mem1.u_macro u_scan_mem.u_macro
-OWN_SRAM_LEAKAGE_W := 0.000129
+OWN_SRAM_ACTIVE_W := 0.004
 own_ir = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' LIB_FILES='$(LIB_FILES_TT)' \
-  VCD_FILE=$(OWN)/windows/$(OWN_PEAK_WINDOW).vcd ACTIVITY_FILE=$(if $(filter netlist,$(OWN_PEAK)),,$(OWN)/windows/peak_rtl.act) OUT_DIR=$(OWN)/ir
+  VCD_FILE=$(OWN)/windows/$(OWN_PEAK_WINDOW).vcd ACTIVITY_FILE=$(if $(filter netlist,$(OWN_PEAK)),,$(OWN)/windows/peak_rtl.act) OUT_DIR=$(OWN)/ir \
+  WINDOW_NS=$$(( $(call own_figure,peak_end_ns) - $(call own_figure,peak_start_ns) )) SRAM_ACTIVE_W=$(OWN_SRAM_ACTIVE_W)
 
-own-ir: $(own_peak_dump) scripts/signoff/ir_drop.tcl scripts/signoff/ir_report.py
-	@$(call own_inputs,$(OWN_SOLVER_DEF) $(OWN_TOP_DEF) $(OWN_SOLVER_LEF))
+own-ir: $(own_peak_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) scripts/signoff/ir_drop.tcl scripts/signoff/ir_report.py
+	@$(call own_inputs,$(OWN_SOLVER_DEF) $(OWN_TOP_DEF) $(OWN_SOLVER_LEF) $(OWN_SOLVER_SPEF) $(OWN_TOP_SPEF))
 	@mkdir -p $(OWN)/ir
-	@$(own_ir) LEVEL=toa_solver DEF_FILE=$(OWN_SOLVER_DEF) SDC_FILE=constraints/toa_solver_func.sdc \
+	@$(own_ir) LEVEL=toa_solver DEF_FILE=$(OWN_SOLVER_DEF) SPEF_FILE=$(OWN_SOLVER_SPEF) SDC_FILE=constraints/toa_solver_func.sdc \
 	  ADDITIONAL_LEFS='$(MACRO_LEFS)' ADDITIONAL_LIBS='$(MACRO_LIBS)' VCD_SCOPE=toa_tb/dut/u_solver ACTIVITY_PREFIX=u_solver/ \
-	  MACRO_POWER='$(foreach sram,$(OWN_PEAK_SRAMS_SOLVER),$(sram) 0.004) $(foreach sram,$(OWN_IDLE_SRAMS_SOLVER),$(sram) $(OWN_SRAM_LEAKAGE_W))' \
-	  NETS='VDD_SR VSS' \
+	  BLOCK_POWER= NETS='VDD_SR VSS' \
 	  $(OWN_PNR) scripts/signoff/ir_drop.tcl > $(OWN)/ir/toa_solver.log 2>&1 || { tail -20 $(OWN)/ir/toa_solver.log; exit 1; }
 	@for net in VDD VDD_SR VSS; do \
 	  python3 scripts/signoff/ir_report.py sources signoff/toa_top.toml $$net $(OWN)/ir/$$net.vsrc \
@@ -148,28 +179,58 @@ own-ir: $(own_peak_dump) scripts/signoff/ir_drop.tcl scripts/signoff/ir_report.p
 	@solver_watts=$$(awk '/^Net *: VDD_SR/ {found = 1} found && /^Total power/ {print $$4; exit}' $(OWN)/ir/toa_solver.log); \
 	  [ -n "$$solver_watts" ] || { echo "own checks: no VDD_SR power in $(OWN)/ir/toa_solver.log"; exit 1; }; \
 	  echo "ir: solver peak $$solver_watts W on VDD_SR, SRAMs included"; \
-	  $(own_ir) LEVEL=toa_top DEF_FILE=$(OWN_TOP_DEF) SDC_FILE=constraints/toa_top_func.sdc \
+	  $(own_ir) LEVEL=toa_top DEF_FILE=$(OWN_TOP_DEF) SPEF_FILE=$(OWN_TOP_SPEF) SDC_FILE=constraints/toa_top_func.sdc \
 	  ADDITIONAL_LEFS='$(MACRO_LEFS) $(OWN_SOLVER_LEF)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(OWN_SOLVER_LIB_TT)' \
-	  VCD_SCOPE=toa_tb/dut ACTIVITY_PREFIX= NETS='VDD VDD_SR VSS' \
-	  MACRO_POWER="$(foreach sram,$(OWN_PEAK_SRAMS_TOP),$(sram) 0.004) u_solver $$solver_watts" \
+	  VCD_SCOPE=toa_tb/dut ACTIVITY_PREFIX= NETS='VDD VDD_SR VSS' BLOCK_POWER="u_solver $$solver_watts" \
 	  VSRC_VDD=$(OWN)/ir/VDD.vsrc VSRC_VDD_SR=$(OWN)/ir/VDD_SR.vsrc VSRC_VSS=$(OWN)/ir/VSS.vsrc \
 	  $(OWN_PNR) scripts/signoff/ir_drop.tcl > $(OWN)/ir/toa_top.log 2>&1 || { tail -20 $(OWN)/ir/toa_top.log; exit 1; }
-	@python3 scripts/signoff/ir_report.py report --volts $(OWN_VOLTS) --scale 1.25 --def $(OWN_TOP_DEF) --maps $(OWN)/ir \
+	@{ grep -h "^ir sram" $(OWN)/ir/toa_solver.log $(OWN)/ir/toa_top.log; \
+	  python3 scripts/signoff/ir_report.py report --volts $(OWN_VOLTS) --scale 1.25 --def $(OWN_TOP_DEF) --maps $(OWN)/ir \
 	  VDD=3:toa_top:$(OWN)/ir/toa_top_VDD.csv \
 	  VDD_SR=3:toa_top@2.0:$(OWN)/ir/toa_top_VDD_SR.csv,toa_solver@1.0:$(OWN)/ir/toa_solver_VDD_SR.csv:u_solver \
+	  VSS=3:toa_top@2.0:$(OWN)/ir/toa_top_VSS.csv,toa_solver@1.0:$(OWN)/ir/toa_solver_VSS.csv:u_solver; } \
 	  > $(OWN)/ir.rpt; status=$$?; cat $(OWN)/ir.rpt; exit $$status
 
 # CLOCK-PIN SLEW
-# Measured only where an SDC limits the slew of clock paths.
-OWN_SDC_FILES ?= $(wildcard constraints/*.sdc)
+# The slew at every pin of the clock trees of the final layouts, against the
+# clock-path limit of each mode's SDC, in one session for each level, mode and
+# corner. The solver has no off mode, since VDD_SR is down in it.
+# OWN_SLEW_SDC_DIR takes the SDCs from a folder of copies instead.
+OWN_SOLVER_ODB ?= $(SOLVER)/6_final.odb
+OWN_TOP_ODB ?= $(TOP)/6_final.odb
+OWN_SLEW_SDC_DIR ?= constraints
+own_slew_modes_solver := func shift
+own_slew_modes_top := func off shift
+own_slew_sdc_solver_func := toa_solver_func.sdc
+own_slew_sdc_solver_shift := toa_solver_shift.sdc
+own_slew_sdc_top_func := toa_top_func.sdc
+own_slew_sdc_top_off := toa_top_func.sdc toa_top_off.sdc
+own_slew_sdc_top_shift := toa_top_shift.sdc
+OWN_SLEW := $(foreach level,solver top,$(foreach mode,$(own_slew_modes_$(level)),\
+  $(foreach corner,SS TT FF,$(OWN)/slew_$(level)_$(mode)_$(corner).rpt)))
 
-own-clock-slew:
-	@$(call own_inputs,$(OWN_SDC_FILES))
-	@if grep -l -- "set_max_transition.*-clock_path" $(OWN_SDC_FILES); then \
-	  echo "clock slew: a clock-path limit is set, but no script measures it yet"; exit 1; \
-	else \
-	  echo "clock slew: none of $(OWN_SDC_FILES) sets set_max_transition -clock_path, so there is no limit to measure"; \
-	fi
+own_slew_level = $(word 1,$(subst _, ,$*))
+own_slew_mode = $(word 2,$(subst _, ,$*))
+own_slew_corner = $(word 3,$(subst _, ,$*))
+own_slew_sdc = $(addprefix $(OWN_SLEW_SDC_DIR)/,$(own_slew_sdc_$(own_slew_level)_$(own_slew_mode)))
+# The extracted SPEF stands beside each final database.
+own_slew_files_solver = $(OWN_SOLVER_ODB) $(basename $(OWN_SOLVER_ODB)).spef $(MACRO_LEFS) $(MACRO_LIBS)
+own_slew_files_top = $(OWN_TOP_ODB) $(basename $(OWN_TOP_ODB)).spef $(MACRO_LEFS) $(OWN_SOLVER_LEF) \
+  $(MACRO_LIBS) $(SOLVER)/toa_solver_$(own_slew_corner).lib
+
+own-clock-slew: $(OWN_SLEW)
+	@grep -h "^clock slew " $^ | tee $(OWN)/clock_slew.rpt
+	@! grep -q "FAIL$$" $(OWN)/clock_slew.rpt
+
+$(OWN)/slew_%.rpt: scripts/signoff/clock_slew.tcl FORCE | $(OWN)
+	@$(call own_inputs,$(own_slew_files_$(own_slew_level)) $(own_slew_sdc))
+	@LEVEL=toa_$(own_slew_level) MODE=$(own_slew_mode) CORNER=$(own_slew_corner) SDC_FILES='$(own_slew_sdc)' \
+	  TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' LIB_FILES='$(LIB_FILES_$(own_slew_corner))' \
+	  ODB_FILE=$(word 1,$(own_slew_files_$(own_slew_level))) SPEF_FILE=$(word 2,$(own_slew_files_$(own_slew_level))) \
+	  ADDITIONAL_LEFS='$(filter %.lef,$(own_slew_files_$(own_slew_level)))' \
+	  ADDITIONAL_LIBS='$(filter %.lib,$(own_slew_files_$(own_slew_level)))' REPORT_FILE=$(@:.rpt=.pins) \
+	  $(OWN_PNR) scripts/signoff/clock_slew.tcl > $@ 2>&1; status=$$?; \
+	  grep -q "^clock slew .*, $$([ $$status -eq 0 ] && echo ok || echo FAIL)$$" $@ || { tail -20 $@; exit 1; }
 
 # PARASITIC ESTIMATES
 # Only for layouts without an extracted SPEF, such as a placed top.
