@@ -316,7 +316,7 @@ SIGNOFF_RESULTS := build/signoff_steps
 FINAL_VIEWS := OWN_TOP_SPEF=$(TOP)/6_final.spef OWN_SOLVER_SPEF=$(SOLVER)/6_final.spef \
   TOP_NETLIST=$(TOP)/6_final.v SOLVER_NETLIST=$(SOLVER)/6_final.v
 
-signoff: gds-solver abstract-solver timing-solver gds-top timing-top
+signoff: gds-solver abstract-solver timing-solver gds-top timing-top views
 	@rm -rf $(SIGNOFF_RESULTS) && mkdir -p $(SIGNOFF_RESULTS)
 	@$(MAKE) --no-print-directory -j 2 signoff-levels signoff-scripts
 	@echo "== own checks, netlist simulations and views ($(SIGNOFF_RESULTS)/scripts.log)"
