@@ -72,8 +72,9 @@ one.
 Pins by edge
 ------------
 
-The tables below were read from the final DEF (``build/toa_top/6_final.def``, the layout of commit 57935d0) by
-a query that groups the pins by edge, port and layer. Positions are pin centres in um from the die's lower-left
+The tables below were read from the final DEF (``build/toa_top/6_final.def``) by a query that groups the pins by
+edge, port and layer. The signal pins of the release layout (commit 7d28875) are the same, and that layout adds the
+VDD_SR supply pin on the M9 straps over the solver. Positions are pin centres in um from the die's lower-left
 corner. West and east pins are on M4 and south pins on M5, at least two tracks apart and 2 um clear of the
 corners. The 271 signal pins are 101 on the west, 67 on the east and 103 on the south edge.
 
@@ -432,12 +433,11 @@ asynchronous, and every crossing inside the block is synchronized. The root gate
 running, so the SoC need not gate ``clk`` to meet the idle power target.
 
 The SoC's tree should take each clock port as a sink with the insertion below. We measured it on the final
-layout of commit 57935d0, in one timing session per corner: the top's final netlist with its final SPEF
-(``build/toa_top/6_final.spef``), the kit's Liberty and the solver's Liberty view of that corner,
-``constraints/toa_top_func.sdc``, and propagated clocks. The figures are the rise arrivals from each port to the
-clock pins of the top's registers (859 on ``clk``, 106 on ``pclk``), without the SDC's 5% derates. Min is the
-earliest early arrival, max the latest late arrival, and mean the mean over the pins of the midpoint between
-early and late.
+layout of the release run (commit 7d28875), in one timing session per corner: the top's final netlist with its
+final SPEF, the kit's Liberty and the solver's Liberty view of that corner, ``constraints/toa_top_func.sdc``, and
+propagated clocks. The figures are the rise arrivals from each port to the clock pins of the top's registers (859
+on ``clk``, 106 on ``pclk``), without the SDC's 5% derates. Min is the earliest early arrival, max the latest late
+arrival, and mean the mean over the pins of the midpoint between early and late.
 
 .. list-table::
    :header-rows: 1
@@ -451,43 +451,43 @@ early and late.
      - With the 5% derates, min and max (ps)
    * - ``clk``
      - SS
-     - 174.9
-     - 190.6
-     - 205.7
-     - 166.2, 216.0
+     - 181.5
+     - 200.3
+     - 221.0
+     - 172.5, 232.0
    * - ``clk``
      - TT
-     - 125.5
-     - 136.6
-     - 145.4
-     - 119.2, 152.7
+     - 128.1
+     - 141.9
+     - 155.4
+     - 121.7, 163.1
    * - ``clk``
      - FF
-     - 97.6
-     - 106.9
-     - 114.7
-     - 92.7, 120.4
+     - 99.1
+     - 109.7
+     - 118.6
+     - 94.1, 124.5
    * - ``pclk``
      - SS
-     - 62.8
-     - 67.0
-     - 71.2
-     - 59.7, 74.8
+     - 65.6
+     - 70.7
+     - 75.4
+     - 62.4, 79.1
    * - ``pclk``
      - TT
-     - 44.4
-     - 47.2
-     - 50.3
-     - 42.2, 52.8
+     - 46.1
+     - 49.6
+     - 52.6
+     - 43.8, 55.3
    * - ``pclk``
      - FF
-     - 34.3
-     - 36.3
-     - 38.9
-     - 32.5, 40.9
+     - 35.4
+     - 38.2
+     - 40.4
+     - 33.6, 42.4
 
-With the derates the means move by less than 0.5 ps (191.0 ps on ``clk`` at SS, the figure that the top's
-sign-off reports). The same sessions gave the arrival at the macro clock pins, as midpoints without derates:
+With the derates the means move by less than 0.5 ps. The same sessions gave the arrival at the macro clock pins,
+as midpoints without derates:
 
 .. list-table::
    :header-rows: 1
@@ -498,17 +498,17 @@ sign-off reports). The same sessions gave the arrival at the macro clock pins, a
      - TT (ps)
      - FF (ps)
    * - Capture SRAM read clocks, ``u_csi_mem0`` to ``u_csi_mem3``
-     - 147.9 to 163.1
-     - 103.9 to 116.4
-     - 79.8 to 91.1
+     - 150.2 to 167.7
+     - 102.9 to 114.8
+     - 77.0 to 85.4
    * - Solver root gate, clock input
-     - 201.5
-     - 145.7
-     - 115.0
+     - 206.0
+     - 147.5
+     - 115.2
    * - Solver ``clk`` pin
-     - 256.2
-     - 183.3
-     - 143.1
+     - 236.8
+     - 168.2
+     - 130.4
 
 The tree of the top takes the solver's pin as an ordinary sink, with no credit for the solver's own insertion,
 and the solver's registers see the clock later again. Those registers talk only to logic inside the top, through
@@ -519,7 +519,8 @@ Port budgets
 ------------
 
 The constraints give every port a budget by mode. Each delay counts from the clock edge as it reaches the
-register nearest the mean arrival of the top's own registers (``at_mean_arrival`` in the SDC), not from the port.
+register nearest the mean arrival of the top's own registers, not from the port. Sign-off finds that register
+at each corner, and the hand-off SDCs name it.
 So with the SoC's tree balanced to the mean insertion above, a neighbour's register on the same tree has the
 budget from its own clock edge. Every input is driven by ``BUFx4_ASAP7_75t_R``, and every output sees 10 fF, or
 20 fF on ``prdata``, ``pready``, ``pslverr`` and ``pmic_req``.
@@ -621,16 +622,34 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of the final layouts into ``build/views/``, and ``make views-check`` reads each
-one back. They are:
+one back (``runs/views.rst``). They are:
 
-- the GDS of the top with the solver merged in as the cell of its block, and the GDS of the solver,
-- the LEF abstract of the top, with its M8 and M9 straps as supply pins,
-- the Liberty of the top at SS, TT and FF,
-- the netlists of both levels, plain and with supply pins,
-- the SPEF of both levels at each corner,
-- one SDC for each mode (``func``, ``off``, ``shift``),
-- the UPF of both domains,
-- a manifest with the SHA-256 of every view and the commit that built them.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``gds/toa_top.gds``, ``gds/toa_solver.gds``
+     - The top with the solver merged in as the cell of its block, and the solver alone
+   * - ``lef/toa_top.lef``, ``lef/toa_solver.lef``
+     - The top's abstract, with signal pins on the outline, obstructions on M1 to M7, and the M8 and M9 straps
+       of VDD, VDD_SR and VSS as supply pins; the solver's abstract for reference
+   * - ``lib/toa_top_SS.lib``, ``_TT``, ``_FF``
+     - The top's timing model at each corner, with arcs against ``clk`` and ``pclk``; the solver's models beside
+       them
+   * - ``verilog/toa_top.v``, ``toa_top.pg.v``, ``toa_solver.v``, ``toa_solver.pg.v``
+     - The final netlists of both levels, plain and with supply pins
+   * - ``spef/toa_top.spef``, ``spef/toa_solver.spef``
+     - The final extraction of each level, one file for every corner, because the kit's extraction rules hold a
+       single RC model
+   * - ``sdc/toa_top_func.sdc``, ``_off``, ``_shift``
+     - The constraints of each mode as sign-off reads them, every exception with its reason, headed by the port
+       reference registers of each corner
+   * - ``upf/toa_top.upf``
+     - The power intent of both domains
+   * - ``MANIFEST``
+     - The commit, whether the tree was clean, notes on what the views rest on, and the SHA-256 of every file
 
 The SoC uses them as follows:
 
@@ -638,18 +657,13 @@ The SoC uses them as follows:
   `Power hookup`_).
 - The SoC's timing takes the top's Liberty of each corner for the block. For a flat check across the boundary, the
   two netlists are read with the top's SPEF and the solver's SPEF under ``u_solver``, as our flat timing does.
+- A block-level timing session reads a mode's SDC after setting ``::view_corner`` to SS, TT or FF, which picks the
+  reference registers of that corner. Without it the SDC takes SS.
 - The SoC's power intent includes the UPF, whose isolation is the block's RTL clamps.
 - The GDS merge takes the top's GDS, which already holds the solver. The nine SRAMs are kit abstracts without
   layout, so their cells (``fakeregfile_128x64``, ``fakeram_256x64``) hold no layout in either GDS and must be
   replaced by the real macros.
 - LVS at the SoC takes the netlists with supply pins.
-
-.. note::
-
-   Not yet compared with a build of ``make views``: the file names and contents against the list above, that
-   the LEF abstract and the GDS give VDD_SR a pin as well (the final DEF of commit 57935d0 has M9 pins for VDD
-   and VSS only), that the mode SDCs read without the sign-off helper, with the reference register of the final
-   layout in place of ``at_mean_arrival``, and the manifest's commit.
 
 Estimates
 ---------
@@ -675,11 +689,9 @@ These stand open in the README:
 
 - The design is about 81,000 cells at synthesis against the plan's 48,000, mostly in the Jacobi and pivot units
   and the covariance unit. The die follows synthesis.
-- Two mutants of the solver are not settled: 19, a pivot shift register without reset that matters only in the
-  first rotation after VDD_SR comes up, and 30, the rounding of a one-LSB pivot (``runs/mutants.rst``). Mutant 19
-  concerns the first job after every power-up of the solver.
-- The rebuild from a clean checkout gave the same views and two passing sign-off runs, but its own checks and
-  netlist simulations had not ended when it was recorded (``runs/release_rebuild.rst``).
-- The own IR check counts the eigenvector and scan SRAMs at their leakage in the peak window. Counted at 4 mW
-  each, the solver's share was not measured.
-- No script measures clock-pin slew, since no SDC sets a clock-path slew limit.
+- Nine mutants survive sign-off's draws. Those of the top (17, 22, 26, 100) and five of the solver (1, 6, 91,
+  97, 103) are reasoned unreachable by reading. Solver mutant 19 is caught by the pivot unit's power-up run
+  outside the draw, and mutant 30 is shown equivalent by the model (``runs/mutants.rst``).
+- Our IR solve of the solver warns that four SRAM supply pins have metal with no path to a source, at most 4.5%
+  of a pin's area. Sign-off's grid check passes.
+- The top's Liberty view models the functional mode only and carries no internal power.

@@ -352,12 +352,14 @@ from three figures:
 - Every clock pin is characterized well beyond that. The SS tables of the tree buffers, the clock gates (ICGx2)
   and the flops run from 5 to 320 ps, and those of the SRAM clock pins from 9 to 227 ps, so no clock pin is
   timed outside its table.
-- The final trees reach 78.2 ps at SS (the input of a top leaf buffer behind a long wire) and 69.4 ps in the
-  solver. 100 ps leaves about 20 ps for ECO buffers and rerouting, where the 80 ps table point would leave under 2.
+- The trees built without a limit reached 78.2 ps at SS (the input of a top leaf buffer behind a long wire) and
+  69.4 ps in the solver. 100 ps leaves about 20 ps for ECO buffers and rerouting, where the 80 ps table point
+  would leave under 2. The trees built against the limit reach 78.1 ps in the solver (a lane flop's clock pin)
+  and 69.7 ps in the top.
 
 Our own check (``make own-clock-slew``) reads the slew at every pin of the clock network on the final layout of
 each level, at SS, TT and FF in every mode, and fails on any pin above the SDC's limit. The figures above come
-from that check on the signed-off layouts.
+from that check, on the layouts of the first pass and of the release.
 
 The csi_rd round trip
 ~~~~~~~~~~~~~~~~~~~~~
@@ -519,6 +521,7 @@ expected results into ``tests/cases``.
 - A scan shift simulation runs through every chain. Equivalence is proved between the RTL and the last netlist
   of each flow.
 - Sign-off checks both levels. Our own scripts cover flat timing across both levels, the SLVT share, the pivot
-  loop, idle power, IR drop at 1.25 times peak and the IR maps.
+  loop, idle power on the netlists, IR drop at 1.25 times peak on every rail with its maps, the clock-pin slew
+  against the SDC's limit, the pivot unit's power-up states and the read-back of the hand-off views.
 
 Each finding of the design review has its test or run, listed in the design review table.

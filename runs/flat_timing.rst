@@ -1,8 +1,30 @@
 Flat timing of both routed levels
 =================================
 
-Final layouts (06:29)
----------------------
+Release layouts
+---------------
+
+The release run's ``make signoff`` ran ``own-flat-timing`` on the final layouts of commit 7d28875 with
+their extracted SPEF, both netlists linked flat and the port reference of each session found first.
+All twelve sessions meet:
+
+============ ====== ============ ============
+Mode         Corner Setup (ps)   Hold (ps)
+============ ====== ============ ============
+func, off    SS     +17.3
+func, off    FF                  +10.0
+func, off    TT     +334.5       +19.2
+shift        SS     +776.0
+shift        FF                  +10.0
+shift        TT     +885.0       +19.2
+============ ====== ============ ============
+
+Alone, the solver's sign-off read +12.4 ps of setup and +13.1 ps of hold, and the top's
++198.5 ps and +9.5 ps. The trees of this layout were built against the 100 ps clock-path limit, and the flat
+hold margin came down from the first pass's +14.2 ps to +10.0 ps.
+
+Final layouts of the first pass (06:29)
+---------------------------------------
 
 ``make own-checks`` ran ``own-flat-timing`` at 06:29 with the final SPEF of both levels
 (``OWN_TOP_SPEF=build/toa_top/6_final.spef OWN_SOLVER_SPEF=build/toa_solver/6_final.spef``), on the

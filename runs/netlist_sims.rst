@@ -29,6 +29,32 @@ clock gates. Three make targets run the benches in ``tests/netlist/``, and each 
 Each target fails when the simulation exits with an error or when its log has no pass line. The targets stand
 in ``tools/sim.mk``.
 
+Release netlists
+----------------
+
+The release run's ``make signoff`` (``release_1_0.rst``) ran the three targets and ``make
+pivot-start-sim`` on the final netlists of commit 7d28875, built from a clean checkout, as
+``make signoff`` gives them::
+
+    make scan-sim reset-x-sim power-cycle-sim TOP_NETLIST=build/toa_top/6_final.v \
+      SOLVER_NETLIST=build/toa_solver/6_final.v
+
+All pass. Every chain returns its 128 bits from the reset state and from the random state, with no
+flop unknown as it leaves the chain from the random state, and the reset run ends with STATUS 0x3B,
+``pmic_req`` and ``pmic_ack`` at 1. The power cycle, which forces every solver output and register
+unknown while VDD_SR is off::
+
+    27750.0 ns  result 0 (case 0) 0x40000b0994949532 matches the model, 24439 cycles after the last beat
+    27889.6 ns  VDD_SR off, solver unknown
+    30174.6 ns  VDD_SR up after 2285 ns off, solver state unknown
+    30265.8 ns  solver ready again (STATUS 0x3b)
+    57371.4 ns  result 1 (case 4) 0x40028a1a8ca0a0c3 matches the model, 24439 cycles after the last beat
+    always-on registers known at the end: 965 of 965
+    POWER CYCLE PASS
+
+``make pivot-start-sim`` (an RTL run with the pivot probe, ``mutants.rst``) logged its 19 deposits
+and ``BENCH PASS``.
+
 Final netlists of the first sign-off pass
 -----------------------------------------
 

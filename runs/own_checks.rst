@@ -7,8 +7,51 @@ in ``scripts/signoff/`` cover them, and ``make own-checks`` runs them in that or
 layout views it is given. Every check runs even after an earlier one has failed, and the run
 ends with the list of those that failed.
 
-Final layouts
--------------
+Release layouts
+---------------
+
+``make signoff`` of the release run (``release_1_0.rst``) ran ``make own-checks`` on the final
+layouts of commit 7d28875, built from a clean checkout, with their extracted SPEF. It ended ``own
+checks passed``. Since the first pass the IR check counts every SRAM whose clock runs in the peak
+window at 4 mW and judges VSS, the idle share is netlist over netlist, and the clock-pin slew is
+measured against the SDCs' new 100 ps limit (``closure.rst``).
+
+=========================== ============================== ====================================== ========
+Target                      Limit                          Measured                               Verdict
+=========================== ============================== ====================================== ========
+SLVT share                  25% of cells                   5.43% solver, 0.00% top, 5.12% both    pass
+Idle standard-cell power    15% of peak                    1.849 mW against 29.680 mW, 6.23%      pass
+Static IR drop, VDD         3%                             0.91%                                  pass
+Static IR drop, VDD_SR      3% (top 2.0%, solver 1.0%)     0.39% top + 0.82% solver = 1.20%       pass
+Static IR drop, VSS         3% (top 2.0%, solver 1.0%)     1.40% top + 0.80% solver = 2.20%       pass
+Clock-pin slew              100 ps, every mode and corner  78.1 ps solver, 69.7 ps top (SS)       pass
+Flat timing, setup          0 ps                           +17.3 ps (func and off, SS)            pass
+Flat timing, hold           0 ps                           +10.0 ps (every mode, FF)              pass
+=========================== ============================== ====================================== ========
+
+Lines of the run::
+
+    all levels      93052    13371    74914     4767    5.12 ok
+    power peak      netlist VDD   2.091 mW  VDD_SR  27.589 mW  standard cells  29.680 mW
+    power idle      netlist VDD   1.757 mW  VDD_SR   0.092 mW  standard cells   1.849 mW
+    power idle      netlist VDD    clock   0.567, register   1.034, logic   0.156 mW, of which leakage   0.001 mW
+    power idle     over peak        6.23% (limit 15% of peak) ok
+    ir sram toa_solver u_eig_mem0.u_macro   rclk 4640, wclk 4640    4.000 mW active
+    ir sram toa_solver u_scan_mem.u_macro   clk 433                 4.000 mW active
+    ir VDD    total       0.91% of 0.7 V at 1.25 times peak power (limit 3%) ok
+    ir VDD_SR total       1.20% of 0.7 V at 1.25 times peak power (limit 3%) ok
+    ir VSS    total       2.20% of 0.7 V at 1.25 times peak power (limit 3%) ok
+    clock slew toa_solver func  SS:  13477 pins, worst   78.1 ps at u_array.g_lane[3].u_lane.factor_d[6]$_DFF_P_/CLK, limit 100.0 ps, 0 over, ok
+    clock slew toa_top    func  SS:   1058 pins, worst   69.7 ps at u_capture.even_tones[11]$_DFFE_PP_/CLK, limit 100.0 ps, 0 over, ok
+    flat setup func  SS propagated worst slack     17.3 ps ok
+    flat hold  func  FF propagated worst slack     10.0 ps ok
+
+All nine SRAMs count as active (the list is in ``closure.rst``). The maps are ``runs/ir_VDD.png``,
+``runs/ir_VDD_SR.png`` and ``runs/ir_VSS.png``. In the top the solver is one load at its centre, as in
+sign-off.
+
+Final layouts of the first pass
+-------------------------------
 
 This run (09:13 to 09:30 UTC) took the final layouts of both levels with their extracted SPEF: the
 solver of commit ebbe927 (RTL of e625c54, rebuilt byte for byte at 07:20), and the top of commit

@@ -16,3 +16,5 @@ top_r2,2026-12-25 04:11,toa_top,routed with ECO and GDS merged on the final solv
 top_r3,2026-12-25 04:25,toa_top,routed with port buffers; ECO and GDS merged,0.146,0.000,0.0146,0,0,22060,27794,0.0,signoff_top.rst
 solver_p5,2026-12-25 06:04,toa_solver,routed with ECO; GDS and views; M7 pins at 5.4 um (cells without fill and decap),0.0043,0.000,0.0142,0,0,87891,14601,5.5,signoff_solver.rst
 top_r4,2026-12-25 06:06,toa_top,routed with buffers on the constant outputs and joined VSS seams; GDS (cells without fill and decap),0.1010,0.000,0.0149,0,0,5708,27799,0.0,signoff_top.rst
+solver_release,2026-12-25 13:27,toa_solver,release 1.0 from a clean checkout: routed with ECO; GDS and views; 100 ps clock-path limit,0.0124,0.000,0.0131,0,0,87739,14554,5.4,release_1_0.rst
+top_release,2026-12-25 13:27,toa_top,release 1.0 from a clean checkout: routed with ECO; GDS; VDD_SR pin; views,0.1985,0.000,0.0095,0,0,5313,27763,0.0,release_1_0.rst

@@ -1,6 +1,46 @@
 Whole sign-off runs of the solver
 =================================
 
+Release run: SIGNOFF PASS
+-------------------------
+
+``make signoff views SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/toa_solver.toml -j 4 --record``
+from about 13:27 to 14:04 UTC in a clean checkout of commit 7d28875 (``release_1_0.rst``), on the layout that
+it had just built with the 100 ps clock-path limit, the RTL of e625c54 and the bench with the new
+``hold_power`` and ``hold_result`` runs, and no row in ``signoff/pending``::
+
+    SIGNOFF PASS toa_solver: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+- ``slack``: ``setup/func/SS pass 0.012365 ns``, ``det_ready`` to ``u_seq.phase[2]``, and hold +13.1 ps
+  at FF.
+- ``clocks``: ``slew/func/TT pass 51.573 ps (at most 60)`` at a lane register's clock pin, port skew
+  9.3 ps at SS.
+- ``ir``: ``drop/VDD_SR pass 0.38457 % (at most 0.8)`` at ``u_eig_mem0`` and ``drop/VSS pass 0.392 %``
+  at ``u_eig_mem1``, at 47.9 mW over the peak window.
+- ``mutants``: 26 of 30 and 17 of 20, survivors 1, 6, 19, 30, 91, 97 and 103 as before
+  (``mutants.rst``).
+- ``record``: 23 figures written to ``runs/signoff.csv``.
+
+=============================== ==================
+Figure (release run)            Value
+=============================== ==================
+Setup slack, func SS            +12.4 ps
+Hold slack, func FF             +13.1 ps
+Clock latency (mean, SS)        316.9 ps
+Clock skew                      23.3 ps
+Clock slew at registers, TT     51.6 ps
+Power, peak window              47.9 mW (SRAMs 20.0 mW)
+IR drop, worst                  0.39% (VSS), 2.74 mV
+Cells, synthesis and placed     77,779 and 87,739
+DRC and router markers          0 and 0
+Coverage, lines and branches    99.4% and 99.1%
+Mutants, all and control        26 of 30, 17 of 20
+Die and core                    25,866.1 and 25,147.6 um2
+=============================== ==================
+
+Against the first pass (+15.1 ps of setup, +13.9 ps of hold, 49.1 mW), this layout, whose tree was
+built against the slew limit, reads 2.7 ps less setup, 0.8 ps less hold and 1.2 mW less power.
+
 Fourth run: SIGNOFF PASS over the peak power window
 ---------------------------------------------------
 

@@ -1,6 +1,49 @@
 Whole sign-off runs of the top
 ==============================
 
+Release run: SIGNOFF PASS
+-------------------------
+
+``make signoff views SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/toa_top.toml -j 4 --record``
+from 14:04 to 14:30 UTC in a clean checkout of commit 7d28875 (``release_1_0.rst``), after the
+solver's passing run of the same checkout, on the top that it had just built (100 ps clock-path limit,
+a VDD_SR pin on the M9 straps over the solver, no repeated kit shapes in the GDS), the locked limits
+with the die-area goal, and no row in ``signoff/pending``::
+
+    SIGNOFF PASS toa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ``slack``: ``setup/func/SS pass 0.1985 ns``, ``u_solver/csi_rd_en`` to ``u_csi_mem0.u_macro/ren_in``,
+  and ``hold/func/SS pass 0.031135 ns`` from ``scan_in[1]``; hold at FF +9.5 ps.
+- ``ir``: ``drop/VDD pass 0.92029 %`` at ``u_csi_mem0``, ``drop/VDD_SR pass 0.944 %`` at ``u_solver``
+  and ``drop/VSS pass 1.3031 %`` at ``u_csi_mem2``, each at most 1.6, at 70.0 mW over the peak window
+  with the solver at the 47.9 mW of its own run.
+- ``goals``: ``die_area_um2 pass 34378 (at most 34378)`` and ``bench_max_latency_cycles pass 24418``.
+- ``levels``: ``build/signoff/toa_solver/report.json says PASS``.
+- ``mutants``: 27 of 30 and 19 of 20, survivors 17, 22, 26 and 100 as before (``mutants.rst``).
+- ``record``: figures written to ``runs/signoff.csv``.
+
+=============================== ==================
+Figure (release run)            Value
+=============================== ==================
+Setup slack, func SS            +198.5 ps
+Hold slack, func FF             +9.5 ps
+Clock latency (mean, SS)        199.7 ps
+Clock skew                      30.1 ps
+Port skew                       16.8 ps
+Clock slew at registers, TT     50.5 ps
+Power, both levels, peak        70.0 mW (solver 47.9 mW)
+IR drop, worst                  1.30% (VSS), 9.12 mV
+Cells, both levels              81,112 at synthesis
+DRC and router markers          0 and 0
+Coverage, lines and branches    99.1% and 98.8%
+Mutants, all and control        27 of 30, 19 of 20
+Die and core                    34,378.0 and 33,558.7 um2
+=============================== ==================
+
+Against the first pass (+102.7 ps of setup, +15.1 ps of hold) the top's tree, now built against the
+100 ps limit, gives 95.8 ps more setup and 5.6 ps less hold. The flat timing of both levels on the
+same layouts reads +10.0 ps of hold (``flat_timing.rst``).
+
 Fourth run: SIGNOFF PASS
 ------------------------
 

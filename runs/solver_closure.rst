@@ -13,16 +13,16 @@ session, from a copy of the SDC without ``set_driving_cell``.
 Results
 -------
 
-========================= ============ ============ ===================================
-Stage                     Setup (ps)   Hold (ps)    Notes
-========================= ============ ============ ===================================
-clock tree                +1.1         +10.2        3,333 hold cells, shift hold +10.1
-routed                    -10.4        +9.9         shift hold +11.1, 0 router markers
-ECO round 1 (kept)        +13.9        +13.9        718 hold cells, SS and FF together
-final, func SS            +13.5        +38.7        SPEF of the final layout
+========================= ============ ============== ===================================
+Stage                     Setup (ps)   Hold (ps)      Notes
+========================= ============ ============== ===================================
+clock tree                +1.1         +10.2          3,333 hold cells, shift hold +10.1
+routed                    -10.4        +9.9           shift hold +11.1, 0 router markers
+ECO round 1 (kept)        +13.9        +13.9          718 hold cells, SS and FF together
+final, func SS            +13.5        +38.7          SPEF of the final layout
 final, func FF            +458.8       +14.0
 final, shift SS / FF      +6,503       +38.7 / +14.0
-========================= ============ ============ ===================================
+========================= ============ ============== ===================================
 
 The final netlist has 135,549 cells with decap, 14,612 um2 of cell area (58% of the core), and
 4.8% SLVT. About 6,000 of the cells are hold buffers and delay cells, most of them on the

@@ -46,13 +46,13 @@ repair (four at the clock tree stage here).
 Results
 -------
 
-=============== ============ ============ =====================================
-Mode, corner    Setup (ps)   Hold (ps)    Notes
-=============== ============ ============ =====================================
-func SS         +147.1       +40.7        worst setup at a capture SRAM address
-func FF         +414.4       +14.6        worst hold ends at scan inputs (SI)
+=============== ============ ============== =====================================
+Mode, corner    Setup (ps)   Hold (ps)      Notes
+=============== ============ ============== =====================================
+func SS         +147.1       +40.7          worst setup at a capture SRAM address
+func FF         +414.4       +14.6          worst hold ends at scan inputs (SI)
 shift SS / FF   +737 / +931  +40.7 / +14.6
-=============== ============ ============ =====================================
+=============== ============ ============== =====================================
 
 Detailed routing ended with no marker and global routing with no congested gcell. The ECO kept
 one of its three rounds. The ``off`` mode and the flat timing across both levels were not run
