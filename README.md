@@ -115,7 +115,7 @@ Open, with nothing in `signoff/pending`:
 | `constraints/` | SDC by level and mode |
 | `upf/` | power intent of both domains |
 | `flow/`, `Makefile` | the layout's scripts and their settings, the views |
-| `scripts/` | target checks, own sign-off checks, view check, simulation helpers |
+| `scripts/` | target checks, own sign-off checks, view check, simulation scripts |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table and records, layout pictures, IR maps, report excerpts |
