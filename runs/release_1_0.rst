@@ -15,7 +15,7 @@ Step                           Time (UTC)        Result
 ============================== ================= ===========================================================
 Synthesis, layout and GDS      13:24 to ~13:27   both levels, then the solver's abstract and the views
 ``signoff`` on the solver      ~13:27 to 14:04   ``SIGNOFF PASS toa_solver: 27 passed``
-``signoff`` on the top         14:04 to 14:30    ``SIGNOFF PASS toa_top: 29 passed``
+``signoff`` on the top         14:04 to 14:22    ``SIGNOFF PASS toa_top: 29 passed``
 Own checks                     beside the above  ``own checks passed``
 Netlist simulations            beside the above  scan, reset, power cycle and pivot start all pass
 View check                     beside the above  ``views-check passed``, 64 items, none failed

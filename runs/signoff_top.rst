@@ -5,7 +5,7 @@ Release run: SIGNOFF PASS
 -------------------------
 
 ``make signoff views SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/toa_top.toml -j 4 --record``
-from 14:04 to 14:30 UTC in a clean checkout of commit 7d28875 (``release_1_0.rst``), after the
+from 14:04 to 14:22 UTC in a clean checkout of commit 7d28875 (``release_1_0.rst``), after the
 solver's passing run of the same checkout, on the top that it had just built (100 ps clock-path limit,
 a VDD_SR pin on the M9 straps over the solver, no repeated kit shapes in the GDS), the locked limits
 with the die-area goal, and no row in ``signoff/pending``::
