@@ -237,9 +237,9 @@ build/pictures/%.png: build/%/6_final.def | build/pictures
 # Synthesis never reads those models.
 UNIT := build/unit
 SRAM_MODELS := rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v
-unit_capture := rtl/toa_capture.sv
-unit_result := rtl/toa_result.sv
-unit_stats := rtl/toa_stats.sv
+unit_capture := tb/cells/ICGx2_ASAP7_75t_R.v rtl/toa_clock_gate.sv rtl/toa_capture.sv
+unit_result := tb/cells/ICGx2_ASAP7_75t_R.v rtl/toa_clock_gate.sv rtl/toa_result.sv
+unit_stats := tb/cells/ICGx2_ASAP7_75t_R.v rtl/toa_clock_gate.sv rtl/toa_stats.sv
 unit_regfile := rtl/toa_regfile.sv rtl/toa_ram256.sv $(SRAM_MODELS)
 unit_clock_gate := rtl/toa_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_R.v
 unit_power := -f tests/unit/toa_power.f +seed=1

@@ -5,6 +5,7 @@
     "rtl/toa_lane.sv",
     "rtl/toa_array.sv",
     "rtl/toa_capture.sv",
+    "rtl/toa_capture_memory.sv",
     "rtl/toa_clamp.sv",
     "rtl/toa_clock_gate.sv",
     "rtl/toa_cov.sv",

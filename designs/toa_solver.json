@@ -26,6 +26,7 @@
     "top": "toa_tb",
     "files": [
       "rtl/toa_capture.sv",
+      "rtl/toa_capture_memory.sv",
       "rtl/toa_clamp.sv",
       "rtl/toa_sync.sv",
       "rtl/toa_power_core.sv",

@@ -333,13 +333,79 @@ scheme, or a qualified data hold, and is bounded by a maximum delay that ignores
 Tree plan
 ~~~~~~~~~
 
-- The top tree is short and on VDD. It clocks capture, the capture SRAMs (both ports), the registers and the
-  solver's root clock gate, which is placed in the south band next to the solver's clock pin.
-- The root gate closes whenever the solver is idle, which keeps idle standard-cell power within 15% of peak.
-- Inside the solver the unit gates and one leaf gate per SRAM sit high in the tree, all at one depth. Each SRAM
-  gate is open in every phase that uses that SRAM (see the phase table). While the solver reset is asserted, or
-  ``test_mode`` is high, every gate in the solver is open.
+- The top tree is short and on VDD. Its root drives the top's clock gates, the solver's root clock gate (placed
+  in the south band next to the solver's clock pin) and the few ``clk`` registers that watch an input or a
+  handshake in every cycle.
+- The root gate closes whenever the solver is idle. Inside the solver the unit gates and one leaf gate per SRAM
+  pair sit high in the tree, all at one depth. Each unit gate is open in every phase that uses its unit (see the
+  phase table), and each SRAM gate only in the cycles of those phases that read or write the pair. While the
+  solver reset is asserted, or ``test_mode`` is high, every unit gate is open.
 - The tree and the datapath use LVT and RVT first and SLVT only where a path needs it, to stay within 25% SLVT.
+
+Clock gating in the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Idle power between the measurements of a burst comes mostly from clock pins that run without a load. So every
+register group of the top that loads on an event takes ``clk`` through a gate of its own (``toa_clock_gate``),
+directly off the root, and each port of the capture SRAMs runs only in the cycles that access it. A register
+group whose registers reset synchronously keeps its gate open during the reset. ``test_mode`` opens every gate
+through its test enable, for scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 34 30
+
+   * - Gate
+     - Clocks
+     - Open when
+   * - ``u_capture.u_beat_clock_gate``
+     - Input register, beat data and position (103)
+     - A beat is accepted
+   * - ``u_capture.u_tone_clock_gate``
+     - Even tones (96)
+     - The input register holds an even beat
+   * - ``u_capture.u_job_clock_gate``
+     - Job half, configuration and sequence (45)
+     - A job is taken, or ``rst_n``
+   * - ``u_csi_write_clock_gate``
+     - Write ports of the four capture SRAMs
+     - The capture writes a word
+   * - ``u_csi_read_clock_gate``
+     - Read ports of the four capture SRAMs
+     - The solver's ``csi_rd_en``, after its clamp
+   * - ``u_result.u_word_clock_gate``
+     - Result word (64)
+     - A word is taken from the solver, or ``rst_n``
+   * - ``u_stats.u_count_clock_gate``
+     - Latency counter (25)
+     - The last beat, a running count, or ``rst_n``
+   * - ``u_stats.u_copy_clock_gate``
+     - Last latency and phase counts (104)
+     - A result is loaded, or ``rst_n``
+   * - ``u_stats.g_phase[1..5].u_phase_clock_gate``
+     - One phase counter each (16)
+     - The sampled phase is that counter's, a job starts, or ``rst_n``
+   * - ``u_regs.u_core.u_config_clock_gate``
+     - Configuration copy (36)
+     - A new configuration is copied, or either reset
+   * - ``u_regs.u_core.u_snapshot_clock_gate``
+     - Snapshot for the APB side (179)
+     - A snapshot is taken, or either reset
+   * - ``u_regs.u_core.u_results_clock_gate``, ``u_dropped_clock_gate``, ``u_repeated_clock_gate``
+     - One event counter each (16)
+     - Its event, or ``rst_n``
+   * - ``u_regs.u_core.u_latency_clock_gate``
+     - Latency maximum (24)
+     - The statistics update, or ``rst_n``
+   * - ``u_power.u_core.u_sequence_clock_gate``
+     - Power sequence on ``clk`` (14)
+     - Unless the sequence waits in its down or active state for the request to change, or either reset
+
+Every enable comes from ``clk`` registers, the clamped solver outputs or the CSI inputs in the cycle that they
+are accepted, so it is timed as a path into the gate. While VDD_SR is off the read gate's enable is clamped to 0,
+and every other enable comes from always-on registers that reset. The 41 ``clk`` registers left ungated (the
+beat counter and job flags, the result valid flag, the synchronizers, the handshake acknowledges, the event flags
+and the phase sample) watch an input or a handshake in every cycle.
 
 Clock slew
 ~~~~~~~~~~
@@ -367,7 +433,9 @@ The csi_rd round trip
 The solver reads the capture SRAMs in a fixed two-cycle round trip. It launches ``csi_rd_addr`` from a flop at
 edge t, the SRAM samples the address (with the half bit added in the top) at edge t + 1, and the solver captures
 ``csi_rd_data`` at edge t + 2. The capture SRAMs hang on the top tree and see the clock earlier than the solver's
-registers, which sit behind the root gate and a unit gate. Call that insertion difference D.
+registers, which sit behind the root gate and a unit gate. Call that insertion difference D. The read ports
+take their clock through the read gate, whose delay comes out of D unless the tree adds it back on the
+solver's side.
 
 .. list-table::
    :header-rows: 1

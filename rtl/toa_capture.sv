@@ -2,6 +2,7 @@
 module toa_capture (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // CSI stream
   input  logic         csi_valid,
@@ -105,8 +106,39 @@ module toa_capture (
       measurement_dropped <= (restart & (beat_count != 7'd0)) | (stray & ~discarding);
   end
 
+  // CLOCK GATES
+  // The input register, the tone register and the job fields load only on their enables, so each
+  // group takes its clock through a gate instead of a hold multiplexer.
+  logic beat_clk;
+  logic tone_clk;
+  logic job_clk;
+  logic job_load;
+
+  assign job_load = job_taken | !rst_n;
+
+  toa_clock_gate u_beat_clock_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_mode),
+    .gated_clk   (beat_clk)
+  );
+
+  toa_clock_gate u_tone_clock_gate (
+    .clk         (clk),
+    .enable      (even_beat),
+    .test_enable (test_mode),
+    .gated_clk   (tone_clk)
+  );
+
+  toa_clock_gate u_job_clock_gate (
+    .clk         (clk),
+    .enable      (job_load),
+    .test_enable (test_mode),
+    .gated_clk   (job_clk)
+  );
+
   // INPUT REGISTER
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     beat_data <= csi_data;
     beat_position <= beat_count;
   end
@@ -124,9 +156,8 @@ module toa_capture (
   // TONE PAIRING
   assign even_beat = beat_restart | (beat_in_order & ~beat_position[0]);
 
-  always_ff @(posedge clk) begin
-    if (even_beat)
-      even_tones <= beat_data;
+  always_ff @(posedge tone_clk) begin
+    even_tones <= beat_data;
   end
 
   // SRAM WRITE
@@ -156,7 +187,7 @@ module toa_capture (
   end
 
   // The half flips after the last word is written, and a new job keeps the half and configuration it takes here.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clk) begin
     if (!rst_n) begin
       fill_half <= 1'b0;
       job_half <= 1'b0;
@@ -164,7 +195,7 @@ module toa_capture (
       job_threshold <= 32'd0;
       job_sequence <= 4'd0;
       sequence_count <= 4'd0;
-    end else if (job_taken) begin
+    end else begin
       fill_half <= ~fill_half;
       job_half <= fill_half;
       job_d <= cfg_d;

@@ -54,8 +54,24 @@ module toa_power_core #(
     .q     (request_seen)
   );
 
+  // CLOCK GATE
+  // The sequence waits in DOWN and ACTIVE for the request to change, with its clock stopped.
+  logic sequence_clk;
+  logic waiting;
+  logic sequence_load;
+
+  assign waiting = ((state == DOWN) & !request_seen) | ((state == ACTIVE) & request_seen);
+  assign sequence_load = !waiting | !reset_n;
+
+  toa_clock_gate u_sequence_clock_gate (
+    .clk         (clk),
+    .enable      (sequence_load),
+    .test_enable (test_mode),
+    .gated_clk   (sequence_clk)
+  );
+
   // SEQUENCE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     if (!reset_n) begin
       state <= DOWN;
       count <= 5'd0;

@@ -6,6 +6,7 @@ module toa_regs (
   input  logic        clk,
   input  logic        clk_rst_n,
   input  logic        clk_presetn,
+  input  logic        test_mode,
 
   // APB
   input  logic        psel,
@@ -320,6 +321,7 @@ module toa_regs (
     .clk                    (clk),
     .clk_rst_n              (clk_rst_n),
     .clk_presetn            (clk_presetn),
+    .test_mode              (test_mode),
     .config_request         (config_request),
     .config_d               (config_d),
     .config_threshold       (config_threshold),

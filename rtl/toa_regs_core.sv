@@ -3,6 +3,7 @@ module toa_regs_core (
   input  logic        clk,
   input  logic        clk_rst_n,
   input  logic        clk_presetn,
+  input  logic        test_mode,
 
   // Configuration from the APB clock, held while the request is high
   input  logic        config_request,
@@ -83,40 +84,120 @@ module toa_regs_core (
     .q     (irq)
   );
 
+  // CLOCK GATES
+  // The configuration copy, each counter and the snapshot load only on their own events, so each
+  // takes its clock through a gate.
+  logic config_clk;
+  logic snapshot_clk;
+  logic results_clk;
+  logic dropped_clk;
+  logic repeated_clk;
+  logic latency_clk;
+  logic config_load;
+  logic snapshot_load;
+  logic results_load;
+  logic dropped_load;
+  logic repeated_load;
+  logic latency_load;
+
+  assign config_load = (config_seen & !config_acknowledge) | !reset_n;
+  assign snapshot_load = capture | !reset_n;
+  assign results_load = result_taken | !clk_rst_n;
+  assign dropped_load = measurement_dropped | !clk_rst_n;
+  assign repeated_load = job_repeated | !clk_rst_n;
+  assign latency_load = stats_update | !clk_rst_n;
+
+  toa_clock_gate u_config_clock_gate (
+    .clk         (clk),
+    .enable      (config_load),
+    .test_enable (test_mode),
+    .gated_clk   (config_clk)
+  );
+
+  toa_clock_gate u_snapshot_clock_gate (
+    .clk         (clk),
+    .enable      (snapshot_load),
+    .test_enable (test_mode),
+    .gated_clk   (snapshot_clk)
+  );
+
+  toa_clock_gate u_results_clock_gate (
+    .clk         (clk),
+    .enable      (results_load),
+    .test_enable (test_mode),
+    .gated_clk   (results_clk)
+  );
+
+  toa_clock_gate u_dropped_clock_gate (
+    .clk         (clk),
+    .enable      (dropped_load),
+    .test_enable (test_mode),
+    .gated_clk   (dropped_clk)
+  );
+
+  toa_clock_gate u_repeated_clock_gate (
+    .clk         (clk),
+    .enable      (repeated_load),
+    .test_enable (test_mode),
+    .gated_clk   (repeated_clk)
+  );
+
+  toa_clock_gate u_latency_clock_gate (
+    .clk         (clk),
+    .enable      (latency_load),
+    .test_enable (test_mode),
+    .gated_clk   (latency_clk)
+  );
+
   // CONFIGURATION COPY
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!reset_n) begin
       cfg_d <= 3'd1;
       cfg_threshold <= 32'd0;
       cfg_valid <= 1'b0;
-      config_acknowledge <= 1'b0;
-    end else if (config_seen & !config_acknowledge) begin
+    end else begin
       cfg_d <= config_d;
       cfg_threshold <= config_threshold;
       cfg_valid <= 1'b1;
-      config_acknowledge <= 1'b1;
-    end else if (!config_seen) begin
-      config_acknowledge <= 1'b0;
     end
   end
 
-  // COUNTERS
   always_ff @(posedge clk) begin
-    if (!clk_rst_n) begin
+    if (!reset_n)
+      config_acknowledge <= 1'b0;
+    else if (config_seen & !config_acknowledge)
+      config_acknowledge <= 1'b1;
+    else if (!config_seen)
+      config_acknowledge <= 1'b0;
+  end
+
+  // COUNTERS
+  always_ff @(posedge results_clk) begin
+    if (!clk_rst_n)
       results <= 16'd0;
+    else
+      results <= results + 16'd1;
+  end
+
+  always_ff @(posedge dropped_clk) begin
+    if (!clk_rst_n)
       dropped <= 16'd0;
+    else
+      dropped <= dropped + 16'd1;
+  end
+
+  always_ff @(posedge repeated_clk) begin
+    if (!clk_rst_n)
       repeated <= 16'd0;
+    else
+      repeated <= repeated + 16'd1;
+  end
+
+  always_ff @(posedge latency_clk) begin
+    if (!clk_rst_n)
       latency_max <= 24'd0;
-    end else begin
-      if (result_taken)
-        results <= results + 16'd1;
-      if (measurement_dropped)
-        dropped <= dropped + 16'd1;
-      if (job_repeated)
-        repeated <= repeated + 16'd1;
-      if (stats_update & (latency > latency_max))
-        latency_max <= latency;
-    end
+    else if (latency > latency_max)
+      latency_max <= latency;
   end
 
   // EVENT FLAGS
@@ -137,8 +218,16 @@ module toa_regs_core (
   assign capture = snapshot_seen & !snapshot_acknowledge & !stats_update;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       snapshot_acknowledge <= 1'b0;
+    else if (capture)
+      snapshot_acknowledge <= 1'b1;
+    else if (!snapshot_seen)
+      snapshot_acknowledge <= 1'b0;
+  end
+
+  always_ff @(posedge snapshot_clk) begin
+    if (!reset_n) begin
       held_results <= 16'd0;
       held_dropped <= 16'd0;
       held_repeated <= 16'd0;
@@ -150,8 +239,7 @@ module toa_regs_core (
       held_cycles_scan <= 16'd0;
       held_cycles_detect <= 16'd0;
       held_events <= 3'd0;
-    end else if (capture) begin
-      snapshot_acknowledge <= 1'b1;
+    end else begin
       held_results <= results;
       held_dropped <= dropped;
       held_repeated <= repeated;
@@ -163,8 +251,6 @@ module toa_regs_core (
       held_cycles_scan <= cycles_scan;
       held_cycles_detect <= cycles_detect;
       held_events <= pending_events;
-    end else if (!snapshot_seen) begin
-      snapshot_acknowledge <= 1'b0;
     end
   end
 

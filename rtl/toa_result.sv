@@ -2,6 +2,7 @@
 module toa_result (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Solver side, after the clamps
   input  logic        solver_available,
@@ -43,10 +44,22 @@ module toa_result (
   end
 
   // SEQUENCE INSERTION
-  always_ff @(posedge clk) begin
+  logic word_clk;
+  logic word_load;
+
+  assign word_load = result_taken | !rst_n;
+
+  toa_clock_gate u_word_clock_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (test_mode),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     if (!rst_n)
       res_data <= 64'd0;
-    else if (result_taken)
+    else
       res_data <= {det_data[63:40], job_sequence, det_data[35:0]};
   end
 

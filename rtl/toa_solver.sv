@@ -101,9 +101,6 @@ module toa_solver
   logic array_clk;
   logic scan_clk;
   logic detect_clk;
-  logic cov_memory_clk;
-  logic eig_memory_clk;
-  logic scan_memory_clk;
 
   toa_clock_gate u_gate_cov (
     .clk         (clk),
@@ -138,27 +135,6 @@ module toa_solver
     .enable      (detect_clock_enable),
     .test_enable (test_mode),
     .gated_clk   (detect_clk)
-  );
-
-  toa_clock_gate u_gate_cov_mem (
-    .clk         (clk),
-    .enable      (cov_memory_clock_enable),
-    .test_enable (test_mode),
-    .gated_clk   (cov_memory_clk)
-  );
-
-  toa_clock_gate u_gate_eig_mem (
-    .clk         (clk),
-    .enable      (eig_memory_clock_enable),
-    .test_enable (test_mode),
-    .gated_clk   (eig_memory_clk)
-  );
-
-  toa_clock_gate u_gate_scan_mem (
-    .clk         (clk),
-    .enable      (scan_memory_clock_enable),
-    .test_enable (test_mode),
-    .gated_clk   (scan_memory_clk)
   );
 
   // ARRAY
@@ -470,6 +446,34 @@ module toa_solver
     end
   end
 
+  // SRAM CLOCK GATES
+  // Each SRAM pair is clocked only in the cycles of its phases that access it, so that no SRAM clock
+  // runs without a read or a write.
+  logic cov_memory_clk;
+  logic eig_memory_clk;
+  logic scan_memory_clk;
+  logic cov_memory_access;
+  logic eig_memory_access;
+  logic scan_memory_access;
+  logic scan_memory_en;
+
+  assign cov_memory_access = cov_memory_clock_enable & ((|cov_rd_en) | (|cov_wr_en));
+  assign eig_memory_access = eig_memory_clock_enable & ((|eig_rd_en) | (|eig_wr_en));
+
+  toa_clock_gate u_gate_cov_mem (
+    .clk         (clk),
+    .enable      (cov_memory_access),
+    .test_enable (test_mode),
+    .gated_clk   (cov_memory_clk)
+  );
+
+  toa_clock_gate u_gate_eig_mem (
+    .clk         (clk),
+    .enable      (eig_memory_access),
+    .test_enable (test_mode),
+    .gated_clk   (eig_memory_clk)
+  );
+
   toa_regfile u_cov_mem0 (
     .clk     (cov_memory_clk),
     .rd_en   (cov_rd_en[0]),
@@ -514,10 +518,19 @@ module toa_solver
   logic scan_phase;
 
   assign scan_phase = (phase == 3'd4);
+  assign scan_memory_en = scan_phase ? scan_ram_en : detect_ram_en;
+  assign scan_memory_access = scan_memory_clock_enable & scan_memory_en;
+
+  toa_clock_gate u_gate_scan_mem (
+    .clk         (clk),
+    .enable      (scan_memory_access),
+    .test_enable (test_mode),
+    .gated_clk   (scan_memory_clk)
+  );
 
   toa_ram256 u_scan_mem (
     .clk     (scan_memory_clk),
-    .en      (scan_phase ? scan_ram_en : detect_ram_en),
+    .en      (scan_memory_en),
     .wr_en   (scan_phase && scan_ram_wr_en),
     .addr    (scan_phase ? scan_ram_addr : detect_ram_addr),
     .wr_data (scan_ram_wr_data),

@@ -2,6 +2,7 @@
 module toa_stats (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        job_start,
   input  logic        last_beat,
@@ -22,21 +23,46 @@ module toa_stats (
   logic [15:0] phase_count [1:5];
   logic [2:0]  phase_sample;    // registered, so the solver's output does not reach the counters in one cycle
 
+  // CLOCK GATES
+  // The latency counter runs only during a job, each phase counter only in its own phase, and
+  // the copies only when a result is loaded.
+  logic       count_clk;
+  logic       copy_clk;
+  logic       count_load;
+  logic       copy_load;
+  logic [5:1] phase_clk;
+  logic [5:1] phase_load;
+
+  assign count_load = last_beat | latency_running | !rst_n;
+  assign copy_load = result_loaded | !rst_n;
+
+  toa_clock_gate u_count_clock_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (test_mode),
+    .gated_clk   (count_clk)
+  );
+
+  toa_clock_gate u_copy_clock_gate (
+    .clk         (clk),
+    .enable      (copy_load),
+    .test_enable (test_mode),
+    .gated_clk   (copy_clk)
+  );
+
   // LATENCY
   // The count starts at two because last_beat comes one cycle after the acceptance, and it is taken
   // in the first cycle of res_valid, when result_loaded is high.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       latency_running <= 1'b0;
       latency_count <= 24'd0;
-      latency <= 24'd0;
     end else if (last_beat) begin
       latency_running <= 1'b1;
       latency_count <= 24'd2;
-    end else if (result_loaded & latency_running) begin
+    end else if (result_loaded) begin
       latency_running <= 1'b0;
-      latency <= latency_count;
-    end else if (latency_running & (latency_count != 24'hffffff)) begin
+    end else if (latency_count != 24'hffffff) begin
       latency_count <= latency_count + 24'd1;
     end
   end
@@ -51,22 +77,35 @@ module toa_stats (
 
   // No saturation is needed, because the longest phase stays far below 65,536 cycles.
   for (genvar index = 1; index <= 5; index++) begin : g_phase
-    always_ff @(posedge clk) begin
+    assign phase_load[index] = (phase_sample == index) | job_start | !rst_n;
+
+    toa_clock_gate u_phase_clock_gate (
+      .clk         (clk),
+      .enable      (phase_load[index]),
+      .test_enable (test_mode),
+      .gated_clk   (phase_clk[index])
+    );
+
+    always_ff @(posedge phase_clk[index]) begin
       if (!rst_n | job_start)
         phase_count[index] <= 16'd0;
-      else if (phase_sample == index)
+      else
         phase_count[index] <= phase_count[index] + 16'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // COPIES
+  always_ff @(posedge copy_clk) begin
     if (!rst_n) begin
+      latency <= 24'd0;
       cycles_covariance <= 16'd0;
       cycles_jacobi <= 16'd0;
       cycles_select <= 16'd0;
       cycles_scan <= 16'd0;
       cycles_detect <= 16'd0;
-    end else if (result_loaded) begin
+    end else begin
+      if (latency_running & !last_beat)
+        latency <= latency_count;
       cycles_covariance <= phase_count[1];
       cycles_jacobi <= phase_count[2];
       cycles_select <= phase_count[3];

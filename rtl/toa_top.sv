@@ -95,6 +95,7 @@ module toa_top (
   toa_capture u_capture (
     .clk                  (clk),
     .rst_n                (clk_rst_n),
+    .test_mode            (test_mode),
     .csi_valid            (csi_valid),
     .csi_first            (csi_first),
     .csi_data             (csi_data),
@@ -127,41 +128,64 @@ module toa_top (
 
   assign csi_read_address = {job_half, csi_rd_addr};
 
-  toa_regfile u_csi_mem0 (
-    .clk     (clk),
+  // Each port of the four SRAMs is clocked only in the cycles that access it: the write port on the
+  // capture's write strobe, the read port on the solver's read enable after its clamp.
+  logic csi_write_clk;
+  logic csi_read_clk;
+
+  toa_clock_gate u_csi_write_clock_gate (
+    .clk         (clk),
+    .enable      (memory_write),
+    .test_enable (test_mode),
+    .gated_clk   (csi_write_clk)
+  );
+
+  toa_clock_gate u_csi_read_clock_gate (
+    .clk         (clk),
+    .enable      (csi_rd_en),
+    .test_enable (test_mode),
+    .gated_clk   (csi_read_clk)
+  );
+
+  toa_capture_memory u_csi_mem0 (
+    .rd_clk  (csi_read_clk),
     .rd_en   (csi_rd_en),
     .rd_addr (csi_read_address),
     .rd_data (csi_rd_data[63:0]),
+    .wr_clk  (csi_write_clk),
     .wr_en   (memory_write),
     .wr_addr (memory_address),
     .wr_data (memory_data[63:0])
   );
 
-  toa_regfile u_csi_mem1 (
-    .clk     (clk),
+  toa_capture_memory u_csi_mem1 (
+    .rd_clk  (csi_read_clk),
     .rd_en   (csi_rd_en),
     .rd_addr (csi_read_address),
     .rd_data (csi_rd_data[127:64]),
+    .wr_clk  (csi_write_clk),
     .wr_en   (memory_write),
     .wr_addr (memory_address),
     .wr_data (memory_data[127:64])
   );
 
-  toa_regfile u_csi_mem2 (
-    .clk     (clk),
+  toa_capture_memory u_csi_mem2 (
+    .rd_clk  (csi_read_clk),
     .rd_en   (csi_rd_en),
     .rd_addr (csi_read_address),
     .rd_data (csi_rd_data[191:128]),
+    .wr_clk  (csi_write_clk),
     .wr_en   (memory_write),
     .wr_addr (memory_address),
     .wr_data (memory_data[191:128])
   );
 
-  toa_regfile u_csi_mem3 (
-    .clk     (clk),
+  toa_capture_memory u_csi_mem3 (
+    .rd_clk  (csi_read_clk),
     .rd_en   (csi_rd_en),
     .rd_addr (csi_read_address),
     .rd_data (csi_rd_data[255:192]),
+    .wr_clk  (csi_write_clk),
     .wr_en   (memory_write),
     .wr_addr (memory_address),
     .wr_data (memory_data[255:192])
@@ -187,6 +211,7 @@ module toa_top (
     .pclk_rst_n          (pclk_rst_n),
     .clk_rst_n           (clk_rst_n),
     .clk_presetn         (clk_presetn),
+    .test_mode           (test_mode),
     .psel                (psel),
     .penable             (penable),
     .pwrite              (pwrite),
@@ -341,6 +366,7 @@ module toa_top (
   toa_result u_result (
     .clk              (clk),
     .rst_n            (clk_rst_n),
+    .test_mode        (test_mode),
     .solver_available (solver_available),
     .det_valid        (det_valid),
     .det_data         (det_data),
@@ -357,6 +383,7 @@ module toa_top (
   toa_stats u_stats (
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .test_mode         (test_mode),
     .job_start         (job_start),
     .last_beat         (last_beat),
     .result_loaded     (result_loaded),

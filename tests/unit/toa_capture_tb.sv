@@ -43,6 +43,7 @@ module toa_capture_tb;
   toa_capture dut (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .test_mode            (1'b0),
     .csi_valid            (csi_valid),
     .csi_first            (csi_first),
     .csi_data             (csi_data),

@@ -1,3 +1,5 @@
+tb/cells/ICGx2_ASAP7_75t_R.v
+rtl/toa_clock_gate.sv
 rtl/toa_sync.sv
 rtl/toa_reset_sync.sv
 rtl/toa_regs_core.sv

@@ -98,6 +98,7 @@ module toa_regs_tb;
     .clk                 (clk),
     .clk_rst_n           (clk_rst_n),
     .clk_presetn         (clk_presetn),
+    .test_mode           (1'b0),
     .psel                (psel),
     .penable             (penable),
     .pwrite              (pwrite),

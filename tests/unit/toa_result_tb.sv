@@ -25,6 +25,7 @@ module toa_result_tb;
   toa_result dut (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (1'b0),
     .solver_available (solver_available),
     .det_valid        (det_valid),
     .det_data         (det_data),

@@ -27,6 +27,7 @@ module toa_stats_tb;
   toa_stats dut (
     .clk               (clk),
     .rst_n             (rst_n),
+    .test_mode         (1'b0),
     .job_start         (job_start),
     .last_beat         (last_beat),
     .result_loaded     (result_loaded),
