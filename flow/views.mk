@@ -8,7 +8,7 @@ VIEWS_WORK = $(VIEWS).work
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func off shift
 VIEW_FILES := gds/toa_top.gds gds/toa_solver.gds lef/toa_top.lef lef/toa_solver.lef \
-  $(foreach corner,$(VIEW_CORNERS),lib/toa_top_$(corner).lib lib/toa_solver_$(corner).lib) \
+  $(foreach corner,$(VIEW_CORNERS),lib/toa_top_$(corner).lib lib/toa_top_shift_$(corner).lib lib/toa_solver_$(corner).lib) \
   verilog/toa_top.v verilog/toa_top.pg.v verilog/toa_solver.v verilog/toa_solver.pg.v \
   spef/toa_top.spef spef/toa_solver.spef $(foreach mode,$(VIEW_MODES),sdc/toa_top_$(mode).sdc) upf/toa_top.upf
 FINAL_FILES := $(foreach level,$(SOLVER) $(TOP),$(addprefix $(level)/6_final.,odb def v spef gds)) \
@@ -48,16 +48,33 @@ $(VIEWS)/lef/toa_solver.lef: $(VIEWS_WORK)/final.stamp | $(VIEWS)/lef
 	cp $(SOLVER)/toa_solver.lef $@
 
 # LIBERTY
-# Made as the solver's are, one corner a session, from the functional SDC
-# without its driving cells, with the solver's Liberty of the same corner.
-$(VIEWS_WORK)/liberty.sdc: constraints/toa_top_func.sdc | $(VIEWS_WORK)
+# Made as the solver's are, one corner a session, from a mode's SDC without
+# its driving cells, with a Liberty of the solver in the same mode and
+# corner. The functional views keep the plain names, and the shift views
+# name their mode.
+$(VIEWS_WORK)/liberty_%.sdc: constraints/%.sdc | $(VIEWS_WORK)
 	grep -v set_driving_cell $< > $@
 
-$(VIEWS)/lib/toa_top_%.lib: $(VIEWS_WORK)/final.stamp $(VIEWS_WORK)/liberty.sdc flow/views_liberty.tcl flow/views_supplies.tcl \
-  flow/setup.tcl | $(VIEWS)/lib
-	$(call layout,flow/views_liberty.tcl,$(VIEWS_WORK)/liberty_$*.log,$(view_toa_top) SDC_FILE=$(VIEWS_WORK)/liberty.sdc \
-	  SPEF_FILE=$(TOP)/6_final.spef CORNER=$* LIB_FILES='$(LIB_FILES_$*)' \
-	  ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_$*.lib' LIBERTY_FILE=$@)
+liberty_inputs := $(VIEWS_WORK)/final.stamp flow/views_liberty.tcl flow/views_supplies.tcl flow/setup.tcl
+top_liberty = $(call layout,flow/views_liberty.tcl,$(VIEWS_WORK)/liberty_toa_top_$(1)_$*.log,$(view_toa_top) \
+  SDC_FILE=$(VIEWS_WORK)/liberty_toa_top_$(1).sdc SPEF_FILE=$(TOP)/6_final.spef CORNER=$* LIB_FILES='$(LIB_FILES_$*)' \
+  ADDITIONAL_LIBS='$(MACRO_LIBS) $(2)' LIBERTY_FILE=$@)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/toa_top_$(corner).lib): $(VIEWS)/lib/toa_top_%.lib: \
+  $(liberty_inputs) $(VIEWS_WORK)/liberty_toa_top_func.sdc | $(VIEWS)/lib
+	$(call top_liberty,func,$(SOLVER)/toa_solver_$*.lib)
+
+# The solver's own Liberty is timed in its functional mode, where its scan
+# inputs have no setup check. The shift views rest on one of the solver in
+# its shift mode instead, made here in the same way and not handed off.
+$(VIEWS_WORK)/toa_solver_shift_%.lib: $(liberty_inputs) $(VIEWS_WORK)/liberty_toa_solver_shift.sdc
+	$(call layout,flow/views_liberty.tcl,$(VIEWS_WORK)/liberty_toa_solver_shift_$*.log,$(view_toa_solver) \
+	  SDC_FILE=$(VIEWS_WORK)/liberty_toa_solver_shift.sdc SPEF_FILE=$(SOLVER)/6_final.spef CORNER=$* \
+	  LIB_FILES='$(LIB_FILES_$*)' ADDITIONAL_LIBS='$(MACRO_LIBS)' LIBERTY_FILE=$@)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/toa_top_shift_$(corner).lib): $(VIEWS)/lib/toa_top_shift_%.lib: \
+  $(liberty_inputs) $(VIEWS_WORK)/liberty_toa_top_shift.sdc $(VIEWS_WORK)/toa_solver_shift_%.lib | $(VIEWS)/lib
+	$(call top_liberty,shift,$(VIEWS_WORK)/toa_solver_shift_$*.lib)
 
 $(VIEWS)/lib/toa_solver_%.lib: $(VIEWS_WORK)/final.stamp | $(VIEWS)/lib
 	cp $(SOLVER)/toa_solver_$*.lib $@
@@ -108,7 +125,8 @@ $(VIEWS_WORK)/reference_%: $(VIEWS_WORK)/final.stamp $(view_sdc_func) $(view_sdc
 	  TOP_NETLIST=$(TOP)/6_final.v TOP_SPEF=$(TOP)/6_final.spef REFERENCE_FILE=$@ \
 	  $(PNR) scripts/signoff/flat_reference.tcl > $(VIEWS_WORK)/reference_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/reference_$*.log; exit 1; }
 
-.SECONDARY: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/reference_$(mode)_$(corner)))
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/reference_$(mode)_$(corner))) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/toa_solver_shift_$(corner).lib)
 .SECONDEXPANSION:
 $(VIEWS)/sdc/toa_top_%.sdc: $$(foreach corner,$$(VIEW_CORNERS),$$(VIEWS_WORK)/reference_%_$$(corner)) | $(VIEWS)/sdc
 	@{ echo "# Port budgets refer to these registers, found on the final layout at each corner."; \
@@ -133,8 +151,10 @@ $(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES)) FORCE
 	  if [ -z "$$changes" ]; then echo "tree clean"; else echo "tree modified"; echo "$$changes" | sed 's/^/changed /'; fi; \
 	  echo "note spef: the kit's extraction rules hold one model, so each level has one SPEF, for SS, TT and FF alike"; \
 	  echo "note sram: fakeregfile_128x64 and fakeram_256x64 have a typical Liberty only, taken at every corner with the SDC's 10% derate"; \
-	  echo "note lib: toa_top's Liberty is timed in the func mode, with the solver as its own Liberty of the same corner"; \
-	  echo "note lib: the timing model leaves out the SDC's exceptions with -to (the clock crossings), which can only make it tighter"; \
+	  echo "note lib: toa_top_{SS,TT,FF}.lib are timed in the func mode, with the solver as its own Liberty of the same corner"; \
+	  echo "note lib: toa_top_shift_{SS,TT,FF}.lib are timed in the shift mode, with the solver as a Liberty of its shift mode at the same corner, made with the views from constraints/toa_solver_shift.sdc"; \
+	  echo "note lib: the shift views hold test_mode and scan_en at 1 and both clocks at 10 ns, so they have no arcs on test_mode and scan_en"; \
+	  echo "note lib: the timing models leave out the SDC's exceptions with -to (the clock crossings), which can only make them tighter"; \
 	  echo "note sdc: each mode's port budgets refer to the registers at its head, one pair a corner; set ::view_corner to SS, TT or FF before reading it"; \
 	  grep -h '^note: ' $(VIEWS_WORK)/gds.log $(VIEWS_WORK)/lef.log $(VIEWS_WORK)/netlist_*.log | sort -u | sed 's/^note: /note /'; \
 	  cd $(VIEWS) && sha256sum $(VIEW_FILES) | awk '{print "sha256", $$1, $$2}'; } > $@.new
@@ -149,7 +169,15 @@ check_lefs = $(SC_LEF) $(MACRO_LEFS)
 check_libs = $(LIB_FILES_TT) $(MACRO_LIBS)
 view_check_manifest = VIEW_CHECK=manifest
 view_check_lef = VIEW_CHECK=lef CHECK_ABSTRACTS='toa_top {M8 M9} {VDD VDD_SR VSS} toa_solver M7 {VDD_SR VSS}' CHECK_FREE_LAYERS='M8 M9'
-view_check_liberty = VIEW_CHECK=liberty CHECK_CLOCKS_toa_top='clk pclk' CHECK_CLOCKS_toa_solver=clk
+check_liberties = $(foreach corner,$(VIEW_CORNERS),lib/toa_top_$(corner).lib toa_top func $(corner) \
+  lib/toa_top_shift_$(corner).lib toa_top shift $(corner) lib/toa_solver_$(corner).lib toa_solver func $(corner))
+# Corners slow to fast, each with the kit's sequential Liberty, which is not
+# compressed, for its operating point.
+check_corner_libs = $(foreach corner,$(VIEW_CORNERS),$(corner) $(firstword $(filter %.lib,$(LIB_FILES_$(corner)))))
+# Scan chains by the clock that the shift SDC times their ports on
+check_scan_chains = clk {0 2 3 4 5 6 7} pclk 1
+view_check_liberty = VIEW_CHECK=liberty CHECK_LIBERTIES='$(check_liberties)' CHECK_CORNER_LIBS='$(check_corner_libs)' \
+  CHECK_CLOCKS_toa_top='clk pclk' CHECK_CLOCKS_toa_solver=clk CHECK_SCAN_CHAINS='$(check_scan_chains)'
 view_check_netlist_toa_top = VIEW_CHECK=netlist CHECK_DESIGN=toa_top CHECK_MODES='$(VIEW_MODES)' CHECK_UPF=toa_top.upf \
   CHECK_LEFS='$(check_lefs) $(VIEWS)/lef/toa_solver.lef' CHECK_LIBS='$(check_libs) $(VIEWS)/lib/toa_solver_TT.lib'
 view_check_netlist_toa_solver = VIEW_CHECK=netlist CHECK_DESIGN=toa_solver CHECK_MODES= CHECK_UPF= \

@@ -134,30 +134,149 @@ if {$check eq "lef"} {
 }
 
 # LIBERTY
-# Every Liberty reads, and the top's has arcs against both of its clocks.
+# Every Liberty that the views list reads and holds its design as the one cell
+# of a library named as the file, at the kit's operating point of its corner.
+# The top's views have arcs against both of its clocks. Within a design and
+# mode, every corner is faster than the one listed before it, since a session
+# with several corners loaded once gave the fast view the slow delays.
+proc operating_point {text} {
+  if {[regexp {nom_voltage\s*:\s*([-0-9.]+)\s*;} $text -> voltage] &&
+      [regexp {nom_temperature\s*:\s*([-0-9.]+)\s*;} $text -> temperature]} {
+    return [format "%.2f V, %.0f C" $voltage $temperature]
+  }
+  return "none"
+}
+
+# Each timing group as its pin, related pin and type, and the mean of every
+# cell_rise and cell_fall value.
+proc timing_arcs {text} {
+  set pin ""
+  set arcs {}
+  set arc -1
+  set in_delay 0
+  set sum 0.0
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+      lappend arcs [list $pin "" ""]
+      set arc [expr {[llength $arcs] - 1}]
+    } elseif {$arc >= 0 && [regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+      lset arcs $arc 1 $related
+    } elseif {$arc >= 0 && [regexp {^\s*timing_type\s*:\s*"?(\w+)"?\s*;} $line -> type]} {
+      lset arcs $arc 2 $type
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\s*\(} $line]} {
+      set in_delay 1
+    } elseif {[regexp {^\s*\}} $line]} {
+      set in_delay 0
+    }
+    if {$in_delay && [regexp {^\s*(values\s*\()?"} $line]} {
+      foreach value [split [string trim [string map {values "" ( "" ) "" \" "" \\ "" ; ""} $line] ", "] ,] {
+        if {![string is double -strict $value]} {
+          error "unparsed delay value '$value' in: $line"
+        }
+        set sum [expr {$sum + $value}]
+        incr count
+      }
+    }
+  }
+  return [list $arcs [expr {$count ? $sum / $count : 0.0}]]
+}
+
 if {$check eq "liberty"} {
-  foreach file [lsort [glob -nocomplain $views/lib/*.lib]] {
+  set corner_order {}
+  set kit_points {}
+  foreach {corner kit} $::env(CHECK_CORNER_LIBS) {
+    lappend corner_order $corner
+    if {[catch {dict set kit_points $corner [operating_point [read_text $kit]]} message]} {
+      verdict lib/corners 0 "no kit Liberty for $corner: $message"
+      dict set kit_points $corner "unread"
+    }
+  }
+  set listed {}
+  set speeds {}
+  foreach {path design mode corner} $::env(CHECK_LIBERTIES) {
+    set file $views/$path
     set name [file rootname [file tail $file]]
+    lappend listed $file
+    if {![file isfile $file]} {
+      verdict lib/$name 0 "$path is missing"
+      continue
+    }
     if {[catch {read_liberty $file} message]} {
       verdict lib/$name 0 "does not read: $message"
       continue
     }
-    set design [regsub {_[A-Z]+$} $name ""]
     set cell [get_lib_cells -quiet $name/$design]
     if {[llength $cell] == 0} {
       verdict lib/$name 0 "no cell $design in library $name"
       continue
     }
     set text [read_text $file]
+    set point [operating_point $text]
+    set expected [expr {[dict exists $kit_points $corner] ? [dict get $kit_points $corner] : "unknown"}]
     set counts {}
     foreach clock $::env(CHECK_CLOCKS_$design) {
       lappend counts $clock [regexp -all "related_pin\\s*:\\s*\"?$clock\"?\\s*;" $text]
     }
-    verdict lib/$name [expr {0 ni [dict values $counts]}] \
-      "arcs against [join [lmap {clock count} $counts {string cat "$clock $count"}] {, }]"
+    verdict lib/$name [expr {0 ni [dict values $counts] && $point eq $expected}] \
+      "$point[expr {$point eq $expected ? "" : ", against $corner's $expected"}], arcs against [join [lmap {clock count} $counts {string cat "$clock $count"}] {, }]"
+    lassign [timing_arcs $text] arcs delay
+    dict set speeds $design/$mode $corner $delay
+
+    # Each chain of the shift views: setup and hold from scan_in to its
+    # first registers, and clock to output at scan_out, all on its clock.
+    if {$mode eq "shift"} {
+      if {[llength $::env(CHECK_SCAN_CHAINS)] == 0} {
+        verdict lib/$name/scan 0 "no scan chains given"
+      }
+      foreach {clock chains} $::env(CHECK_SCAN_CHAINS) {
+        foreach chain $chains {
+          foreach {port wanted} [list scan_in\[$chain\] {setup_rising hold_rising} scan_out\[$chain\] rising_edge] {
+            set types {}
+            set relations {}
+            foreach arc $arcs {
+              lassign $arc pin related type
+              if {$pin eq $port} {
+                lappend types $type
+                lappend relations $related
+              }
+            }
+            set absent [lmap type $wanted {if {$type in $types} continue; set type}]
+            set strays [lsort -unique [lmap related $relations {if {$related eq $clock} continue; set related}]]
+            set found [expr {[llength $types] ? "[join [lsort -unique $types] {, }] against [join [lsort -unique $relations] {, }]" : "no arcs"}]
+            verdict lib/$name/$port [expr {[llength $absent] == 0 && [llength $strays] == 0}] \
+              "$found[expr {[llength $absent] ? ", without [join $absent {, }]" : ""}][expr {[llength $strays] ? ", where the chain's clock is $clock" : ""}]"
+          }
+        }
+      }
+    }
   }
-  if {[llength [glob -nocomplain $views/lib/*.lib]] == 0} {
-    verdict lib 0 "no Liberty in $views/lib"
+  foreach file [lsort [glob -nocomplain $views/lib/*.lib]] {
+    if {$file ni $listed} {
+      verdict lib/[file rootname [file tail $file]] 0 "[file tail $file] is not a listed view"
+    }
+  }
+  if {[llength $listed] == 0} {
+    verdict lib 0 "no Liberty listed"
+  }
+
+  dict for {view delays} $speeds {
+    set ordered 1
+    set previous ""
+    foreach corner $corner_order {
+      if {![dict exists $delays $corner]} {
+        set ordered 0
+        continue
+      }
+      if {$previous ne "" && [dict get $delays $corner] >= [dict get $delays $previous]} {
+        set ordered 0
+      }
+      set previous $corner
+    }
+    verdict lib/$view/corners $ordered \
+      "mean cell delay [join [lmap corner $corner_order {expr {[dict exists $delays $corner] ? [format "%s %.1f" $corner [dict get $delays $corner]] : "$corner missing"}}] {, }] ps"
   }
 }
 
