@@ -26,10 +26,45 @@ add_pdn_connect -grid solver -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 # SRAM STRAPS
 # M5 straps cross each SRAM's M4 supply bars and reach the core grid's M6.
-define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1.08 1.08 1.08 1.08} \
-  -cells {fakeregfile_128x64 fakeram_256x64}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# The halo of one SRAM also stops the straps of another, so where two
+# regfiles stand edge to edge the three bars of each rail along the seam had
+# no strap. Each SRAM therefore keeps its halo only on the sides that no
+# other SRAM abuts.
+set sram_halo 1.08
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+
+set groups {}
+foreach sram $srams {
+  set box [$sram getBBox]
+  set halo [lrepeat 4 $sram_halo]
+  foreach other $srams {
+    if {$other eq $sram} {
+      continue
+    }
+    set next [$other getBBox]
+    set overlap_x [expr {[$next xMin] < [$box xMax] && [$next xMax] > [$box xMin]}]
+    set overlap_y [expr {[$next yMin] < [$box yMax] && [$next yMax] > [$box yMin]}]
+    if {$overlap_y && [$next xMax] == [$box xMin]} { lset halo 0 0 }
+    if {$overlap_x && [$next yMax] == [$box yMin]} { lset halo 1 0 }
+    if {$overlap_y && [$next xMin] == [$box xMax]} { lset halo 2 0 }
+    if {$overlap_x && [$next yMin] == [$box yMax]} { lset halo 3 0 }
+  }
+  dict lappend groups $halo "^[string map {. \\.} [$sram getName]]\$"
+}
+
+set index 0
+dict for {halo patterns} $groups {
+  set grid sram_[incr index]
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -orient {R0 MY} -halo $halo -instances $patterns
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
 
 pdngen
