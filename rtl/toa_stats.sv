@@ -20,7 +20,7 @@ module toa_stats (
 
   logic        latency_running;
   logic [23:0] latency_count;
-  logic [15:0] phase_count [1:5];
+  logic [5:1][15:0] phase_count;
   logic [2:0]  phase_sample;    // registered, so the solver's output does not reach the counters in one cycle
 
   // CLOCK GATES
