@@ -149,6 +149,7 @@ $(TOP)/place.stamp: FORCE | $(TOP)
 	@$(call update_stamp,$@,flow/place.tcl flow/scan_stitch.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings))
 
 top_layout = DESIGN_NAME=toa_top SUPPLY_NETS='VDD VDD_SR VSS' PLACE_DONT_USE='$(TOP_DONT_USE)' SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP) \
+  HOLD_SLACK_MARGIN=$(TOP_HOLD_SLACK_MARGIN) \
   LIB_FILES='$(LIB_FILES_SS)' ADDITIONAL_LEFS='$(MACRO_LEFS) $(SOLVER)/toa_solver.lef' \
   ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_SS.lib'
 
@@ -166,19 +167,19 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
 TOP_FAST_LIB_FILES := $(FAST_LIB_FILES) $(SOLVER)/toa_solver_FF.lib
 
 $(TOP)/cts.stamp: FORCE | $(TOP)
-	@$(call update_stamp,$@,flow/cts.tcl flow/hold.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS) $(TOP_CTS_OPTIONS) $(TOP_FAST_LIB_FILES))
+	@$(call update_stamp,$@,flow/cts.tcl flow/hold.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN) $(HOLD_CELLS) $(TOP_CTS_OPTIONS) $(TOP_FAST_LIB_FILES))
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp
 	$(call layout,flow/cts.tcl,$(TOP)/4_cts.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' CTS_OPTIONS='$(TOP_CTS_OPTIONS)')
 
 $(TOP)/route.stamp: FORCE | $(TOP)
-	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC) $(TOP_SHIFT_SDC),$(place_settings) $(HOLD_SLACK_MARGIN))
+	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC) $(TOP_SHIFT_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN))
 
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(TOP)/route.stamp
 	$(call layout,flow/route.tcl,$(TOP)/5_route.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' SHIFT_SDC_FILE=$(TOP_SHIFT_SDC))
 
 $(TOP)/eco.stamp: FORCE | $(TOP)
-	@$(call update_stamp,$@,flow/eco.tcl $(ECO_REPAIR) flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(ECO_ROUNDS) $(FILL_CELLS))
+	@$(call update_stamp,$@,flow/eco.tcl $(ECO_REPAIR) flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN) $(ECO_ROUNDS) $(FILL_CELLS))
 
 $(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP)/eco.stamp
 	$(call layout,flow/eco.tcl,$(TOP)/5_eco.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' ECO_ROUNDS=$(ECO_ROUNDS))

@@ -49,6 +49,9 @@ export SETUP_SLACK_MARGIN := 0
 # Margins are in ps, as in the SDC. The 10 ps of hold margin covers the
 # block being timed flat in the top, a few ps worse than alone.
 export HOLD_SLACK_MARGIN := 10
+# The top's port paths read up to 6 ps worse flat than alone, because the
+# port reference register's clock arrives earlier there, so the top keeps 16.
+TOP_HOLD_SLACK_MARGIN := 16
 FAST_LIB_FILES := $(LIB_FILES_FF) $(MACRO_LIBS)
 export HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 SOLVER_CTS_OPTIONS :=
