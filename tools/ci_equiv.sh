@@ -1,20 +1,33 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-placed=${1:?usage: tools/ci_equiv.sh PLACED RTL... with EQUIV_LIBS naming the Liberty files}
+layout=${1:?usage: tools/ci_equiv.sh LAYOUT RTL... with EQUIV_LIBS naming the Liberty files}
 shift
-synth=${EQUIV_SYNTH:-$(dirname "$placed")/1_synth.v}
+top=${EQUIV_TOP:-toa_solver}
+synth=${EQUIV_SYNTH:-$(dirname "$layout")/1_synth.v}
+stages=${EQUIV_STAGES:-$(dirname "$synth")/stages}
 : "${EQUIV_LIBS:?EQUIV_LIBS must name the cell and macro Liberty files}"
-work=$(realpath -m "${EQUIV_WORK:-build/equiv/toa_solver}")
+jobs=${EQUIV_JOBS:-$(dirname "$0")/eqcheck_${top#toa_}}
+work=$(realpath -m "${EQUIV_WORK:-build/equiv/$top}")
+
+# INPUTS
+for file in "$layout" "$synth" "$jobs.yaml" "${jobs}_paired.yaml" "$@"; do
+  [ -s "$file" ] || { echo "$top: $file is missing"; exit 1; }
+done
+[ -d "$stages" ] || { echo "$top: no synthesis hints in $stages"; exit 1; }
 rm -rf "$work"
 mkdir -p "$work/in"
 
 # REFERENCE
-libs=()
+# Modules named in EQUIV_BOXES stay boxes, compared at their pins.
+options=()
 for lib in $EQUIV_LIBS; do
-  libs+=(--lib "$lib")
+  options+=(--lib "$lib")
 done
-gatesyn ref --top toa_solver "${libs[@]}" --remove-port scan_out -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 \
+for box in ${EQUIV_BOXES:-}; do
+  options+=(--blackbox "$box")
+done
+gatesyn ref --top "$top" "${options[@]}" --remove-port scan_out -o "$work/in/ref.v" "$@" > "$work/ref.log" 2>&1 \
   || { tail -20 "$work/ref.log"; exit 1; }
 
 # NETLISTS
@@ -35,26 +48,83 @@ open(sys.argv[2], "w").write(head + ";" + body)
 SCRIPT
 }
 without_scan_out "$synth" "$work/in/synth.v"
-without_scan_out "$placed" "$work/in/placed.v"
+without_scan_out "$layout" "$work/in/placed.v"
 liberty="liberty_files: [$(printf "'%s', " $EQUIV_LIBS | sed 's/, $//')]"
 
-# The proof goes in two steps. Placement repair rebuilds logic, so the
-# synthesis hints lead no search from the RTL to the placed netlist, but
+# JOBS
+# The proof goes in two steps. Repair in the layout rebuilds logic, so the
+# synthesis hints lead no search from the RTL to the layout's netlist, but
 # every register keeps its name, so the two netlists pair one to one.
-{ cat tools/eqcheck_solver.yaml; echo "$liberty"; } > "$work/rtl.yaml"
-stages=${EQUIV_STAGES:-build/toa_solver/stages}
-if [ -d "$stages" ]; then
-  cp -r "$stages" "$work/in/stages"
-  echo "hints: ['in/stages']" >> "$work/rtl.yaml"
-fi
-{ cat tools/eqcheck_solver_paired.yaml; echo "$liberty"; } > "$work/placed.yaml"
+cp -r "$stages" "$work/in/stages"
+{ cat "$jobs.yaml"; echo "$liberty"; echo "hints: ['in/stages']"; echo "report_json: 'rtl.json'"; } > "$work/rtl.yaml"
+{ cat "${jobs}_paired.yaml"; echo "$liberty"; echo "report_json: 'paired.json'"; } > "$work/paired.yaml"
 
+# A pass needs exit 0 and a report with every compare point proved. The only
+# instances that may be dropped are those without pins (fill, decap, taps).
+proved() {
+  python3 - "$1" "$2" "$3" <<'SCRIPT'
+import json
+import re
+import sys
+
+report = json.load(open(sys.argv[1]))
+pinless = re.compile(r"^\s*[A-Za-z_]\w*\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\)\s*;", re.M)
+expected = [len(pinless.findall(open(netlist).read())) for netlist in sys.argv[2:]]
+faults = []
+if report.get("verdict") != "EQUIVALENT" or report.get("exit_code") != 0:
+    faults.append(f"verdict {report.get('verdict')}")
+for design in report["designs"]:
+    points = design["compare_points"]
+    for key in ("one_sided", "agreed_open", "open", "broken", "cell_mismatch"):
+        if points[key]:
+            faults.append(f"{design['role']}: {points[key]} compare points {key}")
+    for key, count in points["skipped"].items():
+        if count:
+            faults.append(f"{design['role']}: {count} compare points skipped as {key}")
+comparison = report["comparison"]
+if comparison["compare_points_compared"] != comparison["compare_points_comparable"]:
+    faults.append(f"{comparison['compare_points_compared']} of {comparison['compare_points_comparable']} compare points compared")
+if report["counted"]["instances_dropped"] != expected:
+    faults.append(f"instances dropped {report['counted']['instances_dropped']}, instances without pins {expected}")
+for fault in faults:
+    print(fault)
+sys.exit(1 if faults else 0)
+SCRIPT
+}
+
+# Each job stops itself at its budget_wall_s, and is killed two minutes later.
 cd "$work"
-for step in rtl placed; do
-  if ! eqcheck --config $step.yaml > $step.log 2>&1; then
-    tail -20 $step.log
-    echo "equivalence failed at step $step ($synth, $placed)"
-    exit 1
+failed=""
+for step in rtl paired; do
+  budget=$(awk '$1 == "budget_wall_s:" {print $2}' $step.yaml)
+  [ -n "$budget" ] || { echo "$top $step: the job sets no budget_wall_s"; exit 1; }
+  start=$SECONDS
+  status=0
+  timeout $((budget + 120)) eqcheck --config $step.yaml > $step.log 2>&1 || status=$?
+  seconds=$((SECONDS - start))
+  case $step in
+    rtl) pair=(in/ref.v in/synth.v) ;;
+    paired) pair=(in/synth.v in/placed.v) ;;
+  esac
+  if [ $status -eq 0 ] && proved $step.json "${pair[@]}" > $step.faults; then
+    echo "$top $step: $(grep -m1 "Verdict" $step.log | sed 's/.*Verdict: //') ($seconds s)"
+    continue
   fi
-  echo "$step: $(grep -m1 "Verdict" $step.log | sed 's/.*Verdict: //' | cut -c1-120)"
+  tail -20 $step.log
+  [ -s $step.faults ] && cat $step.faults
+  case $status in
+    0) why="exit 0 without a full proof" ;;
+    1) why="not equivalent" ;;
+    2) why="no answer" ;;
+    3) why="the netlist was refused" ;;
+    4) why="the job, a library or the reference was refused" ;;
+    124) why="killed after $((budget + 120)) s" ;;
+    *) why="exit $status" ;;
+  esac
+  echo "$top $step: FAILED, $why ($seconds s)"
+  failed="$failed $step"
 done
+if [ -n "$failed" ]; then
+  echo "$top: equivalence failed at step$failed ($synth, $layout)"
+  exit 1
+fi
