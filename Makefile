@@ -307,12 +307,13 @@ ci-targets: ci-flow
 # netlists. Every step runs, and those that failed end the run. The second
 # chain's output goes to its log, which is printed at the end.
 include tools/signoff_scripts.mk
+include tools/equiv.mk
 include tools/sim.mk
 include flow/views.mk
 
 .PHONY: signoff signoff-levels signoff-scripts
 SIGNOFF_LEVEL_STEPS := signoff-solver signoff-top
-SIGNOFF_STEPS := own-checks scan-sim reset-x-sim power-cycle-sim pivot-start-sim views-check
+SIGNOFF_STEPS := own-checks scan-sim reset-x-sim power-cycle-sim pivot-start-sim views-check equiv-final
 SIGNOFF_RESULTS := build/signoff_steps
 FINAL_VIEWS := OWN_TOP_SPEF=$(TOP)/6_final.spef OWN_SOLVER_SPEF=$(SOLVER)/6_final.spef \
   TOP_NETLIST=$(TOP)/6_final.v SOLVER_NETLIST=$(SOLVER)/6_final.v
@@ -321,7 +322,7 @@ signoff: gds-solver abstract-solver timing-solver gds-top timing-top views
 	@rm -rf $(SIGNOFF_RESULTS) && mkdir -p $(SIGNOFF_RESULTS)
 	@$(MAKE) --no-print-directory -j 2 signoff-levels signoff-scripts
 	@echo "== own checks, netlist simulations and views ($(SIGNOFF_RESULTS)/scripts.log)"
-	@grep -E "^(== |own checks|ir |power |clock slew|flat |level |all levels|toa_|SCAN|RESET|POWER|views)" $(SIGNOFF_RESULTS)/scripts.log || true
+	@grep -E "^(== |own checks|ir |power |clock slew|flat |level |all levels|toa_|SCAN|RESET|POWER|views|equivalence)" $(SIGNOFF_RESULTS)/scripts.log || true
 	@failed=$$(cd $(SIGNOFF_RESULTS) && ls *.failed 2>/dev/null | sed 's/.failed$$//' | tr '\n' ' '); \
 	  passed=$$(cd $(SIGNOFF_RESULTS) && ls *.passed 2>/dev/null | wc -l); \
 	  [ $$passed -eq $(words $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_STEPS)) ] || failed="$$failed (some steps did not end)"; \
