@@ -70,6 +70,65 @@ foreach check $judged {
   puts [format "flat %-5s %-5s %-2s %-10s worst slack %8.1f ps %s" $check $mode $corner $::env(CLOCKS) $slack $verdict]
 }
 
+# CAPTURE SRAM ROUND TRIP
+# The legs of the solver's reads of the capture SRAMs, reported apart because
+# the read port's clock gate moves time between them: the address and read
+# enable into the SRAMs, the enable into the read gate, and the read data into
+# the solver. In the off mode the solver is isolated, and shift has its own
+# clock, so the legs are read in the functional mode only.
+set srams [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_128x64"]
+set capture {}
+foreach sram $srams {
+  if {![string match u_solver/* [get_full_name $sram]]} {
+    lappend capture $sram
+  }
+}
+if {[llength $capture] != 4} {
+  puts "flat: [llength $capture] capture SRAMs found, 4 expected"
+  exit 2
+}
+set legs [dict create \
+  address [get_pins -of_objects $capture -filter "direction == input && name =~ raddr_in*"] \
+  read_enable [get_pins -of_objects $capture -filter "direction == input && name == ren_in"] \
+  read_data [get_pins -of_objects $capture -filter "direction == output && name =~ rdata_out*"]]
+# A clock gate whose output reaches a capture SRAM's read clock is the read
+# gate, and its enable is a leg of its own.
+set read_clocks [get_pins -of_objects $capture -filter "name == rclk"]
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
+  set reached {}
+  foreach pin [get_fanout -from [get_pins -of_objects $gate -filter "name == GCLK"] -flat -endpoints_only] {
+    lappend reached [get_full_name $pin]
+  }
+  foreach pin $read_clocks {
+    if {[get_full_name $pin] in $reached} {
+      dict set legs read_gate [get_pins -of_objects $gate -filter "name == ENA"]
+      break
+    }
+  }
+}
+foreach check [expr {$mode eq "func" ? $judged : {}}] {
+  set path_delay [expr {$check eq "setup" ? "max" : "min"}]
+  dict for {leg pins} $legs {
+    if {[llength $pins] == 0} {
+      puts "flat: no pins of the $leg leg"
+      exit 2
+    }
+    set through [expr {$leg eq "read_data" ? "-through" : "-to"}]
+    set path [find_timing_paths -path_delay $path_delay $through $pins]
+    if {[llength $path] == 0} {
+      puts "flat: no $check path of the $leg leg"
+      exit 2
+    }
+    puts [format "flat leg   %-5s %-5s %-2s %-11s worst slack %8.1f ps" $check $mode $corner $leg [get_property $path slack]]
+  }
+}
+foreach pin [expr {$mode eq "func" ? [get_pins -of_objects $capture -filter "name == rclk || name == wclk"] : {}}] {
+  with_output_to_variable text {report_arrival -digits 1 $pin}
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    puts [format "flat clock %-5s %-2s %-40s %8.1f %8.1f ps" $mode $corner [get_full_name $pin] $early $late]
+  }
+}
+
 if {$failed} {
   exit 1
 }

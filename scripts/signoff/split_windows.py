@@ -37,6 +37,13 @@ if nanoseconds is None:
     sys.exit(f"split: {args.dump} has no $timescale")
 
 
+# Each window's span in simulation time goes beside its dump, for the toggle
+# counts of the power script.
+def write_span(name, start_ns, end_ns):
+    with open(f"{args.folder}/{name}.span", "w") as span:
+        span.write(f"{start_ns:.3f} {end_ns:.3f}\n")
+
+
 # CUT
 # The values up to the start of the span are collected, so that the span
 # starts from the full set of values like any other window. The window is
@@ -54,6 +61,7 @@ def cut(name, cut_from, cut_to):
             output.write(f"#{cut_to - cut_from}\n")
         output.close()
         os.replace(f"{path}.new", path)
+        write_span(name, cut_from * nanoseconds, cut_to * nanoseconds)
         print(f"split: {name} {cut_from * nanoseconds:g} to {cut_to * nanoseconds:g} ns")
 
     for line in source:
@@ -119,6 +127,7 @@ for line in source:
     if line.startswith("$dumpoff"):
         if output:
             output.close()
+            write_span(args.names[sections - 1], start * nanoseconds, now * nanoseconds)
             print(f"split: {args.names[sections - 1]} {start * nanoseconds:.0f} to {now * nanoseconds:.0f} ns")
         output = None
         for line in source:

@@ -8,6 +8,57 @@ read_verilog $::env(SOLVER_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design -hier toa_top
 
+# SRAM CLOCK PINS
+# SRAMs are the memory cells of the Liberty, and their clock pins the input
+# pins marked as clocks. Each window's toggles at those pins are read before
+# the constraints, because once a clock is defined the timer gives an ungated
+# clock pin the clock's own activity instead of the dump's. A window without
+# a span file, or whose dump leaves a clock pin unannotated, gets no count, and
+# the SRAM target then fails.
+set srams [get_cells -hierarchical -quiet -filter is_memory *]
+if {[llength $srams] == 0} {
+  puts "power: no SRAM in the netlists"
+  exit 2
+}
+set sram_pins {}
+foreach sram $srams {
+  set pins [get_pins -of_objects $sram -filter "direction == input && is_clock"]
+  if {[llength $pins] == 0} {
+    puts "power: [get_full_name $sram] has no clock pin in its Liberty"
+    exit 2
+  }
+  lappend sram_pins {*}$pins
+}
+
+foreach window $::env(WINDOWS) {
+  set span_file $::env(WINDOW_DIR)/$window.span
+  if {![file exists $span_file]} {
+    puts "power: no span for $window ($span_file)"
+    exit 2
+  }
+  set text [open $span_file]
+  lassign [split [string trim [read $text]]] start_ns end_ns
+  close $text
+  set length_ns($window) [expr {$end_ns - $start_ns}]
+  set span($window) [format "%.0f to %.0f ns" $start_ns $end_ns]
+  if {[file exists $::env(WINDOW_DIR)/$window.act]} {
+    continue
+  }
+  read_vcd -scope $::env(VCD_SCOPE) $::env(WINDOW_DIR)/$window.vcd
+  foreach pin $sram_pins {
+    lassign [get_property $pin activity] density duty origin
+    if {$origin eq "vcd"} {
+      set toggles($window,[get_full_name $pin]) [expr {round($density * $length_ns($window) * 1e-9)}]
+    }
+  }
+}
+
+# The RTL windows below need pins without activity of their own, through which
+# the timer propagates the registers' activity, so the dumps read here are
+# removed again.
+unset_power_activity -pins [get_pins -hierarchical -filter "is_hierarchical == 0" *]
+unset_power_activity -input_ports [get_ports *]
+
 # PARASITICS
 read_spef $::env(TOP_SPEF)
 read_spef -path u_solver $::env(SOLVER_SPEF)
@@ -95,13 +146,14 @@ proc apply_activity {file} {
       puts "power: $name of the activity file is not in the netlist"
       exit 2
     }
-    if {$kind eq "GCLK"} {
-      set pin [get_pins -of_objects $cell_by_name($name) -filter "name == GCLK"]
-    } else {
-      set pin [get_pins -of_objects $cell_by_name($name) -filter "direction == output"]
-      if {[get_property $pin name] eq "QN"} {
-        set duty [expr {1.0 - $duty}]
-      }
+    # A clock gate and a register each have one output.
+    set pin [get_pins -of_objects $cell_by_name($name) -filter "direction == output"]
+    if {[llength $pin] != 1} {
+      puts "power: $name has [llength $pin] outputs"
+      exit 2
+    }
+    if {$kind ne "GCLK" && [get_property $pin name] eq "QN"} {
+      set duty [expr {1.0 - $duty}]
     }
     # Densities are per picosecond, the library's time unit.
     set_power_activity -pins $pin -density $density -duty $duty
@@ -116,34 +168,102 @@ proc apply_activity {file} {
 # which all set the same pins, come before those from the netlists.
 foreach window $::env(WINDOWS) {
   read_vcd -scope $::env(VCD_SCOPE) $::env(WINDOW_DIR)/$window.vcd
-  set source netlist
+  set source($window) netlist
   if {[file exists $::env(WINDOW_DIR)/$window.act]} {
     apply_activity $::env(WINDOW_DIR)/$window.act
-    set source RTL
+    set source($window) RTL
   }
   set lines {}
   foreach rail {VDD VDD_SR} {
     set power($window,$rail) 0.0
-    set rail_leakage 0.0
+    set leakage($window,$rail) 0.0
     set parts {}
     foreach group $groups {
-      lassign [cell_power $group_cells($rail,$group)] watts leakage
+      lassign [cell_power $group_cells($rail,$group)] watts group_leakage
+      set power($window,$rail,$group) $watts
       set power($window,$rail) [expr {$power($window,$rail) + $watts}]
-      set rail_leakage [expr {$rail_leakage + $leakage}]
+      set leakage($window,$rail) [expr {$leakage($window,$rail) + $group_leakage}]
       lappend parts [format "%s %7.3f" $group [expr {$watts * 1e3}]]
     }
-    lappend lines [format "power %-9s %-7s %-6s %s mW, of which leakage %7.3f mW" $window $source $rail \
-      [join $parts ", "] [expr {$rail_leakage * 1e3}]]
+    lappend lines [format "power %-9s %-7s %-6s %s mW, of which leakage %7.3f mW" $window $source($window) $rail \
+      [join $parts ", "] [expr {$leakage($window,$rail) * 1e3}]]
   }
   set power($window) [expr {$power($window,VDD) + $power($window,VDD_SR)}]
-  puts [format "power %-9s %-7s VDD %7.3f mW  VDD_SR %7.3f mW  standard cells %7.3f mW" $window $source \
+  puts [format "power %-9s %-7s VDD %7.3f mW  VDD_SR %7.3f mW  standard cells %7.3f mW" $window $source($window) \
     [expr {$power($window,VDD) * 1e3}] [expr {$power($window,VDD_SR) * 1e3}] [expr {$power($window) * 1e3}]]
   puts [join $lines "\n"]
 }
 
+# SRAMS BY WINDOW
+# An SRAM counts as active in a window when any of its clock pins toggles.
+proc sram_state {window sram} {
+  global toggles
+  set counts {}
+  set active 0
+  foreach pin [get_pins -of_objects $sram -filter "direction == input && is_clock"] {
+    set name [get_full_name $pin]
+    if {![info exists toggles($window,$name)]} {
+      return [list "not in the dump" -1]
+    }
+    lappend counts "[get_property $pin lib_pin_name] $toggles($window,$name)"
+    if {$toggles($window,$name) > 0} {
+      set active 1
+    }
+  }
+  return [list [join $counts ", "] $active]
+}
+
+set sram_watts $::env(SRAM_ACTIVE_W)
+foreach window $::env(TABLE_WINDOWS) {
+  set active_count($window) 0
+  set measured($window) 1
+  if {$source($window) ne "netlist"} {
+    set measured($window) 0
+    puts [format "power sram %-7s not measured, since the RTL dump names no pin of the netlists" $window]
+    continue
+  }
+  foreach sram $srams {
+    lassign [sram_state $window $sram] counts active
+    if {$active < 0} {
+      set measured($window) 0
+      set state "not measured"
+    } elseif {$active} {
+      incr active_count($window)
+      set state [format "active %.3f mW" [expr {$sram_watts * 1e3}]]
+    } else {
+      set state "clocks still"
+    }
+    puts [format "power sram %-7s %-30s %-22s %s" $window [get_full_name $sram] $counts $state]
+  }
+}
+
+# TABLE
+puts [format "power table %-7s %-18s %-6s %7s %8s %7s %8s %8s  %s" window span rail clock register logic leakage total \
+  "SRAMs active"]
+foreach window $::env(TABLE_WINDOWS) {
+  if {![info exists power($window)]} {
+    puts "power: no window $window among $::env(WINDOWS)"
+    exit 2
+  }
+  set sram_text [expr {$measured($window)
+    ? [format "%d of %d, %.3f mW" $active_count($window) [llength $srams] [expr {$active_count($window) * $sram_watts * 1e3}]]
+    : "not measured"}]
+  foreach rail {VDD VDD_SR} {
+    puts [format "power table %-7s %-18s %-6s %7.3f %8.3f %7.3f %8.3f %8.3f" $window $span($window) $rail \
+      [expr {$power($window,$rail,clock) * 1e3}] [expr {$power($window,$rail,register) * 1e3}] \
+      [expr {$power($window,$rail,logic) * 1e3}] [expr {$leakage($window,$rail) * 1e3}] \
+      [expr {$power($window,$rail) * 1e3}]]
+  }
+  puts [format "power table %-7s %-18s %-6s %7.3f %8.3f %7.3f %8.3f %8.3f  %s" $window $span($window) both \
+    [expr {($power($window,VDD,clock) + $power($window,VDD_SR,clock)) * 1e3}] \
+    [expr {($power($window,VDD,register) + $power($window,VDD_SR,register)) * 1e3}] \
+    [expr {($power($window,VDD,logic) + $power($window,VDD_SR,logic)) * 1e3}] \
+    [expr {($leakage($window,VDD) + $leakage($window,VDD_SR)) * 1e3}] [expr {$power($window) * 1e3}] $sram_text]
+}
+
 # IDLE AGAINST PEAK
-# The first idle window is judged against the peak, and the other shares are
-# only reported.
+# The first idle window is judged against the peak, and the shares of the
+# other busy windows are only reported.
 set judged [lindex $::env(IDLE_WINDOWS) 0]
 set peak $::env(PEAK_WINDOW)
 set limit $::env(IDLE_LIMIT_PCT)
@@ -155,17 +275,57 @@ foreach window [list $judged $peak] {
 }
 foreach idle $::env(IDLE_WINDOWS) {
   foreach window $::env(WINDOWS) {
-    if {$window in $::env(IDLE_WINDOWS) || ($idle eq $judged && $window eq $peak)} {
+    if {![regexp {^(peak|jacobi|scan)} $window] || ($idle eq $judged && $window eq $peak)} {
       continue
     }
     set share [expr {100.0 * $power($idle) / $power($window)}]
-    puts [format "power %-8s over %-9s %6.2f%% (limit %g%% of %s) reported" $idle $window $share $limit $peak]
+    puts [format "power %-8s over %-10s %6.2f%% (limit %g%% of %s) reported" $idle $window $share $limit $peak]
   }
 }
+set failed 0
 set share [expr {100.0 * $power($judged) / $power($peak)}]
-set failed [expr {$share > $limit}]
-puts [format "power %-8s over %-9s %6.2f%% (limit %g%% of %s) %s" $judged $peak $share $limit $peak \
-  [expr {$failed ? "FAIL" : "ok"}]]
-if {$failed} {
+set verdict [expr {$share > $limit ? "FAIL" : "ok"}]
+puts [format "power %-8s over %-10s %6.2f%% (limit %g%% of %s) %s" $judged $peak $share $limit $peak $verdict]
+incr failed [expr {$verdict eq "FAIL"}]
+
+# LIMITS OF THE GATED RELEASE
+# The figures are judged as printed, to the microwatt.
+set idle_mw [expr {round($power($judged) * 1e6) / 1e3}]
+set verdict [expr {$idle_mw > $::env(IDLE_LIMIT_MW) ? "FAIL" : "ok"}]
+puts [format "power %-8s standard cells %7.3f mW (limit %.3f mW) %s" $judged $idle_mw $::env(IDLE_LIMIT_MW) $verdict]
+incr failed [expr {$verdict eq "FAIL"}]
+
+set peak_mw [expr {round($power($peak) * 1e6) / 1e3}]
+set verdict [expr {$peak_mw > $::env(PEAK_LIMIT_MW) ? "FAIL" : "ok"}]
+if {$source($peak) ne "netlist"} {
+  set verdict "FAIL, not from the netlists"
+}
+puts [format "power %-8s standard cells %7.3f mW (limit %.3f mW) %s" $peak $peak_mw $::env(PEAK_LIMIT_MW) $verdict]
+incr failed [expr {$verdict ne "ok"}]
+
+set running {}
+set unmeasured 0
+foreach sram $srams {
+  lassign [sram_state $judged $sram] counts active
+  if {$active > 0} {
+    lappend running [get_full_name $sram]
+  } elseif {$active < 0} {
+    incr unmeasured
+  }
+}
+if {$source($judged) ne "netlist"} {
+  set verdict "FAIL, not from the netlists"
+} elseif {$unmeasured > 0} {
+  set verdict "FAIL, $unmeasured SRAMs not in the dump"
+} elseif {[llength $running] > 0} {
+  set verdict "FAIL"
+} else {
+  set verdict "ok"
+}
+puts [format "power %-8s SRAM clocks toggling in %d of %d SRAMs (limit 0) %s" $judged [llength $running] \
+  [llength $srams] $verdict]
+incr failed [expr {$verdict ne "ok"}]
+
+if {$failed > 0} {
   exit 1
 }
