@@ -44,23 +44,31 @@ own-slvt: | $(OWN)
 	  status=$$?; cat $(OWN)/slvt.rpt; exit $$status
 
 # WORKLOAD ACTIVITY
-# The peak window is simulated on the netlists, which takes about 7 minutes.
-# The workload's idle window starts at 544 us, which the netlists would need
-# hours to reach, so it and the scan window are simulated on the RTL, and each
-# register and clock gate of the netlists takes the activity of its RTL signal
-# by name. The netlists run the burst_idle test for their own idle window
-# instead, which they reach in a few minutes. OWN_PEAK=rtl takes the peak and
-# the judged idle window from the RTL too, for a quick run.
+# The netlists run the workload to the end of the second job's coarse scan,
+# with the peak window, a slice of the Jacobi phase and the coarse scan dumped
+# on the way. The workload's idle window starts at 544 us, which the netlists
+# would need hours to reach, so the RTL run dumps it with the same windows, and
+# each register and clock gate of the netlists takes the activity of its RTL
+# signal by name. The netlists run the burst_idle test for their own idle
+# window instead, and the hold_power test for a window with VDD_SR down, which
+# they reach in a few minutes. OWN_PEAK=rtl takes every window from the RTL,
+# for a quick run, and then the targets that need the netlists' SRAM pins fail.
 OWN_PEAK ?= netlist
 own_rtl = rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v $(wildcard tb/cells/*.v) \
   $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 own_bench = tb/toa_tb_pmic.sv tb/toa_tb.sv scripts/signoff/activity_dump.sv --top toa_tb --top activity_dump +test=workload
 own_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" {print $$3}' $(OWN)/workload.log)
+# The Jacobi slice is as long as the peak window and starts this far into the
+# phase, which lasts about 18.5 us.
+OWN_JACOBI_OFFSET_NS := 8000
 own_windows = +peak_start_ns=$(call own_figure,peak_start_ns) +peak_end_ns=$(call own_figure,peak_end_ns) \
-  +idle_start_ns=$(call own_figure,idle_start_ns) +idle_end_ns=$(call own_figure,idle_end_ns)
+  +idle_start_ns=$(call own_figure,idle_start_ns) +idle_end_ns=$(call own_figure,idle_end_ns) \
+  +jacobi_offset_ns=$(OWN_JACOBI_OFFSET_NS)
+OWN_RTL_WINDOWS := peak_rtl jacobi_rtl scan_rtl idle_rtl
+OWN_NETLIST_WINDOWS := peak jacobi scan idle off
 OWN_PEAK_WINDOW := $(if $(filter netlist,$(OWN_PEAK)),peak,peak_rtl)
 OWN_IDLE_WINDOWS := $(if $(filter netlist,$(OWN_PEAK)),idle) idle_rtl
-OWN_WINDOWS := peak_rtl scan_rtl idle_rtl $(if $(filter netlist,$(OWN_PEAK)),peak idle)
+OWN_WINDOWS := $(OWN_RTL_WINDOWS) $(if $(filter netlist,$(OWN_PEAK)),$(OWN_NETLIST_WINDOWS))
 
 $(OWN)/workload.log: $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv | $(OWN)
 	$(OWN_SIM) $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv --top toa_tb +test=workload > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
@@ -71,12 +79,12 @@ $(OWN)/windows/peak_rtl.vcd: $(OWN)/workload.log scripts/signoff/activity_dump.s
 	@mkdir -p $(OWN)/windows
 	$(OWN_SIM) +vcd_arrays $(own_rtl) $(own_bench) +dump=$(OWN)/windows/rtl.vcd $(own_windows) \
 	  > $(OWN)/windows/rtl.log 2>&1 || { tail -20 $(OWN)/windows/rtl.log; exit 1; }
-	python3 scripts/signoff/split_windows.py $(OWN)/windows/rtl.vcd $(OWN)/windows peak_rtl scan_rtl idle_rtl
+	python3 scripts/signoff/split_windows.py $(OWN)/windows/rtl.vcd $(OWN)/windows $(OWN_RTL_WINDOWS)
 	@rm $(OWN)/windows/rtl.vcd
 
 $(OWN)/windows/activity.done: $(OWN)/windows/peak_rtl.vcd scripts/signoff/rtl_activity.py FORCE
 	@$(call own_inputs,$(OWN_SOLVER_NETLIST) $(OWN_TOP_NETLIST))
-	@for window in peak_rtl scan_rtl idle_rtl; do \
+	@for window in $(OWN_RTL_WINDOWS); do \
 	  python3 scripts/signoff/rtl_activity.py --netlist u_solver=$(OWN_SOLVER_NETLIST) --netlist =$(OWN_TOP_NETLIST) \
 	    --output $(OWN)/windows/$$window.act $(OWN)/windows/$$window.vcd || exit 1; \
 	done
@@ -92,25 +100,32 @@ $(OWN)/cells/R.v: | $(OWN)
 	    > $(OWN)/cells/$$flavour.v; \
 	done
 
-# The netlist run is redone only when the netlists' contents change.
+# The netlist runs are redone only when the netlists' contents change.
 $(OWN)/windows/netlists.stamp: FORCE
 	@$(call own_inputs,$(OWN_SOLVER_NETLIST) $(OWN_TOP_NETLIST))
 	@mkdir -p $(OWN)/windows
 	@sha256sum $(OWN_SOLVER_NETLIST) $(OWN_TOP_NETLIST) > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(OWN)/windows/peak.vcd: $(OWN)/workload.log $(OWN)/cells/R.v scripts/signoff/activity_dump.sv $(OWN)/windows/netlists.stamp
-	@echo "own checks: peak window on the netlists, about 7 minutes"
-	@$(OWN_SIM) -nospecify $(addprefix $(OWN)/cells/,R.v L.v SL.v) rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v \
-	  $(OWN_SOLVER_NETLIST) $(OWN_TOP_NETLIST) $(own_bench) +peak_only +dump=$(OWN)/windows/netlist.vcd $(own_windows) \
+# The kit's cell models set a precision of 10 ps, which would carry over to the
+# testbench and round each 555 ps half of the clock to 560 ps. Every file is
+# therefore held to 1 ps.
+own_netlist_sim = $(OWN_SIM) --timescale-override 1ns/1ps -nospecify $(addprefix $(OWN)/cells/,R.v L.v SL.v) rtl/macros/fakeregfile_128x64.v \
+  rtl/macros/fakeram_256x64.v $(OWN_SOLVER_NETLIST) $(OWN_TOP_NETLIST)
+
+# The dump of the three windows is about 3 GB.
+$(OWN)/windows/peak.vcd: $(OWN)/workload.log $(OWN)/cells/R.v scripts/signoff/activity_dump.sv scripts/signoff/split_windows.py \
+  $(OWN)/windows/netlists.stamp
+	@echo "own checks: peak, Jacobi and scan windows on the netlists, about 11 minutes"
+	@$(own_netlist_sim) $(own_bench) +stop_after=scan +dump=$(OWN)/windows/netlist.vcd $(own_windows) \
 	  > $(OWN)/windows/netlist.log 2>&1 || { tail -20 $(OWN)/windows/netlist.log; exit 1; }
-	@grep -q "^WINDOW end after peak" $(OWN)/windows/netlist.log || { echo "own checks: the netlist run ended early"; exit 1; }
-	python3 scripts/signoff/split_windows.py $(OWN)/windows/netlist.vcd $(OWN)/windows peak
+	@grep -q "^WINDOW end after scan" $(OWN)/windows/netlist.log || { echo "own checks: the netlist run ended early"; exit 1; }
+	python3 scripts/signoff/split_windows.py $(OWN)/windows/netlist.vcd $(OWN)/windows peak jacobi scan
 	@rm $(OWN)/windows/netlist.vcd
 
-# The netlists reach the idle window of burst_idle some cycles later than the
-# RTL (222 ns in the first run), so they dump the RTL's window with a margin on
-# each side, and the window that the netlist run prints is cut from that dump.
-# The cut fails if the dump does not cover it.
+# The netlists dump the RTL's idle window of burst_idle with a margin on each
+# side, and the window that the netlist run prints is cut from that dump, so a
+# netlist that reaches it some cycles later still gets its own window. The cut
+# fails if the dump does not cover it.
 OWN_IDLE_MARGIN_NS := 2000
 own_burst_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" {print $$3}' $(2))
 
@@ -123,23 +138,50 @@ $(OWN)/burst_idle.log: $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv | $(OWN)
 
 $(OWN)/windows/idle.vcd: $(OWN)/burst_idle.log $(OWN)/cells/R.v scripts/signoff/activity_dump.sv scripts/signoff/split_windows.py \
   $(OWN)/windows/netlists.stamp
-	@echo "own checks: idle window of burst_idle on the netlists, about 6 minutes"
-	@$(OWN_SIM) -nospecify $(addprefix $(OWN)/cells/,R.v L.v SL.v) rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v \
-	  $(OWN_SOLVER_NETLIST) $(OWN_TOP_NETLIST) tb/toa_tb_pmic.sv tb/toa_tb.sv scripts/signoff/activity_dump.sv \
+	@echo "own checks: idle window of burst_idle on the netlists, about 5 minutes"
+	@$(own_netlist_sim) tb/toa_tb_pmic.sv tb/toa_tb.sv scripts/signoff/activity_dump.sv \
 	  --top toa_tb --top activity_dump +test=burst_idle +idle_only +dump=$(OWN)/windows/idle_netlist.vcd \
 	  +idle_start_ns=$$(( $(call own_burst_figure,burst_idle_start_ns,$<) - $(OWN_IDLE_MARGIN_NS) )) \
 	  +idle_end_ns=$$(( $(call own_burst_figure,burst_idle_end_ns,$<) + $(OWN_IDLE_MARGIN_NS) )) \
 	  > $(OWN)/windows/idle_netlist.log 2>&1 || { tail -20 $(OWN)/windows/idle_netlist.log; exit 1; }
 	@grep -q "^BENCH PASS" $(OWN)/windows/idle_netlist.log || { echo "own checks: the netlist run of burst_idle did not pass"; exit 1; }
+	@rtl_span=$$(( $(call own_burst_figure,burst_idle_end_ns,$<) - $(call own_burst_figure,burst_idle_start_ns,$<) )); \
+	  netlist_span=$$(( $(call own_burst_figure,burst_idle_end_ns,$(OWN)/windows/idle_netlist.log) - \
+	    $(call own_burst_figure,burst_idle_start_ns,$(OWN)/windows/idle_netlist.log) )); \
+	  [ $$netlist_span -ge $$(( rtl_span - 1 )) ] && [ $$netlist_span -le $$(( rtl_span + 1 )) ] \
+	  || { echo "own checks: the netlists' idle window spans $$netlist_span ns, the RTL's $$rtl_span ns"; exit 1; }
 	python3 scripts/signoff/split_windows.py $(OWN)/windows/idle_netlist.vcd $(OWN)/windows idle \
 	  --cut $(call own_burst_figure,burst_idle_start_ns,$(OWN)/windows/idle_netlist.log) \
 	  $(call own_burst_figure,burst_idle_end_ns,$(OWN)/windows/idle_netlist.log)
 	@rm $(OWN)/windows/idle_netlist.vcd
 
-own_peak_dump = $(OWN)/windows/activity.done $(if $(filter netlist,$(OWN_PEAK)),$(OWN)/windows/peak.vcd)
-own_idle_dump = $(if $(filter netlist,$(OWN_PEAK)),$(OWN)/windows/idle.vcd)
+# The hold_power test holds a final beat with VDD_SR down for about 100 us, from
+# a few microseconds into the run. activity_dump.sv finds that stretch itself,
+# dumps OWN_OFF_NS of it and ends the run.
+OWN_OFF_NS := 3000
 
-# IDLE POWER
+$(OWN)/windows/off.vcd: $(OWN)/cells/R.v scripts/signoff/activity_dump.sv scripts/signoff/split_windows.py \
+  $(OWN)/windows/netlists.stamp
+	@echo "own checks: VDD_SR off window of hold_power on the netlists"
+	@$(own_netlist_sim) tb/toa_tb_pmic.sv tb/toa_tb.sv scripts/signoff/activity_dump.sv \
+	  --top toa_tb --top activity_dump +test=hold_power +off_only +off_ns=$(OWN_OFF_NS) +dump=$(OWN)/windows/off_netlist.vcd \
+	  > $(OWN)/windows/off_netlist.log 2>&1 || { tail -20 $(OWN)/windows/off_netlist.log; exit 1; }
+	@grep -q "^WINDOW end after off" $(OWN)/windows/off_netlist.log || { echo "own checks: the hold_power run ended early"; exit 1; }
+	python3 scripts/signoff/split_windows.py $(OWN)/windows/off_netlist.vcd $(OWN)/windows off
+	@rm $(OWN)/windows/off_netlist.vcd
+
+own_peak_dump = $(OWN)/windows/activity.done $(if $(filter netlist,$(OWN_PEAK)),$(OWN)/windows/peak.vcd)
+own_idle_dump = $(if $(filter netlist,$(OWN_PEAK)),$(OWN)/windows/idle.vcd $(OWN)/windows/off.vcd)
+
+# POWER BY WINDOW
+# Standard-cell power of every window, by rail and group, with the SRAMs whose
+# clock pins toggle in it. The netlists' idle window of burst_idle and their
+# peak are held to the limits of the clock-gated release, and the idle window
+# to its share of the peak. An SRAM counts at 4 mW while any clock pin of it
+# toggles, by the specification's rule for the peak.
+OWN_IDLE_LIMIT_MW := 0.92
+OWN_PEAK_LIMIT_MW := 29.68
+
 own-power: $(own_peak_dump) $(own_idle_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) scripts/signoff/window_power.tcl
 	@$(call own_inputs,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF))
 	@TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(MACRO_LEFS)' \
@@ -147,6 +189,8 @@ own-power: $(own_peak_dump) $(own_idle_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $
 	  TOP_NETLIST=$(OWN_TOP_NETLIST) SOLVER_NETLIST=$(OWN_SOLVER_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) SOLVER_SPEF=$(OWN_SOLVER_SPEF) \
 	  WINDOWS='$(OWN_WINDOWS)' WINDOW_DIR=$(OWN)/windows VCD_SCOPE=toa_tb/dut \
 	  PEAK_WINDOW=$(OWN_PEAK_WINDOW) IDLE_WINDOWS='$(OWN_IDLE_WINDOWS)' IDLE_LIMIT_PCT=15 \
+	  IDLE_LIMIT_MW=$(OWN_IDLE_LIMIT_MW) PEAK_LIMIT_MW=$(OWN_PEAK_LIMIT_MW) SRAM_ACTIVE_W=$(OWN_SRAM_ACTIVE_W) \
+	  TABLE_WINDOWS='$(if $(filter netlist,$(OWN_PEAK)),$(OWN_NETLIST_WINDOWS),$(OWN_RTL_WINDOWS))' \
 	  $(OWN_PNR) scripts/signoff/window_power.tcl > $(OWN)/power.log 2>&1; status=$$?; \
 	  grep "^power" $(OWN)/power.log | tee $(OWN)/power.rpt; \
 	  [ $$status -eq 0 ] || { [ $$status -eq 1 ] || tail -20 $(OWN)/power.log; exit 1; }
