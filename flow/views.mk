@@ -137,6 +137,18 @@ $(VIEWS)/sdc/toa_top_%.sdc: $$(foreach corner,$$(VIEW_CORNERS),$$(VIEWS_WORK)/re
 	  echo "set ::port_reference [dict get \$$port_references \$$::view_corner]"; echo; \
 	  for file in $(view_sdc_$*); do echo "# $$file"; cat $$file; echo; done; } > $@
 
+# CLOCK INSERTION
+# The clock arrivals that the integration notes give the SoC, one corner a
+# session, on the top's final layout with the solver's Liberty of that corner.
+.PHONY: clock-insertion
+clock-insertion: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/insertion_$(corner).rpt)
+	@cat $^
+
+$(VIEWS_WORK)/insertion_%.rpt: $(VIEWS_WORK)/final.stamp flow/views_insertion.tcl flow/setup.tcl constraints/toa_top_func.sdc
+	$(call layout,flow/views_insertion.tcl,$(VIEWS_WORK)/insertion_$*.log,$(view_toa_top) SDC_FILE=constraints/toa_top_func.sdc \
+	  SPEF_FILE=$(TOP)/6_final.spef CORNER=$* LIB_FILES='$(LIB_FILES_$*)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_$*.lib' \
+	  REPORT_FILE=$@)
+
 # UPF
 $(VIEWS)/upf/toa_top.upf: upf/toa_top.upf | $(VIEWS)/upf
 	cp $< $@
