@@ -14,19 +14,29 @@ def instances(netlist):
         yield cell, name + " " if name.startswith("\\") else name
 
 
-# Register outputs of the top, one bit each, with their names for reports.
+# Register outputs of the top, one bit each, and the enable and latched
+# enable of each of its clock gates, with their names for reports.
 def always_on(netlist, output):
-    flops = [name for cell, name in instances(netlist) if STORAGE.match(cell) and not cell.startswith("ICG")]
+    cells = list(instances(netlist))
+    flops = [name for cell, name in cells if STORAGE.match(cell) and not cell.startswith("ICG")]
+    gates = [name for cell, name in cells if cell.startswith("ICG")]
     if not flops:
         sys.exit(f"{netlist}: no registers found")
-    lines = [f"localparam int ALWAYS_ON_FLOPS = {len(flops)};",
+    if not gates:
+        sys.exit(f"{netlist}: no clock gates found")
+    bits = [(f"dut.{name}.QN", name.strip().lstrip(chr(92))) for name in flops]
+    for name in gates:
+        label = name.strip().lstrip(chr(92))
+        bits.append((f"dut.{name}.ENA", label + " enable"))
+        bits.append((f"dut.{name}.int_fwire_IQ", label + " latch"))
+    lines = [f"localparam int ALWAYS_ON_FLOPS = {len(bits)};",
              "wire [ALWAYS_ON_FLOPS-1:0] always_on_state = {"]
-    lines += [f"  dut.{name}.QN," for name in reversed(flops[1:])]
-    lines += [f"  dut.{flops[0]}.QN", "};", "string always_on_names [ALWAYS_ON_FLOPS] = '{"]
-    lines += [f'  "{name.strip().lstrip(chr(92))}",' for name in flops[:-1]]
-    lines += [f'  "{flops[-1].strip().lstrip(chr(92))}"', "};"]
+    lines += [f"  {path}," for path, _ in reversed(bits[1:])]
+    lines += [f"  {bits[0][0]}", "};", "string always_on_names [ALWAYS_ON_FLOPS] = '{"]
+    lines += [f'  "{label}",' for _, label in bits[:-1]]
+    lines += [f'  "{bits[-1][1]}"', "};"]
     Path(output).write_text("\n".join(lines) + "\n")
-    return len(flops)
+    return len(flops), len(gates)
 
 
 # A change of a kit cell's notifier makes its stored bit unknown, which is
@@ -54,9 +64,10 @@ def main():
     if len(sys.argv) != 4:
         sys.exit("usage: netlist_state.py TOP_NETLIST SOLVER_NETLIST OUTPUT_FOLDER")
     top_netlist, solver_netlist, folder = sys.argv[1:]
-    flops = always_on(top_netlist, Path(folder) / "always_on_state.svh")
+    flops, gates = always_on(top_netlist, Path(folder) / "always_on_state.svh")
     cells = solver_unknown(solver_netlist, Path(folder) / "solver_unknown.svh")
-    print(f"{flops} always-on registers, {cells} solver registers and clock gates")
+    print(f"{flops} always-on registers, {gates} always-on clock gates (enable and latch each), "
+          f"{cells} solver registers and clock gates")
 
 
 if __name__ == "__main__":

@@ -147,6 +147,33 @@ module power_cycle_tb;
     end
   end
 
+  // SRAM GATES IN THE SOLVER RESET
+  // The solver's SRAM gates open only on an access, and its reset holds every
+  // SRAM enable low once the units have taken their first edges, so no SRAM
+  // clock may rise after the fourth edge of a reset.
+  localparam int RESET_SETTLE_EDGES = 4;
+
+  int reset_edges = 0;
+  int sram_edges_in_reset = 0;
+  int solver_reset_edges = 0;
+
+  always @(posedge dut.u_solver.clk) begin
+    if (dut.u_solver.rst_n === 1'b0) begin
+      reset_edges++;
+      solver_reset_edges++;
+      #0.1;
+      if (reset_edges > RESET_SETTLE_EDGES &&
+          (dut.u_solver.\u_gate_cov_mem.u_cell .GCLK !== 1'b0 ||
+           dut.u_solver.\u_gate_eig_mem.u_cell .GCLK !== 1'b0 ||
+           dut.u_solver.\u_gate_scan_mem.u_cell .GCLK !== 1'b0)) begin
+        sram_edges_in_reset++;
+        fail($sformatf("a solver SRAM clock passed edge %0d of the solver reset", reset_edges));
+      end
+    end else begin
+      reset_edges = 0;
+    end
+  end
+
   // RAIL OFF
   // The solver's outputs are held unknown while the rail is off, and every
   // register, clock gate and SRAM word inside it is made unknown when the rail
@@ -311,7 +338,12 @@ module power_cycle_tb;
     check_result(1, second_case);
     repeat (20) @(negedge clk);
 
-    $display("always-on registers known at the end: %0d of %0d", $countones(register_known), ALWAYS_ON_FLOPS);
+    $display("always-on register and clock gate bits known at the end: %0d of %0d", $countones(register_known),
+             ALWAYS_ON_FLOPS);
+    $display("solver reset edges: %0d, SRAM clock edges after the first %0d of a reset: %0d", solver_reset_edges,
+             RESET_SETTLE_EDGES, sram_edges_in_reset);
+    if (solver_reset_edges == 0)
+      fail("the solver reset took no clock edge");
     if (errors != 0)
       $fatal(1, "POWER CYCLE FAIL: %0d errors", errors);
     $display("POWER CYCLE PASS");
