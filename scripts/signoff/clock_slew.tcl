@@ -61,9 +61,13 @@ if {[llength $pins] == 0} {
 }
 
 # SLEW AGAINST THE LIMIT
+# A pin that the mode's case analysis holds at a constant, such as the read
+# clock of the capture SRAMs behind its gate while VDD_SR is off, carries no
+# edge and is counted apart. Any other pin that no clock reaches fails.
 set rows {}
 set unlimited {}
 set over 0
+set held 0
 foreach pin $pins {
   set slew [get_property $pin slew_max]
   if {![string is double -strict $slew]} {
@@ -72,6 +76,10 @@ foreach pin $pins {
   }
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      incr held
+      continue
+    }
     puts "$heading no clock reaches [get_full_name $pin], FAIL"
     exit 2
   }
@@ -111,6 +119,6 @@ if {[info exists ::env(REPORT_FILE)]} {
 
 lassign [lindex $rows 0] worst worst_limit worst_pin
 set verdict [expr {$over > 0 ? "FAIL" : "ok"}]
-puts [format "%s %6d pins, worst %6.1f ps at %s, limit %.1f ps, %d over, %s" \
-  $heading [llength $rows] $worst $worst_pin $worst_limit $over $verdict]
+puts [format "%s %6d pins, worst %6.1f ps at %s, limit %.1f ps, %d over, %d held by case analysis, %s" \
+  $heading [llength $rows] $worst $worst_pin $worst_limit $over $held $verdict]
 exit [expr {$over > 0}]
