@@ -167,10 +167,11 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
 TOP_FAST_LIB_FILES := $(FAST_LIB_FILES) $(SOLVER)/toa_solver_FF.lib
 
 $(TOP)/cts.stamp: FORCE | $(TOP)
-	@$(call update_stamp,$@,flow/cts.tcl flow/hold.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN) $(HOLD_CELLS) $(TOP_CTS_OPTIONS) $(TOP_FAST_LIB_FILES))
+	@$(call update_stamp,$@,flow/cts.tcl flow/hold.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN) $(HOLD_CELLS) $(TOP_CTS_OPTIONS) $(TOP_EARLY_REGISTER_BUFFER) $(TOP_FAST_LIB_FILES))
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp
-	$(call layout,flow/cts.tcl,$(TOP)/4_cts.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' CTS_OPTIONS='$(TOP_CTS_OPTIONS)')
+	$(call layout,flow/cts.tcl,$(TOP)/4_cts.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' CTS_OPTIONS='$(TOP_CTS_OPTIONS)' \
+	  EARLY_REGISTER_BUFFER=$(TOP_EARLY_REGISTER_BUFFER))
 
 $(TOP)/route.stamp: FORCE | $(TOP)
 	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC) $(TOP_SHIFT_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN))

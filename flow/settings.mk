@@ -58,6 +58,10 @@ SOLVER_CTS_OPTIONS :=
 # The solver's pin takes the clock as an ordinary sink, not balanced to the
 # block's own insertion: its port budgets assume the unbalanced clock.
 TOP_CTS_OPTIONS := -no_insertion_delay
+# With that, the top's early registers are balanced afterwards by buffers of
+# this cell (flow/cts.tcl), strong enough to keep the clock edge under 60 ps
+# at TT.
+TOP_EARLY_REGISTER_BUFFER := BUFx8_ASAP7_75t_R
 
 # ROUTING
 ECO_ROUNDS := 3
