@@ -4,7 +4,10 @@ Design review
 Before any design work the plan was reviewed against the requirements by readers who had no part in it. They
 worked concrete cases through it and recomputed its budgets, and they reported only faults that they could show
 with a failing case. The plan in the specification includes every fix below. A second review of the corrected
-plan found rows 10 to 15 (its cases 1 to 6).
+plan found rows 10 to 15 (its cases 1 to 6). The clock gating of release 1.1 changed the clock structure, so
+a third reader, who had only the specification and the RTL change, worked its cases. Rows 16 to 23 hold them,
+with the layout figures of the release 1.1 run. A row of severity none is a case that the reader worked and
+found sound, and it names the run that showed it on the layout.
 
 Each row names the bench run, unit test or flow step that covers the finding. Bench runs are the plusargs runs of
 the top-level testbench (``workload``, ``resets``, ``crossings``, ``power``, ``pmic``, ``protocol``). A cover
@@ -161,3 +164,70 @@ marked *planned* has not been run yet.
        window's activity and prints it, and judges VSS as well as VDD and VDD_SR.
      - Own IR check on the final layouts, ``make own-ir`` (run and passing, nine SRAMs counted active; figures in
        ``runs/own_checks.rst``).
+   * - 16
+     - The interface specification said that every gate inside the solver is open while its reset is asserted.
+       The SRAM gates now open only on a read or a write, and the reset holds every SRAM enable low, so they stay
+       shut from about the third edge of the reset on.
+     - minor
+     - The interface specification states that the unit gates are open during the reset and that the SRAM gates
+       open only on an access. The SRAMs have no reset, so nothing depends on them being clocked then.
+     - Four-state power-cycle run of the final netlists, which fails when a solver SRAM clock rises after the fourth
+       edge of a solver reset (run and passing, 37 reset edges, none). It failed from the fifth edge of the second
+       power-up on a netlist copy with the covariance gate's enable tied high.
+   * - 17
+     - The IR budget counted all nine SRAMs as active at the peak because the eigenvector and scan SRAM clocks ran
+       through the whole covariance phase. With the access gates the scan SRAM is not clocked there, and the
+       eigenvector pair only for its identity writes.
+     - minor
+     - The specification's IR budget counts the SRAMs whose clock pins toggle in the peak window, eight now.
+     - Own power and IR checks on the final netlists, which list every SRAM clock pin's toggles in each window (run
+       and passing, 8 of 9 active at the peak).
+   * - 18
+     - The capture SRAMs' read port now takes its clock through a gate, which moves time between the legs of the
+       solver's two-cycle read (section The csi_rd round trip). The reader estimated 46 to 88 ps at SS out of the
+       data leg into the address leg, and a buffer below the gate, since the gate cannot drive four 25 fF pins.
+     - none
+     - None needed. The tree puts the read clocks at 285 to 348 ps at SS, against 140 to 179 ps in release 1.0,
+       and every leg keeps a wide margin.
+     - Flat timing of both final netlists now reports the legs apart. Setup at SS: address +176.5 ps (release 1.0
+       +201.8), read enable +253.5 (+197.1), read data +201.3 (+295.9), the read gate's enable +316.0. Hold at FF:
+       address +54.2 (+76.6), read data +217.2 (+101.4).
+   * - 19
+     - Enables into gates that sit at the root are captured earlier than a leaf flop would be, against the gate's
+       71 ps setup. The worst leg the reader found was the solver's ``det_valid`` through the clamp and the
+       acceptance logic into the beat and job gates, 293 to 468 ps by estimate.
+     - none
+     - None needed.
+     - Sign-off's gating checks at every corner on the final layout of the top (slack passes), and flat timing of
+       both levels (+21.5 ps of setup, limited inside the solver).
+   * - 20
+     - Registers behind a gate see the clock later than those on the root. Paths from ungated into gated
+       registers lose hold, and the port registers spread beyond sign-off's 5% window around their mean (105 of
+       181 over at SS on the first layout).
+     - major
+     - After the tree, every leaf net of ``clk`` registers that arrives over 25 ps before the gated registers'
+       mean gets a buffer in front of them, round after round. Hold is repaired to 16 ps in the top, since its
+       port paths read 6 ps worse flat than alone.
+     - Sign-off's clocks check on the top (port skew and clock slew at every corner) and its hold at FF in every
+       mode, and flat hold of both levels (+14.0 ps), all passing. The cost is setup at the top alone, +156.4 ps
+       against +198.5 ps, which stands open in ``signoff/pending``.
+   * - 21
+     - Scan shift must pass every gated register, with chains that mix gated and ungated registers.
+     - none
+     - Every gate takes ``test_mode`` on its test enable, and the shift mode holds it at 1.
+     - Scan shift simulation of the final netlists, 8 chains, chain 0 with 857 registers (run and passing), and
+       shift-mode hold at FF in sign-off and flat (+14.0 ps).
+   * - 22
+     - While VDD_SR is off or switching, no always-on gate may hold an unknown enable, and the read gate's enable
+       comes from the solver.
+     - none
+     - The read gate's enable is taken after its clamp. Every other enable comes from always-on registers that
+       reset.
+     - Four-state power-cycle run of the final netlists, which now watches the enable and the latched enable of
+       each of the top's 21 gates: 1,007 of 1,007 always-on bits known at the end (run and passing).
+   * - 23
+     - The function must not change: each rewritten block must load in exactly the cycles in which it did.
+     - none
+     - The gate enables are the old load conditions, with the synchronous reset added where the block has one.
+     - Every bench run prints the same lines on the release 1.1 RTL as on the release 1.0 RTL (twelve runs
+       compared), and both final netlists are proven equal to the RTL in two steps.

@@ -72,9 +72,10 @@ one.
 Pins by edge
 ------------
 
-The tables below were read from the final DEF (``build/toa_top/6_final.def``) by a query that groups the pins by
-edge, port and layer. The signal pins of the release layout (commit 7d28875) are the same, and that layout adds the
-VDD_SR supply pin on the M9 straps over the solver. Positions are pin centres in um from the die's lower-left
+The tables below were read from the final DEF of the release 1.1 run (``build/toa_top/6_final.def``, commit
+a6027e0) by a query that groups the pins by edge, port and layer. The pin placer follows the cells, so the pins
+moved by up to 31 um along the south edge and 2 um along the west and east edges from release 1.0, whose layout
+carried the same VDD_SR supply pin on the M9 straps over the solver. Positions are pin centres in um from the die's lower-left
 corner. West and east pins are on M4 and south pins on M5, at least two tracks apart and 2 um clear of the
 corners. The 271 signal pins are 101 on the west, 67 on the east and 103 on the south edge.
 
@@ -93,12 +94,12 @@ West edge, positions along y:
      - in
      - M4
      - 24
-     - 27.47 to 38.32
+     - 29.10 to 37.93
    * - ``csi_data[47:24]`` (chain 1, beside ``u_csi_mem1``)
      - in
      - M4
      - 24
-     - 80.46 to 92.27
+     - 80.36 to 92.08
    * - ``csi_first``, ``csi_ready``, ``csi_valid``, ``rst_n``, ``clk``
      - in, out
      - M4
@@ -108,12 +109,12 @@ West edge, positions along y:
      - in
      - M4
      - 24
-     - 134.51 to 146.22
+     - 134.41 to 146.03
    * - ``csi_data[95:72]`` (chain 3, beside ``u_csi_mem3``)
      - in
      - M4
      - 24
-     - 186.35 to 197.39
+     - 186.25 to 196.91
 
 East edge, positions along y:
 
@@ -130,7 +131,7 @@ East edge, positions along y:
      - out
      - M4
      - 1
-     - 8.27
+     - 6.64
    * - ``res_valid``, ``res_ready``
      - out, in
      - M4
@@ -168,53 +169,53 @@ South edge, positions along x:
      - M5
      - 7
      - 25.74 to 26.32
-   * - ``prdata[31:0]``
-     - out
-     - M5
-     - 32
-     - 84.30 to 99.18
-   * - ``presetn``, ``paddr[11:0]``, ``pwrite``, ``psel``, ``penable``, ``pclk``
-     - in
-     - M5
-     - 17
-     - 84.59 to 90.92
-   * - ``pslverr``, ``pready``
-     - out
-     - M5
-     - 2
-     - 89.39, 89.87
-   * - ``pwdata[31:0]``
-     - in
-     - M5
-     - 32
-     - 92.36 to 98.80
-   * - ``pmic_ack``
-     - in
-     - M5
-     - 1
-     - 92.56
-   * - ``pmic_req``
-     - out
-     - M5
-     - 1
-     - 94.09
    * - ``test_mode``
      - in
      - M5
      - 1
-     - 104.94
+     - 73.74
+   * - ``prdata[31:0]``
+     - out
+     - M5
+     - 32
+     - 77.96 to 102.44
+   * - ``presetn``, ``paddr[11:0]``, ``pwrite``, ``psel``, ``penable``, ``pclk``
+     - in
+     - M5
+     - 17
+     - 79.40 to 88.81
+   * - ``pmic_ack``
+     - in
+     - M5
+     - 1
+     - 81.52
+   * - ``pmic_req``
+     - out
+     - M5
+     - 1
+     - 83.53
+   * - ``pslverr``, ``pready``
+     - out
+     - M5
+     - 2
+     - 84.20, 85.45
+   * - ``pwdata[31:0]``
+     - in
+     - M5
+     - 32
+     - 87.37 to 101.77
    * - ``scan_out[7:2]``
      - out
      - M5
      - 6
-     - 122.80 to 123.28
+     - 123.28 to 123.76
    * - ``scan_in[1]``
      - in
      - M5
      - 1
      - 143.82
 
-The APB, PMIC and ``prdata`` pins interleave between x = 84.30 and 99.18 um, and the exact position of every pin
+The APB, PMIC and ``prdata`` pins interleave between x = 77.96 and 102.44 um, and the exact position of every pin
 stands in the DEF and in the LEF abstract.
 
 Power hookup
@@ -287,11 +288,64 @@ M9 strap of the rail under each pad):
      - 34, 74, 114, 154, 194
 
 The IR drop limits of the specification are met on this map, so the SoC's bumps must feed the block at least as
-well. The top's sign-off (fourth run, ``runs/signoff_top.rst``) read 0.92% on VDD, 1.30% on VSS and 0.97% on
-VDD_SR at 71.4 mW over the peak window, against 1.6% for the top, with 49.1 mW of that power in the solver on
-VDD_SR and so about 22 mW on VDD. Our own check at 1.25 times the peak read 0.91% on VDD and 1.06% on VDD_SR
-from bump to cell through both levels, against 3% (``runs/own_checks.rst``, final layouts). Drop outside the
-block, from the package to the bumps, is the SoC's.
+well. The top's sign-off in the release 1.1 run (``runs/signoff_top.rst``) read 0.43% on VDD, 0.60% on VDD_SR and
+0.64% on VSS at 41.1 mW over the peak window, against 1.6% for the top, with 30.6 mW of that power in the solver
+on VDD_SR. Our own check in the same run, at 1.25 times the peak and with every clocked SRAM at 4 mW, read 0.91% on
+VDD, 1.15% on VDD_SR and 2.18% on VSS from bump to cell through both levels, against 3% (``runs/own_checks.rst``).
+Drop outside the block, from the package to the bumps, is the SoC's.
+
+Power by state
+~~~~~~~~~~~~~~
+
+The SoC's power budget can take the block's standard-cell power by rail and the SRAMs that each state keeps
+clocked. We measured them in the release 1.1 run (``make own-power``) on the final netlists of both levels with
+their extracted SPEF at the typical corner, from activity dumps of netlist runs of the testbench: the peak window
+(the covariance phase of the workload's second job, while the third measurement arrives), a slice of the Jacobi
+phase as long as the peak window from 8 us into it, the coarse scan of the same job, the idle window of the
+``burst_idle`` run (VDD_SR up between two measurements) and a window of the ``hold_power`` run with VDD_SR down
+and a final beat held. An SRAM whose clock pins toggle in a window counts as active at the specification's 4 mW,
+and one whose clocks stand still at its leakage. Every figure through the SRAM models is an estimate, since they
+have a typical view only and no power tables, so the SRAM column is the specification's rule and not a
+measurement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 39
+
+   * - State
+     - VDD (mW)
+     - VDD_SR (mW)
+     - Both (mW)
+     - SRAMs active (at 4 mW each)
+   * - Peak, covariance with capture
+     - 1.001
+     - 28.183
+     - 29.184
+     - 8 of 9: four capture, two covariance, two eigenvector
+   * - Jacobi phase
+     - 0.323
+     - 23.100
+     - 23.422
+     - 4 of 9: two covariance, two eigenvector
+   * - Coarse scan
+     - 0.323
+     - 16.499
+     - 16.823
+     - 3 of 9: two eigenvector, scan
+   * - Idle within a burst
+     - 0.345
+     - 0.075
+     - 0.420
+     - none
+   * - VDD_SR off
+     - 0.218
+     - (0.045)
+     - 0.218
+     - none
+
+With VDD_SR off the rail draws nothing. The run's figure in brackets is the leakage that the timer gives the
+unpowered solver cells and is left out of the sum. ``pclk`` ran at 200 MHz in every window, and ``clk`` at 900
+MHz.
 
 Switching VDD_SR
 ~~~~~~~~~~~~~~~~
@@ -426,18 +480,21 @@ A reset of one domain alone has these effects, seen from the SoC:
 Clock insertion
 ---------------
 
-``clk`` (900 MHz) enters on the west edge at mid-height, next to the CSI controls. It clocks capture, the capture
-SRAMs, the registers on ``clk``, the result register and the solver's root clock gate, which stands in the south
-band below the solver's clock pin. ``pclk`` (200 MHz) enters on the south edge with the APB. The two clocks are
-asynchronous, and every crossing inside the block is synchronized. The root gate closes whenever no job is
-running, so the SoC need not gate ``clk`` to meet the idle power target.
+``clk`` (900 MHz) enters on the west edge at mid-height, next to the CSI controls. Its root drives the top's
+clock gates (one for each register group that loads on an event, and one for each port of the capture SRAMs),
+the solver's root clock gate, which stands in the south band below the solver's clock pin, and the 41 registers
+that watch an input or a handshake in every cycle. ``pclk`` (200 MHz) enters on the south edge with the APB. The
+two clocks are asynchronous, and every crossing inside the block is synchronized. The gates close whenever their
+registers or SRAM ports have nothing to load, and the root gate whenever no job is running, so the SoC need not
+gate ``clk`` to meet the idle power target.
 
-The SoC's tree should take each clock port as a sink with the insertion below. We measured it on the final
-layout of the release run (commit 7d28875), in one timing session per corner: the top's final netlist with its
-final SPEF, the kit's Liberty and the solver's Liberty view of that corner, ``constraints/toa_top_func.sdc``, and
-propagated clocks. The figures are the rise arrivals from each port to the clock pins of the top's registers (859
-on ``clk``, 106 on ``pclk``), without the SDC's 5% derates. Min is the earliest early arrival, max the latest late
-arrival, and mean the mean over the pins of the midpoint between early and late.
+The SoC's tree should take each clock port as a sink with the insertion below. We measured it with ``make
+clock-insertion`` on the final layout of the release 1.1 run, in one timing session per corner: the top's final
+netlist with its final SPEF, the kit's Liberty and the solver's Liberty view of that corner,
+``constraints/toa_top_func.sdc``, and propagated clocks. The figures are the rise arrivals from each port to the
+clock pins of the top's registers (859 on ``clk``, 106 on ``pclk``), without the SDC's 5% derates. Min is the
+earliest early arrival, max the latest late arrival, and mean the mean over the pins of the midpoint between early
+and late.
 
 .. list-table::
    :header-rows: 1
@@ -451,43 +508,46 @@ arrival, and mean the mean over the pins of the midpoint between early and late.
      - With the 5% derates, min and max (ps)
    * - ``clk``
      - SS
-     - 181.5
-     - 200.3
-     - 221.0
-     - 172.5, 232.0
+     - 229.4
+     - 267.7
+     - 337.3
+     - 217.9, 354.1
    * - ``clk``
      - TT
-     - 128.1
-     - 141.9
-     - 155.4
-     - 121.7, 163.1
+     - 162.4
+     - 189.2
+     - 240.5
+     - 154.3, 252.5
    * - ``clk``
      - FF
-     - 99.1
-     - 109.7
-     - 118.6
-     - 94.1, 124.5
+     - 124.4
+     - 145.2
+     - 186.2
+     - 118.2, 195.5
    * - ``pclk``
      - SS
-     - 65.6
      - 70.7
-     - 75.4
-     - 62.4, 79.1
+     - 75.1
+     - 79.2
+     - 67.2, 83.1
    * - ``pclk``
      - TT
-     - 46.1
-     - 49.6
+     - 49.4
      - 52.6
-     - 43.8, 55.3
+     - 55.7
+     - 46.9, 58.4
    * - ``pclk``
      - FF
-     - 35.4
-     - 38.2
-     - 40.4
-     - 33.6, 42.4
+     - 37.5
+     - 40.2
+     - 42.8
+     - 35.6, 44.9
 
-With the derates the means move by less than 0.5 ps. The same sessions gave the arrival at the macro clock pins,
-as midpoints without derates:
+Release 1.0 had no gates in the top and read 181.5, 200.3 and 221.0 ps on ``clk`` at SS. The registers behind a
+gate now see the clock about 150 ps after the gates at SS, and the 41 registers on the root, with the power
+sequence's small group, take buffers after the tree to stay near them, because sign-off holds the registers on
+port paths within 5% of the period of their mean. The same sessions gave the arrival at the macro clock pins, as
+midpoints without derates:
 
 .. list-table::
    :header-rows: 1
@@ -498,17 +558,21 @@ as midpoints without derates:
      - TT (ps)
      - FF (ps)
    * - Capture SRAM read clocks, ``u_csi_mem0`` to ``u_csi_mem3``
-     - 150.2 to 167.7
-     - 102.9 to 114.8
-     - 77.0 to 85.4
-   * - Solver root gate, clock input
-     - 206.0
-     - 147.5
-     - 115.2
+     - 309.2 to 321.6
+     - 219.0 to 231.7
+     - 168.9 to 181.5
+   * - Capture SRAM write clocks
+     - 310.9 to 318.6
+     - 220.6 to 228.9
+     - 170.7 to 179.0
+   * - Clock gates of the top and the solver's root gate, clock inputs
+     - 140.1 to 147.3
+     - 101.3 to 106.7
+     - 79.8 to 84.4
    * - Solver ``clk`` pin
-     - 236.8
-     - 168.2
-     - 130.4
+     - 211.8
+     - 150.6
+     - 116.2
 
 The tree of the top takes the solver's pin as an ordinary sink, with no credit for the solver's own insertion,
 and the solver's registers see the clock later again. Those registers talk only to logic inside the top, through
@@ -616,7 +680,11 @@ of the stitch step in the placement logs of both levels (``build/toa_top/3_place
 - The constraints time the shift only. No capture mode is constrained.
 
 The scan shift simulation through all eight chains passes on the final netlists of both levels
-(``runs/netlist_sims.rst``).
+(``runs/netlist_sims.rst``). Every clock gate of both levels takes ``test_mode`` on its test enable, so the
+gated registers shift with the rest. The SoC times its scan session from the top's shift views (see
+`Hand-off views`_), whose setup and hold carry the SDC's 5% derates while their clock to output does not, so the
+SoC applies its own derate there. The views hold for propagated clocks: with ideal clocks the timer moves the
+model's clock by its clock-tree arcs.
 
 Hand-off views
 --------------
@@ -636,8 +704,12 @@ one back (``runs/views.rst``). They are:
      - The top's abstract, with signal pins on the outline, obstructions on M1 to M7, and the M8 and M9 straps
        of VDD, VDD_SR and VSS as supply pins; the solver's abstract for reference
    * - ``lib/toa_top_SS.lib``, ``_TT``, ``_FF``
-     - The top's timing model at each corner, with arcs against ``clk`` and ``pclk``; the solver's models beside
-       them
+     - The top's timing model in the functional mode at each corner, with arcs against ``clk`` and ``pclk``; the
+       solver's models beside them
+   * - ``lib/toa_top_shift_SS.lib``, ``_TT``, ``_FF``
+     - The top's timing model in the shift mode at each corner (``test_mode`` and ``scan_en`` at 1, both clocks at
+       100 MHz), with setup and hold at every ``scan_in`` bit and clock to output at every ``scan_out`` bit on the
+       chain's own clock. It is built on a shift-mode model of the solver, which is not handed off
    * - ``verilog/toa_top.v``, ``toa_top.pg.v``, ``toa_solver.v``, ``toa_solver.pg.v``
      - The final netlists of both levels, plain and with supply pins
    * - ``spef/toa_top.spef``, ``spef/toa_solver.spef``
@@ -655,7 +727,8 @@ The SoC uses them as follows:
 
 - The floorplan places the LEF abstract in R0 and connects the supply pins from the bumps above (see
   `Power hookup`_).
-- The SoC's timing takes the top's Liberty of each corner for the block. For a flat check across the boundary, the
+- The SoC's timing takes the top's Liberty of each corner for the block, and the shift view of each corner for
+  the scan session. For a flat check across the boundary, the
   two netlists are read with the top's SPEF and the solver's SPEF under ``u_solver``, as our flat timing does.
 - A block-level timing session reads a mode's SDC after setting ``::view_corner`` to SS, TT or FF, which picks the
   reference registers of that corner. Without it the SDC takes SS.
@@ -679,19 +752,23 @@ estimates:
 - The top sees the solver only through its abstract (its LEF and its Liberty at each corner, written from its
   final layout). Estimates are the top's own sign-off slack on paths into and out of ``u_solver``, the top's
   Liberty views, the load of the solver's clock pin in the insertion figures, and the top's IR drop, where the
-  solver is one load of 49.1 mW at its centre. The flat timing of both netlists (+7.9 ps of setup, +14.2 ps of
-  hold, ``runs/flat_timing.rst``) checks the boundary without the abstract, but still on the SRAM models.
+  solver is one load of 30.6 mW at its centre (the solver's sign-off power over the peak window in the release
+  1.1 run). The flat timing of both netlists in the same run (+21.5 ps of setup, +14.0 ps of hold,
+  ``runs/flat_timing.rst``) checks the boundary without the abstract, but still on the SRAM models.
+- The power by state comes from netlist runs without cell delays, so glitch power is left out, and from
+  windows of the testbench's own runs, so a workload with other spacing draws otherwise.
 
 Open items
 ----------
 
 These stand open in the README:
 
+- The top's mutant draw caught 25 of 30 against sign-off's bar of 26, because its prover gave up on three
+  equivalent survivors (``runs/mutants.rst``). The top's sign-off is therefore SIGNOFF OPEN, with the item
+  in ``signoff/pending``.
+- Setup at the top alone is +156.4 ps against release 1.0's +198.5 ps, after the early registers were
+  buffered for sign-off's port skew. Flat setup is +21.5 ps against +17.3 ps.
 - The design is about 81,000 cells at synthesis against the plan's 48,000, mostly in the Jacobi and pivot units
   and the covariance unit. The die follows synthesis.
-- Nine mutants survive sign-off's draws. Those of the top (17, 22, 26, 100) and five of the solver (1, 6, 91,
-  97, 103) are reasoned unreachable by reading. Solver mutant 19 is caught by the pivot unit's power-up run
-  outside the draw, and mutant 30 is shown equivalent by the model (``runs/mutants.rst``).
-- Our IR solve of the solver warns that four SRAM supply pins have metal with no path to a source, at most 4.5%
-  of a pin's area. Sign-off's grid check passes.
-- The top's Liberty view models the functional mode only and carries no internal power.
+- Seven mutants of the solver's draw and six of the top's survive; the reasons are in ``runs/mutants.rst``.
+- The top's Liberty views carry no internal power. The section Power by state gives the block's power instead.

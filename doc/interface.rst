@@ -405,8 +405,9 @@ power-on, since POWER.on resets to 1.
    sampled low at two successive ``pclk`` edges. A late acknowledge of the last power-down is never taken as an
    answer.
 2. Raise ``pmic_req`` and wait until ``pmic_ack`` is 1. The PMIC may take any time.
-3. On ``clk``, open the solver's root clock gate with the isolation and the solver reset asserted. Every gate
-   inside the solver is open while its reset is asserted.
+3. On ``clk``, open the solver's root clock gate with the isolation and the solver reset asserted. Every unit
+   clock gate inside the solver is open while its reset is asserted. The SRAM gates open only on a read or a
+   write, and the reset holds every SRAM enable low.
 4. Release the solver reset at the 18th ``clk`` edge after the gate opens, so every unit sees at least 16
    clocked edges in reset.
 5. Release the isolation at the next edge, and make the solver available at the edge after. Jobs may start

@@ -39,10 +39,10 @@ always-on result register and leaves on the east edge with an interrupt.
      - covariance, eigenvector
    * - Subspace select
      - The ``d`` largest diagonal entries (``d`` = 1 to 4, from a register)
-     - none
+     - covariance (diagonal reads and column copies), eigenvector
    * - Scan
      - 256 coarse bins, then 64 fine bins at 1/16 spacing around the earliest qualifying coarse peak
-     - eigenvector, scan
+     - covariance (the copied columns), eigenvector, scan
    * - Detect
      - Earliest qualifying coarse peak, fine peak, three-point parabolic interpolation, result word
      - scan
@@ -210,7 +210,8 @@ stops the floorplan.
      - Solver plus margins, height 1.6 times the width, snapped the same way
    * - Top cells at scan flop size
      - 563 um\ :sup:`2`
-     - 3,532 cells, capture SRAMs 1,124 um\ :sup:`2` besides
+     - 3,532 cells at RTL freeze (3,391 with the clock gates of release 1.1), capture SRAMs 1,124 um\ :sup:`2`
+       besides
 
 Synthesis counts about 81,300 cells in both levels at RTL freeze (77,779 and 3,504), far above the 48,000 planned, mostly in the Jacobi unit with
 its pivot unit (about 30,000) and the covariance unit (about 12,000). The die follows the synthesis. The solver's
@@ -335,7 +336,10 @@ Tree plan
 
 - The top tree is short and on VDD. Its root drives the top's clock gates, the solver's root clock gate (placed
   in the south band next to the solver's clock pin) and the few ``clk`` registers that watch an input or a
-  handshake in every cycle.
+  handshake in every cycle. The tree takes no account of the time behind the gates, so that the solver's pin
+  gets no credit for the block's own insertion. After it, every leaf net whose registers arrive over 25 ps
+  before the mean of the gated registers gets buffers in front of them, because the registers on port paths
+  must stay within 5% of the period of their mean.
 - The root gate closes whenever the solver is idle. Inside the solver the unit gates and one leaf gate per SRAM
   pair sit high in the tree, all at one depth. Each unit gate is open in every phase that uses its unit (see the
   phase table), and each SRAM gate only in the cycles of those phases that read or write the pair. While the
@@ -491,9 +495,9 @@ IR budget
 Static drop must stay within 3% per rail at 1.25 times peak power. Drop is linear in current, so the budget at
 peak power is 2.4%. The top and the solver drops add, so we share it out as 1.6% in the top (bumps to the
 solver's M7 pins) and 0.8% inside the solver, for VDD_SR and for VSS alike. Peak is covariance accumulation while
-the next CSI arrives. Every SRAM whose clock runs in that window counts as active at 4 mW, which is all nine: the
-four capture SRAMs and the two covariance SRAMs are read and written, and the clocks of the two eigenvector SRAMs
-and the scan SRAM run through the whole covariance phase. Sign-off runs its power window at the peak, and our own
+the next CSI arrives. Every SRAM whose clock pins toggle in that window counts as active at 4 mW. With the SRAM
+gates of release 1.1 that is eight of the nine: the four capture SRAMs and the two covariance SRAMs are read and
+written, and the eigenvector pair takes its identity writes, while the scan SRAM's clock is stopped. Sign-off runs its power window at the peak, and our own
 script reports each rail's drop at 1.25 times that power and draws the IR map of every rail.
 
 Resets and modes

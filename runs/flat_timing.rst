@@ -1,6 +1,38 @@
 Flat timing of both routed levels
 =================================
 
+Release 1.1 layouts
+-------------------
+
+The release 1.1 run's ``make signoff`` ran ``own-flat-timing`` on the final layouts of commit a6027e0
+(``release_1_1.rst``). All twelve sessions meet, and both figures gained on release 1.0:
+
+============ ====== ============ ============ =========================
+Mode         Corner Setup (ps)   Hold (ps)    Release 1.0 (setup, hold)
+============ ====== ============ ============ =========================
+func, off    SS     +21.5                     +17.3
+func, off    FF                  +14.0        +10.0
+func, off    TT     +309.2       +24.1        +334.5, +19.2
+shift        SS     +768.9                    +776.0
+shift        FF                  +14.0        +10.0
+shift        TT     +882.7       +24.1        +885.0, +19.2
+============ ====== ============ ============ =========================
+
+The sessions now also report the legs of the solver's reads of the capture SRAMs apart, since the read port's
+clock gate moves time between them (``flat leg`` lines, functional mode):
+
+=================== ============ ============ ============ ============
+Leg                 Setup SS     Release 1.0  Hold FF      Release 1.0
+=================== ============ ============ ============ ============
+address             +176.5       +201.8       +54.2        +76.6
+read enable         +253.5       +197.1       +105.8       +225.1
+read data           +201.3       +295.9       +217.2       +101.4
+read gate's enable  +316.0                    +271.1
+=================== ============ ============ ============ ============
+
+The capture SRAMs' read clocks arrive at 285.1 to 348.0 ps at SS (early to late), against 139.7 to 179.1 ps in
+release 1.0. The release 1.0 figures of the legs come from the same script run on that release's final files.
+
 Release layouts
 ---------------
 

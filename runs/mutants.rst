@@ -1,6 +1,44 @@
 Mutants and coverage of the top-level testbench
 ===============================================
 
+Release 1.1
+-----------
+
+The RTL of release 1.1 adds clock gates to the top and opens the solver's SRAM gates only on an access, so both
+draws were made again. The testbench and its cases are locked for this release and were not changed. The figures
+are those of the pre-release sign-off runs on the release 1.1 RTL, repeated by the release run
+(``release_1_1.rst``).
+
+================ ============ ============ ======================================================
+Level            All modules  Control      Survivors
+================ ============ ============ ======================================================
+``toa_solver``   26 of 30     17 of 20     1, 6, 19, 30; 91, 97, 103 (the draw of release 1.0)
+``toa_top``      25 of 30     19 of 20     3, 18, 20, 22, 27; 100
+================ ============ ============ ======================================================
+
+The solver passes. The top misses the bar of 26 by one, and the item stands in ``signoff/pending``. Three
+survivors of the top are equivalent, and the check's own prover would have replaced them, but it stopped at its
+limit of 20 s of processor time with no answer on each of them (the proof logs of mutants 3, 20 and 22 are empty,
+and their run lines show the limit). On release 1.0 the same prover settled mutant 3 as equivalent.
+
+- Mutant 3 is the Jacobi operand bit of release 1.0's mutant 3 (reasoning below). The Jacobi unit's RTL is
+  unchanged.
+- Mutant 22 holds the scan SRAM's enable pin high. The scan SRAM's gate now opens only in a cycle whose enable is
+  high, so the pin is high at every edge that the SRAM sees, with or without the change.
+- Mutant 20 sets the reset value of the sampled phase to 1. After ``rst_n`` the first phase counter then counts
+  one cycle. Every job clears all phase counters at its start, and the counters are copied only when that job's
+  result is loaded, so no register that the APB can read differs. A result cannot be loaded after ``rst_n``
+  without a new job, since the reset abandons the running one.
+
+Survivors 18, 27 and 100 are release 1.0's 17, 26 and 100 with the reasons below, which still hold for the
+unchanged RTL behind them. None of the six can be shown at the ports of ``toa_top`` within the interface
+specification, so there is no better test to add, and the locked testbench could not take one. A run of the
+mutant check alone with the configuration's ``patience`` at 3 kept the same 20 s limit and read the same 25 of
+30, so the setting was dropped.
+
+Release 1.0
+-----------
+
 We ran sign-off's coverage and mutant checks on ``toa_top`` with the nine bench runs
 (``signoff run signoff/toa_top.toml --only coverage,mutants -j 4``). The runs of 01:40 and
 03:38 are on the RTL of those times.

@@ -29,8 +29,32 @@ clock gates. Three make targets run the benches in ``tests/netlist/``, and each 
 Each target fails when the simulation exits with an error or when its log has no pass line. The targets stand
 in ``tools/sim.mk``.
 
-Release netlists
-----------------
+Release 1.1 netlists
+--------------------
+
+The release 1.1 run's ``make signoff`` (``release_1_1.rst``) ran the same targets on the final netlists of
+commit a6027e0, with the top's register groups and the capture SRAM ports behind clock gates. All pass, with the
+same result words and cycle counts as release 1.0. The chains are 857, 102, five of 2,134 and one of 2,133
+registers, the 818 gated registers of the top's ``clk`` chain shifting through their gates under ``test_mode``.
+The power-cycle run now also holds the enable and the latched enable of each of the top's 21 clock gates to the
+rule of its registers, and fails when a solver SRAM clock rises after the fourth edge of a solver reset::
+
+    27750.0 ns  result 0 (case 0) 0x40000b0994949532 matches the model, 24439 cycles after the last beat
+    27889.6 ns  VDD_SR off, solver unknown
+    30174.6 ns  VDD_SR up after 2285 ns off, solver state unknown
+    30265.8 ns  solver ready again (STATUS 0x3b)
+    57371.4 ns  result 1 (case 4) 0x40028a1a8ca0a0c3 matches the model, 24439 cycles after the last beat
+    always-on register and clock gate bits known at the end: 1007 of 1007
+    solver reset edges: 37, SRAM clock edges after the first 4 of a reset: 0
+    POWER CYCLE PASS
+
+On a copy of the solver's netlist with the covariance SRAM gate's enable tied high, the run failed with ``a
+solver SRAM clock passed edge 5 of the solver reset`` at the second power-up, so the new check sees a gate that
+stays open. At the first power-up of that run it flagged only the 19th edge of the reset. We did not trace why
+the earlier edges of that reset passed the check, so the check is weaker at power-on than after a power cycle.
+
+Release 1.0 netlists
+--------------------
 
 The release run's ``make signoff`` (``release_1_0.rst``) ran the three targets and ``make
 pivot-start-sim`` on the final netlists of commit 7d28875, built from a clean checkout, as

@@ -7,8 +7,56 @@ in ``scripts/signoff/`` cover them, and ``make own-checks`` runs them in that or
 layout views it is given. Every check runs even after an earlier one has failed, and the run
 ends with the list of those that failed.
 
-Release layouts
----------------
+Release 1.1 layouts
+-------------------
+
+``make signoff`` of the release 1.1 run (``release_1_1.rst``) ran ``make own-checks`` on the final layouts of
+commit a6027e0, built from a clean checkout, and it ended ``own checks passed``. The power check now measures
+five windows on the netlists and holds the release's three power targets, the netlist runs are held to 1 ps
+(``closure_1_1.rst``), the clock-slew check counts the pins that a mode holds constant apart, and flat timing
+reports the capture SRAM read legs.
+
+=========================== ============================== ====================================== ========
+Target                      Limit                          Measured                               Verdict
+=========================== ============================== ====================================== ========
+SLVT share                  25% of cells                   4.24% solver, 0.00% top, 3.94% both    pass
+Idle standard-cell power    0.92 mW (release 1.1)          0.420 mW, 1.44% of the peak            pass
+SRAM clocks in idle         none                           0 of 9 SRAMs                           pass
+Peak standard-cell power    29.68 mW (release 1.1)         29.184 mW                              pass
+Static IR drop, VDD         3%                             0.91%                                  pass
+Static IR drop, VDD_SR      3% (top 2.0%, solver 1.0%)     0.36% top + 0.79% solver = 1.15%       pass
+Static IR drop, VSS         3% (top 2.0%, solver 1.0%)     1.38% top + 0.80% solver = 2.18%       pass
+Clock-pin slew              100 ps, every mode and corner  77.2 ps solver, 68.8 ps top (SS)       pass
+Flat timing, setup          0 ps                           +21.5 ps (func and off, SS)            pass
+Flat timing, hold           0 ps                           +14.0 ps (every mode, FF)              pass
+=========================== ============================== ====================================== ========
+
+Lines of the run::
+
+    all levels      94325    11737    78869     3719    3.94 ok
+    power table peak    30399 to 33051 ns  both     5.070   14.439   9.675    0.062   29.184  8 of 9, 32.000 mW
+    power table jacobi  41054 to 43706 ns  both     3.682   10.016   9.724    0.052   23.422  4 of 9, 16.000 mW
+    power table scan    51583 to 56160 ns  both     2.158    6.067   8.598    0.064   16.823  3 of 9, 12.000 mW
+    power table idle    27941 to 30941 ns  both     0.139    0.105   0.176    0.076    0.420  0 of 9, 0.000 mW
+    power table off     1020 to 4020 ns    both     0.139    0.083   0.041    0.046    0.264  0 of 9, 0.000 mW
+    power idle     standard cells   0.420 mW (limit 0.920 mW) ok
+    power peak     standard cells  29.184 mW (limit 29.680 mW) ok
+    power idle     SRAM clocks toggling in 0 of 9 SRAMs (limit 0) ok
+    ir sram toa_solver u_scan_mem.u_macro   clk 0                   0.129 mW clock still, leakage
+    ir VDD    total       0.91% of 0.7 V at 1.25 times peak power (limit 3%) ok
+    ir VDD_SR total       1.15% of 0.7 V at 1.25 times peak power (limit 3%) ok
+    ir VSS    total       2.18% of 0.7 V at 1.25 times peak power (limit 3%) ok
+    clock slew toa_top    off   SS:   1169 pins, worst   68.8 ps at u_capture.even_tones[2]$_DFF_P_/CLK, limit 100.0 ps, 0 over, 17 held by case analysis, ok
+    flat setup func  SS propagated worst slack     21.5 ps ok
+    flat hold  func  FF propagated worst slack     14.0 ps ok
+
+The table columns are clock, register, logic, leakage (included in the others) and total, in mW. The windows
+are those of the integration notes (section Power by state). Eight SRAMs count as active at the peak: the scan
+SRAM's clock is stopped there now, so the IR check charges it its leakage. The maps are ``runs/ir_VDD.png``,
+``runs/ir_VDD_SR.png`` and ``runs/ir_VSS.png``.
+
+Release 1.0 layouts
+-------------------
 
 ``make signoff`` of the release run (``release_1_0.rst``) ran ``make own-checks`` on the final
 layouts of commit 7d28875, built from a clean checkout, with their extracted SPEF. It ended ``own

@@ -18,3 +18,5 @@ solver_p5,2026-12-25 06:04,toa_solver,routed with ECO; GDS and views; M7 pins at
 top_r4,2026-12-25 06:06,toa_top,routed with buffers on the constant outputs and joined VSS seams; GDS (cells without fill and decap),0.1010,0.000,0.0149,0,0,5708,27799,0.0,signoff_top.rst
 solver_release,2026-12-25 13:27,toa_solver,release 1.0 from a clean checkout: routed with ECO; GDS and views; 100 ps clock-path limit,0.0124,0.000,0.0131,0,0,87739,14554,5.4,release_1_0.rst
 top_release,2026-12-25 13:27,toa_top,release 1.0 from a clean checkout: routed with ECO; GDS; VDD_SR pin; views,0.1985,0.000,0.0095,0,0,5313,27763,0.0,release_1_0.rst
+solver_release_1_1,2026-12-25 19:05,toa_solver,release 1.1 from a clean checkout: SRAM gates on access; straps across the regfile seams; GDS and views,0.0300,0.000,0.0138,0,0,87698,14466,4.2,release_1_1.rst
+top_release_1_1,2026-12-25 19:05,toa_top,release 1.1 from a clean checkout: clock gates on register groups and SRAM ports; early registers buffered; GDS and views,0.1564,0.000,0.0203,0,0,6627,27795,0.0,release_1_1.rst

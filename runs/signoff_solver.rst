@@ -1,6 +1,36 @@
 Whole sign-off runs of the solver
 =================================
 
+Release 1.1 run: SIGNOFF PASS
+-----------------------------
+
+``make signoff views SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/toa_solver.toml -j 4 --record`` in a
+clean checkout of commit a6027e0 (``release_1_1.rst``), on the layout that it had just built with the SRAM gates
+that open only on an access and the straps across the regfile seams::
+
+    SIGNOFF PASS toa_solver: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=============================== ================== ==================
+Figure                          Release 1.0        Release 1.1
+=============================== ================== ==================
+Setup slack, func SS            +12.4 ps           +30.0 ps
+Hold slack, func FF             +13.1 ps           +13.8 ps
+Clock latency (mean, SS)        316.9 ps           318.2 ps
+Clock skew                      23.3 ps            17.2 ps
+Clock slew at registers, TT     51.6 ps            43.8 ps
+Power, peak window              47.9 mW            30.6 mW
+IR drop, worst                  0.39%              0.33%, 2.28 mV
+Cells, synthesis and placed     77,779 and 87,739  77,767 and 87,698
+DRC and router markers          0 and 0            0 and 0
+Coverage, lines and branches    99.4% and 99.1%    99.4% and 99.1%
+Mutants, all and control        26 of 30, 17 of 20 26 of 30, 17 of 20
+=============================== ================== ==================
+
+The peak power fell because the SRAMs' Liberty charges internal power on their clock pins, and the SRAM gates
+now pass an edge only with an access: the SRAMs' share is 2.8 mW of the 30.6 mW, against 20.0 mW. The mutant draw is the one of release 1.0,
+with the same survivors (``mutants.rst``).
+
+
 Release run: SIGNOFF PASS
 -------------------------
 

@@ -1,6 +1,40 @@
 Whole sign-off runs of the top
 ==============================
 
+Release 1.1 run: SIGNOFF OPEN
+-----------------------------
+
+``make signoff views SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/toa_top.toml -j 4 --record`` from 19:45
+to 20:03 UTC in a clean checkout of commit a6027e0 (``release_1_1.rst``), after the solver's run, on the layout
+that it had just built with the clock gates, the early registers buffered after the tree and hold repaired to
+16 ps::
+
+    SIGNOFF OPEN toa_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+- ``mutants``: ``fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)``, open under
+  the row of ``signoff/pending`` (``mutants.rst``); control 19 of 20.
+- ``clocks``: ``port_skew/func/SS/clk pass 0.050637 ns (at most 0.05555) ... 0 of 181 port registers over``,
+  and ``slew/func/TT pass 45.447 ps (at most 60)``.
+- ``ir``: ``drop/VDD 0.43271 %``, ``drop/VDD_SR 0.60414 %`` and ``drop/VSS 0.64 %`` (at most 1.6), at 41.07 mW
+  over the peak window, of which the solver is 30.64 mW.
+- ``levels``: the solver's run of the same checkout passed.
+
+=============================== ================== ==================
+Figure                          Release 1.0        Release 1.1
+=============================== ================== ==================
+Setup slack, func SS            +198.5 ps          +156.4 ps
+Hold slack, func FF             +9.5 ps            +20.3 ps
+Port skew, clk at SS            16.8 ps            50.6 ps of 55.6
+Power, peak window              70.0 mW            41.1 mW
+IR drop, VDD, VDD_SR, VSS       0.92, 0.94, 1.30%  0.43, 0.60, 0.64%
+Cells, synthesis and placed     3,504 and 5,313    3,391 and 6,627
+Coverage, lines and branches    99.1% and 98.8%    99.1% and 98.6%
+Mutants, all and control        27 of 30, 19 of 20 25 of 30, 19 of 20
+=============================== ================== ==================
+
+Cells are sign-off's own counts. The setup margin fell on the paths from the buffered registers into the
+solver, and stands open in ``signoff/pending`` (``closure_1_1.rst``).
+
 Release run: SIGNOFF PASS
 -------------------------
 

@@ -17,6 +17,8 @@ lef         ``toa_top.lef``, ``toa_solver.lef``       the top's abstract with it
 lib         ``toa_top_{SS,TT,FF}.lib``,               one session a corner, from the functional SDC
             ``toa_solver_{SS,TT,FF}.lib``             without its driving cells, with the solver's
                                                       Liberty of the same corner and the final SPEF
+lib         ``toa_top_shift_{SS,TT,FF}.lib``          the same from the shift SDC, on a shift-mode
+                                                      Liberty of the solver made alongside
 verilog     ``toa_top.v``, ``toa_top.pg.v``,          final netlists, plain and with supply pins
             ``toa_solver.v``, ``toa_solver.pg.v``
 spef        ``toa_top.spef``, ``toa_solver.spef``     the final extraction; the kit's rules hold one
@@ -48,6 +50,23 @@ The SDCs also sourced the sign-off's procedures for the port reference, which in
 have. The hand-off copies now begin with the reference registers of each corner, and the SDCs load
 the procedures only when no reference is given.
 
+Shift views
+-----------
+
+Release 1.1 adds the top's Liberty in the shift mode at each corner, since the SoC times its scan session
+from it. The first shift views were built, like the functional ones, on the solver's own Liberty, and the
+check failed on them with 18 faults (six ports at three corners), for example ``FAIL
+lib/toa_top_shift_TT/scan_in[2] 1 arcs against clk, without setup_rising``. The solver's Liberty is timed
+in its functional mode, where ``scan_en`` is 0 and its scan inputs have no setup check. The shift views
+are therefore built on a Liberty of the solver in its shift mode, made in the views' work folder one corner
+a session and not handed off. The functional views came out byte for byte as before.
+
+The check now asserts of every listed Liberty view that it reads, that its cell sits in a library named
+as the file, that its operating point is the kit's of its corner, that delays fall from SS to TT to FF
+within a design and mode, and that no view is missing or unlisted. Of the shift views it also asserts
+setup and hold from each ``scan_in`` bit and clock to output at each ``scan_out`` bit, on that chain's
+own clock alone. On release 1.0's final files a fresh ``make views-check`` took 44.1 s and passed.
+
 Seen to fail
 ------------
 
@@ -66,6 +85,18 @@ the solver's Liberty left out                ``FAIL link ... without Liberty: to
 a changed UPF, and an extra file             ``FAIL hash upf/toa_top.upf ...``, ``FAIL hash lef/stray.lef
                                              is not in the manifest``
 the abstract before post-processing          ``FAIL ... obstructions ... which closes M8,M9``
+``scan_in[3]``'s setup arc removed (SS)      ``FAIL lib/toa_top_shift_SS/scan_in[3] hold_rising against
+                                             clk, without setup_rising``
+a ``scan_out[1]`` arc on ``clk`` (FF)        ``FAIL lib/toa_top_shift_FF/scan_out[1] rising_edge against
+                                             clk, pclk, where the chain's clock is pclk``
+the TT shift view's library named as SS's    ``FAIL lib/toa_top_shift_TT no cell toa_top in library
+                                             toa_top_shift_TT``
+the SS shift view copied in as the FF one    ``FAIL lib/toa_top_shift_FF 0.63 V, 100 C, against FF's
+                                             0.77 V, 0 C``, and the mean cell delays SS 397.6, TT 274.8,
+                                             FF 397.6 ps
+the same copy with FF's operating point      only the mean cell delay line fails
+the TT shift view deleted                    ``FAIL lib/toa_top_shift_TT lib/toa_top_shift_TT.lib is
+                                             missing``
 ============================================ ==========================================================
 
 A driver without a load has no wire and no SPEF net, so the check counts it and passes it: 4 in the
@@ -77,7 +108,11 @@ What the views rest on
 
 - The SRAMs have a typical Liberty only, taken at every corner with the SDC's 10% derate, and no GDS
   (empty cells in both streams). Timing through them is an estimate.
-- The top's Liberty models the functional mode only. It is built on the solver's own extracted
-  Liberty, carries leakage but no internal power, and leaves out the exceptions with ``-to``.
+- The top's Liberty models the functional and shift modes, not ``off``. The functional views are built
+  on the solver's own extracted Liberty, and all carry leakage but no internal power (the integration
+  notes give the power by state instead) and leave out the exceptions with ``-to``.
+- The shift views' setup and hold carry the SDC's 5% derates, while their clock to output does not.
+  With ideal clocks the timer moves the model's clock by its clock-tree arcs, so the views hold for
+  propagated clocks.
 - The LEF abstracts carry no antenna data.
 - The check reads the three mode SDCs in one session, one after another.
