@@ -12,8 +12,8 @@ result register and isolation clamps stays on VDD.
 
 **Release 1.1: the design of commit a6027e0.** Release 1.1 gates the top's register groups and every
 SRAM port on its accesses, which brings idle standard-cell power from 1.85 mW to 0.42 mW, and settles the
-findings of the release 1.0 review. The release run (`runs/release_1_1.rst`) ran `make signoff views` from a
-clean checkout of commit a6027e0 with an empty build folder, an empty `HOME` and a bare `PATH`. It rebuilt
+findings of the release 1.0 review. The release run (`runs/release_1_1.rst`) ran `make signoff views
+SIGNOFF_FLAGS=--record` from a clean checkout of commit a6027e0 with an empty build folder, an empty `HOME` and a bare `PATH`. It rebuilt
 both levels to GDS, the solver ended with SIGNOFF PASS, and the top with SIGNOFF OPEN: every check passed but
 the top's mutant draw, which caught 25 of 30 against a bar of 26 and stands in `signoff/pending` with a
 'tool:' reason (below). The own checks, the netlist simulations, the view check and the equivalence of both
@@ -22,8 +22,8 @@ final netlists all passed. The release commit, which holds this README, differs 
 below comes from that run unless its row names another record.
 
 **Release 1.0: the design of commit 7d28875, signed off at both levels (SIGNOFF PASS)**, recorded in
-`runs/release_1_0.rst`. It stays buildable: `git checkout 7d28875` and `make signoff views` in a clean
-checkout rebuild it, with the locked limits beside the checkout as for this release.
+`runs/release_1_0.rst`. It stays buildable from that commit: `git checkout 7d28875`, then `make signoff views`
+in a clean checkout with the locked limits beside it, as its own release run did.
 
 ## What it needs
 
@@ -43,7 +43,7 @@ flow of `toa_solver` through global placement (which stops on an unconstrained e
 that matches nothing, an illegal macro or an unconnected supply), the equivalence of that placed
 netlist with the RTL, `signoff run --early` on both levels, and the floorplan and scan target check
 (`scripts/check_targets.tcl`). The top's mutant item fails there as in the release run, and its row in
-`signoff/pending` turns the verdict to SIGNOFF OPEN.
+`signoff/pending` turns the verdict to SIGNOFF OPEN. It took 8 minutes on commit dde04e5.
 
 ## Rebuilding
 
