@@ -77,7 +77,9 @@ no path to a source, up to 4.5% of a pin. The two regfile stacks abut at y = 81.
 bars of each rail along each seam, 24 bars in all, had no M5 strap or via. The LEF declares every bar of a rail
 as one port, which is why sign-off's grid check passed, but nothing shows them joined inside the macro. Each SRAM
 now keeps its halo only on the sides that no other SRAM abuts. 24 M5 straps run across the seams and 36 M4 to M5
-vias are added, with the strap pitch, width and via rules unchanged. The warning is gone on both nets.
+vias are added, with the strap pitch, width and via rules unchanged. In a rebuild of release 1.0's inputs with
+this grid the warning was gone and the solver's VDD_SR drop at 1.25 times peak fell from 0.82% to 0.79%. The own
+IR solve of the release 1.1 run reads ``All shapes on net VDD_SR are connected`` and the same of VSS.
 
 The burst_idle window. The netlist run of ``burst_idle`` spanned 3,024 ns where the RTL run spanned 3,000 ns. A
 trace of both runs showed the same sequence at every event: the solver took 24,415 cycles from job start to result
