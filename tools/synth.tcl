@@ -19,6 +19,13 @@ set_keep_registers
 # Units of more than a few hundred gates keep their borders, so every cell
 # name carries its unit and cells can be counted per unit.
 set_keep_hierarchy -all -min_size 200
+# Register groups that hold on an enable get a clock gate in place of their
+# hold multiplexer, where the level asks for it. The gate's test enable is
+# tied low here and joined to test_mode after the floorplan.
+if {$::env(SYNTH_GATE_BITS) ne ""} {
+  unset_dont_use $::env(SYNTH_GATE_CELL)
+  set_clock_gating -cells $::env(SYNTH_GATE_CELL) -min_bits $::env(SYNTH_GATE_BITS)
+}
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
