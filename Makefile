@@ -42,7 +42,7 @@ $(SOLVER) $(TOP) build/pictures:
 # each stamp holds the checksums of the files and the settings given, and is
 # rewritten only when these differ.
 update_stamp = { sha256sum $(2); echo '$(3)'; } > $(1).new && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
-synth_settings = $(SYNTH_LIB_FILES) $(DONT_USE_CELLS) $(THREADS)
+synth_settings = $(SYNTH_LIB_FILES) $(DONT_USE_CELLS) $(THREADS) $(CLOCK_GATE_CELL) $(SOLVER_GATE_BITS)
 floorplan_settings = $(LIB_FILES_SS) $(CORE_UTILIZATION) $(TAP_CELL_NAME) $(TAP_DISTANCE)
 place_settings = $(LIB_FILES_SS) $(SOLVER_DONT_USE) $(TOP_DONT_USE) $(PLACE_DENSITY) $(SETUP_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
@@ -53,7 +53,7 @@ $(SOLVER)/synth.stamp: FORCE | $(SOLVER)
 # The netlist keeps its date when a new run writes the same text, so the
 # layout stages after it are not redone.
 $(SOLVER)/synth.done: $(SOLVER)/synth.stamp
-	$(call synthesize,toa_solver,$(SOLVER_RTL),$(SOLVER_SDC),,$(SOLVER)/1_synth.v,$(SOLVER))
+	$(call synthesize,toa_solver,$(SOLVER_RTL),$(SOLVER_SDC),,$(SOLVER)/1_synth.v,$(SOLVER),$(SOLVER_GATE_BITS))
 	touch $@
 
 $(SOLVER)/1_synth.v: $(SOLVER)/synth.done ;

@@ -30,3 +30,31 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan swap: $swapped flops"
+
+# TEST ENABLE OF INFERRED CLOCK GATES
+# Synthesis ties the test enable of the gates that it infers low. They join
+# test_mode here, as the RTL's own gates do, so that shift clocks every
+# register behind them.
+set test_mode [$block findNet test_mode]
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq "NULL"} {
+    error "clock gate [$inst getName] has no test enable net"
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {$test_mode eq "NULL"} {
+    error "no test_mode net for the test enable of [$inst getName]"
+  }
+  $test_pin disconnect
+  $test_pin connect $test_mode
+  incr joined
+}
+puts "clock gates joined to test_mode: $joined"

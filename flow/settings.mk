@@ -27,6 +27,11 @@ MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
 SYNTH_VT := LVT RVT
 SYNTH_LIB_FILES := $(call vt_libs,SS,$(SYNTH_VT))
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+# In the solver, every group of 8 or more register bits that holds on one
+# enable gets a clock gate in place of its hold multiplexer. The top's gates
+# stand in its RTL.
+CLOCK_GATE_CELL := ICGx2_ASAP7_75t_R
+SOLVER_GATE_BITS := 8
 
 # FLOORPLAN
 export CORE_UTILIZATION := 0.53
