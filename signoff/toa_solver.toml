@@ -65,10 +65,10 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
+reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement, and the test enables of the clock gates that synthesis infers join test_mode after the floorplan; the function is compared with both held at their functional value"
 
 [[allow]]
 what = "unread_input"
