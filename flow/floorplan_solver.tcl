@@ -75,6 +75,16 @@ set stack_top [expr {$stack_y + 2 * $regfile_height}]
 # KEEP-OUTS
 keep_out [expr {$covariance_x + $regfile_width}] $stack_y $eigen_x $stack_top
 keep_out [expr {$covariance_x - $pin_halo}] $stack_y $covariance_x $stack_top
+# The SRAM grids' halos end the core grid's M5 straps one halo above and below
+# the stacks, so the rail of a row that ends at that line gets no via up
+# across the covariance stack and its channel. The row just outside each halo
+# is cut there too, out to the east edge, and the next row's rail takes the
+# straps' vias.
+set row_height 0.27
+foreach {bottom top} [list [expr {$stack_y - $side_halo - $row_height}] $stack_y \
+                           $stack_top [expr {$stack_top + $side_halo + $row_height}]] {
+  keep_out [expr {$covariance_x - $pin_halo}] $bottom $core_east $top
+}
 keep_out [expr {$ram_x - $pin_halo}] $ram_y $ram_x [expr {$ram_y + $ram_height}]
 
 # TAPS
