@@ -26,6 +26,16 @@ module toa_solver
   // Chains are stitched after placement.
   assign scan_out = '0;
 
+  // RESET STAGE
+  // The reset is registered once at the partition's edge, so that its fan-out
+  // into every unit is a path of one clock inside the block rather than a
+  // path from the input budget. Every unit sees the reset one edge later.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic unused_scan;
   assign unused_scan = ^{scan_en, scan_in};
 
@@ -60,7 +70,7 @@ module toa_solver
 
   toa_seq u_seq (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (reset_n),
     .job_start                (job_start),
     .cfg_d                    (cfg_d),
     .cfg_threshold            (cfg_threshold),
@@ -215,7 +225,7 @@ module toa_solver
 
   toa_cov u_cov (
     .clk             (cov_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .start           (cov_start),
     .done            (cov_done),
     .shift           (shift),
@@ -259,7 +269,7 @@ module toa_solver
 
   toa_jacobi u_jacobi (
     .clk             (jacobi_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .start           (jacobi_start),
     .busy            (jacobi_busy),
     .done            (jacobi_done),
@@ -312,7 +322,7 @@ module toa_solver
 
   toa_select u_select (
     .clk             (scan_clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .start           (select_start),
     .diag_read_index (diag_read_index),
     .diag_read_data  (diag_read_data),
@@ -322,7 +332,7 @@ module toa_solver
 
   toa_scan u_scan (
     .clk          (scan_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .load_start   (load_start),
     .order        (order),
     .load_done    (load_done),
@@ -363,7 +373,7 @@ module toa_solver
 
   toa_detect u_detect (
     .clk          (detect_clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .coarse_start (detect_coarse_start),
     .fine_start   (detect_fine_start),
     .threshold    (job_threshold),
