@@ -166,12 +166,20 @@ $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
 # The solver's fast view times the top's hold at FF.
 TOP_FAST_LIB_FILES := $(FAST_LIB_FILES) $(SOLVER)/toa_solver_FF.lib
 
-$(TOP)/cts.stamp: FORCE | $(TOP)
-	@$(call update_stamp,$@,flow/cts.tcl flow/hold.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN) $(HOLD_CELLS) $(TOP_CTS_OPTIONS) $(TOP_EARLY_REGISTER_BUFFER) $(TOP_FAST_LIB_FILES))
+# The top's tree is built on copies of the solver's views without their clock
+# insertion arcs, so that the block's pin is balanced as a plain sink against
+# the top's registers, and the branches behind the top's gates against the
+# rest. Timing reads nothing else from those arcs: the final top timed on the
+# copies reports the same paths to the picosecond.
+$(TOP)/toa_solver_%_tree.lib: $(SOLVER)/toa_solver_%.lib flow/liberty_no_insertion.py
+	python3 flow/liberty_no_insertion.py $< $@
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp
-	$(call layout,flow/cts.tcl,$(TOP)/4_cts.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' CTS_OPTIONS='$(TOP_CTS_OPTIONS)' \
-	  EARLY_REGISTER_BUFFER=$(TOP_EARLY_REGISTER_BUFFER))
+$(TOP)/cts.stamp: FORCE | $(TOP)
+	@$(call update_stamp,$@,flow/cts.tcl flow/hold.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN) $(HOLD_CELLS) $(TOP_CTS_OPTIONS) $(TOP_FAST_LIB_FILES))
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp $(TOP)/toa_solver_SS_tree.lib $(TOP)/toa_solver_FF_tree.lib
+	$(call layout,flow/cts.tcl,$(TOP)/4_cts.log,$(top_layout) ODB_FILE=$< CTS_OPTIONS='$(TOP_CTS_OPTIONS)' \
+	  ADDITIONAL_LIBS='$(MACRO_LIBS) $(TOP)/toa_solver_SS_tree.lib' FAST_LIB_FILES='$(FAST_LIB_FILES) $(TOP)/toa_solver_FF_tree.lib')
 
 $(TOP)/route.stamp: FORCE | $(TOP)
 	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC) $(TOP_SHIFT_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN))

@@ -61,12 +61,10 @@ FAST_LIB_FILES := $(LIB_FILES_FF) $(MACRO_LIBS)
 export HOLD_CELLS := HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 SOLVER_CTS_OPTIONS :=
 # The solver's pin takes the clock as an ordinary sink, not balanced to the
-# block's own insertion: its port budgets assume the unbalanced clock.
-TOP_CTS_OPTIONS := -no_insertion_delay
-# With that, the top's early registers are balanced afterwards by buffers of
-# this cell (flow/cts.tcl), strong enough to keep the clock edge under 60 ps
-# at TT.
-TOP_EARLY_REGISTER_BUFFER := BUFx8_ASAP7_75t_R
+# block's own insertion, since its port budgets assume the unbalanced clock:
+# the top's tree is built on views of the block without insertion arcs
+# (Makefile), and balances the branches behind the top's gates.
+TOP_CTS_OPTIONS :=
 
 # ROUTING
 ECO_ROUNDS := 3
