@@ -408,8 +408,9 @@ power-on, since POWER.on resets to 1.
 3. On ``clk``, open the solver's root clock gate with the isolation and the solver reset asserted. Every unit
    clock gate inside the solver is open while its reset is asserted. The SRAM gates open only on a read or a
    write, and the reset holds every SRAM enable low.
-4. Release the solver reset at the 18th ``clk`` edge after the gate opens, so every unit sees at least 16
-   clocked edges in reset.
+4. Release the solver reset at the 18th ``clk`` edge after the gate opens. The solver registers its reset at
+   its own edge, so its units follow the pin one edge later, and every unit sees at least 16 clocked edges in
+   reset.
 5. Release the isolation at the next edge, and make the solver available at the edge after. Jobs may start
    from then on.
 6. STATUS shows solver ready.
@@ -460,7 +461,8 @@ covers the two synchronizer stages of the other clock and the synchronous clear 
      - Clears capture, job control, the result register, the sequence number and every statistics register.
        A running or pending job and any measurement being captured are lost without a count. ``csi_ready``
        falls as ``rst_n`` is asserted and ``res_valid`` at the first ``clk`` edge of the reset. The solver reset
-       is asserted at once and the isolation at the first ``clk`` edge, and after the release the solver is
+       is asserted at once (the solver's units take it at the next ``clk`` edge) and the isolation at the first
+       ``clk`` edge, and after the release the solver is
        reset again for the same 18 edges as at power-up before any job. ``pmic_req`` and the APB registers keep
        their values, and IRQ_STATUS is cleared.
    * - ``presetn`` alone

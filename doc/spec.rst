@@ -336,14 +336,21 @@ Tree plan
 
 - The top tree is short and on VDD. Its root drives the top's clock gates, the solver's root clock gate (placed
   in the south band next to the solver's clock pin) and the few ``clk`` registers that watch an input or a
-  handshake in every cycle. The tree takes no account of the time behind the gates, so that the solver's pin
-  gets no credit for the block's own insertion. After it, every leaf net whose registers arrive over 25 ps
-  before the mean of the gated registers gets buffers in front of them, because the registers on port paths
-  must stay within 5% of the period of their mean.
+  handshake in every cycle. The registers on port paths must stay within 5% of the period of their mean, so
+  the branches behind the top's gates are balanced against the ungated registers by the tree builder itself.
+  The tree is built on views of the solver without its clock insertion, so that the solver's pin is a plain
+  sink and gets no credit for the block's own insertion, which its port budgets leave out.
 - The root gate closes whenever the solver is idle. Inside the solver the unit gates and one leaf gate per SRAM
   pair sit high in the tree, all at one depth. Each unit gate is open in every phase that uses its unit (see the
   phase table), and each SRAM gate only in the cycles of those phases that read or write the pair. While the
   solver reset is asserted, or ``test_mode`` is high, every unit gate is open.
+- Below the unit gates, every group of 8 or more register bits of the solver that holds its value on one
+  enable takes its clock through a gate of its own, which synthesis puts in place of the group's hold
+  multiplexers. An enable that a synchronous reset overrides opens the gate during the reset. The gates'
+  test enables join ``test_mode`` after the floorplan, so shift clocks every register behind them.
+- The solver registers its reset once, on the root of its tree, and every unit takes the registered reset.
+  The reset input then reaches one register, and the fan-out into the units is a path of one clock inside the
+  block.
 - The tree and the datapath use LVT and RVT first and SLVT only where a path needs it, to stay within 25% SLVT.
 
 Clock gating in the top
