@@ -6,6 +6,9 @@ from pathlib import Path
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\(", re.M)
 STORAGE = re.compile(r"^(SDF|DFF|ICG|DHL|DLL)\w*_ASAP7_75t_")
 MACRO_WORDS = {"fakeregfile_128x64": 128, "fakeram_256x64": 256}
+MACRO_CLOCKS = {"fakeregfile_128x64": ("rclk", "wclk"), "fakeram_256x64": ("clk",)}
+SRAM_GATES = (("u_gate_cov_mem", "u_cov_mem", "covariance"), ("u_gate_eig_mem", "u_eig_mem", "eigenvector"),
+              ("u_gate_scan_mem", "u_scan_mem", "scan"))
 
 
 def instances(netlist):
@@ -60,14 +63,46 @@ def solver_unknown(netlist, output):
     return cells
 
 
+# Output of each solver SRAM gate and every clock pin of the SRAMs behind it,
+# with the gate's group for reports.
+def sram_clocks(netlist, output):
+    cells = list(instances(netlist))
+    names = {name.strip().lstrip(chr(92)): name for _, name in cells}
+    clocks = []
+    for gate, memory, group in SRAM_GATES:
+        cell_name = f"{gate}.u_cell"
+        if cell_name not in names:
+            sys.exit(f"{netlist}: no clock gate {cell_name}")
+        clocks.append((f"dut.u_solver.{names[cell_name]}.GCLK", f"{gate} GCLK", group))
+        behind = re.compile(rf"{memory}\d*\.")
+        macros = [(cell, name) for cell, name in cells
+                  if cell in MACRO_CLOCKS and behind.match(name.strip().lstrip(chr(92)))]
+        if not macros:
+            sys.exit(f"{netlist}: no SRAM behind {gate}")
+        for cell, name in macros:
+            for pin in MACRO_CLOCKS[cell]:
+                clocks.append((f"dut.u_solver.{name}.{pin}", f"{name.strip().lstrip(chr(92))} {pin}", group))
+    lines = [f"localparam int SRAM_CLOCKS = {len(clocks)};",
+             "wire [SRAM_CLOCKS-1:0] sram_clocks = {"]
+    lines += [f"  {path}," for path, _, _ in reversed(clocks[1:])]
+    lines += [f"  {clocks[0][0]}", "};"]
+    for field, array in ((1, "sram_clock_names"), (2, "sram_clock_groups")):
+        lines += [f"string {array} [SRAM_CLOCKS] = '{{"]
+        lines += [f'  "{clock[field]}",' for clock in clocks[:-1]]
+        lines += [f'  "{clocks[-1][field]}"', "};"]
+    Path(output).write_text("\n".join(lines) + "\n")
+    return len(clocks)
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: netlist_state.py TOP_NETLIST SOLVER_NETLIST OUTPUT_FOLDER")
     top_netlist, solver_netlist, folder = sys.argv[1:]
     flops, gates = always_on(top_netlist, Path(folder) / "always_on_state.svh")
     cells = solver_unknown(solver_netlist, Path(folder) / "solver_unknown.svh")
+    clocks = sram_clocks(solver_netlist, Path(folder) / "solver_sram_clocks.svh")
     print(f"{flops} always-on registers, {gates} always-on clock gates (enable and latch each), "
-          f"{cells} solver registers and clock gates")
+          f"{cells} solver registers and clock gates, {clocks} solver SRAM clocks")
 
 
 if __name__ == "__main__":

@@ -150,28 +150,142 @@ module power_cycle_tb;
   // SRAM GATES IN THE SOLVER RESET
   // The solver's SRAM gates open only on an access, and its reset holds every
   // SRAM enable low once the units have taken their first edges, so no SRAM
-  // clock may rise after the fourth edge of a reset.
+  // clock may leave 0 from the fifth edge of a reset until the reset ends.
+  `include "solver_sram_clocks.svh"
+
   localparam int RESET_SETTLE_EDGES = 4;
 
-  int reset_edges = 0;
-  int sram_edges_in_reset = 0;
-  int solver_reset_edges = 0;
+  logic  solver_clock_before = 1'b0;
+  logic  reset_in_low_phase = 1'bx;       // solver reset while its clock is low
+  int    power_cycles = 0;
+  int    solver_resets = 0;
+  string reset_name;
+  bit    in_solver_reset = 1'b0;
+  bit    sram_watch = 1'b0;
+  int    reset_edges = 0;
+  int    unknown_clock_changes = 0;
+  int    flagged_edges [$];
+  int    sram_edges_in_reset = 0;
+  bit    [SRAM_CLOCKS-1:0] flagged_at_edge = '0;
+  bit    [SRAM_CLOCKS-1:0] flagged_in_reset = '0;
+  event  watched_edge;
 
-  always @(posedge dut.u_solver.clk) begin
-    if (dut.u_solver.rst_n === 1'b0) begin
-      reset_edges++;
-      solver_reset_edges++;
-      #0.1;
-      if (reset_edges > RESET_SETTLE_EDGES &&
-          (dut.u_solver.\u_gate_cov_mem.u_cell .GCLK !== 1'b0 ||
-           dut.u_solver.\u_gate_eig_mem.u_cell .GCLK !== 1'b0 ||
-           dut.u_solver.\u_gate_scan_mem.u_cell .GCLK !== 1'b0)) begin
-        sram_edges_in_reset++;
-        fail($sformatf("a solver SRAM clock passed edge %0d of the solver reset", reset_edges));
-      end
-    end else begin
-      reset_edges = 0;
+  function automatic string edge_ranges(input int edges [$]);
+    string text = "";
+    int first;
+    for (int index = 0; index < edges.size(); index++) begin
+      if (index == 0 || edges[index] != edges[index - 1] + 1)
+        first = edges[index];
+      if (index == edges.size() - 1 || edges[index + 1] != edges[index] + 1)
+        text = {text, text == "" ? "" : ", ", first == edges[index] ? $sformatf("%0d", first) :
+                $sformatf("%0d-%0d", first, edges[index])};
     end
+    return text;
+  endfunction
+
+  function automatic string clock_list(input bit [SRAM_CLOCKS-1:0] clocks);
+    string text = "";
+    string group = "";
+    for (int index = 0; index < SRAM_CLOCKS; index++) begin
+      if (clocks[index]) begin
+        if (sram_clock_groups[index] != group)
+          text = {text, group == "" ? "" : "), ", sram_clock_groups[index], " ("};
+        else
+          text = {text, ", "};
+        group = sram_clock_groups[index];
+        text = {text, sram_clock_names[index]};
+      end
+    end
+    return group == "" ? text : {text, ")"};
+  endfunction
+
+  task automatic check_sram_clocks(input string when);
+    bit [SRAM_CLOCKS-1:0] open_clocks = '0;
+    for (int index = 0; index < SRAM_CLOCKS; index++) begin
+      if (sram_clocks[index] !== 1'b0 && !flagged_at_edge[index])
+        open_clocks[index] = 1'b1;
+    end
+    if (open_clocks != '0) begin
+      if (flagged_at_edge == '0) begin
+        flagged_edges.push_back(reset_edges);
+        sram_edges_in_reset++;
+      end
+      flagged_at_edge |= open_clocks;
+      flagged_in_reset |= open_clocks;
+      $display("%t  SRAM CLOCK IN RESET: %s edge %0d, %s: %s", $realtime, reset_name, reset_edges, when,
+               clock_list(open_clocks));
+    end
+  endtask
+
+  task automatic open_solver_reset();
+    in_solver_reset = 1'b1;
+    solver_resets++;
+    reset_name = power_cycles == 0 ? "power-on reset" : $sformatf("reset after power cycle %0d", power_cycles);
+    reset_edges = 0;
+    flagged_edges.delete();
+    flagged_in_reset = '0;
+  endtask
+
+  task automatic close_solver_reset();
+    string summary;
+    in_solver_reset = 1'b0;
+    sram_watch = 1'b0;
+    summary = $sformatf("%s: %0d edges, SRAM clocks watched from edge %0d", reset_name, reset_edges,
+                        RESET_SETTLE_EDGES + 1);
+    if (unknown_clock_changes != 0)
+      summary = {summary, $sformatf(", unknown clock changes before edge 1: %0d", unknown_clock_changes)};
+    unknown_clock_changes = 0;
+    $display("%t  %s", $realtime, summary);
+    if (reset_edges <= RESET_SETTLE_EDGES)
+      fail($sformatf("%s ended after %0d edges, so no SRAM clock was watched", reset_name, reset_edges));
+    if (flagged_edges.size() != 0)
+      fail($sformatf("a solver SRAM clock was not 0 in the %s at edges %s: %s", reset_name,
+                     edge_ranges(flagged_edges), clock_list(flagged_in_reset)));
+  endtask
+
+  // The reset is taken from the low phase before each edge, since the edge
+  // that releases it also changes it in the same time step.
+  always @(dut.u_solver.rst_n or negedge dut.u_solver.clk) begin
+    if (dut.u_solver.clk === 1'b0) begin
+      reset_in_low_phase = dut.u_solver.rst_n;
+      if (reset_in_low_phase === 1'b1 && in_solver_reset)
+        close_solver_reset();
+    end
+  end
+
+  always @(dut.u_solver.clk) begin
+    if (solver_clock_before === 1'b0 && dut.u_solver.clk === 1'b1) begin
+      if (reset_in_low_phase === 1'b0) begin
+        if (!in_solver_reset)
+          open_solver_reset();
+        reset_edges++;
+        flagged_at_edge = '0;
+        if (reset_edges > RESET_SETTLE_EDGES) begin
+          sram_watch = 1'b1;
+          -> watched_edge;
+        end
+      end else if (reset_in_low_phase !== 1'b1) begin
+        fail($sformatf("solver reset %b at a solver clock edge", reset_in_low_phase));
+      end
+    end else if ($isunknown(dut.u_solver.clk) || $isunknown(solver_clock_before)) begin
+      if (in_solver_reset && reset_edges > 0)
+        fail($sformatf("solver clock %b in the %s after edge %0d", dut.u_solver.clk, reset_name, reset_edges));
+      else if (reset_in_low_phase === 1'b0)
+        unknown_clock_changes++;
+    end
+    solver_clock_before = dut.u_solver.clk;
+  end
+
+  // Sampled after each watched edge, and on every change between edges.
+  always @(watched_edge) begin
+    #0.1;
+    if (sram_watch)
+      check_sram_clocks("sampled 0.1 ns after the edge");
+  end
+
+  always @(sram_clocks) begin
+    if (sram_watch)
+      check_sram_clocks("on a change");
   end
 
   // RAIL OFF
@@ -184,6 +298,7 @@ module power_cycle_tb;
 
   task automatic rail_down();
     rail_off = 1'b1;
+    power_cycles++;
     force dut.u_solver.det_valid = 1'bx;
     force dut.u_solver.det_data = 'x;
     force dut.u_solver.phase = 'x;
@@ -340,10 +455,13 @@ module power_cycle_tb;
 
     $display("always-on register and clock gate bits known at the end: %0d of %0d", $countones(register_known),
              ALWAYS_ON_FLOPS);
-    $display("solver reset edges: %0d, SRAM clock edges after the first %0d of a reset: %0d", solver_reset_edges,
+    $display("solver resets watched: %0d, SRAM clock edges after the first %0d of a reset: %0d", solver_resets,
              RESET_SETTLE_EDGES, sram_edges_in_reset);
-    if (solver_reset_edges == 0)
-      fail("the solver reset took no clock edge");
+    if (in_solver_reset)
+      fail($sformatf("the %s was not released", reset_name));
+    if (solver_resets != power_cycles + 1)
+      fail($sformatf("%0d solver resets watched, not the power-on reset and %0d after power cycles", solver_resets,
+                     power_cycles));
     if (errors != 0)
       $fatal(1, "POWER CYCLE FAIL: %0d errors", errors);
     $display("POWER CYCLE PASS");
