@@ -24,10 +24,14 @@ $(NETLIST_SIM)/cells.v: scripts/sim/cell_models.py | $(NETLIST_SIM)
 	python3 scripts/sim/cell_models.py $@ $(KIT_MODELS)
 
 # $(1) testbench top, $(2) sources and plusargs, $(3) log, $(4) line of a passing run
+# A failing run shows its first errors as well as its last lines, since a run
+# that stops on its error limit pushes the first ones out of the tail.
+netlist_sim_errors = { grep -E '^(ERROR|FATAL)' $(1) | head -20; echo "..."; tail -20 $(1); }
+
 define netlist_sim
 	@echo "netlist simulation $(1) -> $(3)"
-	@$(NETLIST_SIM_RUN) $(2) --top $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
-	@grep -q '^$(4)$$' $(3) || { tail -20 $(3); echo "$(3): no '$(4)' line"; exit 1; }
+	@$(NETLIST_SIM_RUN) $(2) --top $(1) > $(3) 2>&1 || { $(call netlist_sim_errors,$(3)); exit 1; }
+	@grep -q '^$(4)$$' $(3) || { $(call netlist_sim_errors,$(3)); echo "$(3): no '$(4)' line"; exit 1; }
 	@grep -v '^ *Time:' $(3) | tail -12
 endef
 
