@@ -172,7 +172,9 @@ in order. The pivot loop table further down gives their cycles.
    second vectoring, brought back as ``ρ = (r + 2^(sh-1)) >> sh`` for ``sh > 0`` and
    ``r << -sh`` otherwise. With ``t = a + b - ρ`` for ``δ >= 0`` and ``a + b + ρ``
    otherwise, the new entries are ``a' = sat(t >> 1)`` and ``b' = sat(a + b - (t >> 1))``,
-   saturated to ``+-(2^23 - 1)``, which keeps the trace. They are written in cycle 24.
+   saturated to ``+-(2^23 - 1)``, which keeps the trace. The file has one write port, so
+   ``a'`` is written in cycle 24 and ``b'`` in cycle 25. The next rotation's prefetch
+   reads ``p`` and ``q+1``, never the entry written last.
 
 A pivot of exactly ``(0, 0)`` is not rotated: the phase factor is ``(2^16, 0)``, cos is
 ``2^16``, both sines are 0 and the diagonal is left as it is. Every lane operation of
@@ -223,7 +225,7 @@ handles one entry per position of three cycles, and position ``j`` runs as follo
      - rotation q issued
    * - ``L + 30 + 3j``
      - rotated cache entry written
-   * - ``L + 33 + 3j + r``
+   * - ``L + 32 + 3j + r``
      - SRAM write enable of the rotated word
 
 Lane 0 takes the ``R`` rows ``q+1, q+3, ...`` and lane 1 the rows ``q+2, q+4, ...``,
@@ -280,21 +282,54 @@ of 16 entries for the whole row. A row runs as follows:
 * Load, 11 cycles: two rows of each column a cycle, conjugating the ``R`` words of
   rows ``k > p``.
 * The rotations ``q = p+1..15``, one every period.
-* Drain until the last write of the last rotation, ``3 * positions + 32`` cycles after
-  its start.
+* Drain, ``3 * positions + 32`` cycles from the start of the last rotation, which
+  covers its last write.
 * Write-back, 8 cycles, conjugating again. It runs in the first 8 cycles of the next
-  row's load, which uses the read ports only. Both walk the caches in the same pair
-  order, and the load writes a pair three cycles after the write-back has read it.
-  Only the last row of the phase writes back alone.
+  row's load, which uses the SRAM read ports only. Both walk the caches in the same pair
+  order, and the load writes a pair of ``R`` three cycles and a pair of ``V`` two cycles
+  after the write-back has read it. Only the last row of the phase writes back alone.
 
 The old column ``p`` and the new column share one word (``{p, p+1}``, or ``{0, 14}`` at
-the start of a sweep). The load does not read it. At its last cycle the new cache
-entry takes the conjugate of the old cache entry that the write-back stores there.
+the start of a sweep). The load does not read it. In the cycle the row changes, the
+new column's entry of the old ``p`` takes the conjugate of the old column's entry of
+the new ``p``, which the write-back stores in that word. Neither entry is loaded or
+written back, so the copy can go ahead of the load.
+
+Each cache has its own read and write ports, which the table below lists. A port
+carries one access a cycle. ``R`` writes are split by row parity because the two load
+banks, and the two ``R`` lanes, always write rows of opposite parity. Lane 0 holds the
+``R`` rows of covariance bank 1 and lane 1 those of bank 0, so an ``R`` lane always
+reads and writes the same bank.
+
+.. list-table:: Column cache ports
+   :header-rows: 1
+
+   * - Port
+     - Serves
+   * - ``R`` read 0 and 1
+     - lane 0 and 1 rotations, the write-back pair of banks 0 and 1; read 0 also the
+       entry copied at a row change and the pivot of a row's first rotation
+   * - ``V`` read k, one for each lane that holds ``V`` rows
+     - that lane's rotations; reads 0 and 1 also the write-back pair
+   * - ``R`` write, even rows and odd rows
+     - the load bank and the ``R`` lane of that parity, the copy at a row change, and the
+       zeroed pivot entry, which replaces lane 0's rotated value of the same row
+   * - ``V`` write k, one for each lane that holds ``V`` rows
+     - that lane's rotated entries; writes 0 and 1 also load banks 0 and 1, straight from
+       the SRAM read data
+
+Lane results are matched to their operations by an arrival engine, a copy of the
+rotation engine started ``LANE_LATENCY + 1`` cycles later, so no tag travels with an
+operation. Every lane that issues in a cycle takes the same coefficient, so one
+register drives ``jac_y`` of all lanes. A rotated word is written to its bank in the
+cycle after it arrives. Where two ``V`` lanes meet on a bank, the later one waits one
+cycle for each lane before it, and only lanes that can meet another keep a waiting
+register (lane 3 at 4 lanes).
 
 A rotation reads only column ``q``, and writes only column ``q`` and the caches. Column
 ``q+1`` of the next rotation shares one word with column ``q``, ``{q, q+1}``. It is
-written at ``L + 33`` by the first position of lane 0 and read by the next rotation
-in its last or last but one position, 29 cycles later at the earliest. A row moves at
+written at ``L + 32`` by the first position of lane 0 and read by the next rotation
+in its last or last but one position, 30 cycles later at the earliest. A row moves at
 most one position earlier from one rotation to the next (at 3 lanes up to three, with
 the longer period), so the cache entry that a rotation reads was written by the
 previous rotation at least 16 cycles before. The next row's load starts after the last
@@ -356,7 +391,8 @@ Ports of toa_jacobi
        is expected one cycle after the enable, so the solver muxes them without a register
    * - ``jac_op``, ``jac_x_*``, ``jac_y_*``, ``jac_z_*``
      - out
-     - lane operands, from flops; ``OP_NOP`` outside ``busy``
+     - lane operands, from flops; ``OP_NOP`` outside ``busy``; ``jac_y`` is the same
+       for every lane
    * - ``result_re``, ``result_im``, ``result_valid``
      - in
      - lane results
@@ -365,7 +401,7 @@ Ports of toa_jacobi
      - writes one entry of the diagonal file while idle
    * - ``diag_read_index``, ``diag_read_data``
      - in, out
-     - registered read of the diagonal file, one cycle
+     - registered read of the diagonal file, one cycle, while ``busy`` is low
 
 All outputs come from flops. After ``done`` the eigenvector banks hold ``V`` and the
 diagonal file the eigenvalue estimates, and the covariance banks hold no meaningful data.
@@ -390,7 +426,10 @@ indefinite matrix at full scale that drives the saturation). It loads the banks 
 diagonal through the ports, checks the cycle count against the model, then reads back
 all 16 diagonal entries and all 256 words of ``V``. Before the seven runs, a run is cut
 by a two-cycle reset in the middle of a row, after which the unit must be idle with no
-SRAM enable and no lane operation. Both assertions are active.
+SRAM enable and no lane operation. Both assertions are active, and so are the checks
+that each cache port carries one access a cycle, that the ``R`` lanes keep to their
+banks, that lanes without a waiting register never meet another lane on a bank, and
+that the diagonal file's write port never meets a load.
 
 ``tests/unit/toa_array_tb.sv`` drives 4,000 cycles of random operations from
 ``tests/unit/toa_array_vectors.py`` into every lane, including extreme operands that

@@ -175,9 +175,6 @@ module toa_jacobi
   // of the phase writes back alone.
   logic [3:0]             back_p;
   logic                   back_active;
-  logic                   writing_back;
-
-  assign writing_back = back_active && count < COUNT_WIDTH'(WRITE_BACK_CYCLES) && (state == LOAD || state == WRITE_BACK);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -254,14 +251,17 @@ module toa_jacobi
   assign busy = state != IDLE;
 
   // ENGINE STARTS
-  logic [ROT_DELAY:1] launch_delay;
-  logic [3:0]         launched_q;
+  // The arrival engine repeats the rotation engine as its results come back from the lanes.
+  localparam int ARRIVE_DELAY = ROT_DELAY + LANE_LATENCY + 1;
+
+  logic [ARRIVE_DELAY:1] launch_delay;
+  logic [3:0]            launched_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       launch_delay <= '0;
     else
-      launch_delay <= {launch_delay[ROT_DELAY-1:1], launch};
+      launch_delay <= {launch_delay[ARRIVE_DELAY-1:1], launch};
     if (launch)
       launched_q <= launch_q;
   end
@@ -276,6 +276,8 @@ module toa_jacobi
   engine_t read_engine;
   engine_t mul_engine;
   engine_t rot_engine;
+  engine_t rot_next;
+  engine_t arrive_engine;
 
   function automatic engine_t advance(input engine_t engine, input logic begin_now, input logic [3:0] q);
     engine_t next;
@@ -298,19 +300,25 @@ module toa_jacobi
     return next;
   endfunction
 
+  assign rot_next = advance(rot_engine, launch_delay[ROT_DELAY], launched_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_engine <= '0;
       mul_engine <= '0;
       rot_engine <= '0;
+      arrive_engine <= '0;
     end else begin
       read_engine <= advance(read_engine, launch_delay[READ_DELAY], launched_q);
       mul_engine <= advance(mul_engine, launch_delay[MUL_DELAY], launched_q);
-      rot_engine <= advance(rot_engine, launch_delay[ROT_DELAY], launched_q);
+      rot_engine <= rot_next;
+      arrive_engine <= advance(arrive_engine, launch_delay[ARRIVE_DELAY], launched_q);
     end
   end
 
   // LANE ENTRIES PER ENGINE
+  // The rotation entries are registered from the engine's next state, so that the cache read
+  // ports start from flops.
   logic [LANES-1:0]      read_valid;
   logic [LANES-1:0]      read_r;
   logic [LANES-1:0][3:0] read_row;
@@ -322,13 +330,21 @@ module toa_jacobi
   logic [LANES-1:0]      rot_valid;
   logic [LANES-1:0]      rot_r;
   logic [LANES-1:0][3:0] rot_row;
+  logic [LANES-1:0]      arrive_valid;
+  logic [LANES-1:0]      arrive_r;
+  logic [LANES-1:0][3:0] arrive_row;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++)
+      {rot_valid[lane], rot_r[lane], rot_row[lane]} <= entry(lane, row_p, rot_next.q, rot_next.position);
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       {read_valid[lane], read_r[lane], read_row[lane]} = entry(lane, row_p, read_engine.q, read_engine.position);
       {mul_valid[lane], mul_r[lane], mul_row[lane]} = entry(lane, row_p, mul_engine.q, mul_engine.position);
-      {rot_valid[lane], rot_r[lane], rot_row[lane]} = entry(lane, row_p, rot_engine.q, rot_engine.position);
-      read_bank[lane] = read_r[lane] ? read_row[lane][0] ^ read_engine.q[0] : read_row[lane][0];
+      {arrive_valid[lane], arrive_r[lane], arrive_row[lane]} = entry(lane, row_p, arrive_engine.q, arrive_engine.position);
+      read_bank[lane] = read_r[lane] ? 1'(lane == 0) : read_row[lane][0];
     end
     // reads of one bank in a position are spread over the three cycles of that position
     for (int lane = 0; lane < LANES; lane++) begin
@@ -341,10 +357,9 @@ module toa_jacobi
   end
 
   // SRAM READS
-  logic [1:0][$clog2(LANES)-1:0] cov_read_lane [2];
-  logic [1:0][$clog2(LANES)-1:0] eig_read_lane [2];
-  logic [1:0]                    cov_read_tag [2];
-  logic [1:0]                    eig_read_tag [2];
+  logic [LANES-1:0]              lane_read [2];       // the lane's word is on its way
+  logic [LANES-1:0]              lane_read_r [2];
+  logic [LANES-1:0]              lane_read_bank [2];
   logic [1:0]                    load_cov_tag [2];
   logic [1:0]                    load_eig_tag [2];
   logic [1:0][3:0]               load_row [2];
@@ -358,8 +373,7 @@ module toa_jacobi
   always_ff @(posedge clk) begin
     cov_rd_en <= '0;
     eig_rd_en <= '0;
-    cov_read_tag[0] <= '0;
-    eig_read_tag[0] <= '0;
+    lane_read[0] <= '0;
     load_cov_tag[0] <= '0;
     load_eig_tag[0] <= '0;
     if (load_reading) begin
@@ -378,91 +392,79 @@ module toa_jacobi
     end else if (read_engine.active) begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (read_valid[lane] && read_rank[lane] == read_engine.phase) begin
+          lane_read[0][lane] <= 1'b1;
           if (read_r[lane]) begin
             cov_rd_en[read_bank[lane]] <= 1'b1;
             cov_rd_addr[read_bank[lane]] <= r_address(read_row[lane], read_engine.q);
-            cov_read_tag[0][read_bank[lane]] <= 1'b1;
           end else begin
             eig_rd_en[read_bank[lane]] <= 1'b1;
             eig_rd_addr[read_bank[lane]] <= v_address(read_row[lane][3:1], read_engine.q);
-            eig_read_tag[0][read_bank[lane]] <= 1'b1;
           end
         end
       end
     end
-    cov_read_tag[1] <= cov_read_tag[0];
-    eig_read_tag[1] <= eig_read_tag[0];
+    lane_read[1] <= lane_read[0];
     load_cov_tag[1] <= load_cov_tag[0];
     load_eig_tag[1] <= load_eig_tag[0];
     if (!rst_n) begin
       cov_rd_en <= '0;
       eig_rd_en <= '0;
       for (int stage = 0; stage < 2; stage++) begin
-        cov_read_tag[stage] <= '0;
-        eig_read_tag[stage] <= '0;
+        lane_read[stage] <= '0;
         load_cov_tag[stage] <= '0;
         load_eig_tag[stage] <= '0;
       end
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (read_engine.active && read_valid[lane] && read_rank[lane] == read_engine.phase) begin
-        if (read_r[lane])
-          cov_read_lane[0][read_bank[lane]] <= $clog2(LANES)'(lane);
-        else
-          eig_read_lane[0][read_bank[lane]] <= $clog2(LANES)'(lane);
-      end
+      lane_read_r[0][lane] <= read_r[lane];
+      lane_read_bank[0][lane] <= read_bank[lane];
     end
     for (int bank = 0; bank < 2; bank++) begin
       load_row[0][bank] <= {load_step, 1'b0} + 4'(bank ^ row_p[0]);
       load_conj[0][bank] <= {load_step, 1'b0} + 4'(bank ^ row_p[0]) > row_p;
     end
-    cov_read_lane[1] <= cov_read_lane[0];
-    eig_read_lane[1] <= eig_read_lane[0];
+    lane_read_r[1] <= lane_read_r[0];
+    lane_read_bank[1] <= lane_read_bank[0];
     load_row[1] <= load_row[0];
     load_conj[1] <= load_conj[0];
   end
 
   // WORDS FOR THE PHASE PRODUCT
-  // Read data arrives two cycles after the enable was loaded.
+  // Read data arrives two cycles after the enable was loaded. An R lane always reads the same
+  // covariance bank.
   logic [LANES-1:0][DATA_WIDTH-1:0] word_re;
   logic [LANES-1:0][DATA_WIDTH-1:0] word_im;
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (cov_read_tag[1][bank]) begin
-        word_re[cov_read_lane[1][bank]] <= cov_rd_data[bank][DATA_WIDTH-1:0];
-        word_im[cov_read_lane[1][bank]] <= cov_rd_data[bank][2*DATA_WIDTH-1:DATA_WIDTH];
-      end
-      if (eig_read_tag[1][bank]) begin
-        word_re[eig_read_lane[1][bank]] <= eig_rd_data[bank][DATA_WIDTH-1:0];
-        word_im[eig_read_lane[1][bank]] <= eig_rd_data[bank][2*DATA_WIDTH-1:DATA_WIDTH];
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_read[1][lane]) begin
+        if (holds_r(lane) && (lane_read_r[1][lane] || !holds_v(lane))) begin
+          word_re[lane] <= cov_rd_data[1'(lane == 0)][DATA_WIDTH-1:0];
+          word_im[lane] <= cov_rd_data[1'(lane == 0)][2*DATA_WIDTH-1:DATA_WIDTH];
+        end else begin
+          word_re[lane] <= eig_rd_data[lane_read_bank[1][lane]][DATA_WIDTH-1:0];
+          word_im[lane] <= eig_rd_data[lane_read_bank[1][lane]][2*DATA_WIDTH-1:DATA_WIDTH];
+        end
       end
     end
   end
 
   // CACHE LOAD STAGE
+  // R words are registered before their conjugation. V words go into the cache as they are read.
   logic [1:0][2*DATA_WIDTH-1:0] load_cov_word;
-  logic [1:0][2*DATA_WIDTH-1:0] load_eig_word;
   logic [1:0]                   load_cov_valid;
   logic [1:0][3:0]              load_cov_row;
   logic [1:0]                   load_cov_conj;
-  logic [3:0]                   load_eig_base;
-  logic                         load_eig_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      load_eig_valid <= 1'b0;
+    if (!rst_n)
       load_cov_valid <= '0;
-    end else begin
-      load_eig_valid <= load_eig_tag[1][0];
+    else
       load_cov_valid <= load_cov_tag[1];
-    end
-    load_eig_base <= {load_row[1][0][3:1], 1'b0};
     for (int bank = 0; bank < 2; bank++) begin
       load_cov_row[bank] <= load_row[1][bank];
       load_cov_conj[bank] <= load_conj[1][bank];
       load_cov_word[bank] <= cov_rd_data[bank][2*DATA_WIDTH-1:0];
-      load_eig_word[bank] <= eig_rd_data[bank][2*DATA_WIDTH-1:0];
     end
   end
 
@@ -472,30 +474,133 @@ module toa_jacobi
   logic [MATRIX_SIZE-1:0][DATA_WIDTH-1:0] cache_v_re;
   logic [MATRIX_SIZE-1:0][DATA_WIDTH-1:0] cache_v_im;
 
-  // RESULT TAGS
-  // A tag follows each operation from the operand registers to the lane result.
-  localparam logic [1:0] KIND_NONE = 2'd0;
-  localparam logic [1:0] KIND_MUL = 2'd1;
-  localparam logic [1:0] KIND_ROTATE_P = 2'd2;
-  localparam logic [1:0] KIND_ROTATE_Q = 2'd3;
+  // V ports, one for each lane that can hold V rows (at least two, for the load banks)
+  localparam int V_PORTS = LANES == 3 ? 3 : LANES - 2;
 
-  typedef struct packed {
-    logic [1:0]            kind;
-    logic                  from_r;
-    logic [3:0]            row;
-    logic                  bank;
-    logic [ADDR_WIDTH-1:0] address;
-    logic                  first;
-  } tag_t;
+  function automatic int v_lane(input int port);
+    return LANES == 3 ? port : port + 2;
+  endfunction
 
-  tag_t [LANES-1:0] tag [LANE_LATENCY+1];
+  function automatic int v_port(input int lane);
+    return LANES == 3 ? lane : lane - 2;
+  endfunction
+
+  // RESULT ARRIVALS
+  // Results are matched to their operations by the arrival engine, and phase products by a
+  // delayed copy of the product slots.
+  logic [LANE_LATENCY:0]            product_slot;
+  logic [LANES-1:0]                 arrive_p;
+  logic [LANES-1:0]                 arrive_q;
+  logic [LANES-1:0]                 arrive_bank;
+  logic [LANES-1:0][ADDR_WIDTH-1:0] arrive_address;
+  logic                             arrive_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      product_slot <= '0;
+    else
+      product_slot <= {product_slot[LANE_LATENCY-1:0], mul_engine.active && mul_engine.phase == 2'd0};
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      arrive_p[lane] = arrive_engine.active && arrive_engine.phase == 2'd0 && arrive_valid[lane];
+      arrive_q[lane] = arrive_engine.active && arrive_engine.phase == 2'd1 && arrive_valid[lane];
+      arrive_bank[lane] = arrive_r[lane] ? 1'(lane == 0) : arrive_row[lane][0];
+      if (arrive_r[lane])
+        arrive_address[lane] = r_address(arrive_row[lane], arrive_engine.q);
+      else
+        arrive_address[lane] = v_address(arrive_row[lane][3:1], arrive_engine.q);
+    end
+    arrive_first = arrive_p[0] && arrive_engine.position == '0;
+  end
 
   logic [LANES-1:0][DATA_WIDTH-1:0] product_re;
   logic [LANES-1:0][DATA_WIDTH-1:0] product_im;
 
+  always_ff @(posedge clk) begin
+    if (product_slot[LANE_LATENCY]) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        product_re[lane] <= result_re[lane][DATA_WIDTH-1:0];
+        product_im[lane] <= result_im[lane][DATA_WIDTH-1:0];
+      end
+    end
+  end
+
+  // ROW CHANGE
+  // The word shared by the old and the new column is not loaded. The new column's entry of the
+  // old p is copied, conjugated, from the finished old cache in the cycle the row changes.
+  // The row change and write-back flags are registered a cycle ahead, as they steer the cache
+  // read ports.
+  logic       row_change;
+  logic       writing_back;
+  logic [3:0] row_p_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_change <= 1'b0;
+      writing_back <= 1'b0;
+    end else begin
+      row_change <= state == ROTATE && !launching && count == COUNT_WIDTH'(DRAIN_CYCLES - 3);
+      writing_back <= row_change || (writing_back && count[2:0] != 3'(WRITE_BACK_CYCLES - 1));
+    end
+  end
+
+  assign row_p_next = row_p == 4'(MATRIX_SIZE - 2) ? '0 : row_p + 4'd1;
+
+  // WRITE BACK ORDER
+  logic [1:0][3:0] back_row;
+  assign back_row[0] = {count[2:0], back_p[0]};
+  assign back_row[1] = {count[2:0], !back_p[0]};
+
+  // CACHE READ PORTS
+  // R port b serves lane b and V port k the k-th lane that holds V rows. Between rotation
+  // operations they read the write-back pairs, and R port 0 also the copied entry at a row
+  // change and the pivot of a row's first rotation.
+  logic                            rotating;
+  logic [1:0][3:0]                 r_read_row;
+  logic [1:0][DATA_WIDTH-1:0]      r_read_re;
+  logic [1:0][DATA_WIDTH-1:0]      r_read_im;
+  logic [V_PORTS-1:0][3:0]         v_read_row;
+  logic [V_PORTS-1:0][DATA_WIDTH-1:0] v_read_re;
+  logic [V_PORTS-1:0][DATA_WIDTH-1:0] v_read_im;
+
+  assign rotating = rot_engine.active && rot_engine.phase != 2'd2;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      if (writing_back)
+        r_read_row[port] = back_row[port];
+      else
+        r_read_row[port] = rot_row[port];
+    end
+    if (row_change)
+      r_read_row[0] = row_p_next;
+    else if (!writing_back && !rotating)
+      r_read_row[0] = launch_q;
+    for (int port = 0; port < V_PORTS; port++) begin
+      if (port < 2 && writing_back)
+        v_read_row[port] = {count[2:0], 1'(port)};
+      else
+        v_read_row[port] = rot_row[v_lane(port)];
+    end
+    for (int port = 0; port < 2; port++) begin
+      r_read_re[port] = cache_r_re[r_read_row[port]];
+      r_read_im[port] = cache_r_im[r_read_row[port]];
+    end
+    for (int port = 0; port < V_PORTS; port++) begin
+      v_read_re[port] = cache_v_re[v_read_row[port]];
+      v_read_im[port] = cache_v_im[v_read_row[port]];
+    end
+  end
+
   // OPERANDS
-  // The phase products of a rotation can outlast the pivot unit's phase register when the
-  // array sets the period, so the phase factor is held for the whole product window.
+  // The pivot unit's phase register is loaded in cycle 12 of each rotation. Where the phase
+  // products outlast it (at 3 lanes), the phase factor is held for the whole product window.
+  // Every lane issuing in a cycle takes the same coefficient, so one register drives them all.
+  localparam int PHASE_CYCLE = 12;
+  localparam bit HOLD_PHASE = MUL_DELAY + 1 + 3 * (POSITIONS - 1) > PERIOD + PHASE_CYCLE;
+
   logic signed [COEF_WIDTH-1:0] phase_re;
   logic signed [COEF_WIDTH-1:0] phase_im;
   logic signed [COEF_WIDTH-1:0] mul_phase_re;
@@ -503,77 +608,73 @@ module toa_jacobi
   logic signed [COEF_WIDTH-1:0] cos_value;
   logic signed [COEF_WIDTH-1:0] sin_value;
   logic signed [COEF_WIDTH-1:0] sin_negative;
+  logic [COEF_WIDTH-1:0]        coef_re;
+  logic [COEF_WIDTH-1:0]        coef_im;
+
+  if (HOLD_PHASE) begin : g_hold_phase
+    logic signed [COEF_WIDTH-1:0] held_re;
+    logic signed [COEF_WIDTH-1:0] held_im;
+
+    always_ff @(posedge clk) begin
+      if (launch_delay[MUL_DELAY]) begin
+        held_re <= phase_re;
+        held_im <= phase_im;
+      end
+    end
+
+    assign mul_phase_re = held_re;
+    assign mul_phase_im = held_im;
+  end else begin : g_direct_phase
+    assign mul_phase_re = phase_re;
+    assign mul_phase_im = phase_im;
+  end
 
   always_ff @(posedge clk) begin
-    if (launch_delay[MUL_DELAY]) begin
-      mul_phase_re <= phase_re;
-      mul_phase_im <= phase_im;
+    if (rotating) begin
+      coef_re <= rot_engine.phase == 2'd0 ? cos_value : sin_value;
+      coef_im <= rot_engine.phase == 2'd0 ? sin_negative : cos_value;
+    end else if (mul_engine.active && mul_engine.phase == 2'd0) begin
+      coef_re <= mul_phase_re;
+      coef_im <= mul_phase_im;
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      jac_y_re[lane] = coef_re;
+      jac_y_im[lane] = coef_im;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic lower;
-      tag[0][lane] <= '0;
       if (mul_engine.active && mul_engine.phase == 2'd0 && mul_valid[lane]) begin
         lower = mul_r[lane] && mul_row[lane] > mul_engine.q;
         jac_op[lane] <= lower ? OP_MUL_CONJ_X : OP_MUL;
         jac_x_re[lane] <= word_re[lane];
         jac_x_im[lane] <= word_im[lane];
-        jac_y_re[lane] <= mul_phase_re;
-        jac_y_im[lane] <= mul_phase_im;
-        tag[0][lane].kind <= KIND_MUL;
-      end else if (rot_engine.active && rot_engine.phase != 2'd2 && rot_valid[lane]) begin
+      end else if (rotating && rot_valid[lane]) begin
         lower = rot_r[lane] && rot_row[lane] > rot_engine.q;
         if (holds_r(lane) && (rot_r[lane] || !holds_v(lane))) begin
-          jac_x_re[lane] <= cache_r_re[rot_row[lane]];
-          jac_x_im[lane] <= cache_r_im[rot_row[lane]];
+          jac_x_re[lane] <= r_read_re[lane % 2];
+          jac_x_im[lane] <= r_read_im[lane % 2];
         end else begin
-          jac_x_re[lane] <= cache_v_re[rot_row[lane]];
-          jac_x_im[lane] <= cache_v_im[rot_row[lane]];
+          jac_x_re[lane] <= v_read_re[v_port(lane)];
+          jac_x_im[lane] <= v_read_im[v_port(lane)];
         end
         jac_z_re[lane] <= product_re[lane];
         jac_z_im[lane] <= product_im[lane];
-        tag[0][lane].from_r <= rot_r[lane];
-        tag[0][lane].row <= rot_row[lane];
-        tag[0][lane].bank <= rot_r[lane] ? rot_row[lane][0] ^ rot_engine.q[0] : rot_row[lane][0];
-        tag[0][lane].address <= rot_r[lane] ? r_address(rot_row[lane], rot_engine.q) : v_address(rot_row[lane][3:1], rot_engine.q);
-        tag[0][lane].first <= lane == 0 && rot_engine.position == '0 && rot_engine.phase == 2'd0;
-        if (rot_engine.phase == 2'd0) begin
+        if (rot_engine.phase == 2'd0)
           jac_op[lane] <= OP_ROT;
-          jac_y_re[lane] <= cos_value;
-          jac_y_im[lane] <= sin_negative;
-          tag[0][lane].kind <= KIND_ROTATE_P;
-        end else begin
+        else
           jac_op[lane] <= lower ? OP_ROT_CONJ : OP_ROT;
-          jac_y_re[lane] <= sin_value;
-          jac_y_im[lane] <= cos_value;
-          tag[0][lane].kind <= KIND_ROTATE_Q;
-        end
       end else begin
         jac_op[lane] <= OP_NOP;
       end
     end
-    for (int stage = 1; stage <= LANE_LATENCY; stage++)
-      tag[stage] <= tag[stage-1];
-    if (!rst_n) begin
+    if (!rst_n)
       jac_op <= '0;
-      for (int stage = 0; stage <= LANE_LATENCY; stage++)
-        tag[stage] <= '0;
-    end
-  end
-
-  // RESULTS
-  tag_t [LANES-1:0] arriving;
-  assign arriving = tag[LANE_LATENCY];
-
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (arriving[lane].kind == KIND_MUL) begin
-        product_re[lane] <= result_re[lane][DATA_WIDTH-1:0];
-        product_im[lane] <= result_im[lane][DATA_WIDTH-1:0];
-      end
-    end
   end
 
   // pivot of the next rotation, forwarded in the cycle its rotated value arrives
@@ -581,118 +682,172 @@ module toa_jacobi
   logic signed [DATA_WIDTH-1:0] pivot_im;
 
   always_comb begin
-    pivot_re = cache_r_re[launch_q];
-    pivot_im = cache_r_im[launch_q];
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (holds_r(lane) && arriving[lane].kind == KIND_ROTATE_P && arriving[lane].from_r
-          && arriving[lane].row == launch_q) begin
+    pivot_re = r_read_re[0];
+    pivot_im = r_read_im[0];
+    for (int lane = 0; lane < 2; lane++) begin
+      if (arrive_p[lane] && arrive_r[lane] && arrive_row[lane] == launch_q) begin
         pivot_re = result_re[lane][DATA_WIDTH-1:0];
         pivot_im = result_im[lane][DATA_WIDTH-1:0];
       end
     end
   end
 
-  // WRITE BACK ORDER
-  logic [1:0][3:0] back_row;
-  assign back_row[0] = {count[2:0], 1'b0} + 4'(back_p[0]);
-  assign back_row[1] = {count[2:0], 1'b0} + 4'(!back_p[0]);
+  // CACHE WRITE PORTS
+  // R has one port for the even rows and one for the odd rows. The two load banks, and the
+  // two R lanes, always write rows of opposite parity. The copy at a row change takes its port
+  // alone, and the zeroed pivot entry replaces lane 0's rotated value of the same row.
+  // V has one port for each V lane, and the load banks use the first two.
+  logic [1:0][DATA_WIDTH-1:0]         load_cov_re;
+  logic [1:0][DATA_WIDTH-1:0]         load_cov_im;
+  logic [1:0]                         r_write_en;
+  logic [1:0][2:0]                    r_write_pair;
+  logic [1:0][DATA_WIDTH-1:0]         r_write_re;
+  logic [1:0][DATA_WIDTH-1:0]         r_write_im;
+  logic [V_PORTS-1:0]                 v_write_en;
+  logic [V_PORTS-1:0][3:0]            v_write_row;
+  logic [V_PORTS-1:0][DATA_WIDTH-1:0] v_write_re;
+  logic [V_PORTS-1:0][DATA_WIDTH-1:0] v_write_im;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      load_cov_re[bank] = load_cov_word[bank][DATA_WIDTH-1:0];
+      if (load_cov_conj[bank])
+        load_cov_im[bank] = -load_cov_word[bank][2*DATA_WIDTH-1:DATA_WIDTH];
+      else
+        load_cov_im[bank] = load_cov_word[bank][2*DATA_WIDTH-1:DATA_WIDTH];
+    end
+
+    for (int parity = 0; parity < 2; parity++) begin
+      r_write_en[parity] = 1'b0;
+      r_write_pair[parity] = load_cov_row[0][3:1];
+      r_write_re[parity] = load_cov_re[0];
+      r_write_im[parity] = load_cov_im[0];
+      for (int bank = 0; bank < 2; bank++) begin
+        if (load_cov_valid[bank] && load_cov_row[bank][0] == 1'(parity)) begin
+          r_write_en[parity] = 1'b1;
+          r_write_pair[parity] = load_cov_row[bank][3:1];
+          r_write_re[parity] = load_cov_re[bank];
+          r_write_im[parity] = load_cov_im[bank];
+        end
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        if (arrive_p[lane] && arrive_r[lane] && arrive_row[lane][0] == 1'(parity)) begin
+          r_write_en[parity] = 1'b1;
+          r_write_pair[parity] = arrive_row[lane][3:1];
+          r_write_re[parity] = result_re[lane][DATA_WIDTH-1:0];
+          r_write_im[parity] = result_im[lane][DATA_WIDTH-1:0];
+        end
+      end
+      if (row_change && row_p[0] == 1'(parity)) begin
+        r_write_en[parity] = 1'b1;
+        r_write_pair[parity] = row_p[3:1];
+        r_write_re[parity] = r_read_re[0];
+        r_write_im[parity] = -r_read_im[0];
+      end
+      if (launch && launch_q[0] == 1'(parity)) begin
+        r_write_en[parity] = 1'b1;
+        r_write_pair[parity] = launch_q[3:1];
+        r_write_re[parity] = '0;
+        r_write_im[parity] = '0;
+      end
+    end
+
+    for (int port = 0; port < V_PORTS; port++) begin
+      v_write_en[port] = port < 2 && load_eig_tag[1][0];
+      v_write_row[port] = {load_row[1][0][3:1], 1'(port)};
+      v_write_re[port] = eig_rd_data[port % 2][DATA_WIDTH-1:0];
+      v_write_im[port] = eig_rd_data[port % 2][2*DATA_WIDTH-1:DATA_WIDTH];
+      if (arrive_p[v_lane(port)] && !arrive_r[v_lane(port)]) begin
+        v_write_en[port] = 1'b1;
+        v_write_row[port] = arrive_row[v_lane(port)];
+        v_write_re[port] = result_re[v_lane(port)][DATA_WIDTH-1:0];
+        v_write_im[port] = result_im[v_lane(port)][DATA_WIDTH-1:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    // column p load, two rows a bank pair a cycle
-    if (load_eig_valid) begin
-      for (int bank = 0; bank < 2; bank++) begin
-        cache_v_re[load_eig_base + 4'(bank)] <= load_eig_word[bank][DATA_WIDTH-1:0];
-        cache_v_im[load_eig_base + 4'(bank)] <= load_eig_word[bank][2*DATA_WIDTH-1:DATA_WIDTH];
+    for (int row = 0; row < MATRIX_SIZE; row++) begin
+      if (r_write_en[row % 2] && r_write_pair[row % 2] == 3'(row / 2)) begin
+        cache_r_re[row] <= r_write_re[row % 2];
+        cache_r_im[row] <= r_write_im[row % 2];
       end
-    end
-    for (int bank = 0; bank < 2; bank++) begin
-      if (load_cov_valid[bank]) begin
-        cache_r_re[load_cov_row[bank]] <= load_cov_word[bank][DATA_WIDTH-1:0];
-        if (load_cov_conj[bank])
-          cache_r_im[load_cov_row[bank]] <= -load_cov_word[bank][2*DATA_WIDTH-1:DATA_WIDTH];
-        else
-          cache_r_im[load_cov_row[bank]] <= load_cov_word[bank][2*DATA_WIDTH-1:DATA_WIDTH];
+      for (int port = 0; port < V_PORTS; port++) begin
+        if (v_write_en[port] && v_write_row[port] == 4'(row)) begin
+          cache_v_re[row] <= v_write_re[port];
+          cache_v_im[row] <= v_write_im[port];
+        end
       end
-    end
-
-    // rotated column p entries
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (holds_r(lane) && arriving[lane].kind == KIND_ROTATE_P && arriving[lane].from_r) begin
-        cache_r_re[arriving[lane].row] <= result_re[lane][DATA_WIDTH-1:0];
-        cache_r_im[arriving[lane].row] <= result_im[lane][DATA_WIDTH-1:0];
-      end
-      if (holds_v(lane) && arriving[lane].kind == KIND_ROTATE_P && !arriving[lane].from_r) begin
-        cache_v_re[arriving[lane].row] <= result_re[lane][DATA_WIDTH-1:0];
-        cache_v_im[arriving[lane].row] <= result_im[lane][DATA_WIDTH-1:0];
-      end
-    end
-
-    // The word shared by the old and the new column is not read: the new column takes it
-    // from the old cache, where its conjugate waits to be written back.
-    if (state == LOAD && back_active && count == COUNT_WIDTH'(LOAD_CYCLES - 1)) begin
-      cache_r_re[back_p] <= cache_r_re[row_p];
-      cache_r_im[back_p] <= -cache_r_im[row_p];
-    end
-
-    // the pivot entry is zero once its rotation has started
-    if (launch) begin
-      cache_r_re[launch_q] <= '0;
-      cache_r_im[launch_q] <= '0;
     end
   end
 
   // SRAM WRITES
-  logic [LANES-1:0]                 pending;
-  logic [LANES-1:0][1:0]            pending_delay;
-  logic [LANES-1:0]                 pending_r;
-  logic [LANES-1:0]                 pending_bank;
-  logic [LANES-1:0][ADDR_WIDTH-1:0] pending_address;
+  // A rotated word is written to its bank as it arrives. Lanes that meet on a bank wait one
+  // cycle for each lane before them, and only lanes that can meet another one have a waiting
+  // register.
+  function automatic bit may_wait(input int lane);
+    bit shared;
+    shared = 1'b0;
+    for (int other = 0; other < lane; other++) begin
+      if (holds_v(other) && holds_v(lane))
+        shared = 1'b1;
+    end
+    return shared;
+  endfunction
+
+  logic [LANES-1:0]                   pending;
+  logic [LANES-1:0][1:0]              pending_delay;
+  logic [LANES-1:0]                   pending_r;
+  logic [LANES-1:0]                   pending_bank;
+  logic [LANES-1:0][ADDR_WIDTH-1:0]   pending_address;
   logic [LANES-1:0][2*DATA_WIDTH-1:0] pending_word;
-  logic [LANES-1:0][1:0]            write_rank;
+  logic [LANES-1:0][1:0]              write_rank;
+  logic [LANES-1:0]                   write_now;
+  logic [LANES-1:0]                   write_pending;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       write_rank[lane] = '0;
       for (int other = 0; other < lane; other++) begin
-        if (arriving[other].kind == KIND_ROTATE_Q && arriving[other].from_r == arriving[lane].from_r
-            && arriving[other].bank == arriving[lane].bank)
+        if (arrive_q[other] && arrive_r[other] == arrive_r[lane] && arrive_bank[other] == arrive_bank[lane])
           write_rank[lane] = write_rank[lane] + 2'd1;
       end
+      write_now[lane] = arrive_q[lane] && (!may_wait(lane) || write_rank[lane] == '0);
+      write_pending[lane] = may_wait(lane) && pending[lane] && pending_delay[lane] == '0;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (arriving[lane].kind == KIND_ROTATE_Q) begin
-        pending_delay[lane] <= write_rank[lane];
-        pending_r[lane] <= arriving[lane].from_r;
-        pending_bank[lane] <= arriving[lane].bank;
-        pending_address[lane] <= arriving[lane].address;
-        pending_word[lane] <= pack(result_re[lane][DATA_WIDTH-1:0], result_im[lane][DATA_WIDTH-1:0]);
-      end else if (pending[lane]) begin
-        pending_delay[lane] <= pending_delay[lane] - 2'd1;
+      if (may_wait(lane)) begin
+        if (arrive_q[lane]) begin
+          pending_delay[lane] <= write_rank[lane] - 2'd1;
+          pending_r[lane] <= arrive_r[lane];
+          pending_bank[lane] <= arrive_bank[lane];
+          pending_address[lane] <= arrive_address[lane];
+          pending_word[lane] <= pack(result_re[lane][DATA_WIDTH-1:0], result_im[lane][DATA_WIDTH-1:0]);
+        end else if (pending[lane]) begin
+          pending_delay[lane] <= pending_delay[lane] - 2'd1;
+        end
+      end else begin
+        pending_delay[lane] <= '0;
+        pending_r[lane] <= 1'b0;
+        pending_bank[lane] <= 1'b0;
+        pending_address[lane] <= '0;
+        pending_word[lane] <= '0;
       end
     end
     if (!rst_n) begin
       pending <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (arriving[lane].kind == KIND_ROTATE_Q)
+        if (may_wait(lane) && arrive_q[lane] && write_rank[lane] != '0)
           pending[lane] <= 1'b1;
         else if (pending[lane] && pending_delay[lane] == '0)
           pending[lane] <= 1'b0;
       end
     end
   end
-
-  // rows 2w and 2w+1 of the pair being written back, each sent to its bank
-  logic [1:0][DATA_WIDTH-1:0] back_pair_re;
-  logic [1:0][DATA_WIDTH-1:0] back_pair_im;
-
-  assign back_pair_re[0] = cache_r_re[{count[2:0], 1'b0}];
-  assign back_pair_re[1] = cache_r_re[{count[2:0], 1'b1}];
-  assign back_pair_im[0] = cache_r_im[{count[2:0], 1'b0}];
-  assign back_pair_im[1] = cache_r_im[{count[2:0], 1'b1}];
 
   // The top 16 bits of a word are zero and are not registered.
   logic [1:0][2*DATA_WIDTH-1:0] cov_word;
@@ -715,17 +870,28 @@ module toa_jacobi
           cov_wr_en[bank] <= 1'b1;
           cov_wr_addr[bank] <= r_address(row, back_p);
           if (row > back_p)
-            cov_word[bank] <= pack(back_pair_re[row[0]], -back_pair_im[row[0]]);
+            cov_word[bank] <= pack(r_read_re[bank], -r_read_im[bank]);
           else
-            cov_word[bank] <= pack(back_pair_re[row[0]], back_pair_im[row[0]]);
+            cov_word[bank] <= pack(r_read_re[bank], r_read_im[bank]);
         end
         eig_wr_en[bank] <= 1'b1;
         eig_wr_addr[bank] <= v_address(count[2:0], back_p);
-        eig_word[bank] <= pack(cache_v_re[{count[2:0], 1'(bank)}], cache_v_im[{count[2:0], 1'(bank)}]);
+        eig_word[bank] <= pack(v_read_re[bank], v_read_im[bank]);
       end
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (pending[lane] && pending_delay[lane] == '0) begin
+        if (write_now[lane]) begin
+          if (holds_r(lane) && arrive_r[lane]) begin
+            cov_wr_en[arrive_bank[lane]] <= 1'b1;
+            cov_wr_addr[arrive_bank[lane]] <= arrive_address[lane];
+            cov_word[arrive_bank[lane]] <= pack(result_re[lane][DATA_WIDTH-1:0], result_im[lane][DATA_WIDTH-1:0]);
+          end
+          if (holds_v(lane) && !arrive_r[lane]) begin
+            eig_wr_en[arrive_bank[lane]] <= 1'b1;
+            eig_wr_addr[arrive_bank[lane]] <= arrive_address[lane];
+            eig_word[arrive_bank[lane]] <= pack(result_re[lane][DATA_WIDTH-1:0], result_im[lane][DATA_WIDTH-1:0]);
+          end
+        end else if (write_pending[lane]) begin
           if (holds_r(lane) && pending_r[lane]) begin
             cov_wr_en[pending_bank[lane]] <= 1'b1;
             cov_wr_addr[pending_bank[lane]] <= pending_address[lane];
@@ -746,6 +912,11 @@ module toa_jacobi
   end
 
   // PIVOT UNIT
+  // The diagonal read port prefetches R[p][p] while the unit runs.
+  logic [3:0] pivot_read_index;
+
+  assign pivot_read_index = state == IDLE ? diag_read_index : row_p;
+
   toa_pivot u_pivot (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -762,7 +933,7 @@ module toa_jacobi
     .diag_load_en    (diag_load_en),
     .diag_load_index (diag_load_index),
     .diag_load_data  (diag_load_data),
-    .diag_read_index (diag_read_index),
+    .diag_read_index (pivot_read_index),
     .diag_read_data  (diag_read_data)
   );
 
@@ -774,7 +945,7 @@ module toa_jacobi
   logic       loop_open;
   logic [5:0] loop_cycles;
 
-  assign first_write = arriving[0].kind == KIND_ROTATE_P && arriving[0].first;
+  assign first_write = arrive_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -834,12 +1005,82 @@ module toa_jacobi
       else $error("eigenvector bank %0d read of word %0d with its write pending", bank, eig_rd_addr[bank]);
   end
 
-  // every tagged operation has a result
+  // every issued operation has a result
+  logic [LANES-1:0] issued [LANE_LATENCY];
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++)
+      issued[0][lane] <= jac_op[lane] != OP_NOP;
+    for (int stage = 1; stage < LANE_LATENCY; stage++)
+      issued[stage] <= issued[stage-1];
+    if (!rst_n) begin
+      for (int stage = 0; stage < LANE_LATENCY; stage++)
+        issued[stage] <= '0;
+    end
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_result_check
     result_in_time: assert property (@(posedge clk) disable iff (!rst_n)
-      arriving[lane].kind != KIND_NONE |-> result_valid[lane])
+      issued[LANE_LATENCY-1][lane] |-> result_valid[lane])
       else $error("lane %0d result missing", lane);
   end
+
+  // R LANE BANKS
+  // Lane 0 holds the R rows of bank 1 and lane 1 those of bank 0, so their banks are constants.
+  for (genvar lane = 0; lane < 2; lane++) begin : g_bank_check
+    r_read_bank: assert property (@(posedge clk) disable iff (!rst_n)
+      read_engine.active && read_valid[lane] && read_r[lane] |-> (read_row[lane][0] ^ read_engine.q[0]) == 1'(lane == 0))
+      else $error("lane %0d reads R row %0d outside its bank", lane, read_row[lane]);
+    r_write_bank: assert property (@(posedge clk) disable iff (!rst_n)
+      arrive_q[lane] && arrive_r[lane] |-> (arrive_row[lane][0] ^ arrive_engine.q[0]) == 1'(lane == 0))
+      else $error("lane %0d writes R row %0d outside its bank", lane, arrive_row[lane]);
+  end
+
+  // EARLY FLAGS
+  row_change_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+    row_change == (state == ROTATE && !launching && count == COUNT_WIDTH'(DRAIN_CYCLES - 2)))
+    else $error("row change flag out of step");
+
+  writing_back_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+    writing_back == (back_active && count < COUNT_WIDTH'(WRITE_BACK_CYCLES) && (state == LOAD || state == WRITE_BACK)))
+    else $error("write-back flag out of step");
+
+  // lanes without a waiting register never meet another lane on a bank
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_wait_check
+    if (!may_wait(lane)) begin : g_alone
+      write_alone: assert property (@(posedge clk) disable iff (!rst_n)
+        arrive_q[lane] |-> write_rank[lane] == '0)
+        else $error("lane %0d meets another lane on a bank", lane);
+    end
+  end
+
+  // phase products and rotations take the lanes in different cycles
+  mul_apart_from_rotation: assert property (@(posedge clk) disable iff (!rst_n)
+    !(mul_engine.active && mul_engine.phase == 2'd0 && rotating))
+    else $error("phase product and rotation issued in one cycle");
+
+  // CACHE PORT CHECK
+  // R port 0 drops lane 0's value when the pivot entry is zeroed, and the copy at a row change
+  // takes the port alone.
+  cache_zero_same_row: assert property (@(posedge clk) disable iff (!rst_n)
+    launch && arrive_p[0] && arrive_r[0] |-> arrive_row[0] == launch_q)
+    else $error("pivot entry zeroed while lane 0 writes row %0d", arrive_row[0]);
+
+  cache_copy_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    row_change |-> load_cov_valid == '0 && !(arrive_p[0] && arrive_r[0]) && !(arrive_p[1] && arrive_r[1]) && !launch)
+    else $error("cache write at the row change");
+
+  cache_load_parity: assert property (@(posedge clk) disable iff (!rst_n)
+    load_cov_valid == 2'b11 |-> load_cov_row[0][0] != load_cov_row[1][0])
+    else $error("both load banks write rows of one parity");
+
+  cache_lane_parity: assert property (@(posedge clk) disable iff (!rst_n)
+    arrive_p[0] && arrive_r[0] && arrive_p[1] && arrive_r[1] |-> arrive_row[0][0] != arrive_row[1][0])
+    else $error("both R lanes write rows of one parity");
+
+  cache_load_alone: assert property (@(posedge clk) disable iff (!rst_n)
+    load_cov_valid != '0 |-> !arrive_p[0] && !arrive_p[1] && !launch)
+    else $error("cache load meets a rotated write");
 `endif
 
 endmodule

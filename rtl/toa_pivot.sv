@@ -67,32 +67,49 @@ module toa_pivot
   end
 
   // DIAGONAL FILE
+  // One write port. The new a is written in cycle 24 and the new b, which the next rotation's
+  // prefetch does not read, in cycle 25. Loads come only while the unit is idle.
   logic signed [DIAG_WIDTH-1:0] diagonal [MATRIX_SIZE];
   logic signed [DIAG_WIDTH-1:0] new_a;
   logic signed [DIAG_WIDTH-1:0] new_b;
   logic [3:0]                   p_hold;
   logic [3:0]                   q_hold;
+  logic                         diag_write_en;
+  logic [3:0]                   diag_write_index;
+  logic signed [DIAG_WIDTH-1:0] diag_write_data;
+
+  always_comb begin
+    diag_write_en = active[24] || active[25] || diag_load_en;
+    diag_write_index = diag_load_index;
+    diag_write_data = diag_load_data;
+    if (active[24]) begin
+      diag_write_index = p_hold;
+      diag_write_data = new_a;
+    end else if (active[25]) begin
+      diag_write_index = q_hold;
+      diag_write_data = new_b;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (active[24]) begin
-      diagonal[p_hold] <= new_a;
-      diagonal[q_hold] <= new_b;
-    end else if (diag_load_en) begin
-      diagonal[diag_load_index] <= diag_load_data;
-    end
-    diag_read_data <= diagonal[diag_read_index];
+    if (diag_write_en)
+      diagonal[diag_write_index] <= diag_write_data;
   end
 
   // DIAGONAL PREFETCH
+  // The p side of the prefetch is also the registered read port, as the Jacobi unit gives
+  // diag_read_index the row p while it runs and the read index while it is idle.
   logic signed [DIAG_WIDTH-1:0] a_next;
   logic signed [DIAG_WIDTH-1:0] b_next;
   logic signed [WIDE-1:0]       delta_next;
 
   always_ff @(posedge clk) begin
-    a_next <= diagonal[next_p];
+    a_next <= diagonal[diag_read_index];
     b_next <= diagonal[next_q];
     delta_next <= WIDE'(b_next) - WIDE'(a_next);
   end
+
+  assign diag_read_data = a_next;
 
   // PIVOT REGISTER
   logic signed [DATA_WIDTH-1:0] g_re;
@@ -417,11 +434,22 @@ module toa_pivot
   // DIAGONAL UPDATE
   logic [28:0]             rho_part [3];
   logic [38:0]             rho_product;
-  logic signed [31:0]      rho_normal;
+  logic signed [5:0]       rho_shift;              // copy of shift for the diagonal update
+  logic signed [31:0]      rho_biased;             // rounding bias of the shift already added
+  logic [33:0]             rho_bias;
   logic signed [31:0]      rho;
   logic signed [31:0]      total;
   logic signed [31:0]      half;
   logic signed [31:0]      other;
+
+  always_ff @(posedge clk) begin
+    if (active[2])
+      rho_shift <= shift;
+  end
+
+  // The rounding bias of the shift back is added one stage early, with the product's own
+  // rounding, to keep the adder off the shifter's path.
+  assign rho_bias = rho_shift > 0 ? 34'(1) << (6'd15 + 6'(rho_shift)) : '0;
 
   function automatic logic signed [DIAG_WIDTH-1:0] saturate(input logic signed [31:0] value);
     if (value > 32'(DIAG_LIMIT))
@@ -436,11 +464,11 @@ module toa_pivot
     rho_part[1] <= 29'(unsigned'(rho_scaled)) * 29'(INVERSE_GAIN_SQUARED[9:5]);
     rho_part[2] <= 29'(unsigned'(rho_scaled)) * 29'(INVERSE_GAIN_SQUARED[14:10]);
     rho_product <= (39'(rho_part[2]) << 10) + (39'(rho_part[1]) << 5) + 39'(rho_part[0]);
-    rho_normal <= 32'((rho_product + 39'(1 << 15)) >> 16);
-    if (shift > 0)
-      rho <= (rho_normal + (32'sd1 <<< (shift - 6'sd1))) >>> shift;
+    rho_biased <= 32'((40'(rho_product) + 40'(1 << 15) + 40'(rho_bias)) >> 16);
+    if (rho_shift > 0)
+      rho <= rho_biased >>> rho_shift;
     else
-      rho <= rho_normal <<< (-shift);
+      rho <= rho_biased <<< (-rho_shift);
     total <= negative ? 32'(sum_ab) + rho : 32'(sum_ab) - rho;
     half <= total >>> 1;
     other <= 32'(sum_ab) - (total >>> 1);
@@ -448,5 +476,21 @@ module toa_pivot
 
   assign new_a = zero_pivot ? a_hold : saturate(half);
   assign new_b = zero_pivot ? b_hold : saturate(other);
+
+`ifndef SYNTHESIS
+  // DIAGONAL WRITE CHECK
+  logic signed [DIAG_WIDTH-1:0] new_b_before;
+
+  always_ff @(posedge clk)
+    new_b_before <= new_b;
+
+  new_b_held: assert property (@(posedge clk) disable iff (!rst_n)
+    active[25] |-> new_b == new_b_before)
+    else $error("new diagonal entry b changed before its write");
+
+  load_while_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    diag_load_en |-> !active[24] && !active[25])
+    else $error("diagonal load during an update");
+`endif
 
 endmodule
