@@ -22,13 +22,20 @@ covariance is built in four steps.
 * The corrections ``D[i][j] = sum over f, c of x[49+i] conj(x[49+j]) - x[i] conj(x[j])``
   are summed for ``0 <= i <= j <= 14`` in row order, four reads and four products an
   entry. The first entry of a row (``j = i``) reads the tones ``x[i]`` and ``x[49+i]`` of
-  both fields, which are held for the rest of the row. The subtracted term negates
-  ``x`` before it enters the lane.
+  both fields, which are held for the rest of the row. The subtracted term enters the
+  lane as ``x[i]`` times ``(-re(x[j]), im(x[j]))`` on the plain multiply-accumulate, which
+  gives ``-x[i] conj(x[j])`` with one negated component.
 * The diagonal recursion ``R[i+1][j+1] = R[i][j] + D[i][j]`` runs along each diagonal
-  ``l = j - i`` with one running sum. Because ``R[15-j][15-i]`` lies on the same diagonal,
-  the forward-backward sum ``F[i][j] = R[i][j] + R[15-j][15-i]`` is formed there too:
-  the first half of the diagonal is buffered and each entry of the second half writes
-  ``F`` to both mirrored positions.
+  ``l = j - i``, whose position ``p`` is the entry ``{p, p+l}`` for ``p = 0..L`` with
+  ``L = 15 - l``. Because ``R[15-j][15-i]`` is position ``L - p`` of the same diagonal,
+  the forward-backward sum ``F[i][j] = R[i][j] + R[15-j][15-i]`` is formed there too.
+  One running sum builds ``R`` from position 0 to the middle ``floor(L/2)`` and is then
+  doubled, which is ``F`` of the middle entry of an odd diagonal. ``F`` then steps
+  outwards one mirrored pair ``(q, L - q)`` at a time. Each step adds the correction at
+  position ``q``, subtracts the one at ``L - q + 1`` (the first pair of an even diagonal
+  only adds), and writes ``F`` to both positions. The corrections are read from the bank
+  again rather than buffered. A lower read fetches a word that the previous pair or the
+  middle entry writes next, and it reaches the bank at least one cycle before that write.
 * Normalization needs the largest component, which is known only at the end, so every
   ``F`` is first stored in a temporary word and rewritten in place once the shift is
   known.

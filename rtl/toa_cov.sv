@@ -81,8 +81,8 @@ module toa_cov
     logic       first;           // first product of a sum
     logic       last;            // last product of a sum
     logic       masked;          // second product of the pair is past snapshot 48
-    logic [3:0] row;             // lag, or i of a correction
-    logic [3:0] column;          // j of a correction
+    logic       row_first;       // first entry of a correction row, j = i
+    logic       row_odd;         // i of a correction is odd
   } tag_t;
 
   // ROW AND CORRECTION READ SEQUENCE
@@ -109,7 +109,6 @@ module toa_cov
     if (state == ROW) begin
       issue_tag.odd_lag = lag[0];
       issue_tag.field = field;
-      issue_tag.row = lag;
       issue_tag.first = (field == 1'b0) && (pair == 5'd0);
       issue_tag.last = (field == 1'b1) && (pair == 5'd24);
       issue_tag.masked = (pair == 5'd24);
@@ -128,8 +127,8 @@ module toa_cov
       issue_field = read_step[1];
       issue_tag.field = read_step[1];
       issue_tag.outer = !read_step[0];
-      issue_tag.row = row;
-      issue_tag.column = column;
+      issue_tag.row_first = (row == column);
+      issue_tag.row_odd = row[0];
       issue_tag.first = (read_step[1:0] == 2'd0);
       issue_tag.last = (read_step[1:0] == 2'd3);
       issue_tag.kind = READ_STREAM;
@@ -265,23 +264,18 @@ module toa_cov
     tone_of = upper ? word[64 * chain + 24 +: 24] : word[64 * chain +: 24];
   endfunction
 
-  function automatic logic [23:0] widen_data(input logic [11:0] value);
-    widen_data = {{12{value[11]}}, value};
-  endfunction
-
-  function automatic logic [17:0] widen_coefficient(input logic [11:0] value);
-    widen_coefficient = {{6{value[11]}}, value};
-  endfunction
-
   // OPERANDS
+  // The row sums keep both tones of word A in slots 0 and 1, the upper tone of the last B word
+  // in slot 2 and the second coefficient of a pair in slot 3. The corrections keep the four
+  // tones of their row in the same registers by the half of the word they came from: field 0
+  // in slots 0 (lower) and 1 (upper), field 1 in slots 3 (lower) and 2 (upper). So only
+  // slot 3 chooses a half. The outer tone 49 + i is in the upper half when i is even.
   tag_t        data_tag;
-  logic [23:0] a_tone [CHAINS][2];
-  logic [23:0] previous_b_upper [CHAINS];
-  logic [23:0] held [CHAINS][4];          // {field, outer}
-  logic [23:0] stash_y [CHAINS];
+  logic [23:0] operand [CHAINS][4];
+  logic [3:0]  operand_load;
+  logic        stash_upper;
   logic        stash_valid;
   logic        stash_last;
-  logic [3:0]  stash_row;
 
   assign data_tag = tag_pipe[2];
 
@@ -289,77 +283,92 @@ module toa_cov
   // holds, so they are kept from its reads and no separate reads are needed.
   logic held_load;
 
-  assign held_load = (data_tag.row == data_tag.column);
+  assign held_load = data_tag.row_first;
 
-  logic [LANES-1:0][3:0]  op_next;
-  logic [23:0] x_next [CHAINS];
-  logic        x_negate_next;
-  logic [23:0] y_next [CHAINS];
-  logic        capture_next;
-  logic [3:0]  capture_row_next;
-  logic [3:0]  capture_column_next;
+  function automatic logic [1:0] held_slot(input logic field_value, input logic upper);
+    held_slot = {field_value, field_value ^ upper};
+  endfunction
 
   always_comb begin
-    op_next = '0;
-    x_negate_next = 1'b0;
-    capture_next = 1'b0;
-    capture_row_next = data_tag.row;
-    capture_column_next = data_tag.column;
-    for (int c = 0; c < CHAINS; c++) begin
-      x_next[c] = a_tone[c][1];
-      y_next[c] = stash_y[c];
-    end
-    if (data_tag.kind == READ_B) begin
-      for (int c = 0; c < CHAINS; c++) begin
-        x_next[c] = a_tone[c][0];
-        y_next[c] = data_tag.odd_lag ? previous_b_upper[c] : tone_of(data_word, c, 1'b0);
-        op_next[c] = data_tag.first ? OP_MAC_CONJ_FIRST : OP_MAC_CONJ;
-      end
-      capture_next = data_tag.last;
-    end else if (data_tag.kind == READ_STREAM) begin
-      for (int c = 0; c < CHAINS; c++) begin
-        x_next[c] = held_load ? tone_of(data_word, c, data_tag.odd_tone) : held[c][{data_tag.field, data_tag.outer}];
-        y_next[c] = tone_of(data_word, c, data_tag.odd_tone);
-        op_next[c] = data_tag.first ? OP_MAC_CONJ_FIRST : OP_MAC_CONJ;
-      end
-      x_negate_next = !data_tag.outer;
-      capture_next = data_tag.last;
-    end else if (stash_valid) begin
-      for (int c = 0; c < CHAINS; c++) begin
-        op_next[c] = OP_MAC_CONJ;
-      end
-      capture_next = stash_last;
-      capture_row_next = stash_row;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    operand_load = '0;
     case (data_tag.kind)
       READ_A: begin
-        for (int c = 0; c < CHAINS; c++) begin
-          a_tone[c][0] <= tone_of(data_word, c, 1'b0);
-          a_tone[c][1] <= tone_of(data_word, c, 1'b1);
-        end
+        operand_load[1:0] = 2'b11;
       end
-      READ_B,
+      READ_B: begin
+        operand_load[3:2] = 2'b11;
+      end
       READ_PRIME: begin
-        for (int c = 0; c < CHAINS; c++) begin
-          previous_b_upper[c] <= tone_of(data_word, c, 1'b1);
-        end
+        operand_load[2] = 1'b1;
       end
       READ_STREAM: begin
-        if (held_load) begin
-          for (int c = 0; c < CHAINS; c++) begin
-            held[c][{data_tag.field, data_tag.outer}] <= tone_of(data_word, c, data_tag.odd_tone);
-          end
-        end
+        operand_load[held_slot(data_tag.field, data_tag.odd_tone)] = held_load;
       end
       default: begin
       end
     endcase
   end
 
-  // The second product of a pair uses the upper tone of A, which stays in a_tone for one
+  assign stash_upper = (data_tag.kind == READ_B) && !data_tag.odd_lag;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHAINS; c++) begin
+      if (operand_load[0]) begin
+        operand[c][0] <= tone_of(data_word, c, 1'b0);
+      end
+      if (operand_load[1]) begin
+        operand[c][1] <= tone_of(data_word, c, 1'b1);
+      end
+      if (operand_load[2]) begin
+        operand[c][2] <= tone_of(data_word, c, 1'b1);
+      end
+      if (operand_load[3]) begin
+        operand[c][3] <= tone_of(data_word, c, stash_upper);
+      end
+    end
+  end
+
+  logic        active_next;
+  logic        first_next;
+  logic [23:0] x_next [CHAINS];
+  logic        negate_next;
+  logic [23:0] y_next [CHAINS];
+  logic        capture_next;
+
+  always_comb begin
+    active_next = 1'b0;
+    first_next = 1'b0;
+    negate_next = 1'b0;
+    capture_next = 1'b0;
+    for (int c = 0; c < CHAINS; c++) begin
+      x_next[c] = operand[c][1];
+      y_next[c] = operand[c][3];
+    end
+    if (data_tag.kind == READ_B) begin
+      for (int c = 0; c < CHAINS; c++) begin
+        x_next[c] = operand[c][0];
+        y_next[c] = data_tag.odd_lag ? operand[c][2] : tone_of(data_word, c, 1'b0);
+      end
+      active_next = 1'b1;
+      first_next = data_tag.first;
+      capture_next = data_tag.last;
+    end else if (data_tag.kind == READ_STREAM) begin
+      for (int c = 0; c < CHAINS; c++) begin
+        x_next[c] = held_load ? tone_of(data_word, c, data_tag.odd_tone)
+                              : operand[c][held_slot(data_tag.field, data_tag.outer ^ data_tag.row_odd)];
+        y_next[c] = tone_of(data_word, c, data_tag.odd_tone);
+      end
+      active_next = 1'b1;
+      first_next = data_tag.first;
+      negate_next = !data_tag.outer;
+      capture_next = data_tag.last;
+    end else if (stash_valid) begin
+      active_next = 1'b1;
+      capture_next = stash_last;
+    end
+  end
+
+  // The second product of a pair uses the upper tone of A, which stays in slot 1 for one
   // more cycle, and for an odd lag the lower tone of the B word just read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -371,40 +380,63 @@ module toa_cov
 
   always_ff @(posedge clk) begin
     stash_last <= data_tag.last;
-    stash_row <= data_tag.row;
-    for (int c = 0; c < CHAINS; c++) begin
-      stash_y[c] <= data_tag.odd_lag ? tone_of(data_word, c, 1'b0) : tone_of(data_word, c, 1'b1);
-    end
   end
+
+  // Every chain's lane takes the same operation, so one set of flags drives all of them.
+  logic op_active;
+  logic op_first;
+  logic op_negated;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cov_op <= '0;
+      op_active <= 1'b0;
+      op_first <= 1'b0;
+      op_negated <= 1'b0;
     end else begin
-      cov_op <= op_next;
+      op_active <= active_next;
+      op_first <= active_next && first_next;
+      op_negated <= active_next && negate_next;
     end
   end
 
-  // The subtracted term of a correction negates x, which needs the 24-bit width
-  // because -2048 does not fit the 12-bit sample.
+  // The subtracted term of a correction, -x conj(y), is issued as x times (-re(y), im(y))
+  // on the lane's plain multiply-accumulate, so only one component is negated. It needs
+  // 13 bits because -(-2048) does not fit the 12-bit sample. A subtracted term never starts
+  // its sum. The ports take the sign extension of the registers.
+  logic [11:0] x_re [CHAINS];
+  logic [11:0] x_im [CHAINS];
+  logic [12:0] y_re [CHAINS];
+  logic [11:0] y_im [CHAINS];
+
   always_ff @(posedge clk) begin
-    cov_x_re <= '0;
-    cov_x_im <= '0;
-    cov_y_re <= '0;
-    cov_y_im <= '0;
     for (int c = 0; c < CHAINS; c++) begin
-      cov_x_re[c] <= x_negate_next ? 24'(-$signed(widen_data(x_next[c][11:0]))) : widen_data(x_next[c][11:0]);
-      cov_x_im[c] <= x_negate_next ? 24'(-$signed(widen_data(x_next[c][23:12]))) : widen_data(x_next[c][23:12]);
-      cov_y_re[c] <= widen_coefficient(y_next[c][11:0]);
-      cov_y_im[c] <= widen_coefficient(y_next[c][23:12]);
+      x_re[c] <= x_next[c][11:0];
+      x_im[c] <= x_next[c][23:12];
+      y_re[c] <= negate_next ? 13'(-$signed({y_next[c][11], y_next[c][11:0]})) : {y_next[c][11], y_next[c][11:0]};
+      y_im[c] <= y_next[c][23:12];
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_port
+    if (lane < CHAINS) begin : g_chain
+      assign cov_op[lane] = !op_active ? OP_NOP
+                          : op_negated ? OP_MAC
+                          : op_first ? OP_MAC_CONJ_FIRST : OP_MAC_CONJ;
+      assign cov_x_re[lane] = 24'($signed(x_re[lane]));
+      assign cov_x_im[lane] = 24'($signed(x_im[lane]));
+      assign cov_y_re[lane] = 18'($signed(y_re[lane]));
+      assign cov_y_im[lane] = 18'($signed(y_im[lane]));
+    end else begin : g_idle
+      assign cov_op[lane] = OP_NOP;
+      assign cov_x_re[lane] = '0;
+      assign cov_x_im[lane] = '0;
+      assign cov_y_re[lane] = '0;
+      assign cov_y_im[lane] = '0;
     end
   end
 
   // LANE RESULTS
   logic [LANE_LATENCY:0] capture_pipe;
-  logic                  capture_correction [LANE_LATENCY + 1];
-  logic [3:0]            capture_row [LANE_LATENCY + 1];
-  logic [3:0]            capture_column [LANE_LATENCY + 1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -414,58 +446,66 @@ module toa_cov
     end
   end
 
-  always_ff @(posedge clk) begin
-    capture_row[0] <= capture_row_next;
-    capture_column[0] <= capture_column_next;
-    capture_correction[0] <= (data_tag.kind == READ_STREAM);
-    for (int stage = 1; stage <= LANE_LATENCY; stage++) begin
-      capture_row[stage] <= capture_row[stage - 1];
-      capture_column[stage] <= capture_column[stage - 1];
-      capture_correction[stage] <= capture_correction[stage - 1];
-    end
-  end
-
   // Stage 0 of capture_pipe is the operation cycle, so the result is in at stage LANE_LATENCY.
   logic               result_take;
-  logic               sum_valid;
-  logic               sum_correction;
-  logic [3:0]         sum_row;
-  logic [3:0]         sum_column;
+  logic               result_correction;
+  logic [3:0]         result_row;
+  logic [3:0]         result_column;
   logic signed [35:0] sum_re;
   logic signed [35:0] sum_im;
 
   assign result_take = capture_pipe[LANE_LATENCY];
 
+  // Results come in the order of their sums: the 16 row sums by lag, then the corrections
+  // by row and column. So the entry of each is counted here rather than carried along.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sum_valid <= 1'b0;
-    end else begin
-      sum_valid <= result_take;
+    if (state == IDLE) begin
+      result_correction <= 1'b0;
+      result_row <= '0;
+      result_column <= '0;
+    end else if (result_take) begin
+      if (!result_correction) begin
+        result_correction <= (result_row == 4'd15);
+        result_row <= result_row + 4'd1;
+      end else if (result_column == 4'd14) begin
+        result_row <= result_row + 4'd1;
+        result_column <= result_row + 4'd1;
+      end else begin
+        result_column <= result_column + 4'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     sum_re <= $signed(result_re[0][35:0]) + $signed(result_re[1][35:0]) + $signed(result_re[2][35:0]) + $signed(result_re[3][35:0]);
     sum_im <= $signed(result_im[0][35:0]) + $signed(result_im[1][35:0]) + $signed(result_im[2][35:0]) + $signed(result_im[3][35:0]);
-    sum_correction <= capture_correction[LANE_LATENCY];
-    sum_row <= capture_row[LANE_LATENCY];
-    sum_column <= capture_column[LANE_LATENCY];
   end
 
   // SUM READS
-  // Diagonal lag = j - i lies in bank lag mod 2. Position 0 is the first-row sum, kept at
-  // an unused lower-triangle address with re in bank 0 and im in bank 1. Position p adds
-  // the correction stored at {p, p + lag}. The first half of a diagonal is buffered, and
-  // the second half writes each forward-backward sum to both of its mirrored positions.
+  // Diagonal lag = j - i lies in bank lag mod 2, with positions 0 to last = 15 - lag.
+  // Position 0 is the first-row sum, kept at an unused lower-triangle address with re in
+  // bank 0 and im in bank 1. Position p adds the correction stored at {p, p + lag}. The
+  // inner half, positions 0 to middle = last / 2, builds the running sum R. The outer half
+  // then steps the forward-backward sum F outwards, one mirrored pair every two cycles: it
+  // adds the correction of the upper position, subtracts the one above the lower position,
+  // and writes F to both. An odd diagonal writes 2R at its middle first, and an even one
+  // starts the outer half from 2R plus the first upper correction.
   logic [3:0] sum_lag;
-  logic [3:0] position;
-  logic       sum_wait;           // second cycle of a pair write
-  logic [3:0] diagonal_length_less_one;
-  logic [3:0] half_length;
+  logic       sum_outer;          // outer half of the diagonal
+  logic [3:0] position;           // inner position, or upper position of the outer half
+  logic       sum_wait;           // second cycle of an outer pair
+  logic [3:0] last_position;
+  logic [3:0] middle;
+  logic [3:0] mirror;
+  logic       middle_entry;       // odd diagonal, its middle entry is its own mirror
+  logic       outer_start;        // first pair of an even diagonal
 
-  assign diagonal_length_less_one = 4'd15 - sum_lag;
-  assign half_length = 4'((5'd16 - {1'b0, sum_lag}) >> 1);
-  assign sum_issue_end = (state == SUM) && !sum_wait && (sum_lag == 4'd15);
+  assign last_position = 4'd15 - sum_lag;
+  assign middle = {1'b0, last_position[3:1]};
+  assign mirror = last_position - position;
+  assign middle_entry = !sum_outer && !last_position[0] && (position == middle);
+  assign outer_start = sum_outer && (mirror + 4'd1 == position);
+  assign sum_issue_end = (state == SUM) && !sum_outer && (sum_lag == 4'd15);
 
   function automatic logic [6:0] row_sum_address(input logic [3:0] lag_value);
     row_sum_address = {2'b11, lag_value[3:2], 1'b0, lag_value[1:0]};
@@ -479,44 +519,45 @@ module toa_cov
     end
   end
 
-  typedef enum logic [1:0] {
-    MODE_BUFFER,
-    MODE_SINGLE,
-    MODE_PAIR
-  } sum_mode_t;
-
-  logic      sum_issue;
-  sum_mode_t issue_mode;
-
-  assign sum_issue = (state == SUM) && !sum_wait;
-
-  always_comb begin
-    if (position < half_length) begin
-      issue_mode = MODE_BUFFER;
-    end else if (!diagonal_length_less_one[0] && (position == half_length)) begin
-      issue_mode = MODE_SINGLE;
-    end else begin
-      issue_mode = MODE_PAIR;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (state != SUM) begin
       sum_lag <= '0;
+      sum_outer <= 1'b0;
       position <= '0;
       sum_wait <= 1'b0;
-    end else if (sum_wait) begin
-      sum_wait <= 1'b0;
-    end else begin
-      sum_wait <= (issue_mode == MODE_PAIR);
-      if (position == diagonal_length_less_one) begin
+    end else if (!sum_outer) begin
+      if (position != middle) begin
+        position <= position + 4'd1;
+      end else if (last_position == 4'd0) begin
         position <= '0;
+        sum_lag <= sum_lag + 4'd1;
+      end else begin
+        position <= position + 4'd1;
+        sum_outer <= 1'b1;
+      end
+    end else if (!sum_wait) begin
+      sum_wait <= 1'b1;
+    end else begin
+      sum_wait <= 1'b0;
+      if (position == last_position) begin
+        position <= '0;
+        sum_outer <= 1'b0;
         sum_lag <= sum_lag + 4'd1;
       end else begin
         position <= position + 4'd1;
       end
     end
   end
+
+  // The lower read of a pair fetches the word that the previous pair, or the middle entry,
+  // writes next. The read reaches the bank at least one cycle before that write, so it
+  // returns the correction. The first pair of an even diagonal has no lower read and is
+  // final after its upper one.
+  logic       sum_read;
+  logic [3:0] read_position;
+
+  assign read_position = sum_wait ? mirror + 4'd1 : position;
+  assign sum_read = (state == SUM) && !(sum_wait && outer_start);
 
   // BANK READS
   logic [1:0]      normalize_read;
@@ -525,8 +566,8 @@ module toa_cov
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cov_rd_en <= '0;
-    end else if (sum_issue) begin
-      if (position == 4'd0) begin
+    end else if (sum_read) begin
+      if (read_position == 4'd0) begin
         cov_rd_en <= 2'b11;
       end else begin
         cov_rd_en <= sum_lag[0] ? 2'b10 : 2'b01;
@@ -536,144 +577,114 @@ module toa_cov
     end
   end
 
+  // Both banks always read one address, so a single register drives them.
+  logic [6:0] read_address;
+
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (sum_issue) begin
-        cov_rd_addr[bank] <= (position == 4'd0)
-            ? row_sum_address(sum_lag)
-            : {position, 3'((position + sum_lag) >> 1)};
-      end else begin
-        cov_rd_addr[bank] <= normalize_address;
-      end
+    if (state == SUM) begin
+      read_address <= (read_position == 4'd0)
+          ? row_sum_address(sum_lag)
+          : {read_position, 3'((read_position + sum_lag) >> 1)};
+    end else begin
+      read_address <= normalize_address;
     end
   end
 
-  // PREFIX SUMS
-  // Stage 0 has the read in flight, stage 1 has the word on cov_rd_data, which is
-  // registered before the add to keep the bank's read time off the adder.
+  assign cov_rd_addr[0] = read_address;
+  assign cov_rd_addr[1] = read_address;
+
+  // The bank words are registered once for both the sums and the normalization, to keep
+  // the bank's read time off the adders.
+  logic [1:0][63:0] bank_word;
+
+  always_ff @(posedge clk) begin
+    bank_word <= cov_rd_data;
+  end
+
+  // RUNNING AND FORWARD-BACKWARD SUMS
+  // Stage 0 has the read in flight, stage 1 has the word on cov_rd_data and stage 2 in
+  // bank_word, where it is added.
   logic            step_valid [3];
-  sum_mode_t       step_mode [3];
   logic            step_start [3];
-  logic            step_bank [2];
+  logic            step_twice [3];      // base is 2R
+  logic            step_double [3];     // result is doubled, the middle entry 2R
+  logic            step_subtract [3];
+  logic            step_final [3];      // result is a forward-backward sum
+  logic            step_bank [3];
   logic [3:0]      step_position [3];
-  logic [3:0]      step_mirror [3];
   logic [3:0]      step_lag [3];
-  logic signed [34:0] running_re;
-  logic signed [34:0] running_im;
-  logic signed [34:0] buffer_re [8];
-  logic signed [34:0] buffer_im [8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int stage = 0; stage < 3; stage++) begin
         step_valid[stage] <= 1'b0;
+        step_final[stage] <= 1'b0;
       end
     end else begin
-      step_valid[0] <= sum_issue;
-      step_valid[1] <= step_valid[0];
-      step_valid[2] <= step_valid[1];
+      step_valid[0] <= sum_read;
+      step_final[0] <= (state == SUM) && (middle_entry || (sum_wait != outer_start));
+      for (int stage = 1; stage < 3; stage++) begin
+        step_valid[stage] <= step_valid[stage - 1];
+        step_final[stage] <= step_final[stage - 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    step_mode[0] <= issue_mode;
-    step_start[0] <= (position == 4'd0);
+    step_start[0] <= !sum_outer && (position == 4'd0);
+    step_twice[0] <= outer_start;
+    step_double[0] <= middle_entry;
+    step_subtract[0] <= sum_wait;
     step_bank[0] <= sum_lag[0];
     step_position[0] <= position;
-    step_mirror[0] <= diagonal_length_less_one - position;
     step_lag[0] <= sum_lag;
-    step_bank[1] <= step_bank[0];
     for (int stage = 1; stage < 3; stage++) begin
-      step_mode[stage] <= step_mode[stage - 1];
       step_start[stage] <= step_start[stage - 1];
+      step_twice[stage] <= step_twice[stage - 1];
+      step_double[stage] <= step_double[stage - 1];
+      step_subtract[stage] <= step_subtract[stage - 1];
+      step_bank[stage] <= step_bank[stage - 1];
       step_position[stage] <= step_position[stage - 1];
-      step_mirror[stage] <= step_mirror[stage - 1];
       step_lag[stage] <= step_lag[stage - 1];
     end
   end
 
-  logic [63:0] step_word;
-  logic signed [34:0] addend_re;
-  logic signed [34:0] addend_im;
+  logic [63:0]        step_word;
+  logic signed [35:0] addend_re;
+  logic signed [35:0] addend_im;
+  logic signed [35:0] base_re;
+  logic signed [35:0] base_im;
+  logic signed [35:0] total_re;
+  logic signed [35:0] total_im;
+  logic signed [35:0] next_re;
+  logic signed [35:0] next_im;
+  logic signed [35:0] running_re;
+  logic signed [35:0] running_im;
 
-  assign step_word = step_bank[1] ? cov_rd_data[1] : cov_rd_data[0];
+  assign step_word = step_bank[2] ? bank_word[1] : bank_word[0];
 
-  always_ff @(posedge clk) begin
-    if (step_start[1]) begin
-      addend_re <= $signed(cov_rd_data[0][34:0]);
-      addend_im <= $signed(cov_rd_data[1][34:0]);
+  always_comb begin
+    if (step_start[2]) begin
+      addend_re = 36'($signed(bank_word[0][34:0]));
+      addend_im = 36'($signed(bank_word[1][34:0]));
+      base_re = '0;
+      base_im = '0;
     end else begin
-      addend_re <= 35'($signed(step_word[31:0]));
-      addend_im <= 35'($signed(step_word[63:32]));
+      addend_re = 36'($signed(step_word[31:0]));
+      addend_im = 36'($signed(step_word[63:32]));
+      base_re = step_twice[2] ? running_re <<< 1 : running_re;
+      base_im = step_twice[2] ? running_im <<< 1 : running_im;
     end
-  end
-
-  logic signed [34:0] next_re;
-  logic signed [34:0] next_im;
-
-  assign next_re = step_start[2] ? addend_re : running_re + addend_re;
-  assign next_im = step_start[2] ? addend_im : running_im + addend_im;
-
-  logic               accumulated_valid;
-  sum_mode_t          accumulated_mode;
-  logic [3:0]         accumulated_position;
-  logic [3:0]         accumulated_mirror;
-  logic [3:0]         accumulated_lag;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      accumulated_valid <= 1'b0;
-    end else begin
-      accumulated_valid <= step_valid[2];
-    end
+    total_re = base_re + (addend_re ^ {36{step_subtract[2]}}) + 36'(step_subtract[2]);
+    total_im = base_im + (addend_im ^ {36{step_subtract[2]}}) + 36'(step_subtract[2]);
+    next_re = step_double[2] ? total_re <<< 1 : total_re;
+    next_im = step_double[2] ? total_im <<< 1 : total_im;
   end
 
   always_ff @(posedge clk) begin
     if (step_valid[2]) begin
       running_re <= next_re;
       running_im <= next_im;
-      if (step_mode[2] == MODE_BUFFER) begin
-        buffer_re[step_position[2][2:0]] <= next_re;
-        buffer_im[step_position[2][2:0]] <= next_im;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    accumulated_mode <= step_mode[2];
-    accumulated_position <= step_position[2];
-    accumulated_mirror <= step_mirror[2];
-    accumulated_lag <= step_lag[2];
-  end
-
-  // FORWARD-BACKWARD SUM
-  logic               forward_valid;
-  sum_mode_t          forward_mode;
-  logic [3:0]         forward_position;
-  logic [3:0]         forward_mirror;
-  logic [3:0]         forward_lag;
-  logic signed [35:0] forward_re;
-  logic signed [35:0] forward_im;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      forward_valid <= 1'b0;
-    end else begin
-      forward_valid <= accumulated_valid && (accumulated_mode != MODE_BUFFER);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    forward_mode <= accumulated_mode;
-    forward_position <= accumulated_position;
-    forward_mirror <= accumulated_mirror;
-    forward_lag <= accumulated_lag;
-    if (accumulated_mode == MODE_SINGLE) begin
-      forward_re <= 36'(running_re) + 36'(running_re);
-      forward_im <= 36'(running_im) + 36'(running_im);
-    end else begin
-      forward_re <= 36'(running_re) + 36'(buffer_re[accumulated_mirror[2:0]]);
-      forward_im <= 36'(running_im) + 36'(buffer_im[accumulated_mirror[2:0]]);
     end
   end
 
@@ -682,16 +693,16 @@ module toa_cov
   // component of 2^22 or more has been seen, and floor-shifted by 3 with bit 62 set from
   // then on. A set bit guarantees a final shift of at least 4, which keeps the rounding
   // exact. The bit length of the largest component is that of the OR of all of them.
+  // Only bits 19 and up of a magnitude can set the shift, so only those are formed: for a
+  // negative v, |v| >> 19 is ~v >> 19, plus one when the low 19 bits of v are zero.
   logic               store_valid;
-  sum_mode_t          store_mode;
-  logic [3:0]         store_position;
   logic [3:0]         store_mirror;
   logic [3:0]         store_lag;
-  logic [33:0]        store_re;
-  logic [33:0]        store_im;
-  logic [34:0]        size_re;
-  logic [34:0]        size_im;
-  logic [34:0]        largest;
+  logic signed [35:0] store_re;
+  logic signed [35:0] store_im;
+  logic [15:0]        size_re;          // |re| >> 19
+  logic [15:0]        size_im;
+  logic [15:0]        largest;
   logic               shifted_seen;
   logic               shifted_mode;
   logic [63:0]        temporary;
@@ -700,24 +711,26 @@ module toa_cov
     if (!rst_n) begin
       store_valid <= 1'b0;
     end else begin
-      store_valid <= forward_valid;
+      store_valid <= step_final[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (forward_valid) begin
-      store_mode <= forward_mode;
-      store_position <= forward_position;
-      store_mirror <= forward_mirror;
-      store_lag <= forward_lag;
-      store_re <= forward_re[33:0];
-      store_im <= forward_im[33:0];
-      size_re <= forward_re[35] ? 35'(-forward_re) : forward_re[34:0];
-      size_im <= forward_im[35] ? 35'(-forward_im) : forward_im[34:0];
+    if (step_final[2]) begin
+      store_mirror <= 4'd15 - step_lag[2] - step_position[2];
+      store_lag <= step_lag[2];
+      store_re <= next_re;
+      store_im <= next_im;
     end
   end
 
-  assign shifted_mode = shifted_seen || (size_re[34:22] != '0) || (size_im[34:22] != '0);
+  function automatic logic [15:0] magnitude_high(input logic signed [35:0] value);
+    magnitude_high = value[35] ? ~value[34:19] + 16'(value[18:0] == '0) : value[34:19];
+  endfunction
+
+  assign size_re = magnitude_high(store_re);
+  assign size_im = magnitude_high(store_im);
+  assign shifted_mode = shifted_seen || (size_re[15:3] != '0) || (size_im[15:3] != '0);
 
   always_comb begin
     if (shifted_mode) begin
@@ -728,7 +741,7 @@ module toa_cov
   end
 
   // The mirror write of a pair follows one cycle later from the same store registers,
-  // which hold because a pair is never followed by another sum in the next cycle.
+  // which hold because the next sum is final two cycles later at the earliest.
   logic        pending_valid;
 
   function automatic logic [6:0] entry_address(input logic [3:0] i, input logic [3:0] lag_value);
@@ -740,9 +753,19 @@ module toa_cov
   // WRITES
   // Row sums and corrections come from the lane results. A forward-backward sum goes to
   // position p first and to its mirror one cycle later. Normalization writes back in place.
+  // The write data is formed in the cycle of the write from registers that hold through
+  // it, so enable, address and source are registered one cycle ahead of the data.
+  typedef enum logic [1:0] {
+    WRITE_ROW,                    // re to bank 0, im to bank 1
+    WRITE_CORRECTION,
+    WRITE_TEMPORARY,
+    WRITE_NORMALIZED
+  } write_source_t;
+
   logic [1:0]       normalize_write;
   logic [6:0]       normalize_write_address;
   logic [1:0][63:0] normalize_word;
+  write_source_t    write_source;
 
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
@@ -761,13 +784,13 @@ module toa_cov
     end else begin
       cov_wr_en <= '0;
       pending_valid <= 1'b0;
-      if (sum_valid && !sum_correction) begin
+      if (result_take && !result_correction) begin
         cov_wr_en <= 2'b11;
-      end else if (sum_valid) begin
-        cov_wr_en[sum_row[0] ^ sum_column[0]] <= 1'b1;
-      end else if (store_valid) begin
-        cov_wr_en[store_lag[0]] <= 1'b1;
-        pending_valid <= (store_mode == MODE_PAIR);
+      end else if (result_take) begin
+        cov_wr_en[result_row[0] ^ result_column[0]] <= 1'b1;
+      end else if (step_final[2]) begin
+        cov_wr_en[step_lag[2][0]] <= 1'b1;
+        pending_valid <= !step_double[2];
       end else if (pending_valid) begin
         cov_wr_en[store_lag[0]] <= 1'b1;
       end else begin
@@ -778,35 +801,51 @@ module toa_cov
 
   logic [4:0] correction_column;
 
-  assign correction_column = {1'b0, sum_column} + 5'd1;
+  assign correction_column = {1'b0, result_column} + 5'd1;
+
+  // Both banks always write one address.
+  logic [6:0] write_address;
 
   always_ff @(posedge clk) begin
+    if (result_take && !result_correction) begin
+      write_address <= row_sum_address(result_row);
+      write_source <= WRITE_ROW;
+    end else if (result_take) begin
+      write_address <= {result_row + 4'd1, correction_column[3:1]};
+      write_source <= WRITE_CORRECTION;
+    end else if (step_final[2]) begin
+      write_address <= entry_address(step_position[2], step_lag[2]);
+      write_source <= WRITE_TEMPORARY;
+    end else if (pending_valid) begin
+      write_address <= entry_address(store_mirror, store_lag);
+      write_source <= WRITE_TEMPORARY;
+    end else begin
+      write_address <= normalize_write_address;
+      write_source <= WRITE_NORMALIZED;
+    end
+  end
+
+  assign cov_wr_addr[0] = write_address;
+  assign cov_wr_addr[1] = write_address;
+
+  always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      if (sum_valid && !sum_correction) begin
-        cov_wr_addr[bank] <= row_sum_address(sum_row);
-        cov_wr_data[bank] <= (bank == 0) ? 64'($signed(sum_re)) : 64'($signed(sum_im));
-      end else if (sum_valid) begin
-        cov_wr_addr[bank] <= {sum_row + 4'd1, correction_column[3:1]};
-        cov_wr_data[bank] <= {sum_im[31:0], sum_re[31:0]};
-      end else if (store_valid) begin
-        cov_wr_addr[bank] <= entry_address(store_position, store_lag);
-        cov_wr_data[bank] <= temporary;
-      end else if (pending_valid) begin
-        cov_wr_addr[bank] <= entry_address(store_mirror, store_lag);
-        cov_wr_data[bank] <= temporary;
-      end else begin
-        cov_wr_addr[bank] <= normalize_write_address;
-        cov_wr_data[bank] <= normalize_word[bank];
-      end
+      case (write_source)
+        WRITE_ROW: cov_wr_data[bank] = (bank == 0) ? 64'($signed(sum_re)) : 64'($signed(sum_im));
+        WRITE_CORRECTION: cov_wr_data[bank] = {sum_im[31:0], sum_re[31:0]};
+        WRITE_TEMPORARY: cov_wr_data[bank] = temporary;
+        default: cov_wr_data[bank] = normalize_word[bank];
+      endcase
     end
   end
 
   // SHIFT
+  // The shift is max(0, bitlen(m) - 19), which is the bit length of m >> 19.
   logic [5:0] length;
 
   always_comb begin
     length = '0;
-    for (int bit_index = 0; bit_index < 35; bit_index++) begin
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
       if (largest[bit_index]) begin
         length = 6'(bit_index + 1);
       end
@@ -815,7 +854,7 @@ module toa_cov
 
   always_ff @(posedge clk) begin
     if (state == SUM_DRAIN) begin
-      shift <= (length > 6'd19) ? length - 6'd19 : 6'd0;
+      shift <= length;
     end
   end
 
@@ -852,27 +891,18 @@ module toa_cov
 
   assign normalize_read = normalize_active ? entry_present : 2'b00;
 
-  // The bank word is registered, the rounding constant is added in the next stage and
-  // the shift follows in the stage after. Both constants are registered from the shift,
-  // so the stored flag only selects one.
+  // Stage 2 shifts the bank word right by one place less than the final shift, and stage 3
+  // drops the last bit and adds it back as a carry, which is the rounding (v + 2^(s-1)) >> s.
+  // A word with the stored flag set takes a shift of 3 less.
   logic [1:0]  round_valid [4];
   logic [6:0]  round_address [4];
   logic        round_diagonal [4];
-  logic [3:0]  round_row [4];
-  logic [1:0][62:0] round_word;
-  logic [5:0]  shift_less_three;
-  logic signed [32:0] half_exact;
-  logic signed [32:0] half_shifted;
+  logic [4:0]  shift_less_three;
 
-  assign normalize_write = round_valid[3];
-  assign normalize_write_address = round_address[3];
+  assign normalize_write = round_valid[2];
+  assign normalize_write_address = round_address[2];
 
-  assign shift_less_three = shift - 6'd3;
-
-  always_ff @(posedge clk) begin
-    half_exact <= (shift == 6'd0) ? 33'sd0 : (33'sd1 <<< (shift - 6'd1));
-    half_shifted <= (shift < 6'd4) ? 33'sd0 : (33'sd1 <<< (shift - 6'd4));
-  end
+  assign shift_less_three = 5'(shift - 6'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -889,27 +919,29 @@ module toa_cov
 
   always_ff @(posedge clk) begin
     round_address[0] <= normalize_address;
-    round_row[0] <= normalize_row;
     round_diagonal[0] <= (normalize_pair == normalize_row[3:1]) && normalize_active;
     for (int stage = 1; stage < 4; stage++) begin
       round_address[stage] <= round_address[stage - 1];
-      round_row[stage] <= round_row[stage - 1];
       round_diagonal[stage] <= round_diagonal[stage - 1];
-    end
-    for (int bank = 0; bank < 2; bank++) begin
-      round_word[bank] <= cov_rd_data[bank][62:0];
     end
   end
 
-  logic [1:0][5:0]        round_amount;
-  logic signed [1:0][32:0] round_re;
-  logic signed [1:0][32:0] round_im;
+  // The largest component has at most 35 bits, so the shift is at most 16 and its low
+  // five bits are the whole amount.
+  logic [1:0][4:0]  round_amount;
+  logic [1:0][24:0] scaled_re;
+  logic [1:0][24:0] scaled_im;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      round_amount[bank] = bank_word[bank][62] ? shift_less_three : shift[4:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      round_amount[bank] <= round_word[bank][62] ? shift_less_three : shift;
-      round_re[bank] <= 33'($signed(round_word[bank][30:0])) + (round_word[bank][62] ? half_shifted : half_exact);
-      round_im[bank] <= 33'($signed(round_word[bank][61:31])) + (round_word[bank][62] ? half_shifted : half_exact);
+      scaled_re[bank] <= 25'($signed({bank_word[bank][30:0], 1'b0}) >>> round_amount[bank]);
+      scaled_im[bank] <= 25'($signed({bank_word[bank][61:31], 1'b0}) >>> round_amount[bank]);
     end
   end
 
@@ -918,8 +950,8 @@ module toa_cov
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      normalized_re[bank] = 24'($signed(round_re[bank]) >>> round_amount[bank]);
-      normalized_im[bank] = 24'($signed(round_im[bank]) >>> round_amount[bank]);
+      normalized_re[bank] = scaled_re[bank][24:1] + 24'(scaled_re[bank][0]);
+      normalized_im[bank] = scaled_im[bank][24:1] + 24'(scaled_im[bank][0]);
     end
   end
 
@@ -929,50 +961,32 @@ module toa_cov
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      diag_load_en <= 1'b0;
-    end else begin
-      diag_load_en <= round_valid[3][0] && round_diagonal[3];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    diag_load_index <= round_row[3];
-    diag_load_data <= normalized_re[0];
-  end
+  // Diagonal entries are in bank 0. The file takes them in the cycle of their write.
+  assign diag_load_en = round_valid[3][0] && round_diagonal[3];
+  assign diag_load_index = round_address[3][6:3];
+  assign diag_load_data = normalized_re[0];
 
   // IDENTITY
   // V = identity is written while the diagonal sums run, not during the accumulation,
   // so the eigenvector banks stay idle while the capture SRAMs and the array are busiest.
+  // The count is the address, and it stops at 128.
   logic [7:0] identity_count;
-  logic [1:0] identity_one;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       identity_count <= 8'd128;
-      eig_wr_en <= '0;
-    end else begin
-      eig_wr_en <= '0;
-      if ((state == DRAIN) && (drain_count == 4'd0)) begin
-        identity_count <= '0;
-      end else if (!identity_count[7]) begin
-        identity_count <= identity_count + 8'd1;
-        eig_wr_en <= 2'b11;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      eig_wr_addr[bank] <= identity_count[6:0];
-      identity_one[bank] <= ({identity_count[2:0], bank[0]} == identity_count[6:3]);
+    end else if ((state == DRAIN) && (drain_count == 4'd0)) begin
+      identity_count <= '0;
+    end else if (!identity_count[7]) begin
+      identity_count <= identity_count + 8'd1;
     end
   end
 
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
-      eig_wr_data[bank] = {41'd0, identity_one[bank], 22'd0};
+      eig_wr_en[bank] = !identity_count[7];
+      eig_wr_addr[bank] = identity_count[6:0];
+      eig_wr_data[bank] = {41'd0, ({identity_count[2:0], bank[0]} == identity_count[6:3]), 22'd0};
     end
   end
 
