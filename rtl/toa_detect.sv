@@ -181,10 +181,13 @@ module toa_detect (
     end
   end
 
+  // previous_1 also serves the fine search as the left neighbour of an even bin.
   always_ff @(posedge clk) begin
+    if (word_valid) begin
+      previous_1 <= odd_score;
+    end
     if (word_valid && !data_fine) begin
       previous_2 <= even_score;
-      previous_1 <= odd_score;
       if (word_first) begin
         score_0 <= even_score;
         score_1 <= odd_score;
@@ -239,7 +242,6 @@ module toa_detect (
   logic [31:0] best_right;
   logic [5:0]  best_bin;
   logic        right_pending;
-  logic [31:0] last_odd;
   logic        even_above;
   logic        odd_above_best;
   logic        odd_above_even;
@@ -259,7 +261,6 @@ module toa_detect (
       best_bin <= '0;
     end else if (word_valid && data_fine) begin
       fine_last_seen <= word_last;
-      last_odd <= odd_score;
       if (word_first) begin
         best <= even_score;
         best_bin <= 6'd0;
@@ -281,7 +282,7 @@ module toa_detect (
       end else if (even_wins) begin
         best <= even_score;
         best_bin <= {word_index[4:0], 1'b0};
-        best_left <= last_odd;
+        best_left <= previous_1;
         best_right <= odd_score;
         right_pending <= 1'b0;
       end else if (right_pending) begin
@@ -294,7 +295,7 @@ module toa_detect (
   // INTERPOLATION
   logic [33:0] denominator;             // 2 centre - left - right
   logic        flat;                   // zero denominator
-  logic [39:0] remainder;
+  logic [33:0] remainder;
   logic [6:0]  quotient;
   logic        negative;
   logic        edge_bin;
@@ -306,27 +307,28 @@ module toa_detect (
   assign edge_bin = (best_bin == 6'd0) || (best_bin == 6'd63);
   assign denominator = {1'b0, best, 1'b0} - {2'b00, best_left} - {2'b00, best_right};
 
-  // The divisor is shifted right a step instead of shifting by the step count, so each
-  // step is one compare and one subtract.
-  logic [39:0] divisor_step;
+  // The remainder is doubled after each step against a fixed divisor, so each step is one
+  // compare and one subtract. Away from the edge bins |diff| <= den, so the remainder
+  // stays below twice the divisor and fits 34 bits.
+  logic [33:0] divisor;
+  logic [33:0] reduced;
+
+  assign reduced = (remainder >= divisor) ? remainder - divisor : remainder;
 
   always_ff @(posedge clk) begin
     if (state == FINE_END) begin
-      divisor_step <= {denominator, 6'd0};
+      divisor <= denominator;
       negative <= difference[33];
-      remainder <= {1'b0, difference_size, 6'd0};
+      remainder <= {1'b0, difference_size};
       quotient <= '0;
       divide_count <= 3'd6;
     end else if (state == DIVIDE) begin
       if (divide_count == 3'd6) begin
-        flat <= (divisor_step == '0);
+        flat <= (divisor == '0);
       end
       divide_count <= divide_count - 3'd1;
-      divisor_step <= divisor_step >> 1;
-      quotient <= {quotient[5:0], remainder >= divisor_step};
-      if (remainder >= divisor_step) begin
-        remainder <= remainder - divisor_step;
-      end
+      quotient <= {quotient[5:0], remainder >= divisor};
+      remainder <= {reduced[32:0], 1'b0};
     end
   end
 

@@ -16,7 +16,7 @@ module toa_lane
 );
 
   localparam int HALF = COEF_WIDTH / 2;                  // coefficient split for the product stage
-  localparam int PART_WIDTH = DATA_WIDTH + HALF + 1;
+  localparam int PART_WIDTH = DATA_WIDTH + HALF;          // a 24 x 9 half fits 33 bits
   localparam int SUM_WIDTH = DATA_WIDTH + COEF_WIDTH + 1;
   localparam int ROUND_SHIFT = COEF_FRACTION;
   localparam logic signed [DATA_WIDTH-1:0] LIMIT = {1'b0, {(DATA_WIDTH-1){1'b1}}};
@@ -45,7 +45,13 @@ module toa_lane
 
   // PARTIAL PRODUCTS
   // Each 24 x 18 product is taken as two 24 x 9 halves here and summed in the next stage.
-  logic [3:0]                   op_product;
+  // The operation is decoded into its sign pattern beside them.
+  logic                         negate_b;
+  logic                         negate_c;
+  logic                         negate_d;
+  logic                         accumulate_product;
+  logic                         first_product;
+  logic                         valid_product;
   logic signed [PART_WIDTH-1:0] a_low;
   logic signed [PART_WIDTH-1:0] a_high;
   logic signed [PART_WIDTH-1:0] b_low;
@@ -69,8 +75,30 @@ module toa_lane
     return data * high;
   endfunction
 
+  // sign pattern per operation
   always_ff @(posedge clk) begin
-    op_product <= op_operand;
+    negate_b <= 1'b0;
+    negate_c <= 1'b0;
+    negate_d <= 1'b0;
+    case (op_operand)
+      OP_MUL,
+      OP_MAC,
+      OP_MAC_FIRST: negate_b <= 1'b1;
+      OP_MUL_CONJ_X: negate_c <= 1'b1;
+      OP_MAC_CONJ,
+      OP_MAC_CONJ_FIRST: negate_d <= 1'b1;
+      OP_ROT_CONJ: begin
+        negate_c <= 1'b1;
+        negate_d <= 1'b1;
+      end
+      default: ;
+    endcase
+    accumulate_product <= op_operand[3];
+    first_product <= op_operand[1];
+    valid_product <= op_operand != OP_NOP;
+  end
+
+  always_ff @(posedge clk) begin
     a_low <= low_product(factor_a, coef_re[HALF-1:0]);
     a_high <= high_product(factor_a, coef_re[COEF_WIDTH-1:HALF]);
     b_low <= low_product(factor_b, coef_im[HALF-1:0]);
@@ -82,52 +110,42 @@ module toa_lane
   end
 
   // PRODUCT SUMS
-  logic signed [SUM_WIDTH-1:0] product_a;
-  logic signed [SUM_WIDTH-1:0] product_b;
-  logic signed [SUM_WIDTH-1:0] product_c;
-  logic signed [SUM_WIDTH-1:0] product_d;
-  logic signed [SUM_WIDTH-1:0] round_bias;
-  logic                        negate_b;
-  logic                        negate_c;
-  logic                        negate_d;
-  logic                        rounded;
+  // A negated product enters as its inverted halves and a constant (-p = ~p + 1 for each
+  // half), so that each sum is one adder tree with the rounding bias.
+  localparam logic signed [SUM_WIDTH-1:0] BIAS = SUM_WIDTH'(1 << (ROUND_SHIFT - 1));
+  localparam logic signed [SUM_WIDTH-1:0] NEGATE_ONES = SUM_WIDTH'((1 << HALF) + 1);
 
-  assign product_a = (SUM_WIDTH'(a_high) <<< HALF) + SUM_WIDTH'(a_low);
-  assign product_b = (SUM_WIDTH'(b_high) <<< HALF) + SUM_WIDTH'(b_low);
-  assign product_c = (SUM_WIDTH'(c_high) <<< HALF) + SUM_WIDTH'(c_low);
-  assign product_d = (SUM_WIDTH'(d_high) <<< HALF) + SUM_WIDTH'(d_low);
+  logic signed [SUM_WIDTH-1:0] term_b_low;
+  logic signed [SUM_WIDTH-1:0] term_b_high;
+  logic signed [SUM_WIDTH-1:0] term_c_low;
+  logic signed [SUM_WIDTH-1:0] term_c_high;
+  logic signed [SUM_WIDTH-1:0] term_d_low;
+  logic signed [SUM_WIDTH-1:0] term_d_high;
+  logic signed [SUM_WIDTH-1:0] constant_re;
+  logic signed [SUM_WIDTH-1:0] constant_im;
 
-  // sign pattern per operation
-  always_comb begin
-    negate_b = 1'b0;
-    negate_c = 1'b0;
-    negate_d = 1'b0;
-    case (op_product)
-      OP_MUL,
-      OP_MAC,
-      OP_MAC_FIRST: negate_b = 1'b1;
-      OP_MUL_CONJ_X: negate_c = 1'b1;
-      OP_MAC_CONJ,
-      OP_MAC_CONJ_FIRST: negate_d = 1'b1;
-      OP_ROT_CONJ: begin
-        negate_c = 1'b1;
-        negate_d = 1'b1;
-      end
-      default: ;
-    endcase
-  end
+  assign term_b_low = SUM_WIDTH'(b_low) ^ {SUM_WIDTH{negate_b}};
+  assign term_b_high = SUM_WIDTH'(b_high) ^ {SUM_WIDTH{negate_b}};
+  assign term_c_low = SUM_WIDTH'(c_low) ^ {SUM_WIDTH{negate_c}};
+  assign term_c_high = SUM_WIDTH'(c_high) ^ {SUM_WIDTH{negate_c}};
+  assign term_d_low = SUM_WIDTH'(d_low) ^ {SUM_WIDTH{negate_d}};
+  assign term_d_high = SUM_WIDTH'(d_high) ^ {SUM_WIDTH{negate_d}};
 
-  assign rounded = op_product[3] == 1'b0;
-  assign round_bias = rounded ? SUM_WIDTH'(1 << (ROUND_SHIFT - 1)) : '0;
+  assign constant_re = (accumulate_product ? '0 : BIAS) + (negate_b ? NEGATE_ONES : '0);
+  assign constant_im = (accumulate_product ? '0 : BIAS) + (negate_c ? NEGATE_ONES : '0) + (negate_d ? NEGATE_ONES : '0);
 
-  logic [3:0]                  op_sum;
+  logic                        accumulate_sum;
+  logic                        first_sum;
+  logic                        valid_sum;
   logic signed [SUM_WIDTH-1:0] sum_re;
   logic signed [SUM_WIDTH-1:0] sum_im;
 
   always_ff @(posedge clk) begin
-    op_sum <= op_product;
-    sum_re <= product_a + (negate_b ? -product_b : product_b) + round_bias;
-    sum_im <= (negate_c ? -product_c : product_c) + (negate_d ? -product_d : product_d) + round_bias;
+    accumulate_sum <= accumulate_product;
+    first_sum <= first_product;
+    valid_sum <= valid_product;
+    sum_re <= (SUM_WIDTH'(a_high) <<< HALF) + SUM_WIDTH'(a_low) + (term_b_high <<< HALF) + term_b_low + constant_re;
+    sum_im <= (term_c_high <<< HALF) + term_c_low + (term_d_high <<< HALF) + term_d_low + constant_im;
   end
 
   // RESULT
@@ -146,16 +164,16 @@ module toa_lane
   logic signed [ACC_WIDTH-1:0] base_re;
   logic signed [ACC_WIDTH-1:0] base_im;
 
-  assign base_re = op_sum[1] ? '0 : result_re;
-  assign base_im = op_sum[1] ? '0 : result_im;
+  assign base_re = first_sum ? '0 : result_re;
+  assign base_im = first_sum ? '0 : result_im;
 
   always_comb begin
     next_re = result_re;
     next_im = result_im;
-    if (op_sum[3]) begin
+    if (accumulate_sum) begin
       next_re = base_re + ACC_WIDTH'(sum_re);
       next_im = base_im + ACC_WIDTH'(sum_im);
-    end else if (op_sum != OP_NOP) begin
+    end else if (valid_sum) begin
       next_re = ACC_WIDTH'(saturate(sum_re));
       next_im = ACC_WIDTH'(saturate(sum_im));
     end
@@ -164,7 +182,7 @@ module toa_lane
   always_ff @(posedge clk) begin
     result_re <= next_re;
     result_im <= next_im;
-    result_valid <= op_sum != OP_NOP;
+    result_valid <= valid_sum;
   end
 
 endmodule

@@ -72,7 +72,7 @@ module toa_scan
   logic [1:0] copy_valid;
   logic [1:0] copy_third;
   logic [1:0] copy_parity;
-  logic [3:0] copy_pair [2];
+  logic [2:0] copy_pair;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,35 +123,35 @@ module toa_scan
   always_ff @(posedge clk) begin
     copy_third <= {copy_third[0], copy_read_third};
     copy_parity <= {copy_parity[0], copy_read_parity};
-    copy_pair[0] <= {1'b0, copy_read_pair};
-    copy_pair[1] <= copy_pair[0];
+    copy_pair <= copy_read_pair;
   end
 
-  // The write data registers take the read data straight from the banks.
+  // Each entry is written in the cycle that its read data comes out of the banks, so the
+  // read data goes to the write ports without a register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cov_wr_en <= '0;
       eig_wr_en <= '0;
     end else begin
-      cov_wr_en <= {2{copy_valid[1] && !copy_third[1]}};
-      eig_wr_en <= {2{copy_valid[1] && copy_third[1]}};
+      cov_wr_en <= {2{copy_valid[0] && !copy_third[0]}};
+      eig_wr_en <= {2{copy_valid[0] && copy_third[0]}};
     end
   end
 
-  // Column copies and spare-column copies never overlap, so one pair of 48-bit data
-  // registers serves both write ports. Data register b holds the entry bound for bank b.
+  // Column copies and spare-column copies never overlap, so one pair of 48-bit words
+  // serves both write ports. Word b holds the entry bound for bank b.
   logic [1:0][47:0] copy_data;
   logic             copy_cross;
 
   assign copy_cross = copy_third[1] || copy_parity[1];
+  assign copy_data[0] = copy_cross ? eig_rd_data[1][47:0] : eig_rd_data[0][47:0];
+  assign copy_data[1] = copy_cross ? eig_rd_data[0][47:0] : eig_rd_data[1][47:0];
 
   always_ff @(posedge clk) begin
-    copy_data[0] <= copy_cross ? eig_rd_data[1][47:0] : eig_rd_data[0][47:0];
-    copy_data[1] <= copy_cross ? eig_rd_data[0][47:0] : eig_rd_data[1][47:0];
-    cov_wr_addr[0] <= {3'd0, copy_pair[1][2:0], copy_parity[1]};
-    cov_wr_addr[1] <= {3'd0, copy_pair[1][2:0], !copy_parity[1]};
-    eig_wr_addr[0] <= {spare, copy_pair[1][2:0]};
-    eig_wr_addr[1] <= {spare, copy_pair[1][2:0]};
+    cov_wr_addr[0] <= {3'd0, copy_pair, copy_parity[0]};
+    cov_wr_addr[1] <= {3'd0, copy_pair, !copy_parity[0]};
+    eig_wr_addr[0] <= {spare, copy_pair};
+    eig_wr_addr[1] <= {spare, copy_pair};
   end
 
   always_comb begin
@@ -231,12 +231,14 @@ module toa_scan
 
   // LANE ISSUE
   // The steering value appears five cycles after its angle and is registered once more
-  // beside the lane operation. The entries of V are read two cycles ahead of the
-  // operation and registered into the x operands. The flags are delayed to match.
+  // beside the lane operation. The entries of V are read one cycle ahead of the
+  // operation, and the read data goes to the x operands without a register. The flags
+  // are delayed to match.
   logic [4:0]  first_pipe;
   logic [4:0]  last_pipe;
-  logic [2:0]  read_valid_pipe;
-  logic [3:0]  element_pipe [5];
+  logic [3:0]  read_valid_pipe;
+  logic [3:0]  element_pipe [4];
+  logic [1:0]  odd_pipe;
   logic        issue_last;
   logic [17:0] coefficient_re;
   logic [17:0] coefficient_im;
@@ -248,16 +250,17 @@ module toa_scan
     coefficient_re <= value_re;
     coefficient_im <= value_im;
     element_pipe[0] <= angle_element;
-    for (int stage = 1; stage < 5; stage++) begin
+    for (int stage = 1; stage < 4; stage++) begin
       element_pipe[stage] <= element_pipe[stage - 1];
     end
+    odd_pipe <= {odd_pipe[0], element_pipe[3][0]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid_pipe <= '0;
     end else begin
-      read_valid_pipe <= {read_valid_pipe[1:0], angle_valid};
+      read_valid_pipe <= {read_valid_pipe[2:0], angle_valid};
     end
   end
 
@@ -265,8 +268,8 @@ module toa_scan
   logic [3:0] read_element;
   logic       data_odd;
 
-  assign read_element = element_pipe[2];
-  assign data_odd = element_pipe[4][0];
+  assign read_element = element_pipe[3];
+  assign data_odd = odd_pipe[1];
 
   // Columns beyond d are not read and their lanes stay idle, since their products would
   // not enter the score. The lane of order[0] reads bank i mod 2, the lane of order[3]
@@ -284,10 +287,10 @@ module toa_scan
       eig_rd_en <= '0;
       cov_rd_en <= '0;
     end else begin
-      eig_rd_en[0] <= loading || (read_valid_pipe[2] && (read_element[0] ? used[3] : 1'b1));
-      eig_rd_en[1] <= loading || (read_valid_pipe[2] && (read_element[0] ? 1'b1 : used[3]));
-      cov_rd_en[0] <= read_valid_pipe[2] && used[1];
-      cov_rd_en[1] <= read_valid_pipe[2] && used[2];
+      eig_rd_en[0] <= loading || (read_valid_pipe[3] && (read_element[0] ? used[3] : 1'b1));
+      eig_rd_en[1] <= loading || (read_valid_pipe[3] && (read_element[0] ? 1'b1 : used[3]));
+      cov_rd_en[0] <= read_valid_pipe[3] && used[1];
+      cov_rd_en[1] <= read_valid_pipe[3] && used[2];
     end
   end
 
@@ -305,12 +308,10 @@ module toa_scan
 
   logic [VECTORS-1:0][47:0] entry;
 
-  always_ff @(posedge clk) begin
-    entry[0] <= data_odd ? eig_rd_data[1][47:0] : eig_rd_data[0][47:0];
-    entry[1] <= cov_rd_data[0][47:0];
-    entry[2] <= cov_rd_data[1][47:0];
-    entry[3] <= data_odd ? eig_rd_data[0][47:0] : eig_rd_data[1][47:0];
-  end
+  assign entry[0] = data_odd ? eig_rd_data[1][47:0] : eig_rd_data[0][47:0];
+  assign entry[1] = cov_rd_data[0][47:0];
+  assign entry[2] = cov_rd_data[1][47:0];
+  assign entry[3] = data_odd ? eig_rd_data[0][47:0] : eig_rd_data[1][47:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -339,7 +340,7 @@ module toa_scan
   // A bin's last product leaves the lanes four cycles after its issue.
   logic [3:0]  result_pipe;
   logic        capture;
-  logic [15:0] size [2 * VECTORS];
+  logic signed [16:0] limited [2 * VECTORS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -351,32 +352,40 @@ module toa_scan
 
   assign capture = result_pipe[3];
 
-  function automatic logic [15:0] magnitude(input logic [47:0] component);
-    logic [22:0] shifted;
-    logic [22:0] absolute;
+  // A component is stored limited to 17 bits, which does not change its size once that is
+  // limited to 65535. The size is then taken once, on the squarer's operand.
+  function automatic logic signed [16:0] limit(input logic [47:0] component);
+    logic signed [22:0] shifted;
     shifted = component[47:25];
-    absolute = shifted[22] ? 23'(-shifted) : shifted;
-    magnitude = (absolute > 23'd65535) ? 16'hFFFF : absolute[15:0];
+    if (shifted > 23'sd65535)
+      return 17'sd65535;
+    if (shifted < -23'sd65536)
+      return -17'sd65536;
+    return shifted[16:0];
+  endfunction
+
+  function automatic logic [15:0] magnitude(input logic signed [16:0] value);
+    logic [16:0] absolute;
+    absolute = value[16] ? 17'(-value) : value;
+    return absolute[16] ? 16'hFFFF : absolute[15:0];
   endfunction
 
   always_ff @(posedge clk) begin
     if (capture) begin
       for (int m = 0; m < VECTORS; m++) begin
-        size[2 * m] <= magnitude(result_re[m]);
-        size[2 * m + 1] <= magnitude(result_im[m]);
+        limited[2 * m] <= limit(result_re[m]);
+        limited[2 * m + 1] <= limit(result_im[m]);
       end
     end
   end
 
   // SCORE
-  // One squarer serves the eight components of a bin, split into two half products to
-  // keep the multiplier short.
+  // One squarer serves the eight components of a bin.
   logic [3:0]  square_count;
   logic        squaring;
   logic [15:0] operand;
   logic        operand_valid;
-  logic [23:0] product_high;
-  logic [23:0] product_low;
+  logic [31:0] square;
   logic        product_valid;
   logic        product_last;
   logic [34:0] total;
@@ -408,16 +417,15 @@ module toa_scan
   end
 
   always_ff @(posedge clk) begin
-    operand <= (square_count[3:1] < d) ? size[square_count[2:0]] : 16'd0;
-    product_high <= operand * operand[15:8];
-    product_low <= operand * operand[7:0];
+    operand <= (square_count[3:1] < d) ? magnitude(limited[square_count[2:0]]) : 16'd0;
+    square <= operand * operand;
   end
 
   always_ff @(posedge clk) begin
     if (capture) begin
       total <= '0;
     end else if (product_valid) begin
-      total <= total + {3'd0, product_high, 8'd0} + {11'd0, product_low};
+      total <= total + {3'd0, square};
     end
   end
 
@@ -425,6 +433,8 @@ module toa_scan
   assign score = (total[34:32] != 3'd0) ? 32'hFFFF_FFFF : total[31:0];
 
   // SCORE WRITES
+  // An odd bin's word is written in the cycle that its score is valid, so the write data
+  // comes straight from the total and the even score.
   logic [7:0]  bin_index;
   logic [31:0] even_score;
 
@@ -434,9 +444,15 @@ module toa_scan
       ram_wr_en <= 1'b0;
       scan_done <= 1'b0;
     end else begin
-      ram_en <= score_valid && bin_index[0];
-      ram_wr_en <= score_valid && bin_index[0];
+      ram_en <= product_last && bin_index[0];
+      ram_wr_en <= product_last && bin_index[0];
       scan_done <= score_valid && (bin_index == (fine ? 8'd63 : 8'd255));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_last) begin
+      ram_addr <= fine ? {3'b100, bin_index[5:1]} : {1'b0, bin_index[7:1]};
     end
   end
 
@@ -448,9 +464,9 @@ module toa_scan
       if (!bin_index[0]) begin
         even_score <= score;
       end
-      ram_addr <= fine ? {3'b100, bin_index[5:1]} : {1'b0, bin_index[7:1]};
-      ram_wr_data <= {score, even_score};
     end
   end
+
+  assign ram_wr_data = {score, even_score};
 
 endmodule
