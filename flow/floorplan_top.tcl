@@ -73,6 +73,13 @@ foreach name $capture chain {0 1 2 3} {
   place_macro -macro_name $name -location [list $capture_x $y] -orientation MY -exact
   lappend capture_y $y
   keep_out [expr {$capture_x + $regfile_width}] $y [expr {$capture_x + $regfile_width + $pin_halo}] [expr {$y + $regfile_height}]
+  # The SRAM grid's halo ends the core straps one halo below and above the
+  # SRAM, so the rail of a row that ends on that line gets no via up; the row
+  # just outside the halo is cut from the west edge to the pin keep-out.
+  foreach {bottom top} [list [expr {$y - $side_halo - 0.27}] $y \
+                             [expr {$y + $regfile_height}] [expr {$y + $regfile_height + $side_halo + 0.27}]] {
+    keep_out $core_west $bottom [expr {$capture_x + $regfile_width + $pin_halo}] $top
+  }
 }
 
 # TAPS
