@@ -32,12 +32,12 @@ proc computed_solver_outline {solver_area} {
 }
 
 # FROZEN OUTLINE
-# At RTL freeze the outlines that 53% gave at the first full pass stand as they
-# are: the solver's die, and the top's die around it. A netlist that would
-# need a larger die at the target utilization stops the floorplan, since the
-# outline is then a goal of sign-off and moves only with a reason.
-set frozen_solver {120.960 213.840}
-set frozen_top {146.016 235.440}
+# The outlines that 53% gives for release 1.2's netlists stand as they are:
+# the solver's die, and the top's die around it. A netlist that would need a
+# larger die at the target utilization stops the floorplan, since the outline
+# is then a goal of sign-off and moves only with a reason.
+set frozen_solver {106.704 190.080}
+set frozen_top {131.328 211.680}
 
 proc frozen_outline {kind computed} {
   set frozen [set ::frozen_$kind]

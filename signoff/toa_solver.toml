@@ -83,3 +83,9 @@ names = [
   "csi_rd_data[248]", "csi_rd_data[249]", "csi_rd_data[250]", "csi_rd_data[251]", "csi_rd_data[252]", "csi_rd_data[253]", "csi_rd_data[254]", "csi_rd_data[255]",
 ]
 reason = "bits 63:48 of each chain's capture SRAM word are zero by the word format, so the solver never reads them"
+
+# Die outline of release 1.2: 106.704 x 190.080 um, from 53% starting utilization of its netlists at
+# 1.6:1, long side west (flow/outline.tcl).
+[[goal]]
+figure = "die_area_um2"
+max = 20282.30
