@@ -179,9 +179,9 @@ Floorplan
 The die is a rectangle of aspect 1.6:1 with its long side on the west. The solver partition is sized first, at a
 starting utilization of 53%, and the top is the smallest rectangle of that aspect whose north-east corner holds
 it. The cell areas come from synthesis of the current RTL, with every flop counted at the size of its scan twin
-(SDFH for DFFHQN). The floorplan scripts computed the same figures from the netlist they read until RTL freeze;
-since then the outlines below stand in ``flow/outline.tcl`` as frozen, and a netlist that would need more at 53%
-stops the floorplan.
+(SDFH for DFFHQN). The floorplan scripts compute the same figures from the netlist they read. The outlines of
+release 1.2, sized that way for its netlists, stand in ``flow/outline.tcl`` as frozen, and a netlist that would
+need more at 53% stops the floorplan. Each level's configuration holds its die area as a goal.
 
 .. list-table::
    :header-rows: 1
@@ -191,33 +191,33 @@ stops the floorplan.
      - Value
      - Derivation
    * - Solver cells at scan flop size
-     - 11,823 um\ :sup:`2`
-     - 78,045 cells, 12,682 of them flops
+     - 8,861 um\ :sup:`2`
+     - 55,740 cells, 9,921 of them flops
    * - Solver SRAMs
      - 1,826 um\ :sup:`2`
      - 4 x 8.36 x 33.6 plus 16.72 x 42.0
    * - Solver area at 53%
-     - 25,753 um\ :sup:`2`
+     - 20,164 um\ :sup:`2`
      - SRAMs counted as utilized area
    * - Top margins across and up
      - 24.32, 19.32 um
      - West column 20, south band 15, 2.16 gap around the solver, two 1.08 die margins
    * - Solver partition
-     - 120.960 x 213.840 um
-     - (W - 24.32)(1.6 W - 19.32) = 25,753, snapped to 0.432 um across and 2.16 um up
+     - 106.704 x 190.080 um
+     - (W - 24.32)(1.6 W - 19.32) = 20,164, snapped to 0.432 um across and 2.16 um up
    * - Top die
-     - 146.016 x 235.440 um
-     - Solver plus margins, height 1.6 times the width, snapped the same way
+     - 131.328 x 211.680 um
+     - Solver plus margins, height 1.6 times the width, snapped the same way (27,799.5 um\ :sup:`2`)
    * - Top cells at scan flop size
-     - 563 um\ :sup:`2`
-     - 3,532 cells at RTL freeze (3,391 with the clock gates of release 1.1), capture SRAMs 1,124 um\ :sup:`2`
-       besides
+     - 539 um\ :sup:`2`
+     - 3,391 cells, capture SRAMs 1,124 um\ :sup:`2` besides
 
-Synthesis counts about 81,300 cells in both levels at RTL freeze (77,779 and 3,504), far above the 48,000 planned, mostly in the Jacobi unit with
-its pivot unit (about 30,000) and the covariance unit (about 12,000). The die follows the synthesis. The solver's
-effective utilization after snapping is 50.6%. The top's own logic fills only about 20% of the area around the
-solver, because the solver sets the die. The corner of the solver sits on 0.432 um across and 2.16 um up, where
-sites, rows and the M4 and M5 pin tracks of both levels meet.
+Synthesis counts 59,131 cells in both levels (55,740 and 3,391), still above the 48,000 planned. Release 1.0 had
+81,300, mostly in the Jacobi unit with its pivot unit and the covariance unit; release 1.2 took the solver from
+77,767 to 55,740 cells with the same function (``runs/area_1_2.rst``), and the die followed. The solver's effective
+utilization after snapping is 50.7%. The top's own logic fills only about 20% of the area around the solver,
+because the solver sets the die. The corner of the solver sits on 0.432 um across and 2.16 um up, where sites,
+rows and the M4 and M5 pin tracks of both levels meet.
 
 Regions
 ~~~~~~~
@@ -246,22 +246,26 @@ only, so M5 to M7 route across them. The floorplan scripts find each macro by it
      - Coordinates
    * - ``u_csi_mem0`` to ``u_csi_mem3``
      - MY
-     - (1.296, 19.44), (1.296, 73.44), (1.296, 127.44), (1.296, 179.28)
+     - (1.296, 15.12), (1.296, 62.64), (1.296, 112.32), (1.296, 159.84)
+     - top die
+   * - ``u_solver``
+     - R0
+     - (23.328, 19.44)
      - top die
    * - ``u_cov_mem0``, ``u_cov_mem1``
      - R0
-     - (92.232, 47.52), (92.232, 81.12)
+     - (77.976, 47.52), (77.976, 81.12)
      - solver partition
    * - ``u_eig_mem0``, ``u_eig_mem1``
      - R0
-     - (111.24, 47.52), (111.24, 81.12)
+     - (96.984, 47.52), (96.984, 81.12)
      - solver partition
    * - ``u_scan_mem``
      - R0
-     - (102.816, 2.16)
+     - (88.56, 2.16)
      - solver partition
 
-- The capture SRAMs are spread up the west edge at gaps of 18 to 23 um, chain 0 at the south end,
+- The capture SRAMs are spread up the west edge at gaps of 14 to 17 um, chain 0 at the south end,
   each with its own CSI pins beside it.
 - The scan SRAM stands in the solver's south-east corner with its pins facing the detector.
 - The eigenvector pair stands against the solver's east edge, and the covariance pair west of it beyond a channel.
@@ -278,6 +282,9 @@ and the scan SRAM has 139.
   different heights.
 - The covariance stack and the scan SRAM face the solver's logic directly and need no channel.
 - Rows are cut out of every keep-out, so the taps and end caps land at the new row ends.
+- The SRAM grids' halos end the core grid's M5 straps one halo above and below each SRAM, so the row whose rail
+  lies on that line is cut too, beside the capture SRAMs in the top and across the regfile stacks in the solver.
+  Its rail would have no via up over two strap pitches.
 
 Pins
 ~~~~
