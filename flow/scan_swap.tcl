@@ -34,7 +34,8 @@ puts "scan swap: $swapped flops"
 # TEST ENABLE OF INFERRED CLOCK GATES
 # Synthesis ties the test enable of the gates that it infers low. They join
 # test_mode here, as the RTL's own gates do, so that shift clocks every
-# register behind them.
+# register behind them. A gate whose test enable is on anything else stops
+# the floorplan, since its chain would not shift.
 set test_mode [$block findNet test_mode]
 set joined 0
 foreach inst [$block getInsts] {
@@ -46,9 +47,12 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL"} {
     error "clock gate [$inst getName] has no test enable net"
   }
+  if {$net eq $test_mode} {
+    continue
+  }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
-    continue
+    error "clock gate [$inst getName] has its test enable on [$net getName], neither test_mode nor a tie"
   }
   if {$test_mode eq "NULL"} {
     error "no test_mode net for the test enable of [$inst getName]"
