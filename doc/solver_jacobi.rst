@@ -427,9 +427,12 @@ diagonal through the ports, checks the cycle count against the model, then reads
 all 16 diagonal entries and all 256 words of ``V``. Before the seven runs, a run is cut
 by a two-cycle reset in the middle of a row, after which the unit must be idle with no
 SRAM enable and no lane operation. Both assertions are active, and so are the checks
-that each cache port carries one access a cycle, that the ``R`` lanes keep to their
+that each cache write port carries one access a cycle, that the ``R`` lanes keep to their
 banks, that lanes without a waiting register never meet another lane on a bank, and
-that the diagonal file's write port never meets a load.
+that the diagonal file's write port never meets a load. The read ports have no such
+check: a read port that serves the pivot during a lane's rotation read shows only as
+wrong values against the model (1,360 of them in a trial with that fault), with no
+assertion to name the port.
 
 ``tests/unit/toa_array_tb.sv`` drives 4,000 cycles of random operations from
 ``tests/unit/toa_array_vectors.py`` into every lane, including extreme operands that

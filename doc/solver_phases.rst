@@ -228,8 +228,11 @@ that copy.
 
 Each gate stays open for two cycles after its last phase so that done pulses and the
 last writes are clocked out. The covariance SRAMs stay open through the select and scan
-phases because they hold two of the selected columns. Every gate is open while ``rst_n`` is low and when
-``test_mode`` is high (test enable of the gate). The sequencer itself is on the ungated
+phases because they hold two of the selected columns. The solver registers its reset once, so the unit
+gates open from the edge after the reset reaches the solver's pin and stay open while it holds. The SRAM
+gates open only in the cycles that read or write their SRAMs, so they stay shut through a reset, whose
+first registered edge clears every SRAM enable. Every gate is open when ``test_mode`` is high (test enable
+of the gate). The sequencer itself is on the ungated
 solver clock. The result word is held in the detector, whose gate is shut in phase 6.
 
 Cycle counts

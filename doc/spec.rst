@@ -39,7 +39,7 @@ always-on result register and leaves on the east edge with an interrupt.
      - covariance, eigenvector
    * - Subspace select
      - The ``d`` largest diagonal entries (``d`` = 1 to 4, from a register)
-     - covariance (diagonal reads and column copies), eigenvector
+     - covariance (column copies), eigenvector
    * - Scan
      - 256 coarse bins, then 64 fine bins at 1/16 spacing around the earliest qualifying coarse peak
      - covariance (the copied columns), eigenvector, scan
