@@ -6,7 +6,9 @@ worked concrete cases through it and recomputed its budgets, and they reported o
 with a failing case. The plan in the specification includes every fix below. A second review of the corrected
 plan found rows 10 to 15 (its cases 1 to 6). The clock gating of release 1.1 changed the clock structure, so
 a third reader, who had only the specification and the RTL change, worked its cases. Rows 16 to 23 hold them,
-with the layout figures of the release 1.1 run. A row of severity none is a case that the reader worked and
+with the layout figures of the release 1.1 run. The area recovery of release 1.2 rewrote the Jacobi, pivot,
+covariance, lane, scan and detector RTL, gated the solver's register groups and registered the solver's reset,
+so a fourth reader with only the specification and that change worked the cases of rows 24 to 33. A row of severity none is a case that the reader worked and
 found sound, and it names the run that showed it on the layout.
 
 Each row names the bench run, unit test or flow step that covers the finding. Bench runs are the plusargs runs of
@@ -231,3 +233,79 @@ marked *planned* has not been run yet.
      - The gate enables are the old load conditions, with the synchronous reset added where the block has one.
      - Every bench run prints the same lines on the release 1.1 RTL as on the release 1.0 RTL (twelve runs
        compared), and both final netlists are proven equal to the RTL in two steps.
+   * - 24
+     - A read of a Jacobi bank word whose write is pending, with rotated words now written one cycle earlier and
+       the row-change copy moved to the cycle the row changes. At a row change (L the last launch of the row)
+       the last rotated write is at L+54, the copy at L+55, the write-back at L+56 to L+64 and the new load at
+       L+58 to L+66; the shared word ``{q, q+1}`` is written at L+32 and next read at L+62.
+     - none
+     - None needed.
+     - The pending-word assertions of the Jacobi unit on the Jacobi unit bench at 3, 4 and 5 lanes (run and
+       passing), and every bench run of both levels, which print the lines of release 1.1.
+   * - 25
+     - The pivot loop at its bound with the shared cache read ports and the arrival engine. At the first
+       rotation of a row with p = 13 or 14 the pivot row is loaded at step 7 and read at count 11, with no
+       spare cycle.
+     - none
+     - None needed.
+     - A loop probe on the Jacobi unit bench: all 3,506 rotations take 31 cycles, 437 of them first rotations of a
+       row; the loop assertion set to 30 fires on each. The unit's loop assertions are on in every bench run.
+   * - 26
+     - Both ports of a two-port SRAM on one address in one cycle. The nearest case is the covariance unit's
+       re-read of the lower correction for the first outer pair of an odd diagonal, which reaches the bank one
+       cycle before that word's write. The SRAM model returns the old word in that case.
+     - none
+     - None needed. The design never meets the case, but no assertion in the covariance unit would show it if a
+       schedule change did.
+     - A same-address probe in every register file over the covariance, Jacobi, scan and solver unit benches: no
+       cycle with a read and a write of one address.
+   * - 27
+     - New SRAM read paths into the array's input multiplexers at SS: the scan unit feeds bank read data straight
+       to the lanes' operands, and the Jacobi unit loads V words into its cache straight from the banks. By unit
+       synthesis at SS two cells follow the SRAM's 218 ps (323 ps to the lane operands, 363 ps into the V cache).
+     - none
+     - None needed.
+     - Sign-off's setup at SS on the final solver layout, and the flat timing of both levels.
+   * - 28
+     - Registers without reset after a power cycle of VDD_SR, among them the solver's reset register. At power-up
+       the reset register is unknown until the first edge, so every unit and SRAM gate enable is unknown for that
+       edge; from it the units are reset for 18 edges and every SRAM and gate enable afterwards comes from reset
+       registers. With the rail kept up through a forced power-down, the units run one edge on their old state,
+       and every word that a job reads is written by that job first.
+     - none
+     - None needed.
+     - Four-state power-cycle run of the final netlists, which watches every solver SRAM clock pin from the fifth
+       edge of each reset, and the solver unit bench's resets in every phase.
+   * - 29
+     - Scan shift through every inferred gate under ``test_mode``, and through the solver's reset register, which
+       is a plain flop on the solver's root clock and reaches only synchronous resets and gate enables that
+       ``test_mode`` overrides.
+     - none
+     - None needed.
+     - Scan shift simulation of the final netlists, every chain, from the reset state and from a random state.
+   * - 30
+     - "Solver phases" said that every gate is open while ``rst_n`` is low. The SRAM gates open only on an access,
+       and the unit gates follow the solver's registered reset one edge after the pin.
+     - minor
+     - The document now says so.
+     - Four-state power-cycle run of the final netlists.
+   * - 31
+     - The specification listed diagonal reads of the covariance banks in subspace select. The diagonal comes from
+       the pivot unit's file: over the solver bench no cycle of that phase reads a covariance bank.
+     - minor
+     - The data flow table now lists column copies alone.
+     - None needed beyond the solver unit bench.
+   * - 32
+     - The Jacobi document claimed a check that each cache port carries one access a cycle. The RTL checks the
+       write ports only. A port fault that lets the pivot read take R read port 0 during a rotation fails 1,360
+       compared values on the unit bench with no assertion firing.
+     - minor
+     - The document now names the write ports only and states the gap of the read ports.
+     - The Jacobi unit bench's comparison with the model. The read ports still have no assertion.
+   * - 33
+     - The scan swap skipped, without an error, an inferred gate whose test enable was on anything other than a
+       tie, so its registers would not shift. Latent: every inferred gate's test enable is on a tie.
+     - minor
+     - The floorplan stops on such a gate. A netlist with one gate's test enable on ``scan_en`` stops it.
+     - The floorplan step of both levels (450 of the solver's gates joined to ``test_mode``).
+
