@@ -176,11 +176,12 @@ own_idle_dump = $(if $(filter netlist,$(OWN_PEAK)),$(OWN)/windows/idle.vcd $(OWN
 # POWER BY WINDOW
 # Standard-cell power of every window, by rail and group, with the SRAMs whose
 # clock pins toggle in it. The netlists' idle window of burst_idle and their
-# peak are held to the limits of the clock-gated release, and the idle window
-# to its share of the peak. An SRAM counts at 4 mW while any clock pin of it
-# toggles, by the specification's rule for the peak.
+# peak are held to the limits of the releases, and the idle window to its
+# share of the peak: idle at most 0.92 mW (release 1.1), peak no higher than
+# release 1.1's 29.184 mW (release 1.2). An SRAM counts at 4 mW while any
+# clock pin of it toggles, by the specification's rule for the peak.
 OWN_IDLE_LIMIT_MW := 0.92
-OWN_PEAK_LIMIT_MW := 29.68
+OWN_PEAK_LIMIT_MW := 29.184
 
 own-power: $(own_peak_dump) $(own_idle_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) scripts/signoff/window_power.tcl
 	@$(call own_inputs,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF))
