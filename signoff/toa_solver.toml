@@ -89,3 +89,13 @@ reason = "bits 63:48 of each chain's capture SRAM word are zero by the word form
 [[goal]]
 figure = "die_area_um2"
 max = 20282.30
+
+# Targets of release 1.2: the solver at most 62,000 cells at synthesis, 20% under release 1.1's 77,767, and
+# the latency at most 27,000 cycles, 10% under the specification's bound.
+[[goal]]
+figure = "synth_cells"
+max = 62000
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 27000

@@ -90,3 +90,8 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 [[goal]]
 figure = "die_area_um2"
 max = 27799.52
+
+# Target of release 1.2: the latency at most 27,000 cycles, 10% under the specification's bound.
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 27000
