@@ -87,7 +87,8 @@ $(SOLVER)/cts.stamp: FORCE | $(SOLVER)
 	@$(call update_stamp,$@,flow/cts.tcl flow/hold.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(HOLD_CELLS) $(SOLVER_CTS_OPTIONS) $(FAST_LIB_FILES))
 
 $(SOLVER)/4_cts.odb: $(SOLVER)/3_place.odb $(SOLVER)/cts.stamp
-	$(call layout,flow/cts.tcl,$(SOLVER)/4_cts.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)' CTS_OPTIONS='$(SOLVER_CTS_OPTIONS)')
+	$(call layout,flow/cts.tcl,$(SOLVER)/4_cts.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)' CTS_OPTIONS='$(SOLVER_CTS_OPTIONS)' \
+	  PORT_BUFFER=BUFx2_ASAP7_75t_R)
 
 $(SOLVER)/route.stamp: FORCE | $(SOLVER)
 	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC) $(SOLVER_SHIFT_SDC),$(place_settings) $(HOLD_SLACK_MARGIN))

@@ -47,6 +47,38 @@ estimate_parasitics -placement
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 mend_block_pins $::env(HOLD_SLACK_MARGIN) [lindex $::env(HOLD_CELLS) end] -placement
+
+# PORT BUFFERS
+# The solver's input nets are buffered by repair or take delay cells from
+# hold repair, but a net whose single gate repair can drive directly keeps
+# none (job_start in release 1.2). Every port that switches needs a buffer,
+# so each input that still meets logic, rather than a buffer or a delay
+# cell, gets one here. The clock and the scan inputs are left to the
+# tree and the chains.
+if {[info exists ::env(PORT_BUFFER)]} {
+  set port_buffers 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk|scan_in.*)$} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] -buffer_name port_buffer -net_name port_net
+      incr port_buffers
+    }
+  }
+  puts "input ports buffered after hold repair: $port_buffers"
+  detailed_placement
+}
 check_placement -verbose
 check_constrained
 
