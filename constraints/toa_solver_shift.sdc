@@ -28,8 +28,10 @@ set core [at_mean_arrival clk]
 # Before the tree the budgets of the CSI read data and the control inputs count from the ideal clock edge,
 # with a trial tree's 340 ps of insertion taken off the early edge. Once the tree is built they count from
 # the clk pin, with no reference pin, so that the early edge scales with the corner (mean register arrival
-# 333 ps at SS, 187 ps at FF). The late edge is then the SS mean plus about 45 ps, so that it stays after
-# the mean at every corner, as sign-off wants.
+# 333 ps at SS and 187 ps at FF in release 1.1, 155 ps at FF in release 1.2). The late edge is then the SS
+# mean plus about 45 ps, so that it stays after the mean at every corner, as sign-off wants. The early edges
+# sit 20 ps before the figures below, so that they stay 160 ps (control) and 60 ps (read data) before the
+# mean at FF down to a mean of 140 ps.
 set tree_built [expr {[llength $core] > 2}]
 
 # FUNCTIONAL PORTS
@@ -40,9 +42,9 @@ set csi_rd_in [get_ports {csi_rd_data[*]}]
 set control_in [get_ports {job_start det_ready cfg_d[*] cfg_threshold[*] rst_n}]
 if {$tree_built} {
   set_input_delay -clock clk -max 380 $csi_rd_in
-  set_input_delay -clock clk -min 100 $csi_rd_in
+  set_input_delay -clock clk -min 80 $csi_rd_in
   set_input_delay -clock clk -max 380 $control_in
-  set_input_delay -clock clk -min 0 $control_in
+  set_input_delay -clock clk -min -20 $control_in
 } else {
   set_input_delay {*}$core -max 20 $csi_rd_in
   set_input_delay {*}$core -min -140 $csi_rd_in
