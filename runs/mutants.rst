@@ -1,6 +1,111 @@
 Mutants and coverage of the top-level testbench
 ===============================================
 
+Release 1.2
+-----------
+
+Release 1.2 rewrote much of the solver's RTL for area with its function unchanged, so both draws were made again.
+The testbench and its cases are locked for this release and were not changed. The figures are those of the
+pre-release runs of sign-off's mutant check on the release 1.2 RTL, which commit 3d707e1 carries.
+
+================ ============ ============ ======================================================
+Level            All modules  Control      Survivors
+================ ============ ============ ======================================================
+``toa_solver``   26 of 30     17 of 20     2, 7, 14, 21; 93, 97, 106
+``toa_top``      26 of 30     19 of 20     3, 18, 20, 21; 104
+================ ============ ============ ======================================================
+
+Both levels pass their bars of 26 of 30 and 14 of 20. The top's run notes that nothing fails any more under the
+pending row of its mutant item, which release 1.1 left in ``signoff/pending``.
+
+Every survivor passed the bench (its kept run log ends with ``bench: 21 results checked, 0 drops, 2688 beats
+accepted`` and ``BENCH PASS``), and the check's prover answered on none of them. Each one's proof was the
+sequential step under the limit of 20 s of processor time (``prlimit --cpu=20`` on its run line), and all twelve
+proof logs are empty.
+
+Two survivors of the solver are new, and both are equivalent at 4 lanes. Their reasons rest on the fixed bank of
+each lane, not on data or timing.
+
+- Mutant 14 inverts bit 21 of the covariance write word after lane 0's step in the rotation write path, whether
+  lane 0 writes or not. Bit 21 of the 96 is bank 0's word. Lane 0 writes R words to bank 1 only
+  (``arrive_bank`` is ``lane == 0`` for R), the V lanes 2 and 3 write no R word, and lane 1 has no waiting
+  register. So in every cycle that raises ``cov_wr_en[0]``, bank 0's word is loaded whole by lane 1 or by the
+  write-back, after the inverted bit. The bit differs only in cycles whose bank 0 enable is low.
+- Mutant 106 makes lane 2's eigenvector write address follow the arriving entry in every cycle, not only when
+  ``write_now[2]`` is high. Lane 2 has no waiting register, so its only write is the one it makes with
+  ``write_now[2]`` high, and then the address is the same. In any other cycle an enabled eigenvector write comes
+  from lane 3 or the write-back, and both load their own address after lane 2's step. The address differs only
+  in cycles whose enable is low.
+
+The other survivors of the solver are release 1.1's, and their reasons under "Survivors of the solver's draw"
+were checked against the new RTL.
+
+- Mutants 2, 7 and 93 are release 1.1's 1, 6 and 91. The sequencer is unchanged. In the rewritten scan unit the
+  copy still raises ``load_done`` three cycles after its own copy ends and starts only on ``load_start``,
+  ``steer_angle`` is still loaded only while ``running`` is high, and ``running`` is still low in every start
+  cycle. All three are equivalent.
+- Mutant 21 is release 1.1's 19. The load branch of ``shift_y_index`` and the engine count are unchanged. It can
+  show only in the first rotation after power-up, from a power-up state that no input of the solver sets. The
+  pivot start run (``make pivot-start-sim``) caught it on release 1.1, and it was not repeated for this note.
+- Mutant 97 is release 1.1's 97. The launch delay line now reaches the arrival engine and holds 29 stages, so a
+  reset of 30 or more Jacobi cycles empties it. Stale bits of a shorter reset drain in the first 29 cycles of the
+  next covariance phase, where the Jacobi clock runs but the banks and the array belong to the covariance unit.
+  Every register that the stale engines reach is reloaded before the Jacobi phase reads it, and the pivot unit
+  takes ``launch``. Unreachable, by reading only.
+
+The survivors of the top are the mutants of release 1.1 with the same or a rewritten RTL behind them.
+
+- Mutant 3 is release 1.0's 26 (``read_rank[2]``, bit 0 of lane 1's rank). Lane 0 reads covariance bank 1 and
+  lane 1 bank 0, so lane 1's rank is always 0, and the change moves its read to the second cycle of the
+  position. The rewritten Jacobi unit loads ``word_re`` for each lane from its own read flag, so the word comes
+  from the same address one cycle later, and the phase product still takes it before the next position's word.
+  Equivalent, unless a write to that word lands between the two read cycles, which the trace comparison below
+  did not show.
+- Mutant 18 is release 1.1's 18 (release 1.0's 17). The synchronizer and the register block are unchanged.
+  Unreachable with both clocks at their nominal periods. With ``clk`` slower than ``pclk`` it shortens a
+  configuration write's wait states within the specification's bound, which no check written from the
+  specification can tell.
+- Mutant 20 is release 1.1's 20. The statistics block is unchanged, and every job clears the phase counters
+  before a result can be loaded. Equivalent at the APB.
+- Mutant 21 is release 1.1's 22. The scan SRAM's clock gate opens only in a cycle whose enable is high, so the
+  enable pin is high at every edge that the SRAM sees. Only ``test_mode`` opens the gate otherwise, and function
+  is not specified while it is high. Equivalent in the specified use.
+- Mutant 104 is release 1.1's 100. The divider now doubles the remainder against a fixed divisor, but the step
+  count is loaded with 6 in ``FINE_END`` as before, and ``DIVIDE`` is entered only from there. With the change it
+  runs 6, 7, 4, 1, 2, 3, 0, so it is 6 only in the first step (the flat flag) and 0 only in the seventh (the end).
+  Equivalent.
+
+None of the twelve is a miss of the locked bench. No test at the ports of either level can show one of them,
+within the interface specification and from a reset.
+
+We read the RTL behind each survivor and the check's own files for it: the mutant list, the run and proof lines
+and their logs, and for mutants 14 and 106 of the solver the mutated netlist, where the inverted bit and the
+forced condition sit after lane 0's and at lane 2's step. For the solver's 14 and 106 and the top's 3 we also
+simulated copies of the RTL with the change made by hand, on the bench's workload, random (seed 1), resets and
+hold_result runs, with a monitor bound into the Jacobi unit and the solver. Every SRAM write of the Jacobi unit
+(bank, address and data, 341,460 of them in the workload run) and every result word and phase change of the
+solver matched the unchanged RTL in all four runs. A copy that inverts the same bit in bank 1's word, which lane
+0 writes, failed all four runs (``result 124b4a099b7b799a, expected 3fff0a0977272339`` in the workload run), so
+the comparison sees a change there.
+
+Copies with the solver's mutants 2 and 93 and the top's 104 made by hand matched the unchanged RTL in the same
+four runs in the same way. The copy with mutant 97 matched in the workload and hold_result runs, but in the
+random and resets runs it stopped on the Jacobi unit's own ``pivot_loop_closed`` assertion (``pivot loop longer
+than 32 cycles or unmatched``), 3 ns after a reset of about 20 cycles given in the Jacobi phase. That is the
+stale arrival engine of the reasoning above. Sign-off's runs simulate the mutated netlist, which holds no
+assertions. With that assertion block left out of the copy, both runs passed, and
+the solver's result words and phases matched the unchanged RTL. The Jacobi unit put out 30 writes more than the
+unchanged RTL in the resets run, all in the covariance phase, where the solver gives the banks to the covariance
+unit.
+Mutants 7 and 21 of the solver and 18, 20 and 21 of the top were not simulated, so their verdicts rest on
+reading and on the runs of earlier releases. The copies and traces were scratch runs and are not kept.
+Sign-off was not run again for this note.
+
+With the power-up state all ones, the unchanged RTL stops at 1 ns on the Jacobi unit's ``cache_load_parity``
+assertion, before the bench's reset has reached the unit through the solver's new reset register. The runs above
+therefore started from a power-up state of zeros. Sign-off's mutant runs, which start from all ones, simulate the
+mutated netlist, which holds no assertions, so they do not meet this.
+
 Release 1.1
 -----------
 
