@@ -938,6 +938,16 @@ module toa_jacobi
   );
 
 `ifndef SYNTHESIS
+  // CHECKS FROM THE FIRST RESET ON
+  // The solver registers its reset, so for the first edge after power-up the unit runs from
+  // its power-up state with no reset seen yet. The checks start once the reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // PIVOT LOOP CHECK
   // Counts the cycles from the pivot register load to the first rotated element of the same
   // rotation, both cycles included.
@@ -961,12 +971,12 @@ module toa_jacobi
     end
   end
 
-  pivot_loop_closed: assert property (@(posedge clk) disable iff (!rst_n)
+  pivot_loop_closed: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     first_write |-> loop_open && loop_cycles + 6'd1 <= 6'(PIVOT_LOOP_LIMIT))
     else $error("pivot loop longer than %0d cycles or unmatched", PIVOT_LOOP_LIMIT);
 
   // the next launch may come in the cycle that closes the loop
-  pivot_loop_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  pivot_loop_bounded: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     loop_open && !first_write |-> loop_cycles < 6'(PIVOT_LOOP_LIMIT) && !launch)
     else $error("pivot loop open for %0d cycles", loop_cycles);
 
@@ -997,10 +1007,10 @@ module toa_jacobi
   end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_pending_check
-    cov_read_not_pending: assert property (@(posedge clk) disable iff (!rst_n)
+    cov_read_not_pending: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       cov_rd_en[bank] |-> !cov_pending[bank][cov_rd_addr[bank]])
       else $error("covariance bank %0d read of word %0d with its write pending", bank, cov_rd_addr[bank]);
-    eig_read_not_pending: assert property (@(posedge clk) disable iff (!rst_n)
+    eig_read_not_pending: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       eig_rd_en[bank] |-> !eig_pending[bank][eig_rd_addr[bank]])
       else $error("eigenvector bank %0d read of word %0d with its write pending", bank, eig_rd_addr[bank]);
   end
@@ -1020,7 +1030,7 @@ module toa_jacobi
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_result_check
-    result_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+    result_in_time: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       issued[LANE_LATENCY-1][lane] |-> result_valid[lane])
       else $error("lane %0d result missing", lane);
   end
@@ -1028,57 +1038,57 @@ module toa_jacobi
   // R LANE BANKS
   // Lane 0 holds the R rows of bank 1 and lane 1 those of bank 0, so their banks are constants.
   for (genvar lane = 0; lane < 2; lane++) begin : g_bank_check
-    r_read_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    r_read_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       read_engine.active && read_valid[lane] && read_r[lane] |-> (read_row[lane][0] ^ read_engine.q[0]) == 1'(lane == 0))
       else $error("lane %0d reads R row %0d outside its bank", lane, read_row[lane]);
-    r_write_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    r_write_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       arrive_q[lane] && arrive_r[lane] |-> (arrive_row[lane][0] ^ arrive_engine.q[0]) == 1'(lane == 0))
       else $error("lane %0d writes R row %0d outside its bank", lane, arrive_row[lane]);
   end
 
   // EARLY FLAGS
-  row_change_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+  row_change_in_time: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     row_change == (state == ROTATE && !launching && count == COUNT_WIDTH'(DRAIN_CYCLES - 2)))
     else $error("row change flag out of step");
 
-  writing_back_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+  writing_back_in_time: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     writing_back == (back_active && count < COUNT_WIDTH'(WRITE_BACK_CYCLES) && (state == LOAD || state == WRITE_BACK)))
     else $error("write-back flag out of step");
 
   // lanes without a waiting register never meet another lane on a bank
   for (genvar lane = 0; lane < LANES; lane++) begin : g_wait_check
     if (!may_wait(lane)) begin : g_alone
-      write_alone: assert property (@(posedge clk) disable iff (!rst_n)
+      write_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
         arrive_q[lane] |-> write_rank[lane] == '0)
         else $error("lane %0d meets another lane on a bank", lane);
     end
   end
 
   // phase products and rotations take the lanes in different cycles
-  mul_apart_from_rotation: assert property (@(posedge clk) disable iff (!rst_n)
+  mul_apart_from_rotation: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(mul_engine.active && mul_engine.phase == 2'd0 && rotating))
     else $error("phase product and rotation issued in one cycle");
 
   // CACHE PORT CHECK
   // R port 0 drops lane 0's value when the pivot entry is zeroed, and the copy at a row change
   // takes the port alone.
-  cache_zero_same_row: assert property (@(posedge clk) disable iff (!rst_n)
+  cache_zero_same_row: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     launch && arrive_p[0] && arrive_r[0] |-> arrive_row[0] == launch_q)
     else $error("pivot entry zeroed while lane 0 writes row %0d", arrive_row[0]);
 
-  cache_copy_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  cache_copy_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     row_change |-> load_cov_valid == '0 && !(arrive_p[0] && arrive_r[0]) && !(arrive_p[1] && arrive_r[1]) && !launch)
     else $error("cache write at the row change");
 
-  cache_load_parity: assert property (@(posedge clk) disable iff (!rst_n)
+  cache_load_parity: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     load_cov_valid == 2'b11 |-> load_cov_row[0][0] != load_cov_row[1][0])
     else $error("both load banks write rows of one parity");
 
-  cache_lane_parity: assert property (@(posedge clk) disable iff (!rst_n)
+  cache_lane_parity: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     arrive_p[0] && arrive_r[0] && arrive_p[1] && arrive_r[1] |-> arrive_row[0][0] != arrive_row[1][0])
     else $error("both R lanes write rows of one parity");
 
-  cache_load_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  cache_load_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     load_cov_valid != '0 |-> !arrive_p[0] && !arrive_p[1] && !launch)
     else $error("cache load meets a rotated write");
 `endif

@@ -478,17 +478,27 @@ module toa_pivot
   assign new_b = zero_pivot ? b_hold : saturate(other);
 
 `ifndef SYNTHESIS
+  // CHECKS FROM THE FIRST RESET ON
+  // The solver registers its reset, so for the first edge after power-up the unit runs from
+  // its power-up state with no reset seen yet. The checks start once the reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // DIAGONAL WRITE CHECK
   logic signed [DIAG_WIDTH-1:0] new_b_before;
 
   always_ff @(posedge clk)
     new_b_before <= new_b;
 
-  new_b_held: assert property (@(posedge clk) disable iff (!rst_n)
+  new_b_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     active[25] |-> new_b == new_b_before)
     else $error("new diagonal entry b changed before its write");
 
-  load_while_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  load_while_idle: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     diag_load_en |-> !active[24] && !active[25])
     else $error("diagonal load during an update");
 `endif

@@ -41,7 +41,8 @@ module toa_pivot_start_probe (
 
   // DEPOSIT
   // The registers are written at the first falling clk edge after pmic_ack rises, away from the rising edges
-  // at which the pivot unit samples. The solver reset must still be asserted then.
+  // at which the pivot unit samples. The solver reset must still be asserted at the solver's pin then; the
+  // pivot unit takes it one edge after the solver's clock runs.
   always @(posedge toa_tb.pmic_ack) begin
     if (enabled && toa_tb.pivot_power_up) begin
       @(negedge toa_tb.clk);
@@ -49,7 +50,7 @@ module toa_pivot_start_probe (
         toa_tb.fail($sformatf("pivot probe: power-up %0d, only %0d starts", start, STARTS));
       if (!released)
         toa_tb.fail($sformatf("pivot probe: no reset release after start %0d", start - 1));
-      if (rst_n !== 1'b0)
+      if (toa_tb.dut.u_solver.rst_n !== 1'b0)
         toa_tb.fail($sformatf("pivot probe: start %0d came after the solver reset", start));
       start_values(start);
       for (int entry = 0; entry < 2; entry++) begin
