@@ -6,7 +6,9 @@ Release 1.2
 
 Release 1.2 rewrote much of the solver's RTL for area with its function unchanged, so both draws were made again.
 The testbench and its cases are locked for this release and were not changed. The figures are those of the
-pre-release runs of sign-off's mutant check on the release 1.2 RTL, which commit 3d707e1 carries.
+pre-release runs of sign-off's mutant check on the release 1.2 RTL, which commit 3d707e1 carries. Commit
+65afcd4 then only changed when the Jacobi and pivot units' simulation checks start, and the same check on it
+drew the same mutants and left the same survivors.
 
 ================ ============ ============ ======================================================
 Level            All modules  Control      Survivors
