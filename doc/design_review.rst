@@ -265,7 +265,8 @@ marked *planned* has not been run yet.
        synthesis at SS two cells follow the SRAM's 218 ps (323 ps to the lane operands, 363 ps into the V cache).
      - none
      - None needed.
-     - Sign-off's setup at SS on the final solver layout, and the flat timing of both levels.
+     - Sign-off's setup at SS on the final solver layout (+28.8 ps in the release 1.2 run), and the flat timing of
+       both levels (+14.5 ps, limited in the lanes' multipliers), both passing.
    * - 28
      - Registers without reset after a power cycle of VDD_SR, among them the solver's reset register. At power-up
        the reset register is unknown until the first edge, so every unit and SRAM gate enable is unknown for that
@@ -275,20 +276,22 @@ marked *planned* has not been run yet.
      - none
      - None needed.
      - Four-state power-cycle run of the final netlists, which watches every solver SRAM clock pin from the fifth
-       edge of each reset, and the solver unit bench's resets in every phase.
+       edge of each reset, and the solver unit bench's resets in every phase (both run and passing in the release
+       1.2 run).
    * - 29
      - Scan shift through every inferred gate under ``test_mode``, and through the solver's reset register, which
        is a plain flop on the solver's root clock and reaches only synchronous resets and gate enables that
        ``test_mode`` overrides.
      - none
      - None needed.
-     - Scan shift simulation of the final netlists, every chain, from the reset state and from a random state.
+     - Scan shift simulation of the final netlists, every chain, from the reset state and from a random state
+       (run and passing in the release 1.2 run).
    * - 30
      - "Solver phases" said that every gate is open while ``rst_n`` is low. The SRAM gates open only on an access,
        and the unit gates follow the solver's registered reset one edge after the pin.
      - minor
      - The document now says so.
-     - Four-state power-cycle run of the final netlists.
+     - Four-state power-cycle run of the final netlists (run and passing).
    * - 31
      - The specification listed diagonal reads of the covariance banks in subspace select. The diagonal comes from
        the pivot unit's file: over the solver bench no cycle of that phase reads a covariance bank.

@@ -10,8 +10,10 @@ names the run that made it.
 Placement and orientation
 -------------------------
 
-The die is 146.016 x 235.440 um (34,378 um\ :sup:`2`), a rectangle of aspect 1.61 with its long side on the
-west, frozen at RTL freeze. It is placed in R0:
+The die is 131.328 x 211.680 um (27,799.5 um\ :sup:`2`), a rectangle of aspect 1.61 with its long side on the
+west. Release 1.2 sized it again at 53% starting utilization for its smaller netlists and froze it, 19% under
+release 1.1's 146.016 x 235.440 um, and the final DEF of the release 1.2 run (commit 65afcd4) has exactly this
+outline. It is placed in R0:
 
 - The west edge faces the channel estimator, which abuts it and drives the CSI port.
 - The east edge faces the result consumer. The result pins sit at its lower end, beside the south band.
@@ -23,14 +25,19 @@ preferred directions, so no other orientation is supported.
 
 The block contains, from west to east:
 
-- a west column (x up to 23.76 um) with the four capture SRAMs (``u_csi_mem0`` at the south end to
+- a west column (x up to 23.328 um) with the four capture SRAMs (``u_csi_mem0`` at the south end to
   ``u_csi_mem3``), mirrored so that their pins face east, and the capture and job control logic (``u_capture``)
   beside them,
 - a south band (y up to 19.44 um) with the APB registers (``u_regs``), the power sequencer (``u_power``), the
   result register (``u_result``), the statistics counters (``u_stats``), the isolation clamps and the solver's
   root clock gate (``u_solver_clock_gate``),
-- the solver partition (``u_solver``, 120.960 x 213.840 um at (23.76, 19.44) um) in the north-east corner, with
+- the solver partition (``u_solver``, 106.704 x 190.080 um at (23.328, 19.44) um) in the north-east corner, with
   its five SRAMs and the multiply-accumulate array.
+
+These extents are those of the release 1.2 run's final DEFs (commit 65afcd4). The solver's own die is 106.704 x
+190.080 um, and the top places it at (23.328, 19.44) um, which leaves a 1.296 um margin on the east and 2.16 um
+on the north. The capture SRAMs' lower-left corners stand at x = 1.296 um and y = 15.12, 62.64, 112.32 and 159.84
+um.
 
 Everything outside ``u_solver`` is on VDD. The solver contains no always-on cell and needs no VDD. The block's
 signals use M1 to M7 up to the die edge, and its grids use M8 and M9 over the whole die, so SoC wires are routed
@@ -72,12 +79,22 @@ one.
 Pins by edge
 ------------
 
-The tables below were read from the final DEF of the release 1.1 run (``build/toa_top/6_final.def``, commit
-a6027e0) by a query that groups the pins by edge, port and layer. The pin placer follows the cells, so the pins
-moved by up to 31 um along the south edge and 2 um along the west and east edges from release 1.0, whose layout
-carried the same VDD_SR supply pin on the M9 straps over the solver. Positions are pin centres in um from the die's lower-left
-corner. West and east pins are on M4 and south pins on M5, at least two tracks apart and 2 um clear of the
-corners. The 271 signal pins are 101 on the west, 67 on the east and 103 on the south edge.
+The tables below were read from the final DEF of the release 1.2 run (``build/toa_top/6_final.def``, commit
+65afcd4) by a query that groups the pins by edge, port and layer. The same query reproduces release 1.1's tables
+exactly from that release's final DEF. Positions are pin centres in um from the die's lower-left corner. West and
+east pins are on M4 and south pins on M5, at least two tracks (0.096 um) apart and 2 um clear of the corners. The
+271 signal pins are 101 on the west, 67 on the east and 103 on the south edge.
+
+The pin placer follows the cells, so the pins moved from release 1.1 with the smaller die:
+
+- The CSI data pins moved south by 3.3 to 19.9 um, least in chain 0 and most in chain 3, and the CSI controls,
+  ``clk`` and ``rst_n`` by 10.4 um.
+- The APB pins with ``prdata`` and ``pwdata``, the PMIC pins and ``test_mode`` moved west by 7.7 to 20.6 um.
+- ``res_irq`` moved up by 1.0 um. The ``res_data`` bits keep the span of release 1.1 but changed order within
+  it, by up to 5.9 um each. ``res_valid``, ``res_ready``, ``scan_in[0]`` and ``scan_out[1:0]`` did not move,
+  and ``scan_en`` moved by 0.4 um.
+- The other scan pins moved most: ``scan_in[1]`` from x = 143.82 to 2.12 um, beside ``scan_in[0]``,
+  ``scan_in[7:2]`` east by 83.3 um, and ``scan_out[7:2]`` west by 40.5 to 43.1 um, in among the APB pins.
 
 West edge, positions along y:
 
@@ -94,27 +111,27 @@ West edge, positions along y:
      - in
      - M4
      - 24
-     - 29.10 to 37.93
+     - 24.88 to 33.32
    * - ``csi_data[47:24]`` (chain 1, beside ``u_csi_mem1``)
      - in
      - M4
      - 24
-     - 80.36 to 92.08
+     - 69.71 to 81.13
    * - ``csi_first``, ``csi_ready``, ``csi_valid``, ``rst_n``, ``clk``
      - in, out
      - M4
      - 5
-     - 107.72 to 108.11
+     - 97.36 to 97.74
    * - ``csi_data[71:48]`` (chain 2, beside ``u_csi_mem2``)
      - in
      - M4
      - 24
-     - 134.41 to 146.03
+     - 119.34 to 130.96
    * - ``csi_data[95:72]`` (chain 3, beside ``u_csi_mem3``)
      - in
      - M4
      - 24
-     - 186.25 to 196.91
+     - 166.76 to 177.32
 
 East edge, positions along y:
 
@@ -131,7 +148,7 @@ East edge, positions along y:
      - out
      - M4
      - 1
-     - 6.64
+     - 7.60
    * - ``res_valid``, ``res_ready``
      - out, in
      - M4
@@ -154,69 +171,69 @@ South edge, positions along x:
      - Layer
      - Count
      - Position (um)
-   * - ``scan_in[0]``
+   * - ``scan_in[0]``, ``scan_in[1]``
      - in
      - M5
-     - 1
-     - 2.03
+     - 2
+     - 2.03, 2.12
    * - ``scan_out[1:0]``
      - out
      - M5
      - 2
      - 9.80, 9.90
-   * - ``scan_en``, ``scan_in[7:2]``
+   * - ``scan_en``
      - in
      - M5
-     - 7
-     - 25.74 to 26.32
+     - 1
+     - 25.36
    * - ``test_mode``
      - in
      - M5
      - 1
-     - 73.74
+     - 60.97
    * - ``prdata[31:0]``
      - out
      - M5
      - 32
-     - 77.96 to 102.44
+     - 64.04 to 83.72
    * - ``presetn``, ``paddr[11:0]``, ``pwrite``, ``psel``, ``penable``, ``pclk``
      - in
      - M5
      - 17
-     - 79.40 to 88.81
-   * - ``pmic_ack``
-     - in
-     - M5
-     - 1
-     - 81.52
-   * - ``pmic_req``
-     - out
-     - M5
-     - 1
-     - 83.53
-   * - ``pslverr``, ``pready``
+     - 65.00 to 73.45
+   * - ``pready``, ``pslverr``
      - out
      - M5
      - 2
-     - 84.20, 85.45
+     - 69.04, 69.32
    * - ``pwdata[31:0]``
      - in
      - M5
      - 32
-     - 87.37 to 101.77
+     - 71.53 to 83.05
+   * - ``pmic_req``
+     - out
+     - M5
+     - 1
+     - 73.16
+   * - ``pmic_ack``
+     - in
+     - M5
+     - 1
+     - 73.84
    * - ``scan_out[7:2]``
      - out
      - M5
      - 6
-     - 123.28 to 123.76
-   * - ``scan_in[1]``
+     - 80.46 to 83.15
+   * - ``scan_in[7:2]``
      - in
      - M5
-     - 1
-     - 143.82
+     - 6
+     - 109.16 to 109.64
 
-The APB, PMIC and ``prdata`` pins interleave between x = 77.96 and 102.44 um, and the exact position of every pin
-stands in the DEF and in the LEF abstract.
+The APB, PMIC and ``prdata`` pins interleave between x = 64.04 and 83.72 um, with ``scan_out[7:2]`` among them at
+the east end, and the exact position of every pin stands in the DEF and in the LEF abstract.
 
 Power hookup
 ------------
@@ -247,11 +264,14 @@ Straps
 ~~~~~~
 
 The block's top grid is on M8, whose straps run east to west, and M9, whose straps run north to south. The
-straps are 1.6 um wide and 1.0 um apart.
+straps are 1.6 um wide and 1.0 um apart. The figures below are those of the final DEF of the release 1.2 run
+(commit 65afcd4).
 
-- Over the west column and the south band, VDD and VSS straps run at a 10.8 um pitch on both layers.
-- Over the solver, M9 carries VDD_SR and VSS at 10.8 um and M8 carries them at 5.4 um, which the solver's
-  peak current needed. These straps land on the solver's M7 supply pins.
+- Over the west column and the south band, VDD and VSS straps run at a 10.8 um pitch on both layers. Two M9
+  straps of each rail run the full height of the west column (VDD at x = 3.728 and 14.528 um, VSS at 6.328 and
+  17.128 um).
+- Over the solver, M9 carries VDD_SR and VSS at 10.8 um (10 straps of each) and M8 carries them at 5.4 um (35
+  VDD_SR straps), which the solver's peak current needed. These straps land on the solver's M7 supply pins.
 - The always-on VSS straps run in line with those over the solver and are joined to them at the partition's
   edge, while VDD and VDD_SR straps keep a gap there.
 
@@ -262,9 +282,10 @@ Bumps
 
 Each rail is fed from its own bumps on a 40 um grid above its region, with 16 um square pads. VSS uses a grid of
 the same pitch offset by 10 um across and 20 um up, so that the west column holds a column of each rail. The
-bump centres below are those of ``scripts/bumps.py``, which we ran on the final DEF and which gives exactly the
-power sources of ``signoff/toa_top.toml`` (136 VDD, 180 VDD_SR and 225 VSS feed points, 2 um apart along every
-M9 strap of the rail under each pad):
+bump centres below are those of ``scripts/bumps.py``, which we ran on the final DEF of the release 1.2 run (commit
+65afcd4) and which gives exactly the power sources of ``signoff/toa_top.toml`` (104 VDD, 72 VDD_SR and 180 VSS
+feed points, 2 um apart along every M9 strap of the rail under each pad). The smaller die holds 30 bumps against
+release 1.1's 44.
 
 .. list-table::
    :header-rows: 1
@@ -275,38 +296,45 @@ M9 strap of the rail under each pad):
      - x (um)
      - y (um)
    * - ``VDD``
-     - 9
-     - 8 (west column), and 48, 88, 128 (south band)
-     - 14, 54, 94, 134, 174, 214 at x = 8, and 14 elsewhere
+     - 7
+     - 8 (west column), and 48, 88 (south band)
+     - 14, 54, 94, 134, 174 at x = 8, and 14 elsewhere
    * - ``VDD_SR``
-     - 15
-     - 48, 88, 128
-     - 54, 94, 134, 174, 214
+     - 8
+     - 48, 88
+     - 54, 94, 134, 174
    * - ``VSS``
-     - 20
-     - 18, 58, 98, 138
+     - 15
+     - 18, 58, 98
      - 34, 74, 114, 154, 194
 
+Each VDD pad of the west column lands on both full-height VDD straps (18 points), and the two on the south band
+each on one of the band's short straps (7 points). Every VDD_SR pad lands on one strap (9 points), and the VSS
+pads on one or two (9 or 18 points).
+
 The IR drop limits of the specification are met on this map, so the SoC's bumps must feed the block at least as
-well. The top's sign-off in the release 1.1 run (``runs/signoff_top.rst``) read 0.43% on VDD, 0.60% on VDD_SR and
-0.64% on VSS at 41.1 mW over the peak window, against 1.6% for the top, with 30.6 mW of that power in the solver
-on VDD_SR. Our own check in the same run, at 1.25 times the peak and with every clocked SRAM at 4 mW, read 0.91% on
-VDD, 1.15% on VDD_SR and 2.18% on VSS from bump to cell through both levels, against 3% (``runs/own_checks.rst``).
-Drop outside the block, from the package to the bumps, is the SoC's.
+well. Our own check in the release 1.2 run (commit 65afcd4), at 1.25 times the peak and with every clocked SRAM
+at 4 mW, read 0.97% on VDD, 1.39% on VDD_SR and 2.10% on VSS from bump to cell through both levels, against 3%.
+The top's share of these is 0.97%, 0.62% and 1.33%, and the solver's 0.76% on VDD_SR and 0.77% on VSS. The
+solver's peak in that check was 34.7 mW on VDD_SR before the factor, its SRAMs included. Release 1.1's run read
+0.91%, 1.15% and 2.18% on the larger die. The solver's sign-off in the release 1.2 run read 0.30% on VDD_SR and
+0.30% on VSS from its M7 pins, against 0.8%, at 20.9 mW over the peak window, and the top's sign-off read
+0.39% on VDD, 0.69% on VDD_SR and 0.59% on VSS from the bumps, against 1.6%, at 31.1 mW for both levels. Drop
+outside the block, from the package to the bumps, is the SoC's.
 
 Power by state
 ~~~~~~~~~~~~~~
 
 The SoC's power budget can take the block's standard-cell power by rail and the SRAMs that each state keeps
-clocked. We measured them in the release 1.1 run (``make own-power``) on the final netlists of both levels with
-their extracted SPEF at the typical corner, from activity dumps of netlist runs of the testbench: the peak window
-(the covariance phase of the workload's second job, while the third measurement arrives), a slice of the Jacobi
-phase as long as the peak window from 8 us into it, the coarse scan of the same job, the idle window of the
-``burst_idle`` run (VDD_SR up between two measurements) and a window of the ``hold_power`` run with VDD_SR down
-and a final beat held. An SRAM whose clock pins toggle in a window counts as active at the specification's 4 mW,
-and one whose clocks stand still at its leakage. Every figure through the SRAM models is an estimate, since they
-have a typical view only and no power tables, so the SRAM column is the specification's rule and not a
-measurement.
+clocked. We measured them in the release 1.2 run (commit 65afcd4, ``make own-power``) on the final netlists of
+both levels with their extracted SPEF at the typical corner, from activity dumps of netlist runs of the testbench:
+the peak window (the covariance phase of the workload's second job, while the third measurement arrives), a
+slice of the Jacobi phase as long as the peak window from 8 us into it, the coarse scan of the same job, the idle
+window of the ``burst_idle`` run (VDD_SR up between two measurements) and a window of the ``hold_power`` run
+with VDD_SR down and a final beat held. An SRAM whose clock pins toggle in a window counts as active at the
+specification's 4 mW, and one whose clocks stand still at its leakage. Every figure through the SRAM models is
+an estimate, since they have a typical view only and no power tables, so the SRAM column is the specification's
+rule and not a measurement.
 
 .. list-table::
    :header-rows: 1
@@ -318,34 +346,36 @@ measurement.
      - Both (mW)
      - SRAMs active (at 4 mW each)
    * - Peak, covariance with capture
-     - 1.001
-     - 28.183
-     - 29.184
+     - 0.826
+     - 18.317
+     - 19.143
      - 8 of 9: four capture, two covariance, two eigenvector
    * - Jacobi phase
-     - 0.323
-     - 23.100
-     - 23.422
+     - 0.306
+     - 16.887
+     - 17.193
      - 4 of 9: two covariance, two eigenvector
    * - Coarse scan
-     - 0.323
-     - 16.499
-     - 16.823
+     - 0.304
+     - 14.940
+     - 15.244
      - 3 of 9: two eigenvector, scan
    * - Idle within a burst
-     - 0.345
-     - 0.075
-     - 0.420
+     - 0.300
+     - 0.074
+     - 0.374
      - none
    * - VDD_SR off
-     - 0.218
-     - (0.045)
-     - 0.218
+     - 0.205
+     - (0.040)
+     - 0.205
      - none
 
 With VDD_SR off the rail draws nothing. The run's figure in brackets is the leakage that the timer gives the
 unpowered solver cells and is left out of the sum. ``pclk`` ran at 200 MHz in every window, and ``clk`` at 900
-MHz.
+MHz. The windows are those of release 1.1 (the peak from 30,399 to 33,051 ns of the workload run), and the same
+SRAMs are clocked in each. The peak's standard-cell power is 34% under release 1.1's 29.184 mW, and the idle
+window's 11% under its 0.420 mW.
 
 Switching VDD_SR
 ~~~~~~~~~~~~~~~~
@@ -437,10 +467,11 @@ the sequencer's isolation register on ``clk``, forced inactive by ``test_mode``.
 the solver's clock stops and releases it only after the solver reset has ended, so no unknown value from an
 unpowered or unreset solver reaches the always-on logic.
 
-In the final layout the enable reaches 72 AND cells, which a query of the DEF found by following it from
-``u_iso_gate`` through its buffers. Seven stand in the channel west of the solver (x about 21.5 um, y 131.2 to
-132.0 um), where the capture read enable and address leave the partition, and 65 in the south band (x 95.0 to
-120.6 um, y 16.7 to 18.1 um), beside the result register. All of them are outside the solver's outline.
+In the final layout of the release 1.2 run (commit 65afcd4) the enable reaches 72 AND cells, which a query of
+the DEF found by following it from ``u_iso_gate`` through its buffers and inverters. Seven stand in the channel
+west of the solver (cell origins at x 21.4 to 21.6 um, y 117.5 to 119.3 um), where the capture read enable and
+address leave the partition, and 65 in the south band (x 55.6 to 109.1 um, y 15.9 to 18.1 um), beside the result
+register. All of them are outside the solver's outline.
 
 The UPF names these clamps as the isolation of the solver's outputs (clamp value 0, location parent, on the
 signal ``isolate``), and implementation must insert no further isolation cells. The solver's inputs are driven
@@ -480,7 +511,7 @@ A reset of one domain alone has these effects, seen from the SoC:
 Clock insertion
 ---------------
 
-``clk`` (900 MHz) enters on the west edge at mid-height, next to the CSI controls. Its root drives the top's
+``clk`` (900 MHz) enters on the west edge at mid-height, next to the CSI controls. Its tree drives the top's
 clock gates (one for each register group that loads on an event, and one for each port of the capture SRAMs),
 the solver's root clock gate, which stands in the south band below the solver's clock pin, and the 41 registers
 that watch an input or a handshake in every cycle. ``pclk`` (200 MHz) enters on the south edge with the APB. The
@@ -489,8 +520,8 @@ registers or SRAM ports have nothing to load, and the root gate whenever no job 
 gate ``clk`` to meet the idle power target.
 
 The SoC's tree should take each clock port as a sink with the insertion below. We measured it with ``make
-clock-insertion`` on the final layout of the release 1.1 run, in one timing session per corner: the top's final
-netlist with its final SPEF, the kit's Liberty and the solver's Liberty view of that corner,
+clock-insertion`` on the final layout of the release 1.2 run (commit 65afcd4), in one timing session per corner:
+the top's final netlist with its final SPEF, the kit's Liberty and the solver's Liberty view of that corner,
 ``constraints/toa_top_func.sdc``, and propagated clocks. The figures are the rise arrivals from each port to the
 clock pins of the top's registers (859 on ``clk``, 106 on ``pclk``), without the SDC's 5% derates. Min is the
 earliest early arrival, max the latest late arrival, and mean the mean over the pins of the midpoint between early
@@ -508,46 +539,46 @@ and late.
      - With the 5% derates, min and max (ps)
    * - ``clk``
      - SS
-     - 229.4
-     - 267.7
-     - 337.3
-     - 217.9, 354.1
+     - 248.0
+     - 277.3
+     - 312.7
+     - 235.6, 328.3
    * - ``clk``
      - TT
-     - 162.4
-     - 189.2
-     - 240.5
-     - 154.3, 252.5
+     - 173.4
+     - 193.5
+     - 216.0
+     - 164.7, 226.8
    * - ``clk``
      - FF
-     - 124.4
-     - 145.2
-     - 186.2
-     - 118.2, 195.5
+     - 132.3
+     - 146.9
+     - 162.3
+     - 125.7, 170.4
    * - ``pclk``
      - SS
-     - 70.7
-     - 75.1
-     - 79.2
-     - 67.2, 83.1
+     - 64.7
+     - 70.0
+     - 74.9
+     - 61.4, 78.6
    * - ``pclk``
      - TT
-     - 49.4
+     - 45.1
+     - 49.1
      - 52.6
-     - 55.7
-     - 46.9, 58.4
+     - 42.9, 55.2
    * - ``pclk``
      - FF
-     - 37.5
-     - 40.2
-     - 42.8
-     - 35.6, 44.9
+     - 34.5
+     - 37.8
+     - 40.6
+     - 32.8, 42.6
 
-Release 1.0 had no gates in the top and read 181.5, 200.3 and 221.0 ps on ``clk`` at SS. The registers behind a
-gate now see the clock about 150 ps after the gates at SS, and the 41 registers on the root, with the power
-sequence's small group, take buffers after the tree to stay near them, because sign-off holds the registers on
-port paths within 5% of the period of their mean. The same sessions gave the arrival at the macro clock pins, as
-midpoints without derates:
+Release 1.1 read 229.4, 267.7 and 337.3 ps on ``clk`` at SS, and release 1.0, with no gates in the top, 181.5,
+200.3 and 221.0 ps. In release 1.2 the tree builder balances the registers behind the top's gates against the 41
+on the root, with no buffer added after the tree, so the spread at SS fell from 108 ps to 65 ps; sign-off holds the
+registers on port paths within 5% of the period of their mean. The same sessions gave the arrival at the macro clock
+pins, as midpoints without derates:
 
 .. list-table::
    :header-rows: 1
@@ -558,26 +589,26 @@ midpoints without derates:
      - TT (ps)
      - FF (ps)
    * - Capture SRAM read clocks, ``u_csi_mem0`` to ``u_csi_mem3``
-     - 309.2 to 321.6
-     - 219.0 to 231.7
-     - 168.9 to 181.5
+     - 230.9 to 235.1
+     - 159.0 to 163.6
+     - 120.0 to 124.5
    * - Capture SRAM write clocks
-     - 310.9 to 318.6
-     - 220.6 to 228.9
-     - 170.7 to 179.0
+     - 242.9 to 244.3
+     - 167.4 to 169.0
+     - 125.9 to 127.5
    * - Clock gates of the top and the solver's root gate, clock inputs
-     - 140.1 to 147.3
-     - 101.3 to 106.7
-     - 79.8 to 84.4
+     - 71.6 to 222.7
+     - 51.4 to 156.5
+     - 41.1 to 119.5
    * - Solver ``clk`` pin
-     - 211.8
-     - 150.6
-     - 116.2
+     - 139.5
+     - 98.7
+     - 76.2
 
-The tree of the top takes the solver's pin as an ordinary sink, with no credit for the solver's own insertion,
-and the solver's registers see the clock later again. Those registers talk only to logic inside the top, through
-paths that the block's sign-off and the flat timing of both levels cover (``runs/flat_timing.rst``), so the SoC
-needs only the top's figures.
+The tree of the top takes the solver's pin as an ordinary sink, with no credit for the solver's own insertion
+(the tree is built on views of the solver without their insertion arcs), and the solver's registers see the clock
+later again. Those registers talk only to logic inside the top, through paths that the block's sign-off and the
+flat timing of both levels cover (``runs/flat_timing.rst``), so the SoC needs only the top's figures.
 
 Port budgets
 ------------
@@ -637,8 +668,9 @@ Scan chains
 -----------
 
 The block has eight mux-D chains, each inside one power domain and one clock domain. The lengths below are those
-of the stitch step in the placement logs of both levels (``build/toa_top/3_place.log``,
-``build/toa_solver/3_place.log``), the same as the netlist runs of ``runs/netlist_sims.rst``:
+of the stitch step in the placement logs of both levels in the release 1.2 run (commit 65afcd4,
+``build/toa_top/3_place.log``, ``build/toa_solver/3_place.log``), the same as that run's scan shift simulation
+counted on the final netlists:
 
 .. list-table::
    :header-rows: 1
@@ -663,12 +695,12 @@ of the stitch step in the placement logs of both levels (``build/toa_top/3_place
      - solver chains 0 to 4
      - ``clk``
      - VDD_SR
-     - 2,134 each
+     - 1,654 each
    * - ``scan_in[7]``, ``scan_out[7]``
      - solver chain 5
      - ``clk``
      - VDD_SR
-     - 2,133
+     - 1,651
 
 - Shifting needs ``test_mode`` and ``scan_en`` at 1 and both clocks at 100 MHz. ``test_mode`` forces the
   isolation inactive, ``pmic_req`` high, the solver reset released and every clock gate open. The test
@@ -679,9 +711,9 @@ of the stitch step in the placement logs of both levels (``build/toa_top/3_place
 - The six flops of the three reset synchronizers have an asynchronous clear and stand in no chain.
 - The constraints time the shift only. No capture mode is constrained.
 
-The scan shift simulation through all eight chains passes on the final netlists of both levels
-(``runs/netlist_sims.rst``). Every clock gate of both levels takes ``test_mode`` on its test enable, so the
-gated registers shift with the rest. The SoC times its scan session from the top's shift views (see
+The scan shift simulation through all eight chains passed on the final netlists of both levels in the release
+1.2 run. Every clock gate of both levels takes ``test_mode`` on its test enable, so the gated registers shift
+with the rest. The SoC times its scan session from the top's shift views (see
 `Hand-off views`_), whose setup and hold carry the SDC's 5% derates while their clock to output does not, so the
 SoC applies its own derate there. The views hold for propagated clocks: with ideal clocks the timer moves the
 model's clock by its clock-tree arcs.
@@ -752,9 +784,10 @@ estimates:
 - The top sees the solver only through its abstract (its LEF and its Liberty at each corner, written from its
   final layout). Estimates are the top's own sign-off slack on paths into and out of ``u_solver``, the top's
   Liberty views, the load of the solver's clock pin in the insertion figures, and the top's IR drop, where the
-  solver is one load of 30.6 mW at its centre (the solver's sign-off power over the peak window in the release
-  1.1 run). The flat timing of both netlists in the same run (+21.5 ps of setup, +14.0 ps of hold,
-  ``runs/flat_timing.rst``) checks the boundary without the abstract, but still on the SRAM models.
+  solver is one load at its centre, at the solver's own sign-off power over the peak window (20.9 mW in the
+  release 1.2 run, 30.6 mW in release 1.1). The flat timing of both netlists in the release 1.2 run (commit
+  65afcd4, our own check) read +14.5 ps of setup at SS and +14.5 ps of hold at FF, against +21.5 and +14.0 ps in
+  release 1.1. It checks the boundary without the abstract, but still on the SRAM models.
 - The power by state comes from netlist runs without cell delays, so glitch power is left out, and from
   windows of the testbench's own runs, so a workload with other spacing draws otherwise.
 
@@ -763,12 +796,11 @@ Open items
 
 These stand open in the README:
 
-- The top's mutant draw caught 25 of 30 against sign-off's bar of 26, because its prover gave up on three
-  equivalent survivors (``runs/mutants.rst``). The top's sign-off is therefore SIGNOFF OPEN, with the item
-  in ``signoff/pending``.
-- Setup at the top alone is +156.4 ps against release 1.0's +198.5 ps, after the early registers were
-  buffered for sign-off's port skew. Flat setup is +21.5 ps against +17.3 ps.
-- The design is about 81,000 cells at synthesis against the plan's 48,000, mostly in the Jacobi and pivot units
-  and the covariance unit. The die follows synthesis.
-- Seven mutants of the solver's draw and six of the top's survive; the reasons are in ``runs/mutants.rst``.
+- Setup at the top alone is +66.2 ps against release 1.0's +198.5 ps and release 1.1's +156.4 ps, on a path
+  inside the top through the latency maximum's compare; the paths into the solver read +95.8 ps. Flat setup is
+  +14.5 ps, limited inside the solver.
+- The design is 59,131 cells at synthesis against the plan's 48,000, mostly in the lanes' multipliers and the
+  Jacobi and pivot units. The die follows synthesis.
+- Seven mutants of the solver's draw and five of the top's survive, none of them one that a test at the ports
+  could show; the reasons are in ``runs/mutants.rst``.
 - The top's Liberty views carry no internal power. The section Power by state gives the block's power instead.

@@ -20,3 +20,5 @@ solver_release,2026-12-25 13:27,toa_solver,release 1.0 from a clean checkout: ro
 top_release,2026-12-25 13:27,toa_top,release 1.0 from a clean checkout: routed with ECO; GDS; VDD_SR pin; views,0.1985,0.000,0.0095,0,0,5313,27763,0.0,release_1_0.rst
 solver_release_1_1,2026-12-25 19:05,toa_solver,release 1.1 from a clean checkout: SRAM gates on access; straps across the regfile seams; GDS and views,0.0300,0.000,0.0138,0,0,87698,14466,4.2,release_1_1.rst
 top_release_1_1,2026-12-25 19:05,toa_top,release 1.1 from a clean checkout: clock gates on register groups and SRAM ports; early registers buffered; GDS and views,0.1564,0.000,0.0203,0,0,6627,27795,0.0,release_1_1.rst
+solver_release_1_2,2026-12-25 23:57,toa_solver,release 1.2 from a clean checkout: gated register groups; redesigned units; registered reset; new outline; GDS and views,0.0288,0.000,0.0141,0,0,61867,11231,5.89,release_1_2.rst
+top_release_1_2,2026-12-25 23:57,toa_top,release 1.2 from a clean checkout: tree on solver views without insertion arcs; new outline; GDS and views,0.0662,0.000,0.0177,0,0,6179,22165,0.0,release_1_2.rst
