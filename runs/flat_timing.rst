@@ -1,6 +1,57 @@
 Flat timing of both routed levels
 =================================
 
+Release 1.2 layouts
+-------------------
+
+The release 1.2 run's ``make signoff`` ran ``own-flat-timing`` on the final layouts of commit 65afcd4, which the same
+run had built from a clean checkout. All twelve sessions meet. Hold gained 0.5 ps, and setup at SS lost 7.0 ps in
+the functional modes:
+
+============ ====== ============ ============ =========================
+Mode         Corner Setup (ps)   Hold (ps)    Release 1.1 (setup, hold)
+============ ====== ============ ============ =========================
+func, off    SS     +14.5                     +21.5
+func, off    FF                  +14.5        +14.0
+func         TT     +309.3       +24.1        +309.2, +24.1
+off          TT     +309.4       +24.1        +314.1, +24.1
+shift        SS     +780.9                    +768.9
+shift        FF                  +14.5        +14.0
+shift        TT     +887.8       +24.1        +882.7, +24.1
+============ ====== ============ ============ =========================
+
+The release 1.1 figures come from that run's ``build/signoff_steps/scripts.log``. Its off mode read +314.1 ps at
+TT, which the table below for release 1.1 gives as func's +309.2 ps. The lines of this run
+(``build/own_checks/flat_timing.rpt``)::
+
+    flat setup func  SS propagated worst slack     14.5 ps ok
+    flat hold  func  FF propagated worst slack     14.5 ps ok
+    flat setup shift SS propagated worst slack    780.9 ps ok
+    flat clock func  SS u_csi_mem0.u_macro/rclk                     217.7    253.1 ps
+
+The worst setup path at SS still lies in a solver lane, now from ``u_array.g_lane[1].u_lane.factor_b[1]`` to
+``b_high[14]`` through a chain of full adders (``build/own_checks/flat_func_SS.rpt``). Its data path takes
+1,016.4 ps, against 989.6 ps on release 1.1's worst path (lane 3, ``c_low[10]`` to ``sum_im[28]``). A shorter
+setup time at the capture register (30.7 against 45.8 ps) gives back part of that. The worst hold path at FF is a
+scan input of a lane's result register (``result_re[40]``), where release 1.1's was one in the pivot unit.
+
+The legs of the solver's reads of the capture SRAMs (functional mode):
+
+=================== ============ ============ ============ ============
+Leg                 Setup SS     Release 1.1  Hold FF      Release 1.1
+=================== ============ ============ ============ ============
+address             +418.8       +176.5       +39.1        +54.2
+read enable         +350.7       +253.5       +139.3       +105.8
+read data           +263.2       +201.3       +217.1       +217.2
+read gate's enable  +181.0       +316.0       +341.0       +271.1
+=================== ============ ============ ============ ============
+
+The capture SRAMs' read clocks now arrive at 213.9 to 253.1 ps at SS (early to late), against 285.1 to 348.0 ps,
+and at 111.6 to 133.6 ps at FF, against 156.3 to 195.6 ps, on the top's new tree, in which the solver's pin is a
+plain sink (the release 1.2 closure record, section The top's clock tree). Two legs lost margin: the read gate's
+enable at SS (135.0 ps less) and the address at FF (15.1 ps less). The sessions print no path for a leg, so neither
+loss was traced to a path.
+
 Release 1.1 layouts
 -------------------
 

@@ -29,6 +29,52 @@ clock gates. Three make targets run the benches in ``tests/netlist/``, and each 
 Each target fails when the simulation exits with an error or when its log has no pass line. The targets stand
 in ``tools/sim.mk``.
 
+Release 1.2 netlists
+--------------------
+
+The release 1.2 run's ``make signoff`` ran ``make scan-sim``, ``make reset-x-sim``, ``make power-cycle-sim`` and
+``make pivot-start-sim`` on the final netlists of commit 65afcd4, which the same run had built from a clean checkout,
+from about 00:18 to 00:25 UTC. All four pass. The solver's chains are shorter, and the power-cycle run uses the
+check of the SRAM gates that release 1.2 rewrote (the release 1.2 closure record, section The power-cycle run's
+SRAM gate check), which watches every reset of the solver, its three SRAM gate outputs and the nine SRAM clock
+pins behind them::
+
+    chain lengths: 857 102 1654 1654 1654 1654 1654 1651
+        296.9 ns  power-on reset: 18 edges, SRAM clocks watched from edge 5, unknown clock changes before edge 1: 1
+      27750.0 ns  result 0 (case 0) 0x40000b0994949532 matches the model, 24439 cycles after the last beat
+      30216.4 ns  reset after power cycle 1: 18 edges, SRAM clocks watched from edge 5
+      57371.4 ns  result 1 (case 4) 0x40028a1a8ca0a0c3 matches the model, 24439 cycles after the last beat
+    always-on register and clock gate bits known at the end: 1007 of 1007
+    solver resets watched: 2, SRAM clock edges after the first 4 of a reset: 0
+    POWER CYCLE PASS
+
+============================================ ============================== ==============================
+Figure                                       Release 1.1                    Release 1.2
+============================================ ============================== ==============================
+Chain lengths, top                           857 and 102                    857 and 102
+Chain lengths, solver                        five of 2,134, one of 2,133    five of 1,654, one of 1,651
+Unknown before shift, reset state, top clk   0 of 857                       41 of 857
+Unknown before shift, reset state, solver    1,690 to 2,092 a chain         1,376 to 1,628 a chain
+Unknown before shift, random state           0 in every chain               0 in every chain
+Resets released, STATUS                      14.3 ns, 0x3b                  14.3 ns, 0x3b
+Solver registers and clock gates forced      12,811                         10,379
+Always-on bits known at the end              1007 of 1007                   1007 of 1007
+Latency of both results                      24,439 cycles                  24,439 cycles
+Solver resets checked                        37 edges counted               2 resets of 18 edges
+SRAM clock edges after edge 4 of a reset     0                              0
+Pivot probe deposits                         19, ``BENCH PASS``             19, ``BENCH PASS``
+============================================ ============================== ==============================
+
+The release 1.1 figures come from that run's ``build/signoff_steps/scripts.log``, the release 1.2 ones from this
+run's and from ``build/netlist_sim/*.log``.
+
+One figure moved without a failure. From the reset state, 41 flops of the top's ``clk`` chain (chain 0) were
+unknown when they left the chain, where release 1.1 had none. The top's RTL is the same as in release 1.1 (no
+change in its files between a6027e0 and 65afcd4), and the bench passes a chain from the reset state with unknown
+bits, since the solver's chains hold registers without reset. We did not find which 41 flops these are. The
+power-on line shows one unknown change of the solver clock before the first counted edge, which the check reports
+and does not count as an edge.
+
 Release 1.1 netlists
 --------------------
 

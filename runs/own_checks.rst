@@ -7,6 +7,71 @@ in ``scripts/signoff/`` cover them, and ``make own-checks`` runs them in that or
 layout views it is given. Every check runs even after an earlier one has failed, and the run
 ends with the list of those that failed.
 
+Release 1.2 layouts
+-------------------
+
+``make signoff`` of the release 1.2 run ran ``make own-checks`` on the final layouts of commit 65afcd4, which the
+same run had built from a clean checkout, from about 23:59 to 00:18 UTC. It ended ``own checks passed``. The peak
+limit is now release 1.1's measured peak of 29.184 mW, in place of 29.68 mW, and the idle limit stays at 0.92 mW.
+
+=========================== ====================== =============================== =============================== ========
+Target                      Limit                  Release 1.1                     Release 1.2                     Verdict
+=========================== ====================== =============================== =============================== ========
+SLVT share                  25% of cells           4.24% solver, 3.94% both        5.89% solver, 5.36% both        pass
+Idle standard-cell power    0.92 mW                0.420 mW, 1.44% of the peak     0.374 mW, 1.95% of the peak     pass
+SRAM clocks in idle         none                   0 of 9 SRAMs                    0 of 9 SRAMs                    pass
+Peak standard-cell power    29.184 mW              29.184 mW                       19.143 mW                       pass
+Static IR drop, VDD         3%                     0.91%                           0.97%                           pass
+Static IR drop, VDD_SR      3%, top 2%, solver 1%  0.36% top, 0.79% solver, 1.15%  0.62% top, 0.76% solver, 1.39%  pass
+Static IR drop, VSS         3%, top 2%, solver 1%  1.38% top, 0.80% solver, 2.18%  1.33% top, 0.77% solver, 2.10%  pass
+Clock-pin slew (SS)         100 ps                 77.2 ps solver, 68.8 ps top     81.2 ps solver, 69.5 ps top     pass
+Flat timing, setup (SS)     0 ps                   +21.5 ps                        +14.5 ps                        pass
+Flat timing, hold (FF)      0 ps                   +14.0 ps                        +14.5 ps                        pass
+=========================== ====================== =============================== =============================== ========
+
+The top's SLVT share is 0.00% in both releases. The IR totals are summed before rounding. Lines of the run, from
+``build/own_checks/``::
+
+    all levels      68046    14355    50047     3644    5.36 ok
+    power table peak    30399 to 33051 ns  both     3.094    7.485   8.563    0.060   19.143  8 of 9, 32.000 mW
+    power table idle    27941 to 30941 ns  both     0.125    0.105   0.144    0.075    0.374  0 of 9, 0.000 mW
+    power idle     standard cells   0.374 mW (limit 0.920 mW) ok
+    power peak     standard cells  19.143 mW (limit 29.184 mW) ok
+    ir VDD    toa_top    worst drop   6.82 mV  0.97%
+    ir VDD_SR toa_top    worst drop   4.36 mV  0.62% (share 2%) ok
+    ir VDD_SR total       1.39% of 0.7 V at 1.25 times peak power (limit 3%) ok
+    ir VSS    total       2.10% of 0.7 V at 1.25 times peak power (limit 3%) ok
+    clock slew toa_solver func  SS:  11639 pins, worst   81.2 ps at clkbuf_leaf_27__0682_/A, limit 100.0 ps, 0 over, 0 held by case analysis, ok
+    flat setup func  SS propagated worst slack     14.5 ps ok
+    flat hold  func  FF propagated worst slack     14.5 ps ok
+
+The peak fell by a third, mostly in the registers (14.439 to 7.485 mW) and the clock (5.070 to 3.094 mW). The
+netlists now hold 9,921 registers on VDD_SR against 12,803, and 854 clock cells against 337, among them the 450
+clock gates that synthesis puts in front of the register groups (``power:`` lines of ``build/own_checks/power.log``
+and the solver's netlist). Idle power fell in the always-on logic (0.106 to 0.075 mW on VDD). The idle share rose
+to 1.95% only because the peak fell.
+
+Four targets read worse than in release 1.1, each within its limit:
+
+- SLVT share. The solver keeps about as many SLVT cells as before (3,644 against 3,719) among 61,867 cells against
+  87,698, so its share rose from 4.24% to 5.89%.
+- IR drop in the top, VDD from 0.91% to 0.97% and VDD_SR from 0.36% to 0.62%. The bump map of the smaller die
+  gives the top's grid fewer sources: 104 on VDD, 72 on VDD_SR and 180 on VSS, against 136, 180 and 225
+  (``build/own_checks/ir/*.vsrc``). The loads did not grow. The top's VDD power is 16.8 mW against 17.0 mW, and
+  the solver's load on VDD_SR is 34.7 mW against 44.9 mW (``build/own_checks/ir/toa_top.log``). VSS, with 180
+  sources, improved.
+- Solver clock-pin slew, 77.2 to 81.2 ps at SS. The worst pins are now the inputs of the 67 leaf buffers behind
+  the array's clock gate (``u_gate_array``). In release 1.1 they were behind the covariance gate, which had 59. We
+  did not trace the difference further. The top's worst rose by 0.7 ps, to 69.5 ps at a capture register.
+- Flat setup, +21.5 to +14.5 ps, on a lane path inside the solver (see the record Flat timing of both routed
+  levels).
+
+The RTL-activity figures (the ``_rtl`` windows, which are reported but not judged) now map 10,915 of the 11,365
+registers and clock gates onto the RTL dump, against 13,797 of 13,797. The 450 left out match the count of clock
+gates that synthesis inserts in the solver (``clockgate$`` instances of its netlist), which have no RTL signal of
+their own. Every judged figure comes from the netlist runs. The maps ``runs/ir_VDD.png``, ``runs/ir_VDD_SR.png``
+and ``runs/ir_VSS.png`` are now those of this run (copies of ``build/own_checks/ir/``).
+
 Release 1.1 layouts
 -------------------
 

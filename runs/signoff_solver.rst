@@ -1,6 +1,73 @@
 Whole sign-off runs of the solver
 =================================
 
+Release 1.2 run: SIGNOFF PASS
+-----------------------------
+
+``make signoff views SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/toa_solver.toml -j 4 --record`` from about
+23:59 to 00:42 UTC in a clean checkout of commit 65afcd4, on the layout that it had just built from the release 1.2
+RTL, with the register groups behind clock gates, the reset registered at the solver's edge and the new outline
+(the release 1.2 closure record). The solver now has goals of its own, so ``goals`` is judged and the run counts
+one check more::
+
+    SIGNOFF PASS toa_solver: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Items of ``build/signoff/toa_solver/report.json``, as name, verdict and text::
+
+    setup/func/SS pass 0.02878 ns (at least 0), u_array.g_lane[1].u_lane.factor_b[1]$_DFF_P_/QN to u_array.g_lane[1].u_lane.b_high[14]$_DFF_P_/D
+    hold/func/FF pass 0.014085 ns (at least 0), u_array.g_lane[3].u_lane.result_im[17]$_DFFE_PP_/QN to u_array.g_lane[3].u_lane.result_im[19]$_DFFE_PP_/SI
+    port_skew/func/SS/clk pass 0.017499 ns (at most 0.05555), u_seq.det_valid$_SDFFE_PP0P_/CLK at 0.3142, mean 0.2967; 0 of 305 port registers over
+    slew/func/TT pass 45.934 ps (at most 60), u_jacobi.cache_v_im[363]$_DFFE_PP_/CLK; 0 of 9921 pins over
+    drop/VSS pass 0.30486 % (at most 0.8), 2.13 mV at clkbuf_leaf_3__0682_ (35.586, 140.94)
+    die_area_um2 pass 20282 (at most 20282)
+    synth_cells pass 55740 (at most 62000)
+    bench_max_latency_cycles pass 24418 (at most 27000)
+    all pass 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+    control pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+=============================== ===================== =====================
+Figure                          Release 1.1           Release 1.2
+=============================== ===================== =====================
+Setup slack, func SS            +30.0 ps              +28.8 ps
+Hold slack, func FF             +13.8 ps              +14.1 ps
+Clock latency (mean, SS)        318.2 ps              296.7 ps
+Clock skew                      17.2 ps               36.0 ps
+Port skew, SS                   7.9 ps                17.5 ps
+Clock slew at registers, TT     43.8 ps               45.9 ps
+Power, peak window              30.6 mW               20.9 mW
+IR drop, worst                  0.33%, 2.28 mV        0.30%, 2.13 mV
+Cells, synthesis and placed     77,767 and 87,698     55,740 and 61,867
+Registers                       12,803                9,921
+DRC and router markers          0 and 0               0 and 0
+Coverage, lines and branches    99.4% and 99.1%       99.3% and 98.9%
+Mutants, all and control        26 of 30, 17 of 20    26 of 30, 17 of 20
+Die and core (um2)              25,866.1 and 25,147.6 20,282.3 and 19,645.9
+=============================== ===================== =====================
+
+The figures are those of the two runs' ``report.json``. Power fell by a third. The SRAMs' share stayed at 2.8 mW
+(2.76 and 2.83 mW), and the clock tree's fell from 4.69 to 2.79 mW. The worst drop is now on VSS, at a leaf buffer
+of the array gate's tree, where release 1.1's was on VDD_SR.
+
+Four figures are worse, each within its limit or not judged:
+
+- Setup lost 1.2 ps. The worst path is now the lane path that also sets the flat timing (``factor_b[1]`` to
+  ``b_high[14]``, through the lane's full adders), where release 1.1's was in the sequencer (``u_seq.phase[0]`` to
+  ``phase[1]``).
+- Clock skew, which sign-off reports but does not judge, rose from 17.2 to 36.0 ps. It is the spread of the
+  registers' clock arrival at SS, now from 279.8 ps at ``u_scan.u_steer.cross_cos_low[6]`` to 315.8 ps at
+  ``u_detect.ram_addr[7]`` (``sink`` lines of ``build/signoff/toa_solver/timing/func/SS/sta.tsv``). We did not
+  trace it further than that. The port registers are fewer (305 against 976) and their skew is 17.5 ps of the
+  55.6 ps allowed.
+- The slew at the register clock pins rose by 2.1 ps, to 45.9 ps of 60 at a Jacobi cache register.
+- Coverage lost 0.2 points in lines and in branches. The RTL now has 1,898 lines and 803 branches to cover, against
+  1,812 and 757, and two new branches of the Jacobi unit's pending writes (``rtl/toa_jacobi.sv`` lines 895 and 900)
+  are not reached by the bench (``build/signoff/toa_solver/coverage/uncovered.txt``).
+
+The mutant draw is a new one, made on the release 1.2 RTL. It sets 13 mutants aside by rule and draws others in
+their place. The survivors are 2, 7, 14 and 21 of the full set and 93, 97 and 106 of the control set, in the
+sequencer, the scan unit and the Jacobi and pivot units, and the record of the mutants does not list them yet.
+``record`` wrote 23 figures to ``runs/signoff.csv``.
+
 Release 1.1 run: SIGNOFF PASS
 -----------------------------
 

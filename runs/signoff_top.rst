@@ -1,6 +1,71 @@
 Whole sign-off runs of the top
 ==============================
 
+Release 1.2 run: SIGNOFF PASS
+-----------------------------
+
+``make signoff views SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/toa_top.toml -j 4 --record`` from about
+00:42 to 00:57 UTC in a clean checkout of commit 65afcd4, after the solver's passing run, on the top that it had
+just built on the new outline, with the tree built on solver views without insertion arcs (the release 1.2 closure
+record, section The top's clock tree)::
+
+    SIGNOFF PASS toa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Items of ``build/signoff/toa_top/report.json``, as name, verdict and text::
+
+    setup/func/SS pass 0.066156 ns (at least 0), u_stats.latency[1]$_SDFFE_PP0P_/QN to u_regs.u_core.latency_max[9]$_SDFFE_PP0P_/D
+    hold/func/FF pass 0.017706 ns (at least 0), u_capture.beat_data[41]$_DFF_P_/QN to u_csi_mem1.u_macro/wdata_in[41]
+    port_skew/func/SS/clk pass 0.025075 ns (at most 0.05555), u_capture.beat_data[5]$_DFF_P_/CLK at 0.3035, mean 0.2784; 0 of 181 port registers over
+    drop/VDD_SR pass 0.693 % (at most 1.6), 4.85 mV at u_solver (77.38, 114.48)
+    die_area_um2 pass 27800 (at most 27800)
+    bench_max_latency_cycles pass 24418 (at most 27000)
+    toa_solver pass build/signoff/toa_solver/report.json says PASS
+    all pass 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
+
+=============================== ===================== =====================
+Figure                          Release 1.1           Release 1.2
+=============================== ===================== =====================
+Setup slack, func SS            +156.4 ps             +66.2 ps
+Hold slack, func FF             +20.3 ps              +17.7 ps
+Clock latency (mean, SS)        267.6 ps              278.4 ps
+Clock skew                      89.8 ps               44.4 ps
+Port skew, clk at SS            50.6 ps of 55.6       25.1 ps of 55.6
+Clock slew at registers, TT     45.4 ps               45.0 ps
+Power, peak window              41.1 mW               31.1 mW
+IR drop, VDD, VDD_SR, VSS       0.43, 0.60, 0.64%     0.39, 0.69, 0.59%
+Cells, synthesis and placed     3,391 and 6,627       3,391 and 6,179
+DRC and router markers          0 and 0               0 and 0
+Coverage, lines and branches    99.1% and 98.6%       99.0% and 98.5%
+Mutants, all and control        25 of 30, 19 of 20    26 of 30, 19 of 20
+Die and core (um2)              34,378.0 and 33,558.7 27,799.5 and 27,063.3
+=============================== ===================== =====================
+
+The figures are those of the two runs' ``report.json``. The top passes where release 1.1's was open on its mutants:
+the draw on the new RTL catches 26 of 30, and the survivors are 3, 18, 20 and 21 of the full set and 104 of the
+control set. The port skew is half of release 1.1's, and the power fell with the solver's (20.91 mW of the 31.11).
+The die is 27,799.5 um2, 19% under release 1.1's, and meets both area goals (34,378 and 27,800 um2).
+
+Four figures are worse, each within its limit:
+
+- Setup fell from +156.4 to +66.2 ps, on a path inside the top, from ``u_stats.latency[1]`` to
+  ``u_regs.u_core.latency_max[9]``. The same path read +223.1 ps in release 1.1 (``slack`` lines of
+  ``build/signoff/toa_top/timing/func/SS/sta.tsv`` in both runs), and the top's RTL has not changed. Its data path
+  now takes 972.7 ps through a chain of ten ``OA332`` cells, a slew buffer of fan-out 17 and a hold buffer
+  at the endpoint, and the capture clock arrives 28.1 ps before the launch clock
+  (``build/signoff/toa_top/timing/func/SS/setup.rpt``). Release 1.1's reports print no detail of that path, so we
+  could not tell how much of the loss is in the wires and cells and how much in the new tree. Into the solver,
+  ``det_ready`` reads +95.8 ps and ``csi_rd_data[8]`` +269.6 ps.
+- Hold fell from +20.3 to +17.7 ps, now on a capture register's write data into ``u_csi_mem1`` (release 1.1's
+  worst was in the ``pclk`` reset synchronizer). This was not traced.
+- VDD_SR's drop rose from 0.60% to 0.69% (4.85 mV at ``u_solver``) with less load, because the bump map of the
+  smaller die gives it 72 source points against 180 (the ``ir`` notes of both runs).
+- Coverage lost 0.1 points in lines and in branches, in the same two new Jacobi branches as the solver's
+  (``rtl/toa_jacobi.sv`` lines 895 and 900).
+
+``signoff/pending`` holds the own row on the top's setup with this run's figures (+66.2 ps, port skew 25.1 ps),
+which the release commit wrote after the run; the pre-release run on commit 3d707e1, whose solver had other
+input budgets, had read +86.9 ps. ``record`` wrote 24 figures to ``runs/signoff.csv``.
+
 Release 1.1 run: SIGNOFF OPEN
 -----------------------------
 

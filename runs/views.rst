@@ -32,6 +32,49 @@ upf         ``toa_top.upf``                           both domains
 ``MANIFEST`` holds the commit, whether the tree was clean, notes on what the views rest on, and the
 SHA-256 of every file.
 
+Release 1.2 views
+-----------------
+
+The release 1.2 run's ``make signoff views`` wrote the views from the final databases of commit 65afcd4, which the
+same run had built from a clean checkout, and ``make views-check`` read them back after the netlist simulations. It
+ended ``views-check passed``, with no line failed::
+
+    PASS  manifest               commit 65afcd468326ecb1ce645295691006bca62d74e0, tree clean
+    PASS  files                  23 files listed
+    PASS  lef/toa_top/VDD_SR     45 shapes on M8,M9
+    PASS  lib/toa_top/func/corners mean cell delay SS 450.3, TT 298.6, FF 217.7 ps
+    PASS  link/toa_solver.v      135258 instances of 268 cells, 67410 nets
+    PASS  spef/toa_solver.v      105 drivers unannotated (0 with loads), 0 in part
+
+========================================== ============================== ==============================
+Figure                                     Release 1.1                    Release 1.2
+========================================== ============================== ==============================
+Files listed in the manifest               23, tree clean                 23, tree clean
+Top abstract, supply shapes on M8 and M9   VDD 36, VDD_SR 51, VSS 116     VDD 31, VDD_SR 45, VSS 104
+Solver abstract, supply shapes on M7       VDD_SR 22, VSS 22              VDD_SR 20, VSS 20
+Signal pins on the outline, top and solver 271 and 384                    271 and 384
+Top Liberty, arcs against clk and pclk     343 and 172, shift 364 and 172 343 and 172, shift 364 and 172
+Solver Liberty, arcs against clk           630                            630
+Mean cell delay, top func (SS, TT, FF)     406.5, 277.5, 201.8 ps         450.3, 298.6, 217.7 ps
+Mean cell delay, top shift (SS, TT, FF)    426.1, 294.0, 212.5 ps         465.6, 310.5, 227.0 ps
+Mean cell delay, solver (SS, TT, FF)       518.9, 357.1, 264.8 ps         484.9, 332.9, 245.8 ps
+Top netlist                                27,431 instances, 7,125 nets   24,520 instances, 6,677 nets
+Solver netlist                             181,708 instances, 93,007 nets 135,258 instances, 67,410 nets
+Drivers without a load, top and solver     4 and 96                       4 and 105
+========================================== ============================== ==============================
+
+The release 1.1 figures come from that run's ``build/signoff_steps/scripts.log``, the release 1.2 ones from this
+run's. The abstracts carry fewer supply shapes because the outlines are smaller (the release 1.2 closure record,
+section The outline). The solver's netlist is a quarter smaller, and nine more of its unused adder outputs have no
+SPEF net (105 against 96), which the check counts and passes, as before.
+
+The mean cell delay of the top's views rose by 43.8 ps at SS in the functional mode and by 39.5 ps in the shift
+mode, while the solver's fell by 34.0 ps. It is the mean over each view's arcs, and the check only asks that it
+fall from SS to TT to FF, which it does. We did not trace which of the top's arcs grew. The top's tree was built
+anew for release 1.2, and its registers now see the clock about 120 ps after the solver's pin (the closure record,
+section The top's clock tree). That would lengthen the top's clock-to-output arcs, but it was not checked against
+the views.
+
 First build
 -----------
 

@@ -147,6 +147,9 @@ Open:
 - The power-cycle run covers the power-on reset and one power cycle, not a reset of `rst_n` alone, leaves the
   first four edges of each reset unwatched, and some of its fail paths (a reset that is unknown at an edge,
   too short, never released, or a wrong count of resets) were not seen to fail on a whole run.
+- From the reset state, 41 flops of the top's `clk` chain are unknown before the scan shift in release 1.2,
+  against none in release 1.1, with the top's RTL unchanged; the shift passes, and which flops they are was
+  not traced (`runs/netlist_sims.rst`).
 - The top's Liberty views carry no internal power; the integration notes give the power by state instead.
   SPEF is one RC corner for all three, and every figure through the typical-only SRAM models is an estimate.
 
