@@ -245,9 +245,12 @@ build/pictures/%.png: build/%/6_final.def | build/pictures
 
 # UNIT TESTBENCHES
 # Each unit's own bench, with the models of the SRAMs and kit cells it needs.
-# Synthesis never reads those models.
+# Synthesis never reads those models. COV_RTL and JACOBI_RTL replace the
+# unit's file in every bench that holds it, for example with a mutated copy.
 UNIT := build/unit
 SRAM_MODELS := rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v
+COV_RTL ?= rtl/toa_cov.sv
+JACOBI_RTL ?= rtl/toa_jacobi.sv
 unit_capture := tb/cells/ICGx2_ASAP7_75t_R.v rtl/toa_clock_gate.sv rtl/toa_capture.sv
 unit_result := tb/cells/ICGx2_ASAP7_75t_R.v rtl/toa_clock_gate.sv rtl/toa_result.sv
 unit_stats := tb/cells/ICGx2_ASAP7_75t_R.v rtl/toa_clock_gate.sv rtl/toa_stats.sv
@@ -257,15 +260,17 @@ unit_power := -f tests/unit/toa_power.f +seed=1
 unit_regs := -f tests/unit/toa_regs.f +seed=1
 unit_steer := rtl/toa_steer.sv +vectors=$(UNIT)/steer.hex
 unit_detect := rtl/toa_ram256.sv $(SRAM_MODELS) rtl/toa_detect.sv +vectors=$(UNIT)/detect.hex
-unit_cov := rtl/toa_pkg.sv rtl/toa_regfile.sv $(SRAM_MODELS) rtl/toa_lane.sv rtl/toa_array.sv rtl/toa_cov.sv \
+unit_cov := rtl/toa_pkg.sv rtl/toa_regfile.sv $(SRAM_MODELS) rtl/toa_lane.sv rtl/toa_array.sv $(COV_RTL) \
   +vectors=$(UNIT)/cov.hex
+unit_jacobi := rtl/toa_pkg.sv rtl/toa_regfile.sv $(SRAM_MODELS) rtl/toa_lane.sv rtl/toa_array.sv rtl/toa_pivot.sv \
+  $(JACOBI_RTL) +vectors=$(UNIT)/jacobi.hex
 unit_scan := rtl/toa_pkg.sv rtl/toa_regfile.sv rtl/toa_ram256.sv $(SRAM_MODELS) rtl/toa_lane.sv rtl/toa_array.sv \
   rtl/toa_steer.sv rtl/toa_select.sv rtl/toa_scan.sv +vectors=$(UNIT)/scan.hex
 unit_solver := tb/cells/ICGx2_ASAP7_75t_R.v rtl/toa_pkg.sv $(SRAM_MODELS) rtl/toa_regfile.sv rtl/toa_ram256.sv \
-  rtl/toa_clock_gate.sv rtl/toa_lane.sv rtl/toa_array.sv rtl/toa_pivot.sv rtl/toa_jacobi.sv rtl/toa_cov.sv \
+  rtl/toa_clock_gate.sv rtl/toa_lane.sv rtl/toa_array.sv rtl/toa_pivot.sv $(JACOBI_RTL) $(COV_RTL) \
   rtl/toa_steer.sv rtl/toa_select.sv rtl/toa_scan.sv rtl/toa_detect.sv rtl/toa_seq.sv rtl/toa_solver.sv \
   +cases=tests/cases
-UNIT_BENCHES := capture result stats regfile clock_gate power regs steer detect cov scan solver
+UNIT_BENCHES := capture result stats regfile clock_gate power regs steer detect cov jacobi scan solver
 
 .PHONY: unit
 unit: $(addprefix $(UNIT)/,$(addsuffix .pass,$(UNIT_BENCHES)))
@@ -279,17 +284,52 @@ $(UNIT)/%.hex: tests/unit/toa_%_vectors.py | $(UNIT)
 $(UNIT)/steer.pass: $(UNIT)/steer.hex
 $(UNIT)/detect.pass: $(UNIT)/detect.hex
 $(UNIT)/cov.pass: $(UNIT)/cov.hex
+$(UNIT)/jacobi.pass: $(UNIT)/jacobi.hex
 $(UNIT)/scan.pass: $(UNIT)/scan.hex
 
 $(UNIT)/%.pass: FORCE | $(UNIT)
 	$(call simulate,toa_$*_tb,$(unit_$*) $(if $(filter -f,$(unit_$*)),,tests/unit/toa_$*_tb.sv),$(UNIT)/$*.log)
 	@touch $@
 
+# ASSERTION FAULTS
+# Each patch breaks a copy of one unit, named by the patch's first word, so
+# that an assertion of that unit must fire. The unit's bench runs on the copy
+# in a folder of its own, and the case passes only when the bench fails and
+# its log holds the assertion's message.
+FAULTS := build/assertion_faults
+FAULT_PATCHES := tests/cases/assertion_faults
+FAULT_CASES := cov_late_read jacobi_pivot_on_rotation jacobi_write_back_rows_swapped jacobi_early_launch
+fault_hook_cov := COV_RTL
+fault_message_cov := read and written at word
+fault_hook_jacobi := JACOBI_RTL
+fault_message_jacobi := (pivot, copy, write-back, rotation)
+fault_unit = $(firstword $(subst _, ,$*))
+
+.PHONY: assertion-faults
+assertion-faults: $(addprefix $(FAULTS)/,$(addsuffix .fired,$(FAULT_CASES)))
+
+$(FAULTS)/%.fired: FORCE
+	@rm -rf $(FAULTS)/$* $@ && mkdir -p $(FAULTS)/$*
+	@[ -f $(FAULT_PATCHES)/$*.patch ] || { echo "$*: no $(FAULT_PATCHES)/$*.patch"; exit 1; }
+	@[ -n "$(fault_hook_$(fault_unit))" ] || { echo "$*: no unit bench for '$(fault_unit)'"; exit 1; }
+	@patch --forward --silent --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  --output=$(FAULTS)/$*/toa_$(fault_unit).sv rtl/toa_$(fault_unit).sv $(FAULT_PATCHES)/$*.patch < /dev/null \
+	  > $(FAULTS)/$*/patch.log 2>&1 || { echo "$*: the patch does not apply to rtl/toa_$(fault_unit).sv"; exit 1; }
+	@mkdir -p $(FAULTS)/$* && { $(MAKE) --no-print-directory UNIT=$(FAULTS)/$* \
+	  $(fault_hook_$(fault_unit))=$(FAULTS)/$*/toa_$(fault_unit).sv $(FAULTS)/$*/$(fault_unit).pass \
+	  > $(FAULTS)/$*/make.log 2>&1; echo $$? > $(FAULTS)/$*/make.status; }
+	@[ "$$(cat $(FAULTS)/$*/make.status)" != 0 ] || { echo "$*: the $(fault_unit) bench passed"; exit 1; }
+	@[ -s $(FAULTS)/$*/$(fault_unit).log ] || { echo "$*: the $(fault_unit) bench failed and wrote no log"; exit 1; }
+	@grep -F '$(fault_message_$(fault_unit))' $(FAULTS)/$*/$(fault_unit).log > $(FAULTS)/$*/fired.txt \
+	  || { echo "$*: the $(fault_unit) bench failed without '$(fault_message_$(fault_unit))'"; exit 1; }
+	@echo "$*: fired $$(wc -l < $(FAULTS)/$*/fired.txt) times, first: $$(head -1 $(FAULTS)/$*/fired.txt)"
+	@touch $@
+
 # CI
 CI := build/ci
 .PHONY: ci ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets
 
-ci: ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets
+ci: ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets assertion-faults
 
 ci-bench-solver:
 	signoff run signoff/toa_solver.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/toa_solver

@@ -256,9 +256,11 @@ marked *planned* has not been run yet.
        cycle before that word's write. The SRAM model returns the old word in that case.
      - none
      - None needed. The design never meets the case, but no assertion in the covariance unit would show it if a
-       schedule change did.
+       schedule change did. The unit now asserts that no bank is read and written at one word in one cycle.
      - A same-address probe in every register file over the covariance, Jacobi, scan and solver unit benches: no
-       cycle with a read and a write of one address.
+       cycle with a read and a write of one address. The covariance unit's assertion is active in every bench
+       run. ``make assertion-faults`` checks that it fails on a copy of the unit with its bank reads one cycle
+       later.
    * - 27
      - New SRAM read paths into the array's input multiplexers at SS: the scan unit feeds bank read data straight
        to the lanes' operands, and the Jacobi unit loads V words into its cache straight from the banks. By unit
@@ -303,8 +305,12 @@ marked *planned* has not been run yet.
        write ports only. A port fault that lets the pivot read take R read port 0 during a rotation fails 1,360
        compared values on the unit bench with no assertion firing.
      - minor
-     - The document now names the write ports only and states the gap of the read ports.
-     - The Jacobi unit bench's comparison with the model. The read ports still have no assertion.
+     - The document named the write ports only and stated the gap of the read ports. An assertion on every read
+       port now checks that it serves at most one access a cycle, on that access's row, and the document
+       describes it.
+     - The Jacobi unit bench's comparison with the model, and the read port assertion, active in every bench
+       run. ``make assertion-faults`` checks that the assertion fails with the port fault of this row, from the
+       first rotation.
    * - 33
      - The scan swap skipped, without an error, an inferred gate whose test enable was on anything other than a
        tie, so its registers would not shift. Latent: every inferred gate's test enable is on a tie.

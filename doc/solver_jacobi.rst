@@ -429,10 +429,22 @@ by a two-cycle reset in the middle of a row, after which the unit must be idle w
 SRAM enable and no lane operation. Both assertions are active, and so are the checks
 that each cache write port carries one access a cycle, that the ``R`` lanes keep to their
 banks, that lanes without a waiting register never meet another lane on a bank, and
-that the diagonal file's write port never meets a load. The read ports have no such
-check: a read port that serves the pivot during a lane's rotation read shows only as
-wrong values against the model (1,360 of them in a trial with that fault), with no
-assertion to name the port.
+that the diagonal file's write port never meets a load. ``make unit`` runs this bench
+at 4 lanes.
+
+Each cache read port is checked in the same way. In every cycle at most one of its
+accesses takes its data (a lane's rotation operand, the write-back pair, the copy at a
+row change, or the pivot of a row's first rotation when it is not forwarded), and the
+port must be on that access's row. With R read port 0 taking the pivot during a lane's
+rotation read, the fault of row 32 of the design review, the check fails from the first
+rotation, where the bench alone shows only 1,360 wrong values at the end. It also fails
+with V read ports 0 and 1 swapped in the write-back, and with the load shortened to 7
+cycles, which starts a row's first rotation during the write-back (pivot and write-back
+on R read port 0 in one cycle). In that last case the cache load check and the pivot
+unit's checks fire first.
+``make assertion-faults`` applies each of these faults as a patch from
+``tests/cases/assertion_faults`` to a copy of the unit and passes only when this bench
+then fails with the check's message.
 
 ``tests/unit/toa_array_tb.sv`` drives 4,000 cycles of random operations from
 ``tests/unit/toa_array_vectors.py`` into every lane, including extreme operands that

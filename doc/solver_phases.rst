@@ -36,6 +36,8 @@ covariance is built in four steps.
   only adds), and writes ``F`` to both positions. The corrections are read from the bank
   again rather than buffered. A lower read fetches a word that the previous pair or the
   middle entry writes next, and it reaches the bank at least one cycle before that write.
+  No read of a bank meets a write of the same word in one cycle, which an assertion in
+  ``toa_cov`` checks on both banks.
 * Normalization needs the largest component, which is known only at the end, so every
   ``F`` is first stored in a temporary word and rewritten in place once the shift is
   known.
@@ -286,7 +288,9 @@ written into the build folder by the generator beside each testbench
    * - ``toa_cov_tb``
      - seven capture halves (zero, small, moderate, medium, random and full-scale samples,
        and a tone sweep), shifts 0 to 14
-     - every upper covariance word, all 256 identity words, the 16 diagonal loads, the shift
+     - every upper covariance word, all 256 identity words, the 16 diagonal loads, the
+       shift, and the unit's assertion that no bank is read and written at one word in one
+       cycle
    * - ``toa_steer_tb``
      - all 4096 angles, with gaps in the valid stream
      - every steering value
@@ -305,5 +309,9 @@ written into the build folder by the generator beside each testbench
        ``det_ready``, idle after each reset, the next job correct
 
 Every testbench passes in the simulator and in Verilator, and each was seen to fail
-when one expected value was changed. The interpolation rule was also checked against
-exact rational rounding on 200,000 random triples in the model alone.
+when one expected value was changed. The covariance unit's bank port assertion fails on
+a copy of the unit whose bank reads reach the bank one cycle later, at the 14 reads of
+each job that otherwise come one cycle before a write of their word (98 over the seven
+cases). ``make assertion-faults`` repeats that run from a patch in
+``tests/cases/assertion_faults``. The interpolation rule was also checked against exact
+rational rounding on 200,000 random triples in the model alone.

@@ -999,4 +999,28 @@ module toa_cov
     end
   end
 
+`ifndef SYNTHESIS
+  // CHECKS FROM THE FIRST RESET ON
+  // The solver registers its reset, so for the first edge after power-up the unit runs from
+  // its power-up state with no reset seen yet. The checks start once the reset has been seen.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  // BANK PORT CHECK
+  // Both ports of a bank take their enable and address from these registers at the same
+  // edge, with no register between. No read may meet a write of its word at that edge, so that
+  // no result depends on what the register file returns then. At the nearest, the lower read
+  // of an outer pair comes one cycle before its word's write.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_port_check
+    bank_read_apart_from_write: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      cov_rd_en[bank] && cov_wr_en[bank] |-> cov_rd_addr[bank] != cov_wr_addr[bank])
+      else $error("covariance bank %0d read and written at word %0d in one cycle", bank,
+              $sampled(cov_wr_addr[bank]));
+  end
+`endif
+
 endmodule

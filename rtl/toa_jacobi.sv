@@ -1091,6 +1091,63 @@ module toa_jacobi
   cache_load_alone: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     load_cov_valid != '0 |-> !arrive_p[0] && !arrive_p[1] && !launch)
     else $error("cache load meets a rotated write");
+
+  // CACHE READ PORT CHECK
+  // A read port carries one access a cycle, on the row of the access that takes its data: a
+  // lane's rotation operand, the write-back pair, the copy at a row change or the pivot of a
+  // row's first rotation. Ports 0 and 1 are the R ports, the others the V ports.
+  localparam int READ_PORTS = 2 + V_PORTS;
+
+  logic [READ_PORTS-1:0][3:0]      read_users;          // pivot, copy, write-back, rotation
+  logic [READ_PORTS-1:0][3:0][3:0] read_wanted;
+  logic [READ_PORTS-1:0][3:0]      read_wrong_row;
+  logic [READ_PORTS-1:0][3:0]      read_port_row;
+  logic                            pivot_forwarded;
+
+  always_comb begin
+    pivot_forwarded = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (arrive_p[lane] && arrive_r[lane] && arrive_row[lane] == launch_q)
+        pivot_forwarded = 1'b1;
+    end
+
+    read_users = '0;
+    read_wanted = '0;
+    for (int port = 0; port < 2; port++) begin
+      read_port_row[port] = r_read_row[port];
+      read_users[port][0] = rotating && rot_valid[port] && (rot_r[port] || !holds_v(port));
+      read_wanted[port][0] = rot_row[port];
+      read_users[port][1] = writing_back && back_row[port] != back_p;
+      read_wanted[port][1] = back_row[port];
+    end
+    read_users[0][2] = row_change;
+    read_wanted[0][2] = row_p_next;
+    read_users[0][3] = launch && !pivot_forwarded;
+    read_wanted[0][3] = launch_q;
+
+    for (int port = 0; port < V_PORTS; port++) begin
+      int lane;
+      lane = v_lane(port);
+      read_port_row[2 + port] = v_read_row[port];
+      read_users[2 + port][0] = rotating && rot_valid[lane] && !(holds_r(lane) && (rot_r[lane] || !holds_v(lane)));
+      read_wanted[2 + port][0] = rot_row[lane];
+      read_users[2 + port][1] = port < 2 && writing_back;
+      read_wanted[2 + port][1] = {count[2:0], 1'(port)};
+    end
+
+    for (int port = 0; port < READ_PORTS; port++) begin
+      for (int user = 0; user < 4; user++)
+        read_wrong_row[port][user] = read_users[port][user] && read_port_row[port] != read_wanted[port][user];
+    end
+  end
+
+  for (genvar port = 0; port < READ_PORTS; port++) begin : g_read_port_check
+    cache_read_one_access: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      $onehot0(read_users[port]) && read_wrong_row[port] == '0)
+      else $error("%s cache read port %0d on row %0d for accesses %b (pivot, copy, write-back, rotation)",
+                  port < 2 ? "R" : "V", port < 2 ? port : port - 2, $sampled(read_port_row[port]),
+                  $sampled(read_users[port]));
+  end
 `endif
 
 endmodule

@@ -43,9 +43,12 @@ run did.
 `.ci/run` calls it. It runs `signoff run --only lock,design,bench,mutants,coverage` on both levels, the
 flow of `toa_solver` through global placement (which stops on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), the equivalence of that placed
-netlist with the RTL, `signoff run --early` on both levels, and the floorplan and scan target check
-(`scripts/check_targets.tcl`). It took 7 minutes on commit fdcf081, with a release run beside it; the
-equivalence step took 96 s of its budget of 1,200 s there.
+netlist with the RTL, `signoff run --early` on both levels, the floorplan and scan target check
+(`scripts/check_targets.tcl`), and `make assertion-faults` (about 6 s), which breaks copies of the
+covariance and Jacobi units with the patches in `tests/cases/assertion_faults` and passes only when each
+unit's bench fails with the message of the assertion that the patch aims at. It took 7 minutes on
+commit fdcf081, with a release run beside it; the equivalence step took 96 s of its budget of 1,200 s
+there.
 
 ## Rebuilding
 
