@@ -257,11 +257,13 @@ module toa_pivot
       x_in = stage_x[stage];
       y_in = stage_y[stage];
       z_in = stage_z[stage];
-      if (control.begins_angle) begin
+      // Stage s takes micro-rotations s, s + STAGES and so on, so each group begins in one stage only. The
+      // other stage leaves its copy of the flag unread, which keeps that flag off its adders' path.
+      if (control.begins_angle && stage == MICRO % STAGES) begin
         x_in = gain_x;
         y_in = stage_x[stage] <<< 1;
         z_in = '0;
-      end else if (control.begins_rotation) begin
+      end else if (control.begins_rotation && stage == (2 * MICRO) % STAGES) begin
         x_in = START;
         y_in = '0;
         z_in = stage_z[stage] >>> 1;
