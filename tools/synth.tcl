@@ -34,7 +34,7 @@ set_dont_touch [get_cells -quiet u_iso_gate]
 
 # BUILD
 file mkdir $::env(SYNTH_REPORTS)/stages
-synthesize -effort medium -stages $::env(SYNTH_REPORTS)/stages
+synthesize -effort max -stages $::env(SYNTH_REPORTS)/stages
 report_results
 report_design_area
 report_cell_usage > $::env(SYNTH_REPORTS)/cells.rpt
