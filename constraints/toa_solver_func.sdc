@@ -1,9 +1,9 @@
 # CLOCK
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Clock slew is limited to 100 ps, under a tenth of the 1.111 ns clk period, well inside the characterized
+# Clock slew is limited to 100 ps, a tenth of the 1.000 ns clk period, inside the characterized
 # range of every clock pin, and about 20 ps above the slowest edge of the built trees at SS.
 set_max_transition -clock_path 100 [all_clocks]
 
@@ -81,7 +81,7 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$core -max 3150 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 # A scan input reaches only SI pins, which scan_en held low leaves unselected, so its 2.75 ns budget is not
-# timed against the 1.111 ns clock. Hold stays checked.
+# timed against the 1.000 ns clock. Hold stays checked.
 set_false_path -setup -from [get_ports {scan_in[*]}]
 # A scan output is sampled by the tester only in the shift mode, so the functional clock does not time it.
 set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -7,7 +7,7 @@ create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 150 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
-# Clock slew is limited to 100 ps, under a tenth of the 1.111 ns clk period, well inside the characterized
+# Clock slew is limited to 100 ps, a tenth of the 1.000 ns clk period, inside the characterized
 # range of every clock pin, and about 20 ps above the slowest edge of the built trees at SS.
 set_max_transition -clock_path 100 [all_clocks]
 
@@ -80,7 +80,7 @@ set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 2750 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 # A scan input reaches only SI pins, which scan_en held low leaves unselected, so its 2.75 ns budget is not
-# timed against the 1.111 ns clock. Hold stays checked.
+# timed against the 1.000 ns clock. Hold stays checked.
 set_false_path -setup -from $core_scan_in
 # Outside test mode every scan output is held low by its test_mode gate, so no functional path reaches it.
 
@@ -92,7 +92,7 @@ set_output_delay {*}$bus -min 0 [get_ports {scan_out[1]}]
 # RESETS
 # rst_n asserts asynchronously and is released through a synchronizer in each clock, so only its delay to
 # those synchronizers is bounded.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 # No hold check on the asynchronous reset, for the same reason.
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$bus -max 2750 [get_ports presetn]
@@ -106,11 +106,11 @@ set_false_path -hold -from [get_ports presetn]
 # CROSSINGS
 # Every signal from clk into pclk passes a synchronizer or is held while a synchronized flag crosses,
 # so only its delay is bounded, to one period of the faster clock.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks pclk]
 # No hold check from clk into pclk, since the two clocks have no fixed phase.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Every signal from pclk into clk passes a synchronizer or is held while a synchronized flag crosses,
 # so only its delay is bounded, to one period of the faster clock.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks clk]
 # No hold check from pclk into clk, since the two clocks have no fixed phase.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

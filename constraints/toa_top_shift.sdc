@@ -61,7 +61,7 @@ set_output_delay {*}$bus -min 0 $bus_out
 # RESETS
 # rst_n asserts asynchronously and is released through a synchronizer in each clock, so only its delay to
 # those synchronizers is bounded.
-set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 # No hold check on the asynchronous reset, for the same reason.
 set_false_path -hold -from [get_ports rst_n]
 set_input_delay {*}$bus -max 2750 [get_ports presetn]
@@ -75,11 +75,11 @@ set_false_path -hold -from [get_ports presetn]
 # CROSSINGS
 # Every signal from clk into pclk passes a synchronizer or is held while a synchronized flag crosses,
 # so only its delay is bounded, as in the functional mode.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks clk] -to [get_clocks pclk]
 # No hold check from clk into pclk, since the two clocks have no fixed phase.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Every signal from pclk into clk passes a synchronizer or is held while a synchronized flag crosses,
 # so only its delay is bounded, as in the functional mode.
-set_max_delay -ignore_clock_latency 1111 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks pclk] -to [get_clocks clk]
 # No hold check from pclk into clk, since the two clocks have no fixed phase.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

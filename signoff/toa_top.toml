@@ -95,3 +95,9 @@ max = 27799.52
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 27000
+
+# Speed grade of release 1.3: clk at 1.000 ns on release 1.2's outline and pins. The figure is the period of
+# the first clock that the functional SDC creates, clk.
+[[goal]]
+figure = "period_ns"
+max = 1.000
