@@ -47,7 +47,9 @@ export MAX_ROUTING_LAYER := M7
 SOLVER_DONT_USE := $(DONT_USE_CELLS)
 TOP_DONT_USE := $(DONT_USE_CELLS) *_ASAP7_75t_SL
 export PLACE_DENSITY := 0.62
-export SETUP_SLACK_MARGIN := 0
+# Setup repair aims 30 ps past the clock. At 1.000 ns the hold padding of the
+# solver's control inputs otherwise took their setup slack down to 1 ps.
+export SETUP_SLACK_MARGIN := 30
 
 # CLOCK TREE
 # Hold is repaired at FF, with the SRAMs' typical views in that corner too.
