@@ -90,3 +90,24 @@ proc check_supplies {nets args} {
     check_power_grid -net $net {*}$options
   }
 }
+
+# Every signal port must have a pin shape.
+proc check_pins_placed {} {
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set shapes 0
+    foreach bpin [$bterm getBPins] {
+      incr shapes [llength [$bpin getBoxes]]
+    }
+    if {$shapes == 0} {
+      lappend missing [$bterm getName]
+    }
+  }
+  if {[llength $missing]} {
+    error "ports without a pin: [lrange $missing 0 9]"
+  }
+  puts "pins placed: [llength [[ord::get_db_block] getBTerms]] ports"
+}

@@ -95,18 +95,11 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -en
 source [file join [file dirname [info script]] pdn_solver.tcl]
 
 # PINS
-# Capture read buses on the west edge, towards the capture column. All
-# other ports on the south edge, towards the south band, clear of the scan SRAM.
-set west_ports [get_ports csi_rd_*]
-set south_ports [concat [get_ports cfg_*] [get_ports job_*] [get_ports det_*] [get_ports phase*] \
-  [get_ports {clk rst_n test_mode scan_en}] [get_ports scan_in*] [get_ports scan_out*]]
-set placed [llength [concat $west_ports $south_ports]]
-if {$placed != [llength [all_inputs]] + [llength [all_outputs]]} {
-  error "$placed of [expr {[llength [all_inputs]] + [llength [all_outputs]]}] ports have an edge"
-}
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:0-%.2f" [expr {$ram_x - $pin_halo}]]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# The pins stand where release 1.2 put them (capture read buses on the west
+# edge, every other port on the south edge, clear of the scan SRAM), so that
+# the top and the SoC keep their wiring.
+source [file join [file dirname [info script]] pins_toa_solver.tcl]
+check_pins_placed
 
 # SCAN FLOPS
 source [file join [file dirname [info script]] scan_swap.tcl]

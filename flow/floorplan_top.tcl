@@ -90,35 +90,12 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -en
 source [file join [file dirname [info script]] pdn_top.tcl]
 
 # PINS
-# Each chain's CSI bits beside its SRAM, the CSI controls, clk and rst_n
-# between chains 1 and 2.
-set placed {}
-foreach chain {0 1 2 3} y $capture_y {
-  set bits {}
-  for {set bit [expr {24 * $chain}]} {$bit < 24 * ($chain + 1)} {incr bit} {
-    lappend bits [get_ports "csi_data\[$bit\]"]
-  }
-  set_io_pin_constraint -pin_names $bits -region [format "left:%.2f-%.2f" $y [expr {$y + $regfile_height}]]
-  lappend placed {*}$bits
-}
-set middle [expr {[lindex $capture_y 2] - $gap}]
-set west_controls [get_ports {csi_valid csi_first csi_ready clk rst_n}]
-set_io_pin_constraint -pin_names $west_controls -region [format "left:%.2f-%.2f" $middle [expr {$middle + $gap}]]
-lappend placed {*}$west_controls
-
-# Results on the lower east edge, beside the south band.
-set results [concat [get_ports res_*]]
-set_io_pin_constraint -pin_names $results -region [format "right:0-%.2f" [expr {$solver_y - $top_margin}]]
-lappend placed {*}$results
-
-set south [concat [get_ports p*] [get_ports {test_mode scan_en}] [get_ports scan_in*] [get_ports scan_out*]]
-set_io_pin_constraint -pin_names $south -region bottom:*
-lappend placed {*}$south
-
-if {[llength $placed] != [llength [all_inputs]] + [llength [all_outputs]]} {
-  error "[llength $placed] of [expr {[llength [all_inputs]] + [llength [all_outputs]]}] ports have an edge"
-}
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# The pins stand where release 1.2 put them (each chain's CSI bits beside
+# its SRAM and the CSI controls, clk and rst_n between chains 1 and 2 on the
+# west edge, results on the lower east edge, the rest on the south edge), so
+# that the SoC's floorplan and bump map keep them.
+source [file join [file dirname [info script]] pins_toa_top.tcl]
+check_pins_placed
 
 # SCAN FLOPS
 source [file join [file dirname [info script]] scan_swap.tcl]

@@ -214,3 +214,16 @@ view-check-%: FORCE | $(VIEWS_WORK)
 	    echo "FAIL  views $*: the layout tool ended with $$status"; tail -5 $(VIEWS_WORK)/check_$*.log; \
 	  fi; \
 	  exit $$status
+
+# PINS AGAINST A RELEASE
+# The outline and every pin shape of each level's LEF against those of an
+# earlier release's views, for example PINS_BEFORE=../release_1_2/build/views.
+.PHONY: views-pins
+PINS_BEFORE ?=
+
+views-pins: $(VIEWS)/MANIFEST | $(VIEWS_WORK)
+	@[ -n "$(PINS_BEFORE)" ] || { echo "views-pins: PINS_BEFORE names no views folder"; exit 1; }
+	@status=0; for level in toa_top toa_solver; do \
+	  python3 scripts/lef_pins.py $(PINS_BEFORE)/lef/$$level.lef $(VIEWS)/lef/$$level.lef > $(VIEWS_WORK)/pins_$$level.txt || status=1; \
+	  grep -v "^lef differs" $(VIEWS_WORK)/pins_$$level.txt; \
+	done; exit $$status
