@@ -91,16 +91,18 @@ $(SOLVER)/4_cts.odb: $(SOLVER)/3_place.odb $(SOLVER)/cts.stamp
 	  PORT_BUFFER=BUFx2_ASAP7_75t_R)
 
 $(SOLVER)/route.stamp: FORCE | $(SOLVER)
-	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC) $(SOLVER_SHIFT_SDC),$(place_settings) $(HOLD_SLACK_MARGIN))
+	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC) $(SOLVER_SHIFT_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(SOLVER_KEPT_PORTS))
 
 $(SOLVER)/5_route.odb: $(SOLVER)/4_cts.odb $(SOLVER)/route.stamp
-	$(call layout,flow/route.tcl,$(SOLVER)/5_route.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)' SHIFT_SDC_FILE=$(SOLVER_SHIFT_SDC))
+	$(call layout,flow/route.tcl,$(SOLVER)/5_route.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)' SHIFT_SDC_FILE=$(SOLVER_SHIFT_SDC) \
+	  KEPT_PORTS='$(SOLVER_KEPT_PORTS)')
 
 $(SOLVER)/eco.stamp: FORCE | $(SOLVER)
-	@$(call update_stamp,$@,flow/eco.tcl $(ECO_REPAIR) flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(ECO_ROUNDS) $(FILL_CELLS))
+	@$(call update_stamp,$@,flow/eco.tcl flow/hold.tcl $(ECO_REPAIR) flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(ECO_ROUNDS) $(FILL_CELLS) $(SOLVER_KEPT_PORTS))
 
 $(SOLVER)/5_eco.odb: $(SOLVER)/5_route.odb $(SOLVER)/eco.stamp
-	$(call layout,flow/eco.tcl,$(SOLVER)/5_eco.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)' ECO_ROUNDS=$(ECO_ROUNDS))
+	$(call layout,flow/eco.tcl,$(SOLVER)/5_eco.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)' ECO_ROUNDS=$(ECO_ROUNDS) \
+	  KEPT_PORTS='$(SOLVER_KEPT_PORTS)')
 
 $(SOLVER)/6_final.odb: $(SOLVER)/5_eco.odb flow/final.tcl
 	$(call layout,flow/final.tcl,$(SOLVER)/6_final.log,$(solver_layout) ODB_FILE=$<)
@@ -186,13 +188,15 @@ $(TOP)/route.stamp: FORCE | $(TOP)
 	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC) $(TOP_SHIFT_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN))
 
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(TOP)/route.stamp
-	$(call layout,flow/route.tcl,$(TOP)/5_route.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' SHIFT_SDC_FILE=$(TOP_SHIFT_SDC))
+	$(call layout,flow/route.tcl,$(TOP)/5_route.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
+	  KEPT_PORTS=)
 
 $(TOP)/eco.stamp: FORCE | $(TOP)
-	@$(call update_stamp,$@,flow/eco.tcl $(ECO_REPAIR) flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN) $(ECO_ROUNDS) $(FILL_CELLS))
+	@$(call update_stamp,$@,flow/eco.tcl flow/hold.tcl $(ECO_REPAIR) flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN) $(ECO_ROUNDS) $(FILL_CELLS))
 
 $(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP)/eco.stamp
-	$(call layout,flow/eco.tcl,$(TOP)/5_eco.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' ECO_ROUNDS=$(ECO_ROUNDS))
+	$(call layout,flow/eco.tcl,$(TOP)/5_eco.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' ECO_ROUNDS=$(ECO_ROUNDS) \
+	  KEPT_PORTS=)
 
 $(TOP)/6_final.odb: $(TOP)/5_eco.odb flow/final.tcl
 	$(call layout,flow/final.tcl,$(TOP)/6_final.log,$(top_layout) ODB_FILE=$<)

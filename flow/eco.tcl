@@ -2,6 +2,7 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 set_propagated_clock [all_clocks]
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
@@ -11,49 +12,18 @@ unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set_dont_touch [get_cells -quiet u_iso_gate]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
-# TEST CONTROL TREES
+# KEPT BUFFER TREES
 # test_mode and scan_en are held constant in the functional mode that the
 # repair times, so it would size their buffers blind. In the first 1 GHz
 # layout of the top it made one of them an HB1xp67, whose slew then broke
-# the limit at sign-off. Their buffers keep the sizes that placement gave.
-proc buffer_tree {net} {
-  set cells {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    lappend cells [$inst getName]
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend cells {*}[buffer_tree [$output getNet]]
-      }
-    }
-  }
-  return $cells
-}
-
-set frozen {}
-foreach port {test_mode scan_en} {
-  set bterm [[ord::get_db_block] findBTerm $port]
-  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-    lappend frozen {*}[buffer_tree [$bterm getNet]]
-  }
-}
-if {[llength $frozen]} {
-  set_dont_touch [get_cells $frozen]
-}
-puts "test control buffers kept: [llength $frozen]"
+# the limit at sign-off. Their buffers keep the sizes that placement gave,
+# and the hold chains behind the ports in KEPT_PORTS those of the tree step.
+set kept [keep_port_trees [concat {test_mode scan_en} $::env(KEPT_PORTS)]]
 
 # REPAIR ON EXTRACTED WIRES
 # The router's own repair loop runs from a hook.
 source $::env(ECO_REPAIR)
-if {[llength $frozen]} {
-  unset_dont_touch [get_cells $frozen]
-}
+release_port_trees $kept
 
 # FAULTED NETS
 # Signal nets that still carry a router marker, such as a tie cell's wire

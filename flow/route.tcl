@@ -16,6 +16,11 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_report_file $reports/5_congestion.rpt
 
 # REPAIR ON ROUTES
+# Hold repair pads ends that meet hold narrowly. On the solver's control
+# inputs, whose hold chains the tree step built, that padding took setup
+# slack at SS that the 1 GHz clock does not leave, so those chains stay as
+# they are from here on.
+set kept [keep_port_trees $::env(KEPT_PORTS)]
 estimate_parasitics -global_routing
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
@@ -32,6 +37,7 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
+release_port_trees $kept
 report_worst_slack -max > $reports/5_route_shift_slack.rpt
 report_worst_slack -min >> $reports/5_route_shift_slack.rpt
 

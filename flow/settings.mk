@@ -68,6 +68,12 @@ SOLVER_CTS_OPTIONS :=
 # (Makefile), and balances the branches behind the top's gates.
 TOP_CTS_OPTIONS :=
 
+# The solver's control inputs must arrive 20 ps after its clk pin at the
+# earliest, and its registers are clocked up to 330 ps later at SS, so each
+# takes a hold chain at the tree step. Later repairs leave those chains as
+# they are (flow/hold.tcl), since padding them took the setup slack away.
+SOLVER_KEPT_PORTS := job_start det_ready cfg_d* cfg_threshold* rst_n
+
 # ROUTING
 ECO_ROUNDS := 3
 # Fillers of every flavour, so that each gap matches the implant beside it.
