@@ -19,7 +19,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111}
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {

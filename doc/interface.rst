@@ -25,7 +25,7 @@ Ports
    * - ``clk``
      - in
      -
-     - Core clock, 1.111 ns
+     - Core clock, 1.000 ns (1.111 ns in the 900 MHz grade)
    * - ``rst_n``
      - in
      - async

@@ -2,10 +2,10 @@ Firozabad-TOA specification
 ===========================
 
 Firozabad-TOA is the super-resolution time-of-arrival engine of a Wi-Fi positioning SoC, built in ASAP7 for a
-900 MHz core clock. It takes channel state information (CSI) from the channel estimator, forms a spatially
-smoothed covariance matrix, diagonalizes it with a cyclic Jacobi eigensolver, scans delay bins against the
-signal subspace and reports the earliest path as one 64-bit result word. The solver sits on its own rail
-(VDD_SR), which the PMIC switches off between ranging bursts.
+1 GHz core clock. SoCs of the earlier grade run the same layout at 900 MHz. It takes channel state information
+(CSI) from the channel estimator, forms a spatially smoothed covariance matrix, diagonalizes it with a cyclic
+Jacobi eigensolver, scans delay bins against the signal subspace and reports the earliest path as one 64-bit
+result word. The solver sits on its own rail (VDD_SR), which the PMIC switches off between ranging bursts.
 
 The block has two levels. ``toa_top`` is always on and holds capture, registers, the power sequencer, the result
 register and the isolation clamps. ``toa_solver`` is a hardened partition on VDD_SR. Everything seen at the
@@ -327,7 +327,7 @@ Clocking
      - Uncertainty (setup, hold)
      - Enters
    * - ``clk``
-     - 1.111 ns (``func``, ``off``), 10 ns (``shift``)
+     - 1.000 ns (``func``, ``off``; 1.111 ns in the 900 MHz grade), 10 ns (``shift``)
      - 30 ps, 8 ps
      - West edge, mid-height
    * - ``pclk``
@@ -460,17 +460,17 @@ solver's side.
    :widths: 22 40 38
 
    * - Leg
-     - Time available at 1.111 ns
+     - Time available at 1.000 ns
      - Notes
    * - Address
-     - 1,111 - 30 - 55 - D ps, so 1,026 - D
+     - 1,000 - 30 - 55 - D ps, so 915 - D
      - Register launch, wire across the column, half bit mux, SRAM setup of 50 ps plus 10%
    * - Data
-     - 1,111 - 30 - 240 + D ps, so 841 + D, less the flop setup
+     - 1,000 - 30 - 240 + D ps, so 730 + D, less the flop setup
      - SRAM clock to data of 218 ps plus 10%, wire to the input muxes
 
 The data leg is the shorter one, and D moves time into it from the address leg. We budget D at 100 to 250 ps,
-which leaves at least 776 ps for the address and 941 ps for the data. Useful skew on the capture SRAM clock pins
+which leaves at least 665 ps for the address and 830 ps for the data. Useful skew on the capture SRAM clock pins
 may be used to hold D in that range. The clock tree report gives the insertion at the SRAM clock pins and at the
 array registers, and the solver's port budgets follow from the measured D.
 
