@@ -8,8 +8,10 @@ plan found rows 10 to 15 (its cases 1 to 6). The clock gating of release 1.1 cha
 a third reader, who had only the specification and the RTL change, worked its cases. Rows 16 to 23 hold them,
 with the layout figures of the release 1.1 run. The area recovery of release 1.2 rewrote the Jacobi, pivot,
 covariance, lane, scan and detector RTL, gated the solver's register groups and registered the solver's reset,
-so a fourth reader with only the specification and that change worked the cases of rows 24 to 33. A row of severity none is a case that the reader worked and
-found sound, and it names the run that showed it on the layout.
+so a fourth reader with only the specification and that change worked the cases of rows 24 to 33. Release 1.3
+moved ``clk`` to 1.000 ns and changed the pivot unit's start decode, synthesis, repair and pins, and a fifth
+reader with only the specification and that change worked the cases of rows 34 to 40. A row of severity none is
+a case that the reader worked and found sound, and it names the run that showed it on the layout.
 
 Each row names the bench run, unit test or flow step that covers the finding. Bench runs are the plusargs runs of
 the top-level testbench (``workload``, ``resets``, ``crossings``, ``power``, ``pmic``, ``protocol``). A cover
@@ -317,4 +319,111 @@ marked *planned* has not been run yet.
      - minor
      - The floorplan stops on such a gate. A netlist with one gate's test enable on ``scan_en`` stops it.
      - The floorplan step of both levels (450 of the solver's gates joined to ``test_mode``).
-
+   * - 34
+     - The pivot loop at its bound, with the group starts now decoded only in the stage that takes them. The
+       engine numbers load as 0 and 1 in cycle L+2 and step by 2 while their group is not idle. So stage 0
+       counts 0, 2, .., 44 and holds at 46, and stage 1 counts 1, 3, .., 43 and holds at 45. The second
+       vectoring starts at 15 (stage 1, cycle L+10) and the rotation at 30 (stage 0, cycle L+18). A load
+       while the engine runs reloads both numbers at its own cycle 2. A reset stops only the step control,
+       and the engine then counts on to its idle group. So from the first engine start on, each stage keeps
+       its parity. Only a power-up state can hold a group start in the other stage, since the engine
+       registers have no reset. The engine is read only in steps 3 to 25, and those follow an engine start
+       once the unit has seen its reset. No stage was added, and the loop stays at 31 cycles.
+     - none
+     - None needed.
+     - A proof on the pivot unit (review run): from the first engine start on, each stage keeps its parity and
+       its control equals the decode of its number, and steps 3 to 25 follow a start after a reset. It is
+       proved unbounded, and it fails on copies with swapped start numbers, with a step of 1, and with the
+       start condition removed. ``make pivot-start-sim`` passes on this RTL with 19 power-up states, some
+       with group starts in the other stage. A loop probe on the Jacobi unit bench gives 31 cycles for all
+       3,506 rotations at 4 and 5 lanes and for all 3,503 at 3 lanes.
+   * - 35
+     - A read after a pending write in a deepened pipeline. No pipeline was deepened. The RTL change alters
+       only the pivot unit's start decode and adds checks that synthesis does not see. Synthesis drops only
+       the two unread start flags (9,921 to 9,919 solver registers, and the top is unchanged). The covariance
+       unit bench has seven cases with 1,442 sum reads. Every one returns a correction or a row-0 sum, and
+       none returns a stored F. 98 of them (14 a job) reach the bank one cycle before their word's write,
+       and none in the same cycle. The solver bench runs 20 jobs, with a reset in each of phases 1 to 5 and
+       a job under ``test_mode``. No register file is read and written at one word at one edge, and this
+       covers the start and end of every job.
+     - none
+     - None needed. The covariance check cannot see a read that reaches its bank after its word's write,
+       which returns F instead of the correction. One test copy reads the lower word one position further
+       out, and 84 of its reads were of that kind. The check fired on that copy only because 259 other reads
+       met a write. The order rests on the bench's comparison of every word.
+     - The covariance bank port check in every bench run. ``make assertion-faults`` (98 firings on the
+       late-read patch). Review probes on the covariance and solver unit benches (run). The solver bench
+       figures at 1.111 and at 1.000 ns match those of release 1.2: covariance 2,387, Jacobi 16,631, select
+       47, scan 5,168, detect 181 and latency 24,418.
+   * - 36
+     - SRAM read data through an added stage into the array's input multiplexers. No stage was added on any
+       SRAM read path. The capture read-data leg now has the least margin of the four legs. Flat setup at SS
+       is +154.3 to +171.6 ps in the recent 1 GHz layouts, against +263.2 ps in release 1.2, and flat hold
+       at FF is +204.2 to +209.9 ps. In the solver alone, the worst read-data input meets by +154.0 ps, and
+       eight hold buffers take 700 ps of that path at SS. Inside the solver, bank data reaches the lane
+       operands with at least +449.7 ps. In an earlier 1 GHz top layout, the top's worst setup path was this
+       leg (``u_csi_mem0`` read data to the solver's pin, +4.7 ps).
+     - none
+     - None needed. With D at 100 to 250 ps, the legs at 1.000 ns are 915 - D ps (address) and 730 + D ps
+       (data). That leaves at least 665 ps and 830 ps.
+     - The flat timing leg report at both periods, and sign-off's setup at SS on the release layouts of both
+       levels. A review timing run on a recent solver layout covered the internal legs.
+   * - 37
+     - Back-pressure on the result port, and CSI arriving during a measurement, at 1 GHz. Apart from the port
+       budgets, which stay in ps, the interface specification has no rule in ns. The csi_ready hold, the
+       latency, the wait states, the interrupt delay, the power-up and the reset lengths are all counted in
+       cycles of ``clk`` or ``pclk``. Every crossing is bounded by one period of the faster clock, which is
+       now 1,000 ps. A faster ``clk`` can only shorten a bound that is counted in ``pclk`` cycles. Sign-off,
+       however, runs the locked testbench at its default of 1.111 ns, because the design file still gives
+       ``clk`` as 1.111 ns. So no sign-off or CI run sees the 1:5 ratio or the 1 GHz power window. The
+       interface specification (Ports) and the specification (Clocking, Clock slew, The csi_rd round trip)
+       also still give 1.111 ns.
+     - minor
+     - Both design files now give ``clk`` as 1.000 ns, so sign-off and CI run every bench run at 1 GHz, and both
+       specifications give 1.000 ns with 1.111 ns for the 900 MHz grade. The 900 MHz power by state comes from
+       the own checks' runs at 1.111 ns.
+     - Review runs of the locked testbench through sign-off's bench runner at 1.000, 0.999 and 0.95 ns: every
+       run passes, with latency 24,418 cycles and the final beat held at most 21,877 cycles. At 1.000 ns the
+       register unit bench needed at most 9 and 4 wait states. The power unit bench showed ready 53.7 ns
+       after ``pmic_ack`` (limit 80 ns), and ``pmic_req`` low 16.4 ns after the solver became unavailable
+       (limit 40 ns).
+   * - 38
+     - A power cycle of VDD_SR with new registers without reset. The change adds no register at either level
+       (each check's ``reset_seen`` flag is outside synthesis). At the highest effort, synthesis keeps every
+       register name of release 1.2 and the same 458 clock gates. It drops two registers, neither with a
+       reset: ``u_jacobi.u_pivot.engine_control[0][1]`` and ``engine_control[1][0]``, the start flags that
+       their stages never read. At that effort, synthesis also by default proves from power-up how the
+       netlist treats unknown values, so a four-state run has to confirm it.
+     - none
+     - None needed.
+     - The four-state power-cycle run on this change's synthesis netlists was run. 1,007 of 1,007 always-on
+       bits were known at the end, both results matched the model, and no solver SRAM clock rose after the
+       fourth edge of a reset. The short four-state reset run passed on the same netlists. The same runs on
+       the final netlists are part of the release run.
+   * - 39
+     - Scan shift through every new register and gate under ``test_mode``. There is none, and the solver's
+       chains lose two registers. The routed repair now keeps the buffers behind ``test_mode`` and
+       ``scan_en`` at the sizes that placement gave them. Both ports are held constant by case analysis in
+       every mode of both levels. So neither the setup nor the hold checks of any mode sees their trees,
+       before or after this change, and only the electrical check judges their slew. The repair can still
+       buffer those nets, but it can no longer upsize a buffer that placement left small.
+     - none
+     - None needed. No mode times the ``scan_en`` change between shift and capture, and the scan shift run is
+       zero delay. Both gaps predate this change.
+     - Sign-off's electrical check in every mode at every corner. In a recent top layout the worst slew at SS
+       is on a ``scan_en`` SE pin, 185.8 ps against 320 ps (341 ps on ``test_mode`` before the sizes were
+       kept). The scan shift simulation of the final netlists, through every chain from reset and from a
+       random state, is part of the release run.
+   * - 40
+     - False passes in the Jacobi cache read port check. On the unit bench, all four accesses are live. R read
+       port 0 carries rotation in 52,356 cycles, write-back in 3,052, copy in 436 and pivot in 437, and the
+       other ports carry rotation and write-back. No two come in one cycle, and the check fires on all three
+       port faults. It passes at 3, 4 and 5 lanes. It takes each access's row from the same signal that the
+       port multiplexer selects (the rotation row, write-back row, next p, launch q and write-back count). So
+       it checks the port's priority, not the rows themselves, and a wrong row formed upstream passes it.
+       Both new checks sample, at the port's edge, the registers that drive that port. Disable iff covers
+       only the unit's reset, during which the enables are cleared.
+     - none
+     - None needed. The limit is stated here. The unit bench's comparison with the model covers the rows.
+     - ``make assertion-faults`` (46,216, 6,976 and 429 firings). A review probe on the Jacobi unit bench
+       counted each access (run). The Jacobi unit bench passes at 3, 4 and 5 lanes.
