@@ -367,7 +367,7 @@ include flow/views.mk
 
 .PHONY: signoff signoff-levels signoff-scripts
 SIGNOFF_LEVEL_STEPS := signoff-solver signoff-top
-SIGNOFF_STEPS := own-checks scan-sim reset-x-sim power-cycle-sim pivot-start-sim views-check equiv-final
+SIGNOFF_STEPS := own-checks scan-sim reset-x-sim power-cycle-sim reset-cycle-sim pivot-start-sim views-check equiv-final
 SIGNOFF_RESULTS := build/signoff_steps
 FINAL_VIEWS := OWN_TOP_SPEF=$(TOP)/6_final.spef OWN_SOLVER_SPEF=$(SOLVER)/6_final.spef \
   TOP_NETLIST=$(TOP)/6_final.v SOLVER_NETLIST=$(SOLVER)/6_final.v
@@ -393,6 +393,18 @@ signoff-levels:
 
 signoff-scripts:
 	@{ $(call signoff_chain,$(SIGNOFF_STEPS)); } > $(SIGNOFF_RESULTS)/scripts.log 2>&1
+
+# NETLIST BENCHES ON BAD INPUTS
+# Every fail path of the power-cycle and rst_n benches is run on an edited
+# copy of the netlists, or on wrong cases, and must fail with its own line.
+.PHONY: netlist-fail-cases
+FAIL_CASE_JOBS ?= 2
+FAIL_CASE_THREADS ?= 2
+FAIL_CASES ?=
+
+netlist-fail-cases:
+	python3 scripts/sim/fail_cases.py --top $(TOP_NETLIST) --solver $(SOLVER_NETLIST) --out $(NETLIST_SIM)/fail_cases \
+	  --jobs $(FAIL_CASE_JOBS) --threads $(FAIL_CASE_THREADS) $(FAIL_CASES)
 
 .PHONY: signoff-solver signoff-top
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.

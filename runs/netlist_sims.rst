@@ -5,7 +5,7 @@ We simulate the layout's netlists of both levels together, with the top's netlis
 linked in as ``u_solver``. The simulator runs them in four states without the cells' timing blocks. The kit
 ships Verilog models for its RVT cells only, so ``scripts/sim/cell_models.py`` writes the LVT and SLVT cells as
 copies of them. The SRAMs use the project's own models in ``rtl/macros/``, and the kit's ICG model stands for the
-clock gates. Three make targets run the benches in ``tests/netlist/``, and each takes ``TOP_NETLIST`` and
+clock gates. Four make targets run the benches in ``tests/netlist/``, and each takes ``TOP_NETLIST`` and
 ``SOLVER_NETLIST`` (the placed netlists by default):
 
 .. list-table::
@@ -24,10 +24,201 @@ clock gates. Three make targets run the benches in ``tests/netlist/``, and each 
      - No control output is unknown from the release of the minimum resets on, through the power-up of VDD_SR
    * - ``make power-cycle-sim``
      - ``power_cycle_tb``
-     - No always-on register or ``toa_top`` output becomes unknown, and both measurements equal the model
+     - No always-on register or ``toa_top`` output becomes unknown, every solver reset keeps the rules of
+       section Solver resets, and both measurements equal the model
+   * - ``make reset-cycle-sim``
+     - ``reset_cycle_tb``
+     - Through the power-on reset and two resets of ``rst_n`` alone, every output holds its reset value from
+       the edge that the interface specification gives, no always-on register or output becomes unknown,
+       every solver reset keeps the rules of section Solver resets, and the measurement after the resets
+       equals the model with sequence number 0
 
 Each target fails when the simulation exits with an error or when its log has no pass line. The targets stand
-in ``tools/sim.mk``.
+in ``tools/sim.mk``. ``make netlist-fail-cases`` runs the two power benches on bad inputs, each of which must
+fail with its own line (section Fail paths).
+
+Release 1.3 work: ``rst_n`` alone and every fail path
+-----------------------------------------------------
+
+The release 1.2 review left three gaps in the power-cycle run: no reset of ``rst_n`` alone, edges 1 to 4 of
+every solver reset unwatched, and fail paths that had never been seen to fail. We moved the solver reset check
+out of ``power_cycle_tb`` into ``tests/netlist/solver_reset_watch.svh``, which both power benches include, and
+took its edges again from the interface specification (section Solver resets below). The SRAM clocks are now
+watched from edge 3, where the old start at edge 5 had no reason in the specification, and a reset must last
+exactly 18 edges with ``rst_n`` high, where any count above 4 used to pass. ``reset_cycle_tb`` adds the power-on
+reset and two resets of ``rst_n`` alone, with the reset value of each output from the edge that the
+specification gives (section ``rst_n`` alone below). ``make signoff`` runs ``make reset-cycle-sim`` after
+``make power-cycle-sim``.
+
+Both benches pass on the release 1.2 final netlists (commit 65afcd4, from the release run), run as ``make
+signoff`` runs them::
+
+    make power-cycle-sim reset-cycle-sim TOP_NETLIST=build/toa_top/6_final.v \
+      SOLVER_NETLIST=build/toa_solver/6_final.v
+
+      296.9 ns  power-on reset: 18 edges, SRAM clocks watched from edge 3, unknown clock changes before edge 1: 2
+      425.0 ns  rst_n reset 1 (solver idle): rst_n falls, res_irq 1, pmic_req 1
+      439.3 ns  rst_n reset 1 (solver idle) released after 13 clk and 3 pclk edges
+      477.0 ns  rst_n reset 1 (solver idle): 18 edges, SRAM clocks watched from edge 3
+     3198.3 ns  rst_n reset 2 (during a job): rst_n falls, res_irq 1, pmic_req 1
+     3214.3 ns  rst_n reset 2 (during a job) released after 15 clk and 3 pclk edges
+     3251.5 ns  rst_n reset 2 (during a job): 19 edges (1 while rst_n was low, 18 after), SRAM clocks watched from edge 3
+     3305.8 ns  solver ready after rst_n reset 2 (STATUS 0x3b)
+    30760.1 ns  result 0 (case 4) 0x40028a0a8ca0a0c3 matches the model, 24439 cycles after the last beat
+  always-on register and clock gate bits known at the end: 1007 of 1007
+  solver resets watched: 3, SRAM clock edges from edge 3 of a reset: 0
+  RESET CYCLE PASS
+
+The power-cycle run gives the same results and cycle counts as before, with both resets at 18 edges and
+``POWER CYCLE PASS``. The word after ``rst_n`` differs from the power-cycle run's word for case 4 only in its
+sequence number. The two unknown changes before edge 1 are the solver clock going unknown and back at the first
+``clk`` edge of the power-on reset (0.6 and 1.1 ns), before the root gate's enable is cleared. The release 1.2
+check counted one of them.
+
+With the watch moved to edge 1 for a trial run, every SRAM clock was unknown at edges 1 and 2 of the power-on
+reset, and the covariance and eigenvector clocks ran at edges 1 and 2 of the reset during a job, with none from
+edge 3. So edge 3 is the first edge that the design holds, and the reset during a job meets the access that was
+under way.
+
+==================================================== ============================ ==============================
+Check                                                Release 1.2 bench            This change
+==================================================== ============================ ==============================
+SRAM clocks watched in a solver reset                from edge 5                  from edge 3
+Edges of a solver reset                              more than 4                  exactly 18 with ``rst_n`` high
+Solver clock unknown outside a counted reset         not checked                  only in the first 3 ``clk``
+                                                                                  edges of the power-on reset
+Solver resets in the netlist runs                    power-on, after power cycle  also two of ``rst_n`` alone
+Outputs during a reset                               known from the release       reset values from the edge
+                                                                                  that the specification gives
+Fail paths seen to fail                              SRAM clock, always-on        all, in 49 runs
+                                                     register, control output
+==================================================== ============================ ==============================
+
+``power_cycle_tb`` took 439 s for 57 us of simulated time and ``reset_cycle_tb`` 6 s for 31 us, each on 4
+threads and on the same netlists. We did not trace why the power-cycle bench runs so much slower.
+
+Fail paths
+~~~~~~~~~~
+
+``make netlist-fail-cases`` (``scripts/sim/fail_cases.py``) runs each bad input of the table below on the benches
+named, with ``FAIL_CASE_JOBS`` runs side by side (2 by default) on ``FAIL_CASE_THREADS`` threads each. A bad
+netlist is a copy with one edit, found by query: a pin tied or left open, or a gate added before a port buffer,
+the solver's reset or clock pin, or a clock gate's enable. A run passes only when the bench fails, its log has no
+pass line, and every expected line is in the log. Most runs stop at their first error (``+error_limit=1``).
+On the release 1.2 final netlists all 49 runs failed as expected, in 517 s with two runs side by side on 2
+threads each::
+
+    make netlist-fail-cases TOP_NETLIST=build/toa_top/6_final.v SOLVER_NETLIST=build/toa_solver/6_final.v
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 32 46
+
+   * - Case
+     - Bad input
+     - First line (power-cycle bench, else ``rst_n`` bench)
+   * - ``reset-unknown``
+     - Solver reset pin driven by an open input
+     - ``solver reset x at a solver clock edge`` (277.4 ns)
+   * - ``clock-unknown``
+     - Solver clock ANDed with an unknown while the sequencer's count is odd
+     - ``solver clock x in the power-on reset after edge 1``
+   * - ``clock-unknown-after-reset``
+     - Solver clock ANDed with an unknown once the isolation is released
+     - ``solver clock x after clk edge 3 of the power-on reset`` (297.5 ns)
+   * - ``reset-short``
+     - Solver reset ORed with bit 4 of the sequencer's count
+     - ``the power-on reset was released after 16 edges with rst_n high, not 18``
+   * - ``reset-long``
+     - Solver reset ANDed with the inverted isolation register
+     - ``... released after 19 edges with rst_n high, not 18``
+   * - ``reset-never-released``
+     - Solver reset pin tied to 0
+     - ``solver ready with the power-on reset not released after 19 edges``
+   * - ``reset-missing``
+     - Solver reset pin tied to 1
+     - ``solver ready, but the power-on reset never began``
+   * - ``reset-uncaused``
+     - Solver reset ANDed with the inverted ``det_valid``
+     - ``solver reset 2 began with no power-up or rst_n to cause it`` (at the first result, 235 s);
+       ``solver reset 4 ...`` in the ``rst_n`` bench
+   * - ``cov-gate-open``
+     - Covariance SRAM gate's enable tied to 1 (solver)
+     - ``a solver SRAM clock was not 0 in the power-on reset at edges 3-18: covariance (...)``
+   * - ``cov-gate-late``
+     - Covariance SRAM gate's enable through an added register without reset (solver)
+     - ``... at edges 3: covariance (...)`` in the power-on reset, and in the ``rst_n`` bench also ``... in
+       the rst_n reset 2 (during a job) at edges 3``
+   * - ``phase-clamp-open``
+     - Isolation input of the clamp on the solver's ``phase[0]`` tied to 1
+     - ``always-on register u_stats.phase_sample[0]$_SDFF_PP0_ became unknown`` (17.8 ns)
+   * - ``pready-unknown``
+     - ``pready``'s port buffer driven by an open input
+     - ``control output unknown at the release of the resets``, then ``control output unknown: ... pready
+       x``, and in the ``rst_n`` bench first ``pready x after pclk edge 1 in the power-on reset``
+   * - ``res-data-unknown``
+     - ``res_data[0]`` driven by an unknown ANDed with ``csi_valid``
+     - ``output res_data bit 0 became unknown``
+   * - ``pslverr-on-pready``
+     - ``pslverr`` driven by ``pready``
+     - ``APB read of 0x008: pslverr 1``
+   * - ``pmic-ack-low``
+     - ``pmic_ack``'s input buffer tied to 0
+     - ``timeout waiting for solver ready, STATUS 0x12``
+   * - ``res-valid-on-csi-valid``
+     - ``res_valid`` driven by ``csi_valid``
+     - ``a result appeared while the solver was off``, then ``POWER CYCLE FAIL: 3 errors`` (244 s). In the
+       ``rst_n`` bench ``192 result words before rst_n reset 2``, ``320 result words after rst_n reset 2, not
+       1``, ``RESET CYCLE FAIL: 3 errors``
+   * - ``time-limit``
+     - Good netlists with ``+timeout_ns=2000``
+     - ``POWER CYCLE FAIL: timeout, 0 results``
+   * - ``cases-count``
+     - Cases folder whose count is 1
+     - ``cases in ...: 1, cases asked for 0 and 4``
+   * - ``cases-words``
+     - Cases folder with the last bit of the words of cases 0 and 4 inverted
+     - ``result 0 (case 0): 0x40000b0994949532, model 0x40000b0994949533`` (230 s), and ``result 0 (case
+       4) ...`` in the ``rst_n`` bench (7 s)
+   * - ``csi-ready-high``
+     - ``csi_ready`` tied to 1
+     - ``csi_ready 1 0.1 ns after rst_n fell in the power-on reset, not 0``
+   * - ``csi-ready-slow-fall``
+     - ``csi_ready`` ORed with the sequencer's count being odd
+     - ``csi_ready 1 0.1 ns after rst_n fell in the rst_n reset 1 (solver idle), not 0``
+   * - ``csi-ready-after-edge``
+     - ``csi_ready`` ORed with the sequencer's count being even
+     - ``csi_ready 1 after clk edge 1 in the rst_n reset 1 (solver idle), not 0``
+   * - ``csi-ready-late``
+     - ``csi_ready`` ANDed with the inverted isolation register
+     - ``csi_ready 0 after clk edge 3 from the release of the power-on reset``
+   * - ``res-valid-high``
+     - ``res_valid`` tied to 1
+     - ``res_valid 1 after clk edge 1 in the power-on reset, not 0``
+   * - ``res-irq-high``
+     - ``res_irq`` tied to 1
+     - ``res_irq 1 13.4 ns after pclk edge 1 in the power-on reset, not 0``
+   * - ``res-irq-low``
+     - ``res_irq`` tied to 0
+     - ``res_irq 0 13.3 ns after the power interrupt was enabled``, ``res_irq 0 and pmic_req 1 before the
+       rst_n reset 1 (solver idle), not 1``, ``res_irq 0 93.3 ns after solver ready after rst_n reset 1``
+   * - ``pmic-req-on-rst-n``
+     - ``pmic_req`` ANDed with ``rst_n``
+     - ``pmic_req changed to 0 after rst_n fell in the rst_n reset 1 (solver idle)``
+   * - ``pmic-req-high``
+     - ``pmic_req`` tied to 1
+     - ``pmic_req 1 after pclk edge 1 in the power-on reset, not 0``
+   * - ``pready-high``
+     - ``pready`` tied to 1
+     - ``pready 1 after pclk edge 1 in the power-on reset, not 0``
+   * - ``scan-out-ungated``
+     - ``test_mode`` input of the gate on ``scan_out[0]`` tied to 1
+     - ``scan_out 0000000x with test_mode 0`` (1.1 ns)
+
+The cases from ``reset-unknown`` to ``cases-words`` run on both benches, the rest on the ``rst_n`` bench only.
+Every run but three took under 50 s. The ``cov-gate-late`` netlist is one that the old check could not see: with the release 1.2 bench, run for its
+first microsecond, its power-on reset passed as ``18 edges, SRAM clocks watched from edge 5`` with no SRAM clock
+flagged. The late enable also breaks the job, which fails later in a full run.
 
 Release 1.2 netlists
 --------------------
@@ -303,12 +494,90 @@ changes, and it reads its reset value again three ``clk`` edges into the solver 
 A copy of the placed top netlist with the isolation enable tied inactive made the bench fail after 3 s, with
 the statistics registers of the top becoming unknown 17.8 ns after the release of the resets.
 
+Solver resets
+-------------
+
+Both power benches include ``tests/netlist/solver_reset_watch.svh``, which watches ``u_solver``'s reset and
+clock pins and the solver's SRAM clocks. Its rules come from the interface specification, section Power
+sequence (steps 3 and 4), and its table of resets:
+
+- A solver reset is counted in clean rising edges of the solver clock, with the reset pin read in the clock's
+  low phase, since the edge that releases it also changes it in the same time step. The pin must be 0 or 1 at
+  every edge.
+- The reset must end at exactly the 18th edge with ``rst_n`` high. Edges while ``rst_n`` is low are counted
+  and reported, since the sequencer only starts the 18 edges after the release.
+- The solver registers its reset at edge 1 and its units take it at edge 2, after which the reset holds every
+  SRAM enable low. A clock gate passes the enable that it latched in the low phase before the edge, so the
+  three SRAM gate outputs and the nine SRAM clock pins must stay 0 from edge 3 until the release. They are
+  sampled 0.1 ns after each edge and on every change. Edges 1 and 2 are left out because at power-up the
+  enables are unknown until the units' reset, and after ``rst_n`` alone they still hold the access that was
+  under way.
+- The solver clock comes from the always-on root gate, so it may be unknown only within the first 3 ``clk``
+  edges of the power-on reset. Inside a counted reset it must never be unknown.
+- Each reset must have a cause that the bench names (the power-on reset, a power-up after the rail was off, or
+  ``rst_n`` alone). When STATUS shows the solver ready, each of those resets must have begun and ended, and a
+  reset that nothing caused fails.
+
+The rail-off reset and the power-on reset start their 18 edges when the sequencer opens the root gate. A reset
+of ``rst_n`` during a job gets one more edge first, while the root gate closes.
+
+``rst_n`` alone
+---------------
+
+``reset_cycle_tb`` starts like the power-cycle bench, with both resets held for the minimum length (3 ``pclk``
+edges, then 1 ns) and the power-up of VDD_SR, and enables the power interrupt so that ``res_irq`` is high before
+each reset. It then asserts ``rst_n`` alone twice, each time in a ``clk`` low phase and for the minimum length:
+
+1. With the solver idle and its clock stopped.
+2. 2,060 cycles into the covariance phase of a job (case 0), with the next measurement (case 4) captured to
+   beat 64. There the covariance and eigenvector SRAMs are clocked in nearly every cycle.
+
+After the second reset it sends case 4 again. The job that the reset abandoned gives no word, and the next
+word must equal the model's with sequence number 0. The rules for each output come from the interface
+specification, section Resets (the table of resets and the first edges after a release) and section
+Interrupts. Edges are counted from the fall of ``rst_n``, and an output is sampled at the falling ``clk`` edge
+after the rising edge that drove it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Output
+     - Checked
+     - Value
+   * - ``csi_ready``
+     - 0.1 ns after ``rst_n`` falls and after every ``clk`` edge of the reset, and after the 3rd edge from the
+       release
+     - 0 in the reset, 1 after the 3rd edge from the release
+   * - ``res_valid``
+     - After every ``clk`` edge of the reset from the first, and until the next word
+     - 0, and no word between the second reset and the word of case 4
+   * - ``res_irq``
+     - From two ``pclk`` and three ``clk`` cycles after the first ``pclk`` edge of the reset (IRQ_STATUS clears
+       at that edge) until the solver reset is released, and 93.3 ns after STATUS shows the solver ready
+     - 0 in the reset, 1 once the power bit is set again (16 ``pclk`` cycles to set it, and the same
+       two ``pclk`` and three ``clk`` cycles to follow it)
+   * - ``pmic_req``
+     - With ``rst_n`` alone, on every change until the solver is ready. In the power-on reset, after every
+       ``pclk`` edge of the reset
+     - Its value before the reset (1). In the power-on reset 0
+   * - ``pready``
+     - After every ``pclk`` edge of the power-on reset
+     - 0
+   * - ``scan_out``
+     - After every ``clk`` edge of the run
+     - 0, since ``test_mode`` is 0
+
+The rules of the power-cycle bench also hold throughout: every control is known from the release of the
+power-on resets, and no always-on register or data output becomes unknown once it holds a value.
+
 Not done
 --------
 
 - We did not run the power cycle with the solver's RTL, since its netlist runs in under half an hour.
-- The comparison with the model was not seen to fail on a wrong expected word, because that takes a full run.
 - The bench powers the rail down between jobs only. Power-down requested during a job and ``presetn`` alone
   were not run on the netlist.
-- ``tools/sim.mk`` is not yet included by the Makefile, so the targets were run as
-  ``make -f Makefile -f tools/sim.mk TARGET``.
+- The four-state benches do not check the isolation enable itself, which the interface specification asserts at
+  the first ``clk`` edge of a reset of ``rst_n``. They see only that no always-on register becomes unknown.
+- After ``rst_n`` alone the bench checks ``pmic_req`` and ``res_irq`` but does not read back the APB registers,
+  IRQ_STATUS or the cleared statistics on the netlist.

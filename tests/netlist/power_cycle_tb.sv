@@ -3,12 +3,11 @@
 
 module power_cycle_tb;
 
-  localparam real CLK_HALF = 0.5555;
+  localparam real CLK_HALF = 0.5;
   localparam real PCLK_HALF = 2.5;
   localparam int  RESET_EDGES = 3;
   localparam int  BEATS = 128;
   localparam real OFF_NS = 2000.0;       // rail held off after pmic_ack falls
-  localparam real TIMEOUT_NS = 400000.0;
 
   // REGISTER MAP
   localparam logic [11:0] CONFIG = 12'h000;
@@ -59,12 +58,16 @@ module power_cycle_tb;
     forever #(PCLK_HALF) pclk = ~pclk;
   end
 
+  // A run of a bad netlist may stop at its first error (+error_limit=1).
   int errors = 0;
+  int error_limit = 20;
+
+  initial void'($value$plusargs("error_limit=%d", error_limit));
 
   task automatic fail(input string text);
     $error("%s at %t", text, $realtime);
     errors++;
-    if (errors >= 20)
+    if (errors >= error_limit)
       $fatal(1, "POWER CYCLE FAIL: stopped after %0d errors", errors);
   endtask
 
@@ -147,146 +150,9 @@ module power_cycle_tb;
     end
   end
 
-  // SRAM GATES IN THE SOLVER RESET
-  // The solver's SRAM gates open only on an access, and its reset holds every
-  // SRAM enable low once the units have taken their first edges, so no SRAM
-  // clock may leave 0 from the fifth edge of a reset until the reset ends.
-  `include "solver_sram_clocks.svh"
+  `include "solver_reset_watch.svh"
 
-  localparam int RESET_SETTLE_EDGES = 4;
-
-  logic  solver_clock_before = 1'b0;
-  logic  reset_in_low_phase = 1'bx;       // solver reset while its clock is low
-  int    power_cycles = 0;
-  int    solver_resets = 0;
-  string reset_name;
-  bit    in_solver_reset = 1'b0;
-  bit    sram_watch = 1'b0;
-  int    reset_edges = 0;
-  int    unknown_clock_changes = 0;
-  int    flagged_edges [$];
-  int    sram_edges_in_reset = 0;
-  bit    [SRAM_CLOCKS-1:0] flagged_at_edge = '0;
-  bit    [SRAM_CLOCKS-1:0] flagged_in_reset = '0;
-  event  watched_edge;
-
-  function automatic string edge_ranges(input int edges [$]);
-    string text = "";
-    int first;
-    for (int index = 0; index < edges.size(); index++) begin
-      if (index == 0 || edges[index] != edges[index - 1] + 1)
-        first = edges[index];
-      if (index == edges.size() - 1 || edges[index + 1] != edges[index] + 1)
-        text = {text, text == "" ? "" : ", ", first == edges[index] ? $sformatf("%0d", first) :
-                $sformatf("%0d-%0d", first, edges[index])};
-    end
-    return text;
-  endfunction
-
-  function automatic string clock_list(input bit [SRAM_CLOCKS-1:0] clocks);
-    string text = "";
-    string group = "";
-    for (int index = 0; index < SRAM_CLOCKS; index++) begin
-      if (clocks[index]) begin
-        if (sram_clock_groups[index] != group)
-          text = {text, group == "" ? "" : "), ", sram_clock_groups[index], " ("};
-        else
-          text = {text, ", "};
-        group = sram_clock_groups[index];
-        text = {text, sram_clock_names[index]};
-      end
-    end
-    return group == "" ? text : {text, ")"};
-  endfunction
-
-  task automatic check_sram_clocks(input string when);
-    bit [SRAM_CLOCKS-1:0] open_clocks = '0;
-    for (int index = 0; index < SRAM_CLOCKS; index++) begin
-      if (sram_clocks[index] !== 1'b0 && !flagged_at_edge[index])
-        open_clocks[index] = 1'b1;
-    end
-    if (open_clocks != '0) begin
-      if (flagged_at_edge == '0) begin
-        flagged_edges.push_back(reset_edges);
-        sram_edges_in_reset++;
-      end
-      flagged_at_edge |= open_clocks;
-      flagged_in_reset |= open_clocks;
-      $display("%t  SRAM CLOCK IN RESET: %s edge %0d, %s: %s", $realtime, reset_name, reset_edges, when,
-               clock_list(open_clocks));
-    end
-  endtask
-
-  task automatic open_solver_reset();
-    in_solver_reset = 1'b1;
-    solver_resets++;
-    reset_name = power_cycles == 0 ? "power-on reset" : $sformatf("reset after power cycle %0d", power_cycles);
-    reset_edges = 0;
-    flagged_edges.delete();
-    flagged_in_reset = '0;
-  endtask
-
-  task automatic close_solver_reset();
-    string summary;
-    in_solver_reset = 1'b0;
-    sram_watch = 1'b0;
-    summary = $sformatf("%s: %0d edges, SRAM clocks watched from edge %0d", reset_name, reset_edges,
-                        RESET_SETTLE_EDGES + 1);
-    if (unknown_clock_changes != 0)
-      summary = {summary, $sformatf(", unknown clock changes before edge 1: %0d", unknown_clock_changes)};
-    unknown_clock_changes = 0;
-    $display("%t  %s", $realtime, summary);
-    if (reset_edges <= RESET_SETTLE_EDGES)
-      fail($sformatf("%s ended after %0d edges, so no SRAM clock was watched", reset_name, reset_edges));
-    if (flagged_edges.size() != 0)
-      fail($sformatf("a solver SRAM clock was not 0 in the %s at edges %s: %s", reset_name,
-                     edge_ranges(flagged_edges), clock_list(flagged_in_reset)));
-  endtask
-
-  // The reset is taken from the low phase before each edge, since the edge
-  // that releases it also changes it in the same time step.
-  always @(dut.u_solver.rst_n or negedge dut.u_solver.clk) begin
-    if (dut.u_solver.clk === 1'b0) begin
-      reset_in_low_phase = dut.u_solver.rst_n;
-      if (reset_in_low_phase === 1'b1 && in_solver_reset)
-        close_solver_reset();
-    end
-  end
-
-  always @(dut.u_solver.clk) begin
-    if (solver_clock_before === 1'b0 && dut.u_solver.clk === 1'b1) begin
-      if (reset_in_low_phase === 1'b0) begin
-        if (!in_solver_reset)
-          open_solver_reset();
-        reset_edges++;
-        flagged_at_edge = '0;
-        if (reset_edges > RESET_SETTLE_EDGES) begin
-          sram_watch = 1'b1;
-          -> watched_edge;
-        end
-      end else if (reset_in_low_phase !== 1'b1) begin
-        fail($sformatf("solver reset %b at a solver clock edge", reset_in_low_phase));
-      end
-    end else if ($isunknown(dut.u_solver.clk) || $isunknown(solver_clock_before)) begin
-      if (in_solver_reset && reset_edges > 0)
-        fail($sformatf("solver clock %b in the %s after edge %0d", dut.u_solver.clk, reset_name, reset_edges));
-      else if (reset_in_low_phase === 1'b0)
-        unknown_clock_changes++;
-    end
-    solver_clock_before = dut.u_solver.clk;
-  end
-
-  // Sampled after each watched edge, and on every change between edges.
-  always @(watched_edge) begin
-    #0.1;
-    if (sram_watch)
-      check_sram_clocks("sampled 0.1 ns after the edge");
-  end
-
-  always @(sram_clocks) begin
-    if (sram_watch)
-      check_sram_clocks("on a change");
-  end
+  int power_cycles = 0;
 
   // RAIL OFF
   // The solver's outputs are held unknown while the rail is off, and every
@@ -299,6 +165,7 @@ module power_cycle_tb;
   task automatic rail_down();
     rail_off = 1'b1;
     power_cycles++;
+    expect_solver_reset($sformatf("reset after power cycle %0d", power_cycles));
     force dut.u_solver.det_valid = 1'bx;
     force dut.u_solver.det_data = 'x;
     force dut.u_solver.phase = 'x;
@@ -403,7 +270,7 @@ module power_cycle_tb;
       fail($sformatf("result %0d (case %0d): 0x%016h, model 0x%016h", number, case_index, results[number], expected));
     else
       $display("%t  result %0d (case %0d) 0x%016h matches the model, %0.0f cycles after the last beat",
-               $realtime, number, case_index, results[number], (result_times[number] - last_beat_time) / 1.111);
+               $realtime, number, case_index, results[number], (result_times[number] - last_beat_time) / (2 * CLK_HALF));
   endtask
 
   // SEQUENCE
@@ -411,6 +278,7 @@ module power_cycle_tb;
 
   initial begin
     $timeformat(-9, 1, " ns", 12);
+    expect_solver_reset("power-on reset");
     repeat (RESET_EDGES) @(posedge pclk);
     #1.0;
     rst_n = 1'b1;
@@ -421,6 +289,7 @@ module power_cycle_tb;
 
     // First measurement
     wait_status("solver ready", 3, 1'b1);
+    check_solver_released("solver ready");
     configure(first_case);
     send_measurement(first_case);
     check_result(0, first_case);
@@ -448,6 +317,7 @@ module power_cycle_tb;
     rail_up();
     $display("%t  VDD_SR up after %0.0f ns off, solver state unknown", $realtime, $realtime - off_time);
     wait_status("solver ready again", 3, 1'b1);
+    check_solver_released("solver ready again");
 
     // Second measurement
     check_result(1, second_case);
@@ -455,21 +325,18 @@ module power_cycle_tb;
 
     $display("always-on register and clock gate bits known at the end: %0d of %0d", $countones(register_known),
              ALWAYS_ON_FLOPS);
-    $display("solver resets watched: %0d, SRAM clock edges after the first %0d of a reset: %0d", solver_resets,
-             RESET_SETTLE_EDGES, sram_edges_in_reset);
-    if (in_solver_reset)
-      fail($sformatf("the %s was not released", reset_name));
-    if (solver_resets != power_cycles + 1)
-      fail($sformatf("%0d solver resets watched, not the power-on reset and %0d after power cycles", solver_resets,
-                     power_cycles));
+    report_solver_resets();
     if (errors != 0)
       $fatal(1, "POWER CYCLE FAIL: %0d errors", errors);
     $display("POWER CYCLE PASS");
     $finish;
   end
 
+  real timeout_ns = 400000.0;
+
   initial begin
-    #(TIMEOUT_NS);
+    void'($value$plusargs("timeout_ns=%f", timeout_ns));
+    #(timeout_ns);
     $fatal(1, "POWER CYCLE FAIL: timeout, %0d results", results.size());
   end
 

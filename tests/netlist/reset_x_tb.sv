@@ -3,7 +3,7 @@
 
 module reset_x_tb;
 
-  localparam real CLK_HALF = 0.5555;
+  localparam real CLK_HALF = 0.5;
   localparam real PCLK_HALF = 2.5;
   localparam int  RESET_EDGES = 3;     // minimum reset length, edges of each clock
   localparam real WATCH_NS = 3000.0;   // covers the power-up of VDD_SR

@@ -54,8 +54,10 @@ there.
 
 `make signoff` rebuilds both levels to GDS and builds the hand-off views, then runs two chains side by
 side: `signoff` on the solver and then on the top, and the project's own checks (`make own-checks`),
-the netlist simulations (`make scan-sim reset-x-sim power-cycle-sim pivot-start-sim`), the view check
-(`make views-check`) and the equivalence of the final netlists (`make equiv-final`).
+the netlist simulations (`make scan-sim reset-x-sim power-cycle-sim reset-cycle-sim pivot-start-sim`), the
+view check (`make views-check`) and the equivalence of the final netlists (`make equiv-final`).
+`make netlist-fail-cases` runs the power-cycle and `rst_n` benches on bad inputs, each of which must fail
+(`runs/netlist_sims.rst`).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make views` alone writes the hand-off views into
 `build/views/` (`runs/views.rst`, `doc/integration.rst`), and `make clock-insertion` measures the clock
 insertion that the integration notes give. `make unit` runs the unit testbenches, and
