@@ -1,14 +1,19 @@
 # NETLIST SIMULATION
 # Four-state runs of the layout's netlists with the kit's cell models, which
 # the simulator takes without their timing blocks.
-.PHONY: scan-sim reset-x-sim power-cycle-sim
+.PHONY: scan-sim reset-x-sim power-cycle-sim reset-cycle-sim
 
 NETLIST_SIM ?= build/netlist_sim
 TOP_NETLIST ?= build/toa_top/3_place.v
 SOLVER_NETLIST ?= build/toa_solver/3_place.v
 TOP_SCAN_REPORT ?= $(dir $(TOP_NETLIST))3_place.log
 SOLVER_SCAN_REPORT ?= $(dir $(SOLVER_NETLIST))3_place.log
-NETLIST_SIM_RUN := poppy sim -nospecify --seed 1 --threads 4
+NETLIST_SIM_THREADS ?= 4
+NETLIST_SIM_RUN := poppy sim -nospecify --seed 1 --threads $(NETLIST_SIM_THREADS)
+# NETLIST_CASES and NETLIST_SIM_FLAGS let a run take other cases or plusargs,
+# as the runs of bad inputs do.
+NETLIST_CASES ?= tests/cases
+NETLIST_SIM_FLAGS ?=
 SCAN_START_SEED := 7
 
 KIT_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -17,7 +22,7 @@ KIT_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT
 NETLIST_SOURCES = $(NETLIST_SIM)/cells.v rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v \
   $(SOLVER_NETLIST) $(TOP_NETLIST)
 
-$(NETLIST_SIM) $(NETLIST_SIM)/power:
+$(NETLIST_SIM) $(NETLIST_SIM)/power $(NETLIST_SIM)/reset:
 	mkdir -p $@
 
 $(NETLIST_SIM)/cells.v: scripts/sim/cell_models.py | $(NETLIST_SIM)
@@ -48,8 +53,13 @@ reset-x-sim: $(NETLIST_SIM)/cells.v
 
 power-cycle-sim: $(NETLIST_SIM)/cells.v | $(NETLIST_SIM)/power
 	python3 scripts/sim/netlist_state.py $(TOP_NETLIST) $(SOLVER_NETLIST) $(NETLIST_SIM)/power
-	$(call netlist_sim,power_cycle_tb,+incdir+$(NETLIST_SIM)/power $(NETLIST_SOURCES) tb/toa_tb_pmic.sv \
-	  tests/netlist/power_cycle_tb.sv +cases=tests/cases,$(NETLIST_SIM)/power_cycle.log,POWER CYCLE PASS)
+	$(call netlist_sim,power_cycle_tb,+incdir+$(NETLIST_SIM)/power +incdir+tests/netlist $(NETLIST_SOURCES) \
+	  tb/toa_tb_pmic.sv tests/netlist/power_cycle_tb.sv +cases=$(NETLIST_CASES) $(NETLIST_SIM_FLAGS),$(NETLIST_SIM)/power_cycle.log,POWER CYCLE PASS)
+
+reset-cycle-sim: $(NETLIST_SIM)/cells.v | $(NETLIST_SIM)/reset
+	python3 scripts/sim/netlist_state.py $(TOP_NETLIST) $(SOLVER_NETLIST) $(NETLIST_SIM)/reset
+	$(call netlist_sim,reset_cycle_tb,+incdir+$(NETLIST_SIM)/reset +incdir+tests/netlist $(NETLIST_SOURCES) \
+	  tb/toa_tb_pmic.sv tests/netlist/reset_cycle_tb.sv +cases=$(NETLIST_CASES) $(NETLIST_SIM_FLAGS),$(NETLIST_SIM)/reset_cycle.log,RESET CYCLE PASS)
 
 # PIVOT UNIT START STATE
 # The RTL with the bench's pivot_start run and a probe bound into the pivot
