@@ -357,9 +357,10 @@ ci-targets: ci-flow
 # SIGN-OFF
 # Both levels to GDS, then two chains side by side: sign-off of the solver and
 # then of the top (whose levels check reads the solver's run), and the
-# project's own checks, netlist simulations and view check on the final
-# netlists. Every step runs, and those that failed end the run. The second
-# chain's output goes to its log, which is printed at the end.
+# project's own checks, the power by window and flat timing at 900 MHz,
+# netlist simulations and view check on the final netlists. Every step runs, and those that failed
+# end the run. The second chain's output goes to its log, which is printed at
+# the end.
 include tools/signoff_scripts.mk
 include tools/equiv.mk
 include tools/sim.mk
@@ -367,7 +368,8 @@ include flow/views.mk
 
 .PHONY: signoff signoff-levels signoff-scripts
 SIGNOFF_LEVEL_STEPS := signoff-solver signoff-top
-SIGNOFF_STEPS := own-checks scan-sim reset-x-sim power-cycle-sim reset-cycle-sim pivot-start-sim views-check equiv-final
+SIGNOFF_STEPS := own-checks own-power-900 own-flat-timing-900 scan-sim reset-x-sim power-cycle-sim reset-cycle-sim \
+  pivot-start-sim views-check equiv-final
 SIGNOFF_RESULTS := build/signoff_steps
 FINAL_VIEWS := OWN_TOP_SPEF=$(TOP)/6_final.spef OWN_SOLVER_SPEF=$(SOLVER)/6_final.spef \
   TOP_NETLIST=$(TOP)/6_final.v SOLVER_NETLIST=$(SOLVER)/6_final.v
