@@ -2,12 +2,25 @@
 # Targets of the specification that sign-off does not measure, run in this
 # order by make own-checks. Each layout view can be given on the command line,
 # for example OWN_SOLVER_SPEF=build/toa_solver/6_final.spef once it is routed.
-.PHONY: own-checks own-slvt own-power own-ir own-clock-slew own-flat-timing
+.PHONY: own-checks own-slvt own-power own-ir own-clock-slew own-flat-timing own-power-900 own-flat-timing-900
 
 OWN := build/own_checks
 OWN_THREADS := 4
 OWN_PNR := laypnr -exit -no_splash -threads $(OWN_THREADS)
 OWN_SIM := poppy sim --threads $(OWN_THREADS) --timescale 1ns/1ps --seed 1
+
+# CLOCK OF THE ACTIVITY
+# Every run that makes activity clocks the testbench at the release's period,
+# and each run's log must name that period, since the testbench ignores a
+# plusarg that it does not know. Power and IR read copies of the SDCs with clk
+# at the same period, because the timer gives every ungated clock pin the SDC
+# clock's activity in place of the dump's.
+OWN_PERIOD_NS := 1.000
+own_period = +period_ns=$(OWN_PERIOD_NS)
+own_period_ns = $(shell awk 'BEGIN {printf "%.3f", $(OWN_PERIOD_NS)}')
+own_period_ps = $(shell awk 'BEGIN {printf "%.0f", $(OWN_PERIOD_NS) * 1000}')
+own_clocked = grep -q "^bench: test .*, clk $(own_period_ns) ns$$" $(1) \
+  || { echo "own checks: $(1) does not show clk at $(own_period_ns) ns"; exit 1; }
 
 OWN_TOP_NETLIST ?= $(TOP)/6_final.v
 OWN_TOP_DEF ?= $(TOP)/6_final.def
@@ -37,6 +50,17 @@ own_inputs = for file in $(1); do [ -s $$file ] || { echo "own checks: $$file is
 $(OWN):
 	mkdir -p $@
 
+# The runs are redone when the period changes.
+$(OWN)/period.stamp: FORCE | $(OWN)
+	@echo $(own_period_ns) > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(OWN)/sdc/%.sdc: constraints/%.sdc $(OWN)/period.stamp
+	@mkdir -p $(OWN)/sdc
+	@sed -E 's/^create_clock -name clk -period [0-9.]+ /create_clock -name clk -period $(own_period_ps) /' $< > $@.new
+	@[ $$(grep -c "^create_clock -name clk -period $(own_period_ps) " $@.new) -eq 1 ] \
+	  || { echo "own checks: no clk to set to $(own_period_ps) ps in $<"; rm $@.new; exit 1; }
+	@mv $@.new $@
+
 # SLVT SHARE
 own-slvt: | $(OWN)
 	@$(call own_inputs,$(OWN_SOLVER_NETLIST) $(OWN_TOP_NETLIST))
@@ -46,20 +70,21 @@ own-slvt: | $(OWN)
 # WORKLOAD ACTIVITY
 # The netlists run the workload to the end of the second job's coarse scan,
 # with the peak window, a slice of the Jacobi phase and the coarse scan dumped
-# on the way. The workload's idle window starts at 544 us, which the netlists
-# would need hours to reach, so the RTL run dumps it with the same windows, and
-# each register and clock gate of the netlists takes the activity of its RTL
-# signal by name. The netlists run the burst_idle test for their own idle
-# window instead, and the hold_power test for a window with VDD_SR down, which
-# they reach in a few minutes. OWN_PEAK=rtl takes every window from the RTL,
-# for a quick run, and then the targets that need the netlists' SRAM pins fail.
+# on the way. The workload's idle window starts some 500 us into the run, which
+# the netlists would need hours to reach, so the RTL run dumps it with the same
+# windows, and each register and clock gate of the netlists takes the activity
+# of its RTL signal by name. The netlists run the burst_idle test for their own
+# idle window instead, and the hold_power test for a window with VDD_SR down,
+# which they reach in a few minutes. OWN_PEAK=rtl takes every window from the
+# RTL, for a quick run, and then the targets that need the netlists' SRAM pins
+# fail.
 OWN_PEAK ?= netlist
 own_rtl = rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v $(wildcard tb/cells/*.v) \
   $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 own_bench = tb/toa_tb_pmic.sv tb/toa_tb.sv scripts/signoff/activity_dump.sv --top toa_tb --top activity_dump +test=workload
 own_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" {print $$3}' $(OWN)/workload.log)
 # The Jacobi slice is as long as the peak window and starts this far into the
-# phase, which lasts about 18.5 us.
+# phase, which lasts about 16.6 us at 1 GHz.
 OWN_JACOBI_OFFSET_NS := 8000
 own_windows = +peak_start_ns=$(call own_figure,peak_start_ns) +peak_end_ns=$(call own_figure,peak_end_ns) \
   +idle_start_ns=$(call own_figure,idle_start_ns) +idle_end_ns=$(call own_figure,idle_end_ns) \
@@ -70,15 +95,17 @@ OWN_PEAK_WINDOW := $(if $(filter netlist,$(OWN_PEAK)),peak,peak_rtl)
 OWN_IDLE_WINDOWS := $(if $(filter netlist,$(OWN_PEAK)),idle) idle_rtl
 OWN_WINDOWS := $(OWN_RTL_WINDOWS) $(if $(filter netlist,$(OWN_PEAK)),$(OWN_NETLIST_WINDOWS))
 
-$(OWN)/workload.log: $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv | $(OWN)
-	$(OWN_SIM) $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv --top toa_tb +test=workload > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+$(OWN)/workload.log: $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv $(OWN)/period.stamp | $(OWN)
+	$(OWN_SIM) $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv --top toa_tb +test=workload $(own_period) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@grep -q "^BENCH PASS" $@.new || { echo "own checks: the workload did not pass"; exit 1; }
+	@$(call own_clocked,$@.new)
 	@mv $@.new $@
 
 $(OWN)/windows/peak_rtl.vcd: $(OWN)/workload.log scripts/signoff/activity_dump.sv scripts/signoff/split_windows.py
 	@mkdir -p $(OWN)/windows
-	$(OWN_SIM) +vcd_arrays $(own_rtl) $(own_bench) +dump=$(OWN)/windows/rtl.vcd $(own_windows) \
+	$(OWN_SIM) +vcd_arrays $(own_rtl) $(own_bench) $(own_period) +dump=$(OWN)/windows/rtl.vcd $(own_windows) \
 	  > $(OWN)/windows/rtl.log 2>&1 || { tail -20 $(OWN)/windows/rtl.log; exit 1; }
+	@$(call own_clocked,$(OWN)/windows/rtl.log)
 	python3 scripts/signoff/split_windows.py $(OWN)/windows/rtl.vcd $(OWN)/windows $(OWN_RTL_WINDOWS)
 	@rm $(OWN)/windows/rtl.vcd
 
@@ -116,9 +143,10 @@ own_netlist_sim = $(OWN_SIM) --timescale-override 1ns/1ps -nospecify $(addprefix
 $(OWN)/windows/peak.vcd: $(OWN)/workload.log $(OWN)/cells/R.v scripts/signoff/activity_dump.sv scripts/signoff/split_windows.py \
   $(OWN)/windows/netlists.stamp
 	@echo "own checks: peak, Jacobi and scan windows on the netlists, about 11 minutes"
-	@$(own_netlist_sim) $(own_bench) +stop_after=scan +dump=$(OWN)/windows/netlist.vcd $(own_windows) \
+	@$(own_netlist_sim) $(own_bench) $(own_period) +stop_after=scan +dump=$(OWN)/windows/netlist.vcd $(own_windows) \
 	  > $(OWN)/windows/netlist.log 2>&1 || { tail -20 $(OWN)/windows/netlist.log; exit 1; }
 	@grep -q "^WINDOW end after scan" $(OWN)/windows/netlist.log || { echo "own checks: the netlist run ended early"; exit 1; }
+	@$(call own_clocked,$(OWN)/windows/netlist.log)
 	python3 scripts/signoff/split_windows.py $(OWN)/windows/netlist.vcd $(OWN)/windows peak jacobi scan
 	@rm $(OWN)/windows/netlist.vcd
 
@@ -129,9 +157,10 @@ $(OWN)/windows/peak.vcd: $(OWN)/workload.log $(OWN)/cells/R.v scripts/signoff/ac
 OWN_IDLE_MARGIN_NS := 2000
 own_burst_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" {print $$3}' $(2))
 
-$(OWN)/burst_idle.log: $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv | $(OWN)
-	$(OWN_SIM) $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv --top toa_tb +test=burst_idle > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+$(OWN)/burst_idle.log: $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv $(OWN)/period.stamp | $(OWN)
+	$(OWN_SIM) $(own_rtl) tb/toa_tb_pmic.sv tb/toa_tb.sv --top toa_tb +test=burst_idle $(own_period) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@grep -q "^BENCH PASS" $@.new || { echo "own checks: the burst_idle test did not pass"; exit 1; }
+	@$(call own_clocked,$@.new)
 	@grep -q "^FIGURE burst_idle_start_ns [0-9]" $@.new && grep -q "^FIGURE burst_idle_end_ns [0-9]" $@.new \
 	  || { echo "own checks: burst_idle printed no idle window"; exit 1; }
 	@mv $@.new $@
@@ -140,11 +169,12 @@ $(OWN)/windows/idle.vcd: $(OWN)/burst_idle.log $(OWN)/cells/R.v scripts/signoff/
   $(OWN)/windows/netlists.stamp
 	@echo "own checks: idle window of burst_idle on the netlists, about 5 minutes"
 	@$(own_netlist_sim) tb/toa_tb_pmic.sv tb/toa_tb.sv scripts/signoff/activity_dump.sv \
-	  --top toa_tb --top activity_dump +test=burst_idle +idle_only +dump=$(OWN)/windows/idle_netlist.vcd \
+	  --top toa_tb --top activity_dump +test=burst_idle $(own_period) +idle_only +dump=$(OWN)/windows/idle_netlist.vcd \
 	  +idle_start_ns=$$(( $(call own_burst_figure,burst_idle_start_ns,$<) - $(OWN_IDLE_MARGIN_NS) )) \
 	  +idle_end_ns=$$(( $(call own_burst_figure,burst_idle_end_ns,$<) + $(OWN_IDLE_MARGIN_NS) )) \
 	  > $(OWN)/windows/idle_netlist.log 2>&1 || { tail -20 $(OWN)/windows/idle_netlist.log; exit 1; }
 	@grep -q "^BENCH PASS" $(OWN)/windows/idle_netlist.log || { echo "own checks: the netlist run of burst_idle did not pass"; exit 1; }
+	@$(call own_clocked,$(OWN)/windows/idle_netlist.log)
 	@rtl_span=$$(( $(call own_burst_figure,burst_idle_end_ns,$<) - $(call own_burst_figure,burst_idle_start_ns,$<) )); \
 	  netlist_span=$$(( $(call own_burst_figure,burst_idle_end_ns,$(OWN)/windows/idle_netlist.log) - \
 	    $(call own_burst_figure,burst_idle_start_ns,$(OWN)/windows/idle_netlist.log) )); \
@@ -161,12 +191,13 @@ $(OWN)/windows/idle.vcd: $(OWN)/burst_idle.log $(OWN)/cells/R.v scripts/signoff/
 OWN_OFF_NS := 3000
 
 $(OWN)/windows/off.vcd: $(OWN)/cells/R.v scripts/signoff/activity_dump.sv scripts/signoff/split_windows.py \
-  $(OWN)/windows/netlists.stamp
+  $(OWN)/windows/netlists.stamp $(OWN)/period.stamp
 	@echo "own checks: VDD_SR off window of hold_power on the netlists"
 	@$(own_netlist_sim) tb/toa_tb_pmic.sv tb/toa_tb.sv scripts/signoff/activity_dump.sv \
-	  --top toa_tb --top activity_dump +test=hold_power +off_only +off_ns=$(OWN_OFF_NS) +dump=$(OWN)/windows/off_netlist.vcd \
-	  > $(OWN)/windows/off_netlist.log 2>&1 || { tail -20 $(OWN)/windows/off_netlist.log; exit 1; }
+	  --top toa_tb --top activity_dump +test=hold_power $(own_period) +off_only +off_ns=$(OWN_OFF_NS) \
+	  +dump=$(OWN)/windows/off_netlist.vcd > $(OWN)/windows/off_netlist.log 2>&1 || { tail -20 $(OWN)/windows/off_netlist.log; exit 1; }
 	@grep -q "^WINDOW end after off" $(OWN)/windows/off_netlist.log || { echo "own checks: the hold_power run ended early"; exit 1; }
+	@$(call own_clocked,$(OWN)/windows/off_netlist.log)
 	python3 scripts/signoff/split_windows.py $(OWN)/windows/off_netlist.vcd $(OWN)/windows off
 	@rm $(OWN)/windows/off_netlist.vcd
 
@@ -177,16 +208,18 @@ own_idle_dump = $(if $(filter netlist,$(OWN_PEAK)),$(OWN)/windows/idle.vcd $(OWN
 # Standard-cell power of every window, by rail and group, with the SRAMs whose
 # clock pins toggle in it. The netlists' idle window of burst_idle and their
 # peak are held to the limits of the releases, and the idle window to its
-# share of the peak: idle at most 0.92 mW (release 1.1), peak no higher than
-# release 1.1's 29.184 mW (release 1.2). An SRAM counts at 4 mW while any
-# clock pin of it toggles, by the specification's rule for the peak.
+# share of the peak: idle at most 0.92 mW (release 1.1), and peak at most
+# 23.4 mW at 1 GHz (release 1.3), which is release 1.2's 19.143 mW at 900 MHz
+# scaled by the clock, plus 10%. An SRAM counts at 4 mW while any clock pin of
+# it toggles, by the specification's rule for the peak.
 OWN_IDLE_LIMIT_MW := 0.92
-OWN_PEAK_LIMIT_MW := 29.184
+OWN_PEAK_LIMIT_MW := 23.4
 
-own-power: $(own_peak_dump) $(own_idle_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) scripts/signoff/window_power.tcl
+own-power: $(own_peak_dump) $(own_idle_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) $(OWN)/sdc/toa_top_func.sdc \
+  scripts/signoff/window_power.tcl
 	@$(call own_inputs,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF))
 	@TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(MACRO_LEFS)' \
-	  LIB_FILES='$(LIB_FILES_TT)' ADDITIONAL_LIBS='$(MACRO_LIBS)' SDC_FILE=constraints/toa_top_func.sdc CLOCKS=$(OWN_CLOCKS) \
+	  LIB_FILES='$(LIB_FILES_TT)' ADDITIONAL_LIBS='$(MACRO_LIBS)' SDC_FILE=$(OWN)/sdc/toa_top_func.sdc CLOCKS=$(OWN_CLOCKS) \
 	  TOP_NETLIST=$(OWN_TOP_NETLIST) SOLVER_NETLIST=$(OWN_SOLVER_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) SOLVER_SPEF=$(OWN_SOLVER_SPEF) \
 	  WINDOWS='$(OWN_WINDOWS)' WINDOW_DIR=$(OWN)/windows VCD_SCOPE=toa_tb/dut \
 	  PEAK_WINDOW=$(OWN_PEAK_WINDOW) IDLE_WINDOWS='$(OWN_IDLE_WINDOWS)' IDLE_LIMIT_PCT=15 \
@@ -195,6 +228,16 @@ own-power: $(own_peak_dump) $(own_idle_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $
 	  $(OWN_PNR) scripts/signoff/window_power.tcl > $(OWN)/power.log 2>&1; status=$$?; \
 	  grep "^power" $(OWN)/power.log | tee $(OWN)/power.rpt; \
 	  [ $$status -eq 0 ] || { [ $$status -eq 1 ] || tail -20 $(OWN)/power.log; exit 1; }
+
+# POWER AT 900 MHZ
+# The same windows and table with the testbench at 1.111 ns, in a folder of
+# their own, for the power by state of the 900 MHz grade. The limits are the
+# 1 GHz run's, which the slower clock meets with room.
+OWN_900 := build/own_checks_900
+OWN_900_PERIOD_NS := 1.111
+
+own-power-900:
+	@$(own_make) own-power OWN=$(OWN_900) OWN_PERIOD_NS=$(OWN_900_PERIOD_NS)
 
 # IR DROP
 # Power is the peak window's at the typical corner, on the extracted
@@ -210,10 +253,11 @@ own_ir = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' 
   VCD_FILE=$(OWN)/windows/$(OWN_PEAK_WINDOW).vcd ACTIVITY_FILE=$(if $(filter netlist,$(OWN_PEAK)),,$(OWN)/windows/peak_rtl.act) OUT_DIR=$(OWN)/ir \
   WINDOW_NS=$$(( $(call own_figure,peak_end_ns) - $(call own_figure,peak_start_ns) )) SRAM_ACTIVE_W=$(OWN_SRAM_ACTIVE_W)
 
-own-ir: $(own_peak_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) scripts/signoff/ir_drop.tcl scripts/signoff/ir_report.py
+own-ir: $(own_peak_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) $(OWN)/sdc/toa_solver_func.sdc \
+  $(OWN)/sdc/toa_top_func.sdc scripts/signoff/ir_drop.tcl scripts/signoff/ir_report.py
 	@$(call own_inputs,$(OWN_SOLVER_DEF) $(OWN_TOP_DEF) $(OWN_SOLVER_LEF) $(OWN_SOLVER_SPEF) $(OWN_TOP_SPEF))
 	@mkdir -p $(OWN)/ir
-	@$(own_ir) LEVEL=toa_solver DEF_FILE=$(OWN_SOLVER_DEF) SPEF_FILE=$(OWN_SOLVER_SPEF) SDC_FILE=constraints/toa_solver_func.sdc \
+	@$(own_ir) LEVEL=toa_solver DEF_FILE=$(OWN_SOLVER_DEF) SPEF_FILE=$(OWN_SOLVER_SPEF) SDC_FILE=$(OWN)/sdc/toa_solver_func.sdc \
 	  ADDITIONAL_LEFS='$(MACRO_LEFS)' ADDITIONAL_LIBS='$(MACRO_LIBS)' VCD_SCOPE=toa_tb/dut/u_solver ACTIVITY_PREFIX=u_solver/ \
 	  BLOCK_POWER= NETS='VDD_SR VSS' \
 	  $(OWN_PNR) scripts/signoff/ir_drop.tcl > $(OWN)/ir/toa_solver.log 2>&1 || { tail -20 $(OWN)/ir/toa_solver.log; exit 1; }
@@ -224,7 +268,7 @@ own-ir: $(own_peak_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) s
 	@solver_watts=$$(awk '/^Net *: VDD_SR/ {found = 1} found && /^Total power/ {print $$4; exit}' $(OWN)/ir/toa_solver.log); \
 	  [ -n "$$solver_watts" ] || { echo "own checks: no VDD_SR power in $(OWN)/ir/toa_solver.log"; exit 1; }; \
 	  echo "ir: solver peak $$solver_watts W on VDD_SR, SRAMs included"; \
-	  $(own_ir) LEVEL=toa_top DEF_FILE=$(OWN_TOP_DEF) SPEF_FILE=$(OWN_TOP_SPEF) SDC_FILE=constraints/toa_top_func.sdc \
+	  $(own_ir) LEVEL=toa_top DEF_FILE=$(OWN_TOP_DEF) SPEF_FILE=$(OWN_TOP_SPEF) SDC_FILE=$(OWN)/sdc/toa_top_func.sdc \
 	  ADDITIONAL_LEFS='$(MACRO_LEFS) $(OWN_SOLVER_LEF)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(OWN_SOLVER_LIB_TT)' \
 	  VCD_SCOPE=toa_tb/dut ACTIVITY_PREFIX= NETS='VDD VDD_SR VSS' BLOCK_POWER="u_solver $$solver_watts" \
 	  VSRC_VDD=$(OWN)/ir/VDD.vsrc VSRC_VDD_SR=$(OWN)/ir/VDD_SR.vsrc VSRC_VSS=$(OWN)/ir/VSS.vsrc \
@@ -304,6 +348,15 @@ OWN_FLAT := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN)/f
 own-flat-timing: $(OWN_FLAT)
 	@grep -h "^flat " $^ | tee $(OWN)/flat_timing.rpt
 	@! grep -q "FAIL" $(OWN)/flat_timing.rpt
+
+# FLAT TIMING AT 900 MHZ
+# The same sessions with clk at 1.111 ns in the functional and off modes, in a
+# folder of their own, for the 900 MHz grade.
+own-flat-timing-900:
+	@$(own_make) $(OWN_900)/sdc/toa_top_func.sdc OWN=$(OWN_900) OWN_PERIOD_NS=$(OWN_900_PERIOD_NS)
+	@$(own_make) own-flat-timing OWN=$(OWN_900) OWN_PERIOD_NS=$(OWN_900_PERIOD_NS) \
+	  own_mode_sdc_func=$(OWN_900)/sdc/toa_top_func.sdc \
+	  own_mode_sdc_off='$(OWN_900)/sdc/toa_top_func.sdc constraints/toa_top_off.sdc'
 
 $(OWN)/flat_%.rpt: $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) scripts/signoff/flat_timing.tcl scripts/signoff/flat_reference.tcl FORCE | $(OWN)
 	@$(call own_inputs,$(OWN_TOP_NETLIST) $(OWN_SOLVER_NETLIST) $(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF))

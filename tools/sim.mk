@@ -81,7 +81,7 @@ pivot-start-sim:
 	@mkdir -p $(PIVOT_START_SIM)
 	@echo "simulation pivot_start with $(PIVOT_RTL) -> $(pivot_start_log)"
 	@$(PIVOT_START_RUN) $(patsubst rtl/toa_pivot.sv,$(PIVOT_RTL),$(own_rtl)) tb/toa_tb_pmic.sv tb/toa_tb.sv \
-	  tests/bench/pivot_start_probe.sv --top toa_tb +test=pivot_start $(PIVOT_START_FLAGS) > $(pivot_start_log) 2>&1 \
+	  tests/bench/pivot_start_probe.sv --top toa_tb +test=pivot_start +period_ns=1.000 $(PIVOT_START_FLAGS) > $(pivot_start_log) 2>&1 \
 	  || { tail -20 $(pivot_start_log); exit 1; }
 	@grep -E '^(pivot probe|BENCH)' $(pivot_start_log) | tail -4
 	@status=0; deposits=$$(grep -c '^pivot probe: start [0-9]* deposited' $(pivot_start_log)); \
