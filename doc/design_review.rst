@@ -398,8 +398,8 @@ marked *planned* has not been run yet.
      - None needed.
      - The four-state power-cycle run on this change's synthesis netlists was run. 1,007 of 1,007 always-on
        bits were known at the end, both results matched the model, and no solver SRAM clock rose after the
-       fourth edge of a reset. The short four-state reset run passed on the same netlists. The same runs on
-       the final netlists are part of the release run.
+       fourth edge of a reset. The short four-state reset run passed on the same netlists. The same runs, and
+       the ``rst_n``-alone run, passed on the final netlists in the release 1.3 run (``runs/netlist_sims.rst``).
    * - 39
      - Scan shift through every new register and gate under ``test_mode``. There is none, and the solver's
        chains lose two registers. The routed repair now keeps the buffers behind ``test_mode`` and
@@ -412,8 +412,8 @@ marked *planned* has not been run yet.
        zero delay. Both gaps predate this change.
      - Sign-off's electrical check in every mode at every corner. In a recent top layout the worst slew at SS
        is on a ``scan_en`` SE pin, 185.8 ps against 320 ps (341 ps on ``test_mode`` before the sizes were
-       kept). The scan shift simulation of the final netlists, through every chain from reset and from a
-       random state, is part of the release run.
+       kept). The scan shift simulation of the final netlists passed through every chain from reset and from
+       a random state in the release 1.3 run, with both top trees at their kept sizes.
    * - 40
      - False passes in the Jacobi cache read port check. On the unit bench, all four accesses are live. R read
        port 0 carries rotation in 52,356 cycles, write-back in 3,052, copy in 436 and pivot in 437, and the

@@ -5,15 +5,17 @@ Firozabad-TOA is delivered as one hard block, ``toa_top``, with the solver insid
 (``u_solver``) on its own rail. The SoC sees a single always-on block on VDD with a second supply, VDD_SR, that
 only the PMIC switches. Ports, registers and the exact sequences are specified in the interface specification.
 We repeat here only what the SoC's floorplan, power grid, clock tree, timing and test need, and each figure
-names the run that made it.
+names the run that made it. The block comes in one layout for two speed grades: ``clk`` at 1 GHz, to which it is
+signed off, and at 900 MHz, the grade of releases 1.0 to 1.2. Figures without a grade are those at 1 GHz, from
+the release 1.3 run (commit b7152aa, ``runs/release_1_3.rst``), unless they name another run.
 
 Placement and orientation
 -------------------------
 
 The die is 131.328 x 211.680 um (27,799.5 um\ :sup:`2`), a rectangle of aspect 1.61 with its long side on the
 west. Release 1.2 sized it again at 53% starting utilization for its smaller netlists and froze it, 19% under
-release 1.1's 146.016 x 235.440 um, and the final DEF of the release 1.2 run (commit 65afcd4) has exactly this
-outline. It is placed in R0:
+release 1.1's 146.016 x 235.440 um. Release 1.3 keeps it, and the final DEFs of the release 1.3 run (commit
+b7152aa) have exactly this outline. It is placed in R0:
 
 - The west edge faces the channel estimator, which abuts it and drives the CSI port.
 - The east edge faces the result consumer. The result pins sit at its lower end, beside the south band.
@@ -34,10 +36,10 @@ The block contains, from west to east:
 - the solver partition (``u_solver``, 106.704 x 190.080 um at (23.328, 19.44) um) in the north-east corner, with
   its five SRAMs and the multiply-accumulate array.
 
-These extents are those of the release 1.2 run's final DEFs (commit 65afcd4). The solver's own die is 106.704 x
-190.080 um, and the top places it at (23.328, 19.44) um, which leaves a 1.296 um margin on the east and 2.16 um
-on the north. The capture SRAMs' lower-left corners stand at x = 1.296 um and y = 15.12, 62.64, 112.32 and 159.84
-um.
+These extents are those of the release 1.3 run's final DEFs (commit b7152aa), the same as release 1.2's. The
+solver's own die is 106.704 x 190.080 um, and the top places it at (23.328, 19.44) um, which leaves a 1.296 um
+margin on the east and 2.16 um on the north. The capture SRAMs' lower-left corners stand at x = 1.296 um and y =
+15.12, 62.64, 112.32 and 159.84 um.
 
 Everything outside ``u_solver`` is on VDD. The solver contains no always-on cell and needs no VDD. The block's
 signals use M1 to M7 up to the die edge, and its grids use M8 and M9 over the whole die, so SoC wires are routed
@@ -79,11 +81,13 @@ one.
 Pins by edge
 ------------
 
-The tables below were read from the final DEF of the release 1.2 run (``build/toa_top/6_final.def``, commit
-65afcd4) by a query that groups the pins by edge, port and layer. The same query reproduces release 1.1's tables
-exactly from that release's final DEF. Positions are pin centres in um from the die's lower-left corner. West and
-east pins are on M4 and south pins on M5, at least two tracks (0.096 um) apart and 2 um clear of the corners. The
-271 signal pins are 101 on the west, 67 on the east and 103 on the south edge.
+Release 1.3 places every pin where release 1.2 put it (``flow/pins_toa_top.tcl``), and ``make views-pins`` found
+both levels' LEFs of the release 1.3 run identical to release 1.2's, shape by shape. The tables below were read
+from the final DEF of the release 1.2 run (``build/toa_top/6_final.def``, commit 65afcd4) by a query that groups
+the pins by edge, port and layer. The same query reproduces release 1.1's tables exactly from that release's
+final DEF. Positions are pin centres in um from the die's lower-left corner. West and east pins are on M4 and
+south pins on M5, at least two tracks (0.096 um) apart and 2 um clear of the corners. The 271 signal pins are 101
+on the west, 67 on the east and 103 on the south edge.
 
 The pin placer follows the cells, so the pins moved from release 1.1 with the smaller die:
 
@@ -265,7 +269,7 @@ Straps
 
 The block's top grid is on M8, whose straps run east to west, and M9, whose straps run north to south. The
 straps are 1.6 um wide and 1.0 um apart. The figures below are those of the final DEF of the release 1.2 run
-(commit 65afcd4).
+(commit 65afcd4), and release 1.3's grid is the same.
 
 - Over the west column and the south band, VDD and VSS straps run at a 10.8 um pitch on both layers. Two M9
   straps of each rail run the full height of the west column (VDD at x = 3.728 and 14.528 um, VSS at 6.328 and
@@ -312,70 +316,89 @@ Each VDD pad of the west column lands on both full-height VDD straps (18 points)
 each on one of the band's short straps (7 points). Every VDD_SR pad lands on one strap (9 points), and the VSS
 pads on one or two (9 or 18 points).
 
-The IR drop limits of the specification are met on this map, so the SoC's bumps must feed the block at least as
-well. Our own check in the release 1.2 run (commit 65afcd4), at 1.25 times the peak and with every clocked SRAM
-at 4 mW, read 0.97% on VDD, 1.39% on VDD_SR and 2.10% on VSS from bump to cell through both levels, against 3%.
-The top's share of these is 0.97%, 0.62% and 1.33%, and the solver's 0.76% on VDD_SR and 0.77% on VSS. The
-solver's peak in that check was 34.7 mW on VDD_SR before the factor, its SRAMs included. Release 1.1's run read
-0.91%, 1.15% and 2.18% on the larger die. The solver's sign-off in the release 1.2 run read 0.30% on VDD_SR and
-0.30% on VSS from its M7 pins, against 0.8%, at 20.9 mW over the peak window, and the top's sign-off read
-0.39% on VDD, 0.69% on VDD_SR and 0.59% on VSS from the bumps, against 1.6%, at 31.1 mW for both levels. Drop
-outside the block, from the package to the bumps, is the SoC's.
+The IR drop limits of the specification are met on this map at 1 GHz, so the SoC's bumps must feed the block at
+least as well. Our own check in the release 1.3 run, at 1.25 times the 1 GHz peak and with every clocked SRAM at
+4 mW, read 0.97% on VDD, 1.43% on VDD_SR and 2.10% on VSS from bump to cell through both levels, against 3%. The
+top's share of these is 0.97%, 0.66% and 1.33%, and the solver's 0.76% on VDD_SR and 0.77% on VSS. The solver's
+peak in that check was 37.0 mW on VDD_SR before the factor, its SRAMs included. Release 1.2's run read 0.97%,
+1.39% and 2.10% at 900 MHz. The solver's sign-off in the release 1.3 run read 0.44% on VDD_SR and 0.39% on VSS
+from its M7 pins, against 0.8%, at 23.5 mW over the peak window, and the top's sign-off read 0.43% on VDD, 0.78%
+on VDD_SR and 0.65% on VSS from the bumps, against 1.6%, at 34.7 mW for both levels. Drop outside the block, from
+the package to the bumps, is the SoC's.
 
 Power by state
 ~~~~~~~~~~~~~~
 
 The SoC's power budget can take the block's standard-cell power by rail and the SRAMs that each state keeps
-clocked. We measured them in the release 1.2 run (commit 65afcd4, ``make own-power``) on the final netlists of
-both levels with their extracted SPEF at the typical corner, from activity dumps of netlist runs of the testbench:
-the peak window (the covariance phase of the workload's second job, while the third measurement arrives), a
-slice of the Jacobi phase as long as the peak window from 8 us into it, the coarse scan of the same job, the idle
-window of the ``burst_idle`` run (VDD_SR up between two measurements) and a window of the ``hold_power`` run
-with VDD_SR down and a final beat held. An SRAM whose clock pins toggle in a window counts as active at the
-specification's 4 mW, and one whose clocks stand still at its leakage. Every figure through the SRAM models is
-an estimate, since they have a typical view only and no power tables, so the SRAM column is the specification's
-rule and not a measurement.
+clocked. We measured them in the release 1.3 run (commit b7152aa, ``make own-power`` at 1 GHz and ``make own-
+power-900`` at 900 MHz) on the final netlists of both levels with their extracted SPEF at the typical corner,
+from activity dumps of netlist runs of the testbench: the peak window (the covariance phase of the workload's
+second job, while the third measurement arrives), a slice of the Jacobi phase as long as the peak window from 8
+us into it, the coarse scan of the same job, the idle window of the ``burst_idle`` run (VDD_SR up between two
+measurements) and a window of the ``hold_power`` run with VDD_SR down and a final beat held. An SRAM whose clock
+pins toggle in a window counts as active at the specification's 4 mW, and one whose clocks stand still at its
+leakage. Every figure through the SRAM models is an estimate, since they have a typical view only and no power
+tables, so the SRAM column is the specification's rule and not a measurement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 13 39
+   :widths: 22 11 11 11 11 11 11 12
 
    * - State
-     - VDD (mW)
-     - VDD_SR (mW)
-     - Both (mW)
+     - VDD, 1 GHz (mW)
+     - VDD_SR, 1 GHz (mW)
+     - Both, 1 GHz (mW)
+     - VDD, 900 MHz (mW)
+     - VDD_SR, 900 MHz (mW)
+     - Both, 900 MHz (mW)
      - SRAMs active (at 4 mW each)
    * - Peak, covariance with capture
-     - 0.826
-     - 18.317
-     - 19.143
+     - 0.878
+     - 20.643
+     - 21.521
+     - 0.796
+     - 18.589
+     - 19.385
      - 8 of 9: four capture, two covariance, two eigenvector
    * - Jacobi phase
-     - 0.306
-     - 16.887
-     - 17.193
+     - 0.334
+     - 19.360
+     - 19.694
+     - 0.305
+     - 17.169
+     - 17.474
      - 4 of 9: two covariance, two eigenvector
    * - Coarse scan
-     - 0.304
-     - 14.940
-     - 15.244
+     - 0.334
+     - 17.006
+     - 17.340
+     - 0.306
+     - 15.316
+     - 15.622
      - 3 of 9: two eigenvector, scan
    * - Idle within a burst
-     - 0.300
-     - 0.074
-     - 0.374
+     - 0.332
+     - 0.115
+     - 0.448
+     - 0.304
+     - 0.115
+     - 0.419
      - none
    * - VDD_SR off
-     - 0.205
-     - (0.040)
-     - 0.205
+     - 0.225
+     - (0.059)
+     - 0.225
+     - 0.207
+     - (0.059)
+     - 0.207
      - none
 
 With VDD_SR off the rail draws nothing. The run's figure in brackets is the leakage that the timer gives the
-unpowered solver cells and is left out of the sum. ``pclk`` ran at 200 MHz in every window, and ``clk`` at 900
-MHz. The windows are those of release 1.1 (the peak from 30,399 to 33,051 ns of the workload run), and the same
-SRAMs are clocked in each. The peak's standard-cell power is 34% under release 1.1's 29.184 mW, and the idle
-window's 11% under its 0.420 mW.
+unpowered solver cells and is left out of the sum. ``pclk`` ran at 200 MHz in every window, and ``clk`` at 1 GHz
+or 900 MHz. The windows are the same cycles of the same runs at both clocks (the peak from 27,387 to 29,774 ns of
+the workload run at 1 GHz), and the same SRAMs are clocked in each. At 900 MHz the peak is 1.3% over release
+1.2's 19.143 mW and the idle window 12% over its 0.374 mW, on the wider arithmetic and the larger SLVT share of the
+1 GHz layout, whose leakage is most of the idle window's VDD_SR power.
 
 Switching VDD_SR
 ~~~~~~~~~~~~~~~~
@@ -467,7 +490,8 @@ the sequencer's isolation register on ``clk``, forced inactive by ``test_mode``.
 the solver's clock stops and releases it only after the solver reset has ended, so no unknown value from an
 unpowered or unreset solver reaches the always-on logic.
 
-In the final layout of the release 1.2 run (commit 65afcd4) the enable reaches 72 AND cells, which a query of
+In the final layout of the release 1.2 run (commit 65afcd4), not counted again for release 1.3, the enable
+reaches 72 AND cells, which a query of
 the DEF found by following it from ``u_iso_gate`` through its buffers and inverters. Seven stand in the channel
 west of the solver (cell origins at x 21.4 to 21.6 um, y 117.5 to 119.3 um), where the capture read enable and
 address leave the partition, and 65 in the south band (x 55.6 to 109.1 um, y 15.9 to 18.1 um), beside the result
@@ -511,16 +535,16 @@ A reset of one domain alone has these effects, seen from the SoC:
 Clock insertion
 ---------------
 
-``clk`` (900 MHz) enters on the west edge at mid-height, next to the CSI controls. Its tree drives the top's
-clock gates (one for each register group that loads on an event, and one for each port of the capture SRAMs),
-the solver's root clock gate, which stands in the south band below the solver's clock pin, and the 41 registers
-that watch an input or a handshake in every cycle. ``pclk`` (200 MHz) enters on the south edge with the APB. The
-two clocks are asynchronous, and every crossing inside the block is synchronized. The gates close whenever their
-registers or SRAM ports have nothing to load, and the root gate whenever no job is running, so the SoC need not
-gate ``clk`` to meet the idle power target.
+``clk`` (1 GHz, or 900 MHz in the earlier grade) enters on the west edge at mid-height, next to the CSI controls.
+Its tree drives the top's clock gates (one for each register group that loads on an event, and one for each port
+of the capture SRAMs), the solver's root clock gate, which stands in the south band below the solver's clock pin,
+and the 41 registers that watch an input or a handshake in every cycle. ``pclk`` (200 MHz) enters on the south
+edge with the APB. The two clocks are asynchronous, and every crossing inside the block is synchronized. The
+gates close whenever their registers or SRAM ports have nothing to load, and the root gate whenever no job is
+running, so the SoC need not gate ``clk`` to meet the idle power target.
 
 The SoC's tree should take each clock port as a sink with the insertion below. We measured it with ``make
-clock-insertion`` on the final layout of the release 1.2 run (commit 65afcd4), in one timing session per corner:
+clock-insertion`` on the final layout of the release 1.3 run (commit b7152aa), in one timing session per corner:
 the top's final netlist with its final SPEF, the kit's Liberty and the solver's Liberty view of that corner,
 ``constraints/toa_top_func.sdc``, and propagated clocks. The figures are the rise arrivals from each port to the
 clock pins of the top's registers (859 on ``clk``, 106 on ``pclk``), without the SDC's 5% derates. Min is the
@@ -539,46 +563,47 @@ and late.
      - With the 5% derates, min and max (ps)
    * - ``clk``
      - SS
-     - 248.0
-     - 277.3
-     - 312.7
-     - 235.6, 328.3
+     - 237.0
+     - 267.5
+     - 288.6
+     - 225.2, 303.0
    * - ``clk``
      - TT
-     - 173.4
-     - 193.5
-     - 216.0
-     - 164.7, 226.8
+     - 166.7
+     - 186.3
+     - 201.2
+     - 158.4, 211.2
    * - ``clk``
      - FF
-     - 132.3
-     - 146.9
-     - 162.3
-     - 125.7, 170.4
+     - 126.8
+     - 141.4
+     - 153.1
+     - 120.5, 160.7
    * - ``pclk``
      - SS
-     - 64.7
-     - 70.0
-     - 74.9
-     - 61.4, 78.6
+     - 70.4
+     - 74.0
+     - 77.7
+     - 66.9, 81.5
    * - ``pclk``
      - TT
-     - 45.1
-     - 49.1
-     - 52.6
-     - 42.9, 55.2
+     - 49.3
+     - 51.7
+     - 54.2
+     - 46.9, 57.0
    * - ``pclk``
      - FF
-     - 34.5
-     - 37.8
-     - 40.6
-     - 32.8, 42.6
+     - 37.6
+     - 39.4
+     - 41.4
+     - 35.7, 43.5
 
-Release 1.1 read 229.4, 267.7 and 337.3 ps on ``clk`` at SS, and release 1.0, with no gates in the top, 181.5,
-200.3 and 221.0 ps. In release 1.2 the tree builder balances the registers behind the top's gates against the 41
-on the root, with no buffer added after the tree, so the spread at SS fell from 108 ps to 65 ps; sign-off holds the
-registers on port paths within 5% of the period of their mean. The same sessions gave the arrival at the macro clock
-pins, as midpoints without derates:
+The insertion does not depend on the grade. Release 1.2 read 248.0, 277.3 and 312.7 ps on ``clk`` at SS, release
+1.1 229.4, 267.7 and 337.3 ps, and release 1.0, with no gates in the top, 181.5, 200.3 and 221.0 ps. Since
+release 1.2 the tree builder balances the registers behind the top's gates against the 41 on the root, with no
+buffer added after the tree, so the spread at SS fell from 108 ps to 65 ps; sign-off holds the registers on port
+paths within 5% of the period of their mean. The same sessions gave the arrival at the macro clock pins, as
+midpoints without derates:
 
 .. list-table::
    :header-rows: 1
@@ -589,21 +614,21 @@ pins, as midpoints without derates:
      - TT (ps)
      - FF (ps)
    * - Capture SRAM read clocks, ``u_csi_mem0`` to ``u_csi_mem3``
-     - 230.9 to 235.1
-     - 159.0 to 163.6
-     - 120.0 to 124.5
+     - 229.4 to 231.4
+     - 158.7 to 160.7
+     - 119.9 to 121.9
    * - Capture SRAM write clocks
-     - 242.9 to 244.3
-     - 167.4 to 169.0
-     - 125.9 to 127.5
+     - 226.9 to 228.8
+     - 156.9 to 158.8
+     - 118.7 to 120.4
    * - Clock gates of the top and the solver's root gate, clock inputs
-     - 71.6 to 222.7
-     - 51.4 to 156.5
-     - 41.1 to 119.5
+     - 93.9 to 198.0
+     - 66.8 to 140.1
+     - 51.0 to 108.2
    * - Solver ``clk`` pin
-     - 139.5
-     - 98.7
-     - 76.2
+     - 153.0
+     - 108.3
+     - 83.6
 
 The tree of the top takes the solver's pin as an ordinary sink, with no credit for the solver's own insertion
 (the tree is built on views of the solver without their insertion arcs), and the solver's registers see the clock
@@ -654,21 +679,22 @@ budget from its own clock edge. Every input is driven by ``BUFx4_ASAP7_75t_R``, 
      - 2,750, 0
      - 2,750, 0
 
-- The clocks run at 1,111 ps (``clk``) and 5,000 ps (``pclk``) in ``func`` and ``off``, and both at 10,000 ps in
-  ``shift``. Their uncertainty is 30 ps for setup and 8 ps for hold on ``clk``, 150 ps and 8 ps on ``pclk``.
-- ``test_mode`` and ``scan_en`` are held at 0 by case analysis in ``func`` and ``off``, and at 1 in ``shift``.
-  In the functional modes a scan input on ``clk`` reaches only unselected SI pins, so only its hold is timed.
+- The clocks run at 1,000 ps (``clk``, 1,111 ps in the 900 MHz grade) and 5,000 ps (``pclk``) in ``func`` and
+  ``off``, and both at 10,000 ps in ``shift``. Their uncertainty is 30 ps for setup and 8 ps for hold on ``clk``,
+  150 ps and 8 ps on ``pclk``.
+- ``test_mode`` and ``scan_en`` are held at 0 by case analysis in ``func`` and ``off``, and at 1 in ``shift``. In
+  the functional modes a scan input on ``clk`` reaches only unselected SI pins, so only its hold is timed.
 - ``off`` is ``func`` with the gated isolation enable held asserted (case analysis on ``u_iso_gate/Y``), so no
   path leaves the solver.
-- ``rst_n`` is bounded to 1,111 ps and ``presetn`` to 5,000 ps from the port, ignoring clock latency and with no
+- ``rst_n`` is bounded to 1,000 ps and ``presetn`` to 5,000 ps from the port, ignoring clock latency and with no
   hold check, because both are released through synchronizers. ``presetn`` also keeps the APB budget.
-- Every crossing between ``clk`` and ``pclk`` inside the block is bounded to 1,111 ps with no hold check.
+- Every crossing between ``clk`` and ``pclk`` inside the block is bounded to 1,000 ps with no hold check.
 
 Scan chains
 -----------
 
 The block has eight mux-D chains, each inside one power domain and one clock domain. The lengths below are those
-of the stitch step in the placement logs of both levels in the release 1.2 run (commit 65afcd4,
+of the stitch step in the placement logs of both levels in the release 1.3 run (commit b7152aa,
 ``build/toa_top/3_place.log``, ``build/toa_solver/3_place.log``), the same as that run's scan shift simulation
 counted on the final netlists:
 
@@ -700,7 +726,7 @@ counted on the final netlists:
      - solver chain 5
      - ``clk``
      - VDD_SR
-     - 1,651
+     - 1,649
 
 - Shifting needs ``test_mode`` and ``scan_en`` at 1 and both clocks at 100 MHz. ``test_mode`` forces the
   isolation inactive, ``pmic_req`` high, the solver reset released and every clock gate open. The test
@@ -712,7 +738,7 @@ counted on the final netlists:
 - The constraints time the shift only. No capture mode is constrained.
 
 The scan shift simulation through all eight chains passed on the final netlists of both levels in the release
-1.2 run. Every clock gate of both levels takes ``test_mode`` on its test enable, so the gated registers shift
+1.3 run. Every clock gate of both levels takes ``test_mode`` on its test enable, so the gated registers shift
 with the rest. The SoC times its scan session from the top's shift views (see
 `Hand-off views`_), whose setup and hold carry the SDC's 5% derates while their clock to output does not, so the
 SoC applies its own derate there. The views hold for propagated clocks: with ideal clocks the timer moves the
@@ -722,7 +748,10 @@ Hand-off views
 --------------
 
 ``make views`` builds the views of the final layouts into ``build/views/``, and ``make views-check`` reads each
-one back (``runs/views.rst``). They are:
+one back (``runs/views.rst``). They are written at 1 GHz: the SDCs give ``clk`` at 1,000 ps, and every Liberty
+view was timed from them. The 900 MHz grade uses the same files with ``clk`` at 1,111 ps in the SoC's own
+constraints, since the views' delays and checks do not depend on the period; the port budgets are in ps and are
+the same in both grades. They are:
 
 .. list-table::
    :header-rows: 1
@@ -784,10 +813,10 @@ estimates:
 - The top sees the solver only through its abstract (its LEF and its Liberty at each corner, written from its
   final layout). Estimates are the top's own sign-off slack on paths into and out of ``u_solver``, the top's
   Liberty views, the load of the solver's clock pin in the insertion figures, and the top's IR drop, where the
-  solver is one load at its centre, at the solver's own sign-off power over the peak window (20.9 mW in the
-  release 1.2 run, 30.6 mW in release 1.1). The flat timing of both netlists in the release 1.2 run (commit
-  65afcd4, our own check) read +14.5 ps of setup at SS and +14.5 ps of hold at FF, against +21.5 and +14.0 ps in
-  release 1.1. It checks the boundary without the abstract, but still on the SRAM models.
+  solver is one load at its centre, at the solver's own sign-off power over the peak window (23.5 mW at 1 GHz
+  in the release 1.3 run, 20.9 mW at 900 MHz in release 1.2). The flat timing of both netlists in the release
+  1.3 run (commit b7152aa, our own check) read +33.2 ps of setup at SS at 1.000 ns and +144.2 ps at 1.111 ns,
+  and +12.1 ps of hold at FF. It checks the boundary without the abstract, but still on the SRAM models.
 - The power by state comes from netlist runs without cell delays, so glitch power is left out, and from
   windows of the testbench's own runs, so a workload with other spacing draws otherwise.
 
@@ -796,11 +825,8 @@ Open items
 
 These stand open in the README:
 
-- Setup at the top alone is +66.2 ps against release 1.0's +198.5 ps and release 1.1's +156.4 ps, on a path
-  inside the top through the latency maximum's compare; the paths into the solver read +95.8 ps. Flat setup is
-  +14.5 ps, limited inside the solver.
-- The design is 59,131 cells at synthesis against the plan's 48,000, mostly in the lanes' multipliers and the
-  Jacobi and pivot units. The die follows synthesis.
+- The design is 58,868 cells at synthesis (55,631 and 3,237) against the plan's 48,000, mostly in the lanes'
+  multipliers and the Jacobi and pivot units.
 - Seven mutants of the solver's draw and five of the top's survive, none of them one that a test at the ports
   could show; the reasons are in ``runs/mutants.rst``.
 - The top's Liberty views carry no internal power. The section Power by state gives the block's power instead.

@@ -1,6 +1,35 @@
 Flat timing of both routed levels
 =================================
 
+Release 1.3 layouts
+-------------------
+
+The release 1.3 run's ``make signoff`` ran ``own-flat-timing`` at 1.000 ns and ``own-flat-timing-900`` at
+1.111 ns on the final layouts of commit b7152aa. All twenty-four sessions meet:
+
+============ ====== ========================= ========================= ==========================
+Mode         Corner 1.000 ns (setup, hold)    1.111 ns (setup, hold)    Release 1.2 at 1.111 ns
+============ ====== ========================= ========================= ==========================
+func, off    SS     +33.2                     +144.2                    +14.5
+func, off    FF     +12.1                     +12.1                     +14.5
+func         TT     +242.9, +23.5             +353.9, +23.5             +309.3, +24.1
+shift        SS     +694.7                    +694.7                    +780.9
+shift        FF     +12.1                     +12.1                     +14.5
+============ ====== ========================= ========================= ==========================
+
+The capture read legs at 1.000 ns, setup at SS and hold at FF::
+
+    flat leg   setup func  SS address     worst slack    301.2 ps
+    flat leg   setup func  SS read_enable worst slack    326.4 ps
+    flat leg   setup func  SS read_data   worst slack    170.7 ps
+    flat leg   setup func  SS read_gate   worst slack    330.1 ps
+    flat leg   hold  func  FF address     worst slack     40.3 ps
+    flat clock func  SS u_csi_mem0.u_macro/rclk                     214.1    249.4 ps
+
+The read gate's enable, which lost 135 ps from release 1.1 to 1.2, and the address's hold, which lost 15 ps, were
+traced (``closure_1_3.rst``); at 1.000 ns they read +330.1 ps and +40.3 ps. Flat hold at FF is +12.1 ps on a
+scan path of the covariance unit. The class of every path near the limit is in ``speed_1_3.rst``.
+
 Release 1.2 layouts
 -------------------
 

@@ -1,6 +1,26 @@
 Mutants and coverage of the top-level testbench
 ===============================================
 
+Release 1.3
+-----------
+
+Release 1.3 changed the pivot unit's start decode and added two assertions, which synthesis does not see, so both
+draws were made again in the release run (commit b7152aa), with the bench at 1.000 ns. Both drew the same
+mutants as release 1.2 and left the same twelve survivors, with the same lines (the twelve ``survivor`` notes of
+both runs are identical, text for text):
+
+================ ============ ============ ======================================================
+Level            All modules  Control      Survivors
+================ ============ ============ ======================================================
+``toa_solver``   26 of 30     17 of 20     2, 7, 14, 21; 93, 97, 106
+``toa_top``      26 of 30     19 of 20     3, 18, 20, 21; 104
+================ ============ ============ ======================================================
+
+The RTL behind each survivor is unchanged but for mutant 21 of the solver, which forces a constant bit of
+``shift_y_index``'s load in the pivot unit. The start decode changed only the two group-start flags, not the
+index registers or their load, so the reasoning of release 1.2 below stands for all twelve; it was read again
+against the release 1.3 RTL and not rerun.
+
 Release 1.2
 -----------
 

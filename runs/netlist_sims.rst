@@ -37,6 +37,36 @@ Each target fails when the simulation exits with an error or when its log has no
 in ``tools/sim.mk``. ``make netlist-fail-cases`` runs the two power benches on bad inputs, each of which must
 fail with its own line (section Fail paths).
 
+Release 1.3 netlists
+--------------------
+
+The release 1.3 run's ``make signoff`` ran every target on the final netlists of commit b7152aa, with ``clk`` at
+1.000 ns in the benches, from about 03:46 to 03:53 UTC. All pass::
+
+    chain lengths: 857 102 1654 1654 1654 1654 1654 1649
+    chain 0: 857 flops, 128 bits out as they went in, 41 unknown before
+    SCAN PASS
+    RESET X PASS
+        294.0 ns  power-on reset: 18 edges, SRAM clocks watched from edge 3, unknown clock changes before edge 1: 2
+      27469.0 ns  reset after power cycle 1: 18 edges, SRAM clocks watched from edge 3
+      51889.0 ns  result 1 (case 4) 0x40028a1a8ca0a0c3 matches the model, 24418 cycles after the last beat
+    always-on register and clock gate bits known at the end: 1007 of 1007
+    POWER CYCLE PASS
+       2994.0 ns  rst_n reset 2 (during a job): 19 edges (1 while rst_n was low, 18 after), SRAM clocks watched from edge 3
+      27756.0 ns  result 0 (case 4) 0x40028a0a8ca0a0c3 matches the model, 24418 cycles after the last beat
+    solver resets watched: 3, SRAM clock edges from edge 3 of a reset: 0
+    RESET CYCLE PASS
+    pivot probe: start 18 deposited, shift_y_index 9 f, engine_control 99 95
+    BENCH PASS
+
+The solver's chains are five of 1,654 and one of 1,649, two registers shorter than in release 1.2, since synthesis
+drops the pivot unit's two unread start flags. From the random state no chain holds an unknown bit. The 41 unknown
+flops of chain 0 in the row "reset state" are bits of ``u_result.res_data``, which the three capture edges under
+``test_mode`` before the shift load from the solver's result word through gates that ``test_mode`` opens
+(``closure_1_3.rst``). The row is therefore the state after those capture edges, not the reset state itself; in
+the reset state ``res_data`` is 0. The netlist runs of bad inputs (``make netlist-fail-cases``) were run on release
+1.2's netlists, not on this run's.
+
 Release 1.3 work: ``rst_n`` alone and every fail path
 -----------------------------------------------------
 

@@ -7,6 +7,42 @@ in ``scripts/signoff/`` cover them, and ``make own-checks`` runs them in that or
 layout views it is given. Every check runs even after an earlier one has failed, and the run
 ends with the list of those that failed.
 
+Release 1.3 layouts
+-------------------
+
+``make signoff`` of the release 1.3 run ran ``make own-checks`` on the final layouts of commit b7152aa, which the same
+run had built from a clean checkout, from about 03:13 to 03:31 UTC, with every activity run clocked at 1.000 ns
+(``OWN_PERIOD_NS``). It ended ``own checks passed``. ``own-power-900`` and ``own-flat-timing-900`` then repeated
+the power by window and the flat timing at 1.111 ns in ``build/own_checks_900`` (to 03:46), and both passed. The
+peak limit is 23.4 mW, release 1.2's 19.143 mW scaled by the clock plus 10%.
+
+=========================== ====================== =============================== =============================== ========
+Target                      Limit                  Release 1.2                     Release 1.3                     Verdict
+=========================== ====================== =============================== =============================== ========
+SLVT share                  25% of cells           5.89% solver, 5.36% both        10.11% solver, 9.24% both       pass
+Idle standard-cell power    0.92 mW, 15% of peak   0.374 mW, 1.95% (900 MHz)       0.448 mW, 2.08% (1 GHz)         pass
+SRAM clocks in idle         none                   0 of 9 SRAMs                    0 of 9 SRAMs                    pass
+Peak standard-cell power    23.4 mW at 1 GHz       19.143 mW (900 MHz)             21.521 mW (1 GHz)               pass
+Static IR drop, VDD         3%                     0.97%                           0.97%                           pass
+Static IR drop, VDD_SR      3%, top 2%, solver 1%  0.62% top, 0.76% solver, 1.39%  0.66% top, 0.76% solver, 1.43%  pass
+Static IR drop, VSS         3%, top 2%, solver 1%  1.33% top, 0.77% solver, 2.10%  1.33% top, 0.77% solver, 2.10%  pass
+Clock-pin slew (SS)         100 ps                 81.2 ps solver, 69.5 ps top     77.4 ps solver, 78.0 ps top     pass
+Flat timing, setup (SS)     0 ps                   +14.5 ps (1.111 ns)             +33.2 ps (1.000), +144.2 (1.111) pass
+Flat timing, hold (FF)      0 ps                   +14.5 ps                        +12.1 ps                        pass
+=========================== ====================== =============================== =============================== ========
+
+Power by window (mW, standard cells), at both clocks::
+
+    power peak      netlist VDD   0.878 mW  VDD_SR  20.643 mW  standard cells  21.521 mW     (1 GHz)
+    power idle      netlist VDD   0.332 mW  VDD_SR   0.115 mW  standard cells   0.448 mW     (1 GHz)
+    power peak     standard cells  19.385 mW (limit 23.400 mW) ok                             (900 MHz)
+    power idle     standard cells   0.419 mW (limit 0.920 mW) ok                              (900 MHz)
+    ir VDD_SR total       1.43% of 0.7 V at 1.25 times peak power (limit 3%) ok
+    ir VSS    total       2.10% of 0.7 V at 1.25 times peak power (limit 3%) ok
+
+The idle window's VDD_SR power is leakage (0.115 mW against 0.074 mW in release 1.2), which the larger SLVT
+share raised. The IR maps of this run are ``ir_VDD.png``, ``ir_VDD_SR.png`` and ``ir_VSS.png``.
+
 Release 1.2 layouts
 -------------------
 

@@ -22,3 +22,15 @@ solver_release_1_1,2026-12-25 19:05,toa_solver,release 1.1 from a clean checkout
 top_release_1_1,2026-12-25 19:05,toa_top,release 1.1 from a clean checkout: clock gates on register groups and SRAM ports; early registers buffered; GDS and views,0.1564,0.000,0.0203,0,0,6627,27795,0.0,release_1_1.rst
 solver_release_1_2,2026-12-25 23:57,toa_solver,release 1.2 from a clean checkout: gated register groups; redesigned units; registered reset; new outline; GDS and views,0.0288,0.000,0.0141,0,0,61867,11231,5.89,release_1_2.rst
 top_release_1_2,2026-12-25 23:57,toa_top,release 1.2 from a clean checkout: tree on solver views without insertion arcs; new outline; GDS and views,0.0662,0.000,0.0177,0,0,6179,22165,0.0,release_1_2.rst
+solver_speed_1,2026-12-26 01:25,toa_solver,1 GHz step 1: synthesis for 1.000 ns; routed at a 56% start outside the frozen outline; sign-off slack and electrical only,0.0094,0.000,0.0125,,,,,5.9,speed_1_3.rst
+top_speed_1,2026-12-26 01:28,toa_top,1 GHz step 1: synthesis for 1.000 ns; sign-off slack and electrical only,0.0047,0.000,0.0196,,,,,0.0,speed_1_3.rst
+solver_speed_3,2026-12-26 01:40,toa_solver,1 GHz step 3: highest synthesis effort; pivot flags in their own stage; fits the frozen outline; sign-off slack and electrical only,0.0082,0.000,0.0144,,,,,6.4,speed_1_3.rst
+top_speed_3,2026-12-26 01:44,toa_top,1 GHz step 3: highest synthesis effort; sign-off slack and electrical only,0.0667,0.000,0.0204,,,,,0.0,speed_1_3.rst
+solver_speed_4,2026-12-26 01:58,toa_solver,1 GHz step 4: setup margin 30 ps; test control trees kept in the routed repair; sign-off slack and electrical only,0.0196,0.000,0.0147,,,,,9.1,speed_1_3.rst
+top_speed_4,2026-12-26 02:02,toa_top,1 GHz step 4: as the solver; slew failed before the trees were kept; sign-off slack and electrical only,0.1047,0.000,0.0141,,,,,0.0,speed_1_3.rst
+solver_speed_5,2026-12-26 02:12,toa_solver,1 GHz step 5: pins of release 1.2; sign-off slack and electrical only,0.0154,0.000,0.0109,,,,,9.1,speed_1_3.rst
+top_speed_5,2026-12-26 02:12,toa_top,1 GHz step 5: pins of release 1.2; sign-off slack and electrical only,0.0948,0.000,0.0145,,,,,0.0,speed_1_3.rst
+solver_speed_6,2026-12-26 02:20,toa_solver,1 GHz step 6: control-input hold chains kept from the tree step; sign-off slack and electrical only,0.0456,0.000,0.0110,,,,,9.4,speed_1_3.rst
+top_speed_6,2026-12-26 02:22,toa_top,1 GHz step 6: sign-off slack and electrical only,0.1097,0.000,0.0175,,,,,0.0,speed_1_3.rst
+solver_release_1_3,2026-12-26 03:09,toa_solver,release 1.3 from a clean checkout: clk at 1.000 ns; highest synthesis effort; pins and outline of release 1.2; GDS and views,0.0456,0.000,0.0110,0,0,63151,11320,10.11,release_1_3.rst
+top_release_1_3,2026-12-26 03:09,toa_top,release 1.3 from a clean checkout: clk at 1.000 ns; pins and outline of release 1.2; GDS and views,0.1097,0.000,0.0175,0,0,5892,22146,0.0,release_1_3.rst

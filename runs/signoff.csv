@@ -2,47 +2,47 @@ name,figure,value
 toa_solver,bench_covariance_cycles,2387
 toa_solver,bench_detect_cycles,181
 toa_solver,bench_final_beat_hold_cycles,21877
-toa_solver,bench_idle_end_ns,550590
-toa_solver,bench_idle_start_ns,543924
+toa_solver,bench_idle_end_ns,495652
+toa_solver,bench_idle_start_ns,489652
 toa_solver,bench_jacobi_cycles,16631
 toa_solver,bench_latency_cycles,24418
-toa_solver,bench_peak_end_ns,33041
-toa_solver,bench_peak_start_ns,30389
+toa_solver,bench_peak_end_ns,29774
+toa_solver,bench_peak_start_ns,27387
 toa_solver,bench_scan_cycles,5168
 toa_solver,bench_select_cycles,47
-toa_solver,cell_area_um2,9405.53
+toa_solver,cell_area_um2,9494.48
 toa_solver,core_area_um2,19645.9
 toa_solver,die_area_um2,20282.3
 toa_solver,excepted_endpoints,12
 toa_solver,exceptions,6
-toa_solver,hold_slack_ns,0.014085
-toa_solver,period_ns,1.111
-toa_solver,power_mw,20.9142
-toa_solver,setup_slack_ns,0.02878
-toa_solver,synth_cells,55740
-toa_solver,timed_endpoints,41362
-toa_solver,wire_length_um,350234
+toa_solver,hold_slack_ns,0.011002
+toa_solver,period_ns,1
+toa_solver,power_mw,23.4609
+toa_solver,setup_slack_ns,0.045568
+toa_solver,synth_cells,55631
+toa_solver,timed_endpoints,41354
+toa_solver,wire_length_um,346809
 toa_top,bench_covariance_cycles,2387
 toa_top,bench_detect_cycles,181
 toa_top,bench_final_beat_hold_cycles,21877
-toa_top,bench_idle_end_ns,550590
-toa_top,bench_idle_start_ns,543924
+toa_top,bench_idle_end_ns,495652
+toa_top,bench_idle_start_ns,489652
 toa_top,bench_jacobi_cycles,16631
 toa_top,bench_latency_cycles,24418
-toa_top,bench_peak_end_ns,33041
-toa_top,bench_peak_start_ns,30389
+toa_top,bench_peak_end_ns,29774
+toa_top,bench_peak_start_ns,27387
 toa_top,bench_scan_cycles,5168
 toa_top,bench_select_cycles,47
-toa_top,cell_area_um2,759.428
+toa_top,cell_area_um2,740.518
 toa_top,core_area_um2,27063.3
 toa_top,die_area_um2,27799.5
 toa_top,excepted_endpoints,476
 toa_top,exceptions,22
-toa_top,hold_slack_ns,0.017706
-toa_top,max_delays_ns,6.111
-toa_top,period_ns,1.111
-toa_top,power_mw,31.1148
-toa_top,setup_slack_ns,0.066156
-toa_top,synth_cells,3391
+toa_top,hold_slack_ns,0.017516
+toa_top,max_delays_ns,6
+toa_top,period_ns,1
+toa_top,power_mw,34.6783
+toa_top,setup_slack_ns,0.109736
+toa_top,synth_cells,3237
 toa_top,timed_endpoints,7323
-toa_top,wire_length_um,46851.8
+toa_top,wire_length_um,45880.4

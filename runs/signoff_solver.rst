@@ -1,6 +1,35 @@
 Whole sign-off runs of the solver
 =================================
 
+Release 1.3 run: SIGNOFF PASS
+-----------------------------
+
+``make signoff views SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/toa_solver.toml -j 4 --record`` from about
+03:13 to 03:56 UTC in a clean checkout of commit b7152aa, on the 1 GHz layout that it had just built
+(``speed_1_3.rst``), with the bench clocked at 1.000 ns by the design files and the goal ``period_ns`` at most
+1.000::
+
+    SIGNOFF PASS toa_solver: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Items of ``build/signoff/toa_solver/report.json``, as name, verdict and text::
+
+    setup/func/SS pass 0.045568 ns (at least 0), u_array.g_lane[3].u_lane.factor_d[14]$_DFF_P_/QN to u_array.g_lane[3].u_lane.d_high[19]$_DFF_P_/D
+    hold/func/FF pass 0.011002 ns (at least 0), u_cov.data_word[149]$_DFF_P_/QN to u_cov.data_word[150]$_DFF_P_/SI
+    port_skew/func/SS/clk pass 0.020949 ns (at most 0.05), u_seq.job_d[0]$_DFFE_PP_/CLK at 0.3164, mean 0.2955; 0 of 305 port registers over
+    drop/VDD_SR pass 0.43929 % (at most 0.8), 3.07 mV at clkbuf_0_clk (74.898, 72.09)
+    drop/VSS pass 0.38743 % (at most 0.8), 2.71 mV at clkbuf_0_clk (74.898, 71.82)
+    period_ns pass 1 (at most 1)
+    synth_cells pass 55631 (at most 62000)
+    bench_max_latency_cycles pass 24418 (at most 27000)
+    all pass 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside); see build/signoff/toa_solver/mutants/mutants.csv
+    control pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent); see build/signoff/toa_solver/mutants/mutants.csv
+    total pass 23.46 mW on the run test=workload, mode func, corner TT
+
+The worst setup path moved from lane 1's ``b_high`` to lane 3's ``d_high`` product, and the worst hold is a scan
+path in the covariance unit. The equivalence item notes that 1,473 of 30,577 compare points in the lanes' partial
+products rest on random cycles; the project's own two-step proof of the final netlist is complete
+(``release_1_3.rst``). The mutant draw left the survivors of release 1.2 (``mutants.rst``).
+
 Release 1.2 run: SIGNOFF PASS
 -----------------------------
 

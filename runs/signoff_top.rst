@@ -1,6 +1,33 @@
 Whole sign-off runs of the top
 ==============================
 
+Release 1.3 run: SIGNOFF PASS
+-----------------------------
+
+``make signoff views SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/toa_top.toml -j 4 --record`` from about
+03:56 to 04:11 UTC in a clean checkout of commit b7152aa, after the solver's passing run, on the 1 GHz top built
+on release 1.2's outline and pins::
+
+    SIGNOFF PASS toa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Items of ``build/signoff/toa_top/report.json``, as name, verdict and text::
+
+    setup/func/SS pass 0.10974 ns (at least 0), csi_valid to u_capture.beat_count[6]$_SDFFE_PP0P_/D
+    hold/func/FF pass 0.017516 ns (at least 0), u_capture.beat_data[82]$_DFF_P_/QN to u_csi_mem3.u_macro/wdata_in[34]
+    port_skew/func/SS/clk pass 0.020602 ns (at most 0.05), u_power.u_core.allowed$_SDFFE_PP0P_/CLK at 0.2484, mean 0.269; 0 of 181 port registers over
+    drop/VDD pass 0.43257 % (at most 1.6), 3.03 mV at u_csi_mem0.u_macro (5.476, 32.064)
+    drop/VDD_SR pass 0.77729 % (at most 1.6), 5.44 mV at u_solver (77.38, 114.48)
+    drop/VSS pass 0.65014 % (at most 1.6), 4.55 mV at u_csi_mem0.u_macro (5.476, 31.68)
+    period_ns pass 1 (at most 1)
+    toa_solver pass build/signoff/toa_solver/report.json says PASS
+    all pass 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent); see build/signoff/toa_top/mutants/mutants.csv
+    control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see build/signoff/toa_top/mutants/mutants.csv
+    total pass 34.68 mW on the run test=workload, mode func, corner TT
+
+The top alone now reads +109.7 ps at 1.000 ns against +66.2 ps at 1.111 ns in release 1.2, and its worst path is a
+CSI input into the capture count, not the latency compare (+102.8 ps on the flow's extraction,
+``closure_1_3.rst``). Power covers both levels at 1 GHz.
+
 Release 1.2 run: SIGNOFF PASS
 -----------------------------
 

@@ -32,6 +32,27 @@ upf         ``toa_top.upf``                           both domains
 ``MANIFEST`` holds the commit, whether the tree was clean, notes on what the views rest on, and the
 SHA-256 of every file.
 
+Release 1.3 views
+-----------------
+
+The release 1.3 run's ``make signoff views`` wrote the views from the final databases of commit b7152aa, and
+``make views-check`` ended ``views-check passed``::
+
+    PASS  manifest               commit b7152aa485423499e013899619e103fededd8042, tree clean
+    PASS  files                  23 files listed
+    PASS  lef/toa_top/VDD_SR     45 shapes on M8,M9
+    PASS  lef/toa_solver/VDD_SR  20 shapes on M7
+    PASS  lib/toa_top/func/corners mean cell delay SS 439.2, TT 293.8, FF 214.8 ps
+    PASS  lib/toa_top/shift/corners mean cell delay SS 455.4, TT 306.5, FF 224.1 ps
+    PASS  lib/toa_solver/func/corners mean cell delay SS 495.6, TT 339.7, FF 249.1 ps
+    PASS  link/toa_top.v         24218 instances of 93 cells, 6390 nets
+
+The views are written at 1 GHz: the hand-off SDCs are the committed ones with ``clk`` at 1,000 ps, and each
+Liberty view was timed from them, one corner a session. ``make views-pins`` then compared both LEFs with release
+1.2's views, shape by shape, and found them identical (274 pins and 451 pin shapes in the top, 386 and 424 in the
+solver, the same outlines). The same comparison failed on the first 1 GHz layout, whose pins had moved
+(``speed_1_3.rst``, step 5).
+
 Release 1.2 views
 -----------------
 
