@@ -43,7 +43,7 @@ $(SOLVER) $(TOP) build/pictures:
 # rewritten only when these differ.
 update_stamp = { sha256sum $(2); echo '$(3)'; } > $(1).new && { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
 synth_settings = $(SYNTH_LIB_FILES) $(DONT_USE_CELLS) $(THREADS) $(CLOCK_GATE_CELL) $(SOLVER_GATE_BITS)
-floorplan_settings = $(LIB_FILES_SS) $(CORE_UTILIZATION) $(TAP_CELL_NAME) $(TAP_DISTANCE)
+floorplan_settings = $(LIB_FILES_SS) $(CORE_UTILIZATION) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(SPARE_KINDS) $(SPARE_ROWS) $(SPARE_TIE)
 place_settings = $(LIB_FILES_SS) $(SOLVER_DONT_USE) $(TOP_DONT_USE) $(PLACE_DENSITY) $(SETUP_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 # SOLVER
@@ -59,7 +59,7 @@ $(SOLVER)/synth.done: $(SOLVER)/synth.stamp
 $(SOLVER)/1_synth.v: $(SOLVER)/synth.done ;
 
 $(SOLVER)/floorplan.stamp: FORCE | $(SOLVER)
-	@$(call update_stamp,$@,flow/floorplan_solver.tcl flow/pdn_solver.tcl flow/scan_swap.tcl flow/outline.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(floorplan_settings))
+	@$(call update_stamp,$@,flow/floorplan_solver.tcl flow/pdn_solver.tcl flow/scan_swap.tcl flow/spares.tcl flow/outline.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(floorplan_settings) $(SOLVER_SPARE_CLUSTERS) $(SOLVER_SPARE_FITS))
 
 $(SOLVER)/place.stamp: FORCE | $(SOLVER)
 	@$(call update_stamp,$@,flow/place.tcl flow/scan_stitch.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(place_settings))
@@ -78,7 +78,7 @@ solver_layout = DESIGN_NAME=toa_solver SUPPLY_NETS='VDD_SR VSS' PLACE_DONT_USE='
   LIB_FILES='$(LIB_FILES_SS)' ADDITIONAL_LEFS='$(MACRO_LEFS)' ADDITIONAL_LIBS='$(MACRO_LIBS)'
 
 $(SOLVER)/2_floorplan.odb: $(SOLVER)/1_synth.v $(SOLVER)/floorplan.stamp
-	$(call layout,flow/floorplan_solver.tcl,$(SOLVER)/2_floorplan.log,$(solver_layout) NETLIST=$<)
+	$(call layout,flow/floorplan_solver.tcl,$(SOLVER)/2_floorplan.log,$(solver_layout) NETLIST=$< SPARE_CLUSTERS=$(SOLVER_SPARE_CLUSTERS) SPARE_FITS=$(SOLVER_SPARE_FITS))
 
 $(SOLVER)/3_place.odb: $(SOLVER)/2_floorplan.odb $(SOLVER)/place.stamp
 	$(call layout,flow/place.tcl,$(SOLVER)/3_place.log,$(solver_layout) ODB_FILE=$< SCAN_PLAN=clk:0-5)
@@ -146,7 +146,7 @@ $(SOLVER)/toa_solver.lef: $(SOLVER)/toa_solver_SS.lib $(SOLVER)/toa_solver_TT.li
 
 # TOP LAYOUT
 $(TOP)/floorplan.stamp: FORCE | $(TOP)
-	@$(call update_stamp,$@,flow/floorplan_top.tcl flow/pdn_top.tcl flow/scan_swap.tcl flow/outline.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(floorplan_settings))
+	@$(call update_stamp,$@,flow/floorplan_top.tcl flow/pdn_top.tcl flow/scan_swap.tcl flow/spares.tcl flow/outline.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(floorplan_settings) $(TOP_SPARE_CLUSTERS) $(TOP_SPARE_FITS))
 
 $(TOP)/place.stamp: FORCE | $(TOP)
 	@$(call update_stamp,$@,flow/place.tcl flow/scan_stitch.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings))
@@ -157,7 +157,7 @@ top_layout = DESIGN_NAME=toa_top SUPPLY_NETS='VDD VDD_SR VSS' PLACE_DONT_USE='$(
   ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_SS.lib'
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(SOLVER)/toa_solver.lef $(TOP)/floorplan.stamp
-	$(call layout,flow/floorplan_top.tcl,$(TOP)/2_floorplan.log,$(top_layout) NETLIST=$<)
+	$(call layout,flow/floorplan_top.tcl,$(TOP)/2_floorplan.log,$(top_layout) NETLIST=$< SPARE_CLUSTERS=$(TOP_SPARE_CLUSTERS) SPARE_FITS=$(TOP_SPARE_FITS))
 
 $(SOLVER)/3_place.def: $(SOLVER)/3_place.odb ;
 $(TOP)/3_place.def: $(TOP)/3_place.odb ;
@@ -229,10 +229,31 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(SOLVER)/6_final.gds 
 # PICTURES
 # The routed layout is drawn at full size from the DEF, then scaled to 300
 # pixels wide with a palette of 256 colours, to keep the file small.
+# Each spare cluster gets a red ring around its tie cell.
 define shrink_picture
 import pya
-image = pya.QImage(source).scaledToWidth(300, pya.Qt.SmoothTransformation)
+import re
+image = pya.QImage(source).scaledToWidth(300, pya.Qt.SmoothTransformation).convertToFormat(pya.QImage.Format_RGB32)
+die = None
+ties = []
+for line in open(layout):
+    if line.startswith("UNITS DISTANCE MICRONS"):
+        units = float(line.split()[3])
+    match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+    if match:
+        die = [float(value) for value in match.groups()]
+    match = re.match(r"\s+- spare_\d+_tie \S+ \+ \S+ \( (-?\d+) (-?\d+) \)", line)
+    if match:
+        ties.append([float(value) for value in match.groups()])
+scale = image.width() / (die[2] - die[0])
+painter = pya.QPainter(image)
+painter.setPen(pya.QPen(pya.QBrush(pya.QColor(255, 0, 0)), 2))
+for x, y in ties:
+    centre = pya.QPoint(round((x - die[0]) * scale), round(image.height() - (y - die[1]) * scale))
+    painter.drawEllipse(centre, 4, 4)
+painter.end()
 image.convertToFormat(pya.QImage.Format_Indexed8, pya.Qt.ThresholdDither).save(target, "PNG")
+print("spare clusters marked: %d" % len(ties))
 endef
 export shrink_picture
 
@@ -245,7 +266,7 @@ build/pictures/%.png: build/%/6_final.def | build/pictures
 	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > build/pictures/$*.log 2>&1 \
 	  || { tail -20 build/pictures/$*.log; exit 1; }
 	@echo "$$shrink_picture" > build/pictures/shrink.py
-	@klayout -b -rd source=$(@:.png=_full.png) -rd target=$@ -r build/pictures/shrink.py
+	@klayout -b -rd source=$(@:.png=_full.png) -rd target=$@ -rd layout=$< -r build/pictures/shrink.py
 
 # UNIT TESTBENCHES
 # Each unit's own bench, with the models of the SRAMs and kit cells it needs.
@@ -368,7 +389,7 @@ include flow/views.mk
 
 .PHONY: signoff signoff-levels signoff-scripts
 SIGNOFF_LEVEL_STEPS := signoff-solver signoff-top
-SIGNOFF_STEPS := own-checks own-power-900 own-flat-timing-900 scan-sim reset-x-sim power-cycle-sim reset-cycle-sim \
+SIGNOFF_STEPS := spare-check spare-check-cases own-checks own-power-900 own-flat-timing-900 scan-sim reset-x-sim power-cycle-sim reset-cycle-sim \
   pivot-start-sim views-check equiv-final
 SIGNOFF_RESULTS := build/signoff_steps
 FINAL_VIEWS := OWN_TOP_SPEF=$(TOP)/6_final.spef OWN_SOLVER_SPEF=$(SOLVER)/6_final.spef \
@@ -395,6 +416,38 @@ signoff-levels:
 
 signoff-scripts:
 	@{ $(call signoff_chain,$(SIGNOFF_STEPS)); } > $(SIGNOFF_RESULTS)/scripts.log 2>&1
+
+# SPARE CELLS
+# Count, area and leakage of the spares by kind, their share of the placed
+# cells and the largest distance from any register or logic cell to a spare
+# of each kind. A miss listed in signoff/pending is reported as open.
+.PHONY: spare-check spare-check-cases
+SPARE_CHECK := build/spare_check
+SPARE_LEFS := $(SC_LEF) $(MACRO_LEFS) $(SOLVER)/toa_solver.lef
+SPARE_LIBS := $(call vt_libs,TT,RVT)
+spare_check = python3 scripts/spare_spread.py $(1) --lef $(SPARE_LEFS) --lib $(SPARE_LIBS) --kinds '$(SPARE_KINDS)' \
+  --pending signoff/pending --level $(2) --out $(3) $(4)
+
+spare-check:
+	@mkdir -p $(SPARE_CHECK)
+	@status=0; \
+	$(call spare_check,$(SOLVER)/6_final.def,toa_solver,$(SPARE_CHECK)/toa_solver.rpt) || status=1; \
+	$(call spare_check,$(TOP)/6_final.def,toa_top,$(SPARE_CHECK)/toa_top.rpt,\
+	  --near-loads u_solver=$(SOLVER)/toa_solver.lef --near-ports 'csi=csi_.*' 'result=res_.*') || status=1; \
+	exit $$status
+
+# Each bad copy of the solver's DEF must fail: one without its XOR2 spares,
+# and one whose first spare register is no longer fixed.
+spare-check-cases:
+	@mkdir -p $(SPARE_CHECK)/cases
+	@grep -v -E '^ +- spare_[0-9]+_xor2 ' $(SOLVER)/6_final.def > $(SPARE_CHECK)/cases/no_xor2.def
+	@sed -E 's/^( +- spare_00_dff .*)\+ FIXED/\1+ PLACED/' $(SOLVER)/6_final.def > $(SPARE_CHECK)/cases/placed_dff.def
+	@grep -q -E '^ +- spare_00_dff .*\+ PLACED' $(SPARE_CHECK)/cases/placed_dff.def
+	@for case in no_xor2 placed_dff; do \
+	  if $(call spare_check,$(SPARE_CHECK)/cases/$$case.def,toa_solver,$(SPARE_CHECK)/cases/$$case.rpt) > $(SPARE_CHECK)/cases/$$case.log 2>&1; then \
+	    echo "spare check passed the bad case $$case"; exit 1; fi; \
+	  echo "spare check case $$case: $$(tail -1 $(SPARE_CHECK)/cases/$$case.log)"; \
+	done
 
 # NETLIST BENCHES ON BAD INPUTS
 # Every fail path of the power-cycle and rst_n benches is run on an edited

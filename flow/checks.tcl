@@ -3,8 +3,30 @@ proc check_constrained {} {
   tee -quiet -variable report {
     check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
   }
-  if {[string trim $report] ne ""} {
-    puts $report
+  # A spare register's clock stays on its cluster's tie cell until an ECO
+  # uses it, so those pins are the one kind of unclocked pin allowed.
+  set sections {}
+  foreach line [split $report \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[string match " *" $line]} {
+      lset sections end 1 [concat [lindex $sections end 1] [list $line]]
+    } else {
+      lappend sections [list $line {}]
+    }
+  }
+  set left {}
+  foreach section $sections {
+    lassign $section heading pins
+    set others [lsearch -all -inline -not -regexp $pins {^\s+spare_[0-9]+_dff/CLK$}]
+    if {[llength $pins] > 0 && [llength $others] == 0 && [string match "*unclocked register/latch pins*" $heading]} {
+      continue
+    }
+    lappend left $heading {*}$pins
+  }
+  if {[llength $left] > 0} {
+    puts [join $left \n]
     error "timing setup is not clean"
   }
 }

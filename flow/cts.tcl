@@ -24,6 +24,8 @@ if {$root_gate ne "NULL"} {
 # below them, with clock wires priced as on M5.
 set_dont_use $::env(PLACE_DONT_USE)
 set_dont_touch [get_cells -quiet u_iso_gate]
+set_dont_touch [get_cells -quiet spare_*]
+set_dont_touch [get_nets -quiet spare_*_high]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \

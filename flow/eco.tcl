@@ -10,6 +10,8 @@ file mkdir $reports
 set_dont_use $::env(PLACE_DONT_USE)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set_dont_touch [get_cells -quiet u_iso_gate]
+set_dont_touch [get_cells -quiet spare_*]
+set_dont_touch [get_nets -quiet spare_*_high]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
 # KEPT BUFFER TREES

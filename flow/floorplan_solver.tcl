@@ -103,6 +103,9 @@ check_pins_placed
 
 # SCAN FLOPS
 source [file join [file dirname [info script]] scan_swap.tcl]
+
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
 global_connect
 file mkdir $::env(RESULTS_DIR)/reports
 report_units $::env(RESULTS_DIR)/reports/2_floorplan_units.rpt

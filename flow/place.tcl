@@ -11,6 +11,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(PLACE_DONT_USE)
 # The off mode's case analysis names the isolation buffer's pin.
 set_dont_touch [get_cells -quiet u_iso_gate]
+set_dont_touch [get_cells -quiet spare_*]
+set_dont_touch [get_nets -quiet spare_*_high]
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_io
 
 # SCAN CHAINS

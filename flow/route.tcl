@@ -11,6 +11,8 @@ file mkdir $reports
 set_dont_use $::env(PLACE_DONT_USE)
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 set_dont_touch [get_cells -quiet u_iso_gate]
+set_dont_touch [get_cells -quiet spare_*]
+set_dont_touch [get_nets -quiet spare_*_high]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route -congestion_report_file $reports/5_congestion.rpt

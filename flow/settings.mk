@@ -37,6 +37,27 @@ SOLVER_GATE_BITS := 8
 export CORE_UTILIZATION := 0.53
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 25
+
+# SPARE CELLS
+# One cell of each kind that a metal-only fix of this design needs, at the
+# design's common size and flavour: the register is the reset synchronizers'
+# flop with asynchronous reset and set, the clock gate the solver's, and the
+# AO22 stands in for a two-input multiplexer. Every input of a cluster is on
+# its TIEHI, which holds the register's reset and set inactive and its clock
+# still. Rows of the cluster, bottom first.
+export SPARE_KINDS := inv:INVx1_ASAP7_75t_R buf:BUFx3_ASAP7_75t_R nand2:NAND2x1_ASAP7_75t_R nor2:NOR2x1_ASAP7_75t_R \
+  and2:AND2x2_ASAP7_75t_R or2:OR2x2_ASAP7_75t_R aoi22:AOI22x1_ASAP7_75t_R oai22:OAI22x1_ASAP7_75t_R \
+  xor2:XOR2x2_ASAP7_75t_R ao22:AO22x1_ASAP7_75t_R dff:DFFASRHQNx1_ASAP7_75t_R icg:ICGx2_ASAP7_75t_R
+export SPARE_ROWS := dff,icg xor2,aoi22,oai22,ao22 inv,buf,nand2,nor2,and2,or2
+export SPARE_TIE := TIEHIx1_ASAP7_75t_R
+# The solver's 56 clusters of 13 cells are about 1.2% of its placed cells
+# and lie within 16 um of every cell. The top's logic lies in a west column
+# and a south band about 330 um long in all, which takes 11 clusters to reach
+# every cell within 20 um, best of 16 fits. That is about 2.5% of its cells.
+SOLVER_SPARE_CLUSTERS := 56
+SOLVER_SPARE_FITS := 1
+TOP_SPARE_CLUSTERS := 11
+TOP_SPARE_FITS := 16
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 
