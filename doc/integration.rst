@@ -400,6 +400,66 @@ the workload run at 1 GHz), and the same SRAMs are clocked in each. At 900 MHz t
 1.2's 19.143 mW and the idle window 12% over its 0.374 mW, on the wider arithmetic and the larger SLVT share of the
 1 GHz layout, whose leakage is most of the idle window's VDD_SR power.
 
+Leakage in the Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every Liberty view carries the block's leakage at its corner: ``cell_leakage_power`` and one ``leakage_power``
+group for each supply pin, with ``related_pg_pin`` VDD for the top's own cells and its four capture SRAMs, and
+VDD_SR for the solver. The solver's views carry its figure alone, which equals the VDD_SR group of the top's
+functional view of the same corner. Each figure is the timer's leakage of the final netlists with their SPEF, in
+the view's mode with ``scan_en`` and ``test_mode`` at the mode's constants, summed by the rail that feeds each
+instance. A comment beside it gives the split and names the commit of the run that made it. The groups have no
+``when`` condition, since the leakage follows the state of the block's registers and not its pins, so a flow that
+reads the UPF should leave the VDD_SR group out while that rail is off.
+
+The figures below were made by ``make views`` on the final layouts of the release 1.3 run (commit b7152aa), in a
+working tree of commit 3ce95bd with the leakage change not yet committed (``runs/views.rst``, section Leakage):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - VDD, cells (uW)
+     - VDD, SRAMs (uW)
+     - VDD_SR, cells (uW)
+     - VDD_SR, SRAMs (uW)
+     - Functional view (uW)
+     - Shift view (uW)
+   * - SS
+     - 12.956
+     - 515.6
+     - 648.609
+     - 644.5
+     - 1,821.665
+     - 1,976.325
+   * - TT
+     - 0.981
+     - 515.6
+     - 89.496
+     - 644.5
+     - 1,250.577
+     - 1,271.568
+   * - FF
+     - 0.599
+     - 515.6
+     - 56.053
+     - 644.5
+     - 1,216.751
+     - 1,229.577
+
+The shift views are higher because ``scan_en`` and ``test_mode`` are held at 1, which changes the state of the
+scan flops and clock gates. Note that the nine SRAMs are counted at 128.9 uW each from their typical view at every
+corner, which is 59% to 95% of each figure, so the leakage is an estimate until the real macros' views replace
+them. The standard cells alone agree with the power by state: 0.001 mW on VDD and 0.089 mW on VDD_SR at TT, as
+in the peak window. In the idle state the solver's cells leak 0.115 mW instead, because they sit in the idle run's
+states with the clock stopped rather than at the timer's probabilities. A standby budget at TT should therefore
+take the idle row above for the standard cells and add the SRAMs' leakage from this table.
+
+The views carry no internal or switching power. The layout tool's timing model holds arcs, checks, loads and
+limits only, and the tool has no command that writes a power group into a Liberty file. The SoC's power budget
+takes the dynamic power from the power by state above.
+
 Switching VDD_SR
 ~~~~~~~~~~~~~~~~
 
@@ -765,8 +825,8 @@ the same in both grades. They are:
      - The top's abstract, with signal pins on the outline, obstructions on M1 to M7, and the M8 and M9 straps
        of VDD, VDD_SR and VSS as supply pins; the solver's abstract for reference
    * - ``lib/toa_top_SS.lib``, ``_TT``, ``_FF``
-     - The top's timing model in the functional mode at each corner, with arcs against ``clk`` and ``pclk``; the
-       solver's models beside them
+     - The top's timing model in the functional mode at each corner, with arcs against ``clk`` and ``pclk`` and
+       the leakage by rail; the solver's models beside them, with its leakage
    * - ``lib/toa_top_shift_SS.lib``, ``_TT``, ``_FF``
      - The top's timing model in the shift mode at each corner (``test_mode`` and ``scan_en`` at 1, both clocks at
        100 MHz), with setup and hold at every ``scan_in`` bit and clock to output at every ``scan_out`` bit on the
@@ -789,7 +849,8 @@ The SoC uses them as follows:
 - The floorplan places the LEF abstract in R0 and connects the supply pins from the bumps above (see
   `Power hookup`_).
 - The SoC's timing takes the top's Liberty of each corner for the block, and the shift view of each corner for
-  the scan session. For a flat check across the boundary, the
+  the scan session. Its power flow reads the leakage of the functional views (see `Leakage in the Liberty
+  views`_). For a flat check across the boundary, the
   two netlists are read with the top's SPEF and the solver's SPEF under ``u_solver``, as our flat timing does.
 - A block-level timing session reads a mode's SDC after setting ``::view_corner`` to SS, TT or FF, which picks the
   reference registers of that corner. Without it the SDC takes SS.
@@ -829,4 +890,5 @@ These stand open in the README:
   multipliers and the Jacobi and pivot units.
 - Seven mutants of the solver's draw and five of the top's survive, none of them one that a test at the ports
   could show; the reasons are in ``runs/mutants.rst``.
-- The top's Liberty views carry no internal power. The section Power by state gives the block's power instead.
+- The Liberty views carry leakage by rail but no internal or switching power, which the layout tool's timing
+  model cannot hold. The section Power by state gives the block's dynamic power instead.

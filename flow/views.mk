@@ -51,17 +51,21 @@ $(VIEWS)/lef/toa_solver.lef: $(VIEWS_WORK)/final.stamp | $(VIEWS)/lef
 # Made as the solver's are, one corner a session, from a mode's SDC without
 # its driving cells, with a Liberty of the solver in the same mode and
 # corner. The functional views keep the plain names, and the shift views
-# name their mode.
+# name their mode. The timing models land in model/ and get their leakage
+# below.
 $(VIEWS_WORK)/liberty_%.sdc: constraints/%.sdc | $(VIEWS_WORK)
 	grep -v set_driving_cell $< > $@
+
+$(VIEWS_WORK)/model:
+	mkdir -p $@
 
 liberty_inputs := $(VIEWS_WORK)/final.stamp flow/views_liberty.tcl flow/views_supplies.tcl flow/setup.tcl
 top_liberty = $(call layout,flow/views_liberty.tcl,$(VIEWS_WORK)/liberty_toa_top_$(1)_$*.log,$(view_toa_top) \
   SDC_FILE=$(VIEWS_WORK)/liberty_toa_top_$(1).sdc SPEF_FILE=$(TOP)/6_final.spef CORNER=$* LIB_FILES='$(LIB_FILES_$*)' \
   ADDITIONAL_LIBS='$(MACRO_LIBS) $(2)' LIBERTY_FILE=$@)
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/toa_top_$(corner).lib): $(VIEWS)/lib/toa_top_%.lib: \
-  $(liberty_inputs) $(VIEWS_WORK)/liberty_toa_top_func.sdc | $(VIEWS)/lib
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model/toa_top_$(corner).lib): $(VIEWS_WORK)/model/toa_top_%.lib: \
+  $(liberty_inputs) $(VIEWS_WORK)/liberty_toa_top_func.sdc | $(VIEWS_WORK)/model
 	$(call top_liberty,func,$(SOLVER)/toa_solver_$*.lib)
 
 # The solver's own Liberty is timed in its functional mode, where its scan
@@ -72,12 +76,54 @@ $(VIEWS_WORK)/toa_solver_shift_%.lib: $(liberty_inputs) $(VIEWS_WORK)/liberty_to
 	  SDC_FILE=$(VIEWS_WORK)/liberty_toa_solver_shift.sdc SPEF_FILE=$(SOLVER)/6_final.spef CORNER=$* \
 	  LIB_FILES='$(LIB_FILES_$*)' ADDITIONAL_LIBS='$(MACRO_LIBS)' LIBERTY_FILE=$@)
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/toa_top_shift_$(corner).lib): $(VIEWS)/lib/toa_top_shift_%.lib: \
-  $(liberty_inputs) $(VIEWS_WORK)/liberty_toa_top_shift.sdc $(VIEWS_WORK)/toa_solver_shift_%.lib | $(VIEWS)/lib
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model/toa_top_shift_$(corner).lib): $(VIEWS_WORK)/model/toa_top_shift_%.lib: \
+  $(liberty_inputs) $(VIEWS_WORK)/liberty_toa_top_shift.sdc $(VIEWS_WORK)/toa_solver_shift_%.lib | $(VIEWS_WORK)/model
 	$(call top_liberty,shift,$(VIEWS_WORK)/toa_solver_shift_$*.lib)
 
-$(VIEWS)/lib/toa_solver_%.lib: $(VIEWS_WORK)/final.stamp | $(VIEWS)/lib
-	cp $(SOLVER)/toa_solver_$*.lib $@
+# LEAKAGE
+# The timing models carry no power, and the layout tool writes none into them.
+# Each level's final netlist, with its SPEF, is loaded again at the view's
+# corner and mode, and the timer's leakage of every instance is summed by the
+# rail that feeds it. The top's report names the solver, whose own report of
+# the same corner and mode then gives the VDD_SR share. Each report names the
+# commit it was made on.
+view_run = commit $$(git rev-parse HEAD), tree $$([ -z "$$(git status --porcelain --untracked-files=all)" ] && echo clean || echo modified)
+leakage_inputs := $(VIEWS_WORK)/final.stamp flow/views_leakage.tcl flow/setup.tcl
+level_leakage = $(call layout,flow/views_leakage.tcl,$(VIEWS_WORK)/leakage_$(1)_$(2)_$*.log,$(view_$(1)) \
+  SDC_FILE=$(VIEWS_WORK)/liberty_$(1)_$(2).sdc SPEF_FILE=$(if $(filter toa_top,$(1)),$(TOP),$(SOLVER))/6_final.spef CORNER=$* \
+  LIB_FILES='$(LIB_FILES_$*)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(3)' RUN_NAME="$(view_run)" REPORT_FILE=$@)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/leakage_toa_solver_func_$(corner).rpt): $(VIEWS_WORK)/leakage_toa_solver_func_%.rpt: \
+  $(leakage_inputs) $(VIEWS_WORK)/liberty_toa_solver_func.sdc
+	$(call level_leakage,toa_solver,func,)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/leakage_toa_solver_shift_$(corner).rpt): $(VIEWS_WORK)/leakage_toa_solver_shift_%.rpt: \
+  $(leakage_inputs) $(VIEWS_WORK)/liberty_toa_solver_shift.sdc
+	$(call level_leakage,toa_solver,shift,)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/leakage_toa_top_func_$(corner).rpt): $(VIEWS_WORK)/leakage_toa_top_func_%.rpt: \
+  $(leakage_inputs) $(VIEWS_WORK)/liberty_toa_top_func.sdc
+	$(call level_leakage,toa_top,func,$(SOLVER)/toa_solver_$*.lib)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/leakage_toa_top_shift_$(corner).rpt): $(VIEWS_WORK)/leakage_toa_top_shift_%.rpt: \
+  $(leakage_inputs) $(VIEWS_WORK)/liberty_toa_top_shift.sdc $(VIEWS_WORK)/toa_solver_shift_%.lib
+	$(call level_leakage,toa_top,shift,$(VIEWS_WORK)/toa_solver_shift_$*.lib)
+
+# $(1) timing model, $(2) report, $(3) the solver's report, if the level holds it
+view_power = @echo "views_power.py -> $@"; python3 flow/views_power.py $(if $(3),--block toa_solver=$(3)) $(1) $(2) $@
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/toa_top_$(corner).lib): $(VIEWS)/lib/toa_top_%.lib: $(VIEWS_WORK)/model/toa_top_%.lib \
+  $(VIEWS_WORK)/leakage_toa_top_func_%.rpt $(VIEWS_WORK)/leakage_toa_solver_func_%.rpt flow/views_power.py | $(VIEWS)/lib
+	$(call view_power,$<,$(VIEWS_WORK)/leakage_toa_top_func_$*.rpt,$(VIEWS_WORK)/leakage_toa_solver_func_$*.rpt)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/toa_top_shift_$(corner).lib): $(VIEWS)/lib/toa_top_shift_%.lib: \
+  $(VIEWS_WORK)/model/toa_top_shift_%.lib $(VIEWS_WORK)/leakage_toa_top_shift_%.rpt $(VIEWS_WORK)/leakage_toa_solver_shift_%.rpt \
+  flow/views_power.py | $(VIEWS)/lib
+	$(call view_power,$<,$(VIEWS_WORK)/leakage_toa_top_shift_$*.rpt,$(VIEWS_WORK)/leakage_toa_solver_shift_$*.rpt)
+
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/toa_solver_$(corner).lib): $(VIEWS)/lib/toa_solver_%.lib: \
+  $(VIEWS_WORK)/final.stamp $(VIEWS_WORK)/leakage_toa_solver_func_%.rpt flow/views_power.py | $(VIEWS)/lib
+	$(call view_power,$(SOLVER)/toa_solver_$*.lib,$(VIEWS_WORK)/leakage_toa_solver_func_$*.rpt,)
 
 # NETLISTS
 $(VIEWS)/verilog/toa_top.v: $(VIEWS_WORK)/final.stamp | $(VIEWS)/verilog
@@ -167,6 +213,9 @@ $(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES)) FORCE
 	  echo "note lib: toa_top_shift_{SS,TT,FF}.lib are timed in the shift mode, with the solver as a Liberty of its shift mode at the same corner, made with the views from constraints/toa_solver_shift.sdc"; \
 	  echo "note lib: the shift views hold test_mode and scan_en at 1 and both clocks at 10 ns, so they have no arcs on test_mode and scan_en"; \
 	  echo "note lib: the timing models leave out the SDC's exceptions with -to (the clock crossings), which can only make them tighter"; \
+	  echo "note lib: each view carries cell_leakage_power and a leakage_power group for each supply pin, the timer's leakage of the final netlists at its corner and mode, with the solver's share under VDD_SR; the comment beside them gives the split and the run"; \
+	  echo "note lib: the SRAMs' leakage, most of each figure, comes from their typical view at every corner"; \
+	  echo "note lib: the views carry no internal or switching power, which the layout tool's timing model cannot hold"; \
 	  echo "note sdc: each mode's port budgets refer to the registers at its head, one pair a corner; set ::view_corner to SS, TT or FF before reading it"; \
 	  grep -h '^note: ' $(VIEWS_WORK)/gds.log $(VIEWS_WORK)/lef.log $(VIEWS_WORK)/netlist_*.log | sort -u | sed 's/^note: /note /'; \
 	  cd $(VIEWS) && sha256sum $(VIEW_FILES) | awk '{print "sha256", $$1, $$2}'; } > $@.new
@@ -176,7 +225,8 @@ $(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES)) FORCE
 # CHECK
 # Every view is read back in the layout tool, each check in a session of its
 # own, and all run before the misses end the target.
-VIEW_CHECKS := manifest lef liberty toa_top toa_top.pg toa_solver toa_solver.pg
+VIEW_CHECKS := manifest lef liberty $(foreach corner,$(VIEW_CORNERS),$(foreach view,toa_top toa_top_shift toa_solver,leakage.$(view)_$(corner))) \
+  toa_top toa_top.pg toa_solver toa_solver.pg
 check_lefs = $(SC_LEF) $(MACRO_LEFS)
 check_libs = $(LIB_FILES_TT) $(MACRO_LIBS)
 view_check_manifest = VIEW_CHECK=manifest
@@ -186,6 +236,17 @@ check_liberties = $(foreach corner,$(VIEW_CORNERS),lib/toa_top_$(corner).lib toa
 # Corners slow to fast, each with the kit's sequential Liberty, which is not
 # compressed, for its operating point.
 check_corner_libs = $(foreach corner,$(VIEW_CORNERS),$(corner) $(firstword $(filter %.lib,$(LIB_FILES_$(corner)))))
+# Leakage is read back one view a session, because the timer mixes the data
+# of cells that several libraries hold under one name.
+define leakage_checks
+view_check_leakage.toa_top_$(1) = VIEW_CHECK=leakage CHECK_VIEW=lib/toa_top_$(1).lib CHECK_DESIGN=toa_top CHECK_RAILS='VDD VDD_SR' \
+  CHECK_SHARE='VDD_SR lib/toa_solver_$(1).lib'
+view_check_leakage.toa_top_shift_$(1) = VIEW_CHECK=leakage CHECK_VIEW=lib/toa_top_shift_$(1).lib CHECK_DESIGN=toa_top \
+  CHECK_RAILS='VDD VDD_SR' CHECK_SHARE=
+view_check_leakage.toa_solver_$(1) = VIEW_CHECK=leakage CHECK_VIEW=lib/toa_solver_$(1).lib CHECK_DESIGN=toa_solver \
+  CHECK_RAILS=VDD_SR CHECK_SHARE=
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call leakage_checks,$(corner))))
 # Scan chains by the clock that the shift SDC times their ports on
 check_scan_chains = clk {0 2 3 4 5 6 7} pclk 1
 view_check_liberty = VIEW_CHECK=liberty CHECK_LIBERTIES='$(check_liberties)' CHECK_CORNER_LIBS='$(check_corner_libs)' \

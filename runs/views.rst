@@ -16,7 +16,8 @@ lef         ``toa_top.lef``, ``toa_solver.lef``       the top's abstract with it
                                                       VSS; the solver's abstract as built
 lib         ``toa_top_{SS,TT,FF}.lib``,               one session a corner, from the functional SDC
             ``toa_solver_{SS,TT,FF}.lib``             without its driving cells, with the solver's
-                                                      Liberty of the same corner and the final SPEF
+                                                      Liberty of the same corner and the final SPEF,
+                                                      then the leakage of the final netlists by rail
 lib         ``toa_top_shift_{SS,TT,FF}.lib``          the same from the shift SDC, on a shift-mode
                                                       Liberty of the solver made alongside
 verilog     ``toa_top.v``, ``toa_top.pg.v``,          final netlists, plain and with supply pins
@@ -31,6 +32,125 @@ upf         ``toa_top.upf``                           both domains
 
 ``MANIFEST`` holds the commit, whether the tree was clean, notes on what the views rest on, and the
 SHA-256 of every file.
+
+Leakage
+-------
+
+Release 1.3's Liberty views carried no power. Each held a ``leakage_power_unit`` and nothing else of power,
+although the list at the end of this record said that they carried leakage. The layout tool's
+``write_timing_model`` writes port checks, arcs, clock tree delays, pin loads and limits, and its help names no
+power option. No command of the tool writes a power group into a Liberty file, so we add the leakage ourselves and
+leave internal and switching power out.
+
+``make views`` now writes each timing model into ``build/views.work/model/`` and adds the leakage in two steps:
+
+- ``flow/views_leakage.tcl`` loads a level's final database and SPEF at the view's corner with the SDC of its mode,
+  and sums the timer's leakage of every instance by the net of its power pin, standard cells and SRAMs apart. It
+  also checks that the sum equals the timer's own total for the design. The solver is one instance on VDD_SR in the
+  top's database, and its view carries no leakage, so the top's report only names it. Fill, tap and decap cells
+  have no Liberty in the kit and count as zero.
+- ``flow/views_power.py`` writes the view: ``cell_leakage_power``, one ``leakage_power`` group for each supply pin
+  (VDD and VDD_SR in the top, VDD_SR in the solver) and a comment with the split, the reports and the commit they
+  were made on. The top's VDD_SR group is the solver's report of the same corner and mode.
+
+The timer ignores case analysis when it propagates activity, so the first reports had ``scan_en`` and ``test_mode``
+at a duty of 0.5 in both modes, and the solver's functional and shift figures were equal. The script now gives
+each port that the SDC holds its constant, which took the solver's standard cells at TT from 66.359 uW to
+89.496 uW in the functional mode and to 110.422 uW in the shift mode. No group has a ``when`` condition, because
+the leakage follows the state of the block's registers and not its pins. Whether VDD_SR is up is for the UPF, and a
+flow that reads it can leave the VDD_SR group out while that rail is off.
+
+We ran ``make views THREADS=4`` and ``make views-check THREADS=4`` in a working tree of commit 3ce95bd with this
+change uncommitted, so every figure names that commit with "tree modified". The inputs were the final files of the
+release 1.3 run (design inputs of b7152aa), copied into the tree's build folder. From an empty views folder,
+``make views`` took 48.9 s and the check 10.6 s, and the check ended ``views-check passed``. Every file except the
+nine Liberty views came out byte for byte as release 1.3's, and so did the six timing models of the top. The
+Liberty views differ only by the lines added (11 in the solver's, 16 in the top's).
+
+Leakage of the functional views, in uW (``build/views.work/leakage_*.rpt``):
+
+====== ========== ====== ======== ============= ============= ======== ======== ============
+Corner VDD cells  VDD    VDD      VDD_SR cells  VDD_SR SRAMs  VDD_SR   Total    Shift views,
+                  SRAMs                                                         total
+====== ========== ====== ======== ============= ============= ======== ======== ============
+SS     12.956     515.6  528.556  648.609       644.5         1293.109 1821.665 1976.325
+TT     0.981      515.6  516.581  89.496        644.5         733.996  1250.577 1271.568
+FF     0.599      515.6  516.199  56.053        644.5         700.553  1216.751 1229.577
+====== ========== ====== ======== ============= ============= ======== ======== ============
+
+The solver's views carry the VDD_SR column. The shift views read 528.973, 516.646 and 516.255 uW on VDD and
+1447.352, 754.922 and 713.322 uW on VDD_SR. The nine SRAMs count 128.9 uW each from their typical view at every
+corner, which is 64% of the total at SS and 95% at FF. Lines of the check::
+
+    PASS  leakage/toa_top_SS     VDD 528.556 uW, VDD_SR 1293.109 uW, total 1821.665 uW, read back 1821.665 uW, commit 3ce95bd, tree modified
+    PASS  leakage/toa_top_SS/VDD_SR 1293.109 uW, toa_solver_SS 1293.109 uW
+    PASS  leakage/toa_top_TT     VDD 516.581 uW, VDD_SR 733.996 uW, total 1250.577 uW, read back 1250.577 uW, commit 3ce95bd, tree modified
+    PASS  leakage/toa_top_shift_TT VDD 516.646 uW, VDD_SR 754.922 uW, total 1271.568 uW, read back 1271.568 uW, commit 3ce95bd, tree modified
+    PASS  leakage/toa_solver_FF  VDD_SR 700.553 uW, total 700.553 uW, read back 700.553 uW, commit 3ce95bd, tree modified
+
+Against the own checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The own checks of the release 1.3 run give the standard cells' leakage by window at TT (``own_checks.rst``), SRAMs
+left out:
+
+================================= ========== ============
+Source                            VDD (mW)   VDD_SR (mW)
+================================= ========== ============
+Views, functional mode, TT        0.001      0.089
+Peak window                       0.001      0.089
+Idle within a burst               0.001      0.115
+VDD_SR off                        0.001      (0.059)
+================================= ========== ============
+
+The views' figures lie within the windows' range and equal the peak window's. To see where the idle window's
+higher figure comes from, we loaded the solver's final netlist at TT by hand with the idle dump of the release 1.3
+run (``build/own_checks/windows/idle.vcd``, 264,111 pins annotated and none left) and summed the same leakage:
+115.397 uW. The 26 uW between the two is therefore the registers' state with the solver's clock stopped, not the
+method. The SS figures are 7.2 times the TT ones in the solver and 13.2 times in the top.
+
+Seen to fail
+~~~~~~~~~~~~
+
+Each view below was spoiled in a copy of the views folder, and its leakage check exited non-zero:
+
+============================================ ==========================================================
+Spoiled view                                 Line
+============================================ ==========================================================
+release 1.3's ``toa_top_TT.lib``             ``FAIL leakage/toa_top_TT read back 0.000 uW, 0
+                                             cell_leakage_power attributes, groups on none ...``, and
+                                             ``FAIL leakage/toa_top_TT/VDD_SR no group``
+the VDD_SR group 10% higher (TT)             ``... the groups sum to 1323.977 uW, the timer reads
+                                             1323.977 uW``, and the share against ``toa_solver_TT``
+``cell_leakage_power`` doubled (TT)          ``... total 2501.154 uW, read back 1250.577 uW ..., the
+                                             groups sum to 1250.577 uW``
+the VDD_SR group put on VDD (TT)             ``... a rail with several groups, groups on VDD and supply
+                                             pins VDD,VDD_SR ...``
+the solver's FF group and total at 0         ``... VDD_SR at 0.0 uW``
+the comment removed (shift, SS)              ``... no run named``
+a ``when`` on the VDD_SR group (TT)          ``FAIL leakage/toa_top_TT lib/toa_top_TT.lib: unparsed
+                                             leakage_power group ...``
+the solver's TT unit set to 1nW              ``FAIL leakage/toa_top_TT/VDD_SR 733.996 uW, toa_solver_TT
+                                             733996.040 uW``
+the solver's SS cell renamed                 ``... the timer reads 0.000 uW``
+============================================ ==========================================================
+
+The timer reads the groups, not ``cell_leakage_power``, as the doubled figure shows, so the check holds the two
+equal. The leakage script stopped with an error on three bad inputs: the solver's Liberty view with leakage given
+to the top's session (``u_solver (toa_solver) already has leakage in its view, which would be counted twice``), a
+database copy in which one register's VDD pin was taken off its net (``has 0 power nets``), and a copy of the
+script that skipped one capture SRAM (``leakage by instance 0.00038768... W against the design's 0.00051658...
+W``). Its unit tests on small inputs were run during development and are not kept, since they test a build script.
+
+What the leakage rests on:
+
+- The SRAMs have a typical view only, and their 128.9 uW each is most of every figure.
+- The figures come from the timer's state probabilities with the held ports at their constants, and the other
+  inputs at its default duty of 0.5. The idle state reads 0.115 mW in the solver's standard cells at TT against
+  the view's 0.089 mW.
+- The top's shift views have no handed-off solver view to be compared with, and a solver view whose unit was
+  spoiled passed its own check. Only the top's functional share caught it.
+- Every figure was read back with the layout tool's own timer, not with the SoC's power tool.
 
 Release 1.3 views
 -----------------
@@ -173,8 +293,9 @@ What the views rest on
 - The SRAMs have a typical Liberty only, taken at every corner with the SDC's 10% derate, and no GDS
   (empty cells in both streams). Timing through them is an estimate.
 - The top's Liberty models the functional and shift modes, not ``off``. The functional views are built
-  on the solver's own extracted Liberty, and all carry leakage but no internal power (the integration
-  notes give the power by state instead) and leave out the exceptions with ``-to``.
+  on the solver's own extracted Liberty and leave out the exceptions with ``-to``. Every view carries leakage
+  by rail (section Leakage) and no internal or switching power, for which the integration notes give the power
+  by state instead.
 - The shift views' setup and hold carry the SDC's 5% derates, while their clock to output does not.
   With ideal clocks the timer moves the model's clock by its clock-tree arcs, so the views hold for
   propagated clocks.

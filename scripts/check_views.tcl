@@ -280,6 +280,138 @@ if {$check eq "liberty"} {
   }
 }
 
+# LEAKAGE
+# A view carries one leakage_power group for each supply pin, on exactly the
+# rails given, each above zero, and they sum to its cell_leakage_power. The
+# timer reads that figure back from an instance of the cell. The comment
+# beside it names the commit of the run that made it, and the top's VDD_SR
+# share is the solver view's figure of the same corner.
+proc liberty_leakage {file} {
+  set text [read_text $file]
+  if {![regexp {leakage_power_unit\s*:\s*"?1([a-zA-Z]+)"?\s*;} $text -> unit]} {
+    error "no leakage_power_unit"
+  }
+  set scales {W 1.0 mW 1e-3 uW 1e-6 nW 1e-9 pW 1e-12 fW 1e-15}
+  if {![dict exists $scales $unit]} {
+    error "leakage_power_unit in $unit"
+  }
+  set scale [dict get $scales $unit]
+  set totals [regexp -all -inline {cell_leakage_power\s*:\s*([-0-9.eE+]+)\s*;} $text]
+  set groups {}
+  foreach {match body} [regexp -all -inline {leakage_power\s*\(\s*\)\s*\{([^{}]*)\}} $text] {
+    set rail ""
+    set value ""
+    regexp {related_pg_pin\s*:\s*"?(\w+)"?\s*;} $body -> rail
+    regexp {value\s*:\s*([-0-9.eE+]+)\s*;} $body -> value
+    if {[regexp {\mwhen\s*:} $body] || ![string is double -strict $value]} {
+      error "unparsed leakage_power group: [regsub -all {\s+} [string trim $body] " "]"
+    }
+    lappend groups $rail [expr {$value * $scale}]
+  }
+  set supplies {}
+  foreach {match name body} [regexp -all -inline {pg_pin\s*\(\s*"?(\w+)"?\s*\)\s*\{([^{}]*)\}} $text] {
+    if {[regexp {pg_type\s*:\s*\w*power\s*;} $body]} {
+      lappend supplies $name
+    }
+  }
+  set run ""
+  regexp {(commit [0-9a-f]{40}, tree (clean|modified))} $text -> run
+  return [list [lmap {match value} $totals {expr {$value * $scale}}] $groups $supplies $run]
+}
+
+if {$check eq "leakage"} {
+  set path $::env(CHECK_VIEW)
+  set name [file rootname [file tail $path]]
+  set design $::env(CHECK_DESIGN)
+  set rails [lsort $::env(CHECK_RAILS)]
+  if {[catch {liberty_leakage $views/$path} found]} {
+    verdict leakage/$name 0 "$path: $found"
+  } else {
+    lassign $found totals groups supplies run
+    set faults_here {}
+    if {[llength $totals] != 1} {
+      lappend faults_here "[llength $totals] cell_leakage_power attributes"
+    }
+    set total [lindex $totals 0]
+    set summed 0.0
+    set parts {}
+    foreach {rail watts} $groups {
+      set summed [expr {$summed + $watts}]
+      lappend parts [format "%s %.3f uW" $rail [expr {$watts * 1e6}]]
+      if {!($watts > 0.0)} {
+        lappend faults_here "$rail at [expr {$watts * 1e6}] uW"
+      }
+    }
+    set group_rails [lsort [dict keys $groups]]
+    if {[llength $group_rails] != [llength $groups] / 2} {
+      lappend faults_here "a rail with several groups"
+    }
+    if {$group_rails ne $rails || [lsort $supplies] ne $rails} {
+      set listed [lmap list [list $group_rails [lsort $supplies]] {expr {[llength $list] ? [join $list ,] : "none"}}]
+      lappend faults_here "groups on [lindex $listed 0] and supply pins [lindex $listed 1], against [join $rails ,]"
+    }
+    if {$total ne "" && abs($summed - $total) > 1e-6 * $total} {
+      lappend faults_here [format "the groups sum to %.3f uW" [expr {$summed * 1e6}]]
+    }
+    if {$run eq ""} {
+      lappend faults_here "no run named"
+    }
+
+    # Read back through an instance, in a session that holds this view alone.
+    set read_back ""
+    if {[catch {read_liberty $views/$path} message]} {
+      lappend faults_here "does not read: $message"
+    } else {
+      set probe [file tempfile probe_file /tmp/leakage_probe.v]
+      puts $probe "module leakage_probe (); $design u_view (); endmodule"
+      close $probe
+      set failed [catch {
+        read_verilog $probe_file
+        link_design leakage_probe
+        set read_back [lindex [sta::instance_power [get_cells u_view] [sta::cmd_scene]] 2]
+      } message]
+      file delete $probe_file
+      if {$failed} {
+        lappend faults_here "no instance: $message"
+      } elseif {$total eq "" || abs($read_back - $total) > 1e-6 * $total} {
+        lappend faults_here [format "the timer reads %.3f uW" [expr {$read_back * 1e6}]]
+      }
+    }
+    if {$total ne ""} {
+      lappend parts [format "total %.3f uW" [expr {$total * 1e6}]]
+    }
+    if {$read_back ne ""} {
+      lappend parts [format "read back %.3f uW" [expr {$read_back * 1e6}]]
+    }
+    set run_commit ""
+    if {[regexp {commit ([0-9a-f]{40}), tree (\w+)} $run -> run_commit tree]} {
+      lappend parts "commit [string range $run_commit 0 6], tree $tree"
+    }
+    verdict leakage/$name [expr {[llength $faults_here] == 0}] [join [concat $parts $faults_here] {, }]
+
+    # The run against the manifest's commit, which is only a note, since the
+    # views are rebuilt only when the final files change.
+    if {$run_commit ne "" && ![catch {read_text $views/MANIFEST} manifest] && [regexp -line {^commit ([0-9a-f]{40})$} $manifest -> commit]
+        && $commit ne $run_commit} {
+      puts "note  leakage/$name: made on commit [string range $run_commit 0 6], the manifest's is [string range $commit 0 6]"
+    }
+
+    foreach {rail share} $::env(CHECK_SHARE) {
+      set block_name [file rootname [file tail $share]]
+      if {[catch {liberty_leakage $views/$share} block]} {
+        verdict leakage/$name/$rail 0 "$share: $block"
+        continue
+      }
+      set block_total [lindex $block 0 0]
+      set rail_watts [expr {[dict exists $groups $rail] ? [dict get $groups $rail] : ""}]
+      set ok [expr {$block_total ne "" && $rail_watts ne "" && abs($rail_watts - $block_total) <= 1e-6 * $block_total}]
+      verdict leakage/$name/$rail $ok [format "%s, %s %s" \
+        [expr {$rail_watts eq "" ? "no group" : [format "%.3f uW" [expr {$rail_watts * 1e6}]]}] $block_name \
+        [expr {$block_total eq "" ? "has no figure" : [format "%.3f uW" [expr {$block_total * 1e6}]]}]]
+    }
+  }
+}
+
 # NETLISTS
 # A netlist links against the kit's cells, the SRAMs and, at the top, the
 # solver's abstract. Every net with a load must be annotated by the level's

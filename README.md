@@ -161,8 +161,9 @@ Open:
 - Figures worse than release 1.2's are listed with their causes in `runs/release_1_3.rst` (hold of the
   solver alone +11.0 against +14.1 ps, SLVT 9.24% against 5.36%, idle at 900 MHz 0.419 against 0.374 mW,
   the top's clock-pin slew 78.0 against 69.5 ps).
-- The top's Liberty views carry no internal power; the integration notes give the power by state instead.
-  SPEF is one RC corner for all three, and every figure through the typical-only SRAM models is an estimate.
+- The Liberty views carry leakage by rail but no internal or switching power, which the layout tool cannot
+  write; the integration notes give the power by state instead. SPEF is one RC corner for all three, and every
+  figure through the typical-only SRAM models, the views' leakage among them, is an estimate.
 
 ## Where things are
 
@@ -171,7 +172,7 @@ Open:
 | `doc/` | specification, interface specification, solver notes, integration notes, design review table |
 | `model/` | bit-exact reference model, cycle model, case generator, pivot rounding check |
 | `rtl/` | RTL of both levels and the wrappers; own SRAM models in `rtl/macros/` |
-| `tb/`, `tests/` | top-level testbench, probe, unit and netlist testbenches, generated cases |
+| `tb/`, `tests/` | top-level testbench, probe, unit and netlist testbenches, generated cases, tests of the views' leakage generator |
 | `constraints/` | SDC by level and mode |
 | `upf/` | power intent of both domains |
 | `flow/`, `Makefile` | the layout's scripts and their settings, the views |
