@@ -433,7 +433,7 @@ spare-check:
 	@status=0; \
 	$(call spare_check,$(SOLVER)/6_final.def,toa_solver,$(SPARE_CHECK)/toa_solver.rpt) || status=1; \
 	$(call spare_check,$(TOP)/6_final.def,toa_top,$(SPARE_CHECK)/toa_top.rpt,\
-	  --near-loads u_solver=$(SOLVER)/toa_solver.lef --near-ports 'csi=csi_.*' 'result=res_.*') || status=1; \
+	  --outside u_solver --near-loads u_solver=$(SOLVER)/toa_solver.lef --near-ports 'csi=csi_.*' 'result=res_.*') || status=1; \
 	exit $$status
 
 # Each bad copy of the solver's DEF must fail: one without its XOR2 spares,

@@ -134,6 +134,7 @@ def main():
     parser.add_argument("--level", required=True, help="name of the level, for the keys of signoff/pending")
     parser.add_argument("--pending", help="list of open items: a listed miss is reported as open, not failed")
     parser.add_argument("--near-loads", help="INST=LEF: the first cells on the outputs of a hardened block (its isolation clamps) get their nearest cluster reported")
+    parser.add_argument("--outside", help="INST: no spare may overlap this hardened block")
     parser.add_argument("--near-ports", nargs="*", default=[], help="LABEL=REGEX of ports whose nearest cluster is reported")
     args = parser.parse_args()
 
@@ -145,10 +146,14 @@ def main():
     spares = defaultdict(list)
     logic = []
     standard = 0
+    boxes = {}
     for name, master, status, x, y, orient in cells:
         if master not in sizes:
             raise SystemExit(f"no LEF size for {master} ({name})")
         width, height = sizes[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes[name] = (x / units, y / units, x / units + width, y / units + height)
         if "_ASAP7_75t_" not in master:
             continue
         centre = (x / units + width / 2, y / units + height / 2)
@@ -269,6 +274,15 @@ def main():
                          f"at least {min(distances):.2f} um")
 
     failures = []
+    if args.outside:
+        if args.outside not in boxes:
+            raise SystemExit(f"no instance {args.outside}")
+        left, bottom, right, top = boxes[args.outside]
+        inside = [name for kind in spares for name, _, _ in spares[kind]
+                  if boxes[name][0] < right and boxes[name][2] > left and boxes[name][1] < top and boxes[name][3] > bottom]
+        lines.append(f"spares over {args.outside}: {len(inside)}")
+        if inside:
+            failures.append((f"own:spare_region_{args.level}", f"{len(inside)} spares over {args.outside}, such as {inside[0]}"))
     if farthest[0] > args.max_distance:
         failures.append((f"own:spare_reach_{args.level}",
                          f"a logic cell lies {farthest[0]:.2f} um from its nearest spare of a kind (limit {args.max_distance})"))
