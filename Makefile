@@ -431,20 +431,24 @@ spare_check = python3 scripts/spare_spread.py $(1) --lef $(SPARE_LEFS) --lib $(S
 spare-check:
 	@mkdir -p $(SPARE_CHECK)
 	@status=0; \
-	$(call spare_check,$(SOLVER)/6_final.def,toa_solver,$(SPARE_CHECK)/toa_solver.rpt) || status=1; \
-	$(call spare_check,$(TOP)/6_final.def,toa_top,$(SPARE_CHECK)/toa_top.rpt,\
+	$(call spare_check,$(SOLVER)/6_final.def,toa_solver,$(SPARE_CHECK)/toa_solver.rpt,--start $(SOLVER)/2_floorplan.def) || status=1; \
+	$(call spare_check,$(TOP)/6_final.def,toa_top,$(SPARE_CHECK)/toa_top.rpt,--start $(TOP)/2_floorplan.def \
 	  --outside u_solver --near-loads u_solver=$(SOLVER)/toa_solver.lef --near-ports 'csi=csi_.*' 'result=res_.*') || status=1; \
 	exit $$status
 
 # Each bad copy of the solver's DEF must fail: one without its XOR2 spares,
-# and one whose first spare register is no longer fixed.
+# one whose first spare register is no longer fixed, and one in which the
+# first inverter has moved a site since the floorplan.
 spare-check-cases:
 	@mkdir -p $(SPARE_CHECK)/cases
 	@grep -v -E '^ +- spare_[0-9]+_xor2 ' $(SOLVER)/6_final.def > $(SPARE_CHECK)/cases/no_xor2.def
 	@sed -E 's/^( +- spare_00_dff .*)\+ FIXED/\1+ PLACED/' $(SOLVER)/6_final.def > $(SPARE_CHECK)/cases/placed_dff.def
 	@grep -q -E '^ +- spare_00_dff .*\+ PLACED' $(SPARE_CHECK)/cases/placed_dff.def
-	@for case in no_xor2 placed_dff; do \
-	  if $(call spare_check,$(SPARE_CHECK)/cases/$$case.def,toa_solver,$(SPARE_CHECK)/cases/$$case.rpt) > $(SPARE_CHECK)/cases/$$case.log 2>&1; then \
+	@awk '/^ +- spare_00_inv / { $$8 = $$8 + 54 } { print }' $(SOLVER)/6_final.def > $(SPARE_CHECK)/cases/moved_inv.def
+	@! cmp -s $(SOLVER)/6_final.def $(SPARE_CHECK)/cases/moved_inv.def
+	@for case in no_xor2 placed_dff moved_inv; do \
+	  if $(call spare_check,$(SPARE_CHECK)/cases/$$case.def,toa_solver,$(SPARE_CHECK)/cases/$$case.rpt,--start $(SOLVER)/2_floorplan.def) \
+	    > $(SPARE_CHECK)/cases/$$case.log 2>&1; then \
 	    echo "spare check passed the bad case $$case"; exit 1; fi; \
 	  echo "spare check case $$case: $$(tail -1 $(SPARE_CHECK)/cases/$$case.log)"; \
 	done

@@ -11,7 +11,7 @@ PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)$")
 
 
-def read_def(path):
+def read_def(path, unplaced_allowed=False):
     units = None
     cells = []
     in_components = False
@@ -31,6 +31,8 @@ def read_def(path):
                 entry, pending = pending, ""
                 match = re.match(r"\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
                 if not match:
+                    if unplaced_allowed and re.match(r"\s*-\s+\S+\s+\S+\s*(\+ UNPLACED\s*)?;", entry):
+                        continue
                     if "+ UNPLACED" in entry or " + " not in entry:
                         raise SystemExit(f"{path}: unplaced or unparsed component: {entry.strip()[:100]}")
                     raise SystemExit(f"{path}: unparsed component: {entry.strip()[:100]}")
@@ -134,6 +136,7 @@ def main():
     parser.add_argument("--level", required=True, help="name of the level, for the keys of signoff/pending")
     parser.add_argument("--pending", help="list of open items: a listed miss is reported as open, not failed")
     parser.add_argument("--near-loads", help="INST=LEF: the first cells on the outputs of a hardened block (its isolation clamps) get their nearest cluster reported")
+    parser.add_argument("--start", help="DEF of the floorplan: every spare must stand there as it does at the end")
     parser.add_argument("--outside", help="INST: no spare may overlap this hardened block")
     parser.add_argument("--near-ports", nargs="*", default=[], help="LABEL=REGEX of ports whose nearest cluster is reported")
     args = parser.parse_args()
@@ -274,6 +277,14 @@ def main():
                          f"at least {min(distances):.2f} um")
 
     failures = []
+    if args.start:
+        _, start_cells = read_def(args.start, unplaced_allowed=True)
+        before = {name: (master, x, y, orient) for name, master, status, x, y, orient in start_cells if SPARE.match(name)}
+        after = {name: (master, x, y, orient) for name, master, status, x, y, orient in cells if SPARE.match(name)}
+        changed = sorted(name for name in set(before) | set(after) if before.get(name) != after.get(name))
+        lines.append(f"spares changed since {args.start}: {len(changed)} of {len(after)}")
+        if changed:
+            failures.append((f"own:spare_kept_{args.level}", f"{len(changed)} spares added, removed, moved or resized since the floorplan, such as {changed[0]}"))
     if args.outside:
         if args.outside not in boxes:
             raise SystemExit(f"no instance {args.outside}")
