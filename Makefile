@@ -13,6 +13,7 @@ SOLVER_SDC ?= constraints/toa_solver_func.sdc
 SOLVER_SHIFT_SDC ?= constraints/toa_solver_shift.sdc
 TOP_SDC ?= constraints/toa_top_func.sdc
 TOP_SHIFT_SDC ?= constraints/toa_top_shift.sdc
+SHIFT_HOLD_SDC ?= constraints/shift_hold_pass.sdc
 SYNTH_MACRO_LIBS := $(MACRO_LIBS)
 
 synth-solver: $(SOLVER)/1_synth.v
@@ -91,10 +92,10 @@ $(SOLVER)/4_cts.odb: $(SOLVER)/3_place.odb $(SOLVER)/cts.stamp
 	  PORT_BUFFER=BUFx2_ASAP7_75t_R)
 
 $(SOLVER)/route.stamp: FORCE | $(SOLVER)
-	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC) $(SOLVER_SHIFT_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(SOLVER_KEPT_PORTS))
+	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC) $(SOLVER_SHIFT_SDC) $(SHIFT_HOLD_SDC),$(place_settings) $(HOLD_SLACK_MARGIN) $(SOLVER_KEPT_PORTS))
 
 $(SOLVER)/5_route.odb: $(SOLVER)/4_cts.odb $(SOLVER)/route.stamp
-	$(call layout,flow/route.tcl,$(SOLVER)/5_route.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)' SHIFT_SDC_FILE=$(SOLVER_SHIFT_SDC) \
+	$(call layout,flow/route.tcl,$(SOLVER)/5_route.log,$(solver_layout) ODB_FILE=$< FAST_LIB_FILES='$(FAST_LIB_FILES)' SHIFT_SDC_FILE=$(SOLVER_SHIFT_SDC) SHIFT_HOLD_SDC_FILE=$(SHIFT_HOLD_SDC) \
 	  KEPT_PORTS='$(SOLVER_KEPT_PORTS)')
 
 $(SOLVER)/eco.stamp: FORCE | $(SOLVER)
@@ -185,10 +186,10 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp $(TOP)/toa_solver_SS_tree.
 	  ADDITIONAL_LIBS='$(MACRO_LIBS) $(TOP)/toa_solver_SS_tree.lib' FAST_LIB_FILES='$(FAST_LIB_FILES) $(TOP)/toa_solver_FF_tree.lib')
 
 $(TOP)/route.stamp: FORCE | $(TOP)
-	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC) $(TOP_SHIFT_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN))
+	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(SHIFT_HOLD_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN))
 
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(TOP)/route.stamp
-	$(call layout,flow/route.tcl,$(TOP)/5_route.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) \
+	$(call layout,flow/route.tcl,$(TOP)/5_route.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) SHIFT_HOLD_SDC_FILE=$(SHIFT_HOLD_SDC) \
 	  KEPT_PORTS=)
 
 $(TOP)/eco.stamp: FORCE | $(TOP)

@@ -30,10 +30,13 @@ mend_block_pins $::env(HOLD_SLACK_MARGIN) [lindex $::env(HOLD_CELLS) end] -globa
 check_placement -verbose
 
 # SHIFT MODE HOLD
-# The functional SDC holds scan_en low, so the chains' Q to SI paths get no
-# hold repair under it. The shift constraints replace it for one more pass.
+# One more hold pass under the shift constraints, where test_mode opens the
+# top's scan outputs. The pass's own constraints leave hold checked only
+# where a shift captures, so that no functional end is padded at the cost
+# of setup at SS.
 set_mode shift
 read_constraints $::env(SHIFT_SDC_FILE)
+read_constraints $::env(SHIFT_HOLD_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
