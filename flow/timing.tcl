@@ -32,7 +32,13 @@ foreach pin [get_pins -quiet -hierarchical {*/rclk */wclk */clk */CLK}] {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
   if {[string match fake* $master] || [string match toa_* $master] || [string match ICG* $master]} {
-    puts $out [format "%-40s %-20s %8.1f" [get_full_name $pin] $master [rise_arrival $pin]]
+    # A spare clock gate has its clock on a tie cell and no arrival.
+    set time [rise_arrival $pin]
+    if {$time ne ""} {
+      puts $out [format "%-40s %-20s %8.1f" [get_full_name $pin] $master $time]
+    } elseif {![string match spare_* [get_full_name $cell]]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
   }
 }
 array set sum {}
