@@ -321,15 +321,26 @@ $(UNIT)/%.pass: FORCE | $(UNIT)
 # Each patch breaks a copy of one unit, named by the patch's first word, so
 # that an assertion of that unit must fire. The unit's bench runs on the copy
 # in a folder of its own, and the case passes only when the bench fails and
-# its log holds the assertion's message.
+# its log holds the assertion's message: the case's own, or else the unit's.
 FAULTS := build/assertion_faults
 FAULT_PATCHES := tests/cases/assertion_faults
-FAULT_CASES := cov_late_read jacobi_pivot_on_rotation jacobi_write_back_rows_swapped jacobi_early_launch
+FAULT_CASES := cov_late_read cov_read_after_write cov_mirror_write_lost jacobi_pivot_on_rotation \
+  jacobi_write_back_rows_swapped jacobi_early_launch jacobi_rotation_rows_late jacobi_copy_past_last_row \
+  jacobi_write_back_one_parity jacobi_first_pivot_row
 fault_hook_cov := COV_RTL
 fault_message_cov := read and written at word
+fault_message_cov_read_after_write := read out of order by the sums
+fault_message_cov_mirror_write_lost := read out of order outside the sums
 fault_hook_jacobi := JACOBI_RTL
 fault_message_jacobi := (pivot, copy, write-back, rotation)
+fault_message_jacobi_pivot_on_rotation := where the rotation of lane
+fault_message_jacobi_write_back_rows_swapped := where the write-back to bank
+fault_message_jacobi_rotation_rows_late := where the rotation of lane
+fault_message_jacobi_copy_past_last_row := where the copy at the row change
+fault_message_jacobi_write_back_one_parity := where the write-back to bank
+fault_message_jacobi_first_pivot_row := where the pivot of the launch
 fault_unit = $(firstword $(subst _, ,$*))
+fault_message = $(or $(fault_message_$*),$(fault_message_$(fault_unit)))
 
 .PHONY: assertion-faults
 assertion-faults: $(addprefix $(FAULTS)/,$(addsuffix .fired,$(FAULT_CASES)))
@@ -346,8 +357,8 @@ $(FAULTS)/%.fired: FORCE
 	  > $(FAULTS)/$*/make.log 2>&1; echo $$? > $(FAULTS)/$*/make.status; }
 	@[ "$$(cat $(FAULTS)/$*/make.status)" != 0 ] || { echo "$*: the $(fault_unit) bench passed"; exit 1; }
 	@[ -s $(FAULTS)/$*/$(fault_unit).log ] || { echo "$*: the $(fault_unit) bench failed and wrote no log"; exit 1; }
-	@grep -F '$(fault_message_$(fault_unit))' $(FAULTS)/$*/$(fault_unit).log > $(FAULTS)/$*/fired.txt \
-	  || { echo "$*: the $(fault_unit) bench failed without '$(fault_message_$(fault_unit))'"; exit 1; }
+	@grep -F '$(fault_message)' $(FAULTS)/$*/$(fault_unit).log > $(FAULTS)/$*/fired.txt \
+	  || { echo "$*: the $(fault_unit) bench failed without '$(fault_message)'"; exit 1; }
 	@echo "$*: fired $$(wc -l < $(FAULTS)/$*/fired.txt) times, first: $$(head -1 $(FAULTS)/$*/fired.txt)"
 	@touch $@
 

@@ -347,12 +347,16 @@ marked *planned* has not been run yet.
        a job under ``test_mode``. No register file is read and written at one word at one edge, and this
        covers the start and end of every job.
      - none
-     - None needed. The covariance check cannot see a read that reaches its bank after its word's write,
-       which returns F instead of the correction. One test copy reads the lower word one position further
-       out, and 84 of its reads were of that kind. The check fired on that copy only because 259 other reads
-       met a write. The order rests on the bench's comparison of every word.
-     - The covariance bank port check in every bench run. ``make assertion-faults`` (98 firings on the
-       late-read patch). Review probes on the covariance and solver unit benches (run). The solver bench
+     - None needed in the design. In release 1.3 the covariance check could not see a read that reaches its
+       bank after its word's write, which returns F instead of the correction. One test copy read the lower
+       word one position further out, and 84 of its reads were of that kind. The check fired on that copy
+       only because 259 other reads met a write. Release 1.4 adds a word order check, which counts each
+       word's writes in the job at the write ports. A read by the sums must find exactly one write, and a
+       read by the normalization must find the forward-backward sum as the last one.
+     - The covariance bank port check and the word order check in every bench run. ``make assertion-faults``
+       (98 firings of the port check on the late-read patch, 938 of the order check on a patch whose reads
+       of the sums come six cycles late, where the port check does not fire, and 448 on a patch that drops
+       the mirror writes). Review probes on the covariance and solver unit benches (run). The solver bench
        figures at 1.111 and at 1.000 ns match those of release 1.2: covariance 2,387, Jacobi 16,631, select
        47, scan 5,168, detect 181 and latency 24,418.
    * - 36
@@ -424,6 +428,15 @@ marked *planned* has not been run yet.
        Both new checks sample, at the port's edge, the registers that drive that port. Disable iff covers
        only the unit's reset, during which the enables are cleared.
      - none
-     - None needed. The limit is stated here. The unit bench's comparison with the model covers the rows.
-     - ``make assertion-faults`` (46,216, 6,976 and 429 firings). A review probe on the Jacobi unit bench
-       counted each access (run). The Jacobi unit bench passes at 3, 4 and 5 lanes.
+     - None needed in the design. In release 1.3 the limit was stated here. Release 1.4 rebuilds the row of
+       each access from the requests that the access serves. A rotation operand must be the row of the
+       column-q word that its lane read, a write-back read the row of the bank word that its data is
+       written to, the copy the column after the one loaded last, and a pivot from the cache the ``q``
+       counted in launch order from that column. The one-access part of the check is unchanged.
+     - ``make assertion-faults``, with 46,216, 6,976 and 429 firings in release 1.3. With the release 1.4
+       check it fires 46,216 times on row 32's fault, 6,976 on swapped write-back rows and 407 (one-access
+       part) on the early launch. It also fires on four faults made before the port's select, which the
+       release 1.3 check did not see: rotation entries one cycle late (101,672), no wrap after row 14 (29),
+       both R ports on one parity in the write-back (3,052) and a first rotation at ``q = 2`` (8). A review
+       probe on the Jacobi unit bench counted each access (run). The Jacobi unit bench passes at 3, 4 and 5
+       lanes.

@@ -434,14 +434,28 @@ at 4 lanes.
 
 Each cache read port is checked in the same way. In every cycle at most one of its
 accesses takes its data (a lane's rotation operand, the write-back pair, the copy at a
-row change, or the pivot of a row's first rotation when it is not forwarded), and the
-port must be on that access's row. With R read port 0 taking the pivot during a lane's
-rotation read, the fault of row 32 of the design review, the check fails from the first
-rotation, where the bench alone shows only 1,360 wrong values at the end. It also fails
-with V read ports 0 and 1 swapped in the write-back, and with the load shortened to 7
-cycles, which starts a row's first rotation during the write-back (pivot and write-back
-on R read port 0 in one cycle). In that last case the cache load check and the pivot
-unit's checks fire first.
+row change, or the pivot of a row's first rotation when it is not forwarded). The row
+that the access needs is rebuilt from the requests it serves, never from the signals
+that steer the port:
+
+* A rotation operand must be the cache row of the column-q word that its lane read from
+  a bank, ``12 - r`` cycles before rotation p and ``13 - r`` before rotation q, as in
+  the schedule.
+* A write-back read must be the row of the bank word that its data is written to in the
+  next cycle, and that word must belong to the column that the eigenvector write names.
+* The copy must read the column after the one loaded last (0 after 14).
+* A pivot read from the cache must be ``q``, counted in launch order from that column.
+
+So a row that is formed wrongly before the port's select is seen too. With R read port 0
+taking the pivot during a lane's rotation read, the fault of row 32 of the design review,
+the check fails from the first rotation, where the bench alone shows only 1,360 wrong
+values at the end. It also fails with V read ports 0 and 1 swapped in the write-back,
+and with the load shortened to 7 cycles, which starts a row's first rotation during the
+write-back (pivot and write-back on R read port 0 in one cycle). In that case the cache
+load check and the pivot unit's checks fire first. Four more faults leave each port on
+the row that its select names, and the check fails on each: the rotation entries
+registered one cycle late, the next ``p`` not wrapping after row 14, both ``R`` ports on
+one parity in the write-back, and a job's first rotation at ``q = 2``.
 ``make assertion-faults`` applies each of these faults as a patch from
 ``tests/cases/assertion_faults`` to a copy of the unit and passes only when this bench
 then fails with the check's message.

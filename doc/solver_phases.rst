@@ -37,7 +37,10 @@ covariance is built in four steps.
   again rather than buffered. A lower read fetches a word that the previous pair or the
   middle entry writes next, and it reaches the bank at least one cycle before that write.
   No read of a bank meets a write of the same word in one cycle, which an assertion in
-  ``toa_cov`` checks on both banks.
+  ``toa_cov`` checks on both banks. A second assertion counts each word's writes in the
+  job at the write ports. A read by the sums must find exactly one write (the correction
+  or first-row sum), and a read by the normalization must find the forward-backward sum
+  as the last write, so a read that reaches its bank after its word's write fails.
 * Normalization needs the largest component, which is known only at the end, so every
   ``F`` is first stored in a temporary word and rewritten in place once the shift is
   known.
@@ -289,8 +292,8 @@ written into the build folder by the generator beside each testbench
      - seven capture halves (zero, small, moderate, medium, random and full-scale samples,
        and a tone sweep), shifts 0 to 14
      - every upper covariance word, all 256 identity words, the 16 diagonal loads, the
-       shift, and the unit's assertion that no bank is read and written at one word in one
-       cycle
+       shift, and the unit's assertions that no bank is read and written at one word in one
+       cycle and that each bank read finds the writes of its word that its phase needs
    * - ``toa_steer_tb``
      - all 4096 angles, with gaps in the valid stream
      - every steering value
@@ -312,6 +315,11 @@ Every testbench passes in the simulator and in Verilator, and each was seen to f
 when one expected value was changed. The covariance unit's bank port assertion fails on
 a copy of the unit whose bank reads reach the bank one cycle later, at the 14 reads of
 each job that otherwise come one cycle before a write of their word (98 over the seven
-cases). ``make assertion-faults`` repeats that run from a patch in
-``tests/cases/assertion_faults``. The interpolation rule was also checked against exact
-rational rounding on 200,000 random triples in the model alone.
+cases). The word order assertion checks 1,456 bank reads of the sums and 952 of the
+normalization over the seven cases. It fails 938 times on a copy whose reads of the sums
+reach the bank six cycles later, after their word's forward-backward write, where no read
+meets a write in one cycle and the first assertion stays silent. Its normalization part
+fails 448 times on a copy that drops the mirror write of every outer pair.
+``make assertion-faults`` repeats these runs from patches in ``tests/cases/assertion_faults``.
+The interpolation rule was also checked against exact rational rounding on 200,000 random
+triples in the model alone.

@@ -1021,6 +1021,49 @@ module toa_cov
       else $error("covariance bank %0d read and written at word %0d in one cycle", bank,
               $sampled(cov_wr_addr[bank]));
   end
+
+  // BANK WORD ORDER CHECK
+  // A shadow of both banks counts the unit's writes to each word since the job's start, taken
+  // from the write ports alone. A word's first write is its first-row sum or correction and its
+  // second the forward-backward sum, except in row 0, which has no correction. The sums must
+  // read a word of rows 1 to 15 after exactly one write, and normalization an entry right after
+  // its forward-backward sum. The phase of a read is the unit's state when the read reaches the
+  // bank, so that a read that comes a few cycles late is still judged by its own phase.
+  logic [1:0] word_writes [2][128];
+  logic       sum_reading;
+  logic       normalize_reading;
+
+  assign sum_reading = (state == SUM) || (state == SUM_DRAIN);
+  assign normalize_reading = (state == NORMALIZE) || (state == FINISH);
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 2; bank++) begin
+      if (!rst_n || start) begin
+        for (int address = 0; address < 128; address++)
+          word_writes[bank][address] <= '0;
+      end else if (cov_wr_en[bank] && word_writes[bank][cov_wr_addr[bank]] != 2'd3) begin
+        word_writes[bank][cov_wr_addr[bank]] <= word_writes[bank][cov_wr_addr[bank]] + 2'd1;
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank_order_check
+    logic [1:0] writes_before;
+    logic       first_row;
+
+    assign writes_before = word_writes[bank][cov_rd_addr[bank]];
+    assign first_row = cov_rd_addr[bank][6:3] == 4'd0;
+
+    bank_sum_read_in_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      cov_rd_en[bank] && sum_reading |-> !first_row && writes_before == 2'd1)
+      else $error("covariance bank %0d word %0d read out of order by the sums, after %0d of its writes", bank,
+              $sampled(cov_rd_addr[bank]), $sampled(writes_before));
+
+    bank_other_read_in_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      cov_rd_en[bank] && !sum_reading |-> normalize_reading && writes_before == (first_row ? 2'd1 : 2'd2))
+      else $error("covariance bank %0d word %0d read out of order outside the sums, after %0d of its writes",
+              bank, $sampled(cov_rd_addr[bank]), $sampled(writes_before));
+  end
 `endif
 
 endmodule

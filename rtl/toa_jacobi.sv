@@ -1093,16 +1093,14 @@ module toa_jacobi
     else $error("cache load meets a rotated write");
 
   // CACHE READ PORT CHECK
-  // A read port carries one access a cycle, on the row of the access that takes its data: a
-  // lane's rotation operand, the write-back pair, the copy at a row change or the pivot of a
-  // row's first rotation. Ports 0 and 1 are the R ports, the others the V ports.
+  // A read port carries one access a cycle: a lane's rotation operand, the write-back pair, the
+  // copy at a row change or the pivot of a row's first rotation. Ports 0 and 1 are the R ports,
+  // the others the V ports.
   localparam int READ_PORTS = 2 + V_PORTS;
 
-  logic [READ_PORTS-1:0][3:0]      read_users;          // pivot, copy, write-back, rotation
-  logic [READ_PORTS-1:0][3:0][3:0] read_wanted;
-  logic [READ_PORTS-1:0][3:0]      read_wrong_row;
-  logic [READ_PORTS-1:0][3:0]      read_port_row;
-  logic                            pivot_forwarded;
+  logic [READ_PORTS-1:0][3:0] read_users;          // pivot, copy, write-back, rotation
+  logic [READ_PORTS-1:0][3:0] read_port_row;
+  logic                       pivot_forwarded;
 
   always_comb begin
     pivot_forwarded = 1'b0;
@@ -1112,42 +1110,211 @@ module toa_jacobi
     end
 
     read_users = '0;
-    read_wanted = '0;
     for (int port = 0; port < 2; port++) begin
       read_port_row[port] = r_read_row[port];
       read_users[port][0] = rotating && rot_valid[port] && (rot_r[port] || !holds_v(port));
-      read_wanted[port][0] = rot_row[port];
       read_users[port][1] = writing_back && back_row[port] != back_p;
-      read_wanted[port][1] = back_row[port];
     end
     read_users[0][2] = row_change;
-    read_wanted[0][2] = row_p_next;
     read_users[0][3] = launch && !pivot_forwarded;
-    read_wanted[0][3] = launch_q;
 
     for (int port = 0; port < V_PORTS; port++) begin
       int lane;
       lane = v_lane(port);
       read_port_row[2 + port] = v_read_row[port];
       read_users[2 + port][0] = rotating && rot_valid[lane] && !(holds_r(lane) && (rot_r[lane] || !holds_v(lane)));
-      read_wanted[2 + port][0] = rot_row[lane];
       read_users[2 + port][1] = port < 2 && writing_back;
-      read_wanted[2 + port][1] = {count[2:0], 1'(port)};
-    end
-
-    for (int port = 0; port < READ_PORTS; port++) begin
-      for (int user = 0; user < 4; user++)
-        read_wrong_row[port][user] = read_users[port][user] && read_port_row[port] != read_wanted[port][user];
     end
   end
 
   for (genvar port = 0; port < READ_PORTS; port++) begin : g_read_port_check
     cache_read_one_access: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      $onehot0(read_users[port]) && read_wrong_row[port] == '0)
+      $onehot0(read_users[port]))
       else $error("%s cache read port %0d on row %0d for accesses %b (pivot, copy, write-back, rotation)",
                   port < 2 ? "R" : "V", port < 2 ? port : port - 2, $sampled(read_port_row[port]),
                   $sampled(read_users[port]));
   end
+
+  // CACHE READ ROW CHECK
+  // Each access's row is rebuilt from the requests that the access serves, never from the
+  // signals that steer the port. A rotation operand is the row of the column-q word that its
+  // lane read from a bank, 12 - r cycles before rotation p is issued and 13 - r before rotation
+  // q, with r the rank on a shared bank as in the schedule. A write-back read is the row of the
+  // bank word that its data is written to in the next cycle. The copy reads the column after
+  // the one loaded last, and a pivot from the cache is q, counted in launch order from that
+  // column. Rotation and write-back rows are compared a cycle after the read, when the lane
+  // operation or the bank write shows what took the data.
+  typedef struct packed {
+    logic       valid;
+    logic       r;
+    logic       known;            // the word is an entry of column q in its bank
+    logic [3:0] row;
+  } fetch_t;
+
+  localparam int FETCH_AGES = 13;
+
+  // {known, row} of the stored word at address in bank, against a column
+  function automatic logic [4:0] r_row_of(input logic [ADDR_WIDTH-1:0] address, input logic bank,
+                                          input logic [3:0] column);
+    logic [3:0] row;
+    if (address[6:3] == column) begin
+      row = {address[2:0], bank ^ column[0]};
+      return {row > column, row};
+    end
+    row = address[6:3];
+    return {row < column && address[2:0] == column[3:1] && (row[0] ^ column[0]) == bank, row};
+  endfunction
+
+  // LANE FETCHES
+  // An R word names q only together with its row, so q is taken from the V words. The first V
+  // lane reads row 0 in the cycle of the R lanes' first reads, so every R read finds its q.
+  logic [3:0]                         fetch_q;
+  logic [3:0]                         fetch_q_held;
+  fetch_t [LANES-1:0]                 fetch_now;
+  fetch_t [LANES-1:0][FETCH_AGES-1:0] fetched;          // index a: a + 1 cycles ago
+
+  always_comb begin
+    fetch_q = fetch_q_held;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_read[0][lane] && !lane_read_r[0][lane])
+        fetch_q = eig_rd_addr[lane_read_bank[0][lane]][6:3];
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [4:0] decoded;
+      logic       bank;
+      bank = lane_read_bank[0][lane];
+      decoded = r_row_of(cov_rd_addr[bank], bank, fetch_q);
+      fetch_now[lane] = '0;
+      if (lane_read[0][lane] && lane_read_r[0][lane])
+        fetch_now[lane] = {1'b1, 1'b1, decoded};
+      else if (lane_read[0][lane])
+        fetch_now[lane] = {1'b1, 1'b0, 1'b1, eig_rd_addr[bank][2:0], bank};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_q_held <= fetch_q;
+    for (int lane = 0; lane < LANES; lane++) begin
+      fetched[lane][0] <= fetch_now[lane];
+      for (int age = 1; age < FETCH_AGES; age++)
+        fetched[lane][age] <= fetched[lane][age - 1];
+    end
+    if (!rst_n)
+      fetched <= '0;
+  end
+
+  // PORT ROWS ONE CYCLE BACK
+  logic [READ_PORTS-1:0][3:0] port_row_before;
+  logic [LANES-1:0]           rotation_before;
+  logic                       write_back_before;
+
+  always_ff @(posedge clk) begin
+    port_row_before <= read_port_row;
+    write_back_before <= writing_back && rst_n;
+    for (int lane = 0; lane < LANES; lane++)
+      rotation_before[lane] <= rst_n && (jac_op[lane] == OP_ROT || jac_op[lane] == OP_ROT_CONJ);
+  end
+
+  // ROTATION OPERANDS
+  // A rotation that follows one in the cycle before is rotation q of the same entry.
+  logic [LANES-1:0]      rotation_issued;
+  logic [LANES-1:0]      rotation_found;
+  logic [LANES-1:0]      rotation_known;
+  logic [LANES-1:0][3:0] rotation_wanted;
+  logic [LANES-1:0][2:0] rotation_port;            // R ports 0 and 1, V port k at 2 + k
+  logic [LANES-1:0][3:0] rotation_port_row;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      int first_age;
+      rotation_issued[lane] = jac_op[lane] == OP_ROT || jac_op[lane] == OP_ROT_CONJ;
+      first_age = rotation_before[lane] ? 10 : 9;
+      rotation_found[lane] = 1'b0;
+      rotation_known[lane] = 1'b0;
+      rotation_wanted[lane] = '0;
+      rotation_port[lane] = '0;
+      for (int age = first_age; age < first_age + 3; age++) begin
+        if (fetched[lane][age].valid) begin
+          rotation_found[lane] = 1'b1;
+          rotation_known[lane] = fetched[lane][age].known;
+          rotation_wanted[lane] = fetched[lane][age].row;
+          rotation_port[lane] = fetched[lane][age].r ? 3'(lane % 2) : 3'(2 + v_port(lane));
+        end
+      end
+      rotation_port_row[lane] = port_row_before[rotation_port[lane]];
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rotation_row_check
+    cache_rotation_fetched: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      rotation_issued[lane] |-> rotation_found[lane] && rotation_known[lane])
+      else $error("rotation of lane %0d without a word of column q read from its bank", lane);
+
+    cache_rotation_row: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      rotation_issued[lane] && rotation_found[lane] |-> rotation_port_row[lane] == rotation_wanted[lane])
+      else $error("%s cache read port %0d on row %0d, where the rotation of lane %0d needs row %0d",
+                  $sampled(rotation_port[lane]) < 2 ? "R" : "V",
+                  $sampled(rotation_port[lane]) < 2 ? $sampled(rotation_port[lane]) : $sampled(rotation_port[lane]) - 2,
+                  $sampled(rotation_port_row[lane]), lane, $sampled(rotation_wanted[lane]));
+  end
+
+  // WRITE-BACK
+  // R read port b and V read port b feed the words of banks b, and every write-back cycle
+  // writes both eigenvector banks, whose address names the column.
+  logic [1:0][4:0] back_r_row;
+  logic [1:0][3:0] back_v_row;
+
+  always_comb begin
+    for (int bank = 0; bank < 2; bank++) begin
+      back_r_row[bank] = r_row_of(cov_wr_addr[bank], 1'(bank), eig_wr_addr[bank][6:3]);
+      back_v_row[bank] = {eig_wr_addr[bank][2:0], 1'(bank)};
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_write_back_row_check
+    cache_write_back_r_word: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      write_back_before && cov_wr_en[bank] |-> back_r_row[bank][4])
+      else $error("write-back to covariance bank %0d at word %0d, which is not a word of column %0d in that bank",
+                  bank, $sampled(cov_wr_addr[bank]), $sampled(eig_wr_addr[bank][6:3]));
+
+    cache_write_back_r_row: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      write_back_before && cov_wr_en[bank] && back_r_row[bank][4] |-> port_row_before[bank] == back_r_row[bank][3:0])
+      else $error("R cache read port %0d on row %0d, where the write-back to bank %0d needs row %0d", bank,
+                  $sampled(port_row_before[bank]), bank, $sampled(back_r_row[bank][3:0]));
+
+    cache_write_back_v_row: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      write_back_before |-> eig_wr_en[bank] && port_row_before[2 + bank] == back_v_row[bank])
+      else $error("V cache read port %0d on row %0d, where the write-back to bank %0d needs row %0d", bank,
+                  $sampled(port_row_before[2 + bank]), bank, $sampled(back_v_row[bank]));
+  end
+
+  // COPY AND PIVOT
+  // The load reads both eigenvector banks at words of its column, and the rotations of a
+  // row run q = p + 1 to 15 in launch order.
+  logic [3:0] loaded_column;
+  logic [3:0] next_column;
+  logic [3:0] pivot_row;
+
+  assign next_column = loaded_column == 4'(MATRIX_SIZE - 2) ? '0 : loaded_column + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (load_eig_tag[0][0]) begin
+      loaded_column <= eig_rd_addr[0][6:3];
+      pivot_row <= eig_rd_addr[0][6:3] + 4'd1;
+    end else if (launch) begin
+      pivot_row <= pivot_row + 4'd1;
+    end
+  end
+
+  cache_copy_row: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    row_change |-> read_port_row[0] == next_column)
+    else $error("R cache read port 0 on row %0d, where the copy at the row change needs row %0d",
+                $sampled(read_port_row[0]), $sampled(next_column));
+
+  cache_pivot_row: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    launch && !pivot_forwarded |-> read_port_row[0] == pivot_row)
+    else $error("R cache read port 0 on row %0d, where the pivot of the launch needs row %0d",
+                $sampled(read_port_row[0]), $sampled(pivot_row));
 `endif
 
 endmodule

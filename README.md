@@ -46,7 +46,7 @@ as its own release run did.
 flow of `toa_solver` through global placement (which stops on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), the equivalence of that placed
 netlist with the RTL, `signoff run --early` on both levels, the floorplan and scan target check
-(`scripts/check_targets.tcl`), and `make assertion-faults` (about 6 s), which breaks copies of the
+(`scripts/check_targets.tcl`), and `make assertion-faults` (about 12 s), which breaks copies of the
 covariance and Jacobi units with the patches in `tests/cases/assertion_faults` and passes only when each
 unit's bench fails with the message of the assertion that the patch aims at. It took 7 minutes on
 commit b7152aa, with a release run beside it; the equivalence step took 98 s of its budget of 1,200 s
@@ -151,8 +151,10 @@ Open:
   ports from a reset. Solver 21 needs a power-up state that no port sets (the pivot start run caught it on
   release 1.1), and solver 97 shows only through the RTL's own pivot loop assertion, which the netlist draw
   does not carry.
-- The covariance check cannot see a read that reaches its bank after its word's write, and the Jacobi read
-  port check takes each access's row from the signal that the port selects (design review rows 35 and 40).
+- The covariance bank check sees the order of each word's reads and writes, not which word a read should
+  address, and the Jacobi cache checks trust the unit's read tags and strobes; a fault that moves a cache row
+  and its bank read together passes them (design review rows 35 and 40). The unit benches' comparison with
+  the model covers both.
 - The power benches do not check the isolation enable itself, nor read back the APB registers and the
   cleared statistics after `rst_n` alone; `presetn` alone and a power-down during a job are not run on the
   netlists. `make netlist-fail-cases` ran on release 1.2's netlists, not in the release run.
