@@ -62,22 +62,42 @@ cp -r "$stages" "$work/in/stages"
 # A pass needs exit 0 and a report with every compare point proved. The only
 # instances that may be dropped are those without pins (fill, decap, taps).
 proved() {
-  python3 - "$1" "$2" "$3" <<'SCRIPT'
+  python3 - "$1" "$2" "$3" ${4:+"$4"} <<'SCRIPT'
 import json
+import os
 import re
 import sys
 
 report = json.load(open(sys.argv[1]))
 pinless = re.compile(r"^\s*[A-Za-z_]\w*\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(\s*\)\s*;", re.M)
-expected = [len(pinless.findall(open(netlist).read())) for netlist in sys.argv[2:]]
+expected = [len(pinless.findall(open(netlist).read())) for netlist in sys.argv[2:4]]
 faults = []
 if report.get("verdict") != "EQUIVALENT" or report.get("exit_code") != 0:
     faults.append(f"verdict {report.get('verdict')}")
+# The spare registers and clock gates of the layout drive nothing, so each
+# is a compare point of the candidate alone. They may stand one-sided only
+# if every spare that holds state has its output open, no register was
+# paired under another name, and the counts agree exactly.
+spares = 0
+pattern = os.environ.get("EQUIV_SPARES", "")
+if pattern and len(sys.argv) > 3:
+    text = open(sys.argv[3]).read()
+    for master, name, pins in re.findall(r"^\s*(\S+)\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
+        if not re.fullmatch(pattern, name):
+            continue
+        driven = [pin for pin in re.findall(r"\.(QN|Q|GCLK)\s*\(\s*([^)\s]+)\s*\)", pins)]
+        if driven:
+            faults.append(f"spare {name} drives {driven[0][1]}")
+        spares += 1
+    print(f"spare registers and clock gates: {spares}")
 for design in report["designs"]:
     points = design["compare_points"]
     for key in ("one_sided", "agreed_open", "open", "broken", "cell_mismatch"):
-        if points[key]:
-            faults.append(f"{design['role']}: {points[key]} compare points {key}")
+        allowed = spares if key == "one_sided" and design["role"] == "candidate" else 0
+        if points[key] != allowed:
+            faults.append(f"{design['role']}: {points[key]} compare points {key}, {allowed} expected")
+if spares and (report["registers"]["unpaired"] != [0, spares] or report["registers"]["renamed_count"] != 0):
+    faults.append(f"registers unpaired {report['registers']['unpaired']}, renamed {report['registers']['renamed_count']}, spares {spares}")
     for key, count in points["skipped"].items():
         if count:
             faults.append(f"{design['role']}: {count} compare points skipped as {key}")
@@ -104,7 +124,7 @@ for step in rtl paired; do
   seconds=$((SECONDS - start))
   case $step in
     rtl) pair=(in/ref.v in/synth.v) ;;
-    paired) pair=(in/synth.v in/placed.v) ;;
+    paired) pair=(in/synth.v in/placed.v in/placed.v) ;;
   esac
   if [ $status -eq 0 ] && proved $step.json "${pair[@]}" > $step.faults; then
     echo "$top $step: $(grep -m1 "Verdict" $step.log | sed 's/.*Verdict: //') ($seconds s)"

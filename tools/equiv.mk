@@ -4,6 +4,8 @@
 
 EQUIV ?= build/equiv_final
 EQUIV_LIBS ?= $(LIB_FILES_SS) $(MACRO_LIBS)
+# Spare registers and clock gates, which the proof may see in the final netlist alone
+EQUIV_SPARE_PATTERN ?= spare_[0-9]+_(dff|icg)
 EQUIV_SOLVER_RTL ?= $(SOLVER_RTL)
 EQUIV_SOLVER_SYNTH ?= $(SOLVER)/1_synth.v
 EQUIV_SOLVER_STAGES ?= $(SOLVER)/stages
@@ -14,7 +16,7 @@ EQUIV_TOP_STAGES ?= $(TOP)/stages
 EQUIV_TOP_FINAL ?= $(TOP)/6_final.v
 
 # $(1) level, $(2) boxes, $(3) synthesis netlist, $(4) synthesis stages, $(5) final netlist, $(6) RTL
-equiv_final = EQUIV_TOP=$(1) EQUIV_BOXES='$(2)' EQUIV_LIBS='$(EQUIV_LIBS)' EQUIV_SYNTH=$(3) EQUIV_STAGES=$(4) \
+equiv_final = EQUIV_TOP=$(1) EQUIV_SPARES='$(EQUIV_SPARE_PATTERN)' EQUIV_BOXES='$(2)' EQUIV_LIBS='$(EQUIV_LIBS)' EQUIV_SYNTH=$(3) EQUIV_STAGES=$(4) \
   EQUIV_JOBS=tools/eqcheck_final_$(1:toa_%=%) EQUIV_WORK=$(EQUIV)/$(1) tools/ci_equiv.sh $(5) $(6)
 
 equiv_final_solver = $(call equiv_final,toa_solver,,$(EQUIV_SOLVER_SYNTH),$(EQUIV_SOLVER_STAGES),$(EQUIV_SOLVER_FINAL),$(EQUIV_SOLVER_RTL))
