@@ -375,7 +375,7 @@ ci-bench-top:
 	signoff run signoff/toa_top.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/toa_top
 
 ci-equiv: ci-flow
-	@EQUIV_LIBS='$(LIB_FILES_SS) $(MACRO_LIBS)' tools/ci_equiv.sh $(SOLVER)/3_place.v $(SOLVER_RTL)
+	@EQUIV_LIBS='$(LIB_FILES_SS) $(MACRO_LIBS)' EQUIV_SPARES='$(EQUIV_SPARE_PATTERN)' tools/ci_equiv.sh $(SOLVER)/3_place.v $(SOLVER_RTL)
 
 ci-early-solver: ci-flow
 	signoff run signoff/toa_solver.toml --early $(SOLVER)/3_place.def -j 4 --out $(CI)/toa_solver.early
@@ -398,6 +398,8 @@ include tools/signoff_scripts.mk
 include tools/equiv.mk
 include tools/sim.mk
 include flow/views.mk
+include tools/eco_rehearsal.mk
+include flow/eco_rehearsal.mk
 
 .PHONY: signoff signoff-levels signoff-scripts
 SIGNOFF_LEVEL_STEPS := signoff-solver signoff-top

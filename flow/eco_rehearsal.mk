@@ -1,0 +1,212 @@
+# ECO REHEARSAL
+# Two metal-only ECOs on the signed-off databases in ECO_BASE, each from an
+# RTL patch and a change list in tests/cases/eco_rehearsal/. Every step runs
+# for each change, also after one has failed, and the summary lists them all.
+.PHONY: eco-rehearsal eco-step eco-summary
+
+ECO_BASE ?= build
+ECO := build/eco_rehearsal
+ECO_CASES := tests/cases/eco_rehearsal
+ECO_REHEARSALS := solver_flat_peak top_strays_after_reset
+ECO_STEPS := layout gds def-compare gds-compare moved-cell synthesis equivalence equivalence-release \
+  simulation simulation-release signoff-config signoff-routing signoff-drc signoff-lvs signoff-slack \
+  signoff-electrical signoff-frozen
+ECO_SIGNOFF_CHECKS := routing drc lvs slack electrical frozen
+
+# Each change names its level, the unit that its patch changes, its directed
+# bench with that bench's pass line, and the line with which the bench must
+# fail on the release.
+eco_level_solver_flat_peak := toa_solver
+eco_unit_solver_flat_peak := toa_detect
+eco_bench_solver_flat_peak := eco_flat_peak_tb
+eco_pass_solver_flat_peak := FLAT PEAK PASS
+eco_release_fault_solver_flat_peak := found is 1 with a flat fine peak
+eco_level_top_strays_after_reset := toa_top
+eco_unit_top_strays_after_reset := toa_capture
+eco_bench_top_strays_after_reset := eco_strays_tb
+eco_pass_top_strays_after_reset := STRAYS PASS
+eco_release_fault_top_strays_after_reset := DROPPED 2 after a stray run at reset
+
+# What [frozen] keeps. Logic is kept but for the registers of the base whose
+# logic the patch changes, which each change names, and the spare registers
+# that it uses, which its record names.
+eco_frozen_keep := base_layers logic pins outline
+eco_changed_solver_flat_peak := u_detect.result[35]
+eco_changed_top_strays_after_reset := u_capture.measurement_dropped
+
+# From the project's own build, the base's layouts and views are brought up
+# to date first; they are not rebuilt when their inputs are unchanged.
+eco-rehearsal: $(if $(filter build,$(ECO_BASE)),gds-solver abstract-solver gds-top)
+	@rm -rf $(ECO)/steps && mkdir -p $(ECO)/steps
+	@for change in $(ECO_REHEARSALS); do \
+	  for step in $(ECO_STEPS); do \
+	    echo "== $$change $$step"; start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory eco-step ECO_CHANGE=$$change ECO_STEP=$$step \
+	      SOLVER=$(ECO_BASE)/toa_solver TOP=$(ECO_BASE)/toa_top > $(ECO)/steps/$$change.$$step.log 2>&1; \
+	    then result=passed; else result=failed; fi; \
+	    tail -4 $(ECO)/steps/$$change.$$step.log; \
+	    echo "$$change $$step $$result $$(( $$(date +%s) - start ))" | tee -a $(ECO)/steps/steps.txt; \
+	  done; \
+	done
+	@$(MAKE) --no-print-directory eco-summary
+	@failed=$$(awk '$$3 != "passed" {print $$1 ":" $$2}' $(ECO)/steps/steps.txt | tr '\n' ' '); \
+	  [ $$(wc -l < $(ECO)/steps/steps.txt) -eq $(words $(foreach change,$(ECO_REHEARSALS),$(ECO_STEPS))) ] \
+	    || failed="$$failed (some steps did not end)"; \
+	  if [ -n "$$failed" ]; then echo "make eco-rehearsal failed: $$failed"; exit 1; fi; \
+	  echo "make eco-rehearsal passed"
+
+eco-summary:
+	python3 scripts/eco/summary.py --eco $(ECO) --base $(ECO_BASE) --changes $(foreach change,$(ECO_REHEARSALS),$(change):$(eco_level_$(change))) \
+	  > $(ECO)/summary.rst
+	cat $(ECO)/summary.rst
+
+# ONE STEP OF ONE CHANGE
+ECO_CHANGE ?=
+ECO_STEP ?=
+eco_dir = $(ECO)/$(ECO_CHANGE)
+eco_level = $(eco_level_$(ECO_CHANGE))
+eco_base_dir = $(ECO_BASE)/$(eco_level)
+eco_unit = $(eco_unit_$(ECO_CHANGE))
+eco_rtl = $(patsubst rtl/$(eco_unit).sv,$(eco_dir)/rtl/$(eco_unit).sv,$(if $(filter toa_solver,$(eco_level)),$(SOLVER_RTL),$(TOP_RTL)))
+eco_layout_toa_solver = $(solver_layout) FAST_LIB_FILES='$(FAST_LIB_FILES)'
+eco_layout_toa_top = $(top_layout) FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)'
+
+eco-step:
+	@[ -n "$(eco_level)" ] || { echo "no ECO rehearsal named '$(ECO_CHANGE)'"; exit 1; }
+	@$(MAKE) --no-print-directory eco-$(ECO_STEP)
+
+.PHONY: eco-layout eco-gds eco-def-compare eco-gds-compare eco-moved-cell eco-synthesis eco-equivalence \
+  eco-equivalence-release eco-simulation eco-simulation-release eco-signoff-config $(addprefix eco-signoff-,$(ECO_SIGNOFF_CHECKS))
+
+# LAYOUT
+# The change list is applied to the routed base; the router may leave no
+# marker. The change's folder starts empty, so that no step reads a file of
+# an earlier run.
+eco-layout:
+	@rm -rf $(eco_dir) && mkdir -p $(eco_dir)
+	$(call layout,flow/eco_rehearsal.tcl,$(eco_dir)/eco.log,$(eco_layout_$(eco_level)) RESULTS_DIR=$(eco_dir) \
+	  ODB_FILE=$(eco_base_dir)/6_final.odb BASE_SPEF=$(eco_base_dir)/6_final.spef ECO_CHANGES=$(ECO_CASES)/$(ECO_CHANGE).tcl)
+	@cat $(eco_dir)/reports/eco_changes.txt $(eco_dir)/reports/eco_record.txt
+	@grep -qx 'router_markers 0' $(eco_dir)/reports/eco_record.txt || { echo "$(ECO_CHANGE): the router left markers"; exit 1; }
+
+# GDS
+# The merge of the Makefile, on the ECO's DEF. The top takes the base's
+# solver stream.
+eco_gds_inputs_toa_solver = $(CELL_GDS)
+eco_gds_inputs_toa_top = $(CELL_GDS) $(ECO_BASE)/toa_solver/6_final.gds
+
+# $(1) DEF, $(2) GDS to write
+define eco_stream
+	@GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(eco_level) -rd in_def=$(1) -rd in_files='$(eco_gds_inputs_$(eco_level))' \
+	  -rd seal_file= -rd out_file=$(2) -rd tech_file=$(eco_base_dir)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(2:.gds=_gds.log) 2>&1 || { tail -20 $(2:.gds=_gds.log); exit 1; }
+	@$(if $(filter toa_top,$(eco_level)),klayout -zz -rd gds=$(2) -r flow/gds_unique_shapes.py >> $(2:.gds=_gds.log) 2>&1 \
+	  || { tail -20 $(2:.gds=_gds.log); exit 1; },true)
+	@klayout -zz -rd gds=$(2) -r flow/gds_fixed_dates.py >> $(2:.gds=_gds.log) 2>&1 || { tail -20 $(2:.gds=_gds.log); exit 1; }
+endef
+
+eco-gds:
+	@rm -f $(eco_dir)/6_final.gds
+	$(call eco_stream,$(eco_dir)/6_final.def,$(eco_dir)/6_final.gds)
+	@ls -l $(eco_dir)/6_final.gds
+
+# LAYOUT COMPARES
+eco-def-compare:
+	python3 scripts/eco/def_compare.py $(eco_base_dir)/6_final.def $(eco_dir)/6_final.def --report $(eco_dir)/def_compare.txt
+
+eco-gds-compare:
+	python3 scripts/eco/gds_compare.py $(eco_base_dir)/6_final.gds $(eco_dir)/6_final.gds
+
+# Both compares must fail on a copy of the ECO's layout with one cell moved,
+# and name that cell or its place.
+eco-moved-cell:
+	@rm -rf $(eco_dir)/moved && mkdir -p $(eco_dir)/moved
+	@line=$$(awk '$$1 == "$(eco_level)" {print $$2, $$3, $$4}' $(ECO_CASES)/moved_cells.txt); \
+	  [ -n "$$line" ] || { echo "$(ECO_CASES)/moved_cells.txt names no cell of $(eco_level)"; exit 1; }; \
+	  set -- $$line; python3 scripts/eco/move_instance.py $(eco_dir)/6_final.def $(eco_dir)/moved/6_final.def "$$1" --dx $$2 --dy $$3
+	$(call eco_stream,$(eco_dir)/moved/6_final.def,$(eco_dir)/moved/6_final.gds)
+	@cell=$$(awk '$$1 == "$(eco_level)" {print $$2}' $(ECO_CASES)/moved_cells.txt); status=0; \
+	  if python3 scripts/eco/def_compare.py $(eco_base_dir)/6_final.def $(eco_dir)/moved/6_final.def > $(eco_dir)/moved/def_compare.log; \
+	  then echo "DEF compare passed a moved cell"; status=1; \
+	  elif ! grep -qF "moved: 1" $(eco_dir)/moved/def_compare.log || ! grep -qF "$$cell:" $(eco_dir)/moved/def_compare.log; \
+	  then echo "DEF compare failed, but not on the moved cell alone"; status=1; fi; \
+	  if python3 scripts/eco/gds_compare.py $(eco_base_dir)/6_final.gds $(eco_dir)/moved/6_final.gds > $(eco_dir)/moved/gds_compare.log; \
+	  then echo "GDS compare passed a moved cell"; status=1; \
+	  elif ! grep -qE "differences: 2$$" $(eco_dir)/moved/gds_compare.log; \
+	  then echo "GDS compare failed, but not on one moved instance"; status=1; fi; \
+	  cat $(eco_dir)/moved/def_compare.log $(eco_dir)/moved/gds_compare.log; exit $$status
+
+# SYNTHESIS OF THE PATCHED RTL
+# The patch is applied to a copy of the unit, and the released RTL stays as
+# it is.
+eco-synthesis:
+	@rm -rf $(eco_dir)/rtl $(eco_dir)/synth && mkdir -p $(eco_dir)/rtl $(eco_dir)/synth
+	@patch --forward --silent --fuzz=0 --no-backup-if-mismatch --reject-file=- --output=$(eco_dir)/rtl/$(eco_unit).sv \
+	  rtl/$(eco_unit).sv $(ECO_CASES)/$(ECO_CHANGE).patch < /dev/null \
+	  || { echo "$(ECO_CASES)/$(ECO_CHANGE).patch does not apply to rtl/$(eco_unit).sv"; exit 1; }
+	$(call synthesize,$(eco_level),$(eco_rtl),$(if $(filter toa_solver,$(eco_level)),$(SOLVER_SDC),$(TOP_SDC)),$(if \
+	  $(filter toa_top,$(eco_level)),toa_solver),$(eco_dir)/synth/1_synth.v,$(eco_dir)/synth,$(if \
+	  $(filter toa_solver,$(eco_level)),$(SOLVER_GATE_BITS)))
+
+# EQUIVALENCE
+# The patched RTL against its synthesized netlist, and that netlist against
+# the ECO's, register by register. Spares that drive nothing are taken off a
+# copy of the netlist for the proof, since they are no part of the function.
+# The release's own netlist must fail the same proof.
+eco_boxes_toa_solver :=
+eco_boxes_toa_top := toa_solver
+
+# $(1) final netlist, $(2) work folder
+eco_equivalence = mkdir -p $(2) && python3 scripts/eco/without_free_spares.py $(1) $(2)/final.v && \
+  $(call equiv_final,$(eco_level),$(eco_boxes_$(eco_level)),$(eco_dir)/synth/1_synth.v,$(eco_dir)/synth/stages,$(2)/final.v,$(eco_rtl))
+
+eco-equivalence eco-equivalence-release: EQUIV_SPARE_PATTERN =
+eco-equivalence: EQUIV = $(eco_dir)/equiv
+eco-equivalence:
+	@rm -rf $(EQUIV)
+	@$(call eco_equivalence,$(eco_dir)/6_final.v,$(EQUIV))
+	@$(call eco_register_pairs,$(EQUIV)/$(eco_level),$(EQUIV)/register_pairs.txt)
+
+eco-equivalence-release: EQUIV = $(eco_dir)/equiv_release
+eco-equivalence-release:
+	@rm -rf $(EQUIV)
+	@if $(call eco_equivalence,$(eco_base_dir)/6_final.v,$(EQUIV)); then \
+	  echo "the release netlist passed the proof against the patched RTL"; exit 1; fi; \
+	  echo "the release netlist failed the proof against the patched RTL, as it must"
+
+# DIRECTED SIMULATION
+# Both levels' netlists run together: the ECO's level from the ECO, the
+# other from the base.
+eco_netlists = $(if $(filter toa_solver,$(eco_level)),$(1)/6_final.v $(ECO_BASE)/toa_top/6_final.v,$(ECO_BASE)/toa_solver/6_final.v $(1)/6_final.v)
+eco_sim_sources = $(NETLIST_SIM)/cells.v rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v $(1) tb/toa_tb_pmic.sv \
+  tests/netlist/$(eco_bench_$(ECO_CHANGE)).sv
+
+eco-simulation: $(NETLIST_SIM)/cells.v
+	@mkdir -p $(eco_dir)/sim
+	$(call netlist_sim,$(eco_bench_$(ECO_CHANGE)),$(call eco_sim_sources,$(call eco_netlists,$(eco_dir))),$(eco_dir)/sim/eco.log,$(eco_pass_$(ECO_CHANGE)))
+
+eco-simulation-release: $(NETLIST_SIM)/cells.v
+	@mkdir -p $(eco_dir)/sim
+	@if $(NETLIST_SIM_RUN) $(call eco_sim_sources,$(call eco_netlists,$(eco_base_dir))) --top $(eco_bench_$(ECO_CHANGE)) \
+	  > $(eco_dir)/sim/release.log 2>&1; then echo "the bench passed on the release"; exit 1; fi
+	@grep -F '$(eco_release_fault_$(ECO_CHANGE))' $(eco_dir)/sim/release.log \
+	  || { tail -20 $(eco_dir)/sim/release.log; echo "the bench failed on the release without '$(eco_release_fault_$(ECO_CHANGE))'"; exit 1; }
+
+# SIGN-OFF
+# The level's configuration with the patched RTL, the ECO's files and a
+# [frozen] table on the base. Each check runs on its own, one at a time.
+eco_config = $(eco_dir)/eco_$(ECO_CHANGE).toml
+
+eco-signoff-config:
+	python3 scripts/eco/signoff_config.py signoff/$(eco_level).toml $(eco_config) --base $(ECO_BASE) --layout $(eco_dir) \
+	  --synth $(eco_dir)/synth/1_synth.v --design $(eco_dir)/design.json --patched $(eco_dir)/rtl/$(eco_unit).sv \
+	  --keep $(eco_frozen_keep) --changed '$(eco_changed_$(ECO_CHANGE))' --record $(eco_dir)/reports/eco_record.txt
+	signoff validate $(eco_config)
+
+$(addprefix eco-signoff-,$(ECO_SIGNOFF_CHECKS)):
+	@rm -rf $(eco_dir)/signoff/$(@:eco-signoff-%=%)
+	signoff run $(eco_config) --only $(@:eco-signoff-%=%) -j 4 --out $(eco_dir)/signoff/$(@:eco-signoff-%=%) \
+	  > $(eco_dir)/signoff_$(@:eco-signoff-%=%).log 2>&1 || { tail -30 $(eco_dir)/signoff_$(@:eco-signoff-%=%).log; exit 1; }
+	@tail -12 $(eco_dir)/signoff_$(@:eco-signoff-%=%).log
+	@tail -1 $(eco_dir)/signoff_$(@:eco-signoff-%=%).log | grep -q '^SIGNOFF PARTIAL ' \
+	  || { echo "$(ECO_CHANGE): signoff $(@:eco-signoff-%=%) did not end on SIGNOFF PARTIAL"; exit 1; }
