@@ -96,11 +96,11 @@ for design in report["designs"]:
         allowed = spares if key == "one_sided" and design["role"] == "candidate" else 0
         if points[key] != allowed:
             faults.append(f"{design['role']}: {points[key]} compare points {key}, {allowed} expected")
-if spares and (report["registers"]["unpaired"] != [0, spares] or report["registers"]["renamed_count"] != 0):
-    faults.append(f"registers unpaired {report['registers']['unpaired']}, renamed {report['registers']['renamed_count']}, spares {spares}")
     for key, count in points["skipped"].items():
         if count:
             faults.append(f"{design['role']}: {count} compare points skipped as {key}")
+if spares and (report["registers"]["unpaired"] != [0, spares] or report["registers"]["renamed_count"] != 0):
+    faults.append(f"registers unpaired {report['registers']['unpaired']}, renamed {report['registers']['renamed_count']}, spares {spares}")
 comparison = report["comparison"]
 if comparison["compare_points_compared"] != comparison["compare_points_comparable"]:
     faults.append(f"{comparison['compare_points_compared']} of {comparison['compare_points_comparable']} compare points compared")
