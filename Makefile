@@ -450,22 +450,29 @@ spare-check:
 	  --outside u_solver --near-loads u_solver=$(SOLVER)/toa_solver.lef --near-ports 'csi=csi_.*' 'result=res_.*') || status=1; \
 	exit $$status
 
-# Each bad copy of the solver's DEF must fail: one without its XOR2 spares,
-# one whose first spare register is no longer fixed, and one in which the
-# first inverter has moved a site since the floorplan.
+# Each bad copy of a DEF must fail: the solver's without its XOR2 spares,
+# with its first spare register no longer fixed, and with its first inverter
+# moved a site since the floorplan, and the top's with its first inverter
+# over the solver.
 spare-check-cases:
 	@mkdir -p $(SPARE_CHECK)/cases
 	@grep -v -E '^ +- spare_[0-9]+_xor2 ' $(SOLVER)/6_final.def > $(SPARE_CHECK)/cases/no_xor2.def
 	@sed -E 's/^( +- spare_00_dff .*)\+ FIXED/\1+ PLACED/' $(SOLVER)/6_final.def > $(SPARE_CHECK)/cases/placed_dff.def
 	@grep -q -E '^ +- spare_00_dff .*\+ PLACED' $(SPARE_CHECK)/cases/placed_dff.def
-	@awk '/^ +- spare_00_inv / { $$8 = $$8 + 54 } { print }' $(SOLVER)/6_final.def > $(SPARE_CHECK)/cases/moved_inv.def
+	@awk '/^ +- spare_00_inv / { $$7 = $$7 + 54 } { print }' $(SOLVER)/6_final.def > $(SPARE_CHECK)/cases/moved_inv.def
 	@! cmp -s $(SOLVER)/6_final.def $(SPARE_CHECK)/cases/moved_inv.def
+	@awk '/^ +- spare_00_inv / { $$7 = 60000; $$8 = 100000 } { print }' $(TOP)/6_final.def > $(SPARE_CHECK)/cases/top_inv_over_solver.def
+	@! cmp -s $(TOP)/6_final.def $(SPARE_CHECK)/cases/top_inv_over_solver.def
 	@for case in no_xor2 placed_dff moved_inv; do \
 	  if $(call spare_check,$(SPARE_CHECK)/cases/$$case.def,toa_solver,$(SPARE_CHECK)/cases/$$case.rpt,--start $(SOLVER)/2_floorplan.def) \
 	    > $(SPARE_CHECK)/cases/$$case.log 2>&1; then \
 	    echo "spare check passed the bad case $$case"; exit 1; fi; \
 	  echo "spare check case $$case: $$(tail -1 $(SPARE_CHECK)/cases/$$case.log)"; \
 	done
+	@if $(call spare_check,$(SPARE_CHECK)/cases/top_inv_over_solver.def,toa_top,$(SPARE_CHECK)/cases/top_inv_over_solver.rpt,\
+	    --outside u_solver) > $(SPARE_CHECK)/cases/top_inv_over_solver.log 2>&1; then \
+	  echo "spare check passed the bad case top_inv_over_solver"; exit 1; fi; \
+	  grep -F "spares over u_solver, such as spare_00_inv" $(SPARE_CHECK)/cases/top_inv_over_solver.log
 
 # NETLIST BENCHES ON BAD INPUTS
 # Every fail path of the power-cycle and rst_n benches is run on an edited

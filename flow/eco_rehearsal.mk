@@ -9,7 +9,7 @@ ECO := build/eco_rehearsal
 ECO_CASES := tests/cases/eco_rehearsal
 ECO_REHEARSALS := solver_flat_peak top_strays_after_reset
 ECO_STEPS := layout gds def-compare gds-compare moved-cell synthesis equivalence equivalence-release \
-  simulation simulation-release signoff-config signoff-routing signoff-drc signoff-lvs signoff-slack \
+  simulation simulation-release power-cycle signoff-config signoff-routing signoff-drc signoff-lvs signoff-slack \
   signoff-electrical signoff-frozen
 ECO_SIGNOFF_CHECKS := routing drc lvs slack electrical frozen
 
@@ -48,9 +48,14 @@ eco-rehearsal: $(if $(filter build,$(ECO_BASE)),gds-solver abstract-solver gds-t
 	    echo "$$change $$step $$result $$(( $$(date +%s) - start ))" | tee -a $(ECO)/steps/steps.txt; \
 	  done; \
 	done
+	@echo "== refused_unclamped layout"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory eco-refusal > $(ECO)/steps/refused_unclamped.layout.log 2>&1; \
+	  then result=passed; else result=failed; fi; \
+	  tail -2 $(ECO)/steps/refused_unclamped.layout.log; \
+	  echo "refused_unclamped layout $$result $$(( $$(date +%s) - start ))" | tee -a $(ECO)/steps/steps.txt
 	@$(MAKE) --no-print-directory eco-summary
 	@failed=$$(awk '$$3 != "passed" {print $$1 ":" $$2}' $(ECO)/steps/steps.txt | tr '\n' ' '); \
-	  [ $$(wc -l < $(ECO)/steps/steps.txt) -eq $(words $(foreach change,$(ECO_REHEARSALS),$(ECO_STEPS))) ] \
+	  [ $$(wc -l < $(ECO)/steps/steps.txt) -eq $(words $(foreach change,$(ECO_REHEARSALS),$(ECO_STEPS)) refusal) ] \
 	    || failed="$$failed (some steps did not end)"; \
 	  if [ -n "$$failed" ]; then echo "make eco-rehearsal failed: $$failed"; exit 1; fi; \
 	  echo "make eco-rehearsal passed"
@@ -71,12 +76,25 @@ eco_rtl = $(patsubst rtl/$(eco_unit).sv,$(eco_dir)/rtl/$(eco_unit).sv,$(if $(fil
 eco_layout_toa_solver = $(solver_layout) FAST_LIB_FILES='$(FAST_LIB_FILES)'
 eco_layout_toa_top = $(top_layout) FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)'
 
+# A change list that reads a solver output ahead of its clamp must stop the
+# stage with its own message, before anything changes.
+.PHONY: eco-refusal eco-refused-layout
+eco-refusal:
+	@rm -rf $(ECO)/refused_unclamped && mkdir -p $(ECO)/refused_unclamped
+	@if $(MAKE) --no-print-directory eco-refused-layout SOLVER=$(ECO_BASE)/toa_solver TOP=$(ECO_BASE)/toa_top; then \
+	  echo "the stage took a solver output ahead of its clamp"; exit 1; fi
+	@grep -F "comes straight from u_solver/det_valid" $(ECO)/refused_unclamped/eco.log
+
+eco-refused-layout:
+	$(call layout,flow/eco_rehearsal.tcl,$(ECO)/refused_unclamped/eco.log,$(eco_layout_toa_top) RESULTS_DIR=$(ECO)/refused_unclamped \
+	  ODB_FILE=$(ECO_BASE)/toa_top/6_final.odb BASE_SPEF=$(ECO_BASE)/toa_top/6_final.spef ECO_CHANGES=$(ECO_CASES)/refused_unclamped.tcl)
+
 eco-step:
 	@[ -n "$(eco_level)" ] || { echo "no ECO rehearsal named '$(ECO_CHANGE)'"; exit 1; }
 	@$(MAKE) --no-print-directory eco-$(ECO_STEP)
 
 .PHONY: eco-layout eco-gds eco-def-compare eco-gds-compare eco-moved-cell eco-synthesis eco-equivalence \
-  eco-equivalence-release eco-simulation eco-simulation-release eco-signoff-config $(addprefix eco-signoff-,$(ECO_SIGNOFF_CHECKS))
+  eco-equivalence-release eco-simulation eco-simulation-release eco-power-cycle eco-signoff-config $(addprefix eco-signoff-,$(ECO_SIGNOFF_CHECKS))
 
 # LAYOUT
 # The change list is applied to the routed base; the router may leave no
@@ -170,8 +188,11 @@ eco-equivalence:
 eco-equivalence-release: EQUIV = $(eco_dir)/equiv_release
 eco-equivalence-release:
 	@rm -rf $(EQUIV)
-	@if $(call eco_equivalence,$(eco_base_dir)/6_final.v,$(EQUIV)); then \
-	  echo "the release netlist passed the proof against the patched RTL"; exit 1; fi; \
+	@if $(call eco_equivalence,$(eco_base_dir)/6_final.v,$(EQUIV)) > $(EQUIV).log 2>&1; then \
+	  cat $(EQUIV).log; echo "the release netlist passed the proof against the patched RTL"; exit 1; fi; \
+	  cat $(EQUIV).log; \
+	  grep -q "^$(eco_level) paired: FAILED, not equivalent" $(EQUIV).log \
+	    || { echo "the proof of the release netlist did not end as not equivalent"; exit 1; }; \
 	  echo "the release netlist failed the proof against the patched RTL, as it must"
 
 # DIRECTED SIMULATION
@@ -191,6 +212,14 @@ eco-simulation-release: $(NETLIST_SIM)/cells.v
 	  > $(eco_dir)/sim/release.log 2>&1; then echo "the bench passed on the release"; exit 1; fi
 	@grep -F '$(eco_release_fault_$(ECO_CHANGE))' $(eco_dir)/sim/release.log \
 	  || { tail -20 $(eco_dir)/sim/release.log; echo "the bench failed on the release without '$(eco_release_fault_$(ECO_CHANGE))'"; exit 1; }
+
+# POWER CYCLE
+# The power-cycle bench on both levels' netlists, the ECO's level from the
+# ECO, so that the changed logic goes through VDD_SR off and on.
+eco-power-cycle:
+	@$(MAKE) --no-print-directory power-cycle-sim NETLIST_SIM=$(eco_dir)/power_sim \
+	  $(if $(filter toa_solver,$(eco_level)),SOLVER_NETLIST=$(eco_dir)/6_final.v TOP_NETLIST=$(ECO_BASE)/toa_top/6_final.v,\
+	  SOLVER_NETLIST=$(ECO_BASE)/toa_solver/6_final.v TOP_NETLIST=$(eco_dir)/6_final.v)
 
 # SIGN-OFF
 # The level's configuration with the patched RTL, the ECO's files and a

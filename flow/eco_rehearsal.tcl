@@ -107,6 +107,11 @@ proc source_place {source} {
   set places {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
+      # A hardened block's output is on its own rail, and in the top only
+      # its clamped copy may be read.
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        error "net $source comes straight from [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: take its clamped copy"
+      }
       lappend places [centre [$iterm getInst]]
     }
   }

@@ -72,7 +72,7 @@ def read_def_pins_and_loads(path, driver):
                 if match:
                     pins[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
             elif inst:
-                members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
+                members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split(" + ")[0])
                 if any(member == inst and pin in outputs for member, pin in members):
                     loads.extend(member.replace("\\", "") for member, _ in members if member not in (inst, "PIN"))
     return pins, loads
