@@ -10,7 +10,9 @@ with the layout figures of the release 1.1 run. The area recovery of release 1.2
 covariance, lane, scan and detector RTL, gated the solver's register groups and registered the solver's reset,
 so a fourth reader with only the specification and that change worked the cases of rows 24 to 33. Release 1.3
 moved ``clk`` to 1.000 ns and changed the pivot unit's start decode, synthesis, repair and pins, and a fifth
-reader with only the specification and that change worked the cases of rows 34 to 40. A row of severity none is
+reader with only the specification and that change worked the cases of rows 34 to 40. Release 1.4 added spare
+cells to both levels and a rehearsal of metal-only ECOs, and a sixth reader with only the specification and that
+change worked the cases of rows 41 to 49. A row of severity none is
 a case that the reader worked and found sound, and it names the run that showed it on the layout.
 
 Each row names the bench run, unit test or flow step that covers the finding. Bench runs are the plusargs runs of
@@ -440,3 +442,80 @@ marked *planned* has not been run yet.
        both R ports on one parity in the write-back (3,052) and a first rotation at ``q = 2`` (8). A review
        probe on the Jacobi unit bench counted each access (run). The Jacobi unit bench passes at 3, 4 and 5
        lanes.
+   * - 41
+     - The final netlists' proofs pass with compare points skipped. Accounting for the spare registers moved
+       the check of skipped points into the branch that runs only when the spare count is wrong. A report
+       that is equivalent, with exit 0 and seven candidate points skipped, failed the release 1.3 script and
+       passed this one, in the register-by-register step and in the step from the RTL. Skipped points
+       (no driver, several drivers, unconnected) are what a wrong rewire leaves.
+     - major
+     - The check of skipped points is back in the loop over both designs, ahead of the spare accounting.
+     - A copy of the top's report with one point skipped as ``no_driver`` fails the script again (run). The
+       equivalence of the final netlists in the release 1.4 run.
+   * - 42
+     - The ECO step that proves the release netlist against the patched RTL passes on any failure: a missing
+       base netlist, a refused job or a time-out would count as the failure it expects.
+     - minor
+     - The step passes only when the register-by-register proof ends as not equivalent.
+     - ``make eco-rehearsal`` in the release 1.4 run.
+   * - 43
+     - A top ECO can read a solver output ahead of its clamp. A change list that joins a spare to the net on
+       the solver's ``det_valid`` pin resolves to the raw VDD_SR net, whose only load is its clamp. The layout
+       compares pass, the directed benches do not cycle VDD_SR, and no sign-off check of the ECO's set looks
+       at power domains. With VDD_SR off the spare's input floats: crowbar current in a VDD cell and an
+       unknown into always-on registers.
+     - major
+     - The ECO stage refuses a source net that a hardened block drives. Each ECO's netlists also run the
+       power-cycle bench.
+     - ``tests/cases/eco_rehearsal/refused_unclamped.tcl`` must stop the stage with its message, and each
+       ECO's power-cycle run, in ``make eco-rehearsal`` of the release 1.4 run.
+   * - 44
+     - Every ECO register is outside the scan chains, and the case notes understated the cost. The spare
+       register holds ``awaiting_first`` with no scan, so the scan test covers none of the faults of its pins
+       or of its three gates, nor of the two base cells whose only path now leads through it. The first patch
+       also set the register asynchronously from the synchronizer's output, which the specification's reset
+       section rules out for registers outside the synchronizers.
+     - minor
+     - The case notes list the faults that scan loses. The patch sets the register synchronously (a spare OR2
+       of the synchronizer's QN and a spare NOR2 in place of the inverter on SETN). No scan flop is offered
+       as a spare, since joining a chain by metal changes the chain's order and the patterns.
+     - ``tests/cases/eco_rehearsal/README.rst``. The ECO's proof against the patched RTL in the release 1.4
+       run.
+   * - 45
+     - The spare check was never seen to fail on a spare over the solver, on reach or on share, and it counted
+       1,835 first cells on the solver's outputs where 77 cells load those nets, because it read the routing
+       statements' coordinates too.
+     - minor
+     - A case moves a top spare over the solver, and the loads are read from the connection lists alone. The
+       top's share is over its bound in every run and shows as open.
+     - ``make spare-check-cases`` and ``make spare-check`` (77 cells) in the release 1.4 run.
+   * - 46
+     - A spare's tie on the wrong rail or in the wrong region. The top connects VDD to every instance but the
+       solver, and the solver VDD_SR to all of its own. No top spare lies over the solver, and each tie abuts
+       its cluster.
+     - none
+     - None needed.
+     - ``make spare-check`` (``spares over u_solver: 0``) in the release 1.4 run.
+   * - 47
+     - An ECO register clocked from a gated branch that the idle gating shuts. The rehearsal's register takes
+       the leaf net of ``measurement_dropped``, which leads back to the root through buffers alone. The stage
+       itself does not check where a clock comes from.
+     - none
+     - None needed for the rehearsal. A clock pin of an ECO register must be joined to an ungated leaf, as
+       the case notes say.
+     - A trace of the top's final netlist (review). The ECO's proof compares each register's clock.
+   * - 48
+     - A VDD_SR power cycle across the solver's ECO logic. The spare AND2 drives the found bit's D from
+       ``rst_n & coarse_found`` and the ``flat`` register's QN. During the solver's reset the first term is 0,
+       so the bit resets to 0 even with ``flat`` unknown. The top's ECO register is on VDD and reads no solver
+       output.
+     - none
+     - None needed.
+     - Each ECO's power-cycle run in the release 1.4 run.
+   * - 49
+     - A repair stage that moves or resizes a spare. Spares are fixed and dont_touch from the floorplan on.
+       The spare check compares each spare's master, place and orientation with the floorplan's.
+     - none
+     - None needed.
+     - ``make spare-check`` (no spare changed) and its moved-inverter case, and the ECO's moved-cell case, in
+       the release 1.4 run.
