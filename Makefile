@@ -445,8 +445,10 @@ spare_check = python3 scripts/spare_spread.py $(1) --lef $(SPARE_LEFS) --lib $(S
 spare-check:
 	@mkdir -p $(SPARE_CHECK)
 	@status=0; \
-	$(call spare_check,$(SOLVER)/6_final.def,toa_solver,$(SPARE_CHECK)/toa_solver.rpt,--start $(SOLVER)/2_floorplan.def) || status=1; \
+	$(call spare_check,$(SOLVER)/6_final.def,toa_solver,$(SPARE_CHECK)/toa_solver.rpt,--start $(SOLVER)/2_floorplan.def \
+	  --clusters $(SPARE_CHECK)/toa_solver_clusters.csv) || status=1; \
 	$(call spare_check,$(TOP)/6_final.def,toa_top,$(SPARE_CHECK)/toa_top.rpt,--start $(TOP)/2_floorplan.def \
+	  --clusters $(SPARE_CHECK)/toa_top_clusters.csv \
 	  --outside u_solver --near-loads u_solver=$(SOLVER)/toa_solver.lef --near-ports 'csi=csi_.*' 'result=res_.*') || status=1; \
 	exit $$status
 

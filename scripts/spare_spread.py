@@ -136,6 +136,7 @@ def main():
     parser.add_argument("--level", required=True, help="name of the level, for the keys of signoff/pending")
     parser.add_argument("--pending", help="list of open items: a listed miss is reported as open, not failed")
     parser.add_argument("--near-loads", help="INST=LEF: the first cells on the outputs of a hardened block (its isolation clamps) get their nearest cluster reported")
+    parser.add_argument("--clusters", help="CSV to write: each cluster with the lower-left corner of its register in um")
     parser.add_argument("--start", help="DEF of the floorplan: every spare must stand there as it does at the end")
     parser.add_argument("--outside", help="INST: no spare may overlap this hardened block")
     parser.add_argument("--near-ports", nargs="*", default=[], help="LABEL=REGEX of ports whose nearest cluster is reported")
@@ -307,6 +308,13 @@ def main():
     lines.extend(f"OPEN {text} (listed as {key})" for key, text in failures if key in listed)
     lines.extend(f"FAIL {text}" for text in failed)
     lines.append("SPARES FAIL" if failed else ("SPARES OPEN" if failures else "SPARES PASS"))
+    if args.clusters:
+        with open(args.clusters, "w") as handle:
+            handle.write("cluster,x_um,y_um\n")
+            for name, master, status, x, y, orient in sorted(cells):
+                match = SPARE.match(name)
+                if match and match.group(2) == "dff":
+                    handle.write(f"spare_{match.group(1)},{x / units:.3f},{y / units:.3f}\n")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
