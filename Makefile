@@ -391,9 +391,9 @@ ci-targets: ci-flow
 # Both levels to GDS, then two chains side by side: sign-off of the solver and
 # then of the top (whose levels check reads the solver's run), and the
 # project's own checks, the power by window and flat timing at 900 MHz,
-# netlist simulations and view check on the final netlists. Every step runs, and those that failed
-# end the run. The second chain's output goes to its log, which is printed at
-# the end.
+# netlist simulations with their runs on bad inputs, and view check on the
+# final netlists. Every step runs, and those that failed end the run. The
+# second chain's output goes to its log, which is printed at the end.
 include tools/signoff_scripts.mk
 include tools/equiv.mk
 include tools/sim.mk
@@ -404,7 +404,7 @@ include flow/eco_rehearsal.mk
 .PHONY: signoff signoff-levels signoff-scripts
 SIGNOFF_LEVEL_STEPS := signoff-solver signoff-top
 SIGNOFF_STEPS := spare-check spare-check-cases own-checks own-power-900 own-flat-timing-900 scan-sim reset-x-sim power-cycle-sim reset-cycle-sim \
-  pivot-start-sim views-check equiv-final
+  netlist-fail-cases pivot-start-sim views-check equiv-final
 SIGNOFF_RESULTS := build/signoff_steps
 FINAL_VIEWS := OWN_TOP_SPEF=$(TOP)/6_final.spef OWN_SOLVER_SPEF=$(SOLVER)/6_final.spef \
   TOP_NETLIST=$(TOP)/6_final.v SOLVER_NETLIST=$(SOLVER)/6_final.v
@@ -413,7 +413,7 @@ signoff: gds-solver abstract-solver timing-solver gds-top timing-top views
 	@rm -rf $(SIGNOFF_RESULTS) && mkdir -p $(SIGNOFF_RESULTS)
 	@$(MAKE) --no-print-directory -j 2 signoff-levels signoff-scripts
 	@echo "== own checks, netlist simulations and views ($(SIGNOFF_RESULTS)/scripts.log)"
-	@grep -E "^(== |own checks|ir |power |clock slew|flat |level |all levels|toa_|SCAN|RESET|POWER|views|equivalence)" $(SIGNOFF_RESULTS)/scripts.log || true
+	@grep -E "^(== |own checks|ir |power |clock slew|flat |level |all levels|toa_|SCAN|RESET|POWER|views|equivalence|fail cases|NOT SEEN)" $(SIGNOFF_RESULTS)/scripts.log || true
 	@failed=$$(cd $(SIGNOFF_RESULTS) && ls *.failed 2>/dev/null | sed 's/.failed$$//' | tr '\n' ' '); \
 	  passed=$$(cd $(SIGNOFF_RESULTS) && ls *.passed 2>/dev/null | wc -l); \
 	  [ $$passed -eq $(words $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_STEPS)) ] || failed="$$failed (some steps did not end)"; \

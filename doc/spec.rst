@@ -602,8 +602,10 @@ expected results into ``tests/cases``.
   apart from the RTL. Its runs are a sustained workload that measures the latency and gives the activity for
   power, each reset alone and together in mid-traffic and at minimum length, power cycling of VDD_SR at random
   points of a job, and protocol error cases. Every result is checked against ``tests/cases``.
-- A four-state simulation of the final netlist cycles VDD_SR off and on with the solver outputs forced unknown.
-  No always-on flop or output may go unknown, and the next measurement must be correct.
+- A four-state simulation of the final netlist cycles VDD_SR off and on with the solver outputs forced unknown,
+  once by POWER.on written 0 during a job and once by ``presetn`` alone during a job. No always-on flop or
+  output may go unknown, the isolation enable and the clamps must follow the power sequence in every state, and
+  each word, the repeated job's included, must be correct.
 - A scan shift simulation runs through every chain. Equivalence is proved between the RTL and the last netlist
   of each flow.
 - Sign-off checks both levels. Our own scripts cover flat timing across both levels, the SLVT share, the pivot

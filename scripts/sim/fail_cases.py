@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -118,6 +119,33 @@ class LazyNetlist:
         return getattr(self.netlist, name)
 
 
+# Cell inputs that a net reaches through buffers and inverters, each with
+# whether it sees the net's own polarity.
+def fanout(netlist, net):
+    loads = {}
+    for name, (cell, pins) in netlist.instances.items():
+        for pin, span in pins.items():
+            if pin not in OUTPUT_PINS:
+                loads.setdefault(netlist.net(span), []).append((name, cell, pin))
+    found, stack = [], [(net, True)]
+    while stack:
+        net, same = stack.pop()
+        for name, cell, pin in sorted(loads.get(net, [])):
+            if re.match(r"(BUF|HB)", cell):
+                stack.append((netlist.pin(name, "Y"), same))
+            elif cell.startswith("INV"):
+                stack.append((netlist.pin(name, "Y"), not same))
+            else:
+                found.append((name, pin, same))
+    return found
+
+
+# Net of one bit of a solver port, most significant bit first in the netlist.
+def solver_bit(top, port, bit):
+    nets = [net.strip() for net in top.pin("u_solver", port).strip("{}").split(",")]
+    return nets[len(nets) - 1 - bit]
+
+
 def port_buffer(top, port):
     name = top.driver(port)
     if "A" not in top.instances[name][1]:
@@ -199,18 +227,11 @@ def covariance_gate_late(top, solver):
     solver.connect(gate, "ENA", solver.add("INVx1_ASAP7_75t_R", A=late))
 
 
-# The isolation enable is taken from the clamp of det_valid, and tied off at
-# the clamp of phase[0], which is sampled in every cycle.
+# The isolation enable tied off at the clamp of phase[0], which is sampled in
+# every cycle.
 def phase_unclamped(top, solver):
-    valid_clamp, pin = first_load(top, top.pin("u_solver", "det_valid"), r"AND2")
-    enable = top.source(top.pin(valid_clamp, "B" if pin == "A" else "A"))
-    phase = top.pin("u_solver", "phase").strip("{}").split(",")[-1].strip()
-    for name, (cell, pins) in top.instances.items():
-        inputs = {pin: top.source(top.net(span)) for pin, span in pins.items() if pin not in OUTPUT_PINS}
-        if cell.startswith("AND") and phase in inputs.values() and enable in inputs.values():
-            top.connect(name, next(pin for pin, net in inputs.items() if net == enable), "1'b1")
-            return
-    sys.exit("fail cases: no clamp of the solver's phase[0]")
+    name, pin, same = clamp_enable(top, "phase", 0)
+    top.connect(name, pin, "1'b0" if same else "1'b1")
 
 
 def pready_unknown(top, solver):
@@ -277,6 +298,125 @@ def pready_high(top, solver):
     tie_output(top, "pready", "1'b1")
 
 
+# ISOLATION ENABLE
+def gate_isolation(top, cell, other):
+    top.connect("u_iso_gate", "A", top.add(cell, A=top.pin("u_iso_gate", "A"), B=other))
+
+
+def isolation_registered(top):
+    return top.add("INVx1_ASAP7_75t_R", A=top.add("DFFHQNx1_ASAP7_75t_R", CLK="clk", D=top.pin("u_iso_gate", "A")))
+
+
+def isolation_early(top, solver):
+    gate_isolation(top, "AND2x2_ASAP7_75t_R", top.add("INVx1_ASAP7_75t_R", A=top.pin("u_solver", "rst_n")))
+
+
+def isolation_late(top, solver):
+    gate_isolation(top, "OR2x2_ASAP7_75t_R", isolation_registered(top))
+
+
+def isolation_rises_late(top, solver):
+    gate_isolation(top, "AND2x2_ASAP7_75t_R", isolation_registered(top))
+
+
+def isolation_on_job_start(top, solver):
+    gate_isolation(top, "OR2x2_ASAP7_75t_R", top.pin("u_solver", "job_start"))
+
+
+def isolation_on_job_busy(top, solver):
+    busy = top.add("INVx1_ASAP7_75t_R", A=top.register_output("u_capture.job_busy"))
+    gate_isolation(top, "OR2x2_ASAP7_75t_R", busy)
+
+
+def isolation_held_by_presetn(top, solver):
+    gate_isolation(top, "AND2x2_ASAP7_75t_R", "presetn")
+
+
+def isolation_on_psel(top, solver):
+    gate_isolation(top, "OR2x2_ASAP7_75t_R", "psel")
+
+
+def isolation_stuck(top, solver):
+    top.connect("u_iso_gate", "A", "1'b1")
+
+
+# The enable input of the clamp on one bit of a solver output
+def clamp_enable(top, port, bit):
+    data = solver_bit(top, port, bit)
+    for name, pin, same in fanout(top, top.pin("u_iso_gate", "Y")):
+        if any(top.source(top.net(span)) == data for other, span in top.instances[name][1].items()
+               if other not in OUTPUT_PINS and other != pin):
+            return name, pin, same
+    sys.exit(f"fail cases: no clamp of the solver's {port}[{bit}]")
+
+
+def data_clamp_open(top, solver):
+    name, pin, same = clamp_enable(top, "det_data", 0)
+    top.connect(name, pin, "1'b0" if same else "1'b1")
+
+
+def data_clamp_unknown(top, solver):
+    name, pin, same = clamp_enable(top, "det_data", 0)
+    top.connect(name, pin, top.unknown())
+
+
+# REGISTERS AND STATISTICS
+def register_instance(top, register):
+    return top.instance(rf"{re.escape(register)}\$\S*")
+
+
+# The register keeps a 1 while the port is high, whatever its next value.
+def hold_register(top, register, port):
+    instance = register_instance(top, register)
+    kept = top.add("AND2x2_ASAP7_75t_R", A=top.add("INVx1_ASAP7_75t_R", A=top.pin(instance, "QN")), B=port)
+    top.connect(instance, "D", top.add("OR2x2_ASAP7_75t_R", A=top.pin(instance, "D"), B=kept))
+
+
+def irq_enable_kept_on_presetn(top, solver):
+    hold_register(top, "u_regs.irq_enable[3]", "rst_n")
+
+
+def repeated_kept_on_rst_n(top, solver):
+    hold_register(top, "u_regs.u_core.repeated[0]", "presetn")
+
+
+# RESULTS cleared while presetn is low, with its clock gate open then.
+def results_cleared_on_presetn(top, solver):
+    for bit in range(16):
+        instance = register_instance(top, f"u_regs.u_core.results[{bit}]")
+        top.connect(instance, "D", top.add("AND2x2_ASAP7_75t_R", A=top.pin(instance, "D"), B="presetn"))
+    gate = "u_regs.u_core.u_results_clock_gate.u_cell"
+    reset = top.add("INVx1_ASAP7_75t_R", A="presetn")
+    top.connect(gate, "ENA", top.add("OR2x2_ASAP7_75t_R", A=top.pin(gate, "ENA"), B=reset))
+
+
+def repeat_not_counted(top, solver):
+    top.connect(register_instance(top, "u_capture.job_repeated"), "D", "1'b0")
+
+
+def cycles_select_zero(top, solver):
+    for bit in range(16):
+        top.connect(register_instance(top, f"u_stats.cycles_select[{bit}]"), "D", "1'b0")
+
+
+# det_valid reaches its clamp through an OR with 0.
+def valid_through_or(top, solver):
+    name, pin, same = clamp_enable(top, "det_valid", 0)
+    data = next(other for other, span in top.instances[name][1].items()
+                if other not in OUTPUT_PINS and other != pin and
+                top.source(top.net(span)) == solver_bit(top, "det_valid", 0))
+    top.connect(name, data, top.add("OR2x2_ASAP7_75t_R", A=top.pin(name, data), B="1'b0"))
+
+
+def pmic_req_on_power(top, solver):
+    enable = top.add("INVx1_ASAP7_75t_R", A=top.register_output("u_regs.power_enable"))
+    gate_output(top, "pmic_req", "AND2x2_ASAP7_75t_R", enable)
+
+
+def pmic_req_on_presetn(top, solver):
+    gate_output(top, "pmic_req", "AND2x2_ASAP7_75t_R", "presetn")
+
+
 def scan_out_ungated(top, solver):
     gate = "u_scan_out_gate0"
     pin = "A" if top.source(top.pin(gate, "A")) == "test_mode" else "B"
@@ -308,14 +448,19 @@ CASES = [
      {bench: [rf"solver clock x after clk edge 3 of the {ON_POWER_ON}"] for bench in BENCHES}),
     ("reset-short", reset_short, None, FIRST_LIMIT,
      {bench: [rf"the {ON_POWER_ON} was released after 1[0-7] edges with rst_n high, not 18"] for bench in BENCHES}),
-    ("reset-long", reset_long, None, FIRST_LIMIT,
-     {bench: [rf"the {ON_POWER_ON} was released after 19 edges with rst_n high, not 18"] for bench in BENCHES}),
-    ("reset-never-released", reset_low, None, FIRST_LIMIT,
-     {bench: [rf"solver ready with the {ON_POWER_ON} not released after \d+ edges"] for bench in BENCHES}),
+    ("reset-long", reset_long, None, "+error_limit=2",
+     {bench: [rf"the {ON_POWER_ON} was released after 19 edges with rst_n high, not 18",
+              r"isolation released 0 clk edges after the solver reset, not 1"] for bench in BENCHES}),
+    ("reset-never-released", reset_low, None, "+error_limit=3",
+     {bench: [rf"solver ready with the {ON_POWER_ON} not released after \d+ edges",
+              r"isolation released at clk edge \d+ with no solver reset release before it"] for bench in BENCHES}),
     ("reset-missing", reset_high, None, "+error_limit=100000 +timeout_ns=3000",
      {bench: [rf"solver ready, but the {ON_POWER_ON} never began"] for bench in BENCHES}),
-    ("reset-uncaused", reset_extra, None, FIRST_LIMIT,
-     {bench: [r"solver reset \d+ began with no power-up or rst_n to cause it"] for bench in BENCHES}),
+    ("reset-uncaused", reset_extra, None, {"power": "+error_limit=3", "reset": "+error_limit=5"},
+     {bench: [r"solver reset \d+ began with no power-up or rst_n to cause it",
+              r"clamp fail_case_cell\d+ \(det_valid\) gives 1 with the isolation enable 1",
+              r"isolation enable 0 with the solver reset asserted after clk edge \d+ \(solver reset\)"]
+      for bench in BENCHES}),
     ("cov-gate-open", covariance_gate_open, None, FIRST_LIMIT,
      {bench: [rf"a solver SRAM clock was not 0 in the {ON_POWER_ON} at edges 3-18: covariance"] for bench in BENCHES}),
     ("cov-gate-late", covariance_gate_late, None, {"power": FIRST_LIMIT, "reset": "+error_limit=2"},
@@ -324,8 +469,9 @@ CASES = [
                 r"a solver SRAM clock was not 0 in the rst_n reset 2 \(during a job\) at edges 3: covariance"]}),
 
     # Outputs and registers, both benches
-    ("phase-clamp-open", phase_unclamped, None, FIRST_LIMIT,
-     {bench: [r"always-on register \S+ became unknown"] for bench in BENCHES}),
+    ("phase-clamp-open", phase_unclamped, None, "+error_limit=2",
+     {bench: [r"always-on register \S+ became unknown",
+              r"clamp \S+ \(phase\[0\]\) gives x with the isolation enable 1"] for bench in BENCHES}),
     ("pready-unknown", pready_unknown, None, "+timeout_ns=3000",
      {bench: [r"control output unknown at the release of the resets", r"control output unknown: .* pready x"]
       for bench in BENCHES}),
@@ -372,6 +518,57 @@ CASES = [
      {"reset": [rf"pready 1 after pclk edge 1 in the {ON_POWER_ON}, not 0"]}),
     ("scan-out-ungated", scan_out_ungated, None, FIRST_LIMIT,
      {"reset": [r"scan_out \S+ with test_mode 0"]}),
+
+    # Isolation enable, both benches include its watch
+    ("isolation-released-early", isolation_early, None, {"power": "+error_limit=2", "reset": ""},
+     {"power": [r"isolation released 0 clk edges after the solver reset, not 1",
+                r"isolation rose 0 clk edges before the solver reset fell in a power-down, not 1"],
+      "reset": [r"isolation released 0 clk edges after the solver reset, not 1",
+                r"isolation enable never sampled in the release state"]}),
+    ("isolation-released-late", isolation_late, None, FIRST_LIMIT,
+     {"reset": [r"isolation released 2 clk edges after the solver reset, not 1"]}),
+    ("isolation-rises-late", isolation_rises_late, None, "+error_limit=10",
+     {"reset": [r"isolation enable x at u_iso_gate Y and \d+ more inputs after clk edge 1",
+                r"isolation enable 0 with the solver reset asserted after clk edge \d+ \(rst_n alone\)",
+                r"isolation rose at clk edge 4 after presetn fell, not 3"]}),
+    ("isolation-on-job-start", isolation_on_job_start, None, FIRST_LIMIT,
+     {"reset": [r"isolation rose at clk edge \d+ and fell at \d+ with no solver reset"]}),
+    ("isolation-on-job-busy", isolation_on_job_busy, None, FIRST_LIMIT,
+     {"reset": [r"isolation rose at clk edge \d+ with no solver reset after it"]}),
+    ("isolation-held-by-presetn", isolation_held_by_presetn, None, "",
+     {"reset": [r"isolation did not rise while presetn alone was low",
+                r"isolation enable 0 with the solver reset asserted after clk edge \d+ \(presetn alone\)"]}),
+    ("isolation-on-psel", isolation_on_psel, None, FIRST_LIMIT,
+     {"reset": [r"isolation enable changed [\d.]+ ns after clk edge \d+"]}),
+    ("isolation-stuck", isolation_stuck, None, "+error_limit=2",
+     {"reset": [r"isolation still 1 8 clk edges after the solver reset was released",
+                r"STATUS 0x\w+ shows the solver ready with the isolation enable 1"]}),
+    ("data-clamp-open", data_clamp_open, None, "",
+     {"reset": [r"clamp \S+ \(det_data\[0\]\) gives x with the isolation enable 1 after clk edge \d+",
+                r"clamp \S+ \(det_data\[0\]\) gives 1 with the isolation enable 1 after clk edge \d+",
+                r"RESET CYCLE FAIL: 2 errors"]}),
+    ("data-clamp-unknown", data_clamp_unknown, None, FIRST_LIMIT,
+     {"reset": [r"clamp \S+ \(det_data\[0\]\) gives x with the isolation enable 1 after clk edge \d+"]}),
+    ("valid-through-or", valid_through_or, None, "",
+     {"reset": [r"the solver's det_valid reaches fail_case_cell0 \(OR2x2_ASAP7_75t_R\), which is no AND or NOR clamp"]}),
+
+    # POWER.on written 0 during a job, the power-cycle bench
+    ("pmic-req-on-power", pmic_req_on_power, None, FIRST_LIMIT,
+     {"power": [r"pmic_req fell with 0 result words taken, before the word of the job that ran at the power-down"]}),
+
+    # presetn alone and the read-back after rst_n alone, on the rst_n bench
+    ("pmic-req-on-presetn", pmic_req_on_presetn, None, FIRST_LIMIT,
+     {"reset": [r"pmic_req changed to 0 while presetn alone was low"]}),
+    ("irq-enable-kept-on-presetn", irq_enable_kept_on_presetn, None, FIRST_LIMIT,
+     {"reset": [r"IRQ_ENABLE 0x8 after presetn alone \(during a job\), not 0x0"]}),
+    ("results-cleared-on-presetn", results_cleared_on_presetn, None, FIRST_LIMIT,
+     {"reset": [r"RESULTS 0x0 after presetn alone \(during a job\), not 0x1"]}),
+    ("repeat-not-counted", repeat_not_counted, None, FIRST_LIMIT,
+     {"reset": [r"REPEATED 0x0 before rst_n reset 3, not 0x1"]}),
+    ("cycles-select-zero", cycles_select_zero, None, FIRST_LIMIT,
+     {"reset": [r"CYCLES_SELECT 0x0 before rst_n reset 3, where a count of the last job was due"]}),
+    ("repeated-kept-on-rst-n", repeated_kept_on_rst_n, None, FIRST_LIMIT,
+     {"reset": [r"REPEATED 0x1 after rst_n reset 3, not 0x0"]}),
 ]
 
 
@@ -399,15 +596,20 @@ def run_case(case, bench, arguments, folder):
         cases(cases_folder)
     if isinstance(flags, dict):
         flags = flags[bench]
+    # A log left by an earlier run must not be read as this one's.
     simulation = folder / bench
+    shutil.rmtree(simulation, ignore_errors=True)
     command = ["make", "--no-print-directory", target, f"NETLIST_SIM={simulation}", f"TOP_NETLIST={top_netlist}",
                f"SOLVER_NETLIST={solver_netlist}", f"NETLIST_CASES={cases_folder}", f"NETLIST_SIM_FLAGS={flags}",
                f"NETLIST_SIM_THREADS={arguments.threads}"]
+    # The target's own output counts too, for a case that stops it before the bench.
     start = time.time()
-    status = subprocess.run(command, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode
+    run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    status = run.returncode
     seconds = time.time() - start
+    (folder / f"make_{bench}.log").write_text(run.stdout)
     log = simulation / log_name
-    text = log.read_text() if log.exists() else ""
+    text = (log.read_text() if log.exists() else "") + run.stdout
     missing = [pattern for pattern in expected[bench] if not re.search(pattern, text)]
     problems = []
     if status == 0:

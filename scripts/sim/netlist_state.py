@@ -3,12 +3,16 @@ import re
 import sys
 from pathlib import Path
 
+from fail_cases import Netlist, fanout
+
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\(", re.M)
 STORAGE = re.compile(r"^(SDF|DFF|ICG|DHL|DLL)\w*_ASAP7_75t_")
 MACRO_WORDS = {"fakeregfile_128x64": 128, "fakeram_256x64": 256}
 MACRO_CLOCKS = {"fakeregfile_128x64": ("rclk", "wclk"), "fakeram_256x64": ("clk",)}
 SRAM_GATES = (("u_gate_cov_mem", "u_cov_mem", "covariance"), ("u_gate_eig_mem", "u_eig_mem", "eigenvector"),
               ("u_gate_scan_mem", "u_scan_mem", "scan"))
+SPARE = re.compile(r"\\?spare_")
+SOLVER_OUTPUTS = ("csi_rd_en", "csi_rd_addr", "det_valid", "det_data", "phase", "scan_out")
 
 
 def instances(netlist):
@@ -18,9 +22,10 @@ def instances(netlist):
 
 
 # Register outputs of the top, one bit each, and the enable and latched
-# enable of each of its clock gates, with their names for reports.
+# enable of each of its clock gates, with their names for reports. Spare
+# cells are left out: their clock is tied, so they never hold a value.
 def always_on(netlist, output):
-    cells = list(instances(netlist))
+    cells = [(cell, name) for cell, name in instances(netlist) if not SPARE.match(name)]
     flops = [name for cell, name in cells if STORAGE.match(cell) and not cell.startswith("ICG")]
     gates = [name for cell, name in cells if cell.startswith("ICG")]
     if not flops:
@@ -94,6 +99,62 @@ def sram_clocks(netlist, output):
     return len(clocks)
 
 
+# An identifier as a hierarchical path needs its escape back.
+def path_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+# A vector of hierarchical paths, bit 0 first, and an array of their labels
+def vector(name, label_name, paths, labels):
+    lines = [f"localparam int {name.upper()} = {len(paths)};",
+             f"wire [{name.upper()}-1:0] {name} = {{"]
+    lines += [f"  {path}," for path in reversed(paths[1:])]
+    lines += [f"  {paths[0]}", "};", f"string {label_name} [{name.upper()}] = '{{"]
+    lines += [f'  "{label}",' for label in labels[:-1]]
+    lines += [f'  "{labels[-1]}"', "};"]
+    return lines
+
+
+# The isolation enable at the output of u_iso_gate and at every cell input
+# that it reaches through buffers and inverters, each in the enable's own
+# polarity. The clamps are found from the other side, as the cells that
+# each solver output reaches, so that a clamp cut off from the enable is
+# still watched.
+def isolation_pins(netlist, output):
+    top = Netlist(netlist)
+    for cell in ("u_iso_gate", "u_solver"):
+        if cell not in top.instances:
+            sys.exit(f"{netlist}: no cell {cell}")
+    clamps = {}
+    for port in SOLVER_OUTPUTS:
+        nets = [net.strip() for net in top.pin("u_solver", port).strip("{}").split(",")]
+        for index, net in enumerate(nets):
+            bit = port if len(nets) == 1 else f"{port}[{len(nets) - 1 - index}]"
+            for name, pin, same in fanout(top, net):
+                if name == "u_solver":
+                    continue
+                if not re.match(r"(AND|NOR)\d", top.instances[name][0]):
+                    sys.exit(f"{netlist}: the solver's {bit} reaches {name} ({top.instances[name][0]}), "
+                             "which is no AND or NOR clamp")
+                clamps.setdefault(name, []).append(bit)
+    if not clamps:
+        sys.exit(f"{netlist}: no clamp on the solver's outputs")
+
+    pins = [("dut.u_iso_gate.Y", "u_iso_gate Y")]
+    for name, pin, same in fanout(top, top.pin("u_iso_gate", "Y")):
+        label = f"{name} {pin}" + (f" ({', '.join(clamps[name])})" if name in clamps else "")
+        pins.append((f"{'' if same else '~'}dut.{path_name(name)}.{pin}", label))
+    if len(pins) == 1:
+        sys.exit(f"{netlist}: the isolation enable reaches no cell")
+
+    names = sorted(clamps)
+    lines = vector("isolation_pins", "isolation_pin_names", [path for path, _ in pins], [label for _, label in pins])
+    lines += vector("clamp_outputs", "clamp_names", [f"dut.{path_name(name)}.Y" for name in names],
+                    [f"{name} ({', '.join(clamps[name])})" for name in names])
+    Path(output).write_text("\n".join(lines) + "\n")
+    return len(pins) - 1, len(clamps)
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: netlist_state.py TOP_NETLIST SOLVER_NETLIST OUTPUT_FOLDER")
@@ -101,8 +162,10 @@ def main():
     flops, gates = always_on(top_netlist, Path(folder) / "always_on_state.svh")
     cells = solver_unknown(solver_netlist, Path(folder) / "solver_unknown.svh")
     clocks = sram_clocks(solver_netlist, Path(folder) / "solver_sram_clocks.svh")
+    enables, clamps = isolation_pins(top_netlist, Path(folder) / "isolation_pins.svh")
     print(f"{flops} always-on registers, {gates} always-on clock gates (enable and latch each), "
-          f"{cells} solver registers and clock gates, {clocks} solver SRAM clocks")
+          f"{cells} solver registers and clock gates, {clocks} solver SRAM clocks, "
+          f"{enables} cell inputs on the isolation enable, {clamps} clamps")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-// Four-state power cycle of VDD_SR on the toa_top netlist, with the solver unknown while its rail is off.
+// Four-state power cycles of VDD_SR on the toa_top netlist, by POWER and by presetn alone, each during a job.
 `timescale 1ns/1ps
 
 module power_cycle_tb;
@@ -8,12 +8,8 @@ module power_cycle_tb;
   localparam int  RESET_EDGES = 3;
   localparam int  BEATS = 128;
   localparam real OFF_NS = 2000.0;       // rail held off after pmic_ack falls
-
-  // REGISTER MAP
-  localparam logic [11:0] CONFIG = 12'h000;
-  localparam logic [11:0] THRESHOLD = 12'h004;
-  localparam logic [11:0] STATUS = 12'h008;
-  localparam logic [11:0] POWER = 12'h00C;
+  localparam int  DOWN_CYCLES = 5000;    // into the first job when POWER.on is written 0
+  localparam int  FORCED_CYCLES = 3000;  // into the second job when presetn falls
 
   // DESIGN
   logic        clk = 1'b0;
@@ -70,6 +66,8 @@ module power_cycle_tb;
     if (errors >= error_limit)
       $fatal(1, "POWER CYCLE FAIL: stopped after %0d errors", errors);
   endtask
+
+  `include "registers.svh"
 
   // CASES
   logic [95:0]  case_beats [];
@@ -151,21 +149,25 @@ module power_cycle_tb;
   end
 
   `include "solver_reset_watch.svh"
+  `include "isolation_watch.svh"
+  `include "presetn_alone.svh"
 
   int power_cycles = 0;
 
   // RAIL OFF
-  // The solver's outputs are held unknown while the rail is off, and every
-  // register, clock gate and SRAM word inside it is made unknown when the rail
-  // falls and again when it returns.
+  // The rail follows pmic_ack from the first power-up on. The solver's
+  // outputs are held unknown while it is off, and every register, clock gate
+  // and SRAM word inside it is made unknown when it falls and again when it
+  // returns.
   `include "solver_unknown.svh"
 
   bit rail_off = 1'b0;
+  bit rail_seen_up = 1'b0;
 
   task automatic rail_down();
     rail_off = 1'b1;
     power_cycles++;
-    expect_solver_reset($sformatf("reset after power cycle %0d", power_cycles));
+    $display("%t  VDD_SR off (power cycle %0d), solver unknown", $realtime, power_cycles);
     force dut.u_solver.det_valid = 1'bx;
     force dut.u_solver.det_data = 'x;
     force dut.u_solver.phase = 'x;
@@ -184,7 +186,18 @@ module power_cycle_tb;
     release dut.u_solver.csi_rd_addr;
     release dut.u_solver.scan_out;
     rail_off = 1'b0;
+    $display("%t  VDD_SR up, solver state unknown", $realtime);
   endtask
+
+  always @(pmic_ack) begin
+    if (pmic_ack === 1'b1) begin
+      if (rail_off)
+        rail_up();
+      rail_seen_up = 1'b1;
+    end else if (rail_seen_up && !rail_off) begin
+      rail_down();
+    end
+  end
 
   // APB
   // Driven and sampled at the falling edge, away from the netlist's own edge.
@@ -218,6 +231,7 @@ module power_cycle_tb;
     logic [31:0] status;
     for (int attempt = 0; attempt < 400; attempt++) begin
       apb_access(1'b0, STATUS, '0, status);
+      check_isolation_ready(status);
       if (status[bit_index] === value) begin
         $display("%t  %s (STATUS 0x%02h)", $realtime, what, status);
         return;
@@ -273,11 +287,27 @@ module power_cycle_tb;
                $realtime, number, case_index, results[number], (result_times[number] - last_beat_time) / (2 * CLK_HALF));
   endtask
 
-  // SEQUENCE
-  realtime off_time;
+  // POWER-DOWN DURING A JOB
+  // The running job hands its word to the result register first, so
+  // pmic_req may fall only once that word has been taken.
+  int words_before_down = -1;
 
+  always @(negedge pmic_req) begin
+    if (words_before_down >= 0 && results.size() < words_before_down)
+      fail($sformatf("pmic_req fell with %0d result words taken, before the word of the job that ran at the power-down",
+                     results.size()));
+  end
+
+  // SEQUENCE
   initial begin
     $timeformat(-9, 1, " ns", 12);
+    isolation_states_expected[VDD_SR_OFF] = 1'b1;
+    isolation_states_expected[SOLVER_RESET] = 1'b1;
+    isolation_states_expected[ISOLATION_RELEASE] = 1'b1;
+    isolation_states_expected[SOLVER_AVAILABLE] = 1'b1;
+    isolation_states_expected[POWER_DOWN] = 1'b1;
+    isolation_states_expected[PRESETN_ALONE] = 1'b1;
+    isolation_states_expected[BOTH_RESETS] = 1'b1;
     expect_solver_reset("power-on reset");
     repeat (RESET_EDGES) @(posedge pclk);
     #1.0;
@@ -287,20 +317,24 @@ module power_cycle_tb;
     if ($isunknown(controls))
       fail("control output unknown at the release of the resets");
 
-    // First measurement
+    // First measurement, with POWER.on written 0 while its job runs
     wait_status("solver ready", 3, 1'b1);
     check_solver_released("solver ready");
     configure(first_case);
     send_measurement(first_case);
-    check_result(0, first_case);
-
-    // Power-down
+    repeat (DOWN_CYCLES) @(negedge clk);
+    words_before_down = 1;
+    note_power_down();
     apb_write(POWER, 32'd0);
+    $display("%t  POWER.on written 0 %0d cycles into the job", $realtime, DOWN_CYCLES);
+    check_result(0, first_case);
     wait_status("solver off", 4, 1'b0);
-    wait (pmic_ack === 1'b0);
-    rail_down();
-    off_time = $realtime;
-    $display("%t  VDD_SR off, solver unknown", $realtime);
+    wait (power_cycles == 1);
+    expect_solver_reset("power-up after the power-down");
+    words_before_down = -1;
+    expect_register("RESULTS", RESULTS, '1, 32'd1, "after the power-down during a job");
+    expect_register("REPEATED", REPEATED, '1, 32'd0, "after the power-down during a job");
+    show_register_reads("after the power-down during a job");
 
     // Capture goes on while the rail is off, and the final beat is held.
     configure(second_case);
@@ -311,28 +345,39 @@ module power_cycle_tb;
     if (results.size() != 1)
       fail("a result appeared while the solver was off");
 
-    // Power-up
+    // Power-up, and the second job taken at its final beat
     apb_write(POWER, 32'd1);
-    wait (pmic_ack === 1'b1);
-    rail_up();
-    $display("%t  VDD_SR up after %0.0f ns off, solver state unknown", $realtime, $realtime - off_time);
     wait_status("solver ready again", 3, 1'b1);
     check_solver_released("solver ready again");
+    wait fork;
 
-    // Second measurement
+    // presetn alone while the second job runs: the job is forced off, the
+    // rail cycles, and the job runs again with its own configuration.
+    repeat (FORCED_CYCLES) @(negedge clk);
+    presetn_alone("presetn alone", 1);
+    wait (power_cycles == 2);
+    wait_status("solver ready after presetn alone", 3, 1'b1);
+    check_solver_released("solver ready after presetn alone");
+    expect_register("REPEATED", REPEATED, '1, 32'd1, "after the power-up that followed presetn alone");
+    show_register_reads("after the power-up that followed presetn alone");
     check_result(1, second_case);
+    expect_register("RESULTS", RESULTS, '1, 32'd2, "after the repeated job");
+    expect_register("DROPPED", DROPPED, '1, 32'd0, "after the repeated job");
+    expect_register("IRQ_STATUS", IRQ_STATUS, REPEATED_IRQ, REPEATED_IRQ, "after the repeated job");
+    show_register_reads("after the repeated job");
     repeat (20) @(negedge clk);
 
     $display("always-on register and clock gate bits known at the end: %0d of %0d", $countones(register_known),
              ALWAYS_ON_FLOPS);
     report_solver_resets();
+    report_isolation();
     if (errors != 0)
       $fatal(1, "POWER CYCLE FAIL: %0d errors", errors);
     $display("POWER CYCLE PASS");
     $finish;
   end
 
-  real timeout_ns = 400000.0;
+  real timeout_ns = 100000.0;
 
   initial begin
     void'($value$plusargs("timeout_ns=%f", timeout_ns));

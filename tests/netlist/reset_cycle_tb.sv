@@ -1,4 +1,4 @@
-// Four-state resets of rst_n alone on the toa_top netlist, with the solver idle and during a job.
+// Four-state resets of rst_n alone on the toa_top netlist, with the solver idle and during a job, and their read-back.
 `timescale 1ns/1ps
 
 module reset_cycle_tb;
@@ -7,17 +7,12 @@ module reset_cycle_tb;
   localparam real PCLK_HALF = 2.5;
   localparam int  RESET_EDGES = 3;          // minimum reset length, edges of each clock
   localparam int  BEATS = 128;
-  localparam int  JOB_CYCLES = 2060;        // into the first job before the second measurement starts
+  localparam int  JOB_CYCLES = 2060;        // into a job before the next measurement starts, or rst_n falls
   localparam int  BEATS_BEFORE_RESET = 64;  // of the second measurement, when rst_n falls
+  localparam int  DROPPED_BEATS = 8;        // of a measurement cut short by the next csi_first
+  localparam int  FORCED_CYCLES = 500;      // into the third job when presetn falls
   localparam real IRQ_FOLLOW_NS = 4 * PCLK_HALF + 6 * CLK_HALF;  // res_irq after IRQ_STATUS or IRQ_ENABLE
   localparam real IRQ_EVENT_NS = 32 * PCLK_HALF;                // an event to its IRQ_STATUS bit
-
-  // REGISTER MAP
-  localparam logic [11:0] CONFIG = 12'h000;
-  localparam logic [11:0] THRESHOLD = 12'h004;
-  localparam logic [11:0] STATUS = 12'h008;
-  localparam logic [11:0] IRQ_ENABLE = 12'h014;
-  localparam logic [31:0] POWER_IRQ = 32'h8;
 
   // DESIGN
   logic        clk = 1'b0;
@@ -74,6 +69,8 @@ module reset_cycle_tb;
     if (errors >= error_limit)
       $fatal(1, "RESET CYCLE FAIL: stopped after %0d errors", errors);
   endtask
+
+  `include "registers.svh"
 
   // CASES
   logic [95:0]  case_beats [];
@@ -155,6 +152,8 @@ module reset_cycle_tb;
   end
 
   `include "solver_reset_watch.svh"
+  `include "isolation_watch.svh"
+  `include "presetn_alone.svh"
 
   // RESET VALUES
   // Edges of each clock are counted from the assertion of rst_n. csi_ready
@@ -268,6 +267,7 @@ module reset_cycle_tb;
     logic [31:0] status;
     for (int attempt = 0; attempt < 400; attempt++) begin
       apb_access(1'b0, STATUS, '0, status);
+      check_isolation_ready(status);
       if (status[bit_index] === value) begin
         $display("%t  %s (STATUS 0x%02h)", $realtime, what, status);
         return;
@@ -363,10 +363,13 @@ module reset_cycle_tb;
   end
 
   // The sequence number starts again at 0 after rst_n.
-  task automatic check_result(input int number, input int case_index);
+  int latency_cycles;
+
+  task automatic check_result(input int number, input int case_index, input int sequence_number);
     logic [63:0] expected;
     wait (results.size() > number);
-    expected = case_jobs[case_index][63:0] | (64'(number % 16) << 36);
+    latency_cycles = int'((result_times[number] + CLK_HALF - last_beat_time) / (2 * CLK_HALF));
+    expected = case_jobs[case_index][63:0] | (64'(sequence_number % 16) << 36);
     if (results[number] !== expected)
       fail($sformatf("result %0d (case %0d): 0x%016h, model 0x%016h", number, case_index, results[number], expected));
     else
@@ -374,9 +377,53 @@ module reset_cycle_tb;
                $realtime, number, case_index, results[number], (result_times[number] - last_beat_time) / (2 * CLK_HALF));
   endtask
 
+  // STATISTICS AND READ-BACK
+  // Before rst_n reset 3 every statistic holds a value that its clear can
+  // change. After the release the first read starts in the first pclk cycle
+  // and must wait for the cleared values. The APB registers keep their
+  // values, and IRQ_STATUS is cleared.
+  task automatic check_statistics_before(input string label);
+    string       when;
+    logic [31:0] data;
+    when = $sformatf("before %s", label);
+    expect_register("LATENCY_LAST", LATENCY_LAST, '1, 32'(latency_cycles), when);
+    expect_register("LATENCY_MAX", LATENCY_MAX, '1, 32'(latency_cycles), when);
+    for (int index = 2; index < 7; index++) begin
+      apb_access(1'b0, statistic_addresses[index], '0, data);
+      register_reads = {register_reads, $sformatf(", %s 0x%0h", statistic_names[index], data)};
+      if (data == 32'd0 || $isunknown(data))
+        fail($sformatf("%s 0x%0h %s, where a count of the last job was due", statistic_names[index], data, when));
+    end
+    expect_register("RESULTS", RESULTS, '1, 32'd1, when);
+    expect_register("DROPPED", DROPPED, '1, 32'd1, when);
+    expect_register("REPEATED", REPEATED, '1, 32'd1, when);
+    expect_register("IRQ_STATUS", IRQ_STATUS, REPEATED_IRQ, REPEATED_IRQ, when);
+    show_register_reads(when);
+  endtask
+
+  task automatic read_back(input string label, input int case_index);
+    string when;
+    when = $sformatf("after %s", label);
+    for (int index = 0; index < STATISTICS; index++)
+      expect_register(statistic_names[index], statistic_addresses[index], '1, 32'd0, when);
+    expect_register("CONFIG", CONFIG, '1, {29'd0, case_jobs[case_index][98:96]}, when);
+    expect_register("THRESHOLD", THRESHOLD, '1, case_jobs[case_index][95:64], when);
+    expect_register("POWER", POWER, '1, 32'd1, when);
+    expect_register("IRQ_ENABLE", IRQ_ENABLE, '1, POWER_IRQ, when);
+    expect_register("IRQ_STATUS", IRQ_STATUS, RESULT_IRQ | DROPPED_IRQ | REPEATED_IRQ, 32'd0, when);
+    show_register_reads(when);
+  endtask
+
   // SEQUENCE
   initial begin
     $timeformat(-9, 1, " ns", 12);
+    isolation_states_expected[VDD_SR_OFF] = 1'b1;
+    isolation_states_expected[SOLVER_RESET] = 1'b1;
+    isolation_states_expected[ISOLATION_RELEASE] = 1'b1;
+    isolation_states_expected[SOLVER_AVAILABLE] = 1'b1;
+    isolation_states_expected[PRESETN_ALONE] = 1'b1;
+    isolation_states_expected[RST_N_ALONE] = 1'b1;
+    isolation_states_expected[BOTH_RESETS] = 1'b1;
     top_reset = "power-on reset";
     expect_solver_reset(top_reset);
     #0.1;
@@ -408,17 +455,37 @@ module reset_cycle_tb;
     reset_alone("rst_n reset 2 (during a job)");
     wait_solver_ready("solver ready after rst_n reset 2");
 
-    // The abandoned job gives no word, and the next one is numbered 0.
+    // The abandoned job gives no word, and the next one is numbered 0. A
+    // measurement cut short comes before it and is dropped.
     configure(second_case);
+    send_beats(second_case, DROPPED_BEATS);
     send_beats(second_case, BEATS);
-    check_result(0, second_case);
+    check_result(0, second_case, 0);
     repeat (20) @(negedge clk);
     if (results.size() != 1)
       fail($sformatf("%0d result words after rst_n reset 2, not 1", results.size()));
 
+    // A job forced off by presetn alone and repeated, so that every statistic
+    // holds a count for rst_n to clear
+    send_beats(second_case, BEATS);
+    repeat (FORCED_CYCLES) @(negedge clk);
+    presetn_alone("presetn alone (during a job)", 1);
+    apb_write(IRQ_ENABLE, POWER_IRQ);
+    wait_solver_ready("solver ready after presetn alone");
+    configure(second_case);
+    check_statistics_before("rst_n reset 3");
+
+    // rst_n alone during the repeated job, and the read-back
+    repeat (JOB_CYCLES) @(negedge clk);
+    reset_alone("rst_n reset 3 (during the repeated job)");
+    read_back("rst_n reset 3", second_case);
+    wait_solver_ready("solver ready after rst_n reset 3");
+    repeat (20) @(negedge clk);
+
     $display("always-on register and clock gate bits known at the end: %0d of %0d", $countones(register_known),
              ALWAYS_ON_FLOPS);
     report_solver_resets();
+    report_isolation();
     if (errors != 0)
       $fatal(1, "RESET CYCLE FAIL: %0d errors", errors);
     $display("RESET CYCLE PASS");

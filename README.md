@@ -57,10 +57,10 @@ there.
 `make signoff` rebuilds both levels to GDS and builds the hand-off views, then runs two chains side by
 side: `signoff` on the solver and then on the top, and the project's own checks at 1 GHz (`make own-checks`),
 the power by window and the flat timing at 900 MHz (`make own-power-900 own-flat-timing-900`), the netlist
-simulations (`make scan-sim reset-x-sim power-cycle-sim reset-cycle-sim pivot-start-sim`), the
-view check (`make views-check`) and the equivalence of the final netlists (`make equiv-final`).
-`make netlist-fail-cases` runs the power-cycle and `rst_n` benches on bad inputs, each of which must fail
-(`runs/netlist_sims.rst`).
+simulations (`make scan-sim reset-x-sim power-cycle-sim reset-cycle-sim pivot-start-sim`) with the runs of
+the power-cycle and `rst_n` benches on bad inputs, each of which must fail (`make netlist-fail-cases`,
+`runs/netlist_sims.rst`), the view check (`make views-check`) and the equivalence of the final netlists
+(`make equiv-final`).
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make views` alone writes the hand-off views into
 `build/views/` (`runs/views.rst`, `doc/integration.rst`), `make views-pins PINS_BEFORE=FOLDER` compares both
 LEFs with an earlier release's views, and `make clock-insertion` measures the clock insertion that the
