@@ -170,7 +170,9 @@ eco-synthesis:
 # The patched RTL against its synthesized netlist, and that netlist against
 # the ECO's, register by register. Spares that drive nothing are taken off a
 # copy of the netlist for the proof, since they are no part of the function.
-# The release's own netlist must fail the same proof.
+# The release's own netlist must fail the same proof, at the register that
+# the patch changes: as not equivalent, or without an answer where the
+# patch adds a register that the release lacks.
 eco_boxes_toa_solver :=
 eco_boxes_toa_top := toa_solver
 
@@ -191,8 +193,10 @@ eco-equivalence-release:
 	@if $(call eco_equivalence,$(eco_base_dir)/6_final.v,$(EQUIV)) > $(EQUIV).log 2>&1; then \
 	  cat $(EQUIV).log; echo "the release netlist passed the proof against the patched RTL"; exit 1; fi; \
 	  cat $(EQUIV).log; \
-	  grep -q "^$(eco_level) paired: FAILED, not equivalent" $(EQUIV).log \
-	    || { echo "the proof of the release netlist did not end as not equivalent"; exit 1; }; \
+	  grep -qE "^$(eco_level) paired: FAILED, (not equivalent|no answer) " $(EQUIV).log \
+	    || { echo "the proof of the release netlist ended neither as not equivalent nor without an answer"; exit 1; }; \
+	  grep -E "Found difference for|points that differ" $(EQUIV).log | grep -qF '$(eco_changed_$(ECO_CHANGE))' \
+	    || { echo "the proof of the release netlist does not name $(eco_changed_$(ECO_CHANGE)) among the differences"; exit 1; }; \
 	  echo "the release netlist failed the proof against the patched RTL, as it must"
 
 # DIRECTED SIMULATION
