@@ -503,7 +503,7 @@ marked *planned* has not been run yet.
      - none
      - None needed for the rehearsal. A clock pin of an ECO register must be joined to an ungated leaf, as
        the case notes say.
-     - A trace of the top's final netlist (review). The ECO's proof compares each register's clock.
+     - A trace of the top's final netlist (review). The stage itself has no check of a clock's source.
    * - 48
      - A VDD_SR power cycle across the solver's ECO logic. The spare AND2 drives the found bit's D from
        ``rst_n & coarse_found`` and the ``flat`` register's QN. During the solver's reset the first term is 0,

@@ -6,8 +6,11 @@ Firozabad-TOA is delivered as one hard block, ``toa_top``, with the solver insid
 only the PMIC switches. Ports, registers and the exact sequences are specified in the interface specification.
 We repeat here only what the SoC's floorplan, power grid, clock tree, timing and test need, and each figure
 names the run that made it. The block comes in one layout for two speed grades: ``clk`` at 1 GHz, to which it is
-signed off, and at 900 MHz, the grade of releases 1.0 to 1.2. Figures without a grade are those at 1 GHz, from
-the release 1.3 run (commit b7152aa, ``runs/release_1_3.rst``), unless they name another run.
+signed off, and at 900 MHz, the grade of releases 1.0 to 1.2. Release 1.4 keeps release 1.3's outline, pins,
+macro places and bumps (both LEFs identical) and adds spare cells. Figures without a grade are those at 1 GHz, and
+each names its run: the spare cells, the power by state, the leakage and the isolation count come from the
+release 1.4 run (commit 5bdaac5, ``runs/release_1_4.rst``), with the clock insertion, and the placement, pins
+and port budgets from the release 1.3 run (commit b7152aa), on the same outline and pins.
 
 Placement and orientation
 -------------------------
@@ -330,7 +333,7 @@ Power by state
 ~~~~~~~~~~~~~~
 
 The SoC's power budget can take the block's standard-cell power by rail and the SRAMs that each state keeps
-clocked. We measured them in the release 1.3 run (commit b7152aa, ``make own-power`` at 1 GHz and ``make own-
+clocked. We measured them in the release 1.4 run (commit 5bdaac5, ``make own-power`` at 1 GHz and ``make own-
 power-900`` at 900 MHz) on the final netlists of both levels with their extracted SPEF at the typical corner,
 from activity dumps of netlist runs of the testbench: the peak window (the covariance phase of the workload's
 second job, while the third measurement arrives), a slice of the Jacobi phase as long as the peak window from 8
@@ -353,52 +356,52 @@ tables, so the SRAM column is the specification's rule and not a measurement.
      - Both, 900 MHz (mW)
      - SRAMs active (at 4 mW each)
    * - Peak, covariance with capture
-     - 0.878
-     - 20.643
-     - 21.521
-     - 0.796
-     - 18.589
-     - 19.385
+     - 0.876
+     - 20.697
+     - 21.574
+     - 0.794
+     - 18.638
+     - 19.433
      - 8 of 9: four capture, two covariance, two eigenvector
    * - Jacobi phase
-     - 0.334
-     - 19.360
-     - 19.694
-     - 0.305
-     - 17.169
-     - 17.474
+     - 0.364
+     - 19.429
+     - 19.792
+     - 0.332
+     - 17.231
+     - 17.563
      - 4 of 9: two covariance, two eigenvector
    * - Coarse scan
-     - 0.334
-     - 17.006
-     - 17.340
-     - 0.306
-     - 15.316
-     - 15.622
+     - 0.370
+     - 17.082
+     - 17.452
+     - 0.338
+     - 15.385
+     - 15.723
      - 3 of 9: two eigenvector, scan
    * - Idle within a burst
-     - 0.332
-     - 0.115
-     - 0.448
-     - 0.304
-     - 0.115
-     - 0.419
+     - 0.374
+     - 0.114
+     - 0.487
+     - 0.341
+     - 0.114
+     - 0.455
      - none
    * - VDD_SR off
-     - 0.225
-     - (0.059)
-     - 0.225
-     - 0.207
-     - (0.059)
-     - 0.207
+     - 0.271
+     - (0.060)
+     - 0.271
+     - 0.249
+     - (0.060)
+     - 0.249
      - none
 
 With VDD_SR off the rail draws nothing. The run's figure in brackets is the leakage that the timer gives the
 unpowered solver cells and is left out of the sum. ``pclk`` ran at 200 MHz in every window, and ``clk`` at 1 GHz
 or 900 MHz. The windows are the same cycles of the same runs at both clocks (the peak from 27,387 to 29,774 ns of
-the workload run at 1 GHz), and the same SRAMs are clocked in each. At 900 MHz the peak is 1.3% over release
-1.2's 19.143 mW and the idle window 12% over its 0.374 mW, on the wider arithmetic and the larger SLVT share of the
-1 GHz layout, whose leakage is most of the idle window's VDD_SR power.
+the workload run at 1 GHz), and the same SRAMs are clocked in each. Against release 1.3's layout the idle window
+is 0.039 mW higher at 1 GHz, all of it on VDD and nearly all in the top's clock tree, whose builder used larger
+buffers on this layout (``runs/release_1_4.rst``). The spare cells' leakage is 0.14 uW.
 
 Leakage in the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,8 +415,8 @@ instance. A comment beside it gives the split and names the commit of the run th
 ``when`` condition, since the leakage follows the state of the block's registers and not its pins, so a flow that
 reads the UPF should leave the VDD_SR group out while that rail is off.
 
-The figures below were made by ``make views`` on the final layouts of the release 1.3 run (commit b7152aa), in a
-working tree of commit 3ce95bd with the leakage change not yet committed (``runs/views.rst``, section Leakage):
+The figures below were made by ``make views`` in the release 1.4 run (commit 5bdaac5, ``runs/views.rst``, section
+Leakage):
 
 .. list-table::
    :header-rows: 1
@@ -427,32 +430,32 @@ working tree of commit 3ce95bd with the leakage change not yet committed (``runs
      - Functional view (uW)
      - Shift view (uW)
    * - SS
-     - 12.956
+     - 13.230
      - 515.6
-     - 648.609
+     - 649.322
      - 644.5
-     - 1,821.665
-     - 1,976.325
+     - 1,822.652
+     - 1,966.418
    * - TT
-     - 0.981
+     - 1.003
      - 515.6
-     - 89.496
+     - 90.106
      - 644.5
-     - 1,250.577
-     - 1,271.568
+     - 1,251.208
+     - 1,270.500
    * - FF
-     - 0.599
+     - 0.611
      - 515.6
-     - 56.053
+     - 56.630
      - 644.5
-     - 1,216.751
-     - 1,229.577
+     - 1,217.341
+     - 1,229.036
 
 The shift views are higher because ``scan_en`` and ``test_mode`` are held at 1, which changes the state of the
 scan flops and clock gates. Note that the nine SRAMs are counted at 128.9 uW each from their typical view at every
 corner, which is 59% to 95% of each figure, so the leakage is an estimate until the real macros' views replace
-them. The standard cells alone agree with the power by state: 0.001 mW on VDD and 0.089 mW on VDD_SR at TT, as
-in the peak window. In the idle state the solver's cells leak 0.115 mW instead, because they sit in the idle run's
+them. The standard cells alone agree with the power by state: 0.001 mW on VDD and 0.090 mW on VDD_SR at TT, as
+in the peak window. In the idle state the solver's cells leak 0.114 mW instead, because they sit in the idle run's
 states with the clock stopped rather than at the timer's probabilities. A standby budget at TT should therefore
 take the idle row above for the standard cells and add the SRAMs' leakage from this table.
 
@@ -550,12 +553,14 @@ the sequencer's isolation register on ``clk``, forced inactive by ``test_mode``.
 the solver's clock stops and releases it only after the solver reset has ended, so no unknown value from an
 unpowered or unreset solver reaches the always-on logic.
 
-In the final layout of the release 1.2 run (commit 65afcd4), not counted again for release 1.3, the enable
-reaches 72 AND cells, which a query of
+In the final layout of the release 1.2 run (commit 65afcd4) the enable reaches 72 AND cells, which a query of
 the DEF found by following it from ``u_iso_gate`` through its buffers and inverters. Seven stand in the channel
 west of the solver (cell origins at x 21.4 to 21.6 um, y 117.5 to 119.3 um), where the capture read enable and
 address leave the partition, and 65 in the south band (x 55.6 to 109.1 um, y 15.9 to 18.1 um), beside the result
-register. All of them are outside the solver's outline.
+register. All of them are outside the solver's outline. The release 1.4 run's power benches counted the final
+netlists again: 72 cell inputs on the enable behind ``u_iso_gate``, and 77 cells that read the solver's outputs
+directly, each of them an AND or NOR clamp, which the benches watch in every power state. The positions were not
+queried again.
 
 The UPF names these clamps as the isolation of the solver's outputs (clamp value 0, location parent, on the
 signal ``isolate``), and implementation must insert no further isolation cells. The solver's inputs are driven
@@ -604,7 +609,7 @@ gates close whenever their registers or SRAM ports have nothing to load, and the
 running, so the SoC need not gate ``clk`` to meet the idle power target.
 
 The SoC's tree should take each clock port as a sink with the insertion below. We measured it with ``make
-clock-insertion`` on the final layout of the release 1.3 run (commit b7152aa), in one timing session per corner:
+clock-insertion`` on the final layout of the release 1.4 run (commit 5bdaac5), in one timing session per corner:
 the top's final netlist with its final SPEF, the kit's Liberty and the solver's Liberty view of that corner,
 ``constraints/toa_top_func.sdc``, and propagated clocks. The figures are the rise arrivals from each port to the
 clock pins of the top's registers (859 on ``clk``, 106 on ``pclk``), without the SDC's 5% derates. Min is the
@@ -623,45 +628,46 @@ and late.
      - With the 5% derates, min and max (ps)
    * - ``clk``
      - SS
-     - 237.0
-     - 267.5
-     - 288.6
-     - 225.2, 303.0
+     - 225.9
+     - 254.6
+     - 277.4
+     - 214.6, 291.3
    * - ``clk``
      - TT
-     - 166.7
-     - 186.3
-     - 201.2
-     - 158.4, 211.2
+     - 165.1
+     - 181.7
+     - 194.7
+     - 156.9, 204.5
    * - ``clk``
      - FF
-     - 126.8
-     - 141.4
-     - 153.1
-     - 120.5, 160.7
+     - 128.7
+     - 140.7
+     - 153.0
+     - 122.2, 160.7
    * - ``pclk``
      - SS
-     - 70.4
-     - 74.0
-     - 77.7
-     - 66.9, 81.5
+     - 61.4
+     - 66.6
+     - 70.9
+     - 58.3, 74.5
    * - ``pclk``
      - TT
-     - 49.3
-     - 51.7
-     - 54.2
-     - 46.9, 57.0
+     - 43.3
+     - 46.9
+     - 50.2
+     - 41.1, 52.7
    * - ``pclk``
      - FF
-     - 37.6
-     - 39.4
-     - 41.4
-     - 35.7, 43.5
+     - 33.3
+     - 36.2
+     - 38.9
+     - 31.6, 40.9
 
-The insertion does not depend on the grade. Release 1.2 read 248.0, 277.3 and 312.7 ps on ``clk`` at SS, release
+The insertion does not depend on the grade. Release 1.3 read 237.0, 267.5 and 288.6 ps on ``clk`` at SS on the tree
+that release 1.4's layout replaced, release 1.2 248.0, 277.3 and 312.7 ps, release
 1.1 229.4, 267.7 and 337.3 ps, and release 1.0, with no gates in the top, 181.5, 200.3 and 221.0 ps. Since
 release 1.2 the tree builder balances the registers behind the top's gates against the 41 on the root, with no
-buffer added after the tree, so the spread at SS fell from 108 ps to 65 ps; sign-off holds the registers on port
+buffer added after the tree, so the spread at SS fell from 108 ps to 65 ps (52 ps in release 1.4); sign-off holds the registers on port
 paths within 5% of the period of their mean. The same sessions gave the arrival at the macro clock pins, as
 midpoints without derates:
 
@@ -674,21 +680,21 @@ midpoints without derates:
      - TT (ps)
      - FF (ps)
    * - Capture SRAM read clocks, ``u_csi_mem0`` to ``u_csi_mem3``
-     - 229.4 to 231.4
-     - 158.7 to 160.7
-     - 119.9 to 121.9
+     - 205.1 to 207.3
+     - 141.4 to 143.8
+     - 106.6 to 109.0
    * - Capture SRAM write clocks
-     - 226.9 to 228.8
-     - 156.9 to 158.8
-     - 118.7 to 120.4
+     - 214.9 to 216.8
+     - 148.1 to 150.1
+     - 111.2 to 113.2
    * - Clock gates of the top and the solver's root gate, clock inputs
-     - 93.9 to 198.0
-     - 66.8 to 140.1
-     - 51.0 to 108.2
+     - 84.8 to 198.5
+     - 58.2 to 145.8
+     - 43.7 to 115.9
    * - Solver ``clk`` pin
-     - 153.0
-     - 108.3
-     - 83.6
+     - 125.7
+     - 92.2
+     - 73.2
 
 The tree of the top takes the solver's pin as an ordinary sink, with no credit for the solver's own insertion
 (the tree is built on views of the solver without their insertion arcs), and the solver's registers see the clock
@@ -860,6 +866,100 @@ The SoC uses them as follows:
   replaced by the real macros.
 - LVS at the SoC takes the netlists with supply pins.
 
+Spare cells
+-----------
+
+Both levels carry clusters of unused cells for a metal-only fix after tape-out. Each cluster holds one cell of
+each kind below on three neighbouring rows, about 2.6 um wide, with every input on the cluster's own TIEHIx1
+and every output open. Tying every input high holds the register's RESETN and SETN inactive and its clock
+still. The spares are placed and fixed at the floorplan, before global placement, and are dont_touch through
+every repair, so each stands at the end exactly where the floorplan put it. They are in the hand-off netlists
+(``spare_<cluster>_<kind>``, tie nets ``spare_<cluster>_high``) and in no scan chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Kind
+     - Cell
+     - Use
+   * - ``inv``, ``buf``
+     - INVx1, BUFx3
+     - Polarity, a select's complement, buffering and delay
+   * - ``nand2``, ``nor2``, ``and2``, ``or2``
+     - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - A term added to or taken from an enable; AND2 is the top's clamp function
+   * - ``aoi22``, ``oai22``
+     - AOI22x1, OAI22x1
+     - Two terms of an enable in one cell
+   * - ``xor2``
+     - XOR2x2
+     - A compare bit or a conditional inversion
+   * - ``ao22``
+     - AO22x1
+     - A two-input multiplexer with the spare inverter on its select (the kit has no multiplexer cell)
+   * - ``dff``
+     - DFFASRHQNx1
+     - A new register; the kit's register with asynchronous reset and set, as in the reset synchronizers
+   * - ``icg``
+     - ICGx2
+     - The design's clock gate, for a new gated register or group
+   * - ``tie``
+     - TIEHIx1
+     - The cluster's tie, on the level's own rail
+
+All are of the regular threshold flavour and of the sizes that the rest of the design uses most. Larger drives
+are not offered, since a fix reaches a few loads within 20 um. No scan flop is offered, since a register
+stitched into a chain by metal would change the chain's order and the test patterns, so an ECO register is
+unscanned. The SDFH scan flop has no reset, and the design sets its registers through gates, which the
+DFFASRHQNx1 with its reset and set tied and a spare gate on D does too. The top's spares are on VDD, outside
+the solver's region, and the solver's on VDD_SR.
+
+Figures of the release 1.4 run (``make spare-check``):
+
+============================== ===================== =====================
+Figure                         toa_top               toa_solver
+============================== ===================== =====================
+Clusters                       11                    56
+Cells with ties                143                   728
+Share of placed cells          2.42% (2.23% untied)  1.17% (1.08% untied)
+Area                           19.41 um2             98.79 um2
+Leakage at TT (state average)  23.0 nW               117.0 nW
+Largest distance to a kind     18.68 um              15.18 um
+============================== ===================== =====================
+
+The distance is from the centre of any register or logic cell to the centre of the nearest spare of each kind.
+The top's share is over its bound of 2%, as the open items say: its logic lies in a west column and a south band
+330 um long, which takes 11 clusters. Of the 77 cells on the solver's outputs in the top, clamps among them, none
+lies more than 15.43 um from a cluster. Clusters by the lower-left corner of their register, in um from each
+level's own origin (the solver's origin is at (23.328, 19.44) um in the top):
+
+- ``toa_top``: ``spare_00`` (11.934, 42.120), ``spare_01`` (11.934, 70.470), ``spare_02`` (10.854, 100.440), ``spare_03``
+  (11.934, 162.270), ``spare_04`` (10.854, 194.940), ``spare_05`` (12.258, 14.580), ``spare_06`` (16.254,
+  130.950), ``spare_07`` (35.262, 9.450), ``spare_08`` (61.236, 9.450), ``spare_09`` (88.236, 9.450), ``spare_10``
+  (115.884, 9.450)
+- ``toa_solver``: ``spare_00`` (7.884, 9.990), ``spare_01`` (7.884, 136.350), ``spare_02`` (8.856, 45.900), ``spare_03`` (8.856,
+  117.180), ``spare_04`` (9.882, 27.000), ``spare_05`` (9.882, 82.620), ``spare_06`` (9.882, 181.170),
+  ``spare_07`` (10.854, 63.720), ``spare_08`` (10.854, 151.740), ``spare_09`` (10.854, 167.400), ``spare_10``
+  (11.880, 99.900), ``spare_11`` (22.842, 137.430), ``spare_12`` (23.868, 11.070), ``spare_13`` (26.136, 115.560),
+  ``spare_14`` (26.136, 178.470), ``spare_15`` (27.864, 46.170), ``spare_16`` (27.864, 85.860), ``spare_17``
+  (27.864, 158.760), ``spare_18`` (29.862, 27.540), ``spare_19`` (29.862, 65.880), ``spare_20`` (35.856, 101.520),
+  ``spare_21`` (36.882, 143.100), ``spare_22`` (37.854, 122.310), ``spare_23`` (38.880, 177.390), ``spare_24``
+  (40.878, 11.340), ``spare_25`` (44.874, 45.090), ``spare_26`` (46.872, 85.320), ``spare_27`` (46.872, 158.220),
+  ``spare_28`` (47.844, 63.720), ``spare_29`` (48.816, 26.460), ``spare_30`` (51.840, 117.180), ``spare_31``
+  (52.866, 177.660), ``spare_32`` (53.892, 139.320), ``spare_33`` (54.864, 100.980), ``spare_34`` (57.888, 9.720),
+  ``spare_35`` (60.858, 43.200), ``spare_36`` (63.882, 24.570), ``spare_37`` (63.882, 81.810), ``spare_38``
+  (63.882, 122.850), ``spare_39`` (63.882, 159.030), ``spare_40`` (64.854, 61.290), ``spare_41`` (66.852,
+  178.740), ``spare_42`` (67.878, 102.870), ``spare_43`` (70.848, 141.750), ``spare_44`` (76.032, 9.180),
+  ``spare_45`` (76.842, 162.000), ``spare_46`` (77.868, 42.930), ``spare_47`` (78.840, 24.570), ``spare_48``
+  (78.840, 125.820), ``spare_49`` (80.892, 145.260), ``spare_50`` (80.892, 179.010), ``spare_51`` (94.878,
+  45.360), ``spare_52`` (94.878, 162.270), ``spare_53`` (95.850, 125.550), ``spare_54`` (95.850, 144.720),
+  ``spare_55`` (95.850, 179.550)
+
+A fix uses them as ``make eco-rehearsal`` does (``runs/eco_rehearsal.rst``): it takes a spare's pins off its
+tie, never reads a solver output ahead of its clamp, clocks a new register from an ungated leaf, and changes
+only metal. Both levels' final netlists then prove equal to the fixed RTL, register by register.
+
 Estimates
 ---------
 
@@ -892,3 +992,6 @@ These stand open in the README:
   could show; the reasons are in ``runs/mutants.rst``.
 - The Liberty views carry leakage by rail but no internal or switching power, which the layout tool's timing
   model cannot hold. The section Power by state gives the block's dynamic power instead.
+- The top's spare cells are 2.42% of its placed cells, over the share of 1% to 2% that the spares were asked for,
+  because 11 clusters are the fewest that reach every cell of its long column and band within 20 um.
+- An ECO register is unscanned: no scan flop is offered as a spare.

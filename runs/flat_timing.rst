@@ -1,6 +1,27 @@
 Flat timing of both routed levels
 =================================
 
+Release 1.4 layouts
+-------------------
+
+The release 1.4 run's ``make signoff`` ran ``own-flat-timing`` at 1.000 ns and ``own-flat-timing-900`` at
+1.111 ns on the final layouts of commit 5bdaac5, with the spare cells in both levels. All twenty-four sessions
+meet:
+
+============ ====== ========================= ========================= ==========================
+Mode         Corner 1.000 ns (setup, hold)    1.111 ns (setup, hold)    Release 1.3 at 1.000 ns
+============ ====== ========================= ========================= ==========================
+func, off    SS     +31.5                     +142.5                    +33.2
+func, off    FF     +10.2                     +10.2                     +12.1
+func         TT     +252.6, +17.7             +363.6, +17.7             +242.9, +23.5
+shift        SS     +693.7                    +693.7                    +694.7
+shift        FF     +10.2                     +10.2                     +12.1
+============ ====== ========================= ========================= ==========================
+
+The capture read legs at 1.000 ns read +251.5 ps (address), +242.8 ps (read enable), +230.0 ps (read data) and
++256.7 ps (read gate) of setup at SS, and +39.5 ps of hold on the address at FF. Flat hold at FF is the solver's
+scan path from Q to SI in lane 3 that sign-off reads at +9.3 ps alone (``release_1_4.rst``).
+
 Release 1.3 layouts
 -------------------
 

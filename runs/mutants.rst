@@ -1,6 +1,22 @@
 Mutants and coverage of the top-level testbench
 ===============================================
 
+Release 1.4
+-----------
+
+Release 1.4 changed only checking code that synthesis does not see, and the synthesis netlists are release 1.3's
+byte for byte. Both draws were made again in the release run (commit 5bdaac5) and left the same twelve survivors,
+with the same lines (the ``survivor`` notes of both runs' reports are identical, text for text):
+
+================ ============ ============ ======================================================
+Level            All modules  Control      Survivors
+================ ============ ============ ======================================================
+``toa_solver``   26 of 30     17 of 20     2, 7, 14, 21; 93, 97, 106
+``toa_top``      26 of 30     19 of 20     3, 18, 20, 21; 104
+================ ============ ============ ======================================================
+
+The reasoning of release 1.2 below stands for all twelve; it was not done again.
+
 Release 1.3
 -----------
 

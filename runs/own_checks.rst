@@ -7,6 +7,40 @@ in ``scripts/signoff/`` cover them, and ``make own-checks`` runs them in that or
 layout views it is given. Every check runs even after an earlier one has failed, and the run
 ends with the list of those that failed.
 
+Release 1.4 layouts
+-------------------
+
+``make signoff`` of the release 1.4 run ran ``make own-checks`` on the final layouts of commit 5bdaac5, with the
+spare cells in both levels, from about 07:26 to 07:44 UTC, with every activity run clocked at 1.000 ns. It ended
+``own checks passed``, and ``own-power-900`` and ``own-flat-timing-900`` passed after it (to 08:00).
+
+=========================== ====================== =============================== =============================== ========
+Target                      Limit                  Release 1.3                     Release 1.4                     Verdict
+=========================== ====================== =============================== =============================== ========
+SLVT share                  25% of cells           10.11% solver, 9.24% both       9.93% solver, 9.07% both        pass
+Idle standard-cell power    0.92 mW, 15% of peak   0.448 mW, 2.08% (1 GHz)         0.487 mW, 2.26% (1 GHz)         pass
+SRAM clocks in idle         none                   0 of 9 SRAMs                    0 of 9 SRAMs                    pass
+Peak standard-cell power    23.4 mW at 1 GHz       21.521 mW (1 GHz)               21.574 mW (1 GHz)               pass
+Static IR drop, VDD         3%                     0.97%                           0.97%                           pass
+Static IR drop, VDD_SR      3%, top 2%, solver 1%  0.66% top, 0.76% solver, 1.43%  0.67% top, 0.76% solver, 1.43%  pass
+Static IR drop, VSS         3%, top 2%, solver 1%  1.33% top, 0.77% solver, 2.10%  1.33% top, 0.77% solver, 2.10%  pass
+Clock-pin slew (SS)         100 ps                 77.4 ps solver, 78.0 ps top     78.0 ps solver, 75.4 ps top     pass
+Flat timing, setup (SS)     0 ps                   +33.2 ps (1.000), +144.2 (1.111) +31.5 ps (1.000), +142.5 (1.111) pass
+Flat timing, hold (FF)      0 ps                   +12.1 ps                        +10.2 ps                        pass
+=========================== ====================== =============================== =============================== ========
+
+Power by window (mW, standard cells)::
+
+    power peak      netlist VDD   0.876 mW  VDD_SR  20.697 mW  standard cells  21.574 mW     (1 GHz)
+    power idle      netlist VDD   0.374 mW  VDD_SR   0.114 mW  standard cells   0.487 mW     (1 GHz)
+    power idle      netlist VDD    clock   0.187, register   0.107, logic   0.080 mW, of which leakage   0.001 mW
+    power peak     standard cells  19.433 mW (limit 23.400 mW) ok                             (900 MHz)
+    power idle     standard cells   0.455 mW (limit 0.920 mW) ok                              (900 MHz)
+
+The idle window rose by 39 uW, all of it on VDD and nearly all in the top's clock (0.187 against 0.140 mW):
+the top's tree came out with 49 BUFx12f among its 70 buffers, against 31 of 67 in release 1.3. The spares'
+leakage is 0.14 uW at TT (``make spare-check``).
+
 Release 1.3 layouts
 -------------------
 

@@ -34,3 +34,7 @@ solver_speed_6,2026-12-26 02:20,toa_solver,1 GHz step 6: control-input hold chai
 top_speed_6,2026-12-26 02:22,toa_top,1 GHz step 6: sign-off slack and electrical only,0.1097,0.000,0.0175,,,,,0.0,speed_1_3.rst
 solver_release_1_3,2026-12-26 03:09,toa_solver,release 1.3 from a clean checkout: clk at 1.000 ns; highest synthesis effort; pins and outline of release 1.2; GDS and views,0.0456,0.000,0.0110,0,0,63151,11320,10.11,release_1_3.rst
 top_release_1_3,2026-12-26 03:09,toa_top,release 1.3 from a clean checkout: clk at 1.000 ns; pins and outline of release 1.2; GDS and views,0.1097,0.000,0.0175,0,0,5892,22146,0.0,release_1_3.rst
+solver_spares_1,2026-12-26 04:56,toa_solver,spare cells on release 1.3's design; whole sign-off SIGNOFF PASS,0.0489,0.000,0.0114,0,0,63397,11483,,spares_1_4.rst
+top_spares_pre,2026-12-26 06:17,toa_top,spare cells and shift-hold pass; whole sign-off but levels and record,0.1192,0.000,0.0198,0,0,5909,22208,0.0,spares_1_4.rst
+solver_release_1_4,2026-12-26 07:22,toa_solver,release 1.4 from a clean checkout: 56 spare clusters; shift hold only where shift captures; GDS and views,0.0515,0.000,0.0093,0,0,62488,11434,9.93,release_1_4.rst
+top_release_1_4,2026-12-26 07:22,toa_top,release 1.4 from a clean checkout: 11 spare clusters; GDS and views,0.1192,0.000,0.0198,0,0,5909,22208,0.0,release_1_4.rst

@@ -107,3 +107,22 @@ Not checked
 
 The whole sign-off, flat timing, the netlist simulations and the equivalence of the final netlists were not
 run on these layouts, nor was the change built together with the spare cells.
+
+Release 1.4 run
+---------------
+
+In the release run (commit 5bdaac5), on the layouts with spare cells, the shift pass added 152 delay cells to the
+solver, where release 1.3's run added 350. The routed repair then read the solver's hold at +10.2 ps, which meets
+its 10 ps margin, and added none, where release 1.3's added 930. The delay cells of the final netlists:
+
+============ ================================ ================================
+Level        Release 1.3                      Release 1.4
+============ ================================ ================================
+toa_solver   5,094 cells, 346.1 um2, 245.6 nW 3,691 cells, 263.7 um2, 174.6 nW
+toa_top      1,341 cells, 82.9 um2, 67.1 nW   1,209 cells, 73.5 um2, 60.7 nW
+============ ================================ ================================
+
+Area is the cells' LEF area and leakage the kit's state-average figure at TT. The spares and the new layouts
+change the tree and the repairs too, so the runs above, on release 1.3's databases, give this change's own
+share: 57 cells of the shift pass in the solver. Sign-off's slack moved to +51.5 ps of setup and +9.3 ps of hold
+in the solver and +119.2 and +19.8 ps in the top (``release_1_4.rst``); its shift mode passes on both levels.

@@ -10,18 +10,18 @@ toa_solver,bench_peak_end_ns,29774
 toa_solver,bench_peak_start_ns,27387
 toa_solver,bench_scan_cycles,5168
 toa_solver,bench_select_cycles,47
-toa_solver,cell_area_um2,9494.48
+toa_solver,cell_area_um2,9536.66
 toa_solver,core_area_um2,19645.9
 toa_solver,die_area_um2,20282.3
 toa_solver,excepted_endpoints,12
 toa_solver,exceptions,6
-toa_solver,hold_slack_ns,0.011002
+toa_solver,hold_slack_ns,0.009339
 toa_solver,period_ns,1
-toa_solver,power_mw,23.4609
-toa_solver,setup_slack_ns,0.045568
+toa_solver,power_mw,23.5171
+toa_solver,setup_slack_ns,0.051515
 toa_solver,synth_cells,55631
 toa_solver,timed_endpoints,41354
-toa_solver,wire_length_um,346809
+toa_solver,wire_length_um,348385
 toa_top,bench_covariance_cycles,2387
 toa_top,bench_detect_cycles,181
 toa_top,bench_final_beat_hold_cycles,21877
@@ -33,16 +33,16 @@ toa_top,bench_peak_end_ns,29774
 toa_top,bench_peak_start_ns,27387
 toa_top,bench_scan_cycles,5168
 toa_top,bench_select_cycles,47
-toa_top,cell_area_um2,740.518
+toa_top,cell_area_um2,752.27
 toa_top,core_area_um2,27063.3
 toa_top,die_area_um2,27799.5
 toa_top,excepted_endpoints,476
 toa_top,exceptions,22
-toa_top,hold_slack_ns,0.017516
+toa_top,hold_slack_ns,0.019817
 toa_top,max_delays_ns,6
 toa_top,period_ns,1
-toa_top,power_mw,34.6783
-toa_top,setup_slack_ns,0.109736
+toa_top,power_mw,34.736
+toa_top,setup_slack_ns,0.119161
 toa_top,synth_cells,3237
 toa_top,timed_endpoints,7323
-toa_top,wire_length_um,45880.4
+toa_top,wire_length_um,46010

@@ -1,6 +1,35 @@
 Whole sign-off runs of the solver
 =================================
 
+Release 1.4 run: SIGNOFF PASS
+-----------------------------
+
+``make signoff views SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/toa_solver.toml -j 4 --record`` from about
+07:25 to 08:10 UTC in a clean checkout of commit 5bdaac5, on the layout with 56 spare clusters that it had just
+built (``release_1_4.rst``)::
+
+    SIGNOFF PASS toa_solver: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Items of ``build/signoff/toa_solver/report.json``, as name, verdict and text::
+
+    setup/func/SS pass 0.051515 ns (at least 0), det_ready to u_seq.phase[1]$_SDFFE_PP0P_/D
+    hold/func/FF pass 0.009339 ns (at least 0), u_array.g_lane[3].u_lane.result_im[8]$_DFFE_PP_/QN to u_array.g_lane[3].u_lane.result_im[19]$_DFFE_PP_/SI
+    port_skew/func/SS/clk pass 0.012666 ns (at most 0.05), u_seq.det_valid$_SDFFE_PP0P_/CLK at 0.311, mean 0.2983; 0 of 305 port registers over
+    slew/func/TT pass 46.598 ps (at most 60), u_jacobi.cache_r_im[83]$_DFFE_PP_/CLK; 0 of 9919 pins over
+    drop/VDD_SR pass 0.33343 % (at most 0.8), 2.33 mV at clkbuf_leaf_0__0675_ (10.098, 106.11)
+    drop/VSS pass 0.31857 % (at most 0.8), 2.23 mV at clkbuf_leaf_64__0682_ (63.666, 42.66)
+    period_ns pass 1 (at most 1)
+    synth_cells pass 55631 (at most 62000)
+    bench_max_latency_cycles pass 24418 (at most 27000)
+    all pass 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+    control pass 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+    total pass 23.52 mW on the run test=workload, mode func, corner TT
+
+Every check took the 728 spare cells as they are, with no entry in the configuration. The worst setup path is
+now the ``det_ready`` input into the sequencer, and the worst hold is again a scan path from Q to SI, in lane 3,
+0.7 ps under the 10 ps that hold repair aims at in the layout's own timing. The mutant draw left the survivors of
+release 1.3 (``mutants.rst``).
+
 Release 1.3 run: SIGNOFF PASS
 -----------------------------
 

@@ -1,6 +1,32 @@
 Whole sign-off runs of the top
 ==============================
 
+Release 1.4 run: SIGNOFF PASS
+-----------------------------
+
+``make signoff views SIGNOFF_FLAGS=--record`` ran ``signoff run signoff/toa_top.toml -j 4 --record`` from about
+08:11 to 08:26 UTC in a clean checkout of commit 5bdaac5, after the solver's passing run, on the top with 11
+spare clusters that it had just built::
+
+    SIGNOFF PASS toa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Items of ``build/signoff/toa_top/report.json``, as name, verdict and text::
+
+    setup/func/SS pass 0.11916 ns (at least 0), u_stats.latency[0]$_SDFFE_PP0P_/QN to u_regs.u_core.latency_max[10]$_SDFFE_PP0P_/D
+    hold/func/FF pass 0.019817 ns (at least 0), u_regs.u_core.held_latency_last[4]$_SDFF_PP0_/QN to u_regs.u_core.held_dropped[12]$_SDFF_PP0_/SI
+    port_skew/func/SS/clk pass 0.018556 ns (at most 0.05), u_capture.job_taken$_SDFF_PP0_/CLK at 0.2368, mean 0.2554; 0 of 181 port registers over
+    drop/VDD pass 0.43214 % (at most 1.6), 3.02 mV at u_csi_mem0.u_macro (5.476, 32.064)
+    drop/VDD_SR pass 0.77914 % (at most 1.6), 5.45 mV at u_solver (77.38, 114.48)
+    drop/VSS pass 0.65 % (at most 1.6), 4.55 mV at u_csi_mem0.u_macro (5.476, 31.68)
+    period_ns pass 1 (at most 1)
+    toa_solver pass build/signoff/toa_solver/report.json says PASS
+    all pass 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
+    control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    total pass 34.74 mW on the run test=workload, mode func, corner TT
+
+Every check took the 143 spare cells as they are. The worst setup path is again the latency compare, at
++119.2 ps.
+
 Release 1.3 run: SIGNOFF PASS
 -----------------------------
 

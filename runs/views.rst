@@ -36,6 +36,20 @@ SHA-256 of every file.
 Leakage
 -------
 
+In the release 1.4 run (commit 5bdaac5, tree clean) ``make views-check`` passed with every leakage check, on the
+layouts with spares. The functional views read, in uW:
+
+====== ========== ====== ======== ============= ============= ======== ======== ============
+Corner VDD cells  VDD    VDD      VDD_SR cells  VDD_SR SRAMs  VDD_SR   Total    Shift views,
+                  SRAMs                                                         total
+====== ========== ====== ======== ============= ============= ======== ======== ============
+SS     13.230     515.6  528.830  649.322       644.5         1293.822 1822.652 1966.418
+TT     1.003      515.6  516.603  90.106        644.5         734.606  1251.208 1270.500
+FF     0.611      515.6  516.211  56.630        644.5         701.130  1217.341 1229.036
+====== ========== ====== ======== ============= ============= ======== ======== ============
+
+The figures below that name commit 3ce95bd are those of the first runs, on release 1.3's layouts.
+
 Release 1.3's Liberty views carried no power. Each held a ``leakage_power_unit`` and nothing else of power,
 although the list at the end of this record said that they carried leakage. The layout tool's
 ``write_timing_model`` writes port checks, arcs, clock tree delays, pin loads and limits, and its help names no

@@ -10,24 +10,28 @@ registers, power sequencer, result register and isolation clamps stays on VDD.
 
 <img src="runs/toa_top_route.png" width="150" alt="toa_top routed: capture column west, south band, solver block north-east">
 
-**Release 1.3: the design of commit b7152aa, signed off at both levels (SIGNOFF PASS) with `clk` at
-1.000 ns.** Release 1.3 is a 1 GHz speed grade of release 1.2: the same function bit for bit, the same
-outline, pins and bumps (both LEFs identical to release 1.2's), so that the SoC can clock the engine at
-1 GHz or at 900 MHz on one layout (`runs/speed_1_3.rst`). It also settles the findings of the release 1.2
-review (`runs/closure_1_3.rst`). The release run (`runs/release_1_3.rst`) ran
-`make signoff views SIGNOFF_FLAGS=--record` from a clean checkout of commit b7152aa with an empty build
-folder, an empty `HOME` and a bare `PATH`. It rebuilt both levels to GDS, both ended with SIGNOFF PASS, and
-the own checks at 1 GHz, the power and flat timing at 900 MHz, the netlist simulations, the view check and
-the equivalence of both final netlists all passed. The release commit, which holds this README, differs
-from b7152aa only in `runs/`, `doc/` and this file, so its design inputs are byte for byte those of the run.
-Every figure below comes from that run unless its row names another record.
+**Release 1.4: the design of commit 5bdaac5, signed off at both levels (SIGNOFF PASS) with `clk` at
+1.000 ns.** Release 1.4 readies the block for tape-out: both levels carry spare cells for metal-only fixes (56
+clusters in the solver, 11 in the top, `runs/spares_1_4.rst`), and `make eco-rehearsal` shows two such fixes on
+the release's own routed databases with the base layers unchanged (`runs/eco_rehearsal.rst`). It also settles the
+findings of the release 1.3 review. The function, the outline, the pins, the macro places and the bumps are
+release 1.3's: both synthesis netlists are byte for byte release 1.3's, and both LEFs are identical. The release
+run (`runs/release_1_4.rst`) ran `make signoff views SIGNOFF_FLAGS=--record` and `make eco-rehearsal` from a
+clean checkout of commit 5bdaac5 with an empty build folder, an empty `HOME` and a bare `PATH`. It rebuilt both
+levels to GDS, both ended with SIGNOFF PASS, and the spare check, the own checks at 1 GHz, the power and flat
+timing at 900 MHz, the netlist simulations with their 68 bad inputs, the view check, the equivalence of both final
+netlists and every step of the ECO rehearsal passed. The release commit, which holds this README, differs from
+5bdaac5 only in `runs/`, `doc/`, this file and the figure of the open row in `signoff/pending`, so its design
+inputs are byte for byte those of the run. Every figure below comes from that run unless its row names another
+record.
 
-**Release 1.2: the design of commit 65afcd4**, signed off at both levels at 900 MHz and recorded in
-`runs/release_1_2.rst`. **Release 1.1: commit a6027e0**, recorded in `runs/release_1_1.rst`: the solver
-signed off and the top open on its mutant draw alone. **Release 1.0: commit 7d28875, signed off at both
-levels**, recorded in `runs/release_1_0.rst`. Each stays buildable from its commit: `git checkout 65afcd4`
-(or `a6027e0`, `7d28875`), then `make signoff views` in a clean checkout with the locked limits beside it,
-as its own release run did.
+**Release 1.3: the design of commit b7152aa**, signed off at both levels at 1.000 ns and recorded in
+`runs/release_1_3.rst`. **Release 1.2: commit 65afcd4**, signed off at both levels at 900 MHz, in
+`runs/release_1_2.rst`. **Release 1.1: commit a6027e0**, in `runs/release_1_1.rst`: the solver signed off and
+the top open on its mutant draw alone. **Release 1.0: commit 7d28875, signed off at both levels**, in
+`runs/release_1_0.rst`. Each stays buildable from its commit: `git checkout b7152aa` (or `65afcd4`, `a6027e0`,
+`7d28875`), then `make signoff views` in a clean checkout with the locked limits beside it, as its own release run
+did.
 
 ## What it needs
 
@@ -48,14 +52,16 @@ that matches nothing, an illegal macro or an unconnected supply), the equivalenc
 netlist with the RTL, `signoff run --early` on both levels, the floorplan and scan target check
 (`scripts/check_targets.tcl`), and `make assertion-faults` (about 12 s), which breaks copies of the
 covariance and Jacobi units with the patches in `tests/cases/assertion_faults` and passes only when each
-unit's bench fails with the message of the assertion that the patch aims at. It took 7 minutes on
-commit b7152aa, with a release run beside it; the equivalence step took 98 s of its budget of 1,200 s
-there.
+unit's bench fails with the message of the assertion that the patch aims at. It took 6 minutes on
+commit c87d7a1, with spare cells in the placed netlist; the equivalence step took 101 s of its budget of
+1,200 s there.
 
 ## Rebuilding
 
 `make signoff` rebuilds both levels to GDS and builds the hand-off views, then runs two chains side by
-side: `signoff` on the solver and then on the top, and the project's own checks at 1 GHz (`make own-checks`),
+side: `signoff` on the solver and then on the top, and the spare check with its bad inputs (`make spare-check
+spare-check-cases`: count, area, leakage and largest distance by kind, and every spare where the floorplan put
+it), the project's own checks at 1 GHz (`make own-checks`),
 the power by window and the flat timing at 900 MHz (`make own-power-900 own-flat-timing-900`), the netlist
 simulations (`make scan-sim reset-x-sim power-cycle-sim reset-cycle-sim pivot-start-sim`) with the runs of
 the power-cycle and `rst_n` benches on bad inputs, each of which must fail (`make netlist-fail-cases`,
@@ -64,7 +70,11 @@ the power-cycle and `rst_n` benches on bad inputs, each of which must fail (`mak
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make views` alone writes the hand-off views into
 `build/views/` (`runs/views.rst`, `doc/integration.rst`), `make views-pins PINS_BEFORE=FOLDER` compares both
 LEFs with an earlier release's views, and `make clock-insertion` measures the clock insertion that the
-integration notes give. `make unit` runs the unit testbenches, and
+integration notes give. `make eco-rehearsal` (about 50 minutes) applies the two rehearsal ECOs of
+`tests/cases/eco_rehearsal/` to the routed databases in `build/` and checks each: the layout and GDS compares
+with the base, the proof against the patched RTL, the directed and power-cycle benches, and sign-off's routing,
+drc, lvs, slack, electrical and frozen checks on a configuration of the patched copy (`runs/eco_rehearsal.rst`).
+`make unit` runs the unit testbenches, and
 `python3 -m model.cases --check` confirms that the test cases match the model.
 
 `make equiv-final` proves each level's final netlist equal to the RTL in two steps, with `scan_en` held
@@ -83,38 +93,42 @@ on clocks and resets in the top's steps and the solver's second (the solver's fi
 the crossings between `clk` and `pclk` (sign-off's crossing check covers them), timing, the power domains
 (the checker sees one supply and the clamps as logic) and the SRAMs' contents. Each step must end in a full
 proof within its budget (60 minutes for the solver's first, 10 for its second, 5 for each of the top's),
-and any other ending fails `make signoff`. In the release run the four steps took 94, 3, 1 and 1 s.
+and any other ending fails `make signoff`. Spare registers and clock gates, whose outputs are open, are compare points of the final netlist alone; the
+second step allows exactly those. In the release run the four steps took 96, 3, 1 and 0 s.
 
 ## Targets and results
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| `clk` period (release 1.3) | 1.000 ns at SS, each level and flat | both levels sign off at 1.000 ns (goal `period_ns` of both) | runs/release_1_3.rst |
+| `clk` period (release 1.3) | 1.000 ns at SS, each level and flat | both levels sign off at 1.000 ns (goal `period_ns` of both) | runs/release_1_4.rst |
 | Latency, last CSI beat to `res_valid` | at most 30,000 cycles | 24,418 cycles | bench `+test=workload` |
-| Latency (releases 1.2 and 1.3) | at most 27,000 cycles | 24,418 cycles, a goal of both levels | runs/release_1_3.rst |
+| Latency (releases 1.2 to 1.4) | at most 27,000 cycles | 24,418 cycles, a goal of both levels | runs/release_1_4.rst |
 | Pivot loop | at most 32 cycles | 31 cycles at every rotation, RTL assertion | every bench run |
-| Setup at SS, sign-off, 1.000 ns | no negative slack | solver +45.6 ps, top +109.7 ps | runs/signoff_solver.rst, runs/signoff_top.rst |
-| Hold at FF, sign-off | no negative slack | solver +11.0 ps, top +17.5 ps | same |
-| Flat timing, both levels | no negative slack | setup +33.2 ps at 1.000 ns and +144.2 ps at 1.111 ns, hold +12.1 ps, every mode and corner | runs/flat_timing.rst |
-| Clock-path slew | at most 100 ps (10% of the period) | 77.4 ps solver, 78.0 ps top, at SS | runs/own_checks.rst |
-| SLVT share | at most 25% of cells | 9.24% (solver 10.11%, top 0%) | runs/own_checks.rst |
-| Idle power between measurements | at most 15% of the 1 GHz peak | 2.08% (0.448 mW against 21.521 mW, both on the netlists) | runs/own_checks.rst |
-| Idle standard-cell power (release 1.1) | at most 0.92 mW | 0.448 mW at 1 GHz, 0.419 mW at 900 MHz | runs/own_checks.rst |
+| Setup at SS, sign-off, 1.000 ns | no negative slack | solver +51.5 ps, top +119.2 ps | runs/signoff_solver.rst, runs/signoff_top.rst |
+| Hold at FF, sign-off | no negative slack | solver +9.3 ps, top +19.8 ps | same |
+| Flat timing, both levels | no negative slack | setup +31.5 ps at 1.000 ns and +142.5 ps at 1.111 ns, hold +10.2 ps, every mode and corner | runs/flat_timing.rst |
+| Clock-path slew | at most 100 ps (10% of the period) | 78.0 ps solver, 75.4 ps top, at SS | runs/own_checks.rst |
+| SLVT share | at most 25% of cells | 9.07% (solver 9.93%, top 0%) | runs/own_checks.rst |
+| Idle power between measurements | at most 15% of the 1 GHz peak | 2.26% (0.487 mW against 21.574 mW, both on the netlists) | runs/own_checks.rst |
+| Idle standard-cell power (release 1.1) | at most 0.92 mW | 0.487 mW at 1 GHz, 0.455 mW at 900 MHz | runs/own_checks.rst |
 | SRAM clocks in idle (release 1.1) | none toggles | none of the 9 | runs/own_checks.rst |
-| Peak standard-cell power at 1 GHz (release 1.3) | at most 23.4 mW | 21.521 mW (19.385 mW at 900 MHz) | runs/own_checks.rst |
+| Peak standard-cell power at 1 GHz (release 1.3) | at most 23.4 mW | 21.574 mW (19.433 mW at 900 MHz) | runs/own_checks.rst |
 | Static IR drop at 1.25 times the 1 GHz peak | 3% a rail, every clocked SRAM at 4 mW | VDD 0.97%, VDD_SR 1.43%, VSS 2.10% (both levels, 8 SRAMs clocked) | runs/own_checks.rst |
-| Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.44%; top VDD 0.43%, VDD_SR 0.78%, VSS 0.65% | runs/signoff_solver.rst, runs/signoff_top.rst |
+| Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.33%; top VDD 0.43%, VDD_SR 0.78%, VSS 0.65% | runs/signoff_solver.rst, runs/signoff_top.rst |
 | Power over the peak window, sign-off | (taken at the peak) | solver 23.5 mW, both levels 34.7 mW, at 1 GHz | same |
-| Outline, pins and bumps (release 1.3) | release 1.2's | die and solver outline unchanged, both LEFs identical to release 1.2's | runs/views.rst |
-| Power-cycle four-state netlist run | no unknown always-on state, next result right | passes on the final netlists; no solver SRAM clock from the 3rd edge of each reset | runs/netlist_sims.rst |
-| Reset of `rst_n` alone (release 1.3) | reset values, 18 edges, next result right | passes on the final netlists, idle and during a job | runs/netlist_sims.rst |
+| Outline, pins and bumps (releases 1.3, 1.4) | release 1.2's | die and solver outline unchanged, both LEFs identical to release 1.3's | runs/release_1_4.rst |
+| Power-cycle four-state netlist run | no unknown always-on state, next result right | passes on the final netlists, with a power-down and `presetn` alone during jobs and the isolation enable watched in every state | runs/netlist_sims.rst |
+| Reset of `rst_n` alone (release 1.3) | reset values, 18 edges, next result right | passes on the final netlists, idle and during jobs, with every register and statistic read back | runs/netlist_sims.rst |
 | Scan shift of every chain | pattern through, `pmic_req` high | passes, 8 chains | runs/netlist_sims.rst |
-| Equivalence of the final netlists | full proof | both levels, two steps each | runs/release_1_3.rst |
+| Equivalence of the final netlists | full proof | both levels, two steps each, spares in | runs/release_1_4.rst |
 | Coverage | 90% of lines and branches | top 99.0% and 98.5%, solver 99.3% and 98.9% | runs/signoff_top.rst, runs/signoff_solver.rst |
 | Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; solver 26 of 30, 17 of 20 | runs/mutants.rst |
 | Die | 1.6:1, long side west, 53% start | 131.328 x 211.680 um (27,799.5 um2), solver 106.704 x 190.080 um, goals of both levels | runs/closure_1_2.rst |
-| Size | about 48,000 cells (plan) | 55,631 solver and 3,237 top cells at synthesis (sign-off's count) | runs/speed_1_3.rst |
-| Solver size (release 1.2) | at most 62,000 cells at synthesis | 55,631, a goal of the solver | runs/release_1_3.rst |
+| Size | about 48,000 cells (plan) | 55,631 solver and 3,237 top cells at synthesis (sign-off's count) | runs/release_1_4.rst |
+| Solver size (release 1.2) | at most 62,000 cells at synthesis | 55,631, a goal of the solver | runs/release_1_4.rst |
+| Spare cells (release 1.4) | 1% to 2% of each level's placed cells, every kind within 20 um of every cell | solver 728 cells, 1.17%, 15.18 um; top 143 cells, 2.42% (open), 18.68 um | runs/spares_1_4.rst |
+| Metal-only ECO rehearsal (release 1.4) | base layers unchanged, proof, bench, sign-off checks | both changes pass all 18 steps; the unclamped change is refused | runs/eco_rehearsal.rst |
+| Leakage in the Liberty views (release 1.4) | what the SoC's power flow reads | by rail at SS, TT, FF; 1,251.2 uW at TT (SRAMs 1,160.1) | runs/views.rst |
 
 The SRAMs have typical-only models, so every timing, power and IR figure that passes through them is
 an estimate, and the top's sign-off times the solver by its abstract. The 900 MHz figures come from the
@@ -127,8 +141,18 @@ the full RTL of both levels with `LANES` = 4, the testbench (eleven sign-off run
 passing, locked since release 1.0), constraints of every mode with a clock-path slew limit, synthesis,
 placement, scan, clock trees, routing and GDS of both levels, the own checks, the netlist simulations,
 the equivalence of the final netlists, the hand-off views with their check, the integration notes with
-the block's outline, pins, clock insertion and power by state at both grades, the review table with every
-case of the five reviews, and CI. Both levels are signed off at 1.000 ns (SIGNOFF PASS).
+the block's outline, pins, clock insertion, power by state at both grades and spare cells, the review table
+with every case of the six reviews, and CI. Both levels are signed off at 1.000 ns (SIGNOFF PASS).
+
+Changes of release 1.4, each with its reason: spare cells in both levels, fixed at the floorplan and kept by every
+repair (`runs/spares_1_4.rst`); `make eco-rehearsal` with two rehearsal ECOs and their checks
+(`runs/eco_rehearsal.rst`); the shift-mode hold pass limited by constraints of its own to the ends that a shift
+captures, which with the new layouts took the solver's delay cells from 5,094 to 3,691
+(`runs/shift_hold_1_4.rst`); leakage by rail in every Liberty view (`runs/views.rst`); power benches with a
+power-down and `presetn` alone during jobs, the isolation enable watched, the registers read back after `rst_n`
+alone, and `make netlist-fail-cases` in `make signoff` (`runs/netlist_sims.rst`); the covariance and Jacobi checks
+rebuilt from the requests they check, with six new fault patches; the final netlists' proofs with the spares in;
+and the findings of the release 1.4 review, rows 41 to 49 of `doc/design_review.rst`.
 
 Changes of release 1.3, each with its reason (`runs/speed_1_3.rst`, `runs/closure_1_3.rst`): `clk` at
 1.000 ns in the constraints and the design files, so that sign-off runs the bench and judges power at
@@ -147,6 +171,11 @@ Open:
 
 - The design is 58,868 cells at synthesis against the plan's 48,000, mostly in the lanes' 16 multipliers,
   the Jacobi and pivot units and their caches; the plan's figure is corrected in `doc/spec.rst`, not met.
+- The top's spare cells are 143, 2.42% of its placed cells, over the share of 1% to 2% that they were asked for
+  (`own:spare_share_toa_top` in `signoff/pending`). Its logic lies in a column and a band 330 um long, and 11
+  clusters of 13 cells are the fewest that reach every cell within 20 um; 10 left a cell 21.6 um away.
+- An ECO register is in no scan chain, since no scan flop is offered as a spare; the scan test then covers none
+  of its faults nor those of the gates and base cells behind it (`tests/cases/eco_rehearsal/README.rst`).
 - Survivors of both draws (`runs/mutants.rst`), the same twelve as release 1.2's: none can be shown at the
   ports from a reset. Solver 21 needs a power-up state that no port sets (the pivot start run caught it on
   release 1.1), and solver 97 shows only through the RTL's own pivot loop assertion, which the netlist draw
@@ -155,14 +184,14 @@ Open:
   address, and the Jacobi cache checks trust the unit's read tags and strobes; a fault that moves a cache row
   and its bank read together passes them (design review rows 35 and 40). The unit benches' comparison with
   the model covers both.
-- The power benches do not check the isolation enable itself, nor read back the APB registers and the
-  cleared statistics after `rst_n` alone; `presetn` alone and a power-down during a job are not run on the
-  netlists. `make netlist-fail-cases` ran on release 1.2's netlists, not in the release run.
-- The route stage's shift-mode hold pass pads functional D pins that the shift mode does not capture
-  (`runs/closure_1_3.rst`); it costs no path at 1 GHz and was left as it is.
-- Figures worse than release 1.2's are listed with their causes in `runs/release_1_3.rst` (hold of the
-  solver alone +11.0 against +14.1 ps, SLVT 9.24% against 5.36%, idle at 900 MHz 0.419 against 0.374 mW,
-  the top's clock-pin slew 78.0 against 69.5 ps).
+- The release 1.3 review asked that a power-down written during a job repeat the job; the interface
+  specification lets the running job end first and repeats only a job that `presetn` alone forces off, and the
+  power bench checks what the specification gives (`runs/netlist_sims.rst`). POWER reads 1 after `rst_n`
+  alone, its reset value, so the read-back cannot tell it kept from cleared.
+- Figures worse than release 1.3's are listed with their causes in `runs/release_1_4.rst`: hold of the solver
+  alone +9.3 against +11.0 ps and flat +10.2 against +12.1 ps, idle at 1 GHz 0.487 against 0.448 mW on the top's
+  larger clock buffers, the peak 21.574 against 21.521 mW, flat setup +31.5 against +33.2 ps, the solver's
+  clock-pin slew 78.0 against 77.4 ps.
 - The Liberty views carry leakage by rail but no internal or switching power, which the layout tool cannot
   write; the integration notes give the power by state instead. SPEF is one RC corner for all three, and every
   figure through the typical-only SRAM models, the views' leakage among them, is an estimate.
@@ -174,7 +203,7 @@ Open:
 | `doc/` | specification, interface specification, solver notes, integration notes, design review table |
 | `model/` | bit-exact reference model, cycle model, case generator, pivot rounding check |
 | `rtl/` | RTL of both levels and the wrappers; own SRAM models in `rtl/macros/` |
-| `tb/`, `tests/` | top-level testbench, probe, unit and netlist testbenches, generated cases, tests of the views' leakage generator |
+| `tb/`, `tests/` | top-level testbench, probe, unit and netlist testbenches, generated cases, assertion fault and ECO rehearsal cases |
 | `constraints/` | SDC by level and mode |
 | `upf/` | power intent of both domains |
 | `flow/`, `Makefile` | the layout's scripts and their settings, the views |
