@@ -4,8 +4,12 @@ include tools/tools.mk
 .PHONY: synth-solver floorplan-solver place-solver cts-solver route-solver eco-solver final-solver timing-solver gds-solver abstract-solver synth-top floorplan-top place-top cts-top route-top eco-top final-top timing-top gds-top ci-flow pictures FORCE
 .DELETE_ON_ERROR:
 
-SOLVER := build/toa_solver
-TOP := build/toa_top
+# Each variant lays out in folders of its own (flow/settings.mk); both read
+# the one synthesis netlist of each level, which the base's folders hold.
+SYNTH_SOLVER := build/toa_solver
+SYNTH_TOP := build/toa_top
+SOLVER := build/toa_solver$(V)
+TOP := build/toa_top$(V)
 RTL_FILES := $(wildcard rtl/toa_pkg.sv) $(filter-out rtl/toa_pkg.sv,$(wildcard rtl/*.sv))
 SOLVER_RTL ?= $(RTL_FILES)
 TOP_RTL ?= $(RTL_FILES)
@@ -16,7 +20,7 @@ TOP_SHIFT_SDC ?= constraints/toa_top_shift.sdc
 SHIFT_HOLD_SDC ?= constraints/shift_hold_pass.sdc
 SYNTH_MACRO_LIBS := $(MACRO_LIBS)
 
-synth-solver: $(SOLVER)/1_synth.v
+synth-solver: $(SYNTH_SOLVER)/1_synth.v
 floorplan-solver: $(SOLVER)/2_floorplan.odb
 place-solver: $(SOLVER)/3_place.odb
 abstract-solver: $(SOLVER)/toa_solver.lef
@@ -25,7 +29,7 @@ route-solver: $(SOLVER)/5_route.odb
 eco-solver: $(SOLVER)/5_eco.odb
 final-solver: $(SOLVER)/6_final.odb
 gds-solver: $(SOLVER)/6_final.gds
-synth-top: $(TOP)/1_synth.v
+synth-top: $(SYNTH_TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb
 cts-top: $(TOP)/4_cts.odb
@@ -34,9 +38,9 @@ eco-top: $(TOP)/5_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 ci-flow: place-solver
-pictures: build/pictures/toa_solver.png build/pictures/toa_top.png
+pictures: build/pictures/$(notdir $(SOLVER)).png build/pictures/$(notdir $(TOP)).png
 
-$(SOLVER) $(TOP) build/pictures:
+$(sort $(SOLVER) $(TOP) $(SYNTH_SOLVER) $(SYNTH_TOP)) build/pictures:
 	mkdir -p $@
 
 # Stages rebuild when the content of their inputs changes, not their dates:
@@ -48,16 +52,16 @@ floorplan_settings = $(LIB_FILES_SS) $(CORE_UTILIZATION) $(TAP_CELL_NAME) $(TAP_
 place_settings = $(LIB_FILES_SS) $(SOLVER_DONT_USE) $(TOP_DONT_USE) $(PLACE_DENSITY) $(SETUP_SLACK_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 # SOLVER
-$(SOLVER)/synth.stamp: FORCE | $(SOLVER)
+$(SYNTH_SOLVER)/synth.stamp: FORCE | $(SYNTH_SOLVER)
 	@$(call update_stamp,$@,$(SOLVER_RTL) $(SOLVER_SDC) tools/synth.tcl,$(synth_settings))
 
 # The netlist keeps its date when a new run writes the same text, so the
 # layout stages after it are not redone.
-$(SOLVER)/synth.done: $(SOLVER)/synth.stamp
-	$(call synthesize,toa_solver,$(SOLVER_RTL),$(SOLVER_SDC),,$(SOLVER)/1_synth.v,$(SOLVER),$(SOLVER_GATE_BITS))
+$(SYNTH_SOLVER)/synth.done: $(SYNTH_SOLVER)/synth.stamp
+	$(call synthesize,toa_solver,$(SOLVER_RTL),$(SOLVER_SDC),,$(SYNTH_SOLVER)/1_synth.v,$(SYNTH_SOLVER),$(SOLVER_GATE_BITS))
 	touch $@
 
-$(SOLVER)/1_synth.v: $(SOLVER)/synth.done ;
+$(SYNTH_SOLVER)/1_synth.v: $(SYNTH_SOLVER)/synth.done ;
 
 $(SOLVER)/floorplan.stamp: FORCE | $(SOLVER)
 	@$(call update_stamp,$@,flow/floorplan_solver.tcl flow/pdn_solver.tcl flow/scan_swap.tcl flow/spares.tcl flow/outline.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(floorplan_settings) $(SOLVER_SPARE_CLUSTERS) $(SOLVER_SPARE_FITS))
@@ -66,14 +70,24 @@ $(SOLVER)/place.stamp: FORCE | $(SOLVER)
 	@$(call update_stamp,$@,flow/place.tcl flow/scan_stitch.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(place_settings))
 
 # TOP
-$(TOP)/synth.stamp: FORCE | $(TOP)
+$(SYNTH_TOP)/synth.stamp: FORCE | $(SYNTH_TOP)
 	@$(call update_stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(synth_settings))
 
-$(TOP)/synth.done: $(TOP)/synth.stamp
-	$(call synthesize,toa_top,$(TOP_RTL),$(TOP_SDC),toa_solver,$(TOP)/1_synth.v,$(TOP))
+$(SYNTH_TOP)/synth.done: $(SYNTH_TOP)/synth.stamp
+	$(call synthesize,toa_top,$(TOP_RTL),$(TOP_SDC),toa_solver,$(SYNTH_TOP)/1_synth.v,$(SYNTH_TOP))
 	touch $@
 
-$(TOP)/1_synth.v: $(TOP)/synth.done ;
+$(SYNTH_TOP)/1_synth.v: $(SYNTH_TOP)/synth.done ;
+
+# A variant's layout starts from a copy of the same synthesis netlist.
+ifneq ($(SOLVER),$(SYNTH_SOLVER))
+$(SOLVER)/1_synth.v: $(SYNTH_SOLVER)/1_synth.v | $(SOLVER)
+	cmp -s $< $@ || cp $< $@
+endif
+ifneq ($(TOP),$(SYNTH_TOP))
+$(TOP)/1_synth.v: $(SYNTH_TOP)/1_synth.v | $(TOP)
+	cmp -s $< $@ || cp $< $@
+endif
 
 solver_layout = DESIGN_NAME=toa_solver SUPPLY_NETS='VDD_SR VSS' PLACE_DONT_USE='$(SOLVER_DONT_USE)' SDC_FILE=$(SOLVER_SDC) RESULTS_DIR=$(SOLVER) \
   LIB_FILES='$(LIB_FILES_SS)' ADDITIONAL_LEFS='$(MACRO_LEFS)' ADDITIONAL_LIBS='$(MACRO_LIBS)'
@@ -258,8 +272,8 @@ print("spare clusters marked: %d" % len(ties))
 endef
 export shrink_picture
 
-build/pictures/toa_solver.png: ADDITIONAL_LEFS = $(MACRO_LEFS)
-build/pictures/toa_top.png: ADDITIONAL_LEFS = $(MACRO_LEFS) $(SOLVER)/toa_solver.lef
+build/pictures/$(notdir $(SOLVER)).png: ADDITIONAL_LEFS = $(MACRO_LEFS)
+build/pictures/$(notdir $(TOP)).png: ADDITIONAL_LEFS = $(MACRO_LEFS) $(SOLVER)/toa_solver.lef
 
 build/pictures/%.png: build/%/6_final.def | build/pictures
 	@echo "picture $*"
@@ -363,7 +377,7 @@ $(FAULTS)/%.fired: FORCE
 	@touch $@
 
 # CI
-CI := build/ci
+CI := build/ci$(V)
 .PHONY: ci ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets
 
 ci: ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets assertion-faults
@@ -405,7 +419,7 @@ include flow/eco_rehearsal.mk
 SIGNOFF_LEVEL_STEPS := signoff-solver signoff-top
 SIGNOFF_STEPS := spare-check spare-check-cases own-checks own-power-900 own-flat-timing-900 scan-sim reset-x-sim power-cycle-sim reset-cycle-sim \
   netlist-fail-cases pivot-start-sim views-check equiv-final
-SIGNOFF_RESULTS := build/signoff_steps
+SIGNOFF_RESULTS := build/signoff_steps$(V)
 FINAL_VIEWS := OWN_TOP_SPEF=$(TOP)/6_final.spef OWN_SOLVER_SPEF=$(SOLVER)/6_final.spef \
   TOP_NETLIST=$(TOP)/6_final.v SOLVER_NETLIST=$(SOLVER)/6_final.v
 
@@ -436,7 +450,7 @@ signoff-scripts:
 # cells and the largest distance from any register or logic cell to a spare
 # of each kind. A miss listed in signoff/pending is reported as open.
 .PHONY: spare-check spare-check-cases
-SPARE_CHECK := build/spare_check
+SPARE_CHECK := build/spare_check$(V)
 SPARE_LEFS := $(SC_LEF) $(MACRO_LEFS) $(SOLVER)/toa_solver.lef
 SPARE_LIBS := $(call vt_libs,TT,RVT)
 spare_check = python3 scripts/spare_spread.py $(1) --lef $(SPARE_LEFS) --lib $(SPARE_LIBS) --kinds '$(SPARE_KINDS)' \
@@ -445,9 +459,9 @@ spare_check = python3 scripts/spare_spread.py $(1) --lef $(SPARE_LEFS) --lib $(S
 spare-check:
 	@mkdir -p $(SPARE_CHECK)
 	@status=0; \
-	$(call spare_check,$(SOLVER)/6_final.def,toa_solver,$(SPARE_CHECK)/toa_solver.rpt,--start $(SOLVER)/2_floorplan.def \
+	$(call spare_check,$(SOLVER)/6_final.def,$(notdir $(SOLVER)),$(SPARE_CHECK)/toa_solver.rpt,--start $(SOLVER)/2_floorplan.def \
 	  --clusters $(SPARE_CHECK)/toa_solver_clusters.csv) || status=1; \
-	$(call spare_check,$(TOP)/6_final.def,toa_top,$(SPARE_CHECK)/toa_top.rpt,--start $(TOP)/2_floorplan.def \
+	$(call spare_check,$(TOP)/6_final.def,$(notdir $(TOP)),$(SPARE_CHECK)/toa_top.rpt,--start $(TOP)/2_floorplan.def \
 	  --clusters $(SPARE_CHECK)/toa_top_clusters.csv \
 	  --outside u_solver --near-loads u_solver=$(SOLVER)/toa_solver.lef --near-ports 'csi=csi_.*' 'result=res_.*') || status=1; \
 	exit $$status
@@ -493,7 +507,7 @@ netlist-fail-cases:
 SIGNOFF_FLAGS ?=
 
 signoff-solver:
-	signoff run signoff/toa_solver.toml -j 4 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(notdir $(SOLVER)).toml -j 4 $(SIGNOFF_FLAGS)
 
 signoff-top:
-	signoff run signoff/toa_top.toml -j 4 $(SIGNOFF_FLAGS)
+	signoff run signoff/$(notdir $(TOP)).toml -j 4 $(SIGNOFF_FLAGS)

@@ -1,3 +1,18 @@
+# VARIANT
+# The outline that the layout builds: base is release 1.4's (1.6:1, long side
+# west, CSI on the west edge), landscape the derivative on a 2:1 outline with
+# its long side south and CSI on the south edge. The floorplan scripts take
+# the outline, the regions, the pin edges, the macro places and the bump grid
+# from it; every other setting holds for both unless set again at the end.
+# Each variant builds into folders of its own, named with V.
+VARIANT ?= base
+VARIANTS := base landscape
+ifeq ($(filter $(VARIANT),$(VARIANTS)),)
+$(error VARIANT is '$(VARIANT)', not one of: $(VARIANTS))
+endif
+export VARIANT
+V := $(if $(filter base,$(VARIANT)),,_$(VARIANT))
+
 # PLATFORM
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -100,3 +115,7 @@ ECO_ROUNDS := 3
 # Fillers of every flavour, so that each gap matches the implant beside it.
 export FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+# LANDSCAPE
+ifeq ($(VARIANT),landscape)
+endif

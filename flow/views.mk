@@ -3,7 +3,7 @@
 # VIEWS names the folder, for example VIEWS=build/trial/views.
 .PHONY: views views-check
 
-VIEWS ?= build/views
+VIEWS ?= build/views$(V)
 VIEWS_WORK = $(VIEWS).work
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func off shift
