@@ -2,7 +2,7 @@
 # These targets read the layout's files and never start a stage of the flow.
 .PHONY: equiv-final equiv-final-solver equiv-final-top
 
-EQUIV ?= build/equiv_final
+EQUIV ?= build/equiv_final$(V)
 EQUIV_LIBS ?= $(LIB_FILES_SS) $(MACRO_LIBS)
 # Spare registers and clock gates, which the proof may see in the final netlist alone
 EQUIV_SPARE_PATTERN ?= spare_[0-9]+_(dff|icg)

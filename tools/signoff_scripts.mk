@@ -4,7 +4,7 @@
 # for example OWN_SOLVER_SPEF=build/toa_solver/6_final.spef once it is routed.
 .PHONY: own-checks own-slvt own-power own-ir own-clock-slew own-flat-timing own-power-900 own-flat-timing-900
 
-OWN := build/own_checks
+OWN := build/own_checks$(V)
 OWN_THREADS := 4
 OWN_PNR := laypnr -exit -no_splash -threads $(OWN_THREADS)
 OWN_SIM := poppy sim --threads $(OWN_THREADS) --timescale 1ns/1ps --seed 1
@@ -233,7 +233,7 @@ own-power: $(own_peak_dump) $(own_idle_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $
 # The same windows and table with the testbench at 1.111 ns, in a folder of
 # their own, for the power by state of the 900 MHz grade. The limits are the
 # 1 GHz run's, which the slower clock meets with room.
-OWN_900 := build/own_checks_900
+OWN_900 := build/own_checks_900$(V)
 OWN_900_PERIOD_NS := 1.111
 
 own-power-900:
@@ -262,7 +262,7 @@ own-ir: $(own_peak_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) $
 	  BLOCK_POWER= NETS='VDD_SR VSS' \
 	  $(OWN_PNR) scripts/signoff/ir_drop.tcl > $(OWN)/ir/toa_solver.log 2>&1 || { tail -20 $(OWN)/ir/toa_solver.log; exit 1; }
 	@for net in VDD VDD_SR VSS; do \
-	  python3 scripts/signoff/ir_report.py sources signoff/toa_top.toml $$net $(OWN)/ir/$$net.vsrc \
+	  python3 scripts/signoff/ir_report.py sources signoff/$(notdir $(TOP)).toml $$net $(OWN)/ir/$$net.vsrc \
 	    --volts $$([ $$net = VSS ] && echo 0 || echo $(OWN_VOLTS)) || exit 1; \
 	done
 	@solver_watts=$$(awk '/^Net *: VDD_SR/ {found = 1} found && /^Total power/ {print $$4; exit}' $(OWN)/ir/toa_solver.log); \

@@ -3,9 +3,9 @@
 # the simulator takes without their timing blocks.
 .PHONY: scan-sim reset-x-sim power-cycle-sim reset-cycle-sim
 
-NETLIST_SIM ?= build/netlist_sim
-TOP_NETLIST ?= build/toa_top/3_place.v
-SOLVER_NETLIST ?= build/toa_solver/3_place.v
+NETLIST_SIM ?= build/netlist_sim$(V)
+TOP_NETLIST ?= $(TOP)/3_place.v
+SOLVER_NETLIST ?= $(SOLVER)/3_place.v
 TOP_SCAN_REPORT ?= $(dir $(TOP_NETLIST))3_place.log
 SOLVER_SCAN_REPORT ?= $(dir $(SOLVER_NETLIST))3_place.log
 NETLIST_SIM_THREADS ?= 4
