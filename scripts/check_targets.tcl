@@ -1,4 +1,8 @@
 set level $::env(TARGET_LEVEL)
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+if {$variant ni {base landscape}} {
+  error "unknown variant $variant"
+}
 set def_file $::env(TARGET_DEF)
 set settings_file [expr {[info exists ::env(TARGET_SETTINGS)] ? $::env(TARGET_SETTINGS) : "flow/settings.mk"}]
 set faults 0
@@ -50,10 +54,16 @@ proc area_um2 {box} {
 }
 
 # OUTLINE
-if {$level eq "toa_top"} {
+if {$level eq "toa_top" && $variant eq "base"} {
   set ratio [expr {double([$die dy]) / [$die dx]}]
   verdict aspect [expr {abs($ratio - 1.6) <= 0.016}] \
     [format "die %.2f x %.2f um, height over width %.3f (1.6, long side west)" [um [$die dx]] [um [$die dy]] $ratio]
+}
+# The derivative: width twice the height within 2%, long side south.
+if {$level eq "toa_top" && $variant eq "landscape"} {
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  verdict aspect [expr {abs($ratio - 2.0) <= 0.04}] \
+    [format "die %.3f x %.3f um, width over height %.4f (2, long side south)" [um [$die dx]] [um [$die dy]] $ratio]
 }
 
 # UTILIZATION
@@ -115,20 +125,17 @@ set pin_halo [um [expr {round(2.16 * $micron)}]]
 # Side of the macro that holds its signal pins, as placed.
 proc pin_side {inst} {
   set box [$inst getBBox]
-  set west 0
-  set east 0
+  set count {west 0 east 0 south 0 north 0}
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    if {$x < ([$box xMin] + [$box xMax]) / 2} {
-      incr west
-    } else {
-      incr east
-    }
+    set gaps [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+      [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    dict incr count [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
   }
-  return [expr {$west >= $east ? "west" : "east"}]
+  return [lindex [lsort -integer -decreasing -stride 2 -index 1 $count] 0]
 }
 
 set macros {}
@@ -141,14 +148,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The base's SRAMs stand in R0 or MY. The derivative's capture SRAMs lie
+# flat at the top with their pins to the north.
 set wrong {}
 foreach inst $macros {
-  if {[$inst getOrient] ni {R0 MY}} {
+  set master [[$inst getMaster] getName]
+  if {$variant eq "landscape" && $level eq "toa_top" && $master eq "fakeregfile_128x64"} {
+    if {[pin_side $inst] ne "north"} {
+      lappend wrong "[$inst getName] [$inst getOrient] pins [pin_side $inst]"
+    }
+  } elseif {[$inst getOrient] ni {R0 MY}} {
     lappend wrong "[$inst getName] [$inst getOrient]"
   }
 }
 verdict orientation [expr {[llength $macros] > 0 && ![llength $wrong]}] \
-  "[llength $macros] macros, R0 or MY only [join $wrong {, }]"
+  "[llength $macros] macros, R0 or MY, or flat with pins north at the derivative's top [join $wrong {, }]"
 
 # Strips of 1.08 um along each SRAM edge, and 2.16 um along the pin side,
 # hold no cell but taps. Corners are left to the placer, since no pin or
@@ -163,12 +177,13 @@ foreach inst $macros {
   set side [pin_side $inst]
   set west [expr {round(($side eq "west" ? $pin_halo : $side_halo) * $micron)}]
   set east [expr {round(($side eq "east" ? $pin_halo : $side_halo) * $micron)}]
-  set ends [expr {round($side_halo * $micron)}]
+  set south [expr {round(($side eq "south" ? $pin_halo : $side_halo) * $micron)}]
+  set north [expr {round(($side eq "north" ? $pin_halo : $side_halo) * $micron)}]
   set strips [list \
     [list [expr {[$box xMin] - $west}] [$box yMin] [$box xMin] [$box yMax]] \
     [list [$box xMax] [$box yMin] [expr {[$box xMax] + $east}] [$box yMax]] \
-    [list [$box xMin] [expr {[$box yMin] - $ends}] [$box xMax] [$box yMin]] \
-    [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $ends}]]]
+    [list [$box xMin] [expr {[$box yMin] - $south}] [$box xMax] [$box yMin]] \
+    [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $north}]]]
   set inside 0
   foreach cell $cells {
     set other [$cell getBBox]
@@ -202,7 +217,11 @@ proc edge_of {bterm} {
   return [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
 }
 
-if {$level eq "toa_solver"} {
+if {$variant eq "landscape" && $level eq "toa_solver"} {
+  set sides {csi_rd_* south clk south det_* north phase* north cfg_* east job_* east rst_n east * west}
+} elseif {$variant eq "landscape"} {
+  set sides {csi_* south clk south rst_n south res_* north p* east test_mode west scan_* west * none}
+} elseif {$level eq "toa_solver"} {
   set sides {csi_rd_* west * south}
 } else {
   set sides {csi_* west clk west rst_n west res_* east * south}
