@@ -378,9 +378,14 @@ $(FAULTS)/%.fired: FORCE
 
 # CI
 CI := build/ci$(V)
-.PHONY: ci ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets
+.PHONY: ci ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets ci-landscape
 
-ci: ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets assertion-faults
+ci: ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets assertion-faults ci-landscape
+
+# The derivative's solver through global placement, with the flow's checks at
+# each stage, its early sign-off and the target check of its outline and pins.
+ci-landscape:
+	$(MAKE) --no-print-directory VARIANT=landscape ci-early-solver ci-targets
 
 ci-bench-solver:
 	signoff run signoff/toa_solver.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/toa_solver
@@ -392,7 +397,7 @@ ci-equiv: ci-flow
 	@EQUIV_LIBS='$(LIB_FILES_SS) $(MACRO_LIBS)' EQUIV_SPARES='$(EQUIV_SPARE_PATTERN)' tools/ci_equiv.sh $(SOLVER)/3_place.v $(SOLVER_RTL)
 
 ci-early-solver: ci-flow
-	signoff run signoff/toa_solver.toml --early $(SOLVER)/3_place.def -j 4 --out $(CI)/toa_solver.early
+	signoff run signoff/$(notdir $(SOLVER)).toml --early $(SOLVER)/3_place.def -j 4 --out $(CI)/$(notdir $(SOLVER)).early
 
 ci-early-top: synth-top
 	signoff run signoff/toa_top.toml --early $(TOP)/1_synth.v -j 4 --out $(CI)/toa_top.early
@@ -511,3 +516,12 @@ signoff-solver:
 
 signoff-top:
 	signoff run signoff/$(notdir $(TOP)).toml -j 4 $(SIGNOFF_FLAGS)
+
+# RELEASE 1.4 KEPT
+# The base's synthesis netlists, floorplan and final DEFs, final GDS and LEFs
+# against release 1.4's run (runs/release_1_4.sha256, written by sha256sum in
+# that run's folder). A file that differs or is missing fails.
+.PHONY: base-identity
+base-identity:
+	@[ "$(VARIANT)" = base ] || { echo "base-identity: VARIANT is $(VARIANT), not base"; exit 1; }
+	sha256sum --check --strict runs/release_1_4.sha256
