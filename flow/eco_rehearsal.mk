@@ -227,18 +227,23 @@ eco-power-cycle:
 
 # SIGN-OFF
 # The level's configuration with the patched RTL, the ECO's files and a
-# [frozen] table on the base. Each check runs on its own, one at a time.
-eco_config = $(eco_dir)/eco_$(ECO_CHANGE).toml
+# [frozen] table on the base, committed in signoff/eco/ with the release's
+# build folder as $base. The step writes a fresh copy and fails when the
+# committed file differs from it. Each check runs on its own, one at a time.
+eco_config = signoff/eco/$(ECO_CHANGE).toml
+eco_fresh_config = $(eco_dir)/eco_$(ECO_CHANGE).toml
 
 eco-signoff-config:
-	python3 scripts/eco/signoff_config.py signoff/$(eco_level).toml $(eco_config) --base $(ECO_BASE) --layout $(eco_dir) \
+	python3 scripts/eco/signoff_config.py signoff/$(eco_level).toml $(eco_fresh_config) --layout $(eco_dir) \
 	  --synth $(eco_dir)/synth/1_synth.v --design $(eco_dir)/design.json --patched $(eco_dir)/rtl/$(eco_unit).sv \
 	  --keep $(eco_frozen_keep) --changed '$(eco_changed_$(ECO_CHANGE))' --record $(eco_dir)/reports/eco_record.txt
+	@cmp -s $(eco_config) $(eco_fresh_config) || { diff -u $(eco_config) $(eco_fresh_config); \
+	  echo "$(eco_config) differs from the configuration written now, $(eco_fresh_config)"; exit 1; }
 	signoff validate $(eco_config)
 
 $(addprefix eco-signoff-,$(ECO_SIGNOFF_CHECKS)):
 	@rm -rf $(eco_dir)/signoff/$(@:eco-signoff-%=%)
-	signoff run $(eco_config) --only $(@:eco-signoff-%=%) -j 4 --out $(eco_dir)/signoff/$(@:eco-signoff-%=%) \
+	signoff run $(eco_config) -D base=$(ECO_BASE) --only $(@:eco-signoff-%=%) -j 4 --out $(eco_dir)/signoff/$(@:eco-signoff-%=%) \
 	  > $(eco_dir)/signoff_$(@:eco-signoff-%=%).log 2>&1 || { tail -30 $(eco_dir)/signoff_$(@:eco-signoff-%=%).log; exit 1; }
 	@tail -12 $(eco_dir)/signoff_$(@:eco-signoff-%=%).log
 	@tail -1 $(eco_dir)/signoff_$(@:eco-signoff-%=%).log | grep -q '^SIGNOFF PARTIAL ' \

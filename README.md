@@ -74,6 +74,8 @@ integration notes give. `make eco-rehearsal` (about 50 minutes) applies the two 
 `tests/cases/eco_rehearsal/` to the routed databases in `build/` and checks each: the layout and GDS compares
 with the base, the proof against the patched RTL, the directed and power-cycle benches, and sign-off's routing,
 drc, lvs, slack, electrical and frozen checks on a configuration of the patched copy (`runs/eco_rehearsal.rst`).
+These configurations are committed in `signoff/eco/`. They are written by `scripts/eco/signoff_config.py`, and the
+rehearsal fails when the committed file differs from the one that the script writes from the build.
 `make unit` runs the unit testbenches, and
 `python3 -m model.cases --check` confirms that the test cases match the model.
 
