@@ -195,6 +195,91 @@ $(VIEWS_WORK)/insertion_%.rpt: $(VIEWS_WORK)/final.stamp flow/views_insertion.tc
 	  SPEF_FILE=$(TOP)/6_final.spef CORNER=$* LIB_FILES='$(LIB_FILES_$*)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_$*.lib' \
 	  REPORT_FILE=$@)
 
+# PORT BUDGETS
+# The worst slack of each port group of the integration notes against its
+# budget, on the top's final netlist and SPEF with the solver's Liberty of the
+# corner, one mode and corner a session: setup at SS and hold at FF. Like the
+# views, it reads the final files and never starts a stage of the flow.
+.PHONY: port-budgets port-budgets-cases
+PORT_BUDGETS ?= build/port_budgets$(V)
+PORT_MODES := func off shift
+PORT_CORNERS := SS FF
+port_sdc_func = $(TOP_SDC)
+port_sdc_off = $(TOP_SDC) constraints/toa_top_off.sdc
+port_sdc_shift = $(TOP_SHIFT_SDC)
+
+# Groups as the rows of the notes' table
+PORT_GROUP_NAMES := csi result apb pmic scan_clk scan_pclk
+port_group_csi := csi_valid csi_first csi_data[*] csi_ready
+port_group_result := res_ready res_valid res_data[*] res_irq
+port_group_apb := psel penable pwrite paddr[*] pwdata[*] presetn prdata[*] pready pslverr
+port_group_pmic := pmic_ack pmic_req
+port_group_scan_clk := scan_en scan_in[0] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] \
+  scan_out[0] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+port_group_scan_pclk := scan_in[1] scan_out[1]
+port_groups = $(foreach group,$(PORT_GROUP_NAMES),$(group) {$(port_group_$(group))})
+# The clocks have no budget, rst_n is bounded from the port alone, and
+# test_mode is held by case analysis in every mode.
+PORT_UNGROUPED := clk pclk rst_n test_mode
+# Outside shift, a scan input on clk reaches only unselected SI pins and its
+# setup is false, while scan_en and the scan outputs are held constant, so
+# that group has hold paths alone.
+PORT_UNTIMED := func/setup/scan_clk off/setup/scan_clk
+
+port_mode = $(word 1,$(subst _, ,$(1)))
+port_corner = $(word 2,$(subst _, ,$(1)))
+port_files = $(TOP)/6_final.v $(TOP)/6_final.spef $(SOLVER)/toa_solver.lef $(SOLVER)/toa_solver_$(call port_corner,$(1)).lib \
+  $(port_sdc_$(call port_mode,$(1)))
+# $(1) mode_corner, $(2) report, $(3) groups
+port_session = MODE=$(call port_mode,$(1)) CORNER=$(call port_corner,$(1)) DESIGN_NAME=toa_top \
+  NETLIST=$(TOP)/6_final.v SPEF_FILE=$(TOP)/6_final.spef SDC_FILES='$(port_sdc_$(call port_mode,$(1)))' \
+  ADDITIONAL_LEFS='$(MACRO_LEFS) $(SOLVER)/toa_solver.lef' LIB_FILES='$(LIB_FILES_$(call port_corner,$(1)))' \
+  ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_$(call port_corner,$(1)).lib' \
+  PORT_GROUPS='$(3)' PORT_UNGROUPED='$(PORT_UNGROUPED)' REPORT_FILE=$(2) \
+  $(PNR) scripts/signoff/port_budgets.tcl > $(2:.rpt=.log) 2>&1
+port_summary = python3 scripts/signoff/port_budgets.py --groups $(PORT_GROUP_NAMES) --modes $(PORT_MODES) \
+  --setup-corner SS --hold-corner FF --untimed $(PORT_UNTIMED) --reports $(1)
+PORT_REPORTS := $(foreach mode,$(PORT_MODES),$(foreach corner,$(PORT_CORNERS),$(PORT_BUDGETS)/$(mode)_$(corner).rpt))
+
+port-budgets: $(PORT_REPORTS) scripts/signoff/port_budgets.py
+	@$(call port_summary,$(PORT_BUDGETS)) > $(PORT_BUDGETS)/port_budgets.rpt; status=$$?; \
+	  cat $(PORT_BUDGETS)/port_budgets.rpt; exit $$status
+
+$(PORT_BUDGETS):
+	mkdir -p $@
+
+$(PORT_REPORTS): $(PORT_BUDGETS)/%.rpt: scripts/signoff/port_budgets.tcl FORCE | $(PORT_BUDGETS)
+	@for file in $(call port_files,$*); do [ -s $$file ] || { echo "port budgets: $$file is missing"; exit 1; }; done
+	@echo "port_budgets.tcl $* -> $@"
+	@$(call port_session,$*,$@,$(port_groups)) && [ "$$(tail -1 $@)" = "port budgets end" ] \
+	  || { tail -5 $(@:.rpt=.log); rm -f $@; exit 1; }
+
+# Each bad input must stop the measurement with its own line: a group with a
+# pattern that matches no port, a port left out of every group, a report
+# without one group's hold line, and a report with one negative slack.
+port_case = $(PORT_BUDGETS)/cases/$(1)
+
+port-budgets-cases: $(PORT_REPORTS) scripts/signoff/port_budgets.py
+	@rm -rf $(PORT_BUDGETS)/cases && mkdir -p $(foreach case,no_match ungrouped no_hold negative,$(call port_case,$(case)))
+	@if $(call port_session,func_SS,$(call port_case,no_match)/func_SS.rpt,$(subst {csi_valid ,{csi_vaild csi_valid ,$(port_groups))); \
+	  then echo "port budgets passed a group that matches nothing"; exit 1; fi
+	@grep "^port budgets: csi_vaild of group csi matches no port" $(call port_case,no_match)/func_SS.log
+	@if $(call port_session,func_SS,$(call port_case,ungrouped)/func_SS.rpt,$(subst  res_irq},},$(port_groups))); \
+	  then echo "port budgets passed a port in no group"; exit 1; fi
+	@grep "^port budgets: res_irq stands in no group" $(call port_case,ungrouped)/func_SS.log
+	@cp $(PORT_REPORTS) $(call port_case,no_hold)/ && sed -i '/^slack func FF hold result /d' $(call port_case,no_hold)/func_FF.rpt
+	@! cmp -s $(PORT_BUDGETS)/func_FF.rpt $(call port_case,no_hold)/func_FF.rpt
+	@if $(call port_summary,$(call port_case,no_hold)) > $(call port_case,no_hold)/summary.log 2>&1; \
+	  then echo "port budgets passed a report without a hold line"; exit 1; fi
+	@grep "^port budgets: .* gives no hold slack of group result" $(call port_case,no_hold)/summary.log
+	@cp $(PORT_REPORTS) $(call port_case,negative)/ && \
+	  sed -E -i 's/^(slack func SS setup csi ports [0-9]+ in )[0-9.]+ /\1-1.0 /' $(call port_case,negative)/func_SS.rpt
+	@! cmp -s $(PORT_BUDGETS)/func_SS.rpt $(call port_case,negative)/func_SS.rpt
+	@if $(call port_summary,$(call port_case,negative)) > $(call port_case,negative)/summary.log 2>&1; \
+	  then echo "port budgets passed a negative slack"; exit 1; fi
+	@grep "^port budgets of toa_top failed: func/setup/csi$$" $(call port_case,negative)/summary.log
+	@echo "port budgets cases: each of the 4 bad inputs stopped the check"
+
 # UPF
 $(VIEWS)/upf/toa_top.upf: upf/toa_top.upf | $(VIEWS)/upf
 	cp $< $@

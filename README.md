@@ -70,7 +70,10 @@ the power-cycle and `rst_n` benches on bad inputs, each of which must fail (`mak
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make views` alone writes the hand-off views into
 `build/views/` (`runs/views.rst`, `doc/integration.rst`), `make views-pins PINS_BEFORE=FOLDER` compares both
 LEFs with an earlier release's views, and `make clock-insertion` measures the clock insertion that the
-integration notes give. `make eco-rehearsal` (about 50 minutes) applies the two rehearsal ECOs of
+integration notes give. `make port-budgets` measures the worst setup (SS) and hold (FF) slack of each port group
+of the integration notes against its budget in every mode, on the top's final netlist and SPEF, and
+`make port-budgets-cases` runs it on bad inputs, each of which must stop it. Both take `VARIANT=landscape` for
+the derivative's layout. `make eco-rehearsal` (about 50 minutes) applies the two rehearsal ECOs of
 `tests/cases/eco_rehearsal/` to the routed databases in `build/` and checks each: the layout and GDS compares
 with the base, the proof against the patched RTL, the directed and power-cycle benches, and sign-off's routing,
 drc, lvs, slack, electrical and frozen checks on a configuration of the patched copy (`runs/eco_rehearsal.rst`).
