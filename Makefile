@@ -64,7 +64,7 @@ $(SYNTH_SOLVER)/synth.done: $(SYNTH_SOLVER)/synth.stamp
 $(SYNTH_SOLVER)/1_synth.v: $(SYNTH_SOLVER)/synth.done ;
 
 $(SOLVER)/floorplan.stamp: FORCE | $(SOLVER)
-	@$(call update_stamp,$@,flow/floorplan_solver.tcl flow/pdn_solver.tcl flow/scan_swap.tcl flow/spares.tcl flow/outline.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(floorplan_settings) $(SOLVER_SPARE_CLUSTERS) $(SOLVER_SPARE_FITS))
+	@$(call update_stamp,$@,flow/floorplan_solver.tcl flow/pdn_solver.tcl $(SOLVER_PINS) flow/scan_swap.tcl flow/spares.tcl flow/outline.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(floorplan_settings) $(SOLVER_SPARE_CLUSTERS) $(SOLVER_SPARE_FITS))
 
 $(SOLVER)/place.stamp: FORCE | $(SOLVER)
 	@$(call update_stamp,$@,flow/place.tcl flow/scan_stitch.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(SOLVER_SDC),$(place_settings))
@@ -88,6 +88,10 @@ ifneq ($(TOP),$(SYNTH_TOP))
 $(TOP)/1_synth.v: $(SYNTH_TOP)/1_synth.v | $(TOP)
 	cmp -s $< $@ || cp $< $@
 endif
+
+# The base's pins are frozen, the derivative's placed by a script of its own.
+SOLVER_PINS := $(if $(V),flow/pins_toa_solver$(V).tcl)
+TOP_PINS := $(if $(V),flow/pins_toa_top$(V).tcl)
 
 solver_layout = DESIGN_NAME=toa_solver SUPPLY_NETS='VDD_SR VSS' PLACE_DONT_USE='$(SOLVER_DONT_USE)' SDC_FILE=$(SOLVER_SDC) RESULTS_DIR=$(SOLVER) \
   LIB_FILES='$(LIB_FILES_SS)' ADDITIONAL_LEFS='$(MACRO_LEFS)' ADDITIONAL_LIBS='$(MACRO_LIBS)'
@@ -161,7 +165,7 @@ $(SOLVER)/toa_solver.lef: $(SOLVER)/toa_solver_SS.lib $(SOLVER)/toa_solver_TT.li
 
 # TOP LAYOUT
 $(TOP)/floorplan.stamp: FORCE | $(TOP)
-	@$(call update_stamp,$@,flow/floorplan_top.tcl flow/pdn_top.tcl flow/scan_swap.tcl flow/spares.tcl flow/outline.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(floorplan_settings) $(TOP_SPARE_CLUSTERS) $(TOP_SPARE_FITS))
+	@$(call update_stamp,$@,flow/floorplan_top.tcl flow/pdn_top.tcl $(TOP_PINS) flow/scan_swap.tcl flow/spares.tcl flow/outline.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(floorplan_settings) $(TOP_SPARE_CLUSTERS) $(TOP_SPARE_FITS))
 
 $(TOP)/place.stamp: FORCE | $(TOP)
 	@$(call update_stamp,$@,flow/place.tcl flow/scan_stitch.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings))

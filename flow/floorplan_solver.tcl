@@ -49,43 +49,92 @@ set micron [$block getDbUnitsPerMicron]
 set core_east [expr {double([$core xMax]) / $micron}]
 set core_south [expr {double([$core yMin]) / $micron}]
 
-# The scan SRAM sits in the south-east corner, pins facing the detector.
-set ram_x [on_grid [expr {$core_east - $ram_width}] 0.432]
-set ram_y [on_grid [expr {$core_south + 2.16}] 2.16]
-place_macro -macro_name [lindex $scores 0] -location [list $ram_x $ram_y] -orientation R0 -exact
+if {$variant eq "landscape"} {
+  # Every macro stands against the north edge, since the south edge takes
+  # the CSI read ports and the array's input muxes. The scan SRAM holds the
+  # north-east corner, pins facing the detector, and the base's stacks stand
+  # 20 um west of it, so that the detector and the sequencer lie between
+  # them. The east edge below the scan SRAM is left to the result, scan and
+  # control pins. With the stacks in the middle, the scan unit east of them
+  # reached the regfiles' pins through the band below, and global routing
+  # overflowed on 146 gcell edges there and over the channel.
+  set core_north [expr {double([$core yMax]) / $micron}]
+  set detector_gap 20.0
+  set ram_x [on_grid [expr {$core_east - $ram_width}] 0.432]
+  set ram_y [on_grid [expr {$core_north - $ram_height}] 2.16]
+  set stack_y [on_grid [expr {$core_north - 2 * $regfile_height}] 2.16]
+  set eigen_x [expr {[on_grid [expr {$ram_x - $pin_halo - $detector_gap - $side_halo - $regfile_width}] 0.432] - 0.216}]
+  set covariance_x [expr {[on_grid [expr {$eigen_x - $channel - $regfile_width}] 0.432] - 0.216}]
+  place_macro -macro_name [lindex $scores 0] -location [list $ram_x $ram_y] -orientation R0 -exact
+  foreach name $eigenvector offset {0 1} {
+    place_macro -macro_name $name -orientation R0 -exact \
+      -location [list $eigen_x [expr {$stack_y + $offset * $regfile_height}]]
+  }
+  foreach name $covariance offset {0 1} {
+    place_macro -macro_name $name -orientation R0 -exact \
+      -location [list $covariance_x [expr {$stack_y + $offset * $regfile_height}]]
+  }
+  set stack_top [expr {$stack_y + 2 * $regfile_height}]
+} else {
+  # The scan SRAM sits in the south-east corner, pins facing the detector.
+  set ram_x [on_grid [expr {$core_east - $ram_width}] 0.432]
+  set ram_y [on_grid [expr {$core_south + 2.16}] 2.16]
+  place_macro -macro_name [lindex $scores 0] -location [list $ram_x $ram_y] -orientation R0 -exact
 
-# Eigenvector pair against the east edge, covariance pair west of the
-# channel, beside the pivot unit. Both stacks face west.
-set stack_y [on_grid [expr {$ram_y + $ram_height + 2 * $side_halo + 2.16}] 2.16]
-# The regfiles stand half a grid step (0.216 um) off the 0.432 um grid, so
-# their M4 pins fall between two M5 tracks. On the grid itself every pin's
-# via landed on one M5 track along the edge and routing left 1,404 faults.
-set eigen_x [expr {[on_grid [expr {$core_east - $regfile_width}] 0.432] - 0.216}]
-set covariance_x [expr {[on_grid [expr {$eigen_x - $channel - $regfile_width}] 0.432] - 0.216}]
-foreach name $eigenvector offset {0 1} {
-  place_macro -macro_name $name -orientation R0 -exact \
-    -location [list $eigen_x [expr {$stack_y + $offset * $regfile_height}]]
+  # Eigenvector pair against the east edge, covariance pair west of the
+  # channel, beside the pivot unit. Both stacks face west.
+  set stack_y [on_grid [expr {$ram_y + $ram_height + 2 * $side_halo + 2.16}] 2.16]
+  # The regfiles stand half a grid step (0.216 um) off the 0.432 um grid, so
+  # their M4 pins fall between two M5 tracks. On the grid itself every pin's
+  # via landed on one M5 track along the edge and routing left 1,404 faults.
+  set eigen_x [expr {[on_grid [expr {$core_east - $regfile_width}] 0.432] - 0.216}]
+  set covariance_x [expr {[on_grid [expr {$eigen_x - $channel - $regfile_width}] 0.432] - 0.216}]
+  foreach name $eigenvector offset {0 1} {
+    place_macro -macro_name $name -orientation R0 -exact \
+      -location [list $eigen_x [expr {$stack_y + $offset * $regfile_height}]]
+  }
+  foreach name $covariance offset {0 1} {
+    place_macro -macro_name $name -orientation R0 -exact \
+      -location [list $covariance_x [expr {$stack_y + $offset * $regfile_height}]]
+  }
+  set stack_top [expr {$stack_y + 2 * $regfile_height}]
 }
-foreach name $covariance offset {0 1} {
-  place_macro -macro_name $name -orientation R0 -exact \
-    -location [list $covariance_x [expr {$stack_y + $offset * $regfile_height}]]
-}
-set stack_top [expr {$stack_y + 2 * $regfile_height}]
 
 # KEEP-OUTS
-keep_out [expr {$covariance_x + $regfile_width}] $stack_y $eigen_x $stack_top
-keep_out [expr {$covariance_x - $pin_halo}] $stack_y $covariance_x $stack_top
-# The SRAM grids' halos end the core grid's M5 straps one halo above and below
-# the stacks, so the rail of a row that ends at that line gets no via up
-# across the covariance stack and its channel. The row just outside each halo
-# is cut there too, out to the east edge, and the next row's rail takes the
-# straps' vias.
-set row_height 0.27
-foreach {bottom top} [list [expr {$stack_y - $side_halo - $row_height}] $stack_y \
-                           $stack_top [expr {$stack_top + $side_halo + $row_height}]] {
-  keep_out [expr {$covariance_x - $pin_halo}] $bottom $core_east $top
+if {$variant eq "landscape"} {
+  # As in the base, with the cut lines ending at the eigenvector stack's
+  # halo. Its east side faces logic here and is cut as well, and so are the
+  # lines below and above the scan SRAM.
+  set row_height 0.27
+  set eigen_east [expr {$eigen_x + $regfile_width}]
+  set ram_top [expr {$ram_y + $ram_height}]
+  keep_out [expr {$covariance_x + $regfile_width}] $stack_y $eigen_x $stack_top
+  keep_out [expr {$covariance_x - $pin_halo}] $stack_y $covariance_x $stack_top
+  keep_out $eigen_east $stack_y [expr {$eigen_east + $side_halo}] $stack_top
+  foreach {bottom top} [list [expr {$stack_y - $side_halo - $row_height}] $stack_y \
+                             $stack_top [expr {$stack_top + $side_halo + $row_height}]] {
+    keep_out [expr {$covariance_x - $pin_halo}] $bottom [expr {$eigen_east + $side_halo}] $top
+  }
+  keep_out [expr {$ram_x - $pin_halo}] $ram_y $ram_x $ram_top
+  foreach {bottom top} [list [expr {$ram_y - $side_halo - $row_height}] $ram_y \
+                             $ram_top [expr {$ram_top + $side_halo + $row_height}]] {
+    keep_out [expr {$ram_x - $pin_halo}] $bottom $core_east $top
+  }
+} else {
+  keep_out [expr {$covariance_x + $regfile_width}] $stack_y $eigen_x $stack_top
+  keep_out [expr {$covariance_x - $pin_halo}] $stack_y $covariance_x $stack_top
+  # The SRAM grids' halos end the core grid's M5 straps one halo above and below
+  # the stacks, so the rail of a row that ends at that line gets no via up
+  # across the covariance stack and its channel. The row just outside each halo
+  # is cut there too, out to the east edge, and the next row's rail takes the
+  # straps' vias.
+  set row_height 0.27
+  foreach {bottom top} [list [expr {$stack_y - $side_halo - $row_height}] $stack_y \
+                             $stack_top [expr {$stack_top + $side_halo + $row_height}]] {
+    keep_out [expr {$covariance_x - $pin_halo}] $bottom $core_east $top
+  }
+  keep_out [expr {$ram_x - $pin_halo}] $ram_y $ram_x [expr {$ram_y + $ram_height}]
 }
-keep_out [expr {$ram_x - $pin_halo}] $ram_y $ram_x [expr {$ram_y + $ram_height}]
 
 # TAPS
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
@@ -98,7 +147,14 @@ source [file join [file dirname [info script]] pdn_solver.tcl]
 # The pins stand where release 1.2 put them (capture read buses on the west
 # edge, every other port on the south edge, clear of the scan SRAM), so that
 # the top and the SoC keep their wiring.
-source [file join [file dirname [info script]] pins_toa_solver.tcl]
+# The landscape's pins follow the top's floorplan: CSI read ports on the
+# south edge above the capture channels, results, scan and configuration on
+# the east edge below the scan SRAM.
+if {$variant eq "landscape"} {
+  source [file join [file dirname [info script]] pins_toa_solver_landscape.tcl]
+} else {
+  source [file join [file dirname [info script]] pins_toa_solver.tcl]
+}
 check_pins_placed
 
 # SCAN FLOPS

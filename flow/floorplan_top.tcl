@@ -24,13 +24,23 @@ set cell_area [scan_size_area $block]
 set capture_area [expr {[macro_area $block] - $solver_width * $solver_height}]
 set own_area [expr {($cell_area + $capture_area) / $::env(CORE_UTILIZATION)}]
 
-set width [expr {max($solver_width + 2 * $top_margin + $west_column + $block_gap,
-                     ($solver_height + 2 * $top_margin + $south_band + $block_gap) / $aspect)}]
-while {$aspect * $width * $width - $solver_width * $solver_height < $own_area} {
-  set width [expr {$width + 0.432}]
+if {$variant eq "landscape"} {
+  # The band and the column are fixed, so the top follows from the block.
+  lassign [landscape_solver_origin] solver_x solver_y
+  set width [snap [expr {$solver_x + $solver_width + $block_gap + $east_column + $top_margin}] 0.432]
+  set height [snap [expr {$solver_y + $solver_height + $north_strip + $top_margin}] 2.16]
+  if {$width * $height - $solver_width * $solver_height < $own_area} {
+    error [format "the top's own cells and SRAMs need %.0f um2 beside the solver" $own_area]
+  }
+} else {
+  set width [expr {max($solver_width + 2 * $top_margin + $west_column + $block_gap,
+                       ($solver_height + 2 * $top_margin + $south_band + $block_gap) / $aspect)}]
+  while {$aspect * $width * $width - $solver_width * $solver_height < $own_area} {
+    set width [expr {$width + 0.432}]
+  }
+  set width [snap $width 0.432]
+  set height [snap [expr {$aspect * $width}] 2.16]
 }
-set width [snap $width 0.432]
-set height [snap [expr {$aspect * $width}] 2.16]
 lassign [frozen_outline top [list $width $height]] width height
 puts [format "outline %.3f x %.3f um, cells %.0f um2 at scan size, capture SRAMs %.0f um2, solver %.1f x %.1f um" \
   $width $height $cell_area $capture_area $solver_width $solver_height]
@@ -46,14 +56,16 @@ set core_north [expr {double([$core yMax]) / $micron}]
 
 # SOLVER
 # North-east corner, R0, so its csi_rd_* pins face the capture column and
-# the rest face the south band.
-set solver_x [on_grid [expr {$core_east - $solver_width}] 0.432]
-set solver_y [on_grid [expr {$core_north - $solver_height}] 2.16]
+# the rest face the south band. The landscape top has it in the north-west
+# corner, where its csi_rd_* pins face the capture band and the rest the
+# register column.
+if {$variant ne "landscape"} {
+  set solver_x [on_grid [expr {$core_east - $solver_width}] 0.432]
+  set solver_y [on_grid [expr {$core_north - $solver_height}] 2.16]
+}
 place_macro -macro_name $solver -location [list $solver_x $solver_y] -orientation R0 -exact
 
 # CAPTURE SRAMS
-# Chain 0 at the south end, stacked up the west edge at equal gaps, MY so
-# that the pins face east into the column's capture logic.
 set regfile_width 8.36
 set regfile_height 33.6
 set side_halo 1.08
@@ -62,23 +74,50 @@ set capture [instances_of fakeregfile_128x64]
 if {[llength $capture] != 4} {
   error "expected four capture SRAMs, found [llength $capture]"
 }
-set gap [expr {($core_north - $core_south - 4 * $regfile_height) / 5}]
-if {$gap < $side_halo} {
-  error "the capture SRAMs do not fit the west edge"
-}
-set capture_x [on_grid [expr {$core_west + 0.431}] 0.432]
-set capture_y {}
-foreach name $capture chain {0 1 2 3} {
-  set y [on_grid [expr {$core_south + $gap + $chain * ($regfile_height + $gap)}] 2.16]
-  place_macro -macro_name $name -location [list $capture_x $y] -orientation MY -exact
-  lappend capture_y $y
-  keep_out [expr {$capture_x + $regfile_width}] $y [expr {$capture_x + $regfile_width + $pin_halo}] [expr {$y + $regfile_height}]
-  # The SRAM grid's halo ends the core straps one halo below and above the
-  # SRAM, so the rail of a row that ends on that line gets no via up; the row
-  # just outside the halo is cut from the west edge to the pin keep-out.
-  foreach {bottom top} [list [expr {$y - $side_halo - 0.27}] $y \
-                             [expr {$y + $regfile_height}] [expr {$y + $regfile_height + $side_halo + 0.27}]] {
-    keep_out $core_west $bottom [expr {$capture_x + $regfile_width + $pin_halo}] $top
+if {$variant eq "landscape"} {
+  # Upright on the south band in two facing pairs, chain 0 MY and chain 1
+  # R0 around the first channel, chains 2 and 3 around the second, so that
+  # every pin faces the capture logic and the solver's read ports above it.
+  # The rows just outside the halo above and below are cut, as in the base,
+  # and so are both sides.
+  lassign [capture_places] places channels
+  set capture_y [on_grid [expr {$core_south + $side_halo}] 2.16]
+  set capture_x {}
+  foreach name $capture place $places {
+    lassign $place x orient
+    place_macro -macro_name $name -location [list $x $capture_y] -orientation $orient -exact
+    lappend capture_x $x
+    set west [expr {$x - ($orient eq "R0" ? $pin_halo : $side_halo)}]
+    set east [expr {$x + $regfile_width + ($orient eq "MY" ? $pin_halo : $side_halo)}]
+    set top [expr {$capture_y + $regfile_height}]
+    keep_out $west $capture_y $x $top
+    keep_out [expr {$x + $regfile_width}] $capture_y $east $top
+    foreach {bottom upper} [list [expr {$capture_y - $side_halo - 0.27}] $capture_y \
+                                 $top [expr {$top + $side_halo + 0.27}]] {
+      keep_out $west $bottom $east $upper
+    }
+  }
+} else {
+  # Chain 0 at the south end, stacked up the west edge at equal gaps, MY so
+  # that the pins face east into the column's capture logic.
+  set gap [expr {($core_north - $core_south - 4 * $regfile_height) / 5}]
+  if {$gap < $side_halo} {
+    error "the capture SRAMs do not fit the west edge"
+  }
+  set capture_x [on_grid [expr {$core_west + 0.431}] 0.432]
+  set capture_y {}
+  foreach name $capture chain {0 1 2 3} {
+    set y [on_grid [expr {$core_south + $gap + $chain * ($regfile_height + $gap)}] 2.16]
+    place_macro -macro_name $name -location [list $capture_x $y] -orientation MY -exact
+    lappend capture_y $y
+    keep_out [expr {$capture_x + $regfile_width}] $y [expr {$capture_x + $regfile_width + $pin_halo}] [expr {$y + $regfile_height}]
+    # The SRAM grid's halo ends the core straps one halo below and above the
+    # SRAM, so the rail of a row that ends on that line gets no via up; the row
+    # just outside the halo is cut from the west edge to the pin keep-out.
+    foreach {bottom top} [list [expr {$y - $side_halo - 0.27}] $y \
+                               [expr {$y + $regfile_height}] [expr {$y + $regfile_height + $side_halo + 0.27}]] {
+      keep_out $core_west $bottom [expr {$capture_x + $regfile_width + $pin_halo}] $top
+    }
   }
 }
 
@@ -94,7 +133,12 @@ source [file join [file dirname [info script]] pdn_top.tcl]
 # its SRAM and the CSI controls, clk and rst_n between chains 1 and 2 on the
 # west edge, results on the lower east edge, the rest on the south edge), so
 # that the SoC's floorplan and bump map keep them.
-source [file join [file dirname [info script]] pins_toa_top.tcl]
+# The landscape top's pins are placed from its floorplan.
+if {$variant eq "landscape"} {
+  source [file join [file dirname [info script]] pins_toa_top_landscape.tcl]
+} else {
+  source [file join [file dirname [info script]] pins_toa_top.tcl]
+}
 check_pins_placed
 
 # SCAN FLOPS

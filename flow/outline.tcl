@@ -51,7 +51,71 @@ proc frozen_outline {kind computed} {
   return $frozen
 }
 
+# LANDSCAPE OUTLINE
+# The derivative's dies are cut from the top's locked area on a 2:1 outline,
+# long side south, and not from the utilization. The capture SRAMs stand
+# upright in a south band under the solver, so the solver is left 77.76 um
+# high in the locked die and holds the released netlist at 62.6%, with its
+# SRAMs. The base's 53% cannot hold there. A netlist that fills more than 63%
+# stops the floorplan, as above.
+set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
+set landscape_solver {220.32 77.76}
+set landscape_top {235.872 118.8}
+set landscape_solver_fill 0.63
+
+if {$variant eq "landscape"} {
+  set south_band 35.64          ;# upright capture SRAMs, capture logic, registers
+  set north_strip 1.08          ;# core above the solver, no band
+  set east_column 11.016        ;# APB registers, power control, PMIC, result register
+  set frozen_top $landscape_top
+}
+
+# CAPTURE PAIRS
+# The landscape top's capture SRAMs stand in two facing pairs, chain 0 (MY,
+# pins east) and chain 1 (R0, pins west) around one logic channel, chains 2
+# and 3 around another. The solver's read ports of each pair lie above its
+# channel, so both floorplans take the places from here, in top coordinates.
+set capture_centres {70.0 150.0}  ;# channel centres aimed at
+set capture_logic 10.0            ;# cells between the two pin keep-outs
+set regfile_width 8.36
+set regfile_height 33.6
+set pin_halo 2.16
+
+# Per chain {x orientation}, and per pair the channel's {west east} edges.
+# An MY regfile stands on the 0.432 um grid and an R0 one half a step off it,
+# as in the base, so that their M4 pins fall between two M5 tracks.
+proc capture_places {} {
+  global capture_centres capture_logic regfile_width pin_halo
+  set places {}
+  set channels {}
+  foreach centre $capture_centres {
+    set channel [expr {2 * $pin_halo + $capture_logic}]
+    set west_x [on_grid [expr {$centre - $channel / 2 - $regfile_width}] 0.432]
+    set channel_west [expr {$west_x + $regfile_width}]
+    set east_x [expr {[on_grid [expr {$channel_west + $channel + 0.216}] 0.432] - 0.216}]
+    lappend places [list $west_x MY] [list $east_x R0]
+    lappend channels [list $channel_west $east_x]
+  }
+  return [list $places $channels]
+}
+
+# Top-level origin of the landscape solver.
+proc landscape_solver_origin {} {
+  global top_margin south_band block_gap
+  return [list [snap $top_margin 0.432] [expr {$top_margin + $south_band + $block_gap}]]
+}
+
 proc solver_outline {solver_area} {
+  if {$::variant eq "landscape"} {
+    lassign $::landscape_solver width height
+    set fill [expr {$solver_area * $::env(CORE_UTILIZATION) / ($width * $height)}]
+    if {$fill > $::landscape_solver_fill} {
+      error [format "the netlist fills %.1f%% of the landscape solver's die, beyond %.1f%%" \
+        [expr {100 * $fill}] [expr {100 * $::landscape_solver_fill}]]
+    }
+    puts [format "outline of the landscape solver, %.1f%% filled" [expr {100 * $fill}]]
+    return $::landscape_solver
+  }
   return [frozen_outline solver [computed_solver_outline $solver_area]]
 }
 

@@ -118,4 +118,13 @@ export FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_
 
 # LANDSCAPE
 ifeq ($(VARIANT),landscape)
+SOLVER_SPARE_CLUSTERS := 56
+SOLVER_SPARE_FITS := 4
+# The landscape top's logic lies in a south band 234 um long and 36 um high,
+# around the capture SRAMs, and an 11 um column on the east. Every cell is
+# within 20 um of a spare of each kind from 18 clusters (free rows within
+# 18.5 um at the floorplan, cells within 19.5 um at the end), where 16 left a
+# cell 21.6 um away. That is about 4.3% of its cells.
+TOP_SPARE_CLUSTERS := 18
+TOP_SPARE_FITS := 16
 endif

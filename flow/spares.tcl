@@ -129,13 +129,21 @@ proc farthest_point_fit {samples clusters first} {
 }
 
 # Every other row is sampled every 2 um, so that strips of a few rows
-# between macros count too.
+# between macros count too. The landscape's rows are cut into two or three
+# spans at most heights, where taking every other span left the whole east
+# side of the stacks unsampled, so there every span of every other row
+# height is taken.
 set samples {}
 set sample_step [expr {round(2.0 * $micron)}]
 set row_index 0
+set first_y [lindex $rows 0 1]
 foreach row $rows {
   lassign $row left y right
-  if {[incr row_index] % 2 != 0} {
+  if {$variant eq "landscape"} {
+    if {(($y - $first_y) / $row_height) % 2 == 0} {
+      continue
+    }
+  } elseif {[incr row_index] % 2 != 0} {
     continue
   }
   for {set x [expr {$left + $sample_step / 2}]} {$x < $right} {incr x $sample_step} {
@@ -266,16 +274,27 @@ foreach centre $sorted {
       lappend cells $inst
     }
   }
-  # The tie cell takes the first free site east of the lowest row.
+  # The tie cell takes the first free site east of the lowest row, or, where
+  # a macro closes that row within a cluster's width, the first one west of it.
   set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+  set tie_width [$tie_master getWidth]
   set tie_x [expr {$x + [lindex $widths 0]}]
-  while {![span_free $base $tie_x [expr {$tie_x + [$tie_master getWidth]}]]} {
+  while {![span_free $base $tie_x [expr {$tie_x + $tie_width}]] && $tie_x < $x + 2 * $cluster_width} {
     incr tie_x $site_width
+  }
+  if {![span_free $base $tie_x [expr {$tie_x + $tie_width}]]} {
+    set tie_x [expr {$x - $tie_width}]
+    while {![span_free $base $tie_x [expr {$tie_x + $tie_width}]] && $tie_x > $x - $cluster_width} {
+      incr tie_x -$site_width
+    }
+  }
+  if {![span_free $base $tie_x [expr {$tie_x + $tie_width}]]} {
+    error [format "no room for the tie cell of %s" $name]
   }
   $tie setOrient [expr {[dict get $row_orient $base] eq "R0" ? "R0" : "MX"}]
   $tie setLocation $tie_x $base
   $tie setPlacementStatus FIRM
-  take_span $base $tie_x [expr {$tie_x + [$tie_master getWidth]}]
+  take_span $base $tie_x [expr {$tie_x + $tie_width}]
   foreach iterm [$tie getITerms] {
     if {[$iterm isOutputSignal]} {
       $iterm connect $tie_net

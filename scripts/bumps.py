@@ -2,17 +2,23 @@
 """Feed points of the top's bump map, for the sign-off configuration's [power] table.
 
 Each rail has bumps on a 40 um grid: the supply bumps (VDD over the always-on
-west column and south band, VDD_SR over the solver) on one lattice, and VSS on
-a lattice of the same pitch offset by 10 um in x and half a pitch in y, so that
-the 23.8 um west column holds a column of each rail. A bump's pad is
-16 um square and lands on every M9 strap of its rail that runs under it, so
-each pad is given as points along those straps, 2 um apart, over the length
-that the pad covers.
+regions, VDD_SR over the solver) on one lattice, and VSS on a lattice of the
+same pitch offset from it. In the base, VDD lies over the west column and
+south band, and VSS is offset by 10 um in x and half a pitch in y, so that
+the 23.8 um west column holds a column of each rail. In the landscape top,
+the supply lattice has a row over the south band and a column over the east
+column, and VSS is offset by 2 um back in x and half a pitch in y, so that
+the 11 um east column holds a column of each rail. A bump's pad is 16 um
+square and lands on every M9 strap of its rail that runs under it, so each
+pad is given as points along those straps, 2 um apart, over the length that
+the pad covers.
 
 The straps are read from the top's final DEF. With --write the script replaces
 the sources lines of the configuration in place; without it, it prints them.
 
     python3 scripts/bumps.py build/toa_top/6_final.def [--write signoff/toa_top.toml]
+    python3 scripts/bumps.py build/toa_top_landscape/6_final.def --variant landscape \
+        [--write signoff/toa_top_landscape.toml]
 """
 
 import argparse
@@ -22,10 +28,18 @@ import sys
 PITCH = 40.0
 PAD = 16.0
 STEP = 2.0
-# Lattice origins of the supply and the ground bumps. The pads nearest each other
-# (one rail's pad and the other's, 10 um across and 20 um up) are 22 um apart.
-SUPPLY_ORIGIN = (8.0, 14.0)
-GROUND_ORIGIN = (18.0, 34.0)
+# Lattice origins of the supply and the ground bumps, by variant. In the base
+# the pads nearest each other (one rail's pad and the other's, 10 um across and
+# 20 um up) are 22 um apart. In the landscape top both lattices have a column
+# over the east column, whose only M9 straps lie at 230.1 um (VDD) and 232.7 um
+# (VSS): the supply column at 227.872 um is the last whose pad stays on the
+# die, and the ground column 2 um west of it still covers the VSS strap, so
+# the nearest pads there are 20.1 um apart. The supply row at 10.8 um and the
+# ground row at 30.8 um lie over the south band.
+ORIGINS = {
+    "base": ((8.0, 14.0), (18.0, 34.0)),
+    "landscape": ((27.872, 10.8), (25.872, 30.8)),
+}
 SOLVER = "u_solver"
 
 
@@ -101,9 +115,13 @@ def feed_points(net, bumps, straps):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file")
-    parser.add_argument("--lef", default="build/toa_solver/toa_solver.lef")
+    parser.add_argument("--variant", choices=sorted(ORIGINS), default="base")
+    parser.add_argument("--lef")
     parser.add_argument("--write", metavar="TOML")
     args = parser.parse_args()
+    if args.lef is None:
+        args.lef = "build/toa_solver%s/toa_solver.lef" % ("" if args.variant == "base" else "_" + args.variant)
+    supply_origin, ground_origin = ORIGINS[args.variant]
 
     die, master, origin, straps = read_def(args.def_file)
     box = solver_box(args.def_file, master, origin, args.lef)
@@ -111,8 +129,8 @@ def main():
         if net not in straps:
             sys.exit("bumps: no M9 straps of %s in %s" % (net, args.def_file))
 
-    supply = lattice(die, SUPPLY_ORIGIN)
-    ground = lattice(die, GROUND_ORIGIN)
+    supply = lattice(die, supply_origin)
+    ground = lattice(die, ground_origin)
     inside = lambda p: box[0] <= p[0] <= box[2] and box[1] <= p[1] <= box[3]
     groups = {
         "VDD": feed_points("VDD", [p for p in supply if not inside(p)], straps),

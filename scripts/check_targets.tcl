@@ -148,21 +148,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The base's SRAMs stand in R0 or MY. The derivative's capture SRAMs lie
-# flat at the top with their pins to the north.
+# Every SRAM stands in R0 or MY, with its pins on a side.
 set wrong {}
 foreach inst $macros {
-  set master [[$inst getMaster] getName]
-  if {$variant eq "landscape" && $level eq "toa_top" && $master eq "fakeregfile_128x64"} {
-    if {[pin_side $inst] ne "north"} {
-      lappend wrong "[$inst getName] [$inst getOrient] pins [pin_side $inst]"
-    }
-  } elseif {[$inst getOrient] ni {R0 MY}} {
+  if {[$inst getOrient] ni {R0 MY}} {
     lappend wrong "[$inst getName] [$inst getOrient]"
   }
 }
 verdict orientation [expr {[llength $macros] > 0 && ![llength $wrong]}] \
-  "[llength $macros] macros, R0 or MY, or flat with pins north at the derivative's top [join $wrong {, }]"
+  "[llength $macros] macros, R0 or MY [join $wrong {, }]"
 
 # Strips of 1.08 um along each SRAM edge, and 2.16 um along the pin side,
 # hold no cell but taps. Corners are left to the placer, since no pin or
@@ -218,9 +212,9 @@ proc edge_of {bterm} {
 }
 
 if {$variant eq "landscape" && $level eq "toa_solver"} {
-  set sides {csi_rd_* south clk south det_* north phase* north cfg_* east job_* east rst_n east * west}
+  set sides {csi_rd_* south clk south * east}
 } elseif {$variant eq "landscape"} {
-  set sides {csi_* south clk south rst_n south res_* north p* east test_mode west scan_* west * none}
+  set sides {csi_* south clk south rst_n south res_* north * east}
 } elseif {$level eq "toa_solver"} {
   set sides {csi_rd_* west * south}
 } else {
