@@ -28,6 +28,15 @@ set_dont_touch [get_cells -quiet spare_*]
 set_dont_touch [get_nets -quiet spare_*_high]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer M5
+# Until the SDC is read again below, the port budgets count from the ideal
+# edge, so every output path looks a whole insertion late, every input path
+# misses hold by as much, and the builder buys latency for them with its
+# largest buffers. A level named in TREE_UNTIMED_PORTS builds its tree with
+# the ports untimed.
+if {[info exists ::env(TREE_UNTIMED_PORTS)] && $::env(DESIGN_NAME) in $::env(TREE_UNTIMED_PORTS)} {
+  set_false_path -from [all_inputs -no_clocks]
+  set_false_path -to [all_outputs]
+}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   {*}$::env(CTS_OPTIONS)
 set_propagated_clock [all_clocks]
