@@ -197,7 +197,7 @@ $(TOP)/toa_solver_%_tree.lib: $(SOLVER)/toa_solver_%.lib flow/liberty_no_inserti
 	python3 flow/liberty_no_insertion.py $< $@
 
 $(TOP)/cts.stamp: FORCE | $(TOP)
-	@$(call update_stamp,$@,flow/cts.tcl flow/hold.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN) $(HOLD_CELLS) $(TOP_CTS_OPTIONS) $(TOP_FAST_LIB_FILES))
+	@$(call update_stamp,$@,flow/cts.tcl flow/hold.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN) $(HOLD_CELLS) $(TOP_CTS_OPTIONS) $(TOP_FAST_LIB_FILES) $(TREE_UNTIMED_PORTS))
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp $(TOP)/toa_solver_SS_tree.lib $(TOP)/toa_solver_FF_tree.lib
 	$(call layout,flow/cts.tcl,$(TOP)/4_cts.log,$(top_layout) ODB_FILE=$< CTS_OPTIONS='$(TOP_CTS_OPTIONS)' \
@@ -410,6 +410,15 @@ ci-targets: ci-flow
 	TARGET_LEVEL=toa_solver TARGET_DEF=$(SOLVER)/3_place.def TARGET_MACRO_LEFS='$(MACRO_LEFS)' \
 	  $(PNR) scripts/check_targets.tcl
 
+# Both levels' placed DEFs, the top with the solver's counted in. Sign-off runs
+# it on each variant.
+.PHONY: targets
+targets:
+	TARGET_LEVEL=toa_solver TARGET_DEF=$(SOLVER)/3_place.def TARGET_MACRO_LEFS='$(MACRO_LEFS)' \
+	  $(PNR) scripts/check_targets.tcl
+	TARGET_LEVEL=toa_top TARGET_DEF=$(TOP)/3_place.def TARGET_MACRO_LEFS='$(MACRO_LEFS) $(SOLVER)/toa_solver.lef' \
+	  TARGET_PARTITIONS='toa_solver $(SOLVER)/3_place.def' $(PNR) scripts/check_targets.tcl
+
 # SIGN-OFF
 # Both levels to GDS, then two chains side by side: sign-off of the solver and
 # then of the top (whose levels check reads the solver's run), and the
@@ -426,7 +435,7 @@ include flow/eco_rehearsal.mk
 
 .PHONY: signoff signoff-levels signoff-scripts
 SIGNOFF_LEVEL_STEPS := signoff-solver signoff-top
-SIGNOFF_STEPS := spare-check spare-check-cases own-checks own-power-900 own-flat-timing-900 scan-sim reset-x-sim power-cycle-sim reset-cycle-sim \
+SIGNOFF_STEPS := targets spare-check spare-check-cases own-checks own-power-900 own-flat-timing-900 scan-sim reset-x-sim power-cycle-sim reset-cycle-sim \
   netlist-fail-cases pivot-start-sim views-check equiv-final
 SIGNOFF_RESULTS := build/signoff_steps$(V)
 FINAL_VIEWS := OWN_TOP_SPEF=$(TOP)/6_final.spef OWN_SOLVER_SPEF=$(SOLVER)/6_final.spef \

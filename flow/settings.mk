@@ -118,6 +118,10 @@ export FILL_CELLS := $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_
 
 # LANDSCAPE
 ifeq ($(VARIANT),landscape)
+# The top's port budgets count from its built tree, so the tree is built with
+# the ports untimed (flow/cts.tcl). Release 1.4's base top, with them timed
+# against the ideal edge, bought 49 BUFx12f of 70 buffers for them.
+export TREE_UNTIMED_PORTS := toa_top
 SOLVER_SPARE_CLUSTERS := 56
 SOLVER_SPARE_FITS := 4
 # The landscape top's logic lies in a south band 234 um long and 36 um high,
