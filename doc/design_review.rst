@@ -12,7 +12,9 @@ so a fourth reader with only the specification and that change worked the cases 
 moved ``clk`` to 1.000 ns and changed the pivot unit's start decode, synthesis, repair and pins, and a fifth
 reader with only the specification and that change worked the cases of rows 34 to 40. Release 1.4 added spare
 cells to both levels and a rehearsal of metal-only ECOs, and a sixth reader with only the specification and that
-change worked the cases of rows 41 to 49. A row of severity none is
+change worked the cases of rows 41 to 49. Release 1.5 adds a landscape derivative of the block, and a seventh
+reader with only the specification and the derivative's floorplan plan worked the cases of rows 50 to 65 before
+it was laid out; the plan's second version takes their fixes. A row of severity none is
 a case that the reader worked and found sound, and it names the run that showed it on the layout.
 
 Each row names the bench run, unit test or flow step that covers the finding. Bench runs are the plusargs runs of
@@ -519,3 +521,221 @@ marked *planned* has not been run yet.
      - None needed.
      - ``make spare-check`` (no spare changed) and its moved-inverter case, and the ECO's moved-cell case, in
        the release 1.4 run.
+   * - 50
+     - The solver region is too small for the specification's sizing rule. The plan gives it 218.592 x 88.56 um
+       (19,358.5 um\ :sup:`2`) and fills it to 55.4% at the start. The Floorplan section of the Firozabad-TOA
+       specification sizes the solver at a starting utilization of 53% and stops the floorplan for a netlist that
+       would need more. The plan's own figures (8,904 plus 1,826 um\ :sup:`2`) need 20,245 um\ :sup:`2` at 53%,
+       which is 887 um\ :sup:`2` (4.6%) more than the region. The specification's 8,861 um\ :sup:`2` needs 20,164
+       um\ :sup:`2`.
+     - major
+     - Taken in part. The first version's flat SRAMs failed at routing (row 55), and upright SRAMs need a band
+       of 35.64 um, so the locked die leaves the solver 220.32 x 77.76 um and its netlist starts at 62.6%, not
+       53%. The specification's Landscape derivative section states it, and the floorplan stops a netlist that
+       would fill more than 63%.
+     - The floorplan log of ``toa_solver_landscape`` (62.6% filled) and its sign-off in the release 1.5 run
+       (``runs/landscape_1_5.rst``).
+   * - 51
+     - No 40 um bump lattice gives every region its own rail. Rows 40 um apart fall on the south band (y 1.08 to
+       17.28) only for a row origin (modulo 40 um) of 1.08 to 17.28 um, and on the north band (y 110.16 to 117.72)
+       only for 30.16 to 37.72 um, so no origin serves both bands. The north band is 7.56 um high, so with VSS
+       rows 10 or 20 um off the rail's rows it never holds both a VDD and a VSS bump. The east column (12.744 um)
+       holds a column of bumps for 32% of origins, and with VSS 10 um across it holds both rails for 6%. At the
+       die corner's origin (VSS offset 10 um across and 20 um up) the solver gets 10 VDD_SR and 18 VSS bumps, and
+       the bands and the column get no bump of either rail. Over all origins, 28% leave VDD with no bump at all.
+       When the south band has no VDD bump, its four capture SRAMs (4 mW each, 28.6 mA at 1.25 times peak and 0.7
+       V) draw along the band's M8 straps from the column. With two 1.6 um straps at 0.4 ohm/sq the drop to chain
+       0's SRAM is about 370 mV, 53% against 1.6%.
+     - critical
+     - Taken. The bumps lie by region: the supply lattice has a row over the band and a column over the east
+       column, VDD_SR and VSS cover the solver, and VSS lies on a lattice offset from the supply's. There is
+       no north band in the second version. The bump file counts 5 VDD and 5 VSS bumps over the band, 3 and 3
+       over the column and 10 VDD_SR and 10 VSS over the solver.
+     - ``scripts/bumps.py --variant landscape`` on the final DEF, sign-off's ir and our own IR script with its
+       maps in the release 1.5 run (``runs/landscape_1_5.rst``).
+   * - 52
+     - The drop of the long, low solver region at 1.25 times peak. A mesh of one VDD_SR strap per 10.8 um on M8
+       and on M9 (1.6 um wide, 0.4 ohm/sq, M8 taken as M9), loaded uniformly and fed from the bumps of a 40 um
+       lattice over the region, drops 0.080 to 0.243 mV per mA as the lattice origin moves (10 to 18 bumps). The
+       same mesh over the base's 106.704 x 190.080 um solver drops 0.075 to 0.291 mV per mA (8 to 15 bumps). The
+       specification gives power only for the SRAMs. The four active solver SRAMs at 4 mW draw 28.6 mA at 1.25
+       times peak and 0.7 V, which drops 2.3 to 6.9 mV, 0.33% to 0.99% of the top's 1.6% share. No point lies more
+       than 28 to 55 um from a bump, depending on the origin, so the grid does not carry the current along 218 um
+       as the plan's Power grid and bumps section says. The 0.8% inside the solver does not depend on its shape,
+       since its M7 pins are fed at every M8 crossing.
+     - none
+     - None needed.
+     - Sign-off's ir on both levels and our own IR script at 1.25 times peak in the release 1.5 run
+       (``runs/landscape_1_5.rst``).
+   * - 53
+     - The CSI read bus at the solver's south boundary. The edge has 4,554 M5 tracks. A 0.12 um strap needs 0.072
+       um to its neighbours (M5 spacing table of the ASAP7 technology LEF), so it blocks 6 tracks, and 41 pairs
+       block 492 (10.8%, the plan's 11%). The 263 read-bus pins and ``clk`` take 264 of the 4,062 tracks left
+       (6.5%). A chain's 64 data pins spread over 33.6 um take 64 of about 625 free tracks, one pin every 0.525
+       um. Packed over the 9.1 um of the SRAM's read-data pins they would take 64 of about 170. At most 46
+       read-data nets cross any vertical line of the 4.32 um between the SRAM's pins and the solver's (pin
+       keep-out and channel), which holds 90 M4 and 67 M6 tracks.
+     - none
+     - None needed. In the second version each pair's 128 read-data pins stand at 0.144 um above its channel,
+       clear of the solver's M5 straps.
+     - Global and detailed routing of both levels in the release 1.5 run (``runs/landscape_1_5.rst``).
+   * - 54
+     - The write pins of the flat capture SRAMs have no cells in front of them. In the LEF of
+       ``fakeregfile_128x64`` the pin edge holds ``rdata_out`` over its first 9.1 um, then ``wdata_in`` (9.6 to
+       18.7 um), ``raddr_in``, ``waddr_in``, ``wmask_in`` (21.8 to 30.9 um) and the enables and clocks (31.4 to
+       31.8 um). So the solver's 64 pins spread over 33.6 um do not stand opposite the read-data pins, and the
+       write pins face the solver too. The plan leaves only the pin keep-out and the channel (4.32 um) between
+       each SRAM and the solver and puts the capture logic between the SRAMs, so all 137 write nets run along the
+       edge. With a chain's logic beside the clock end of its SRAM, the line between ``wmask_in`` and the enables
+       is crossed by 142 write and address nets and about 5 read nets bound for solver pins beyond it. That is 147
+       nets against 90 M4 and 67 M6 tracks (94%), before the vias of 210 pin escapes. The base reached every pin
+       straight across its keep-out from the logic in front of it.
+     - minor
+     - Taken by the second version: the SRAMs stand upright, pins on the side facing their pair's logic
+       channel, and every pin is reached straight across its keep-out.
+     - Detailed routing of ``toa_top_landscape`` with no violation in the release 1.5 run
+       (``runs/landscape_1_5.rst``).
+   * - 55
+     - The flat SRAMs break two rules of the specification that the plan does not amend. Its Macros section keeps
+       every macro at R0 or MY so that the pins stay on vertical edges on M4, and its Grid section gives each SRAM
+       M5 straps at 2.7 um across its M4 supply bars. Turned, the pins lie on a horizontal edge at 0.144 um on M4,
+       a horizontal layer, and the M4 blockage ends 0.1 um inside that edge, so an M4 escape would run along the
+       edge through the next pins. Each pin must rise on V4 to an M5 track at once. The 88 supply bars then run
+       north to south, parallel to M5, so no M5 strap can cross them. The LEF's symmetry allows the turn, but the
+       plan says only that the SRAM is symmetric in R90, and the orientation R90 turns the west-edge pins south,
+       away from the solver. North needs R270 or MYR90.
+     - minor
+     - Taken, the other way: the capture SRAMs stand upright (R0 and MY), since flat their pins lie 24 nm from
+       the ends of their own supply bars and the router found no access point on 632 of 840 pins. The Macros
+       and Grid rules then hold unchanged.
+     - The first version's routing (recorded in the plan) and the target check's orientation line on
+       ``toa_top_landscape`` in the release 1.5 run (``runs/landscape_1_5.rst``).
+   * - 56
+     - The plan does not floorplan the solver, and the release's arrangement does not fit it. The specification's
+       Macros table puts ``u_cov_mem1`` and ``u_eig_mem1`` at y 81.12 in the partition, so their tops reach 114.72
+       um, and both stacks stand on the scan SRAM (42.0 um high). The region is 88.56 um high (92.88 um after row
+       50). The specification also has the array's CSI input muxes on the solver's west side and its other ports
+       on the south edge, where the plan has the read bus on the south, the result on the north, configuration on
+       the east and scan on the west.
+     - major
+     - Taken. The plan's Solver floorplan section and the specification's Landscape derivative section give
+       the solver's macro places: every SRAM against the north edge, the scan SRAM in the north-east corner,
+       the stacks 20 um west of it.
+     - The floorplan and placement picture of ``toa_solver_landscape`` in the release 1.5 run
+       (``runs/landscape_1_5.rst``).
+   * - 57
+     - The result path at SS and FF. ``res_*`` has 1,000 - 500 - 30 = 470 ps after the result register's clock for
+       clock-to-output and wire, and the register, its clamps and the ``res_*`` pins share the north band, a few
+       um apart when the register sits under its pins. ``det_*`` crosses the 2.16 um channel to its clamps, within
+       the solver's budget of 20 ps for the clamp and 40 ps of wire. The band has 1,767 um\ :sup:`2`, and the
+       top's cells come to 531 um\ :sup:`2` in all. At FF, ``res_*`` (minimum 0 ps) needs the hold repair of the
+       base, and ``det_*`` (minimum 0 ps after the solver's mean, 155 ps after its pin at FF) holds while the
+       result register is clocked less than about 150 ps after the solver's pin.
+     - none
+     - None needed. In the second version the result register stands at the east column's north end, under
+       ``res_*``.
+     - Sign-off's slack on the top and flat timing of both levels at SS and FF in the release 1.5 run
+       (``runs/landscape_1_5.rst``).
+   * - 58
+     - Top nets reach the north band only through the east column. The solver blocks M1 to M7 from x 1.296 to
+       219.888, M8 and M9 carry the grids, and the 0.216 um of core west of the solver holds no row. The plan does
+       not say where along the north edge the result register and ``res_*`` stand. In the middle of it, the
+       ``clk`` branch from the middle of the south edge runs about 110 + 113 + 110 = 333 um, against about 230 um
+       from the ``clk`` port to the result register in the base. The isolation enable of the ``det_*`` clamps and
+       the word-taken event that the statistics count take the same detour.
+     - minor
+     - Taken. The second version has no north band: the clamps of ``det_*`` and ``phase``, the result register
+       and ``res_irq`` stand at the north end of the east column, under ``res_*``, and no top net crosses the
+       solver.
+     - The placement picture of ``toa_top_landscape`` and our own clock-slew check in the release 1.5 run
+       (``runs/landscape_1_5.rst``).
+   * - 59
+     - APB and PMIC on the east edge at 2.75 ns. Each path has 5,000 - 2,750 - 150 = 2,100 ps between port and
+       register. The column is 12.744 um wide and 116.64 um high, so the APB registers, ``pmic_req`` and the
+       ``pmic_ack`` synchronizer lie within about 13 um across and the spread of the 85 east pins along it.
+       ``pclk`` clocks only the column (registers, sequencer and the ``pclk`` chain), so its longest branch is
+       about 60 um from a pin at mid-height. The ``pclk`` chain's ports on the west edge lie about 230 um from the
+       column. They are held by ``test_mode`` in ``func`` and have 2.75 ns of 10 ns in ``shift``. Crossings
+       between the clocks span at most about 230 um within their 1,000 ps bound.
+     - none
+     - None needed.
+     - Flat timing of both levels in ``func`` and ``shift`` and our own clock-slew check in the release 1.5
+       run (``runs/landscape_1_5.rst``).
+   * - 60
+     - The plan bounds the capture SRAMs' clock on one side only (no later than in the base). The solver's
+       functional constraints (capture read port) take ``csi_rd_data`` at most 380 ps and at least 80 ps after the
+       solver's ``clk`` pin. With 240 ps of SRAM clock-to-output and 40 ps of wire at SS the read clock may come
+       at most 100 ps after the pin, and with 196 ps and 5 ps at FF at most 121 ps before it. The base clocks the
+       SRAMs 95 ps ahead at FF, so the plan's rule leaves 26 ps. A tree that clocks them 150 ps ahead passes the
+       rule and brings the data 51 ps after the pin, 29 ps inside the budget against which the solver closed its
+       hold. D is then 150 + 155 = 305 ps at FF, beyond the specification's 100 to 250 ps. With the SRAMs at the
+       centres of the quarters their read clock pins lie 14 to 103 um from the middle of the south edge, where the
+       solver's pin stands.
+     - minor
+     - Taken. The plan's Clock tree section states the window: the read clock may lead the solver's pin by up
+       to 121 ps at FF and trail it by up to 100 ps at SS.
+     - Flat timing of both levels at SS and FF, which times ``csi_rd_data`` from the SRAMs to the solver's
+       registers, in the release 1.5 run (``runs/landscape_1_5.rst``).
+   * - 61
+     - The top's spare share. Disks of 20 um over the plan's top regions need 7 clusters along the south band and
+       its channel (18.36 um high), 7 along the north band and its channel (9.72 um) and 3 down the column between
+       them, 17 in all (checked on a 0.25 um raster of the regions). At about seven cells a cluster (the plan's 15
+       clusters at 3%) that is 119 spare cells, 3.4% of the top's placed cells, over the 2% bound and a point
+       above the base's 2.42% (about 12 clusters). The plan accepts it as in the base. The solver needs 27 to 32
+       clusters over 218.592 x 88.56 um against about 28 over the base's outline, so its share stays as before.
+     - major
+     - Taken in part. The second version gathers the top's logic into the band and the east column, but that
+       is still 234 um and 117 um long, and 18 clusters are the fewest that reach every cell within 20 um,
+       about 4% of the top's cells. Listed as open (``own:spare_share_toa_top_landscape``).
+     - ``make VARIANT=landscape spare-check`` in the release 1.5 run (``runs/landscape_1_5.rst``).
+   * - 62
+     - The solver's ``scan_out[5:0]`` leave on its west edge, where no clamp can stand. The core west of the
+       solver is 0.216 um wide and holds no row, and the plan places clamps only in the bands. The Power domains
+       and grid section of the specification needs a clamp on every solver output, outside the solver. A
+       ``scan_out`` pin at mid-height leaves a raw VDD_SR net of about 45 um in the die margin before any clamp,
+       and a repair stage that buffers it puts a VDD cell on an input that floats while VDD_SR is off. The other
+       clamps have their places (``csi_rd_en`` and ``csi_rd_addr`` in the south band, ``det_*`` and ``phase`` in
+       the north band), and the isolation enable reaches them from the power controller in the column over at most
+       about 340 um.
+     - minor
+     - Taken. The test ports join the APB on the east edge and the solver's scan pins are on its east edge,
+       where the east channel holds the ``scan_out`` clamps.
+     - The power-cycle simulation of the derivative's final netlists, with the solver's outputs unknown while
+       VDD_SR is off, in the release 1.5 run (``runs/landscape_1_5.rst``).
+   * - 63
+     - The specification holds no landscape slot. Its Floorplan section gives one die, 1.6:1 with its long side on
+       the west and 27,799.5 um\ :sup:`2`, and its Data flow section has the result leave on the east edge. The
+       bound of 28,077.5 um\ :sup:`2` that the plan attributes to the specification is not in it, nor are edges
+       for ``res_*``, the APB, the PMIC or the test ports in a landscape slot. The plan puts ``res_*`` on the
+       north edge against the Data flow section, and the test ports on the west, where the specification's Pins
+       table keeps them with the APB (which the plan puts on the east).
+     - major
+     - Taken. The specification has a Landscape derivative section: the slot's outline and area bound, the
+       edges of every port group (``res_*`` north, APB, PMIC and test ports east), the regions, the macro
+       places and the pins.
+     - The target check's pin-edge line on both levels of the derivative in the release 1.5 run
+       (``runs/landscape_1_5.rst``).
+   * - 64
+     - The outline against the slot. 235.872 x 118.8 um is 28,021.6 um\ :sup:`2` (within 28,077.5) at 1.985:1
+       (0.7% from 2:1, within 2%). The height is 55 steps of 2.16 um and the width 546 steps of 0.432 um. The
+       solver's corner (1.296, 19.44) and size (506 by 41 steps) lie on the same grids, and the core margin is
+       1.08 um. Signals keep to M1 to M7, with pins on M4 on the east and west edges and on M5 on the north and
+       south, and the top can route no net over the solver, whose M8 and M9 carry only the grids.
+     - none
+     - None needed. In the second version the solver's corner is (1.296, 38.88) and its size 510 by 36 steps,
+       on the same grids.
+     - The floorplan reports and sign-off of both levels in the release 1.5 run (``runs/landscape_1_5.rst``).
+   * - 65
+     - Arithmetic and regions in the plan. The width does not snap down within the bound. 235.872 um is 235.8 um
+       snapped up, and the widest die within 28,077.5 um\ :sup:`2` is 236.304 um (547 steps, 28,072.9
+       um\ :sup:`2`, 1.989:1). The bands run the full core width and the column the full core height, so they
+       overlap over 12.744 x 16.2 um and 12.744 x 7.56 um. The 101.5 um between the SRAMs is the die width less
+       four SRAMs. The core leaves 99.3 um, and 90.7 um after the 1.08 um keep-outs, and an SRAM centred in the
+       east quarter would reach x 222.4 um, inside the column. The figures of 8,904 um\ :sup:`2` (solver cells)
+       and 531 um\ :sup:`2` (top cells) differ from the specification's 8,861 and 539 um\ :sup:`2` and name no
+       run.
+     - minor
+     - Taken. The plan gives the width as 235.8 um snapped up to the next step, the column ends at the band,
+       and the area figures name the release 1.4 floorplan log. The band's free length no longer applies to
+       upright pairs.
+     - A document fix, in the plan's Outline and Regions sections.

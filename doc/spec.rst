@@ -315,6 +315,111 @@ Pins
 Pins on west and east edges use M4 and those on south edges M5. The west pins beside a capture SRAM have the
 1.08 um die margin in which to rise above M4 and cross it.
 
+Landscape derivative
+~~~~~~~~~~~~~~~~~~~~
+
+A derivative of release 1.4 fills an SoC slot of another shape: a rectangle of 2:1 with its long side south, the
+channel estimator abutting the south edge. Its function, RTL, synthesis netlists and constraints are release
+1.4's, and every target above holds on it except where this section gives its own. It is built with
+``VARIANT=landscape`` from the same scripts, and its levels keep their names (``toa_top``, ``toa_solver``).
+
+- Outline: at most 28,077.5 um\ :sup:`2` (53% starting utilization of the released synthesis, 27,799.5
+  um\ :sup:`2`, plus 1% for the row and site grid), width twice the height within 2%. The die is 235.872 x 118.8
+  um (28,021.6 um\ :sup:`2`, 1.985:1): 55 steps of 2.16 um up, and the width of the released area at 2:1 snapped
+  up to the next 0.432 um step.
+- Edges of the slot: CSI on the south edge (450 ps of input delay), the result and the interrupt on the north
+  edge (500 ps of output delay), the APB and the PMIC handshake on the east edge (2.75 ns). The test ports stand
+  with the APB on the east edge, ``clk`` and ``rst_n`` in the middle of the south edge. In this derivative the
+  result leaves on the north edge, not the east as the Data flow section gives for the base.
+- The capture SRAMs stand upright (R0 or MY), as in the base: turned flat, their M4 pins lie 24 nm from the ends
+  of their own M4 supply bars, and the router reaches one pin in four cleanly. They stand in two facing pairs in a
+  south band 35.64 um high, so the solver above them is 220.32 x 77.76 um and holds the released netlist at 62.6%
+  starting utilization, not 53%; its floorplan stops above 63%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Region
+     - Extent (um)
+     - Holds
+   * - South band (VDD)
+     - y 1.08 to 36.72, full width
+     - ``u_csi_mem0`` and ``u_csi_mem1`` facing each other around a logic channel, ``u_csi_mem2`` and
+       ``u_csi_mem3`` around another; capture, the CSI input registers, the read-port clamps, the solver's root
+       clock gate, and toward the east the registers, power controller, statistics and PMIC logic
+   * - Solver (VDD_SR)
+     - x 1.296 to 221.616, y 38.88 to 116.64
+     - ``u_solver``, R0
+   * - East column (VDD)
+     - x 223.776 to 234.792, y 36.72 to 117.72
+     - APB and PMIC logic, the clamps of ``det_*`` and ``phase``, the result register and ``res_irq`` at its north
+       end
+   * - Channels
+     - 2.16 um east of and under the solver
+     - Clamps and buffers on the block's pins
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 28 30
+
+   * - Instance
+     - Orientation
+     - Lower-left (um)
+     - Coordinates
+   * - ``u_csi_mem0``, ``u_csi_mem2``
+     - MY
+     - (54.432, 2.16), (134.352, 2.16)
+     - top die
+   * - ``u_csi_mem1``, ``u_csi_mem3``
+     - R0
+     - (77.112, 2.16), (157.032, 2.16)
+     - top die
+   * - ``u_solver``
+     - R0
+     - (1.296, 38.88)
+     - top die
+   * - ``u_cov_mem0``, ``u_cov_mem1``
+     - R0
+     - (150.984, 8.64), (150.984, 42.24)
+     - solver partition
+   * - ``u_eig_mem0``, ``u_eig_mem1``
+     - R0
+     - (169.992, 8.64), (169.992, 42.24)
+     - solver partition
+   * - ``u_scan_mem``
+     - R0
+     - (202.176, 34.56)
+     - solver partition
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Edge
+     - Pins
+     - Placement
+   * - South
+     - ``csi_*``, ``clk``, ``rst_n``
+     - Chains 0 and 1 below the first pair's channel, 2 and 3 below the second's, controls, ``clk`` and
+       ``rst_n`` between the pairs
+   * - North
+     - ``res_*`` (67)
+     - Over the east column
+   * - East
+     - APB, PMIC, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - Along the south band and the east column
+   * - Solver south
+     - ``csi_rd_*``, ``clk``
+     - Each pair's read ports above its channel
+   * - Solver east
+     - ``det_*``, ``phase``, ``cfg_*``, ``job_start``, ``rst_n``, ``test_mode``, ``scan_*``
+     - Results toward the result register at the column's north end, controls below
+
+The grids are the base's. The bumps keep the 40 um pitch, and each region gets bumps of its own rail and of VSS
+above it: the supply lattice has a row over the south band and a column over the east column, and VDD_SR and VSS
+cover the solver (``scripts/bumps.py --variant landscape``).
+
 Clocking
 --------
 
