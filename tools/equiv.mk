@@ -8,11 +8,11 @@ EQUIV_LIBS ?= $(LIB_FILES_SS) $(MACRO_LIBS)
 EQUIV_SPARE_PATTERN ?= spare_[0-9]+_(dff|icg)
 EQUIV_SOLVER_RTL ?= $(SOLVER_RTL)
 EQUIV_SOLVER_SYNTH ?= $(SOLVER)/1_synth.v
-EQUIV_SOLVER_STAGES ?= $(SOLVER)/stages
+EQUIV_SOLVER_STAGES ?= $(SYNTH_SOLVER)/stages
 EQUIV_SOLVER_FINAL ?= $(SOLVER)/6_final.v
 EQUIV_TOP_RTL ?= $(TOP_RTL)
 EQUIV_TOP_SYNTH ?= $(TOP)/1_synth.v
-EQUIV_TOP_STAGES ?= $(TOP)/stages
+EQUIV_TOP_STAGES ?= $(SYNTH_TOP)/stages
 EQUIV_TOP_FINAL ?= $(TOP)/6_final.v
 
 # $(1) level, $(2) boxes, $(3) synthesis netlist, $(4) synthesis stages, $(5) final netlist, $(6) RTL
