@@ -9,8 +9,10 @@ names the run that made it. The block comes in one layout for two speed grades: 
 signed off, and at 900 MHz, the grade of releases 1.0 to 1.2. Release 1.4 keeps release 1.3's outline, pins,
 macro places and bumps (both LEFs identical) and adds spare cells. Figures without a grade are those at 1 GHz, and
 each names its run: the spare cells, the power by state, the leakage and the isolation count come from the
-release 1.4 run (commit 5bdaac5, ``runs/release_1_4.rst``), with the clock insertion, and the placement, pins
-and port budgets from the release 1.3 run (commit b7152aa), on the same outline and pins.
+release 1.4 run (commit 5bdaac5, ``runs/release_1_4.rst``), with the clock insertion, the placement and pins
+from the release 1.3 run (commit b7152aa), on the same outline and pins, and the slack at the ports from the
+release 1.5 runs (commit a5f8869), whose base is release 1.4's layout byte for byte. Release 1.5 also adds a
+landscape derivative of the block for a 2:1 slot, in the section Landscape derivative.
 
 Placement and orientation
 -------------------------
@@ -756,6 +758,155 @@ budget from its own clock edge. Every input is driven by ``BUFx4_ASAP7_75t_R``, 
   hold check, because both are released through synchronizers. ``presetn`` also keeps the APB budget.
 - Every crossing between ``clk`` and ``pclk`` inside the block is bounded to 1,000 ps with no hold check.
 
+Slack at the ports
+~~~~~~~~~~~~~~~~~~
+
+We measured the slack of every group against its budget with ``make port-budgets`` on the final layouts of the
+release 1.5 runs (commit a5f8869), the base's (release 1.4's layout) and the landscape derivative's, in one timing
+session per mode and corner: the top's final netlist with its
+final SPEF, the kit's Liberty and the solver's Liberty view of that corner, the mode's SDC, and propagated
+clocks. Setup is read at SS and hold at FF, with the SDC's derates. Each figure is the worst slack over the paths
+from the group's inputs and to its outputs, and the port where it lies is given in brackets. The derivative's
+layout is measured with ``make port-budgets VARIANT=landscape``.
+
+The base's budgets counted from these registers, the same that the hand-off SDCs of the release 1.4 run name. Arrivals
+are rise arrivals with the SDC's derates, and the mean is that of the midpoints over the top's registers in the
+same session (859 on ``clk``, 106 on ``pclk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 46 18 18
+
+   * - Corner
+     - Clock
+     - Reference register, clock pin
+     - Early and late (ps)
+     - Mean of the registers (ps)
+   * - SS
+     - ``clk``
+     - ``u_result.res_data[53]$_SDFF_PP0_/CLK``
+     - 233.6, 276.2
+     - 255.1
+   * - SS
+     - ``pclk``
+     - ``u_regs.prdata[31]$_SDFFE_PP0P_/CLK``
+     - 60.0, 73.5
+     - 66.8
+   * - FF
+     - ``clk``
+     - ``u_regs.u_core.cfg_threshold[18]$_DFF_P_/CLK``
+     - 129.8, 151.8
+     - 140.9
+   * - FF
+     - ``pclk``
+     - ``u_power.settle[1]$_SDFFE_PP0P_/CLK``
+     - 33.0, 39.5
+     - 36.3
+
+These are the registers of ``func`` and ``shift``. In ``off`` the ``clk`` budgets count from
+``u_result.res_data[6]$_SDFF_PP0_/CLK`` at SS and ``u_regs.u_core.cfg_threshold[28]$_DFF_P_/CLK`` at FF, whose
+midpoints lie within 0.2 ps of those above. Every reference stands within 0.2 ps of the mean. On ``clk`` at SS
+the mean with the derates is 0.5 ps above that of the clock insertion table, which is taken without them.
+
+The derivative's budgets count from ``u_regs.u_core.held_results[2]$_SDFF_PP0_/CLK`` at FF on ``clk`` (105.0,
+123.6 ps; mean 114.3 ps), ``u_regs.config_threshold[28]$_SDFFE_PP0P_/CLK`` at FF on ``pclk`` (38.3, 45.2 ps;
+mean 41.8 ps), ``u_regs.u_core.cfg_threshold[12]$_DFF_P_/CLK`` at SS on ``clk`` (194.1, 233.4 ps; mean 213.7 ps)
+and ``u_regs.u_config_sync.stage$_DFF_P_/CLK`` at SS on ``pclk`` (72.0, 85.9 ps; mean 78.9 ps).
+
+Slack in ``func``, ``clk`` at 1,000 ps and ``pclk`` at 5,000 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 21 19 21 19
+
+   * - Ports
+     - Setup at SS, base (ps)
+     - Setup at SS, derivative (ps)
+     - Hold at FF, base (ps)
+     - Hold at FF, derivative (ps)
+   * - CSI
+     - +125.0 (``csi_valid``)
+     - +214.8 (``csi_first``)
+     - +28.6 (``csi_data[86]``)
+     - +26.7 (``csi_data[64]``)
+   * - Results
+     - +174.7 (``res_valid``)
+     - +206.8 (``res_data[17]``)
+     - +33.0 (``res_ready``)
+     - +31.8 (``res_ready``)
+   * - APB and ``presetn``
+     - +1,148.8 (``paddr[9]``)
+     - +1,120.9 (``paddr[9]``)
+     - +22.9 (``pwdata[25]``)
+     - +22.8 (``pwdata[30]``)
+   * - PMIC
+     - +1,875.2 (``pmic_req``)
+     - +1,865.1 (``pmic_req``)
+     - +31.3 (``pmic_ack``)
+     - +29.1 (``pmic_ack``)
+   * - Scan on ``clk``
+     - not timed
+     - not timed
+     - +35.0 (``scan_in[0]``)
+     - +30.3 (``scan_in[6]``)
+   * - Scan on ``pclk``
+     - +1,937.9 (``scan_in[1]``)
+     - +1,939.2 (``scan_in[1]``)
+     - +27.9 (``scan_in[1]``)
+     - +25.3 (``scan_in[1]``)
+
+Slack in ``shift``, both clocks at 10,000 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 21 19 21 19
+
+   * - Ports
+     - Setup at SS, base (ps)
+     - Setup at SS, derivative (ps)
+     - Hold at FF, base (ps)
+     - Hold at FF, derivative (ps)
+   * - CSI
+     - +6,825.0 (``csi_valid``)
+     - +6,914.8 (``csi_first``)
+     - +28.6 (``csi_data[86]``)
+     - +26.7 (``csi_data[64]``)
+   * - Results
+     - +6,924.7 (``res_valid``)
+     - +6,956.8 (``res_data[17]``)
+     - +33.0 (``res_ready``)
+     - +31.8 (``res_ready``)
+   * - APB and ``presetn``
+     - +2,071.1 (``presetn``)
+     - +2,092.6 (``presetn``)
+     - +22.9 (``pwdata[25]``)
+     - +22.8 (``pwdata[30]``)
+   * - PMIC
+     - +6,931.3 (``pmic_ack``)
+     - +6,932.3 (``pmic_ack``)
+     - +31.3 (``pmic_ack``)
+     - +29.1 (``pmic_ack``)
+   * - Scan on ``clk``
+     - +6,626.1 (``scan_out[5]``)
+     - +6,474.9 (``scan_out[4]``)
+     - +35.0 (``scan_in[0]``)
+     - +30.3 (``scan_in[6]``)
+   * - Scan on ``pclk``
+     - +6,764.1 (``scan_out[1]``)
+     - +6,889.7 (``scan_out[1]``)
+     - +27.9 (``scan_in[1]``)
+     - +25.3 (``scan_in[1]``)
+
+- ``off`` reads as ``func`` at every group, except hold at ``res_ready``: +33.5 ps in the base and +32.4 ps in the
+  derivative.
+- Outside ``shift`` every scan output is held low and ``scan_en`` is held by case analysis, so the ``clk`` scan
+  group has only the hold of its inputs to time, and ``scan_out[1]`` is not timed. In ``shift``, ``pmic_req`` is
+  held high by ``test_mode`` and is not timed.
+- In ``shift`` the APB group's setup is that of ``presetn`` against its 5,000 ps bound from the port.
+- The tightest port is ``pwdata[25]`` in the base, at +22.9 ps of hold in every mode, and ``pwdata[30]`` in the
+  derivative, at +22.8 ps. The tops' sign-off in the same runs read a port skew of 18.6 ps and 15.7 ps at SS
+  against the limit of 50 ps.
+
 Scan chains
 -----------
 
@@ -960,6 +1111,37 @@ A fix uses them as ``make eco-rehearsal`` does (``runs/eco_rehearsal.rst``): it 
 tie, never reads a solver output ahead of its clamp, clocks a new register from an ungated leaf, and changes
 only metal. Both levels' final netlists then prove equal to the fixed RTL, register by register.
 
+Landscape derivative
+--------------------
+
+Release 1.5 adds a derivative of the block for a slot of 2:1 with its long side south, the channel estimator
+abutting the south edge. Its function, ports, registers, constraints, budgets, modes and sequences are the base's,
+and every section above holds for it except for the figures below, which come from its release 1.5 run (commit
+a5f8869, ``runs/landscape_1_5.rst``). ``make VARIANT=landscape views`` writes its hand-off views into
+``build/views_landscape/``, with the same files and names as the base's.
+
+- Outline: 235.872 x 118.8 um (28,021.6 um\ :sup:`2`), placed in R0. The solver partition is 220.32 x 77.76 um
+  at (1.296, 38.88) on VDD_SR; the always-on region is the south band (y up to 36.72 um) with the four capture
+  SRAMs standing in two facing pairs, and the east column (x from 223.776 um). The specification's Landscape
+  derivative section gives every macro's place.
+- Pins: ``csi_*`` on the south edge, each chain's bits under its SRAM pair, with ``clk``, ``rst_n`` and the CSI
+  controls between the pairs near x 110 um; ``res_*`` on the north edge over the east column (x 224.5 to 234.8
+  um); the APB, the PMIC handshake and the test ports on the east edge (y 33.0 to 53.2 um). The exact shapes are
+  in ``lef/toa_top.lef`` of the derivative's views.
+- Power: the same rails and grids. The SoC's bumps for it lie on a 40 um grid: VDD on a row over the band and a
+  column over the east column (8 pads), VDD_SR over the solver (10), VSS on a lattice offset from the supply's
+  (18), as ``signoff/toa_top_landscape.toml`` gives them. At 1.25 times the 1 GHz peak our own check read 1.28%
+  on VDD, 1.06% on VDD_SR and 2.52% on VSS, and sign-off at the peak 0.55%, 0.23% and 0.58% at the top.
+- Clock insertion (``make VARIANT=landscape clock-insertion``, as above): on ``clk`` at SS 191.4, 213.3 and
+  236.8 ps (min, mean, max over the top's 859 registers, without derates), at TT 134.5, 149.5 and 166.0 ps, at FF
+  102.7, 114.1 and 126.8 ps; on ``pclk`` at SS 74.7, 78.8 and 82.9 ps. The capture SRAMs' read clocks arrive at
+  210.7 to 210.9 ps at SS and the solver's pin at 195.1 ps.
+- Power by state at 1 GHz, on the final netlists: peak 21.523 mW, idle 0.433 mW (VDD 0.313, VDD_SR 0.120), VDD_SR
+  off 0.281 mW; at 900 MHz peak 19.387 mW and idle 0.406 mW. No SRAM clock toggles in idle.
+- Spare cells: 728 in the solver (56 clusters) and 234 in the top (18 clusters), with every kind within 13.69 um
+  and 19.52 um of every register and logic cell; the top's share, 4.02%, is over the 2% asked for.
+- Port slack: in the section Port budgets, beside the base's.
+
 Estimates
 ---------
 
@@ -994,4 +1176,5 @@ These stand open in the README:
   model cannot hold. The section Power by state gives the block's dynamic power instead.
 - The top's spare cells are 2.42% of its placed cells, over the share of 1% to 2% that the spares were asked for,
   because 11 clusters are the fewest that reach every cell of its long column and band within 20 um.
+  The derivative's top is at 4.02%, with 18 clusters along its band and column.
 - An ECO register is unscanned: no scan flop is offered as a spare.

@@ -139,7 +139,9 @@ channels, the solver's root gate and pin just above, and the registers of the ba
 tree was built with the port paths timed from the ideal clock edge, which the constraints give only once the
 tree exists, so the builder bought latency for paths that are met once the budgets count from the built tree
 (49 BUFx12f of 70 buffers in release 1.4). The derivative's top builds its tree with the ports untimed
-(``TREE_UNTIMED_PORTS``), and the SDC is read again after it.
+(``TREE_UNTIMED_PORTS``), and the SDC is read again after it. On the derivative that made a tree of 68 buffers
+(34 BUFx12f) against 63 (31) with the ports timed, at the same idle power within 1% (0.433 against 0.429 mW),
+and 87 ps more setup at the top (``runs/landscape_1_5.rst``).
 
 The read clock of each capture SRAM must come within the window that the solver's read-port budget leaves:
 ``csi_rd_data`` arrives 80 to 380 ps after the solver's ``clk`` pin, so with the SRAM's clock to output and the
@@ -157,4 +159,11 @@ a cluster of every kind within 20 um of every top cell takes 18 clusters, about 
 Placement pictures
 ------------------
 
-The pictures of both levels and the figures of the derivative's run are in ``runs/landscape_1_5.rst``.
+The final layouts of both levels in the release 1.5 run, the solver above and the top below, each spare cluster
+ringed in red. The figures of that run are in ``runs/landscape_1_5.rst``.
+
+.. image:: ../runs/toa_solver_landscape_route.png
+   :width: 440
+
+.. image:: ../runs/toa_top_landscape_route.png
+   :width: 440

@@ -38,3 +38,11 @@ solver_spares_1,2026-12-26 04:56,toa_solver,spare cells on release 1.3's design;
 top_spares_pre,2026-12-26 06:17,toa_top,spare cells and shift-hold pass; whole sign-off but levels and record,0.1192,0.000,0.0198,0,0,5909,22208,0.0,spares_1_4.rst
 solver_release_1_4,2026-12-26 07:22,toa_solver,release 1.4 from a clean checkout: 56 spare clusters; shift hold only where shift captures; GDS and views,0.0515,0.000,0.0093,0,0,62488,11434,9.93,release_1_4.rst
 top_release_1_4,2026-12-26 07:22,toa_top,release 1.4 from a clean checkout: 11 spare clusters; GDS and views,0.1192,0.000,0.0198,0,0,5909,22208,0.0,release_1_4.rst
+solver_landscape_1,2026-12-26 09:15,toa_solver,derivative's first floorplan (218.592 x 88.56 um; SRAMs against the north edge); routed; sign-off slack and electrical only,0.0396,0.000,0.0145,6,0,,,8.6,landscape_1_5.rst
+top_landscape_1,2026-12-26 09:34,toa_top,derivative's first floorplan (capture SRAMs flat in R270): detailed route left 1009 faults at the SRAM pins; extraction stopped,0.0567,0.000,0.0163,,1009,,,0.0,landscape_1_5.rst
+solver_landscape_2,2026-12-26 09:55,toa_solver,derivative's second floorplan (220.32 x 77.76 um; 62.6% start); GDS; sign-off slack and electrical only,0.0455,0.000,0.0127,13,0,,,,landscape_1_5.rst
+top_landscape_2,2026-12-26 10:10,toa_top,derivative's second floorplan (capture SRAM pairs upright); tree with ports timed; GDS; sign-off slack electrical and ir,0.1191,0.000,0.0196,,0,,,0.0,landscape_1_5.rst
+solver_release_1_5_base,2026-12-26 12:38,toa_solver,release 1.5 base from a clean checkout: release 1.4's layout rebuilt byte for byte; GDS and views,0.0515,0.000,0.0093,0,0,62488,11434,9.93,landscape_1_5.rst
+top_release_1_5_base,2026-12-26 12:38,toa_top,release 1.5 base from a clean checkout: release 1.4's layout rebuilt byte for byte; GDS and views,0.1192,0.000,0.0198,0,0,5909,22208,0.0,landscape_1_5.rst
+solver_release_1_5_landscape,2026-12-26 12:38,toa_solver,release 1.5 landscape derivative from a clean checkout: 220.32 x 77.76 um; GDS and views,0.0455,0.000,0.0127,0,0,64181,,10.65,landscape_1_5.rst
+top_release_1_5_landscape,2026-12-26 12:38,toa_top,release 1.5 landscape derivative from a clean checkout: 235.872 x 118.8 um; tree with ports untimed; GDS and views,0.2062,0.000,0.0193,0,0,5822,,0.0,landscape_1_5.rst

@@ -22,6 +22,29 @@ toa_solver,setup_slack_ns,0.051515
 toa_solver,synth_cells,55631
 toa_solver,timed_endpoints,41354
 toa_solver,wire_length_um,348385
+toa_solver_landscape,bench_covariance_cycles,2387
+toa_solver_landscape,bench_detect_cycles,181
+toa_solver_landscape,bench_final_beat_hold_cycles,21877
+toa_solver_landscape,bench_idle_end_ns,495652
+toa_solver_landscape,bench_idle_start_ns,489652
+toa_solver_landscape,bench_jacobi_cycles,16631
+toa_solver_landscape,bench_latency_cycles,24418
+toa_solver_landscape,bench_peak_end_ns,29774
+toa_solver_landscape,bench_peak_start_ns,27387
+toa_solver_landscape,bench_scan_cycles,5168
+toa_solver_landscape,bench_select_cycles,47
+toa_solver_landscape,cell_area_um2,9623.86
+toa_solver_landscape,core_area_um2,16492.9
+toa_solver_landscape,die_area_um2,17132.1
+toa_solver_landscape,excepted_endpoints,12
+toa_solver_landscape,exceptions,6
+toa_solver_landscape,hold_slack_ns,0.012655
+toa_solver_landscape,period_ns,1
+toa_solver_landscape,power_mw,23.7633
+toa_solver_landscape,setup_slack_ns,0.045459
+toa_solver_landscape,synth_cells,55631
+toa_solver_landscape,timed_endpoints,41354
+toa_solver_landscape,wire_length_um,366068
 toa_top,bench_covariance_cycles,2387
 toa_top,bench_detect_cycles,181
 toa_top,bench_final_beat_hold_cycles,21877
@@ -46,3 +69,27 @@ toa_top,setup_slack_ns,0.119161
 toa_top,synth_cells,3237
 toa_top,timed_endpoints,7323
 toa_top,wire_length_um,46010
+toa_top_landscape,bench_covariance_cycles,2387
+toa_top_landscape,bench_detect_cycles,181
+toa_top_landscape,bench_final_beat_hold_cycles,21877
+toa_top_landscape,bench_idle_end_ns,495652
+toa_top_landscape,bench_idle_start_ns,489652
+toa_top_landscape,bench_jacobi_cycles,16631
+toa_top_landscape,bench_latency_cycles,24418
+toa_top_landscape,bench_peak_end_ns,29774
+toa_top_landscape,bench_peak_start_ns,27387
+toa_top_landscape,bench_scan_cycles,5168
+toa_top_landscape,bench_select_cycles,47
+toa_top_landscape,cell_area_um2,727.557
+toa_top_landscape,core_area_um2,27260.2
+toa_top_landscape,die_area_um2,28021.6
+toa_top_landscape,excepted_endpoints,476
+toa_top_landscape,exceptions,22
+toa_top_landscape,hold_slack_ns,0.01933
+toa_top_landscape,max_delays_ns,6
+toa_top_landscape,period_ns,1
+toa_top_landscape,power_mw,34.6662
+toa_top_landscape,setup_slack_ns,0.206246
+toa_top_landscape,synth_cells,3237
+toa_top_landscape,timed_endpoints,7323
+toa_top_landscape,wire_length_um,34055.4

@@ -10,8 +10,23 @@ registers, power sequencer, result register and isolation clamps stays on VDD.
 
 <img src="runs/toa_top_route.png" width="150" alt="toa_top routed: capture column west, south band, solver block north-east">
 
+<img src="runs/toa_top_landscape_route.png" width="300" alt="toa_top_landscape routed: capture SRAM pairs in the south band, solver block above, east column">
+
+**Release 1.5: commit a5f8869, two layouts of one design, each signed off at both levels (SIGNOFF PASS) with
+`clk` at 1.000 ns.** The base is release 1.4's block as built: `make signoff views` rebuilds it from the shared
+flow scripts byte for byte (`make base-identity` checks both synthesis netlists, both floorplan and final DEFs,
+both GDS and both LEFs against release 1.4's run). The landscape derivative (`make VARIANT=landscape`) is the same
+RTL and synthesis netlists laid out for a slot of 2:1 with its long side south: CSI on the south edge, results
+on the north, APB and PMIC on the east (`doc/landscape.rst`, and the specification's Landscape derivative
+section). The release runs (`runs/landscape_1_5.rst`) ran `make signoff views base-identity
+SIGNOFF_FLAGS=--record` and `make VARIANT=landscape signoff views SIGNOFF_FLAGS=--record` side by side from two
+clean checkouts of a5f8869 with empty build folders, an empty `HOME` and a bare `PATH`; all four levels ended
+with SIGNOFF PASS, and every own check, netlist simulation, view check and proof passed on both. The release
+commit differs from a5f8869 only in `runs/`, `doc/` and this file. The base's figures below are release 1.4's
+(its layout is), and the derivative's come from its run.
+
 **Release 1.4: the design of commit 5bdaac5, signed off at both levels (SIGNOFF PASS) with `clk` at
-1.000 ns.** Release 1.4 readies the block for tape-out: both levels carry spare cells for metal-only fixes (56
+1.000 ns,** and the base of release 1.5. Release 1.4 readies the block for tape-out: both levels carry spare cells for metal-only fixes (56
 clusters in the solver, 11 in the top, `runs/spares_1_4.rst`), and `make eco-rehearsal` shows two such fixes on
 the release's own routed databases with the base layers unchanged (`runs/eco_rehearsal.rst`). It also settles the
 findings of the release 1.3 review. The function, the outline, the pins, the macro places and the bumps are
@@ -20,18 +35,17 @@ run (`runs/release_1_4.rst`) ran `make signoff views SIGNOFF_FLAGS=--record` and
 clean checkout of commit 5bdaac5 with an empty build folder, an empty `HOME` and a bare `PATH`. It rebuilt both
 levels to GDS, both ended with SIGNOFF PASS, and the spare check, the own checks at 1 GHz, the power and flat
 timing at 900 MHz, the netlist simulations with their 68 bad inputs, the view check, the equivalence of both final
-netlists and every step of the ECO rehearsal passed. The release commit, which holds this README, differs from
-5bdaac5 only in `runs/`, `doc/`, this file and the figure of the open row in `signoff/pending`, so its design
-inputs are byte for byte those of the run. Every figure below comes from that run unless its row names another
-record.
+netlists and every step of the ECO rehearsal passed. Its release commit, 6abda0e, differed from 5bdaac5 only in
+records, documents and the figure of the open row in `signoff/pending`.
 
 **Release 1.3: the design of commit b7152aa**, signed off at both levels at 1.000 ns and recorded in
 `runs/release_1_3.rst`. **Release 1.2: commit 65afcd4**, signed off at both levels at 900 MHz, in
 `runs/release_1_2.rst`. **Release 1.1: commit a6027e0**, in `runs/release_1_1.rst`: the solver signed off and
 the top open on its mutant draw alone. **Release 1.0: commit 7d28875, signed off at both levels**, in
 `runs/release_1_0.rst`. Each stays buildable from its commit: `git checkout b7152aa` (or `65afcd4`, `a6027e0`,
-`7d28875`), then `make signoff views` in a clean checkout with the locked limits beside it, as its own release run
-did.
+`7d28875`, or `5bdaac5` for release 1.4), then `make signoff views` in a clean checkout with the locked limits
+beside it, as its own release run did. Release 1.5 builds the base with `make signoff views` and the derivative
+with `make VARIANT=landscape signoff views`.
 
 ## What it needs
 
@@ -50,16 +64,18 @@ did.
 flow of `toa_solver` through global placement (which stops on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), the equivalence of that placed
 netlist with the RTL, `signoff run --early` on both levels, the floorplan and scan target check
-(`scripts/check_targets.tcl`), and `make assertion-faults` (about 12 s), which breaks copies of the
+(`scripts/check_targets.tcl`), `make assertion-faults` (about 12 s), which breaks copies of the
 covariance and Jacobi units with the patches in `tests/cases/assertion_faults` and passes only when each
-unit's bench fails with the message of the assertion that the patch aims at. It took 6 minutes on
-commit c87d7a1, with spare cells in the placed netlist; the equivalence step took 101 s of its budget of
-1,200 s there.
+unit's bench fails with the message of the assertion that the patch aims at, and `make ci-landscape`: the
+derivative's solver through global placement with the same stops, its early sign-off (with the lock) and the
+target check of its outline and pins. It took 9 minutes on commit 3880dc0; the equivalence step's budget is
+1,200 s.
 
 ## Rebuilding
 
 `make signoff` rebuilds both levels to GDS and builds the hand-off views, then runs two chains side by
-side: `signoff` on the solver and then on the top, and the spare check with its bad inputs (`make spare-check
+side: `signoff` on the solver and then on the top, and the target check of both placed levels (`make targets`),
+the spare check with its bad inputs (`make spare-check
 spare-check-cases`: count, area, leakage and largest distance by kind, and every spare where the floorplan put
 it), the project's own checks at 1 GHz (`make own-checks`),
 the power by window and the flat timing at 900 MHz (`make own-power-900 own-flat-timing-900`), the netlist
@@ -79,6 +95,16 @@ with the base, the proof against the patched RTL, the directed and power-cycle b
 drc, lvs, slack, electrical and frozen checks on a configuration of the patched copy (`runs/eco_rehearsal.rst`).
 These configurations are committed in `signoff/eco/`. They are written by `scripts/eco/signoff_config.py`, and the
 rehearsal fails when the committed file differs from the one that the script writes from the build.
+`make base-identity` compares the base's synthesis netlists, floorplan and final DEFs, GDS and LEFs with
+release 1.4's (`runs/release_1_4.sha256`).
+
+Every target above builds the base. The landscape derivative has the same targets with `VARIANT=landscape`:
+`make VARIANT=landscape signoff` (its configurations are `signoff/toa_solver_landscape.toml` and
+`signoff/toa_top_landscape.toml`, its folders `build/toa_solver_landscape` and `build/toa_top_landscape`),
+`make VARIANT=landscape views` (into `build/views_landscape/`), `make VARIANT=landscape own-checks`,
+`make VARIANT=landscape own-power-900 own-flat-timing-900`, `make VARIANT=landscape targets`, `spare-check`,
+`port-budgets`, `clock-insertion`, `pictures` and each layout stage (`gds-solver`, `gds-top` and so on). Its
+layout starts from a copy of the base's synthesis netlists, so both share one synthesis.
 `make unit` runs the unit testbenches, and
 `python3 -m model.cases --check` confirms that the test cases match the model.
 
@@ -102,6 +128,8 @@ and any other ending fails `make signoff`. Spare registers and clock gates, whos
 second step allows exactly those. In the release run the four steps took 96, 3, 1 and 0 s.
 
 ## Targets and results
+
+### Base (release 1.4's layout, rebuilt in release 1.5)
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -139,6 +167,32 @@ The SRAMs have typical-only models, so every timing, power and IR figure that pa
 an estimate, and the top's sign-off times the solver by its abstract. The 900 MHz figures come from the
 same layouts with the testbench and the timing at 1.111 ns.
 
+### Landscape derivative (release 1.5)
+
+From the derivative's release run (`runs/landscape_1_5.rst`), with the base's figure beside it where it differs.
+
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| Outline | 2:1 within 2%, long side south, at most 28,077.5 um2 | 235.872 x 118.8 um, 1.9855:1, 28,021.6 um2 (goal of the top), target check | runs/landscape_1_5.rst |
+| Edges | CSI south (450 ps), results north (500 ps), APB and PMIC east (2.75 ns) | every port on its edge (target check); the base's budgets, all met | doc/integration.rst |
+| Same design | synthesis netlists byte for byte release 1.4's, no RTL change | copies of the base's netlists (SHA-256 2298c5eae16d97b9, d532e0193a6a90cb) | runs/landscape_1_5.rst |
+| `clk` period | 1.000 ns at SS, each level and flat | both levels sign off at 1.000 ns (goal `period_ns` of both) | runs/landscape_1_5.rst |
+| Setup at SS, sign-off | no negative slack | solver +45.5 ps (base +51.5), top +206.2 ps | same |
+| Hold at FF, sign-off | no negative slack | solver +12.7 ps, top +19.3 ps (base +19.8) | same |
+| Flat timing, both levels | no negative slack | setup +40.8 ps at 1.000 ns and +151.8 ps at 1.111 ns, hold +12.8 ps, every mode | same |
+| Clock-path slew | at most 100 ps | 79.2 ps solver (base 78.0), 67.1 ps top, at SS | same |
+| SLVT share | at most 25% of cells | 9.76% (solver 10.65%, top 0%) | same |
+| Idle standard-cell power | at most 0.92 mW, 15% of the peak | 0.433 mW at 1 GHz (2.01%), 0.406 mW at 900 MHz | same |
+| SRAM clocks in idle | none toggles | none of the 9 | same |
+| Peak standard-cell power at 1 GHz | at most 23.4 mW | 21.523 mW (19.387 mW at 900 MHz) | same |
+| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail | VDD 1.28% (base 0.97), VDD_SR 1.06%, VSS 2.52% (base 2.10) | same |
+| Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.33%, 0.34%; top VDD 0.55% (base 0.43), VDD_SR 0.23%, VSS 0.58% | same |
+| Latency, pivot loop | at most 27,000 cycles, 32 cycles | 24,418 cycles, 31 cycles | same |
+| Solver size | at most 62,000 cells at synthesis | 55,631 | same |
+| Spare cells | every kind within 20 um of every cell, 1% to 2% | solver 728, 1.13%, 13.69 um; top 234, 4.02% (open), 19.52 um | same |
+| Netlist simulations, proofs, views | as the base | scan, reset-X, power cycle, `rst_n` alone, 68 of 68 bad inputs, pivot start, four full proofs, views check | same |
+| Regions, bumps | solver on VDD_SR in its own region, bumps of each rail over it on 40 um | VDD 8, VDD_SR 10, VSS 18 pads; no always-on cell in the solver; clamps outside it | doc/landscape.rst |
+
 ## Status
 
 Closed: the specification and interface specification, the bit-exact reference model and its cases,
@@ -147,7 +201,19 @@ passing, locked since release 1.0), constraints of every mode with a clock-path 
 placement, scan, clock trees, routing and GDS of both levels, the own checks, the netlist simulations,
 the equivalence of the final netlists, the hand-off views with their check, the integration notes with
 the block's outline, pins, clock insertion, power by state at both grades and spare cells, the review table
-with every case of the six reviews, and CI. Both levels are signed off at 1.000 ns (SIGNOFF PASS).
+with every case of the seven reviews, and CI. Both levels of both layouts, the base and the landscape
+derivative, are signed off at 1.000 ns (SIGNOFF PASS).
+
+Changes of release 1.5, each with its reason: one set of flow scripts for both outlines, selected by `VARIANT`
+(`flow/outline.tcl` holds both outlines and the capture pairs' places, the floorplan scripts branch on it, and
+each variant has its pin script, folders and configurations), with the base rebuilt byte for byte
+(`make base-identity`); the landscape derivative's floorplan from its data flow, its plan reviewed before
+layout (rows 50 to 65 of `doc/design_review.rst`) and taken in a second version after the first one's flat
+capture SRAMs failed at routing (`doc/landscape.rst`, `runs/landscape_1_5.rst`); the bump script's lattice for
+the new outline; the derivative's top building its clock tree with its ports untimed, the cause traced of the
+base's larger tree in release 1.4; `make port-budgets`, which measured every port group's slack on both layouts;
+the ECO rehearsal's sign-off configurations committed in `signoff/eco/`; the target check on both levels in
+`make signoff`, and the derivative's solver in CI.
 
 Changes of release 1.4, each with its reason: spare cells in both levels, fixed at the floorplan and kept by every
 repair (`runs/spares_1_4.rst`); `make eco-rehearsal` with two rehearsal ECOs and their checks
@@ -176,6 +242,19 @@ Open:
 
 - The design is 58,868 cells at synthesis against the plan's 48,000, mostly in the lanes' 16 multipliers,
   the Jacobi and pivot units and their caches; the plan's figure is corrected in `doc/spec.rst`, not met.
+- The derivative's top needs 18 spare clusters, 234 cells, 4.02% of its placed cells, over the same share
+  (`own:spare_share_toa_top_landscape` in `signoff/pending`): its logic lies along the 234 um band and the 117 um
+  column, and 17 clusters left a cell 19.5 um away on one layout, 16 one 21.6 um away.
+- The derivative's solver starts at 62.6% utilization, not the base's 53%: with the capture SRAMs upright in the
+  band under it, the locked die leaves it 220.32 x 77.76 um (design review row 50, taken in part).
+- On the derivative, the tree built with the ports untimed gains no idle power (0.433 against 0.429 mW with them
+  timed) though it gains 87 ps of the top's setup; on the base the same change took idle from 0.487 to 0.414 mW in
+  an experiment that the base, kept as built, does not take.
+- Derivative figures worse than the base's, with their causes in `runs/landscape_1_5.rst`: solver setup +45.5
+  against +51.5 ps, top hold +19.3 against +19.8 ps, solver clock slew 79.2 against 78.0 ps, SLVT 9.76% against
+  9.07%, own IR on VDD 1.28% and VSS 2.52% against 0.97% and 2.10% (worst at the capture SRAMs in the band), the
+  solver's sign-off power 23.76 against 23.52 mW. The ECO rehearsal was not run on the derivative, nor again on
+  the base, whose databases are release 1.4's.
 - The top's spare cells are 143, 2.42% of its placed cells, over the share of 1% to 2% that they were asked for
   (`own:spare_share_toa_top` in `signoff/pending`). Its logic lies in a column and a band 330 um long, and 11
   clusters of 13 cells are the fewest that reach every cell within 20 um; 10 left a cell 21.6 um away.
@@ -193,9 +272,10 @@ Open:
   specification lets the running job end first and repeats only a job that `presetn` alone forces off, and the
   power bench checks what the specification gives (`runs/netlist_sims.rst`). POWER reads 1 after `rst_n`
   alone, its reset value, so the read-back cannot tell it kept from cleared.
-- Figures worse than release 1.3's are listed with their causes in `runs/release_1_4.rst`: hold of the solver
-  alone +9.3 against +11.0 ps and flat +10.2 against +12.1 ps, idle at 1 GHz 0.487 against 0.448 mW on the top's
-  larger clock buffers, the peak 21.574 against 21.521 mW, flat setup +31.5 against +33.2 ps, the solver's
+- Figures of the base worse than release 1.3's are listed with their causes in `runs/release_1_4.rst`: hold of
+  the solver alone +9.3 against +11.0 ps and flat +10.2 against +12.1 ps, idle at 1 GHz 0.487 against 0.448 mW on
+  the top's larger clock buffers (traced in release 1.5 to the tree builder's timing of the ports against the
+  ideal clock edge, `runs/landscape_1_5.rst`), the peak 21.574 against 21.521 mW, flat setup +31.5 against +33.2 ps, the solver's
   clock-pin slew 78.0 against 77.4 ps.
 - The Liberty views carry leakage by rail but no internal or switching power, which the layout tool cannot
   write; the integration notes give the power by state instead. SPEF is one RC corner for all three, and every
