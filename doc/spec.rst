@@ -21,7 +21,8 @@ beat carries one tone from all four receive chains. Capture writes chain c into 
 (``u_csi_mem0`` to ``u_csi_mem3``), two tones a word, into one of two buffer halves. When the last beat of a
 measurement is accepted, the solver takes that half and runs five phases in order on one shared complex
 multiply-accumulate array. Capture fills the other half meanwhile. The result passes the clamps into the
-always-on result register and leaves on the east edge with an interrupt.
+always-on result register and leaves with an interrupt, on the east edge of the base layout and on the north
+edge, over the east column, of the landscape derivative.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +330,7 @@ channel estimator abutting the south edge. Its function, RTL, synthesis netlists
   up to the next 0.432 um step.
 - Edges of the slot: CSI on the south edge (450 ps of input delay), the result and the interrupt on the north
   edge (500 ps of output delay), the APB and the PMIC handshake on the east edge (2.75 ns). The test ports stand
-  with the APB on the east edge, ``clk`` and ``rst_n`` in the middle of the south edge. In this derivative the
-  result leaves on the north edge, not the east as the Data flow section gives for the base.
+  with the APB on the east edge, ``clk`` and ``rst_n`` in the middle of the south edge.
 - The capture SRAMs stand upright (R0 or MY), as in the base: turned flat, their M4 pins lie 24 nm from the ends
   of their own M4 supply bars, and the router reaches one pin in four cleanly. They stand in two facing pairs in a
   south band 35.64 um high, so the solver above them is 220.32 x 77.76 um and holds the released netlist at 62.6%
