@@ -122,6 +122,37 @@ foreach check [expr {$mode eq "func" ? $judged : {}}] {
     puts [format "flat leg   %-5s %-5s %-2s %-11s worst slack %8.1f ps" $check $mode $corner $leg [get_property $path slack]]
   }
 }
+# SOLVER SRAMS AND RESULT
+# The solver's own SRAM paths, whose clock comes through the solver's pin, and
+# the result path from the solver's outputs into the top, in the functional
+# mode only.
+set solver_srams {}
+foreach sram [get_cells -quiet -hierarchical -filter "is_memory"] {
+  if {[string match u_solver/* [get_full_name $sram]]} {
+    lappend solver_srams $sram
+  }
+}
+if {[llength $solver_srams] != 5} {
+  puts "flat: [llength $solver_srams] solver SRAMs found, 5 expected"
+  exit 2
+}
+set groups [dict create \
+  solver_sram_out [list -from $solver_srams] \
+  solver_sram_in [list -to $solver_srams] \
+  result [list -through [get_pins {u_solver/det_valid u_solver/det_data*}]]]
+foreach check [expr {$mode eq "func" ? $judged : {}}] {
+  set path_delay [expr {$check eq "setup" ? "max" : "min"}]
+  dict for {group selection} $groups {
+    set path [find_timing_paths -path_delay $path_delay {*}$selection]
+    if {[llength $path] == 0} {
+      puts "flat: no $check path of the $group group"
+      exit 2
+    }
+    puts [format "flat group %-5s %-5s %-2s %-15s worst slack %8.1f ps %s -> %s" $check $mode $corner $group \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 foreach pin [expr {$mode eq "func" ? [get_pins -of_objects $capture -filter "name == rclk || name == wclk"] : {}}] {
   with_output_to_variable text {report_arrival -digits 1 $pin}
   if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
