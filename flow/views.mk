@@ -195,6 +195,19 @@ $(VIEWS_WORK)/insertion_%.rpt: $(VIEWS_WORK)/final.stamp flow/views_insertion.tc
 	  SPEF_FILE=$(TOP)/6_final.spef CORNER=$* LIB_FILES='$(LIB_FILES_$*)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_$*.lib' \
 	  REPORT_FILE=$@)
 
+# CLOCK PATHS
+# The branch of the top's tree to the solver's clock pin and to two capture
+# SRAMs' read clocks, stage by stage, and the loads beside the solver's root
+# gate, at SS and FF.
+.PHONY: clock-paths
+clock-paths: $(VIEWS_WORK)/clock_path_SS.rpt $(VIEWS_WORK)/clock_path_FF.rpt
+	@cat $^
+
+$(VIEWS_WORK)/clock_path_%.rpt: $(VIEWS_WORK)/final.stamp flow/views_clock_path.tcl flow/setup.tcl constraints/toa_top_func.sdc
+	$(call layout,flow/views_clock_path.tcl,$(VIEWS_WORK)/clock_path_$*.log,$(view_toa_top) SDC_FILE=constraints/toa_top_func.sdc \
+	  SPEF_FILE=$(TOP)/6_final.spef CORNER=$* LIB_FILES='$(LIB_FILES_$*)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_$*.lib' \
+	  REPORT_FILE=$@)
+
 # PORT BUDGETS
 # The worst slack of each port group of the integration notes against its
 # budget, on the top's final netlist and SPEF with the solver's Liberty of the
