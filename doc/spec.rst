@@ -434,11 +434,11 @@ Clocking
    * - ``clk``
      - 1.000 ns (``func``, ``off``; 1.111 ns in the 900 MHz grade), 10 ns (``shift``)
      - 30 ps, 8 ps
-     - West edge, mid-height
+     - West edge, mid-height (base); south edge, between the SRAM pairs (landscape derivative)
    * - ``pclk``
      - 5.0 ns (``func``, ``off``), 10 ns (``shift``)
      - 150 ps, 8 ps
-     - South edge
+     - South edge (base); east edge, with the APB (landscape derivative)
 
 ``clk`` and ``pclk`` are asynchronous. Every crossing uses a two-flop synchronizer wrapper, a Gray or handshake
 scheme, or a qualified data hold, and is bounded by a maximum delay that ignores clock latency.
@@ -569,7 +569,8 @@ solver's side.
      - Notes
    * - Address
      - 1,000 - 30 - 55 - D ps, so 915 - D
-     - Register launch, wire across the column, half bit mux, SRAM setup of 50 ps plus 10%
+     - Register launch, wire to the SRAMs (across the west column in the base, down the band's middle channel
+       in the landscape derivative), half bit mux, SRAM setup of 50 ps plus 10%
    * - Data
      - 1,000 - 30 - 240 + D ps, so 730 + D, less the flop setup
      - SRAM clock to data of 218 ps plus 10%, wire to the input muxes
@@ -588,8 +589,10 @@ the top of the clock tree. Both are at the same voltage, and there is no power s
 PMIC switches the rail. ``upf/toa_top.upf`` describes both domains and names the RTL clamps as the isolation.
 
 - Every solver output passes a clamp (``toa_clamp``) on the always-on isolation enable. Data and active-high
-  controls clamp to 0, and no solver output is active low. The clamps are placed in the top, in the channel
-  around the solver and in the south band, outside the solver's outline.
+  controls clamp to 0, and no solver output is active low. The clamps are placed in the top, outside the
+  solver's outline. In the base the read-port clamps stand in the west column and the result and phase clamps
+  in the south band. In the landscape derivative the read-port clamps stand in the middle of the south band,
+  under the solver's read pins, and the others in the east column beside the solver's east pins.
 - The solver contains no always-on cell. Its clock enters through one clock gate in the top.
 - The power sequencer runs on ``pclk`` and talks to the ``clk`` side through synchronized flags. The power-down
   and power-up sequences, the PMIC handshake and the solver reset length are in the interface specification.
