@@ -1,7 +1,7 @@
 include flow/settings.mk
 include tools/tools.mk
 
-.PHONY: synth-solver floorplan-solver place-solver cts-solver route-solver eco-solver final-solver timing-solver gds-solver abstract-solver synth-top floorplan-top place-top cts-top route-top eco-top final-top timing-top gds-top ci-flow pictures FORCE
+.PHONY: synth-solver floorplan-solver place-solver cts-solver route-solver eco-solver final-solver timing-solver gds-solver abstract-solver synth-top floorplan-top place-top cts-top route-top eco-top final-top timing-top gds-top ci-flow pictures congestion-picture FORCE
 .DELETE_ON_ERROR:
 
 # Each variant lays out in folders of its own (flow/settings.mk); both read
@@ -38,7 +38,8 @@ eco-top: $(TOP)/5_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 ci-flow: place-solver
-pictures: build/pictures/$(notdir $(SOLVER)).png build/pictures/$(notdir $(TOP)).png
+pictures: runs/toa_solver$(V)_route.png runs/toa_top$(V)_route.png
+congestion-picture: runs/toa_solver$(V)_congestion.png
 
 $(sort $(SOLVER) $(TOP) $(SYNTH_SOLVER) $(SYNTH_TOP)) build/pictures:
 	mkdir -p $@
@@ -246,46 +247,40 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(SOLVER)/6_final.gds 
 	@klayout -zz -rd gds=$@ -r flow/gds_fixed_dates.py >> $(TOP)/6_gds.log 2>&1 || { tail -20 $(TOP)/6_gds.log; exit 1; }
 
 # PICTURES
-# The routed layout is drawn at full size from the DEF, then scaled to 300
-# pixels wide with a palette of 256 colours, to keep the file small.
-# Each spare cluster gets a red ring around its tie cell.
-define shrink_picture
-import pya
-import re
-image = pya.QImage(source).scaledToWidth(300, pya.Qt.SmoothTransformation).convertToFormat(pya.QImage.Format_RGB32)
-die = None
-ties = []
-for line in open(layout):
-    if line.startswith("UNITS DISTANCE MICRONS"):
-        units = float(line.split()[3])
-    match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-    if match:
-        die = [float(value) for value in match.groups()]
-    match = re.match(r"\s+- spare_\d+_tie \S+ \+ \S+ \( (-?\d+) (-?\d+) \)", line)
-    if match:
-        ties.append([float(value) for value in match.groups()])
-scale = image.width() / (die[2] - die[0])
-painter = pya.QPainter(image)
-painter.setPen(pya.QPen(pya.QBrush(pya.QColor(255, 0, 0)), 2))
-for x, y in ties:
-    centre = pya.QPoint(round((x - die[0]) * scale), round(image.height() - (y - die[1]) * scale))
-    painter.drawEllipse(centre, 4, 4)
-painter.end()
-image.convertToFormat(pya.QImage.Format_Indexed8, pya.Qt.ThresholdDither).save(target, "PNG")
-print("spare clusters marked: %d" % len(ties))
-endef
-export shrink_picture
+# Drawn by KLayout from the final DEFs under PICTURE_BUILD, this build by
+# default or a release run's build folder, and written into runs/.
+PICTURE_BUILD ?= build
+PICTURE_SOLVER := $(PICTURE_BUILD)/toa_solver$(V)
+PICTURE_TOP := $(PICTURE_BUILD)/toa_top$(V)
+# The labels need Qt's fonts, so KLayout starts its application (-z) on the
+# offscreen platform.
+draw_picture = QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture.py
 
-build/pictures/$(notdir $(SOLVER)).png: ADDITIONAL_LEFS = $(MACRO_LEFS)
-build/pictures/$(notdir $(TOP)).png: ADDITIONAL_LEFS = $(MACRO_LEFS) $(SOLVER)/toa_solver.lef
+runs/toa_solver$(V)_route.png: $(PICTURE_SOLVER)/6_final.def flow/picture.py FORCE | build/pictures
+	@echo "picture toa_solver$(V)"
+	@$(draw_picture) -rd def=$< -rd lefs='$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)' -rd design=toa_solver$(V) -rd out=$@ \
+	  > build/pictures/toa_solver$(V).log 2>&1 || { tail -20 build/pictures/toa_solver$(V).log; exit 1; }
 
-build/pictures/%.png: build/%/6_final.def | build/pictures
-	@echo "picture $*"
-	@QT_QPA_PLATFORM=offscreen ADDITIONAL_LEFS='$(ADDITIONAL_LEFS)' DEF_FILE=$< PICTURE=$(abspath $(@:.png=_full.png)) \
-	  openroad -exit -no_splash -threads $(THREADS) flow/picture.tcl > build/pictures/$*.log 2>&1 \
-	  || { tail -20 build/pictures/$*.log; exit 1; }
-	@echo "$$shrink_picture" > build/pictures/shrink.py
-	@klayout -b -rd source=$(@:.png=_full.png) -rd target=$@ -rd layout=$< -r build/pictures/shrink.py
+runs/toa_top$(V)_route.png: $(PICTURE_TOP)/6_final.def $(PICTURE_SOLVER)/toa_solver.lef flow/picture.py FORCE | build/pictures
+	@echo "picture toa_top$(V)"
+	@$(draw_picture) -rd def=$< -rd lefs='$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(PICTURE_SOLVER)/toa_solver.lef' \
+	  -rd design=toa_top$(V) -rd out=$@ \
+	  > build/pictures/toa_top$(V).log 2>&1 || { tail -20 build/pictures/toa_top$(V).log; exit 1; }
+
+# Congestion of the solver's global route, run again on its tree database
+# with the routing stage's settings, along the edge of the CSI read bus.
+$(SOLVER)/4_cts.def: $(SOLVER)/4_cts.odb ;
+
+build/pictures/toa_solver$(V)_gcells.txt: $(PICTURE_SOLVER)/4_cts.odb flow/congestion.tcl flow/setup.tcl FORCE | build/pictures
+	$(call layout,flow/congestion.tcl,build/pictures/toa_solver$(V)_congestion.log,$(solver_layout) ODB_FILE=$< \
+	  FAST_LIB_FILES='$(FAST_LIB_FILES)' GCELL_FILE=$@ CONGESTION_REPORT=build/pictures/toa_solver$(V)_congestion.rpt)
+
+runs/toa_solver$(V)_congestion.png: build/pictures/toa_solver$(V)_gcells.txt $(PICTURE_SOLVER)/4_cts.def flow/picture.py FORCE
+	@echo "congestion picture toa_solver$(V)"
+	@$(draw_picture) -rd def=$(PICTURE_SOLVER)/4_cts.def -rd lefs='$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)' -rd gcells=$< \
+	  -rd edge_pins=csi_rd_ -rd design=toa_solver$(V) -rd out=$@ > build/pictures/toa_solver$(V)_congestion_picture.log 2>&1 \
+	  || { tail -20 build/pictures/toa_solver$(V)_congestion_picture.log; exit 1; }
+	@sed -n '/^region/,/^pins/p' build/pictures/toa_solver$(V)_congestion_picture.log
 
 # UNIT TESTBENCHES
 # Each unit's own bench, with the models of the SRAMs and kit cells it needs.

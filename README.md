@@ -96,7 +96,10 @@ drc, lvs, slack, electrical and frozen checks on a configuration of the patched 
 These configurations are committed in `signoff/eco/`. They are written by `scripts/eco/signoff_config.py`, and the
 rehearsal fails when the committed file differs from the one that the script writes from the build.
 `make base-identity` compares the base's synthesis netlists, floorplan and final DEFs, GDS and LEFs with
-release 1.4's (`runs/release_1_4.sha256`).
+release 1.4's (`runs/release_1_4.sha256`). `make pictures` draws both final layouts into `runs/` at 1,200 pixels
+on the long side, and `make congestion-picture` runs the solver's global route again on its tree database and
+draws the congestion along the edge of the `csi_rd_*` pins (`runs/toa_solver_landscape_congestion.png` for the
+derivative). Both read the build folder, or a release run's with `PICTURE_BUILD=FOLDER`.
 
 Every target above builds the base. The landscape derivative has the same targets with `VARIANT=landscape`:
 `make VARIANT=landscape signoff` (its configurations are `signoff/toa_solver_landscape.toml` and
