@@ -533,3 +533,10 @@ signoff-top:
 base-identity:
 	@[ "$(VARIANT)" = base ] || { echo "base-identity: VARIANT is $(VARIANT), not base"; exit 1; }
 	sha256sum --check --strict runs/release_1_4.sha256
+
+# The derivative's synthesis netlists (the base's) and its layout against the
+# release 1.5 run.
+.PHONY: landscape-identity
+landscape-identity:
+	@[ "$(VARIANT)" = landscape ] || { echo "landscape-identity: VARIANT is $(VARIANT), not landscape"; exit 1; }
+	sha256sum --check --strict runs/landscape_1_5.sha256
