@@ -322,14 +322,16 @@ each on one of the band's short straps (7 points). Every VDD_SR pad lands on one
 pads on one or two (9 or 18 points).
 
 The IR drop limits of the specification are met on this map at 1 GHz, so the SoC's bumps must feed the block at
-least as well. Our own check in the release 1.3 run, at 1.25 times the 1 GHz peak and with every clocked SRAM at
-4 mW, read 0.97% on VDD, 1.43% on VDD_SR and 2.10% on VSS from bump to cell through both levels, against 3%. The
-top's share of these is 0.97%, 0.66% and 1.33%, and the solver's 0.76% on VDD_SR and 0.77% on VSS. The solver's
-peak in that check was 37.0 mW on VDD_SR before the factor, its SRAMs included. Release 1.2's run read 0.97%,
-1.39% and 2.10% at 900 MHz. The solver's sign-off in the release 1.3 run read 0.44% on VDD_SR and 0.39% on VSS
-from its M7 pins, against 0.8%, at 23.5 mW over the peak window, and the top's sign-off read 0.43% on VDD, 0.78%
-on VDD_SR and 0.65% on VSS from the bumps, against 1.6%, at 34.7 mW for both levels. Drop outside the block, from
-the package to the bumps, is the SoC's.
+least as well. Our own check on the base's release 1.5 databases, at 1.25 times the 1 GHz peak and with every
+clocked SRAM at 4 mW, reads 0.97% on VDD, 2.00% on VDD_SR and 1.48% on VSS from bump to cell through both levels,
+against 3%. The top's part at the solver's M7 pins is 1.37% on VDD_SR and 0.81% on VSS, worst at the solver's east
+edge, where the eigenvector and covariance SRAMs stand some 35 um east of the last VDD_SR bump column. The solver's
+own part is 0.76% and 0.77%, and VSS reads 1.33% at the capture SRAMs. The solver's peak in that check is 37.1 mW
+on VDD_SR before the factor, its SRAMs included (``runs/ir_solver_joints.rst``). Release 1.2's run, with the solver
+as one load, read 0.97%, 1.39% and 2.10% at 900 MHz. The solver's sign-off in the release 1.3 run read 0.44% on
+VDD_SR and 0.39% on VSS from its M7 pins, against 0.8%, at 23.5 mW over the peak window, and the top's sign-off
+read 0.43% on VDD, 0.78% on VDD_SR and 0.65% on VSS from the bumps, against 1.6%, at 34.7 mW for both levels. Drop
+outside the block, from the package to the bumps, is the SoC's.
 
 Power by state
 ~~~~~~~~~~~~~~
@@ -1130,8 +1132,9 @@ a5f8869, ``runs/landscape_1_5.rst``). ``make VARIANT=landscape views`` writes it
   in ``lef/toa_top.lef`` of the derivative's views.
 - Power: the same rails and grids. The SoC's bumps for it lie on a 40 um grid: VDD on a row over the band and a
   column over the east column (8 pads), VDD_SR over the solver (10), VSS on a lattice offset from the supply's
-  (18), as ``signoff/toa_top_landscape.toml`` gives them. At 1.25 times the 1 GHz peak our own check read 1.28%
-  on VDD, 1.06% on VDD_SR and 2.52% on VSS, and sign-off at the peak 0.55%, 0.23% and 0.58% at the top.
+  (18), as ``signoff/toa_top_landscape.toml`` gives them. At 1.25 times the 1 GHz peak our own check reads 1.28%
+  on VDD, 0.88% on VDD_SR and 1.94% on VSS, the VSS worst at a capture SRAM in the band (0.97% in the solver),
+  and sign-off at the peak 0.55%, 0.23% and 0.58% at the top.
 - Clock insertion (``make VARIANT=landscape clock-insertion``, as above): on ``clk`` at SS 191.4, 213.3 and
   236.8 ps (min, mean, max over the top's 859 registers, without derates), at TT 134.5, 149.5 and 166.0 ps, at FF
   102.7, 114.1 and 126.8 ps; on ``pclk`` at SS 74.7, 78.8 and 82.9 ps. The capture SRAMs' read clocks arrive at
@@ -1155,11 +1158,13 @@ estimates:
   figure, in which each active SRAM is counted at the specification's 4 mW.
 - The top sees the solver only through its abstract (its LEF and its Liberty at each corner, written from its
   final layout). Estimates are the top's own sign-off slack on paths into and out of ``u_solver``, the top's
-  Liberty views, the load of the solver's clock pin in the insertion figures, and the top's IR drop, where the
-  solver is one load at its centre, at the solver's own sign-off power over the peak window (23.5 mW at 1 GHz
-  in the release 1.3 run, 20.9 mW at 900 MHz in release 1.2). The flat timing of both netlists in the release
-  1.3 run (commit b7152aa, our own check) read +33.2 ps of setup at SS at 1.000 ns and +144.2 ps at 1.111 ns,
-  and +12.1 ps of hold at FF. It checks the boundary without the abstract, but still on the SRAM models.
+  Liberty views, the load of the solver's clock pin in the insertion figures, and the top's IR drop in sign-off,
+  where the solver is one load at its centre, at the solver's own sign-off power over the peak window (23.5 mW
+  at 1 GHz in the release 1.3 run, 20.9 mW at 900 MHz in release 1.2). Our own IR check instead draws the
+  solver's current at each joint of its M7 pins to the top's grid, as the solver's own run draws it. The flat
+  timing of both netlists in the release 1.3 run (commit b7152aa, our own check) read +33.2 ps of setup at SS
+  at 1.000 ns and +144.2 ps at 1.111 ns, and +12.1 ps of hold at FF. It checks the boundary without the
+  abstract, but still on the SRAM models.
 - The power by state comes from netlist runs without cell delays, so glitch power is left out, and from
   windows of the testbench's own runs, so a workload with other spacing draws otherwise.
 

@@ -98,10 +98,111 @@ foreach sram $srams {
 
 read_sdc $::env(SDC_FILE)
 
-# BLOCK POWER
-# A hardened block draws its own peak, SRAMs included.
+# BLOCK LOAD
+# A hardened block draws its own peak, SRAMs included, at the joints where its
+# own run drew that current from its pins, each joint a small load on the pin
+# layer. Its pin shapes become wires of the rail. As pins of one instance they
+# would hang on one node at its centre, which ties them all together and lets
+# the top's grid, not the block, decide where the current enters.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set load_nets {}
 foreach {instance watts} $::env(BLOCK_POWER) {
-  set_pdnsim_inst_power -inst $instance -power $watts
+  foreach {net joints} $::env(JOINTS_$instance) {
+    if {$net ni $load_nets} {
+      lappend load_nets $net
+    }
+  }
+}
+if {$load_nets ne ""} {
+  set lef [open $::env(OUT_DIR)/$::env(LEVEL)_loads.lef w]
+  puts $lef "VERSION 5.8 ;"
+  foreach net $load_nets {
+    set use [expr {[[$block findNet $net] getSigType] eq "GROUND" ? "GROUND" : "POWER"}]
+    puts $lef "MACRO LOAD_$net\n  CLASS BLOCK ;\n  SIZE 0.054 BY 0.054 ;\n  PIN $net\n    USE $use ;"
+    puts $lef "    PORT\n      LAYER $::env(JOINT_LAYER) ;\n        RECT 0 0 0.054 0.054 ;\n    END\n  END $net\nEND LOAD_$net"
+  }
+  puts $lef "END LIBRARY"
+  close $lef
+  read_lef $::env(OUT_DIR)/$::env(LEVEL)_loads.lef
+}
+
+foreach {instance watts} $::env(BLOCK_POWER) {
+  set inst [$block findInst $instance]
+  if {$inst eq "NULL" || [$inst getOrient] ne "R0"} {
+    puts "ir: $instance is not placed unrotated in $::env(DEF_FILE)"
+    exit 2
+  }
+  lassign [$inst getLocation] x0 y0
+  foreach {net joints} $::env(JOINTS_$instance) {
+    set rail [$block findNet $net]
+    set iterm [$inst findITerm $net]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $rail} {
+      puts "ir: $instance has no pin on $net"
+      exit 2
+    }
+
+    # Pin shapes as wires
+    set wire [odb::dbSWire_create $rail ROUTED]
+    set shapes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $::env(JOINT_LAYER)} {
+          puts "ir: pin $net of $instance has a shape off $::env(JOINT_LAYER)"
+          exit 2
+        }
+        set shape [list [expr {[$box xMin] + $x0}] [expr {[$box yMin] + $y0}] [expr {[$box xMax] + $x0}] [expr {[$box yMax] + $y0}]]
+        odb::dbSBox_create $wire [$box getTechLayer] {*}$shape STRIPE
+        lappend shapes $shape
+      }
+    }
+    $iterm disconnect
+    set_pdnsim_inst_power -inst $instance -power 0
+
+    # Joint loads
+    if {[catch {open $joints} text]} {
+      puts "ir: no joints of $instance on $net: $text"
+      exit 2
+    }
+    gets $text
+    set master [[ord::get_db] findMaster LOAD_$net]
+    set half [expr {round(0.027 * $micron)}]
+    set count 0
+    set total 0.0
+    while {[gets $text line] >= 0} {
+      lassign [split $line ,] layer x y amps
+      if {$layer ne $::env(JOINT_LAYER) || ![string is double -strict $x] || ![string is double -strict $y]
+          || ![string is double -strict $amps] || $amps < 0} {
+        puts "ir: unparsed line of $joints: $line"
+        exit 2
+      }
+      set cx [expr {round($x * $micron) + $x0}]
+      set cy [expr {round($y * $micron) + $y0}]
+      set landed 0
+      foreach shape $shapes {
+        lassign $shape xl yl xh yh
+        set landed [expr {$landed || ($cx >= $xl && $cx <= $xh && $cy >= $yl && $cy <= $yh)}]
+      }
+      if {!$landed} {
+        puts "ir: joint ($x, $y) of $joints lies on no pin of $instance"
+        exit 2
+      }
+      set load [odb::dbInst_create $block $master ${instance}_joint_${net}_$count]
+      $load setLocation [expr {$cx - $half}] [expr {$cy - $half}]
+      $load setPlacementStatus PLACED
+      [$load findITerm $net] connect $rail
+      set_pdnsim_inst_power -inst [$load getName] -power [expr {$amps * $::env(SUPPLY_VOLTS)}]
+      set total [expr {$total + $amps * $::env(SUPPLY_VOLTS)}]
+      incr count
+    }
+    close $text
+    # The block's log gives its power to three digits.
+    if {$count == 0 || abs($total - $watts) > 0.01 * $watts} {
+      puts [format "ir: %d joints of %s on %s draw %.4g W against its own run's %.4g W" $count $instance $net $total $watts]
+      exit 2
+    }
+    puts [format "ir: %s draws %.4g W on %s at %d joints" $instance $total $net $count]
+  }
 }
 
 # RESISTANCE
@@ -112,12 +213,13 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
 # DROP
+# A block is fed at its own pins, and the wire currents of its run give the
+# current at each joint to its parent's grid.
 foreach net $::env(NETS) {
-  set sources {}
   if {[info exists ::env(VSRC_$net)]} {
     set sources [list -vsrc $::env(VSRC_$net)]
   } else {
-    set sources [list -source_type FULL]
+    set sources [list -source_type FULL -enable_em -em_outfile $::env(OUT_DIR)/$::env(LEVEL)_$net.currents.csv]
   }
   analyze_power_grid -net $net {*}$sources -voltage_file $::env(OUT_DIR)/$::env(LEVEL)_$net.csv \
     -error_file $::env(OUT_DIR)/$::env(LEVEL)_$net.errors

@@ -149,7 +149,7 @@ second step allows exactly those. In the release run the four steps took 96, 3, 
 | Idle standard-cell power (release 1.1) | at most 0.92 mW | 0.487 mW at 1 GHz, 0.455 mW at 900 MHz | runs/own_checks.rst |
 | SRAM clocks in idle (release 1.1) | none toggles | none of the 9 | runs/own_checks.rst |
 | Peak standard-cell power at 1 GHz (release 1.3) | at most 23.4 mW | 21.574 mW (19.433 mW at 900 MHz) | runs/own_checks.rst |
-| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail, every clocked SRAM at 4 mW | VDD 0.97%, VDD_SR 1.43%, VSS 2.10% (both levels, 8 SRAMs clocked) | runs/own_checks.rst |
+| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail, every clocked SRAM at 4 mW | VDD 0.97%, VDD_SR 2.00%, VSS 1.48% (both levels, 8 SRAMs clocked) | runs/ir_solver_joints.rst |
 | Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.33%; top VDD 0.43%, VDD_SR 0.78%, VSS 0.65% | runs/signoff_solver.rst, runs/signoff_top.rst |
 | Power over the peak window, sign-off | (taken at the peak) | solver 23.5 mW, both levels 34.7 mW, at 1 GHz | same |
 | Outline, pins and bumps (releases 1.3, 1.4) | release 1.2's | die and solver outline unchanged, both LEFs identical to release 1.3's | runs/release_1_4.rst |
@@ -188,8 +188,8 @@ From the derivative's release run (`runs/landscape_1_5.rst`), with the base's fi
 | Idle standard-cell power | at most 0.92 mW, 15% of the peak | 0.433 mW at 1 GHz (2.01%), 0.406 mW at 900 MHz | same |
 | SRAM clocks in idle | none toggles | none of the 9 | same |
 | Peak standard-cell power at 1 GHz | at most 23.4 mW | 21.523 mW (19.387 mW at 900 MHz) | same |
-| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail | VDD 1.28% (base 0.97), VDD_SR 1.06%, VSS 2.52% (base 2.10) | same |
-| Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.33%, 0.34%; top VDD 0.55% (base 0.43), VDD_SR 0.23%, VSS 0.58% | same |
+| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail | VDD 1.28% (base 0.97), VDD_SR 0.88% (base 2.00), VSS 1.94% (base 1.48) | runs/ir_solver_joints.rst |
+| Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.33%, 0.34%; top VDD 0.55% (base 0.43), VDD_SR 0.23%, VSS 0.58% | runs/landscape_1_5.rst |
 | Latency, pivot loop | at most 27,000 cycles, 32 cycles | 24,418 cycles, 31 cycles | same |
 | Solver size | at most 62,000 cells at synthesis | 55,631 | same |
 | Spare cells | every kind within 20 um of every cell, 1% to 2% | solver 728, 1.13%, 13.69 um; top 234, 4.02% (open), 19.52 um | same |
@@ -255,9 +255,9 @@ Open:
   an experiment that the base, kept as built, does not take.
 - Derivative figures worse than the base's, with their causes in `runs/landscape_1_5.rst`: solver setup +45.5
   against +51.5 ps, top hold +19.3 against +19.8 ps, solver clock slew 79.2 against 78.0 ps, SLVT 9.76% against
-  9.07%, own IR on VDD 1.28% and VSS 2.52% against 0.97% and 2.10% (worst at the capture SRAMs in the band), the
-  solver's sign-off power 23.76 against 23.52 mW. The ECO rehearsal was not run on the derivative, nor again on
-  the base, whose databases are release 1.4's.
+  9.07%, own IR on VDD 1.28% and VSS 1.94% against 0.97% and 1.48% (worst at the capture SRAMs in the band,
+  `runs/ir_solver_joints.rst`), the solver's sign-off power 23.76 against 23.52 mW. The ECO rehearsal was not run
+  on the derivative, nor again on the base, whose databases are release 1.4's.
 - The top's spare cells are 143, 2.42% of its placed cells, over the share of 1% to 2% that they were asked for
   (`own:spare_share_toa_top` in `signoff/pending`). Its logic lies in a column and a band 330 um long, and 11
   clusters of 13 cells are the fewest that reach every cell within 20 um; 10 left a cell 21.6 um away.
