@@ -245,10 +245,12 @@ own-power-900:
 # in the window, and counts each such SRAM at 4 mW and every other one at its
 # leakage. The RTL dump names no pin of the layout, so the check needs
 # OWN_PEAK=netlist. The drop is linear in the current, so it is taken at peak
-# power and scaled by 1.25. VSS carries the current of both rails and is shared
-# between the levels as VDD_SR is.
+# power and scaled by 1.25. The solver is fed at its own M7 pins, and the
+# currents of its run at those joints are its load in the top. VSS carries the
+# current of both rails and is shared between the levels as VDD_SR is.
 OWN_VOLTS := 0.7
 OWN_SRAM_ACTIVE_W := 0.004
+OWN_SOLVER_PIN_LAYER := M7
 own_ir = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' LIB_FILES='$(LIB_FILES_TT)' \
   VCD_FILE=$(OWN)/windows/$(OWN_PEAK_WINDOW).vcd ACTIVITY_FILE=$(if $(filter netlist,$(OWN_PEAK)),,$(OWN)/windows/peak_rtl.act) OUT_DIR=$(OWN)/ir \
   WINDOW_NS=$$(( $(call own_figure,peak_end_ns) - $(call own_figure,peak_start_ns) )) SRAM_ACTIVE_W=$(OWN_SRAM_ACTIVE_W)
@@ -257,10 +259,15 @@ own-ir: $(own_peak_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) $
   $(OWN)/sdc/toa_top_func.sdc scripts/signoff/ir_drop.tcl scripts/signoff/ir_report.py
 	@$(call own_inputs,$(OWN_SOLVER_DEF) $(OWN_TOP_DEF) $(OWN_SOLVER_LEF) $(OWN_SOLVER_SPEF) $(OWN_TOP_SPEF))
 	@mkdir -p $(OWN)/ir
+	@rm -f $(OWN)/ir/*.csv $(OWN)/ir/*.joints $(OWN)/ir/ir_*.png
 	@$(own_ir) LEVEL=toa_solver DEF_FILE=$(OWN_SOLVER_DEF) SPEF_FILE=$(OWN_SOLVER_SPEF) SDC_FILE=$(OWN)/sdc/toa_solver_func.sdc \
 	  ADDITIONAL_LEFS='$(MACRO_LEFS)' ADDITIONAL_LIBS='$(MACRO_LIBS)' VCD_SCOPE=toa_tb/dut/u_solver ACTIVITY_PREFIX=u_solver/ \
 	  BLOCK_POWER= NETS='VDD_SR VSS' \
 	  $(OWN_PNR) scripts/signoff/ir_drop.tcl > $(OWN)/ir/toa_solver.log 2>&1 || { tail -20 $(OWN)/ir/toa_solver.log; exit 1; }
+	@for net in VDD_SR VSS; do \
+	  python3 scripts/signoff/ir_report.py joints $(OWN)/ir/toa_solver_$$net.currents.csv $(OWN)/ir/toa_solver_$$net.joints \
+	    --layer $(OWN_SOLVER_PIN_LAYER) || exit 1; \
+	done
 	@for net in VDD VDD_SR VSS; do \
 	  python3 scripts/signoff/ir_report.py sources signoff/$(notdir $(TOP)).toml $$net $(OWN)/ir/$$net.vsrc \
 	    --volts $$([ $$net = VSS ] && echo 0 || echo $(OWN_VOLTS)) || exit 1; \
@@ -271,9 +278,11 @@ own-ir: $(own_peak_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) $
 	  $(own_ir) LEVEL=toa_top DEF_FILE=$(OWN_TOP_DEF) SPEF_FILE=$(OWN_TOP_SPEF) SDC_FILE=$(OWN)/sdc/toa_top_func.sdc \
 	  ADDITIONAL_LEFS='$(MACRO_LEFS) $(OWN_SOLVER_LEF)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(OWN_SOLVER_LIB_TT)' \
 	  VCD_SCOPE=toa_tb/dut ACTIVITY_PREFIX= NETS='VDD VDD_SR VSS' BLOCK_POWER="u_solver $$solver_watts" \
+	  JOINTS_u_solver='VDD_SR $(OWN)/ir/toa_solver_VDD_SR.joints VSS $(OWN)/ir/toa_solver_VSS.joints' \
+	  JOINT_LAYER=$(OWN_SOLVER_PIN_LAYER) SUPPLY_VOLTS=$(OWN_VOLTS) \
 	  VSRC_VDD=$(OWN)/ir/VDD.vsrc VSRC_VDD_SR=$(OWN)/ir/VDD_SR.vsrc VSRC_VSS=$(OWN)/ir/VSS.vsrc \
 	  $(OWN_PNR) scripts/signoff/ir_drop.tcl > $(OWN)/ir/toa_top.log 2>&1 || { tail -20 $(OWN)/ir/toa_top.log; exit 1; }
-	@{ grep -h "^ir sram" $(OWN)/ir/toa_solver.log $(OWN)/ir/toa_top.log; \
+	@{ grep -h "^ir sram" $(OWN)/ir/toa_solver.log $(OWN)/ir/toa_top.log; grep -h "^ir: u_solver draws" $(OWN)/ir/toa_top.log; \
 	  python3 scripts/signoff/ir_report.py report --volts $(OWN_VOLTS) --scale 1.25 --def $(OWN_TOP_DEF) --maps $(OWN)/ir \
 	  VDD=3:toa_top:$(OWN)/ir/toa_top_VDD.csv \
 	  VDD_SR=3:toa_top@2.0:$(OWN)/ir/toa_top_VDD_SR.csv,toa_solver@1.0:$(OWN)/ir/toa_solver_VDD_SR.csv:u_solver \
