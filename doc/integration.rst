@@ -1110,8 +1110,9 @@ level's own origin (the solver's origin is at (23.328, 19.44) um in the top):
   ``spare_55`` (95.850, 179.550)
 
 A fix uses them as ``make eco-rehearsal`` does (``runs/eco_rehearsal.rst``): it takes a spare's pins off its
-tie, never reads a solver output ahead of its clamp, clocks a new register from an ungated leaf, and changes
-only metal. Both levels' final netlists then prove equal to the fixed RTL, register by register.
+tie, takes only a spare on its level's own rail (VDD in the top, VDD_SR in the solver), never reads a solver
+output ahead of its clamp, clocks a new register from an ungated leaf, and changes only metal. Both levels' final
+netlists then prove equal to the fixed RTL, register by register.
 
 Landscape derivative
 --------------------

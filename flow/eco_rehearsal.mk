@@ -4,12 +4,16 @@
 # for each change, also after one has failed, and the summary lists them all.
 .PHONY: eco-rehearsal eco-step eco-summary
 
+# A variant's ECOs take its own layouts in ECO_BASE and its own
+# configurations in signoff/eco/, both named with V.
 ECO_BASE ?= build
-ECO := build/eco_rehearsal
+ECO := build/eco_rehearsal$(V)
+ECO_SOLVER := $(ECO_BASE)/toa_solver$(V)
+ECO_TOP := $(ECO_BASE)/toa_top$(V)
 ECO_CASES := tests/cases/eco_rehearsal
 ECO_REHEARSALS := solver_flat_peak top_strays_after_reset
 ECO_STEPS := layout gds def-compare gds-compare moved-cell synthesis equivalence equivalence-release \
-  simulation simulation-release power-cycle signoff-config signoff-routing signoff-drc signoff-lvs signoff-slack \
+  simulation simulation-release power-cycle clock-slew signoff-config signoff-routing signoff-drc signoff-lvs signoff-slack \
   signoff-electrical signoff-frozen
 ECO_SIGNOFF_CHECKS := routing drc lvs slack electrical frozen
 
@@ -42,26 +46,28 @@ eco-rehearsal: $(if $(filter build,$(ECO_BASE)),gds-solver abstract-solver gds-t
 	  for step in $(ECO_STEPS); do \
 	    echo "== $$change $$step"; start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory eco-step ECO_CHANGE=$$change ECO_STEP=$$step \
-	      SOLVER=$(ECO_BASE)/toa_solver TOP=$(ECO_BASE)/toa_top > $(ECO)/steps/$$change.$$step.log 2>&1; \
+	      SOLVER=$(ECO_SOLVER) TOP=$(ECO_TOP) > $(ECO)/steps/$$change.$$step.log 2>&1; \
 	    then result=passed; else result=failed; fi; \
 	    tail -4 $(ECO)/steps/$$change.$$step.log; \
 	    echo "$$change $$step $$result $$(( $$(date +%s) - start ))" | tee -a $(ECO)/steps/steps.txt; \
 	  done; \
 	done
-	@echo "== refused_unclamped layout"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory eco-refusal > $(ECO)/steps/refused_unclamped.layout.log 2>&1; \
+	@for case in $(ECO_CHOICE_CASES); do \
+	  echo "== $$case choice"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory eco-choice ECO_CASE=$$case > $(ECO)/steps/$$case.choice.log 2>&1; \
 	  then result=passed; else result=failed; fi; \
-	  tail -2 $(ECO)/steps/refused_unclamped.layout.log; \
-	  echo "refused_unclamped layout $$result $$(( $$(date +%s) - start ))" | tee -a $(ECO)/steps/steps.txt
+	  tail -2 $(ECO)/steps/$$case.choice.log; \
+	  echo "$$case choice $$result $$(( $$(date +%s) - start ))" | tee -a $(ECO)/steps/steps.txt; \
+	done
 	@$(MAKE) --no-print-directory eco-summary
 	@failed=$$(awk '$$3 != "passed" {print $$1 ":" $$2}' $(ECO)/steps/steps.txt | tr '\n' ' '); \
-	  [ $$(wc -l < $(ECO)/steps/steps.txt) -eq $(words $(foreach change,$(ECO_REHEARSALS),$(ECO_STEPS)) refusal) ] \
+	  [ $$(wc -l < $(ECO)/steps/steps.txt) -eq $(words $(foreach change,$(ECO_REHEARSALS),$(ECO_STEPS)) $(ECO_CHOICE_CASES)) ] \
 	    || failed="$$failed (some steps did not end)"; \
 	  if [ -n "$$failed" ]; then echo "make eco-rehearsal failed: $$failed"; exit 1; fi; \
 	  echo "make eco-rehearsal passed"
 
 eco-summary:
-	python3 scripts/eco/summary.py --eco $(ECO) --base $(ECO_BASE) --changes $(foreach change,$(ECO_REHEARSALS),$(change):$(eco_level_$(change))) \
+	python3 scripts/eco/summary.py --eco $(ECO) --base $(ECO_BASE) --changes $(foreach change,$(ECO_REHEARSALS),$(change):$(eco_level_$(change))$(V)) \
 	  > $(ECO)/summary.rst
 	cat $(ECO)/summary.rst
 
@@ -70,31 +76,50 @@ ECO_CHANGE ?=
 ECO_STEP ?=
 eco_dir = $(ECO)/$(ECO_CHANGE)
 eco_level = $(eco_level_$(ECO_CHANGE))
-eco_base_dir = $(ECO_BASE)/$(eco_level)
+eco_base_dir = $(ECO_BASE)/$(eco_level)$(V)
 eco_unit = $(eco_unit_$(ECO_CHANGE))
 eco_rtl = $(patsubst rtl/$(eco_unit).sv,$(eco_dir)/rtl/$(eco_unit).sv,$(if $(filter toa_solver,$(eco_level)),$(SOLVER_RTL),$(TOP_RTL)))
-eco_layout_toa_solver = $(solver_layout) FAST_LIB_FILES='$(FAST_LIB_FILES)'
-eco_layout_toa_top = $(top_layout) FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)'
+eco_layout_toa_solver = $(solver_layout) FAST_LIB_FILES='$(FAST_LIB_FILES)' ECO_RAIL=VDD_SR
+eco_layout_toa_top = $(top_layout) FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' ECO_RAIL=VDD
 
-# A change list that reads a solver output ahead of its clamp must stop the
-# stage with its own message, before anything changes.
-.PHONY: eco-refusal eco-refused-layout
-eco-refusal:
-	@rm -rf $(ECO)/refused_unclamped && mkdir -p $(ECO)/refused_unclamped
-	@if $(MAKE) --no-print-directory eco-refused-layout SOLVER=$(ECO_BASE)/toa_solver TOP=$(ECO_BASE)/toa_top; then \
-	  echo "the stage took a solver output ahead of its clamp"; exit 1; fi
-	@grep -F "comes straight from u_solver/det_valid" $(ECO)/refused_unclamped/eco.log
+# SPARE CHOICE CASES
+# Change lists of the top that only try the spare choice. One that reads a
+# solver output ahead of its clamp, and one on a copy of the database whose
+# spare AND2s are all on VDD_SR, must stop the stage with their own message
+# before anything changes. One that gates the solver's job_start must take a
+# spare on VDD within the top's 20 um spare reach of the solver's pin.
+ECO_CHOICE_CASES := refused_unclamped refused_switched_spares choice_solver_input
+eco_choice_refusal_refused_unclamped := comes straight from u_solver/det_valid
+eco_choice_refusal_refused_switched_spares := no free spare of kind and2 on VDD for start_gate
+ECO_CASE ?=
+eco_case_dir = $(ECO)/$(ECO_CASE)
 
-eco-refused-layout:
-	$(call layout,flow/eco_rehearsal.tcl,$(ECO)/refused_unclamped/eco.log,$(eco_layout_toa_top) RESULTS_DIR=$(ECO)/refused_unclamped \
-	  ODB_FILE=$(ECO_BASE)/toa_top/6_final.odb BASE_SPEF=$(ECO_BASE)/toa_top/6_final.spef ECO_CHANGES=$(ECO_CASES)/refused_unclamped.tcl)
+.PHONY: eco-choice eco-choice-layout
+eco-choice:
+	@rm -rf $(eco_case_dir) && mkdir -p $(eco_case_dir)
+	@[ -f $(ECO_CASES)/$(ECO_CASE).tcl ] || { echo "no change list $(ECO_CASES)/$(ECO_CASE).tcl"; exit 1; }
+	@if [ -n "$(eco_choice_refusal_$(ECO_CASE))" ]; then \
+	  if $(MAKE) --no-print-directory eco-choice-layout SOLVER=$(ECO_SOLVER) TOP=$(ECO_TOP); then \
+	    echo "the stage took the change list $(ECO_CASE)"; exit 1; fi; \
+	  grep -F "$(eco_choice_refusal_$(ECO_CASE))" $(eco_case_dir)/eco.log; \
+	else \
+	  $(MAKE) --no-print-directory eco-choice-layout SOLVER=$(ECO_SOLVER) TOP=$(ECO_TOP) || exit 1; \
+	  cat $(eco_case_dir)/reports/eco_choice.txt; \
+	  awk '$$1 == "choice" && $$5 == "VDD" && $$NF <= 20 {found = 1} END {exit !found}' $(eco_case_dir)/reports/eco_choice.txt \
+	    || { echo "$(ECO_CASE): no spare on VDD within 20 um of the solver's pin"; exit 1; }; \
+	fi
+
+eco-choice-layout:
+	$(call layout,flow/eco_rehearsal.tcl,$(eco_case_dir)/eco.log,$(eco_layout_toa_top) RESULTS_DIR=$(eco_case_dir) \
+	  ODB_FILE=$(ECO_TOP)/6_final.odb BASE_SPEF=$(ECO_TOP)/6_final.spef ECO_CHANGES=$(ECO_CASES)/$(ECO_CASE).tcl \
+	  ECO_CHOICE_ONLY=1)
 
 eco-step:
 	@[ -n "$(eco_level)" ] || { echo "no ECO rehearsal named '$(ECO_CHANGE)'"; exit 1; }
 	@$(MAKE) --no-print-directory eco-$(ECO_STEP)
 
 .PHONY: eco-layout eco-gds eco-def-compare eco-gds-compare eco-moved-cell eco-synthesis eco-equivalence \
-  eco-equivalence-release eco-simulation eco-simulation-release eco-power-cycle eco-signoff-config $(addprefix eco-signoff-,$(ECO_SIGNOFF_CHECKS))
+  eco-equivalence-release eco-simulation eco-simulation-release eco-power-cycle eco-clock-slew eco-signoff-config $(addprefix eco-signoff-,$(ECO_SIGNOFF_CHECKS))
 
 # LAYOUT
 # The change list is applied to the routed base; the router may leave no
@@ -111,7 +136,7 @@ eco-layout:
 # The merge of the Makefile, on the ECO's DEF. The top takes the base's
 # solver stream.
 eco_gds_inputs_toa_solver = $(CELL_GDS)
-eco_gds_inputs_toa_top = $(CELL_GDS) $(ECO_BASE)/toa_solver/6_final.gds
+eco_gds_inputs_toa_top = $(CELL_GDS) $(ECO_SOLVER)/6_final.gds
 
 # $(1) DEF, $(2) GDS to write
 define eco_stream
@@ -156,10 +181,11 @@ eco-moved-cell:
 
 # SYNTHESIS OF THE PATCHED RTL
 # The patch is applied to a copy of the unit, and the released RTL stays as
-# it is.
+# it is. Its output path is resolved first, because patch will not write
+# through a symbolic link, and build/ may be one.
 eco-synthesis:
 	@rm -rf $(eco_dir)/rtl $(eco_dir)/synth && mkdir -p $(eco_dir)/rtl $(eco_dir)/synth
-	@patch --forward --silent --fuzz=0 --no-backup-if-mismatch --reject-file=- --output=$(eco_dir)/rtl/$(eco_unit).sv \
+	@patch --forward --silent --fuzz=0 --no-backup-if-mismatch --reject-file=- --output=$$(realpath $(eco_dir)/rtl)/$(eco_unit).sv \
 	  rtl/$(eco_unit).sv $(ECO_CASES)/$(ECO_CHANGE).patch < /dev/null \
 	  || { echo "$(ECO_CASES)/$(ECO_CHANGE).patch does not apply to rtl/$(eco_unit).sv"; exit 1; }
 	$(call synthesize,$(eco_level),$(eco_rtl),$(if $(filter toa_solver,$(eco_level)),$(SOLVER_SDC),$(TOP_SDC)),$(if \
@@ -202,7 +228,7 @@ eco-equivalence-release:
 # DIRECTED SIMULATION
 # Both levels' netlists run together: the ECO's level from the ECO, the
 # other from the base.
-eco_netlists = $(if $(filter toa_solver,$(eco_level)),$(1)/6_final.v $(ECO_BASE)/toa_top/6_final.v,$(ECO_BASE)/toa_solver/6_final.v $(1)/6_final.v)
+eco_netlists = $(if $(filter toa_solver,$(eco_level)),$(1)/6_final.v $(ECO_TOP)/6_final.v,$(ECO_SOLVER)/6_final.v $(1)/6_final.v)
 eco_sim_sources = $(NETLIST_SIM)/cells.v rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v $(1) tb/toa_tb_pmic.sv \
   tests/netlist/$(eco_bench_$(ECO_CHANGE)).sv
 
@@ -222,19 +248,27 @@ eco-simulation-release: $(NETLIST_SIM)/cells.v
 # ECO, so that the changed logic goes through VDD_SR off and on.
 eco-power-cycle:
 	@$(MAKE) --no-print-directory power-cycle-sim NETLIST_SIM=$(eco_dir)/power_sim \
-	  $(if $(filter toa_solver,$(eco_level)),SOLVER_NETLIST=$(eco_dir)/6_final.v TOP_NETLIST=$(ECO_BASE)/toa_top/6_final.v,\
-	  SOLVER_NETLIST=$(ECO_BASE)/toa_solver/6_final.v TOP_NETLIST=$(eco_dir)/6_final.v)
+	  $(if $(filter toa_solver,$(eco_level)),SOLVER_NETLIST=$(eco_dir)/6_final.v TOP_NETLIST=$(ECO_TOP)/6_final.v,\
+	  SOLVER_NETLIST=$(ECO_SOLVER)/6_final.v TOP_NETLIST=$(eco_dir)/6_final.v)
+
+# CLOCK-PIN SLEW
+# The change reroutes a clock leaf when a spare register joins it, so the
+# clock-pin slew of both levels is read again, the ECO's level from the ECO.
+eco-clock-slew:
+	@$(MAKE) --no-print-directory own-clock-slew OWN=$(eco_dir)/own \
+	  $(if $(filter toa_solver,$(eco_level)),OWN_SOLVER_ODB=$(eco_dir)/6_final.odb OWN_TOP_ODB=$(ECO_TOP)/6_final.odb,\
+	  OWN_SOLVER_ODB=$(ECO_SOLVER)/6_final.odb OWN_TOP_ODB=$(eco_dir)/6_final.odb)
 
 # SIGN-OFF
 # The level's configuration with the patched RTL, the ECO's files and a
 # [frozen] table on the base, committed in signoff/eco/ with the release's
 # build folder as $base. The step writes a fresh copy and fails when the
 # committed file differs from it. Each check runs on its own, one at a time.
-eco_config = signoff/eco/$(ECO_CHANGE).toml
-eco_fresh_config = $(eco_dir)/eco_$(ECO_CHANGE).toml
+eco_config = signoff/eco/$(ECO_CHANGE)$(V).toml
+eco_fresh_config = $(eco_dir)/eco_$(ECO_CHANGE)$(V).toml
 
 eco-signoff-config:
-	python3 scripts/eco/signoff_config.py signoff/$(eco_level).toml $(eco_fresh_config) --layout $(eco_dir) \
+	python3 scripts/eco/signoff_config.py signoff/$(eco_level)$(V).toml $(eco_fresh_config) --layout $(eco_dir) \
 	  --synth $(eco_dir)/synth/1_synth.v --design $(eco_dir)/design.json --patched $(eco_dir)/rtl/$(eco_unit).sv \
 	  --keep $(eco_frozen_keep) --changed '$(eco_changed_$(ECO_CHANGE))' --record $(eco_dir)/reports/eco_record.txt
 	@cmp -s $(eco_config) $(eco_fresh_config) || { diff -u $(eco_config) $(eco_fresh_config); \

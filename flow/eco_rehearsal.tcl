@@ -61,6 +61,16 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A pin of a hardened block counts at its own shapes, since the block's
+# centre may lie far from its pins.
+proc pin_place {iterm} {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    return [centre [$iterm getInst]]
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc is_tie {net} {
   if {$net eq "NULL"} {
     return 0
@@ -104,7 +114,7 @@ proc source_place {source} {
   if {$net eq "NULL"} {
     error "no net $source"
   }
-  set places {}
+  set drivers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       # A hardened block's output is on its own rail, and in the top only
@@ -112,17 +122,19 @@ proc source_place {source} {
       if {[[[$iterm getInst] getMaster] isBlock]} {
         error "net $source comes straight from [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: take its clamped copy"
       }
-      lappend places [centre [$iterm getInst]]
+      lappend drivers $iterm
     }
   }
-  if {[llength $places] != 1} {
-    error "net $source has [llength $places] drivers"
+  if {[llength $drivers] != 1} {
+    error "net $source has [llength $drivers] drivers"
   }
-  return [list fixed [lindex $places 0]]
+  return [list fixed [lindex $drivers 0]]
 }
 
+set fixed_cells [dict create]
 foreach label $::eco_spares {
   dict set fixed_places $label {}
+  dict set fixed_cells $label {}
   dict set spare_links $label {}
 }
 foreach entry $::eco_joins {
@@ -132,7 +144,8 @@ foreach entry $::eco_joins {
     dict lappend spare_links $label $place
     dict lappend spare_links $place $label
   } else {
-    dict lappend fixed_places $label $place
+    dict lappend fixed_places $label [pin_place $place]
+    dict lappend fixed_cells $label [$place getInst]
   }
 }
 foreach entry $::eco_moves {
@@ -142,7 +155,12 @@ foreach entry $::eco_moves {
   if {$inst eq "NULL"} {
     error "no instance $instance"
   }
-  dict lappend fixed_places $label [centre $inst]
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "$instance has no pin $pin"
+  }
+  dict lappend fixed_places $label [pin_place $iterm]
+  dict lappend fixed_cells $label $inst
 }
 
 proc mean {places} {
@@ -176,6 +194,41 @@ for {set round 0} {$round < 8} {incr round} {
   set anchors $next
 }
 
+# SUPPLY GUARD
+# Every spare of a change must stand on the level's own rail (ECO_RAIL: VDD in
+# the top, VDD_SR in the solver), so that an always-on function never lands on
+# the switched rail. A cell that the change joins must be on it too, but for a
+# hardened block, whose inputs are fed across its edge.
+proc supply {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "POWER"} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      error "power pin [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+    }
+    lappend nets [[$iterm getNet] getName]
+  }
+  set nets [lsort -unique $nets]
+  if {[llength $nets] != 1} {
+    error "[$inst getName] has [llength $nets] power nets ([join $nets {, }])"
+  }
+  return [lindex $nets 0]
+}
+
+set rail $::env(ECO_RAIL)
+if {[$block findNet $rail] eq "NULL"} {
+  error "no net $rail, the rail of the level's spares"
+}
+dict for {label cells} $fixed_cells {
+  foreach inst $cells {
+    if {![[$inst getMaster] isBlock] && [supply $inst] ne $rail} {
+      error "$label joins [$inst getName], which is on [supply $inst], not on the level's rail $rail"
+    }
+  }
+}
+
 set picked [dict create]
 set used {}
 foreach label $::eco_spares {
@@ -190,6 +243,11 @@ foreach label $::eco_spares {
     if {$inst in $used} {
       continue
     }
+    set spare_rail [supply $inst]
+    if {$spare_rail ne $rail} {
+      puts "spare [$inst getName] skipped for $label: its power pin is on $spare_rail, not $rail"
+      continue
+    }
     lassign [centre $inst] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -198,10 +256,30 @@ foreach label $::eco_spares {
     }
   }
   if {$best eq ""} {
-    error "no free spare of kind $kind for $label"
+    error "no free spare of kind $kind on $rail for $label"
   }
   lappend used $best
   dict set picked $label $best
+}
+
+# A change list that only tries the choice ends here, with each pick, its
+# supply, and its distances to its anchor and to each place it joins, in the
+# order of the change list's joins and moves.
+if {[info exists ::env(ECO_CHOICE_ONLY)] && $::env(ECO_CHOICE_ONLY) ne ""} {
+  set out [open $reports/eco_choice.txt w]
+  dict for {label inst} $picked {
+    set place [centre $inst]
+    set reach {}
+    foreach other [dict get $fixed_places $label] {
+      lappend reach [format "%.3f" [expr {double(abs([lindex $place 0] - [lindex $other 0]) \
+        + abs([lindex $place 1] - [lindex $other 1])) / $micron}]]
+    }
+    lassign [dict get $anchors $label] x y
+    puts $out [format "choice %s %s %s %s anchor %.3f joined %s" $label [dict get $::eco_kinds $label] [$inst getName] \
+      [supply $inst] [expr {double(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / $micron}] [join $reach " "]]
+  }
+  close $out
+  exit 0
 }
 
 # REWIRING
@@ -357,9 +435,9 @@ foreach label $::eco_spares {
       }
     }
   }
-  puts $out [format "spare %s %s %s %s %.3f %.3f %.3f %.3f" $label [dict get $::eco_kinds $label] [$inst getName] \
+  puts $out [format "spare %s %s %s %s %.3f %.3f %.3f %.3f %s" $label [dict get $::eco_kinds $label] [$inst getName] \
     [[$inst getMaster] getName] [expr {double([lindex $place 0]) / $micron}] [expr {double([lindex $place 1]) / $micron}] \
-    [expr {double([distance $place [dict get $anchors $label]]) / $micron}] [expr {double($far) / $micron}]]
+    [expr {double([distance $place [dict get $anchors $label]]) / $micron}] [expr {double($far) / $micron}] [supply $inst]]
 }
 foreach net $::touched {
   puts $out "net [$net getName] [expr {[$net getName] in $rewired ? {rerouted} : {new}}]"

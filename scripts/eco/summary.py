@@ -121,9 +121,9 @@ def main():
             spares, nets, figures = read_record(record_path)
             out.append("Spares used (distances in um, Manhattan, between cell centres):")
             out.append("")
-            out.append(table(["Label", "Kind", "Instance", "Cell", "x", "y", "To anchor", "To farthest joined cell"],
-                             [[label, kind, name, master, x, y, anchor, far]
-                              for label, kind, name, master, x, y, anchor, far in spares]))
+            out.append(table(["Label", "Kind", "Instance", "Cell", "Supply", "x", "y", "To anchor", "To farthest joined cell"],
+                             [[label, kind, name, master, supply, x, y, anchor, far]
+                              for label, kind, name, master, x, y, anchor, far, supply in spares]))
             out.append("")
             touched = [f"``{name}`` ({how})" for name, how in nets]
             out.append(f"Nets touched by the change list ({len(nets)}): " + ", ".join(touched) + ".")
