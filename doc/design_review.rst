@@ -14,7 +14,10 @@ reader with only the specification and that change worked the cases of rows 34 t
 cells to both levels and a rehearsal of metal-only ECOs, and a sixth reader with only the specification and that
 change worked the cases of rows 41 to 49. Release 1.5 adds a landscape derivative of the block, and a seventh
 reader with only the specification and the derivative's floorplan plan worked the cases of rows 50 to 65 before
-it was laid out; the plan's second version takes their fixes. A row of severity none is
+it was laid out; the plan's second version takes their fixes. Release 1.6 readies the derivative for tape-out
+with its own ECO rehearsal, a new load model in our own IR check and the clock-pin trace, and an eighth reader
+with only the specification, the plans, the rehearsal's record and the proposed changes worked the cases of rows
+66 to 74 before the release run. A row of severity none is
 a case that the reader worked and found sound, and it names the run that showed it on the layout.
 
 Each row names the bench run, unit test or flow step that covers the finding. Bench runs are the plusargs runs of
@@ -674,6 +677,7 @@ marked *planned* has not been run yet.
      - minor
      - Taken. The plan's Clock tree section states the window: the read clock may lead the solver's pin by up
        to 121 ps at FF and trail it by up to 100 ps at SS.
+       The base's 95 ps above is measured against the solver's registers, not its pin (row 73).
      - Flat timing of both levels at SS and FF, which times ``csi_rd_data`` from the SRAMs to the solver's
        registers, in the release 1.5 run (``runs/landscape_1_5.rst``).
    * - 61
@@ -739,3 +743,135 @@ marked *planned* has not been run yet.
        and the area figures name the release 1.4 floorplan log. The band's free length no longer applies to
        upright pairs.
      - A document fix, in the plan's Outline and Regions sections.
+   * - 66
+     - A top change whose nearest spare lies over the solver. The top's routed database holds the solver as one
+       macro, so none of the solver's 56 clusters can be chosen, and every top spare is on VDD (the top connects
+       VDD to every instance but the solver, and no top spare lies over it, row 46) and every solver instance is
+       on VDD_SR, so the new supply rule removes no candidate on either layout and no case shows it fail. An
+       anchor over the solver is still served well. Cells at (10, 190) in the base's west column and (120, 8) in
+       its south band average to (65, 99) inside the solver, and the nearest spare, in the column at least 44 um
+       away, lies on the 292 um route around the solver's south-west corner. In the derivative, cells at (229,
+       112) and (70, 20) average to (149.5, 66), and the nearest spare, in the band about 29 um south, lies on the
+       251 um route around the south-east corner, so the L-shaped top costs no extra wire on either arm.
+     - minor
+     - Taken. The stage holds every spare to its level's own rail (``ECO_RAIL``: VDD in the top, VDD_SR in the
+       solver), passes over a spare on another rail with a line that names it, and names each pick's supply in its
+       record. The bad input ``refused_switched_spares`` moves every spare AND2 of the top onto VDD_SR in the
+       stage's copy of the database, and the stage must stop with no AND2 on VDD.
+     - The ``refused_switched_spares`` case of ``make eco-rehearsal`` and ``make VARIANT=landscape eco-rehearsal``
+       in the release 1.6 run (``runs/landscape_1_6.rst``).
+   * - 67
+     - A top change that drives a solver input, such as a spare AND2 on ``job_start``, which the stage allows
+       because it refuses only solver outputs. The solver is then one of the cells that the spare joins, and with
+       its supply pins on VDD_SR and VSS the rule as written (the same supply net as the cells it joins) lets no
+       top spare qualify, so a valid fix is refused. If the rule passes the macro over, the anchor still counts
+       its place. In the derivative the pin stands on the solver's east edge (x 221.6 um) and its driver in the
+       column near (229, 50), while ``u_solver`` stands at (1.296, 38.88) with its centre at (111.5, 77.8), so the
+       anchor falls at (115.1, 44.4) or (170.2, 63.9) and the nearest band spare needs about 250 or 140 um of new
+       wire where 10 um would do (in the base the pull is at most about 43 um, since the origin is the corner next
+       to the south pins). Neither rehearsal change joins a solver pin, so nothing has exercised this.
+     - major
+     - Taken. The rail rule is the level's own rail, and a joined pin of a hardened block is exempt from it and
+       counts at its own pin shape, not the block's centre. The case ``choice_solver_input`` gates ``job_start``
+       with a spare AND2, and the choice must take a spare on VDD within the top's 20 um spare reach of the pin.
+       On the release 1.5 databases it took a spare 19.7 um from the pin in the base and 6.1 um in the derivative.
+     - The ``choice_solver_input`` case of both layouts' rehearsals in the release 1.6 run
+       (``runs/landscape_1_6.rst``).
+   * - 68
+     - The same change lists on two layouts. In the base ``solver_flat_peak`` took ``spare_36_and2`` 12.3 um from
+       its anchor, and in the derivative the 56 solver clusters reach every point within 14 um, with the detector
+       in the 24 um between the eigenvector stack and the scan SRAM. The top change took spares from clusters 05
+       and 00, 28 um apart and 17.7 to 22.0 um from their anchors, and in the derivative 18 clusters reach every
+       top cell within 20 um, though the four capture SRAMs fill 33.6 um of the band's 35.64 um, so a spare across
+       one is reached over it on M5 to M7. Such reaches cost a few ps against the +51.5 and +107.9 ps of setup
+       left after the base's ECOs, and the change lists name no spare and no place. The committed sign-off
+       configuration does, because its ``[frozen]`` table exempts the spare registers used by name, and that name
+       (``spare_05_dff`` in the base) is the stage's pick on one database, so any rebuild of the derivative that
+       moves the pick fails the frozen check on the spare register that the ECO did use.
+     - minor
+     - None beyond what stands. The ``[frozen]`` exemptions are written from the stage's own record, and the
+       signoff-config step writes the configuration afresh from it and fails on any difference from the committed
+       file before any sign-off check runs, so a pick that moves stops there with the diff. The derivative's top
+       change takes ``spare_09_dff`` where the base takes ``spare_05_dff``, and each layout has its own committed
+       configuration (``signoff/eco/*_landscape.toml``).
+     - The signoff-config step of both layouts' rehearsals in the release 1.6 run (``runs/landscape_1_6.rst``).
+   * - 69
+     - Keeping the derivative top's tree. The solver's pin sees 195.1 ps at SS behind a 124 um leaf that runs 79
+       um west from (184.5, 32.7) to the root gate, which stands 1.2 um from the pin as the specification asks,
+       and the read clock trails the pin by 15.7 ps at SS and 7 ps at FF, inside the 100 ps trailing bound and
+       never leading. Every flat slack across the boundary is positive, the least being +98.6 ps of hold on the
+       control inputs. A buffer moved beside the root gate to shorten the path would stand in the strip between
+       the pairs, where the ``clk`` port is and a spare cluster lies within 20 um, and it would rebuild the top
+       from the clock tree on, void its release 1.5 sign-off and rehearsal, and put clock wire beside spares whose
+       tie nets a later ECO destroys and reroutes. An ECO moves no cell, so the buffer would block no spare, but
+       it would take pin access and tracks from the spare's new nets and couple them to the clock.
+     - none
+     - None needed. The tree stays as built.
+     - Flat timing of both levels at SS and FF and ``make clock-paths`` on the derivative in the release 1.6 run
+       (``runs/landscape_1_6.rst``), with the rehearsal on the same databases.
+   * - 70
+     - The top change joins the spare register's clock pin to the ungated leaf of
+       ``u_capture.measurement_dropped``, and the stage destroys and reroutes the wires of every touched net, so
+       the whole leaf is routed again with one more sink (from cluster 05 in the base). The specification bounds
+       the slew at every clock pin at 100 ps and keeps about 20 ps of it for ECO buffers and rerouting, and only
+       our own clock-slew check measures the bound, but it is not among the 37 steps of ``make eco-rehearsal``,
+       which the release 1.6 changes run unchanged on the derivative. The ECO's clock pins are then never read at
+       SS, TT or FF in any mode.
+     - minor
+     - Taken. The rehearsal has a clock-slew step: our own clock-pin slew check on both levels at SS, TT and FF in
+       every mode, with the ECO's level from the ECO.
+     - The clock-slew step of both layouts' rehearsals in the release 1.6 run (``runs/landscape_1_6.rst``).
+   * - 71
+     - The solver's current in two IR runs. Each network carries each current once. The capture SRAMs' 4 x 4 mW
+       flow only in the top's run, and the four active solver SRAMs' 4 x 4 mW (28.6 mA at 1.25 times peak and 0.7
+       V) and the solver's cells flow in the solver's run from its M7 pins and in the top's from the bumps to
+       those pins, so the top's drop at the joints that feed a point plus the solver's own drop there is the
+       point's total, provided the solver's sources are its joints with the top's straps (every M8 crossing, as
+       row 52 takes them). The changes speak only of VDD_SR, but VSS is one net over the die and takes the
+       solver's return at the same joints, so a top run that drops the macro's instance power and loads the joints
+       on VDD_SR alone leaves at least 28.6 mA out of VSS (2.3 to 6.9 mV, 0.33% to 0.99% of 0.7 V, on a mesh like
+       row 52's), and one that loads the joints beside the instance power counts the solver twice.
+     - minor
+     - Taken. The top's run draws the solver's load on both rails at its joints, from the via currents of the
+       solver's own run, with the solver's instance power set to zero, and stops when the joints' currents differ
+       from the solver's own power by more than 1% or when a joint lands on no pin. The check of the top's VSS
+       against the sum of its VDD and VDD_SR currents and a case that leaves the instance power in were not added.
+     - ``make own-ir`` on both layouts in the release 1.6 run (``runs/landscape_1_6.rst``), and its bad joint
+       files in ``runs/ir_solver_joints.rst``.
+   * - 72
+     - Capture read data and the result path against their windows. Read data reach the solver 7 + 196 + 5 = 208
+       ps after its pin at FF and 15.7 + 240 + 40 = 296 ps after it at SS (row 60's SRAM and wire figures), 128 ps
+       above the budget's 80 ps and 84 ps below its 380 ps, and the 33 ps fall of hold (+196.1 to +163.3 ps)
+       matches the read clock moving 28 ps earlier against the pin (35 to 7 ps trailing). The result path lost 108
+       ps of setup (+348.8 to +240.4 ps) because the top's registers trail the solver's pin by 18.2 ps at SS
+       (213.3 less 195.1) where they trailed by 128.9 ps (254.6 less 125.7), a change of 110.7 ps, and its hold
+       (+152.2 ps) stands while the result register is clocked less than about 150 ps after the pin (row 57).
+     - none
+     - None needed.
+     - Flat timing of both levels at SS and FF in the release 1.6 run (``runs/landscape_1_6.rst``).
+   * - 73
+     - Row 60 says that the base clocks the capture SRAMs 95 ps ahead of the solver's pin at FF, and the release
+       1.6 trace says that the base's read clock trails the pin by 35 ps at FF. The flat slacks side with the
+       trace. Capture read data hold fell 33 ps from the base to the derivative, as a read clock moving from 35 to
+       7 ps trailing gives, where one moving from 95 ps leading to 7 ps trailing would have raised it by about 100
+       ps unless the solver's own insertion at FF grew by about 135 ps, nearly all of its 155 ps (row 57). So row
+       60's base figure and its margin of 26 ps are wrong, though its window rests on the budget and the SRAM's FF
+       delay and stands.
+     - minor
+     - Taken. Row 60's 95 ps is the insertion difference D against the solver's registers, not against its pin:
+       the solver's views give 141 to 171 ps of its own insertion at FF, so its registers see the clock at about
+       214 to 244 ps against the read clocks' 107 to 109 ps. Against the pin the base's read clock trails by 35 ps
+       at FF, so the lead that the window allows, 121 ps, is unused. Row 60 keeps its window and names this row.
+     - A document fix, from ``make clock-paths`` on both layouts and the solver's FF views.
+   * - 74
+     - Base-only statements left in the specification. Its Clocking table has ``clk`` enter at mid-height of the
+       west edge and ``pclk`` on the south edge, its Power domains and grid section puts the clamps in the channel
+       around the solver and in the south band, and its csi_rd round trip counts a wire across the column in the
+       address leg. In the derivative ``clk`` enters at the middle of the south edge, ``pclk`` on the east edge,
+       the clamps of ``det_*`` and ``phase`` stand at the east column's north end, and the address runs down a
+       channel of the band. The Landscape derivative section overrides only what stands above it, and these follow
+       it, so after the release 1.6 change to the Data flow section they are still true of the base alone.
+     - minor
+     - Taken. The specification's Clocking table, its Power domains and grid section and its csi_rd round trip
+       name both layouts, as its Data flow section does.
+     - A document fix.
