@@ -27,6 +27,18 @@ routes them incrementally: global routing in incremental mode, the touched nets'
 routing. No cell is added, removed, moved or resized, and the fill stays. The stage then extracts, writes the
 ECO's DEF, netlist and SPEF, and the GDS is merged as the Makefile merges the release's.
 
+A spare is eligible only if its power pin is on its level's own rail, read from the database: VDD in the top and
+VDD_SR in the solver (``ECO_RAIL``). A top change can then never take a spare on VDD_SR, whose function would
+die with the solver. Every standard cell that a change joins must be on that rail too, or the stage stops and
+names it. A pin of a hardened block (the solver, in the top) is exempt, since its inputs are fed across its
+edge, and it counts in the anchor at its own pin shape rather than at the block's centre. The record gives each
+picked spare's supply.
+
+``make VARIANT=landscape eco-rehearsal`` runs the same changes and checks on the derivative's databases
+(``toa_solver_landscape``, ``toa_top_landscape`` under ``ECO_BASE``) into ``build/eco_rehearsal_landscape``. The
+top's ECO then takes the derivative's solver GDS, LEF and Liberty, and the ECO's sign-off configuration is made
+from the derivative's own level configuration.
+
 Checks of each change, every one a step of ``make eco-rehearsal``:
 
 - DEF compare (``scripts/eco/def_compare.py``): every base instance keeps its master, status, place and
@@ -47,9 +59,16 @@ Checks of each change, every one a step of ``make eco-rehearsal``:
 - ``signoff run --only`` routing, drc, lvs, slack, electrical and frozen, each with its own ``--out``, on a
   configuration of the patched copy at 1.000 ns: the level's own configuration with the patched RTL, the ECO's
   files and a ``[frozen]`` table on the base that keeps base_layers, logic (but the patched register and the
-  spare registers used), pins and outline.
-- Once for both, the change list ``refused_unclamped.tcl``, which reads the solver's ``det_valid`` ahead of its
-  clamp, must stop the stage.
+  spare registers used), pins and outline. These configurations are committed in ``signoff/eco/``, the
+  derivative's with ``_landscape`` in their names, with the release's build folder as ``$base``. The rehearsal
+  writes a fresh copy of each, fails where the committed one differs, and passes ``-D base=ECO_BASE``.
+- Once for each layout, three change lists of the top that only try the spare choice: ``refused_unclamped.tcl``,
+  which reads the solver's ``det_valid`` ahead of its clamp, and ``refused_switched_spares.tcl``, which first
+  moves every spare AND2 of the top onto VDD_SR, must stop the stage with their own messages, and
+  ``choice_solver_input.tcl``, which gates the solver's ``job_start``, must take a spare on VDD within 20 um of
+  the solver's pin.
+- Our own clock-pin slew check on both levels at every corner and mode, with the ECO's level from the ECO,
+  since a spare register joins a clock leaf and the change reroutes it.
 
 Release 1.4 run
 ---------------
@@ -104,6 +123,95 @@ What the rehearsal leaves out:
   them).
 - Sign-off's drc samples windows of each die (62 of 308 in the top), so the ECO's own area may not have been
   among them; sign-off's routing check and the router, which cover the whole die, are clean.
-- The ECO's sign-off configuration is written at make time from the level's own, not committed.
+- In release 1.4 the ECO's sign-off configuration was written at make time from the level's own and not
+  committed. It is committed in ``signoff/eco/`` since release 1.5's records.
 - The proof of the ECO's netlist takes its free spares off a copy; the project's own equivalence of the
   release's netlists keeps them (``spares_1_4.rst``).
+
+Release 1.5 runs
+----------------
+
+We ran both layouts' rehearsals side by side from one clone of commit 9193252 (release 1.5) with the flow
+changes of this record, on the signed-off release 1.5 databases of the two release runs, with ``THREADS=4``:
+
+- the derivative, ``make VARIANT=landscape eco-rehearsal`` with ``ECO_BASE`` on the build folder of its release
+  run, 14:32:17 to 15:21:24 UTC (2,947 s), ended ``make eco-rehearsal passed`` with all 37 steps passed;
+- the base, ``make eco-rehearsal`` with ``ECO_BASE`` on the build folder of its release run, 14:32:19 to
+  15:22:39 UTC (3,020 s), ended ``make eco-rehearsal passed`` with all 37 steps passed.
+
+The base's layout is release 1.4's, and its run gave every figure of the table above again, spare for spare and
+to the tenth of a picosecond, with step times of 1,812 s and 1,195 s. Its committed configurations matched the
+fresh copies byte for byte. Both runs read the release folders only: when they ended, no file in those folders
+had changed since the runs began.
+
+A first start of both runs stopped at the synthesis step, because patch will not write its output through a
+symbolic link and the clone's ``build`` was a link (``Can't create file ... Too many levels of symbolic
+links``). The step now resolves the output folder first, and both runs were started again from empty folders.
+
+The derivative:
+
+================================ ============================== ==============================
+Figure                           ``solver_flat_peak``           ``top_strays_after_reset``
+================================ ============================== ==============================
+Spares used                      ``spare_52_and2``              ``spare_09_dff``, ``spare_09_nor2``,
+                                                                ``spare_11_or2``, ``spare_09_and2``
+Supply of the spares             VDD_SR                         VDD, all four
+Distance, spare to its anchor    10.6 um                        4.7 to 13.8 um
+Distance to the farthest cell    45.0 um                        4.4 to 34.5 um
+joined (Manhattan)
+Nets touched                     4 (1 new)                      10 (4 new)
+Nets rerouted beyond those       0                              0
+Wire added, M2 to M7 (um)        +3.0, +23.5, +21.6, +13.0,     -0.2, +14.2, +20.1, +6.6, +46.9,
+                                 +5.1, +1.9                     +8.4
+Vias added                       24                             34
+Sign-off setup, base to ECO      +45.5 to +45.4 ps              +206.2 to +175.1 ps
+Sign-off hold, base to ECO       +12.7 to +12.7 ps              +19.3 to +19.3 ps
+DEF and GDS compares             0 differences                  0 differences
+Moved-cell case                  both compares fail (1 moved,   both compares fail (1 moved,
+                                 2 GDS differences)             2 GDS differences)
+Proof, ECO against patched RTL   full proof, both steps         full proof, both steps; the spare
+                                                                register pairs with
+                                                                ``awaiting_first``
+Proof, release against patched   not equivalent at              no answer: ``awaiting_first`` has
+RTL                              ``u_detect.result[35]``        no partner, the points differ at
+                                                                ``measurement_dropped``
+Directed bench, ECO; release     passes; fails (found is 1      passes; fails (DROPPED 2, not 1)
+                                 with a flat fine peak)
+Power-cycle bench on the ECO     passes, 1,007 of 1,007 bits    passes, 1,007 of 1,007 bits known
+                                 known
+Sign-off checks                  routing, drc, lvs, slack,      routing, drc, lvs, slack,
+                                 electrical, frozen: all pass   electrical, frozen: all pass
+Run time                         1,764 s                        1,170 s
+================================ ============================== ==============================
+
+The spares differ from the base's because the layouts do, while the rule that picks them is the same. The
+derivative's found bit and ``flat`` register stand 65.6 um apart (Manhattan) in its solver, so the AND2 at their
+mean place is 45.0 um from ``flat``, where the base's was 24.2 um from its farthest cell. In the top, three
+spares came from cluster 09 in the south band beside ``measurement_dropped``, and the OR2 came from cluster 11,
+26 um east, because its anchor lies halfway to the clk reset synchronizer at x = 193 um. The top's worst setup path now ends at the spare
+register::
+
+    setup/func/SS  0.17507 ns (at least 0), csi_valid to spare_09_dff/D
+
+That is 31.1 ps below the release's 206.2 ps and far from the bound. ``refused_unclamped`` stopped the stage
+in 1 s with its message (``net _0346_ comes straight from u_solver/det_valid``). Sign-off's drc sampled 37 of
+184 windows of the derivative's solver and 58 of 288 of its top.
+
+The first form of the supply guard, which held a spare to the supply of the cells it joins, was seen to act on
+scratch copies of the derivative's databases, outside the repository, in which one power pin was moved with the
+database API. With ``spare_09_dff``'s VDD pin on VDD_SR, the top's stage
+skipped it and took ``spare_10_dff`` (23.7 um from its anchor, supply VDD)::
+
+    spare spare_09_dff skipped for awaiting_first: its power pin is on VDD_SR, not VDD
+
+With ``spare_52_and2``'s pin on a new net VDD, the solver's stage took ``spare_47_and2`` on VDD_SR. Both stages
+then stopped at the router's marker on the moved pin, which now shorts the rail it sits on. With the VDD pin of
+``u_capture.measurement_dropped`` on VDD_SR, the stage stopped before any change::
+
+    the cells that awaiting_first joins are on more than one supply: VDD (clkbuf_leaf_5_clk, rebuffer1143,
+    u_capture._0700_, u_rst_sync_clk.rst_n_out$_DFF_PN0_); VDD_SR (u_capture.measurement_dropped$_SDFF_PP0_)
+
+After these runs the rule was changed to the level's own rail, with block pins exempt and anchored at their
+shapes (design review, rows 66 and 67), the three spare-choice cases and the clock-slew step were added, and the
+rehearsal was run again in the release 1.6 run (``runs/landscape_1_6.rst``). The two changes join no block pin
+and only cells on their level's rail, so the rule picks the same spares.

@@ -90,11 +90,14 @@ integration notes give. `make port-budgets` measures the worst setup (SS) and ho
 of the integration notes against its budget in every mode, on the top's final netlist and SPEF, and
 `make port-budgets-cases` runs it on bad inputs, each of which must stop it. Both take `VARIANT=landscape` for
 the derivative's layout. `make eco-rehearsal` (about 50 minutes) applies the two rehearsal ECOs of
-`tests/cases/eco_rehearsal/` to the routed databases in `build/` and checks each: the layout and GDS compares
-with the base, the proof against the patched RTL, the directed and power-cycle benches, and sign-off's routing,
-drc, lvs, slack, electrical and frozen checks on a configuration of the patched copy (`runs/eco_rehearsal.rst`).
-These configurations are committed in `signoff/eco/`. They are written by `scripts/eco/signoff_config.py`, and the
-rehearsal fails when the committed file differs from the one that the script writes from the build.
+`tests/cases/eco_rehearsal/` to the routed databases in `build/` (or in `ECO_BASE`, which sign-off takes as
+`-D base`) and checks each: the layout and GDS compares with the base, the proof against the patched RTL, the
+directed and power-cycle benches, and sign-off's routing, drc, lvs, slack, electrical and frozen checks on a
+configuration of the patched copy (`runs/eco_rehearsal.rst`). It takes a spare only on its level's own rail, and
+`VARIANT=landscape` runs it on the derivative's databases. These configurations are committed in
+`signoff/eco/`, the derivative's with `_landscape` in their names. They are written by
+`scripts/eco/signoff_config.py`, and the rehearsal fails when the committed file differs from the one that the
+script writes from the build.
 `make base-identity` compares the base's synthesis netlists, floorplan and final DEFs, GDS and LEFs with
 release 1.4's (`runs/release_1_4.sha256`). `make pictures` draws both final layouts into `runs/` at 1,200 pixels
 on the long side, and `make congestion-picture` runs the solver's global route again on its tree database and
@@ -194,6 +197,7 @@ From the derivative's release run (`runs/landscape_1_5.rst`), with the base's fi
 | Solver size | at most 62,000 cells at synthesis | 55,631 | same |
 | Spare cells | every kind within 20 um of every cell, 1% to 2% | solver 728, 1.13%, 13.69 um; top 234, 4.02% (open), 19.52 um | same |
 | Netlist simulations, proofs, views | as the base | scan, reset-X, power cycle, `rst_n` alone, 68 of 68 bad inputs, pivot start, four full proofs, views check | same |
+| Metal-only ECO rehearsal | as the base | both changes pass all 18 steps on the release 1.5 databases, every spare on its cells' rail; the unclamped change is refused | runs/eco_rehearsal.rst |
 | Regions, bumps | solver on VDD_SR in its own region, bumps of each rail over it on 40 um | VDD 8, VDD_SR 10, VSS 18 pads; no always-on cell in the solver; clamps outside it | doc/landscape.rst |
 
 ## Status
