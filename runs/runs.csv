@@ -46,3 +46,7 @@ solver_release_1_5_base,2026-12-26 12:38,toa_solver,release 1.5 base from a clea
 top_release_1_5_base,2026-12-26 12:38,toa_top,release 1.5 base from a clean checkout: release 1.4's layout rebuilt byte for byte; GDS and views,0.1192,0.000,0.0198,0,0,5909,22208,0.0,landscape_1_5.rst
 solver_release_1_5_landscape,2026-12-26 12:38,toa_solver,release 1.5 landscape derivative from a clean checkout: 220.32 x 77.76 um; GDS and views,0.0455,0.000,0.0127,0,0,64181,,10.65,landscape_1_5.rst
 top_release_1_5_landscape,2026-12-26 12:38,toa_top,release 1.5 landscape derivative from a clean checkout: 235.872 x 118.8 um; tree with ports untimed; GDS and views,0.2062,0.000,0.0193,0,0,5822,,0.0,landscape_1_5.rst
+solver_release_1_6_base,2026-12-26 15:27,toa_solver,release 1.6 base from a clean checkout: release 1.4's layout rebuilt byte for byte; GDS and views; ECO rehearsal,0.0515,0.000,0.0093,0,0,62488,11434,9.93,landscape_1_6.rst
+top_release_1_6_base,2026-12-26 15:27,toa_top,release 1.6 base from a clean checkout: release 1.4's layout rebuilt byte for byte; GDS and views; ECO rehearsal,0.1192,0.000,0.0198,0,0,5909,22208,0.0,landscape_1_6.rst
+solver_release_1_6_landscape,2026-12-26 15:27,toa_solver,release 1.6 landscape derivative from a clean checkout: release 1.5's layout rebuilt byte for byte; GDS and views; ECO rehearsal,0.0455,0.000,0.0127,0,0,64181,,10.65,landscape_1_6.rst
+top_release_1_6_landscape,2026-12-26 15:27,toa_top,release 1.6 landscape derivative from a clean checkout: release 1.5's layout rebuilt byte for byte; GDS and views; ECO rehearsal,0.2062,0.000,0.0193,0,0,5822,,0.0,landscape_1_6.rst
