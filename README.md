@@ -12,6 +12,22 @@ registers, power sequencer, result register and isolation clamps stays on VDD.
 
 <img src="runs/toa_top_landscape_route.png" width="300" alt="toa_top_landscape routed: capture SRAM pairs in the south band, solver block above, east column">
 
+**Release 1.6: commit 09f20fb (design inputs) with its records, the base of release 1.4 unchanged and the
+landscape derivative ready for tape-out, all four levels signed off (SIGNOFF PASS) with `clk` at 1.000 ns.**
+The derivative now has its own metal-only ECO rehearsal on its routed databases (`make VARIANT=landscape
+eco-rehearsal`), with the spares chosen by the base's rule and held to each level's own rail, and the two
+findings of the release 1.5 review are traced: the solver's clock pin, which the tree reaches later in the
+derivative with no margin lost against the read-port window, so the tree stays as built, and the IR margin,
+whose cause was our own check's one-load model of the solver, now replaced by the solver's load at its joints
+(`runs/landscape_1_6.rst`, `runs/ir_solver_joints.rst`). The release runs ran `make signoff views base-identity
+eco-rehearsal SIGNOFF_FLAGS=--record` and `make VARIANT=landscape signoff views eco-rehearsal landscape-identity
+SIGNOFF_FLAGS=--record` side by side from two clean checkouts of 09f20fb with empty build folders, an empty
+`HOME` and a bare `PATH`. All four levels ended with SIGNOFF PASS with sign-off's figures equal to release 1.5's,
+every own check, netlist simulation, view check, proof and all 41 steps of each rehearsal passed, and both
+layouts matched their earlier runs file for file (`make base-identity` against release 1.4, `make
+landscape-identity` against release 1.5). The release commit differs from 09f20fb only in `runs/`, `doc/` and
+this file. The figures below come from these runs.
+
 **Release 1.5: commit a5f8869, two layouts of one design, each signed off at both levels (SIGNOFF PASS) with
 `clk` at 1.000 ns.** The base is release 1.4's block as built: `make signoff views` rebuilds it from the shared
 flow scripts byte for byte (`make base-identity` checks both synthesis netlists, both floorplan and final DEFs,
@@ -22,8 +38,7 @@ section). The release runs (`runs/landscape_1_5.rst`) ran `make signoff views ba
 SIGNOFF_FLAGS=--record` and `make VARIANT=landscape signoff views SIGNOFF_FLAGS=--record` side by side from two
 clean checkouts of a5f8869 with empty build folders, an empty `HOME` and a bare `PATH`; all four levels ended
 with SIGNOFF PASS, and every own check, netlist simulation, view check and proof passed on both. The release
-commit differs from a5f8869 only in `runs/`, `doc/` and this file. The base's figures below are release 1.4's
-(its layout is), and the derivative's come from its run.
+commit differs from a5f8869 only in `runs/`, `doc/` and this file. Its figures are in `runs/landscape_1_5.rst`.
 
 **Release 1.4: the design of commit 5bdaac5, signed off at both levels (SIGNOFF PASS) with `clk` at
 1.000 ns,** and the base of release 1.5. Release 1.4 readies the block for tape-out: both levels carry spare cells for metal-only fixes (56
@@ -44,8 +59,9 @@ records, documents and the figure of the open row in `signoff/pending`.
 the top open on its mutant draw alone. **Release 1.0: commit 7d28875, signed off at both levels**, in
 `runs/release_1_0.rst`. Each stays buildable from its commit: `git checkout b7152aa` (or `65afcd4`, `a6027e0`,
 `7d28875`, or `5bdaac5` for release 1.4), then `make signoff views` in a clean checkout with the locked limits
-beside it, as its own release run did. Release 1.5 builds the base with `make signoff views` and the derivative
-with `make VARIANT=landscape signoff views`.
+beside it, as its own release run did. Releases 1.5 (`a5f8869`) and 1.6 (`09f20fb`) build the base with `make
+signoff views` and the derivative with `make VARIANT=landscape signoff views`, and 1.6 adds `eco-rehearsal` to
+both.
 
 ## What it needs
 
@@ -135,7 +151,7 @@ second step allows exactly those. In the release run the four steps took 96, 3, 
 
 ## Targets and results
 
-### Base (release 1.4's layout, rebuilt in release 1.5)
+### Base (release 1.4's layout, rebuilt in releases 1.5 and 1.6)
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -152,7 +168,7 @@ second step allows exactly those. In the release run the four steps took 96, 3, 
 | Idle standard-cell power (release 1.1) | at most 0.92 mW | 0.487 mW at 1 GHz, 0.455 mW at 900 MHz | runs/own_checks.rst |
 | SRAM clocks in idle (release 1.1) | none toggles | none of the 9 | runs/own_checks.rst |
 | Peak standard-cell power at 1 GHz (release 1.3) | at most 23.4 mW | 21.574 mW (19.433 mW at 900 MHz) | runs/own_checks.rst |
-| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail, every clocked SRAM at 4 mW | VDD 0.97%, VDD_SR 2.00%, VSS 1.48% (both levels, 8 SRAMs clocked) | runs/ir_solver_joints.rst |
+| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail, every clocked SRAM at 4 mW | VDD 0.97%, VDD_SR 2.00%, VSS 1.48% (both levels, 8 SRAMs clocked; release 1.4's model read 0.97, 1.43, 2.10%) | runs/landscape_1_6.rst, runs/ir_solver_joints.rst |
 | Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.33%; top VDD 0.43%, VDD_SR 0.78%, VSS 0.65% | runs/signoff_solver.rst, runs/signoff_top.rst |
 | Power over the peak window, sign-off | (taken at the peak) | solver 23.5 mW, both levels 34.7 mW, at 1 GHz | same |
 | Outline, pins and bumps (releases 1.3, 1.4) | release 1.2's | die and solver outline unchanged, both LEFs identical to release 1.3's | runs/release_1_4.rst |
@@ -166,23 +182,24 @@ second step allows exactly those. In the release run the four steps took 96, 3, 
 | Size | about 48,000 cells (plan) | 55,631 solver and 3,237 top cells at synthesis (sign-off's count) | runs/release_1_4.rst |
 | Solver size (release 1.2) | at most 62,000 cells at synthesis | 55,631, a goal of the solver | runs/release_1_4.rst |
 | Spare cells (release 1.4) | 1% to 2% of each level's placed cells, every kind within 20 um of every cell | solver 728 cells, 1.17%, 15.18 um; top 143 cells, 2.42% (open), 18.68 um | runs/spares_1_4.rst |
-| Metal-only ECO rehearsal (release 1.4) | base layers unchanged, proof, bench, sign-off checks | both changes pass all 18 steps; the unclamped change is refused | runs/eco_rehearsal.rst |
+| Metal-only ECO rehearsal (releases 1.4 and 1.6) | base layers unchanged, proof, bench, sign-off checks | both changes pass all 19 steps with release 1.4's figures; the three spare-choice cases pass (41 of 41 steps) | runs/landscape_1_6.rst, runs/eco_rehearsal.rst |
 | Leakage in the Liberty views (release 1.4) | what the SoC's power flow reads | by rail at SS, TT, FF; 1,251.2 uW at TT (SRAMs 1,160.1) | runs/views.rst |
 
 The SRAMs have typical-only models, so every timing, power and IR figure that passes through them is
 an estimate, and the top's sign-off times the solver by its abstract. The 900 MHz figures come from the
 same layouts with the testbench and the timing at 1.111 ns.
 
-### Landscape derivative (release 1.5)
+### Landscape derivative (releases 1.5 and 1.6)
 
-From the derivative's release run (`runs/landscape_1_5.rst`), with the base's figure beside it where it differs.
+From the derivative's release 1.6 run (`runs/landscape_1_6.rst`), with the base's figure beside it where it
+differs. Its layout is release 1.5's, byte for byte.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Outline | 2:1 within 2%, long side south, at most 28,077.5 um2 | 235.872 x 118.8 um, 1.9855:1, 28,021.6 um2 (goal of the top), target check | runs/landscape_1_5.rst |
+| Outline | 2:1 within 2%, long side south, at most 28,077.5 um2 | 235.872 x 118.8 um, 1.9855:1, 28,021.6 um2 (goal of the top), target check | runs/landscape_1_6.rst |
 | Edges | CSI south (450 ps), results north (500 ps), APB and PMIC east (2.75 ns) | every port on its edge (target check); the base's budgets, all met | doc/integration.rst |
-| Same design | synthesis netlists byte for byte release 1.4's, no RTL change | copies of the base's netlists (SHA-256 2298c5eae16d97b9, d532e0193a6a90cb) | runs/landscape_1_5.rst |
-| `clk` period | 1.000 ns at SS, each level and flat | both levels sign off at 1.000 ns (goal `period_ns` of both) | runs/landscape_1_5.rst |
+| Same design | synthesis netlists byte for byte release 1.4's, no RTL change | copies of the base's netlists (SHA-256 2298c5eae16d97b9, d532e0193a6a90cb) | runs/landscape_1_6.rst |
+| `clk` period | 1.000 ns at SS, each level and flat | both levels sign off at 1.000 ns (goal `period_ns` of both) | runs/landscape_1_6.rst |
 | Setup at SS, sign-off | no negative slack | solver +45.5 ps (base +51.5), top +206.2 ps | same |
 | Hold at FF, sign-off | no negative slack | solver +12.7 ps, top +19.3 ps (base +19.8) | same |
 | Flat timing, both levels | no negative slack | setup +40.8 ps at 1.000 ns and +151.8 ps at 1.111 ns, hold +12.8 ps, every mode | same |
@@ -191,13 +208,14 @@ From the derivative's release run (`runs/landscape_1_5.rst`), with the base's fi
 | Idle standard-cell power | at most 0.92 mW, 15% of the peak | 0.433 mW at 1 GHz (2.01%), 0.406 mW at 900 MHz | same |
 | SRAM clocks in idle | none toggles | none of the 9 | same |
 | Peak standard-cell power at 1 GHz | at most 23.4 mW | 21.523 mW (19.387 mW at 900 MHz) | same |
-| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail | VDD 1.28% (base 0.97), VDD_SR 0.88% (base 2.00), VSS 1.94% (base 1.48) | runs/ir_solver_joints.rst |
-| Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.33%, 0.34%; top VDD 0.55% (base 0.43), VDD_SR 0.23%, VSS 0.58% | runs/landscape_1_5.rst |
+| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail | VDD 1.28% (base 0.97), VDD_SR 0.88% (base 2.00), VSS 1.94% (base 1.48); release 1.5's model read 1.28, 1.06, 2.52% | runs/landscape_1_6.rst, runs/ir_solver_joints.rst |
+| Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.33%, 0.34%; top VDD 0.55% (base 0.43), VDD_SR 0.23%, VSS 0.58% | runs/landscape_1_6.rst |
 | Latency, pivot loop | at most 27,000 cycles, 32 cycles | 24,418 cycles, 31 cycles | same |
 | Solver size | at most 62,000 cells at synthesis | 55,631 | same |
 | Spare cells | every kind within 20 um of every cell, 1% to 2% | solver 728, 1.13%, 13.69 um; top 234, 4.02% (open), 19.52 um | same |
 | Netlist simulations, proofs, views | as the base | scan, reset-X, power cycle, `rst_n` alone, 68 of 68 bad inputs, pivot start, four full proofs, views check | same |
-| Metal-only ECO rehearsal | as the base | both changes pass all 18 steps on the release 1.5 databases, every spare on its cells' rail; the unclamped change is refused | runs/eco_rehearsal.rst |
+| Metal-only ECO rehearsal | as the base | both changes pass all 19 steps on the derivative's own databases, spares by the base's rule on the level's rail (`spare_52_and2`; `spare_09_*`, `spare_11_or2`), setup +45.4 and +175.1 ps after the ECO; the three spare-choice cases pass | runs/landscape_1_6.rst |
+| Solver `clk` pin (release 1.5 review) | read-port window: read clock at most 100 ps after the pin at SS, 121 ps before it at FF | pin at 195.1 ps at SS (base 125.7); read clock 15.7 ps after it at SS, 7.0 ps after at FF; tree unchanged | runs/landscape_1_6.rst |
 | Regions, bumps | solver on VDD_SR in its own region, bumps of each rail over it on 40 um | VDD 8, VDD_SR 10, VSS 18 pads; no always-on cell in the solver; clamps outside it | doc/landscape.rst |
 
 ## Status
@@ -208,8 +226,17 @@ passing, locked since release 1.0), constraints of every mode with a clock-path 
 placement, scan, clock trees, routing and GDS of both levels, the own checks, the netlist simulations,
 the equivalence of the final netlists, the hand-off views with their check, the integration notes with
 the block's outline, pins, clock insertion, power by state at both grades and spare cells, the review table
-with every case of the seven reviews, and CI. Both levels of both layouts, the base and the landscape
-derivative, are signed off at 1.000 ns (SIGNOFF PASS).
+with every case of the eight reviews, and CI. Both levels of both layouts, the base and the landscape
+derivative, are signed off at 1.000 ns (SIGNOFF PASS), and each layout has passed its own ECO rehearsal.
+
+Changes of release 1.6, each with its reason (`runs/landscape_1_6.rst`): the ECO rehearsal on the derivative's
+own databases, with its sign-off configurations committed beside the base's, every spare held to its level's
+rail, a block's pins anchored at their shapes, three spare-choice cases and the clock-pin slew of each ECO
+(design review rows 66 to 70); our own IR check with the solver's load at its joints, traced as the cause of the
+derivative's VSS offset (`runs/ir_solver_joints.rst`, row 71); `make clock-paths`, which traced the solver's
+clock pin, and the flat timing's solver SRAM and result groups, which measured what the later pin costs (rows 69,
+72, 73); `make landscape-identity`; pictures at 1,200 pixels and `make congestion-picture`; and the
+specification's sections made true of both layouts (row 74).
 
 Changes of release 1.5, each with its reason: one set of flow scripts for both outlines, selected by `VARIANT`
 (`flow/outline.tcl` holds both outlines and the capture pairs' places, the floorplan scripts branch on it, and
@@ -257,11 +284,15 @@ Open:
 - On the derivative, the tree built with the ports untimed gains no idle power (0.433 against 0.429 mW with them
   timed) though it gains 87 ps of the top's setup; on the base the same change took idle from 0.487 to 0.414 mW in
   an experiment that the base, kept as built, does not take.
-- Derivative figures worse than the base's, with their causes in `runs/landscape_1_5.rst`: solver setup +45.5
+- Derivative figures worse than the base's, with their causes in `runs/landscape_1_6.rst`: solver setup +45.5
   against +51.5 ps, top hold +19.3 against +19.8 ps, solver clock slew 79.2 against 78.0 ps, SLVT 9.76% against
-  9.07%, own IR on VDD 1.28% and VSS 1.94% against 0.97% and 1.48% (worst at the capture SRAMs in the band,
-  `runs/ir_solver_joints.rst`), the solver's sign-off power 23.76 against 23.52 mW. The ECO rehearsal was not run
-  on the derivative, nor again on the base, whose databases are release 1.4's.
+  9.07%, own IR on VDD 1.28% and VSS 1.94% against 0.97% and 1.48% (worst at the capture SRAMs in the band, where
+  the derivative's straps cross them less well), sign-off's top VDD drop 0.55% against 0.43%, the solver's
+  sign-off power 23.76 against 23.52 mW, and, from the later solver pin, the capture read data's hold at FF
+  +163.3 against +196.1 ps and the result path's setup +240.4 against +348.8 ps.
+- The base's own IR on VDD_SR reads 2.00% with the joint model against 1.43% with the old one, within 3%: its
+  VDD_SR bumps reach the solver's east stacks across 40 um of straps. The base keeps its bumps as built.
+- Our own IR model takes the solver's joint currents from an ideal M7, not from a flat solve of both grids.
 - The top's spare cells are 143, 2.42% of its placed cells, over the share of 1% to 2% that they were asked for
   (`own:spare_share_toa_top` in `signoff/pending`). Its logic lies in a column and a band 330 um long, and 11
   clusters of 13 cells are the fewest that reach every cell within 20 um; 10 left a cell 21.6 um away.
