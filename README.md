@@ -84,7 +84,7 @@ netlist with the RTL, `signoff run --early` on both levels, the floorplan and sc
 covariance and Jacobi units with the patches in `tests/cases/assertion_faults` and passes only when each
 unit's bench fails with the message of the assertion that the patch aims at, and `make ci-landscape`: the
 derivative's solver through global placement with the same stops, its early sign-off (with the lock) and the
-target check of its outline and pins. It took 9 minutes on commit 3880dc0; the equivalence step's budget is
+target check of its outline and pins. It took 8 minutes on commit 8e939d2; the equivalence step's budget is
 1,200 s.
 
 ## Rebuilding
