@@ -48,8 +48,7 @@ folder), and every line matched::
 
 The derivative's synthesis netlists hash as the base's (2298c5eae16d97b9 and d532e0193a6a90cb), which are release
 1.4's. It was seen to fail in a checkout whose build folder held no derivative views (two files could not be
-read). Since no layout file changed, the clock fix that the issue allows for was not needed to redo a level, and
-both derivative levels were signed off again whole in this run all the same.
+read). No layout file changed, and both derivative levels were signed off again whole in this run all the same.
 
 The derivative's ECO rehearsal
 ------------------------------
