@@ -335,6 +335,8 @@ $(UNIT)/%.pass: FORCE | $(UNIT)
 # that an assertion of that unit must fire. The unit's bench runs on the copy
 # in a folder of its own, and the case passes only when the bench fails and
 # its log holds the assertion's message: the case's own, or else the unit's.
+# The copy's path is resolved first, because patch will not write through a
+# symbolic link, such as a build folder linked to another disk.
 FAULTS := build/assertion_faults
 FAULT_PATCHES := tests/cases/assertion_faults
 FAULT_CASES := cov_late_read cov_read_after_write cov_mirror_write_lost jacobi_pivot_on_rotation \
@@ -363,7 +365,7 @@ $(FAULTS)/%.fired: FORCE
 	@[ -f $(FAULT_PATCHES)/$*.patch ] || { echo "$*: no $(FAULT_PATCHES)/$*.patch"; exit 1; }
 	@[ -n "$(fault_hook_$(fault_unit))" ] || { echo "$*: no unit bench for '$(fault_unit)'"; exit 1; }
 	@patch --forward --silent --fuzz=0 --no-backup-if-mismatch --reject-file=- \
-	  --output=$(FAULTS)/$*/toa_$(fault_unit).sv rtl/toa_$(fault_unit).sv $(FAULT_PATCHES)/$*.patch < /dev/null \
+	  --output=$$(realpath $(FAULTS)/$*)/toa_$(fault_unit).sv rtl/toa_$(fault_unit).sv $(FAULT_PATCHES)/$*.patch < /dev/null \
 	  > $(FAULTS)/$*/patch.log 2>&1 || { echo "$*: the patch does not apply to rtl/toa_$(fault_unit).sv"; exit 1; }
 	@mkdir -p $(FAULTS)/$* && { $(MAKE) --no-print-directory UNIT=$(FAULTS)/$* \
 	  $(fault_hook_$(fault_unit))=$(FAULTS)/$*/toa_$(fault_unit).sv $(FAULTS)/$*/$(fault_unit).pass \
