@@ -4,19 +4,25 @@ include tools/tools.mk
 .PHONY: synth-solver floorplan-solver place-solver cts-solver route-solver eco-solver final-solver timing-solver gds-solver abstract-solver synth-top floorplan-top place-top cts-top route-top eco-top final-top timing-top gds-top ci-flow pictures congestion-picture FORCE
 .DELETE_ON_ERROR:
 
-# Each variant lays out in folders of its own (flow/settings.mk); both read
-# the one synthesis netlist of each level, which the base's folders hold.
-SYNTH_SOLVER := build/toa_solver
-SYNTH_TOP := build/toa_top
+# Each variant lays out in folders of its own (flow/settings.mk). The base
+# and the landscape read the one synthesis netlist of each level, which the
+# base's folders hold, and the memory derivative synthesizes its own with its
+# memory wrappers in place of the base's.
+SYNTH_SOLVER := build/toa_solver$(SYNTH_V)
+SYNTH_TOP := build/toa_top$(SYNTH_V)
 SOLVER := build/toa_solver$(V)
 TOP := build/toa_top$(V)
+MEMORY_WRAPPERS := rtl/toa_capture_memory.sv rtl/toa_ram256.sv rtl/toa_regfile.sv
 RTL_FILES := $(wildcard rtl/toa_pkg.sv) $(filter-out rtl/toa_pkg.sv,$(wildcard rtl/*.sv))
+ifeq ($(VARIANT),rf64)
+RTL_FILES := $(filter-out $(MEMORY_WRAPPERS),$(RTL_FILES)) $(patsubst rtl/%,rtl/rf64/%,$(MEMORY_WRAPPERS))
+endif
 SOLVER_RTL ?= $(RTL_FILES)
 TOP_RTL ?= $(RTL_FILES)
-SOLVER_SDC ?= constraints/toa_solver_func.sdc
-SOLVER_SHIFT_SDC ?= constraints/toa_solver_shift.sdc
-TOP_SDC ?= constraints/toa_top_func.sdc
-TOP_SHIFT_SDC ?= constraints/toa_top_shift.sdc
+SOLVER_SDC ?= constraints/toa_solver$(SYNTH_V)_func.sdc
+SOLVER_SHIFT_SDC ?= constraints/toa_solver$(SYNTH_V)_shift.sdc
+TOP_SDC ?= constraints/toa_top$(SYNTH_V)_func.sdc
+TOP_SHIFT_SDC ?= constraints/toa_top$(SYNTH_V)_shift.sdc
 SHIFT_HOLD_SDC ?= constraints/shift_hold_pass.sdc
 SYNTH_MACRO_LIBS := $(MACRO_LIBS)
 

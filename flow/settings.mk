@@ -1,17 +1,21 @@
 # VARIANT
 # The outline that the layout builds: base is release 1.4's (1.6:1, long side
 # west, CSI on the west edge), landscape the derivative on a 2:1 outline with
-# its long side south and CSI on the south edge. The floorplan scripts take
-# the outline, the regions, the pin edges, the macro places and the bump grid
-# from it; every other setting holds for both unless set again at the end.
-# Each variant builds into folders of its own, named with V.
+# its long side south and CSI on the south edge, and rf64 the memory
+# derivative on 64-word register files, on the base's rule and edges. The
+# floorplan scripts take the outline, the regions, the pin edges, the macro
+# places and the bump grid from it; every other setting holds for all unless
+# set again at the end. Each variant builds into folders of its own, named
+# with V. The base and the landscape share one synthesis netlist of each
+# level, and rf64 synthesizes its own from its memory wrappers.
 VARIANT ?= base
-VARIANTS := base landscape
+VARIANTS := base landscape rf64
 ifeq ($(filter $(VARIANT),$(VARIANTS)),)
 $(error VARIANT is '$(VARIANT)', not one of: $(VARIANTS))
 endif
 export VARIANT
 V := $(if $(filter base,$(VARIANT)),,_$(VARIANT))
+SYNTH_V := $(if $(filter rf64,$(VARIANT)),_rf64)
 
 # PLATFORM
 FLOW_HOME ?= /opt/orfs/flow
@@ -131,4 +135,14 @@ SOLVER_SPARE_FITS := 4
 # cell 21.6 um away. That is about 4.3% of its cells.
 TOP_SPARE_CLUSTERS := 18
 TOP_SPARE_FITS := 16
+endif
+
+# MEMORY DERIVATIVE
+# Every 128x64 two-port store is two 64x64 cuts and the bin store two 256x32
+# RAMs side by side (rtl/rf64/), each behind a gate of its own.
+ifeq ($(VARIANT),rf64)
+MACRO_LEFS := $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeram7_256x32.lef
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+FAST_LIB_FILES := $(LIB_FILES_FF) $(MACRO_LIBS)
+export TREE_UNTIMED_PORTS := toa_top
 endif
