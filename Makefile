@@ -96,9 +96,10 @@ $(TOP)/1_synth.v: $(SYNTH_TOP)/1_synth.v | $(TOP)
 	cmp -s $< $@ || cp $< $@
 endif
 
-# The base's pins are frozen, the derivative's placed by a script of its own.
-SOLVER_PINS := $(if $(V),flow/pins_toa_solver$(V).tcl)
-TOP_PINS := $(if $(V),flow/pins_toa_top$(V).tcl)
+# The base's pins are frozen, the landscape's placed by a script of its own,
+# and the memory derivative's taken from the base's.
+SOLVER_PINS := $(if $(filter landscape,$(VARIANT)),flow/pins_toa_solver_landscape.tcl,$(if $(filter rf64,$(VARIANT)),flow/pins_toa_solver.tcl))
+TOP_PINS := $(if $(filter landscape,$(VARIANT)),flow/pins_toa_top_landscape.tcl,$(if $(filter rf64,$(VARIANT)),flow/pins_toa_top_rf64.tcl flow/pins_toa_top.tcl))
 
 solver_layout = DESIGN_NAME=toa_solver SUPPLY_NETS='VDD_SR VSS' PLACE_DONT_USE='$(SOLVER_DONT_USE)' SDC_FILE=$(SOLVER_SDC) RESULTS_DIR=$(SOLVER) \
   LIB_FILES='$(LIB_FILES_SS)' ADDITIONAL_LEFS='$(MACRO_LEFS)' ADDITIONAL_LIBS='$(MACRO_LIBS)'
@@ -292,6 +293,8 @@ runs/toa_solver$(V)_congestion.png: build/pictures/toa_solver$(V)_gcells.txt $(P
 # Each unit's own bench, with the models of the SRAMs and kit cells it needs.
 # Synthesis never reads those models. COV_RTL and JACOBI_RTL replace the
 # unit's file in every bench that holds it, for example with a mutated copy.
+# The memory derivative's bench compares its wrappers, named by the RF64_
+# variables, with the base's single macros.
 UNIT := build/unit
 SRAM_MODELS := rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v
 COV_RTL ?= rtl/toa_cov.sv
@@ -315,7 +318,13 @@ unit_solver := tb/cells/ICGx2_ASAP7_75t_R.v rtl/toa_pkg.sv $(SRAM_MODELS) rtl/to
   rtl/toa_clock_gate.sv rtl/toa_lane.sv rtl/toa_array.sv rtl/toa_pivot.sv $(JACOBI_RTL) $(COV_RTL) \
   rtl/toa_steer.sv rtl/toa_select.sv rtl/toa_scan.sv rtl/toa_detect.sv rtl/toa_seq.sv rtl/toa_solver.sv \
   +cases=tests/cases
-UNIT_BENCHES := capture result stats regfile clock_gate power regs steer detect cov jacobi scan solver
+RF64_CAPTURE_RTL ?= rtl/rf64/toa_capture_memory.sv
+RF64_REGFILE_RTL ?= rtl/rf64/toa_regfile.sv
+RF64_RAM_RTL ?= rtl/rf64/toa_ram256.sv
+RF64_SRAM_MODELS ?= rtl/macros/fakeregfile_64x64.v rtl/macros/fakeram7_256x32.v
+unit_rf64_memory := tb/cells/ICGx2_ASAP7_75t_R.v rtl/toa_clock_gate.sv $(SRAM_MODELS) $(RF64_SRAM_MODELS) \
+  $(RF64_CAPTURE_RTL) $(RF64_REGFILE_RTL) $(RF64_RAM_RTL)
+UNIT_BENCHES := capture result stats regfile clock_gate power regs steer detect cov jacobi scan solver rf64_memory
 
 .PHONY: unit
 unit: $(addprefix $(UNIT)/,$(addsuffix .pass,$(UNIT_BENCHES)))

@@ -20,12 +20,21 @@ initialize_floorplan -site $::env(PLACE_SITE) -die_area [list 0 0 $width $height
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # SRAMS
-set regfiles [instances_of fakeregfile_128x64]
+if {$variant eq "rf64"} {
+  set regfiles [instances_of fakeregfile_64x64]
+  set scores [instances_of fakeram7_256x32]
+  set stack_cuts 4
+  set score_cuts 2
+} else {
+  set regfiles [instances_of fakeregfile_128x64]
+  set scores [instances_of fakeram_256x64]
+  set stack_cuts 2
+  set score_cuts 1
+}
 set covariance [lsearch -all -inline $regfiles *cov_mem*]
 set eigenvector [lsearch -all -inline $regfiles *eig_mem*]
-set scores [instances_of fakeram_256x64]
-if {[llength $covariance] != 2 || [llength $eigenvector] != 2 || [llength $scores] != 1} {
-  error "expected two covariance, two eigenvector and one scan SRAM"
+if {[llength $covariance] != $stack_cuts || [llength $eigenvector] != $stack_cuts || [llength $scores] != $score_cuts} {
+  error "expected $stack_cuts covariance, $stack_cuts eigenvector and $score_cuts scan SRAMs"
 }
 
 # Each regfile has 210 signal pins on its west edge (M4), one every 0.16 um.
@@ -49,7 +58,40 @@ set micron [$block getDbUnitsPerMicron]
 set core_east [expr {double([$core xMax]) / $micron}]
 set core_south [expr {double([$core yMin]) / $micron}]
 
-if {$variant eq "landscape"} {
+if {$variant eq "rf64"} {
+  # The two bin-store cuts and the two stacks of four regfile cuts stand in
+  # two columns against the east edge, every pin facing west: the eastern
+  # column's pins leave through the base's 10.08 um channel between them, which
+  # runs their whole height. The bin-store pair sits lowest, beside the
+  # detector and the result path, and 8.64 um above the core's south edge,
+  # so that the base's south pins under the columns (configuration and scan,
+  # x 79 to 87 um) reach the logic below them. The covariance stack stands
+  # beside the pivot unit as in the base.
+  # The cuts of a stack stand 28.08 um apart, 28 um snapped up to the 2.16 um
+  # grid: at 28 um every other cut's pins fell between the M4 tracks.
+  set regfile_height $rf64_regfile_height
+  set stack_pitch [snap $regfile_height 2.16]
+  set ram_width 8.36
+  set pin_halo $rf64_pin_halo
+  set eigen_x [expr {[on_grid [expr {$core_east - $regfile_width}] 0.432] - 0.216}]
+  set covariance_x [expr {[on_grid [expr {$eigen_x - $channel - $regfile_width}] 0.432] - 0.216}]
+  set ram_y [on_grid [expr {$core_south + 8.64 + 2.16}] 2.16]
+  set ram_places [list [list [expr {$covariance_x - 0.216}] $ram_y] [list [expr {$eigen_x - 0.216}] $ram_y]]
+  foreach name [lsort -decreasing $scores] place $ram_places {
+    place_macro -macro_name $name -location $place -orientation R0 -exact
+  }
+  set ram_x [expr {$covariance_x - 0.216}]
+  set stack_y [on_grid [expr {$ram_y + $ram_height + 2 * $side_halo + 2.16}] 2.16]
+  foreach name $eigenvector offset {0 1 2 3} {
+    place_macro -macro_name $name -orientation R0 -exact \
+      -location [list $eigen_x [expr {$stack_y + $offset * $stack_pitch}]]
+  }
+  foreach name $covariance offset {0 1 2 3} {
+    place_macro -macro_name $name -orientation R0 -exact \
+      -location [list $covariance_x [expr {$stack_y + $offset * $stack_pitch}]]
+  }
+  set stack_top [expr {$stack_y + 3 * $stack_pitch + $regfile_height}]
+} elseif {$variant eq "landscape"} {
   # Every macro stands against the north edge, since the south edge takes
   # the CSI read ports and the array's input muxes. The scan SRAM holds the
   # north-east corner, pins facing the detector, and the base's stacks stand
@@ -101,7 +143,18 @@ if {$variant eq "landscape"} {
 }
 
 # KEEP-OUTS
-if {$variant eq "landscape"} {
+if {$variant eq "rf64"} {
+  # The columns, their channel and the western pin halo are cut out whole
+  # from the bin-store pair's bottom to the stacks' top, gaps between cuts
+  # included, and so are the rows just outside the columns' halos below and
+  # above, as in the base.
+  set row_height 0.27
+  keep_out [expr {$ram_x - $pin_halo}] $ram_y $core_east $stack_top
+  foreach {bottom top} [list [expr {$ram_y - $side_halo - $row_height}] $ram_y \
+                             $stack_top [expr {$stack_top + $side_halo + $row_height}]] {
+    keep_out [expr {$ram_x - $pin_halo}] $bottom $core_east $top
+  }
+} elseif {$variant eq "landscape"} {
   # As in the base, with the cut lines ending at the eigenvector stack's
   # halo. Its east side faces logic here and is cut as well, and so are the
   # lines below and above the scan SRAM.

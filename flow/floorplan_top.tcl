@@ -70,11 +70,49 @@ set regfile_width 8.36
 set regfile_height 33.6
 set side_halo 1.08
 set pin_halo 2.16
-set capture [instances_of fakeregfile_128x64]
-if {[llength $capture] != 4} {
-  error "expected four capture SRAMs, found [llength $capture]"
+if {$variant eq "rf64"} {
+  set capture_master fakeregfile_64x64
+  set capture_cuts 8
+} else {
+  set capture_master fakeregfile_128x64
+  set capture_cuts 4
 }
-if {$variant eq "landscape"} {
+set capture [instances_of $capture_master]
+if {[llength $capture] != $capture_cuts} {
+  error "expected $capture_cuts capture SRAMs, found [llength $capture]"
+}
+if {$variant eq "rf64"} {
+  # Four facing pairs up the west edge at equal gaps, chain 0 at the south
+  # end: half 0 MY at the edge and half 1 R0 east of the pair's logic
+  # channel, so that every pin faces the channel and the read selection in
+  # it. The half-1 cut's east side and the rows just outside the halos
+  # above and below are cut, as in the base.
+  set regfile_height $rf64_regfile_height
+  set pin_halo $rf64_pin_halo
+  set gap [expr {($core_north - $core_south - 4 * $regfile_height) / 5}]
+  if {$gap < $side_halo} {
+    error "the capture pairs do not fit the west edge"
+  }
+  set west_x [on_grid [expr {$core_west + 0.431}] 0.432]
+  set channel_west [expr {$west_x + $regfile_width}]
+  set east_x [expr {[on_grid [expr {$channel_west + 2 * $pin_halo + $rf64_capture_logic + 0.216}] 0.432] - 0.216}]
+  set column_east [expr {$east_x + $regfile_width + $side_halo}]
+  set capture_x [list $west_x $east_x]
+  set capture_y {}
+  foreach chain {0 1 2 3} {
+    set y [on_grid [expr {$core_south + $gap + $chain * ($regfile_height + $gap)}] 2.16]
+    set top [expr {$y + $regfile_height}]
+    place_macro -macro_name u_csi_mem$chain.u_cut0 -location [list $west_x $y] -orientation MY -exact
+    place_macro -macro_name u_csi_mem$chain.u_cut1 -location [list $east_x $y] -orientation R0 -exact
+    lappend capture_y $y
+    keep_out $channel_west $y [expr {$channel_west + $pin_halo}] $top
+    keep_out [expr {$east_x - $pin_halo}] $y $east_x $top
+    keep_out [expr {$east_x + $regfile_width}] $y $column_east $top
+    foreach {bottom upper} [list [expr {$y - $side_halo - 0.27}] $y $top [expr {$top + $side_halo + 0.27}]] {
+      keep_out $core_west $bottom $column_east $upper
+    }
+  }
+} elseif {$variant eq "landscape"} {
   # Upright on the south band in two facing pairs, chain 0 MY and chain 1
   # R0 around the first channel, chains 2 and 3 around the second, so that
   # every pin faces the capture logic and the solver's read ports above it.
@@ -136,6 +174,8 @@ source [file join [file dirname [info script]] pdn_top.tcl]
 # The landscape top's pins are placed from its floorplan.
 if {$variant eq "landscape"} {
   source [file join [file dirname [info script]] pins_toa_top_landscape.tcl]
+} elseif {$variant eq "rf64"} {
+  source [file join [file dirname [info script]] pins_toa_top_rf64.tcl]
 } else {
   source [file join [file dirname [info script]] pins_toa_top.tcl]
 }

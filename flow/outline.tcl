@@ -70,6 +70,28 @@ if {$variant eq "landscape"} {
   set frozen_top $landscape_top
 }
 
+# MEMORY DERIVATIVE OUTLINE
+# The base's rule on the derivative's own netlists: the solver at the target
+# utilization with its ten cuts, the top the smallest 1.6:1 rectangle around
+# it. The west column holds the eight capture cuts in four facing pairs (half
+# 0 MY at the edge, half 1 R0 east of a logic channel), which a 20 um column
+# cannot: two cuts, two pin halos, the channel's 10 um of logic as in the
+# landscape's pairs, and the side halo. The 64-word cut has 210 pins on 28 um,
+# 19% denser than the 128-word one's 212 on 33.6 um, so its pin halos are
+# 2.592 um where the base's are 2.16. The outline that release 1.7's netlists
+# give is frozen as the goal of sign-off.
+set rf64_regfile_height 28.0
+set rf64_pin_halo 2.592
+set rf64_capture_logic 10.0
+set rf64_solver {104.976 209.52}
+set rf64_top {143.424 231.12}
+
+if {$variant eq "rf64"} {
+  set west_column [expr {2 * 8.36 + 2 * $rf64_pin_halo + $rf64_capture_logic + 1.08}]
+  set frozen_solver $rf64_solver
+  set frozen_top $rf64_top
+}
+
 # CAPTURE PAIRS
 # The landscape top's capture SRAMs stand in two facing pairs, chain 0 (MY,
 # pins east) and chain 1 (R0, pins west) around one logic channel, chains 2

@@ -46,7 +46,7 @@ add_pdn_connect -grid solver -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM STRAPS
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1.08 1.08 1.08 1.08} \
-  -cells fakeregfile_128x64
+  -cells $capture_master
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -110,7 +110,7 @@ def pin_side(box):
 
 
 def is_sram(master):
-    return re.match(r"fake(ram|regfile)_", master) is not None
+    return re.match(r"fake(ram7?|regfile)_", master) is not None
 
 
 class Canvas:

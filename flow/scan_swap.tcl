@@ -38,6 +38,7 @@ puts "scan swap: $swapped flops"
 # the floorplan, since its chain would not shift.
 set test_mode [$block findNet test_mode]
 set joined 0
+set kept 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
     continue
@@ -54,6 +55,13 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
     error "clock gate [$inst getName] has its test enable on [$net getName], neither test_mode nor a tie"
   }
+  # A gate that the RTL instantiates keeps its tie. Only the memory
+  # derivative's cut gates have one, since their wrappers have no test port,
+  # and no register is clocked behind them.
+  if {![string match {*clockgate$*} [$inst getName]]} {
+    incr kept
+    continue
+  }
   if {$test_mode eq "NULL"} {
     error "no test_mode net for the test enable of [$inst getName]"
   }
@@ -61,4 +69,4 @@ foreach inst [$block getInsts] {
   $test_pin connect $test_mode
   incr joined
 }
-puts "clock gates joined to test_mode: $joined"
+puts "clock gates joined to test_mode: $joined, kept on their ties: $kept"

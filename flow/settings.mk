@@ -145,4 +145,8 @@ MACRO_LEFS := $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeram7_256x32.lef
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_256x32.lib
 FAST_LIB_FILES := $(LIB_FILES_FF) $(MACRO_LIBS)
 export TREE_UNTIMED_PORTS := toa_top
+SOLVER_SPARE_CLUSTERS := 56
+SOLVER_SPARE_FITS := 4
+TOP_SPARE_CLUSTERS := 14
+TOP_SPARE_FITS := 16
 endif

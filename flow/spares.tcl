@@ -129,17 +129,17 @@ proc farthest_point_fit {samples clusters first} {
 }
 
 # Every other row is sampled every 2 um, so that strips of a few rows
-# between macros count too. The landscape's rows are cut into two or three
-# spans at most heights, where taking every other span left the whole east
-# side of the stacks unsampled, so there every span of every other row
-# height is taken.
+# between macros count too. The landscape's and the memory derivative's rows
+# are cut into two or three spans at most heights, where taking every other
+# span left the whole east side of the stacks unsampled, so there every span
+# of every other row height is taken.
 set samples {}
 set sample_step [expr {round(2.0 * $micron)}]
 set row_index 0
 set first_y [lindex $rows 0 1]
 foreach row $rows {
   lassign $row left y right
-  if {$variant eq "landscape"} {
+  if {$variant in {landscape rf64}} {
     if {(($y - $first_y) / $row_height) % 2 == 0} {
       continue
     }

@@ -1,6 +1,6 @@
 set level $::env(TARGET_LEVEL)
 set variant [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : "base"}]
-if {$variant ni {base landscape}} {
+if {$variant ni {base landscape rf64}} {
   error "unknown variant $variant"
 }
 set def_file $::env(TARGET_DEF)
@@ -54,7 +54,7 @@ proc area_um2 {box} {
 }
 
 # OUTLINE
-if {$level eq "toa_top" && $variant eq "base"} {
+if {$level eq "toa_top" && $variant in {base rf64}} {
   set ratio [expr {double([$die dy]) / [$die dx]}]
   verdict aspect [expr {abs($ratio - 1.6) <= 0.016}] \
     [format "die %.2f x %.2f um, height over width %.3f (1.6, long side west)" [um [$die dx]] [um [$die dy]] $ratio]
@@ -130,7 +130,8 @@ if {$level eq "toa_top"} {
 
 # MACROS
 set side_halo [um [expr {round(1.08 * $micron)}]]
-set pin_halo [um [expr {round(2.16 * $micron)}]]
+# The memory derivative's cuts have 210 pins on 28 um and keep 2.592 um.
+set pin_halo [um [expr {round(($variant eq "rf64" ? 2.592 : 2.16) * $micron)}]]
 
 # Side of the macro that holds its signal pins, as placed.
 proc pin_side {inst} {
@@ -204,7 +205,7 @@ foreach inst $macros {
   }
 }
 verdict halos [expr {[llength $macros] > 0 && ![llength $crowded]}] \
-  "1.08 um strips, 2.16 um on the pin side [join $crowded {, }]"
+  [format "1.08 um strips, %.3f um on the pin side %s" $pin_halo [join $crowded {, }]]
 
 # PINS
 proc edge_of {bterm} {
