@@ -84,7 +84,12 @@ names = [
 ]
 reason = "bits 63:48 of each chain's capture SRAM word are zero by the word format, so the solver never reads them"
 
-# DIE OUTLINE
+# Die outline of the memory derivative: 104.976 x 209.520 um, from 53% starting utilization of its own
+# synthesis with its ten cuts at 1.6:1, long side west (flow/outline.tcl).
+[[goal]]
+figure = "die_area_um2"
+max = 21994.57
+
 # Targets of release 1.2: the solver at most 62,000 cells at synthesis, 20% under release 1.1's 77,767, and
 # the latency at most 27,000 cycles, 10% under the specification's bound.
 [[goal]]
@@ -95,7 +100,7 @@ max = 62000
 figure = "bench_max_latency_cycles"
 max = 27000
 
-# Speed grade of release 1.3: clk at 1.000 ns on release 1.2's outline and pins. The figure is the period of
+# Speed grade of release 1.3, held on the derivative: clk at 1.000 ns. The figure is the period of
 # the first clock that the functional SDC creates, clk.
 [[goal]]
 figure = "period_ns"

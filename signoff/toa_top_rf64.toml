@@ -18,6 +18,7 @@ model = ["rtl/macros/fakeram7_256x32.v"]
 name = "toa_solver"
 lef = "build/toa_solver_rf64/toa_solver.lef"
 gds = "build/toa_solver_rf64/6_final.gds"
+report = "build/signoff/toa_solver_rf64/report.json"
 lib = { slow = "build/toa_solver_rf64/toa_solver_SS.lib", typical = "build/toa_solver_rf64/toa_solver_TT.lib", fast = "build/toa_solver_rf64/toa_solver_FF.lib" }
 
 [[mode]]
@@ -35,16 +36,16 @@ sdc = ["constraints/toa_top_rf64_shift.sdc"]
 [power]
 # Power, and the IR drop at that power, over the peak window that the workload run prints: covariance
 # accumulation of one measurement while the next CSI arrives.
-sources.VDD = [["M9", 3.728, 6.000], ["M9", 3.728, 8.000], ["M9", 3.728, 10.000], ["M9", 3.728, 12.000], ["M9", 3.728, 14.000], ["M9", 3.728, 16.000], ["M9", 3.728, 18.000], ["M9", 3.728, 20.000], ["M9", 3.728, 22.000], ["M9", 3.728, 46.000], ["M9", 3.728, 48.000], ["M9", 3.728, 50.000], ["M9", 3.728, 52.000], ["M9", 3.728, 54.000], ["M9", 3.728, 56.000], ["M9", 3.728, 58.000], ["M9", 3.728, 60.000], ["M9", 3.728, 62.000], ["M9", 3.728, 86.000], ["M9", 3.728, 88.000], ["M9", 3.728, 90.000], ["M9", 3.728, 92.000], ["M9", 3.728, 94.000], ["M9", 3.728, 96.000], ["M9", 3.728, 98.000], ["M9", 3.728, 100.000], ["M9", 3.728, 102.000], ["M9", 3.728, 126.000], ["M9", 3.728, 128.000], ["M9", 3.728, 130.000], ["M9", 3.728, 132.000], ["M9", 3.728, 134.000], ["M9", 3.728, 136.000], ["M9", 3.728, 138.000], ["M9", 3.728, 140.000], ["M9", 3.728, 142.000], ["M9", 3.728, 166.000], ["M9", 3.728, 168.000], ["M9", 3.728, 170.000], ["M9", 3.728, 172.000], ["M9", 3.728, 174.000], ["M9", 3.728, 176.000], ["M9", 3.728, 178.000], ["M9", 3.728, 180.000], ["M9", 3.728, 182.000], ["M9", 14.528, 6.000], ["M9", 14.528, 8.000], ["M9", 14.528, 10.000], ["M9", 14.528, 12.000], ["M9", 14.528, 14.000], ["M9", 14.528, 16.000], ["M9", 14.528, 18.000], ["M9", 14.528, 20.000], ["M9", 14.528, 22.000], ["M9", 14.528, 46.000], ["M9", 14.528, 48.000], ["M9", 14.528, 50.000], ["M9", 14.528, 52.000], ["M9", 14.528, 54.000], ["M9", 14.528, 56.000], ["M9", 14.528, 58.000], ["M9", 14.528, 60.000], ["M9", 14.528, 62.000], ["M9", 14.528, 86.000], ["M9", 14.528, 88.000], ["M9", 14.528, 90.000], ["M9", 14.528, 92.000], ["M9", 14.528, 94.000], ["M9", 14.528, 96.000], ["M9", 14.528, 98.000], ["M9", 14.528, 100.000], ["M9", 14.528, 102.000], ["M9", 14.528, 126.000], ["M9", 14.528, 128.000], ["M9", 14.528, 130.000], ["M9", 14.528, 132.000], ["M9", 14.528, 134.000], ["M9", 14.528, 136.000], ["M9", 14.528, 138.000], ["M9", 14.528, 140.000], ["M9", 14.528, 142.000], ["M9", 14.528, 166.000], ["M9", 14.528, 168.000], ["M9", 14.528, 170.000], ["M9", 14.528, 172.000], ["M9", 14.528, 174.000], ["M9", 14.528, 176.000], ["M9", 14.528, 178.000], ["M9", 14.528, 180.000], ["M9", 14.528, 182.000], ["M9", 46.928, 6.000], ["M9", 46.928, 8.000], ["M9", 46.928, 10.000], ["M9", 46.928, 12.000], ["M9", 46.928, 14.000], ["M9", 46.928, 16.000], ["M9", 46.928, 18.000], ["M9", 90.128, 6.000], ["M9", 90.128, 8.000], ["M9", 90.128, 10.000], ["M9", 90.128, 12.000], ["M9", 90.128, 14.000], ["M9", 90.128, 16.000], ["M9", 90.128, 18.000]]
-sources.VDD_SR = [["M9", 46.928, 46.000], ["M9", 46.928, 48.000], ["M9", 46.928, 50.000], ["M9", 46.928, 52.000], ["M9", 46.928, 54.000], ["M9", 46.928, 56.000], ["M9", 46.928, 58.000], ["M9", 46.928, 60.000], ["M9", 46.928, 62.000], ["M9", 46.928, 86.000], ["M9", 46.928, 88.000], ["M9", 46.928, 90.000], ["M9", 46.928, 92.000], ["M9", 46.928, 94.000], ["M9", 46.928, 96.000], ["M9", 46.928, 98.000], ["M9", 46.928, 100.000], ["M9", 46.928, 102.000], ["M9", 46.928, 126.000], ["M9", 46.928, 128.000], ["M9", 46.928, 130.000], ["M9", 46.928, 132.000], ["M9", 46.928, 134.000], ["M9", 46.928, 136.000], ["M9", 46.928, 138.000], ["M9", 46.928, 140.000], ["M9", 46.928, 142.000], ["M9", 46.928, 166.000], ["M9", 46.928, 168.000], ["M9", 46.928, 170.000], ["M9", 46.928, 172.000], ["M9", 46.928, 174.000], ["M9", 46.928, 176.000], ["M9", 46.928, 178.000], ["M9", 46.928, 180.000], ["M9", 46.928, 182.000], ["M9", 90.128, 46.000], ["M9", 90.128, 48.000], ["M9", 90.128, 50.000], ["M9", 90.128, 52.000], ["M9", 90.128, 54.000], ["M9", 90.128, 56.000], ["M9", 90.128, 58.000], ["M9", 90.128, 60.000], ["M9", 90.128, 62.000], ["M9", 90.128, 86.000], ["M9", 90.128, 88.000], ["M9", 90.128, 90.000], ["M9", 90.128, 92.000], ["M9", 90.128, 94.000], ["M9", 90.128, 96.000], ["M9", 90.128, 98.000], ["M9", 90.128, 100.000], ["M9", 90.128, 102.000], ["M9", 90.128, 126.000], ["M9", 90.128, 128.000], ["M9", 90.128, 130.000], ["M9", 90.128, 132.000], ["M9", 90.128, 134.000], ["M9", 90.128, 136.000], ["M9", 90.128, 138.000], ["M9", 90.128, 140.000], ["M9", 90.128, 142.000], ["M9", 90.128, 166.000], ["M9", 90.128, 168.000], ["M9", 90.128, 170.000], ["M9", 90.128, 172.000], ["M9", 90.128, 174.000], ["M9", 90.128, 176.000], ["M9", 90.128, 178.000], ["M9", 90.128, 180.000], ["M9", 90.128, 182.000]]
-sources.VSS = [["M9", 17.128, 26.000], ["M9", 17.128, 28.000], ["M9", 17.128, 30.000], ["M9", 17.128, 32.000], ["M9", 17.128, 34.000], ["M9", 17.128, 36.000], ["M9", 17.128, 38.000], ["M9", 17.128, 40.000], ["M9", 17.128, 42.000], ["M9", 17.128, 66.000], ["M9", 17.128, 68.000], ["M9", 17.128, 70.000], ["M9", 17.128, 72.000], ["M9", 17.128, 74.000], ["M9", 17.128, 76.000], ["M9", 17.128, 78.000], ["M9", 17.128, 80.000], ["M9", 17.128, 82.000], ["M9", 17.128, 106.000], ["M9", 17.128, 108.000], ["M9", 17.128, 110.000], ["M9", 17.128, 112.000], ["M9", 17.128, 114.000], ["M9", 17.128, 116.000], ["M9", 17.128, 118.000], ["M9", 17.128, 120.000], ["M9", 17.128, 122.000], ["M9", 17.128, 146.000], ["M9", 17.128, 148.000], ["M9", 17.128, 150.000], ["M9", 17.128, 152.000], ["M9", 17.128, 154.000], ["M9", 17.128, 156.000], ["M9", 17.128, 158.000], ["M9", 17.128, 160.000], ["M9", 17.128, 162.000], ["M9", 17.128, 186.000], ["M9", 17.128, 188.000], ["M9", 17.128, 190.000], ["M9", 17.128, 192.000], ["M9", 17.128, 194.000], ["M9", 17.128, 196.000], ["M9", 17.128, 198.000], ["M9", 17.128, 200.000], ["M9", 17.128, 202.000], ["M9", 60.328, 26.000], ["M9", 60.328, 28.000], ["M9", 60.328, 30.000], ["M9", 60.328, 32.000], ["M9", 60.328, 34.000], ["M9", 60.328, 36.000], ["M9", 60.328, 38.000], ["M9", 60.328, 40.000], ["M9", 60.328, 42.000], ["M9", 60.328, 66.000], ["M9", 60.328, 68.000], ["M9", 60.328, 70.000], ["M9", 60.328, 72.000], ["M9", 60.328, 74.000], ["M9", 60.328, 76.000], ["M9", 60.328, 78.000], ["M9", 60.328, 80.000], ["M9", 60.328, 82.000], ["M9", 60.328, 106.000], ["M9", 60.328, 108.000], ["M9", 60.328, 110.000], ["M9", 60.328, 112.000], ["M9", 60.328, 114.000], ["M9", 60.328, 116.000], ["M9", 60.328, 118.000], ["M9", 60.328, 120.000], ["M9", 60.328, 122.000], ["M9", 60.328, 146.000], ["M9", 60.328, 148.000], ["M9", 60.328, 150.000], ["M9", 60.328, 152.000], ["M9", 60.328, 154.000], ["M9", 60.328, 156.000], ["M9", 60.328, 158.000], ["M9", 60.328, 160.000], ["M9", 60.328, 162.000], ["M9", 60.328, 186.000], ["M9", 60.328, 188.000], ["M9", 60.328, 190.000], ["M9", 60.328, 192.000], ["M9", 60.328, 194.000], ["M9", 60.328, 196.000], ["M9", 60.328, 198.000], ["M9", 60.328, 200.000], ["M9", 60.328, 202.000], ["M9", 92.728, 26.000], ["M9", 92.728, 28.000], ["M9", 92.728, 30.000], ["M9", 92.728, 32.000], ["M9", 92.728, 34.000], ["M9", 92.728, 36.000], ["M9", 92.728, 38.000], ["M9", 92.728, 40.000], ["M9", 92.728, 42.000], ["M9", 92.728, 66.000], ["M9", 92.728, 68.000], ["M9", 92.728, 70.000], ["M9", 92.728, 72.000], ["M9", 92.728, 74.000], ["M9", 92.728, 76.000], ["M9", 92.728, 78.000], ["M9", 92.728, 80.000], ["M9", 92.728, 82.000], ["M9", 92.728, 106.000], ["M9", 92.728, 108.000], ["M9", 92.728, 110.000], ["M9", 92.728, 112.000], ["M9", 92.728, 114.000], ["M9", 92.728, 116.000], ["M9", 92.728, 118.000], ["M9", 92.728, 120.000], ["M9", 92.728, 122.000], ["M9", 92.728, 146.000], ["M9", 92.728, 148.000], ["M9", 92.728, 150.000], ["M9", 92.728, 152.000], ["M9", 92.728, 154.000], ["M9", 92.728, 156.000], ["M9", 92.728, 158.000], ["M9", 92.728, 160.000], ["M9", 92.728, 162.000], ["M9", 92.728, 186.000], ["M9", 92.728, 188.000], ["M9", 92.728, 190.000], ["M9", 92.728, 192.000], ["M9", 92.728, 194.000], ["M9", 92.728, 196.000], ["M9", 92.728, 198.000], ["M9", 92.728, 200.000], ["M9", 92.728, 202.000], ["M9", 103.528, 26.000], ["M9", 103.528, 28.000], ["M9", 103.528, 30.000], ["M9", 103.528, 32.000], ["M9", 103.528, 34.000], ["M9", 103.528, 36.000], ["M9", 103.528, 38.000], ["M9", 103.528, 40.000], ["M9", 103.528, 42.000], ["M9", 103.528, 66.000], ["M9", 103.528, 68.000], ["M9", 103.528, 70.000], ["M9", 103.528, 72.000], ["M9", 103.528, 74.000], ["M9", 103.528, 76.000], ["M9", 103.528, 78.000], ["M9", 103.528, 80.000], ["M9", 103.528, 82.000], ["M9", 103.528, 106.000], ["M9", 103.528, 108.000], ["M9", 103.528, 110.000], ["M9", 103.528, 112.000], ["M9", 103.528, 114.000], ["M9", 103.528, 116.000], ["M9", 103.528, 118.000], ["M9", 103.528, 120.000], ["M9", 103.528, 122.000], ["M9", 103.528, 146.000], ["M9", 103.528, 148.000], ["M9", 103.528, 150.000], ["M9", 103.528, 152.000], ["M9", 103.528, 154.000], ["M9", 103.528, 156.000], ["M9", 103.528, 158.000], ["M9", 103.528, 160.000], ["M9", 103.528, 162.000], ["M9", 103.528, 186.000], ["M9", 103.528, 188.000], ["M9", 103.528, 190.000], ["M9", 103.528, 192.000], ["M9", 103.528, 194.000], ["M9", 103.528, 196.000], ["M9", 103.528, 198.000], ["M9", 103.528, 200.000], ["M9", 103.528, 202.000]]
+sources.VDD = [["M9", 6.752, 6.000], ["M9", 6.752, 8.000], ["M9", 6.752, 10.000], ["M9", 6.752, 12.000], ["M9", 6.752, 14.000], ["M9", 6.752, 16.000], ["M9", 6.752, 18.000], ["M9", 6.752, 20.000], ["M9", 6.752, 22.000], ["M9", 6.752, 46.000], ["M9", 6.752, 48.000], ["M9", 6.752, 50.000], ["M9", 6.752, 52.000], ["M9", 6.752, 54.000], ["M9", 6.752, 56.000], ["M9", 6.752, 58.000], ["M9", 6.752, 60.000], ["M9", 6.752, 62.000], ["M9", 6.752, 86.000], ["M9", 6.752, 88.000], ["M9", 6.752, 90.000], ["M9", 6.752, 92.000], ["M9", 6.752, 94.000], ["M9", 6.752, 96.000], ["M9", 6.752, 98.000], ["M9", 6.752, 100.000], ["M9", 6.752, 102.000], ["M9", 6.752, 126.000], ["M9", 6.752, 128.000], ["M9", 6.752, 130.000], ["M9", 6.752, 132.000], ["M9", 6.752, 134.000], ["M9", 6.752, 136.000], ["M9", 6.752, 138.000], ["M9", 6.752, 140.000], ["M9", 6.752, 142.000], ["M9", 6.752, 166.000], ["M9", 6.752, 168.000], ["M9", 6.752, 170.000], ["M9", 6.752, 172.000], ["M9", 6.752, 174.000], ["M9", 6.752, 176.000], ["M9", 6.752, 178.000], ["M9", 6.752, 180.000], ["M9", 6.752, 182.000], ["M9", 6.752, 206.000], ["M9", 6.752, 208.000], ["M9", 6.752, 210.000], ["M9", 6.752, 212.000], ["M9", 6.752, 214.000], ["M9", 6.752, 216.000], ["M9", 6.752, 218.000], ["M9", 6.752, 220.000], ["M9", 6.752, 222.000], ["M9", 49.952, 6.000], ["M9", 49.952, 8.000], ["M9", 49.952, 10.000], ["M9", 49.952, 12.000], ["M9", 49.952, 14.000], ["M9", 49.952, 16.000], ["M9", 49.952, 18.000], ["M9", 82.352, 6.000], ["M9", 82.352, 8.000], ["M9", 82.352, 10.000], ["M9", 82.352, 12.000], ["M9", 82.352, 14.000], ["M9", 82.352, 16.000], ["M9", 82.352, 18.000], ["M9", 93.152, 6.000], ["M9", 93.152, 8.000], ["M9", 93.152, 10.000], ["M9", 93.152, 12.000], ["M9", 93.152, 14.000], ["M9", 93.152, 16.000], ["M9", 93.152, 18.000], ["M9", 125.552, 6.000], ["M9", 125.552, 8.000], ["M9", 125.552, 10.000], ["M9", 125.552, 12.000], ["M9", 125.552, 14.000], ["M9", 125.552, 16.000], ["M9", 125.552, 18.000]]
+sources.VDD_SR = [["M9", 49.952, 46.000], ["M9", 49.952, 48.000], ["M9", 49.952, 50.000], ["M9", 49.952, 52.000], ["M9", 49.952, 54.000], ["M9", 49.952, 56.000], ["M9", 49.952, 58.000], ["M9", 49.952, 60.000], ["M9", 49.952, 62.000], ["M9", 49.952, 86.000], ["M9", 49.952, 88.000], ["M9", 49.952, 90.000], ["M9", 49.952, 92.000], ["M9", 49.952, 94.000], ["M9", 49.952, 96.000], ["M9", 49.952, 98.000], ["M9", 49.952, 100.000], ["M9", 49.952, 102.000], ["M9", 49.952, 126.000], ["M9", 49.952, 128.000], ["M9", 49.952, 130.000], ["M9", 49.952, 132.000], ["M9", 49.952, 134.000], ["M9", 49.952, 136.000], ["M9", 49.952, 138.000], ["M9", 49.952, 140.000], ["M9", 49.952, 142.000], ["M9", 49.952, 166.000], ["M9", 49.952, 168.000], ["M9", 49.952, 170.000], ["M9", 49.952, 172.000], ["M9", 49.952, 174.000], ["M9", 49.952, 176.000], ["M9", 49.952, 178.000], ["M9", 49.952, 180.000], ["M9", 49.952, 182.000], ["M9", 49.952, 206.000], ["M9", 49.952, 208.000], ["M9", 49.952, 210.000], ["M9", 49.952, 212.000], ["M9", 49.952, 214.000], ["M9", 49.952, 216.000], ["M9", 49.952, 218.000], ["M9", 49.952, 220.000], ["M9", 49.952, 222.000], ["M9", 82.352, 46.000], ["M9", 82.352, 48.000], ["M9", 82.352, 50.000], ["M9", 82.352, 52.000], ["M9", 82.352, 54.000], ["M9", 82.352, 56.000], ["M9", 82.352, 58.000], ["M9", 82.352, 60.000], ["M9", 82.352, 62.000], ["M9", 82.352, 86.000], ["M9", 82.352, 88.000], ["M9", 82.352, 90.000], ["M9", 82.352, 92.000], ["M9", 82.352, 94.000], ["M9", 82.352, 96.000], ["M9", 82.352, 98.000], ["M9", 82.352, 100.000], ["M9", 82.352, 102.000], ["M9", 82.352, 126.000], ["M9", 82.352, 128.000], ["M9", 82.352, 130.000], ["M9", 82.352, 132.000], ["M9", 82.352, 134.000], ["M9", 82.352, 136.000], ["M9", 82.352, 138.000], ["M9", 82.352, 140.000], ["M9", 82.352, 142.000], ["M9", 82.352, 166.000], ["M9", 82.352, 168.000], ["M9", 82.352, 170.000], ["M9", 82.352, 172.000], ["M9", 82.352, 174.000], ["M9", 82.352, 176.000], ["M9", 82.352, 178.000], ["M9", 82.352, 180.000], ["M9", 82.352, 182.000], ["M9", 82.352, 206.000], ["M9", 82.352, 208.000], ["M9", 82.352, 210.000], ["M9", 82.352, 212.000], ["M9", 82.352, 214.000], ["M9", 82.352, 216.000], ["M9", 82.352, 218.000], ["M9", 82.352, 220.000], ["M9", 82.352, 222.000], ["M9", 93.152, 46.000], ["M9", 93.152, 48.000], ["M9", 93.152, 50.000], ["M9", 93.152, 52.000], ["M9", 93.152, 54.000], ["M9", 93.152, 56.000], ["M9", 93.152, 58.000], ["M9", 93.152, 60.000], ["M9", 93.152, 62.000], ["M9", 93.152, 86.000], ["M9", 93.152, 88.000], ["M9", 93.152, 90.000], ["M9", 93.152, 92.000], ["M9", 93.152, 94.000], ["M9", 93.152, 96.000], ["M9", 93.152, 98.000], ["M9", 93.152, 100.000], ["M9", 93.152, 102.000], ["M9", 93.152, 126.000], ["M9", 93.152, 128.000], ["M9", 93.152, 130.000], ["M9", 93.152, 132.000], ["M9", 93.152, 134.000], ["M9", 93.152, 136.000], ["M9", 93.152, 138.000], ["M9", 93.152, 140.000], ["M9", 93.152, 142.000], ["M9", 93.152, 166.000], ["M9", 93.152, 168.000], ["M9", 93.152, 170.000], ["M9", 93.152, 172.000], ["M9", 93.152, 174.000], ["M9", 93.152, 176.000], ["M9", 93.152, 178.000], ["M9", 93.152, 180.000], ["M9", 93.152, 182.000], ["M9", 93.152, 206.000], ["M9", 93.152, 208.000], ["M9", 93.152, 210.000], ["M9", 93.152, 212.000], ["M9", 93.152, 214.000], ["M9", 93.152, 216.000], ["M9", 93.152, 218.000], ["M9", 93.152, 220.000], ["M9", 93.152, 222.000], ["M9", 125.552, 46.000], ["M9", 125.552, 48.000], ["M9", 125.552, 50.000], ["M9", 125.552, 52.000], ["M9", 125.552, 54.000], ["M9", 125.552, 56.000], ["M9", 125.552, 58.000], ["M9", 125.552, 60.000], ["M9", 125.552, 62.000], ["M9", 125.552, 86.000], ["M9", 125.552, 88.000], ["M9", 125.552, 90.000], ["M9", 125.552, 92.000], ["M9", 125.552, 94.000], ["M9", 125.552, 96.000], ["M9", 125.552, 98.000], ["M9", 125.552, 100.000], ["M9", 125.552, 102.000], ["M9", 125.552, 126.000], ["M9", 125.552, 128.000], ["M9", 125.552, 130.000], ["M9", 125.552, 132.000], ["M9", 125.552, 134.000], ["M9", 125.552, 136.000], ["M9", 125.552, 138.000], ["M9", 125.552, 140.000], ["M9", 125.552, 142.000], ["M9", 125.552, 166.000], ["M9", 125.552, 168.000], ["M9", 125.552, 170.000], ["M9", 125.552, 172.000], ["M9", 125.552, 174.000], ["M9", 125.552, 176.000], ["M9", 125.552, 178.000], ["M9", 125.552, 180.000], ["M9", 125.552, 182.000], ["M9", 125.552, 206.000], ["M9", 125.552, 208.000], ["M9", 125.552, 210.000], ["M9", 125.552, 212.000], ["M9", 125.552, 214.000], ["M9", 125.552, 216.000], ["M9", 125.552, 218.000], ["M9", 125.552, 220.000], ["M9", 125.552, 222.000]]
+sources.VSS = [["M9", 20.152, 26.000], ["M9", 20.152, 28.000], ["M9", 20.152, 30.000], ["M9", 20.152, 32.000], ["M9", 20.152, 34.000], ["M9", 20.152, 36.000], ["M9", 20.152, 38.000], ["M9", 20.152, 40.000], ["M9", 20.152, 42.000], ["M9", 20.152, 66.000], ["M9", 20.152, 68.000], ["M9", 20.152, 70.000], ["M9", 20.152, 72.000], ["M9", 20.152, 74.000], ["M9", 20.152, 76.000], ["M9", 20.152, 78.000], ["M9", 20.152, 80.000], ["M9", 20.152, 82.000], ["M9", 20.152, 106.000], ["M9", 20.152, 108.000], ["M9", 20.152, 110.000], ["M9", 20.152, 112.000], ["M9", 20.152, 114.000], ["M9", 20.152, 116.000], ["M9", 20.152, 118.000], ["M9", 20.152, 120.000], ["M9", 20.152, 122.000], ["M9", 20.152, 146.000], ["M9", 20.152, 148.000], ["M9", 20.152, 150.000], ["M9", 20.152, 152.000], ["M9", 20.152, 154.000], ["M9", 20.152, 156.000], ["M9", 20.152, 158.000], ["M9", 20.152, 160.000], ["M9", 20.152, 162.000], ["M9", 20.152, 186.000], ["M9", 20.152, 188.000], ["M9", 20.152, 190.000], ["M9", 20.152, 192.000], ["M9", 20.152, 194.000], ["M9", 20.152, 196.000], ["M9", 20.152, 198.000], ["M9", 20.152, 200.000], ["M9", 20.152, 202.000], ["M9", 52.552, 26.000], ["M9", 52.552, 28.000], ["M9", 52.552, 30.000], ["M9", 52.552, 32.000], ["M9", 52.552, 34.000], ["M9", 52.552, 36.000], ["M9", 52.552, 38.000], ["M9", 52.552, 40.000], ["M9", 52.552, 42.000], ["M9", 52.552, 66.000], ["M9", 52.552, 68.000], ["M9", 52.552, 70.000], ["M9", 52.552, 72.000], ["M9", 52.552, 74.000], ["M9", 52.552, 76.000], ["M9", 52.552, 78.000], ["M9", 52.552, 80.000], ["M9", 52.552, 82.000], ["M9", 52.552, 106.000], ["M9", 52.552, 108.000], ["M9", 52.552, 110.000], ["M9", 52.552, 112.000], ["M9", 52.552, 114.000], ["M9", 52.552, 116.000], ["M9", 52.552, 118.000], ["M9", 52.552, 120.000], ["M9", 52.552, 122.000], ["M9", 52.552, 146.000], ["M9", 52.552, 148.000], ["M9", 52.552, 150.000], ["M9", 52.552, 152.000], ["M9", 52.552, 154.000], ["M9", 52.552, 156.000], ["M9", 52.552, 158.000], ["M9", 52.552, 160.000], ["M9", 52.552, 162.000], ["M9", 52.552, 186.000], ["M9", 52.552, 188.000], ["M9", 52.552, 190.000], ["M9", 52.552, 192.000], ["M9", 52.552, 194.000], ["M9", 52.552, 196.000], ["M9", 52.552, 198.000], ["M9", 52.552, 200.000], ["M9", 52.552, 202.000], ["M9", 63.352, 26.000], ["M9", 63.352, 28.000], ["M9", 63.352, 30.000], ["M9", 63.352, 32.000], ["M9", 63.352, 34.000], ["M9", 63.352, 36.000], ["M9", 63.352, 38.000], ["M9", 63.352, 40.000], ["M9", 63.352, 42.000], ["M9", 63.352, 66.000], ["M9", 63.352, 68.000], ["M9", 63.352, 70.000], ["M9", 63.352, 72.000], ["M9", 63.352, 74.000], ["M9", 63.352, 76.000], ["M9", 63.352, 78.000], ["M9", 63.352, 80.000], ["M9", 63.352, 82.000], ["M9", 63.352, 106.000], ["M9", 63.352, 108.000], ["M9", 63.352, 110.000], ["M9", 63.352, 112.000], ["M9", 63.352, 114.000], ["M9", 63.352, 116.000], ["M9", 63.352, 118.000], ["M9", 63.352, 120.000], ["M9", 63.352, 122.000], ["M9", 63.352, 146.000], ["M9", 63.352, 148.000], ["M9", 63.352, 150.000], ["M9", 63.352, 152.000], ["M9", 63.352, 154.000], ["M9", 63.352, 156.000], ["M9", 63.352, 158.000], ["M9", 63.352, 160.000], ["M9", 63.352, 162.000], ["M9", 63.352, 186.000], ["M9", 63.352, 188.000], ["M9", 63.352, 190.000], ["M9", 63.352, 192.000], ["M9", 63.352, 194.000], ["M9", 63.352, 196.000], ["M9", 63.352, 198.000], ["M9", 63.352, 200.000], ["M9", 63.352, 202.000], ["M9", 95.752, 26.000], ["M9", 95.752, 28.000], ["M9", 95.752, 30.000], ["M9", 95.752, 32.000], ["M9", 95.752, 34.000], ["M9", 95.752, 36.000], ["M9", 95.752, 38.000], ["M9", 95.752, 40.000], ["M9", 95.752, 42.000], ["M9", 95.752, 66.000], ["M9", 95.752, 68.000], ["M9", 95.752, 70.000], ["M9", 95.752, 72.000], ["M9", 95.752, 74.000], ["M9", 95.752, 76.000], ["M9", 95.752, 78.000], ["M9", 95.752, 80.000], ["M9", 95.752, 82.000], ["M9", 95.752, 106.000], ["M9", 95.752, 108.000], ["M9", 95.752, 110.000], ["M9", 95.752, 112.000], ["M9", 95.752, 114.000], ["M9", 95.752, 116.000], ["M9", 95.752, 118.000], ["M9", 95.752, 120.000], ["M9", 95.752, 122.000], ["M9", 95.752, 146.000], ["M9", 95.752, 148.000], ["M9", 95.752, 150.000], ["M9", 95.752, 152.000], ["M9", 95.752, 154.000], ["M9", 95.752, 156.000], ["M9", 95.752, 158.000], ["M9", 95.752, 160.000], ["M9", 95.752, 162.000], ["M9", 95.752, 186.000], ["M9", 95.752, 188.000], ["M9", 95.752, 190.000], ["M9", 95.752, 192.000], ["M9", 95.752, 194.000], ["M9", 95.752, 196.000], ["M9", 95.752, 198.000], ["M9", 95.752, 200.000], ["M9", 95.752, 202.000]]
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
-# Each rail's bumps on a 40 um grid above its region: VDD over the west column and south band, VDD_SR over
-# the solver, and VSS on a grid of the same pitch offset by 10 um across and 20 um up, so that the west
-# column holds a column of each rail. Each 16 um pad is given as points
-# 2 um apart along every M9 strap of its rail that runs under it. Written by scripts/bumps.py from the
-# final DEF (python3 scripts/bumps.py build/toa_top_rf64/6_final.def --write signoff/toa_top.toml); a new
+# Each rail's bumps on a 40 um grid above its region, as in the base: VDD over the west column and south
+# band, VDD_SR over the solver, and VSS on a grid of the same pitch offset by 10 um across and 20 um up, so
+# that the west column holds a column of each rail. Each 16 um pad is given as points 2 um apart along every
+# M9 strap of its rail that runs under it. Written by scripts/bumps.py from the final DEF (python3
+# scripts/bumps.py build/toa_top_rf64/6_final.def --variant rf64 --write signoff/toa_top_rf64.toml); a new
 # outline or strap pitch needs the script run again.
 
 [[crossing]]
@@ -85,18 +86,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into chains after global placement"
 
-# Die outline of release 1.2: 131.328 x 211.680 um, from 53% starting utilization of its netlists at
-# 1.6:1, long side west (flow/outline.tcl).
+# Die outline of the memory derivative: 143.424 x 231.120 um, the smallest 1.6:1 rectangle that holds its
+# solver with the 33 um capture column and the south band (flow/outline.tcl).
 [[goal]]
 figure = "die_area_um2"
-max = 27799.52
+max = 33148.15
 
 # Target of release 1.2: the latency at most 27,000 cycles, 10% under the specification's bound.
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 27000
 
-# Speed grade of release 1.3: clk at 1.000 ns on release 1.2's outline and pins. The figure is the period of
+# Speed grade of release 1.3, held on the derivative: clk at 1.000 ns. The figure is the period of
 # the first clock that the functional SDC creates, clk.
 [[goal]]
 figure = "period_ns"

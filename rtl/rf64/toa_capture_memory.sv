@@ -35,8 +35,8 @@ module toa_capture_memory (
   assign rd_data = read_half ? cut1_data : cut0_data;
 
   // CLOCK GATES
-  // The wrapper has no test port. The floorplan joins the gates' tied test enables to test_mode, as it does
-  // for the gates that synthesis infers, so shift clocks every cut.
+  // The wrapper has no test port, so in shift the cuts follow their scanned enables. No register is clocked
+  // behind these gates.
   logic read_clk0;
   logic read_clk1;
   logic write_clk0;
