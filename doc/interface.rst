@@ -108,7 +108,8 @@ training field 0 in tone order, then the 64 tones of field 1. ``csi_first`` is h
 others. ``csi_first`` and ``csi_data`` are only looked at in a cycle with ``csi_valid`` high, and ``csi_valid``
 may fall between any two beats.
 
-Capture fills one half of the capture SRAMs while the solver works on the other. Whenever the block is out of
+Capture fills one half of the capture SRAMs while the solver works on the other. In the memory derivative each
+half is a cut of its own, ``u_csi_memC.u_cut0`` for half 0 and ``u_cut1`` for half 1 of chain C. Whenever the block is out of
 reset, ``csi_ready`` is high for beats in positions 0 to 126 and for beats outside a measurement. A beat in
 position 127 is held with ``csi_ready`` low until the solver can take the measurement, which needs all of these:
 
@@ -407,7 +408,8 @@ power-on, since POWER.on resets to 1.
 2. Raise ``pmic_req`` and wait until ``pmic_ack`` is 1. The PMIC may take any time.
 3. On ``clk``, open the solver's root clock gate with the isolation and the solver reset asserted. Every unit
    clock gate inside the solver is open while its reset is asserted. The SRAM gates open only on a read or a
-   write, and the reset holds every SRAM enable low.
+   write, and the reset holds every SRAM enable low. In the memory derivative this holds for the gate of every
+   cut (``u_cov_mem0.u_cut0`` to ``u_eig_mem1.u_cut1``, ``u_scan_mem.u_cut_low`` and ``u_cut_high``).
 4. Release the solver reset at the 18th ``clk`` edge after the gate opens. The solver registers its reset at
    its own edge, so its units follow the pin one edge later, and every unit sees at least 16 clocked edges in
    reset.
@@ -432,7 +434,8 @@ power-down with ``clk`` stopped stays in state 4 with ``pmic_req`` high until ``
 stays low in state 1, so a PMIC that keeps ``pmic_ack`` high holds the sequencer there.
 
 The result of every measurement equals the reference model's word whatever state the solver's registers and
-SRAMs held when VDD_SR came up, the first measurement after a power-up included.
+SRAMs held when VDD_SR came up, the first measurement after a power-up included. In the memory derivative that
+includes the registers that select the cut of each store's last read, which are not reset.
 
 Forced off
 ~~~~~~~~~~

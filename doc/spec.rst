@@ -420,6 +420,52 @@ The grids are the base's. The bumps keep the 40 um pitch, and each region gets b
 above it: the supply lattice has a row over the south band and a column over the east column, and VDD_SR and VSS
 cover the solver (``scripts/bumps.py --variant landscape``).
 
+Memory derivative
+~~~~~~~~~~~~~~~~~
+
+A derivative of release 1.6 serves an SoC whose deepest two-port cut is ``fakeregfile_64x64`` (1R1W, 8.36 x 28.0
+um, 210 pins) and whose bin-store cut is ``fakeram7_256x32`` (1RW, 8.36 x 42.0 um). Its function, reference model,
+testbench and every target above are the base's. It is built with ``VARIANT=rf64`` from its own memory wrappers
+(``rtl/rf64/``) and its own synthesis, and its levels keep their names; its sign-off configurations are
+``toa_solver_rf64`` and ``toa_top_rf64``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 12 32
+
+   * - Cuts
+     - Kind
+     - Rail
+     - Split of the base's SRAM
+   * - ``u_csi_mem0.u_cut0`` to ``u_csi_mem3.u_cut1`` (8)
+     - ``fakeregfile_64x64``
+     - VDD
+     - ``u_cut0`` buffer half 0, ``u_cut1`` half 1
+   * - ``u_cov_mem0.u_cut0`` to ``u_cov_mem1.u_cut1`` (4)
+     - ``fakeregfile_64x64``
+     - VDD_SR
+     - ``u_cut0`` addresses 0 to 63, ``u_cut1`` 64 to 127
+   * - ``u_eig_mem0.u_cut0`` to ``u_eig_mem1.u_cut1`` (4)
+     - ``fakeregfile_64x64``
+     - VDD_SR
+     - ``u_cut0`` addresses 0 to 63, ``u_cut1`` 64 to 127
+   * - ``u_scan_mem.u_cut_low``, ``u_cut_high``
+     - ``fakeram7_256x32``
+     - VDD_SR
+     - Bits 31:0 and 63:32 of every word
+
+- Every cut has its own clock gate behind the base's SRAM gates and is clocked only in cycles that read or write
+  it. A capture cut has one gate per port. The cut gates' test enables stay low, since no register is clocked
+  behind them.
+- A register that follows the address's top bit on every read selects the cut whose word the store returns, so
+  the read selection adds a two-input multiplexer to each SRAM-to-array path and no cycle.
+- Outline by the base's rule: the solver at 53% starting utilization of its own synthesis with its ten cuts, the
+  top the smallest 1.6:1 rectangle that holds it, with a west column of 32.984 um for four facing capture pairs.
+  The solver is 104.976 x 209.520 um and the top 143.424 x 231.120 um (33,148.2 um\ :sup:`2`, within the
+  block's 34,378.01 um\ :sup:`2`). Both areas are goals of the derivative's configurations.
+- The cuts' pin halos are 2.592 um (210 pins on 28 um). The edges, the pins, the grids and the bump lattices are
+  the base's. Sixteen of the 18 cuts are clocked in the peak window, eight on each rail.
+
 Clocking
 --------
 
