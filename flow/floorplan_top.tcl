@@ -112,6 +112,15 @@ if {$variant eq "rf64"} {
       keep_out $core_west $bottom $column_east $upper
     }
   }
+
+  # The top's logic is kept to the pairs' channels, the gaps east of the
+  # half-0 cuts, the solver's west channel and the south band, so that the
+  # spare clusters reach it from fewer places: the column's strip west of
+  # the channels is cut out, and so are the rows over the solver's north and
+  # east edges, where the block has no pins.
+  keep_out $core_west $core_south $channel_west $core_north
+  keep_out [expr {$solver_x - $block_gap}] [expr {$solver_y + $solver_height}] $core_east $core_north
+  keep_out [expr {$solver_x + $solver_width}] $solver_y $core_east $core_north
 } elseif {$variant eq "landscape"} {
   # Upright on the south band in two facing pairs, chain 0 MY and chain 1
   # R0 around the first channel, chains 2 and 3 around the second, so that

@@ -147,6 +147,11 @@ FAST_LIB_FILES := $(LIB_FILES_FF) $(MACRO_LIBS)
 export TREE_UNTIMED_PORTS := toa_top
 SOLVER_SPARE_CLUSTERS := 56
 SOLVER_SPARE_FITS := 4
-TOP_SPARE_CLUSTERS := 14
+# The derivative top's logic is kept to the capture pairs' channels and the
+# gaps east of the half-0 cuts, the solver's west channel and the south band
+# (flow/floorplan_top.tcl). Every free row there is within 19.08 um of one of
+# 12 clusters, where 11 left 20.76 um and, with the whole column and the rows
+# over the solver free, 14 left 20.58 um.
+TOP_SPARE_CLUSTERS := 12
 TOP_SPARE_FITS := 16
 endif
