@@ -394,14 +394,20 @@ $(FAULTS)/%.fired: FORCE
 
 # CI
 CI := build/ci$(V)
-.PHONY: ci ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets ci-landscape
+.PHONY: ci ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets ci-landscape ci-rf64
 
-ci: ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets assertion-faults ci-landscape
+ci: ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets assertion-faults ci-landscape ci-rf64
 
 # The derivative's solver through global placement, with the flow's checks at
 # each stage, its early sign-off and the target check of its outline and pins.
 ci-landscape:
 	$(MAKE) --no-print-directory VARIANT=landscape ci-early-solver ci-targets
+
+# The memory derivative's solver from its own synthesis through global
+# placement, with the same checks, and its bench with the wrappers' own.
+ci-rf64:
+	$(MAKE) --no-print-directory VARIANT=rf64 ci-early-solver ci-targets
+	signoff run signoff/toa_solver_rf64.toml --only lock,design,bench -j 4 --out build/ci_rf64/toa_solver.bench
 
 ci-bench-solver:
 	signoff run signoff/toa_solver.toml --only lock,design,bench,mutants,coverage -j 4 --out $(CI)/toa_solver
