@@ -132,9 +132,9 @@ Regions
      - Extent (um)
      - Holds
    * - West column (VDD)
-     - x 1.08 to 34.06, full height
+     - x 1.08 to 34.28, full height
      - Four capture pairs at equal gaps, chain 0 at the south end; capture, the read selection and the
-       read-port clamps in the pairs' channels and between the pairs
+       read-port clamps in the pairs' channels and in the gaps east of the half-0 cuts
    * - South band (VDD)
      - y 1.08 to 16.08, east of the column
      - Registers, power sequencer, result register, clamps, the solver's root clock gate
@@ -143,7 +143,8 @@ Regions
      - ``u_solver``, R0, in the north-east corner
    * - Channel
      - 2.16 um west of and under the solver
-     - Clamps and buffers on the block's pins
+     - Clamps and buffers on the block's pins. The rows over the solver's north and east edges, where it has no
+       pins, are cut out.
 
 Macro places
 ------------
@@ -216,5 +217,15 @@ their own.
 Spare cells
 -----------
 
-The base's kinds and cluster form. The top's logic lies in the west column's channels and gaps and in the south
-band.
+The base's kinds and cluster form, 13 cells a cluster. The solver keeps the base's 56 clusters, since its die is
+within 8% of the base's: every free row lies within 13.76 um of a cluster at the floorplan.
+
+The top's logic would spread over the whole 33 um column, the solver's west channel, the 1.08 um of rows over its
+north edge and the south band, and 14 clusters left a row 20.58 um from the nearest. Our logic needs none of the
+column west of the channels, where only the port buffers of the CSI pins would go, nor the rows over the solver's
+north and east edges, where the block has no pins, so those rows are cut out. The logic then lies in a strip of
+about 27.5 um (the channels, the gaps east of the half-0 cuts and the solver's west channel) and in the band, and
+12 clusters reach every free row within 19.08 um (11 leave 20.76 um). On the trial layout of commit 54b046c the
+farthest logic cell from a spare of each kind is 19.77 um away (a clock buffer), and the spares are 156 cells,
+2.42% of the top's cells. That is the base top's share, over the 1% to 2% bound, and it stays open: the strip's
+length, about 230 um up the column and 105 um along the band, sets the count at a 20 um reach.

@@ -20,6 +20,40 @@ model = ["rtl/macros/fakeram7_256x32.v"]
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
+# The locked bench reaches the wrappers only through the ports, where a cut clocked without an access, a
+# read enable on both cuts or a bin-store address bit that only the unread words use cannot be seen. The
+# wrappers' own bench compares them with the base's single macros, clock edge by clock edge, and the locked
+# bench's workload runs again with watchers bound into every wrapper that hold each cut's pins and clock to
+# the wrapper's ports.
+[[extra_bench]]
+top = "toa_rf64_memory_tb"
+files = [
+  "rtl/rf64/toa_capture_memory.sv", "rtl/macros/fakeregfile_128x64.v", "rtl/macros/fakeram_256x64.v",
+  "tests/unit/toa_rf64_memory_tb.sv",
+]
+plusargs = [""]
+
+[[extra_bench]]
+top = "toa_tb"
+files = [
+  "rtl/toa_capture.sv",
+  "rtl/rf64/toa_capture_memory.sv",
+  "rtl/toa_clamp.sv",
+  "rtl/toa_sync.sv",
+  "rtl/toa_power_core.sv",
+  "rtl/toa_power.sv",
+  "rtl/toa_regs_core.sv",
+  "rtl/toa_regs.sv",
+  "rtl/toa_reset_sync.sv",
+  "rtl/toa_result.sv",
+  "rtl/toa_stats.sv",
+  "rtl/toa_top.sv",
+  "tb/toa_tb_pmic.sv",
+  "tb/toa_tb.sv",
+  "tests/bench/rf64_cut_watch.sv"
+]
+plusargs = ["+test=workload"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/toa_solver_rf64_func.sdc"]

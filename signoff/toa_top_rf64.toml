@@ -21,6 +21,25 @@ gds = "build/toa_solver_rf64/6_final.gds"
 report = "build/signoff/toa_solver_rf64/report.json"
 lib = { slow = "build/toa_solver_rf64/toa_solver_SS.lib", typical = "build/toa_solver_rf64/toa_solver_TT.lib", fast = "build/toa_solver_rf64/toa_solver_FF.lib" }
 
+# The locked bench reaches the wrappers only through the ports, where a cut clocked without an access, a
+# read enable on both cuts or a bin-store address bit that only the unread words use cannot be seen. The
+# wrappers' own bench compares them with the base's single macros, clock edge by clock edge, and the locked
+# bench's workload runs again with watchers bound into every wrapper that hold each cut's pins and clock to
+# the wrapper's ports.
+[[extra_bench]]
+top = "toa_rf64_memory_tb"
+files = ["rtl/macros/fakeregfile_128x64.v", "rtl/macros/fakeram_256x64.v", "tests/unit/toa_rf64_memory_tb.sv"]
+plusargs = [""]
+
+[[extra_bench]]
+top = "toa_tb"
+files = [
+  "tb/toa_tb_pmic.sv",
+  "tb/toa_tb.sv",
+  "tests/bench/rf64_cut_watch.sv"
+]
+plusargs = ["+test=workload"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/toa_top_rf64_func.sdc"]

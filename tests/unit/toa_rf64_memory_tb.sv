@@ -38,6 +38,13 @@ module toa_rf64_memory_tb;
   int          cut_changes = 0;
   string       section = "power-up";
 
+  // The unknown states of the selection registers need a four-state simulator, which Verilator is not.
+`ifdef VERILATOR
+  localparam bit FOUR_STATE = 1'b0;
+`else
+  localparam bit FOUR_STATE = 1'b1;
+`endif
+
   always #0.5 clk = ~clk;
 
   // DERIVATIVE WRAPPERS
@@ -270,14 +277,18 @@ module toa_rf64_memory_tb;
     // POWER-UP
     // Neither selection register has a reset, so each is unknown until its wrapper's first read.
     repeat (3) next_cycle();
-    check(u_regfile.read_upper === 1'bx, $sformatf("register file selection %b at power-up", u_regfile.read_upper));
-    check(u_capture.read_half === 1'bx, $sformatf("capture selection %b at power-up", u_capture.read_half));
-    check(regfile_rd_data === 64'bx && capture_rd_data === 64'bx, "read data known before a read");
+    if (FOUR_STATE) begin
+      check(u_regfile.read_upper === 1'bx, $sformatf("register file selection %b at power-up", u_regfile.read_upper));
+      check(u_capture.read_half === 1'bx, $sformatf("capture selection %b at power-up", u_capture.read_half));
+      check(regfile_rd_data === 64'bx && capture_rd_data === 64'bx, "read data known before a read");
+    end
     regfile_write(7'd70, 64'h0123_4567_89ab_cdef);
     capture_write(7'd70, 64'h0000_fedc_ba98_7654);
     next_cycle();
-    check(u_regfile.read_upper === 1'bx, "register file selection set by a write");
-    check(u_capture.read_half === 1'bx, "capture selection set by a write");
+    if (FOUR_STATE) begin
+      check(u_regfile.read_upper === 1'bx, "register file selection set by a write");
+      check(u_capture.read_half === 1'bx, "capture selection set by a write");
+    end
     regfile_read(7'd70);
     capture_read(7'd70);
     next_cycle();
@@ -446,30 +457,33 @@ module toa_rf64_memory_tb;
     // VDD_SR off and on: the register file's cuts and its selection register come back unknown, as
     // does the base macro. The next measurement writes before it reads, and its first read defines
     // the selection.
-    section = "power cycle";
-    force u_regfile.read_upper = 1'bx;
-    u_regfile.u_cut0.read_word = 64'bx;
-    u_regfile.u_cut1.read_word = 64'bx;
-    u_regfile_base.read_word = 64'bx;
-    for (int index = 0; index < 64; index++) begin
-      u_regfile.u_cut0.memory[index] = 64'bx;
-      u_regfile.u_cut1.memory[index] = 64'bx;
-    end
-    for (int index = 0; index < 128; index++)
-      u_regfile_base.memory[index] = 64'bx;
-    next_cycle();
-    release u_regfile.read_upper;
-    for (int index = 0; index < 68; index++) begin
-      regfile_write(7'(index), word());
+    // A two-state simulator holds no unknown state, so this section runs in four states only.
+    if (FOUR_STATE) begin
+      section = "power cycle";
+      force u_regfile.read_upper = 1'bx;
+      u_regfile.u_cut0.read_word = 64'bx;
+      u_regfile.u_cut1.read_word = 64'bx;
+      u_regfile_base.read_word = 64'bx;
+      for (int index = 0; index < 64; index++) begin
+        u_regfile.u_cut0.memory[index] = 64'bx;
+        u_regfile.u_cut1.memory[index] = 64'bx;
+      end
+      for (int index = 0; index < 128; index++)
+        u_regfile_base.memory[index] = 64'bx;
       next_cycle();
-      check(u_regfile.read_upper === 1'bx, "register file selection set by a write after the power cycle");
-    end
-    regfile_read(7'd66);
-    next_cycle();
-    check(u_regfile.read_upper === 1'b1, "register file selection not set by the first read after the power cycle");
-    for (int index = 0; index < 68; index++) begin
-      regfile_read(7'(67 - index));
+      release u_regfile.read_upper;
+      for (int index = 0; index < 68; index++) begin
+        regfile_write(7'(index), word());
+        next_cycle();
+        check(u_regfile.read_upper === 1'bx, "register file selection set by a write after the power cycle");
+      end
+      regfile_read(7'd66);
       next_cycle();
+      check(u_regfile.read_upper === 1'b1, "register file selection not set by the first read after the power cycle");
+      for (int index = 0; index < 68; index++) begin
+        regfile_read(7'(67 - index));
+        next_cycle();
+      end
     end
 
     // IDLE
@@ -480,10 +494,13 @@ module toa_rf64_memory_tb;
 
     $display("%0d cycles compared, %0d idle, %0d same-word read-during-write, %0d reads changing cut",
              cycles, idle_cycles, same_word_cycles, cut_changes);
-    if (errors == 0)
+    if (errors == 0) begin
       $display("PASS toa_rf64_memory_tb");
-    else
+      $display("BENCH PASS");
+    end else begin
       $display("FAIL toa_rf64_memory_tb %0d errors", errors);
+      $display("BENCH FAIL");
+    end
     $finish;
   end
 
