@@ -223,4 +223,9 @@ foreach net $::env(NETS) {
   }
   analyze_power_grid -net $net {*}$sources -voltage_file $::env(OUT_DIR)/$::env(LEVEL)_$net.csv \
     -error_file $::env(OUT_DIR)/$::env(LEVEL)_$net.errors
+  # The block's network goes to the feedback pass, which solves it again with
+  # the parent's drop at each joint.
+  if {![info exists ::env(VSRC_$net)]} {
+    write_pg_spice -net $net -source_type FULL $::env(OUT_DIR)/$::env(LEVEL)_$net.sp
+  }
 }
