@@ -2,7 +2,7 @@
 # Targets of the specification that sign-off does not measure, run in this
 # order by make own-checks. Each layout view can be given on the command line,
 # for example OWN_SOLVER_SPEF=build/toa_solver/6_final.spef once it is routed.
-.PHONY: own-checks own-slvt own-power own-ir own-clock-slew own-flat-timing own-power-900 own-flat-timing-900
+.PHONY: own-checks own-slvt own-power own-ir own-ir-feedback own-ir-cases own-clock-slew own-flat-timing own-power-900 own-flat-timing-900
 
 OWN := build/own_checks$(V)
 OWN_THREADS := 4
@@ -34,7 +34,7 @@ OWN_CLOCKS ?= propagated
 
 # Every check runs, also after one has failed, and the list of those that
 # failed ends the run.
-OWN_CHECKS := own-slvt own-power own-ir own-clock-slew own-flat-timing
+OWN_CHECKS := own-slvt own-power own-ir own-ir-feedback own-ir-cases own-clock-slew own-flat-timing
 own_make = $(MAKE) --no-print-directory -f Makefile $(if $(shell grep -l signoff_scripts.mk Makefile),,-f tools/signoff_scripts.mk)
 
 own-checks:
@@ -272,22 +272,77 @@ own-ir: $(own_peak_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) $
 	  python3 scripts/signoff/ir_report.py sources signoff/$(notdir $(TOP)).toml $$net $(OWN)/ir/$$net.vsrc \
 	    --volts $$([ $$net = VSS ] && echo 0 || echo $(OWN_VOLTS)) || exit 1; \
 	done
-	@solver_watts=$$(awk '/^Net *: VDD_SR/ {found = 1} found && /^Total power/ {print $$4; exit}' $(OWN)/ir/toa_solver.log); \
-	  [ -n "$$solver_watts" ] || { echo "own checks: no VDD_SR power in $(OWN)/ir/toa_solver.log"; exit 1; }; \
-	  echo "ir: solver peak $$solver_watts W on VDD_SR, SRAMs included"; \
-	  $(own_ir) LEVEL=toa_top DEF_FILE=$(OWN_TOP_DEF) SPEF_FILE=$(OWN_TOP_SPEF) SDC_FILE=$(OWN)/sdc/toa_top_func.sdc \
-	  ADDITIONAL_LEFS='$(MACRO_LEFS) $(OWN_SOLVER_LEF)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(OWN_SOLVER_LIB_TT)' \
-	  VCD_SCOPE=toa_tb/dut ACTIVITY_PREFIX= NETS='VDD VDD_SR VSS' BLOCK_POWER="u_solver $$solver_watts" \
-	  JOINTS_u_solver='VDD_SR $(OWN)/ir/toa_solver_VDD_SR.joints VSS $(OWN)/ir/toa_solver_VSS.joints' \
-	  JOINT_LAYER=$(OWN_SOLVER_PIN_LAYER) SUPPLY_VOLTS=$(OWN_VOLTS) \
-	  VSRC_VDD=$(OWN)/ir/VDD.vsrc VSRC_VDD_SR=$(OWN)/ir/VDD_SR.vsrc VSRC_VSS=$(OWN)/ir/VSS.vsrc \
-	  $(OWN_PNR) scripts/signoff/ir_drop.tcl > $(OWN)/ir/toa_top.log 2>&1 || { tail -20 $(OWN)/ir/toa_top.log; exit 1; }
+	@$(call own_ir_top,scripts/signoff/ir_drop.tcl,$(OWN)/ir,$(OWN)/ir/toa_solver_VSS.joints) || { tail -20 $(OWN)/ir/toa_top.log; exit 1; }
 	@{ grep -h "^ir sram" $(OWN)/ir/toa_solver.log $(OWN)/ir/toa_top.log; grep -h "^ir: u_solver draws" $(OWN)/ir/toa_top.log; \
+	  $(call own_ir_balance,$(OWN)/ir) || echo "ir: FAIL, the rails do not balance"; \
 	  python3 scripts/signoff/ir_report.py report --volts $(OWN_VOLTS) --scale 1.25 --def $(OWN_TOP_DEF) --maps $(OWN)/ir \
 	  VDD=3:toa_top:$(OWN)/ir/toa_top_VDD.csv \
 	  VDD_SR=3:toa_top@2.0:$(OWN)/ir/toa_top_VDD_SR.csv,toa_solver@1.0:$(OWN)/ir/toa_solver_VDD_SR.csv:u_solver \
 	  VSS=3:toa_top@2.0:$(OWN)/ir/toa_top_VSS.csv,toa_solver@1.0:$(OWN)/ir/toa_solver_VSS.csv:u_solver; } \
-	  > $(OWN)/ir.rpt; status=$$?; cat $(OWN)/ir.rpt; exit $$status
+	  > $(OWN)/ir.rpt; status=$$?; cat $(OWN)/ir.rpt; ! grep -q "^ir: FAIL" $(OWN)/ir.rpt && exit $$status
+
+# The top's run of own-ir, also for the bad inputs: script, folder, the
+# solver's VSS joints. The solver's power is its run's VDD_SR total.
+own_ir_top = solver_watts=$$(awk '/^Net *: VDD_SR/ {found = 1} found && /^Total power/ {print $$4; exit}' $(OWN)/ir/toa_solver.log); \
+  [ -n "$$solver_watts" ] || { echo "own checks: no VDD_SR power in $(OWN)/ir/toa_solver.log"; exit 1; }; \
+  echo "ir: solver peak $$solver_watts W on VDD_SR, SRAMs included"; \
+  $(own_ir) OUT_DIR=$(2) LEVEL=toa_top DEF_FILE=$(OWN_TOP_DEF) SPEF_FILE=$(OWN_TOP_SPEF) SDC_FILE=$(OWN)/sdc/toa_top_func.sdc \
+  ADDITIONAL_LEFS='$(MACRO_LEFS) $(OWN_SOLVER_LEF)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(OWN_SOLVER_LIB_TT)' \
+  VCD_SCOPE=toa_tb/dut ACTIVITY_PREFIX= NETS='VDD VDD_SR VSS' BLOCK_POWER="u_solver $$solver_watts" \
+  JOINTS_u_solver="VDD_SR $(OWN)/ir/toa_solver_VDD_SR.joints VSS $(3)" \
+  JOINT_LAYER=$(OWN_SOLVER_PIN_LAYER) SUPPLY_VOLTS=$(OWN_VOLTS) \
+  VSRC_VDD=$(OWN)/ir/VDD.vsrc VSRC_VDD_SR=$(OWN)/ir/VDD_SR.vsrc VSRC_VSS=$(OWN)/ir/VSS.vsrc \
+  $(OWN_PNR) $(1) > $(2)/toa_top.log 2>&1
+
+# BALANCE OF THE RAILS
+# The top's VSS must carry its VDD and VDD_SR, and its VDD_SR, which only the
+# solver draws, the solver's own run's VDD_SR. Every cell of both levels has a
+# pin on VSS and on its supply, so nothing is lost on one side only, and the
+# figures are held to the rounding of the logs (three digits, about 0.3% here).
+own_ir_balance = python3 scripts/signoff/ir_report.py balance $(1)/toa_top.log $(OWN)/ir/toa_solver.log \
+  --supplies VDD VDD_SR --block-rails VDD_SR
+
+# IR FEEDBACK
+# The solver's run holds its M7 ideal. One pass lowers each of its sources by
+# the top's drop at the nearest joint, solves the solver's network again with
+# the same loads, and gives the solver's drop and the sum before and after,
+# which bounds what the ideal M7 hides. Each rail takes some minutes.
+own-ir-feedback:
+	@$(call own_inputs,$(OWN_TOP_DEF) $(foreach net,VDD_SR VSS,$(OWN)/ir/toa_solver_$(net).sp $(OWN)/ir/toa_solver_$(net).csv $(OWN)/ir/toa_top_$(net).csv))
+	@for net in VDD_SR VSS; do \
+	  OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3 scripts/signoff/ir_report.py feedback $$net $(OWN)/ir/toa_solver_$$net.sp $(OWN)/ir/toa_solver_$$net.csv \
+	    $(OWN)/ir/toa_top_$$net.csv --instance u_solver --def $(OWN_TOP_DEF) --volts $(OWN_VOLTS) --scale 1.25 --limit 3 \
+	    > $(OWN)/ir/feedback_$$net.rpt 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(OWN)/ir/feedback_VDD_SR.rpt $(OWN)/ir/feedback_VSS.rpt | tee $(OWN)/ir_feedback.rpt; exit $$status
+
+# IR BAD INPUTS
+# Each must stop the top's run or its balance. The solver's VSS joints cut to
+# 99.3% of their current pass the joints' own check, which holds them to 1% of
+# the solver's power as its log rounds it. A copy of ir_drop.tcl that keeps
+# the solver's pins on the rails with its power beside its joints counts the
+# solver twice.
+OWN_IR_CASES := $(OWN)/ir_cases
+
+own-ir-cases:
+	@$(call own_inputs,$(OWN)/ir/toa_solver.log $(OWN)/ir/toa_solver_VDD_SR.joints $(OWN)/ir/toa_solver_VSS.joints $(OWN)/ir/VSS.vsrc)
+	@rm -rf $(OWN_IR_CASES) && mkdir -p $(OWN_IR_CASES)/vss_joints_short $(OWN_IR_CASES)/solver_power_kept
+	@awk -F, 'NR == 1 {print; next} {printf "%s,%s,%s,%.6e\n", $$1, $$2, $$3, $$4 * 0.993}' $(OWN)/ir/toa_solver_VSS.joints \
+	  > $(OWN_IR_CASES)/vss_joints_short/VSS.joints
+	@sed -e '/^ *\$$iterm disconnect$$/d' -e 's/-inst \$$instance -power 0$$/-inst $$instance -power $$watts/' \
+	  scripts/signoff/ir_drop.tcl > $(OWN_IR_CASES)/solver_power_kept/ir_drop.tcl
+	@[ $$(diff scripts/signoff/ir_drop.tcl $(OWN_IR_CASES)/solver_power_kept/ir_drop.tcl | grep -c "^>") -eq 1 ] \
+	  || { echo "own checks: the copy of ir_drop.tcl does not keep the solver's power"; exit 1; }
+	@for case in vss_joints_short:scripts/signoff/ir_drop.tcl:$(OWN_IR_CASES)/vss_joints_short/VSS.joints:VSS \
+	    solver_power_kept:$(OWN_IR_CASES)/solver_power_kept/ir_drop.tcl:$(OWN)/ir/toa_solver_VSS.joints:VDD_SR; do \
+	  set -- $$(echo $$case | tr : " "); name=$$1; script=$$2; joints=$$3; rail=$$4; folder=$(OWN_IR_CASES)/$$name; \
+	  ( $(call own_ir_top,$$script,$$folder,$$joints) ) > $$folder/make.log 2>&1 \
+	    || { echo "ir case $$name: the top's run failed before the balance"; tail -5 $$folder/toa_top.log; exit 1; }; \
+	  ! $(call own_ir_balance,$$folder) > $$folder/balance.rpt 2>&1 \
+	    && grep "^ir balance $$rail .* FAIL$$" $$folder/balance.rpt > $$folder/stopped.txt \
+	    || { echo "ir case $$name was not stopped by the $$rail balance"; cat $$folder/balance.rpt; exit 1; }; \
+	  echo "ir case $$name stopped: $$(cat $$folder/stopped.txt)"; \
+	done
 
 # CLOCK-PIN SLEW
 # The slew at every pin of the clock trees of the final layouts, against the
