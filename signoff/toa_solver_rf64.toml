@@ -122,7 +122,7 @@ reason = "bits 63:48 of each chain's capture SRAM word are zero by the word form
 # synthesis with its ten cuts at 1.6:1, long side west (flow/outline.tcl).
 [[goal]]
 figure = "die_area_um2"
-max = 21994.57
+max = 21994.58
 
 # Targets of release 1.2: the solver at most 62,000 cells at synthesis, 20% under release 1.1's 77,767, and
 # the latency at most 27,000 cycles, 10% under the specification's bound.

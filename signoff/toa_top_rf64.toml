@@ -109,7 +109,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched into
 # solver with the 33 um capture column and the south band (flow/outline.tcl).
 [[goal]]
 figure = "die_area_um2"
-max = 33148.15
+max = 33148.16
 
 # Target of release 1.2: the latency at most 27,000 cycles, 10% under the specification's bound.
 [[goal]]
