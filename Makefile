@@ -17,6 +17,8 @@ RTL_FILES := $(wildcard rtl/toa_pkg.sv) $(filter-out rtl/toa_pkg.sv,$(wildcard r
 ifeq ($(VARIANT),rf64)
 RTL_FILES := $(filter-out $(MEMORY_WRAPPERS),$(RTL_FILES)) $(patsubst rtl/%,rtl/rf64/%,$(MEMORY_WRAPPERS))
 endif
+# Simulation models of the variant's SRAM cuts, which synthesis never reads
+MACRO_MODELS := $(patsubst %.lib,rtl/macros/%.v,$(notdir $(MACRO_LIBS)))
 SOLVER_RTL ?= $(RTL_FILES)
 TOP_RTL ?= $(RTL_FILES)
 SOLVER_SDC ?= constraints/toa_solver$(SYNTH_V)_func.sdc
@@ -551,15 +553,17 @@ signoff-top:
 # RELEASE 1.4 KEPT
 # The base's synthesis netlists, floorplan and final DEFs, final GDS and LEFs
 # against release 1.4's run (runs/release_1_4.sha256, written by sha256sum in
-# that run's folder). A file that differs or is missing fails.
+# that run's folder). They are built first where they are not up to date. A
+# file that differs or is missing fails.
+IDENTITY_FILES := gds-solver abstract-solver gds-top $(VIEWS)/lef/toa_top.lef $(VIEWS)/lef/toa_solver.lef
 .PHONY: base-identity
-base-identity:
+base-identity: $(if $(filter base,$(VARIANT)),$(IDENTITY_FILES))
 	@[ "$(VARIANT)" = base ] || { echo "base-identity: VARIANT is $(VARIANT), not base"; exit 1; }
 	sha256sum --check --strict runs/release_1_4.sha256
 
 # The derivative's synthesis netlists (the base's) and its layout against the
 # release 1.5 run.
 .PHONY: landscape-identity
-landscape-identity:
+landscape-identity: $(if $(filter landscape,$(VARIANT)),$(IDENTITY_FILES))
 	@[ "$(VARIANT)" = landscape ] || { echo "landscape-identity: VARIANT is $(VARIANT), not landscape"; exit 1; }
 	sha256sum --check --strict runs/landscape_1_5.sha256

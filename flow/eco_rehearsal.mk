@@ -229,7 +229,7 @@ eco-equivalence-release:
 # Both levels' netlists run together: the ECO's level from the ECO, the
 # other from the base.
 eco_netlists = $(if $(filter toa_solver,$(eco_level)),$(1)/6_final.v $(ECO_TOP)/6_final.v,$(ECO_SOLVER)/6_final.v $(1)/6_final.v)
-eco_sim_sources = $(NETLIST_SIM)/cells.v rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v $(1) tb/toa_tb_pmic.sv \
+eco_sim_sources = $(NETLIST_SIM)/cells.v $(MACRO_MODELS) $(1) tb/toa_tb_pmic.sv \
   tests/netlist/$(eco_bench_$(ECO_CHANGE)).sv
 
 eco-simulation: $(NETLIST_SIM)/cells.v

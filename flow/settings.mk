@@ -39,6 +39,10 @@ LIB_FILES_TT := $(call vt_libs,TT,$(VT_ORDER))
 LIB_FILES_FF := $(call vt_libs,FF,$(VT_ORDER))
 MACRO_LEFS := $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeram_256x64.lef
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram_256x64.lib
+# SRAM cuts by instance, the top's capture SRAMs and the solver's own. The
+# own checks and the views look for exactly these.
+TOP_SRAMS := $(foreach memory,0 1 2 3,u_csi_mem$(memory).u_macro)
+SOLVER_SRAMS := u_cov_mem0.u_macro u_cov_mem1.u_macro u_eig_mem0.u_macro u_eig_mem1.u_macro u_scan_mem.u_macro
 
 # SYNTHESIS
 # Registers map only to the flops that have a scan twin (DFFHQN and SDFH), and
@@ -143,6 +147,9 @@ endif
 ifeq ($(VARIANT),rf64)
 MACRO_LEFS := $(LEF_DIR)/fakeregfile_64x64.lef $(LEF_DIR)/fakeram7_256x32.lef
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+TOP_SRAMS := $(foreach memory,0 1 2 3,$(foreach cut,0 1,u_csi_mem$(memory).u_cut$(cut)))
+SOLVER_SRAMS := $(foreach memory,cov_mem0 cov_mem1 eig_mem0 eig_mem1,$(foreach cut,0 1,u_$(memory).u_cut$(cut))) \
+  u_scan_mem.u_cut_low u_scan_mem.u_cut_high
 FAST_LIB_FILES := $(LIB_FILES_FF) $(MACRO_LIBS)
 export TREE_UNTIMED_PORTS := toa_top
 SOLVER_SPARE_CLUSTERS := 56

@@ -53,8 +53,15 @@ $(VIEWS)/lef/toa_solver.lef: $(VIEWS_WORK)/final.stamp | $(VIEWS)/lef
 # corner. The functional views keep the plain names, and the shift views
 # name their mode. The timing models land in model/ and get their leakage
 # below.
-$(VIEWS_WORK)/liberty_%.sdc: constraints/%.sdc | $(VIEWS_WORK)
-	grep -v set_driving_cell $< > $@
+# The variant's constraints, under the names of the views' modes
+view_constraints_toa_top_func := $(TOP_SDC)
+view_constraints_toa_top_shift := $(TOP_SHIFT_SDC)
+view_constraints_toa_solver_func := $(SOLVER_SDC)
+view_constraints_toa_solver_shift := $(SOLVER_SHIFT_SDC)
+$(foreach view,toa_top_func toa_top_shift toa_solver_func toa_solver_shift,$(eval $(VIEWS_WORK)/liberty_$(view).sdc: $(view_constraints_$(view))))
+
+$(VIEWS_WORK)/liberty_%.sdc: | $(VIEWS_WORK)
+	grep -v set_driving_cell $(view_constraints_$*) > $@
 
 $(VIEWS_WORK)/model:
 	mkdir -p $@
@@ -157,9 +164,9 @@ $(VIEWS)/spef/toa_solver.spef: $(VIEWS_WORK)/final.stamp | $(VIEWS)/spef
 # the registers that its port budgets refer to at each corner, found on the
 # final layout, so that it reads without the sign-off's procedures. The
 # reader sets ::view_corner to the corner it times.
-view_sdc_func := constraints/toa_top_func.sdc
-view_sdc_off := constraints/toa_top_func.sdc constraints/toa_top_off.sdc
-view_sdc_shift := constraints/toa_top_shift.sdc
+view_sdc_func := $(TOP_SDC)
+view_sdc_off := $(TOP_SDC) constraints/toa_top_off.sdc
+view_sdc_shift := $(TOP_SHIFT_SDC)
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
@@ -190,23 +197,24 @@ $(VIEWS)/sdc/toa_top_%.sdc: $$(foreach corner,$$(VIEW_CORNERS),$$(VIEWS_WORK)/re
 clock-insertion: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/insertion_$(corner).rpt)
 	@cat $^
 
-$(VIEWS_WORK)/insertion_%.rpt: $(VIEWS_WORK)/final.stamp flow/views_insertion.tcl flow/setup.tcl constraints/toa_top_func.sdc
-	$(call layout,flow/views_insertion.tcl,$(VIEWS_WORK)/insertion_$*.log,$(view_toa_top) SDC_FILE=constraints/toa_top_func.sdc \
+$(VIEWS_WORK)/insertion_%.rpt: $(VIEWS_WORK)/final.stamp flow/views_insertion.tcl flow/setup.tcl $(TOP_SDC)
+	$(call layout,flow/views_insertion.tcl,$(VIEWS_WORK)/insertion_$*.log,$(view_toa_top) SDC_FILE=$(TOP_SDC) \
 	  SPEF_FILE=$(TOP)/6_final.spef CORNER=$* LIB_FILES='$(LIB_FILES_$*)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_$*.lib' \
 	  REPORT_FILE=$@)
 
 # CLOCK PATHS
 # The branch of the top's tree to the solver's clock pin and to two capture
 # SRAMs' read clocks, stage by stage, and the loads beside the solver's root
-# gate, at SS and FF.
+# gate, at SS and FF. The SRAMs are the first and the last capture cut.
+CLOCK_PATH_SINKS := u_solver/clk $(firstword $(TOP_SRAMS))/rclk $(lastword $(TOP_SRAMS))/rclk
 .PHONY: clock-paths
 clock-paths: $(VIEWS_WORK)/clock_path_SS.rpt $(VIEWS_WORK)/clock_path_FF.rpt
 	@cat $^
 
-$(VIEWS_WORK)/clock_path_%.rpt: $(VIEWS_WORK)/final.stamp flow/views_clock_path.tcl flow/setup.tcl constraints/toa_top_func.sdc
-	$(call layout,flow/views_clock_path.tcl,$(VIEWS_WORK)/clock_path_$*.log,$(view_toa_top) SDC_FILE=constraints/toa_top_func.sdc \
+$(VIEWS_WORK)/clock_path_%.rpt: $(VIEWS_WORK)/final.stamp flow/views_clock_path.tcl flow/setup.tcl $(TOP_SDC)
+	$(call layout,flow/views_clock_path.tcl,$(VIEWS_WORK)/clock_path_$*.log,$(view_toa_top) SDC_FILE=$(TOP_SDC) \
 	  SPEF_FILE=$(TOP)/6_final.spef CORNER=$* LIB_FILES='$(LIB_FILES_$*)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_$*.lib' \
-	  REPORT_FILE=$@)
+	  SINKS='$(CLOCK_PATH_SINKS)' REPORT_FILE=$@)
 
 # PORT BUDGETS
 # The worst slack of each port group of the integration notes against its
@@ -294,21 +302,25 @@ port-budgets-cases: $(PORT_REPORTS) scripts/signoff/port_budgets.py
 	@echo "port budgets cases: each of the 4 bad inputs stopped the check"
 
 # UPF
-$(VIEWS)/upf/toa_top.upf: upf/toa_top.upf | $(VIEWS)/upf
+# The variant's own power intent, where it has one
+VIEW_UPF := $(firstword $(wildcard upf/toa_top$(SYNTH_V).upf) upf/toa_top.upf)
+
+$(VIEWS)/upf/toa_top.upf: $(VIEW_UPF) | $(VIEWS)/upf
 	cp $< $@
 
 # MANIFEST
 # Each file with its hash, the commit and whether the tree was clean, and
 # what the views rest on.
+view_srams := $(basename $(notdir $(MACRO_LIBS)))
 $(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES)) FORCE
 	@{ echo "design toa_top"; \
 	  echo "commit $$(git rev-parse HEAD)"; \
 	  changes=$$(git status --porcelain --untracked-files=all); \
 	  if [ -z "$$changes" ]; then echo "tree clean"; else echo "tree modified"; echo "$$changes" | sed 's/^/changed /'; fi; \
 	  echo "note spef: the kit's extraction rules hold one model, so each level has one SPEF, for SS, TT and FF alike"; \
-	  echo "note sram: fakeregfile_128x64 and fakeram_256x64 have a typical Liberty only, taken at every corner with the SDC's 10% derate"; \
+	  echo "note sram: $(firstword $(view_srams)) and $(lastword $(view_srams)) have a typical Liberty only, taken at every corner with the SDC's 10% derate"; \
 	  echo "note lib: toa_top_{SS,TT,FF}.lib are timed in the func mode, with the solver as its own Liberty of the same corner"; \
-	  echo "note lib: toa_top_shift_{SS,TT,FF}.lib are timed in the shift mode, with the solver as a Liberty of its shift mode at the same corner, made with the views from constraints/toa_solver_shift.sdc"; \
+	  echo "note lib: toa_top_shift_{SS,TT,FF}.lib are timed in the shift mode, with the solver as a Liberty of its shift mode at the same corner, made with the views from $(SOLVER_SHIFT_SDC)"; \
 	  echo "note lib: the shift views hold test_mode and scan_en at 1 and both clocks at 10 ns, so they have no arcs on test_mode and scan_en"; \
 	  echo "note lib: the timing models leave out the SDC's exceptions with -to (the clock crossings), which can only make them tighter"; \
 	  echo "note lib: each view carries cell_leakage_power and a leakage_power group for each supply pin, the timer's leakage of the final netlists at its corner and mode, with the solver's share under VDD_SR; the comment beside them gives the split and the run"; \

@@ -32,7 +32,7 @@ proc wire_length {name} {
 # routed length of the net that it drives.
 set out [open $::env(REPORT_FILE) w]
 set feeds {}
-foreach sink {u_solver/clk u_csi_mem0.u_macro/rclk u_csi_mem3.u_macro/rclk} {
+foreach sink $::env(SINKS) {
   set pin [get_pins $sink]
   puts $out [format "path %-2s %s arrival %.1f ps slew %.1f ps" $::env(CORNER) $sink [rise_midpoint $pin] \
     [get_property $pin slew_max_rise]]

@@ -76,35 +76,91 @@ foreach check $judged {
 # enable into the SRAMs, the enable into the read gate, and the read data into
 # the solver. In the off mode the solver is isolated, and shift has its own
 # clock, so the legs are read in the functional mode only.
-set srams [get_cells -quiet -hierarchical -filter "ref_name == fakeregfile_128x64"]
+# The SRAMs of each level must be exactly those that the variant names.
+proc expect_srams {level srams expected} {
+  set found {}
+  foreach sram $srams {
+    lappend found [get_full_name $sram]
+  }
+  if {[lsort $found] ne [lsort $expected]} {
+    puts "flat: [llength $found] $level SRAMs found, [llength $expected] expected"
+    foreach name [lsort $found] {
+      if {$name ni $expected} {
+        puts "flat: $name is not one of the variant's $level SRAMs"
+      }
+    }
+    foreach name [lsort $expected] {
+      if {$name ni $found} {
+        puts "flat: no $level SRAM $name"
+      }
+    }
+    exit 2
+  }
+}
+
 set capture {}
-foreach sram $srams {
-  if {![string match u_solver/* [get_full_name $sram]]} {
+set solver_srams {}
+foreach sram [get_cells -quiet -hierarchical -filter "is_memory"] {
+  if {[string match u_solver/* [get_full_name $sram]]} {
+    lappend solver_srams $sram
+  } else {
     lappend capture $sram
   }
 }
-if {[llength $capture] != 4} {
-  puts "flat: [llength $capture] capture SRAMs found, 4 expected"
-  exit 2
-}
+expect_srams capture $capture $::env(TOP_SRAMS)
 set legs [dict create \
   address [get_pins -of_objects $capture -filter "direction == input && name =~ raddr_in*"] \
   read_enable [get_pins -of_objects $capture -filter "direction == input && name == ren_in"] \
   read_data [get_pins -of_objects $capture -filter "direction == output && name =~ rdata_out*"]]
 # A clock gate whose output reaches a capture SRAM's read clock is the read
-# gate, and its enable is a leg of its own.
-set read_clocks [get_pins -of_objects $capture -filter "name == rclk"]
-foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] {
-  set reached {}
-  foreach pin [get_fanout -from [get_pins -of_objects $gate -filter "name == GCLK"] -flat -endpoints_only] {
-    lappend reached [get_full_name $pin]
-  }
-  foreach pin $read_clocks {
-    if {[get_full_name $pin] in $reached} {
-      dict set legs read_gate [get_pins -of_objects $gate -filter "name == ENA"]
+# gate, and its enable is a leg of its own. Where each SRAM's wrapper holds
+# gates of its own behind it, their enables are a further leg, and the read
+# gate is the one in front of them.
+set wrappers {}
+foreach sram $capture {
+  set name [get_full_name $sram]
+  lappend wrappers [string range $name 0 [string last . $name]]
+}
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+set cut_gates {}
+foreach gate $gates {
+  foreach wrapper $wrappers {
+    if {[string first $wrapper [get_full_name $gate]] == 0} {
+      lappend cut_gates $gate
       break
     }
   }
+}
+set read_clocks [get_pins -of_objects $capture -filter "name == rclk"]
+proc reaches {gate pins} {
+  set reached {}
+  foreach pin [get_fanout -from [get_pins -of_objects $gate -filter "name == GCLK"] -flat] {
+    lappend reached [get_full_name $pin]
+  }
+  foreach pin $pins {
+    if {[get_full_name $pin] in $reached} {
+      return 1
+    }
+  }
+  return 0
+}
+set cut_read_gates {}
+foreach gate $cut_gates {
+  if {[reaches $gate $read_clocks]} {
+    lappend cut_read_gates $gate
+  }
+}
+set cut_gate_clocks [get_pins -quiet -of_objects $cut_read_gates -filter "name == CLK"]
+foreach gate $gates {
+  if {$gate ni $cut_gates && [reaches $gate [concat $read_clocks $cut_gate_clocks]]} {
+    dict set legs read_gate [get_pins -of_objects $gate -filter "name == ENA"]
+  }
+}
+if {![dict exists $legs read_gate]} {
+  dict set legs read_gate {}
+}
+if {[llength $cut_gates]} {
+  dict set legs read_cut_gate [get_pins -quiet -of_objects $cut_read_gates -filter "name == ENA"]
 }
 foreach check [expr {$mode eq "func" ? $judged : {}}] {
   set path_delay [expr {$check eq "setup" ? "max" : "min"}]
@@ -126,16 +182,7 @@ foreach check [expr {$mode eq "func" ? $judged : {}}] {
 # The solver's own SRAM paths, whose clock comes through the solver's pin, and
 # the result path from the solver's outputs into the top, in the functional
 # mode only.
-set solver_srams {}
-foreach sram [get_cells -quiet -hierarchical -filter "is_memory"] {
-  if {[string match u_solver/* [get_full_name $sram]]} {
-    lappend solver_srams $sram
-  }
-}
-if {[llength $solver_srams] != 5} {
-  puts "flat: [llength $solver_srams] solver SRAMs found, 5 expected"
-  exit 2
-}
+expect_srams solver $solver_srams [lmap name $::env(SOLVER_SRAMS) {string cat u_solver/ $name}]
 set groups [dict create \
   solver_sram_out [list -from $solver_srams] \
   solver_sram_in [list -to $solver_srams] \

@@ -227,6 +227,16 @@ def covariance_gate_late(top, solver):
     solver.connect(gate, "ENA", solver.add("INVx1_ASAP7_75t_R", A=late))
 
 
+# Where each cut has its own gate behind the bank's, the first cut's gate
+# open as well, so that its clock reaches the cut's pins.
+CUT_GATE = "u_cov_mem0.u_gate0.u_cell"
+
+
+def covariance_cut_gate_open(top, solver):
+    covariance_gate_open(top, solver)
+    solver.connect(CUT_GATE, "ENA", "1'b1")
+
+
 # The isolation enable tied off at the clamp of phase[0], which is sampled in
 # every cycle.
 def phase_unclamped(top, solver):
@@ -571,6 +581,14 @@ CASES = [
      {"reset": [r"REPEATED 0x1 after rst_n reset 3, not 0x0"]}),
 ]
 
+# Cases of the memory derivative's gates, run on a solver that has them
+CUT_GATE_CASES = [
+    ("cov-cut-gate-open", covariance_cut_gate_open, None, FIRST_LIMIT,
+     {bench: [rf"a solver SRAM clock was not 0 in the {ON_POWER_ON} at edges 3-18: covariance "
+              r"\(u_gate_cov_mem GCLK, u_cov_mem0\.u_gate0 GCLK, u_cov_mem0\.u_cut0 rclk, u_cov_mem0\.u_cut0 wclk\)"]
+      for bench in BENCHES}),
+]
+
 
 # RUNS
 # Every run must fail, miss its bench's pass line and hold each expected line.
@@ -632,12 +650,13 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("names", nargs="*", help="cases to run, all by default")
     arguments = parser.parse_args()
-    known = {case[0] for case in CASES}
+    cases = CASES + (CUT_GATE_CASES if CUT_GATE in Path(arguments.solver).read_text() else [])
+    known = {case[0] for case in cases}
     unknown_names = [name for name in arguments.names if name not in known]
     if unknown_names:
         sys.exit(f"fail cases: no case {', '.join(unknown_names)}")
     runs = []
-    for number, case in enumerate(CASES):
+    for number, case in enumerate(cases):
         if arguments.names and case[0] not in arguments.names:
             continue
         for bench in case[4]:

@@ -7,12 +7,26 @@ from fail_cases import Netlist, fanout
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\(", re.M)
 STORAGE = re.compile(r"^(SDF|DFF|ICG|DHL|DLL)\w*_ASAP7_75t_")
-MACRO_WORDS = {"fakeregfile_128x64": 128, "fakeram_256x64": 256}
-MACRO_CLOCKS = {"fakeregfile_128x64": ("rclk", "wclk"), "fakeram_256x64": ("clk",)}
+KIT_CELL = re.compile(r"\w+_ASAP7_75t_(R|L|SL)$")
+MACRO_WORDS = {}
+MACRO_CLOCKS = {}
 SRAM_GATES = (("u_gate_cov_mem", "u_cov_mem", "covariance"), ("u_gate_eig_mem", "u_eig_mem", "eigenvector"),
               ("u_gate_scan_mem", "u_scan_mem", "scan"))
 SPARE = re.compile(r"\\?spare_")
 SOLVER_OUTPUTS = ("csi_rd_en", "csi_rd_addr", "det_valid", "det_data", "phase", "scan_out")
+
+
+# Words and clock pins of each SRAM, from its behavioural model
+def read_models(models):
+    for model in models:
+        text = Path(model).read_text()
+        name = re.search(r"^\s*module\s+(\w+)", text, re.M)
+        words = re.search(r"\breg\s+\[[^]]*\]\s*memory\s*\[\s*0\s*:\s*(\d+)\s*\]", text)
+        clocks = list(dict.fromkeys(re.findall(r"@\(\s*posedge\s+(\w+)\s*\)", text)))
+        if not name or not words or not clocks:
+            sys.exit(f"{model}: no module with a memory array and a clock")
+        MACRO_WORDS[name.group(1)] = int(words.group(1)) + 1
+        MACRO_CLOCKS[name.group(1)] = tuple(clocks)
 
 
 def instances(netlist):
@@ -57,6 +71,8 @@ def solver_unknown(netlist, output):
             path = f"dut.u_solver.{name}.notifier"
             lines.append(f"  {path} = ({path} === 1'b0);")
             cells += 1
+        elif cell != "module" and not KIT_CELL.match(cell) and cell not in MACRO_WORDS:
+            sys.exit(f"{netlist}: no SRAM model of {cell}, the cell of {name.strip()}")
         elif cell in MACRO_WORDS:
             lines.append(f"  for (int word = 0; word < {MACRO_WORDS[cell]}; word++)")
             lines.append(f"    dut.u_solver.{name}.memory[word] = 'x;")
@@ -68,8 +84,9 @@ def solver_unknown(netlist, output):
     return cells
 
 
-# Output of each solver SRAM gate and every clock pin of the SRAMs behind it,
-# with the gate's group for reports.
+# Output of each solver SRAM gate, of every gate inside the memories behind
+# it, where each cut has its own, and every clock pin of those SRAMs, with the
+# gate's group for reports.
 def sram_clocks(netlist, output):
     cells = list(instances(netlist))
     names = {name.strip().lstrip(chr(92)): name for _, name in cells}
@@ -84,6 +101,10 @@ def sram_clocks(netlist, output):
                   if cell in MACRO_CLOCKS and behind.match(name.strip().lstrip(chr(92)))]
         if not macros:
             sys.exit(f"{netlist}: no SRAM behind {gate}")
+        for cell, name in cells:
+            label = name.strip().lstrip(chr(92))
+            if cell.startswith("ICG") and behind.match(label) and not SPARE.match(name):
+                clocks.append((f"dut.u_solver.{name}.GCLK", f"{label.removesuffix('.u_cell')} GCLK", group))
         for cell, name in macros:
             for pin in MACRO_CLOCKS[cell]:
                 clocks.append((f"dut.u_solver.{name}.{pin}", f"{name.strip().lstrip(chr(92))} {pin}", group))
@@ -156,9 +177,10 @@ def isolation_pins(netlist, output):
 
 
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: netlist_state.py TOP_NETLIST SOLVER_NETLIST OUTPUT_FOLDER")
-    top_netlist, solver_netlist, folder = sys.argv[1:]
+    if len(sys.argv) < 5:
+        sys.exit("usage: netlist_state.py TOP_NETLIST SOLVER_NETLIST OUTPUT_FOLDER SRAM_MODEL...")
+    top_netlist, solver_netlist, folder = sys.argv[1:4]
+    read_models(sys.argv[4:])
     flops, gates = always_on(top_netlist, Path(folder) / "always_on_state.svh")
     cells = solver_unknown(solver_netlist, Path(folder) / "solver_unknown.svh")
     clocks = sram_clocks(solver_netlist, Path(folder) / "solver_sram_clocks.svh")
