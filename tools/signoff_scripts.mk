@@ -79,8 +79,10 @@ own-slvt: | $(OWN)
 # RTL, for a quick run, and then the targets that need the netlists' SRAM pins
 # fail.
 OWN_PEAK ?= netlist
-own_rtl = rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v $(wildcard tb/cells/*.v) \
-  $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The RTL list is the variant's design description, the base's by default.
+OWN_DESIGN := $(firstword $(wildcard designs/toa_top$(SYNTH_V).json) design.json)
+own_rtl = $(MACRO_MODELS) $(wildcard tb/cells/*.v) \
+  $(shell python3 -c "import json; print(' '.join(json.load(open('$(OWN_DESIGN)'))['files']))")
 own_bench = tb/toa_tb_pmic.sv tb/toa_tb.sv scripts/signoff/activity_dump.sv --top toa_tb --top activity_dump +test=workload
 own_figure = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" {print $$3}' $(OWN)/workload.log)
 # The Jacobi slice is as long as the peak window and starts this far into the
@@ -136,8 +138,8 @@ $(OWN)/windows/netlists.stamp: FORCE
 # The kit's cell models set a precision of 10 ps, which would carry over to the
 # testbench and round each 555 ps half of the clock to 560 ps. Every file is
 # therefore held to 1 ps.
-own_netlist_sim = $(OWN_SIM) --timescale-override 1ns/1ps -nospecify $(addprefix $(OWN)/cells/,R.v L.v SL.v) rtl/macros/fakeregfile_128x64.v \
-  rtl/macros/fakeram_256x64.v $(OWN_SOLVER_NETLIST) $(OWN_TOP_NETLIST)
+own_netlist_sim = $(OWN_SIM) --timescale-override 1ns/1ps -nospecify $(addprefix $(OWN)/cells/,R.v L.v SL.v) $(MACRO_MODELS) \
+  $(OWN_SOLVER_NETLIST) $(OWN_TOP_NETLIST)
 
 # The dump of the three windows is about 3 GB.
 $(OWN)/windows/peak.vcd: $(OWN)/workload.log $(OWN)/cells/R.v scripts/signoff/activity_dump.sv scripts/signoff/split_windows.py \
@@ -215,11 +217,11 @@ own_idle_dump = $(if $(filter netlist,$(OWN_PEAK)),$(OWN)/windows/idle.vcd $(OWN
 OWN_IDLE_LIMIT_MW := 0.92
 OWN_PEAK_LIMIT_MW := 23.4
 
-own-power: $(own_peak_dump) $(own_idle_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) $(OWN)/sdc/toa_top_func.sdc \
+own-power: $(own_peak_dump) $(own_idle_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) $(OWN)/sdc/$(notdir $(TOP_SDC)) \
   scripts/signoff/window_power.tcl
 	@$(call own_inputs,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF))
 	@TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(MACRO_LEFS)' \
-	  LIB_FILES='$(LIB_FILES_TT)' ADDITIONAL_LIBS='$(MACRO_LIBS)' SDC_FILE=$(OWN)/sdc/toa_top_func.sdc CLOCKS=$(OWN_CLOCKS) \
+	  LIB_FILES='$(LIB_FILES_TT)' ADDITIONAL_LIBS='$(MACRO_LIBS)' SDC_FILE=$(OWN)/sdc/$(notdir $(TOP_SDC)) CLOCKS=$(OWN_CLOCKS) \
 	  TOP_NETLIST=$(OWN_TOP_NETLIST) SOLVER_NETLIST=$(OWN_SOLVER_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) SOLVER_SPEF=$(OWN_SOLVER_SPEF) \
 	  WINDOWS='$(OWN_WINDOWS)' WINDOW_DIR=$(OWN)/windows VCD_SCOPE=toa_tb/dut \
 	  PEAK_WINDOW=$(OWN_PEAK_WINDOW) IDLE_WINDOWS='$(OWN_IDLE_WINDOWS)' IDLE_LIMIT_PCT=15 \
@@ -255,12 +257,12 @@ own_ir = PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' 
   VCD_FILE=$(OWN)/windows/$(OWN_PEAK_WINDOW).vcd ACTIVITY_FILE=$(if $(filter netlist,$(OWN_PEAK)),,$(OWN)/windows/peak_rtl.act) OUT_DIR=$(OWN)/ir \
   WINDOW_NS=$$(( $(call own_figure,peak_end_ns) - $(call own_figure,peak_start_ns) )) SRAM_ACTIVE_W=$(OWN_SRAM_ACTIVE_W)
 
-own-ir: $(own_peak_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) $(OWN)/sdc/toa_solver_func.sdc \
-  $(OWN)/sdc/toa_top_func.sdc scripts/signoff/ir_drop.tcl scripts/signoff/ir_report.py
+own-ir: $(own_peak_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) $(OWN)/sdc/$(notdir $(SOLVER_SDC)) \
+  $(OWN)/sdc/$(notdir $(TOP_SDC)) scripts/signoff/ir_drop.tcl scripts/signoff/ir_report.py
 	@$(call own_inputs,$(OWN_SOLVER_DEF) $(OWN_TOP_DEF) $(OWN_SOLVER_LEF) $(OWN_SOLVER_SPEF) $(OWN_TOP_SPEF))
 	@mkdir -p $(OWN)/ir
 	@rm -f $(OWN)/ir/*.csv $(OWN)/ir/*.joints $(OWN)/ir/ir_*.png
-	@$(own_ir) LEVEL=toa_solver DEF_FILE=$(OWN_SOLVER_DEF) SPEF_FILE=$(OWN_SOLVER_SPEF) SDC_FILE=$(OWN)/sdc/toa_solver_func.sdc \
+	@$(own_ir) LEVEL=toa_solver DEF_FILE=$(OWN_SOLVER_DEF) SPEF_FILE=$(OWN_SOLVER_SPEF) SDC_FILE=$(OWN)/sdc/$(notdir $(SOLVER_SDC)) \
 	  ADDITIONAL_LEFS='$(MACRO_LEFS)' ADDITIONAL_LIBS='$(MACRO_LIBS)' VCD_SCOPE=toa_tb/dut/u_solver ACTIVITY_PREFIX=u_solver/ \
 	  BLOCK_POWER= NETS='VDD_SR VSS' \
 	  $(OWN_PNR) scripts/signoff/ir_drop.tcl > $(OWN)/ir/toa_solver.log 2>&1 || { tail -20 $(OWN)/ir/toa_solver.log; exit 1; }
@@ -286,7 +288,7 @@ own-ir: $(own_peak_dump) $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) $
 own_ir_top = solver_watts=$$(awk '/^Net *: VDD_SR/ {found = 1} found && /^Total power/ {print $$4; exit}' $(OWN)/ir/toa_solver.log); \
   [ -n "$$solver_watts" ] || { echo "own checks: no VDD_SR power in $(OWN)/ir/toa_solver.log"; exit 1; }; \
   echo "ir: solver peak $$solver_watts W on VDD_SR, SRAMs included"; \
-  $(own_ir) OUT_DIR=$(2) LEVEL=toa_top DEF_FILE=$(OWN_TOP_DEF) SPEF_FILE=$(OWN_TOP_SPEF) SDC_FILE=$(OWN)/sdc/toa_top_func.sdc \
+  $(own_ir) OUT_DIR=$(2) LEVEL=toa_top DEF_FILE=$(OWN_TOP_DEF) SPEF_FILE=$(OWN_TOP_SPEF) SDC_FILE=$(OWN)/sdc/$(notdir $(TOP_SDC)) \
   ADDITIONAL_LEFS='$(MACRO_LEFS) $(OWN_SOLVER_LEF)' ADDITIONAL_LIBS='$(MACRO_LIBS) $(OWN_SOLVER_LIB_TT)' \
   VCD_SCOPE=toa_tb/dut ACTIVITY_PREFIX= NETS='VDD VDD_SR VSS' BLOCK_POWER="u_solver $$solver_watts" \
   JOINTS_u_solver="VDD_SR $(OWN)/ir/toa_solver_VDD_SR.joints VSS $(3)" \
@@ -354,11 +356,11 @@ OWN_TOP_ODB ?= $(TOP)/6_final.odb
 OWN_SLEW_SDC_DIR ?= constraints
 own_slew_modes_solver := func shift
 own_slew_modes_top := func off shift
-own_slew_sdc_solver_func := toa_solver_func.sdc
-own_slew_sdc_solver_shift := toa_solver_shift.sdc
-own_slew_sdc_top_func := toa_top_func.sdc
-own_slew_sdc_top_off := toa_top_func.sdc toa_top_off.sdc
-own_slew_sdc_top_shift := toa_top_shift.sdc
+own_slew_sdc_solver_func := $(notdir $(SOLVER_SDC))
+own_slew_sdc_solver_shift := $(notdir $(SOLVER_SHIFT_SDC))
+own_slew_sdc_top_func := $(notdir $(TOP_SDC))
+own_slew_sdc_top_off := $(notdir $(TOP_SDC)) toa_top_off.sdc
+own_slew_sdc_top_shift := $(notdir $(TOP_SHIFT_SDC))
 OWN_SLEW := $(foreach level,solver top,$(foreach mode,$(own_slew_modes_$(level)),\
   $(foreach corner,SS TT FF,$(OWN)/slew_$(level)_$(mode)_$(corner).rpt)))
 
@@ -404,9 +406,9 @@ $(OWN)/toa_top_estimate.spef: scripts/signoff/placed_spef.tcl FORCE | $(OWN)
 # One session for each mode and corner, with both netlists and their parasitics.
 OWN_MODES := func off shift
 OWN_CORNERS := SS FF TT
-own_mode_sdc_func := constraints/toa_top_func.sdc
-own_mode_sdc_off := constraints/toa_top_func.sdc constraints/toa_top_off.sdc
-own_mode_sdc_shift := constraints/toa_top_shift.sdc
+own_mode_sdc_func := $(TOP_SDC)
+own_mode_sdc_off := $(TOP_SDC) constraints/toa_top_off.sdc
+own_mode_sdc_shift := $(TOP_SHIFT_SDC)
 OWN_FLAT := $(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),$(OWN)/flat_$(mode)_$(corner).rpt))
 
 own-flat-timing: $(OWN_FLAT)
@@ -417,10 +419,10 @@ own-flat-timing: $(OWN_FLAT)
 # The same sessions with clk at 1.111 ns in the functional and off modes, in a
 # folder of their own, for the 900 MHz grade.
 own-flat-timing-900:
-	@$(own_make) $(OWN_900)/sdc/toa_top_func.sdc OWN=$(OWN_900) OWN_PERIOD_NS=$(OWN_900_PERIOD_NS)
+	@$(own_make) $(OWN_900)/sdc/$(notdir $(TOP_SDC)) OWN=$(OWN_900) OWN_PERIOD_NS=$(OWN_900_PERIOD_NS)
 	@$(own_make) own-flat-timing OWN=$(OWN_900) OWN_PERIOD_NS=$(OWN_900_PERIOD_NS) \
-	  own_mode_sdc_func=$(OWN_900)/sdc/toa_top_func.sdc \
-	  own_mode_sdc_off='$(OWN_900)/sdc/toa_top_func.sdc constraints/toa_top_off.sdc'
+	  own_mode_sdc_func=$(OWN_900)/sdc/$(notdir $(TOP_SDC)) \
+	  own_mode_sdc_off='$(OWN_900)/sdc/$(notdir $(TOP_SDC)) constraints/toa_top_off.sdc'
 
 $(OWN)/flat_%.rpt: $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) scripts/signoff/flat_timing.tcl scripts/signoff/flat_reference.tcl FORCE | $(OWN)
 	@$(call own_inputs,$(OWN_TOP_NETLIST) $(OWN_SOLVER_NETLIST) $(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF))
@@ -436,6 +438,6 @@ $(OWN)/flat_%.rpt: $(filter $(OWN)/%,$(OWN_TOP_SPEF) $(OWN_SOLVER_SPEF)) scripts
 	  TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)' ADDITIONAL_LEFS='$(MACRO_LEFS)' \
 	  LIB_FILES='$(LIB_FILES_$(word 2,$(subst _, ,$*)))' ADDITIONAL_LIBS='$(MACRO_LIBS)' \
 	  TOP_NETLIST=$(OWN_TOP_NETLIST) SOLVER_NETLIST=$(OWN_SOLVER_NETLIST) TOP_SPEF=$(OWN_TOP_SPEF) SOLVER_SPEF=$(OWN_SOLVER_SPEF) \
-	  REFERENCE_FILE=$(OWN)/flat_$*.reference \
+	  REFERENCE_FILE=$(OWN)/flat_$*.reference TOP_SRAMS='$(TOP_SRAMS)' SOLVER_SRAMS='$(SOLVER_SRAMS)' \
 	  $(OWN_PNR) scripts/signoff/flat_timing.tcl > $@ 2>&1; status=$$?; \
 	  [ $$status -le 1 ] && grep -q "^flat " $@ || { tail -20 $@; exit 1; }

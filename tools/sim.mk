@@ -19,8 +19,7 @@ SCAN_START_SEED := 7
 KIT_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
   asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
   asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
-NETLIST_SOURCES = $(NETLIST_SIM)/cells.v rtl/macros/fakeregfile_128x64.v rtl/macros/fakeram_256x64.v \
-  $(SOLVER_NETLIST) $(TOP_NETLIST)
+NETLIST_SOURCES = $(NETLIST_SIM)/cells.v $(MACRO_MODELS) $(SOLVER_NETLIST) $(TOP_NETLIST)
 
 $(NETLIST_SIM) $(NETLIST_SIM)/power $(NETLIST_SIM)/reset:
 	mkdir -p $@
@@ -52,12 +51,12 @@ reset-x-sim: $(NETLIST_SIM)/cells.v
 	$(call netlist_sim,reset_x_tb,$(NETLIST_SOURCES) tb/toa_tb_pmic.sv tests/netlist/reset_x_tb.sv,$(NETLIST_SIM)/reset_x.log,RESET X PASS)
 
 power-cycle-sim: $(NETLIST_SIM)/cells.v | $(NETLIST_SIM)/power
-	python3 scripts/sim/netlist_state.py $(TOP_NETLIST) $(SOLVER_NETLIST) $(NETLIST_SIM)/power
+	python3 scripts/sim/netlist_state.py $(TOP_NETLIST) $(SOLVER_NETLIST) $(NETLIST_SIM)/power $(MACRO_MODELS)
 	$(call netlist_sim,power_cycle_tb,+incdir+$(NETLIST_SIM)/power +incdir+tests/netlist $(NETLIST_SOURCES) \
 	  tb/toa_tb_pmic.sv tests/netlist/power_cycle_tb.sv +cases=$(NETLIST_CASES) $(NETLIST_SIM_FLAGS),$(NETLIST_SIM)/power_cycle.log,POWER CYCLE PASS)
 
 reset-cycle-sim: $(NETLIST_SIM)/cells.v | $(NETLIST_SIM)/reset
-	python3 scripts/sim/netlist_state.py $(TOP_NETLIST) $(SOLVER_NETLIST) $(NETLIST_SIM)/reset
+	python3 scripts/sim/netlist_state.py $(TOP_NETLIST) $(SOLVER_NETLIST) $(NETLIST_SIM)/reset $(MACRO_MODELS)
 	$(call netlist_sim,reset_cycle_tb,+incdir+$(NETLIST_SIM)/reset +incdir+tests/netlist $(NETLIST_SOURCES) \
 	  tb/toa_tb_pmic.sv tests/netlist/reset_cycle_tb.sv +cases=$(NETLIST_CASES) $(NETLIST_SIM_FLAGS),$(NETLIST_SIM)/reset_cycle.log,RESET CYCLE PASS)
 
