@@ -133,3 +133,71 @@ proc check_pins_placed {} {
   }
   puts "pins placed: [llength [[ord::get_db_block] getBTerms]] ports"
 }
+
+# M5 to M6 vias where an M5 strap ends inside an M6 strap of its own net. The
+# via fills only the overlap, so its M6 cap meets the strap's edge, and the
+# DRC deck flagged the bend that this leaves at a capture cut's top in the
+# memory derivative. Returns {via net x y}.
+proc strap_end_vias {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    set vertical {}
+    set horizontal {}
+    set vias {}
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} {
+          set via [$wire getTechVia]
+          if {$via eq "NULL"} {
+            set via [$wire getBlockVia]
+          }
+          if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "M5" && [[$via getTopLayer] getName] eq "M6"} {
+            lappend vias $wire
+          }
+          continue
+        }
+        set layer [[$wire getTechLayer] getName]
+        if {$layer eq "M5" && [$wire getDY] > [$wire getDX]} {
+          lappend vertical [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+        } elseif {$layer eq "M6" && [$wire getDX] > [$wire getDY]} {
+          lappend horizontal [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+        }
+      }
+    }
+    foreach strap $vertical {
+      lassign $strap x1 x2 y1 y2
+      foreach end [list $y1 $y2] {
+        foreach across $horizontal {
+          lassign $across h1 h2 b t
+          if {$x1 < $h1 || $x2 > $h2 || $end <= $b || $end >= $t} {
+            continue
+          }
+          foreach via $vias {
+            lassign [$via getViaXY] x y
+            if {$x >= $x1 && $x <= $x2 && $y >= $b && $y <= $t} {
+              lappend found [list $via [$net getName] $x $y]
+            }
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The memory derivative's floorplans leave none of those vias.
+proc check_strap_ends {} {
+  set found [strap_end_vias]
+  if {[llength $found]} {
+    set places [lmap entry [lrange $found 0 5] {
+      lassign $entry via net x y
+      format "%s at (%.3f, %.3f)" $net [expr {$x / 1000.0}] [expr {$y / 1000.0}]
+    }]
+    error "[llength $found] M5 to M6 vias where an M5 strap ends inside an M6 strap: $places"
+  }
+  puts "strap ends: no via where an M5 strap ends inside an M6 strap"
+}

@@ -174,6 +174,9 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -en
 
 # POWER GRID
 source [file join [file dirname [info script]] pdn_top.tcl]
+if {$variant eq "rf64"} {
+  check_strap_ends
+}
 
 # PINS
 # The pins stand where release 1.2 put them (each chain's CSI bits beside

@@ -29,9 +29,12 @@ add_pdn_connect -grid solver -layers {M6 M7} -cut_pitch {0.078 0.078}
 # The halo of one SRAM also stops the straps of another, so where two
 # regfiles stand edge to edge the three bars of each rail along the seam had
 # no strap. Each SRAM therefore keeps its halo only on the sides that no
-# other SRAM abuts.
+# other SRAM abuts or stands within a halo of.
 set sram_halo 1.08
 set block [ord::get_db_block]
+# The memory derivative's cuts stand 0.08 um apart to keep their pins on the
+# M4 tracks, which counts as abutting.
+set near [expr {round($sram_halo * [$block getDbUnitsPerMicron])}]
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -50,21 +53,35 @@ foreach sram $srams {
     set next [$other getBBox]
     set overlap_x [expr {[$next xMin] < [$box xMax] && [$next xMax] > [$box xMin]}]
     set overlap_y [expr {[$next yMin] < [$box yMax] && [$next yMax] > [$box yMin]}]
-    if {$overlap_y && [$next xMax] == [$box xMin]} { lset halo 0 0 }
-    if {$overlap_x && [$next yMax] == [$box yMin]} { lset halo 1 0 }
-    if {$overlap_y && [$next xMin] == [$box xMax]} { lset halo 2 0 }
-    if {$overlap_x && [$next yMin] == [$box yMax]} { lset halo 3 0 }
+    if {$overlap_y && [$next xMax] <= [$box xMin] && [$box xMin] - [$next xMax] < $near} { lset halo 0 0 }
+    if {$overlap_x && [$next yMax] <= [$box yMin] && [$box yMin] - [$next yMax] < $near} { lset halo 1 0 }
+    if {$overlap_y && [$next xMin] >= [$box xMax] && [$next xMin] - [$box xMax] < $near} { lset halo 2 0 }
+    if {$overlap_x && [$next yMin] >= [$box yMax] && [$next yMin] - [$box yMax] < $near} { lset halo 3 0 }
   }
   dict lappend groups $halo "^[string map {. \\.} [$sram getName]]\$"
 }
 
+# The memory derivative's 64-word cuts have 18 supply bars of each rail where
+# the 128-word ones have 44, and twice as many cuts draw in the peak, so their
+# straps stand at half the pitch, six of each rail across a cut.
+set sram_strap_pitch [expr {$variant eq "rf64" ? 1.35 : 2.7}]
 set index 0
 dict for {halo patterns} $groups {
   set grid sram_[incr index]
   define_pdn_grid -name $grid -voltage_domains CORE -macro -orient {R0 MY} -halo $halo -instances $patterns
-  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_strap_pitch -offset 1.0
   add_pdn_connect -grid $grid -layers {M4 M5}
   add_pdn_connect -grid $grid -layers {M5 M6}
 }
 
 pdngen
+
+# PARTIAL VIAS
+# In the memory derivative the vias where an M5 strap ends inside an M6 strap
+# of its own net are taken out, since each leaves a bend in M6 at the strap's
+# edge. The M5 strap keeps its vias to the M6 straps that it crosses whole.
+if {$variant eq "rf64"} {
+  foreach entry [strap_end_vias] {
+    odb::dbSBox_destroy [lindex $entry 0]
+  }
+}

@@ -38,20 +38,36 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # rail: the block draws 49 mW at the peak, and at the full pitch the top's
 # ground read 1.33% of drop at 41 mW against 1.6%. Every other M8 strap
 # stays in line with those of the always-on grid, for the seams.
+# The memory derivative's solver draws 53 mW at the peak, its eight regfile
+# cuts in two columns at its east edge, and at the full M9 pitch our own check
+# read 2.41% of ground drop in the top at their joints, so M9 runs at half the
+# pitch over it too.
+set solver_m9_pitch [expr {$variant eq "rf64" ? $strap_pitch / 2 : $strap_pitch}]
 define_pdn_grid -name solver -voltage_domains CORE -macro -instances [list $solver] -halo {0 0 0 0} -pins M9
 add_pdn_stripe -grid solver -layer M8 -width 1.6 -spacing 1.0 -pitch [expr {$strap_pitch / 2}] -offset $strap_offset -nets {VDD_SR VSS}
-add_pdn_stripe -grid solver -layer M9 -width 1.6 -spacing 1.0 -pitch $strap_pitch -offset $strap_offset -nets {VDD_SR VSS}
+add_pdn_stripe -grid solver -layer M9 -width 1.6 -spacing 1.0 -pitch $solver_m9_pitch -offset $strap_offset -nets {VDD_SR VSS}
 add_pdn_connect -grid solver -layers {M7 M8}
 add_pdn_connect -grid solver -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM STRAPS
+set sram_strap_pitch [expr {$variant eq "rf64" ? 1.35 : 2.7}]
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1.08 1.08 1.08 1.08} \
   -cells $capture_master
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $sram_strap_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# PARTIAL VIAS
+# In the memory derivative the vias where an M5 strap ends inside an M6 strap
+# of its own net are taken out, since each leaves a bend in M6 at the strap's
+# edge. The M5 strap keeps its vias to the M6 straps that it crosses whole.
+if {$variant eq "rf64"} {
+  foreach entry [strap_end_vias] {
+    odb::dbSBox_destroy [lindex $entry 0]
+  }
+}
 
 # VSS SEAMS
 # pdngen keeps the two grids apart at the block's edge, which leaves the
