@@ -35,11 +35,16 @@ STEP = 2.0
 # (VSS): the supply column at 227.872 um is the last whose pad stays on the
 # die, and the ground column 2 um west of it still covers the VSS strap, so
 # the nearest pads there are 20.1 um apart. The supply row at 10.8 um and the
-# ground row at 30.8 um lie over the south band.
+# ground row at 30.8 um lie over the south band. The memory derivative's top is
+# 143.4 um wide, where the base's ground column at 138 um would leave the die,
+# and its nearest one at 98 um stood 38 um from the regfile cuts at the
+# solver's east edge. Its ground lattice starts 7.4 um across, so that its last
+# column, at 135.4 um, is the last whose pad stays on the die and lies over
+# those cuts.
 ORIGINS = {
     "base": ((8.0, 14.0), (18.0, 34.0)),
     "landscape": ((27.872, 10.8), (25.872, 30.8)),
-    "rf64": ((8.0, 14.0), (18.0, 34.0)),
+    "rf64": ((8.0, 14.0), (15.4, 34.0)),
 }
 SOLVER = "u_solver"
 
