@@ -17,7 +17,9 @@ reader with only the specification and the derivative's floorplan plan worked th
 it was laid out; the plan's second version takes their fixes. Release 1.6 readies the derivative for tape-out
 with its own ECO rehearsal, a new load model in our own IR check and the clock-pin trace, and an eighth reader
 with only the specification, the plans, the rehearsal's record and the proposed changes worked the cases of rows
-66 to 74 before the release run. A row of severity none is
+66 to 74 before the release run. Release 1.7 adds a memory derivative on 64-word register files, and a ninth
+reader with only the specification, its plan and the memory set worked the cases of rows 75 to 90 while its first
+trial layout ran; the layout of the release run takes their fixes. A row of severity none is
 a case that the reader worked and found sound, and it names the run that showed it on the layout.
 
 Each row names the bench run, unit test or flow step that covers the finding. Bench runs are the plusargs runs of
@@ -834,10 +836,13 @@ marked *planned* has not been run yet.
      - minor
      - Taken. The top's run draws the solver's load on both rails at its joints, from the via currents of the
        solver's own run, with the solver's instance power set to zero, and stops when the joints' currents differ
-       from the solver's own power by more than 1% or when a joint lands on no pin. The check of the top's VSS
-       against the sum of its VDD and VDD_SR currents and a case that leaves the instance power in were not added.
+       from the solver's own power by more than 1% or when a joint lands on no pin. Release 1.6 did not add the
+       check of the top's VSS against the sum of its VDD and VDD_SR currents, nor a case that leaves the instance
+       power in. Release 1.7 adds both, with a second balance of the top's VDD_SR against the solver's own run,
+       since a double count balances VSS too, and the feedback pass that bounds the ideal M7.
      - ``make own-ir`` on both layouts in the release 1.6 run (``runs/landscape_1_6.rst``), and its bad joint
-       files in ``runs/ir_solver_joints.rst``.
+       files in ``runs/ir_solver_joints.rst``. The balance, ``make own-ir-cases`` and ``make own-ir-feedback`` in
+       the release 1.7 runs of all three layouts (``runs/ir_solver_joints.rst``).
    * - 72
      - Capture read data and the result path against their windows. Read data reach the solver 7 + 196 + 5 = 208
        ps after its pin at FF and 15.7 + 240 + 40 = 296 ps after it at SS (row 60's SRAM and wire figures), 128 ps
@@ -875,3 +880,149 @@ marked *planned* has not been run yet.
      - Taken. The specification's Clocking table, its Power domains and grid section and its csi_rd round trip
        name both layouts, as its Data flow section does.
      - A document fix.
+   * - 75
+     - The peak window's cuts. Covariance accumulation reads one capture half and writes the other, so all eight
+       capture cuts are clocked, with the four covariance cuts and the four eigenvector cuts; the bin store is
+       stopped. That is 16 of 18 cuts, 32 mW on each rail at 4 mW a cut, where the base clocks 8 of its 9 SRAMs.
+     - none
+     - None needed. The plan's Peak window section gives the count.
+     - Our own power check's SRAM lines for the peak window on the final netlists of the release 1.7 run
+       (``runs/rf64_1_7.rst``), and sign-off's power and IR checks of both levels.
+   * - 76
+     - The scan phase uses the copied covariance columns, the eigenvectors and the bin store, whose two cuts take
+       every access. VDD_SR's own worst window can then be the scan window, with up to all ten solver cuts (71.4
+       mA of SRAM current at 1.25 times, against 57.1 mA in the peak), which the plan never checks.
+     - major
+     - Taken as a measurement. The specification's rule is the peak window, and the IR checks run there. Our own
+       power check gives every window's cut count and standard-cell power, and the release record compares the
+       scan window's VDD_SR load with the peak's and scales the solver's drop by it.
+     - Our own power check's scan window in the release 1.7 run (``runs/rf64_1_7.rst``).
+   * - 77
+     - A 64-word cut has 18 supply bars of each rail where a 128-word cut has 44. With three M5 straps a cut there
+       are 54 via joints instead of 132, so each bar and via carries 0.132 mA against 0.054 mA (2.44 times), with
+       25.6 against 10.5 mA/um\ :sup:`2` in the bars, and the local drop from the bars to M6 grows by 13% to 21%
+       while the SRAM current of each rail doubles.
+     - major
+     - Taken. Every cut's M5 straps stand at 1.35 um, six of each rail, in both levels. On the first trial
+       layout, on the base's grids, our own check read 3.60% on VSS at ``u_eig_mem0.u_cut1``, 8.83 mV of it in the
+       solver and 16.88 mV in the top; with the straps and the top's M9 at half the pitch over the solver it read
+       2.65%, the solver's part 3.52 mV. The rest lay in the top's ground lattice, whose last column left the die
+       (row 78).
+     - Our own IR check on the final layouts of the release 1.7 run, with the feedback pass.
+   * - 78
+     - The plan's grid section says only that the grids are the base's and gives no IR figure per rail, where the
+       issue asks for the straps and bump rows sized for the doubled load before the grid is drawn.
+     - major
+     - Taken. The plan's Power grid and bumps section derives the changes and gives each rail's drop with its
+       cut count. The base's ground lattice put its last column at 138 um, whose pad leaves the 143.4 um die, so
+       the nearest ground bumps stood 38 um from the regfile columns; the derivative's ground lattice starts 7.4
+       um across, its last column at 135.4 um over those cuts (20 ground bumps), and the own check read 1.42% on
+       VSS, 0.84% on VDD_SR and 1.93% on VDD on the trial of commit 39a7cbe.
+     - Our own IR check and sign-off's IR check on the release 1.7 run.
+   * - 79
+     - The CSI read buses at the solver's boundary. The read selection sits in the top, so 263 signals cross the
+       solver's west edge as in the base (519 if it sat in the solver). Each pair faces 628 M4 tracks, and M6 over
+       a cut has about 380 tracks beside the straps for about 71 nets. The base's pins put pairs 0 and 3's data
+       8 to 17 um from their cuts along the solver's west channel.
+     - none
+     - None needed.
+     - Global and detailed routing of the top with no overflow and no violation, and sign-off's routing check, in
+       the release 1.7 run.
+   * - 80
+     - The read selection at SS with the high gating. 970 ps less the read of 239.8 ps with its derate, 52 to 59
+       ps of multiplexer and 51 to 60 ps for the cut's own gate, if the tree does not balance it, leaves about
+       610 ps for wire, logic and setup. The selection register's fan-out of 64 reaches the multiplexers in about
+       165 ps, before the data.
+     - none
+     - None needed.
+     - Sign-off's slack check of both levels and our own flat timing, whose ``read_cut_gate`` leg times the cut
+       gates' enables, in the release 1.7 run.
+   * - 81
+     - The csi_rd round trip with one more gate on the capture cuts' clocks. With a gate of 51 to 60 ps the
+       insertion difference D falls by as much, the address leg gains it and the data leg loses it and the
+       multiplexer: 711 ps at D = 100 ps, against 830 ps in the base. D itself can fall to 40 to 50 ps, below the
+       specification's band of 100 to 250 ps, and the plan does not give it.
+     - minor
+     - Taken as a measurement. ``make clock-paths`` gives the capture cuts' read clocks and the solver's pin, and
+       the port budgets of the top check the read port in both directions on the built tree.
+     - ``make VARIANT=rf64 clock-paths port-budgets`` in the release 1.7 run.
+   * - 82
+     - A Jacobi cycle that reads and writes the same bank, in one cut and in two. Covariance rows 0 to 7 and 8
+       to 15 hold 50 and 18 words of a bank, eigenvector columns 0 to 7 and 8 to 15 64 words a cut. Equal
+       addresses always land in one cut, so a read during a write to the same word is the base's case, and
+       otherwise the two ports are separate. The selection register changes only on reads, so a held output
+       stays selected.
+     - none
+     - None needed.
+     - The wrappers' bench (read and write of one word in one cycle, reads alternating between cuts) and the
+       store checks bound into the testbench, which fail on both cuts of a store read or written at one edge,
+       run by sign-off on both levels.
+   * - 83
+     - The capture's buffer swap at a measurement boundary. Beat 127 is accepted at edge a, its write reaches the
+       job's half at a + 1, the solver's first read at a + 2 or later, and the next measurement's first word the
+       other half at a + 3 or later.
+     - none
+     - None needed. The store checks assert at every edge of every run that no capture half is read and
+       written at one edge, and the wrappers' bench that each request enables only its own cut.
+     - The store checks in sign-off's benches of both levels, and the wrappers' bench.
+   * - 84
+     - VDD_SR off and on with a selection register unknown. In the solver the register is unknown until the first
+       read, which follows the first write of the covariance phase. The capture's ``read_half`` sits in the
+       always-on top without a reset, unknown from ``rst_n`` until the first capture read.
+     - minor
+     - Not taken as a reset. The register selects read data only, no control, and the first read that the
+       solver can take defines it. The power-cycle netlist simulation makes the solver's selection registers and
+       cut gates unknown at every power-down and power-up, and the four-state reset run holds that no control
+       output is unknown after reset.
+     - ``make VARIANT=rf64 power-cycle-sim reset-x-sim`` on the final netlists of the release 1.7 run.
+   * - 85
+     - Scan shift through the cuts' clock gates. The wrappers have no test port, so the cut gates' test enables
+       are tied, and ``test_mode`` does not open them.
+     - minor
+     - Not taken. No register is clocked behind a cut gate, so every chain shifts without them, and the cuts
+       are in no chain. Joining them to ``test_mode`` in the top would also make the top's proof, which leaves
+       ``test_mode`` free, fail at the 16 capture gates, as the first trial showed. The floorplan keeps every RTL
+       gate on its tie and joins only the gates that synthesis infers.
+     - ``make VARIANT=rf64 scan-sim`` through all 8 chains, and sign-off's equivalence of both levels, in the
+       release 1.7 run.
+   * - 86
+     - Spare reach around the eight capture cuts. Disks of 20 um over the top's placeable area need about 16 to 17
+       sites, so the share passes 2% unless each cluster is made of the smallest cells.
+     - major
+     - Partly taken. The top's logic is kept out of the column west of the channels and of the rows over the
+       solver's north and east edges, which it does not need, and 12 clusters of the base's 13 cells then reach
+       every cell within 19.77 um on the trial layout, 2.42% of the top's cells. The share is counted in cells, so
+       smaller cells would not lower it; it stays open beside the base's.
+     - ``make VARIANT=rf64 spare-check`` in the release 1.7 run, and ``own:spare_share_toa_top_rf64`` in
+       ``signoff/pending``.
+   * - 87
+     - The outline. The solver at 104.976 x 209.52 um (21,994.6 um\ :sup:`2` for the 21,779 needed) and the top at
+       143.424 x 231.12 um (33,148.2 um\ :sup:`2`, aspect 1.611) against the frozen 34,378.01 um\ :sup:`2`. The
+       rows are about 52.9% full against the base's 51.5%, because halos and channels grew by about 1,230
+       um\ :sup:`2` more than the cuts did.
+     - none
+     - None needed.
+     - The derivative's target check in CI and sign-off's goals of both levels.
+   * - 88
+     - The pin halo. The cut's pins stand 0.096 um apart against 0.144 um on the base's cut, 1.5 times denser,
+       where the plan scales by the 19% of the pin count per edge; by the pitch the halo would be 3.24 um.
+     - minor
+     - Not taken. The pins use every other M4 track, and both levels route with no violation and no overflow on
+       the 2.592 um halos, with the outline unchanged.
+     - Detailed routing of both levels and sign-off's routing and DRC checks in the release 1.7 run.
+   * - 89
+     - The plan's documents: its region table ends the column at 34.06 um where the pair and its halos reach 34.28
+       um, it calls the pairs' gaps equal where they are 23.84, 21.68 and 23.84 um, it cites a Memory derivative
+       section that the specification lacked, and its workload figures name no run.
+     - minor
+     - Taken. The plan gives 34.28 um and the gaps, the specification and the interface specification name the
+       18 cuts, and each figure names its run.
+     - A document fix.
+   * - 90
+     - A register-file cut's two ports share one gate, so a cycle that reads one cut and writes the other clocks
+       four clock pins where the base clocked two, which doubles the SRAM clock power in those cycles; the 4 mW a
+       cut rule hides it.
+     - minor
+     - Taken as counted. The rule charges every cut whose clocks toggle in the window at 4 mW, so both cuts are
+       counted in such a window.
+     - Our own power check's SRAM lines in the release 1.7 run.

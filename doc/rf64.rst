@@ -133,7 +133,7 @@ Regions
      - Holds
    * - West column (VDD)
      - x 1.08 to 34.28, full height
-     - Four capture pairs at equal gaps, chain 0 at the south end; capture, the read selection and the
+     - Four capture pairs 21.68 to 23.84 um apart, chain 0 at the south end; capture, the read selection and the
        read-port clamps in the pairs' channels and in the gaps east of the half-0 cuts
    * - South band (VDD)
      - y 1.08 to 16.08, east of the column
@@ -175,7 +175,7 @@ Macro places
      - R0
      - (76.032, 10.8), (95.04, 10.8), solver
 
-- A capture pair stands half 0 in MY against the west edge and half 1 in R0 east of the channel, so that every
+- The pairs are spread at equal gaps snapped to the 2.16 um grid. A capture pair stands half 0 in MY against the west edge and half 1 in R0 east of the channel, so that every
   pin faces the channel, where the read selection and the write data fan-out sit. MY cuts stand on the 0.432 um
   grid and R0 cuts half a step off it, as in the base, so that their M4 pins fall between two M5 tracks.
 - The solver's eight register-file cuts stand in the base's two stacks, now four high: covariance west of the
@@ -201,9 +201,25 @@ same heights (``flow/pins_toa_top_rf64.tcl``).
 Power grid and bumps
 --------------------
 
-The grids are the base's, with each cut strapped on M5 across its M4 supply bars like the base's SRAMs. The
-bumps keep the base's lattices (``scripts/bumps.py --variant rf64``): VDD over the west column and the south band,
-VDD_SR over the solver, VSS offset by 10 um across and 20 um up, 9, 15 and 15 bumps. The west column, which
+The peak's 16 cuts draw 32 mW on each rail at 4 mW a cut, twice the base's SRAM load, and they are denser. A
+64-word cut has 18 supply bars of each rail where a 128-word cut has 44, so each bar and each via to the M5
+straps carries about 2.4 times the base's current, and the solver's eight regfile cuts stand in two columns
+112 um high at its east edge. On the base's grids the first trial layout (commit 54b046c) read, in our own
+check at 1.25 times the peak, 2.34% on VDD (at ``u_csi_mem1.u_cut1``), 1.81% on VDD_SR and 3.60% on VSS at
+``u_eig_mem0.u_cut1``, of which 16.88 mV in the top's grid from the bumps to the solver's joints and 8.83 mV in
+the solver, over the specification's 3%. The grids were therefore changed for the derivative only:
+
+- Every cut's M5 straps stand at 1.35 um instead of 2.7 um, six of each rail across a cut, in both levels.
+- The top's M9 straps over the solver stand at half the pitch, 5.4 um, as its M8 straps already do, so that
+  the ground current of the regfile columns reaches the bumps on twice the straps.
+- Cuts that stand within a halo of each other (the stacks' 0.08 um gaps) count as abutting in the solver's grid,
+  so that their straps run to their edges.
+- Where an M5 strap ends inside an M6 strap of its own net, the via fills only the overlap and its M6 cap leaves
+  a bend at the strap's edge, which the DRC deck flagged at the top of ``u_csi_mem2.u_cut1`` on the first trial.
+  Those vias are taken out, and both floorplans check that none is left.
+
+The bumps keep the base's lattices (``scripts/bumps.py --variant rf64``): VDD over the west column and the south
+band, VDD_SR over the solver, VSS offset by 10 um across and 20 um up, 9, 15 and 15 bumps. The west column, which
 carries all eight capture cuts, holds a column of each rail's bumps.
 
 Clock tree
