@@ -841,8 +841,9 @@ marked *planned* has not been run yet.
        power in. Release 1.7 adds both, with a second balance of the top's VDD_SR against the solver's own run,
        since a double count balances VSS too, and the feedback pass that bounds the ideal M7.
      - ``make own-ir`` on both layouts in the release 1.6 run (``runs/landscape_1_6.rst``), and its bad joint
-       files in ``runs/ir_solver_joints.rst``. The balance, ``make own-ir-cases`` and ``make own-ir-feedback`` in
-       the release 1.7 runs of all three layouts (``runs/ir_solver_joints.rst``).
+       files in ``runs/ir_solver_joints.rst``. The balance, ``make own-ir-cases`` and ``make own-ir-feedback`` on the
+       release 1.6 databases of the base and the landscape, and in the release 1.7 run of the memory derivative
+       (``runs/ir_solver_joints.rst``).
    * - 72
      - Capture read data and the result path against their windows. Read data reach the solver 7 + 196 + 5 = 208
        ps after its pin at FF and 15.7 + 240 + 40 = 296 ps after it at SS (row 60's SRAM and wire figures), 128 ps
