@@ -175,7 +175,7 @@ $(SOLVER)/toa_solver.lef: $(SOLVER)/toa_solver_SS.lib $(SOLVER)/toa_solver_TT.li
 
 # TOP LAYOUT
 $(TOP)/floorplan.stamp: FORCE | $(TOP)
-	@$(call update_stamp,$@,flow/floorplan_top.tcl flow/pdn_top.tcl $(TOP_PINS) flow/scan_swap.tcl flow/spares.tcl flow/outline.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(floorplan_settings) $(TOP_SPARE_CLUSTERS) $(TOP_SPARE_FITS))
+	@$(call update_stamp,$@,flow/floorplan_top.tcl flow/pdn_top.tcl $(TOP_PINS) flow/scan_swap.tcl flow/spares.tcl flow/outline.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(floorplan_settings) $(TOP_SPARE_CLUSTERS) $(TOP_SPARE_FITS)$(if $(TOP_SPARE_PINS), $(TOP_SPARE_PINS)))
 
 $(TOP)/place.stamp: FORCE | $(TOP)
 	@$(call update_stamp,$@,flow/place.tcl flow/scan_stitch.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings))
@@ -186,7 +186,8 @@ top_layout = DESIGN_NAME=toa_top SUPPLY_NETS='VDD VDD_SR VSS' PLACE_DONT_USE='$(
   ADDITIONAL_LIBS='$(MACRO_LIBS) $(SOLVER)/toa_solver_SS.lib'
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(SOLVER)/toa_solver.lef $(TOP)/floorplan.stamp
-	$(call layout,flow/floorplan_top.tcl,$(TOP)/2_floorplan.log,$(top_layout) NETLIST=$< SPARE_CLUSTERS=$(TOP_SPARE_CLUSTERS) SPARE_FITS=$(TOP_SPARE_FITS))
+	$(call layout,flow/floorplan_top.tcl,$(TOP)/2_floorplan.log,$(top_layout) NETLIST=$< SPARE_CLUSTERS=$(TOP_SPARE_CLUSTERS) SPARE_FITS=$(TOP_SPARE_FITS) \
+	  SPARE_PINS='$(TOP_SPARE_PINS)')
 
 $(SOLVER)/3_place.def: $(SOLVER)/3_place.odb ;
 $(TOP)/3_place.def: $(TOP)/3_place.odb ;

@@ -156,9 +156,13 @@ SOLVER_SPARE_CLUSTERS := 56
 SOLVER_SPARE_FITS := 4
 # The derivative top's logic is kept to the capture pairs' channels and the
 # gaps east of the half-0 cuts, the solver's west channel and the south band
-# (flow/floorplan_top.tcl). Every free row there is within 19.08 um of one of
-# 12 clusters, where 11 left 20.76 um and, with the whole column and the rows
-# over the solver free, 14 left 20.58 um.
+# (flow/floorplan_top.tcl). A top fix that gates one of the solver's control
+# inputs joins that pin, and the plain fit left the nearest spare AND2 21.3 um
+# from job_start along the wires, so one cluster stands under the solver's
+# control pins and the fit places the other 11 around it: every free row lies
+# within 19.29 um of a cluster, where 11 in all left 20.76 um and, with the
+# whole column and the rows over the solver free, 14 left 20.58 um.
 TOP_SPARE_CLUSTERS := 12
 TOP_SPARE_FITS := 16
+TOP_SPARE_PINS := u_solver job_start det_ready rst_n cfg_d* cfg_threshold*
 endif

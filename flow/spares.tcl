@@ -61,11 +61,18 @@ proc span_free {y left right} {
 # of the samples nearest to it, which shrinks the largest distance. Each fit
 # starts from another sample, and the one with the smallest largest distance
 # is kept.
-proc farthest_point_fit {samples clusters first} {
+proc farthest_point_fit {samples clusters first {fixed {}}} {
   set centres [list [lindex $samples $first]]
+  if {[llength $fixed]} {
+    set centres [list $fixed [lindex $samples $first]]
+  }
   set nearest {}
   foreach point $samples {
-    lappend nearest [expr {hypot([lindex $point 0] - [lindex $centres 0 0], [lindex $point 1] - [lindex $centres 0 1])}]
+    set distance 1e30
+    foreach centre $centres {
+      set distance [expr {min($distance, hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1]))}]
+    }
+    lappend nearest $distance
   }
   while {[llength $centres] < $clusters} {
     set far 0
@@ -107,7 +114,9 @@ proc farthest_point_fit {samples clusters first} {
     set moved {}
     set index 0
     foreach centre $centres {
-      if {[info exists bounds($index)]} {
+      if {$index == 0 && [llength $fixed]} {
+        lappend moved $centre
+      } elseif {[info exists bounds($index)]} {
         lassign $bounds($index) x1 y1 x2 y2
         lappend moved [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
       } else {
@@ -150,15 +159,50 @@ foreach row $rows {
     lappend samples [list $x [expr {$y + $row_height / 2}]]
   }
 }
+# BLOCK PINS
+# A metal-only fix in the top that gates an input of a block joins that pin,
+# so one cluster stands 2 um below the middle of the pins named in SPARE_PINS
+# (the block, then its pin patterns), and the fit places the others around it.
+set fixed {}
+if {[info exists ::env(SPARE_PINS)] && $::env(SPARE_PINS) ne ""} {
+  set patterns [lassign $::env(SPARE_PINS) pin_block]
+  set block_inst [$block findInst $pin_block]
+  if {$block_inst eq "NULL"} {
+    error "no block $pin_block for the spare pins"
+  }
+  set pin_x 0.0
+  set pin_y 0.0
+  set pin_count 0
+  foreach iterm [$block_inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set box [$iterm getBBox]
+        set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set pin_y [expr {$pin_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr pin_count
+        break
+      }
+    }
+  }
+  if {$pin_count == 0} {
+    error "no pin of $pin_block matches the spare pins $patterns"
+  }
+  set fixed [list [expr {round($pin_x / $pin_count)}] [expr {round($pin_y / $pin_count - 2.0 * $micron)}]]
+  puts [format "spare cluster beside %d pins of %s at (%.2f, %.2f) um" $pin_count $pin_block \
+    [expr {[lindex $fixed 0] / $micron}] [expr {[lindex $fixed 1] / $micron}]]
+}
+
 set fits $::env(SPARE_FITS)
 set best ""
 for {set fit 0} {$fit < $fits} {incr fit} {
-  set result [farthest_point_fit $samples $::env(SPARE_CLUSTERS) [expr {$fit * [llength $samples] / $fits}]]
+  set result [farthest_point_fit $samples $::env(SPARE_CLUSTERS) [expr {$fit * [llength $samples] / $fits}] $fixed]
   if {$best eq "" || [lindex $result 0] < [lindex $best 0]} {
     set best $result
   }
 }
 lassign $best radius centres
+
 puts [format "spare clusters: %d, free rows within %.2f um of a centre" [llength $centres] [expr {$radius / $micron}]]
 
 # CLUSTER CELLS
