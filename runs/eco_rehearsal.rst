@@ -37,7 +37,10 @@ picked spare's supply.
 ``make VARIANT=landscape eco-rehearsal`` runs the same changes and checks on the derivative's databases
 (``toa_solver_landscape``, ``toa_top_landscape`` under ``ECO_BASE``) into ``build/eco_rehearsal_landscape``. The
 top's ECO then takes the derivative's solver GDS, LEF and Liberty, and the ECO's sign-off configuration is made
-from the derivative's own level configuration.
+from the derivative's own level configuration. ``make VARIANT=rf64 eco-rehearsal`` does the same on the memory
+derivative (``toa_solver_rf64``, ``toa_top_rf64``) into ``build/eco_rehearsal_rf64``, with its own RTL list, in
+which the patched ``toa_detect.sv`` and ``toa_capture.sv`` are shared with the base, and its own SRAM models in the
+netlist simulations (``fakeregfile_64x64``, ``fakeram7_256x32``).
 
 Checks of each change, every one a step of ``make eco-rehearsal``:
 
