@@ -991,9 +991,10 @@ marked *planned* has not been run yet.
        sites, so the share passes 2% unless each cluster is made of the smallest cells.
      - major
      - Partly taken. The top's logic is kept out of the column west of the channels and of the rows over the
-       solver's north and east edges, which it does not need, and 12 clusters of the base's 13 cells then reach
-       every cell within 19.77 um on the trial layout, 2.42% of the top's cells. The share is counted in cells, so
-       smaller cells would not lower it; it stays open beside the base's.
+       solver's north and east edges, which it does not need, and 12 clusters of the base's 13 cells, one of them
+       under the solver's control pins, then reach every cell within 19.81 um on the trial layout of commit
+       ae3626b, 2.40% of the top's cells. The share is counted in cells, so smaller cells would not lower it; it
+       stays open beside the base's.
      - ``make VARIANT=rf64 spare-check`` in the release 1.7 run, and ``own:spare_share_toa_top_rf64`` in
        ``signoff/pending``.
    * - 87

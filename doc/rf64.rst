@@ -204,7 +204,7 @@ Power grid and bumps
 The peak's 16 cuts draw 32 mW on each rail at 4 mW a cut, twice the base's SRAM load, and they are denser. A
 64-word cut has 18 supply bars of each rail where a 128-word cut has 44, so each bar and each via to the M5
 straps carries about 2.4 times the base's current, and the solver's eight regfile cuts stand in two columns
-112 um high at its east edge. On the base's grids the first trial layout (commit 54b046c) read, in our own
+112 um high at its east edge. On the base's grids the first trial layout (before commit 149077a) read, in our own
 check at 1.25 times the peak, 2.34% on VDD (at ``u_csi_mem1.u_cut1``), 1.81% on VDD_SR and 3.60% on VSS at
 ``u_eig_mem0.u_cut1``, of which 16.88 mV in the top's grid from the bumps to the solver's joints and 8.83 mV in
 the solver, over the specification's 3%. The grids were therefore changed for the derivative only:
@@ -240,8 +240,14 @@ The top's logic would spread over the whole 33 um column, the solver's west chan
 north edge and the south band, and 14 clusters left a row 20.58 um from the nearest. Our logic needs none of the
 column west of the channels, where only the port buffers of the CSI pins would go, nor the rows over the solver's
 north and east edges, where the block has no pins, so those rows are cut out. The logic then lies in a strip of
-about 27.5 um (the channels, the gaps east of the half-0 cuts and the solver's west channel) and in the band, and
-12 clusters reach every free row within 19.08 um (11 leave 20.76 um). On the trial layout of commit 54b046c the
-farthest logic cell from a spare of each kind is 19.77 um away (a clock buffer), and the spares are 156 cells,
-2.42% of the top's cells. That is the base top's share, over the 1% to 2% bound, and it stays open: the strip's
+about 27.5 um (the channels, the gaps east of the half-0 cuts and the solver's west channel) and in the band.
+
+A metal-only fix in the top that gates one of the solver's control inputs joins that pin, and the ECO rehearsal's
+choice case takes a spare AND2 on VDD within 20 um of ``job_start`` along the wires. The plain fit of 12 clusters
+left the nearest 21.3 um away, between two clusters of the band. One cluster therefore stands 2 um below the
+middle of the solver's 38 control pins (``job_start``, ``det_ready``, ``rst_n``, ``cfg_d``, ``cfg_threshold``), and
+the fit places the other 11 around it: every free row lies within 19.29 um of a cluster (11 in all leave 20.76
+um), and the AND2 stands 3.6 um from ``job_start``. On the trial layout of commit ae3626b the farthest logic cell
+from a spare of each kind is 19.81 um away, and the spares are 156 cells, 2.40% of the top's cells. That is about
+the base top's share, over the 1% to 2% bound, and it stays open (``own:spare_share_toa_top_rf64``): the strip's
 length, about 230 um up the column and 105 um along the band, sets the count at a 20 um reach.
