@@ -158,3 +158,43 @@ Each bad input stopped the run:
 
 We checked once that a load draws its power over the supply, 10.0 mA for 7 mW on each rail, from the wire
 currents around a single load. Sign-off was not run, since its checks and configurations did not change.
+
+Release 1.7: balance, double count and the ideal M7
+---------------------------------------------------
+
+The release 1.6 review left three points of this model open: nothing checked that the top's ground carries the
+current of both supplies, nothing showed that a run which keeps the solver's instance power beside its joint
+currents fails, and the joints take the solver's currents from an ideal M7. Release 1.7 adds a check for each.
+
+- The balance. ``make own-ir`` now holds the top's VSS to the sum of its VDD and VDD_SR, and the top's VDD_SR,
+  which only the solver draws, to the VDD_SR of the solver's own run. Every cell of both levels has a pin on VSS
+  and on its supply, so nothing is lost on one side only, and the tolerance is the logs' rounding: half a unit of
+  the last of three digits of each figure compared, 0.15 mW on VSS and 0.10 mW on VDD_SR. A double count
+  balances VSS too, since the top's VSS then rises with its VDD_SR, which is why the second balance is needed.
+- The bad inputs (``make own-ir-cases``). ``vss_joints_short`` scales the solver's VSS joints to 99.3%, which the
+  joints' own 1% check lets through, and ``solver_power_kept`` is a copy of ``ir_drop.tcl`` that keeps the
+  solver's pins on the rails and its power beside its joints. Each must get through the top's run and then
+  fail its own balance line, or the target fails.
+- The feedback pass (``make own-ir-feedback``). Each of the solver's sources is lowered by the top's drop at its
+  nearest joint, and the solver's grid is solved again with the same loads, which gives the solver's drop and the
+  sum after one pass. The top's drops are held as they were, so the pass overstates the current that moves
+  between joints and is an estimate of the error, not an exact bound. The solve stops at a relative residual of
+  1e-4, and the step fails when the sources' changes miss zero by more than 0.1%.
+
+On the release 1.6 databases of the base and the landscape (commit 09f20fb), at 1.25 times the peak:
+
+=================== ============================= ============================= =================================
+Layout, rail        Balance                       Solver, before and after      Sum, before and after
+=================== ============================= ============================= =================================
+Base VDD_SR         top 37.10 = solver's 37.10 mW 5.35 -> 6.04 mV (0.76 -> 0.86%) 13.97 -> 14.65 mV (2.00 -> 2.09%)
+Base VSS            54.00 against 16.90 + 37.10   5.42 -> 6.01 mV (0.77 -> 0.86%) 10.35 -> 10.76 mV (1.48 -> 1.54%)
+Landscape VDD_SR    top 37.40 = solver's 37.40 mW 4.07 -> 5.49 mV (0.58 -> 0.78%) 6.19 -> 6.39 mV (0.88 -> 0.91%)
+Landscape VSS       53.90 against 16.60 + 37.40   4.14 -> 4.92 mV (0.59 -> 0.70%) 6.81 -> 7.20 mV (0.97 -> 1.03%)
+=================== ============================= ============================= =================================
+
+The pass moves 18% to 25% of the joint current and raises every sum by at most 0.09 points, so every rail stays
+under 3%. The bad inputs stopped both layouts' runs at their own lines: ``vss_joints_short`` with VSS 53.70
+against 54.00 mW, off -0.30 mW (allowed 0.15), and ``solver_power_kept`` with the top's VDD_SR 74.20 against the
+solver's 37.10 mW on the base (74.80 against 37.40 on the landscape), while its VSS still balanced (91.10 = 16.90 +
+74.20), as expected of a double count. The memory derivative's figures come from its release 1.7 run
+(``runs/rf64_1_7.rst``).
