@@ -311,11 +311,11 @@ own_ir_balance = python3 scripts/signoff/ir_report.py balance $(1)/toa_top.log $
 # which bounds what the ideal M7 hides. Each rail takes some minutes.
 own-ir-feedback:
 	@$(call own_inputs,$(OWN_TOP_DEF) $(foreach net,VDD_SR VSS,$(OWN)/ir/toa_solver_$(net).sp $(OWN)/ir/toa_solver_$(net).csv $(OWN)/ir/toa_top_$(net).csv))
-	@for net in VDD_SR VSS; do \
+	@rm -f $(OWN)/ir/feedback_VDD_SR.rpt $(OWN)/ir/feedback_VSS.rpt; pids=; for net in VDD_SR VSS; do \
 	  OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3 scripts/signoff/ir_report.py feedback $$net $(OWN)/ir/toa_solver_$$net.sp $(OWN)/ir/toa_solver_$$net.csv \
 	    $(OWN)/ir/toa_top_$$net.csv --instance u_solver --def $(OWN_TOP_DEF) --volts $(OWN_VOLTS) --scale 1.25 --limit 3 \
-	    > $(OWN)/ir/feedback_$$net.rpt 2>&1 & \
-	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	    > $(OWN)/ir/feedback_$$net.rpt 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(OWN)/ir/feedback_VDD_SR.rpt $(OWN)/ir/feedback_VSS.rpt | tee $(OWN)/ir_feedback.rpt; exit $$status
 
 # IR BAD INPUTS
