@@ -895,8 +895,10 @@ marked *planned* has not been run yet.
        mA of SRAM current at 1.25 times, against 57.1 mA in the peak), which the plan never checks.
      - major
      - Taken as a measurement. The specification's rule is the peak window, and the IR checks run there. Our own
-       power check gives every window's cut count and standard-cell power, and the release record compares the
-       scan window's VDD_SR load with the peak's and scales the solver's drop by it.
+       power check gives every window's cut count and standard-cell power. In the release 1.7 run the scan window
+       clocks four solver cuts (the bin store's two and one eigenvector cut of each bank), 33.3 mW of VDD_SR load
+       with its 17.25 mW of cells, against the peak's eight cuts and 53.1 mW, so the solver's worst window is the
+       peak.
      - Our own power check's scan window in the release 1.7 run (``runs/rf64_1_7.rst``).
    * - 77
      - A 64-word cut has 18 supply bars of each rail where a 128-word cut has 44. With three M5 straps a cut there
@@ -945,8 +947,11 @@ marked *planned* has not been run yet.
        specification's band of 100 to 250 ps, and the plan does not give it.
      - minor
      - Taken as a measurement. ``make clock-paths`` gives the capture cuts' read clocks and the solver's pin, and
-       the port budgets of the top check the read port in both directions on the built tree.
-     - ``make VARIANT=rf64 clock-paths port-budgets`` in the release 1.7 run.
+       our own flat timing checks the read port in both directions on the built tree. In the release 1.7 run the
+       read clocks stand 4.6 ps before to 0.3 ps after the solver's pin at SS, and the flat read legs read +127.2
+       ps (address) and +193.9 ps (data) of setup and +99.6 and +170.7 ps of hold.
+     - ``make VARIANT=rf64 clock-insertion clock-paths`` and ``make VARIANT=rf64 own-flat-timing`` in the release
+       1.7 run.
    * - 82
      - A Jacobi cycle that reads and writes the same bank, in one cut and in two. Covariance rows 0 to 7 and 8
        to 15 hold 50 and 18 words of a bank, eigenvector columns 0 to 7 and 8 to 15 64 words a cut. Equal

@@ -1146,6 +1146,40 @@ a5f8869, ``runs/landscape_1_5.rst``). ``make VARIANT=landscape views`` writes it
   and 19.52 um of every register and logic cell; the top's share, 4.02%, is over the 2% asked for.
 - Port slack: in the section Port budgets, beside the base's.
 
+Memory derivative
+-----------------
+
+Release 1.7 adds a derivative of the block on 64-word register files: the SoC's memory compiler delivers 16
+``fakeregfile_64x64`` and 2 ``fakeram7_256x32`` cuts in place of the base's 8 ``fakeregfile_128x64`` and one
+``fakeram_256x64``. Its ports, registers, constraints' budgets, modes and sequences are the base's, and every
+section above holds for it except for the figures below, which come from its release 1.7 run (commit c623efd,
+``runs/rf64_1_7.rst``). ``make VARIANT=rf64 views`` writes its hand-off views into ``build/views_rf64/``, with the
+same files and names as the base's. Its UPF, ``upf/toa_top.upf`` among the views, ties the 18 cuts' supply pins to
+their rails: the eight capture cuts to VDD and VSS, the solver's ten to VDD_SR and VSS.
+
+- Outline: 143.424 x 231.120 um (33,148.2 um\ :sup:`2`), placed in R0. The solver partition is 104.976 x 209.520
+  um at (37.152, 19.44) on VDD_SR. The always-on region is the west column (x up to 34.28 um), with the eight
+  capture cuts in four facing pairs, and the south band (y up to 16.08 um). The specification's Memory derivative
+  section and ``doc/rf64.rst`` give every macro's place.
+- Pins: the base's, in order and place, with the east edge's ``res_*`` pins moved out to the wider die's edge at
+  the same heights. The exact shapes are in ``lef/toa_top.lef`` of the derivative's views.
+- Power: the same rails. The SoC's bumps lie on a 40 um grid: VDD over the column and the band (9 pads), VDD_SR over
+  the solver (15), VSS on a lattice 7.4 um across and 20 um up from the supply's, with its last column over the
+  solver's regfile cuts (20 pads), as ``signoff/toa_top_rf64.toml`` gives them. At 1.25 times the 1 GHz peak, with
+  16 cuts clocked at 4 mW, our own check reads 1.93% on VDD (at ``u_csi_mem1.u_cut1``), 0.84% on VDD_SR and 1.42% on
+  VSS, and sign-off at the peak 0.92%, 0.38% and 0.61% at the top.
+- Clock insertion (``make VARIANT=rf64 clock-insertion``): on ``clk`` at SS 261.2, 283.1 and 304.8 ps (min, mean,
+  max over the top's 863 registers, without derates), at FF 138.4, 151.4 and 159.3 ps; on ``pclk`` at SS 64.6, 68.7
+  and 73.0 ps. The capture cuts' read clocks arrive at 237.0 to 241.9 ps at SS and 121.9 to 126.5 ps at FF, and the
+  solver's pin at 241.6 and 128.3 ps.
+- Power by state at 1 GHz, on the final netlists: peak 22.016 mW, idle 0.450 mW (VDD 0.335, VDD_SR 0.115), VDD_SR
+  off 0.301 mW; at 900 MHz peak 19.831 mW and idle 0.422 mW. No cut's clock toggles in idle.
+- Spare cells: 728 in the solver (56 clusters) and 156 in the top (12 clusters, one under the solver's control
+  pins), with every kind within 15.39 um and 19.81 um of every register and logic cell; the top's share, 2.40%, is
+  over the 2% asked for.
+- GDS: the 18 cuts are kit abstracts without layout, so their cells hold no layout in either GDS and must be
+  replaced by the real macros, as the base's.
+
 Estimates
 ---------
 
@@ -1182,5 +1216,6 @@ These stand open in the README:
   model cannot hold. The section Power by state gives the block's dynamic power instead.
 - The top's spare cells are 2.42% of its placed cells, over the share of 1% to 2% that the spares were asked for,
   because 11 clusters are the fewest that reach every cell of its long column and band within 20 um.
-  The derivative's top is at 4.02%, with 18 clusters along its band and column.
+  The derivative's top is at 4.02%, with 18 clusters along its band and column, and the memory derivative's at
+  2.40%, with 12.
 - An ECO register is unscanned: no scan flop is offered as a spare.

@@ -10,7 +10,9 @@ locked testbench and every figure of the specification are the base's. Only the 
 their sign-off configurations are ``toa_solver_rf64`` and ``toa_top_rf64``, and ``make VARIANT=rf64`` synthesizes
 and lays them out in ``build/toa_solver_rf64`` and ``build/toa_top_rf64``. The memory set and the outline rule
 stand in the specification (Floorplan, Memory derivative). This plan gives their reasons. Figures measured on a
-layout or a simulation name their run; the others are the plan's arithmetic.
+layout or a simulation name their run; the others are the plan's arithmetic. A reader with only the
+specification, this plan and the memory set worked the cases of rows 75 to 90 of the design review while the first
+trial layout ran, and the release's layout takes their fixes.
 
 Memory set
 ----------
@@ -55,8 +57,9 @@ The covariance bank holds 68 entries, entry {i, j} at address {i[3:0], j[3:1]}. 
 first cut holds rows 0 to 7 (50 words of a bank) and the second rows 8 to 15 (18 words); by the lowest bit each
 would hold 34. Both fit 64 words. We split both register-file stores on the top bit, because the read selection
 is then one registered bit that follows the address in both stores, and a covariance row or an eigenvector
-column lies in one cut. In the workload run a store's read and write fall in one cut in 20,139 to 61,908 cycles
-and in two cuts in 3,591 to 26,586 cycles, per store.
+column lies in one cut. In a probe run of the RTL workload (probes bound into the wrappers, not committed) a
+store's read and write fell in one cut in 20,139 to 61,908 cycles and in two cuts in 3,591 to 26,586 cycles, per
+store.
 
 Clock gates and read selection
 ------------------------------
@@ -64,9 +67,10 @@ Clock gates and read selection
 Every cut has a clock gate of its own behind the base's gates, so a cut is clocked only in the cycles that
 access it. A register-file cut's gate opens on its read or its write, a capture cut has one gate per port on
 the base's read and write clocks, and the two bin-store cuts each have a gate on the store's enable. The
-floorplan joins the gates' tied test enables to ``test_mode``, as it does for the gates that synthesis infers,
-so shift clocks every cut. In the workload run no cut clock has an edge without an access, and no cut clock
-toggles in the idle window.
+wrappers have no test port, so the gates' test enables stay tied; the floorplan joins only the gates that
+synthesis infers to ``test_mode``, and no register is clocked behind a cut gate. The cut watchers in sign-off's
+benches hold every cut clock edge to an access of that cut in the workload run, and our own power check finds no
+cut clock toggling in the idle window (release 1.7 run, ``runs/rf64_1_7.rst``).
 
 A depth split puts a 64-bit two-input multiplexer on every SRAM-to-array path, selected by a register that
 holds the cut of the last read (``read_upper``, ``read_half``). It is placed by timing, and it costs no cycle:
@@ -78,7 +82,7 @@ Peak window
 -----------
 
 Peak is covariance accumulation while the next CSI arrives. In the workload run 16 of the 18 cuts are clocked
-there: the eight capture cuts (one half read by the solver, the other written), the four covariance cuts and
+there (our own power check in the release 1.7 run): the eight capture cuts (one half read by the solver, the other written), the four covariance cuts and
 the four eigenvector cuts. The bin-store pair is stopped. The base clocks 8 of its 9 SRAMs there, so at 4 mW a
 cut the SRAM load doubles on both rails.
 
@@ -175,8 +179,8 @@ Macro places
      - R0
      - (76.032, 10.8), (95.04, 10.8), solver
 
-- The pairs are spread at equal gaps snapped to the 2.16 um grid. A capture pair stands half 0 in MY against the west edge and half 1 in R0 east of the channel, so that every
-  pin faces the channel, where the read selection and the write data fan-out sit. MY cuts stand on the 0.432 um
+- The pairs are spread at equal gaps snapped to the 2.16 um grid. A capture pair stands half 0 in MY against
+  the west edge and half 1 in R0 east of the channel, so that every pin faces the channel, where the read selection and the write data fan-out sit. MY cuts stand on the 0.432 um
   grid and R0 cuts half a step off it, as in the base, so that their M4 pins fall between two M5 tracks.
 - The solver's eight register-file cuts stand in the base's two stacks, now four high: covariance west of the
   base's 10.08 um channel, eigenvectors against the east edge. The stacks face west, where the array reads them
@@ -218,9 +222,17 @@ the solver, over the specification's 3%. The grids were therefore changed for th
   a bend at the strap's edge, which the DRC deck flagged at the top of ``u_csi_mem2.u_cut1`` on the first trial.
   Those vias are taken out, and both floorplans check that none is left.
 
-The bumps keep the base's lattices (``scripts/bumps.py --variant rf64``): VDD over the west column and the south
-band, VDD_SR over the solver, VSS offset by 10 um across and 20 um up, 9, 15 and 15 bumps. The west column, which
-carries all eight capture cuts, holds a column of each rail's bumps.
+The bumps keep the base's supply lattice (``scripts/bumps.py --variant rf64``): VDD over the west column and the
+south band (9 pads), VDD_SR over the solver (15). The base's ground lattice, offset by 10 um across and 20 um up,
+puts its last column at 138 um, whose pad would leave the 143.4 um die, and its nearest column then stood 38 um
+from the regfile columns. The derivative's ground lattice starts 7.4 um across instead, so that its last column, at
+135.4 um, stands over them (20 pads). The west column, which carries all eight capture cuts, holds a column of
+each rail's bumps.
+
+In the release 1.7 run, at 1.25 times the peak, our own check reads 1.93% on VDD with the eight capture cuts
+clocked (at ``u_csi_mem1.u_cut1``), 0.84% on VDD_SR with eight solver cuts, and 1.42% on VSS with all 16 (at
+``u_csi_mem2.u_cut1``); the solver's part is 4.46 and 4.62 mV, the top's at the joints 2.19 and 2.41 mV. Sign-off
+at the peak reads 0.34% and 0.35% in the solver and 0.92%, 0.38% and 0.61% in the top.
 
 Clock tree
 ----------
@@ -228,7 +240,21 @@ Clock tree
 The capture cuts take their clocks from the top tree through the base's read and write gates and then their own,
 one more gate level than in the base, so their clock pins see a later clock. That moves time from the csi_rd data
 leg into the address leg of the round trip. The solver's cuts sit behind the root gate, the base's SRAM gate and
-their own.
+their own. In the release 1.7 run the capture cuts' read clocks arrive at 237.0 to 241.9 ps at SS and the
+solver's pin at 241.6 ps (``make VARIANT=rf64 clock-insertion``), so they stand 4.6 ps before to 0.3 ps after it.
+
+Placement pictures
+------------------
+
+The final layouts of both levels in the release 1.7 run, the solver (``runs/toa_solver_rf64_route.png``) and the
+top (``runs/toa_top_rf64_route.png``), each spare cluster in red, and the IR maps of the three rails
+(``runs/ir_rf64_VDD.png``, ``runs/ir_rf64_VDD_SR.png``, ``runs/ir_rf64_VSS.png``).
+
+.. image:: ../runs/toa_solver_rf64_route.png
+   :width: 40%
+
+.. image:: ../runs/toa_top_rf64_route.png
+   :width: 50%
 
 Spare cells
 -----------

@@ -1,6 +1,33 @@
 Mutants and coverage of the top-level testbench
 ===============================================
 
+Release 1.7, memory derivative
+------------------------------
+
+The memory derivative's RTL differs from the base's only in its three memory wrappers, so its draws differ where
+the wrappers' expressions enter them. Both draws were made in the release 1.7 run (commit c623efd) with the locked
+bench and the derivative's two extra benches (``tests/bench/README.rst``):
+
+================== ============ ============ ======================================================
+Level              All modules  Control      Survivors
+================== ============ ============ ======================================================
+``toa_solver_rf64`` 26 of 30    17 of 20     2, 7, 14, 21; 93, 97, 106
+``toa_top_rf64``    27 of 30    19 of 20     3, 19, 21; 104
+================== ============ ============ ======================================================
+
+The solver's seven survivors are the base's, with the same lines. Of the top's four, 3 and 104 are the base's, and
+19 and 21 are the base's 18 and 20 (``u_config_sync.rst_n`` and ``phase_sample``), renumbered by the draw; the
+base's 21, a bin-store enable stuck at 1, is not drawn, since the derivative's bin store is a wrapper of two cuts.
+The reasoning below stands for all of them.
+
+By the locked bench alone both draws catch 25 of 30. A first run of the derivative, before the extra benches,
+left three more survivors, each in the wrappers' new logic: solver 9 (``u_eig_mem0.u_gate1`` enable stuck at 1,
+which clocks a cut in cycles without an access), and top 15 (``u_cov_mem1.read_cut0`` with its address bit stuck,
+which reads cut 0 on every read of its store) and 22 (bin-store address bit 7 stuck at 1 at ``u_cut_low``, which
+moves coarse words 0 to 31 onto words that only the fine bins read). None shows at a port. A watcher bound into the
+wrappers did not catch them either, since sign-off draws its mutants from a flattened design in which the
+wrappers are no modules; bound into the cut models and the testbench, the watchers catch all three.
+
 Release 1.4
 -----------
 

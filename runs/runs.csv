@@ -50,3 +50,13 @@ solver_release_1_6_base,2026-12-26 15:27,toa_solver,release 1.6 base from a clea
 top_release_1_6_base,2026-12-26 15:27,toa_top,release 1.6 base from a clean checkout: release 1.4's layout rebuilt byte for byte; GDS and views; ECO rehearsal,0.1192,0.000,0.0198,0,0,5909,22208,0.0,landscape_1_6.rst
 solver_release_1_6_landscape,2026-12-26 15:27,toa_solver,release 1.6 landscape derivative from a clean checkout: release 1.5's layout rebuilt byte for byte; GDS and views; ECO rehearsal,0.0455,0.000,0.0127,0,0,64181,,10.65,landscape_1_6.rst
 top_release_1_6_landscape,2026-12-26 15:27,toa_top,release 1.6 landscape derivative from a clean checkout: release 1.5's layout rebuilt byte for byte; GDS and views; ECO rehearsal,0.2062,0.000,0.0193,0,0,5822,,0.0,landscape_1_6.rst
+rf64_trial_1_solver,2026-12-26 18:20,toa_solver,memory derivative first trial (wrappers of 6ec98ca): routed; stack pitch 28 um left 800 pins off the M4 tracks until 28.08 um,0.0378,0.000,0.0138,0,0,,,,rf64_1_7.rst
+rf64_trial_1_top,2026-12-26 18:21,toa_top,memory derivative first trial: routed; sign-off equivalence failed at the 16 capture cut gates; own IR VSS 3.60%,0.1460,0.000,0.0198,0,0,,,,rf64_1_7.rst
+rf64_trial_2_solver,2026-12-26 18:50,toa_solver,memory derivative trial of 54b046c: sign-off all but mutants (25 of 30) and the die-area goal's rounding,0.0521,0.000,0.0083,0,0,65992,12312,,rf64_1_7.rst
+rf64_trial_2_top,2026-12-26 18:52,toa_top,memory derivative trial of 54b046c: sign-off DRC 4 M6 bends at a capture cut's top strap vias,0.1104,0.000,0.0194,0,4,6447,24652,0.0,rf64_1_7.rst
+rf64_trial_3_top,2026-12-26 20:09,toa_top,memory derivative trial of 39a7cbe: cut straps at 1.35 um and M9 at half pitch; DRC clean; own IR VSS 2.65% with the top's joints at 2.18%,0.1216,0.000,0.0194,0,0,,,,rf64_1_7.rst
+rf64_trial_4_top,2026-12-26 20:34,toa_top,memory derivative trial of c2c3ed3: ground lattice over the regfile columns; own IR 1.93/0.84/1.42%,0.1216,0.000,0.0194,0,0,,,,rf64_1_7.rst
+solver_release_1_7_rf64,2026-12-26 20:47,toa_solver,release 1.7 memory derivative from a clean checkout: sign-off PASS; GDS and views; ECO rehearsal,0.0465,0.000,0.0094,0,0,65915,12309,10.21,rf64_1_7.rst
+top_release_1_7_rf64,2026-12-26 20:47,toa_top,release 1.7 memory derivative from a clean checkout: sign-off PASS; GDS and views; ECO rehearsal,0.1237,0.000,0.0198,0,0,6508,24659,0.0,rf64_1_7.rst
+base_release_1_7,2026-12-26 20:47,toa_top,release 1.7 base from a clean checkout: release 1.4's layout rebuilt byte for byte (base-identity); ECO rehearsal 41 of 41,,,,,,,,,rf64_1_7.rst
+landscape_release_1_7,2026-12-26 20:47,toa_top,release 1.7 landscape from a clean checkout: release 1.5's layout rebuilt byte for byte (landscape-identity); ECO rehearsal 41 of 41,,,,,,,,,rf64_1_7.rst

@@ -45,6 +45,29 @@ toa_solver_landscape,setup_slack_ns,0.045459
 toa_solver_landscape,synth_cells,55631
 toa_solver_landscape,timed_endpoints,41354
 toa_solver_landscape,wire_length_um,366068
+toa_solver_rf64,bench_covariance_cycles,2387
+toa_solver_rf64,bench_detect_cycles,181
+toa_solver_rf64,bench_final_beat_hold_cycles,21877
+toa_solver_rf64,bench_idle_end_ns,495652
+toa_solver_rf64,bench_idle_start_ns,489652
+toa_solver_rf64,bench_jacobi_cycles,16631
+toa_solver_rf64,bench_latency_cycles,24418
+toa_solver_rf64,bench_peak_end_ns,29774
+toa_solver_rf64,bench_peak_start_ns,27387
+toa_solver_rf64,bench_scan_cycles,5168
+toa_solver_rf64,bench_select_cycles,47
+toa_solver_rf64,cell_area_um2,9734.34
+toa_solver_rf64,core_area_um2,21319.9
+toa_solver_rf64,die_area_um2,21994.6
+toa_solver_rf64,excepted_endpoints,12
+toa_solver_rf64,exceptions,6
+toa_solver_rf64,hold_slack_ns,0.009416
+toa_solver_rf64,period_ns,1
+toa_solver_rf64,power_mw,23.9759
+toa_solver_rf64,setup_slack_ns,0.046501
+toa_solver_rf64,synth_cells,56731
+toa_solver_rf64,timed_endpoints,41954
+toa_solver_rf64,wire_length_um,385380
 toa_top,bench_covariance_cycles,2387
 toa_top,bench_detect_cycles,181
 toa_top,bench_final_beat_hold_cycles,21877
@@ -93,3 +116,27 @@ toa_top_landscape,setup_slack_ns,0.206246
 toa_top_landscape,synth_cells,3237
 toa_top_landscape,timed_endpoints,7323
 toa_top_landscape,wire_length_um,34055.4
+toa_top_rf64,bench_covariance_cycles,2387
+toa_top_rf64,bench_detect_cycles,181
+toa_top_rf64,bench_final_beat_hold_cycles,21877
+toa_top_rf64,bench_idle_end_ns,495652
+toa_top_rf64,bench_idle_start_ns,489652
+toa_top_rf64,bench_jacobi_cycles,16631
+toa_top_rf64,bench_latency_cycles,24418
+toa_top_rf64,bench_peak_end_ns,29774
+toa_top_rf64,bench_peak_start_ns,27387
+toa_top_rf64,bench_scan_cycles,5168
+toa_top_rf64,bench_select_cycles,47
+toa_top_rf64,cell_area_um2,791.3
+toa_top_rf64,core_area_um2,30378
+toa_top_rf64,die_area_um2,33148.2
+toa_top_rf64,excepted_endpoints,476
+toa_top_rf64,exceptions,22
+toa_top_rf64,hold_slack_ns,0.019775
+toa_top_rf64,max_delays_ns,6
+toa_top_rf64,period_ns,1
+toa_top_rf64,power_mw,35.693
+toa_top_rf64,setup_slack_ns,0.123673
+toa_top_rf64,synth_cells,3556
+toa_top_rf64,timed_endpoints,8071
+toa_top_rf64,wire_length_um,56788.1

@@ -12,6 +12,27 @@ registers, power sequencer, result register and isolation clamps stays on VDD.
 
 <img src="runs/toa_top_landscape_route.png" width="300" alt="toa_top_landscape routed: capture SRAM pairs in the south band, solver block above, east column">
 
+<img src="runs/toa_top_rf64_route.png" width="150" alt="toa_top_rf64 routed: four capture pairs in the west column, south band, solver block north-east">
+
+**Release 1.7: commit c623efd (design inputs) with its records, the base of release 1.4 and the landscape
+derivative of release 1.5 as built, and a memory derivative on 64-word register files signed off at both levels
+(SIGNOFF PASS) with `clk` at 1.000 ns.** The memory derivative (`make VARIANT=rf64`) replaces every 128-word
+two-port store with two `fakeregfile_64x64` cuts and the bin store with two `fakeram7_256x32` cuts, 18 cuts in
+all, each behind a clock gate of its own, with the function, model, locked testbench and every figure of the
+specification unchanged (`doc/rf64.rst`, the specification's Memory derivative section). Its outline follows the
+base's rule on its own synthesis, 104.976 x 209.52 um for the solver and 143.424 x 231.12 um for the top, within the
+block's frozen 34,378.01 um2. Its grids strap the cuts at half the base's pitch and its ground bumps stand over the
+solver's regfile columns, for the 16 cuts that the peak window clocks. The release runs ran `make VARIANT=rf64
+signoff views eco-rehearsal SIGNOFF_FLAGS=--record`, `make base-identity eco-rehearsal` and `make
+VARIANT=landscape landscape-identity eco-rehearsal` side by side from three clean checkouts of c623efd with empty
+build folders, an empty `HOME` and a bare `PATH` (`runs/rf64_1_7.rst`). Both derivative levels ended with SIGNOFF
+PASS, `make signoff` passed with every own check, netlist simulation, view check and proof, both older layouts
+matched their releases file for file, and their rehearsals passed all 41 steps with release 1.6's spares and
+figures. The derivative's metal-only rehearsal passed all 41 steps at the end of its run (20:47:32 to 22:59:00 UTC), and
+again in a second clean checkout that ran it alone beside the main run and built the same layout byte for byte. The release commit differs from c623efd only in `runs/`, `doc/`, this file and a fix
+of the IR feedback step's wait in `tools/` (`runs/rf64_1_7.rst`). The memory derivative's figures below come from
+its run; the base's and the landscape's from release 1.6's runs, whose layouts release 1.7 rebuilt byte for byte.
+
 **Release 1.6: commit 09f20fb (design inputs) with its records, the base of release 1.4 unchanged and the
 landscape derivative ready for tape-out, all four levels signed off (SIGNOFF PASS) with `clk` at 1.000 ns.**
 The derivative now has its own metal-only ECO rehearsal on its routed databases (`make VARIANT=landscape
@@ -61,7 +82,8 @@ the top open on its mutant draw alone. **Release 1.0: commit 7d28875, signed off
 `7d28875`, or `5bdaac5` for release 1.4), then `make signoff views` in a clean checkout with the locked limits
 beside it, as its own release run did. Releases 1.5 (`a5f8869`) and 1.6 (`09f20fb`) build the base with `make
 signoff views` and the derivative with `make VARIANT=landscape signoff views`, and 1.6 adds `eco-rehearsal` to
-both.
+both. Release 1.7 (`c623efd`) builds all three: `make signoff views eco-rehearsal`, `make VARIANT=landscape
+signoff views eco-rehearsal` and `make VARIANT=rf64 signoff views eco-rehearsal`.
 
 ## What it needs
 
@@ -84,8 +106,10 @@ netlist with the RTL, `signoff run --early` on both levels, the floorplan and sc
 covariance and Jacobi units with the patches in `tests/cases/assertion_faults` and passes only when each
 unit's bench fails with the message of the assertion that the patch aims at, and `make ci-landscape`: the
 derivative's solver through global placement with the same stops, its early sign-off (with the lock) and the
-target check of its outline and pins. It took 8 minutes on commit 8e939d2; the equivalence step's budget is
-1,200 s.
+target check of its outline and pins, and `make ci-rf64`: the memory derivative's solver from its own synthesis
+through global placement with the same checks, and `signoff run --only lock,design,bench` of its solver with the
+wrappers' extra benches. It took 11 minutes on commit c623efd, while three release runs shared the machine; the
+equivalence step's budget is 1,200 s.
 
 ## Rebuilding
 
@@ -120,7 +144,12 @@ on the long side, and `make congestion-picture` runs the solver's global route a
 draws the congestion along the edge of the `csi_rd_*` pins (`runs/toa_solver_landscape_congestion.png` for the
 derivative). Both read the build folder, or a release run's with `PICTURE_BUILD=FOLDER`.
 
-Every target above builds the base. The landscape derivative has the same targets with `VARIANT=landscape`:
+Every target above builds the base. The memory derivative has the same targets with `VARIANT=rf64` (its
+configurations are `signoff/toa_solver_rf64.toml` and `signoff/toa_top_rf64.toml`, its folders
+`build/toa_solver_rf64` and `build/toa_top_rf64`, its ECO configurations `signoff/eco/*_rf64.toml`); unlike the
+landscape, it synthesizes its own netlists from its memory wrappers in `rtl/rf64/`, with its own constraints
+(`constraints/toa_*_rf64_*.sdc`) and power intent (`upf/toa_top_rf64.upf`). `make unit` includes the wrappers'
+bench (`build/unit/rf64_memory.pass`). The landscape derivative has the same targets with `VARIANT=landscape`:
 `make VARIANT=landscape signoff` (its configurations are `signoff/toa_solver_landscape.toml` and
 `signoff/toa_top_landscape.toml`, its folders `build/toa_solver_landscape` and `build/toa_top_landscape`),
 `make VARIANT=landscape views` (into `build/views_landscape/`), `make VARIANT=landscape own-checks`,
@@ -218,6 +247,33 @@ differs. Its layout is release 1.5's, byte for byte.
 | Solver `clk` pin (release 1.5 review) | read-port window: read clock at most 100 ps after the pin at SS, 121 ps before it at FF | pin at 195.1 ps at SS (base 125.7); read clock 15.7 ps after it at SS, 7.0 ps after at FF; tree unchanged | runs/landscape_1_6.rst |
 | Regions, bumps | solver on VDD_SR in its own region, bumps of each rail over it on 40 um | VDD 8, VDD_SR 10, VSS 18 pads; no always-on cell in the solver; clamps outside it | doc/landscape.rst |
 
+### Memory derivative (release 1.7)
+
+From the derivative's release 1.7 run (`runs/rf64_1_7.rst`), with the base's figure beside it where it differs.
+
+| Target | Specification | Measured | Where |
+|---|---|---|---|
+| Memory set | 18 cuts: 8 capture, 4 covariance, 4 eigenvector `fakeregfile_64x64`, 2 bin-store `fakeram7_256x32`; 8 on VDD, 10 on VDD_SR | as asked, each behind its own clock gate, read selection on a registered address bit | doc/rf64.rst |
+| Function | locked testbench and cases bit-exact against the model | the eleven sign-off runs pass on both levels, with the wrappers' bench and the cut watchers beside them | runs/rf64_1_7.rst |
+| Outline | 1.6:1, long side west, solver at 53% of its own synthesis, within 34,378.01 um2 | top 143.424 x 231.120 um (33,148.2 um2, 1.611:1), solver 104.976 x 209.520 um, goals of both levels | doc/rf64.rst |
+| Edges | CSI west (450 ps), results east (500 ps), APB and PMIC south (2.75 ns) | the base's pins, every port group within budget: csi +149.4 / +31.9 ps, result +170.8 / +36.2 ps | runs/rf64_1_7.rst |
+| `clk` period | 1.000 ns at SS, each level and flat | both levels sign off at 1.000 ns; flat +36.3 ps (base +31.5), +147.3 ps at 1.111 ns | same |
+| Setup at SS, sign-off | no negative slack | solver +46.5 ps (base +51.5), top +123.7 ps | same |
+| Hold at FF, sign-off | no negative slack | solver +9.4 ps, top +19.8 ps; flat +11.9 ps | same |
+| Latency, pivot loop | at most 27,000 cycles, 32 cycles | 24,418 cycles, 31 cycles, no cycle added by the read selection | same |
+| Solver size | at most 62,000 cells at synthesis | 56,731 (base 55,631) | same |
+| SLVT share | at most 25% | 9.29% (base 9.07%; solver 10.21%) | same |
+| Clock-path slew | at most 100 ps | 75.6 ps solver, 63.9 ps top, at SS | same |
+| SRAM clocks in idle | none toggles | none of the 18 | same |
+| Idle standard-cell power | at most 0.92 mW, 15% of the peak | 0.450 mW at 1 GHz (2.04%), 0.422 mW at 900 MHz | same |
+| Peak standard-cell power at 1 GHz | at most 23.4 mW | 22.016 mW (base 21.574), 19.831 mW at 900 MHz | same |
+| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail, 16 clocked cuts at 4 mW | VDD 1.93% (base 0.97), VDD_SR 0.84%, VSS 1.42%; after the feedback pass 0.84% and 0.93% | runs/rf64_1_7.rst |
+| Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.34%, 0.35%; top VDD 0.92% (base 0.43), VDD_SR 0.38%, VSS 0.61% | same |
+| Spare cells | every kind within 20 um of every cell, 1% to 2% | solver 728, 1.10%, 15.39 um; top 156, 2.40% (open), 19.81 um | same |
+| Coverage, mutants | 90%; 85% of 30, 70% of 20 | solver 99.3/98.9%, 26 of 30, 17 of 20; top 99.0/98.5%, 27 of 30, 19 of 20 | runs/mutants.rst |
+| Netlist simulations, proofs, views | as the base | scan (8 chains), reset-X, power cycle with the cut gates and selection registers unknown, `rst_n` alone, 70 of 70 bad inputs, pivot start, four full proofs, views check with the 18 cuts in the UPF | runs/rf64_1_7.rst |
+| Metal-only ECO rehearsal | as the base, spares by rule | both changes pass all 19 steps on the derivative's own databases, spares by the base's rule on the level's rail (`spare_47_and2`; `spare_00_dff`, `spare_00_nor2`, `spare_07_or2`, `spare_00_and2`), setup +46.5 and +115.8 ps after the ECO; the three spare-choice cases pass, `job_start`'s AND2 4.2 um away | runs/rf64_1_7.rst |
+
 ## Status
 
 Closed: the specification and interface specification, the bit-exact reference model and its cases,
@@ -226,8 +282,21 @@ passing, locked since release 1.0), constraints of every mode with a clock-path 
 placement, scan, clock trees, routing and GDS of both levels, the own checks, the netlist simulations,
 the equivalence of the final netlists, the hand-off views with their check, the integration notes with
 the block's outline, pins, clock insertion, power by state at both grades and spare cells, the review table
-with every case of the eight reviews, and CI. Both levels of both layouts, the base and the landscape
-derivative, are signed off at 1.000 ns (SIGNOFF PASS), and each layout has passed its own ECO rehearsal.
+with every case of the nine reviews, and CI. Both levels of all three layouts, the base, the landscape
+derivative and the memory derivative, are signed off at 1.000 ns (SIGNOFF PASS), and each layout has passed its
+own ECO rehearsal.
+
+Changes of release 1.7, each with its reason (`runs/rf64_1_7.rst`, `doc/rf64.rst`): the memory derivative's
+wrappers, cut models, constraints, configurations and power intent, chosen by `VARIANT=rf64`, with its own
+synthesis; its floorplan (four facing capture pairs in a 33 um column, two stacks of four regfile cuts 28.08 um
+apart and the bin-store pair in the solver, pin halos of 2.592 um, the top's logic kept out of the rows it does not
+need); its grids (cut straps at 1.35 um, M9 at half the pitch over the solver, no via where a strap ends inside an
+M6 strap, which had left bends that the DRC deck flagged) and its ground bumps over the regfile columns; RTL clock
+gates kept on their ties at the scan swap, which the top's proof needs; a spare cluster under the solver's
+control pins; the wrappers' bench and the cut watchers as extra sign-off benches, which catch the three wrapper
+mutants that the locked bench cannot see; every own check taking the variant's cuts and models; the IR balance,
+its bad inputs and the feedback pass (`runs/ir_solver_joints.rst`); `make assertion-faults` with the build folder
+linked to another disk; the identity checks building what they compare; and the review's rows 75 to 90.
 
 Changes of release 1.6, each with its reason (`runs/landscape_1_6.rst`): the ECO rehearsal on the derivative's
 own databases, with its sign-off configurations committed beside the base's, every spare held to its level's
@@ -274,6 +343,24 @@ and flat timing beside them. The own row on the top's setup alone was closed: th
 
 Open:
 
+- The memory derivative's top needs 12 spare clusters, 156 cells, 2.40% of its placed cells, over the share of
+  1% to 2% (`own:spare_share_toa_top_rf64` in `signoff/pending`): its logic lies in a strip about 230 um up the
+  capture column and 105 um along the band, and one cluster stands under the solver's control pins.
+- The memory derivative's mutant scores rest on its two extra benches, which sign-off does not count at a
+  release: by the locked bench alone both levels catch 25 of 30, since three mutants of the wrapper logic show at
+  no port (`runs/mutants.rst`).
+- The memory derivative's cut gates keep their test enables tied, so `test_mode` does not open them; no register
+  is clocked behind them, and the cuts are in no scan chain (design review row 85).
+- Memory derivative figures worse than the base's, with their causes in `runs/rf64_1_7.rst`: solver setup +46.5
+  against +51.5 ps, the solver's SRAM outputs +77.5 against +290.1 ps of flat setup (the read selection on the
+  SRAM-to-array paths), its SRAM inputs' flat hold +11.9 against +24.4 ps, its port skew 16.3 against 12.7 ps,
+  IR on VDD (sign-off's top 0.92% against 0.43%, our own 1.93% against 0.97%, eight capture cuts in the column),
+  the solver's power 23.98 against 23.52 mW and our own peak 22.016 against 21.574 mW, SLVT 9.29% against 9.07%,
+  and the top's spare reach 19.81 against 18.68 um.
+- The base's top holds four M5-to-M6 vias where a capture SRAM's strap ends inside an M6 strap of its net (VSS at
+  x 1.572 and 6.972 um, y 61.354 and 158.554 um), the kind whose cap bent M6 on the memory derivative's trial
+  layout and which the derivative's floorplan now takes out. Sign-off's DRC samples windows and has passed the base
+  in every release; whether its windows covered these four was not checked. The base is kept as built.
 - The design is 58,868 cells at synthesis against the plan's 48,000, mostly in the lanes' 16 multipliers,
   the Jacobi and pivot units and their caches; the plan's figure is corrected in `doc/spec.rst`, not met.
 - The derivative's top needs 18 spare clusters, 234 cells, 4.02% of its placed cells, over the same share
@@ -292,7 +379,10 @@ Open:
   +163.3 against +196.1 ps and the result path's setup +240.4 against +348.8 ps.
 - The base's own IR on VDD_SR reads 2.00% with the joint model against 1.43% with the old one, within 3%: its
   VDD_SR bumps reach the solver's east stacks across 40 um of straps. The base keeps its bumps as built.
-- Our own IR model takes the solver's joint currents from an ideal M7, not from a flat solve of both grids.
+- Our own IR model takes the solver's joint currents from an ideal M7, not from a flat solve of both grids. One
+  feedback pass bounds the error: it raises the sums by at most 0.09 points on the base and the landscape (on the
+  release 1.6 databases) and changes the memory derivative's by at most 0.03, but it holds the top's drops fixed
+  and is an estimate, not a bound proved (`runs/ir_solver_joints.rst`).
 - The top's spare cells are 143, 2.42% of its placed cells, over the share of 1% to 2% that they were asked for
   (`own:spare_share_toa_top` in `signoff/pending`). Its logic lies in a column and a band 330 um long, and 11
   clusters of 13 cells are the fewest that reach every cell within 20 um; 10 left a cell 21.6 um away.
@@ -325,7 +415,7 @@ Open:
 |---|---|
 | `doc/` | specification, interface specification, solver notes, integration notes, design review table |
 | `model/` | bit-exact reference model, cycle model, case generator, pivot rounding check |
-| `rtl/` | RTL of both levels and the wrappers; own SRAM models in `rtl/macros/` |
+| `rtl/` | RTL of both levels and the wrappers, the memory derivative's wrappers in `rtl/rf64/`; own SRAM models in `rtl/macros/` |
 | `tb/`, `tests/` | top-level testbench, probe, unit and netlist testbenches, generated cases, assertion fault and ECO rehearsal cases |
 | `constraints/` | SDC by level and mode |
 | `upf/` | power intent of both domains |
