@@ -108,8 +108,8 @@ unit's bench fails with the message of the assertion that the patch aims at, and
 derivative's solver through global placement with the same stops, its early sign-off (with the lock) and the
 target check of its outline and pins, and `make ci-rf64`: the memory derivative's solver from its own synthesis
 through global placement with the same checks, and `signoff run --only lock,design,bench` of its solver with the
-wrappers' extra benches. It took 11 minutes on commit c623efd, while three release runs shared the machine; the
-equivalence step's budget is 1,200 s.
+wrappers' extra benches. It took 11 minutes on commit c623efd, while three release runs shared the machine, and 10
+on 6a52f56; the equivalence step's budget is 1,200 s.
 
 ## Rebuilding
 
