@@ -145,7 +145,8 @@ IRQ_STATUS. No job and no result word come from it.
   beat starts a new measurement as its beat 0. A short measurement is this case. It stays open, with no
   timeout, until the next ``csi_first``.
 - Beats without ``csi_first`` after a complete measurement, or after reset before the first ``csi_first``: they
-  are accepted and discarded. A run of such beats, up to the next ``csi_first``, counts as one drop.
+  are accepted and discarded. A run of such beats, up to the next ``csi_first``, counts as one drop, at its
+  first beat.
 
 The sequence number in the result word counts measurements whose 128th beat was accepted. Dropped measurements
 do not advance it.
@@ -209,17 +210,18 @@ complete in their first access cycle, and three kinds wait:
 - A read of a statistics register (LATENCY_LAST to REPEATED) waits until the ``clk`` side has sampled every
   statistics value after the setup phase, so it returns values no older than the transfer. It takes at most 20
   wait states with both clocks at their nominal periods.
-- A write of CONFIG or THRESHOLD waits until the ``clk`` side has loaded the new value, at most 12 wait states.
-  A job taken after the write completes uses the new value.
+- A write of CONFIG or THRESHOLD without an error response waits until the ``clk`` side has loaded the new
+  value, at most 12 wait states. A job taken after the write completes uses the new value.
 - A transfer during ``presetn``, and in the first two ``pclk`` cycles after its release, waits until the
   register block is out of reset and then completes with its normal effect, so a write made across the reset
-  replaces the reset value. The two kinds above also wait while ``rst_n`` is asserted or ``clk`` is stopped,
-  and their limits of 20 and 12 wait states apply once the setup phase begins 8 or more ``pclk`` cycles after
-  the release of ``rst_n``.
+  replaces the reset value. The two kinds above also wait while ``rst_n`` is asserted, and while ``clk`` is
+  stopped if the ``clk`` side has not yet sampled or loaded. Their limits of 20 and 12 wait states apply once
+  the setup phase begins 8 or more ``pclk`` cycles after the release of ``rst_n``.
 
 An error response (``pslverr`` high) changes nothing and returns ``prdata`` 0. It is given for an address with
-``paddr[1:0]`` not 0, an address outside the map, a write to a read-only register, and a write of CONFIG with a
-``d`` field outside 1 to 4. Reserved bits read as 0 and are ignored on write. A write returns ``prdata`` 0.
+``paddr[1:0]`` not 0, an address that the register table does not list, a write to a read-only register, and a
+write of CONFIG with a ``d`` field outside 1 to 4. Reserved bits read as 0 and are ignored on write. A write
+returns ``prdata`` 0.
 
 .. list-table::
    :header-rows: 1
@@ -314,11 +316,13 @@ An error response (``pslverr`` high) changes nothing and returns ``prdata`` 0. I
 
 The "last job" values change one edge after the result register takes a word, so they describe the job of the
 newest word. A phase's count includes every cycle in which the solver reported that phase, so the five counts
-of a job add up to less than its latency. The counts do not saturate, since no phase comes near 2\ :sup:`16`
-cycles. For a job that was forced off and repeated, the counts are those of its final run.
+of a job add up to less than its latency. CYCLES_JACOBI counts the cycles of its start and done pulses, so it
+reads 16,631 at 4 lanes. The counts do not saturate, since no phase comes near 2\ :sup:`16` cycles. For a job
+that was forced off and repeated, the counts are those of its final run.
 
 The sequencer states are 0 off, 1 waiting for ``pmic_ack`` to be low, 2 waiting for ``pmic_ack`` to be high,
-3 up and 4 going down. Solver ready is 1 in state 3 once the solver has been reset and released.
+3 up and 4 going down. Solver ready is 1 in state 3 once the solver has been reset and released, and can still
+read 1 in the first ``pclk`` cycle of state 4.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -385,8 +389,9 @@ synchronizer on ``clk`` and follows a change of IRQ_STATUS or IRQ_ENABLE within 
      - A forced-off job starts again
    * - 3
      - power
-     - A power-up completes (solver ready) or a power-down completes (``pmic_req`` falls). After ``rst_n``
-       alone the solver is reset again, and the bit is set once more when it is ready
+     - A power-up completes (solver ready) or a power-down completes (``pmic_req`` falls). A power-up that
+       POWER.on 0 ends without starting the solver sets no bit. After ``rst_n`` alone the solver is reset
+       again, and the bit is set once more when it is ready
 
 An event of the ``clk`` side sets its bit within 16 ``pclk`` cycles. Every event sets its bit, also when events
 come faster than that, apart from those around a reset that `Resets`_ lists, and a bit set by several events is
@@ -440,11 +445,12 @@ includes the registers that select the cut of each store's last read, which are 
 Forced off
 ~~~~~~~~~~
 
-``presetn`` alone is a forced power-down. Job control and the result register stop taking anything from the
-solver at the ``clk`` edge at which ``presetn`` has passed two ``clk`` flops, and the isolation, clock gate and
-solver reset change at that same edge. A job that was running, or whose result was still in the solver, returns
-to pending. ``pmic_req`` keeps its value during the reset and falls after the release, once the ``clk`` side
-reports the solver shut. The sequencer then powers the solver up again, and the pending job runs first. No
+``presetn`` alone is a forced power-down. The isolation, clock gate and solver reset change at the first ``clk``
+edge after ``presetn`` has passed two ``clk`` flops (the third edge after its assertion). After that edge job
+control starts no job, and the result register takes nothing from the solver. A job that was running, or whose
+result was still in the solver, returns to pending. ``pmic_req`` keeps its value during the reset and falls
+after the release, once the ``clk`` side reports the solver shut. STATUS shows state 4 until then, also when the
+solver was already off. The sequencer then powers the solver up again, and the pending job runs first. No
 measurement is lost.
 
 Resets
@@ -466,20 +472,24 @@ covers the two synchronizer stages of the other clock and the synchronous clear 
        falls as ``rst_n`` is asserted and ``res_valid`` at the first ``clk`` edge of the reset. The solver reset
        is asserted at once (the solver's units take it at the next ``clk`` edge) and the isolation at the first
        ``clk`` edge, and after the release the solver is
-       reset again for the same 18 edges as at power-up before any job. ``pmic_req`` and the APB registers keep
-       their values, and IRQ_STATUS is cleared.
+       reset again for the same 18 edges as at power-up before any job. STATUS shows the solver ready within 20
+       ``pclk`` cycles of the release, with both clocks at their nominal periods. ``pmic_req`` and the APB
+       registers keep their values, and IRQ_STATUS is cleared.
    * - ``presetn`` alone
      - Returns CONFIG, THRESHOLD, POWER and the IRQ registers to their reset values. ``pready`` is low during the
        reset. The solver is forced off as above and powered up again. Capture, the result register, the
        sequence number and the statistics keep running, and no measurement is lost.
    * - Both
      - Power-on reset. Everything is cleared, ``pmic_req`` falls at the first ``pclk`` edge of the reset, and
-       after the release the solver is powered up.
+       after the release the solver is powered up. A reset asserted before the other's release has passed its
+       two ``pclk`` synchronizer flops also acts as both, so ``pmic_req`` falls.
 
 The two halves of every crossing between the clocks are cleared by either reset, so no event, interrupt or
 command appears on one side that the other never sent, and none is replayed after a reset. An event of the
-``clk`` side that comes before the release of a reset, or in the first two ``clk`` cycles after the release of
-``presetn``, sets no IRQ_STATUS bit, although a counter that the reset does not clear still counts it.
+``clk`` side that comes before the release of a reset, or at the first ``clk`` edge after the release of
+``presetn``, sets no IRQ_STATUS bit, although a counter that the reset does not clear still counts it. An event
+at the second edge may set its bit, and one from the third edge on does. A drop comes at the edge that accepts
+the beat that makes it.
 
 After a release, the first edges of each port behave as follows. ``csi_ready`` rises within 3 ``clk`` edges of
 the release of ``rst_n``, and a beat offered earlier simply waits. An APB transfer in the first cycles after

@@ -684,8 +684,9 @@ Resets and modes
        job is abandoned, and no job is offered until the solver is ready again.
    * - ``presetn``
      - ``pclk``
-     - Registers and power sequencer. Its assertion reaches job control and result sampling through two
-       ``clk`` flops before the sequencer changes isolation, the clock gate, ``pmic_req`` or the solver reset.
+     - Registers and power sequencer. Its assertion first passes two ``clk`` flops, and at the next ``clk`` edge
+       result sampling and job control stop while the isolation, the clock gate and the solver reset change.
+       ``pmic_req`` changes only after the release.
    * - solver reset
      - ``clk``
      - Driven by the sequencer. Held while VDD_SR is off and for a fixed number of ``clk`` edges after.
