@@ -77,7 +77,8 @@ Ports
    * - ``prdata[31:0]``, ``pready``, ``pslverr``
      - out
      - ``pclk``
-     - APB completer signals, all from flops
+     - APB completer signals. ``prdata`` and ``pslverr`` come from flops, and ``pready`` from a flop through a
+       gate with the synchronized resets
    * - ``pmic_req``
      - out
      - ``pclk``
@@ -214,9 +215,10 @@ complete in their first access cycle, and three kinds wait:
   value, at most 12 wait states. A job taken after the write completes uses the new value.
 - A transfer during ``presetn``, and in the first two ``pclk`` cycles after its release, waits until the
   register block is out of reset and then completes with its normal effect, so a write made across the reset
-  replaces the reset value. The two kinds above also wait while ``rst_n`` is asserted, and while ``clk`` is
-  stopped if the ``clk`` side has not yet sampled or loaded. Their limits of 20 and 12 wait states apply once
-  the setup phase begins 8 or more ``pclk`` cycles after the release of ``rst_n``.
+  replaces the reset value. The two kinds above also wait while ``rst_n`` is asserted, with ``pready`` low from
+  the assertion, and while ``clk`` is stopped if the ``clk`` side has not yet sampled or loaded. Their limits of
+  20 and 12 wait states apply once the setup phase begins 8 or more ``pclk`` cycles after the release of
+  ``rst_n``.
 
 An error response (``pslverr`` high) changes nothing and returns ``prdata`` 0. It is given for an address with
 ``paddr[1:0]`` not 0, an address that the register table does not list, a write to a read-only register, and a
@@ -474,7 +476,7 @@ covers the two synchronizer stages of the other clock and the synchronous clear 
        ``clk`` edge, and after the release the solver is
        reset again for the same 18 edges as at power-up before any job. STATUS shows the solver ready within 20
        ``pclk`` cycles of the release, with both clocks at their nominal periods. ``pmic_req`` and the APB
-       registers keep their values, and IRQ_STATUS is cleared.
+       registers keep their values. IRQ_STATUS and the solver ready bit of STATUS read 0 from the assertion.
    * - ``presetn`` alone
      - Returns CONFIG, THRESHOLD, POWER and the IRQ registers to their reset values. ``pready`` is low during the
        reset. The solver is forced off as above and powered up again. Capture, the result register, the

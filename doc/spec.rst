@@ -559,7 +559,7 @@ through its test enable, for scan.
      - A new configuration is copied, or either reset
    * - ``u_regs.u_core.u_snapshot_clock_gate``
      - Snapshot for the APB side (179)
-     - A snapshot is taken, or either reset
+     - A snapshot is taken, or ``presetn``
    * - ``u_regs.u_core.u_results_clock_gate``, ``u_dropped_clock_gate``, ``u_repeated_clock_gate``
      - One event counter each (16)
      - Its event, or ``rst_n``

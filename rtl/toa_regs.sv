@@ -106,6 +106,7 @@ module toa_regs (
   logic [2:0]  held_events;
 
   logic        transfer_ready;
+  logic        transfer_waits;
   logic        start;
   logic        is_config;
   logic        is_threshold;
@@ -133,9 +134,9 @@ module toa_regs (
     case (paddr)
       ADDRESS_CONFIG: local_data = {29'd0, config_d};
       ADDRESS_THRESHOLD: local_data = config_threshold;
-      ADDRESS_STATUS: local_data = {26'd0, power_status};
+      ADDRESS_STATUS: local_data = {26'd0, power_status[5:4], power_status[3] & pclk_rst_n, power_status[2:0]};
       ADDRESS_POWER: local_data = {31'd0, power_enable};
-      ADDRESS_IRQ_STATUS: local_data = {28'd0, irq_status};
+      ADDRESS_IRQ_STATUS: local_data = {28'd0, irq_status & {4{pclk_rst_n}}};
       ADDRESS_IRQ_ENABLE: local_data = {28'd0, irq_enable};
       default: is_local = 1'b0;
     endcase
@@ -173,14 +174,20 @@ module toa_regs (
     if (!pclk_presetn) begin
       state <= IDLE;
       transfer_ready <= 1'b0;
+      transfer_waits <= 1'b0;
       pslverr <= 1'b0;
       prdata <= 32'd0;
     end else begin
-      if (psel & penable & transfer_ready)
+      // A requester that sampled pready just before rst_n gated it has ended the transfer, which its next
+      // setup phase or idle cycle shows.
+      if (pready | !(psel & penable))
         transfer_ready <= 1'b0;
 
       case (state)
         IDLE: begin
+          if (start)
+            transfer_waits <= !error & (pwrite ? is_config | is_threshold : is_core);
+
           if (start & error) begin
             transfer_ready <= 1'b1;
             pslverr <= 1'b1;
@@ -222,8 +229,9 @@ module toa_regs (
     end
   end
 
-  // The synchronized reset asserts at once, so no transfer completes in the cycle a reset begins.
-  assign pready = transfer_ready & pclk_presetn;
+  // The synchronized resets assert at once, so no transfer completes in the cycle presetn begins, and
+  // a statistics read or a configuration write waits through rst_n.
+  assign pready = transfer_ready & pclk_presetn & (pclk_rst_n | !transfer_waits);
 
   // LOCAL REGISTERS
   always_ff @(posedge pclk) begin

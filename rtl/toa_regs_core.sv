@@ -59,7 +59,8 @@ module toa_regs_core (
   logic [2:0]  pending_events;
   logic        capture;
 
-  // Handshakes and event flags clear on either reset. The counters describe the data path and clear on rst_n only.
+  // Handshakes and event flags clear on either reset. The counters describe the data path and clear on rst_n
+  // only, and the held values on presetn only.
   assign reset_n = clk_rst_n & clk_presetn;
 
   // SYNCHRONIZERS
@@ -101,7 +102,7 @@ module toa_regs_core (
   logic latency_load;
 
   assign config_load = (config_seen & !config_acknowledge) | !reset_n;
-  assign snapshot_load = capture | !reset_n;
+  assign snapshot_load = capture | !clk_presetn;
   assign results_load = result_taken | !clk_rst_n;
   assign dropped_load = measurement_dropped | !clk_rst_n;
   assign repeated_load = job_repeated | !clk_rst_n;
@@ -226,8 +227,9 @@ module toa_regs_core (
       snapshot_acknowledge <= 1'b0;
   end
 
+  // The held values change only at a capture, so that a read on pclk can load them at any edge of rst_n.
   always_ff @(posedge snapshot_clk) begin
-    if (!reset_n) begin
+    if (!clk_presetn) begin
       held_results <= 16'd0;
       held_dropped <= 16'd0;
       held_repeated <= 16'd0;

@@ -260,6 +260,93 @@ module toa_regs_tb;
       fail("pready high in reset");
   end
 
+  string       trial = "";                  // directed case in progress, named in messages
+  realtime     clk_edge_time = 0.0;
+  realtime     release_time = 0.0;          // last release of rst_n on pclk
+  realtime     completion_time = 0.0;
+  logic [2:0]  completion_cfg_d;
+  logic        completion_cfg_valid;
+
+  function automatic bit is_statistics(input logic [11:0] address);
+    return (address[1:0] == 2'd0)
+           & (((address >= LATENCY_LAST) & (address <= LATENCY_MAX))
+              | ((address >= CYCLES_COV) & (address <= CYCLES_COV + 12'h010))
+              | ((address >= RESULTS) & (address <= REPEATED)));
+  endfunction
+
+  function automatic string trial_label();
+    return (trial == "") ? "" : {trial, ": "};
+  endfunction
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(posedge pclk_rst_n)
+    release_time = $realtime;
+
+  always @(posedge pclk) begin
+    if (psel & penable & (pready === 1'b1)) begin
+      completion_time = $realtime;
+      completion_cfg_d = cfg_d;
+      completion_cfg_valid = cfg_valid;
+    end
+  end
+
+  // Statistics reads and CONFIG or THRESHOLD writes also wait while rst_n is asserted, and until its synchronizer
+  // on pclk has released it.
+  always @(posedge pclk) begin
+    if (psel & (pready === 1'b1) & (!rst_n | !pclk_rst_n)) begin
+      if (!pwrite & is_statistics(paddr))
+        fail($sformatf("%sstatistics read of %h saw pready high at a pclk edge in rst_n (rst_n %b, synchronized %b)",
+                       trial_label(), paddr, rst_n, pclk_rst_n));
+      if (pwrite & ((paddr == THRESHOLD) | ((paddr == CONFIG) & (pwdata[2:0] >= 3'd1) & (pwdata[2:0] <= 3'd4))))
+        fail($sformatf("%swrite of %h = %h saw pready high at a pclk edge in rst_n (rst_n %b, synchronized %b)",
+                       trial_label(), paddr, pwdata, rst_n, pclk_rst_n));
+    end
+  end
+
+  // HELD STATISTICS AGAINST THE READ LOAD
+  // The path from the held statistics to prdata is timed to 1.0 ns with hold waived, which holds only while they
+  // stay still. A statistics read therefore must not load prdata within 1.0 ns after any of them changed. The load
+  // is seen as a change of prdata or a rise of pready, and the read before each directed one leaves a prdata
+  // value that no statistic can have.
+  wire [175:0] held_values = {dut.u_core.held_results, dut.u_core.held_dropped, dut.u_core.held_repeated,
+                              dut.u_core.held_latency_last, dut.u_core.held_latency_max,
+                              dut.u_core.held_cycles_covariance, dut.u_core.held_cycles_jacobi,
+                              dut.u_core.held_cycles_select, dut.u_core.held_cycles_scan,
+                              dut.u_core.held_cycles_detect};
+  realtime     held_change_time = -10.0;
+
+  initial begin
+    forever begin
+      @(held_values);
+      held_change_time = $realtime;
+    end
+  end
+
+  always @(posedge pclk) begin
+    realtime     edge_time;
+    realtime     change_time;
+    logic [31:0] previous_prdata;
+    logic        previous_pready;
+    logic        reading;
+    edge_time = $realtime;
+    change_time = held_change_time;
+    previous_prdata = prdata;
+    previous_pready = pready;
+    reading = psel & !pwrite & is_statistics(paddr) & pclk_presetn;
+
+    // A change at this very edge counts, in whichever order the two processes ran.
+    #0.001;
+    if (held_change_time == edge_time)
+      change_time = edge_time;
+    if (reading & ((prdata !== previous_prdata) | ((pready === 1'b1) & (previous_pready !== 1'b1)))
+        & (edge_time - change_time < 1.0))
+      fail($sformatf("%sstatistics read of %h loaded prdata %h at a pclk edge %0.3f ns after %s",
+                     trial_label(), paddr, prdata, edge_time - change_time,
+                     "the held statistics changed, within the 1.0 ns of their path to prdata"));
+  end
+
   // A read started during presetn completes after it, and pready stays low meanwhile.
   task automatic read_across_presetn();
     fork
@@ -309,6 +396,155 @@ module toa_regs_tb;
       if (irq)
         fail("res_irq high after a reset without events");
     end
+  endtask
+
+  // RESETS IN WAITING TRANSFERS
+  // A sequence that starts at a pclk edge with the same offset from the last clk edge meets the same order of
+  // edges of both clocks all the way through, so an undisturbed run of it shows the edge at which pready will rise
+  // in a second run. The sequence begins with an rst_n pulse, which leaves every handshake in a known state.
+  localparam logic [31:0] PRDATA_MARK = 32'h5a5a_a5a5;
+  logic [2:0]  config_value;
+
+  task automatic start_sequence(input realtime wanted_phase, output realtime phase);
+    forever begin
+      @(posedge pclk);
+      phase = $realtime - clk_edge_time;
+      if ((wanted_phase < 0.0) ? ((phase >= 0.24) & (phase < 0.28))
+                               : ((phase > wanted_phase - 0.002) & (phase < wanted_phase + 0.002)))
+        break;
+    end
+
+    // Both transitions of the pulse lie about 0.5 ns from the nearest clk edge.
+    #0.33;
+    rst_n = 1'b0;
+    #15.5;
+    rst_n = 1'b1;
+    wait_pclk(10);
+    repeat (3)
+      pulse_events(3'b001);
+    expect_read(THRESHOLD, PRDATA_MARK);
+  endtask
+
+  // A RESULTS read or CONFIG write. With reset_edge -1 it counts the access edges up to the one at which pready
+  // rises. Otherwise rst_n is asserted offset ns after the edge reset_edge cycles past the setup edge.
+  task automatic waiting_transfer(input bit write, input logic [31:0] value, input int reset_edge,
+                                  input realtime offset, output logic [31:0] read_data, output logic error,
+                                  output int load_edge, output logic pready_at_reset, output realtime reset_time);
+    load_edge = 0;
+    pready_at_reset = 1'bx;
+    reset_time = 0.0;
+    fork
+      begin
+        int waits;
+        apb(write, write ? CONFIG : RESULTS, value, read_data, error, waits);
+      end
+      begin
+        wait_pclk(2);
+        if (reset_edge < 0) begin
+          while ((pready !== 1'b1) & (load_edge < 400)) begin
+            @(posedge pclk);
+            load_edge++;
+            #0.1;
+          end
+        end else begin
+          wait_pclk(reset_edge);
+          #(offset);
+          pready_at_reset = pready;
+          reset_time = $realtime;
+          pulse_reset(1'b1, 1'b0);
+        end
+      end
+    join
+  endtask
+
+  // One transfer run twice from the same start, the second time with rst_n asserted offset ns after the edge at
+  // which pready rose in the first run (edge_from_load 0) or after the edge before it (edge_from_load -1).
+  task automatic reset_in_transfer(input bit write, input int edge_from_load, input realtime offset);
+    realtime     phase;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic        error;
+    int          load_edge;
+    int          unused_edge;
+    logic        pready_at_reset;
+    realtime     reset_time;
+    int          count_before;
+    int          waits;
+    string       name;
+
+    // Undisturbed run
+    trial = "";
+    value = {29'd0, (config_value == 3'd2) ? 3'd4 : 3'd2};
+    start_sequence(-1.0, phase);
+    waiting_transfer(write, value, -1, 0.0, data, error, load_edge, pready_at_reset, reset_time);
+    if (write)
+      config_value = value[2:0];
+
+    // Run with rst_n
+    if (write)
+      name = "CONFIG write";
+    else
+      name = "RESULTS read";
+    if (edge_from_load == 0)
+      name = $sformatf("%s with rst_n asserted %0.2f ns into the cycle in which pready is high", name, offset);
+    else
+      name = $sformatf("%s with rst_n asserted %0.2f ns into the cycle before pready rises", name, offset);
+    value = {29'd0, (config_value == 3'd2) ? 3'd4 : 3'd2};
+    start_sequence(phase, phase);
+    trial = name;
+    count_before = results;
+    waiting_transfer(write, value, load_edge + edge_from_load, offset, data, error, unused_edge, pready_at_reset,
+                     reset_time);
+    wait (pclk_rst_n === 1'b1);
+    wait_pclk(1);
+
+    if (pready_at_reset !== ((edge_from_load == 0) ? 1'b1 : 1'b0))
+      fail($sformatf("%s: pready was %b as rst_n was asserted, so the run did not repeat the undisturbed one %s %0d",
+                     name, pready_at_reset, "in which pready rose at access edge", load_edge));
+    if (completion_time <= release_time)
+      fail($sformatf("%s: completed at %0.3f ns, before rst_n asserted at %0.3f ns was released on pclk at %0.3f ns",
+                     name, completion_time, reset_time, release_time));
+    if (error)
+      fail($sformatf("%s: error response", name));
+    if (!write & (data != 32'(count_before)) & (data != 32'd0))
+      fail($sformatf("%s: returned %0d, neither the count %0d before the reset nor the cleared 0",
+                     name, data, count_before));
+    if (write) begin
+      if (data !== 32'd0)
+        fail($sformatf("%s: returned prdata %h", name, data));
+      // No job starts while the copy is invalid, so from the completion on a valid copy must hold the new value.
+      if (completion_cfg_valid & (completion_cfg_d != value[2:0]))
+        fail($sformatf("%s: at completion the clk side held d %0d, expected the written %0d",
+                       name, completion_cfg_d, value[2:0]));
+      config_value = value[2:0];
+      apb(1'b0, CONFIG, 32'd0, data, error, waits);
+      if (error | (data !== value))
+        fail($sformatf("%s: CONFIG read back %h error %b, expected %h", name, data, error, value));
+      for (int cycle = 0; (cycle < 20) & (cfg_valid !== 1'b1); cycle++)
+        wait_pclk(1);
+      if (!cfg_valid | (cfg_d != value[2:0]))
+        fail($sformatf("%s: the clk side holds d %0d (valid %b) after the write, expected %0d",
+                       name, cfg_d, cfg_valid, value[2:0]));
+    end
+    trial = "";
+  endtask
+
+  // A read whose setup edge is the first pclk edge of rst_n, which falls lead ns before it.
+  task automatic read_at_reset(input logic [11:0] address, input realtime lead, output logic [31:0] data,
+                               output logic error);
+    fork
+      begin
+        int waits;
+        apb(1'b0, address, 32'd0, data, error, waits);
+      end
+      begin
+        @(posedge pclk);
+        #(5.0 - lead);
+        pulse_reset(1'b1, 1'b0);
+      end
+    join
+    wait (pclk_rst_n === 1'b1);
+    wait_pclk(2);
   endtask
 
   initial begin
@@ -573,6 +809,59 @@ module toa_regs_tb;
     sweep_resets();
 
     read_across_presetn();
+    section = 3;
+  end
+
+  initial begin
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+    realtime     leads [6];
+
+    wait (section == 3);
+    void'($urandom(seed + 3));
+
+    // RESETS IN WAITING TRANSFERS
+    // rst_n in the cycle in which pready is high, and at every 0.37 ns step of the cycle before pready rises.
+    expect_write(THRESHOLD, PRDATA_MARK, 1'b0);
+    expect_write(CONFIG, 32'd3, 1'b0);
+    config_value = 3'd3;
+    for (int write = 0; write < 2; write++) begin
+      for (int step = 0; step < 3; step++)
+        reset_in_transfer(write == 1, 0, 0.3 + step * 2.2);
+      for (int step = 0; step < 13; step++)
+        reset_in_transfer(write == 1, -1, 0.2 + step * 0.37);
+    end
+
+    // STATUS AND IRQ_STATUS AT THE FIRST EDGE OF RST_N
+    // Each read has its setup edge at the first pclk edge of rst_n, which falls up to 5 ns before it.
+    leads = '{0.01, 0.1, 1.3, 2.5, 3.7, 4.9};
+    power_status = 6'h3b;
+    expect_read(STATUS, 32'h3b);
+    foreach (leads[index]) begin
+      read_at_reset(STATUS, leads[index], data, error);
+      if (error | (data !== 32'h33))
+        fail($sformatf("STATUS read set up %0.2f ns into rst_n returned %h, expected 33 (solver ready 0)",
+                       leads[index], data));
+    end
+    power_status = 6'b101011;
+
+    foreach (leads[index]) begin
+      expect_write(IRQ_STATUS, 32'hf, 1'b0);
+      @(posedge pclk);
+      #0.5;
+      power_done = 1'b1;
+      @(posedge pclk);
+      #0.5;
+      power_done = 1'b0;
+      apb(1'b0, IRQ_STATUS, 32'd0, data, error, waits);
+      if (data !== 32'h8)
+        fail($sformatf("IRQ_STATUS read %h after power_done, expected 08", data));
+      read_at_reset(IRQ_STATUS, leads[index], data, error);
+      if (error | (data !== 32'h0))
+        fail($sformatf("IRQ_STATUS read set up %0.2f ns into rst_n returned %h, expected 00",
+                       leads[index], data));
+    end
 
     if (errors == 0)
       $display("PASS toa_regs_tb");
