@@ -1,7 +1,7 @@
 # NETLIST SIMULATION
 # Four-state runs of the layout's netlists with the kit's cell models, which
 # the simulator takes without their timing blocks.
-.PHONY: scan-sim reset-x-sim power-cycle-sim reset-cycle-sim
+.PHONY: scan-sim reset-x-sim power-cycle-sim reset-cycle-sim apb-reset-sim
 
 NETLIST_SIM ?= build/netlist_sim$(V)
 TOP_NETLIST ?= $(TOP)/3_place.v
@@ -59,6 +59,25 @@ reset-cycle-sim: $(NETLIST_SIM)/cells.v | $(NETLIST_SIM)/reset
 	python3 scripts/sim/netlist_state.py $(TOP_NETLIST) $(SOLVER_NETLIST) $(NETLIST_SIM)/reset $(MACRO_MODELS)
 	$(call netlist_sim,reset_cycle_tb,+incdir+$(NETLIST_SIM)/reset +incdir+tests/netlist $(NETLIST_SOURCES) \
 	  tb/toa_tb_pmic.sv tests/netlist/reset_cycle_tb.sv +cases=$(NETLIST_CASES) $(NETLIST_SIM_FLAGS),$(NETLIST_SIM)/reset_cycle.log,RESET CYCLE PASS)
+
+# The bench reads the ports alone, so it needs no names from the netlists.
+apb-reset-sim: $(NETLIST_SIM)/cells.v
+	$(call netlist_sim,apb_reset_tb,+incdir+tests/netlist $(NETLIST_SOURCES) tb/toa_tb_pmic.sv tests/netlist/apb_reset_tb.sv \
+	  $(NETLIST_SIM_FLAGS),$(NETLIST_SIM)/apb_reset.log,APB RESET PASS)
+
+# APB RESETS ON THE RTL
+# The same bench on the variant's RTL list.
+.PHONY: apb-reset-rtl
+APB_RESET_RTL_RUN := $(SIM) --timescale 1ns/1ps --seed 1 --threads 2
+apb_reset_rtl_log = $(NETLIST_SIM)/apb_reset_rtl.log
+
+apb-reset-rtl: | $(NETLIST_SIM)
+	@echo "simulation apb_reset_tb on the RTL -> $(apb_reset_rtl_log)"
+	@$(APB_RESET_RTL_RUN) +incdir+tests/netlist $(own_rtl) tb/toa_tb_pmic.sv tests/netlist/apb_reset_tb.sv \
+	  --top apb_reset_tb $(NETLIST_SIM_FLAGS) > $(apb_reset_rtl_log) 2>&1 || { $(call netlist_sim_errors,$(apb_reset_rtl_log)); exit 1; }
+	@grep -q '^APB RESET PASS$$' $(apb_reset_rtl_log) \
+	  || { $(call netlist_sim_errors,$(apb_reset_rtl_log)); echo "$(apb_reset_rtl_log): no 'APB RESET PASS' line"; exit 1; }
+	@grep -v '^ *Time:' $(apb_reset_rtl_log) | tail -12
 
 # PIVOT UNIT START STATE
 # The RTL with the bench's pivot_start run and a probe bound into the pivot
