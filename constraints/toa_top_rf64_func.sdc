@@ -25,9 +25,9 @@ set_load 20 [get_ports {prdata[*] pready pslverr pmic_req}]
 # DERATES
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-# The capture SRAMs have a typical view only, so they get 10%.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+# Every SRAM has a typical view only, so the capture SRAMs and, in flat timing, the solver's SRAMs get 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32}]
 
 # Flat timing of both levels gives the register that the top's own timing takes, since the solver's
 # registers would move the mean there. The hand-off copies of this file give it too, found on the final
