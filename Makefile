@@ -399,7 +399,7 @@ $(FAULTS)/%.fired: FORCE
 CI := build/ci$(V)
 .PHONY: ci ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets ci-landscape ci-rf64
 
-ci: ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets assertion-faults ci-landscape ci-rf64
+ci: ci-bench-solver ci-bench-top ci-equiv ci-early-solver ci-early-top ci-targets assertion-faults apb-reset-rtl ci-landscape ci-rf64
 
 # The derivative's solver through global placement, with the flow's checks at
 # each stage, its early sign-off and the target check of its outline and pins.
@@ -457,7 +457,7 @@ include flow/eco_rehearsal.mk
 .PHONY: signoff signoff-levels signoff-scripts
 SIGNOFF_LEVEL_STEPS := signoff-solver signoff-top
 SIGNOFF_STEPS := targets spare-check spare-check-cases own-checks own-power-900 own-flat-timing-900 scan-sim reset-x-sim power-cycle-sim reset-cycle-sim \
-  netlist-fail-cases pivot-start-sim views-check equiv-final
+  apb-reset-sim netlist-fail-cases pivot-start-sim views-check equiv-final
 SIGNOFF_RESULTS := build/signoff_steps$(V)
 FINAL_VIEWS := OWN_TOP_SPEF=$(TOP)/6_final.spef OWN_SOLVER_SPEF=$(SOLVER)/6_final.spef \
   TOP_NETLIST=$(TOP)/6_final.v SOLVER_NETLIST=$(SOLVER)/6_final.v
@@ -466,7 +466,7 @@ signoff: gds-solver abstract-solver timing-solver gds-top timing-top views
 	@rm -rf $(SIGNOFF_RESULTS) && mkdir -p $(SIGNOFF_RESULTS)
 	@$(MAKE) --no-print-directory -j 2 signoff-levels signoff-scripts
 	@echo "== own checks, netlist simulations and views ($(SIGNOFF_RESULTS)/scripts.log)"
-	@grep -E "^(== |own checks|ir |power |clock slew|flat |level |all levels|toa_|SCAN|RESET|POWER|views|equivalence|fail cases|NOT SEEN)" $(SIGNOFF_RESULTS)/scripts.log || true
+	@grep -E "^(== |own checks|ir |power |clock slew|flat |level |all levels|toa_|SCAN|RESET|APB|POWER|views|equivalence|fail cases|NOT SEEN)" $(SIGNOFF_RESULTS)/scripts.log || true
 	@failed=$$(cd $(SIGNOFF_RESULTS) && ls *.failed 2>/dev/null | sed 's/.failed$$//' | tr '\n' ' '); \
 	  passed=$$(cd $(SIGNOFF_RESULTS) && ls *.passed 2>/dev/null | wc -l); \
 	  [ $$passed -eq $(words $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_STEPS)) ] || failed="$$failed (some steps did not end)"; \
@@ -551,20 +551,22 @@ signoff-solver:
 signoff-top:
 	signoff run signoff/$(notdir $(TOP)).toml -j 4 $(SIGNOFF_FLAGS)
 
-# RELEASE 1.4 KEPT
-# The base's synthesis netlists, floorplan and final DEFs, final GDS and LEFs
-# against release 1.4's run (runs/release_1_4.sha256, written by sha256sum in
-# that run's folder). They are built first where they are not up to date. A
-# file that differs or is missing fails.
-IDENTITY_FILES := gds-solver abstract-solver gds-top $(VIEWS)/lef/toa_top.lef $(VIEWS)/lef/toa_solver.lef
+# SOLVER OF RELEASE 1.4 KEPT
+# The base solver's synthesis netlist, floorplan and final DEFs, final GDS and
+# LEFs against release 1.4's run (runs/release_1_4.sha256, written by sha256sum
+# in that run's folder). Release 1.8 changed the top, so the top's lines of that
+# run are not compared; commit c623efd compares them. Both levels are built
+# first where they are not up to date. A file that differs or is missing fails.
+IDENTITY_FILES := gds-solver abstract-solver gds-top $(VIEWS)/lef/toa_solver.lef
+identity_check = grep -v toa_top $(1) | sha256sum --check --strict - && [ $$(grep -v toa_top $(1) | wc -l) -eq 6 ]
 .PHONY: base-identity
 base-identity: $(if $(filter base,$(VARIANT)),$(IDENTITY_FILES))
 	@[ "$(VARIANT)" = base ] || { echo "base-identity: VARIANT is $(VARIANT), not base"; exit 1; }
-	sha256sum --check --strict runs/release_1_4.sha256
+	$(call identity_check,runs/release_1_4.sha256)
 
-# The derivative's synthesis netlists (the base's) and its layout against the
-# release 1.5 run.
+# The derivative's solver (the base's synthesis netlist) against the release
+# 1.5 run.
 .PHONY: landscape-identity
 landscape-identity: $(if $(filter landscape,$(VARIANT)),$(IDENTITY_FILES))
 	@[ "$(VARIANT)" = landscape ] || { echo "landscape-identity: VARIANT is $(VARIANT), not landscape"; exit 1; }
-	sha256sum --check --strict runs/landscape_1_5.sha256
+	$(call identity_check,runs/landscape_1_5.sha256)
