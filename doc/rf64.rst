@@ -272,8 +272,10 @@ A metal-only fix in the top that gates one of the solver's control inputs joins 
 choice case takes a spare AND2 on VDD within 20 um of ``job_start`` along the wires. The plain fit of 12 clusters
 left the nearest 21.3 um away, between two clusters of the band. One cluster therefore stands 2 um below the
 middle of the solver's 38 control pins (``job_start``, ``det_ready``, ``rst_n``, ``cfg_d``, ``cfg_threshold``), and
-the fit places the other 11 around it: every free row lies within 19.29 um of a cluster (11 in all leave 20.76
-um), and the AND2 stands 3.6 um from ``job_start``. On the trial layout of commit ae3626b the farthest logic cell
-from a spare of each kind is 19.81 um away, and the spares are 156 cells, 2.40% of the top's cells. That is about
-the base top's share, over the 1% to 2% bound, and it stays open (``own:spare_share_toa_top_rf64``): the strip's
-length, about 230 um up the column and 105 um along the band, sets the count at a 20 um reach.
+the fit places the others around it. A cell of each kind stands up to about 1.2 um from its cluster's centre, so
+the free rows must lie within about 18.8 um of a centre. With 12 clusters they lay within 19.29 um, and the first
+layout of release 1.8 left a repair buffer in the solver's west channel 20.09 um from its nearest spare inverter.
+With 13 every free row lies within 18.13 um of a cluster, the farthest logic cell of the release 1.8 layout is
+19.35 um from a spare of each kind, and the AND2 stands 4.2 um from ``job_start``. The spares are 169 cells, 2.62%
+of the top's cells, over the 1% to 2% bound, and the share stays open (``own:spare_share_toa_top_rf64``): the
+strip's length, about 230 um up the column and 105 um along the band, sets the count at a 20 um reach.

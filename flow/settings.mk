@@ -159,10 +159,12 @@ SOLVER_SPARE_FITS := 4
 # (flow/floorplan_top.tcl). A top fix that gates one of the solver's control
 # inputs joins that pin, and the plain fit left the nearest spare AND2 21.3 um
 # from job_start along the wires, so one cluster stands under the solver's
-# control pins and the fit places the other 11 around it: every free row lies
-# within 19.29 um of a cluster, where 11 in all left 20.76 um and, with the
-# whole column and the rows over the solver free, 14 left 20.58 um.
-TOP_SPARE_CLUSTERS := 12
+# control pins and the fit places the others around it. A cell of a kind
+# stands up to about 1.2 um from its cluster's centre, so the free rows must
+# lie within about 18.8 um of one: 12 clusters left them within 19.29 um and a
+# repair buffer in the solver's west channel 20.09 um from its nearest spare
+# inverter, and 11 left 20.76 um.
+TOP_SPARE_CLUSTERS := 13
 TOP_SPARE_FITS := 16
 TOP_SPARE_PINS := u_solver job_start det_ready rst_n cfg_d* cfg_threshold*
 endif
