@@ -178,7 +178,7 @@ $(TOP)/floorplan.stamp: FORCE | $(TOP)
 	@$(call update_stamp,$@,flow/floorplan_top.tcl flow/pdn_top.tcl $(TOP_PINS) flow/scan_swap.tcl flow/spares.tcl flow/outline.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(floorplan_settings) $(TOP_SPARE_CLUSTERS) $(TOP_SPARE_FITS)$(if $(TOP_SPARE_PINS), $(TOP_SPARE_PINS)))
 
 $(TOP)/place.stamp: FORCE | $(TOP)
-	@$(call update_stamp,$@,flow/place.tcl flow/scan_stitch.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings))
+	@$(call update_stamp,$@,flow/place.tcl flow/scan_stitch.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings)$(if $(TOP_TEST_PORTS), $(TOP_TEST_PORTS)))
 
 top_layout = DESIGN_NAME=toa_top SUPPLY_NETS='VDD VDD_SR VSS' PLACE_DONT_USE='$(TOP_DONT_USE)' SDC_FILE=$(TOP_SDC) RESULTS_DIR=$(TOP) \
   HOLD_SLACK_MARGIN=$(TOP_HOLD_SLACK_MARGIN) \
@@ -194,7 +194,7 @@ $(TOP)/3_place.def: $(TOP)/3_place.odb ;
 
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/place.stamp
 	$(call layout,flow/place.tcl,$(TOP)/3_place.log,$(top_layout) ODB_FILE=$< SCAN_PLAN='clk:0-0 pclk:1-1' SCAN_OUT_GATE=AND2x2_ASAP7_75t_R \
-	  BUFFER_PORTS=1 PORT_BUFFER=BUFx2_ASAP7_75t_R)
+	  BUFFER_PORTS=1 PORT_BUFFER=BUFx2_ASAP7_75t_R TEST_PORTS='$(TOP_TEST_PORTS)')
 
 # The solver's fast view times the top's hold at FF.
 TOP_FAST_LIB_FILES := $(FAST_LIB_FILES) $(SOLVER)/toa_solver_FF.lib
@@ -208,18 +208,18 @@ $(TOP)/toa_solver_%_tree.lib: $(SOLVER)/toa_solver_%.lib flow/liberty_no_inserti
 	python3 flow/liberty_no_insertion.py $< $@
 
 $(TOP)/cts.stamp: FORCE | $(TOP)
-	@$(call update_stamp,$@,flow/cts.tcl flow/hold.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN) $(HOLD_CELLS) $(TOP_CTS_OPTIONS) $(TOP_FAST_LIB_FILES) $(TREE_UNTIMED_PORTS))
+	@$(call update_stamp,$@,flow/cts.tcl flow/hold.tcl flow/units.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN) $(HOLD_CELLS) $(TOP_CTS_OPTIONS) $(TOP_FAST_LIB_FILES) $(TREE_UNTIMED_PORTS)$(if $(TOP_TEST_PORTS), $(TOP_TEST_PORTS)))
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(TOP)/cts.stamp $(TOP)/toa_solver_SS_tree.lib $(TOP)/toa_solver_FF_tree.lib
-	$(call layout,flow/cts.tcl,$(TOP)/4_cts.log,$(top_layout) ODB_FILE=$< CTS_OPTIONS='$(TOP_CTS_OPTIONS)' \
+	$(call layout,flow/cts.tcl,$(TOP)/4_cts.log,$(top_layout) ODB_FILE=$< CTS_OPTIONS='$(TOP_CTS_OPTIONS)' TEST_PORTS='$(TOP_TEST_PORTS)' \
 	  ADDITIONAL_LIBS='$(MACRO_LIBS) $(TOP)/toa_solver_SS_tree.lib' FAST_LIB_FILES='$(FAST_LIB_FILES) $(TOP)/toa_solver_FF_tree.lib')
 
 $(TOP)/route.stamp: FORCE | $(TOP)
-	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(SHIFT_HOLD_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN))
+	@$(call update_stamp,$@,flow/route.tcl flow/hold.tcl flow/setup.tcl flow/checks.tcl $(TOP_SDC) $(TOP_SHIFT_SDC) $(SHIFT_HOLD_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN)$(if $(TOP_TEST_PORTS), $(TOP_TEST_PORTS)))
 
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(TOP)/route.stamp
 	$(call layout,flow/route.tcl,$(TOP)/5_route.log,$(top_layout) ODB_FILE=$< FAST_LIB_FILES='$(TOP_FAST_LIB_FILES)' SHIFT_SDC_FILE=$(TOP_SHIFT_SDC) SHIFT_HOLD_SDC_FILE=$(SHIFT_HOLD_SDC) \
-	  KEPT_PORTS=)
+	  KEPT_PORTS='$(TOP_TEST_PORTS)')
 
 $(TOP)/eco.stamp: FORCE | $(TOP)
 	@$(call update_stamp,$@,flow/eco.tcl flow/hold.tcl $(ECO_REPAIR) flow/setup.tcl flow/checks.tcl $(TOP_SDC),$(place_settings) $(TOP_HOLD_SLACK_MARGIN) $(ECO_ROUNDS) $(FILL_CELLS))

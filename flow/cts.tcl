@@ -55,7 +55,9 @@ set_propagated_clock [all_clocks]
 # Hold repair may use the delay cells from here on.
 unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
 estimate_parasitics -placement
+set kept [keep_port_trees [expr {[info exists ::env(TEST_PORTS)] ? $::env(TEST_PORTS) : {}}]]
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+release_port_trees $kept
 detailed_placement
 mend_block_pins $::env(HOLD_SLACK_MARGIN) [lindex $::env(HOLD_CELLS) end] -placement
 

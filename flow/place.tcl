@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] units.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 # ENTRY CHECKS
 check_macros
@@ -49,11 +50,27 @@ if {[info exists ::env(BUFFER_PORTS)]} {
 }
 
 # REPAIR
+# Case analysis holds the test ports constant in every mode, so the timer
+# gives their trees no transitions and repair would not see their slew. The
+# repair of slew and load sees the ports in TEST_PORTS switching, and timing
+# repair, which would size their trees blind, keeps them.
+set test_ports {}
+if {[info exists ::env(TEST_PORTS)] && $::env(TEST_PORTS) ne ""} {
+  set test_ports [get_ports $::env(TEST_PORTS)]
+}
 estimate_parasitics -placement
+if {[llength $test_ports]} {
+  unset_case_analysis $test_ports
+}
 repair_design
+if {[llength $test_ports]} {
+  set_case_analysis 0 $test_ports
+}
 detailed_placement
 estimate_parasitics -placement
+set kept [keep_port_trees [expr {[llength $test_ports] ? $::env(TEST_PORTS) : {}}]]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+release_port_trees $kept
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -81,6 +81,7 @@ SOLVER_SPARE_CLUSTERS := 56
 SOLVER_SPARE_FITS := 1
 TOP_SPARE_CLUSTERS := 11
 TOP_SPARE_FITS := 16
+TOP_TEST_PORTS :=
 export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 
@@ -139,6 +140,12 @@ SOLVER_SPARE_FITS := 4
 # cell 21.6 um away. That is about 4.3% of its cells.
 TOP_SPARE_CLUSTERS := 18
 TOP_SPARE_FITS := 16
+# The test ports' trees run the length of the band to the solver's pins. With
+# their case analysis in place, repair saw no slew on them, and the release 1.8
+# layout reached u_solver/test_mode at 308 ps against its 291 ps limit at
+# sign-off, so placement repairs their slew with the ports switching. The base
+# and memory derivative tops read 53 and 48 ps there without case analysis.
+TOP_TEST_PORTS := test_mode scan_en
 endif
 
 # MEMORY DERIVATIVE
