@@ -7,12 +7,13 @@ only the PMIC switches. Ports, registers and the exact sequences are specified i
 We repeat here only what the SoC's floorplan, power grid, clock tree, timing and test need, and each figure
 names the run that made it. The block comes in one layout for two speed grades: ``clk`` at 1 GHz, to which it is
 signed off, and at 900 MHz, the grade of releases 1.0 to 1.2. Release 1.4 keeps release 1.3's outline, pins,
-macro places and bumps (both LEFs identical) and adds spare cells. Figures without a grade are those at 1 GHz, and
-each names its run: the spare cells, the power by state, the leakage and the isolation count come from the
-release 1.4 run (commit 5bdaac5, ``runs/release_1_4.rst``), with the clock insertion, the placement and pins
-from the release 1.3 run (commit b7152aa), on the same outline and pins, and the slack at the ports from the
-release 1.5 runs (commit a5f8869), whose base is release 1.4's layout byte for byte. Release 1.5 also adds a
-landscape derivative of the block for a 2:1 slot, in the section Landscape derivative.
+macro places and bumps (both LEFs identical) and adds spare cells. Release 1.8 changes the register block and lays
+out the top again on the same outline, pins, macro places and bumps (the top's LEF is identical to release 1.4's),
+with the solver's layout unchanged. Figures without a grade are those at 1 GHz, and each names its run: the spare
+cells, the power by state, the leakage, the isolation count, the clock insertion and the slack at the ports come
+from the release 1.8 run (commit 435caba), with the placement and pins from the release 1.3 run (commit b7152aa),
+on the same outline and pins. Release 1.5 also adds a landscape derivative of the block for a 2:1 slot, in the
+section Landscape derivative.
 
 Placement and orientation
 -------------------------
@@ -322,14 +323,14 @@ each on one of the band's short straps (7 points). Every VDD_SR pad lands on one
 pads on one or two (9 or 18 points).
 
 The IR drop limits of the specification are met on this map at 1 GHz, so the SoC's bumps must feed the block at
-least as well. Our own check on the base's release 1.5 databases, at 1.25 times the 1 GHz peak and with every
+least as well. Our own check in the release 1.8 run (commit 435caba), at 1.25 times the 1 GHz peak and with every
 clocked SRAM at 4 mW, reads 0.97% on VDD, 2.00% on VDD_SR and 1.48% on VSS from bump to cell through both levels,
 against 3%. The top's part at the solver's M7 pins is 1.37% on VDD_SR and 0.81% on VSS, worst at the solver's east
 edge, where the eigenvector and covariance SRAMs stand some 35 um east of the last VDD_SR bump column. The solver's
 own part is 0.76% and 0.77%, and VSS reads 1.33% at the capture SRAMs. The solver's peak in that check is 37.1 mW
 on VDD_SR before the factor, its SRAMs included (``runs/ir_solver_joints.rst``). Release 1.2's run, with the solver
-as one load, read 0.97%, 1.39% and 2.10% at 900 MHz. The solver's sign-off in the release 1.3 run read 0.44% on
-VDD_SR and 0.39% on VSS from its M7 pins, against 0.8%, at 23.5 mW over the peak window, and the top's sign-off
+as one load, read 0.97%, 1.39% and 2.10% at 900 MHz. The solver's sign-off in the release 1.8 run read 0.33% on
+VDD_SR and 0.32% on VSS from its M7 pins, against 0.8%, at 23.5 mW over the peak window, and the top's sign-off
 read 0.43% on VDD, 0.78% on VDD_SR and 0.65% on VSS from the bumps, against 1.6%, at 34.7 mW for both levels. Drop
 outside the block, from the package to the bumps, is the SoC's.
 
@@ -337,7 +338,7 @@ Power by state
 ~~~~~~~~~~~~~~
 
 The SoC's power budget can take the block's standard-cell power by rail and the SRAMs that each state keeps
-clocked. We measured them in the release 1.4 run (commit 5bdaac5, ``make own-power`` at 1 GHz and ``make own-
+clocked. We measured them in the release 1.8 run (commit 435caba, ``make own-power`` at 1 GHz and ``make own-
 power-900`` at 900 MHz) on the final netlists of both levels with their extracted SPEF at the typical corner,
 from activity dumps of netlist runs of the testbench: the peak window (the covariance phase of the workload's
 second job, while the third measurement arrives), a slice of the Jacobi phase as long as the peak window from 8
@@ -360,52 +361,53 @@ tables, so the SRAM column is the specification's rule and not a measurement.
      - Both, 900 MHz (mW)
      - SRAMs active (at 4 mW each)
    * - Peak, covariance with capture
-     - 0.876
+     - 0.844
      - 20.697
-     - 21.574
-     - 0.794
-     - 18.638
-     - 19.433
+     - 21.542
+     - 0.765
+     - 18.639
+     - 19.404
      - 8 of 9: four capture, two covariance, two eigenvector
    * - Jacobi phase
-     - 0.364
+     - 0.325
      - 19.429
-     - 19.792
-     - 0.332
+     - 19.754
+     - 0.298
      - 17.231
-     - 17.563
+     - 17.528
      - 4 of 9: two covariance, two eigenvector
    * - Coarse scan
-     - 0.370
+     - 0.325
      - 17.082
-     - 17.452
-     - 0.338
+     - 17.407
+     - 0.298
      - 15.385
-     - 15.723
+     - 15.682
      - 3 of 9: two eigenvector, scan
    * - Idle within a burst
-     - 0.374
+     - 0.325
      - 0.114
-     - 0.487
-     - 0.341
+     - 0.438
+     - 0.297
      - 0.114
-     - 0.455
+     - 0.411
      - none
    * - VDD_SR off
-     - 0.271
+     - 0.225
      - (0.060)
-     - 0.271
-     - 0.249
+     - 0.225
+     - 0.208
      - (0.060)
-     - 0.249
+     - 0.208
      - none
 
 With VDD_SR off the rail draws nothing. The run's figure in brackets is the leakage that the timer gives the
 unpowered solver cells and is left out of the sum. ``pclk`` ran at 200 MHz in every window, and ``clk`` at 1 GHz
-or 900 MHz. The windows are the same cycles of the same runs at both clocks (the peak from 27,387 to 29,774 ns of
-the workload run at 1 GHz), and the same SRAMs are clocked in each. Against release 1.3's layout the idle window
-is 0.039 mW higher at 1 GHz, all of it on VDD and nearly all in the top's clock tree, whose builder used larger
-buffers on this layout (``runs/release_1_4.rst``). The spare cells' leakage is 0.14 uW.
+or 900 MHz. The windows are the same cycles of the same runs at both clocks (the peak from 27,376 to 29,763 ns of
+the workload run at 1 GHz), and the same SRAMs are clocked in each. Against release 1.4's layout the idle window
+is 0.049 mW lower at 1 GHz, all of it on VDD and nearly all in the top's clock tree (0.140 mW against 0.187 mW),
+whose builder used fewer large buffers on this layout (34 BUFx12f of 69 clock buffers, against 49 of 70). The
+spare cells' leakage is 0.14 uW.
 
 Leakage in the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,8 +421,7 @@ instance. A comment beside it gives the split and names the commit of the run th
 ``when`` condition, since the leakage follows the state of the block's registers and not its pins, so a flow that
 reads the UPF should leave the VDD_SR group out while that rail is off.
 
-The figures below were made by ``make views`` in the release 1.4 run (commit 5bdaac5, ``runs/views.rst``, section
-Leakage):
+The figures below were made by ``make views`` in the release 1.8 run (commit 435caba):
 
 .. list-table::
    :header-rows: 1
@@ -434,26 +435,26 @@ Leakage):
      - Functional view (uW)
      - Shift view (uW)
    * - SS
-     - 13.230
+     - 13.457
      - 515.6
      - 649.322
      - 644.5
-     - 1,822.652
-     - 1,966.418
+     - 1,822.879
+     - 1,966.959
    * - TT
-     - 1.003
+     - 1.025
      - 515.6
      - 90.106
      - 644.5
-     - 1,251.208
-     - 1,270.500
+     - 1,251.231
+     - 1,270.551
    * - FF
-     - 0.611
+     - 0.624
      - 515.6
      - 56.630
      - 644.5
-     - 1,217.341
-     - 1,229.036
+     - 1,217.354
+     - 1,229.060
 
 The shift views are higher because ``scan_en`` and ``test_mode`` are held at 1, which changes the state of the
 scan flops and clock gates. Note that the nine SRAMs are counted at 128.9 uW each from their typical view at every
@@ -557,14 +558,13 @@ the sequencer's isolation register on ``clk``, forced inactive by ``test_mode``.
 the solver's clock stops and releases it only after the solver reset has ended, so no unknown value from an
 unpowered or unreset solver reaches the always-on logic.
 
-In the final layout of the release 1.2 run (commit 65afcd4) the enable reaches 72 AND cells, which a query of
+In the final layout of the release 1.8 run (commit 435caba) the enable reaches 72 AND cells, which a query of
 the DEF found by following it from ``u_iso_gate`` through its buffers and inverters. Seven stand in the channel
-west of the solver (cell origins at x 21.4 to 21.6 um, y 117.5 to 119.3 um), where the capture read enable and
-address leave the partition, and 65 in the south band (x 55.6 to 109.1 um, y 15.9 to 18.1 um), beside the result
-register. All of them are outside the solver's outline. The release 1.4 run's power benches counted the final
+west of the solver (cell origins at x 21.3 to 21.5 um, y 117.5 to 119.3 um), where the capture read enable and
+address leave the partition, and 65 in the south band (x 70.2 to 106.1 um, y 16.2 to 18.1 um), beside the result
+register. All of them are outside the solver's outline. The same run's power benches counted the final
 netlists again: 72 cell inputs on the enable behind ``u_iso_gate``, and 77 cells that read the solver's outputs
-directly, each of them an AND or NOR clamp, which the benches watch in every power state. The positions were not
-queried again.
+directly, each of them an AND or NOR clamp, which the benches watch in every power state.
 
 The UPF names these clamps as the isolation of the solver's outputs (clamp value 0, location parent, on the
 signal ``isolate``), and implementation must insert no further isolation cells. The solver's inputs are driven
@@ -613,10 +613,10 @@ gates close whenever their registers or SRAM ports have nothing to load, and the
 running, so the SoC need not gate ``clk`` to meet the idle power target.
 
 The SoC's tree should take each clock port as a sink with the insertion below. We measured it with ``make
-clock-insertion`` on the final layout of the release 1.4 run (commit 5bdaac5), in one timing session per corner:
+clock-insertion`` on the final layout of the release 1.8 run (commit 435caba), in one timing session per corner:
 the top's final netlist with its final SPEF, the kit's Liberty and the solver's Liberty view of that corner,
 ``constraints/toa_top_func.sdc``, and propagated clocks. The figures are the rise arrivals from each port to the
-clock pins of the top's registers (859 on ``clk``, 106 on ``pclk``), without the SDC's 5% derates. Min is the
+clock pins of the top's registers (859 on ``clk``, 107 on ``pclk``), without the SDC's 5% derates. Min is the
 earliest early arrival, max the latest late arrival, and mean the mean over the pins of the midpoint between early
 and late.
 
@@ -632,48 +632,48 @@ and late.
      - With the 5% derates, min and max (ps)
    * - ``clk``
      - SS
-     - 225.9
-     - 254.6
-     - 277.4
-     - 214.6, 291.3
+     - 215.8
+     - 237.8
+     - 262.7
+     - 205.1, 275.8
    * - ``clk``
      - TT
-     - 165.1
-     - 181.7
-     - 194.7
-     - 156.9, 204.5
+     - 154.9
+     - 169.0
+     - 183.4
+     - 147.2, 192.6
    * - ``clk``
      - FF
-     - 128.7
-     - 140.7
-     - 153.0
-     - 122.2, 160.7
+     - 120.8
+     - 130.3
+     - 141.2
+     - 114.7, 148.3
    * - ``pclk``
      - SS
-     - 61.4
-     - 66.6
-     - 70.9
-     - 58.3, 74.5
+     - 63.1
+     - 67.3
+     - 72.2
+     - 59.9, 75.8
    * - ``pclk``
      - TT
-     - 43.3
-     - 46.9
-     - 50.2
-     - 41.1, 52.7
+     - 44.4
+     - 47.4
+     - 50.8
+     - 42.2, 53.4
    * - ``pclk``
      - FF
-     - 33.3
-     - 36.2
-     - 38.9
-     - 31.6, 40.9
+     - 34.1
+     - 36.5
+     - 39.1
+     - 32.4, 41.1
 
-The insertion does not depend on the grade. Release 1.3 read 237.0, 267.5 and 288.6 ps on ``clk`` at SS on the tree
-that release 1.4's layout replaced, release 1.2 248.0, 277.3 and 312.7 ps, release
-1.1 229.4, 267.7 and 337.3 ps, and release 1.0, with no gates in the top, 181.5, 200.3 and 221.0 ps. Since
+The insertion does not depend on the grade. Release 1.4 read 225.9, 254.6 and 277.4 ps on ``clk`` at SS on the tree
+that release 1.8's layout replaced, release 1.3 237.0, 267.5 and 288.6 ps, release 1.2 248.0, 277.3 and 312.7 ps,
+release 1.1 229.4, 267.7 and 337.3 ps, and release 1.0, with no gates in the top, 181.5, 200.3 and 221.0 ps. Since
 release 1.2 the tree builder balances the registers behind the top's gates against the 41 on the root, with no
-buffer added after the tree, so the spread at SS fell from 108 ps to 65 ps (52 ps in release 1.4); sign-off holds the registers on port
-paths within 5% of the period of their mean. The same sessions gave the arrival at the macro clock pins, as
-midpoints without derates:
+buffer added after the tree, so the spread at SS fell from 108 ps to 65 ps (47 ps in release 1.8); sign-off holds
+the registers on port paths within 5% of the period of their mean. The same sessions gave the arrival at the macro
+clock pins, as midpoints without derates:
 
 .. list-table::
    :header-rows: 1
@@ -684,21 +684,21 @@ midpoints without derates:
      - TT (ps)
      - FF (ps)
    * - Capture SRAM read clocks, ``u_csi_mem0`` to ``u_csi_mem3``
-     - 205.1 to 207.3
-     - 141.4 to 143.8
-     - 106.6 to 109.0
+     - 203.3 to 206.3
+     - 140.4 to 143.7
+     - 105.7 to 108.9
    * - Capture SRAM write clocks
-     - 214.9 to 216.8
-     - 148.1 to 150.1
-     - 111.2 to 113.2
+     - 205.4 to 206.8
+     - 142.1 to 143.7
+     - 107.0 to 108.6
    * - Clock gates of the top and the solver's root gate, clock inputs
-     - 84.8 to 198.5
-     - 58.2 to 145.8
-     - 43.7 to 115.9
+     - 82.2 to 180.5
+     - 56.8 to 130.5
+     - 42.6 to 102.1
    * - Solver ``clk`` pin
-     - 125.7
-     - 92.2
-     - 73.2
+     - 122.7
+     - 89.9
+     - 71.3
 
 The tree of the top takes the solver's pin as an ordinary sink, with no credit for the solver's own insertion
 (the tree is built on views of the solver without their insertion arcs), and the solver's registers see the clock
@@ -764,16 +764,16 @@ Slack at the ports
 ~~~~~~~~~~~~~~~~~~
 
 We measured the slack of every group against its budget with ``make port-budgets`` on the final layouts of the
-release 1.5 runs (commit a5f8869), the base's (release 1.4's layout) and the landscape derivative's, in one timing
-session per mode and corner: the top's final netlist with its
-final SPEF, the kit's Liberty and the solver's Liberty view of that corner, the mode's SDC, and propagated
-clocks. Setup is read at SS and hold at FF, with the SDC's derates. Each figure is the worst slack over the paths
-from the group's inputs and to its outputs, and the port where it lies is given in brackets. The derivative's
-layout is measured with ``make port-budgets VARIANT=landscape``.
+base's and the landscape derivative's release 1.8 runs (commits 435caba and 3fc217e), in one
+timing session per mode and corner: the top's final netlist with its final SPEF, the kit's Liberty and the solver's
+Liberty view of that corner, the mode's SDC, and propagated clocks. Setup is read at SS and hold at FF, with the
+SDC's derates. Each figure is the worst slack over the paths from the group's inputs and to its outputs, and the
+port where it lies is given in brackets. The derivative's layout is measured with ``make port-budgets
+VARIANT=landscape``.
 
-The base's budgets counted from these registers, the same that the hand-off SDCs of the release 1.4 run name. Arrivals
+The base's budgets counted from these registers, the same that the hand-off SDCs of the release 1.8 run name. Arrivals
 are rise arrivals with the SDC's derates, and the mean is that of the midpoints over the top's registers in the
-same session (859 on ``clk``, 106 on ``pclk``):
+same session (859 on ``clk``, 107 on ``pclk``):
 
 .. list-table::
    :header-rows: 1
@@ -786,34 +786,34 @@ same session (859 on ``clk``, 106 on ``pclk``):
      - Mean of the registers (ps)
    * - SS
      - ``clk``
-     - ``u_result.res_data[53]$_SDFF_PP0_/CLK``
-     - 233.6, 276.2
-     - 255.1
+     - ``u_stats.phase_count[15]$_SDFF_PP0_/CLK``
+     - 215.4, 259.6
+     - 238.3
    * - SS
      - ``pclk``
-     - ``u_regs.prdata[31]$_SDFFE_PP0P_/CLK``
-     - 60.0, 73.5
-     - 66.8
+     - ``u_regs.config_threshold[21]$_SDFFE_PP0P_/CLK``
+     - 60.7, 74.2
+     - 67.5
    * - FF
      - ``clk``
-     - ``u_regs.u_core.cfg_threshold[18]$_DFF_P_/CLK``
-     - 129.8, 151.8
-     - 140.9
+     - ``u_stats.latency[23]$_SDFFE_PP0P_/CLK``
+     - 119.6, 141.2
+     - 130.5
    * - FF
      - ``pclk``
-     - ``u_power.settle[1]$_SDFFE_PP0P_/CLK``
-     - 33.0, 39.5
-     - 36.3
+     - ``u_regs.prdata[20]$_SDFFE_PP0P_/CLK``
+     - 33.3, 39.9
+     - 36.6
 
-These are the registers of ``func`` and ``shift``. In ``off`` the ``clk`` budgets count from
-``u_result.res_data[6]$_SDFF_PP0_/CLK`` at SS and ``u_regs.u_core.cfg_threshold[28]$_DFF_P_/CLK`` at FF, whose
-midpoints lie within 0.2 ps of those above. Every reference stands within 0.2 ps of the mean. On ``clk`` at SS
-the mean with the derates is 0.5 ps above that of the clock insertion table, which is taken without them.
+These are the registers of ``func`` and ``shift``. In ``off`` the ``clk`` budgets count from the same register at
+SS and from ``u_capture.beat_data[58]$_DFF_P_/CLK`` at FF, whose midpoint lies within 0.1 ps of that above. Every
+reference stands within 0.8 ps of the mean. On ``clk`` at SS the mean with the derates is 0.5 ps above that of the
+clock insertion table, which is taken without them.
 
-The derivative's budgets count from ``u_regs.u_core.held_results[2]$_SDFF_PP0_/CLK`` at FF on ``clk`` (105.0,
-123.6 ps; mean 114.3 ps), ``u_regs.config_threshold[28]$_SDFFE_PP0P_/CLK`` at FF on ``pclk`` (38.3, 45.2 ps;
-mean 41.8 ps), ``u_regs.u_core.cfg_threshold[12]$_DFF_P_/CLK`` at SS on ``clk`` (194.1, 233.4 ps; mean 213.7 ps)
-and ``u_regs.u_config_sync.stage$_DFF_P_/CLK`` at SS on ``pclk`` (72.0, 85.9 ps; mean 78.9 ps).
+The derivative's budgets count from ``u_stats.latency_count[15]$_SDFFE_PP0P_/CLK`` at FF on ``clk`` (112.4,
+131.8 ps; mean 122.1 ps), ``u_regs.u_config_sync.stage$_DFF_P_/CLK`` at FF on ``pclk`` (38.4, 45.2 ps; mean 41.8
+ps), ``u_regs.u_core.repeated[5]$_SDFF_PP0_/CLK`` at SS on ``clk`` (210.2, 248.9 ps; mean 229.6 ps) and
+``u_regs.prdata[9]$_SDFFE_PP0P_/CLK`` at SS on ``pclk`` (72.2, 86.3 ps; mean 79.2 ps).
 
 Slack in ``func``, ``clk`` at 1,000 ps and ``pclk`` at 5,000 ps:
 
@@ -827,35 +827,35 @@ Slack in ``func``, ``clk`` at 1,000 ps and ``pclk`` at 5,000 ps:
      - Hold at FF, base (ps)
      - Hold at FF, derivative (ps)
    * - CSI
-     - +125.0 (``csi_valid``)
-     - +214.8 (``csi_first``)
-     - +28.6 (``csi_data[86]``)
-     - +26.7 (``csi_data[64]``)
+     - +123.7 (``csi_first``)
+     - +172.4 (``csi_first``)
+     - +26.7 (``csi_valid``)
+     - +18.5 (``csi_data[20]``)
    * - Results
-     - +174.7 (``res_valid``)
-     - +206.8 (``res_data[17]``)
-     - +33.0 (``res_ready``)
+     - +187.5 (``res_data[20]``)
+     - +181.6 (``res_data[52]``)
      - +31.8 (``res_ready``)
+     - +28.3 (``res_ready``)
    * - APB and ``presetn``
-     - +1,148.8 (``paddr[9]``)
-     - +1,120.9 (``paddr[9]``)
-     - +22.9 (``pwdata[25]``)
-     - +22.8 (``pwdata[30]``)
+     - +1,194.4 (``paddr[6]``)
+     - +1,198.5 (``paddr[6]``)
+     - +21.3 (``pwdata[31]``)
+     - +22.2 (``pwdata[23]``)
    * - PMIC
-     - +1,875.2 (``pmic_req``)
-     - +1,865.1 (``pmic_req``)
-     - +31.3 (``pmic_ack``)
-     - +29.1 (``pmic_ack``)
+     - +1,868.7 (``pmic_req``)
+     - +1,857.9 (``pmic_req``)
+     - +29.9 (``pmic_ack``)
+     - +33.7 (``pmic_ack``)
    * - Scan on ``clk``
      - not timed
      - not timed
-     - +35.0 (``scan_in[0]``)
-     - +30.3 (``scan_in[6]``)
+     - +26.8 (``scan_in[0]``)
+     - +31.6 (``scan_in[5]``)
    * - Scan on ``pclk``
      - +1,937.9 (``scan_in[1]``)
-     - +1,939.2 (``scan_in[1]``)
-     - +27.9 (``scan_in[1]``)
-     - +25.3 (``scan_in[1]``)
+     - +1,938.6 (``scan_in[1]``)
+     - +29.2 (``scan_in[1]``)
+     - +26.1 (``scan_in[1]``)
 
 Slack in ``shift``, both clocks at 10,000 ps:
 
@@ -869,51 +869,51 @@ Slack in ``shift``, both clocks at 10,000 ps:
      - Hold at FF, base (ps)
      - Hold at FF, derivative (ps)
    * - CSI
-     - +6,825.0 (``csi_valid``)
-     - +6,914.8 (``csi_first``)
-     - +28.6 (``csi_data[86]``)
-     - +26.7 (``csi_data[64]``)
+     - +6,823.7 (``csi_first``)
+     - +6,872.4 (``csi_first``)
+     - +26.7 (``csi_valid``)
+     - +18.5 (``csi_data[20]``)
    * - Results
-     - +6,924.7 (``res_valid``)
-     - +6,956.8 (``res_data[17]``)
-     - +33.0 (``res_ready``)
+     - +6,937.5 (``res_data[20]``)
+     - +6,931.6 (``res_data[52]``)
      - +31.8 (``res_ready``)
+     - +28.3 (``res_ready``)
    * - APB and ``presetn``
-     - +2,071.1 (``presetn``)
-     - +2,092.6 (``presetn``)
-     - +22.9 (``pwdata[25]``)
-     - +22.8 (``pwdata[30]``)
+     - +2,109.9 (``presetn``)
+     - +2,087.1 (``presetn``)
+     - +21.3 (``pwdata[31]``)
+     - +22.2 (``pwdata[23]``)
    * - PMIC
-     - +6,931.3 (``pmic_ack``)
-     - +6,932.3 (``pmic_ack``)
-     - +31.3 (``pmic_ack``)
-     - +29.1 (``pmic_ack``)
+     - +6,934.7 (``pmic_ack``)
+     - +6,921.6 (``pmic_ack``)
+     - +29.9 (``pmic_ack``)
+     - +33.7 (``pmic_ack``)
    * - Scan on ``clk``
-     - +6,626.1 (``scan_out[5]``)
-     - +6,474.9 (``scan_out[4]``)
-     - +35.0 (``scan_in[0]``)
-     - +30.3 (``scan_in[6]``)
+     - +6,588.0 (``scan_out[5]``)
+     - +6,484.5 (``scan_out[4]``)
+     - +26.8 (``scan_in[0]``)
+     - +31.6 (``scan_in[5]``)
    * - Scan on ``pclk``
-     - +6,764.1 (``scan_out[1]``)
-     - +6,889.7 (``scan_out[1]``)
-     - +27.9 (``scan_in[1]``)
-     - +25.3 (``scan_in[1]``)
+     - +6,759.6 (``scan_out[1]``)
+     - +6,891.3 (``scan_out[1]``)
+     - +29.2 (``scan_in[1]``)
+     - +26.1 (``scan_in[1]``)
 
-- ``off`` reads as ``func`` at every group, except hold at ``res_ready``: +33.5 ps in the base and +32.4 ps in the
+- ``off`` reads as ``func`` at every group, except hold at ``res_ready``: +32.4 ps in the base and +28.9 ps in the
   derivative.
 - Outside ``shift`` every scan output is held low and ``scan_en`` is held by case analysis, so the ``clk`` scan
   group has only the hold of its inputs to time, and ``scan_out[1]`` is not timed. In ``shift``, ``pmic_req`` is
   held high by ``test_mode`` and is not timed.
 - In ``shift`` the APB group's setup is that of ``presetn`` against its 5,000 ps bound from the port.
-- The tightest port is ``pwdata[25]`` in the base, at +22.9 ps of hold in every mode, and ``pwdata[30]`` in the
-  derivative, at +22.8 ps. The tops' sign-off in the same runs read a port skew of 18.6 ps and 15.7 ps at SS
+- The tightest port is ``pwdata[31]`` in the base, at +21.3 ps of hold in every mode, and ``csi_data[20]`` in the
+  derivative, at +18.5 ps. The tops' sign-off in the same runs read a port skew of 17.1 ps and 13.2 ps at SS
   against the limit of 50 ps.
 
 Scan chains
 -----------
 
 The block has eight mux-D chains, each inside one power domain and one clock domain. The lengths below are those
-of the stitch step in the placement logs of both levels in the release 1.3 run (commit b7152aa,
+of the stitch step in the placement logs of both levels in the release 1.8 run (commit 435caba,
 ``build/toa_top/3_place.log``, ``build/toa_solver/3_place.log``), the same as that run's scan shift simulation
 counted on the final netlists:
 
@@ -935,7 +935,7 @@ counted on the final netlists:
      - top chain 1
      - ``pclk``
      - VDD
-     - 102
+     - 103
    * - ``scan_in[6:2]``, ``scan_out[6:2]``
      - solver chains 0 to 4
      - ``clk``
@@ -951,13 +951,13 @@ counted on the final netlists:
   isolation inactive, ``pmic_req`` high, the solver reset released and every clock gate open. The test
   controller must keep ``test_mode`` high for the whole scan session, and the PMIC must keep VDD_SR on while
   ``pmic_req`` is high. ``test_mode`` must be low in functional operation, where every ``scan_out`` bit is 0.
-- The kit's scan flop has only QN, so a chain of odd length (chains 0 and 7) returns the complement of what
+- The kit's scan flop has only QN, so a chain of odd length (chains 0, 1 and 7) returns the complement of what
   entered it.
 - The six flops of the three reset synchronizers have an asynchronous clear and stand in no chain.
 - The constraints time the shift only. No capture mode is constrained.
 
 The scan shift simulation through all eight chains passed on the final netlists of both levels in the release
-1.3 run. Every clock gate of both levels takes ``test_mode`` on its test enable, so the gated registers shift
+1.8 run. Every clock gate of both levels takes ``test_mode`` on its test enable, so the gated registers shift
 with the rest. The SoC times its scan session from the top's shift views (see
 `Hand-off views`_), whose setup and hold carry the SDC's 5% derates while their clock to output does not, so the
 SoC applies its own derate there. The views hold for propagated clocks: with ideal clocks the timer moves the
@@ -1068,14 +1068,14 @@ unscanned. The SDFH scan flop has no reset, and the design sets its registers th
 DFFASRHQNx1 with its reset and set tied and a spare gate on D does too. The top's spares are on VDD, outside
 the solver's region, and the solver's on VDD_SR.
 
-Figures of the release 1.4 run (``make spare-check``):
+Figures of the release 1.8 run (commit 435caba, ``make spare-check``):
 
 ============================== ===================== =====================
 Figure                         toa_top               toa_solver
 ============================== ===================== =====================
 Clusters                       11                    56
 Cells with ties                143                   728
-Share of placed cells          2.42% (2.23% untied)  1.17% (1.08% untied)
+Share of placed cells          2.40% (2.21% untied)  1.17% (1.08% untied)
 Area                           19.41 um2             98.79 um2
 Leakage at TT (state average)  23.0 nW               117.0 nW
 Largest distance to a kind     18.68 um              15.18 um
@@ -1084,7 +1084,7 @@ Largest distance to a kind     18.68 um              15.18 um
 The distance is from the centre of any register or logic cell to the centre of the nearest spare of each kind.
 The top's share is over its bound of 2%, as the open items say: its logic lies in a west column and a south band
 330 um long, which takes 11 clusters. Of the 77 cells on the solver's outputs in the top, clamps among them, none
-lies more than 15.43 um from a cluster. Clusters by the lower-left corner of their register, in um from each
+lies more than 16.19 um from a cluster. Clusters by the lower-left corner of their register, in um from each
 level's own origin (the solver's origin is at (23.328, 19.44) um in the top):
 
 - ``toa_top``: ``spare_00`` (11.934, 42.120), ``spare_01`` (11.934, 70.470), ``spare_02`` (10.854, 100.440), ``spare_03``
@@ -1119,8 +1119,8 @@ Landscape derivative
 
 Release 1.5 adds a derivative of the block for a slot of 2:1 with its long side south, the channel estimator
 abutting the south edge. Its function, ports, registers, constraints, budgets, modes and sequences are the base's,
-and every section above holds for it except for the figures below, which come from its release 1.5 run (commit
-a5f8869, ``runs/landscape_1_5.rst``). ``make VARIANT=landscape views`` writes its hand-off views into
+and every section above holds for it except for the figures below, which come from its release 1.8 run (commit
+3fc217e, ``runs/release_1_8.rst``). ``make VARIANT=landscape views`` writes its hand-off views into
 ``build/views_landscape/``, with the same files and names as the base's.
 
 - Outline: 235.872 x 118.8 um (28,021.6 um\ :sup:`2`), placed in R0. The solver partition is 220.32 x 77.76 um
@@ -1136,14 +1136,14 @@ a5f8869, ``runs/landscape_1_5.rst``). ``make VARIANT=landscape views`` writes it
   (18), as ``signoff/toa_top_landscape.toml`` gives them. At 1.25 times the 1 GHz peak our own check reads 1.28%
   on VDD, 0.88% on VDD_SR and 1.94% on VSS, the VSS worst at a capture SRAM in the band (0.97% in the solver),
   and sign-off at the peak 0.55%, 0.23% and 0.58% at the top.
-- Clock insertion (``make VARIANT=landscape clock-insertion``, as above): on ``clk`` at SS 191.4, 213.3 and
-  236.8 ps (min, mean, max over the top's 859 registers, without derates), at TT 134.5, 149.5 and 166.0 ps, at FF
-  102.7, 114.1 and 126.8 ps; on ``pclk`` at SS 74.7, 78.8 and 82.9 ps. The capture SRAMs' read clocks arrive at
-  210.7 to 210.9 ps at SS and the solver's pin at 195.1 ps.
-- Power by state at 1 GHz, on the final netlists: peak 21.523 mW, idle 0.433 mW (VDD 0.313, VDD_SR 0.120), VDD_SR
-  off 0.281 mW; at 900 MHz peak 19.387 mW and idle 0.406 mW. No SRAM clock toggles in idle.
+- Clock insertion (``make VARIANT=landscape clock-insertion``, as above): on ``clk`` at SS 208.6, 229.2 and
+  243.2 ps (min, mean, max over the top's 859 registers, without derates), at TT 146.0, 160.5 and 171.2 ps, at FF
+  109.2, 121.9 and 131.2 ps; on ``pclk`` at SS 75.4, 79.1 and 83.0 ps. The capture SRAMs' read clocks arrive at
+  234.5 to 234.8 ps at SS and the solver's pin at 215.2 ps.
+- Power by state at 1 GHz, on the final netlists: peak 21.535 mW, idle 0.441 mW (VDD 0.321, VDD_SR 0.120), VDD_SR
+  off 0.302 mW; at 900 MHz peak 19.398 mW and idle 0.414 mW. No SRAM clock toggles in idle.
 - Spare cells: 728 in the solver (56 clusters) and 234 in the top (18 clusters), with every kind within 13.69 um
-  and 19.52 um of every register and logic cell; the top's share, 4.02%, is over the 2% asked for.
+  and 18.99 um of every register and logic cell; the top's share, 3.91%, is over the 2% asked for.
 - Port slack: in the section Port budgets, beside the base's.
 
 Memory derivative
@@ -1152,8 +1152,8 @@ Memory derivative
 Release 1.7 adds a derivative of the block on 64-word register files: the SoC's memory compiler delivers 16
 ``fakeregfile_64x64`` and 2 ``fakeram7_256x32`` cuts in place of the base's 8 ``fakeregfile_128x64`` and one
 ``fakeram_256x64``. Its ports, registers, constraints' budgets, modes and sequences are the base's, and every
-section above holds for it except for the figures below, which come from its release 1.7 run (commit c623efd,
-``runs/rf64_1_7.rst``). ``make VARIANT=rf64 views`` writes its hand-off views into ``build/views_rf64/``, with the
+section above holds for it except for the figures below, which come from its release 1.8 run (commit 0254f71,
+``runs/release_1_8.rst``). ``make VARIANT=rf64 views`` writes its hand-off views into ``build/views_rf64/``, with the
 same files and names as the base's. Its UPF, ``upf/toa_top.upf`` among the views, ties the 18 cuts' supply pins to
 their rails: the eight capture cuts to VDD and VSS, the solver's ten to VDD_SR and VSS.
 
@@ -1168,14 +1168,14 @@ their rails: the eight capture cuts to VDD and VSS, the solver's ten to VDD_SR a
   solver's regfile cuts (20 pads), as ``signoff/toa_top_rf64.toml`` gives them. At 1.25 times the 1 GHz peak, with
   16 cuts clocked at 4 mW, our own check reads 1.93% on VDD (at ``u_csi_mem1.u_cut1``), 0.84% on VDD_SR and 1.42% on
   VSS, and sign-off at the peak 0.92%, 0.38% and 0.61% at the top.
-- Clock insertion (``make VARIANT=rf64 clock-insertion``): on ``clk`` at SS 261.2, 283.1 and 304.8 ps (min, mean,
-  max over the top's 863 registers, without derates), at FF 138.4, 151.4 and 159.3 ps; on ``pclk`` at SS 64.6, 68.7
-  and 73.0 ps. The capture cuts' read clocks arrive at 237.0 to 241.9 ps at SS and 121.9 to 126.5 ps at FF, and the
-  solver's pin at 241.6 and 128.3 ps.
-- Power by state at 1 GHz, on the final netlists: peak 22.016 mW, idle 0.450 mW (VDD 0.335, VDD_SR 0.115), VDD_SR
-  off 0.301 mW; at 900 MHz peak 19.831 mW and idle 0.422 mW. No cut's clock toggles in idle.
-- Spare cells: 728 in the solver (56 clusters) and 156 in the top (12 clusters, one under the solver's control
-  pins), with every kind within 15.39 um and 19.81 um of every register and logic cell; the top's share, 2.40%, is
+- Clock insertion (``make VARIANT=rf64 clock-insertion``): on ``clk`` at SS 224.1, 250.6 and 272.6 ps (min, mean,
+  max over the top's 863 registers, without derates), at FF 124.1, 135.5 and 147.2 ps; on ``pclk`` at SS 72.3, 76.2
+  and 80.9 ps. The capture cuts' read clocks arrive at 209.1 to 215.1 ps at SS and 106.7 to 112.9 ps at FF, and the
+  solver's pin at 189.2 and 105.5 ps.
+- Power by state at 1 GHz, on the final netlists: peak 21.986 mW, idle 0.442 mW (VDD 0.326, VDD_SR 0.115), VDD_SR
+  off 0.293 mW; at 900 MHz peak 19.804 mW and idle 0.414 mW. No cut's clock toggles in idle.
+- Spare cells: 728 in the solver (56 clusters) and 169 in the top (13 clusters, one under the solver's control
+  pins), with every kind within 15.39 um and 19.35 um of every register and logic cell; the top's share, 2.62%, is
   over the 2% asked for.
 - GDS: the 18 cuts are kit abstracts without layout, so their cells hold no layout in either GDS and must be
   replaced by the real macros, as the base's.
@@ -1197,8 +1197,8 @@ estimates:
   where the solver is one load at its centre, at the solver's own sign-off power over the peak window (23.5 mW
   at 1 GHz in the release 1.3 run, 20.9 mW at 900 MHz in release 1.2). Our own IR check instead draws the
   solver's current at each joint of its M7 pins to the top's grid, as the solver's own run draws it. The flat
-  timing of both netlists in the release 1.3 run (commit b7152aa, our own check) read +33.2 ps of setup at SS
-  at 1.000 ns and +144.2 ps at 1.111 ns, and +12.1 ps of hold at FF. It checks the boundary without the
+  timing of both netlists in the release 1.8 run (commit 435caba, our own check) read +31.5 ps of setup at SS
+  at 1.000 ns and +142.5 ps at 1.111 ns, and +10.2 ps of hold at FF. It checks the boundary without the
   abstract, but still on the SRAM models.
 - The power by state comes from netlist runs without cell delays, so glitch power is left out, and from
   windows of the testbench's own runs, so a workload with other spacing draws otherwise.
@@ -1208,14 +1208,14 @@ Open items
 
 These stand open in the README:
 
-- The design is 58,868 cells at synthesis (55,631 and 3,237) against the plan's 48,000, mostly in the lanes'
+- The design is 58,881 cells at synthesis (55,631 and 3,250) against the plan's 48,000, mostly in the lanes'
   multipliers and the Jacobi and pivot units.
 - Seven mutants of the solver's draw and five of the top's survive, none of them one that a test at the ports
   could show; the reasons are in ``runs/mutants.rst``.
 - The Liberty views carry leakage by rail but no internal or switching power, which the layout tool's timing
   model cannot hold. The section Power by state gives the block's dynamic power instead.
-- The top's spare cells are 2.42% of its placed cells, over the share of 1% to 2% that the spares were asked for,
+- The top's spare cells are 2.40% of its placed cells, over the share of 1% to 2% that the spares were asked for,
   because 11 clusters are the fewest that reach every cell of its long column and band within 20 um.
-  The derivative's top is at 4.02%, with 18 clusters along its band and column, and the memory derivative's at
-  2.40%, with 12.
+  The derivative's top is at 3.91%, with 18 clusters along its band and column, and the memory derivative's at
+  2.62%, with 13.
 - An ECO register is unscanned: no scan flop is offered as a spare.

@@ -60,3 +60,15 @@ solver_release_1_7_rf64,2026-12-26 20:47,toa_solver,release 1.7 memory derivativ
 top_release_1_7_rf64,2026-12-26 20:47,toa_top,release 1.7 memory derivative from a clean checkout: sign-off PASS; GDS and views; ECO rehearsal,0.1237,0.000,0.0198,0,0,6508,24659,0.0,rf64_1_7.rst
 base_release_1_7,2026-12-26 20:47,toa_top,release 1.7 base from a clean checkout: release 1.4's layout rebuilt byte for byte (base-identity); ECO rehearsal 41 of 41,,,,,,,,,rf64_1_7.rst
 landscape_release_1_7,2026-12-26 20:47,toa_top,release 1.7 landscape from a clean checkout: release 1.5's layout rebuilt byte for byte (landscape-identity); ECO rehearsal 41 of 41,,,,,,,,,rf64_1_7.rst
+top_dev_1_8,2026-12-27 07:11,toa_top,base top on the held-through-rst_n register block and the bin-store derate: final (development build),0.1181,0.000,0.0211,0,0,,,,release_1_8.rst
+top_dev_1_8_landscape,2026-12-27 07:11,toa_top,landscape top on the same inputs: final; u_solver/test_mode 316 ps without case analysis (limit 291),0.1592,0.000,0.0191,0,0,,,,release_1_8.rst
+top_dev_1_8_rf64,2026-12-27 07:11,toa_top,memory derivative top on the same inputs: final; 12 spare clusters leave a cell 20.09 um from a spare,0.0673,0.000,0.0189,0,0,,,,release_1_8.rst
+top_dev_1_8_rf64_13,2026-12-27 09:00,toa_top,memory derivative top with 13 spare clusters (0254f71): final; reach 19.35 um,0.1534,0.000,0.0194,0,0,6443,,,release_1_8.rst
+top_dev_1_8_landscape_slew,2026-12-27 09:20,toa_top,landscape top with slew repair of the test ports switching: final; test_mode 303 ps after the placement's timing repair,0.1893,0.000,0.0201,0,0,,,,release_1_8.rst
+top_dev_1_8_landscape_kept,2026-12-27 09:31,toa_top,landscape top with the test trees also kept from timing repair (3fc217e): final; test_mode 256 ps,0.1588,0.000,0.0195,0,0,5992,,,release_1_8.rst
+solver_release_1_8,2026-12-27 07:28,toa_solver,release 1.8 base from a clean checkout of 435caba: sign-off PASS; byte for byte release 1.4's (base-identity),0.0515,0.000,0.0093,0,0,62488,,9.93,release_1_8.rst
+top_release_1_8,2026-12-27 07:28,toa_top,release 1.8 base from a clean checkout of 435caba: sign-off PASS; make signoff passed; views,0.1241,0.000,0.0199,0,0,5968,,0.0,release_1_8.rst
+solver_release_1_8_rf64,2026-12-27 09:07,toa_solver,release 1.8 memory derivative from a clean checkout of 0254f71: sign-off PASS,0.0465,0.000,0.0094,0,0,65915,,10.21,release_1_8.rst
+top_release_1_8_rf64,2026-12-27 09:07,toa_top,release 1.8 memory derivative from a clean checkout of 0254f71: sign-off PASS (second invocation in the same folder); views,0.1628,0.000,0.0192,0,0,6443,,0.0,release_1_8.rst
+solver_release_1_8_landscape,2026-12-27 09:40,toa_solver,release 1.8 landscape from a clean checkout of 3fc217e: sign-off PASS; byte for byte release 1.5's (landscape-identity),0.0455,0.000,0.0127,0,0,64181,,10.65,release_1_8.rst
+top_release_1_8_landscape,2026-12-27 09:40,toa_top,release 1.8 landscape from a clean checkout of 3fc217e: sign-off PASS; views,0.1640,0.000,0.0182,0,0,5992,,0.0,release_1_8.rst

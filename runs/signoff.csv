@@ -79,19 +79,19 @@ toa_top,bench_peak_end_ns,29774
 toa_top,bench_peak_start_ns,27387
 toa_top,bench_scan_cycles,5168
 toa_top,bench_select_cycles,47
-toa_top,cell_area_um2,752.27
+toa_top,cell_area_um2,754.355
 toa_top,core_area_um2,27063.3
 toa_top,die_area_um2,27799.5
 toa_top,excepted_endpoints,476
 toa_top,exceptions,22
-toa_top,hold_slack_ns,0.019817
+toa_top,hold_slack_ns,0.019869
 toa_top,max_delays_ns,6
 toa_top,period_ns,1
-toa_top,power_mw,34.736
-toa_top,setup_slack_ns,0.119161
-toa_top,synth_cells,3237
-toa_top,timed_endpoints,7323
-toa_top,wire_length_um,46010
+toa_top,power_mw,34.6949
+toa_top,setup_slack_ns,0.124083
+toa_top,synth_cells,3250
+toa_top,timed_endpoints,7329
+toa_top,wire_length_um,46119.9
 toa_top_landscape,bench_covariance_cycles,2387
 toa_top_landscape,bench_detect_cycles,181
 toa_top_landscape,bench_final_beat_hold_cycles,21877
@@ -103,19 +103,19 @@ toa_top_landscape,bench_peak_end_ns,29774
 toa_top_landscape,bench_peak_start_ns,27387
 toa_top_landscape,bench_scan_cycles,5168
 toa_top_landscape,bench_select_cycles,47
-toa_top_landscape,cell_area_um2,727.557
+toa_top_landscape,cell_area_um2,738.71
 toa_top_landscape,core_area_um2,27260.2
 toa_top_landscape,die_area_um2,28021.6
 toa_top_landscape,excepted_endpoints,476
 toa_top_landscape,exceptions,22
-toa_top_landscape,hold_slack_ns,0.01933
+toa_top_landscape,hold_slack_ns,0.0182
 toa_top_landscape,max_delays_ns,6
 toa_top_landscape,period_ns,1
-toa_top_landscape,power_mw,34.6662
-toa_top_landscape,setup_slack_ns,0.206246
-toa_top_landscape,synth_cells,3237
-toa_top_landscape,timed_endpoints,7323
-toa_top_landscape,wire_length_um,34055.4
+toa_top_landscape,power_mw,34.68
+toa_top_landscape,setup_slack_ns,0.164003
+toa_top_landscape,synth_cells,3250
+toa_top_landscape,timed_endpoints,7329
+toa_top_landscape,wire_length_um,34327.8
 toa_top_rf64,bench_covariance_cycles,2387
 toa_top_rf64,bench_detect_cycles,181
 toa_top_rf64,bench_final_beat_hold_cycles,21877
@@ -127,16 +127,16 @@ toa_top_rf64,bench_peak_end_ns,29774
 toa_top_rf64,bench_peak_start_ns,27387
 toa_top_rf64,bench_scan_cycles,5168
 toa_top_rf64,bench_select_cycles,47
-toa_top_rf64,cell_area_um2,791.3
+toa_top_rf64,cell_area_um2,787.276
 toa_top_rf64,core_area_um2,30378
 toa_top_rf64,die_area_um2,33148.2
 toa_top_rf64,excepted_endpoints,476
 toa_top_rf64,exceptions,22
-toa_top_rf64,hold_slack_ns,0.019775
+toa_top_rf64,hold_slack_ns,0.019218
 toa_top_rf64,max_delays_ns,6
 toa_top_rf64,period_ns,1
-toa_top_rf64,power_mw,35.693
-toa_top_rf64,setup_slack_ns,0.123673
-toa_top_rf64,synth_cells,3556
-toa_top_rf64,timed_endpoints,8071
-toa_top_rf64,wire_length_um,56788.1
+toa_top_rf64,power_mw,35.665
+toa_top_rf64,setup_slack_ns,0.162849
+toa_top_rf64,synth_cells,3559
+toa_top_rf64,timed_endpoints,8077
+toa_top_rf64,wire_length_um,56604.4

@@ -14,6 +14,24 @@ registers, power sequencer, result register and isolation clamps stays on VDD.
 
 <img src="runs/toa_top_rf64_route.png" width="150" alt="toa_top_rf64 routed: four capture pairs in the west column, south band, solver block north-east">
 
+**Release 1.8: commit 3fc217e (design inputs) with its records, the three layouts laid out again at the top and
+signed off at both levels (SIGNOFF PASS) with `clk` at 1.000 ns.** A statistics read or a CONFIG or THRESHOLD
+write now waits through `rst_n` with `pready` low and completes after the release, a read loads only held values
+that a reset does not clear under it, and STATUS ready and IRQ_STATUS read 0 from the assertion of `rst_n` (the
+interface specification's APB registers and Resets). Every top SDC derates the solver's bin store by 10%, as the
+solver's own constraints do. The base's and the landscape's solvers are byte for byte releases 1.4's and 1.5's
+(`runs/release_1_8.rst`). The release runs ran from clean checkouts with a copy of the lock beside each, an empty
+`HOME` and a bare `PATH`: `make signoff views base-identity eco-rehearsal SIGNOFF_FLAGS=--record` on 435caba,
+`make VARIANT=rf64 signoff views SIGNOFF_FLAGS=--record` and `make VARIANT=rf64 eco-rehearsal` on 0254f71,
+which gives the memory derivative's top a 13th spare cluster, and `make VARIANT=landscape signoff views
+landscape-identity SIGNOFF_FLAGS=--record` and `make VARIANT=landscape eco-rehearsal` on 3fc217e, which repairs
+the slew of the landscape top's test trees. The flow of 3fc217e rebuilds the base's and the memory derivative's
+tops byte for byte (final DEF and netlist compared on the development build). All six levels ended with SIGNOFF
+PASS. On the base `make signoff` passed with every own check, netlist simulation (the APB reset bench among
+them), view check and proof, and every line of `make base-identity` read OK. On both derivatives every own check and netlist simulation (the APB reset bench among them) passed; their
+remaining steps are in `runs/release_1_8.rst`. The figures below
+come from these runs, and the release commit differs from 3fc217e only in `runs/`, `doc/` and this file.
+
 **Release 1.7: commit c623efd (design inputs) with its records, the base of release 1.4 and the landscape
 derivative of release 1.5 as built, and a memory derivative on 64-word register files signed off at both levels
 (SIGNOFF PASS) with `clk` at 1.000 ns.** The memory derivative (`make VARIANT=rf64`) replaces every 128-word
@@ -104,12 +122,13 @@ that matches nothing, an illegal macro or an unconnected supply), the equivalenc
 netlist with the RTL, `signoff run --early` on both levels, the floorplan and scan target check
 (`scripts/check_targets.tcl`), `make assertion-faults` (about 12 s), which breaks copies of the
 covariance and Jacobi units with the patches in `tests/cases/assertion_faults` and passes only when each
-unit's bench fails with the message of the assertion that the patch aims at, and `make ci-landscape`: the
+unit's bench fails with the message of the assertion that the patch aims at, `make apb-reset-rtl`, the APB
+transfers across `rst_n` on the top's RTL (under a second), and `make ci-landscape`: the
 derivative's solver through global placement with the same stops, its early sign-off (with the lock) and the
 target check of its outline and pins, and `make ci-rf64`: the memory derivative's solver from its own synthesis
 through global placement with the same checks, and `signoff run --only lock,design,bench` of its solver with the
-wrappers' extra benches. It took 11 minutes on commit c623efd, while three release runs shared the machine, and 10
-on 6a52f56; the equivalence step's budget is 1,200 s.
+wrappers' extra benches. It took 26 minutes on commit 435caba, while three release runs shared the machine; the
+equivalence step's budget is 1,200 s.
 
 ## Rebuilding
 
@@ -119,7 +138,7 @@ the spare check with its bad inputs (`make spare-check
 spare-check-cases`: count, area, leakage and largest distance by kind, and every spare where the floorplan put
 it), the project's own checks at 1 GHz (`make own-checks`),
 the power by window and the flat timing at 900 MHz (`make own-power-900 own-flat-timing-900`), the netlist
-simulations (`make scan-sim reset-x-sim power-cycle-sim reset-cycle-sim pivot-start-sim`) with the runs of
+simulations (`make scan-sim reset-x-sim power-cycle-sim reset-cycle-sim apb-reset-sim pivot-start-sim`) with the runs of
 the power-cycle and `rst_n` benches on bad inputs, each of which must fail (`make netlist-fail-cases`,
 `runs/netlist_sims.rst`), the view check (`make views-check`) and the equivalence of the final netlists
 (`make equiv-final`).
@@ -138,8 +157,10 @@ configuration of the patched copy (`runs/eco_rehearsal.rst`). It takes a spare o
 `signoff/eco/`, the derivative's with `_landscape` in their names. They are written by
 `scripts/eco/signoff_config.py`, and the rehearsal fails when the committed file differs from the one that the
 script writes from the build.
-`make base-identity` compares the base's synthesis netlists, floorplan and final DEFs, GDS and LEFs with
-release 1.4's (`runs/release_1_4.sha256`). `make pictures` draws both final layouts into `runs/` at 1,200 pixels
+`make base-identity` compares the base solver's synthesis netlist, floorplan and final DEFs, GDS and LEFs with
+release 1.4's (`runs/release_1_4.sha256`), and `make VARIANT=landscape landscape-identity` the landscape
+solver's with release 1.5's; the top's lines of those records are compared at commit c623efd, since release
+1.8 changed the top. `make pictures` draws both final layouts into `runs/` at 1,200 pixels
 on the long side, and `make congestion-picture` runs the solver's global route again on its tree database and
 draws the congestion along the edge of the `csi_rd_*` pins (`runs/toa_solver_landscape_congestion.png` for the
 derivative). Both read the build folder, or a release run's with `PICTURE_BUILD=FOLDER`.
@@ -180,7 +201,9 @@ second step allows exactly those. In the release run the four steps took 96, 3, 
 
 ## Targets and results
 
-### Base (release 1.4's layout, rebuilt in releases 1.5 and 1.6)
+### Base (release 1.8)
+
+From the base's release 1.8 run (`runs/release_1_8.rst`, commit 435caba).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -188,17 +211,17 @@ second step allows exactly those. In the release run the four steps took 96, 3, 
 | Latency, last CSI beat to `res_valid` | at most 30,000 cycles | 24,418 cycles | bench `+test=workload` |
 | Latency (releases 1.2 to 1.4) | at most 27,000 cycles | 24,418 cycles, a goal of both levels | runs/release_1_4.rst |
 | Pivot loop | at most 32 cycles | 31 cycles at every rotation, RTL assertion | every bench run |
-| Setup at SS, sign-off, 1.000 ns | no negative slack | solver +51.5 ps, top +119.2 ps | runs/signoff_solver.rst, runs/signoff_top.rst |
-| Hold at FF, sign-off | no negative slack | solver +9.3 ps, top +19.8 ps | same |
-| Flat timing, both levels | no negative slack | setup +31.5 ps at 1.000 ns and +142.5 ps at 1.111 ns, hold +10.2 ps, every mode and corner | runs/flat_timing.rst |
-| Clock-path slew | at most 100 ps (10% of the period) | 78.0 ps solver, 75.4 ps top, at SS | runs/own_checks.rst |
-| SLVT share | at most 25% of cells | 9.07% (solver 9.93%, top 0%) | runs/own_checks.rst |
-| Idle power between measurements | at most 15% of the 1 GHz peak | 2.26% (0.487 mW against 21.574 mW, both on the netlists) | runs/own_checks.rst |
-| Idle standard-cell power (release 1.1) | at most 0.92 mW | 0.487 mW at 1 GHz, 0.455 mW at 900 MHz | runs/own_checks.rst |
-| SRAM clocks in idle (release 1.1) | none toggles | none of the 9 | runs/own_checks.rst |
-| Peak standard-cell power at 1 GHz (release 1.3) | at most 23.4 mW | 21.574 mW (19.433 mW at 900 MHz) | runs/own_checks.rst |
-| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail, every clocked SRAM at 4 mW | VDD 0.97%, VDD_SR 2.00%, VSS 1.48% (both levels, 8 SRAMs clocked; release 1.4's model read 0.97, 1.43, 2.10%) | runs/landscape_1_6.rst, runs/ir_solver_joints.rst |
-| Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.33%; top VDD 0.43%, VDD_SR 0.78%, VSS 0.65% | runs/signoff_solver.rst, runs/signoff_top.rst |
+| Setup at SS, sign-off, 1.000 ns | no negative slack | solver +51.5 ps, top +124.1 ps | runs/release_1_8.rst |
+| Hold at FF, sign-off | no negative slack | solver +9.3 ps, top +19.9 ps | same |
+| Flat timing, both levels | no negative slack | setup +31.5 ps at 1.000 ns and +142.5 ps at 1.111 ns, hold +10.2 ps, every mode and corner, the bin store derated by 10% | runs/release_1_8.rst |
+| Clock-path slew | at most 100 ps (10% of the period) | 78.0 ps solver, 73.8 ps top, at SS | runs/release_1_8.rst |
+| SLVT share | at most 25% of cells | 9.06% (solver 9.93%, top 0%) | runs/release_1_8.rst |
+| Idle power between measurements | at most 15% of the 1 GHz peak | 2.03% (0.438 mW against 21.542 mW, both on the netlists) | runs/release_1_8.rst |
+| Idle standard-cell power (release 1.1) | at most 0.92 mW | 0.438 mW at 1 GHz, 0.411 mW at 900 MHz | runs/release_1_8.rst |
+| SRAM clocks in idle (release 1.1) | none toggles | none of the 9 | runs/release_1_8.rst |
+| Peak standard-cell power at 1 GHz (release 1.3) | at most 23.4 mW | 21.542 mW (19.404 mW at 900 MHz) | runs/release_1_8.rst |
+| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail, every clocked SRAM at 4 mW | VDD 0.97%, VDD_SR 2.00%, VSS 1.48% (both levels, 8 SRAMs clocked; 2.09% and 1.54% after the feedback pass) | runs/release_1_8.rst, runs/ir_solver_joints.rst |
+| Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.33%; top VDD 0.43%, VDD_SR 0.78%, VSS 0.65% | runs/release_1_8.rst |
 | Power over the peak window, sign-off | (taken at the peak) | solver 23.5 mW, both levels 34.7 mW, at 1 GHz | same |
 | Outline, pins and bumps (releases 1.3, 1.4) | release 1.2's | die and solver outline unchanged, both LEFs identical to release 1.3's | runs/release_1_4.rst |
 | Power-cycle four-state netlist run | no unknown always-on state, next result right | passes on the final netlists, with a power-down and `presetn` alone during jobs and the isolation enable watched in every state | runs/netlist_sims.rst |
@@ -208,71 +231,72 @@ second step allows exactly those. In the release run the four steps took 96, 3, 
 | Coverage | 90% of lines and branches | top 99.0% and 98.5%, solver 99.3% and 98.9% | runs/signoff_top.rst, runs/signoff_solver.rst |
 | Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; solver 26 of 30, 17 of 20 | runs/mutants.rst |
 | Die | 1.6:1, long side west, 53% start | 131.328 x 211.680 um (27,799.5 um2), solver 106.704 x 190.080 um, goals of both levels | runs/closure_1_2.rst |
-| Size | about 48,000 cells (plan) | 55,631 solver and 3,237 top cells at synthesis (sign-off's count) | runs/release_1_4.rst |
+| Size | about 48,000 cells (plan) | 55,631 solver and 3,250 top cells at synthesis (sign-off's count) | runs/release_1_8.rst |
 | Solver size (release 1.2) | at most 62,000 cells at synthesis | 55,631, a goal of the solver | runs/release_1_4.rst |
-| Spare cells (release 1.4) | 1% to 2% of each level's placed cells, every kind within 20 um of every cell | solver 728 cells, 1.17%, 15.18 um; top 143 cells, 2.42% (open), 18.68 um | runs/spares_1_4.rst |
-| Metal-only ECO rehearsal (releases 1.4 and 1.6) | base layers unchanged, proof, bench, sign-off checks | both changes pass all 19 steps with release 1.4's figures; the three spare-choice cases pass (41 of 41 steps) | runs/landscape_1_6.rst, runs/eco_rehearsal.rst |
-| Leakage in the Liberty views (release 1.4) | what the SoC's power flow reads | by rail at SS, TT, FF; 1,251.2 uW at TT (SRAMs 1,160.1) | runs/views.rst |
+| Spare cells (release 1.4) | 1% to 2% of each level's placed cells, every kind within 20 um of every cell | solver 728 cells, 1.17%, 15.18 um; top 143 cells, 2.40% (open), 18.68 um | runs/release_1_8.rst |
+| Metal-only ECO rehearsal (releases 1.4 to 1.7) | base layers unchanged, proof, bench, sign-off checks | release 1.8: the solver change passed its first 18 steps and was stopped in `signoff-frozen`, and the top change did not start (the top change fails `equivalence-release` on both new tops that reached it, open). Release 1.7's run of the earlier layout passed all 41 steps | runs/release_1_8.rst, runs/eco_rehearsal.rst |
+| Leakage in the Liberty views (release 1.4) | what the SoC's power flow reads | by rail at SS, TT, FF; 1,251.2 uW at TT (SRAMs 1,160.1) | doc/integration.rst |
 
 The SRAMs have typical-only models, so every timing, power and IR figure that passes through them is
 an estimate, and the top's sign-off times the solver by its abstract. The 900 MHz figures come from the
 same layouts with the testbench and the timing at 1.111 ns.
 
-### Landscape derivative (releases 1.5 and 1.6)
+### Landscape derivative (releases 1.5 to 1.8)
 
-From the derivative's release 1.6 run (`runs/landscape_1_6.rst`), with the base's figure beside it where it
-differs. Its layout is release 1.5's, byte for byte.
+From the derivative's release 1.8 run (`runs/release_1_8.rst`, commit 3fc217e), with the base's figure beside it
+where it differs. Its solver is release 1.5's, byte for byte, and its top was laid out again.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Outline | 2:1 within 2%, long side south, at most 28,077.5 um2 | 235.872 x 118.8 um, 1.9855:1, 28,021.6 um2 (goal of the top), target check | runs/landscape_1_6.rst |
 | Edges | CSI south (450 ps), results north (500 ps), APB and PMIC east (2.75 ns) | every port on its edge (target check); the base's budgets, all met | doc/integration.rst |
-| Same design | synthesis netlists byte for byte release 1.4's, no RTL change | copies of the base's netlists (SHA-256 2298c5eae16d97b9, d532e0193a6a90cb) | runs/landscape_1_6.rst |
-| `clk` period | 1.000 ns at SS, each level and flat | both levels sign off at 1.000 ns (goal `period_ns` of both) | runs/landscape_1_6.rst |
-| Setup at SS, sign-off | no negative slack | solver +45.5 ps (base +51.5), top +206.2 ps | same |
-| Hold at FF, sign-off | no negative slack | solver +12.7 ps, top +19.3 ps (base +19.8) | same |
+| Same design | synthesis netlists the base's | copies of the base's netlists; the solver's byte for byte release 1.4's (SHA-256 2298c5eae16d97b9) | runs/release_1_8.rst |
+| `clk` period | 1.000 ns at SS, each level and flat | both levels sign off at 1.000 ns (goal `period_ns` of both) | runs/release_1_8.rst |
+| Setup at SS, sign-off | no negative slack | solver +45.5 ps (base +51.5), top +164.0 ps | same |
+| Hold at FF, sign-off | no negative slack | solver +12.7 ps, top +18.2 ps (base +19.9) | same |
 | Flat timing, both levels | no negative slack | setup +40.8 ps at 1.000 ns and +151.8 ps at 1.111 ns, hold +12.8 ps, every mode | same |
-| Clock-path slew | at most 100 ps | 79.2 ps solver (base 78.0), 67.1 ps top, at SS | same |
-| SLVT share | at most 25% of cells | 9.76% (solver 10.65%, top 0%) | same |
-| Idle standard-cell power | at most 0.92 mW, 15% of the peak | 0.433 mW at 1 GHz (2.01%), 0.406 mW at 900 MHz | same |
+| Clock-path slew | at most 100 ps | 79.2 ps solver (base 78.0), 58.6 ps top, at SS | same |
+| SLVT share | at most 25% of cells | 9.74% (solver 10.65%, top 0%) | same |
+| Idle standard-cell power | at most 0.92 mW, 15% of the peak | 0.441 mW at 1 GHz (2.05%), 0.414 mW at 900 MHz | same |
 | SRAM clocks in idle | none toggles | none of the 9 | same |
-| Peak standard-cell power at 1 GHz | at most 23.4 mW | 21.523 mW (19.387 mW at 900 MHz) | same |
-| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail | VDD 1.28% (base 0.97), VDD_SR 0.88% (base 2.00), VSS 1.94% (base 1.48); release 1.5's model read 1.28, 1.06, 2.52% | runs/landscape_1_6.rst, runs/ir_solver_joints.rst |
-| Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.33%, 0.34%; top VDD 0.55% (base 0.43), VDD_SR 0.23%, VSS 0.58% | runs/landscape_1_6.rst |
+| Peak standard-cell power at 1 GHz | at most 23.4 mW | 21.535 mW (19.398 mW at 900 MHz) | same |
+| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail | VDD 1.28% (base 0.97), VDD_SR 0.88% (base 2.00), VSS 1.94% (base 1.48); after the feedback pass 0.91% and 1.03% | runs/release_1_8.rst, runs/ir_solver_joints.rst |
+| Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.33%, 0.34%; top VDD 0.55% (base 0.43), VDD_SR 0.23%, VSS 0.58% | runs/release_1_8.rst |
 | Latency, pivot loop | at most 27,000 cycles, 32 cycles | 24,418 cycles, 31 cycles | same |
 | Solver size | at most 62,000 cells at synthesis | 55,631 | same |
-| Spare cells | every kind within 20 um of every cell, 1% to 2% | solver 728, 1.13%, 13.69 um; top 234, 4.02% (open), 19.52 um | same |
+| Spare cells | every kind within 20 um of every cell, 1% to 2% | solver 728, 1.13%, 13.69 um; top 234, 3.91% (open), 18.99 um | same |
 | Netlist simulations, proofs, views | as the base | scan, reset-X, power cycle, `rst_n` alone, 68 of 68 bad inputs, pivot start, four full proofs, views check | same |
-| Metal-only ECO rehearsal | as the base | both changes pass all 19 steps on the derivative's own databases, spares by the base's rule on the level's rail (`spare_52_and2`; `spare_09_*`, `spare_11_or2`), setup +45.4 and +175.1 ps after the ECO; the three spare-choice cases pass | runs/landscape_1_6.rst |
-| Solver `clk` pin (release 1.5 review) | read-port window: read clock at most 100 ps after the pin at SS, 121 ps before it at FF | pin at 195.1 ps at SS (base 125.7); read clock 15.7 ps after it at SS, 7.0 ps after at FF; tree unchanged | runs/landscape_1_6.rst |
+| Metal-only ECO rehearsal | as the base | release 1.8: the solver change passes all 19 steps; the top change fails `equivalence-release` (open) and was stopped in the power cycle. Release 1.7's run of the earlier layout passed all 41 steps | runs/release_1_8.rst, runs/landscape_1_6.rst |
+| Solver `clk` pin (release 1.5 review) | read-port window: read clock at most 100 ps after the pin at SS, 121 ps before it at FF | pin at 215.2 ps at SS (base 122.7); read clock 19.6 ps after it at SS, 10.8 ps after at FF | runs/release_1_8.rst |
 | Regions, bumps | solver on VDD_SR in its own region, bumps of each rail over it on 40 um | VDD 8, VDD_SR 10, VSS 18 pads; no always-on cell in the solver; clamps outside it | doc/landscape.rst |
 
-### Memory derivative (release 1.7)
+### Memory derivative (releases 1.7 and 1.8)
 
-From the derivative's release 1.7 run (`runs/rf64_1_7.rst`), with the base's figure beside it where it differs.
+From the derivative's release 1.8 run (`runs/release_1_8.rst`, commit 0254f71), with the base's figure beside it
+where it differs. The memory set and floorplan are release 1.7's (`runs/rf64_1_7.rst`).
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
 | Memory set | 18 cuts: 8 capture, 4 covariance, 4 eigenvector `fakeregfile_64x64`, 2 bin-store `fakeram7_256x32`; 8 on VDD, 10 on VDD_SR | as asked, each behind its own clock gate, read selection on a registered address bit | doc/rf64.rst |
-| Function | locked testbench and cases bit-exact against the model | the eleven sign-off runs pass on both levels, with the wrappers' bench and the cut watchers beside them | runs/rf64_1_7.rst |
+| Function | locked testbench and cases bit-exact against the model | the eleven sign-off runs pass on both levels, with the wrappers' bench and the cut watchers beside them | runs/release_1_8.rst |
 | Outline | 1.6:1, long side west, solver at 53% of its own synthesis, within 34,378.01 um2 | top 143.424 x 231.120 um (33,148.2 um2, 1.611:1), solver 104.976 x 209.520 um, goals of both levels | doc/rf64.rst |
-| Edges | CSI west (450 ps), results east (500 ps), APB and PMIC south (2.75 ns) | the base's pins, every port group within budget: csi +149.4 / +31.9 ps, result +170.8 / +36.2 ps | runs/rf64_1_7.rst |
+| Edges | CSI west (450 ps), results east (500 ps), APB and PMIC south (2.75 ns) | the base's pins, every port group within budget: csi +177.3 / +21.3 ps, result +193.6 / +35.3 ps | runs/release_1_8.rst |
 | `clk` period | 1.000 ns at SS, each level and flat | both levels sign off at 1.000 ns; flat +36.3 ps (base +31.5), +147.3 ps at 1.111 ns | same |
-| Setup at SS, sign-off | no negative slack | solver +46.5 ps (base +51.5), top +123.7 ps | same |
-| Hold at FF, sign-off | no negative slack | solver +9.4 ps, top +19.8 ps; flat +11.9 ps | same |
+| Setup at SS, sign-off | no negative slack | solver +46.5 ps (base +51.5), top +162.8 ps | same |
+| Hold at FF, sign-off | no negative slack | solver +9.4 ps, top +19.2 ps (base +19.9); flat +11.9 ps | same |
 | Latency, pivot loop | at most 27,000 cycles, 32 cycles | 24,418 cycles, 31 cycles, no cycle added by the read selection | same |
 | Solver size | at most 62,000 cells at synthesis | 56,731 (base 55,631) | same |
-| SLVT share | at most 25% | 9.29% (base 9.07%; solver 10.21%) | same |
-| Clock-path slew | at most 100 ps | 75.6 ps solver, 63.9 ps top, at SS | same |
+| SLVT share | at most 25% | 9.30% (base 9.06%; solver 10.21%) | same |
+| Clock-path slew | at most 100 ps | 75.6 ps solver, 75.9 ps top, at SS | same |
 | SRAM clocks in idle | none toggles | none of the 18 | same |
-| Idle standard-cell power | at most 0.92 mW, 15% of the peak | 0.450 mW at 1 GHz (2.04%), 0.422 mW at 900 MHz | same |
-| Peak standard-cell power at 1 GHz | at most 23.4 mW | 22.016 mW (base 21.574), 19.831 mW at 900 MHz | same |
-| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail, 16 clocked cuts at 4 mW | VDD 1.93% (base 0.97), VDD_SR 0.84%, VSS 1.42%; after the feedback pass 0.84% and 0.93% | runs/rf64_1_7.rst |
+| Idle standard-cell power | at most 0.92 mW, 15% of the peak | 0.442 mW at 1 GHz (2.01%), 0.414 mW at 900 MHz | same |
+| Peak standard-cell power at 1 GHz | at most 23.4 mW | 21.986 mW (base 21.542), 19.804 mW at 900 MHz | same |
+| Static IR drop at 1.25 times the 1 GHz peak | 3% a rail, 16 clocked cuts at 4 mW | VDD 1.93% (base 0.97), VDD_SR 0.84%, VSS 1.42%; after the feedback pass 0.84% and 0.93% | runs/release_1_8.rst |
 | Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.34%, 0.35%; top VDD 0.92% (base 0.43), VDD_SR 0.38%, VSS 0.61% | same |
-| Spare cells | every kind within 20 um of every cell, 1% to 2% | solver 728, 1.10%, 15.39 um; top 156, 2.40% (open), 19.81 um | same |
+| Spare cells | every kind within 20 um of every cell, 1% to 2% | solver 728, 1.10%, 15.39 um; top 169 in 13 clusters, 2.62% (open), 19.35 um | same |
 | Coverage, mutants | 90%; 85% of 30, 70% of 20 | solver 99.3/98.9%, 26 of 30, 17 of 20; top 99.0/98.5%, 27 of 30, 19 of 20 | runs/mutants.rst |
-| Netlist simulations, proofs, views | as the base | scan (8 chains), reset-X, power cycle with the cut gates and selection registers unknown, `rst_n` alone, 70 of 70 bad inputs, pivot start, four full proofs, views check with the 18 cuts in the UPF | runs/rf64_1_7.rst |
-| Metal-only ECO rehearsal | as the base, spares by rule | both changes pass all 19 steps on the derivative's own databases, spares by the base's rule on the level's rail (`spare_47_and2`; `spare_00_dff`, `spare_00_nor2`, `spare_07_or2`, `spare_00_and2`), setup +46.5 and +115.8 ps after the ECO; the three spare-choice cases pass, `job_start`'s AND2 4.2 um away | runs/rf64_1_7.rst |
+| Netlist simulations, proofs, views | as the base | scan (8 chains), reset-X, power cycle with the cut gates and selection registers unknown, `rst_n` alone, APB transfers across `rst_n`; bad inputs, pivot start, proofs and views check as in `runs/release_1_8.rst` | runs/release_1_8.rst |
+| Metal-only ECO rehearsal | as the base, spares by rule | release 1.8: the solver change passes all 19 steps; the top change fails `equivalence-release` (open) and was stopped in `signoff-drc`. Release 1.7's layout passed all 41 steps | runs/release_1_8.rst, runs/rf64_1_7.rst |
 
 ## Status
 
@@ -283,8 +307,19 @@ placement, scan, clock trees, routing and GDS of both levels, the own checks, th
 the equivalence of the final netlists, the hand-off views with their check, the integration notes with
 the block's outline, pins, clock insertion, power by state at both grades and spare cells, the review table
 with every case of the nine reviews, and CI. Both levels of all three layouts, the base, the landscape
-derivative and the memory derivative, are signed off at 1.000 ns (SIGNOFF PASS), and each layout has passed its
-own ECO rehearsal.
+derivative and the memory derivative, are signed off at 1.000 ns (SIGNOFF PASS). Each layout passed its own ECO
+rehearsal in release 1.7; on the release 1.8 layouts the rehearsals were stopped, with one step open (below).
+
+Changes of release 1.8, each with its reason (`runs/release_1_8.rst`): statistics reads and CONFIG and
+THRESHOLD writes held through `rst_n` with `pready` low, the held statistics changed only at a capture or by
+`presetn`, and STATUS ready and IRQ_STATUS masked from the assertion of `rst_n`, with directed tests in the
+register block's unit bench and the APB reset bench on the RTL and the final netlists; the bin store derated by
+10% in every top SDC; the identity checks on the solver alone; a 13th spare cluster in the memory derivative's
+top, whose 12 left a repair buffer 20.09 um from a spare; the landscape top's test trees repaired for slew with
+their ports switching and kept from blind timing repair, after its first layout left `u_solver/test_mode` at 308
+ps against 291 ps; the ECO rehearsal's top configurations written again on the new layouts; and the interface
+specification corrected where it differed from the design (the forced-off edge, the wait with `clk` stopped, the
+error addresses and the edges of the first interrupts after a reset).
 
 Changes of release 1.7, each with its reason (`runs/rf64_1_7.rst`, `doc/rf64.rst`): the memory derivative's
 wrappers, cut models, constraints, configurations and power intent, chosen by `VARIANT=rf64`, with its own
@@ -343,9 +378,19 @@ and flat timing beside them. The own row on the top's setup alone was closed: th
 
 Open:
 
-- The memory derivative's top needs 12 spare clusters, 156 cells, 2.40% of its placed cells, over the share of
+- The ECO rehearsal did not finish on the release 1.8 layouts: it was stopped to give the last sign-offs the
+  machine. Its solver change passed all 19 steps on the two derivatives and 18 on the base. Its top change failed
+  `equivalence-release` on both new tops that reached it: the release netlist fails the proof against the
+  patched RTL, without an answer, but the proof's diagnosis names four of its 182 or 212 differing points and not
+  the patch's register, which the step requires (`runs/release_1_8.rst`). The rehearsal of commit c623efd passed
+  all 41 steps on each earlier layout.
+- The memory derivative's `make signoff` reads failed for `signoff-top`: its first top sign-off stopped at once on
+  files that a stopped earlier run had left in its folder. The top's sign-off then ran alone in the same folder
+  and ended SIGNOFF PASS, and every other step of `make signoff` passed (`runs/release_1_8.rst`).
+- The memory derivative's top needs 13 spare clusters, 169 cells, 2.62% of its placed cells, over the share of
   1% to 2% (`own:spare_share_toa_top_rf64` in `signoff/pending`): its logic lies in a strip about 230 um up the
-  capture column and 105 um along the band, and one cluster stands under the solver's control pins.
+  capture column and 105 um along the band, one cluster stands under the solver's control pins, and 12 left a
+  repair buffer 20.09 um from its nearest spare inverter.
 - The memory derivative's mutant scores rest on its two extra benches, which sign-off does not count at a
   release: by the locked bench alone both levels catch 25 of 30, since three mutants of the wrapper logic show at
   no port (`runs/mutants.rst`).
@@ -355,24 +400,25 @@ Open:
   against +51.5 ps, the solver's SRAM outputs +77.5 against +290.1 ps of flat setup (the read selection on the
   SRAM-to-array paths), its SRAM inputs' flat hold +11.9 against +24.4 ps, its port skew 16.3 against 12.7 ps,
   IR on VDD (sign-off's top 0.92% against 0.43%, our own 1.93% against 0.97%, eight capture cuts in the column),
-  the solver's power 23.98 against 23.52 mW and our own peak 22.016 against 21.574 mW, SLVT 9.29% against 9.07%,
-  and the top's spare reach 19.81 against 18.68 um.
+  the solver's power 23.98 against 23.52 mW and our own peak 21.986 against 21.542 mW, SLVT 9.30% against 9.06%,
+  and the top's spare reach 19.35 against 18.68 um (release 1.8 runs).
 - The base's top holds four M5-to-M6 vias where a capture SRAM's strap ends inside an M6 strap of its net (VSS at
   x 1.572 and 6.972 um, y 61.354 and 158.554 um), the kind whose cap bent M6 on the memory derivative's trial
-  layout and which the derivative's floorplan now takes out. Sign-off's DRC samples windows and has passed the base
-  in every release; whether its windows covered these four was not checked. The base is kept as built.
-- The design is 58,868 cells at synthesis against the plan's 48,000, mostly in the lanes' 16 multipliers,
+  layout and which the derivative's floorplan now takes out. The base's grid is built as before, so its release 1.8
+  top holds them too. Sign-off's DRC samples windows and has passed the base in every release; whether its windows
+  covered these four was not checked.
+- The design is 58,881 cells at synthesis against the plan's 48,000, mostly in the lanes' 16 multipliers,
   the Jacobi and pivot units and their caches; the plan's figure is corrected in `doc/spec.rst`, not met.
-- The derivative's top needs 18 spare clusters, 234 cells, 4.02% of its placed cells, over the same share
+- The derivative's top needs 18 spare clusters, 234 cells, 3.91% of its placed cells, over the same share
   (`own:spare_share_toa_top_landscape` in `signoff/pending`): its logic lies along the 234 um band and the 117 um
   column, and 17 clusters left a cell 19.5 um away on one layout, 16 one 21.6 um away.
 - The derivative's solver starts at 62.6% utilization, not the base's 53%: with the capture SRAMs upright in the
   band under it, the locked die leaves it 220.32 x 77.76 um (design review row 50, taken in part).
 - On the derivative, the tree built with the ports untimed gains no idle power (0.433 against 0.429 mW with them
   timed) though it gains 87 ps of the top's setup; on the base the same change took idle from 0.487 to 0.414 mW in
-  an experiment that the base, kept as built, does not take.
+  an experiment on release 1.4's layout. The base's flow does not take it, and its release 1.8 top reads 0.438 mW.
 - Derivative figures worse than the base's, with their causes in `runs/landscape_1_6.rst`: solver setup +45.5
-  against +51.5 ps, top hold +19.3 against +19.8 ps, solver clock slew 79.2 against 78.0 ps, SLVT 9.76% against
+  against +51.5 ps, top hold +18.2 against +19.9 ps (release 1.8, not traced), solver clock slew 79.2 against 78.0 ps, SLVT 9.76% against
   9.07%, own IR on VDD 1.28% and VSS 1.94% against 0.97% and 1.48% (worst at the capture SRAMs in the band, where
   the derivative's straps cross them less well), sign-off's top VDD drop 0.55% against 0.43%, the solver's
   sign-off power 23.76 against 23.52 mW, and, from the later solver pin, the capture read data's hold at FF
@@ -383,7 +429,7 @@ Open:
   feedback pass bounds the error: it raises the sums by at most 0.09 points on the base and the landscape (on the
   release 1.6 databases) and changes the memory derivative's by at most 0.03, but it holds the top's drops fixed
   and is an estimate, not a bound proved (`runs/ir_solver_joints.rst`).
-- The top's spare cells are 143, 2.42% of its placed cells, over the share of 1% to 2% that they were asked for
+- The top's spare cells are 143, 2.40% of its placed cells, over the share of 1% to 2% that they were asked for
   (`own:spare_share_toa_top` in `signoff/pending`). Its logic lies in a column and a band 330 um long, and 11
   clusters of 13 cells are the fewest that reach every cell within 20 um; 10 left a cell 21.6 um away.
 - An ECO register is in no scan chain, since no scan flop is offered as a spare; the scan test then covers none
