@@ -32,12 +32,16 @@ Each run, with its start and end in UTC:
   first, stopped run of 435caba, which that run's chain had started after its solver's sign-off was stopped, had
   gone on writing into the same path of the new checkout until 09:20. We moved the folder aside, and ``make
   VARIANT=rf64 signoff-top SIGNOFF_FLAGS=--record`` ran alone in the same checkout from 11:00:44 and ended
-  SIGNOFF PASS. ``make signoff`` therefore reads failed for ``signoff-top``. Every other step of its chains passed up to
-  the netlist simulations (the APB reset bench among them), and ``netlist-fail-cases`` was running at 12:04. ``make VARIANT=rf64
+  SIGNOFF PASS. ``make signoff`` therefore reads failed for ``signoff-top``. Every other step of its chains that had ended
+  by the landing passed, up to the netlist simulations (the APB reset bench among them); ``make VARIANT=rf64
+  equiv-final pivot-start-sim``, run beside the chain in the same checkout with folders of their own, passed (four
+  full proofs, 19 pivot deposits). The chain's ``netlist-fail-cases`` (started 11:40) and ``views-check`` had not
+  ended when this record was written, and their result is not claimed here. ``make VARIANT=rf64
   clock-insertion port-budgets port-budgets-cases`` ran afterwards in the same folder: every port group within its
   budget, and each of the four bad inputs stopped the check.
-- Landscape, commit 3fc217e, from 09:40:31: both sign-offs and every step of its second chain up to the netlist
-  simulations (the APB reset bench among them) passed, and ``netlist-fail-cases`` was running at 12:04. ``make VARIANT=landscape clock-insertion clock-paths
+- Landscape, commit 3fc217e, from 09:40:31 to 12:30: ``make signoff passed`` (every own check, netlist simulation
+  with the APB reset bench, 68 of 68 bad inputs failing as required, pivot start, view check and four full proofs),
+  and every line of ``make VARIANT=landscape landscape-identity`` read OK. ``make VARIANT=landscape clock-insertion clock-paths
   port-budgets port-budgets-cases`` ran beside it in the same folder once the views were written: every port group
   within its budget, and each of the four bad inputs stopped the check. Its solver's synthesis netlist, DEFs, GDS
   and LEF are byte for byte those of the first landscape run of 435caba and, by ``sha256sum --check`` on the solver's

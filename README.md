@@ -28,8 +28,10 @@ landscape-identity SIGNOFF_FLAGS=--record` and `make VARIANT=landscape eco-rehea
 the slew of the landscape top's test trees. The flow of 3fc217e rebuilds the base's and the memory derivative's
 tops byte for byte (final DEF and netlist compared on the development build). All six levels ended with SIGNOFF
 PASS. On the base `make signoff` passed with every own check, netlist simulation (the APB reset bench among
-them), view check and proof, and every line of `make base-identity` read OK. On both derivatives every own check and netlist simulation (the APB reset bench among them) passed; their
-remaining steps are in `runs/release_1_8.rst`. The figures below
+them), view check and proof, and every line of `make base-identity` read OK. On the landscape `make signoff` passed the same way and `make VARIANT=landscape landscape-identity` read OK. On
+the memory derivative every own check, netlist simulation, the pivot start run and the four proofs passed, and its
+top's sign-off passed in a second invocation (open below); its bad-input runs and view check had not ended at the
+landing (`runs/release_1_8.rst`). The figures below
 come from these runs, and the release commit differs from 3fc217e only in `runs/`, `doc/` and this file.
 
 **Release 1.7: commit c623efd (design inputs) with its records, the base of release 1.4 and the landscape
@@ -227,6 +229,7 @@ From the base's release 1.8 run (`runs/release_1_8.rst`, commit 435caba).
 | Power-cycle four-state netlist run | no unknown always-on state, next result right | passes on the final netlists, with a power-down and `presetn` alone during jobs and the isolation enable watched in every state | runs/netlist_sims.rst |
 | Reset of `rst_n` alone (release 1.3) | reset values, 18 edges, next result right | passes on the final netlists, idle and during jobs, with every register and statistic read back | runs/netlist_sims.rst |
 | Scan shift of every chain | pattern through, `pmic_req` high | passes, 8 chains | runs/netlist_sims.rst |
+| APB transfers across `rst_n` (release 1.8) | waiting reads and writes wait through `rst_n`; STATUS ready and IRQ_STATUS 0 from its assertion | passes on the RTL and on the final netlists of all three layouts; the previous RTL fails it (18 errors) and the register block's unit bench (120 errors) | runs/release_1_8.rst |
 | Equivalence of the final netlists | full proof | both levels, two steps each, spares in | runs/release_1_4.rst |
 | Coverage | 90% of lines and branches | top 99.0% and 98.5%, solver 99.3% and 98.9% | runs/signoff_top.rst, runs/signoff_solver.rst |
 | Mutants | 85% of 30, 70% of 20 in control | top 26 of 30, 19 of 20; solver 26 of 30, 17 of 20 | runs/mutants.rst |
@@ -265,7 +268,7 @@ where it differs. Its solver is release 1.5's, byte for byte, and its top was la
 | Latency, pivot loop | at most 27,000 cycles, 32 cycles | 24,418 cycles, 31 cycles | same |
 | Solver size | at most 62,000 cells at synthesis | 55,631 | same |
 | Spare cells | every kind within 20 um of every cell, 1% to 2% | solver 728, 1.13%, 13.69 um; top 234, 3.91% (open), 18.99 um | same |
-| Netlist simulations, proofs, views | as the base | scan, reset-X, power cycle, `rst_n` alone, 68 of 68 bad inputs, pivot start, four full proofs, views check | same |
+| Netlist simulations, proofs, views | as the base | scan, reset-X, power cycle, `rst_n` alone, APB transfers across `rst_n`, 68 of 68 bad inputs, pivot start, four full proofs, views check | runs/release_1_8.rst |
 | Metal-only ECO rehearsal | as the base | release 1.8: the solver change passes all 19 steps; the top change fails `equivalence-release` (open) and was stopped in the power cycle. Release 1.7's run of the earlier layout passed all 41 steps | runs/release_1_8.rst, runs/landscape_1_6.rst |
 | Solver `clk` pin (release 1.5 review) | read-port window: read clock at most 100 ps after the pin at SS, 121 ps before it at FF | pin at 215.2 ps at SS (base 122.7); read clock 19.6 ps after it at SS, 10.8 ps after at FF | runs/release_1_8.rst |
 | Regions, bumps | solver on VDD_SR in its own region, bumps of each rail over it on 40 um | VDD 8, VDD_SR 10, VSS 18 pads; no always-on cell in the solver; clamps outside it | doc/landscape.rst |
@@ -295,7 +298,7 @@ where it differs. The memory set and floorplan are release 1.7's (`runs/rf64_1_7
 | Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.34%, 0.35%; top VDD 0.92% (base 0.43), VDD_SR 0.38%, VSS 0.61% | same |
 | Spare cells | every kind within 20 um of every cell, 1% to 2% | solver 728, 1.10%, 15.39 um; top 169 in 13 clusters, 2.62% (open), 19.35 um | same |
 | Coverage, mutants | 90%; 85% of 30, 70% of 20 | solver 99.3/98.9%, 26 of 30, 17 of 20; top 99.0/98.5%, 27 of 30, 19 of 20 | runs/mutants.rst |
-| Netlist simulations, proofs, views | as the base | scan (8 chains), reset-X, power cycle with the cut gates and selection registers unknown, `rst_n` alone, APB transfers across `rst_n`; bad inputs, pivot start, proofs and views check as in `runs/release_1_8.rst` | runs/release_1_8.rst |
+| Netlist simulations, proofs, views | as the base | scan (8 chains), reset-X, power cycle with the cut gates and selection registers unknown, `rst_n` alone, APB transfers across `rst_n`, pivot start, four full proofs; the bad inputs and the views check had not ended at the landing | runs/release_1_8.rst |
 | Metal-only ECO rehearsal | as the base, spares by rule | release 1.8: the solver change passes all 19 steps; the top change fails `equivalence-release` (open) and was stopped in `signoff-drc`. Release 1.7's layout passed all 41 steps | runs/release_1_8.rst, runs/rf64_1_7.rst |
 
 ## Status
