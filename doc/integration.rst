@@ -1152,7 +1152,7 @@ Memory derivative
 Release 1.7 adds a derivative of the block on 64-word register files: the SoC's memory compiler delivers 16
 ``fakeregfile_64x64`` and 2 ``fakeram7_256x32`` cuts in place of the base's 8 ``fakeregfile_128x64`` and one
 ``fakeram_256x64``. Its ports, registers, constraints' budgets, modes and sequences are the base's, and every
-section above holds for it except for the figures below, which come from its release 1.8 run (commit 0254f71,
+section above holds for it except for the figures below, which come from its release 1.8 run (commit f6029c6,
 ``runs/release_1_8.rst``). ``make VARIANT=rf64 views`` writes its hand-off views into ``build/views_rf64/``, with the
 same files and names as the base's. Its UPF, ``upf/toa_top.upf`` among the views, ties the 18 cuts' supply pins to
 their rails: the eight capture cuts to VDD and VSS, the solver's ten to VDD_SR and VSS.

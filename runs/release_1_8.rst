@@ -3,7 +3,7 @@ Release 1.8: transfers across rst_n, and the bin store's derate
 
 Release 1.8 changes the always-on register block and the top's constraints, and lays out the top of each of the
 three layouts again: the base, the landscape derivative and the memory derivative. The solvers are unchanged.
-The release runs ran on commit 435caba from clean checkouts with a copy of the lock beside each, an empty
+The first release runs ran on commit 435caba from clean checkouts with a copy of the lock beside each, an empty
 ``HOME``, a bare ``PATH`` and no build folder, side by side from 07:28:15 UTC:
 
 - The base: ``make signoff views base-identity eco-rehearsal SIGNOFF_FLAGS=--record``.
@@ -19,7 +19,8 @@ Every level ended SIGNOFF PASS at 1.000 ns::
     SIGNOFF PASS toa_solver_landscape: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS toa_top_landscape: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Each run, with its start and end in UTC:
+The landscape and the memory derivative were run again on later commits, as the runs below say. Each run, with
+its start and end in UTC:
 
 - Base, commit 435caba, from 07:28:15: ``make signoff passed`` (every own check, netlist simulation with its bad
   inputs, the view check and the four proofs), every line of ``make base-identity``
@@ -30,15 +31,21 @@ Each run, with its start and end in UTC:
 - Memory derivative, commit 0254f71, from 09:07:12: the chain's top sign-off stopped at once with "SIGNOFF ERROR:
   build/signoff/toa_top_rf64 holds files that signoff did not write; give another --out". A top sign-off of the
   first, stopped run of 435caba, which that run's chain had started after its solver's sign-off was stopped, had
-  gone on writing into the same path of the new checkout until 09:20. We moved the folder aside, and ``make
-  VARIANT=rf64 signoff-top SIGNOFF_FLAGS=--record`` ran alone in the same checkout from 11:00:44 and ended
-  SIGNOFF PASS. ``make signoff`` therefore reads failed for ``signoff-top``. Every other step of its chains that had ended
-  by the landing passed, up to the netlist simulations (the APB reset bench among them); ``make VARIANT=rf64
-  equiv-final pivot-start-sim``, run beside the chain in the same checkout with folders of their own, passed (four
-  full proofs, 19 pivot deposits). The chain's ``netlist-fail-cases`` (started 11:40) and ``views-check`` had not
-  ended when this record was written, and their result is not claimed here. ``make VARIANT=rf64
-  clock-insertion port-budgets port-budgets-cases`` ran afterwards in the same folder: every port group within its
-  budget, and each of the four bad inputs stopped the check.
+  gone on writing into the same path of the new checkout until 09:20. ``make VARIANT=rf64 signoff-top`` then
+  passed alone in the same checkout, but ``make signoff`` had read failed for it, and its bad inputs and view check
+  had not ended when the first record of this release was written. Its ECO rehearsal ran in a second checkout of
+  0254f71 (section ECO rehearsal).
+- Memory derivative, commit f6029c6 (the design inputs of 3fc217e), from 13:21:51 to 15:20:35:
+  machine: ``make VARIANT=rf64 signoff views SIGNOFF_FLAGS=--record`` in a clean checkout with an empty build
+  folder ended ``make signoff passed``. Both levels SIGNOFF PASS; every own check (target check, spare check and
+  its bad inputs, own checks at 1 GHz, power and flat timing at 900 MHz); scan, reset-X, power cycle, ``rst_n``
+  alone and the APB reset bench on the final netlists; ``fail cases: 70 of 70 runs failed as expected``; pivot
+  start; ``views-check passed`` on its 23 files; and the four full proofs (115, 3, 1 and 0 s). Its synthesis and
+  final netlists, DEFs, SPEFs, GDS and LEFs of both levels and every view but the Liberty files are byte for byte
+  those of the run of 0254f71; the Liberty files differ only in the commit named in their leakage comment. The
+  sign-off figures written to ``runs/signoff.csv`` are those of that run, figure for figure. ``make VARIANT=rf64
+  clock-insertion port-budgets port-budgets-cases`` ran beside it in the same folder once the views were written:
+  every port group within its budget, and each of the four bad inputs stopped the check.
 - Landscape, commit 3fc217e, from 09:40:31 to 12:30: ``make signoff passed`` (every own check, netlist simulation
   with the APB reset bench, 68 of 68 bad inputs failing as required, pivot start, view check and four full proofs),
   and every line of ``make VARIANT=landscape landscape-identity`` read OK. ``make VARIANT=landscape clock-insertion clock-paths

@@ -72,3 +72,5 @@ solver_release_1_8_rf64,2026-12-27 09:07,toa_solver,release 1.8 memory derivativ
 top_release_1_8_rf64,2026-12-27 09:07,toa_top,release 1.8 memory derivative from a clean checkout of 0254f71: sign-off PASS (second invocation in the same folder); views,0.1628,0.000,0.0192,0,0,6443,,0.0,release_1_8.rst
 solver_release_1_8_landscape,2026-12-27 09:40,toa_solver,release 1.8 landscape from a clean checkout of 3fc217e: sign-off PASS; byte for byte release 1.5's (landscape-identity),0.0455,0.000,0.0127,0,0,64181,,10.65,release_1_8.rst
 top_release_1_8_landscape,2026-12-27 09:40,toa_top,release 1.8 landscape from a clean checkout of 3fc217e: sign-off PASS; views,0.1640,0.000,0.0182,0,0,5992,,0.0,release_1_8.rst
+solver_release_1_8_rf64_f6029c6,2026-12-27 13:21,toa_solver,release 1.8 memory derivative from a clean checkout of f6029c6: sign-off PASS; byte for byte the run of 0254f71,0.0465,0.000,0.0094,0,0,65915,,10.21,release_1_8.rst
+top_release_1_8_rf64_f6029c6,2026-12-27 13:21,toa_top,release 1.8 memory derivative from a clean checkout of f6029c6: sign-off PASS; make signoff passed; views checked; byte for byte the run of 0254f71,0.1628,0.000,0.0192,0,0,6443,,0.0,release_1_8.rst

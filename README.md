@@ -15,24 +15,23 @@ registers, power sequencer, result register and isolation clamps stays on VDD.
 <img src="runs/toa_top_rf64_route.png" width="150" alt="toa_top_rf64 routed: four capture pairs in the west column, south band, solver block north-east">
 
 **Release 1.8: commit 3fc217e (design inputs) with its records, the three layouts laid out again at the top and
-signed off at both levels (SIGNOFF PASS) with `clk` at 1.000 ns.** A statistics read or a CONFIG or THRESHOLD
-write now waits through `rst_n` with `pready` low and completes after the release, a read loads only held values
-that a reset does not clear under it, and STATUS ready and IRQ_STATUS read 0 from the assertion of `rst_n` (the
-interface specification's APB registers and Resets). Every top SDC derates the solver's bin store by 10%, as the
-solver's own constraints do. The base's and the landscape's solvers are byte for byte releases 1.4's and 1.5's
+signed off at both levels (SIGNOFF PASS) with `clk` at 1.000 ns.** A statistics read or a CONFIG or THRESHOLD write
+now waits through `rst_n` with `pready` low and completes after the release, a read loads only held values that a
+reset does not clear under it, and STATUS ready and IRQ_STATUS read 0 from the assertion of `rst_n` (the interface
+specification's APB registers and Resets). Every top SDC derates the solver's bin store by 10%, as the solver's own
+constraints do. The base's and the landscape's solvers are byte for byte releases 1.4's and 1.5's
 (`runs/release_1_8.rst`). The release runs ran from clean checkouts with a copy of the lock beside each, an empty
-`HOME` and a bare `PATH`: `make signoff views base-identity eco-rehearsal SIGNOFF_FLAGS=--record` on 435caba,
-`make VARIANT=rf64 signoff views SIGNOFF_FLAGS=--record` and `make VARIANT=rf64 eco-rehearsal` on 0254f71,
-which gives the memory derivative's top a 13th spare cluster, and `make VARIANT=landscape signoff views
-landscape-identity SIGNOFF_FLAGS=--record` and `make VARIANT=landscape eco-rehearsal` on 3fc217e, which repairs
-the slew of the landscape top's test trees. The flow of 3fc217e rebuilds the base's and the memory derivative's
-tops byte for byte (final DEF and netlist compared on the development build). All six levels ended with SIGNOFF
-PASS. On the base `make signoff` passed with every own check, netlist simulation (the APB reset bench among
-them), view check and proof, and every line of `make base-identity` read OK. On the landscape `make signoff` passed the same way and `make VARIANT=landscape landscape-identity` read OK. On
-the memory derivative every own check, netlist simulation, the pivot start run and the four proofs passed, and its
-top's sign-off passed in a second invocation (open below); its bad-input runs and view check had not ended at the
-landing (`runs/release_1_8.rst`). The figures below
-come from these runs, and the release commit differs from 3fc217e only in `runs/`, `doc/` and this file.
+build folder, an empty `HOME` and a bare `PATH`: `make signoff views base-identity eco-rehearsal
+SIGNOFF_FLAGS=--record` on 435caba, `make VARIANT=landscape signoff views landscape-identity
+SIGNOFF_FLAGS=--record` and `make VARIANT=landscape eco-rehearsal` on 3fc217e, which repairs the slew of the
+landscape top's test trees, and `make VARIANT=rf64 signoff views SIGNOFF_FLAGS=--record` on f6029c6, whose design
+inputs are 3fc217e's, with the memory derivative's `make VARIANT=rf64 eco-rehearsal` on 0254f71, which gives that
+top a 13th spare cluster. The flow of 3fc217e rebuilds the base's top of 435caba byte for byte (final DEF and
+netlist, on the development build), and the memory derivative's run of f6029c6 rebuilt both levels of its run of
+0254f71 byte for byte. All six levels ended with SIGNOFF PASS, and on each of the three layouts `make signoff`
+passed with every own check, netlist simulation (the APB reset bench and the bad inputs among them), view check and
+proof; every line of `make base-identity` and of `make VARIANT=landscape landscape-identity` read OK. The figures
+below come from these runs, and the release commit differs from 3fc217e only in `runs/`, `doc/` and this file.
 
 **Release 1.7: commit c623efd (design inputs) with its records, the base of release 1.4 and the landscape
 derivative of release 1.5 as built, and a memory derivative on 64-word register files signed off at both levels
@@ -275,7 +274,7 @@ where it differs. Its solver is release 1.5's, byte for byte, and its top was la
 
 ### Memory derivative (releases 1.7 and 1.8)
 
-From the derivative's release 1.8 run (`runs/release_1_8.rst`, commit 0254f71), with the base's figure beside it
+From the derivative's release 1.8 run (`runs/release_1_8.rst`, commit f6029c6), with the base's figure beside it
 where it differs. The memory set and floorplan are release 1.7's (`runs/rf64_1_7.rst`).
 
 | Target | Specification | Measured | Where |
@@ -298,7 +297,7 @@ where it differs. The memory set and floorplan are release 1.7's (`runs/rf64_1_7
 | Static IR drop, sign-off, at the peak | solver 0.8%, top 1.6% | solver 0.34%, 0.35%; top VDD 0.92% (base 0.43), VDD_SR 0.38%, VSS 0.61% | same |
 | Spare cells | every kind within 20 um of every cell, 1% to 2% | solver 728, 1.10%, 15.39 um; top 169 in 13 clusters, 2.62% (open), 19.35 um | same |
 | Coverage, mutants | 90%; 85% of 30, 70% of 20 | solver 99.3/98.9%, 26 of 30, 17 of 20; top 99.0/98.5%, 27 of 30, 19 of 20 | runs/mutants.rst |
-| Netlist simulations, proofs, views | as the base | scan (8 chains), reset-X, power cycle with the cut gates and selection registers unknown, `rst_n` alone, APB transfers across `rst_n`, pivot start, four full proofs; the bad inputs and the views check had not ended at the landing | runs/release_1_8.rst |
+| Netlist simulations, proofs, views | as the base | scan (8 chains), reset-X, power cycle with the cut gates and selection registers unknown, `rst_n` alone, APB transfers across `rst_n`, 70 of 70 bad inputs, pivot start, four full proofs, views check | runs/release_1_8.rst |
 | Metal-only ECO rehearsal | as the base, spares by rule | release 1.8: the solver change passes all 19 steps; the top change fails `equivalence-release` (open) and was stopped in `signoff-drc`. Release 1.7's layout passed all 41 steps | runs/release_1_8.rst, runs/rf64_1_7.rst |
 
 ## Status
@@ -387,9 +386,6 @@ Open:
   patched RTL, without an answer, but the proof's diagnosis names four of its 182 or 212 differing points and not
   the patch's register, which the step requires (`runs/release_1_8.rst`). The rehearsal of commit c623efd passed
   all 41 steps on each earlier layout.
-- The memory derivative's `make signoff` reads failed for `signoff-top`: its first top sign-off stopped at once on
-  files that a stopped earlier run had left in its folder. The top's sign-off then ran alone in the same folder
-  and ended SIGNOFF PASS, and every other step of `make signoff` passed (`runs/release_1_8.rst`).
 - The memory derivative's top needs 13 spare clusters, 169 cells, 2.62% of its placed cells, over the share of
   1% to 2% (`own:spare_share_toa_top_rf64` in `signoff/pending`): its logic lies in a strip about 230 um up the
   capture column and 105 um along the band, one cluster stands under the solver's control pins, and 12 left a
